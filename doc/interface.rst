@@ -1,0 +1,468 @@
+.. ==========================================================================
+.. interface.rst : ports, transfers and registers of the snoop filter
+.. ==========================================================================
+
+=====================================
+Glenelg-SF snoop filter: interface
+=====================================
+
+The snoop filter (``sf_top``) tracks every line that the 32 cores of the chip
+hold in their private L2 caches for one LLC slice. It answers one lookup a
+cycle from the LLC tag pipeline, keeps a presence vector for each tracked
+line, and when an allocation finds its set full it evicts an entry, sends a
+multicast back-invalidate to the cores in the victim's presence vector over
+the mesh, collects the acknowledgments and any dirty data, and writes dirty
+lines to the home agent. This document gives everything that can be seen at
+the ports and in the registers. The numbers in it are the ones that
+verification uses.
+
+1. Conventions
+==============
+
+Every port except ``axi_*`` is synchronous to the rising edge of ``clk``
+(1,250 ps). The ``axi_*`` ports are synchronous to ``axi_clk`` (2,500 ps),
+whose rising edges coincide with every second rising edge of ``clk``. A
+cycle is a ``clk`` cycle unless stated. A transfer on a ``valid`` port takes
+place in every cycle in which ``valid`` is high (and, for ``ha_``, ``ready``
+is high). A credit is one cycle of a credit port high.
+
+Addresses are line addresses ``la[39:0]`` (46-bit physical address, 64-byte
+lines). The fields are used as follows.
+
+=============  =============================================================
+Bits           Use
+=============  =============================================================
+``la[3:0]``    slice, equal to ``slice_id`` on every well-formed request
+``la[6:4]``    bank, one of eight
+``la[14:7]``   set, one of 256 in the bank
+``la[39:15]``  tag, 25 bits
+=============  =============================================================
+
+2. Ports
+========
+
+The ports of ``sf_top`` are listed below. Budgets count from the clock at the
+neighbours' flops, which is 450 ps after the ``clk`` port.
+
+=====================  ====  =====  ==============================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==============================================
+``clk``                in    1      core clock, 800 MHz
+``rst_n``              in    1      core reset, active low, synchronous to ``clk``
+``axi_clk``            in    1      register clock, 400 MHz, ``clk`` divided by two
+``rst_axi_n``          in    1      register reset, active low, synchronous to ``axi_clk``
+``slice_id``           in    4      static strap, the slice number
+``tp_req_valid``       in    1      request valid
+``tp_req_data``        in    72     request payload and check bits (section 3.1)
+``tp_req_credit``      out   8      one request credit returned for bank ``b`` on bit ``b``
+``tp_rsp_valid``       out   1      response valid
+``tp_rsp_data``        out   48     response (section 3.2)
+``mesh_snp_valid``     out   1      snoop valid
+``mesh_snp_data``      out   80     snoop (section 3.3)
+``mesh_snp_credit``    in    1      one snoop credit returned by the mesh stop
+``mesh_rsp_valid``     in    1      snoop response flit valid
+``mesh_rsp_hdr``       in    16     snoop response header (section 3.4)
+``mesh_rsp_data``      in    256    snoop response data beat
+``mesh_rsp_credit``    out   1      one response credit returned to the mesh stop
+``ha_wb_valid``        out   1      writeback beat valid
+``ha_wb_hdr``          out   48     writeback header (section 3.5)
+``ha_wb_data``         out   256    writeback data beat
+``ha_wb_ready``        in    1      home agent accepts the beat
+``axi_aw*``, ``axi_w*``,  --  --    AXI4-Lite slave, 12-bit address, 32-bit data,
+``axi_b*``, ``axi_ar*``,            no PROT signals (section 5)
+``axi_r*``
+``axi_irq``            out   1      interrupt, level, in ``axi_clk``
+``scan_en``            in    1      scan shift enable
+``scan_in``            in    36     scan chain inputs
+``scan_out``           out   36     scan chain outputs
+=====================  ====  =====  ==============================================
+
+The input and output delays are 810 ps for ``tp_``, 680 ps for ``mesh_``,
+560 ps for ``ha_`` and 1,000 ps for ``axi_`` against ``axi_clk``. The resets
+and the strap take half a cycle of their clock. The scan ports take half a
+cycle of the 100 MHz shift clock.
+
+3. Payloads
+===========
+
+3.1 Request
+-----------
+
+``tp_req_data[63:0]`` is the payload and ``tp_req_data[71:64]`` its check
+bits.
+
+==============  ======  ======================================================
+Bits            Field   Meaning
+==============  ======  ======================================================
+``[3:0]``       op      0 LOOKUP, 1 RD_SHARED, 2 RD_UNIQUE, 3 EVICT, 4 to 15 reserved
+``[8:4]``       core    requesting core
+``[19:9]``      id      request ID, returned in the response
+``[59:20]``     la      line address
+``[63:60]``     rsvd    reserved, must be zero
+``[71:64]``     check   SECDED check bits
+==============  ======  ======================================================
+
+The check bits form a (72,64) SECDED code. Data bit ``i`` is given the
+``i``-th 7-bit number, counting from 3, that is not a power of two (3, 5, 6,
+7, 9, ... 71). Check bits ``[70:64]`` are the XOR of the numbers of all data
+bits that are one. Check bit ``[71]`` makes the XOR of all 72 bits zero.
+
+On receipt the syndrome is the XOR of the received and recomputed check bits
+``[70:64]``, and the parity is the XOR of all 72 bits. The outcome is:
+
+=======  ===============  ====================================================
+Parity   Syndrome         Outcome
+=======  ===============  ====================================================
+0        zero             no error
+1        zero             check bit 71 flipped; corrected, counted
+1        a power of two   that check bit flipped; corrected, counted
+1        a data number    that data bit flipped; corrected, counted
+1        other            uncorrectable
+0        non-zero         uncorrectable
+=======  ===============  ====================================================
+
+A corrected request is processed as if it had arrived without error. An
+uncorrectable request is dropped: it gets no response and no credit, it is
+counted in ``ECC_UNCORRECTABLE``, its syndrome is logged in ``ECC_LOG``, and
+``IRQ_STATUS[0]`` is set. Because its bank and ID are unknown, its sender
+loses one credit; this is a fatal error of the link.
+
+A request is malformed when its opcode is reserved, its reserved bits are not
+zero, or ``la[3:0]`` differs from ``slice_id``. A malformed request is
+answered with ``conflict = 1``, ``hit = 0``, ``way = 0`` and ``presence = 0``,
+changes nothing, returns its credit to bank ``la[6:4]`` as usual and is
+counted in ``MALFORMED``.
+
+3.2 Response
+------------
+
+==============  ==========  ==================================================
+Bits            Field       Meaning
+==============  ==========  ==================================================
+``[0]``         hit         the line was found in the directory
+``[3:1]``       way         hit way, or the way allocated on a miss, else 0
+``[35:4]``      presence    presence vector before the request's update, 0 on a miss
+``[36]``        conflict    the request was not performed and must be retried
+``[47:37]``     id          the request's ID
+==============  ==========  ==================================================
+
+3.3 Snoop
+---------
+
+==============  ==========  ==================================================
+Bits            Field       Meaning
+==============  ==========  ==================================================
+``[1:0]``       opcode      always 1 (back-invalidate)
+``[7:2]``       entry       pending-eviction entry, echoed in the response
+``[39:8]``      mask        destination cores, the victim's presence vector
+``[79:40]``     la          victim line; ``la[3:0]`` is ``slice_id``, ``la[6:4]`` the bank
+==============  ==========  ==================================================
+
+The opcode field is shared with the LLC's own snoops on the mesh. This block
+sends only back-invalidates, so ``mesh_snp_data[1:0]`` is constant (01).
+
+3.4 Snoop response
+------------------
+
+================  ==========  ================================================
+Bits              Field       Meaning
+================  ==========  ================================================
+``[2:0]``         bank        ``la[6:4]`` of the snoop, echoed
+``[8:3]``         entry       entry of the snoop, echoed
+``[13:9]``        core        responding core
+``[14]``          data        the flit carries a dirty data beat
+``[15]``          beat        beat number of a data flit, 0 for a clean flit
+================  ================================================
+
+A clean acknowledgment is one flit with ``data = 0``. A dirty acknowledgment
+is two flits with ``data = 1`` in consecutive cycles, beat 0 then beat 1,
+each carrying 256 bits of the line on ``mesh_rsp_data`` (beat 0 holds bytes 0
+to 31). A dirty acknowledgment counts when its second flit arrives.
+``mesh_rsp_data`` is not read on a clean flit.
+
+3.5 Writeback
+-------------
+
+==============  ==========  ==================================================
+Bits            Field       Meaning
+==============  ==========  ==================================================
+``[39:0]``      la          line address
+``[44:40]``     core        core that returned the dirty data
+``[45]``        beat        0 for bytes 0 to 31, 1 for bytes 32 to 63
+``[47:46]``     rsvd        zero; reserved for partial-line writebacks
+==============  ==========  ==================================================
+
+A writeback is two beats, beat 0 first. The second beat may be held by
+``ha_wb_ready`` but always follows the first before any beat of another line.
+
+4. Operation
+============
+
+4.1 Directory
+-------------
+
+Each bank holds 256 sets of 8 ways. An entry holds a tag, a 32-bit presence
+vector and a state: I (invalid), S (one or more clean sharers), E (exactly
+one owner, which may have modified the line without telling the filter), or
+DISABLED (the way of that set is out of use after a tag parity error).
+
+4.2 Requests
+------------
+
+A request acts as follows, where ``c`` is the requesting core and ``P`` the
+entry's presence before the request.
+
+=============  =================================================  ===================================
+Opcode         Hit                                                Miss
+=============  =================================================  ===================================
+LOOKUP         no update                                          no allocation
+RD_SHARED      ``P | c``; E becomes S unless ``P`` is only ``c``  allocate, presence ``c``, state E
+RD_UNIQUE      presence ``c``, state E                            allocate, presence ``c``, state E
+EVICT          ``P & ~c``; an empty entry becomes I               no action
+=============  =================================================  ===================================
+
+The response gives ``P``, so that the LLC knows whom to snoop for its own
+actions. The filter sends back-invalidates only for its own victims.
+
+An allocation takes the lowest invalid way of the set. When no way is
+invalid, it takes the way at the bank's round-robin pointer, or the next way
+after it that is not DISABLED, evicts that way's line, and moves the pointer
+to the way after the victim. The pointer is shared by all sets of the bank
+and moves only on such an eviction. The new line is written into the
+victim's way in the same directory write that removes the victim.
+
+4.3 Conflicts
+-------------
+
+A response with ``conflict = 1`` means that the request changed nothing and
+must be retried. Conflict is returned when:
+
+1. the line matches a pending victim (section 4.5), unless the request is an
+   EVICT;
+2. an allocation needs a victim and the pending-eviction table has no free
+   entry, or its allocation buffer is occupied;
+3. the request is malformed (section 3.1);
+4. a directory parity error was found in the set (section 4.7).
+
+An EVICT whose line matches a pending victim is answered with ``conflict =
+0``, ``hit = 0`` and ``presence = 0`` and changes nothing. The core has
+already dropped the line, and the back-invalidate in flight will be
+acknowledged by it anyway. Were the EVICT retried instead, it could meet a
+later allocation of the same line for the same core and remove it.
+
+The LLC must keep the requests of one core for one line in their original
+order across retries: it may not send a later request of that core for that
+line while an earlier one awaits retry.
+
+4.4 Ordering and latency
+------------------------
+
+A request that is accepted in cycle 0 and finds its bank queue empty and its
+bank free is answered in cycle 6. A bank accepts a request at most every
+second cycle, and a request to the same set as its bank's previous request
+waits until four cycles after that one. Cycles spent waiting in the bank
+queue for these rules or behind older requests of the same bank are bank
+conflict cycles, and add to the latency. Responses of one bank leave in the
+order of their requests. The order of responses of different banks is free.
+
+Requests to one set are performed in the order in which they leave the bank
+queue, which is their arrival order. Each sees the directory as its
+predecessor left it.
+
+The scheduler issues one request a cycle. Among the bank queues whose head
+may issue, it takes the one after the last bank issued, in round-robin order.
+A request that arrives at an empty queue of a bank that may issue is issued
+in the cycle after its arrival.
+
+4.5 Pending evictions
+---------------------
+
+Each bank has a pending-eviction table of ``PET_ENTRIES`` entries (40). An
+eviction takes a free entry, holding the victim's line address and an
+acknowledgment mask equal to its presence vector. Every later request to
+that line matches the entry, from the request issued two cycles after the
+evicting one onwards, until the entry is freed.
+
+The back-invalidate leaves with the mask as destination once the entry's
+mask is written, which waits while acknowledgments use the table's write
+port. Each acknowledgment from core ``c`` to entry ``e`` clears bit ``c`` of
+its mask. An entry is freed when its mask is empty and, if dirty data came
+back, when the home agent has accepted the second beat of its writeback.
+Until then every request to the line gets conflict, so memory holds the data
+before the line can be fetched again.
+
+Any acknowledgment may carry dirty data: a core holding the line modified
+returns it, whatever state the directory recorded, since an E owner may have
+written the line and an LLC downgrade may be in flight. A dirty slot in the
+bank's dirty-line buffer (32 slots) is taken when the first beat arrives, and
+the writeback is requested once both beats are written, without waiting for
+other acknowledgments of the entry.
+
+The following are protocol errors: an acknowledgment for an entry that is
+not pending, from a core not in its mask, a second dirty acknowledgment for
+one entry, or a beat-1 flit without its beat 0. Each is counted in the bank's
+``PROTOCOL_ERRORS``, sets ``IRQ_STATUS[2]`` and is otherwise ignored.
+
+4.6 Credits
+-----------
+
+``tp_``: four credits a bank. A credit for bank ``b`` is returned on
+``tp_req_credit[b]`` in the cycle after a request of bank ``b`` leaves its
+queue. After reset each bank first clears its directory (256 cycles); then
+four credits are returned for each bank, one a cycle.
+
+``mesh_`` snoops: the mesh stop returns one credit a snoop buffer on
+``mesh_snp_credit``. The block's counter is zero in reset, and credits
+returned from the first cycle after ``rst_n`` rises are counted.
+
+``mesh_`` responses: eight credits of one flit each. They are returned once
+after reset, one a cycle, and then one for every flit that the block
+consumes. While a bank has 12 or fewer free dirty slots, credits are held
+back, so that a dirty acknowledgment always finds a slot.
+
+``ha_``: valid and ready. ``ha_wb_valid`` and the beat stay unchanged until
+``ha_wb_ready`` is high.
+
+4.7 Errors
+----------
+
+==========================  ==================================================  ==========================
+Error                       Action                                              Reported
+==========================  ==================================================  ==========================
+request, one bit            corrected, request performed                        ``ECC_CORRECTED``
+request, two bits           dropped, no response or credit                      ``ECC_UNCORRECTABLE``, ``ECC_LOG``, IRQ bit 0
+malformed request           conflict, nothing changed                           ``MALFORMED``
+directory tag parity        way set DISABLED, conflict                          bank ``TAG_ERRORS``, ``ERROR_LOG``, IRQ bit 1
+directory presence or       entry made S with all 32 presence bits and          bank ``PARITY_ERRORS``, ``ERROR_LOG``
+state parity                evicted as the victim, conflict
+mesh protocol error         ignored                                             bank ``PROTOCOL_ERRORS``, IRQ bit 2
+==========================  ==================================================  ==========================
+
+Parity is kept per field: two bits on the tag (bits 12 to 0 and 24 to 13),
+two on the presence (bits 15 to 0 and 31 to 16) and one on the state, even
+parity, so an all-zero entry is valid and I. Tag parity is checked on S and E
+entries, presence and state parity on every entry. When several ways of a set
+fail, a tag error acts before a presence or state error, and the lowest way
+first. A forced eviction that finds no free pending-eviction entry is tried
+again by the next request to the set.
+
+5. Registers
+============
+
+The registers are reached over AXI4-Lite with 32-bit words. Writes honour
+``axi_wstrb``. An access to an address that is not listed answers SLVERR.
+Writes to read-only registers are ignored and answer OKAY. Counters are 32
+bits and wrap.
+
+=========  ======================  ====  ======  =======================================
+Address    Name                    Type  Clock   Description
+=========  ======================  ====  ======  =======================================
+0x000      ``ID``                  RO    axi     0x5346_0100
+0x004      ``IRQ_ENABLE``          RW    axi     bits 2:0 enable the ``IRQ_STATUS`` bits
+0x008      ``IRQ_STATUS``          W1C   core    0 request uncorrectable, 1 tag parity, 2 mesh protocol
+0x00C      ``ECC_CORRECTED``       RO    core    requests with one corrected bit
+0x010      ``ECC_UNCORRECTABLE``   RO    core    requests dropped as uncorrectable
+0x014      ``MALFORMED``           RO    core    malformed requests
+0x018      ``ECC_LOG``             RO    core    bits 7:0 the last uncorrectable syndrome and parity
+0x100      bank 0, word 0          --    core    bank ``b`` word ``r`` at 0x100 + 0x40 b + 4 r
+=========  ======================  ====  ======  =======================================
+
+Each bank has these words.
+
+====  ====================  ====  ===============================================
+Word  Name                  Type  Description
+====  ====================  ====  ===============================================
+0     ``LOOKUPS``           RO    requests received by the bank
+1     ``HITS``              RO    requests that hit
+2     ``ALLOCATIONS``       RO    misses that allocated an entry
+3     ``EVICTIONS``         RO    pending-eviction entries freed
+4     ``CONFLICTS``         RO    responses with conflict
+5     ``PARITY_ERRORS``     RO    presence or state parity errors
+6     ``TAG_ERRORS``        RO    tag parity errors
+7     ``PROTOCOL_ERRORS``   RO    mesh protocol errors
+8     ``STATUS``            RO    5:0 entries in use, 11:6 free dirty slots, 12 directory ready
+9     ``ERROR_LOG``         RO    7:0 set, 10:8 way, 12:11 field (1 tag, 2 presence, 3 state)
+10    ``INJECT``            RW    1:0 field to corrupt in the next directory entry written
+                                  (0 none, 1 tag, 2 presence, 3 state); cleared once used
+====  ====================  ====  ===============================================
+
+``axi_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+Core-domain registers are read and written through a handshake that acts
+exactly once in ``clk`` for each AXI access.
+
+6. Resets
+=========
+
+``rst_n`` is synchronous to ``clk`` and resets the core domain: the front
+end, the banks and the mesh and writeback ports. It must be held low for at
+least 16 ``clk`` cycles. The tag pipeline, the mesh stop and the home agent
+share it and leave reset in the same cycle, and flits in flight are
+discarded. While ``rst_n`` is low no port accepts a transfer: no credit is
+returned, ``tp_rsp_valid``, ``mesh_snp_valid`` and ``ha_wb_valid`` are low,
+and ``mesh_rsp_valid`` and ``tp_req_valid`` are ignored. A core reset alone
+leaves the AXI domain running. AXI accesses to core-domain registers then
+answer SLVERR, including one that was open when ``rst_n`` fell, until every
+bank is out of reset.
+
+``rst_axi_n`` is synchronous to ``axi_clk`` and resets the AXI domain. It
+must be held low for at least 8 ``axi_clk`` cycles. While it is low the AXI
+slave accepts nothing and ``axi_irq`` is low. An AXI reset alone leaves the
+core running, with its registers and counters as they are. A core-domain
+write that has reached the core before ``rst_axi_n`` fell takes effect; its
+response is lost with the AXI domain.
+
+7. Scan
+=======
+
+``scan_en`` high selects scan shift. The chains are inserted after synthesis:
+chains ``4b`` to ``4b+3`` pass through bank ``b`` and chains 32 to 35 through
+the top's own registers. In the RTL ``scan_out`` is zero and ``scan_in`` is
+unread.
+
+8. Bank partition ports
+=======================
+
+The bank partition ``sf_bank`` is placed eight times. Its ports are listed
+below, for the top's integration and the partition's own constraints. Every
+input goes to a register through at most a few gates, and every output comes
+from a register, so that the spine's wire delay has most of the cycle.
+
+==================  ====  =====  ============================================================
+Port                Dir   Width  Description
+==================  ====  =====  ============================================================
+``clk``, ``rst_n``  in    1      clock; reset from the station's reset stage
+``req_valid``       in    1      request for this bank, one cycle
+``req``             in    52     51 malformed, 50:49 op, 48:44 core, 43:33 id, 32:8 tag, 7:0 set
+``rsp_valid``       out   1      response, exactly three cycles after ``req_valid``
+``rsp_data``        out   48     response as on ``tp_rsp_data``; zero while ``rsp_valid`` is low
+``init_done``       out   1      directory cleared after reset
+``snp_valid``       out   1      snoop to the station's skid queue
+``snp``             out   71     70:38 la[39:7], 37:6 mask, 5:0 entry
+``snp_credit``      in    1      one skid entry freed; the bank starts with two
+``mrsp_valid``      in    1      mesh response flit for this bank
+``mrsp``            in    13     12 beat, 11 data, 10:6 core, 5:0 entry
+``mrsp_data``       in    256    data beat
+``dlb_low``         out   1      12 or fewer free dirty slots
+``wb_req``          out   1      a dirty line is ready to write back
+``wb_grant``        in    1      the gather takes this bank's line; one cycle
+``wb_valid``        out   1      writeback beat; beat 0 and beat 1 follow the grant
+``wb_hdr``          out   39     38 beat, 37:33 core, 32:0 la[39:7]
+``wb_data``         out   256    data beat
+``wb_done``         in    1      the home agent accepted the second beat of the granted line
+``csr_valid``       in    1      register access for this bank, one cycle
+``csr_write``       in    1      write
+``csr_addr``        in    4      word
+``csr_wdata``       in    32     write data
+``csr_ready``       out   1      access done, one cycle, within four cycles of ``csr_valid``
+``csr_rdata``       out   32     read data; zero while ``csr_ready`` is low
+``err_fatal``       out   1      one cycle for each tag parity error
+``err_proto``       out   1      one cycle for each mesh protocol error
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    4      scan chain inputs
+``scan_out``        out   4      scan chain outputs
+==================  ====  =====  ============================================================
+
+A bank receives requests that keep the rules of section 4.4, and none before
+``init_done``. It never stalls: whatever it cannot perform it answers with
+conflict. ``wb_req`` stays high until the grant; after ``wb_done`` the bank
+may request again. A bank holds at most one granted line.
