@@ -1,0 +1,33 @@
+{
+  "top": "sf_top",
+  "files": [
+    "rtl/common/sf_pkg.sv",
+    "rtl/common/sf_dir_ram.sv",
+    "rtl/common/sf_pet_ram.sv",
+    "rtl/common/sf_dlb_ram.sv",
+    "rtl/bank/sf_bank.sv",
+    "rtl/top/sf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "axi_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "sf_tb",
+    "files": ["tb/sf_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sf_ref_pkg.sv",
+  "macros": ["sf_bank", "fakeram_256x128", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/sf_top_func.sdc"]},
+  "goal": {"figure": "bench_lookups_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
