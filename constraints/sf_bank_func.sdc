@@ -1,0 +1,62 @@
+# ============================================================================
+# sf_bank_func.sdc : bank partition, functional mode
+# ============================================================================
+set constraints_dir [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name clk -period 1250 [get_ports clk]
+
+source $constraints_dir/sf_common.tcl
+
+# ----------------------------------------------------------------------------
+# Test
+# ----------------------------------------------------------------------------
+# scan_en is held low outside test, which takes the shift paths out of this
+# mode. A flow run may set scan_enable_free to 1 to time them in the same pass
+# for hold repair.
+set scan_enable_timed [expr {[info exists ::scan_enable_free] && $::scan_enable_free}]
+if {!$scan_enable_timed} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the mean clock arrival at the registers
+# ----------------------------------------------------------------------------
+# One set of budgets serves all eight placements. The external figure is the
+# top's share of the cycle, counted from the launching register's clock.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# Request and response, one cycle along the spine
+set spine_inputs  [get_ports {req_valid req wb_grant wb_done}]
+set spine_outputs [get_ports {rsp_valid rsp_data init_done dlb_low wb_req err_fatal err_proto}]
+set_input_delay  {*}$core_clock -max 1000 $spine_inputs
+set_input_delay  {*}$core_clock -min 0    $spine_inputs
+set_output_delay {*}$core_clock -max 1000 $spine_outputs
+set_output_delay {*}$core_clock -min 0    $spine_outputs
+
+# Snoop, mesh response, writeback and register buses, staged in the station
+set station_inputs [get_ports {
+    rst_n snp_credit mrsp_valid mrsp mrsp_data csr_valid csr_write csr_addr
+    csr_wdata
+}]
+set station_outputs [get_ports {
+    snp_valid snp wb_valid wb_hdr wb_data csr_ready csr_rdata
+}]
+set_input_delay  {*}$core_clock -max 625 $station_inputs
+set_input_delay  {*}$core_clock -min 0   $station_inputs
+set_output_delay {*}$core_clock -max 625 $station_outputs
+set_output_delay {*}$core_clock -min 0   $station_outputs
+
+# Scan chains
+set_input_delay  {*}$core_clock -max 625 [get_ports scan_in]
+set_input_delay  {*}$core_clock -min 0   [get_ports scan_in]
+set_output_delay {*}$core_clock -max 625 [get_ports scan_out]
+set_output_delay {*}$core_clock -min 0   [get_ports scan_out]
+
+if {$scan_enable_timed} {
+    set_input_delay {*}$core_clock -max 625 [get_ports scan_en]
+    set_input_delay {*}$core_clock -min 0   [get_ports scan_en]
+}

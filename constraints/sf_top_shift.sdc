@@ -1,0 +1,62 @@
+# ============================================================================
+# sf_top_shift.sdc : snoop filter top, scan shift mode
+# ============================================================================
+set constraints_dir [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The tester drives both clock ports with the same 100 MHz shift clock, in
+# phase, so a chain step between the two domains is timed over one cycle.
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+
+source $constraints_dir/sf_common.tcl
+
+# ----------------------------------------------------------------------------
+# Test
+# ----------------------------------------------------------------------------
+# Shift holds scan_en high for the whole pattern load and unload, which also
+# opens every clock gate through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port budgets, half the shift cycle
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set axi_clock  [at_mean_arrival axi_clk]
+
+# Scan chains
+set_input_delay  {*}$core_clock -max 5000 [get_ports scan_in]
+set_input_delay  {*}$core_clock -min 0    [get_ports scan_in]
+set_output_delay {*}$core_clock -max 5000 [get_ports scan_out]
+set_output_delay {*}$core_clock -min 0    [get_ports scan_out]
+
+# Core ports
+set core_inputs [get_ports {
+    rst_n slice_id tp_req_valid tp_req_data mesh_snp_credit mesh_rsp_valid
+    mesh_rsp_hdr mesh_rsp_data ha_wb_ready
+}]
+set core_outputs [get_ports {
+    tp_req_credit tp_rsp_valid tp_rsp_data mesh_snp_valid mesh_snp_data
+    mesh_rsp_credit ha_wb_valid ha_wb_hdr ha_wb_data
+}]
+set_input_delay  {*}$core_clock -max 5000 $core_inputs
+set_input_delay  {*}$core_clock -min 0    $core_inputs
+set_output_delay {*}$core_clock -max 5000 $core_outputs
+set_output_delay {*}$core_clock -min 0    $core_outputs
+
+# AXI4-Lite ports
+set axi_inputs [get_ports {
+    rst_axi_n axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb
+    axi_bready axi_arvalid axi_araddr axi_rready
+}]
+set axi_outputs [get_ports {
+    axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid
+    axi_rdata axi_rresp axi_irq
+}]
+set_input_delay  {*}$axi_clock -max 5000 $axi_inputs
+set_input_delay  {*}$axi_clock -min 0    $axi_inputs
+set_output_delay {*}$axi_clock -max 5000 $axi_outputs
+set_output_delay {*}$axi_clock -min 0    $axi_outputs
