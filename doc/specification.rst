@@ -1,0 +1,631 @@
+.. ==========================================================================
+.. specification.rst : design, pipeline, memories and verification plan
+.. ==========================================================================
+
+=========================================
+Glenelg-SF snoop filter: specification
+=========================================
+
+1. Design
+=========
+
+The snoop filter sits beside one slice of the last-level cache (LLC) and is
+inclusive of the private L2 caches of the chip's 32 cores. For every line
+whose address belongs to the slice and that any core holds, the filter keeps
+an entry with the line's tag, a presence vector of one bit a core, and a
+state. The LLC tag pipeline sends it a request for every core access that
+changes or needs the presence of a line. The filter answers with the presence vector, so the LLC knows
+which cores to snoop, and updates the entry as the request requires.
+
+A core may only hold a line that the filter tracks. When an allocation finds
+its set full, the filter picks a victim entry and sends a back-invalidate to
+every core in the victim's presence vector, as one multicast snoop on the
+mesh. It collects the acknowledgments, keeps any dirty data that comes back,
+and writes that data to the home agent. Until the victim's last
+acknowledgment has arrived and its dirty data has been accepted by the home
+agent, every request for the victim's line is answered with conflict, so the
+line cannot be fetched again before memory holds its data.
+
+The directory is split into eight banks by ``la[6:4]``. Each bank holds 256
+sets of 8 ways and takes one request every two cycles. The top distributes
+requests to the banks, gathers their responses, snoops and writebacks, and
+holds the registers. The block accepts one request a cycle and answers it six
+cycles later when its bank is free. The ports, payloads, request actions,
+registers and resets are defined in the interface specification and are not
+repeated here.
+
+The main sizes follow from the address split and the core count.
+
+=========================  ===========  =====================================================
+Quantity                   Value        Derivation
+=========================  ===========  =====================================================
+tag                        25 bits      40 line-address bits less 4 slice, 3 bank and 8 set bits
+directory entry            64 bits      25 tag, 32 presence, 2 state and 5 parity bits
+directory word             128 bits     two ways, so one set of 8 ways is 4 words
+entries a bank             2,048        256 sets of 8 ways
+entries in the block       16,384       8 banks, so 1 MiB of 64-byte lines tracked a slice
+bank request rate          0.5 a cycle  one read and one write of the single-port macros
+block request rate         1 a cycle    one request a cycle on the ``tp_`` port
+pending-eviction entries   40 a bank    section 5.4
+dirty-line slots           32 a bank    section 5.2
+=========================  ===========  =====================================================
+
+2. Units
+========
+
+The block has two levels. The top ``sf_top`` holds its own logic along a
+horizontal spine and places the bank partition ``sf_bank`` eight times, as
+``u_bank0`` to ``u_bank3`` in the upper row (west to east) and ``u_bank4`` to
+``u_bank7`` in the lower row. The front end is at the west end of the spine,
+next to the tag pipeline, AXI, scan, clock and reset pins. The mesh ports are
+on the north edge and the writeback port on the south edge, both near the
+centre of the spine. The shared buses run once along the spine and are
+tapped or merged (AND-OR) at each station.
+
+The units are listed below with their place.
+
+================  =====  =====  ==========================  ==============================================
+Unit              Level  Count  Placement                   Function
+================  =====  =====  ==========================  ==============================================
+``sf_front``      top    1      west end of the spine       request input register, SECDED check and
+                                                            correction, format check, eight 4-entry bank
+                                                            queues, scheduler, issue register, request
+                                                            credits, response output register, error
+                                                            capture and counters
+``sf_station``    top    4      spine, one at each column   taps of the request bus, 2-entry snoop skid
+                                of two banks (station       queue of each bank, writeback beat registers,
+                                ``s`` serves banks ``s``    merges of the response, snoop, writeback and
+                                and ``s+4``)                register buses, reset stage of its banks,
+                                                            register-bus stage
+``sf_snp_arb``    top    1      spine centre, north side    round-robin grant of one snoop a cycle over
+                                                            the eight skid queues, mesh snoop credits,
+                                                            slice and bank insertion, output register
+``sf_mrsp``       top    1      spine centre, north side    mesh response input register, broadcast to
+                                                            the banks on one 256-bit spine bus, response
+                                                            credits
+``sf_wb_gather``  top    1      spine centre, south side    writeback grant to one bank at a time, skid
+                                                            buffer at the ``ha_`` port, acceptance pulse
+                                                            to the owning bank
+``sf_csr``        top    1      west end, by the AXI pins   AXI4-Lite slave, AXI-domain registers,
+                                                            ``axi_irq``, toggle handshake to the
+                                                            core-domain register bus
+``sf_rst``        top    1      west end, by the reset      reset pipelines of both clock domains
+                                pins
+``sf_lookup``     bank   8      between the directory       directory access, parity check, 8-way
+                                macros                      compare, victim choice, presence update,
+                                                            response, directory write, directory clear
+``sf_pet``        bank   8      between the directory and   pending-eviction table, line match,
+                                the pins                    acknowledgment masks
+``sf_snpgen``     bank   8      beside ``sf_pet``           one multicast snoop for each new entry
+``sf_dlb``        bank   8      by the dirty-line buffer    dirty-line buffer and its slot allocator
+                                macros, near the data pins
+``sf_wb``         bank   8      beside ``sf_dlb``           writeback of a completed dirty line
+``sf_bank_csr``   bank   8      near the request pins       counters, status, error log, error injection
+================  =====  =====  ==========================  ==============================================
+
+The floorplan document gives the outlines, the macro placement and the pin
+assignment. The clocking document gives the clock trees and the split of each
+top-to-bank path between the spine and the bank.
+
+3. Lookup pipeline
+==================
+
+3.1 Cycle by cycle
+------------------
+
+A request on the ``tp_`` port in cycle 0 that finds its bank queue empty and
+its bank free is issued in cycle 1 and answered in cycle 6. The bank sees the
+request in cycle 2 and answers in cycle 5, exactly three cycles later. The
+cycles are given below.
+
+=====  ===========================  ===================================================================
+Cycle  Unit                         Work
+=====  ===========================  ===================================================================
+0      ``sf_front``                 request on the port, loaded into the input register
+1      ``sf_front``                 SECDED check and correction, format check, bank decode, enqueue,
+                                    issue of one queue head (a request to an empty queue bypasses
+                                    it), issue register loaded
+2      spine, ``sf_bank``           request bus with a one-hot valid, bank input register loaded
+3      ``sf_lookup``, ``sf_pet``    set address to the four directory macros, line matched against
+                                    every pending victim, match registered
+4      ``sf_lookup``                read data: parity, 8-way compare, hit way, victim, conflict,
+                                    allocation, response register loaded, new pending victim
+                                    loaded into the match flops
+5      ``sf_lookup``, spine         ``rsp_valid`` from the bank, response merged along the spine into
+                                    the top output register, update word formed and registered
+6      ``sf_front``, ``sf_lookup``  response on ``tp_rsp_valid`` and ``tp_rsp_data``, directory write
+=====  ===========================  ===================================================================
+
+With the issue cycle called ``t`` (cycle 1 above), a request reads the
+directory in ``t+2`` and writes it in ``t+5``. The update word is the whole
+128-bit word of the macro that holds the changed way, formed from the read
+data, so the other way in that word is written back unchanged. A request
+that changes no entry does not write, so error injection (``INJECT``) acts
+on the next entry that a request changes.
+
+The read-data cycle is the longest of the bank. The directory macros deliver
+their data 218 ps after the clock in their typical view, 240 ps with the 10%
+derate. After the 40 ps setup uncertainty, 970 ps of the cycle remain for
+the parity trees, the compare, the victim choice and the response register.
+Victim choice is therefore kept to the lowest invalid way or a round-robin
+pointer, both of which fit beside the compare.
+
+3.2 Slot rule and same-set interlock
+------------------------------------
+
+The directory macros are single-port, so each bank cycle holds at most one
+access. The scheduler applies the following rule to the gap ``d`` between a
+request and the previous request issued to the same bank.
+
+======  ============  =====================================================
+``d``   Issue         Reason
+======  ============  =====================================================
+1       never         a later gap of 2 would place two requests 3 apart
+2       another set   one read and one write each two cycles
+3       never         the read would fall on the previous request's write
+4 +     any set       no hazard remains
+======  ============  =====================================================
+
+The rule prevents collisions. Take two requests of one bank issued in
+``t1 < t2``, with ``d = t2 - t1``. The first uses the macros in ``t1+2``
+(read) and ``t1+5`` (write), the second in ``t2+2`` and ``t2+5``. Two reads
+or two writes coincide only when ``d = 0``, which one issue a cycle rules
+out, and a write of the second cannot meet a read of the first because it
+comes later. The read of the second meets the write of the first only when
+``t2+2 = t1+5``, that is ``d = 3``. Neighbouring requests are never 3 apart
+by the rule. Requests that are not neighbours are separated by at least two
+gaps of 2 or more, hence by 4 cycles or more. No pair of a bank's requests is
+therefore 3 cycles apart, and no read meets a write.
+
+The interlock prevents stale reads. The write of the first request lands at
+the end of ``t1+5``, so a second request to the same set must read in
+``t1+6`` or later, that is ``d >= 4``. The interlock holds a request for the
+same set as its bank's previous request until 4 cycles after that request.
+Requests that are not neighbours are 4 or more apart anyway, so only the
+previous request has to be compared. The same bound protects the update
+word. Between the read in ``t1+2`` and the write in ``t1+5`` no other
+request reads or writes the set, so the way that shares the word is written
+back as it was.
+
+A bank thus takes one request every two cycles, and a set one every four
+cycles. Eight cores polling one line get a lookup every four cycles. A
+bypass of the update word into the compare would double that rate, but it
+would lengthen the read-data cycle, so it is not built.
+
+3.3 Pending-victim match
+------------------------
+
+Every request is matched against the line addresses of all pending victims
+of its bank, held in flops, in its directory-read cycle (``t+2``), and the
+match is registered beside the read data. An allocation issued in ``t``
+chooses its victim in ``t+3`` and loads the victim's line into the match
+flops at the end of that cycle. A later request of the bank is issued in
+``t+2`` or later and matches in ``t+4`` or later, so it sees the new entry.
+
+The match is what keeps a victim's line from being fetched again. The victim
+is in the same set as the allocating request, so a request for it waits for
+the interlock and is issued in ``t+4`` at the earliest. It reads in ``t+6``,
+after the write in ``t+5`` has replaced the victim, and finds no tag. Only
+the match tells it that the line is still pending, and the flops are loaded
+two cycles before it looks. A request that matches an entry in the cycle in
+which the entry is freed gets conflict and is retried, which is safe.
+
+3.4 Scheduler and latency
+-------------------------
+
+The scheduler issues at most one request a cycle. A request that arrives at
+an empty queue, and whose bank may take it in cycle 1 under section 3.2,
+bypasses the queue and is issued in cycle 1 ahead of every queue head. In all
+other cases the request waits in its queue, and each cycle the scheduler
+issues the first head that may issue, in round-robin order from the bank
+after the one issued last.
+
+A request's latency is six cycles plus the cycles it waits in its queue. The
+latency limit of 7 cycles, barring bank conflicts, is applied with the
+following rule. A request meets a bank conflict when, at its arrival, its
+queue holds an older request, or its bank may not take it in cycle 1 because
+of the slot rule or the same-set interlock. Every cycle that such a request
+waits is a bank-conflict wait, including the cycles in which its head may
+issue but the round-robin picks another bank. A request that meets no bank
+conflict is answered in cycle 6, with one cycle of margin, and the testbench
+checks that latency exactly. The workload run reports the latency of all
+requests as a spread.
+
+Note that the bypass priority can hold a queue head back for as long as
+every cycle brings a new request for another idle bank. Random traffic ends
+such a run within a few cycles, but no bound holds against traffic built to
+sustain it. The workload run reports the longest queue wait.
+
+Four credits a bank are enough for the bank's full rate. A request that
+leaves its queue in cycle 1 returns its credit on the port in cycle 2
+(interface specification, section 4.6), and the tag pipeline can use it in
+cycle 3, so a credit loop takes ``3 + w`` cycles for a queue wait of ``w``.
+At one request every two cycles four credits cover a wait of up to 5 cycles
+a request.
+
+4. Directory and memories
+=========================
+
+4.1 Directory entry
+-------------------
+
+An entry is 64 bits. Each way of a set has one, and the four directory
+macros hold ways ``2m`` (bits 63:0) and ``2m+1`` (bits 127:64) in macro
+``m``, at the set's address. The fields are listed below.
+
+=========  ==================  =============================================
+Bits       Field               Content
+=========  ==================  =============================================
+[24:0]     tag                 ``la[39:15]``
+[56:25]    presence            one bit a core
+[58:57]    state               0 I, 1 S, 2 E, 3 DISABLED
+[60:59]    tag parity          even parity of tag bits 12:0 and 24:13
+[62:61]    presence parity     even parity of presence bits 15:0 and 31:16
+[63]       state parity        even parity of the state
+=========  ==================  =============================================
+
+Even parity makes an all-zero entry a valid I entry, so the directory clear
+after reset writes zeros. The clear takes 256 cycles, one set a cycle in all
+four macros, and then the bank raises ``init_done``. A set that holds
+DISABLED ways has fewer ways in use, and a set whose eight ways are all
+DISABLED has no victim, and answers every allocation with conflict.
+
+4.2 Memories
+------------
+
+Every macro sits behind a wrapper in ``rtl/common`` (``sf_dir_ram``,
+``sf_pet_ram``, ``sf_dlb_ram``). A bank holds nine macros, the block 72. They
+are listed below for the default of 40 pending-eviction entries.
+
+=========================  ======================  ==========  ==================================================
+Use                        Macro                   Count a     Organisation
+                                                   bank
+=========================  ======================  ==========  ==================================================
+directory                  ``fakeram_256x128``     4           single port, one word a set, two ways a word, all
+                                                               four read with the same set address
+pending-eviction masks     ``fakeregfile_64x64``   1           one read and one write port, one word an entry,
+                                                               32-bit mask and 14 status bits, upper 18 bits zero
+dirty-line buffer          ``fakeregfile_64x64``   4           one read and one write port, word address
+                                                               ``{slot, beat}``, macro ``k`` holds bits
+                                                               ``64k+63`` to ``64k`` of each 256-bit beat
+=========================  ======================  ==========  ==================================================
+
+At 32 entries or fewer, ``sf_pet_ram`` places a ``fakeregfile_32x46``
+instead. The macros have only a typical view (0.7 V, 25 C). Timing uses that
+view at every corner with a 10% derate, so every timing, power and IR figure
+that rests on the macros is an estimate. The behavioural models in
+``macros/`` give an unknown read word after an idle cycle of the directory
+macro, and the register files return the old word when a read and a write
+meet at one address. The design uses no such word. Directory data is taken
+only in the cycle after a read, and the bypass of section 5.1 replaces a
+mask that is read in the cycle of its own write.
+
+5. Evictions
+============
+
+5.1 Pending-eviction table
+--------------------------
+
+Each pending entry holds its victim's line address ``la[39:7]`` and a valid
+bit in flops, for the match of section 3.3, and its acknowledgment mask and
+status in the table's macro. An allocation takes the lowest free entry and
+places ``{entry, line, mask}`` in a one-entry allocation buffer. The buffer
+writes the mask into the macro when the write port is free and the bank
+holds a snoop credit for its station's skid queue. ``sf_snpgen`` sends the
+snoop in the cycle of the mask write.
+
+The macro has one write port, shared by allocations (at most one every two
+cycles) and acknowledgments (at most one a cycle). Acknowledgments win,
+because the mesh response bus has no flow control toward a single bank and
+cannot wait. A lookup that needs an allocation while the buffer is occupied,
+or while no entry is free, is answered with conflict and changes nothing.
+
+A clean flit, or the second flit of a dirty acknowledgment, clears the
+responding core's bit of the entry's mask by a read-modify-write of the
+macro. The mask written in one cycle is passed straight to the next cycle's
+update when the next acknowledgment is for the same entry, because the macro
+read would still return the old mask. An entry is freed when its mask is
+empty and, if dirty data came back, the home agent has accepted the second
+beat of its writeback. A forced eviction after a presence or state parity
+error that finds no free entry changes nothing, and the next request to the
+set tries it again.
+
+5.2 Dirty-line buffer and response credits
+------------------------------------------
+
+Any acknowledgment may carry dirty data. A bank takes its lowest free dirty
+slot when the first beat arrives and writes the second beat into the same
+slot in the next cycle. The slot is then ready, and ``sf_wb`` requests a
+writeback at once, without waiting for other acknowledgments of the entry.
+``sf_wb_gather`` grants one bank at a time in round-robin order, the bank
+sends the two beats on consecutive cycles, and the gather pulses
+``wb_done`` to that bank when the home agent accepts the second beat. The
+pulse frees the slot and marks the entry's writeback done.
+
+A slot is held only from the first beat to ``wb_done``, about 11 cycles with
+a home agent that is ready, and not for the whole life of the entry. At 0.45
+dirty evictions a cycle a bank then uses about 5 slots, which is why the 32
+slots do not bound the eviction rate. They fill only when the home agent
+holds ``ha_wb_ready`` low.
+
+To keep a dirty acknowledgment from arriving with no free slot, the block
+holds back mesh response credits while any bank has 12 or fewer free slots
+(interface specification, section 4.6). The threshold is derived from the
+flits that can still reach a bank after its free count falls to 12. The
+stage counts in the table are the budget of the design.
+
+============================================================  =====
+Flits that can still arrive                                   Count
+============================================================  =====
+credits held by the mesh stop                                 8
+flits in the block, from the port to the bank's input         3
+credits returned while ``dlb_low`` reaches the credit logic   2
+total                                                         13
+============================================================  =====
+
+Only the first flit of a dirty pair takes a slot, and the two flits of a
+pair come on consecutive cycles, so 13 flits take at most 7 slots. The
+threshold of 12 leaves 5 slots of margin for a longer flag or data path.
+
+5.3 Eviction throughput
+-----------------------
+
+A bank sustains ``N / R`` evictions a cycle, where ``N`` is the number of
+pending entries and ``R`` the residency of an entry in cycles. The residency
+of an entry with a clean victim is estimated below, with the mesh round trip
+of 80 cycles that the testbench's mesh model applies.
+
+================================================================  ======
+Step                                                              Cycles
+================================================================  ======
+allocation in the read-data cycle                                 1
+mask write and snoop to the station                               1
+station skid queue                                                1
+snoop arbiter and ``mesh_snp`` output register                    2
+mesh round trip, from the snoop on the port to the last flit      80
+``mesh_rsp`` input register and spine broadcast                   1
+mask read-modify-write                                            1
+free                                                              1
+total                                                             88
+================================================================  ======
+
+With 40 entries a bank sustains about 40 / 88 = 0.45 evictions a cycle,
+against the goal of 0.4 (400 in 1,000 cycles). The goal allows a residency
+of 40 / 0.4 = 100 cycles, so 12 cycles are left for waits on the macro's
+write port, the skid queue and the arbiter, and for the writeback of a dirty
+line. A dirty victim stays until the home agent accepts its writeback. The
+path from the second beat to ``wb_done`` passes about ten registers (slot
+ready, request, grant, buffer read, beat registers in the bank, station and
+gather, and the acceptance pulse back), so a dirty entry is estimated at 98
+cycles and a bank of dirty victims at 40 / 98 = 0.41 evictions a cycle. The
+evict run measures the figure.
+
+The mesh snoop port carries one snoop a cycle for the whole block, so banks
+that evict together share that rate. The eviction goal is set for one bank.
+
+5.4 Size parameter
+------------------
+
+``sf_bank`` has one size parameter, ``PET_ENTRIES``, the number of
+pending-eviction entries. Its default is 40 and the legal range 16 to 48.
+The dirty slots stay at 32 at every value.
+
+The default follows from section 5.3. At 0.4 evictions a cycle a bank needs
+0.4 x 88 = 35.2, so 36 entries with clean victims, and 0.4 x 98 = 39.2, so
+40 entries with dirty ones. With 32 entries the rate would be 0.36. The
+wrapper places the 64x64 register file above 32 entries, so the step from 32
+to 40 costs flops for the line addresses and comparators in the match, and
+no macro area. The upper end of the range bounds the match logic, which must
+settle in the directory-read cycle. The 6-bit entry field of the snoop and
+its response carries every legal value. At 32 entries or fewer its top bit
+is constant zero.
+
+6. Resets
+=========
+
+Both resets are synchronous and act on control flops only. ``rst_n`` passes
+two registers in ``sf_rst`` and one more in each station before it reaches
+the banks, so the banks see it three cycles after the port. ``rst_axi_n``
+passes two registers in ``axi_clk``. The actions of each reset, alone and
+together, are defined in the interface specification, section 6.
+
+Each minimum length is the depth of the reset pipeline plus the longest
+handshake that the reset must clear. The longest is the register access,
+which crosses between the clocks as a toggle in each direction. Its budget
+in ``clk`` cycles is given below.
+
+=================================================================  ======
+Step of a core-domain register access                              Cycles
+=================================================================  ======
+request toggle captured and its edge detected in ``clk``           2
+register-bus stages in ``sf_csr`` and the station                  2
+bank answer (``csr_ready`` within four cycles of ``csr_valid``)    4
+read-data merge in the station and ``sf_csr``                      2
+response toggle captured in ``axi_clk``                            2
+total                                                              12
+=================================================================  ======
+
+A reset must last until every toggle that was in flight when it began has
+landed. A shorter reset could let the far side take such a toggle as a new
+access after the reset.
+
+The mesh snoop credits pass a delay line of unreset registers, at least as
+deep as the reset stages ahead of the snoop credit counter (three at most).
+A credit that the mesh stop returns in the first cycle after its reset then
+reaches the counter after the counter has left reset, and credits that were
+in the line when the reset began drain out while the counter is held. The
+line is shorter than the register access and does not set the length.
+
+The minimum lengths are derived below.
+
+=============  ======================  ==================  ===========================
+Reset          Pipeline                Longest handshake   Minimum length
+=============  ======================  ==================  ===========================
+``rst_n``      3 ``clk`` cycles        12 ``clk`` cycles   16 ``clk`` cycles
+``rst_axi_n``  2 ``axi_clk`` cycles    6 ``axi_clk``       8 ``axi_clk`` cycles
+                                       cycles
+=============  ======================  ==================  ===========================
+
+The core reset needs 15 cycles and is rounded up to 16, a whole number of
+``axi_clk`` cycles, so that both resets have the same minimum length in time
+and can be tested together at it. After ``rst_n`` rises each bank clears its
+directory for 256 cycles before the request credits are returned.
+
+7. Scan
+=======
+
+The chains are inserted after synthesis. Flops are swapped for scan flops
+after the floorplan and stitched by location after a first global placement.
+The scan flops of the kit have only an inverting output, so the data inverts
+along each chain. Clock gates take ``scan_en`` as their test enable, and the
+macros are not on any chain. In the shift mode both clock ports run at
+10,000 ps from the tester.
+
+The 36 chains are assigned as follows. Each chain stays within one clock
+domain.
+
+===================  ===========  ============  ==========================================
+Chains               Registers    Clock         Ports
+===================  ===========  ============  ==========================================
+``4b`` to ``4b+3``   bank ``b``   ``clk``       ``scan_in[4b+3:4b]``, ``scan_out[4b+3:4b]``
+32 to 34             top          ``clk``       ``scan_in[34:32]``, ``scan_out[34:32]``
+35                   top          ``axi_clk``   ``scan_in[35]``, ``scan_out[35]``
+===================  ===========  ============  ==========================================
+
+Each bank instance keeps its own chains, so the eight banks are stitched
+alike. The shift time is set by the longest chain, and the flow reports the
+length of every chain.
+
+8. Verification plan
+====================
+
+8.1 Testbench
+-------------
+
+The self-checking testbench ``sf_tb`` places the block once and drives it
+through models of the tag pipeline, the mesh stop, the home agent and an
+AXI4-Lite master. The tag-pipeline model keeps the obligations of the LLC
+(credits, retry on conflict, one core's requests for one line in order). The
+mesh-stop model returns every destination core's acknowledgment 80 cycles
+after the snoop leaves the block, dirty or clean as its model of the core
+caches says. The testbench is written from the specifications, not from the
+RTL, and reaches no signal inside the block, so the same runs pass on a
+netlist. Its runs are listed below. Each run must end with ``BENCH PASS``,
+and all of them together must take less than 40 seconds.
+
+==================  ===============================================================
+Run                 Content
+==================  ===============================================================
+``workload``        sustained traffic on all banks with a realistic mix of hits,
+                    misses and evictions, the LLC sending whenever it holds a
+                    credit, ``FIGURE lookups_per_kcycle`` (goal 950) and the
+                    latency spread, activity for power
+``evict``           evictions of one bank with the 80-cycle round trip,
+                    ``FIGURE evictions_per_kcycle`` (goal 400)
+``random`` seed 1   random requests of every opcode, dirty data, random
+                    home-agent ready and credit timing
+``random`` seed 2   the same with another seed
+``conflicts``       same set back to back, requests for a pending victim until
+                    its writeback is accepted, an EVICT that meets its own
+                    pending victim, victim round-robin in a set of private
+                    lines, acknowledgments every cycle into one bank while it
+                    allocates, a writeback and a new request for its line
+``errors``          single-bit errors in all 72 request bits, double-bit errors,
+                    malformed requests, parity injection in each field, mesh
+                    protocol errors, counters and interrupts
+``csr``             every register, write strobes, W1C, SLVERR, back-to-back
+                    single reads and writes
+``reset_core``      ``rst_n`` alone at 16 cycles in mid-traffic, credits returned
+                    once, snoop credits from the first cycle after reset, a
+                    request at the first credit, ``rst_n`` in each cycle of a
+                    register read and write
+``reset_axi``       ``rst_axi_n`` alone at 8 cycles in each cycle of a register
+                    access, an access in the first cycle after it, both resets
+                    together, each reset from a random start state
+``credits``         a home agent that is not ready, so that dirty slots run
+                    short and mesh response credits are held back
+==================  ===============================================================
+
+8.2 Reference model
+-------------------
+
+The reference model is a SystemVerilog package in ``model/``. From the
+inputs alone it predicts every response, snoop, writeback, credit and
+register value. The scoreboards match responses by request ID, in order
+within a bank and in any order between banks, and compare snoops (mask and
+line), writebacks (line, core and data) and registers.
+
+8.3 Protocol models
+-------------------
+
+Two Murphi models are checked at the smallest size at which requests meet
+(two cores, one set, a few lines and entries). The message model holds the
+core caches, the LLC with its retries and its own snoops, the filter and the
+mesh, and checks ownership, data, tracking, order and deadlock. The pipeline
+model holds one bank cycle by cycle with the slot rule, the interlock, the
+match, the allocation buffer and the acknowledgment bypass, and checks that
+no read is stale, no victim is missed and every entry is freed. Each model
+is also run once with a deliberate fault, which it must find. Their results
+and counterexamples are in the protocol model document, and each
+counterexample is a case of the ``conflicts`` run.
+
+8.4 Coverage, mutants and netlists
+----------------------------------
+
+The checks on the design and its netlists are listed below.
+
+===================  ============================================================
+Check                Bar
+===================  ============================================================
+coverage             90% of the RTL's lines and branches over all runs
+mutants              26 of 30 mutants over all modules and 14 of 20 in control
+                     logic caught, survivors answered with better tests
+gate-level runs      every run on the synthesized and the final netlist, from
+                     three random start states and from all ones
+four-state run       no control output unknown after reset
+scan shift           a pattern shifted through every chain in the shift mode
+equivalence          the last netlist of the CI flow proved equal to the RTL,
+                     with ``scan_en`` held low and the scan outputs removed
+===================  ============================================================
+
+9. Changes from the plan
+========================
+
+The specification departs from the architecture plan in the places listed
+below. The design review table gives the failing case behind each row.
+
+===================  ============================  ==============================  ==============================
+Item                 Plan                          Specification                   Reason
+===================  ============================  ==============================  ==============================
+victim choice        an invalid way, else the      the lowest invalid way, else    the lowest-way rule evicts the
+                     lowest way with at most one   the way at a bank round-robin   newest line of a set of
+                     sharer, else round-robin      pointer that is not DISABLED    private lines (review row
+                                                                                   R2-2)
+EVICT, pending line  answered with conflict and    answered done with no action    a retried EVICT could remove a
+                     retried                                                       core that fetched the line
+                                                                                   again (review row R2-1)
+eviction rate        32 entries, a dirty slot      40 entries, a slot taken when   32 entries with reserved slots
+                     reserved at allocation,       the first beat arrives,         give 0.37 evictions a cycle
+                     conflict when no slot is      response credits held back      (review row R2-5)
+                     free                          below 13 free slots, writeback
+                                                   without waiting for other
+                                                   acknowledgments, the two beats
+                                                   of a dirty line back to back
+state code 3         an error, and a tag parity    one DISABLED way of one set     a way disabled for the whole
+                     error disables the way                                        bank would drop the lines of
+                                                                                   every other set in that way
+dirty data           from the victims that the     from any acknowledgment         an E owner may have written
+                     message model finds may be                                    the line, and an LLC downgrade
+                     dirty                                                         may be in flight
+snoop credits        counted from the end of       delayed through unreset         credits returned during the
+                     reset                         registers ahead of the counter  reset pipeline were lost
+                                                                                   (review row R2-4)
+port clocks          budgets counted from the      a check of the project's own    a tree whose mean is not at
+                     mean clock arrival            also holds the port registers'  450 ps hides violations
+                                                   clock arrival to 450 ps         (review row R2-3)
+scheduler            one queue head a cycle, a     a new request to an empty       with oldest-first issue a
+                     new request bypassing an      queue and free bank first,      backlog in one bank holds
+                     empty queue, order not        else round-robin over the       later requests past 7 cycles
+                     stated                        queue heads, bank-conflict      (review row DR-14)
+                                                   waits defined in section 3.4
+===================  ============================  ==============================  ==============================
