@@ -45,10 +45,212 @@ module sf_bank
   output logic                  err_fatal,
   output logic                  err_proto,
 
-  // Scan
+  // Scan, stitched after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  scan_en,
   input  logic [3:0]            scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]            scan_out
 );
+
+  // ==========================================================================
+  // Directory pipeline
+  // ==========================================================================
+  logic                  pet_match;
+  logic                  pet_ready;
+  logic [LA_BITS-8:0]    match_line;
+  logic                  alloc_load;
+  logic                  alloc_valid;
+  logic [LA_BITS-8:0]    alloc_line;
+  logic [NUM_CORES-1:0]  alloc_mask;
+  logic [1:0]            inject;
+  logic                  inject_used;
+  logic                  event_lookup;
+  logic                  event_hit;
+  logic                  event_alloc;
+  logic                  event_conflict;
+  logic                  event_parity;
+  logic                  event_tag;
+  logic [12:0]           error_log;
+
+  sf_lookup u_lookup (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req_valid      (req_valid),
+    .req            (req),
+    .rsp_valid      (rsp_valid),
+    .rsp_data       (rsp_data),
+    .init_done      (init_done),
+    .match_line     (match_line),
+    .pet_match      (pet_match),
+    .pet_ready      (pet_ready),
+    .alloc_load     (alloc_load),
+    .alloc_valid    (alloc_valid),
+    .alloc_line     (alloc_line),
+    .alloc_mask     (alloc_mask),
+    .inject         (inject),
+    .inject_used    (inject_used),
+    .event_lookup   (event_lookup),
+    .event_hit      (event_hit),
+    .event_alloc    (event_alloc),
+    .event_conflict (event_conflict),
+    .event_parity   (event_parity),
+    .event_tag      (event_tag),
+    .error_log      (error_log)
+  );
+
+  assign err_fatal = event_tag;
+
+  // ==========================================================================
+  // Pending-eviction table and snoops
+  // ==========================================================================
+  logic                  credit_ok;
+  logic                  snoop_send;
+  bank_snp_t             snoop;
+  logic                  flit_valid;
+  bank_mrsp_t            flit;
+  logic                  slot_taken;
+  logic                  beat0_reject;
+  logic                  pair_commit;
+  logic [ENTRY_BITS-1:0] wb_entry;
+  logic [LA_BITS-8:0]    wb_line;
+  logic                  wb_line_done;
+  logic                  event_eviction;
+  logic [5:0]            in_use;
+
+  sf_pet #(
+    .ENTRIES(PET_ENTRIES)
+  ) u_pet (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .match_line     (match_line),
+    .match          (pet_match),
+    .ready          (pet_ready),
+    .alloc_load     (alloc_load),
+    .alloc_valid    (alloc_valid),
+    .alloc_line     (alloc_line),
+    .alloc_mask     (alloc_mask),
+    .snoop_credit   (credit_ok),
+    .snoop_send     (snoop_send),
+    .snoop          (snoop),
+    .mrsp_valid     (mrsp_valid),
+    .mrsp           (mrsp),
+    .flit_valid     (flit_valid),
+    .flit           (flit),
+    .slot_taken     (slot_taken),
+    .beat0_reject   (beat0_reject),
+    .pair_commit    (pair_commit),
+    .proto_error    (err_proto),
+    .wb_entry       (wb_entry),
+    .wb_line        (wb_line),
+    .wb_done        (wb_line_done),
+    .event_eviction (event_eviction),
+    .in_use         (in_use)
+  );
+
+  sf_snpgen u_snpgen (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .send       (snoop_send),
+    .send_data  (snoop),
+    .credit_ok  (credit_ok),
+    .snp_valid  (snp_valid),
+    .snp        (snp),
+    .snp_credit (snp_credit)
+  );
+
+  // ==========================================================================
+  // Dirty-line buffer and writeback
+  // ==========================================================================
+  logic                  pick_valid;
+  logic [4:0]            pick_slot;
+  logic [ENTRY_BITS-1:0] pick_entry;
+  logic [CORE_BITS-1:0]  pick_core;
+  logic                  take;
+  logic                  dlb_read;
+  logic [5:0]            dlb_read_addr;
+  logic [255:0]          dlb_read_data;
+  logic                  release_valid;
+  logic [4:0]            release_slot;
+  logic [5:0]            free_slots;
+
+  sf_dlb u_dlb (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .data_load     (mrsp_valid & mrsp[11]),
+    .mrsp_data     (mrsp_data),
+    .flit_valid    (flit_valid),
+    .flit          (flit),
+    .slot_taken    (slot_taken),
+    .beat0_reject  (beat0_reject),
+    .pair_commit   (pair_commit),
+    .pick_valid    (pick_valid),
+    .pick_slot     (pick_slot),
+    .pick_entry    (pick_entry),
+    .pick_core     (pick_core),
+    .take          (take),
+    .read          (dlb_read),
+    .read_addr     (dlb_read_addr),
+    .read_data     (dlb_read_data),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .free_count    (free_slots),
+    .dlb_low       (dlb_low)
+  );
+
+  sf_wb u_wb (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .wb_req        (wb_req),
+    .wb_grant      (wb_grant),
+    .wb_valid      (wb_valid),
+    .wb_hdr        (wb_hdr),
+    .wb_data       (wb_data),
+    .wb_done       (wb_done),
+    .pick_valid    (pick_valid),
+    .pick_slot     (pick_slot),
+    .pick_entry    (pick_entry),
+    .pick_core     (pick_core),
+    .take          (take),
+    .read          (dlb_read),
+    .read_addr     (dlb_read_addr),
+    .read_data     (dlb_read_data),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .line_entry    (wb_entry),
+    .line          (wb_line),
+    .line_done     (wb_line_done)
+  );
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  sf_bank_csr u_csr (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .csr_valid      (csr_valid),
+    .csr_write      (csr_write),
+    .csr_addr       (csr_addr),
+    .csr_wdata      (csr_wdata),
+    .csr_ready      (csr_ready),
+    .csr_rdata      (csr_rdata),
+    .event_lookup   (event_lookup),
+    .event_hit      (event_hit),
+    .event_alloc    (event_alloc),
+    .event_eviction (event_eviction),
+    .event_conflict (event_conflict),
+    .event_parity   (event_parity),
+    .event_tag      (event_tag),
+    .event_proto    (err_proto),
+    .error_log      (error_log),
+    .in_use         (in_use),
+    .free_slots     (free_slots),
+    .init_done      (init_done),
+    .inject         (inject),
+    .inject_used    (inject_used)
+  );
+
+  // Scan is inserted after synthesis
+  assign scan_out = '0;
 
 endmodule

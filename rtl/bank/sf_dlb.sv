@@ -1,0 +1,237 @@
+// ============================================================================
+// sf_dlb.sv : dirty-line buffer, slot allocation and store
+// ============================================================================
+module sf_dlb
+  import sf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Mesh response data and flits from the table
+  input  logic                  data_load,
+  input  logic [255:0]          mrsp_data,
+  input  logic                  flit_valid,
+  input  bank_mrsp_t            flit,
+  output logic                  slot_taken,
+  input  logic                  beat0_reject,
+  input  logic                  pair_commit,
+
+  // Writeback
+  output logic                  pick_valid,
+  output logic [4:0]            pick_slot,
+  output logic [ENTRY_BITS-1:0] pick_entry,
+  output logic [CORE_BITS-1:0]  pick_core,
+  input  logic                  take,
+  input  logic                  read,
+  input  logic [5:0]            read_addr,
+  output logic [255:0]          read_data,
+  input  logic                  release_valid,
+  input  logic [4:0]            release_slot,
+
+  // Status
+  output logic [5:0]            free_count,
+  output logic                  dlb_low
+);
+
+  localparam int LOW_MARK = 12;
+
+  function automatic logic [DLB_SLOTS-1:0] first_one(input logic [DLB_SLOTS-1:0] bits);
+    logic [DLB_SLOTS-1:0] below;
+    below = '0;
+    for (int s = 1; s < DLB_SLOTS; s++) begin
+      below[s] = below[s-1] | bits[s-1];
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [4:0] slot_index(input logic [DLB_SLOTS-1:0] onehot);
+    logic [4:0] index;
+    index = '0;
+    for (int s = 0; s < DLB_SLOTS; s++) begin
+      if (onehot[s]) begin
+        index = index | 5'(s);
+      end
+    end
+    return index;
+  endfunction
+
+  // ==========================================================================
+  // Data register and slot allocation
+  // ==========================================================================
+  logic [255:0] data;
+
+  always_ff @(posedge clk) begin
+    if (data_load) begin
+      data <= mrsp_data;
+    end
+  end
+
+  logic [DLB_SLOTS-1:0] free;
+  logic [DLB_SLOTS-1:0] ready;
+  logic [DLB_SLOTS-1:0] free_pick;
+  logic [4:0]           free_slot;
+  logic                 flit_beat0;
+  logic                 flit_beat1;
+
+  assign free_pick  = first_one(free);
+  assign free_slot  = slot_index(free_pick);
+  assign flit_beat0 = flit_valid & flit.data & ~flit.beat;
+  assign flit_beat1 = flit_valid & flit.data & flit.beat;
+  assign slot_taken = flit_beat0 & (|free);
+
+  // Slot of the beat 0 now being checked by the table
+  logic                  check_taken;
+  logic [4:0]            check_slot;
+  logic [ENTRY_BITS-1:0] check_entry;
+  logic [CORE_BITS-1:0]  check_core;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_taken <= 1'b0;
+    end else begin
+      check_taken <= slot_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flit_valid) begin
+      check_slot  <= free_slot;
+      check_entry <= flit.entry;
+      check_core  <= flit.core;
+    end
+  end
+
+  // Slot whose beat 0 passed, waiting for beat 1 in this cycle
+  logic                  open_valid;
+  logic [4:0]            open_slot;
+  logic [ENTRY_BITS-1:0] open_entry;
+  logic [CORE_BITS-1:0]  open_core;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+    end else begin
+      open_valid <= check_taken & ~beat0_reject;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_taken) begin
+      open_slot  <= check_slot;
+      open_entry <= check_entry;
+      open_core  <= check_core;
+    end
+  end
+
+  // ==========================================================================
+  // Buffer store, word {slot, beat}
+  // ==========================================================================
+  logic       write;
+  logic [5:0] write_addr;
+  logic       beat1_write;
+
+  assign beat1_write = flit_beat1 & check_taken & (check_entry == flit.entry) & (check_core == flit.core);
+  assign write       = slot_taken | beat1_write;
+  assign write_addr  = slot_taken ? {free_slot, 1'b0} : {check_slot, 1'b1};
+
+  for (genvar q = 0; q < 4; q++) begin : g_store
+    sf_dlb_ram u_ram (
+      .clk   (clk),
+      .read  (read),
+      .raddr (read_addr),
+      .rdata (read_data[q*64 +: 64]),
+      .write (write),
+      .waddr (write_addr),
+      .wdata (data[q*64 +: 64])
+    );
+  end
+
+  // ==========================================================================
+  // Slot state
+  // ==========================================================================
+  logic [DLB_SLOTS-1:0]                       taken_now;
+  logic [DLB_SLOTS-1:0]                       rejected_now;
+  logic [DLB_SLOTS-1:0]                       abandoned_now;
+  logic [DLB_SLOTS-1:0]                       committed_now;
+  logic [DLB_SLOTS-1:0]                       picked_now;
+  logic [DLB_SLOTS-1:0]                       released_now;
+  logic [DLB_SLOTS-1:0][ENTRY_BITS-1:0]       slot_entry;
+  logic [DLB_SLOTS-1:0][CORE_BITS-1:0]        slot_core;
+
+  assign taken_now     = slot_taken ? free_pick : '0;
+  assign rejected_now  = (check_taken && beat0_reject) ? DLB_SLOTS'(1) << check_slot : '0;
+  assign abandoned_now = (open_valid && !pair_commit) ? DLB_SLOTS'(1) << open_slot : '0;
+  assign committed_now = (open_valid && pair_commit) ? DLB_SLOTS'(1) << open_slot : '0;
+  assign picked_now    = take ? DLB_SLOTS'(1) << pick_slot : '0;
+  assign released_now  = release_valid ? DLB_SLOTS'(1) << release_slot : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free  <= '1;
+      ready <= '0;
+    end else begin
+      free  <= (free & ~taken_now) | rejected_now | abandoned_now | released_now;
+      ready <= (ready | committed_now) & ~picked_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < DLB_SLOTS; s++) begin
+      if (committed_now[s]) begin
+        slot_entry[s] <= open_entry;
+        slot_core[s]  <= open_core;
+      end
+    end
+  end
+
+  // Free count and low mark
+  logic [5:0] free_next;
+
+  assign free_next = free_count
+                   - {5'd0, slot_taken}
+                   + {5'd0, |rejected_now}
+                   + {5'd0, |abandoned_now}
+                   + {5'd0, release_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 6'(DLB_SLOTS);
+      dlb_low    <= 1'b0;
+    end else begin
+      free_count <= free_next;
+      dlb_low    <= free_next <= 6'(LOW_MARK);
+    end
+  end
+
+  // ==========================================================================
+  // Writeback pick, round robin over ready slots
+  // ==========================================================================
+  logic [4:0]           pick_pointer;
+  logic [DLB_SLOTS-1:0] ready_upper;
+  logic [DLB_SLOTS-1:0] ready_pick;
+
+  assign ready_upper = ready & ({DLB_SLOTS{1'b1}} << pick_pointer);
+  assign ready_pick  = (|ready_upper) ? first_one(ready_upper) : first_one(ready);
+  assign pick_valid  = |ready;
+  assign pick_slot   = slot_index(ready_pick);
+  assign pick_entry  = slot_entry[pick_slot];
+  assign pick_core   = slot_core[pick_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_pointer <= '0;
+    end else if (take) begin
+      pick_pointer <= pick_slot + 5'd1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_slot_free:  assert (!flit_beat0 || |free);
+      a_take_ready: assert (!take || pick_valid);
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,68 @@
+// ============================================================================
+// sf_snpgen.sv : snoop output register and skid credits
+// ============================================================================
+module sf_snpgen
+  import sf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Allocation buffer
+  input  logic        send,
+  input  bank_snp_t   send_data,
+  output logic        credit_ok,
+
+  // Station skid queue
+  output logic        snp_valid,
+  output logic [70:0] snp,
+  input  logic        snp_credit
+);
+
+  // Skid credits
+  logic       credit_return;
+  logic [1:0] credits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= snp_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 2'(SNOOP_SKID);
+    end else begin
+      credits <= credits + {1'b0, credit_return} - {1'b0, send};
+    end
+  end
+
+  assign credit_ok = credits != 2'd0;
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snp_valid <= 1'b0;
+    end else begin
+      snp_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      snp <= send_data;
+    end else begin
+      snp <= '0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_credit_limit: assert (!(credit_return && !send && credits == 2'(SNOOP_SKID)));
+    end
+  end
+`endif
+
+endmodule
