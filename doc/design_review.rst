@@ -28,66 +28,86 @@ DR-1   Four sharers acknowledge one a cycle    Serious   Acknowledgments keep th
        cycles apart both allocate. The second            answers conflict. The snoop leaves
        finds the allocation buffer full, its             when its mask is written. Back-to-back
        mask is never written and its line                acknowledgments of one entry use a
-       conflicts forever.                               bypass.
+       conflicts forever.                                bypass.
+
 DR-2   Skid queues and the gather at the       Serious   One station a bank column. Each bus     top floorplan and
        spine centre bring about 2,000 wires              runs once along the spine, about 900    global route, no spine
        there against about 1,380 tracks.                 wires at the worst cross-section.       overflow
+
 DR-3   Four abutted buffer macros bury the     Serious   Two facing pairs with pin channels of   bank floorplan check,
        pin edges of three of them, 624 of 832            6 um or more, the directory macros      bank global route
        pins.                                             likewise.
+
 DR-4   A clock divided inside the block loses  Serious   axi_clk is a port from the clock        csr and errors runs,
        its phase after scan shift, leaving               controller with edges on every second   flat timing in both
        210 ps for AXI paths. One-cycle error             clk edge, and its tree is balanced to   modes
        pulses are lost and register strobes              the core's. Errors are counted in clk
        act twice.                                        and strobes cross as toggles.
+
 DR-5   A core reset alone leaves the tag       Serious   rst_n is shared with the neighbours     reset_core run
        pipeline with six credits for a four-             and released in the same cycle.
        entry queue, and snoop credits                    Senders hold no credits in reset and
        overflow or are lost.                             flits in flight are dropped.
+
 DR-6   A flipped bank bit under byte parity    Serious   SECDED on the request. One bit is       errors run
        returns a credit for the wrong bank,              corrected and counted, two bits drop
        and a flipped ID bit answers one                  the request with no response or
        request twice.                                    credit.
+
 DR-7   A tag parity error in one way makes     Serious   Parity per field. A presence or state   errors run
-       every request to the set conflict for             error forces the entry out with all 32
-       ever. Taken as a miss instead, it                 presence bits. A tag error disables
-       leaves two cores with the line.                   the way and raises an interrupt.
+       every later request to the set                    error forces the entry out with all 32
+       conflict forever. Taken as a miss                 presence bits. A tag error disables
+       instead, it leaves two cores with the             the way and raises an interrupt.
+       line.
+
 DR-8   A register read open when rst_n clears  Serious   Such an access ends with SLVERR, and    reset_core run
        the bank is never answered.                       SLVERR holds until every bank is out
                                                          of reset.
+
 DR-9   An entry lives 87 to 94 cycles, so 32   Serious   The snoop leaves when its entry is      evict run
        entries give 0.34 to 0.37 evictions a             written and a clean entry frees on its
        cycle, short of 0.4.                              last acknowledgment. The rate is
                                                          measured (see R2-5).
+
 DR-10  Victim choice by fewest sharers takes   Minor     A choice that fits the read cycle,      bank placed timing
        about 1,265 ps at the slow corner.                since replaced by R2-2.
+
 DR-11  Banks mirrored only about the spine     Minor     The east half is mirrored about the     top floorplan check
        turn the east banks' data pins away               vertical centre line.
        from the centre.
+
 DR-12  Eight cores polling one line get a      Minor     None. A bypass of the update word       conflicts and workload
        lookup every four cycles.                         would lengthen the read cycle. The      runs
                                                          rate is stated.
-DR-13  Some output bits are constant.          Minor     Every constant bit is listed with its   sign-off structure
-                                                         reason.                                 check
+
+DR-13  The top bit of the snoop's entry field  Minor     Every constant output bit is listed     sign-off structure
+       is constant at 32 entries.                        with its reason.                        check
+
 DR-14  With oldest-first issue a backlog in    Minor     Round-robin over the queue heads, and   workload run, latency
        one bank holds later requests past 7              bank-conflict waits defined.            spread
        cycles.
+
 DR-15  About five hold buffers an SRAM input   Minor     SRAM clock pins may be clocked early    hold-buffer area check
        use half the 10% budget.                          by a stated amount.                     after routing
+
 R2-1   An EVICT crosses the back-invalidate    Serious   An EVICT that matches a pending victim  conflicts run, message
        and gets conflict. The core fetches               is answered done with no action. The    model
        the line again after the entry frees,             LLC keeps one core's requests for one
        and the retried EVICT removes it,                 line in order across retries.
        leaving an untracked E copy.
+
 R2-2   Lowest-way victim choice in a set of    Serious   Round-robin victim when no way is       conflicts run
        private lines evicts the newest line              invalid.
        at every allocation.
+
 R2-3   Port budgets counted from the block's   Serious   Trees put the mean arrival at 450 ps,   clock-arrival check
        own mean arrival hide violations when             and a check of the project's own holds  from the first clock
        the tree settles away from 450 ps.                port-register arrival to 450 ps.        tree (not built yet)
+
 R2-4   Snoop credits returned while the block  Serious   mesh_snp_credit passes unreset          reset_core run,
        is still in its reset pipeline are                registers at least as deep as the       credits from the first
        lost.                                             reset pipeline ahead of the counter.    cycle after reset
+
 R2-5   32 entries with slots reserved at       Serious   40 entries, slots taken on data         evict and credits runs
        allocation give 32 / 87 = 0.37                    arrival, writeback without waiting for
        evictions a cycle against 0.4.                    other acknowledgments, response

@@ -64,44 +64,37 @@ tapped or merged (AND-OR) at each station.
 
 The units are listed below with their place.
 
-================  =====  =====  ==========================  ==============================================
-Unit              Level  Count  Placement                   Function
-================  =====  =====  ==========================  ==============================================
-``sf_front``      top    1      west end of the spine       request input register, SECDED check and
-                                                            correction, format check, eight 4-entry bank
-                                                            queues, scheduler, issue register, request
-                                                            credits, response output register, error
-                                                            capture and counters
-``sf_station``    top    4      spine, one at each column   taps of the request bus, 2-entry snoop skid
-                                of two banks (station       queue of each bank, writeback beat registers,
-                                ``s`` serves banks ``s``    merges of the response, snoop, writeback and
-                                and ``s+4``)                register buses, reset stage of its banks,
-                                                            register-bus stage
-``sf_snp_arb``    top    1      spine centre, north side    round-robin grant of one snoop a cycle over
-                                                            the eight skid queues, mesh snoop credits,
-                                                            slice and bank insertion, output register
-``sf_mrsp``       top    1      spine centre, north side    mesh response input register, broadcast to
-                                                            the banks on one 256-bit spine bus, response
-                                                            credits
-``sf_wb_gather``  top    1      spine centre, south side    writeback grant to one bank at a time, skid
-                                                            buffer at the ``ha_`` port, acceptance pulse
-                                                            to the owning bank
-``sf_csr``        top    1      west end, by the AXI pins   AXI4-Lite slave, AXI-domain registers,
-                                                            ``axi_irq``, toggle handshake to the
-                                                            core-domain register bus
-``sf_rst``        top    1      west end, by the reset      reset pipelines of both clock domains
-                                pins
-``sf_lookup``     bank   8      between the directory       directory access, parity check, 8-way
-                                macros                      compare, victim choice, presence update,
-                                                            response, directory write, directory clear
-``sf_pet``        bank   8      between the directory and   pending-eviction table, line match,
-                                the pins                    acknowledgment masks
-``sf_snpgen``     bank   8      beside ``sf_pet``           one multicast snoop for each new entry
-``sf_dlb``        bank   8      by the dirty-line buffer    dirty-line buffer and its slot allocator
-                                macros, near the data pins
-``sf_wb``         bank   8      beside ``sf_dlb``           writeback of a completed dirty line
-``sf_bank_csr``   bank   8      near the request pins       counters, status, error log, error injection
-================  =====  =====  ==========================  ==============================================
+================  =====  =====  ============================  ========================================================
+Unit              Level  Count  Placement                     Function
+================  =====  =====  ============================  ========================================================
+``sf_front``      top    1      west end of the spine         request input register, SECDED check and correction,
+                                                              format check, eight 4-entry bank queues, scheduler,
+                                                              issue register, request credits, response output
+                                                              register, error counters
+``sf_station``    top    4      spine, one a column of two    request taps, a 2-entry snoop skid queue a bank,
+                                banks                         writeback beat registers, merges of the response, snoop,
+                                                              writeback and register buses, reset and register-bus
+                                                              stages of its banks (station ``s`` serves banks ``s``
+                                                              and ``s+4``)
+``sf_snp_arb``    top    1      spine centre, north           round-robin grant of one snoop a cycle over the skid
+                                                              queues, mesh snoop credits, slice and bank insertion,
+                                                              output register
+``sf_mrsp``       top    1      spine centre, north           mesh response input register, broadcast to the banks on
+                                                              one 256-bit spine bus, response credits
+``sf_wb_gather``  top    1      spine centre, south           writeback grant to one bank at a time, skid buffer at
+                                                              the ``ha_`` port, acceptance pulse to the bank
+``sf_csr``        top    1      west end, by the AXI pins     AXI4-Lite slave, AXI-domain registers, ``axi_irq``,
+                                                              toggle handshake to the core-domain register bus
+``sf_rst``        top    1      west end, by the reset pins   reset pipelines of both clock domains
+``sf_lookup``     bank   8      between the directory macros  directory access and clear, parity check, 8-way compare,
+                                                              victim choice, presence update, response, directory
+                                                              write
+``sf_pet``        bank   8      between directory and pins    pending-eviction table, line match, acknowledgment masks
+``sf_snpgen``     bank   8      beside ``sf_pet``             one multicast snoop for each new entry
+``sf_dlb``        bank   8      by the buffer macros          dirty-line buffer and its slot allocator
+``sf_wb``         bank   8      beside ``sf_dlb``             writeback of a completed dirty line
+``sf_bank_csr``   bank   8      near the request pins         counters, status, error log, error injection
+================  =====  =====  ============================  ========================================================
 
 The floorplan document gives the outlines, the macro placement and the pin
 assignment. The clocking document gives the clock trees and the split of each
@@ -139,9 +132,11 @@ Cycle  Unit                         Work
 With the issue cycle called ``t`` (cycle 1 above), a request reads the
 directory in ``t+2`` and writes it in ``t+5``. The update word is the whole
 128-bit word of the macro that holds the changed way, formed from the read
-data, so the other way in that word is written back unchanged. A request
-that changes no entry does not write, so error injection (``INJECT``) acts
-on the next entry that a request changes.
+data, so the other way in that word is written back unchanged. A read or
+EVICT that hits, an allocation and the handling of a parity error write the
+directory. A LOOKUP, a miss that allocates nothing, a conflict and a
+malformed request write nothing, so error injection (``INJECT``) waits for
+the next request of the first kind.
 
 The read-data cycle is the longest of the bank. The directory macros deliver
 their data 218 ps after the clock in their typical view, 240 ps with the 10%
@@ -450,11 +445,13 @@ landed. A shorter reset could let the far side take such a toggle as a new
 access after the reset.
 
 The mesh snoop credits pass a delay line of unreset registers, at least as
-deep as the reset stages ahead of the snoop credit counter (three at most).
-A credit that the mesh stop returns in the first cycle after its reset then
-reaches the counter after the counter has left reset, and credits that were
-in the line when the reset began drain out while the counter is held. The
-line is shorter than the register access and does not set the length.
+deep as the reset stages ahead of the snoop credit counter. The counter in
+``sf_snp_arb`` is reset through the two registers of ``sf_rst``, so the line
+has two registers. A credit that the mesh stop returns in the first cycle
+after its reset then reaches the counter after the counter has left reset,
+and credits that were in the line when the reset began drain out while the
+counter is held. The line is shorter than the register access and does not
+set the length.
 
 The minimum lengths are derived below.
 
@@ -601,9 +598,11 @@ victim choice        an invalid way, else the      the lowest invalid way, else 
                      lowest way with at most one   the way at a bank round-robin   newest line of a set of
                      sharer, else round-robin      pointer that is not DISABLED    private lines (review row
                                                                                    R2-2)
+
 EVICT, pending line  answered with conflict and    answered done with no action    a retried EVICT could remove a
                      retried                                                       core that fetched the line
                                                                                    again (review row R2-1)
+
 eviction rate        32 entries, a dirty slot      40 entries, a slot taken when   32 entries with reserved slots
                      reserved at allocation,       the first beat arrives,         give 0.37 evictions a cycle
                      conflict when no slot is      response credits held back      (review row R2-5)
@@ -611,18 +610,23 @@ eviction rate        32 entries, a dirty slot      40 entries, a slot taken when
                                                    without waiting for other
                                                    acknowledgments, the two beats
                                                    of a dirty line back to back
+
 state code 3         an error, and a tag parity    one DISABLED way of one set     a way disabled for the whole
                      error disables the way                                        bank would drop the lines of
                                                                                    every other set in that way
+
 dirty data           from the victims that the     from any acknowledgment         an E owner may have written
                      message model finds may be                                    the line, and an LLC downgrade
                      dirty                                                         may be in flight
+
 snoop credits        counted from the end of       delayed through unreset         credits returned during the
                      reset                         registers ahead of the counter  reset pipeline were lost
                                                                                    (review row R2-4)
+
 port clocks          budgets counted from the      a check of the project's own    a tree whose mean is not at
                      mean clock arrival            also holds the port registers'  450 ps hides violations
                                                    clock arrival to 450 ps         (review row R2-3)
+
 scheduler            one queue head a cycle, a     a new request to an empty       with oldest-first issue a
                      new request bypassing an      queue and free bank first,      backlog in one bank holds
                      empty queue, order not        else round-robin over the       later requests past 7 cycles
