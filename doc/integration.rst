@@ -50,13 +50,14 @@ port registers.
 Both resets are synchronous to their clocks and active low. Their minimum
 lengths and the neighbours that share them are listed below.
 
-=============  ==============  ==============  ========================================
-Reset          Clock           Minimum         Shared with
-=============  ==============  ==============  ========================================
-rst_n          clk             16 cycles       tag pipeline, mesh stop and home agent,
-                                               released in the same cycle
-rst_axi_n      axi_clk         8 cycles        the AXI fabric
-=============  ==============  ==============  ========================================
+=============  ===========  ===========  ==============================================
+Reset          Clock        Minimum      Shared with
+=============  ===========  ===========  ==============================================
+``rst_n``      ``clk``      16 cycles    the tag pipeline, the mesh stop and the home
+                                         agent, released in the same cycle
+``rst_axi_n``  ``axi_clk``  8 cycles     the master port of the AXI fabric, so that no
+                                         transfer stays open across it
+=============  ===========  ===========  ==============================================
 
 After ``rst_n`` rises the block clears its directory for 256 cycles and then
 returns four request credits a bank, one a cycle. Flits in flight when the
@@ -137,7 +138,8 @@ fakeregfile_64x64       40       0.5         20.0
 total                   72                   84.0
 ======================  =======  ==========  ==========
 
-The IR-drop limit of 3% a rail is shared as 1.0% for the bank, from its M6
+A bank carries 10.5 mW of macro power (four directory macros and five
+register files). The IR-drop limit of 3% a rail is shared as 1.0% for the bank, from its M6
 pins, and 2.0% for the top, from the bumps. Standard-cell power comes from
 the sign-off power check on the activity of the workload run, which has not
 run yet.

@@ -223,8 +223,8 @@ of the slot rule or the same-set interlock. Every cycle that such a request
 waits is a bank-conflict wait, including the cycles in which its head may
 issue but the round-robin picks another bank. A request that meets no bank
 conflict is answered in cycle 6, with one cycle of margin, and the testbench
-checks that latency exactly. The workload run reports the latency of all
-requests as a spread.
+checks that latency. The workload run reports the latency of all requests as
+a spread.
 
 Note that the bypass priority can hold a queue head back for as long as
 every cycle brings a new request for another idle bank. Random traffic ends
@@ -279,7 +279,8 @@ Use                        Macro                   Count a     Organisation
 directory                  ``fakeram_256x128``     4           single port, one word a set, two ways a word, all
                                                                four read with the same set address
 pending-eviction masks     ``fakeregfile_64x64``   1           one read and one write port, one word an entry,
-                                                               32-bit mask and 14 status bits, upper 18 bits zero
+                                                               acknowledgment mask and status in bits 45:0,
+                                                               upper 18 bits zero
 dirty-line buffer          ``fakeregfile_64x64``   4           one read and one write port, word address
                                                                ``{slot, beat}``, macro ``k`` holds bits
                                                                ``64k+63`` to ``64k`` of each 256-bit beat
@@ -407,11 +408,12 @@ The dirty slots stay at 32 at every value.
 
 The default follows from section 5.3. At 0.4 evictions a cycle a bank needs
 0.4 x 88 = 35.2, so 36 entries with clean victims, and 0.4 x 98 = 39.2, so
-40 entries with dirty ones. With 32 entries the rate would be 0.36. The
-wrapper places the 64x64 register file above 32 entries, so the step from 32
-to 40 costs flops for the line addresses and comparators in the match, and
-no macro area. The upper end of the range bounds the match logic, which must
-settle in the directory-read cycle. The 6-bit entry field of the snoop and
+40 entries with dirty ones. With 32 entries the rate would be 0.36. Above
+32 entries the wrapper places the 64x64 register file, 132 um2 larger than
+the 32x46, and every value up to 48 fits in it. Beyond that step an entry
+costs only its line-address flops and its comparator in the match. The upper
+end of the range bounds the match logic, which must settle in the
+directory-read cycle. The 6-bit entry field of the snoop and
 its response carries every legal value. At 32 entries or fewer its top bit
 is constant zero.
 
