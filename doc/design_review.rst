@@ -101,8 +101,10 @@ R2-2   Lowest-way victim choice in a set of    Serious   Round-robin victim when
        at every allocation.
 
 R2-3   Port budgets counted from the block's   Serious   Trees put the mean arrival at 450 ps,   clock-arrival check
-       own mean arrival hide violations when             and a check of the project's own holds  from the first clock
-       the tree settles away from 450 ps.                port-register arrival to 450 ps.        tree (not built yet)
+       own mean arrival hide violations when             and a check of the project's own holds  and sign-off clocks
+       the tree settles away from 450 ps.                port-register arrival to 450 ps.        check, from the first
+                                                                                                 clock tree (not built
+                                                                                                 yet)
 
 R2-4   Snoop credits returned while the block  Serious   mesh_snp_credit passes unreset          reset_core run,
        is still in its reset pipeline are                registers at least as deep as the       credits from the first

@@ -10,20 +10,20 @@ Glenelg-SF snoop filter: specification
 =========
 
 The snoop filter sits beside one slice of the last-level cache (LLC) and is
-inclusive of the private L2 caches of the chip's 32 cores. For every line
+inclusive of the private L2 caches of the chip's 32 cores. For each line
 whose address belongs to the slice and that any core holds, the filter keeps
 an entry with the line's tag, a presence vector of one bit a core, and a
-state. The LLC tag pipeline sends it a request for every core access that
+state. The LLC tag pipeline sends it a request for each core access that
 changes or needs the presence of a line. The filter answers with the presence vector, so the LLC knows
 which cores to snoop, and updates the entry as the request requires.
 
 A core may only hold a line that the filter tracks. When an allocation finds
 its set full, the filter picks a victim entry and sends a back-invalidate to
-every core in the victim's presence vector, as one multicast snoop on the
+the cores in the victim's presence vector, as one multicast snoop on the
 mesh. It collects the acknowledgments, keeps any dirty data that comes back,
 and writes that data to the home agent. Until the victim's last
 acknowledgment has arrived and its dirty data has been accepted by the home
-agent, every request for the victim's line is answered with conflict, so the
+agent, requests for the victim's line are answered with conflict, so the
 line cannot be fetched again before memory holds its data.
 
 The directory is split into eight banks by ``la[6:4]``. Each bank holds 256
@@ -53,7 +53,7 @@ dirty-line slots           32 a bank    section 5.2
 2. Units
 ========
 
-The block has two levels. The top ``sf_top`` holds its own logic along a
+The block has two levels. The top ``sf_top`` holds the shared logic along a
 horizontal spine and places the bank partition ``sf_bank`` eight times, as
 ``u_bank0`` to ``u_bank3`` in the upper row (west to east) and ``u_bank4`` to
 ``u_bank7`` in the lower row. The front end is at the west end of the spine,
@@ -108,7 +108,7 @@ top-to-bank path between the spine and the bank.
 
 A request on the ``tp_`` port in cycle 0 that finds its bank queue empty and
 its bank free is issued in cycle 1 and answered in cycle 6. The bank sees the
-request in cycle 2 and answers in cycle 5, exactly three cycles later. The
+request in cycle 2 and answers in cycle 5, three cycles later. The
 cycles are given below.
 
 =====  ===========================  ===================================================================
@@ -120,7 +120,7 @@ Cycle  Unit                         Work
                                     it), issue register loaded
 2      spine, ``sf_bank``           request bus with a one-hot valid, bank input register loaded
 3      ``sf_lookup``, ``sf_pet``    set address to the four directory macros, line matched against
-                                    every pending victim, match registered
+                                    all pending victims, match registered
 4      ``sf_lookup``                read data: parity, 8-way compare, hit way, victim, conflict,
                                     allocation, response register loaded, new pending victim
                                     loaded into the match flops
@@ -155,9 +155,9 @@ request and the previous request issued to the same bank.
 ======  ============  =====================================================
 ``d``   Issue         Reason
 ======  ============  =====================================================
-1       never         a later gap of 2 would place two requests 3 apart
+1       no            a later gap of 2 would place two requests 3 apart
 2       another set   one read and one write each two cycles
-3       never         the read would fall on the previous request's write
+3       no            the read would fall on the previous request's write
 4 +     any set       no hazard remains
 ======  ============  =====================================================
 
@@ -167,7 +167,7 @@ The rule prevents collisions. Take two requests of one bank issued in
 or two writes coincide only when ``d = 0``, which one issue a cycle rules
 out, and a write of the second cannot meet a read of the first because it
 comes later. The read of the second meets the write of the first only when
-``t2+2 = t1+5``, that is ``d = 3``. Neighbouring requests are never 3 apart
+``t2+2 = t1+5``, that is ``d = 3``. Neighbouring requests are not 3 apart
 by the rule. Requests that are not neighbours are separated by at least two
 gaps of 2 or more, hence by 4 cycles or more. No pair of a bank's requests is
 therefore 3 cycles apart, and no read meets a write.
@@ -190,7 +190,7 @@ would lengthen the read-data cycle, so it is not built.
 3.3 Pending-victim match
 ------------------------
 
-Every request is matched against the line addresses of all pending victims
+Each request is matched against the line addresses of all pending victims
 of its bank, held in flops, in its directory-read cycle (``t+2``), and the
 match is registered beside the read data. An allocation issued in ``t``
 chooses its victim in ``t+3`` and loads the victim's line into the match
@@ -210,7 +210,7 @@ which the entry is freed gets conflict and is retried, which is safe.
 
 The scheduler issues at most one request a cycle. A request that arrives at
 an empty queue, and whose bank may take it in cycle 1 under section 3.2,
-bypasses the queue and is issued in cycle 1 ahead of every queue head. In all
+bypasses the queue and is issued in cycle 1 ahead of the queue heads. In all
 other cases the request waits in its queue, and each cycle the scheduler
 issues the first head that may issue, in round-robin order from the bank
 after the one issued last.
@@ -219,7 +219,7 @@ A request's latency is six cycles plus the cycles it waits in its queue. The
 latency limit of 7 cycles, barring bank conflicts, is applied with the
 following rule. A request meets a bank conflict when, at its arrival, its
 queue holds an older request, or its bank may not take it in cycle 1 because
-of the slot rule or the same-set interlock. Every cycle that such a request
+of the slot rule or the same-set interlock. Each cycle that such a request
 waits is a bank-conflict wait, including the cycles in which its head may
 issue but the round-robin picks another bank. A request that meets no bank
 conflict is answered in cycle 6, with one cycle of margin, and the testbench
@@ -227,7 +227,7 @@ checks that latency. The workload run reports the latency of all requests as
 a spread.
 
 Note that the bypass priority can hold a queue head back for as long as
-every cycle brings a new request for another idle bank. Random traffic ends
+each cycle brings a new request for another idle bank. Random traffic ends
 such a run within a few cycles, but no bound holds against traffic built to
 sustain it. The workload run reports the longest queue wait.
 
@@ -263,12 +263,12 @@ Even parity makes an all-zero entry a valid I entry, so the directory clear
 after reset writes zeros. The clear takes 256 cycles, one set a cycle in all
 four macros, and then the bank raises ``init_done``. A set that holds
 DISABLED ways has fewer ways in use, and a set whose eight ways are all
-DISABLED has no victim, and answers every allocation with conflict.
+DISABLED has no victim, and answers all allocations with conflict.
 
 4.2 Memories
 ------------
 
-Every macro sits behind a wrapper in ``rtl/common`` (``sf_dir_ram``,
+Each macro sits behind a wrapper in ``rtl/common`` (``sf_dir_ram``,
 ``sf_pet_ram``, ``sf_dlb_ram``). A bank holds nine macros, the block 72. They
 are listed below for the default of 40 pending-eviction entries.
 
@@ -288,13 +288,13 @@ dirty-line buffer          ``fakeregfile_64x64``   4           one read and one 
 
 At 32 entries or fewer, ``sf_pet_ram`` places a ``fakeregfile_32x46``
 instead. The macros have only a typical view (0.7 V, 25 C). Timing uses that
-view at every corner with a 10% derate, so every timing, power and IR figure
-that rests on the macros is an estimate. The behavioural models in
+view at all corners with a 10% derate, so all timing, power and IR figures
+that rest on the macros are estimates. The behavioural models in
 ``macros/`` give an unknown read word after an idle cycle of the directory
 macro, and the register files return the old word when a read and a write
 meet at one address. The design uses no such word. Directory data is taken
 only in the cycle after a read, and the bypass of section 5.1 replaces a
-mask that is read in the cycle of its own write.
+mask that is read in the cycle of its write.
 
 5. Evictions
 ============
@@ -404,17 +404,17 @@ that evict together share that rate. The eviction goal is set for one bank.
 
 ``sf_bank`` has one size parameter, ``PET_ENTRIES``, the number of
 pending-eviction entries. Its default is 40 and the legal range 16 to 48.
-The dirty slots stay at 32 at every value.
+The dirty slots stay at 32 at all values.
 
 The default follows from section 5.3. At 0.4 evictions a cycle a bank needs
 0.4 x 88 = 35.2, so 36 entries with clean victims, and 0.4 x 98 = 39.2, so
 40 entries with dirty ones. With 32 entries the rate would be 0.36. Above
 32 entries the wrapper places the 64x64 register file, 132 um2 larger than
-the 32x46, and every value up to 48 fits in it. Beyond that step an entry
+the 32x46, and all values up to 48 fit in it. Beyond that step an entry
 costs only its line-address flops and its comparator in the match. The upper
 end of the range bounds the match logic, which must settle in the
 directory-read cycle. The 6-bit entry field of the snoop and
-its response carries every legal value. At 32 entries or fewer its top bit
+its response carries all legal values. At 32 entries or fewer its top bit
 is constant zero.
 
 6. Resets
@@ -442,7 +442,7 @@ response toggle captured in ``axi_clk``                            2
 total                                                              12
 =================================================================  ======
 
-A reset must last until every toggle that was in flight when it began has
+A reset must last until the toggles that were in flight when it began have
 landed. A shorter reset could let the far side take such a toggle as a new
 access after the reset.
 
@@ -491,9 +491,9 @@ Chains               Registers    Clock         Ports
 35                   top          ``axi_clk``   ``scan_in[35]``, ``scan_out[35]``
 ===================  ===========  ============  ==========================================
 
-Each bank instance keeps its own chains, so the eight banks are stitched
-alike. The shift time is set by the longest chain, and the flow reports the
-length of every chain.
+The chains of a bank are part of the hardened partition, so the eight banks
+are stitched alike. The shift time is set by the longest chain, and the flow reports the
+length of each chain.
 
 8. Verification plan
 ====================
@@ -505,7 +505,7 @@ The self-checking testbench ``sf_tb`` places the block once and drives it
 through models of the tag pipeline, the mesh stop, the home agent and an
 AXI4-Lite master. The tag-pipeline model keeps the obligations of the LLC
 (credits, retry on conflict, one core's requests for one line in order). The
-mesh-stop model returns every destination core's acknowledgment 80 cycles
+mesh-stop model returns the acknowledgment of each destination core 80 cycles
 after the snoop leaves the block, dirty or clean as its model of the core
 caches says. The testbench is written from the specifications, not from the
 RTL, and reaches no signal inside the block, so the same runs pass on a
@@ -521,18 +521,18 @@ Run                 Content
                     latency spread, activity for power
 ``evict``           evictions of one bank with the 80-cycle round trip,
                     ``FIGURE evictions_per_kcycle`` (goal 400)
-``random`` seed 1   random requests of every opcode, dirty data, random
+``random`` seed 1   random requests of all opcodes, dirty data, random
                     home-agent ready and credit timing
 ``random`` seed 2   the same with another seed
 ``conflicts``       same set back to back, requests for a pending victim until
-                    its writeback is accepted, an EVICT that meets its own
-                    pending victim, victim round-robin in a set of private
+                    its writeback is accepted, an EVICT for a pending victim,
+                    victim round-robin in a set of private
                     lines, acknowledgments every cycle into one bank while it
                     allocates, a writeback and a new request for its line
 ``errors``          single-bit errors in all 72 request bits, double-bit errors,
                     malformed requests, parity injection in each field, mesh
                     protocol errors, counters and interrupts
-``csr``             every register, write strobes, W1C, SLVERR, back-to-back
+``csr``             all registers, write strobes, W1C, SLVERR, back-to-back
                     single reads and writes
 ``reset_core``      ``rst_n`` alone at 16 cycles in mid-traffic, credits returned
                     once, snoop credits from the first cycle after reset, a
@@ -549,8 +549,8 @@ Run                 Content
 -------------------
 
 The reference model is a SystemVerilog package in ``model/``. From the
-inputs alone it predicts every response, snoop, writeback, credit and
-register value. The scoreboards match responses by request ID, in order
+inputs alone it predicts the responses, snoops, writebacks, credits and
+register values. The scoreboards match responses by request ID, in order
 within a bank and in any order between banks, and compare snoops (mask and
 line), writebacks (line, core and data) and registers.
 
@@ -559,11 +559,11 @@ line), writebacks (line, core and data) and registers.
 
 Two Murphi models are checked at the smallest size at which requests meet
 (two cores, one set, a few lines and entries). The message model holds the
-core caches, the LLC with its retries and its own snoops, the filter and the
+core caches, the LLC with its retries and snoops, the filter and the
 mesh, and checks ownership, data, tracking, order and deadlock. The pipeline
 model holds one bank cycle by cycle with the slot rule, the interlock, the
 match, the allocation buffer and the acknowledgment bypass, and checks that
-no read is stale, no victim is missed and every entry is freed. Each model
+no read is stale, no victim is missed and each entry is freed in the end. Each model
 is also run once with a deliberate fault, which it must find. Their results
 and counterexamples are in the protocol model document, and each
 counterexample is a case of the ``conflicts`` run.
@@ -579,10 +579,10 @@ Check                Bar
 coverage             90% of the RTL's lines and branches over all runs
 mutants              26 of 30 mutants over all modules and 14 of 20 in control
                      logic caught, survivors answered with better tests
-gate-level runs      every run on the synthesized and the final netlist, from
+gate-level runs      all runs on the synthesized and the final netlist, from
                      three random start states and from all ones
 four-state run       no control output unknown after reset
-scan shift           a pattern shifted through every chain in the shift mode
+scan shift           a pattern shifted through each chain in the shift mode
 equivalence          the last netlist of the CI flow proved equal to the RTL,
                      with ``scan_en`` held low and the scan outputs removed
 ===================  ============================================================
