@@ -1,0 +1,184 @@
+# ============================================================================
+# Makefile : Glenelg-SF implementation flow and project targets
+# ============================================================================
+
+LEVEL        ?= sf_bank
+BUILD        ?= build
+WORK         ?= $(BUILD)/$(LEVEL)
+FLOW_HOME    ?= /opt/orfs/flow
+
+include flow/asap7.mk
+include flow/$(LEVEL).mk
+include tools/flow.mk
+-include tools/sim.mk
+
+RESULTS_DIR   = $(WORK)
+REPORTS_DIR   = $(WORK)/reports
+LOG_DIR       = $(WORK)/logs
+NUM_CORES     = $(THREADS)
+.EXPORT_ALL_VARIABLES:
+
+.PHONY: all bank top synth floorplan scan pdn place picture abstract \
+        ci-flow ci-eqcheck model clean-level FORCE
+.DELETE_ON_ERROR:
+
+all: bank top
+
+bank:
+	$(MAKE) LEVEL=sf_bank place picture abstract
+
+top:
+	$(MAKE) LEVEL=sf_top place picture
+
+model:
+	$(MAKE) -C model/protocol
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the checksums of a stage's inputs and settings. It is
+# rewritten only when they change, so a stage runs again only then.
+$(WORK)/%.sum: FORCE
+	@mkdir -p $(@D) $(LOG_DIR) $(REPORTS_DIR)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(STAGE_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+FORCE:
+
+# Each stage is keyed on the values of its own section of the level
+# settings, so a placement setting does not start synthesis again.
+LEVEL_SETTINGS = flow/asap7.mk tools/flow.mk
+section_names  = $(shell awk '/^\# -+$$/ && before ~ /^\# -+$$/ {section = substr(last, 3)} \
+                   {before = last; last = $$0} \
+                   section == "$(1)" && /^[A-Z_]+ *[?:]?=/ {print $$1}' flow/$(LEVEL).mk)
+section_values = $(foreach name,$(call section_names,$(1)),$(name)=$($(name)))
+
+# ----------------------------------------------------------------------------
+# 1. Synthesis
+# ----------------------------------------------------------------------------
+synth: $(WORK)/1_synth.v
+
+$(WORK)/1_synth.sum: STAGE_SETTINGS = $(call section_values,Synthesis) SYNTH_EFFORT=$(SYNTH_EFFORT)
+$(WORK)/1_synth.sum: $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(LEVEL_SETTINGS)
+
+$(WORK)/1_synth.v: $(WORK)/1_synth.sum
+	$(call run_synth,$(LOG_DIR)/1_synth)
+	$(call check_log,$(LOG_DIR)/1_synth.log)
+
+# ----------------------------------------------------------------------------
+# 2. Floorplan
+# ----------------------------------------------------------------------------
+floorplan: $(WORK)/2_floorplan.odb
+
+$(WORK)/2_floorplan.sum: STAGE_SETTINGS = $(call section_values,Floorplan)
+$(WORK)/2_floorplan.sum: $(WORK)/1_synth.v flow/floorplan.tcl $(FLOORPLAN_TCL) \
+                         $(IO_PLACEMENT_TCL) $(SDC_FILE) $(BLOCK_VIEWS) $(LEVEL_SETTINGS)
+
+$(WORK)/2_floorplan.odb: $(WORK)/2_floorplan.sum
+	$(call run_pnr,$(LOG_DIR)/2_floorplan,flow/floorplan.tcl)
+	$(call check_log,$(LOG_DIR)/2_floorplan.log)
+
+# ----------------------------------------------------------------------------
+# 3. Scan flop swap
+# ----------------------------------------------------------------------------
+scan: $(WORK)/3_scan.odb
+
+$(WORK)/3_scan.sum: STAGE_SETTINGS = $(call section_values,Scan)
+$(WORK)/3_scan.sum: $(WORK)/2_floorplan.odb flow/scan_swap.tcl $(LEVEL_SETTINGS)
+
+$(WORK)/3_scan.odb: $(WORK)/3_scan.sum
+	$(call run_pnr,$(LOG_DIR)/3_scan,flow/scan_swap.tcl)
+	$(call check_log,$(LOG_DIR)/3_scan.log)
+
+# ----------------------------------------------------------------------------
+# 4. Power grid
+# ----------------------------------------------------------------------------
+pdn: $(WORK)/4_pdn.odb
+
+$(WORK)/4_pdn.sum: STAGE_SETTINGS = $(call section_values,Power grid)
+$(WORK)/4_pdn.sum: $(WORK)/3_scan.odb flow/pdn.tcl $(PDN_TCL) $(LEVEL_SETTINGS)
+
+$(WORK)/4_pdn.odb: $(WORK)/4_pdn.sum
+	$(call run_pnr,$(LOG_DIR)/4_pdn,flow/pdn.tcl)
+	$(call check_log,$(LOG_DIR)/4_pdn.log)
+
+# ----------------------------------------------------------------------------
+# 5. Placement
+# ----------------------------------------------------------------------------
+place: $(WORK)/5_place.odb
+
+$(WORK)/5_place.sum: STAGE_SETTINGS = $(call section_values,Placement) $(call section_values,Scan)
+$(WORK)/5_place.sum: $(WORK)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl \
+                     flow/open.tcl flow/report.tcl $(SDC_FILE) $(BLOCK_VIEWS) $(LEVEL_SETTINGS)
+
+$(WORK)/5_place.odb: $(WORK)/5_place.sum
+	$(call run_pnr,$(LOG_DIR)/5_place,flow/place.tcl)
+	$(call check_log,$(LOG_DIR)/5_place.log)
+
+# ----------------------------------------------------------------------------
+# Picture of the placed level
+# ----------------------------------------------------------------------------
+picture: $(WORK)/5_place.png
+
+$(WORK)/%.png: $(WORK)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* openroad -exit -no_splash \
+	  -threads $(THREADS) -log $(LOG_DIR)/$*_picture.log flow/picture.tcl > /dev/null
+	$(call check_log,$(LOG_DIR)/$*_picture.log)
+
+# ----------------------------------------------------------------------------
+# Bank abstract for the top
+# ----------------------------------------------------------------------------
+# One corner a session, from the func constraints without driving cells.
+abstract: $(WORK)/$(DESIGN_NAME).lef $(WORK)/$(DESIGN_NAME)_ss.lib $(WORK)/$(DESIGN_NAME)_ff.lib
+
+$(WORK)/abstract.sdc: $(SDC_FILE)
+	grep -v set_driving_cell $< > $@
+
+$(WORK)/$(DESIGN_NAME).lef: $(WORK)/5_place.odb flow/abstract.tcl
+	ABSTRACT_VIEW=lef $(call run_pnr,$(LOG_DIR)/6_abstract_lef,flow/abstract.tcl)
+	$(call check_log,$(LOG_DIR)/6_abstract_lef.log)
+
+$(WORK)/$(DESIGN_NAME)_ss.lib: $(WORK)/5_place.odb $(WORK)/abstract.sdc flow/abstract.tcl
+	ABSTRACT_VIEW=ss $(call run_pnr,$(LOG_DIR)/6_abstract_ss,flow/abstract.tcl)
+	$(call check_log,$(LOG_DIR)/6_abstract_ss.log)
+
+$(WORK)/$(DESIGN_NAME)_ff.lib: $(WORK)/5_place.odb $(WORK)/abstract.sdc flow/abstract.tcl
+	ABSTRACT_VIEW=ff $(call run_pnr,$(LOG_DIR)/6_abstract_ff,flow/abstract.tcl)
+	$(call check_log,$(LOG_DIR)/6_abstract_ff.log)
+
+ifneq ($(LEVEL),sf_bank)
+$(BUILD)/sf_bank/sf_bank.lef $(BUILD)/sf_bank/sf_bank_ss.lib $(BUILD)/sf_bank/sf_bank_ff.lib: FORCE
+	+$(MAKE) LEVEL=sf_bank abstract
+endif
+
+# ----------------------------------------------------------------------------
+# CI variant: bank through global placement, then equivalence
+# ----------------------------------------------------------------------------
+ci-flow:
+	$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/ci ci-place
+
+ci-eqcheck:
+	$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/ci ci-equiv
+
+$(WORK)/5_global.sum: STAGE_SETTINGS = $(call section_values,Placement) $(call section_values,Scan)
+$(WORK)/5_global.sum: $(WORK)/4_pdn.odb flow/ci_place.tcl flow/scan_stitch.tcl \
+                      flow/open.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+
+$(WORK)/5_global.odb: $(WORK)/5_global.sum
+	$(call run_pnr,$(LOG_DIR)/5_global,flow/ci_place.tcl)
+	$(call check_log,$(LOG_DIR)/5_global.log)
+	$(call check_sdc_matches,$(LOG_DIR)/5_global.log)
+
+.PHONY: ci-place ci-equiv
+ci-place: $(WORK)/5_global.odb
+
+ci-equiv: $(WORK)/5_global.odb
+	rm -rf $(WORK)/equiv && mkdir -p $(WORK)/equiv/in
+	$(call synth_reference,$(VERILOG_FILES),$(WORK)/equiv/in/reference.v) > $(LOG_DIR)/6_reference.log 2>&1
+	grep -v -E '^ *(TAPCELL|TAP_)' $(WORK)/5_global.v > $(WORK)/equiv/in/netlist.v
+	cp -r $(WORK)/stages $(WORK)/equiv/in/stages
+	EQUIV_DIR=$(WORK)/equiv $(SHELL) tools/equiv_job.sh
+	cd $$(readlink -f $(WORK)/equiv) && $(call run_equiv,job.yaml) > ../logs/6_equiv.log 2>&1
+
+clean-level:
+	rm -rf $(WORK)

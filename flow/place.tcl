@@ -1,0 +1,56 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching, repair, detailed placement
+# ============================================================================
+
+set ::env(OPEN_STAGE) 4_pdn
+source flow/open.tcl
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# The scan enable is held at 0 by case analysis, which keeps the repair from
+# buffering it. The hold is lifted for this step so that the fan-out limit
+# builds its buffer tree.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+estimate_parasitics -placement
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+repair_design
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+repair_tie_fanout -separation 2 [lindex $::env(TIE_CELLS) 0]/[lindex $::env(TIE_CELLS) 1]
+repair_tie_fanout -separation 2 [lindex $::env(TIE_CELLS) 2]/[lindex $::env(TIE_CELLS) 3]
+
+# ----------------------------------------------------------------------------
+# Detailed placement and setup repair
+# ----------------------------------------------------------------------------
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and results
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set ::env(REPORT_STAGE) 5_place
+source flow/report.tcl
+
+write_db $::env(RESULTS_DIR)/5_place.odb
+write_def $::env(RESULTS_DIR)/5_place.def
+write_verilog $::env(RESULTS_DIR)/5_place.v
+write_sdc $::env(RESULTS_DIR)/5_place.sdc

@@ -1,0 +1,65 @@
+# ============================================================================
+# sf_bank.mk : bank partition settings by flow stage
+# ============================================================================
+
+DESIGN_NAME          = sf_bank
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+PET_ENTRIES         ?= 40
+VERILOG_FILES        = rtl/common/sf_pkg.sv \
+                       rtl/common/sf_dir_ram.sv \
+                       rtl/common/sf_dlb_ram.sv \
+                       rtl/common/sf_pet_ram.sv \
+                       $(filter-out rtl/bank/sf_bank.sv,$(sort $(wildcard rtl/bank/*.sv))) \
+                       rtl/bank/sf_bank.sv
+SYNTH_PARAMETERS     = PET_ENTRIES=$(PET_ENTRIES)
+SYNTH_BLACKBOXES     =
+SYNTH_RESETS         = rst_n
+CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS  = 8
+SDC_FILE             = constraints/sf_bank_func.sdc
+SHIFT_SDC_FILE       = constraints/sf_bank_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Utilization counts cells, taps and macros over the core.
+CORE_UTILIZATION     = 54
+CORE_ASPECT_RATIO    = 1.5
+CORE_MARGIN          = 1.08
+FLOORPLAN_TCL        = flow/sf_bank_floorplan.tcl
+IO_PLACEMENT_TCL     = flow/sf_bank_pins.tcl
+MACRO_HALO           = 1.0
+DIR_CHANNEL          = 12.0
+DIR_PAIR_GAP         = 14.0
+DLB_MACROS           = *dlb*
+DLB_CHANNEL          = 6.48
+DLB_PAIR_GAP         = 3.0
+PET_MACRO            = *pet*
+PET_GAP              = 4.0
+PIN_BAND             = 8.0
+MIN_ROUTING_LAYER    = M2
+MAX_ROUTING_LAYER    = M6
+TAP_DISTANCE         = 25
+SHORT_ROW_LENGTH     = 14
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+SCAN_CHAINS          = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] \
+                       clk:scan_in[2]:scan_out[2] clk:scan_in[3]:scan_out[3]
+SCAN_ENABLE          = scan_en
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+PDN_TCL              = flow/sf_bank_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+PLACE_DENSITY        = 0.62
+MAX_FANOUT           = 24
+SETUP_SLACK_MARGIN   = 0

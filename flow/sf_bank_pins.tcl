@@ -1,0 +1,36 @@
+# ============================================================================
+# sf_bank_pins.tcl : bank pins on the spine edge
+# ============================================================================
+
+# Every pin is on the bottom edge, which faces the spine in R0. The data
+# group (mesh response and writeback) takes the east end next to the
+# dirty-line buffer, and the request, response, snoop and register pins the
+# west end.
+set data_pins [get_ports {mrsp_valid mrsp[*] mrsp_data[*] dlb_low wb_*}]
+set control_pins [get_ports {clk rst_n req_valid req[*] rsp_valid rsp_data[*] init_done
+                             snp_valid snp[*] snp_credit csr_* err_* scan_*}]
+
+set die [$block getDieArea]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set data_count [llength $data_pins]
+set control_count [llength $control_pins]
+set split [expr {$die_x1 * $control_count / double($data_count + $control_count)}]
+set corner 2.0
+
+set_io_pin_constraint -pin_names $control_pins \
+  -region [format "bottom:%.3f-%.3f" $corner $split]
+set_io_pin_constraint -pin_names $data_pins \
+  -region [format "bottom:%.3f-%.3f" $split [expr {$die_x1 - $corner}]]
+
+# Bus bits stay together and in order.
+foreach bus {req rsp_data snp csr_wdata csr_rdata mrsp mrsp_data wb_hdr wb_data} {
+  set bits {}
+  set width [llength [get_ports "$bus\[*\]"]]
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits [get_ports "$bus\[$i\]"]
+  }
+  set_io_pin_constraint -group -order -pin_names $bits
+}
+
+place_pins -hor_layers M4 -ver_layers {M3 M5} \
+  -corner_avoidance $corner -min_distance 0.144
