@@ -177,7 +177,7 @@ module sf_bank
   sf_dlb u_dlb (
     .clk           (clk),
     .rst_n         (rst_n),
-    .data_load     (mrsp_valid & mrsp[11]),
+    .data_load     (mrsp_valid),
     .mrsp_data     (mrsp_data),
     .flit_valid    (flit_valid),
     .flit          (flit),

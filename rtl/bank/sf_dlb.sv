@@ -66,18 +66,31 @@ module sf_dlb
     end
   end
 
+  // The lowest free slot is found a cycle ahead from the next free vector,
+  // so the store's write address comes straight from a register.
   logic [DLB_SLOTS-1:0] free;
+  logic [DLB_SLOTS-1:0] free_next;
   logic [DLB_SLOTS-1:0] ready;
-  logic [DLB_SLOTS-1:0] free_pick;
   logic [4:0]           free_slot;
+  logic                 free_any;
   logic                 flit_beat0;
   logic                 flit_beat1;
 
-  assign free_pick  = first_one(free);
-  assign free_slot  = slot_index(free_pick);
   assign flit_beat0 = flit_valid & flit.data & ~flit.beat;
   assign flit_beat1 = flit_valid & flit.data & flit.beat;
-  assign slot_taken = flit_beat0 & (|free);
+  assign slot_taken = flit_beat0 & free_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_any <= 1'b0;
+    end else begin
+      free_any <= |free_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_slot <= slot_index(first_one(free_next));
+  end
 
   // Slot of the beat 0 now being checked by the table
   logic                  check_taken;
@@ -158,19 +171,21 @@ module sf_dlb
   logic [DLB_SLOTS-1:0][ENTRY_BITS-1:0]       slot_entry;
   logic [DLB_SLOTS-1:0][CORE_BITS-1:0]        slot_core;
 
-  assign taken_now     = slot_taken ? free_pick : '0;
+  assign taken_now     = slot_taken ? DLB_SLOTS'(1) << free_slot : '0;
   assign rejected_now  = (check_taken && beat0_reject) ? DLB_SLOTS'(1) << check_slot : '0;
   assign abandoned_now = (open_valid && !pair_commit) ? DLB_SLOTS'(1) << open_slot : '0;
   assign committed_now = (open_valid && pair_commit) ? DLB_SLOTS'(1) << open_slot : '0;
   assign picked_now    = take ? DLB_SLOTS'(1) << pick_slot : '0;
   assign released_now  = release_valid ? DLB_SLOTS'(1) << release_slot : '0;
 
+  assign free_next = (free & ~taken_now) | rejected_now | abandoned_now | released_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free  <= '1;
       ready <= '0;
     end else begin
-      free  <= (free & ~taken_now) | rejected_now | abandoned_now | released_now;
+      free  <= free_next;
       ready <= (ready | committed_now) & ~picked_now;
     end
   end
@@ -185,9 +200,9 @@ module sf_dlb
   end
 
   // Free count and low mark
-  logic [5:0] free_next;
+  logic [5:0] count_next;
 
-  assign free_next = free_count
+  assign count_next = free_count
                    - {5'd0, slot_taken}
                    + {5'd0, |rejected_now}
                    + {5'd0, |abandoned_now}
@@ -198,24 +213,38 @@ module sf_dlb
       free_count <= 6'(DLB_SLOTS);
       dlb_low    <= 1'b0;
     end else begin
-      free_count <= free_next;
-      dlb_low    <= free_next <= 6'(LOW_MARK);
+      free_count <= count_next;
+      dlb_low    <= count_next <= 6'(LOW_MARK);
     end
   end
 
   // ==========================================================================
   // Writeback pick, round robin over ready slots
   // ==========================================================================
+  // The pick is registered. It can name the slot taken in the cycle before,
+  // which is harmless because the next take waits for wb_done.
   logic [4:0]           pick_pointer;
   logic [DLB_SLOTS-1:0] ready_upper;
   logic [DLB_SLOTS-1:0] ready_pick;
+  logic [4:0]           ready_slot;
 
   assign ready_upper = ready & ({DLB_SLOTS{1'b1}} << pick_pointer);
   assign ready_pick  = (|ready_upper) ? first_one(ready_upper) : first_one(ready);
-  assign pick_valid  = |ready;
-  assign pick_slot   = slot_index(ready_pick);
-  assign pick_entry  = slot_entry[pick_slot];
-  assign pick_core   = slot_core[pick_slot];
+  assign ready_slot  = slot_index(ready_pick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= |(ready & ~picked_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_slot  <= ready_slot;
+    pick_entry <= slot_entry[ready_slot];
+    pick_core  <= slot_core[ready_slot];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,7 +257,7 @@ module sf_dlb
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      a_slot_free:  assert (!flit_beat0 || |free);
+      a_slot_free:  assert (!flit_beat0 || free_any);
       a_take_ready: assert (!take || pick_valid);
     end
   end

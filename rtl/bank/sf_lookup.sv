@@ -128,10 +128,9 @@ module sf_lookup
     end
   end
 
+  // Loaded every cycle, because req arrives late in the cycle from the spine
   always_ff @(posedge clk) begin
-    if (req_valid) begin
-      s1_req <= req;
-    end
+    s1_req <= req;
   end
 
   assign match_line = {s1_req.tag, s1_req.set};

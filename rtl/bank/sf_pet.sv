@@ -122,7 +122,14 @@ module sf_pet
     end
   end
 
-  assign wb_line = line[wb_entry];
+  always_comb begin
+    wb_line = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (wb_entry == ENTRY_BITS'(e)) begin
+        wb_line = line[e];
+      end
+    end
+  end
 
   // ==========================================================================
   // Allocation buffer
@@ -167,9 +174,7 @@ module sf_pet
   end
 
   always_ff @(posedge clk) begin
-    if (mrsp_valid) begin
-      flit <= mrsp;
-    end
+    flit <= mrsp;
   end
 
   assign pending = |(valid & armed & entry_decode(flit.entry));
@@ -357,13 +362,18 @@ module sf_pet
     end
   end
 
+  // Entries in use, counted from the registered events
+  logic allocated;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      allocated      <= 1'b0;
       event_eviction <= 1'b0;
       in_use         <= '0;
     end else begin
+      allocated      <= alloc_valid;
       event_eviction <= release_any;
-      in_use         <= in_use + {5'd0, alloc_valid} - {5'd0, release_any};
+      in_use         <= in_use + {5'd0, allocated} - {5'd0, event_eviction};
     end
   end
 

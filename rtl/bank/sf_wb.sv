@@ -101,11 +101,22 @@ module sf_wb
     end
   end
 
-  // Slot and entry release
+  // Slot and entry release, a cycle after wb_done to keep the port off the
+  // slot counter
+  logic done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= wb_done & busy;
+    end
+  end
+
   assign line_entry    = entry;
-  assign release_valid = wb_done & busy;
+  assign release_valid = done;
   assign release_slot  = slot;
-  assign line_done     = wb_done & busy;
+  assign line_done     = done;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
