@@ -57,16 +57,16 @@ module sf_front
   // ------------------------------------------------------------------------
   // SECDED check and correction (cycle 1)
   // ------------------------------------------------------------------------
-  logic [7:0]  check;
+  logic [6:0]  check;
   logic [6:0]  syndrome;
   logic        parity;
   logic        correctable;
   logic        uncorrectable;
   logic [63:0] payload;
 
-  assign check    = secded_check(in_data[63:0]);
-  assign syndrome = check[6:0] ^ in_data[70:64];
-  assign parity   = check[7] ^ (^syndrome) ^ in_data[71];
+  assign check    = 7'(secded_check(in_data[63:0]));
+  assign syndrome = check ^ in_data[70:64];
+  assign parity   = ^in_data;
 
   // Every syndrome up to 71 names one bit of the code, so a single error is
   // told from a double one by its parity and range alone.
@@ -152,7 +152,6 @@ module sf_front
   logic [NUM_BANKS-1:0] queue_grant;
   logic [NUM_BANKS-1:0] grant;
   logic                 bypass;
-  bank_req_t            issue;
   bank_req_t            queue_issue;
   logic [2:0]           grant_index;
 
@@ -162,7 +161,6 @@ module sf_front
   assign queue_grant = candidates & (~candidates + NUM_BANKS'(1));
   assign bypass      = direct != '0;
   assign grant       = bypass ? direct : queue_grant;
-  assign issue       = bypass ? incoming : queue_issue;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_queue
     assign push[b] = arrive[b] & ~direct[b];
@@ -187,8 +185,9 @@ module sf_front
   // ------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      req_valid <= '0;
-      last_bank <= 3'(NUM_BANKS - 1);
+      req_valid    <= '0;
+      issue_bypass <= 1'b0;
+      last_bank    <= 3'(NUM_BANKS - 1);
       for (int b = 0; b < NUM_BANKS; b++) begin
         queue_head[b]  <= '0;
         queue_tail[b]  <= '0;
@@ -196,7 +195,8 @@ module sf_front
         since[b]       <= 3'd4;
       end
     end else begin
-      req_valid <= grant;
+      req_valid    <= grant;
+      issue_bypass <= bypass;
       if (grant != '0) begin
         last_bank <= grant_index;
       end
@@ -217,17 +217,44 @@ module sf_front
     end
   end
 
+  // The free slot at the tail is written for any request that may belong to
+  // the bank, before the check has settled, so that only the pointers wait
+  // for the corrected bank. A single error may move a request between
+  // banks, so every queue takes it while the parity is odd.
+  logic [2:0] raw_bank;
+
+  assign raw_bank = in_data[RQ_LA_LO+6:RQ_LA_LO+4];
+
   always_ff @(posedge clk) begin
-    req <= issue;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (push[b]) begin
+      if (in_valid & (queue_count[b] != 3'(QUEUE_DEPTH)) & ((raw_bank == 3'(b)) | parity)) begin
         queue_entry[b][queue_tail[b]] <= incoming;
-      end
-      if (grant[b]) begin
-        last_set[b] <= issue.set;
       end
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Issue register (end of cycle 1)
+  // ------------------------------------------------------------------------
+  // The new request and the chosen queue head are registered side by side
+  // and selected after the register, which takes the bypass decision off
+  // the 52 data flops. The set of the last issue is read back from the bus
+  // a cycle later, when the slot rule does not yet need it.
+  bank_req_t issue_new;
+  bank_req_t issue_queued;
+  logic      issue_bypass;
+
+  always_ff @(posedge clk) begin
+    issue_new    <= incoming;
+    issue_queued <= queue_issue;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (req_valid[b]) begin
+        last_set[b] <= req.set;
+      end
+    end
+  end
+
+  assign req = issue_bypass ? issue_new : issue_queued;
 
   // ------------------------------------------------------------------------
   // Credit return
@@ -235,10 +262,12 @@ module sf_front
   logic [2:0]           initial_left [NUM_BANKS];
   logic [NUM_BANKS-1:0] initial_send;
 
-  // An initial credit gives way to the credit of an issue in the same cycle,
-  // so that the latter keeps its fixed timing.
+  // An initial credit waits while a request of its bank might issue, so the
+  // credit of an issue keeps its fixed cycle. The test uses the raw bank
+  // field, ahead of the correction, to stay off the scheduler's path.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_initial
-    assign initial_send[b] = init_done[b] & (initial_left[b] != 3'd0) & ~grant[b];
+    assign initial_send[b] = init_done[b] & (initial_left[b] != 3'd0) & ~queued[b]
+                           & ~(in_valid & ((raw_bank == 3'(b)) | parity));
   end
 
   always_ff @(posedge clk) begin
@@ -275,9 +304,27 @@ module sf_front
   // ------------------------------------------------------------------------
   // Error counters and interrupt status
   // ------------------------------------------------------------------------
-  logic [2:0] irq_set;
+  // The events are registered once and counted in the next cycle.
+  logic       seen_corrected;
+  logic       seen_uncorrectable;
+  logic       seen_malformed;
+  logic [7:0] seen_log;
 
-  assign irq_set = {err_proto, err_fatal, in_valid & uncorrectable};
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      seen_corrected     <= 1'b0;
+      seen_uncorrectable <= 1'b0;
+      seen_malformed     <= 1'b0;
+    end else begin
+      seen_corrected     <= in_valid & correctable;
+      seen_uncorrectable <= in_valid & uncorrectable;
+      seen_malformed     <= accept & malformed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_log <= {parity, syndrome};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -287,17 +334,17 @@ module sf_front
       ecc_log           <= '0;
       irq_status        <= '0;
     end else begin
-      if (in_valid & correctable) begin
+      if (seen_corrected) begin
         ecc_corrected <= ecc_corrected + 32'd1;
       end
-      if (in_valid & uncorrectable) begin
+      if (seen_uncorrectable) begin
         ecc_uncorrectable <= ecc_uncorrectable + 32'd1;
-        ecc_log           <= {parity, syndrome};
+        ecc_log           <= seen_log;
       end
-      if (accept & malformed) begin
+      if (seen_malformed) begin
         malformed_count <= malformed_count + 32'd1;
       end
-      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      irq_status <= (irq_status & ~irq_clear) | {err_proto, err_fatal, seen_uncorrectable};
     end
   end
 
@@ -305,7 +352,7 @@ module sf_front
   // Assertions
   // ------------------------------------------------------------------------
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_core_n)
+    assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
                      !(push[b] && queue_count[b] == 3'(QUEUE_DEPTH)));
   end
 
