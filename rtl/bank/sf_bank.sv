@@ -130,7 +130,7 @@ module sf_bank
     .alloc_valid    (alloc_valid),
     .alloc_line     (alloc_line),
     .alloc_mask     (alloc_mask),
-    .snoop_credit   (credit_ok),
+    .credit_ok      (credit_ok),
     .snoop_send     (snoop_send),
     .snoop          (snoop),
     .mrsp_valid     (mrsp_valid),

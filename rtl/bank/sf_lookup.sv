@@ -158,7 +158,7 @@ module sf_lookup
 
     sf_dir_ram u_ram (
       .clk   (clk),
-      .enable(ram_enable[m]),
+      .enable (ram_enable[m]),
       .write (ram_write[m]),
       .addr  (ram_addr),
       .wdata (ram_wdata),

@@ -21,7 +21,7 @@ module sf_pet
   input  logic [NUM_CORES-1:0]  alloc_mask,
 
   // Snoop hand-off
-  input  logic                  snoop_credit,
+  input  logic                  credit_ok,
   output logic                  snoop_send,
   output bank_snp_t             snoop,
 
@@ -294,7 +294,7 @@ module sf_pet
   logic port_claimed;
 
   assign port_claimed = ack_valid & (~ack.data | ack.beat);
-  assign buffer_write = buffer_full & ~port_claimed & snoop_credit;
+  assign buffer_write = buffer_full & ~port_claimed & credit_ok;
   assign ram_write    = mask_write | buffer_write;
   assign ram_waddr    = mask_write ? ack.entry : buffer_entry;
   assign ram_wword    = mask_write ? {dirty_seen | pair_commit, new_mask} : {1'b0, buffer_mask};
