@@ -45,7 +45,7 @@ module sf_bank
   output logic                  err_fatal,
   output logic                  err_proto,
 
-  // Scan, stitched after synthesis
+  // Scan inputs are read only by the chains stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  scan_en,
   input  logic [3:0]            scan_in,
