@@ -54,8 +54,6 @@ module sf_csr
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5346_0100;
-  localparam logic [1:0]  OKAY     = 2'b00;
-  localparam logic [1:0]  SLVERR   = 2'b10;
 
   // ------------------------------------------------------------------------
   // Address map
@@ -107,6 +105,7 @@ module sf_csr
   } phase_t;
 
   phase_t      write_phase;
+  logic        write_error;
   logic        aw_held;
   logic        w_held;
   logic [11:0] aw_addr;
@@ -118,6 +117,7 @@ module sf_csr
   logic        w_take;
 
   phase_t      read_phase;
+  logic        read_error;
   logic [11:0] ar_addr;
   space_t      read_space;
 
@@ -173,7 +173,7 @@ module sf_csr
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
       axi_bvalid  <= 1'b0;
-      axi_bresp   <= OKAY;
+      write_error <= 1'b0;
       aw_held     <= 1'b0;
       w_held      <= 1'b0;
       irq_enable  <= '0;
@@ -191,7 +191,7 @@ module sf_csr
         PHASE_EXEC: begin
           case (write_space)
             SPACE_ID: begin
-              axi_bresp   <= OKAY;
+              write_error <= 1'b0;
               axi_bvalid  <= 1'b1;
               write_phase <= PHASE_RESP;
             end
@@ -199,13 +199,13 @@ module sf_csr
               if (w_strobe) begin
                 irq_enable <= w_data[2:0];
               end
-              axi_bresp   <= OKAY;
+              write_error <= 1'b0;
               axi_bvalid  <= 1'b1;
               write_phase <= PHASE_RESP;
             end
             SPACE_CORE: begin
               if (!core_up) begin
-                axi_bresp   <= SLVERR;
+                write_error <= 1'b1;
                 axi_bvalid  <= 1'b1;
                 write_phase <= PHASE_RESP;
               end else if (launch_write) begin
@@ -213,7 +213,7 @@ module sf_csr
               end
             end
             default: begin
-              axi_bresp   <= SLVERR;
+              write_error <= 1'b1;
               axi_bvalid  <= 1'b1;
               write_phase <= PHASE_RESP;
             end
@@ -221,11 +221,11 @@ module sf_csr
         end
         PHASE_CORE: begin
           if (!core_up) begin
-            axi_bresp   <= SLVERR;
+            write_error <= 1'b1;
             axi_bvalid  <= 1'b1;
             write_phase <= PHASE_RESP;
           end else if (core_answered) begin
-            axi_bresp   <= OKAY;
+            write_error <= 1'b0;
             axi_bvalid  <= 1'b1;
             write_phase <= PHASE_RESP;
           end
@@ -262,7 +262,7 @@ module sf_csr
       read_phase  <= PHASE_COLLECT;
       axi_arready <= 1'b0;
       axi_rvalid  <= 1'b0;
-      axi_rresp   <= OKAY;
+      read_error  <= 1'b0;
       axi_rdata   <= '0;
     end else begin
       case (read_phase)
@@ -276,20 +276,20 @@ module sf_csr
           case (read_space)
             SPACE_ID: begin
               axi_rdata  <= ID_VALUE;
-              axi_rresp  <= OKAY;
+              read_error <= 1'b0;
               axi_rvalid <= 1'b1;
               read_phase <= PHASE_RESP;
             end
             SPACE_ENABLE: begin
               axi_rdata  <= {29'd0, irq_enable};
-              axi_rresp  <= OKAY;
+              read_error <= 1'b0;
               axi_rvalid <= 1'b1;
               read_phase <= PHASE_RESP;
             end
             SPACE_CORE: begin
               if (!core_up) begin
                 axi_rdata  <= '0;
-                axi_rresp  <= SLVERR;
+                read_error <= 1'b1;
                 axi_rvalid <= 1'b1;
                 read_phase <= PHASE_RESP;
               end else if (launch_read) begin
@@ -298,7 +298,7 @@ module sf_csr
             end
             default: begin
               axi_rdata  <= '0;
-              axi_rresp  <= SLVERR;
+              read_error <= 1'b1;
               axi_rvalid <= 1'b1;
               read_phase <= PHASE_RESP;
             end
@@ -307,12 +307,12 @@ module sf_csr
         PHASE_CORE: begin
           if (!core_up) begin
             axi_rdata  <= '0;
-            axi_rresp  <= SLVERR;
+            read_error <= 1'b1;
             axi_rvalid <= 1'b1;
             read_phase <= PHASE_RESP;
           end else if (core_answered) begin
             axi_rdata  <= core_rdata;
-            axi_rresp  <= OKAY;
+            read_error <= 1'b0;
             axi_rvalid <= 1'b1;
             read_phase <= PHASE_RESP;
           end
@@ -333,6 +333,10 @@ module sf_csr
       ar_addr <= axi_araddr;
     end
   end
+
+  // SLVERR is the only error answer, so the low bit of a response is zero
+  assign axi_bresp = {write_error, 1'b0};
+  assign axi_rresp = {read_error, 1'b0};
 
   // ------------------------------------------------------------------------
   // Interrupt

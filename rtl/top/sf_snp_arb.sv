@@ -109,8 +109,11 @@ module sf_snp_arb
   end
 
   always_ff @(posedge clk) begin
-    mesh_snp_data <= {snoop.line, bank, slice_id, snoop.mask, snoop.entry, 2'b01};
+    mesh_snp_data[79:2] <= {snoop.line, bank, slice_id, snoop.mask, snoop.entry};
   end
+
+  // Back-invalidate is the only opcode this block sends
+  assign mesh_snp_data[1:0] = 2'b01;
 
   // ------------------------------------------------------------------------
   // Assertions

@@ -212,12 +212,16 @@ module sf_station
     end
   end
 
+  // The access fields load only for this column's banks, which keeps the
+  // four stages apart in synthesis and quiet on other columns' accesses.
   always_ff @(posedge clk) begin
-    bank_csr_write <= csr_write;
-    bank_csr_addr  <= csr_addr;
-    bank_csr_wdata <= csr_wdata;
-    csr_rdata      <= (bank_csr_rdata[0] & {32{bank_csr_ready[0]}})
-                    | (bank_csr_rdata[1] & {32{bank_csr_ready[1]}});
+    if (csr_valid != 2'b00) begin
+      bank_csr_write <= csr_write;
+      bank_csr_addr  <= csr_addr;
+      bank_csr_wdata <= csr_wdata;
+    end
+    csr_rdata <= (bank_csr_rdata[0] & {32{bank_csr_ready[0]}})
+               | (bank_csr_rdata[1] & {32{bank_csr_ready[1]}});
   end
 
   assign csr_ready_out = csr_ready_in | csr_ready;

@@ -32,20 +32,20 @@ module sf_wb_gather
   // ------------------------------------------------------------------------
   logic         beat_valid;
   bank_wb_t     beat_hdr;
-  logic [47:0]  beat_header;
+  logic [45:0]  beat_header;
   logic [255:0] beat_data;
   logic [2:0]   owner;
 
   assign beat_valid  = wb_valid_west | wb_valid_east;
   assign beat_hdr    = wb_hdr_west | wb_hdr_east;
   assign beat_data   = wb_data_west | wb_data_east;
-  assign beat_header = {2'b00, beat_hdr.beat, beat_hdr.core, beat_hdr.line, owner, slice_id};
+  assign beat_header = {beat_hdr.beat, beat_hdr.core, beat_hdr.line, owner, slice_id};
 
   // ------------------------------------------------------------------------
   // Beat buffer, two entries ahead of the port register
   // ------------------------------------------------------------------------
   logic [1:0]        fifo_count;
-  logic [1:0][47:0]  fifo_hdr;
+  logic [1:0][45:0]  fifo_hdr;
   logic [1:0][255:0] fifo_data;
   logic              port_free;
   logic              fifo_push;
@@ -98,10 +98,13 @@ module sf_wb_gather
   // first beat.
   always_ff @(posedge clk) begin
     if (port_free) begin
-      ha_wb_hdr  <= (fifo_count != 2'd0) ? fifo_hdr[0] : beat_header;
-      ha_wb_data <= (fifo_count != 2'd0) ? fifo_data[0] : beat_data;
+      ha_wb_hdr[45:0] <= (fifo_count != 2'd0) ? fifo_hdr[0] : beat_header;
+      ha_wb_data      <= (fifo_count != 2'd0) ? fifo_data[0] : beat_data;
     end
   end
+
+  // Reserved for partial-line writebacks
+  assign ha_wb_hdr[47:46] = 2'b00;
 
   // ------------------------------------------------------------------------
   // Grant, one line at a time
