@@ -4,7 +4,7 @@
 module sf_bank
   import sf_pkg::*;
 #(
-  parameter int PET_ENTRIES = 40
+  parameter int PET_ENTRIES = 48
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
