@@ -88,11 +88,13 @@ module sf_front
   logic                 accept;
   bank_req_t            incoming;
   logic [NUM_BANKS-1:0] arrive;
+  logic [2:0]           raw_bank;
 
   assign opcode       = payload[RQ_CORE_LO-1:RQ_OP_LO];
   assign line_address = payload[RQ_RSVD_LO-1:RQ_LA_LO];
   assign bank         = line_address[6:4];
   assign accept       = in_valid & ~uncorrectable;
+  assign raw_bank     = in_data[RQ_LA_LO+6:RQ_LA_LO+4];
 
   assign malformed = (opcode[3:2] != 2'd0)
                    | (payload[63:RQ_RSVD_LO] != 4'd0)
@@ -154,6 +156,9 @@ module sf_front
   logic                 bypass;
   bank_req_t            queue_issue;
   logic [2:0]           grant_index;
+  bank_req_t            issue_new;
+  bank_req_t            issue_queued;
+  logic                 issue_bypass;
 
   assign above_last  = ~((NUM_BANKS'(2) << last_bank) - NUM_BANKS'(1));
   assign upper       = waiting & above_last;
@@ -221,10 +226,6 @@ module sf_front
   // the bank, before the check has settled, so that only the pointers wait
   // for the corrected bank. A single error may move a request between
   // banks, so every queue takes it while the parity is odd.
-  logic [2:0] raw_bank;
-
-  assign raw_bank = in_data[RQ_LA_LO+6:RQ_LA_LO+4];
-
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (in_valid & (queue_count[b] != 3'(QUEUE_DEPTH)) & ((raw_bank == 3'(b)) | parity)) begin
@@ -240,10 +241,6 @@ module sf_front
   // and selected after the register, which takes the bypass decision off
   // the 52 data flops. The set of the last issue is read back from the bus
   // a cycle later, when the slot rule does not yet need it.
-  bank_req_t issue_new;
-  bank_req_t issue_queued;
-  logic      issue_bypass;
-
   always_ff @(posedge clk) begin
     issue_new    <= incoming;
     issue_queued <= queue_issue;
