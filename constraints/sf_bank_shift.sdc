@@ -8,6 +8,12 @@ set constraints_dir [file dirname [info script]]
 # ----------------------------------------------------------------------------
 create_clock -name clk -period 10000 [get_ports clk]
 
+# Until the tree is built the clock is ideal. It gets the planned mean
+# insertion, so that registers and port budgets count from the same instant.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency 190 [get_clocks clk]
+}
+
 source $constraints_dir/sf_common.tcl
 
 # ----------------------------------------------------------------------------

@@ -13,6 +13,12 @@ create_clock -name clk -period 1250 [get_ports clk]
 # are timed as ordinary one-cycle paths and carry no exception.
 create_clock -name axi_clk -period 2500 [get_ports axi_clk]
 
+# Until the tree is built the clocks are ideal. They get the planned mean
+# insertion, so that registers and port budgets count from the same instant.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency 450 [get_clocks {clk axi_clk}]
+}
+
 source $constraints_dir/sf_common.tcl
 
 # ----------------------------------------------------------------------------
