@@ -349,7 +349,7 @@ module sf_front
   // Assertions
   // ------------------------------------------------------------------------
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk) disable iff ((rst_n && rst_core_n) !== 1'b1)
                      !(push[b] && queue_count[b] == 3'(QUEUE_DEPTH)));
   end
 

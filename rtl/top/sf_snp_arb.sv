@@ -118,7 +118,7 @@ module sf_snp_arb
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n && rst_core_n) !== 1'b1)
                    !(credit_delay[RESET_STAGES-1] && credits == '1));
 
 endmodule

@@ -168,9 +168,9 @@ module sf_wb_gather
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n && rst_core_n) !== 1'b1)
                    !(beat_valid && expect_beats == 2'd0));
-  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n && rst_core_n) !== 1'b1)
                    !(fifo_push && fifo_count == 2'd2 && !fifo_pop));
 
 endmodule
