@@ -228,21 +228,24 @@ An allocation takes the lowest invalid way of the set. When no way is
 invalid, it takes the way at the bank's round-robin pointer, or the next way
 after it that is not DISABLED, evicts that way's line, and moves the pointer
 to the way after the victim. The pointer is shared by all sets of the bank
-and moves only on such an eviction. The new line is written into the
+and moves only on such an eviction, never on a forced eviction after a
+parity error. The new line is written into the
 victim's way in the same directory write that removes the victim.
 
 4.3 Conflicts
 -------------
 
 A response with ``conflict = 1`` means that the request changed nothing and
-must be retried. Conflict is returned when:
+must be retried. Its ``hit``, ``way`` and ``presence`` fields are zero.
+Conflict is returned when (in this order of precedence):
 
-1. the line matches a pending victim (section 4.5), unless the request is an
+1. the request is malformed (section 3.1);
+2. a directory parity error was found in the set (section 4.7), tag errors
+   first;
+3. the line matches a pending victim (section 4.5), unless the request is an
    EVICT;
-2. an allocation needs a victim and the pending-eviction table has no free
-   entry, or its allocation buffer is occupied;
-3. the request is malformed (section 3.1);
-4. a directory parity error was found in the set (section 4.7).
+4. an allocation needs a victim and the pending-eviction table has no free
+   entry, or its allocation buffer is occupied.
 
 An EVICT whose line matches a pending victim is answered with ``conflict =
 0``, ``hit = 0`` and ``presence = 0`` and changes nothing. The core has
@@ -277,7 +280,7 @@ in the cycle after its arrival.
 4.5 Pending evictions
 ---------------------
 
-Each bank has a pending-eviction table of ``PET_ENTRIES`` entries (40). An
+Each bank has a pending-eviction table of ``PET_ENTRIES`` entries (48). An
 eviction takes a free entry, holding the victim's line address and an
 acknowledgment mask equal to its presence vector. Every later request to
 that line matches the entry, from the request issued two cycles after the
@@ -296,12 +299,17 @@ returns it, whatever state the directory recorded, since an E owner may have
 written the line and an LLC downgrade may be in flight. A dirty slot in the
 bank's dirty-line buffer (32 slots) is taken when the first beat arrives, and
 the writeback is requested once both beats are written, without waiting for
-other acknowledgments of the entry.
+other acknowledgments of the entry. Slots with a line ready are written back
+in round-robin order.
 
 The following are protocol errors: an acknowledgment for an entry that is
-not pending, from a core not in its mask, a second dirty acknowledgment for
-one entry, or a beat-1 flit without its beat 0. Each is counted in the bank's
-``PROTOCOL_ERRORS``, sets ``IRQ_STATUS[2]`` and is otherwise ignored.
+not pending or whose snoop has not left, from a core not in its mask, a
+second dirty acknowledgment for one entry, or a beat-1 flit without its
+beat 0. Each is counted once in the bank's ``PROTOCOL_ERRORS``, sets
+``IRQ_STATUS[2]`` and is otherwise ignored. A dirty pair that fails is
+counted at its beat 0 and its beat 1 is dropped. A beat 0 that is not
+followed by its beat 1 in the next cycle releases its slot and changes
+nothing else.
 
 4.6 Credits
 -----------
@@ -344,15 +352,23 @@ parity, so an all-zero entry is valid and I. Tag parity is checked on S and E
 entries, presence and state parity on every entry. When several ways of a set
 fail, a tag error acts before a presence or state error, and the lowest way
 first. A forced eviction that finds no free pending-eviction entry is tried
-again by the next request to the set.
+again by the next request to the set. ``PARITY_ERRORS`` and ``ERROR_LOG``
+change only when the forced eviction takes place, so a retried fault is
+counted once; an entry with both presence and state errors is logged as a
+presence error. A forced eviction sends its back-invalidate to the line that
+the entry's stored tag names, even for an entry whose state was unreadable.
 
 5. Registers
 ============
 
-The registers are reached over AXI4-Lite with 32-bit words. Writes honour
-``axi_wstrb``. An access to an address that is not listed answers SLVERR.
-Writes to read-only registers are ignored and answer OKAY. Counters are 32
-bits and wrap.
+The registers are reached over AXI4-Lite with 32-bit words. Every writable
+bit lies in byte 0, so a write acts only when ``axi_wstrb[0]`` is high and
+``axi_wstrb[3:1]`` is not read. An access to an address that is not listed,
+or not a multiple of four, answers SLVERR. Writes to read-only registers are
+ignored and answer OKAY. Counters are 32 bits and wrap. The block answers
+only OKAY (00) and SLVERR (10), so ``axi_bresp[0]`` and ``axi_rresp[0]`` are
+always zero. A read and a write that are both pending are carried out one
+after the other.
 
 =========  ======================  ====  ======  =======================================
 Address    Name                    Type  Clock   Description
@@ -363,7 +379,7 @@ Address    Name                    Type  Clock   Description
 0x00C      ``ECC_CORRECTED``       RO    core    requests with one corrected bit
 0x010      ``ECC_UNCORRECTABLE``   RO    core    requests dropped as uncorrectable
 0x014      ``MALFORMED``           RO    core    malformed requests
-0x018      ``ECC_LOG``             RO    core    bits 7:0 the last uncorrectable syndrome and parity
+0x018      ``ECC_LOG``             RO    core    6:0 syndrome and 7 parity of the last uncorrectable request
 0x100      bank 0, word 0          --    core    bank ``b`` word ``r`` at 0x100 + 0x40 b + 4 r
 =========  ======================  ====  ======  =======================================
 
@@ -383,10 +399,14 @@ Word  Name                  Type  Description
 8     ``STATUS``            RO    5:0 entries in use, 11:6 free dirty slots, 12 directory ready
 9     ``ERROR_LOG``         RO    7:0 set, 10:8 way, 12:11 field (1 tag, 2 presence, 3 state)
 10    ``INJECT``            RW    1:0 field to corrupt in the next directory entry written
-                                  (0 none, 1 tag, 2 presence, 3 state); cleared once used
+                                  (0 none, 1 tag, 2 presence, 3 state); cleared once used.
+                                  The first parity bit of that field is inverted. A write in
+                                  the cycle of use wins.
 ====  ====================  ====  ===============================================
 
-``axi_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+``axi_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. An
+error that sets a bit of ``IRQ_STATUS`` in the cycle in which a write clears
+it leaves the bit set.
 Core-domain registers are read and written through a handshake that acts
 exactly once in ``clk`` for each AXI access.
 
@@ -397,9 +417,10 @@ exactly once in ``clk`` for each AXI access.
 end, the banks and the mesh and writeback ports. It must be held low for at
 least 16 ``clk`` cycles. The tag pipeline, the mesh stop and the home agent
 share it and leave reset in the same cycle, and flits in flight are
-discarded. While ``rst_n`` is low no port accepts a transfer: no credit is
-returned, ``tp_rsp_valid``, ``mesh_snp_valid`` and ``ha_wb_valid`` are low,
-and ``mesh_rsp_valid`` and ``tp_req_valid`` are ignored. A core reset alone
+discarded. While ``rst_n`` is low, from the cycle after it falls, no port accepts a
+transfer: no credit is returned, ``tp_rsp_valid``, ``mesh_snp_valid`` and
+``ha_wb_valid`` are low, and ``mesh_rsp_valid`` and ``tp_req_valid`` are
+ignored. The snoop credit counter holds at most 255 credits. A core reset alone
 leaves the AXI domain running. AXI accesses to core-domain registers then
 answer SLVERR, including one that was open when ``rst_n`` fell, until every
 bank is out of reset.
@@ -408,16 +429,19 @@ bank is out of reset.
 must be held low for at least 8 ``axi_clk`` cycles. While it is low the AXI
 slave accepts nothing and ``axi_irq`` is low. An AXI reset alone leaves the
 core running, with its registers and counters as they are. A core-domain
-write that has reached the core before ``rst_axi_n`` fell takes effect; its
-response is lost with the AXI domain.
+access that was launched before ``rst_axi_n`` fell is carried out in the core
+and its response is lost with the AXI domain. No access is launched while
+``rst_axi_n`` is low.
 
 7. Scan
 =======
 
 ``scan_en`` high selects scan shift. The chains are inserted after synthesis:
 chains ``4b`` to ``4b+3`` pass through bank ``b`` and chains 32 to 35 through
-the top's own registers. In the RTL ``scan_out`` is zero and ``scan_in`` is
-unread.
+the top's own registers. In the RTL the top connects ``scan_in[4b+3:4b]``,
+``scan_out[4b+3:4b]`` and ``scan_en`` to bank ``b``, whose ``scan_out`` is
+zero and whose ``scan_in`` is unread until the chains are stitched;
+``scan_out[35:32]`` is zero and ``scan_in[35:32]`` unread likewise.
 
 8. Bank partition ports
 =======================
@@ -437,7 +461,7 @@ Port                Dir   Width  Description
 ``rsp_data``        out   48     response as on ``tp_rsp_data``; zero while ``rsp_valid`` is low
 ``init_done``       out   1      directory cleared after reset
 ``snp_valid``       out   1      snoop to the station's skid queue
-``snp``             out   71     70:38 la[39:7], 37:6 mask, 5:0 entry
+``snp``             out   71     70:38 la[39:7], 37:6 mask, 5:0 entry; zero while ``snp_valid`` is low
 ``snp_credit``      in    1      one skid entry freed; the bank starts with two
 ``mrsp_valid``      in    1      mesh response flit for this bank
 ``mrsp``            in    13     12 beat, 11 data, 10:6 core, 5:0 entry
@@ -446,8 +470,8 @@ Port                Dir   Width  Description
 ``wb_req``          out   1      a dirty line is ready to write back
 ``wb_grant``        in    1      the gather takes this bank's line; one cycle
 ``wb_valid``        out   1      writeback beat; beat 0 and beat 1 follow the grant
-``wb_hdr``          out   39     38 beat, 37:33 core, 32:0 la[39:7]
-``wb_data``         out   256    data beat
+``wb_hdr``          out   39     38 beat, 37:33 core, 32:0 la[39:7]; zero while ``wb_valid`` is low
+``wb_data``         out   256    data beat; zero while ``wb_valid`` is low
 ``wb_done``         in    1      the home agent accepted the second beat of the granted line
 ``csr_valid``       in    1      register access for this bank, one cycle
 ``csr_write``       in    1      write
