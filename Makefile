@@ -18,6 +18,8 @@ LOG_DIR       = $(WORK)/logs
 NUM_CORES     = $(THREADS)
 .EXPORT_ALL_VARIABLES:
 
+.DEFAULT_GOAL := all
+
 .PHONY: all bank top synth floorplan scan pdn place picture abstract \
         ci-flow ci-eqcheck model clean-level FORCE
 .DELETE_ON_ERROR:
@@ -25,10 +27,10 @@ NUM_CORES     = $(THREADS)
 all: bank top
 
 bank:
-	$(MAKE) LEVEL=sf_bank place picture abstract
+	$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank place picture abstract
 
 top:
-	$(MAKE) LEVEL=sf_top place picture
+	$(MAKE) LEVEL=sf_top WORK=$(BUILD)/sf_top place picture
 
 model:
 	$(MAKE) -C model/protocol
@@ -128,27 +130,23 @@ $(WORK)/%.png: $(WORK)/%.odb flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Bank abstract for the top
 # ----------------------------------------------------------------------------
-# One corner a session, from the func constraints without driving cells.
 abstract: $(WORK)/$(DESIGN_NAME).lef $(WORK)/$(DESIGN_NAME)_ss.lib $(WORK)/$(DESIGN_NAME)_ff.lib
-
-$(WORK)/abstract.sdc: $(SDC_FILE)
-	grep -v set_driving_cell $< > $@
 
 $(WORK)/$(DESIGN_NAME).lef: $(WORK)/5_place.odb flow/abstract.tcl
 	ABSTRACT_VIEW=lef $(call run_pnr,$(LOG_DIR)/6_abstract_lef,flow/abstract.tcl)
 	$(call check_log,$(LOG_DIR)/6_abstract_lef.log)
 
-$(WORK)/$(DESIGN_NAME)_ss.lib: $(WORK)/5_place.odb $(WORK)/abstract.sdc flow/abstract.tcl
+$(WORK)/$(DESIGN_NAME)_ss.lib: $(WORK)/5_place.odb flow/abstract.tcl
 	ABSTRACT_VIEW=ss $(call run_pnr,$(LOG_DIR)/6_abstract_ss,flow/abstract.tcl)
 	$(call check_log,$(LOG_DIR)/6_abstract_ss.log)
 
-$(WORK)/$(DESIGN_NAME)_ff.lib: $(WORK)/5_place.odb $(WORK)/abstract.sdc flow/abstract.tcl
+$(WORK)/$(DESIGN_NAME)_ff.lib: $(WORK)/5_place.odb flow/abstract.tcl
 	ABSTRACT_VIEW=ff $(call run_pnr,$(LOG_DIR)/6_abstract_ff,flow/abstract.tcl)
 	$(call check_log,$(LOG_DIR)/6_abstract_ff.log)
 
 ifneq ($(LEVEL),sf_bank)
 $(BUILD)/sf_bank/sf_bank.lef $(BUILD)/sf_bank/sf_bank_ss.lib $(BUILD)/sf_bank/sf_bank_ff.lib: FORCE
-	+$(MAKE) LEVEL=sf_bank abstract
+	+$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank abstract
 endif
 
 # ----------------------------------------------------------------------------
@@ -173,12 +171,7 @@ $(WORK)/5_global.odb: $(WORK)/5_global.sum
 ci-place: $(WORK)/5_global.odb
 
 ci-equiv: $(WORK)/5_global.odb
-	rm -rf $(WORK)/equiv && mkdir -p $(WORK)/equiv/in
-	$(call synth_reference,$(VERILOG_FILES),$(WORK)/equiv/in/reference.v) > $(LOG_DIR)/6_reference.log 2>&1
-	grep -v -E '^ *(TAPCELL|TAP_)' $(WORK)/5_global.v > $(WORK)/equiv/in/netlist.v
-	cp -r $(WORK)/stages $(WORK)/equiv/in/stages
-	EQUIV_DIR=$(WORK)/equiv $(SHELL) tools/equiv_job.sh
-	cd $$(readlink -f $(WORK)/equiv) && $(call run_equiv,job.yaml) > ../logs/6_equiv.log 2>&1
+	$(call equiv_check,$(WORK)/equiv,$(WORK)/5_global_equiv.v,$(abspath $(LOG_DIR))/6_equiv.log)
 
 clean-level:
 	rm -rf $(WORK)

@@ -8,8 +8,14 @@
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEF)] {
   read_lef $lef
 }
+if {[info exists ::env(BLOCK_LEF)]} {
+  read_lef $::env(BLOCK_LEF)
+}
 foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
+}
+if {[info exists ::env(BLOCK_LIB_SS)]} {
+  read_liberty $::env(BLOCK_LIB_SS)
 }
 read_verilog $::env(RESULTS_DIR)/1_synth.v
 link_design $::env(DESIGN_NAME)
@@ -23,7 +29,6 @@ set dbu [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 source $::env(FLOORPLAN_TCL)
 
-source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------

@@ -12,13 +12,10 @@ if {[info exists ::env(BLOCK_LEF)]} {
 }
 read_def $::env(RESULTS_DIR)/$stage.def
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-
-save_image -resolution 0.1 $::env(RESULTS_DIR)/$stage.png
+# Cells, macros and pins only: supply wires and rows would cover them.
+set hidden {Nets/Power Nets/Ground Tracks/Pref Tracks/Non\ Pref}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+save_image {*}$options -width 2400 $::env(RESULTS_DIR)/$stage.png

@@ -21,8 +21,7 @@ proc find_macros {master pattern} {
 }
 
 proc place_block {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [micron $x] [micron $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
@@ -54,7 +53,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps [expr {($height / $row_height) * ($width / $::env(TAP_DISTANCE) + 2)}]
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
-set width [expr {ceil($width / (4 * $site_width)) * 4 * $site_width}]
+set width [expr {ceil($width / (20 * $site_width)) * 20 * $site_width}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 set margin $::env(CORE_MARGIN)
 
@@ -67,6 +66,7 @@ initialize_floorplan \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]] \
   -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
 
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]

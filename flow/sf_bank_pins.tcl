@@ -6,6 +6,11 @@
 # group (mesh response and writeback) takes the east end next to the
 # dirty-line buffer, and the request, response, snoop and register pins the
 # west end.
+#
+# The pins use M5 alone. In the banks mirrored about the vertical axis (MY
+# and R180) the M3 and M5 pins cannot both land on the top's tracks, since
+# twice the M3 offset and twice the M5 offset differ in their remainder, and
+# every layer from M2 up allows right-way wires on its tracks only.
 set data_pins [get_ports {mrsp_valid mrsp[*] mrsp_data[*] dlb_low wb_*}]
 set control_pins [get_ports {clk rst_n req_valid req[*] rsp_valid rsp_data[*] init_done
                              snp_valid snp[*] snp_credit csr_* err_* scan_*}]
@@ -32,5 +37,5 @@ foreach bus {req rsp_data snp csr_wdata csr_rdata mrsp mrsp_data wb_hdr wb_data}
   set_io_pin_constraint -group -order -pin_names $bits
 }
 
-place_pins -hor_layers M4 -ver_layers {M3 M5} \
-  -corner_avoidance $corner -min_distance 0.144
+place_pins -hor_layers M4 -ver_layers M5 \
+  -corner_avoidance $corner -min_distance 0.096
