@@ -35,26 +35,29 @@ if {!$scan_enable_timed} {
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# Request and response, one cycle along the spine
-set spine_inputs  [get_ports {req_valid req wb_grant wb_done}]
-set spine_outputs [get_ports {rsp_valid rsp_data init_done dlb_low wb_req err_fatal err_proto}]
+# Request from the issue register and response to the output register, both
+# at the west end of the spine
+set spine_inputs  [get_ports {req_valid req}]
+set spine_outputs [get_ports {rsp_valid rsp_data}]
 set_input_delay  {*}$core_clock -max 1000 $spine_inputs
 set_input_delay  {*}$core_clock -min 0    $spine_inputs
 set_output_delay {*}$core_clock -max 1000 $spine_outputs
 set_output_delay {*}$core_clock -min 0    $spine_outputs
 
-# Snoop, mesh response, writeback and register buses, staged in the station
-set station_inputs [get_ports {
-    rst_n snp_credit mrsp_valid mrsp mrsp_data csr_valid csr_write csr_addr
-    csr_wdata
+# Buses to the column's station and to the mesh response and writeback units
+# at the spine centre
+set local_inputs [get_ports {
+    rst_n snp_credit mrsp_valid mrsp mrsp_data wb_grant wb_done csr_valid
+    csr_write csr_addr csr_wdata
 }]
-set station_outputs [get_ports {
-    snp_valid snp wb_valid wb_hdr wb_data csr_ready csr_rdata
+set local_outputs [get_ports {
+    init_done snp_valid snp dlb_low wb_req wb_valid wb_hdr wb_data csr_ready
+    csr_rdata err_fatal err_proto
 }]
-set_input_delay  {*}$core_clock -max 625 $station_inputs
-set_input_delay  {*}$core_clock -min 0   $station_inputs
-set_output_delay {*}$core_clock -max 625 $station_outputs
-set_output_delay {*}$core_clock -min 0   $station_outputs
+set_input_delay  {*}$core_clock -max 625 $local_inputs
+set_input_delay  {*}$core_clock -min 0   $local_inputs
+set_output_delay {*}$core_clock -max 625 $local_outputs
+set_output_delay {*}$core_clock -min 0   $local_outputs
 
 # Scan chains
 set_input_delay  {*}$core_clock -max 625 [get_ports scan_in]
