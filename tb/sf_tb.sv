@@ -1,0 +1,1262 @@
+// ============================================================================
+// sf_tb.sv : self-checking testbench of the snoop filter top
+// ============================================================================
+`timescale 1ns / 1ps
+
+module sf_tb;
+
+  import sf_pkg::*;
+  import sf_ref_pkg::*;
+
+  localparam logic [3:0] SLICE  = 4'd11;
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // --------------------------------------------------------------------------
+  // Clocks: axi_clk rises on every second rising edge of clk
+  // --------------------------------------------------------------------------
+  real    period_ns;
+  logic   clk;
+  logic   axi_clk;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    clk     = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk     = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk     = 1'b0;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+  logic         rst_n;
+  logic         rst_axi_n;
+  logic         armed;
+  logic         agent_rst_n;
+  logic         tp_req_valid;
+  logic [71:0]  tp_req_data;
+  logic [7:0]   tp_req_credit;
+  logic         tp_rsp_valid;
+  logic [47:0]  tp_rsp_data;
+  logic         mesh_snp_valid;
+  logic [79:0]  mesh_snp_data;
+  logic         mesh_snp_credit;
+  logic         mesh_rsp_valid;
+  logic [15:0]  mesh_rsp_hdr;
+  logic [255:0] mesh_rsp_data;
+  logic         mesh_rsp_credit;
+  logic         ha_wb_valid;
+  logic [47:0]  ha_wb_hdr;
+  logic [255:0] ha_wb_data;
+  logic         ha_wb_ready;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_irq;
+  logic [35:0]  scan_out;
+
+  assign agent_rst_n = rst_n & armed;
+
+  sf_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .axi_clk         (axi_clk),
+    .rst_axi_n       (rst_axi_n),
+    .slice_id        (SLICE),
+    .tp_req_valid    (tp_req_valid),
+    .tp_req_data     (tp_req_data),
+    .tp_req_credit   (tp_req_credit),
+    .tp_rsp_valid    (tp_rsp_valid),
+    .tp_rsp_data     (tp_rsp_data),
+    .mesh_snp_valid  (mesh_snp_valid),
+    .mesh_snp_data   (mesh_snp_data),
+    .mesh_snp_credit (mesh_snp_credit),
+    .mesh_rsp_valid  (mesh_rsp_valid),
+    .mesh_rsp_hdr    (mesh_rsp_hdr),
+    .mesh_rsp_data   (mesh_rsp_data),
+    .mesh_rsp_credit (mesh_rsp_credit),
+    .ha_wb_valid     (ha_wb_valid),
+    .ha_wb_hdr       (ha_wb_hdr),
+    .ha_wb_data      (ha_wb_data),
+    .ha_wb_ready     (ha_wb_ready),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_irq         (axi_irq),
+    .scan_en         (1'b0),
+    .scan_in         (36'd0),
+    .scan_out        (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Neighbours
+  // --------------------------------------------------------------------------
+  sf_tb_llc u_llc (
+    .clk           (clk),
+    .rst_n         (agent_rst_n),
+    .cycle         (cycle),
+    .slice_id      (SLICE),
+    .tp_req_valid  (tp_req_valid),
+    .tp_req_data   (tp_req_data),
+    .tp_req_credit (tp_req_credit),
+    .tp_rsp_valid  (tp_rsp_valid),
+    .tp_rsp_data   (tp_rsp_data)
+  );
+
+  sf_tb_mesh u_mesh (
+    .clk             (clk),
+    .rst_n           (agent_rst_n),
+    .cycle           (cycle),
+    .mesh_snp_valid  (mesh_snp_valid),
+    .mesh_snp_data   (mesh_snp_data),
+    .mesh_snp_credit (mesh_snp_credit),
+    .mesh_rsp_valid  (mesh_rsp_valid),
+    .mesh_rsp_hdr    (mesh_rsp_hdr),
+    .mesh_rsp_data   (mesh_rsp_data),
+    .mesh_rsp_credit (mesh_rsp_credit)
+  );
+
+  sf_tb_home u_home (
+    .clk         (clk),
+    .rst_n       (agent_rst_n),
+    .cycle       (cycle),
+    .ha_wb_valid (ha_wb_valid),
+    .ha_wb_hdr   (ha_wb_hdr),
+    .ha_wb_data  (ha_wb_data),
+    .ha_wb_ready (ha_wb_ready)
+  );
+
+  sf_tb_axi u_axi (
+    .clk         (clk),
+    .axi_clk     (axi_clk),
+    .rst_axi_n   (rst_axi_n),
+    .cycle       (cycle),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_irq     (axi_irq)
+  );
+
+  // --------------------------------------------------------------------------
+  // Verdict and watchdog
+  // --------------------------------------------------------------------------
+  string  test;
+  int     seed;
+  longint cycle_limit;
+
+  task automatic finish_run();
+    if (reference.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", reference.errors);
+      $error("%0d errors", reference.errors);
+    end
+    $finish;
+  endtask
+
+  always @(negedge clk) begin
+    if (reference != null && reference.errors >= reference.error_limit) begin
+      $display("cycle %0d: stopping after %0d errors", cycle, reference.errors);
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      reference.fail($sformatf("watchdog: test %s still running at cycle %0d", test, cycle));
+      finish_run();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // No transfer while rst_n is low, after its first cycle
+  // --------------------------------------------------------------------------
+  int reset_cycles;
+
+  always @(negedge clk) begin
+    if (!armed || rst_n) begin
+      reset_cycles = 0;
+    end else begin
+      reset_cycles++;
+      if (reset_cycles >= 2 && (tp_rsp_valid !== 1'b0 || mesh_snp_valid !== 1'b0 || ha_wb_valid !== 1'b0
+                                || tp_req_credit !== 8'd0 || mesh_rsp_credit !== 1'b0)) begin
+        reference.fail($sformatf("cycle %0d: an output is active in reset cycle %0d", cycle, reset_cycles));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  task automatic assert_core_reset();
+    @(negedge clk);
+    rst_n <= 1'b0;
+    @(negedge clk);
+    reference.core_reset();
+  endtask
+
+  task automatic release_core_reset();
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic core_reset(int length);
+    assert_core_reset();
+    repeat (length - 1) @(negedge clk);
+    release_core_reset();
+  endtask
+
+  task automatic axi_reset(int length);
+    u_axi.drive_tick();
+    rst_axi_n <= 1'b0;
+    repeat (length) u_axi.drive_tick();
+    reference.axi_reset();
+    rst_axi_n <= 1'b1;
+  endtask
+
+  // Credits back for every bank after the directory clear
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    forever begin
+      bit ready;
+      @(negedge clk);
+      ready = 1'b1;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (u_llc.returned[b] < TP_CREDITS) ready = 1'b0;
+      end
+      if (ready) break;
+      if (cycle - start > 2000) begin
+        reference.fail($sformatf("cycle %0d: tp_ credits not back %0d cycles after reset", cycle, cycle - start));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Everything answered, acknowledged and written back
+  task automatic drain(int limit = 6000);
+    longint start;
+    start = cycle;
+    while (!(u_llc.idle() && u_mesh.idle() && u_home.idle() && reference.pending_victims() == 0)) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        reference.fail($sformatf("cycle %0d: not drained after %0d cycles (requests %0d, victims %0d, mesh idle %0d, home idle %0d)",
+                                 cycle, limit, u_llc.queued(), reference.pending_victims(), u_mesh.idle(),
+                                 u_home.idle()));
+        finish_run();
+      end
+    end
+    repeat (40) @(negedge clk);
+    reference.settle(cycle);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit completed;
+    u_axi.read(address, data, response, completed);
+    if (!completed) begin
+      reference.fail($sformatf("cycle %0d: read of %h cut short", cycle, address));
+    end
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    bit         completed;
+    logic [1:0] response;
+    u_axi.write(address, data, strobe, response, completed);
+    if (!completed) begin
+      reference.fail($sformatf("cycle %0d: write of %h cut short", cycle, address));
+    end else if (response !== OKAY) begin
+      reference.fail($sformatf("cycle %0d: write of %h to %h answered %b", cycle, data, address, response));
+    end
+  endtask
+
+  task automatic check_reg(input logic [11:0] address);
+    span_t      value;
+    bit         mapped;
+    bit         core_domain;
+    logic [31:0] data;
+    logic [1:0] response;
+    value = reference.expect_reg(address, mapped, core_domain);
+    read_reg(address, data, response);
+    if (!mapped) begin
+      if (response !== SLVERR) begin
+        reference.fail($sformatf("cycle %0d: read of unmapped %h answered %b", cycle, address, response));
+      end
+    end else if (response !== OKAY) begin
+      reference.fail($sformatf("cycle %0d: read of %h answered %b", cycle, address, response));
+    end else if (longint'(data) < value.low || longint'(data) > value.high) begin
+      reference.fail($sformatf("cycle %0d: register %h reads %h, expected %h to %h", cycle, address, data,
+                               value.low, value.high));
+    end
+  endtask
+
+  task automatic check_irq();
+    repeat (8) u_axi.drive_tick();
+    if (axi_irq !== reference.irq_expected()) begin
+      reference.fail($sformatf("cycle %0d: axi_irq %b, expected %b (status %b enable %b)", cycle, axi_irq,
+                               reference.irq_expected(), reference.irq_status, reference.irq_enable));
+    end
+  endtask
+
+  task automatic check_all_registers();
+    for (int a = 0; a <= 'h18; a += 4) begin
+      check_reg(12'(a));
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int w = 0; w <= W_INJECT; w++) begin
+        check_reg(bank_reg(b, w));
+      end
+    end
+    check_irq();
+  endtask
+
+  task automatic check_credits_at_rest();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (u_llc.credits[b] != TP_CREDITS - u_llc.lost[b]) begin
+        reference.fail($sformatf("cycle %0d: bank %0d holds %0d tp_ credits at rest, expected %0d", cycle, b,
+                                 u_llc.credits[b], TP_CREDITS - u_llc.lost[b]));
+      end
+    end
+    if (u_mesh.response_credits != MESH_RSP_CREDITS) begin
+      reference.fail($sformatf("cycle %0d: %0d mesh response credits at rest, expected %0d", cycle,
+                               u_mesh.response_credits, MESH_RSP_CREDITS));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed requests
+  // --------------------------------------------------------------------------
+  function automatic logic [39:0] line(int bank, int set, int tag);
+    return make_la(SLICE, bank, set, 25'(tag));
+  endfunction
+
+  function automatic sf_ref_request send(logic [3:0] op, int core, logic [39:0] la);
+    sf_ref_request request;
+    request = u_llc.make(op, core, la);
+    u_llc.push(request);
+    return request;
+  endfunction
+
+  task automatic wait_done(sf_ref_request request, int limit = 4000);
+    longint start;
+    start = cycle;
+    while (!request.done) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        reference.fail($sformatf("cycle %0d: request op %0d la %h not done after %0d cycles", cycle, request.op,
+                                 request.la, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic expect_response(sf_ref_request request, bit hit, int way, logic [31:0] presence, bit conflict);
+    wait_done(request);
+    if (request.response !== {request.id, conflict, presence, 3'(way), hit}) begin
+      reference.fail($sformatf("cycle %0d: request op %0d la %h answered %h, expected hit %0d way %0d presence %h conflict %0d",
+                               cycle, request.op, request.la, request.response, hit, way, presence, conflict));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reports
+  // --------------------------------------------------------------------------
+  task automatic report_latency();
+    longint seen;
+    longint p50;
+    longint p90;
+    longint p99;
+    seen = 0;
+    p50  = -1;
+    p90  = -1;
+    p99  = -1;
+    foreach (u_llc.latency_histogram[i]) begin
+      seen += u_llc.latency_histogram[i];
+      if (p50 < 0 && seen * 100 >= u_llc.latency_count * 50) p50 = i;
+      if (p90 < 0 && seen * 100 >= u_llc.latency_count * 90) p90 = i;
+      if (p99 < 0 && seen * 100 >= u_llc.latency_count * 99) p99 = i;
+    end
+    $display("latency over %0d responses: min %0d  p50 %0d  p90 %0d  p99 %0d  max %0d  mean %0.2f cycles",
+             u_llc.latency_count, u_llc.latency_min, p50, p90, p99, u_llc.latency_max,
+             real'(u_llc.latency_sum) / real'(u_llc.latency_count > 0 ? u_llc.latency_count : 1));
+  endtask
+
+  task automatic report_mix();
+    $display("mix: hits %0d  misses %0d  allocations %0d  evictions %0d  conflicts %0d  dirty lines %0d",
+             reference.stat_hits, reference.stat_misses, reference.stat_allocs, reference.stat_evicts,
+             reference.stat_conflicts, reference.stat_dirty);
+    $display("mesh: snoops %0d  acknowledgments %0d  dirty %0d  credit stalls %0d; home: lines %0d",
+             u_mesh.stat_snoops, u_mesh.stat_acks, u_mesh.stat_dirty_acks, u_mesh.stat_credit_stalls,
+             u_home.lines);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Start: both resets from time zero
+  // --------------------------------------------------------------------------
+  task automatic start_up();
+    rst_n     <= 1'b0;
+    rst_axi_n <= 1'b0;
+    armed     <= 1'b1;
+    repeat (20) @(negedge clk);
+    reference.core_reset();
+    reference.axi_reset();
+    rst_n     <= 1'b1;
+    rst_axi_n <= 1'b1;
+    u_axi.checking = 1'b1;
+    wait_ready();
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Sustained traffic over all banks
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    longint window;
+    start_up();
+    reference.dirty_percent = 30;
+    u_home.ready_percent    = 90;
+    u_llc.set_count         = 24;
+    u_llc.tag_count         = 12;
+    u_llc.traffic           = 1;
+    repeat (1500) @(negedge clk);
+
+    window = 8000;
+    u_llc.clear_statistics();
+    u_llc.window_start = cycle;
+    u_llc.window_end   = cycle + window;
+    repeat (window) @(negedge clk);
+    u_llc.traffic = 0;
+    $display("FIGURE lookups_per_kcycle %0d", u_llc.window_responses * 1000 / window);
+    report_latency();
+    report_mix();
+
+    drain();
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Evictions of one bank over the 80-cycle mesh round trip
+  // --------------------------------------------------------------------------
+  task automatic test_evict();
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    logic [1:0]  response;
+    longint      first_cycle;
+    longint      last_cycle;
+    longint      model_first;
+    start_up();
+    reference.dirty_percent       = 0;
+    reference.stray_dirty_percent = 0;
+    u_llc.evict_bank  = 0;
+    u_llc.bank_enable = 8'h01;
+    u_llc.set_count   = 32;
+    u_llc.retry_min   = 1;
+    u_llc.retry_max   = 4;
+    u_llc.traffic     = 1;
+
+    // The first 256 requests fill the 32 sets; evictions are steady after
+    // the first round trip.
+    repeat (1200) @(negedge clk);
+    read_reg(bank_reg(0, W_EVICTIONS), first_count, response);
+    first_cycle = cycle;
+    model_first = reference.evictions[0];
+    repeat (4000) @(negedge clk);
+    read_reg(bank_reg(0, W_EVICTIONS), last_count, response);
+    last_cycle = cycle;
+    u_llc.traffic = 0;
+    $display("FIGURE evictions_per_kcycle %0d", longint'(last_count - first_count) * 1000 / (last_cycle - first_cycle));
+    $display("evictions completed in the window as counted by the bench: %0d over %0d cycles",
+             reference.evictions[0] - model_first, last_cycle - first_cycle);
+    report_mix();
+
+    drain();
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random traffic of every opcode with random timing
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [2:0]  enable;
+    u_mesh.snoop_buffers    = $urandom_range(8, 2);
+    u_mesh.credit_delay_max = $urandom_range(30, 2);
+    start_up();
+    reference.dirty_percent   = 50;
+    u_llc.set_count           = $urandom_range(24, 6);
+    u_llc.tag_count           = $urandom_range(14, 9);
+    u_llc.core_count          = $urandom_range(32, 4);
+    u_llc.malformed_percent   = 2;
+    u_llc.flip_percent        = 3;
+    u_llc.traffic             = 1;
+    $display("random: %0d sets, %0d tags, %0d cores, %0d snoop buffers", u_llc.set_count, u_llc.tag_count,
+             u_llc.core_count, u_mesh.snoop_buffers);
+
+    for (int phase = 0; phase < 12; phase++) begin
+      u_llc.send_percent   = $urandom_range(100, 40);
+      u_mesh.flit_percent  = $urandom_range(100, 50);
+      u_home.ready_percent = $urandom_range(100, 20);
+      enable = 3'($urandom);
+      write_reg(REG_IRQ_ENABLE, {29'd0, enable});
+      reference.irq_enable = enable;
+      check_reg(REG_IRQ_ENABLE);
+      check_reg(REG_ID);
+      repeat (1000) @(negedge clk);
+    end
+    u_llc.traffic = 0;
+    report_mix();
+
+    drain();
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed hazards on one set or line
+  // --------------------------------------------------------------------------
+  task automatic fill(int bank, int set, int first_tag, int count, int core, logic [3:0] op);
+    sf_ref_request request;
+    for (int i = 0; i < count; i++) begin
+      request = send(op, core, line(bank, set, first_tag + i));
+    end
+    if (request != null) begin
+      wait_done(request);
+    end
+  endtask
+
+  task automatic test_conflicts();
+    sf_ref_request request;
+    sf_ref_request evict;
+    sf_ref_request again;
+    sf_ref_victim  victim;
+    start_up();
+    reference.dirty_percent = 0;
+
+    // Same set back to back
+    for (int i = 0; i < 6; i++) begin
+      request = send(OP_RD_SHARED, i, line(1, 5, 1 + i));
+    end
+    request = send(OP_LOOKUP, 9, line(1, 5, 1));
+    request = send(OP_RD_UNIQUE, 7, line(1, 5, 2));
+    request = send(OP_EVICT, 0, line(1, 5, 1));
+    drain();
+
+    // A pending victim conflicts until its dirty writeback is accepted
+    fill(2, 7, 1, 8, 3, OP_RD_UNIQUE);
+    u_mesh.force_dirty = 1;
+    u_home.hold        = 1'b1;
+    evict = send(OP_RD_UNIQUE, 4, line(2, 7, 9));
+    expect_response(evict, 1'b0, 0, 32'd0, 1'b0);
+    victim = reference.victim_of_line[line(2, 7, 1)];
+    again  = send(OP_RD_SHARED, 5, line(2, 7, 1));
+    repeat (300) @(negedge clk);
+    if (again.done || victim.remaining != 0 || victim.dirty_core != 3) begin
+      reference.fail($sformatf("cycle %0d: dirty victim case not reached (request done %0d, mask %h, dirty core %0d)",
+                               cycle, again.done, victim.remaining, victim.dirty_core));
+    end
+    u_home.hold = 1'b0;
+    wait_done(again);
+    if (!again.conflicted || again.answered <= victim.wb_done_at) begin
+      reference.fail($sformatf("cycle %0d: request for a dirty victim served at %0d, writeback accepted at %0d",
+                               cycle, again.answered, victim.wb_done_at));
+    end
+    drain();
+
+    // An EVICT meets a pending victim of its own line
+    fill(3, 9, 1, 8, 6, OP_RD_UNIQUE);
+    evict = send(OP_RD_UNIQUE, 7, line(3, 9, 9));
+    wait_done(evict);
+    request = send(OP_EVICT, 6, line(3, 9, 1));
+    expect_response(request, 1'b0, 0, 32'd0, 1'b0);
+    drain();
+    request = send(OP_RD_SHARED, 6, line(3, 9, 1));
+    request = send(OP_EVICT, 6, line(3, 9, 1));
+    request = send(OP_RD_SHARED, 6, line(3, 9, 1));
+    request = send(OP_LOOKUP, 8, line(3, 9, 1));
+    drain();
+
+    // Round robin over a set of private lines
+    for (int i = 0; i < 8; i++) begin
+      request = send(OP_RD_UNIQUE, 1 + i, line(4, 11, 1 + i));
+    end
+    wait_done(request);
+    for (int i = 0; i < 12; i++) begin
+      request = send(OP_RD_UNIQUE, 10 + i, line(4, 11, 9 + i));
+      expect_response(request, 1'b0, i % 8, 32'd0, 1'b0);
+    end
+    drain();
+
+    // Acknowledgments every cycle into one bank while it allocates. The
+    // pointer is shared by the bank's sets, so the shared line of set 20+i
+    // is placed in way i, where the i-th eviction lands.
+    for (int i = 0; i < 8; i++) begin
+      fill(5, 20 + i, 100, i, 20, OP_RD_UNIQUE);
+      fill(5, 20 + i, 1, 1, 0, OP_RD_SHARED);
+      for (int c = 1; c < 16; c++) begin
+        request = send(OP_RD_SHARED, c, line(5, 20 + i, 1));
+      end
+      if (i < 7) begin
+        fill(5, 20 + i, 200, 7 - i, 20, OP_RD_UNIQUE);
+      end
+    end
+    for (int s = 30; s < 38; s++) begin
+      fill(5, s, 1, 8, 21, OP_RD_UNIQUE);
+    end
+    drain();
+    for (int i = 0; i < 8; i++) begin
+      request = send(OP_RD_UNIQUE, 22, line(5, 20 + i, 300));
+    end
+    wait_done(request);
+    repeat (70) @(negedge clk);
+    for (int i = 0; i < 24; i++) begin
+      request = send(OP_RD_UNIQUE, 23, line(5, 30 + i % 8, 400 + i));
+    end
+    drain();
+
+    // A core's EVICT and another core's read of the same line
+    request = send(OP_RD_UNIQUE, 2, line(6, 13, 1));
+    wait_done(request);
+    request = send(OP_EVICT, 2, line(6, 13, 1));
+    request = send(OP_RD_SHARED, 9, line(6, 13, 1));
+    request = send(OP_RD_SHARED, 2, line(6, 13, 1));
+    request = send(OP_RD_UNIQUE, 9, line(6, 13, 1));
+    drain();
+
+    report_mix();
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Request, directory and mesh errors
+  // --------------------------------------------------------------------------
+  task automatic write_inject(int bank, logic [1:0] field);
+    write_reg(bank_reg(bank, W_INJECT), {30'd0, field});
+    reference.inject[bank]       = field;
+    reference.inject_armed[bank] = field != 0;
+  endtask
+
+  task automatic write_irq_status(logic [2:0] clear, logic [3:0] strobe = 4'hF);
+    write_reg(REG_IRQ_STATUS, {29'd0, clear}, strobe);
+    if (strobe[0]) begin
+      reference.irq_status = reference.irq_status & ~clear;
+    end
+  endtask
+
+  task automatic parity_case(int bank, int set, logic [1:0] field);
+    sf_ref_request request;
+    write_inject(bank, field);
+    check_reg(bank_reg(bank, W_INJECT));
+    request = send(OP_RD_SHARED, 4, line(bank, set, 1));
+    expect_response(request, 1'b0, 0, 32'd0, 1'b0);
+    repeat (10) @(negedge clk);
+    check_reg(bank_reg(bank, W_INJECT));
+    request = send(OP_LOOKUP, 5, line(bank, set, 1));
+    request.retry = 1'b0;
+    wait_done(request);
+    if (!request.conflicted) begin
+      reference.fail($sformatf("cycle %0d: injected fault %0d in bank %0d set %0d gave no conflict", cycle, field,
+                               bank, set));
+    end
+    request = send(OP_RD_SHARED, 4, line(bank, set, 1));
+    expect_response(request, 1'b0, field == FIELD_TAG ? 1 : 0, 32'd0, 1'b0);
+    drain();
+    check_reg(bank_reg(bank, W_ERROR_LOG));
+    check_reg(bank_reg(bank, W_PARITY));
+    check_reg(bank_reg(bank, W_TAG));
+  endtask
+
+  task automatic test_errors();
+    sf_ref_request request;
+    int            first;
+    int            second;
+    int            third;
+    logic [6:0]    syndrome;
+    start_up();
+    reference.dirty_percent = 0;
+
+    // One flipped bit in each of the 72 positions
+    for (int i = 0; i < 72; i++) begin
+      request = u_llc.make(i % 2 ? OP_RD_SHARED : OP_LOOKUP, i % 32, line(i % 8, 40 + i / 8, 1 + i));
+      request.flip[i] = 1'b1;
+      u_llc.push(request);
+    end
+    drain();
+    check_reg(REG_ECC_CORR);
+
+    // Two flipped bits, and three whose syndrome names no bit
+    for (int b = 0; b < 4; b++) begin
+      request = u_llc.make(OP_RD_SHARED, b, line(b, 50, 1));
+      first  = $urandom_range(71);
+      second = (first + $urandom_range(70, 1)) % 72;
+      request.flip[first]  = 1'b1;
+      request.flip[second] = 1'b1;
+      request.retry = 1'b0;
+      u_llc.push(request);
+    end
+    for (first = 0; first < 64; first++) begin
+      for (second = first + 1; second < 64; second++) begin
+        for (third = second + 1; third < 64; third++) begin
+          syndrome = secded_code(first) ^ secded_code(second) ^ secded_code(third);
+          if (syndrome >= 72) break;
+        end
+        if (syndrome >= 72) break;
+      end
+      if (syndrome >= 72) break;
+    end
+    request = u_llc.make(OP_LOOKUP, 9, line(4, 50, 1));
+    request.flip[first]  = 1'b1;
+    request.flip[second] = 1'b1;
+    request.flip[third]  = 1'b1;
+    request.retry = 1'b0;
+    u_llc.push(request);
+    drain();
+    check_reg(REG_ECC_UNCORR);
+    check_reg(REG_ECC_LOG);
+    check_reg(REG_IRQ_STATUS);
+
+    // Malformed: reserved opcodes, reserved bits, another slice
+    for (int op = 4; op < 16; op += 3) begin
+      request = u_llc.make(4'(op), 1, line(op % 8, 51, 1));
+      request.retry = 1'b0;
+      u_llc.push(request);
+    end
+    for (int i = 0; i < 4; i++) begin
+      request = u_llc.make(OP_RD_SHARED, 2, line(i, 51, 2));
+      request.rsvd  = 4'(1 << i);
+      request.retry = 1'b0;
+      u_llc.push(request);
+    end
+    request = u_llc.make(OP_RD_UNIQUE, 3, line(5, 51, 3));
+    request.la[3:0] = SLICE ^ 4'h4;
+    request.retry   = 1'b0;
+    u_llc.push(request);
+    drain();
+    check_reg(REG_MALFORMED);
+
+    // Directory parity, one field at a time
+    parity_case(5, 60, FIELD_TAG);
+    parity_case(6, 60, FIELD_PRESENCE);
+    parity_case(7, 60, FIELD_STATE);
+
+    // Mesh protocol errors
+    u_mesh.add_stray(2, 63, 0, 2);
+    u_mesh.add_stray(3, 5, 1, 2);
+    u_mesh.injections.push_back(1);
+    u_mesh.injections.push_back(2);
+    u_mesh.injections.push_back(3);
+    fill(1, 80, 1, 8, 7, OP_RD_UNIQUE);
+    for (int i = 0; i < 8; i++) begin
+      request = send(OP_RD_SHARED, 1, line(1, 81, 1 + i));
+      request = send(OP_RD_SHARED, 2, line(1, 81, 1 + i));
+    end
+    request = send(OP_RD_UNIQUE, 8, line(1, 80, 9));
+    request = send(OP_RD_UNIQUE, 8, line(1, 80, 10));
+    wait_done(request);
+    request = send(OP_RD_UNIQUE, 8, line(1, 81, 9));
+    drain();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      check_reg(bank_reg(b, W_PROTOCOL));
+    end
+
+    // Interrupt enables and write-one-to-clear
+    check_reg(REG_IRQ_STATUS);
+    for (int e = 0; e < 8; e++) begin
+      write_reg(REG_IRQ_ENABLE, e);
+      reference.irq_enable = 3'(e);
+      check_irq();
+    end
+    write_irq_status(3'b111, 4'hE);
+    check_reg(REG_IRQ_STATUS);
+    for (int i = 0; i < 3; i++) begin
+      write_irq_status(3'(1 << i));
+      check_reg(REG_IRQ_STATUS);
+      check_irq();
+    end
+
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+  task automatic write_expect(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] expected);
+    bit         completed;
+    logic [1:0] response;
+    u_axi.write(address, data, strobe, response, completed);
+    if (!completed || response !== expected) begin
+      reference.fail($sformatf("cycle %0d: write of %h to %h answered %b, expected %b", cycle, data, address,
+                               response, expected));
+    end
+  endtask
+
+  task automatic test_csr();
+    sf_ref_request request;
+    logic [11:0]   unmapped [$];
+    start_up();
+    check_all_registers();
+
+    // Read-only registers ignore writes
+    write_reg(REG_ID, 32'hFFFF_FFFF);
+    write_reg(REG_ECC_CORR, 32'hFFFF_FFFF);
+    write_reg(REG_ECC_LOG, 32'hFFFF_FFFF);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int w = 0; w < W_INJECT; w++) begin
+        write_reg(bank_reg(b, w), 32'hFFFF_FFFF);
+      end
+    end
+    check_all_registers();
+
+    // IRQ_ENABLE with byte strobes
+    write_reg(REG_IRQ_ENABLE, 32'h7, 4'hF);
+    reference.irq_enable = 3'h7;
+    check_reg(REG_IRQ_ENABLE);
+    write_reg(REG_IRQ_ENABLE, 32'h0, 4'hE);
+    check_reg(REG_IRQ_ENABLE);
+    write_reg(REG_IRQ_ENABLE, 32'h2, 4'h1);
+    reference.irq_enable = 3'h2;
+    check_reg(REG_IRQ_ENABLE);
+    write_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFD, 4'hF);
+    reference.irq_enable = 3'h5;
+    check_reg(REG_IRQ_ENABLE);
+
+    // INJECT of every bank, back to back, then read back to back
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      write_inject(b, 2'(b % 4));
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      check_reg(bank_reg(b, W_INJECT));
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      write_reg(bank_reg(b, W_INJECT), 32'h3, 4'hE);
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      check_reg(bank_reg(b, W_INJECT));
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      write_inject(b, 2'd0);
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      check_reg(bank_reg(b, W_INJECT));
+    end
+
+    // IRQ_STATUS bits 0 and 2 from a dropped request and a stray acknowledgment
+    request = u_llc.make(OP_LOOKUP, 1, line(3, 9, 1));
+    request.flip[3]  = 1'b1;
+    request.flip[40] = 1'b1;
+    request.retry    = 1'b0;
+    u_llc.push(request);
+    u_mesh.add_stray(6, 50, 4, 2);
+    drain();
+    check_reg(REG_IRQ_STATUS);
+    check_irq();
+    write_irq_status(3'b101, 4'h0);
+    check_reg(REG_IRQ_STATUS);
+    write_irq_status(3'b100);
+    check_reg(REG_IRQ_STATUS);
+    check_irq();
+    write_irq_status(3'b001);
+    check_reg(REG_IRQ_STATUS);
+    check_irq();
+
+    // Addresses that are not listed
+    unmapped = {12'h01C, 12'h020, 12'h0FC, 12'h12C, 12'h13C, 12'h16C, 12'h2EC, 12'h2FC, 12'h300, 12'h7FC,
+                12'hFFC};
+    foreach (unmapped[i]) begin
+      check_reg(unmapped[i]);
+      write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+
+    // Counters after some traffic, read back to back
+    for (int i = 0; i < 40; i++) begin
+      request = send(i % 4 == 3 ? OP_EVICT : 4'(i % 3), i % 32, line(i % 8, 9 + i % 3, 1 + i % 5));
+    end
+    drain();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random inputs before the first reset
+  // --------------------------------------------------------------------------
+  task automatic random_start(int cycles);
+    armed                 <= 1'b0;
+    rst_n                 <= 1'b1;
+    rst_axi_n             <= 1'b1;
+    u_llc.junk_in_reset   = 1'b1;
+    u_mesh.junk_in_reset  = 1'b1;
+    u_home.junk_in_reset  = 1'b1;
+    u_axi.junk            = 1'b1;
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic end_junk();
+    u_llc.junk_in_reset  = 1'b0;
+    u_mesh.junk_in_reset = 1'b0;
+    u_home.junk_in_reset = 1'b0;
+    u_axi.junk           = 1'b0;
+    u_axi.quiet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone
+  // --------------------------------------------------------------------------
+  task automatic core_access_in_reset(bit write, int offset);
+    bit          completed;
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      reset_at;
+    longint      expected;
+    sf_ref_request request;
+    for (int i = 0; i < 3; i++) begin
+      request = send(OP_LOOKUP, i, line(5, 90, 1 + i));
+    end
+    drain(2000);
+    expected = reference.lookups[5];
+    reset_at = -1;
+    fork
+      begin
+        if (write) begin
+          u_axi.write(bank_reg(5, W_INJECT), 32'h2, 4'hF, response, completed);
+        end else begin
+          u_axi.read(bank_reg(5, W_LOOKUPS), data, response, completed);
+        end
+      end
+      begin
+        repeat (offset) @(negedge clk);
+        reset_at = cycle + 1;
+        assert_core_reset();
+      end
+    join
+    if (!completed) begin
+      reference.fail($sformatf("cycle %0d: access open at core reset was never answered", cycle));
+    end else if (u_axi.finished_at > reset_at + 2 && response !== SLVERR) begin
+      reference.fail($sformatf("cycle %0d: %s answered %b at cycle %0d after rst_n fell at %0d, expected SLVERR",
+                               cycle, write ? "write" : "read", response, u_axi.finished_at, reset_at));
+    end else if (response === OKAY && !write && longint'(data) != expected) begin
+      reference.fail($sformatf("cycle %0d: read across core reset returned %0d, expected %0d", cycle, data,
+                               expected));
+    end else if (response !== OKAY && response !== SLVERR) begin
+      reference.fail($sformatf("cycle %0d: access across core reset answered %b", cycle, response));
+    end
+    while (cycle < reset_at + 16) @(negedge clk);
+    release_core_reset();
+    wait_ready();
+  endtask
+
+  task automatic test_reset_core();
+    sf_ref_request request;
+    sf_ref_request early;
+    longint        start;
+    logic [31:0]   data;
+    logic [1:0]    response;
+
+    // rst_n alone from a random state, then the AXI reset
+    random_start(30);
+    @(negedge clk);
+    armed <= 1'b1;
+    rst_n <= 1'b0;
+    end_junk();
+    repeat (16) @(negedge clk);
+    reference.core_reset();
+    rst_n <= 1'b1;
+    axi_reset(8);
+    u_axi.checking = 1'b1;
+    wait_ready();
+    check_all_registers();
+
+    // Mid-traffic: a lookup in flight, snoops out, a writeback half sent
+    reference.dirty_percent = 80;
+    u_home.hold_after_beat0 = 1'b1;
+    u_llc.set_count = 8;
+    u_llc.traffic   = 1;
+    start = cycle;
+    while (!(u_home.half_sent && u_mesh.ack_due.size() > 0 && u_llc.outstanding.size() > 0)) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        reference.fail("mid-traffic reset case not reached");
+        finish_run();
+      end
+    end
+    $display("cycle %0d: core reset with %0d requests, %0d acknowledgments due, a writeback half sent", cycle,
+             u_llc.outstanding.size(), u_mesh.ack_due.size());
+    u_llc.junk_in_reset  = 1'b1;
+    u_mesh.junk_in_reset = 1'b1;
+    assert_core_reset();
+    u_llc.traffic = 0;
+    u_home.hold_after_beat0 = 1'b0;
+    u_mesh.snoop_buffers      = 4;
+    u_mesh.hold_snoop_credits = 1'b1;
+    early = send(OP_RD_UNIQUE, 3, line(1, 3, 1));
+    repeat (14) @(negedge clk);
+    u_llc.junk_in_reset  = 1'b0;
+    u_mesh.junk_in_reset = 1'b0;
+    @(negedge clk);
+    release_core_reset();
+    wait_ready();
+
+    // The first request leaves in the cycle after its bank's first credit
+    wait_done(early);
+    if (early.first_sent != u_llc.first_credit[1] + 1) begin
+      reference.fail($sformatf("cycle %0d: first request sent at %0d, first credit at %0d", cycle, early.first_sent,
+                               u_llc.first_credit[1]));
+    end
+
+    // Four snoop credits, none lost: six evictions, exactly four snoops
+    fill(1, 3, 2, 7, 3, OP_RD_UNIQUE);
+    for (int i = 0; i < 6; i++) begin
+      request = send(OP_RD_UNIQUE, 4, line(1, 3, 20 + i));
+    end
+    repeat (300) @(negedge clk);
+    if (u_mesh.snoops_taken != 4) begin
+      reference.fail($sformatf("cycle %0d: %0d snoops sent on 4 credits returned after reset", cycle,
+                               u_mesh.snoops_taken));
+    end
+    u_mesh.hold_snoop_credits = 1'b0;
+    u_mesh.release_held_credits();
+    drain();
+    check_credits_at_rest();
+    if (u_mesh.response_credits_total != MESH_RSP_CREDITS + u_mesh.flits_sent) begin
+      reference.fail($sformatf("cycle %0d: %0d mesh response credits for %0d flits", cycle,
+                               u_mesh.response_credits_total, u_mesh.flits_sent));
+    end
+    check_all_registers();
+
+    // A register access open when rst_n falls, in each cycle of it
+    for (int offset = 0; offset < 14; offset++) begin
+      core_access_in_reset(1'b0, offset);
+      core_access_in_reset(1'b1, offset);
+    end
+
+    // Register access while the core is held in reset
+    assert_core_reset();
+    read_reg(bank_reg(2, W_LOOKUPS), data, response);
+    if (response !== SLVERR) begin
+      reference.fail($sformatf("cycle %0d: core register read in reset answered %b", cycle, response));
+    end
+    check_reg(REG_ID);
+    repeat (4) @(negedge clk);
+    release_core_reset();
+    wait_ready();
+
+    // Normal traffic after all that
+    u_llc.set_count = 16;
+    u_llc.traffic   = 1;
+    repeat (3000) @(negedge clk);
+    u_llc.traffic = 0;
+    drain();
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI reset alone
+  // --------------------------------------------------------------------------
+  task automatic axi_access_in_reset(bit write, int offset);
+    bit          completed;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          bank;
+    logic [1:0]  old_value;
+    logic [1:0]  value;
+    span_t       span;
+    bit          mapped;
+    bit          core_domain;
+    bank   = offset % NUM_BANKS;
+    old_value = reference.inject[bank];
+    value  = old_value + 2'd1;
+    fork
+      begin
+        if (write) begin
+          u_axi.write(bank_reg(bank, W_INJECT), {30'd0, value}, 4'hF, response, completed);
+        end else begin
+          u_axi.read(bank_reg(bank, W_LOOKUPS), data, response, completed);
+        end
+      end
+      begin
+        repeat (offset) u_axi.drive_tick();
+        axi_reset(8);
+      end
+    join
+
+    // First access right after the reset, then every word the access could touch
+    read_reg(bank_reg((bank + 3) % NUM_BANKS, W_LOOKUPS), data, response);
+    span = reference.expect_reg(bank_reg((bank + 3) % NUM_BANKS, W_LOOKUPS), mapped, core_domain);
+    if (response !== OKAY || longint'(data) != span.low) begin
+      reference.fail($sformatf("cycle %0d: first read after the AXI reset returned %h (%b), expected %h", cycle,
+                               data, response, span.low));
+    end
+    if (write) begin
+      read_reg(bank_reg(bank, W_INJECT), data, response);
+      if (response !== OKAY || (data !== {30'd0, old_value} && data !== {30'd0, value})) begin
+        reference.fail($sformatf("cycle %0d: INJECT of bank %0d reads %h after a cut write of %0d over %0d",
+                                 cycle, bank, data, value, old_value));
+      end
+      reference.inject[bank] = data[1:0];
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      check_reg(bank_reg(b, W_INJECT));
+      check_reg(bank_reg(b, W_LOOKUPS));
+    end
+    check_reg(REG_IRQ_ENABLE);
+  endtask
+
+  task automatic test_reset_axi();
+    sf_ref_request request;
+
+    // rst_axi_n alone from a random state, then the core reset
+    random_start(30);
+    u_axi.drive_tick();
+    armed     <= 1'b1;
+    rst_axi_n <= 1'b0;
+    end_junk();
+    repeat (8) u_axi.drive_tick();
+    reference.axi_reset();
+    rst_axi_n <= 1'b1;
+    u_axi.checking = 1'b1;
+    check_reg(REG_ID);
+    check_reg(REG_IRQ_ENABLE);
+    core_reset(16);
+    wait_ready();
+    check_all_registers();
+
+    // Distinct values in every bank
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i <= b; i++) begin
+        request = send(OP_LOOKUP, i, line(b, 17, 1 + i));
+      end
+    end
+    drain();
+    write_reg(REG_IRQ_ENABLE, 32'h5);
+    reference.irq_enable = 3'h5;
+
+    // rst_axi_n in each cycle of a write and of a read
+    for (int offset = 0; offset < 12; offset++) begin
+      axi_access_in_reset(1'b1, offset);
+      axi_access_in_reset(1'b0, offset);
+    end
+
+    // Both resets together, from a random state
+    random_start(20);
+    @(negedge clk);
+    armed     <= 1'b1;
+    rst_n     <= 1'b0;
+    rst_axi_n <= 1'b0;
+    end_junk();
+    repeat (16) @(negedge clk);
+    reference.core_reset();
+    reference.axi_reset();
+    rst_n     <= 1'b1;
+    rst_axi_n <= 1'b1;
+    check_reg(REG_ID);
+    wait_ready();
+    check_all_registers();
+
+    for (int i = 0; i < 60; i++) begin
+      request = send(4'($urandom_range(3)), $urandom_range(31), line($urandom_range(7), 17, $urandom_range(6, 1)));
+    end
+    drain();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      write_inject(b, 2'd0);
+    end
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  initial begin
+    rst_n     = 1'b0;
+    rst_axi_n = 1'b0;
+    armed     = 1'b0;
+    reference = new(SLICE);
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("errors=%d", reference.error_limit)) begin
+      reference.error_limit = 1;
+    end
+    void'($urandom(seed));
+    cycle_limit = 200000;
+    $display("test %s seed %0d clk %0.3f ns", test, seed, period_ns);
+
+    case (test)
+      "workload":   test_workload();
+      "evict":      test_evict();
+      "random":     test_random();
+      "conflicts":  test_conflicts();
+      "errors":     test_errors();
+      "csr":        test_csr();
+      "reset_core": test_reset_core();
+      "reset_axi":  test_reset_axi();
+      default: reference.fail($sformatf("unknown test %s", test));
+    endcase
+    $display("test %s ended at cycle %0d", test, cycle);
+    finish_run();
+  end
+
+endmodule

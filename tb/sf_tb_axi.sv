@@ -1,0 +1,249 @@
+// ============================================================================
+// sf_tb_axi.sv : AXI4-Lite master for the testbench
+// ============================================================================
+module sf_tb_axi (
+  input  logic        clk,
+  input  logic        axi_clk,
+  input  logic        rst_axi_n,
+  input  longint      cycle,
+  output logic        axi_awvalid,
+  input  logic        axi_awready,
+  output logic [11:0] axi_awaddr,
+  output logic        axi_wvalid,
+  input  logic        axi_wready,
+  output logic [31:0] axi_wdata,
+  output logic [3:0]  axi_wstrb,
+  input  logic        axi_bvalid,
+  output logic        axi_bready,
+  input  logic [1:0]  axi_bresp,
+  output logic        axi_arvalid,
+  input  logic        axi_arready,
+  output logic [11:0] axi_araddr,
+  input  logic        axi_rvalid,
+  output logic        axi_rready,
+  input  logic [31:0] axi_rdata,
+  input  logic [1:0]  axi_rresp,
+  input  logic        axi_irq
+);
+
+  import sf_ref_pkg::*;
+
+  localparam int TIMEOUT = 400;
+
+  bit     write_open;
+  bit     read_open;
+  bit     junk;
+  bit     checking;
+  longint accesses;
+  longint finished_at;
+
+  initial begin
+    axi_awvalid   = 1'b0;
+    axi_awaddr    = '0;
+    axi_wvalid    = 1'b0;
+    axi_wdata     = '0;
+    axi_wstrb     = '0;
+    axi_bready    = 1'b0;
+    axi_arvalid   = 1'b0;
+    axi_araddr    = '0;
+    axi_rready    = 1'b0;
+    write_open    = 1'b0;
+    read_open     = 1'b0;
+    junk          = 1'b0;
+    checking      = 1'b0;
+    accesses      = 0;
+    finished_at   = 0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Ticks: drive a quarter into an axi_clk cycle, sample at three quarters
+  // --------------------------------------------------------------------------
+  task automatic drive_tick();
+    do @(negedge clk); while (axi_clk !== 1'b1);
+  endtask
+
+  task automatic sample_tick();
+    do @(negedge clk); while (axi_clk !== 1'b0);
+  endtask
+
+  task automatic quiet();
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_bready  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b0;
+    write_open  = 1'b0;
+    read_open   = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Write and read; completed is 0 when rst_axi_n cut the access short
+  // --------------------------------------------------------------------------
+  task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                       output logic [1:0] response, output bit completed);
+    bit address_done;
+    bit data_done;
+    int waited;
+    completed = 1'b0;
+    response  = 2'bxx;
+    drive_tick();
+    if (!rst_axi_n) begin
+      return;
+    end
+    write_open  = 1'b1;
+    axi_awvalid = 1'b1;
+    axi_awaddr  = address;
+    axi_wvalid  = 1'b1;
+    axi_wdata   = data;
+    axi_wstrb   = strobe;
+    axi_bready  = 1'b1;
+    address_done = 1'b0;
+    data_done    = 1'b0;
+    waited       = 0;
+    while (!(address_done && data_done)) begin
+      sample_tick();
+      if (!rst_axi_n) begin
+        quiet();
+        return;
+      end
+      if (axi_awready === 1'b1) address_done = 1'b1;
+      if (axi_wready === 1'b1) data_done = 1'b1;
+      drive_tick();
+      if (!rst_axi_n) begin
+        quiet();
+        return;
+      end
+      if (address_done) axi_awvalid = 1'b0;
+      if (data_done) axi_wvalid = 1'b0;
+      if (++waited > TIMEOUT) begin
+        reference.fail($sformatf("cycle %0d: write to %h not accepted", cycle, address));
+        quiet();
+        return;
+      end
+    end
+    waited = 0;
+    forever begin
+      sample_tick();
+      if (!rst_axi_n) begin
+        quiet();
+        return;
+      end
+      if (axi_bvalid === 1'b1) begin
+        response = axi_bresp;
+        break;
+      end
+      if (++waited > TIMEOUT) begin
+        reference.fail($sformatf("cycle %0d: write to %h never answered", cycle, address));
+        quiet();
+        return;
+      end
+    end
+    finished_at = cycle;
+    drive_tick();
+    axi_bready = 1'b0;
+    write_open = 1'b0;
+    completed  = 1'b1;
+    accesses++;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                      output bit completed);
+    int waited;
+    completed = 1'b0;
+    response  = 2'bxx;
+    data      = 'x;
+    drive_tick();
+    if (!rst_axi_n) begin
+      return;
+    end
+    read_open   = 1'b1;
+    axi_arvalid = 1'b1;
+    axi_araddr  = address;
+    axi_rready  = 1'b1;
+    waited      = 0;
+    forever begin
+      sample_tick();
+      if (!rst_axi_n) begin
+        quiet();
+        return;
+      end
+      if (axi_arready === 1'b1) begin
+        break;
+      end
+      drive_tick();
+      if (++waited > TIMEOUT) begin
+        reference.fail($sformatf("cycle %0d: read of %h not accepted", cycle, address));
+        quiet();
+        return;
+      end
+    end
+    drive_tick();
+    axi_arvalid = 1'b0;
+    if (!rst_axi_n) begin
+      quiet();
+      return;
+    end
+
+    // The read data may already be valid in the cycle after the address
+    waited = 0;
+    forever begin
+      sample_tick();
+      if (!rst_axi_n) begin
+        quiet();
+        return;
+      end
+      if (axi_rvalid === 1'b1) begin
+        data     = axi_rdata;
+        response = axi_rresp;
+        break;
+      end
+      if (++waited > TIMEOUT) begin
+        reference.fail($sformatf("cycle %0d: read of %h never answered", cycle, address));
+        quiet();
+        return;
+      end
+    end
+    finished_at = cycle;
+    drive_tick();
+    axi_rready = 1'b0;
+    read_open  = 1'b0;
+    completed  = 1'b1;
+    accesses++;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Unasked responses, and quiet while in reset
+  // --------------------------------------------------------------------------
+  bit was_in_reset;
+
+  always @(negedge clk) begin
+    if (junk && axi_clk === 1'b1) begin
+      axi_awvalid = 1'($urandom);
+      axi_wvalid  = 1'($urandom);
+      axi_bready  = 1'($urandom);
+      axi_arvalid = 1'($urandom);
+      axi_rready  = 1'($urandom);
+      axi_awaddr  = 12'($urandom);
+      axi_araddr  = 12'($urandom);
+      axi_wdata   = $urandom;
+      axi_wstrb   = 4'($urandom);
+    end
+    if (checking && axi_clk === 1'b0) begin
+      if (!rst_axi_n) begin
+        if (was_in_reset && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1 || axi_irq === 1'b1)) begin
+          reference.fail($sformatf("cycle %0d: AXI response or axi_irq while rst_axi_n is low", cycle));
+        end
+        was_in_reset = 1'b1;
+      end else begin
+        was_in_reset = 1'b0;
+        if (axi_bvalid === 1'b1 && !write_open) begin
+          reference.fail($sformatf("cycle %0d: write response with no write open", cycle));
+        end
+        if (axi_rvalid === 1'b1 && !read_open) begin
+          reference.fail($sformatf("cycle %0d: read response with no read open", cycle));
+        end
+      end
+    end
+  end
+
+endmodule
