@@ -29,8 +29,6 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-repair_tie_fanout -separation 2 [lindex $::env(TIE_CELLS) 0]/[lindex $::env(TIE_CELLS) 1]
-repair_tie_fanout -separation 2 [lindex $::env(TIE_CELLS) 2]/[lindex $::env(TIE_CELLS) 3]
 
 # ----------------------------------------------------------------------------
 # Detailed placement and setup repair
