@@ -13,7 +13,7 @@ One snoop filter (``sf_top``) is placed beside each of the 16 LLC slices. It
 connects to the LLC tag pipeline and the AXI fabric on its west edge, the
 mesh stop on its north edge and the home agent on its south edge. Its ports
 and transfers are defined in the interface specification, and the budgets
-of its ports in the clocking document.
+of its ports in the clocking and constraints document, section 4.1.
 
 2. Hand-off views
 =================

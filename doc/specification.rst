@@ -46,7 +46,7 @@ entries a bank             2,048        256 sets of 8 ways
 entries in the block       16,384       8 banks, so 1 MiB of 64-byte lines tracked a slice
 bank request rate          0.5 a cycle  one read and one write of the single-port macros
 block request rate         1 a cycle    one request a cycle on the ``tp_`` port
-pending-eviction entries   40 a bank    section 5.4
+pending-eviction entries   48 a bank    section 5.4
 dirty-line slots           32 a bank    section 5.2
 =========================  ===========  =====================================================
 
@@ -97,8 +97,9 @@ Unit              Level  Count  Placement                     Function
 ================  =====  =====  ============================  ========================================================
 
 The floorplan document gives the outlines, the macro placement and the pin
-assignment. The clocking document gives the clock trees and the split of each
-top-to-bank path between the spine and the bank.
+assignment. The clocking and constraints document gives the clock trees
+(section 3) and the split of each top-to-bank path between the spine and the
+bank (section 4.2).
 
 3. Lookup pipeline
 ==================
@@ -140,8 +141,10 @@ the next request of the first kind.
 
 The read-data cycle is the longest of the bank. The directory macros deliver
 their data 218 ps after the clock in their typical view, 240 ps with the 10%
-derate. After the 40 ps setup uncertainty, 970 ps of the cycle remain for
-the parity trees, the compare, the victim choice and the response register.
+derate. Their clock pins are clocked 40 ps before the flops (clocking and
+constraints document, section 3.3), so after the 40 ps setup uncertainty
+about 1,010 ps of the cycle remain for the parity trees, the compare, the
+victim choice and the response register.
 Victim choice is therefore kept to the lowest invalid way or a round-robin
 pointer, both of which fit beside the compare.
 
@@ -270,7 +273,7 @@ DISABLED has no victim, and answers all allocations with conflict.
 
 Each macro sits behind a wrapper in ``rtl/common`` (``sf_dir_ram``,
 ``sf_pet_ram``, ``sf_dlb_ram``). A bank holds nine macros, the block 72. They
-are listed below for the default of 40 pending-eviction entries.
+are listed below for the default of 48 pending-eviction entries.
 
 =========================  ======================  ==========  ==================================================
 Use                        Macro                   Count a     Organisation
@@ -278,9 +281,9 @@ Use                        Macro                   Count a     Organisation
 =========================  ======================  ==========  ==================================================
 directory                  ``fakeram_256x128``     4           single port, one word a set, two ways a word, all
                                                                four read with the same set address
-pending-eviction masks     ``fakeregfile_64x64``   1           one read and one write port, one word an entry,
-                                                               acknowledgment mask and status in bits 45:0,
-                                                               upper 18 bits zero
+pending-eviction masks     ``fakeregfile_64x64``   1           one read and one write port, one word an entry
+                                                               (48 of 64 used), acknowledgment mask and status
+                                                               in bits 45:0, upper 18 bits zero
 dirty-line buffer          ``fakeregfile_64x64``   4           one read and one write port, word address
                                                                ``{slot, beat}``, macro ``k`` holds bits
                                                                ``64k+63`` to ``64k`` of each 256-bit beat
@@ -339,8 +342,8 @@ sends the two beats on consecutive cycles, and the gather pulses
 pulse frees the slot and marks the entry's writeback done.
 
 A slot is held only from the first beat to ``wb_done``, about 11 cycles with
-a home agent that is ready, and not for the whole life of the entry. At 0.45
-dirty evictions a cycle a bank then uses about 5 slots, which is why the 32
+a home agent that is ready, and not for the whole life of the entry. At 0.55
+dirty evictions a cycle a bank then uses about 6 slots, which is why the 32
 slots do not bound the eviction rate. They fill only when the home agent
 holds ``ha_wb_ready`` low.
 
@@ -385,15 +388,15 @@ free                                                              1
 total                                                             88
 ================================================================  ======
 
-With 40 entries a bank sustains about 40 / 88 = 0.45 evictions a cycle,
+With 48 entries a bank sustains about 48 / 88 = 0.55 evictions a cycle,
 against the goal of 0.4 (400 in 1,000 cycles). The goal allows a residency
-of 40 / 0.4 = 100 cycles, so 12 cycles are left for waits on the macro's
+of 48 / 0.4 = 120 cycles, so 32 cycles are left for waits on the macro's
 write port, the skid queue and the arbiter, and for the writeback of a dirty
 line. A dirty victim stays until the home agent accepts its writeback. The
 path from the second beat to ``wb_done`` passes about ten registers (slot
 ready, request, grant, buffer read, beat registers in the bank, station and
 gather, and the acceptance pulse back), so a dirty entry is estimated at 98
-cycles and a bank of dirty victims at 40 / 98 = 0.41 evictions a cycle. The
+cycles and a bank of dirty victims at 48 / 98 = 0.49 evictions a cycle. The
 evict run measures the figure.
 
 The mesh snoop port carries one snoop a cycle for the whole block, so banks
@@ -403,17 +406,22 @@ that evict together share that rate. The eviction goal is set for one bank.
 ------------------
 
 ``sf_bank`` has one size parameter, ``PET_ENTRIES``, the number of
-pending-eviction entries. Its default is 40 and the legal range 16 to 48.
+pending-eviction entries. Its default is 48 and the legal range 16 to 48.
 The dirty slots stay at 32 at all values.
 
-The default follows from section 5.3. At 0.4 evictions a cycle a bank needs
+Section 5.3 sets the lower bound. At 0.4 evictions a cycle a bank needs
 0.4 x 88 = 35.2, so 36 entries with clean victims, and 0.4 x 98 = 39.2, so
 40 entries with dirty ones. With 32 entries the rate would be 0.36. Above
 32 entries the wrapper places the 64x64 register file, 132 um2 larger than
 the 32x46, and all values up to 48 fit in it. Beyond that step an entry
-costs only its line-address flops and its comparator in the match. The upper
-end of the range bounds the match logic, which must settle in the
-directory-read cycle. The 6-bit entry field of the snoop and
+costs only its line-address flops and its comparator in the match.
+
+Within the range the value is chosen from the first synthesis, to bring the
+bank nearest its planned 24,000 cells. A trial synthesis of the bank gave
+14,323 cells at 40 entries and 15,139 at 48, both well under the plan, so
+the default is 48. The 8 entries above the lower bound leave room for longer
+waits on the write port and the arbiter. The upper end of the range bounds
+the match logic, which must settle in the directory-read cycle. The 6-bit entry field of the snoop and
 its response carries all legal values. At 32 entries or fewer its top bit
 is constant zero.
 
@@ -605,13 +613,14 @@ EVICT, pending line  answered with conflict and    answered done with no action 
                      retried                                                       core that fetched the line
                                                                                    again (review row R2-1)
 
-eviction rate        32 entries, a dirty slot      40 entries, a slot taken when   32 entries with reserved slots
-                     reserved at allocation,       the first beat arrives,         give 0.37 evictions a cycle
-                     conflict when no slot is      response credits held back      (review row R2-5)
-                     free                          below 13 free slots, writeback
-                                                   without waiting for other
-                                                   acknowledgments, the two beats
-                                                   of a dirty line back to back
+eviction rate        32 entries, a dirty slot      48 entries (40 at least), a     32 entries with reserved slots
+                     reserved at allocation,       slot taken when the first beat  give 0.37 evictions a cycle
+                     conflict when no slot is      arrives, response credits held  (review row R2-5)
+                     free                          back below 13 free slots,
+                                                   writeback without waiting for
+                                                   other acknowledgments, the two
+                                                   beats of a dirty line back to
+                                                   back
 
 state code 3         an error, and a tag parity    one DISABLED way of one set     a way disabled for the whole
                      error disables the way                                        bank would drop the lines of
