@@ -110,8 +110,8 @@ R2-4   Snoop credits returned while the block  Serious   mesh_snp_credit passes 
        is still in its reset pipeline are                registers at least as deep as the       credits from the first
        lost.                                             reset pipeline ahead of the counter.    cycle after reset
 
-R2-5   32 entries with slots reserved at       Serious   40 entries or more (48 in the design),  evict and credits runs
-       allocation give 32 / 87 = 0.37                    slots taken on data arrival, writeback
+R2-5   32 entries with slots reserved at       Serious   40 entries or more (48 in the design),  evict run, credits run
+       allocation give 32 / 87 = 0.37                    slots taken on data arrival, writeback  (not written yet)
        evictions a cycle against 0.4.                    without waiting for other
                                                          acknowledgments, response credits held
                                                          back when slots run short, a dirty

@@ -226,7 +226,7 @@ of the slot rule or the same-set interlock. Each cycle that such a request
 waits is a bank-conflict wait, including the cycles in which its head may
 issue but the round-robin picks another bank. A request that meets no bank
 conflict is answered in cycle 6, with one cycle of margin, and the testbench
-checks that latency. The workload run reports the latency of all requests as
+checks that latency on requests to an idle bank. The workload run reports the latency of all requests as
 a spread.
 
 Note that the bypass priority can hold a queue head back for as long as
@@ -552,6 +552,9 @@ Run                 Content
 ``credits``         a home agent that is not ready, so that dirty slots run
                     short and mesh response credits are held back
 ==================  ===============================================================
+
+The ``credits`` run is not in the testbench yet. Until it is, the hold-back
+of mesh response credits is not covered by a run of its own.
 
 8.2 Reference model
 -------------------
