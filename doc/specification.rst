@@ -14,8 +14,9 @@ inclusive of the private L2 caches of the chip's 32 cores. For each line
 whose address belongs to the slice and that any core holds, the filter keeps
 an entry with the line's tag, a presence vector of one bit a core, and a
 state. The LLC tag pipeline sends it a request for each core access that
-changes or needs the presence of a line. The filter answers with the presence vector, so the LLC knows
-which cores to snoop, and updates the entry as the request requires.
+changes or needs the presence of a line. The filter answers with the
+presence vector, so the LLC knows which cores to snoop, and updates the
+entry as the request requires.
 
 A core may only hold a line that the filter tracks. When an allocation finds
 its set full, the filter picks a victim entry and sends a back-invalidate to
@@ -500,8 +501,8 @@ Chains               Registers    Clock         Ports
 ===================  ===========  ============  ==========================================
 
 The chains of a bank are part of the hardened partition, so the eight banks
-are stitched alike. The shift time is set by the longest chain, and the flow reports the
-length of each chain.
+are stitched alike. The shift time is set by the longest chain, and the flow
+reports the length of each chain.
 
 8. Verification plan
 ====================
