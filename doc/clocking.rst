@@ -1,0 +1,400 @@
+.. ==========================================================================
+.. clocking.rst : clock plan, modes and port budgets of the snoop filter
+.. ==========================================================================
+
+=================================================
+Glenelg-SF snoop filter: clocking and constraints
+=================================================
+
+The snoop filter runs almost entirely on the core clock ``clk`` at 800 MHz.
+Only the AXI4-Lite slave and its registers run on ``axi_clk``, which the
+chip's clock controller divides from the core clock and delivers on a port of
+its own. Both trees are built so that the mean clock arrival at the
+registers of each level is 450 ps after the clock port at the slow corner.
+The neighbours' flops are clocked at that instant too, so the port budgets of
+the interface specification (section 2) line up with the block's own
+registers. The bank partition ``sf_bank`` is placed eight times (R0, MY, MX
+and R180) along a central spine of about 740 um, and one set of bank
+constraints serves every placement.
+
+All figures in this document are at the slow corner (SS) unless a corner is
+named. Times are in ps and capacitances in fF, the units of the ASAP7
+libraries, and the constraint files use the same units.
+
+1. Clocks
+=========
+
+The block has two clock ports. Their edges are aligned at the block's pins,
+so the two clocks are related, and every path between them is timed as an
+ordinary synchronous path without a false path or a clock group.
+
+=========  =======  ============  =============  ==========================================
+Clock      Port     Period, func  Period, shift  Source
+=========  =======  ============  =============  ==========================================
+clk        clk      1,250 ps      10,000 ps      chip clock controller, tester in shift
+axi_clk    axi_clk  2,500 ps      10,000 ps      ``clk`` divided by two, rising with every
+                                                 second ``clk`` edge, tester in shift
+=========  =======  ============  =============  ==========================================
+
+A path from ``clk`` to ``axi_clk`` is launched at the ``clk`` edge before an
+``axi_clk`` edge, and a path from ``axi_clk`` to ``clk`` is captured at the
+next ``clk`` edge, so each crossing has one ``clk`` cycle (1,250 ps). The
+bank sees only ``clk``.
+
+The same margins apply in every mode and at both levels. They are listed
+below.
+
+=====================================  ================================
+Margin                                 Value
+=====================================  ================================
+Setup uncertainty                      40 ps
+Hold uncertainty                       10 ps
+Derate on cells and nets               0.95 early, 1.05 late
+Derate on the SRAM macros              0.90 early, 1.10 late
+Port driver (clock ports included)     BUFx4_ASAP7_75t_R
+Port load                              10 fF
+Minimum input and output delay         0 ps
+=====================================  ================================
+
+The macros ``fakeram_256x128``, ``fakeregfile_64x64`` and
+``fakeregfile_32x46`` have a typical view only, which is why they carry the
+wider derate at every corner. Their views give 218 ps from clock to output,
+50 ps of setup and 50 ps of hold, so a macro read takes 240 ps late. Timing
+that involves a macro is an estimate for that reason.
+
+2. Modes
+========
+
+Two modes are signed off at each level. The table gives what is held in
+each.
+
+=======  =========  =========  ========  ==================================================
+Mode     clk        axi_clk    scan_en   Timed
+=======  =========  =========  ========  ==================================================
+func     1,250 ps   2,500 ps   0         functional paths, crossings between the clocks
+shift    10,000 ps  10,000 ps  1         scan chains, with every clock gate opened through
+                                         its test enable
+=======  =========  =========  ========  ==================================================
+
+In shift mode the tester drives both clock ports with the same clock, in
+phase. The top's chains stay within one clock domain, and a chain step that
+crosses between the domains would still be timed over one shift cycle.
+
+2.1 Constraint files
+--------------------
+
+Each level and mode has its own file, and all four read the shared file
+``constraints/sf_common.tcl`` for units, margins, derates and port loading.
+
+==================================  =======  =======
+File                                Level    Mode
+==================================  =======  =======
+``constraints/sf_top_func.sdc``     sf_top   func
+``constraints/sf_top_shift.sdc``    sf_top   shift
+``constraints/sf_bank_func.sdc``    sf_bank  func
+``constraints/sf_bank_shift.sdc``   sf_bank  shift
+==================================  =======  =======
+
+The files take three Tcl variables from the flow. They are listed below.
+
+======================  =======  ==========================================================
+Variable                Default  Effect when set to 1
+======================  =======  ==========================================================
+``clock_tree_built``    0        port budgets count from a register at the mean clock
+                                 arrival, and the ideal latency below is left out
+``scan_enable_free``    0        ``scan_en`` is timed as an input in func mode instead of
+                                 being held low, so that shift paths get hold repair in a
+                                 single-mode flow
+======================  =======  ==========================================================
+
+A third variable, ``port_drivers``, defaults to 1. It is set to 0 when the
+bank's timing views are written, because the view generator would otherwise
+add the clock port's driver to every arc.
+
+Before the tree is built the clocks are ideal, and each file gives them the
+planned mean insertion of its level as latency: 450 ps at the top and 190 ps
+in the bank (section 3). The registers and the port budgets then count from
+the same instant. Without it, synthesis charged its own estimate of the tree
+to the bank's output paths and missed the clock by 106 ps on a stand-in
+netlist.
+
+After the tree the files are read again with ``clock_tree_built`` set to 1.
+The port delays then name a register clock pin nearest the mean arrival as
+their reference pin, at every corner. The flow must read the files after
+the libraries of the standard cells, because the first library read sets the
+units. A session whose first library is a macro view (ns and pF) stops at
+the units check.
+
+3. Clock tree plan
+==================
+
+3.1 Targets
+-----------
+
+The targets below are those the trees are built to. The limits are the
+specification's.
+
+==============================================  ==============  ==========
+Quantity (slow corner)                          Target          Limit
+==============================================  ==============  ==========
+Mean arrival at the top's registers             450 ps          450 ps
+Mean arrival at every bank's registers          450 ps          450 ps
+Top latency to each bank's clock pin            260 ps ± 10 ps
+Bank insertion, clock pin to flops (mean)       190 ps
+Bank insertion, clock pin to SRAM clock pins    150 ps ± 15 ps
+Port registers around the mean                  ± 30 ps
+Insertion to any flop or SRAM clock pin         480 ps or less  600 ps
+Skew over the top and all eight banks, flops    80 ps or less   100 ps
+Skew with the SRAM clock pins included          95 ps or less   100 ps
+==============================================  ==============  ==========
+
+3.2 Top distribution
+--------------------
+
+The ``clk`` port is at the west end of the spine. The farthest bank's clock
+pin lies about 690 um away along the spine. A chain of four BUFx12f (LVT)
+repeaters over 690 um of M6 was placed and timed with the kit's layer RC
+and a 5% late derate. It took 254 ps after the first repeater, and 207 ps
+with the wire at double width. With the port driver and the first repeater
+this puts the farthest bank's pin at about 250 ps. All eight bank pins are
+therefore balanced to 260 ps, the nearer ones by padding, and the trunk to
+the far banks uses a double-width rule.
+
+The bank's clock pin is placed at the middle of its spine-facing edge. A
+mirrored bank then keeps its pin at the same point of its column, and the
+bank's insertion is the same in all four orientations, since mirroring does
+not change a wire's length.
+
+The top's own registers sit in the front end near the port, in the four
+spine stations and at the spine centre. Their subtrees are padded at the
+root to the 450 ps mean.
+
+3.3 Bank tree
+-------------
+
+The bank's tree adds 190 ps to the 260 ps at its pin. The bank is about 166
+by 111 um, so the farthest flop is about 190 um from the pin. The
+synthesized bank has 3,932 flops and 443 clock gates, and the gates are
+placed at the last level of the tree.
+
+The SRAM clock pins are clocked 40 ps before the flops (150 ps from the
+bank's pin). Their views ask for 50 ps of hold, while a flop launches new
+data 39 ps after its clock at the fast corner, so a macro input on the same
+clock misses hold by 21 ps before any skew. With the macro clocked 40 ps
+early, the same input has 19 ps to spare. The read path gains the same
+40 ps, and the paths into the macros, which start at the bank's input
+registers, lose 40 ps of a large slack.
+
+3.4 Fast corner
+---------------
+
+The trunk is mostly wire and the bank tree mostly cells, and the two scale
+differently between corners. Timed at both corners, the 690 um trunk ran at
+0.79 of its slow-corner delay at the fast corner, while a chain of buffers
+with short wires ran at 0.51. A subtree padded with delay cells therefore
+arrives early at the fast corner, against registers behind the trunk.
+
+To keep the short paths between the stations and the banks matched at every
+corner, each station's registers are clocked from the branch that feeds its
+column's two banks, at the point where the bank pins are tapped, and their
+local tree and padding equal the bank's 190 ps. The centre units'
+registers are padded with repeated wire, not delay cells, for the same
+reason. The front end is padded with cells, and its paths to the banks are
+at least 500 um long, so the difference at the fast corner costs no hold
+there.
+
+4. Port budgets
+===============
+
+A budget is the share of the cycle that lies outside the level, counted from
+the mean clock arrival at the level's registers. It is written as the
+maximum input or output delay. Every minimum delay is 0.
+
+4.1 Top ports
+-------------
+
+The top's budgets are the specification's. The table also gives what is
+left inside the block, which is the period less the budget and the setup
+uncertainty.
+
+===============================================  ===========  =========  ==========
+Ports                                            Clock        Budget     Inside
+===============================================  ===========  =========  ==========
+``tp_*``                                         clk          810 ps     400 ps
+``mesh_*``                                       clk          680 ps     530 ps
+``ha_*``                                         clk          560 ps     650 ps
+``axi_*``                                        axi_clk      1,000 ps   1,460 ps
+``rst_n``, ``slice_id``                          clk          625 ps     585 ps
+``rst_axi_n``                                    axi_clk      1,250 ps   1,210 ps
+``scan_in``, ``scan_out`` in func mode           clk          625 ps     585 ps
+every port in shift mode                         its clock    5,000 ps   4,960 ps
+``scan_en``                                      --           held       --
+===============================================  ===========  =========  ==========
+
+``scan_en`` is held at 0 in func mode and at 1 in shift mode by case
+analysis. The resets and the strap are synchronous inputs.
+
+4.2 Bank budgets
+----------------
+
+Every bank port is registered inside the bank, so the bank's share of a
+path is short and nearly the same for every port. How much the top needs
+depends on where the other end sits. The bank's ports fall into two groups:
+
+* spine ports (``req_valid``, ``req``, ``rsp_valid``, ``rsp_data``), which
+  run in one cycle between the bank and the west end of the spine. The
+  request runs from the issue register to the bank's input register, and the
+  response from the bank's response register through an AND-OR merge in each
+  station to the top's output register.
+* local ports (all others), which end at a register of the column's own
+  station, or at the mesh response and writeback units at the spine centre.
+
+The figures below were measured at the slow corner with LVT cells, the
+kit's layer RC and a 5% late derate, on placed repeater chains and on the
+synthesized bank.
+
+==================================================  ====================
+Element                                             Delay
+==================================================  ====================
+Register clock to output (DFFHQNx1, light load)     65 ps
+Register setup                                      16 ps to 25 ps
+First repeater next to the register                 33 ps
+Repeated wire on M4 (BUFx12f every 106 um)          57 ps per 100 um
+Repeated wire on M6                                 50 ps per 100 um
+Bank response register to ``rsp_data`` at 10 fF     125 ps
+==================================================  ====================
+
+The longest spine path runs 770 um, from the west end to the request and
+response pins of a bank at the east end, whose pins sit at the outer end of
+its edge. An allowance of 15% covers detours in a spine of about 900 wires
+and the loads of the eight taps. The longest local path is 250 um, from the
+spine centre to the data pins of an end column's bank. The derivation is
+given below.
+
+=====================================  ============  ============  ============
+Part                                   Request       Response      Local
+=====================================  ============  ============  ============
+Top: clock to output, first repeater   98 ps         --            98 ps
+Top: repeated wire                     440 ps        473 ps        143 ps
+Top: detours and taps (15%)            66 ps         66 ps         21 ps
+Top: gates and setup at the top        --            65 ps         100 ps
+Top total                              604 ps        604 ps        362 ps
+Budget (external delay)                1,000 ps      1,000 ps      625 ps
+Top margin                             396 ps        396 ps        263 ps
+Bank share (1,210 ps less budget)      210 ps        210 ps        585 ps
+Bank need                              105 ps        125 ps        181 ps
+Bank margin                            105 ps        85 ps         404 ps
+=====================================  ============  ============  ============
+
+In the response column the first repeater is the bank's, and its wire
+includes that repeater. The top's gates there are the four station merges
+(about 10 ps each over a plain repeater) and the output register's setup.
+In the local column the top's gates are the writeback gather's arbitration
+on ``wb_req``, ``wb_grant`` and ``wb_done``, and the bank's need allows
+150 um between a pin and its register, because the 256-bit buses cannot
+all sit at the pins. The bank's need for a request input is a port buffer,
+two gates, a short wire and setup.
+
+The spine paths leave the larger margin with the top. The top's figure is
+an estimate of a route through a congested spine, and M4 is assumed where
+M6 would save about 50 ps. The bank's figure is a register next to its pin
+and was measured. Both margins also cover up to 60 ps of skew between a top
+register and a bank register that are each 30 ps from the mean. The bank's
+constraints follow from this.
+
+=====================================  ==============  ==============  ==========
+Bank ports                             Input delay     Output delay    Mode
+=====================================  ==============  ==============  ==========
+``req_valid``, ``req``                 1,000 ps        --              func
+``rsp_valid``, ``rsp_data``            --              1,000 ps        func
+all other ports but ``scan_en``        625 ps          625 ps          func
+every port but ``scan_en``             5,000 ps        5,000 ps        shift
+=====================================  ==============  ==============  ==========
+
+The budgets are the same in all eight placements, because each counts from
+the mean arrival at the bank's own registers, which is 450 ps in every
+orientation.
+
+5. Hold
+=======
+
+At the fast corner a flop launches new data 39 ps after its clock and asks
+for 7 ps of hold, so with the 10 ps uncertainty a direct path between two
+flops on the same clock has 21 ps to spare. The paths below are short enough
+that skew can use that up, and each has a plan.
+
+=============================  =========================================  ==========================================
+Path                           Why it is critical                         Plan
+=============================  =========================================  ==========================================
+Station to bank and back       short wires between the spine and the      station registers on the column's branch,
+(snoop, credits, writeback     bank, with the stations near the root      with the bank's insertion (section 3.4)
+beats, registers, status)      and the outer banks far from it
+Mesh response broadcast        256 data bits from one centre register     centre subtree padded with wire, hold
+                               to eight banks, the inner four close by    buffers on the inner banks' branches
+Writeback gather               bank beat registers into the station and   stations 178 um apart, so only the
+                               station to station                         bank-to-station step is short
+SRAM inputs                    50 ps of macro hold                        SRAM clock pins 40 ps early (section 3.3)
+Bank input ports               minimum input delay of 0 at the mean       port registers within 30 ps of the mean
+Scan chains                    Q to scan input with no logic              chains stitched by placement, one leaf
+                                                                          cluster at a time
+=============================  =========================================  ==========================================
+
+The request and the response cross at least 500 um of wire and are not
+hold-critical.
+
+Hold repair uses the delay cell HB1xp67, which adds about 15 ps at the fast
+corner for 0.058 um2. Hold buffers must stay under 10% of the cell area of
+each level. The synthesized bank has 2,304 um2 of standard cells and the
+top 2,956 um2, before scan and repair. The planned use is given below.
+
+==================================  ==================  ===============  ==============
+Use                                 Pins                Buffers (est.)   Share of area
+==================================  ==================  ===============  ==============
+Bank: SRAM inputs                   about 920           up to 920        2.3%
+Bank: input ports                   about 370           up to 740        1.9%
+Bank: scan and internal             --                  up to 400        1.0%
+Top: mesh response, inner banks     1,080               up to 1,080      2.1%
+Top: station to bank and other      --                  up to 800        1.6%
+==================================  ==================  ===============  ==============
+
+This leaves each level under 6% against the 10% limit. Without the early
+SRAM clock, the SRAM inputs alone would need about two buffers each, which
+is 4.6% of the bank.
+
+6. Threshold voltage
+====================
+
+Clock buffers are LVT, which keeps the bank's insertion near its 190 ps
+target. SLVT cells may be used only where the other flavours miss timing,
+which is expected on the bank's read cycle (macro read, parity, compare and
+victim choice), the pending-eviction match and the front end's check-bit
+decode. SLVT is planned at no more than 25% of the cells of each level,
+against the limit of 35%. The synthesized bank has 13,653 RVT, 302 LVT and
+179 SLVT cells (1.3% SLVT).
+
+7. Checks of the constraints
+============================
+
+The four files were read in OpenSTA 3.1.0 at the slow corner against the
+synthesized bank netlist (14,162 cells, with four ``fakeram_256x128`` and
+five ``fakeregfile_64x64``) and the synthesized top netlist linked with it.
+Each was read with ``clock_tree_built`` at 0 and at 1, and the func files
+also with ``scan_enable_free`` at 1. No name matched nothing, and
+``check_setup`` reported nothing. Read twice in one session, as the flow
+does around the tree, the files raised no error.
+
+Before the tree the bank met 1,250 ps. Its worst port path was
+``rsp_data`` at 125 ps against the 210 ps share, and the top's worst path
+had 104 ps of slack.
+
+The sign-off tool's early run on the placed bank passed the checks of
+exceptions, constraints, derates, uncertainty and periods in both modes. Its
+port checks failed because the bank's configuration does not list the
+budgets of section 4.2 as port limits. A copy of the configuration with those
+limits added (spine ports 1.0 ns and all others 0.625 ns in func, 50% in
+shift, BUFx4_ASAP7_75t_R and 10 fF) passed all 20 constraint items, for a
+partial verdict, which is the best an early run gives.
+
+Not checked yet: timing after the clock tree, the fast corner, the bank's
+timing views, and flat timing across both levels. The wire figures of
+section 4.2 come from placed repeater chains, not from a routed spine.
