@@ -400,6 +400,16 @@ gather, and the acceptance pulse back), so a dirty entry is estimated at 98
 cycles and a bank of dirty victims at 48 / 98 = 0.49 evictions a cycle. The
 evict run measures the figure.
 
+The table is not the only bound. Each eviction needs an allocating request,
+and a bank takes one request every two cycles, so 0.5 evictions a cycle is
+the ceiling, reached only when no request of the bank is lost to a conflict.
+A request for a pending victim, or an allocation that finds the allocation
+buffer occupied, spends a request slot and is retried. The goal of 0.4 thus
+leaves at most one request slot in five for conflicts and hits. The
+allocation buffer drains only when the bank holds a skid-queue credit, so
+the two credits a bank and their loop through the station and the arbiter
+bound the snoop rate of a bank as well.
+
 The mesh snoop port carries one snoop a cycle for the whole block, so banks
 that evict together share that rate. The eviction goal is set for one bank.
 
