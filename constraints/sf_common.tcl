@@ -4,8 +4,8 @@
 
 # Units
 # Values in these files are in ps and fF, the units of the ASAP7 cell
-# libraries. The check stops a session whose first library was a macro view,
-# which is in ns and pF.
+# libraries. The timer warns here when its first library was a macro view,
+# which is in ns and pF and would scale every value below by 1,000.
 set_units -time ps -capacitance fF
 
 # ----------------------------------------------------------------------------

@@ -122,8 +122,9 @@ After the tree the files are read again with ``clock_tree_built`` set to 1.
 The port delays then name a register clock pin nearest the mean arrival as
 their reference pin, at every corner. The flow must read the files after
 the libraries of the standard cells, because the first library read sets the
-units. A session whose first library is a macro view (ns and pF) stops at
-the units check.
+units. In a session whose first library is a macro view (ns and pF) every
+value would be read 1,000 times too large, and the units check in the shared
+file warns of it.
 
 3. Clock tree plan
 ==================
@@ -394,6 +395,11 @@ budgets of section 4.2 as port limits. A copy of the configuration with those
 limits added (spine ports 1.0 ns and all others 0.625 ns in func, 50% in
 shift, BUFx4_ASAP7_75t_R and 10 fF) passed all 20 constraint items, for a
 partial verdict, which is the best an early run gives.
+
+The early run on the top, on its floorplan with scan flops but unstitched
+chains, passed its 21 constraint items, 12 items of constrained paths and 3
+of exceptions, again for a partial verdict. The bank had no timing view
+yet, so the paths into the banks were not judged there.
 
 Not checked yet: timing after the clock tree, the fast corner, the bank's
 timing views, and flat timing across both levels. The wire figures of
