@@ -8,13 +8,13 @@
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEF)] {
   read_lef $lef
 }
-if {[info exists ::env(BLOCK_LEF)]} {
+if {[info exists ::env(BLOCK_LEF)] && $::env(BLOCK_LEF) ne ""} {
   read_lef $::env(BLOCK_LEF)
 }
 foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }
-if {[info exists ::env(BLOCK_LIB_SS)]} {
+if {[info exists ::env(BLOCK_LIB_SS)] && $::env(BLOCK_LIB_SS) ne ""} {
   read_liberty $::env(BLOCK_LIB_SS)
 }
 read_verilog $::env(RESULTS_DIR)/1_synth.v

@@ -5,7 +5,7 @@
 foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }
-if {[info exists ::env(BLOCK_LIB_SS)]} {
+if {[info exists ::env(BLOCK_LIB_SS)] && $::env(BLOCK_LIB_SS) ne ""} {
   read_liberty $::env(BLOCK_LIB_SS)
 }
 read_db $::env(RESULTS_DIR)/$::env(OPEN_STAGE).odb
