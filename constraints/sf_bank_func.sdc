@@ -30,8 +30,9 @@ if {!$scan_enable_timed} {
 # ----------------------------------------------------------------------------
 # Port budgets, from the mean clock arrival at the registers
 # ----------------------------------------------------------------------------
-# One set of budgets serves all eight placements. The external figure is the
-# top's share of the cycle, counted from the launching register's clock.
+# One set of budgets serves all eight placements, since each counts from the
+# mean arrival at the bank's own registers. The figure is the top's share of
+# the cycle.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
