@@ -24,3 +24,29 @@ model = ["macros/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+
+# Partition budgets, as derived in the clocking chapter (section on bank
+# budgets): the request and response cross the spine unstaged, every other
+# port is registered in the column's station.
+[[timing.port]]
+name      = ["req*", "rsp*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
