@@ -109,50 +109,61 @@ foreach clock [dict keys $domains] {
 # ----------------------------------------------------------------------------
 # Order and stitch
 # ----------------------------------------------------------------------------
-# Each domain is cut into vertical strips of equal flop count, one a chain,
-# and each strip is walked in bands of BAND_HEIGHT, alternating direction.
-set band_height [expr {5.0 * $dbu}]
+# The flops of a domain are cut into sectors of equal count around the
+# centre of its scan ports, one sector a chain. Each chain runs out along one
+# half of its sector and back along the other, so it starts and ends next to
+# its ports.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain\tclock\tposition\tinstance"
 
 dict for {clock ports} $chains_by_clock {
+  set port_x 0.0
+  set port_y 0.0
+  foreach pair $ports {
+    foreach name $pair {
+      set box [[$block findBTerm $name] getBBox]
+      set port_x [expr {$port_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set port_y [expr {$port_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  set port_x [expr {$port_x / (2 * [llength $ports])}]
+  set port_y [expr {$port_y / (2 * [llength $ports])}]
+
   set flops {}
   foreach inst [dict get $domains $clock] {
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    set box [$inst getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $port_x}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $port_y}]
+    lappend flops [list [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}] $inst]
   }
-  set flops [lsort -integer -index 0 $flops]
+  set flops [lsort -real -index 0 $flops]
   set count [llength $flops]
   set chain_count [llength $ports]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $ports $chain] scan_in scan_out
     set first [expr {$chain * $count / $chain_count}]
     set last [expr {($chain + 1) * $count / $chain_count - 1}]
-    set strip {}
-    foreach flop [lrange $flops $first $last] {
-      lassign $flop x y inst
-      set band [expr {int($y / $band_height)}]
-      set key [expr {$band % 2 ? -$x : $x}]
-      lappend strip [list $band $key $inst]
+    set middle [expr {($first + $last + 1) / 2}]
+    set outward [lsort -real -index 1 [lrange $flops $first [expr {$middle - 1}]]]
+    set inward [lsort -real -decreasing -index 1 [lrange $flops $middle $last]]
+    set chain_flops {}
+    foreach entry [concat $outward $inward] {
+      lappend chain_flops [lindex $entry 2]
     }
-    set strip [lsort -integer -index 1 $strip]
-    set strip [lsort -integer -index 0 $strip]
 
     # The last flop must drive no port of its own, so scan_out gets its net.
-    set order {}
-    set tail ""
-    foreach entry $strip {
-      set inst [lindex $entry 2]
-      set net [[$inst findITerm QN] getNet]
-      if {$tail eq "" && ($net eq "NULL" || [llength [$net getBTerms]] == 0)} {
-        set tail $inst
-      } else {
-        lappend order $inst
+    set tail -1
+    for {set i [expr {[llength $chain_flops] - 1}]} {$i >= 0} {incr i -1} {
+      set net [[[lindex $chain_flops $i] findITerm QN] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+        set tail $i
+        break
       }
     }
-    if {$tail ne ""} {
-      lappend order $tail
+    if {$tail < 0} {
+      error "chain $scan_in has no flop free to drive $scan_out"
     }
+    set order [concat [lreplace $chain_flops $tail $tail] [list [lindex $chain_flops $tail]]]
 
     set previous [port_net $block $scan_in]
     set position 0

@@ -13,7 +13,8 @@
 # every layer from M2 up allows right-way wires on its tracks only.
 set data_pins [get_ports {mrsp_valid mrsp[*] mrsp_data[*] dlb_low wb_*}]
 set control_pins [get_ports {clk rst_n req_valid req[*] rsp_valid rsp_data[*] init_done
-                             snp_valid snp[*] snp_credit csr_* err_* scan_*}]
+                             snp_valid snp[*] snp_credit csr_* err_*}]
+set scan_pins [get_ports scan_*]
 
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
@@ -21,11 +22,18 @@ set data_count [llength $data_pins]
 set control_count [llength $control_pins]
 set split [expr {$die_x1 * $control_count / double($data_count + $control_count)}]
 set corner 2.0
+set scan_end [expr {$die_x1 - $corner - 4.0}]
 
 set_io_pin_constraint -pin_names $control_pins \
   -region [format "bottom:%.3f-%.3f" $corner $split]
 set_io_pin_constraint -pin_names $data_pins \
-  -region [format "bottom:%.3f-%.3f" $split [expr {$die_x1 - $corner}]]
+  -region [format "bottom:%.3f-%.3f" $split $scan_end]
+
+# The scan pins close the east end. The top's scan ports are on its west
+# edge, and this end faces the spine centre in every orientation, so the
+# longest scan feedthrough of the top runs to the west end of an east bank.
+set_io_pin_constraint -pin_names $scan_pins \
+  -region [format "bottom:%.3f-%.3f" $scan_end [expr {$die_x1 - $corner}]]
 
 # Bus bits stay together and in order.
 foreach bus {req rsp_data snp csr_wdata csr_rdata mrsp mrsp_data wb_hdr wb_data} {
