@@ -243,6 +243,11 @@ package sf_ref_pkg;
     longint      stat_evicts;
     longint      stat_conflicts;
     longint      stat_dirty;
+    longint      stat_snoop_wait;
+    longint      stat_residency;
+    longint      stat_completed;
+    longint      stat_full_conflicts;
+    longint      stat_busy_conflicts;
 
     function new(logic [3:0] slice_id);
       slice               = slice_id;
@@ -354,7 +359,7 @@ package sf_ref_pkg;
 
     function void prune(int bank, longint now);
       sf_ref_victim kept [$];
-      foreach (bank_victims[bank][i]) begin
+      for (int i = 0; i < bank_victims[bank].size(); i++) begin
         sf_ref_victim victim;
         victim = bank_victims[bank][i];
         if (!victim.freed && victim.done_at >= 0 && now - victim.done_at > FREE_WINDOW) begin
@@ -385,6 +390,9 @@ package sf_ref_pkg;
       if (victim.done_at < 0 && victim.snooped >= 0 && victim.complete()) begin
         victim.done_at = now;
         evictions[victim.bank]++;
+        stat_snoop_wait += victim.snooped - victim.allocated;
+        stat_residency  += now - victim.allocated;
+        stat_completed++;
       end
     endfunction
 
@@ -575,7 +583,7 @@ package sf_ref_pkg;
       sure  = 0;
       maybe = 0;
       buffer_busy = 1'b0;
-      foreach (bank_victims[bank][i]) begin
+      for (int i = 0; i < bank_victims[bank].size(); i++) begin
         case (victim_hold(bank_victims[bank][i], now))
           2: sure++;
           1: maybe++;
@@ -815,6 +823,11 @@ package sf_ref_pkg;
       if (conflict) begin
         conflicts[bank]++;
         stat_conflicts++;
+        if (room == 0) begin
+          stat_full_conflicts++;
+        end else begin
+          stat_busy_conflicts++;
+        end
         return 1'b1;
       end
       compare(request, response, {request.id, 1'b0, 32'd0, 3'(way), 1'b0});
@@ -871,7 +884,7 @@ package sf_ref_pkg;
       int count;
       count = 0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        foreach (bank_victims[b][i]) begin
+        for (int i = 0; i < bank_victims[b].size(); i++) begin
           if (bank_victims[b][i].done_at < 0) begin
             count++;
           end
@@ -882,7 +895,7 @@ package sf_ref_pkg;
 
     function void settle(longint now);
       for (int b = 0; b < NUM_BANKS; b++) begin
-        foreach (bank_victims[b][i]) begin
+        for (int i = 0; i < bank_victims[b].size(); i++) begin
           if (bank_victims[b][i].done_at >= 0) begin
             release_victim(bank_victims[b][i]);
           end

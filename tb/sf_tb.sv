@@ -442,6 +442,11 @@ module sf_tb;
     $display("mix: hits %0d  misses %0d  allocations %0d  evictions %0d  conflicts %0d  dirty lines %0d",
              reference.stat_hits, reference.stat_misses, reference.stat_allocs, reference.stat_evicts,
              reference.stat_conflicts, reference.stat_dirty);
+    $display("evictions: %0d completed, mean %0.1f cycles to the snoop and %0.1f to completion; conflicts on a full table %0d, other eviction conflicts %0d",
+             reference.stat_completed,
+             real'(reference.stat_snoop_wait) / real'(reference.stat_completed > 0 ? reference.stat_completed : 1),
+             real'(reference.stat_residency) / real'(reference.stat_completed > 0 ? reference.stat_completed : 1),
+             reference.stat_full_conflicts, reference.stat_busy_conflicts);
     $display("mesh: snoops %0d  acknowledgments %0d  dirty %0d  credit stalls %0d; home: lines %0d",
              u_mesh.stat_snoops, u_mesh.stat_acks, u_mesh.stat_dirty_acks, u_mesh.stat_credit_stalls,
              u_home.lines);
@@ -940,9 +945,60 @@ module sf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Dirty-slot shortage holds back mesh response credits
+  // --------------------------------------------------------------------------
+  task automatic test_dirty_slots();
+    sf_ref_request request;
+    logic [31:0]   status;
+    logic [1:0]    response;
+    int            lowest;
+    start_up();
+    reference.dirty_percent       = 100;
+    reference.stray_dirty_percent = 0;
+    u_home.hold = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      fill(2, 100 + s, 1, 8, s, OP_RD_UNIQUE);
+    end
+    for (int i = 0; i < 32; i++) begin
+      request = send(OP_RD_UNIQUE, 10, line(2, 100 + i % 4, 20 + i));
+    end
+    wait_done(request);
+
+    // Each dirty acknowledgment takes a slot, and no writeback leaves
+    lowest = 32;
+    for (int i = 0; i < 12; i++) begin
+      repeat (40) @(negedge clk);
+      read_reg(bank_reg(2, W_STATUS), status, response);
+      if (response === OKAY && int'(status[11:6]) < lowest) begin
+        lowest = int'(status[11:6]);
+      end
+    end
+    $display("dirty slots: fewest free %0d, %0d acknowledgments held by the mesh, %0d credit stalls", lowest,
+             u_mesh.ack_due.size(), u_mesh.stat_credit_stalls);
+    if (lowest > DLB_LOW_MARK || u_mesh.ack_due.size() == 0 || u_mesh.stat_credit_stalls == 0) begin
+      reference.fail($sformatf("cycle %0d: no credit hold-back seen (fewest free slots %0d, waiting acknowledgments %0d)",
+                               cycle, lowest, u_mesh.ack_due.size()));
+    end
+    if (u_mesh.response_credits > 1) begin
+      reference.fail($sformatf("cycle %0d: %0d mesh response credits returned while dirty slots are short",
+                               cycle, u_mesh.response_credits));
+    end
+
+    u_home.hold          = 1'b0;
+    u_home.ready_percent = 60;
+    drain();
+    report_mix();
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random inputs before the first reset
   // --------------------------------------------------------------------------
   task automatic random_start(int cycles);
+    if ($value$plusargs("random_start=%d", cycles) && cycles == 0) begin
+      return;
+    end
     armed                 <= 1'b0;
     rst_n                 <= 1'b1;
     rst_axi_n             <= 1'b1;
@@ -1253,6 +1309,7 @@ module sf_tb;
       "csr":        test_csr();
       "reset_core": test_reset_core();
       "reset_axi":  test_reset_axi();
+      "dirty_slots": test_dirty_slots();
       default: reference.fail($sformatf("unknown test %s", test));
     endcase
     $display("test %s ended at cycle %0d", test, cycle);

@@ -231,7 +231,8 @@ module sf_tb_axi (
     if (checking && axi_clk === 1'b0) begin
       if (!rst_axi_n) begin
         if (was_in_reset && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1 || axi_irq === 1'b1)) begin
-          reference.fail($sformatf("cycle %0d: AXI response or axi_irq while rst_axi_n is low", cycle));
+          reference.fail($sformatf("cycle %0d: bvalid %b rvalid %b axi_irq %b while rst_axi_n is low", cycle,
+                                   axi_bvalid, axi_rvalid, axi_irq));
         end
         was_in_reset = 1'b1;
       end else begin

@@ -298,7 +298,7 @@ module sf_tb_llc (
     set     = int'(request.payload[RQ_LA_LO+14:RQ_LA_LO+7]);
     if (bank_queue[bank].size() == 0 || bank_queue[bank][0] != request) begin
       reference.fail($sformatf("cycle %0d: bank %0d answered ID %h ahead of an older request", cycle, bank, id));
-      foreach (bank_queue[bank][i]) begin
+      for (int i = 0; i < bank_queue[bank].size(); i++) begin
         if (bank_queue[bank][i] == request) begin
           bank_queue[bank].delete(i);
           break;
