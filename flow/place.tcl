@@ -5,18 +5,24 @@
 set ::env(OPEN_STAGE) 4_pdn
 source flow/open.tcl
 
+set placer_options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend placer_options -timing_driven
+}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend placer_options -routability_driven
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven \
-  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement {*}$placer_options
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/scan_stitch.tcl
-global_placement -incremental -timing_driven -routability_driven \
-  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -incremental {*}$placer_options
 
 # ----------------------------------------------------------------------------
 # Electrical repair

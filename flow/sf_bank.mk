@@ -64,6 +64,8 @@ PDN_TCL              = flow/sf_bank_pdn.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+GPL_TIMING_DRIVEN    = 1
+GPL_ROUTABILITY_DRIVEN = 1
 PLACE_DENSITY        = 0.62
 MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
