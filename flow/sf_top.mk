@@ -55,8 +55,8 @@ PDN_TCL              = flow/sf_top_pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 # Timing-driven global placement keeps the buffers of its trial repairs.
-# At the top that cost 1,767 cells and 34 ps of placed slack against a
-# plain global placement, so the top leaves it off.
+# At the top that cost 5,028 cells and 29 ps of placed slack against a
+# plain global placement with the same bank views, so the top leaves it off.
 GPL_TIMING_DRIVEN    = 0
 GPL_ROUTABILITY_DRIVEN = 1
 PLACE_DENSITY        = 0.55
