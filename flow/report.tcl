@@ -15,23 +15,30 @@ report_wns -digits 1 > ${prefix}_wns.txt
 report_tns -digits 1 >> ${prefix}_wns.txt
 report_worst_slack -min -digits 1 >> ${prefix}_wns.txt
 
-# Worst endpoints with their start point and logic depth, for RTL fixes.
+# Worst endpoints with their start point and logic depth, for RTL fixes:
+# first over all endpoints, then between registers alone.
 set paths [open ${prefix}_paths.tsv w]
-puts $paths "slack_ps\tdepth\tstartpoint\tendpoint"
-foreach path_end [find_timing_paths -path_delay max -group_path_count 40 \
-                    -endpoint_path_count 1 -sort_by_slack] {
-  set start [$path_end startpoint]
-  set end [$path_end pin]
-  set ends [list [$start instance] [$end instance]]
-  set cells [dict create]
-  foreach pin [[$path_end path] pins] {
-    set inst [$pin instance]
-    if {$inst ne "NULL" && [lsearch -exact $ends $inst] < 0} {
-      dict set cells [get_full_name $inst] 1
+puts $paths "kind\tslack_ps\tdepth\tstartpoint\tendpoint"
+set all_ends [find_timing_paths -path_delay max -group_path_count 40 \
+                -endpoint_path_count 1 -sort_by_slack]
+set register_ends [find_timing_paths -path_delay max -group_path_count 40 \
+                     -endpoint_path_count 1 -sort_by_slack \
+                     -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+foreach {kind path_ends} [list all $all_ends register $register_ends] {
+  foreach path_end $path_ends {
+    set start [$path_end startpoint]
+    set end [$path_end pin]
+    set ends [list [$start instance] [$end instance]]
+    set cells [dict create]
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [lsearch -exact $ends $inst] < 0} {
+        dict set cells [get_full_name $inst] 1
+      }
     }
+    puts $paths [format "%s\t%.1f\t%d\t%s\t%s" $kind [sta::time_sta_ui [$path_end slack]] \
+      [dict size $cells] [get_full_name $start] [get_full_name $end]]
   }
-  puts $paths [format "%.1f\t%d\t%s\t%s" [sta::time_sta_ui [$path_end slack]] \
-    [dict size $cells] [get_full_name $start] [get_full_name $end]]
 }
 close $paths
 
