@@ -46,6 +46,11 @@ source $::env(MAKE_TRACKS)
 # facing the spine. The lower row is mirrored about the spine and the east
 # half about the vertical centre line, so the data pins of every bank face
 # the spine centre. Bank s and bank s+4 share spine station s.
+#
+# The bank's pins sit on its M5 tracks (offset 0.012 um, pitch 0.048 um), so
+# an R0 or MX bank needs its x on the 0.048 um grid and an MY or R180 bank an
+# x of 0.024 um past it. The location is snapped down here, because the
+# macro placer's own snap may push the east column past the core edge.
 set upper_y [expr {$margin + $bank_height + $spine}]
 set lower_y $margin
 set orients {R0 R0 MY MY MX MX R180 R180}
@@ -53,6 +58,8 @@ foreach entry $banks {
   lassign $entry index inst
   set column [expr {$index % 4}]
   set x [expr {$margin + $front_end + $column * ($bank_width + $channel)}]
+  set pin_offset [expr {[lindex $orients $index] in {MY R180} ? 0.024 : 0.0}]
+  set x [expr {floor(($x - $pin_offset) / 0.048 + 1e-6) * 0.048 + $pin_offset}]
   set y [expr {$index < 4 ? $upper_y : $lower_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] \
     -orientation [lindex $orients $index]
