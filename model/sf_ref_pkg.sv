@@ -8,7 +8,7 @@ package sf_ref_pkg;
   // ------------------------------------------------------------------------
   // Sizes and windows
   // ------------------------------------------------------------------------
-  localparam int PET_ENTRIES  = 40;
+  localparam int PET_ENTRIES  = 48;
   localparam int DLB_LOW_MARK = 12;
 
   // A release at the ports reaches the bank's match a few cycles later. A
@@ -124,7 +124,7 @@ package sf_ref_pkg;
     bit          done;
     bit          conflicted;
     longint      ready_at;
-    longint      bank_previous;
+    bit          bank_idle;
     logic [47:0] response;
 
     function new();
@@ -639,6 +639,10 @@ package sf_ref_pkg;
       if (response[47:37] != request.id) begin
         fail($sformatf("response ID %h, expected %h", response[47:37], request.id));
       end
+      if (conflict && response[35:0] != 0) begin
+        fail($sformatf("conflict response %h to request %h has hit, way or presence set", response,
+                       request.payload));
+      end
 
       // Malformed: conflict with every other field zero
       if (request.malformed) begin
@@ -915,6 +919,10 @@ package sf_ref_pkg;
       core_domain = 1'b1;
       value.low   = 0;
       value.high  = 0;
+      if (address[1:0] != 2'b00) begin
+        mapped = 1'b0;
+        return value;
+      end
       if (address >= 12'h100 && address < 12'h300) begin
         bank = int'((address - 12'h100) >> 6);
         word = int'(address[5:2]);

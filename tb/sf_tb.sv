@@ -436,6 +436,7 @@ module sf_tb;
     $display("latency over %0d responses: min %0d  p50 %0d  p90 %0d  p99 %0d  max %0d  mean %0.2f cycles",
              u_llc.latency_count, u_llc.latency_min, p50, p90, p99, u_llc.latency_max,
              real'(u_llc.latency_sum) / real'(u_llc.latency_count > 0 ? u_llc.latency_count : 1));
+    $display("requests to an idle bank, all checked for 6 cycles: %0d", u_llc.idle_checked);
   endtask
 
   task automatic report_mix();
@@ -812,6 +813,7 @@ module sf_tb;
     u_mesh.add_stray(3, 5, 1, 2);
     u_mesh.injections.push_back(1);
     u_mesh.injections.push_back(2);
+    u_mesh.injections.push_back(4);
     u_mesh.injections.push_back(3);
     fill(1, 80, 1, 8, 7, OP_RD_UNIQUE);
     for (int i = 0; i < 8; i++) begin
@@ -820,6 +822,7 @@ module sf_tb;
     end
     request = send(OP_RD_UNIQUE, 8, line(1, 80, 9));
     request = send(OP_RD_UNIQUE, 8, line(1, 80, 10));
+    request = send(OP_RD_UNIQUE, 8, line(1, 80, 11));
     wait_done(request);
     request = send(OP_RD_UNIQUE, 8, line(1, 81, 9));
     drain();
@@ -862,6 +865,11 @@ module sf_tb;
   task automatic test_csr();
     sf_ref_request request;
     logic [11:0]   unmapped [$];
+    logic [1:0]    write_response;
+    logic [1:0]    read_response;
+    logic [31:0]   read_data;
+    bit            write_done;
+    bit            read_done;
     start_up();
     check_all_registers();
 
@@ -909,6 +917,21 @@ module sf_tb;
       check_reg(bank_reg(b, W_INJECT));
     end
 
+    // A read and a write at once
+    fork
+      u_axi.write(bank_reg(2, W_INJECT), 32'h2, 4'hF, write_response, write_done);
+      u_axi.read(bank_reg(2, W_INJECT), read_data, read_response, read_done);
+    join
+    if (!write_done || !read_done || write_response !== OKAY || read_response !== OKAY
+        || (read_data !== 32'h0 && read_data !== 32'h2)) begin
+      reference.fail($sformatf("cycle %0d: write and read at once answered %b and %b with %h", cycle,
+                               write_response, read_response, read_data));
+    end
+    reference.inject[2]       = 2'd2;
+    reference.inject_armed[2] = 1'b1;
+    check_reg(bank_reg(2, W_INJECT));
+    write_inject(2, 2'd0);
+
     // IRQ_STATUS bits 0 and 2 from a dropped request and a stray acknowledgment
     request = u_llc.make(OP_LOOKUP, 1, line(3, 9, 1));
     request.flip[3]  = 1'b1;
@@ -930,7 +953,7 @@ module sf_tb;
 
     // Addresses that are not listed
     unmapped = {12'h01C, 12'h020, 12'h0FC, 12'h12C, 12'h13C, 12'h16C, 12'h2EC, 12'h2FC, 12'h300, 12'h7FC,
-                12'hFFC};
+                12'hFFC, 12'h001, 12'h006, 12'h00B, 12'h12A, 12'h2E9};
     foreach (unmapped[i]) begin
       check_reg(unmapped[i]);
       write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
@@ -947,7 +970,7 @@ module sf_tb;
   // --------------------------------------------------------------------------
   // Dirty-slot shortage holds back mesh response credits
   // --------------------------------------------------------------------------
-  task automatic test_dirty_slots();
+  task automatic test_credits();
     sf_ref_request request;
     logic [31:0]   status;
     logic [1:0]    response;
@@ -1020,6 +1043,8 @@ module sf_tb;
   // --------------------------------------------------------------------------
   // Core reset alone
   // --------------------------------------------------------------------------
+  string reset_outcomes;
+
   task automatic core_access_in_reset(bit write, int offset);
     bit          completed;
     logic [31:0] data;
@@ -1058,6 +1083,7 @@ module sf_tb;
     end else if (response !== OKAY && response !== SLVERR) begin
       reference.fail($sformatf("cycle %0d: access across core reset answered %b", cycle, response));
     end
+    reset_outcomes = {reset_outcomes, !completed ? "-" : response === OKAY ? "O" : "S"};
     while (cycle < reset_at + 16) @(negedge clk);
     release_core_reset();
     wait_ready();
@@ -1142,10 +1168,16 @@ module sf_tb;
     check_all_registers();
 
     // A register access open when rst_n falls, in each cycle of it
-    for (int offset = 0; offset < 14; offset++) begin
+    reset_outcomes = "";
+    for (int offset = 0; offset < 16; offset++) begin
       core_access_in_reset(1'b0, offset);
+    end
+    $display("read with rst_n falling 0 to 15 cycles after its address (O okay, S SLVERR): %s", reset_outcomes);
+    reset_outcomes = "";
+    for (int offset = 0; offset < 16; offset++) begin
       core_access_in_reset(1'b1, offset);
     end
+    $display("write with rst_n falling 0 to 15 cycles after its address (O okay, S SLVERR): %s", reset_outcomes);
 
     // Register access while the core is held in reset
     assert_core_reset();
@@ -1183,6 +1215,9 @@ module sf_tb;
     bit          core_domain;
     bank   = offset % NUM_BANKS;
     old_value = reference.inject[bank];
+    if (offset == 0 && write) begin
+      reset_outcomes = "";
+    end
     value  = old_value + 2'd1;
     fork
       begin
@@ -1212,6 +1247,7 @@ module sf_tb;
                                  cycle, bank, data, value, old_value));
       end
       reference.inject[bank] = data[1:0];
+      reset_outcomes = {reset_outcomes, data[1:0] == value ? "W" : "-"};
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       check_reg(bank_reg(b, W_INJECT));
@@ -1254,6 +1290,8 @@ module sf_tb;
       axi_access_in_reset(1'b1, offset);
       axi_access_in_reset(1'b0, offset);
     end
+    $display("write with rst_axi_n falling 0 to 11 axi_clk cycles after its address (W took effect): %s",
+             reset_outcomes);
 
     // Both resets together, from a random state
     random_start(20);
@@ -1309,7 +1347,7 @@ module sf_tb;
       "csr":        test_csr();
       "reset_core": test_reset_core();
       "reset_axi":  test_reset_axi();
-      "dirty_slots": test_dirty_slots();
+      "credits":    test_credits();
       default: reference.fail($sformatf("unknown test %s", test));
     endcase
     $display("test %s ended at cycle %0d", test, cycle);

@@ -214,7 +214,7 @@ module sf_tb_axi (
   // --------------------------------------------------------------------------
   // Unasked responses, and quiet while in reset
   // --------------------------------------------------------------------------
-  bit was_in_reset;
+  int reset_ticks;
 
   always @(negedge clk) begin
     if (junk && axi_clk === 1'b1) begin
@@ -230,13 +230,13 @@ module sf_tb_axi (
     end
     if (checking && axi_clk === 1'b0) begin
       if (!rst_axi_n) begin
-        if (was_in_reset && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1 || axi_irq === 1'b1)) begin
-          reference.fail($sformatf("cycle %0d: bvalid %b rvalid %b axi_irq %b while rst_axi_n is low", cycle,
-                                   axi_bvalid, axi_rvalid, axi_irq));
+        reset_ticks++;
+        if (reset_ticks >= 2 && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1 || axi_irq === 1'b1)) begin
+          reference.fail($sformatf("cycle %0d: bvalid %b rvalid %b axi_irq %b in axi_clk cycle %0d of rst_axi_n low",
+                                   cycle, axi_bvalid, axi_rvalid, axi_irq, reset_ticks));
         end
-        was_in_reset = 1'b1;
       end else begin
-        was_in_reset = 1'b0;
+        reset_ticks = 0;
         if (axi_bvalid === 1'b1 && !write_open) begin
           reference.fail($sformatf("cycle %0d: write response with no write open", cycle));
         end

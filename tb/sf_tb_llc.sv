@@ -46,7 +46,6 @@ module sf_tb_llc (
   longint sends    [NUM_BANKS];
   longint lost     [NUM_BANKS];
   longint last_send     [NUM_BANKS];
-  longint last_any_send;
   longint last_response [NUM_BANKS];
   int     last_set      [NUM_BANKS];
   bit     last_malformed[NUM_BANKS];
@@ -69,6 +68,7 @@ module sf_tb_llc (
   longint latency_min;
   longint latency_max;
   longint latency_histogram [64];
+  longint idle_checked;
 
   initial begin
     traffic           = 0;
@@ -92,6 +92,7 @@ module sf_tb_llc (
     tp_req_valid      = 1'b0;
     tp_req_data       = '0;
     clear_state();
+    clear_statistics();
   end
 
   function automatic void clear_state();
@@ -108,7 +109,6 @@ module sf_tb_llc (
       last_malformed[b] = 1'b0;
       bank_queue[b].delete();
     end
-    last_any_send = -1000;
     outstanding.delete();
     retry_queue.delete();
     busy.delete();
@@ -121,6 +121,7 @@ module sf_tb_llc (
 
   function automatic void clear_statistics();
     window_responses = 0;
+    idle_checked     = 0;
     latency_count    = 0;
     latency_sum      = 0;
     latency_min      = 1000000;
@@ -322,10 +323,13 @@ module sf_tb_llc (
     last_malformed[bank] = request.malformed;
 
     latency = cycle - request.sent;
-    // Only a request into an idle front end is sure of the bare latency: the
-    // scheduler may take other banks' queues first.
-    if (request.sent - request.bank_previous >= 20 && latency != 6) begin
-      reference.fail($sformatf("cycle %0d: request %h into an idle front end (bank %0d) answered after %0d cycles, expected 6",
+    // A request that found every older request of its bank answered when
+    // it was sent meets no bank conflict.
+    if (request.bank_idle) begin
+      idle_checked++;
+    end
+    if (request.bank_idle && latency != 6) begin
+      reference.fail($sformatf("cycle %0d: request %h to idle bank %0d answered after %0d cycles, expected 6",
                                cycle, request.payload, bank, latency));
     end
     if (cycle >= window_start && cycle < window_end) begin
@@ -388,9 +392,8 @@ module sf_tb_llc (
     tp_req_valid <= 1'b1;
     tp_req_data  <= request.wire_word();
     reference.request_sent(request, cycle);
-    request.bank_previous = last_any_send;
+    request.bank_idle = bank_queue[request.bank].size() == 0;
     last_send[request.bank] = cycle;
-    last_any_send = cycle;
     if (request.outcome == ECC_FATAL) begin
       lost[bank]++;
       request.done = 1'b1;

@@ -25,10 +25,12 @@ module sf_tb_mesh (
   localparam int BAD_CLEAN      = 2;
   localparam int BAD_DIRTY      = 3;
   localparam int BAD_BEAT1      = 4;
+  localparam int LONE_BEAT0     = 5;
 
   localparam int INJECT_STRANGER = 1;
   localparam int INJECT_BEAT1    = 2;
   localparam int INJECT_TWO_DIRTY = 3;
+  localparam int INJECT_BEAT0    = 4;
 
   // --------------------------------------------------------------------------
   // Settings
@@ -63,6 +65,7 @@ module sf_tb_mesh (
   sf_ref_victim  ack_victim [$];
 
   bit            second_beat;
+  bit            lone_pending;
   logic [15:0]   second_header;
   logic [255:0]  second_data;
   int            second_kind;
@@ -110,6 +113,7 @@ module sf_tb_mesh (
     ack_header.delete();
     ack_victim.delete();
     second_beat = 1'b0;
+    lone_pending = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       last_victim[b] = null;
     end
@@ -218,6 +222,9 @@ module sf_tb_mesh (
     if (injection == INJECT_BEAT1) begin
       add_ack(seen + 10, BAD_BEAT1, header(bank, victim.entry, first, 1'b1, 1'b1), victim);
     end
+    if (injection == INJECT_BEAT0) begin
+      add_ack(seen + 10, LONE_BEAT0, header(bank, victim.entry, first, 1'b1, 1'b0), victim);
+    end
 
     // The second dirty acknowledgment follows the first and comes ahead of
     // its own core's clean one, so that core is still in the mask.
@@ -307,6 +314,10 @@ module sf_tb_mesh (
       return;
     end
 
+    if (lone_pending) begin
+      lone_pending = 1'b0;
+      return;
+    end
     if (ack_due.size() == 0 || ack_due[0] > cycle || $urandom_range(99) >= flit_percent) begin
       return;
     end
@@ -341,6 +352,10 @@ module sf_tb_mesh (
           mesh_rsp_data <= {8{$urandom}};
           second_data    = {8{$urandom}};
         end
+      end
+      LONE_BEAT0: begin
+        // Nothing follows in the next cycle; the block releases the slot
+        lone_pending = 1'b1;
       end
       default: begin
         reference.protocol_error(int'(flit_header[2:0]));
