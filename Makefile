@@ -130,22 +130,19 @@ $(WORK)/%.png: $(WORK)/%.odb flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Bank abstract for the top
 # ----------------------------------------------------------------------------
-abstract: $(WORK)/$(DESIGN_NAME).lef $(WORK)/$(DESIGN_NAME)_ss.lib $(WORK)/$(DESIGN_NAME)_ff.lib
+VIEWS = $(WORK)/views/$(DESIGN_NAME)
+abstract: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib
 
-$(WORK)/$(DESIGN_NAME).lef: $(WORK)/5_place.odb flow/abstract.tcl
+$(VIEWS).lef: $(WORK)/5_place.odb flow/abstract.tcl
 	ABSTRACT_VIEW=lef $(call run_pnr,$(LOG_DIR)/6_abstract_lef,flow/abstract.tcl)
 	$(call check_log,$(LOG_DIR)/6_abstract_lef.log)
 
-$(WORK)/$(DESIGN_NAME)_ss.lib: $(WORK)/5_place.odb flow/abstract.tcl
-	ABSTRACT_VIEW=ss $(call run_pnr,$(LOG_DIR)/6_abstract_ss,flow/abstract.tcl)
-	$(call check_log,$(LOG_DIR)/6_abstract_ss.log)
-
-$(WORK)/$(DESIGN_NAME)_ff.lib: $(WORK)/5_place.odb flow/abstract.tcl
-	ABSTRACT_VIEW=ff $(call run_pnr,$(LOG_DIR)/6_abstract_ff,flow/abstract.tcl)
-	$(call check_log,$(LOG_DIR)/6_abstract_ff.log)
+$(VIEWS)_%.lib: $(WORK)/5_place.odb flow/abstract.tcl
+	ABSTRACT_VIEW=$* $(call run_pnr,$(LOG_DIR)/6_abstract_$*,flow/abstract.tcl)
+	$(call check_log,$(LOG_DIR)/6_abstract_$*.log)
 
 ifneq ($(LEVEL),sf_bank)
-$(BUILD)/sf_bank/sf_bank.lef $(BUILD)/sf_bank/sf_bank_ss.lib $(BUILD)/sf_bank/sf_bank_ff.lib: FORCE
+$(BLOCK_VIEWS): FORCE
 	+$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank abstract
 endif
 

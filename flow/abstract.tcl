@@ -3,7 +3,8 @@
 # ============================================================================
 
 set view $::env(ABSTRACT_VIEW)
-set out $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+set out $::env(RESULTS_DIR)/views/$::env(DESIGN_NAME)
+file mkdir $::env(RESULTS_DIR)/views
 
 # ----------------------------------------------------------------------------
 # Physical view
@@ -20,7 +21,8 @@ if {$view eq "lef"} {
 # Two corners loaded together give the fast view the slow clock-to-output,
 # and the constraints leave out the port drivers, which the model would
 # otherwise add to every arc.
-set libs [expr {$view eq "ss" ? $::env(SS_LIB_FILES) : $::env(FF_LIB_FILES)}]
+set libs [dict get [dict create slow $::env(SS_LIB_FILES) typical $::env(TT_LIB_FILES) \
+                               fast $::env(FF_LIB_FILES)] $view]
 foreach lib [concat $libs $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }

@@ -32,6 +32,7 @@ lib_set        = $(foreach vt,$(VT_LIST),\
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SS_LIB_FILES   = $(call lib_set,SS)
+TT_LIB_FILES   = $(call lib_set,TT)
 FF_LIB_FILES   = $(call lib_set,FF)
 MACRO_LIB_FILES = $(LIB_DIR)/fakeram_256x128.lib \
                   $(LIB_DIR)/fakeregfile_64x64.lib \

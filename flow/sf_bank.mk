@@ -31,7 +31,6 @@ CORE_ASPECT_RATIO    = 1.5
 CORE_MARGIN          = 1.08
 BLOCK_LEF            =
 BLOCK_LIB_SS         =
-BLOCK_LIB_FF         =
 BLOCK_VIEWS          =
 FLOORPLAN_TCL        = flow/sf_bank_floorplan.tcl
 IO_PLACEMENT_TCL     = flow/sf_bank_pins.tcl

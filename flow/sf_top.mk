@@ -22,9 +22,8 @@ SHIFT_SDC_FILE       = constraints/sf_top_shift.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-BLOCK_LEF            = $(BUILD)/sf_bank/sf_bank.lef
-BLOCK_LIB_SS         = $(BUILD)/sf_bank/sf_bank_ss.lib
-BLOCK_LIB_FF         = $(BUILD)/sf_bank/sf_bank_ff.lib
+BLOCK_LEF            = $(BUILD)/sf_bank/views/sf_bank.lef
+BLOCK_LIB_SS         = $(BUILD)/sf_bank/views/sf_bank_slow.lib
 BLOCK_VIEWS          = $(BLOCK_LEF) $(BLOCK_LIB_SS)
 FLOORPLAN_TCL        = flow/sf_top_floorplan.tcl
 IO_PLACEMENT_TCL     = flow/sf_top_pins.tcl
