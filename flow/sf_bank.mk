@@ -7,14 +7,16 @@ DESIGN_NAME          = sf_bank
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-PET_ENTRIES         ?= 40
 VERILOG_FILES        = rtl/common/sf_pkg.sv \
                        rtl/common/sf_dir_ram.sv \
                        rtl/common/sf_dlb_ram.sv \
                        rtl/common/sf_pet_ram.sv \
                        $(filter-out rtl/bank/sf_bank.sv,$(sort $(wildcard rtl/bank/*.sv))) \
                        rtl/bank/sf_bank.sv
-SYNTH_PARAMETERS     = PET_ENTRIES=$(PET_ENTRIES)
+# The bank is built with the RTL's own parameter values, which the top's
+# instances use too. A trial size goes on the command line, for example
+# SYNTH_PARAMETERS=PET_ENTRIES=32, in a build folder of its own.
+SYNTH_PARAMETERS     =
 SYNTH_BLACKBOXES     =
 SYNTH_RESETS         = rst_n
 CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_R
