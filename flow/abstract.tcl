@@ -12,6 +12,18 @@ file mkdir $::env(RESULTS_DIR)/views
 if {$view eq "lef"} {
   read_db $::env(RESULTS_DIR)/5_place.odb
   write_abstract_lef -bloat_occupied_layers $out.lef
+
+  # The top places the bank mirrored about both axes, which its view must
+  # allow, and the abstract writer leaves the symmetry out.
+  set file [open $out.lef r]
+  set text [read $file]
+  close $file
+  if {![regsub {(\n *CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;" text]} {
+    error "no CLASS BLOCK line in $out.lef"
+  }
+  set file [open $out.lef w]
+  puts -nonewline $file $text
+  close $file
   exit
 }
 

@@ -25,48 +25,8 @@ if {[file size $endpoint_report] > 0} {
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# Every macro is fixed, inside the core, on the manufacturing grid, in an
-# orientation its LEF allows, and apart from every other macro.
-set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-foreach inst $macros {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    lappend failures "macro $name is not fixed"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    lappend failures "macro $name lies outside the core"
-  }
-  lassign [$inst getOrigin] x y
-  if {$x % $grid != 0 || $y % $grid != 0} {
-    lappend failures "macro $name is off the manufacturing grid"
-  }
-  set symmetric [expr {[[$inst getMaster] getSymmetryX] && [[$inst getMaster] getSymmetryY]}]
-  if {[$inst getOrient] ne "R0" && !$symmetric} {
-    lappend failures "macro $name is turned to [$inst getOrient] without symmetry"
-  }
-}
-foreach first $macros {
-  foreach second $macros {
-    if {[$first getName] >= [$second getName]} {
-      continue
-    }
-    set a [$first getBBox]
-    set b [$second getBBox]
-    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
-        [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
-      lappend failures "macros [$first getName] and [$second getName] overlap"
-    }
-  }
-}
+source flow/check_macros.tcl
+set failures [concat $failures $macro_failures]
 
 # ----------------------------------------------------------------------------
 # Supplies

@@ -89,6 +89,10 @@ puts "Taps added to short rows: $added_taps"
 # ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------
+source flow/check_macros.tcl
+if {[llength $macro_failures] > 0} {
+  error [join $macro_failures "\n"]
+}
 report_design_area
 
 write_db $::env(RESULTS_DIR)/2_floorplan.odb

@@ -20,7 +20,11 @@ proc find_macros {master pattern} {
   return $sorted
 }
 
+# The memory pins are on M4 at multiples of 0.048 um from the macro's edge,
+# so y is snapped down to that grid here. The macro placer's own snap may go
+# up and push a macro at the far edge out of the core.
 proc place_block {inst x y orient} {
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
