@@ -31,8 +31,9 @@ DR-1   Four sharers acknowledge one a cycle    Serious   Acknowledgments keep th
        conflicts forever.                                bypass.
 
 DR-2   Skid queues and the gather at the       Serious   One station a bank column. Each bus     top floorplan and
-       spine centre bring about 2,000 wires              runs once along the spine, about 900    global route, no spine
-       there against about 1,380 tracks.                 wires at the worst cross-section.       overflow
+       spine centre bring about 2,000 wires              runs once along the spine, 957 wires    global route, no spine
+       there against about 1,380 tracks.                 counted at the worst cross-section, in  overflow
+                                                         a spine of 50.22 um.
 
 DR-3   Four abutted buffer macros bury the     Serious   Two facing pairs with pin channels of   bank floorplan check,
        pin edges of three of them, 624 of 832            6 um or more, the directory macros      bank global route
@@ -110,8 +111,8 @@ R2-4   Snoop credits returned while the block  Serious   mesh_snp_credit passes 
        is still in its reset pipeline are                registers at least as deep as the       credits from the first
        lost.                                             reset pipeline ahead of the counter.    cycle after reset
 
-R2-5   32 entries with slots reserved at       Serious   40 entries or more (48 in the design),  evict run, credits run
-       allocation give 32 / 87 = 0.37                    slots taken on data arrival, writeback  (not written yet)
+R2-5   32 entries with slots reserved at       Serious   40 entries or more (48 in the design),  evict and credits runs
+       allocation give 32 / 87 = 0.37                    slots taken on data arrival, writeback
        evictions a cycle against 0.4.                    without waiting for other
                                                          acknowledgments, response credits held
                                                          back when slots run short, a dirty

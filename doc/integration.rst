@@ -13,7 +13,11 @@ One snoop filter (``sf_top``) is placed beside each of the 16 LLC slices. It
 connects to the LLC tag pipeline and the AXI fabric on its west edge, the
 mesh stop on its north edge and the home agent on its south edge. Its ports
 and transfers are defined in the interface specification, and the budgets
-of its ports in the clocking and constraints document, section 4.1.
+of its ports in the clocking and constraints document, section 4.1. The die
+is 695.52 by 272.70 um, with the west pins on M4 and M6 and the north and
+south pins on M7 near the centre of the edge (floorplan and grid document,
+sections 4 and 6). The top routes on M1 to M7 and leaves M8 and M9 to its
+power mesh.
 
 2. Hand-off views
 =================
@@ -139,7 +143,9 @@ total                   72                   84.0
 ======================  =======  ==========  ==========
 
 A bank carries 10.5 mW of macro power (four directory macros and five
-register files). The IR-drop limit of 3% a rail is shared as 1.0% for the bank, from its M6
+register files). The top is fed from bumps on M9, 40 um apart in both
+directions for each rail, with the VDD and VSS bumps offset by half a pitch
+(floorplan and grid document, section 7). The IR-drop limit of 3% a rail is shared as 1.0% for the bank, from its M6
 pins, and 2.0% for the top, from the bumps. Standard-cell power comes from
 the sign-off power check on the activity of the workload run, which has not
 run yet.

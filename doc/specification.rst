@@ -97,8 +97,8 @@ Unit              Level  Count  Placement                     Function
 ``sf_bank_csr``   bank   8      near the request pins         counters, status, error log, error injection
 ================  =====  =====  ============================  ========================================================
 
-The floorplan document gives the outlines, the macro placement and the pin
-assignment. The clocking and constraints document gives the clock trees
+The floorplan and grid document gives the outlines, the macro placement
+(section 2) and the pin assignment (sections 3 and 6). The clocking and constraints document gives the clock trees
 (section 3) and the split of each top-to-bank path between the spine and the
 bank (section 4.2).
 
@@ -563,9 +563,6 @@ Run                 Content
 ``credits``         a home agent that is not ready, so that dirty slots run
                     short and mesh response credits are held back
 ==================  ===============================================================
-
-The ``credits`` run is not in the testbench yet. Until it is, the hold-back
-of mesh response credits is not covered by a run of its own.
 
 8.2 Reference model
 -------------------
