@@ -23,21 +23,20 @@ power mesh.
 =================
 
 The block is handed off with the views below, which the project's Makefile
-builds from a clean checkout. None of them has been built yet, since no level
-has been routed. Every figure that rests on the SRAM macros is an estimate,
+builds from a clean checkout. The top's views have not been built yet, since
+no level has been routed. Every figure that rests on the SRAM macros is an estimate,
 because the macros have a typical view only.
 
-==========  ========================================================
+==========  ================================================================
 View        Content
-==========  ========================================================
+==========  ================================================================
 GDS         the top with the eight banks merged, one file
 LEF         abstract of the top, pins and blockages
-Liberty     timing model of the top for each corner (slow, typical,
-            fast)
+Liberty     timing model of the top at the slow, typical and fast corners
 netlist     final Verilog netlist with the scan chains stitched
 SPEF        parasitics of the routed top at maximum and minimum RC
 SDC         constraints of the functional and shift modes
-==========  ========================================================
+==========  ================================================================
 
 3. Clocks and resets
 ====================
@@ -64,8 +63,7 @@ Reset          Clock        Minimum      Shared with
 =============  ===========  ===========  ==============================================
 
 After ``rst_n`` rises the block clears its directory for 256 cycles and then
-returns four request credits a bank, one a cycle. Flits in flight when the
-reset begins are discarded on both sides of each link.
+returns four request credits a bank, one a cycle.
 
 4. Obligations of the neighbours
 ================================
