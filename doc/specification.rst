@@ -337,6 +337,7 @@ Any acknowledgment may carry dirty data. A bank takes its lowest free dirty
 slot when the first beat arrives and writes the second beat into the same
 slot in the next cycle. The slot is then ready, and ``sf_wb`` requests a
 writeback at once, without waiting for other acknowledgments of the entry.
+The ready slots of a bank are written back in round-robin order.
 ``sf_wb_gather`` grants one bank at a time in round-robin order, the bank
 sends the two beats on consecutive cycles, and the gather pulses
 ``wb_done`` to that bank when the home agent accepts the second beat. The
