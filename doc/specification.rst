@@ -54,14 +54,11 @@ dirty-line slots           32 a bank    section 5.2
 2. Units
 ========
 
-The block has two levels. The top ``sf_top`` holds the shared logic along a
-horizontal spine and places the bank partition ``sf_bank`` eight times, as
-``u_bank0`` to ``u_bank3`` in the upper row (west to east) and ``u_bank4`` to
-``u_bank7`` in the lower row. The front end is at the west end of the spine,
-next to the tag pipeline, AXI, scan, clock and reset pins. The mesh ports are
-on the north edge and the writeback port on the south edge, both near the
-centre of the spine. The shared buses run once along the spine and are
-tapped or merged (AND-OR) at each station.
+The top ``sf_top`` holds the shared logic along a horizontal spine and
+places the bank partition ``sf_bank`` eight times, as ``u_bank0`` to
+``u_bank3`` in the upper row (west to east) and ``u_bank4`` to ``u_bank7``
+in the lower row. The shared buses run once along the spine and are tapped
+or merged (AND-OR) at each station.
 
 The units are listed below with their place.
 
@@ -577,16 +574,12 @@ line), writebacks (line, core and data) and registers.
 8.3 Protocol models
 -------------------
 
-Two Murphi models are checked at the smallest size at which requests meet
-(two cores, one set, a few lines and entries). The message model holds the
-core caches, the LLC with its retries and snoops, the filter and the
-mesh, and checks ownership, data, tracking, order and deadlock. The pipeline
-model holds one bank cycle by cycle with the slot rule, the interlock, the
-match, the allocation buffer and the acknowledgment bypass, and checks that
-no read is stale, no victim is missed and each entry is freed in the end. Each model
-is also run once with a deliberate fault, which it must find. Their results
-and counterexamples are in the protocol model document, and each
-counterexample is a case of the ``conflicts`` run.
+Two Murphi models are checked at the smallest size at which requests meet.
+The message model covers the core caches, the LLC, the filter and the mesh,
+and the pipeline model covers one bank cycle by cycle. Each is also run with
+a deliberate fault, which it must find. Their results are given in the
+protocol model document, and every counterexample becomes a case of the
+``conflicts`` run.
 
 8.4 Coverage, mutants and netlists
 ----------------------------------
