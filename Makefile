@@ -172,3 +172,41 @@ ci-equiv: $(WORK)/5_global.odb
 
 clean-level:
 	rm -rf $(WORK)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Each check prints its items as PASS, FAIL or NOTE and ends with a verdict
+# line. A run that exits 0 without a PASS verdict is taken as a FAIL, so a
+# crash or a missing report never passes.
+-include tools/checks.mk
+
+CHECKS_DIR       = $(BUILD)/checks
+FLOORPLAN_STAGE ?= 5_place
+
+# $(1) command, $(2) log, $(3) verdict name
+define run_check
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE) |^      ' $(2); \
+	if [ $$status -eq 0 ] && grep -q '^PASS  $(3)$$' $(2); then exit 0; fi; \
+	grep -q '^FAIL  $(3)' $(2) || { echo "FAIL  $(3): stopped without a verdict (exit $$status), see $(2)"; \
+	                                 grep -m 3 -E 'Error|ERROR|error' $(2); }; \
+	exit 1
+endef
+
+.PHONY: checks check-floorplan check-floorplan-level
+
+checks: check-floorplan
+
+# The floorplan check runs on the CI variant with LEVEL=sf_bank
+# WORK=$(BUILD)/ci FLOORPLAN_STAGE=5_global, and on another layout of one
+# level with FLOORPLAN_DEF=file.
+check-floorplan:
+	$(MAKE) --no-print-directory LEVEL=sf_bank WORK=$(BUILD)/sf_bank check-floorplan-level
+	$(MAKE) --no-print-directory LEVEL=sf_top WORK=$(BUILD)/sf_top check-floorplan-level
+
+check-floorplan-level:
+	$(call run_check,CHECK_DEF=$(or $(FLOORPLAN_DEF),$(WORK)/$(FLOORPLAN_STAGE).def) \
+	  CHECK_FLOORPLAN_DEF=$(WORK)/2_floorplan.def \
+	  openroad -exit -no_splash -threads $(THREADS) checks/floorplan.tcl,$(CHECKS_DIR)/floorplan_$(DESIGN_NAME).log,floorplan $(DESIGN_NAME))
