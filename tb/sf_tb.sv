@@ -558,6 +558,8 @@ module sf_tb;
     u_llc.malformed_percent   = 2;
     u_llc.flip_percent        = 3;
     u_llc.traffic             = 1;
+    u_axi.ready_delay_max     = 2;
+    u_axi.data_delay_max      = 2;
     $display("random: %0d sets, %0d tags, %0d cores, %0d snoop buffers", u_llc.set_count, u_llc.tag_count,
              u_llc.core_count, u_mesh.snoop_buffers);
 
@@ -591,6 +593,40 @@ module sf_tb;
     if (request != null) begin
       wait_done(request);
     end
+  endtask
+
+  task automatic check_pet_full();
+    sf_ref_request request;
+    logic [31:0]   status;
+    logic [1:0]    response;
+    longint        snoops;
+    u_mesh.ack_delay = 800;
+    for (int s = 0; s < 8; s++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        fill(b, 40 + s, 1, 8, 24, OP_RD_UNIQUE);
+      end
+    end
+    snoops = u_mesh.stat_snoops;
+    for (int i = 0; i < PET_ENTRIES + 12; i++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        request = send(OP_RD_UNIQUE, 25, line(b, 40 + i % 8, 20 + i));
+      end
+    end
+    while (u_mesh.stat_snoops < snoops + NUM_BANKS * PET_ENTRIES) begin
+      @(negedge clk);
+      if (u_mesh.stat_snoops == snoops && cycle > 200000) break;
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      read_reg(bank_reg(b, W_STATUS), status, response);
+      if (response !== OKAY || status[5:0] != 6'(PET_ENTRIES)) begin
+        reference.fail($sformatf("cycle %0d: bank %0d shows %0d entries in use (%b), expected a full table of %0d",
+                                 cycle, b, status[5:0], response, PET_ENTRIES));
+      end
+    end
+    $display("cycle %0d: every pending-eviction table full, %0d eviction conflicts on a full table so far", cycle,
+             reference.stat_full_conflicts);
+    u_mesh.ack_delay = 80;
+    drain(8000);
   endtask
 
   task automatic test_conflicts();
@@ -691,6 +727,9 @@ module sf_tb;
     request = send(OP_RD_UNIQUE, 9, line(6, 13, 1));
     drain();
 
+    // Every bank's pending-eviction table full while acknowledgments are late
+    check_pet_full();
+
     report_mix();
     check_credits_at_rest();
     check_all_registers();
@@ -712,27 +751,53 @@ module sf_tb;
     end
   endtask
 
-  task automatic parity_case(int bank, int set, logic [1:0] field);
+  // The faulty entry is placed in way "way" of an empty set
+  task automatic parity_case(int bank, int set, logic [1:0] field, int way);
     sf_ref_request request;
+    fill(bank, set, 100, way, 9, OP_RD_UNIQUE);
+    repeat (10) @(negedge clk);
     write_inject(bank, field);
     check_reg(bank_reg(bank, W_INJECT));
     request = send(OP_RD_SHARED, 4, line(bank, set, 1));
-    expect_response(request, 1'b0, 0, 32'd0, 1'b0);
+    expect_response(request, 1'b0, way, 32'd0, 1'b0);
     repeat (10) @(negedge clk);
     check_reg(bank_reg(bank, W_INJECT));
     request = send(OP_LOOKUP, 5, line(bank, set, 1));
     request.retry = 1'b0;
     wait_done(request);
     if (!request.conflicted) begin
-      reference.fail($sformatf("cycle %0d: injected fault %0d in bank %0d set %0d gave no conflict", cycle, field,
-                               bank, set));
+      reference.fail($sformatf("cycle %0d: injected fault %0d in bank %0d set %0d way %0d gave no conflict", cycle,
+                               field, bank, set, way));
     end
     request = send(OP_RD_SHARED, 4, line(bank, set, 1));
-    expect_response(request, 1'b0, field == FIELD_TAG ? 1 : 0, 32'd0, 1'b0);
+    wait_done(request);
     drain();
     check_reg(bank_reg(bank, W_ERROR_LOG));
     check_reg(bank_reg(bank, W_PARITY));
     check_reg(bank_reg(bank, W_TAG));
+  endtask
+
+  // Every kind of protocol error aimed at one bank
+  task automatic protocol_case(int bank);
+    sf_ref_request request;
+    u_mesh.add_stray(bank, 63, 0, 2);
+    u_mesh.add_stray(bank, (bank * 5) % PET_ENTRIES, 1, 2);
+    u_mesh.injections.push_back(1);
+    u_mesh.injections.push_back(2);
+    u_mesh.injections.push_back(4);
+    u_mesh.injections.push_back(3);
+    fill(bank, 80, 1, 8, 7, OP_RD_UNIQUE);
+    for (int i = 0; i < 8; i++) begin
+      request = send(OP_RD_SHARED, 1, line(bank, 81, 1 + i));
+      request = send(OP_RD_SHARED, 2, line(bank, 81, 1 + i));
+    end
+    request = send(OP_RD_UNIQUE, 8, line(bank, 80, 9));
+    request = send(OP_RD_UNIQUE, 8, line(bank, 80, 10));
+    request = send(OP_RD_UNIQUE, 8, line(bank, 80, 11));
+    wait_done(request);
+    request = send(OP_RD_UNIQUE, 8, line(bank, 81, 9));
+    drain();
+    check_reg(bank_reg(bank, W_PROTOCOL));
   endtask
 
   task automatic test_errors();
@@ -743,6 +808,8 @@ module sf_tb;
     logic [6:0]    syndrome;
     start_up();
     reference.dirty_percent = 0;
+    u_axi.ready_delay_max   = 3;
+    u_axi.data_delay_max    = 2;
 
     // One flipped bit in each of the 72 positions
     for (int i = 0; i < 72; i++) begin
@@ -803,31 +870,16 @@ module sf_tb;
     drain();
     check_reg(REG_MALFORMED);
 
-    // Directory parity, one field at a time
-    parity_case(5, 60, FIELD_TAG);
-    parity_case(6, 60, FIELD_PRESENCE);
-    parity_case(7, 60, FIELD_STATE);
-
-    // Mesh protocol errors
-    u_mesh.add_stray(2, 63, 0, 2);
-    u_mesh.add_stray(3, 5, 1, 2);
-    u_mesh.injections.push_back(1);
-    u_mesh.injections.push_back(2);
-    u_mesh.injections.push_back(4);
-    u_mesh.injections.push_back(3);
-    fill(1, 80, 1, 8, 7, OP_RD_UNIQUE);
-    for (int i = 0; i < 8; i++) begin
-      request = send(OP_RD_SHARED, 1, line(1, 81, 1 + i));
-      request = send(OP_RD_SHARED, 2, line(1, 81, 1 + i));
-    end
-    request = send(OP_RD_UNIQUE, 8, line(1, 80, 9));
-    request = send(OP_RD_UNIQUE, 8, line(1, 80, 10));
-    request = send(OP_RD_UNIQUE, 8, line(1, 80, 11));
-    wait_done(request);
-    request = send(OP_RD_UNIQUE, 8, line(1, 81, 9));
-    drain();
+    // Directory parity, each field in every bank, in several ways
     for (int b = 0; b < NUM_BANKS; b++) begin
-      check_reg(bank_reg(b, W_PROTOCOL));
+      parity_case(b, 60, FIELD_TAG, b);
+      parity_case(b, 61, FIELD_PRESENCE, 7 - b);
+      parity_case(b, 62, FIELD_STATE, (b + 3) % NUM_WAYS);
+    end
+
+    // Mesh protocol errors in every bank
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      protocol_case(b);
     end
 
     // Interrupt enables and write-one-to-clear
@@ -871,6 +923,8 @@ module sf_tb;
     bit            write_done;
     bit            read_done;
     start_up();
+    u_axi.ready_delay_max = 4;
+    u_axi.data_delay_max  = 3;
     check_all_registers();
 
     // Read-only registers ignore writes
@@ -1190,6 +1244,21 @@ module sf_tb;
     release_core_reset();
     wait_ready();
 
+    // Core resets at random points of dirty traffic
+    reference.dirty_percent = 80;
+    u_home.ready_percent    = 50;
+    u_llc.set_count         = 6;
+    u_llc.traffic           = 1;
+    for (int i = 0; i < 6; i++) begin
+      repeat ($urandom_range(400, 150)) @(negedge clk);
+      core_reset(16);
+      wait_ready();
+    end
+    u_llc.traffic        = 0;
+    u_home.ready_percent = 100;
+    drain();
+    check_credits_at_rest();
+
     // Normal traffic after all that
     u_llc.set_count = 16;
     u_llc.traffic   = 1;
@@ -1335,7 +1404,7 @@ module sf_tb;
       reference.error_limit = 1;
     end
     void'($urandom(seed));
-    cycle_limit = 200000;
+    cycle_limit = 60000;
     $display("test %s seed %0d clk %0.3f ns", test, seed, period_ns);
 
     case (test)

@@ -34,6 +34,8 @@ module sf_tb_axi (
   bit     read_open;
   bit     junk;
   bit     checking;
+  int     ready_delay_max;
+  int     data_delay_max;
   longint accesses;
   longint finished_at;
 
@@ -51,6 +53,8 @@ module sf_tb_axi (
     read_open     = 1'b0;
     junk          = 1'b0;
     checking      = 1'b0;
+    ready_delay_max = 0;
+    data_delay_max  = 0;
     accesses      = 0;
     finished_at   = 0;
   end
@@ -84,8 +88,13 @@ module sf_tb_axi (
     bit address_done;
     bit data_done;
     int waited;
-    completed = 1'b0;
-    response  = 2'bxx;
+    int data_hold;
+    int ready_hold;
+    bit seen;
+    completed  = 1'b0;
+    response   = 2'bxx;
+    data_hold  = data_delay_max > 0 ? $urandom_range(data_delay_max) : 0;
+    ready_hold = ready_delay_max > 0 ? $urandom_range(ready_delay_max) : 0;
     drive_tick();
     if (!rst_axi_n) begin
       return;
@@ -93,10 +102,10 @@ module sf_tb_axi (
     write_open  = 1'b1;
     axi_awvalid = 1'b1;
     axi_awaddr  = address;
-    axi_wvalid  = 1'b1;
+    axi_wvalid  = data_hold == 0;
     axi_wdata   = data;
     axi_wstrb   = strobe;
-    axi_bready  = 1'b1;
+    axi_bready  = ready_hold == 0;
     address_done = 1'b0;
     data_done    = 1'b0;
     waited       = 0;
@@ -106,8 +115,8 @@ module sf_tb_axi (
         quiet();
         return;
       end
-      if (axi_awready === 1'b1) address_done = 1'b1;
-      if (axi_wready === 1'b1) data_done = 1'b1;
+      if (axi_awvalid && axi_awready === 1'b1) address_done = 1'b1;
+      if (axi_wvalid && axi_wready === 1'b1) data_done = 1'b1;
       drive_tick();
       if (!rst_axi_n) begin
         quiet();
@@ -115,6 +124,10 @@ module sf_tb_axi (
       end
       if (address_done) axi_awvalid = 1'b0;
       if (data_done) axi_wvalid = 1'b0;
+      if (data_hold > 0) begin
+        data_hold--;
+        axi_wvalid = data_hold == 0;
+      end
       if (++waited > TIMEOUT) begin
         reference.fail($sformatf("cycle %0d: write to %h not accepted", cycle, address));
         quiet();
@@ -122,6 +135,7 @@ module sf_tb_axi (
       end
     end
     waited = 0;
+    seen   = 1'b0;
     forever begin
       sample_tick();
       if (!rst_axi_n) begin
@@ -129,13 +143,32 @@ module sf_tb_axi (
         return;
       end
       if (axi_bvalid === 1'b1) begin
+        if (seen && axi_bresp !== response) begin
+          reference.fail($sformatf("cycle %0d: bresp changed while bready was low", cycle));
+        end
+        seen     = 1'b1;
         response = axi_bresp;
-        break;
+        if (axi_bready) begin
+          break;
+        end
+      end else if (seen) begin
+        reference.fail($sformatf("cycle %0d: bvalid withdrawn while bready was low", cycle));
       end
       if (++waited > TIMEOUT) begin
         reference.fail($sformatf("cycle %0d: write to %h never answered", cycle, address));
         quiet();
         return;
+      end
+      if (seen) begin
+        ready_hold--;
+      end
+      if (seen && ready_hold <= 0) begin
+        drive_tick();
+        if (!rst_axi_n) begin
+          quiet();
+          return;
+        end
+        axi_bready = 1'b1;
       end
     end
     finished_at = cycle;
@@ -149,9 +182,12 @@ module sf_tb_axi (
   task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                       output bit completed);
     int waited;
-    completed = 1'b0;
-    response  = 2'bxx;
-    data      = 'x;
+    int ready_hold;
+    bit seen;
+    completed  = 1'b0;
+    response   = 2'bxx;
+    data       = 'x;
+    ready_hold = ready_delay_max > 0 ? $urandom_range(ready_delay_max) : 0;
     drive_tick();
     if (!rst_axi_n) begin
       return;
@@ -159,7 +195,7 @@ module sf_tb_axi (
     read_open   = 1'b1;
     axi_arvalid = 1'b1;
     axi_araddr  = address;
-    axi_rready  = 1'b1;
+    axi_rready  = ready_hold == 0;
     waited      = 0;
     forever begin
       sample_tick();
@@ -186,6 +222,7 @@ module sf_tb_axi (
 
     // The read data may already be valid in the cycle after the address
     waited = 0;
+    seen   = 1'b0;
     forever begin
       sample_tick();
       if (!rst_axi_n) begin
@@ -193,14 +230,33 @@ module sf_tb_axi (
         return;
       end
       if (axi_rvalid === 1'b1) begin
+        if (seen && (axi_rresp !== response || axi_rdata !== data)) begin
+          reference.fail($sformatf("cycle %0d: read response changed while rready was low", cycle));
+        end
+        seen     = 1'b1;
         data     = axi_rdata;
         response = axi_rresp;
-        break;
+        if (axi_rready) begin
+          break;
+        end
+      end else if (seen) begin
+        reference.fail($sformatf("cycle %0d: rvalid withdrawn while rready was low", cycle));
       end
       if (++waited > TIMEOUT) begin
         reference.fail($sformatf("cycle %0d: read of %h never answered", cycle, address));
         quiet();
         return;
+      end
+      if (seen) begin
+        ready_hold--;
+      end
+      if (seen && ready_hold <= 0) begin
+        drive_tick();
+        if (!rst_axi_n) begin
+          quiet();
+          return;
+        end
+        axi_rready = 1'b1;
       end
     end
     finished_at = cycle;
