@@ -1,0 +1,12 @@
+# ============================================================================
+# checks.mk : tool commands of the project's own checks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Four-state and gate-level simulation (poppy)
+# ----------------------------------------------------------------------------
+# $(1) run folder, $(2) sources, $(3) top module, $(4) more options. Poppy
+# exits 1 on $error. Netlists run without specify blocks, from unknown.
+CHECK_SIMULATOR  = poppy
+CHECK_SIM_GATES  = -nospecify
+check_sim        = cd $(1) && $(CHECK_SIMULATOR) sim $(4) $(2) --top $(3) --seed 1
