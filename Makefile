@@ -118,6 +118,19 @@ $(WORK)/5_place.odb: $(WORK)/5_place.sum
 	$(call check_log,$(LOG_DIR)/5_place.log)
 
 # ----------------------------------------------------------------------------
+# 6. Clock tree and repair
+# ----------------------------------------------------------------------------
+cts: $(WORK)/6_cts.odb
+
+$(WORK)/6_cts.sum: STAGE_SETTINGS = $(call section_values,Clock tree)
+$(WORK)/6_cts.sum: $(WORK)/5_place.odb flow/cts.tcl flow/corners.tcl flow/clock_arrival.tcl \
+                   flow/report.tcl $(SDC_FILE) $(BLOCK_VIEWS) $(BLOCK_LIB_FF) $(LEVEL_SETTINGS)
+
+$(WORK)/6_cts.odb: $(WORK)/6_cts.sum
+	$(call run_pnr,$(LOG_DIR)/6_cts,flow/cts.tcl)
+	$(call check_log,$(LOG_DIR)/6_cts.log)
+
+# ----------------------------------------------------------------------------
 # Picture of the placed level
 # ----------------------------------------------------------------------------
 picture: $(WORK)/5_place.png
@@ -187,17 +200,18 @@ FLOORPLAN_STAGE ?= 5_place
 # $(1) command, $(2) log, $(3) verdict name
 define run_check
 	@mkdir -p $(dir $(2))
-	@$(1) > $(2) 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|NOTE) |^      ' $(2); \
+	@( $(1) ) > $(2) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE) |^      chain' $(2); \
 	if [ $$status -eq 0 ] && grep -q '^PASS  $(3)$$' $(2); then exit 0; fi; \
 	grep -q '^FAIL  $(3)' $(2) || { echo "FAIL  $(3): stopped without a verdict (exit $$status), see $(2)"; \
 	                                 grep -m 3 -E 'Error|ERROR|error' $(2); }; \
 	exit 1
 endef
 
-.PHONY: checks check-floorplan check-floorplan-level
+.PHONY: checks check-floorplan check-floorplan-level check-four-state check-four-state-rtl \
+        check-four-state-netlist
 
-checks: check-floorplan
+checks: check-floorplan check-four-state
 
 # The floorplan check runs on the CI variant with LEVEL=sf_bank
 # WORK=$(BUILD)/ci FLOORPLAN_STAGE=5_global, and on another layout of one
@@ -210,3 +224,32 @@ check-floorplan-level:
 	$(call run_check,CHECK_DEF=$(or $(FLOORPLAN_DEF),$(WORK)/$(FLOORPLAN_STAGE).def) \
 	  CHECK_FLOORPLAN_DEF=$(WORK)/2_floorplan.def \
 	  openroad -exit -no_splash -threads $(THREADS) checks/floorplan.tcl,$(CHECKS_DIR)/floorplan_$(DESIGN_NAME).log,floorplan $(DESIGN_NAME))
+
+# Four-state run of the top's RTL and of its synthesized netlist. A patch to
+# a copy of the RTL is applied with FOUR_STATE_PATCH=file.
+FOUR_STATE_STAGE ?= 1_synth
+FOUR_STATE_RTL    = rtl/common/sf_pkg.sv $(filter-out rtl/common/sf_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                    $(wildcard rtl/bank/*.sv) $(wildcard rtl/top/*.sv)
+FOUR_STATE_ROOT   = $(if $(FOUR_STATE_PATCH),$(abspath $(CHECKS_DIR))/four_state_patched,$(CURDIR))
+CELL_MODELS       = $(CHECKS_DIR)/cells/asap7_cells.v
+
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	@rm -rf $(CHECKS_DIR)/four_state_rtl $(CHECKS_DIR)/four_state_patched
+	@mkdir -p $(CHECKS_DIR)/four_state_rtl
+	$(if $(FOUR_STATE_PATCH),mkdir -p $(FOUR_STATE_ROOT) && cp -r rtl $(FOUR_STATE_ROOT)/ && \
+	  patch -p1 -d $(FOUR_STATE_ROOT) < $(FOUR_STATE_PATCH))
+	$(call run_check,$(call check_sim,$(CHECKS_DIR)/four_state_rtl,\
+	  $(addprefix $(FOUR_STATE_ROOT)/,$(FOUR_STATE_RTL)) $(abspath $(wildcard macros/*.v) checks/four_state_tb.sv),\
+	  four_state_tb),$(abspath $(CHECKS_DIR))/four_state_rtl.log,four-state)
+
+check-four-state-netlist: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/four_state_netlist
+	$(call run_check,$(call check_sim,$(CHECKS_DIR)/four_state_netlist,\
+	  $(abspath $(CELL_MODELS) $(wildcard macros/*.v) $(BUILD)/sf_bank/$(FOUR_STATE_STAGE).v \
+	  $(BUILD)/sf_top/$(FOUR_STATE_STAGE).v rtl/common/sf_pkg.sv checks/four_state_tb.sv),\
+	  four_state_tb,$(CHECK_SIM_GATES)),$(abspath $(CHECKS_DIR))/four_state_netlist.log,four-state)
+
+$(CELL_MODELS): checks/cell_models.py
+	python3 checks/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
