@@ -209,9 +209,9 @@ define run_check
 endef
 
 .PHONY: checks check-floorplan check-floorplan-level check-four-state check-four-state-rtl \
-        check-four-state-netlist
+        check-four-state-netlist check-scan-shift check-scan-shift-level
 
-checks: check-floorplan check-four-state
+checks: check-floorplan check-four-state check-scan-shift
 
 # The floorplan check runs on the CI variant with LEVEL=sf_bank
 # WORK=$(BUILD)/ci FLOORPLAN_STAGE=5_global, and on another layout of one
@@ -253,3 +253,22 @@ check-four-state-netlist: $(CELL_MODELS)
 
 $(CELL_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+# Scan shift through every chain of the latest netlist of each level. The top
+# runs with the bank's netlist. Another netlist of one level is given with
+# SCAN_NETLIST=file.
+latest_netlist = $(firstword $(wildcard $(1)/6_final.v) $(1)/5_place.v)
+SCAN_NETLISTS  = $(or $(SCAN_NETLIST),$(call latest_netlist,$(WORK))) \
+                 $(if $(filter sf_top,$(DESIGN_NAME)),$(call latest_netlist,$(BUILD)/sf_bank))
+SCAN_DIR       = $(CHECKS_DIR)/scan_shift_$(DESIGN_NAME)
+
+check-scan-shift:
+	$(MAKE) --no-print-directory LEVEL=sf_bank WORK=$(BUILD)/sf_bank check-scan-shift-level
+	$(MAKE) --no-print-directory LEVEL=sf_top WORK=$(BUILD)/sf_top check-scan-shift-level
+
+check-scan-shift-level: $(CELL_MODELS)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(call run_check,python3 checks/scan_shift.py $(addprefix --netlist ,$(SCAN_NETLISTS)) \
+	  --top $(DESIGN_NAME) --bench $(SCAN_DIR)/scan_shift_tb.sv && \
+	  $(call check_sim,$(SCAN_DIR),$(abspath $(CELL_MODELS) $(wildcard macros/*.v) $(SCAN_NETLISTS)) \
+	  scan_shift_tb.sv,scan_shift_tb,$(CHECK_SIM_GATES)),$(abspath $(CHECKS_DIR))/scan_shift_$(DESIGN_NAME).log,scan shift)
