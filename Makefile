@@ -123,12 +123,39 @@ $(WORK)/5_place.odb: $(WORK)/5_place.sum
 cts: $(WORK)/6_cts.odb
 
 $(WORK)/6_cts.sum: STAGE_SETTINGS = $(call section_values,Clock tree)
-$(WORK)/6_cts.sum: $(WORK)/5_place.odb flow/cts.tcl flow/corners.tcl flow/clock_arrival.tcl \
+$(WORK)/6_cts.sum: $(WORK)/5_place.odb flow/cts.tcl flow/corners.tcl flow/clock_arrival.tcl flow/stage_report.tcl \
                    flow/report.tcl $(SDC_FILE) $(BLOCK_VIEWS) $(BLOCK_LIB_FF) $(LEVEL_SETTINGS)
 
 $(WORK)/6_cts.odb: $(WORK)/6_cts.sum
 	$(call run_pnr,$(LOG_DIR)/6_cts,flow/cts.tcl)
 	$(call check_log,$(LOG_DIR)/6_cts.log)
+
+# ----------------------------------------------------------------------------
+# 7. Global route and repair
+# ----------------------------------------------------------------------------
+groute: $(WORK)/7_groute.odb
+
+$(WORK)/7_groute.sum: STAGE_SETTINGS = $(call section_values,Global route) \
+                                       $(call section_values,Clock tree)
+$(WORK)/7_groute.sum: $(WORK)/6_cts.odb flow/global_route.tcl flow/corners.tcl \
+                      flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+
+$(WORK)/7_groute.odb: $(WORK)/7_groute.sum
+	$(call run_pnr,$(LOG_DIR)/7_groute,flow/global_route.tcl)
+	$(call check_log,$(LOG_DIR)/7_groute.log)
+
+# ----------------------------------------------------------------------------
+# 8. Detailed route
+# ----------------------------------------------------------------------------
+route: $(WORK)/8_route.odb
+
+$(WORK)/8_route.sum: STAGE_SETTINGS = $(call section_values,Detailed route)
+$(WORK)/8_route.sum: $(WORK)/7_groute.odb flow/route.tcl flow/corners.tcl \
+                     flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+
+$(WORK)/8_route.odb: $(WORK)/8_route.sum
+	$(call run_pnr,$(LOG_DIR)/8_route,flow/route.tcl)
+	$(call check_log,$(LOG_DIR)/8_route.log)
 
 # ----------------------------------------------------------------------------
 # Picture of the placed level
@@ -272,3 +299,5 @@ check-scan-shift-level: $(CELL_MODELS)
 	  --top $(DESIGN_NAME) --bench $(SCAN_DIR)/scan_shift_tb.sv && \
 	  $(call check_sim,$(SCAN_DIR),$(abspath $(CELL_MODELS) $(wildcard macros/*.v) $(SCAN_NETLISTS)) \
 	  scan_shift_tb.sv,scan_shift_tb,$(CHECK_SIM_GATES)),$(abspath $(CHECKS_DIR))/scan_shift_$(DESIGN_NAME).log,scan shift)
+
+-include ci.mk

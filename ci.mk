@@ -1,0 +1,34 @@
+# ============================================================================
+# ci.mk : checks run on every landing
+# ============================================================================
+
+CI_LEVELS     = sf_bank sf_top
+CI_FUNCTION  ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-top-synth ci-floorplan ci-early
+
+ci: ci-function ci-flow ci-eqcheck ci-floorplan ci-top-synth ci-early
+
+# ----------------------------------------------------------------------------
+# Sign-off: lock, design, bench and mutants at both levels
+# ----------------------------------------------------------------------------
+ci-function:
+	set -e; for level in $(CI_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_FUNCTION); \
+	done
+
+# ----------------------------------------------------------------------------
+# Placed bank held to the floorplan and scan targets
+# ----------------------------------------------------------------------------
+ci-floorplan: ci-flow
+	$(MAKE) --no-print-directory LEVEL=sf_bank WORK=$(BUILD)/ci FLOORPLAN_STAGE=5_global check-floorplan-level
+
+# ----------------------------------------------------------------------------
+# Constraints of both levels before routing
+# ----------------------------------------------------------------------------
+ci-top-synth:
+	$(MAKE) LEVEL=sf_top WORK=$(BUILD)/ci_top synth
+
+ci-early: ci-flow ci-top-synth
+	signoff run signoff/sf_bank.toml --early $(BUILD)/ci/5_global.def
+	signoff run signoff/sf_top.toml --early $(BUILD)/ci_top/1_synth.v
