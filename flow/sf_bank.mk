@@ -70,3 +70,43 @@ GPL_ROUTABILITY_DRIVEN = 1
 PLACE_DENSITY        = 0.62
 MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+CLOCK_PORTS          = clk
+CTS_BUFFERS          = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                       BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+CTS_GATE_CELLS       = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+CTS_MAX_SKEW         = 30
+CTS_NDR              = half
+MIN_CLOCK_ROUTING_LAYER = M4
+MACRO_CLOCK_TARGETS  = fakeram_256x128 150 fakeregfile_64x64 150 fakeregfile_32x46 150
+MACRO_CLOCK_BUFFER   = BUFx6f_ASAP7_75t_L
+MACRO_CLOCK_BUFFER_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                       BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                       BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+MACRO_TAP_DELAY      = 30
+MACRO_TAP_REACH      = 10
+MACRO_TAP_TRIALS     = 8
+MACRO_FEED_BUFFER    = BUFx4_ASAP7_75t_L
+MACRO_TAP_DRIFT_WEIGHT = 10
+MACRO_FEED_WIRE_DELAY = 0.3
+CTS_SETUP_MARGIN     = 20
+HOLD_SLACK_MARGIN    = 15
+HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+HOLD_BUFFER_PERCENT  = 10
+BLOCK_LIB_FF         =
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+GRT_LAYER_ADJUSTMENT = 0.25
+GRT_SETUP_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+DRT_END_ITERATION    = 64
+EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,0 +1,248 @@
+# ============================================================================
+# cts.tcl : clock trees, macro clock taps, setup and hold repair
+# ============================================================================
+
+set ::env(OPEN_STAGE) 5_place
+set ::env(OPEN_CLOCK_TREE_BUILT) 0
+source flow/corners.tcl
+source flow/clock_arrival.tcl
+
+proc micron {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Mid arrival at a pin, slow corner
+proc slow_arrival {pin} {
+  set arrival [clock_arrival slow [get_pins $pin]]
+  return [expr {$arrival eq "" ? 0.0 : $arrival}]
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would put every macro on one early branch of its own.
+# The macros are taken off the clock nets here and tapped from the built
+# tree below, at their own planned arrival.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] in $::env(CLOCK_PORTS)} {
+      lappend macro_clock_pins [list $inst [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells $::env(CTS_GATE_CELLS)]
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -apply_ndr $::env(CTS_NDR)
+set_dont_use [get_lib_cells $::env(CTS_GATE_CELLS)]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Macro clock taps
+# ----------------------------------------------------------------------------
+# Each macro clock pin gets a buffer of its own next to the pin, driven from
+# a tree net that has a buffer or gate load close by, so that the tap adds
+# little wire to the tree. The candidates whose load arrival suits the
+# target are timed in turn, and the pin buffers are sized last.
+proc place_at {inst x y} {
+  $inst setLocation $x [expr {$y - $y % [micron 0.27]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc tree_branch_points {port} {
+  set points {}
+  set nets [list [$::block findNet $port]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match ICG* $master])} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      lappend points [list [$net getName] [slow_arrival $pin] $x $y $pin]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $points
+}
+
+set branch_points [dict create]
+foreach port $::env(CLOCK_PORTS) {
+  if {[$block findNet $port] ne "NULL"} {
+    dict set branch_points $port [tree_branch_points $port]
+  }
+}
+
+# A far pin may take a feed buffer at the branch point, which keeps the long
+# wire off the tree net. A trial that delays the tree itself is charged for
+# it, since every register behind that net moves with it.
+proc connect_input {inst net} {
+  set input [$inst findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  if {$net ne "NULL"} {
+    $input connect $net
+  }
+}
+
+set tap_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set feed_master [[ord::get_db] findMaster $::env(MACRO_FEED_BUFFER)]
+set macro_taps {}
+foreach entry $macro_clock_pins {
+  lassign $entry inst pin_name port
+  set index [llength $macro_taps]
+  set target [dict get $::env(MACRO_CLOCK_TARGETS) [[$inst getMaster] getName]]
+  set macro_pin [$inst findITerm $pin_name]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $tap_master macro_clock_buffer_$index]
+  [$buffer findITerm Y] connect $net
+  $macro_pin connect $net
+  place_at $buffer $pin_x $pin_y
+  set feed_net [odb::dbNet_create $block macro_clock_feed_$index]
+  $feed_net setSigType CLOCK
+  set feed [odb::dbInst_create $block $feed_master macro_clock_feed_buffer_$index]
+  [$feed findITerm Y] connect $feed_net
+  lappend macro_taps [list $buffer $inst $pin_name $target]
+
+  set candidates {}
+  foreach point [dict get $branch_points $port] {
+    lassign $point net_name arrival x y load
+    if {$net_name eq $port} {
+      continue
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set excess [expr {max(0.0, $distance - $::env(MACRO_TAP_REACH))}]
+    set direct [expr {$arrival + $::env(MACRO_TAP_DELAY)}]
+    lappend candidates [list [expr {abs($direct - $target) + 2.0 * $excess}] $net_name 1 $x $y $load]
+    set fed [expr {$arrival + 2 * $::env(MACRO_TAP_DELAY) + $::env(MACRO_FEED_WIRE_DELAY) * $distance}]
+    lappend candidates [list [expr {abs($fed - $target)}] $net_name 2 $x $y $load]
+  }
+  set tried {}
+  set best {}
+  set best_error 1e9
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate cost net_name stages x y load
+    if {[list $net_name $stages] in $tried} {
+      continue
+    }
+    lappend tried [list $net_name $stages]
+    connect_input $feed NULL
+    connect_input $buffer NULL
+    estimate_parasitics -placement
+    set before [slow_arrival $load]
+    if {$stages == 1} {
+      connect_input $feed NULL
+      connect_input $buffer [$block findNet $net_name]
+    } else {
+      place_at $feed $x $y
+      connect_input $feed [$block findNet $net_name]
+      connect_input $buffer $feed_net
+    }
+    estimate_parasitics -placement
+    set seen [slow_arrival [$inst getName]/$pin_name]
+    set drift [expr {[slow_arrival $load] - $before}]
+    set error [expr {abs($seen - $target) + $::env(MACRO_TAP_DRIFT_WEIGHT) * abs($drift)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $net_name $stages $x $y]
+    }
+    if {[llength $tried] >= $::env(MACRO_TAP_TRIALS)} {
+      break
+    }
+  }
+  lassign $best net_name stages x y
+  if {$stages == 1} {
+    connect_input $feed NULL
+    connect_input $buffer [$block findNet $net_name]
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+  } else {
+    place_at $feed $x $y
+    connect_input $feed [$block findNet $net_name]
+    connect_input $buffer $feed_net
+  }
+}
+
+set best [dict create]
+foreach size $::env(MACRO_CLOCK_BUFFER_SIZES) {
+  set master [[ord::get_db] findMaster $size]
+  foreach tap $macro_taps {
+    [lindex $tap 0] swapMaster $master
+  }
+  estimate_parasitics -placement
+  foreach tap $macro_taps {
+    lassign $tap buffer inst pin_name target
+    set arrival [slow_arrival [$inst getName]/$pin_name]
+    set error [expr {abs($arrival - $target)}]
+    if {![dict exists $best [$buffer getName]] || $error < [lindex [dict get $best [$buffer getName]] 0]} {
+      dict set best [$buffer getName] [list $error $size $arrival]
+    }
+  }
+}
+foreach tap $macro_taps {
+  lassign $tap buffer inst pin_name target
+  lassign [dict get $best [$buffer getName]] error size arrival
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  puts [format "Macro clock tap %s/%s: %s on %s, target %.1f ps, %.1f ps at placement" \
+    [$inst getName] $pin_name $size [[[$buffer findITerm A] getNet] getName] $target $arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+# Reading the constraints again with the tree built moves the port budgets
+# onto a register at the mean arrival. The scan enable is timed as an input,
+# so that the shift paths get hold repair in this single-mode pass.
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_arrivals $::env(REPORTS_DIR)/6_cts_clock_built.txt
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and results
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set ::env(REPORT_STAGE) 6_cts
+source flow/stage_report.tcl
+
+write_db $::env(RESULTS_DIR)/6_cts.odb
+write_def $::env(RESULTS_DIR)/6_cts.def
+write_verilog $::env(RESULTS_DIR)/6_cts.v
