@@ -10,3 +10,10 @@
 CHECK_SIMULATOR  = poppy
 CHECK_SIM_GATES  = -nospecify
 check_sim        = cd $(1) && $(CHECK_SIMULATOR) sim $(4) $(2) --top $(3) --seed 1
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock report (laypnr, OpenROAD command language)
+# ----------------------------------------------------------------------------
+# Both levels linked flat take about 10 s a session here, against minutes in
+# the open timer, which runs the same scripts (CHECK_TIMER='sta -exit').
+CHECK_TIMER      = laypnr -exit -no_splash -threads $(THREADS)
