@@ -158,6 +158,38 @@ $(WORK)/8_route.odb: $(WORK)/8_route.sum
 	$(call check_log,$(LOG_DIR)/8_route.log)
 
 # ----------------------------------------------------------------------------
+# 9. Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+eco: $(WORK)/9_eco.odb
+
+$(WORK)/9_eco.sum: STAGE_SETTINGS = $(call section_values,ECO) $(call section_values,Detailed route)
+$(WORK)/9_eco.sum: $(WORK)/8_route.odb flow/eco.tcl flow/corners.tcl \
+                   flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+
+$(WORK)/9_eco.odb: $(WORK)/9_eco.sum
+	$(call run_pnr,$(LOG_DIR)/9_eco,flow/eco.tcl)
+	$(call check_log,$(LOG_DIR)/9_eco.log)
+
+# ----------------------------------------------------------------------------
+# 10. Fill, final results and GDS
+# ----------------------------------------------------------------------------
+final: $(WORK)/10_final.gds
+
+$(WORK)/10_final.sum: STAGE_SETTINGS = $(call section_values,Finish)
+$(WORK)/10_final.sum: $(WORK)/9_eco.odb flow/finish.tcl flow/corners.tcl \
+                      flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+
+$(WORK)/10_final.odb: $(WORK)/10_final.sum
+	$(call run_pnr,$(LOG_DIR)/10_final,flow/finish.tcl)
+	$(call check_log,$(LOG_DIR)/10_final.log)
+
+$(WORK)/10_final.gds: $(WORK)/10_final.odb flow/gds.py $(BLOCK_GDS)
+	GDS_DEF=$(WORK)/10_final.def GDS_OUT=$@ \
+	GDS_LEF_FILES="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(BLOCK_LEF)" \
+	GDS_CELL_FILES="$(GDS_CELL_FILES) $(BLOCK_GDS)" \
+	  klayout -zz -r flow/gds.py > $(LOG_DIR)/10_gds.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Picture of the placed level
 # ----------------------------------------------------------------------------
 picture: $(WORK)/5_place.png
@@ -168,18 +200,21 @@ $(WORK)/%.png: $(WORK)/%.odb flow/picture.tcl
 	$(call check_log,$(LOG_DIR)/$*_picture.log)
 
 # ----------------------------------------------------------------------------
-# Bank abstract for the top
+# Block views
 # ----------------------------------------------------------------------------
+# The views come from the final database unless VIEW_STAGE names an earlier
+# one (5_place gives placed views for a quick top).
+VIEW_STAGE ?= 10_final
 VIEWS = $(WORK)/views/$(DESIGN_NAME)
 abstract: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib
 
-$(VIEWS).lef: $(WORK)/5_place.odb flow/abstract.tcl
-	ABSTRACT_VIEW=lef $(call run_pnr,$(LOG_DIR)/6_abstract_lef,flow/abstract.tcl)
-	$(call check_log,$(LOG_DIR)/6_abstract_lef.log)
+$(VIEWS).lef: $(WORK)/$(VIEW_STAGE).odb flow/views.tcl
+	ABSTRACT_VIEW=lef $(call run_pnr,$(LOG_DIR)/11_views_lef,flow/views.tcl)
+	$(call check_log,$(LOG_DIR)/11_views_lef.log)
 
-$(VIEWS)_%.lib: $(WORK)/5_place.odb flow/abstract.tcl
-	ABSTRACT_VIEW=$* $(call run_pnr,$(LOG_DIR)/6_abstract_$*,flow/abstract.tcl)
-	$(call check_log,$(LOG_DIR)/6_abstract_$*.log)
+$(VIEWS)_%.lib: $(WORK)/$(VIEW_STAGE).odb flow/views.tcl
+	ABSTRACT_VIEW=$* $(call run_pnr,$(LOG_DIR)/11_views_$*,flow/views.tcl)
+	$(call check_log,$(LOG_DIR)/11_views_$*.log)
 
 ifneq ($(LEVEL),sf_bank)
 $(BLOCK_VIEWS): FORCE
@@ -224,11 +259,16 @@ clean-level:
 CHECKS_DIR       = $(BUILD)/checks
 FLOORPLAN_STAGE ?= 5_place
 
+# Both levels are checked even when the first fails.
+each_level = @status=0; for level in sf_bank sf_top; do \
+               $(MAKE) --no-print-directory LEVEL=$$level WORK=$(BUILD)/$$level $(1) || status=1; \
+             done; exit $$status
+
 # $(1) command, $(2) log, $(3) verdict name
 define run_check
 	@mkdir -p $(dir $(2))
 	@( $(1) ) > $(2) 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|NOTE) |^      chain' $(2); \
+	grep -E '^(PASS|FAIL|NOTE) |^      [a-z]' $(2); \
 	if [ $$status -eq 0 ] && grep -q '^PASS  $(3)$$' $(2); then exit 0; fi; \
 	grep -q '^FAIL  $(3)' $(2) || { echo "FAIL  $(3): stopped without a verdict (exit $$status), see $(2)"; \
 	                                 grep -m 3 -E 'Error|ERROR|error' $(2); }; \
@@ -236,16 +276,16 @@ define run_check
 endef
 
 .PHONY: checks check-floorplan check-floorplan-level check-four-state check-four-state-rtl \
-        check-four-state-netlist check-scan-shift check-scan-shift-level
+        check-four-state-netlist check-scan-shift check-scan-shift-level check-flat-timing \
+        check-flat-timing-mode check-clock check-area check-area-level
 
-checks: check-floorplan check-four-state check-scan-shift
+checks: check-floorplan check-four-state check-scan-shift check-flat-timing check-clock check-area
 
 # The floorplan check runs on the CI variant with LEVEL=sf_bank
 # WORK=$(BUILD)/ci FLOORPLAN_STAGE=5_global, and on another layout of one
 # level with FLOORPLAN_DEF=file.
 check-floorplan:
-	$(MAKE) --no-print-directory LEVEL=sf_bank WORK=$(BUILD)/sf_bank check-floorplan-level
-	$(MAKE) --no-print-directory LEVEL=sf_top WORK=$(BUILD)/sf_top check-floorplan-level
+	+$(call each_level,check-floorplan-level)
 
 check-floorplan-level:
 	$(call run_check,CHECK_DEF=$(or $(FLOORPLAN_DEF),$(WORK)/$(FLOORPLAN_STAGE).def) \
@@ -290,8 +330,7 @@ SCAN_NETLISTS  = $(or $(SCAN_NETLIST),$(call latest_netlist,$(WORK))) \
 SCAN_DIR       = $(CHECKS_DIR)/scan_shift_$(DESIGN_NAME)
 
 check-scan-shift:
-	$(MAKE) --no-print-directory LEVEL=sf_bank WORK=$(BUILD)/sf_bank check-scan-shift-level
-	$(MAKE) --no-print-directory LEVEL=sf_top WORK=$(BUILD)/sf_top check-scan-shift-level
+	+$(call each_level,check-scan-shift-level)
 
 check-scan-shift-level: $(CELL_MODELS)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
@@ -301,3 +340,42 @@ check-scan-shift-level: $(CELL_MODELS)
 	  scan_shift_tb.sv,scan_shift_tb,$(CHECK_SIM_GATES)),$(abspath $(CHECKS_DIR))/scan_shift_$(DESIGN_NAME).log,scan shift)
 
 -include ci.mk
+
+# Flat timing and the clock report run on both levels' final netlists, with
+# sign-off's extracted parasitics where a full sign-off run has left them and
+# the flow's own extraction otherwise.
+SIGNOFF_DIR          = $(BUILD)/signoff
+flat_netlist         = $(or $(wildcard $(SIGNOFF_DIR)/$(1)/layout/final.v),$(BUILD)/$(1)/6_final.v)
+flat_spef            = $(or $(wildcard $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef),$(BUILD)/$(1)/6_final.spef)
+FLAT_TOP_NETLIST    ?= $(call flat_netlist,sf_top)
+FLAT_BANK_NETLIST   ?= $(call flat_netlist,sf_bank)
+FLAT_TOP_SPEF_SLOW  ?= $(call flat_spef,sf_top,slow)
+FLAT_TOP_SPEF_FAST  ?= $(call flat_spef,sf_top,fast)
+FLAT_BANK_SPEF_SLOW ?= $(call flat_spef,sf_bank,slow)
+FLAT_BANK_SPEF_FAST ?= $(call flat_spef,sf_bank,fast)
+FLAT_SDC_DIR        ?= constraints
+CHECK_REPORTS        = $(abspath $(CHECKS_DIR))/flat
+
+check-flat-timing:
+	+@status=0; for mode in func shift; do \
+	  $(MAKE) --no-print-directory CHECK_MODE=$$mode check-flat-timing-mode || status=1; \
+	done; exit $$status
+
+check-flat-timing-mode:
+	$(call run_check,FLAT_SDC=$(FLAT_SDC_DIR)/sf_top_$(CHECK_MODE).sdc \
+	  $(CHECK_TIMER) checks/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_$(CHECK_MODE).log,flat timing $(CHECK_MODE))
+
+check-clock:
+	$(call run_check,FLAT_SDC=$(FLAT_SDC_DIR)/sf_top_func.sdc \
+	  $(CHECK_TIMER) checks/clock_report.tcl,$(CHECKS_DIR)/clock_report.log,clock report)
+
+# Hold buffers, SLVT share and utilization of each routed level, against
+# its placed layout. Another layout of one level is given with AREA_DEF=file.
+AREA_STAGE ?= 6_final
+
+check-area:
+	+$(call each_level,check-area-level)
+
+check-area-level:
+	$(call run_check,CHECK_DEF=$(or $(AREA_DEF),$(WORK)/$(AREA_STAGE).def) CHECK_BEFORE_DEF=$(WORK)/5_place.def \
+	  openroad -exit -no_splash -threads $(THREADS) checks/area.tcl,$(CHECKS_DIR)/area_$(DESIGN_NAME).log,area $(DESIGN_NAME))
