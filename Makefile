@@ -324,7 +324,7 @@ $(CELL_MODELS): checks/cell_models.py
 # Scan shift through every chain of the latest netlist of each level. The top
 # runs with the bank's netlist. Another netlist of one level is given with
 # SCAN_NETLIST=file.
-latest_netlist = $(firstword $(wildcard $(1)/6_final.v) $(1)/5_place.v)
+latest_netlist = $(firstword $(wildcard $(1)/10_final.v) $(1)/5_place.v)
 SCAN_NETLISTS  = $(or $(SCAN_NETLIST),$(call latest_netlist,$(WORK))) \
                  $(if $(filter sf_top,$(DESIGN_NAME)),$(call latest_netlist,$(BUILD)/sf_bank))
 SCAN_DIR       = $(CHECKS_DIR)/scan_shift_$(DESIGN_NAME)
@@ -342,11 +342,12 @@ check-scan-shift-level: $(CELL_MODELS)
 -include ci.mk
 
 # Flat timing and the clock report run on both levels' final netlists, with
-# sign-off's extracted parasitics where a full sign-off run has left them and
-# the flow's own extraction otherwise.
+# sign-off's extracted parasitics where a sign-off run newer than the layout
+# has left them, and with the flow's own extraction otherwise.
 SIGNOFF_DIR          = $(BUILD)/signoff
-flat_netlist         = $(or $(wildcard $(SIGNOFF_DIR)/$(1)/layout/final.v),$(BUILD)/$(1)/6_final.v)
-flat_spef            = $(or $(wildcard $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef),$(BUILD)/$(1)/6_final.spef)
+from_signoff         = $(shell test $(SIGNOFF_DIR)/$(1)/parasitics/slow.spef -nt $(BUILD)/$(1)/10_final.def && echo yes)
+flat_netlist         = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)/layout/final.v,$(BUILD)/$(1)/10_final.v)
+flat_spef            = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef,$(BUILD)/$(1)/10_final.spef)
 FLAT_TOP_NETLIST    ?= $(call flat_netlist,sf_top)
 FLAT_BANK_NETLIST   ?= $(call flat_netlist,sf_bank)
 FLAT_TOP_SPEF_SLOW  ?= $(call flat_spef,sf_top,slow)
@@ -371,7 +372,7 @@ check-clock:
 
 # Hold buffers, SLVT share and utilization of each routed level, against
 # its placed layout. Another layout of one level is given with AREA_DEF=file.
-AREA_STAGE ?= 6_final
+AREA_STAGE ?= 10_final
 
 check-area:
 	+$(call each_level,check-area-level)

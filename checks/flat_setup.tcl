@@ -77,4 +77,7 @@ set ::clock_tree_built 1
 read_sdc $flat(FLAT_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
-puts "Flat design: $flat(FLAT_TOP_NETLIST) with $flat(FLAT_BANK_NETLIST) in [llength $banks] banks, $flat(FLAT_SDC)"
+puts [format "NOTE  %-24s %s, %d banks of %s" netlists $flat(FLAT_TOP_NETLIST) [llength $banks] $flat(FLAT_BANK_NETLIST)]
+puts [format "NOTE  %-24s top %s and %s, banks %s and %s" parasitics $flat(FLAT_TOP_SPEF_SLOW) \
+        $flat(FLAT_TOP_SPEF_FAST) $flat(FLAT_BANK_SPEF_SLOW) $flat(FLAT_BANK_SPEF_FAST)]
+puts [format "NOTE  %-24s %s" constraints $flat(FLAT_SDC)]
