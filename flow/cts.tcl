@@ -225,8 +225,9 @@ estimate_parasitics -placement
 report_clock_arrivals $::env(REPORTS_DIR)/6_cts_clock_built.txt
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# Port buffers, setup and hold repair
 # ----------------------------------------------------------------------------
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]

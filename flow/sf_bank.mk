@@ -72,6 +72,12 @@ MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
 
 # ----------------------------------------------------------------------------
+# Timing views of hardened blocks
+# ----------------------------------------------------------------------------
+BLOCK_LIB_TT         =
+BLOCK_LIB_FF         =
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 CLOCK_PORTS          = clk
@@ -97,7 +103,6 @@ CTS_SETUP_MARGIN     = 20
 HOLD_SLACK_MARGIN    = 15
 HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 HOLD_BUFFER_PERCENT  = 10
-BLOCK_LIB_FF         =
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -110,3 +115,21 @@ GRT_SETUP_MARGIN     = 10
 # ----------------------------------------------------------------------------
 DRT_END_ITERATION    = 64
 EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+ECO_ROUNDS           = 3
+ECO_SETUP_MARGIN     = 5
+ECO_HOLD_MARGIN      = 5
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
+                       FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+KLAYOUT_TECH         = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELL_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                       $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                       $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY      = fake.*

@@ -6,8 +6,8 @@ design  = "designs/sf_bank.json"
 
 [files]
 synth = "build/sf_bank/1_synth.v"
-def   = "build/sf_bank/6_final.def"
-gds   = "build/sf_bank/6_final.gds"
+def   = "build/sf_bank/10_final.def"
+gds   = "build/sf_bank/10_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +16,14 @@ sdc  = ["constraints/sf_bank_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sf_bank_shift.sdc"]
+
+# Scan is stitched after synthesis. The RTL carries the scan ports with the
+# outputs tied low, so the functional comparison holds the enable low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chained after synthesis"
 
 [[macro]]
 name  = "fakeram_256x128"

@@ -1,0 +1,82 @@
+# ============================================================================
+# eco.tcl : repair on extracted parasitics and incremental routing
+# ============================================================================
+
+set ::env(OPEN_STAGE) 8_route
+set ::env(OPEN_CLOCK_TREE_BUILT) 1
+set ::scan_enable_free 1
+source flow/corners.tcl
+
+# Connection lists of every signal net, and master and place of every
+# instance, so that the nets an edit touched can be found afterwards.
+proc net_signatures {} {
+  set found [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------------
+# Rounds of repair
+# ----------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps before repair" $round $setup $hold]
+  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} {
+    break
+  }
+
+  set before [net_signatures]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+  detailed_placement
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires and are routed again.
+  set after [net_signatures]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "ECO round $round: $touched nets routed again"
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITERATION) \
+    -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Reports and results
+# ----------------------------------------------------------------------------
+check_antennas -report_file $::env(REPORTS_DIR)/9_eco_antenna.rpt
+write_db $::env(RESULTS_DIR)/9_eco.odb
+write_def $::env(RESULTS_DIR)/9_eco.def
+
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+set ::env(REPORT_STAGE) 9_eco
+source flow/stage_report.tcl

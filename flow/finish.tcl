@@ -1,0 +1,33 @@
+# ============================================================================
+# finish.tcl : fill, final netlist, parasitics and constraints
+# ============================================================================
+
+set ::env(OPEN_STAGE) 9_eco
+set ::env(OPEN_CLOCK_TREE_BUILT) 1
+source flow/corners.tcl
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+# The database and DEF are written before extraction, which would drop the
+# router's patches from them.
+write_db $::env(RESULTS_DIR)/10_final.odb
+write_def $::env(RESULTS_DIR)/10_final.def
+write_verilog $::env(RESULTS_DIR)/10_final.v
+write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/10_final_power.v
+
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $::env(RESULTS_DIR)/10_final.spef
+read_spef $::env(RESULTS_DIR)/10_final.spef
+write_sdc $::env(RESULTS_DIR)/10_final.sdc
+
+set ::env(REPORT_STAGE) 10_final
+source flow/stage_report.tcl

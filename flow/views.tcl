@@ -1,0 +1,55 @@
+# ============================================================================
+# views.tcl : block views of a level, one corner a session
+# ============================================================================
+
+set view $::env(ABSTRACT_VIEW)
+set stage $::env(VIEW_STAGE)
+set out $::env(RESULTS_DIR)/views/$::env(DESIGN_NAME)
+file mkdir $::env(RESULTS_DIR)/views
+
+# ----------------------------------------------------------------------------
+# Physical view
+# ----------------------------------------------------------------------------
+if {$view eq "lef"} {
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  write_abstract_lef -bloat_occupied_layers $out.lef
+
+  # The top places the bank mirrored about both axes, which its view must
+  # allow, and the abstract writer leaves the symmetry out.
+  set file [open $out.lef r]
+  set text [read $file]
+  close $file
+  if {![regsub {(\n *CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;" text]} {
+    error "no CLASS BLOCK line in $out.lef"
+  }
+  set file [open $out.lef w]
+  puts -nonewline $file $text
+  close $file
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+# Two corners loaded together give the fast view the slow clock-to-output,
+# and the port drivers are left out, because the model would otherwise add
+# the clock port's driver to every arc.
+set corner_libs [dict create \
+  slow    [concat $::env(SS_LIB_FILES) $::env(BLOCK_LIB_SS)] \
+  typical [concat $::env(TT_LIB_FILES) $::env(BLOCK_LIB_TT)] \
+  fast    [concat $::env(FF_LIB_FILES) $::env(BLOCK_LIB_FF)]]
+foreach lib [concat [dict get $corner_libs $view] $::env(MACRO_LIB_FILES)] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::port_drivers 0
+set ::clock_tree_built [file exists $::env(RESULTS_DIR)/$stage.spef]
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+if {$::clock_tree_built} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+write_timing_model -library_name $::env(DESIGN_NAME)_$view $out\_$view.lib
