@@ -67,9 +67,11 @@ puts "Measuring $level in $def_file against $before_file"
 # Cell census
 # ----------------------------------------------------------------------------
 # Taps count towards the utilization only, and fill and decap cells towards
-# neither figure. Hold buffers are the instances named hold<n> that the
-# layout before hold repair does not have. Setup repair uses the same names
-# for a few buffers of its own, which the comparison leaves out.
+# neither figure. Hold buffers are the instances that the layout before hold
+# repair does not have and that are either named hold<n> or are delay cells
+# (HB*). Setup repair names a few buffers of its own hold<n> before hold
+# repair, and hold repair turns some port buffers into delay cells, so both
+# rules are needed.
 set cells 0
 set cell_area 0.0
 set slvt 0
@@ -101,12 +103,17 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]] && ![dict exists $before [$inst getName]]} {
-    incr hold
-    set hold_area [expr {$hold_area + $area}]
-    dict incr hold_masters $name
-  } elseif {[string match HB* $name]} {
-    incr other_delay_cells
+  if {![dict exists $before [$inst getName]]} {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold
+      set hold_area [expr {$hold_area + $area}]
+      dict incr hold_masters $name
+    } elseif {[string match HB* $name]} {
+      incr hold
+      incr other_delay_cells
+      set hold_area [expr {$hold_area + $area}]
+      dict incr hold_masters $name
+    }
   }
 }
 
@@ -131,7 +138,7 @@ if {[dict size $hold_masters] > 0} {
   result NOTE "hold buffer cells" [join $masters ", "]
 }
 if {$other_delay_cells > 0} {
-  result NOTE "other delay cells" "$other_delay_cells HB cells not named by hold repair, not counted"
+  result NOTE "delay cells by name" "$other_delay_cells of them are delay cells under other names (port buffers)"
 }
 
 set slvt_pct [expr {100.0 * $slvt / $cells}]

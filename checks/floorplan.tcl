@@ -626,43 +626,42 @@ set min_setting [setting MIN_ROUTING_LAYER]
 judge [expr {[layer_number $min_setting] >= 1 && [layer_number $min_setting] <= [layer_number $max_setting]}] \
   "lowest routing layer" "MIN_ROUTING_LAYER $min_setting"
 
+# Wiring layers are read from the DEF text, net by net, in NETS and
+# SPECIALNETS.
 set limit [layer_number $top_routing_layer]
 set supply_limit [layer_number $top_supply_layer]
 set high_signal {}
 set high_supply {}
-set wired_nets 0
-foreach net [$block getNets] {
-  set special [expr {[$net getSigType] in {POWER GROUND}}]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr wired_nets
-    foreach shape [$wire getGeometry] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
-        lappend high_signal "[$net getName] on [$layer getName]"
-        break
-      }
-    }
+set wired [dict create]
+set section ""
+set net_name ""
+set file [open $def_file r]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(SPECIALNETS|NETS) } $line -> section]} {
+    continue
   }
-  if {$special} {
-    foreach swire [$net getSWires] {
-      foreach shape [$swire getWires] {
-        set layer [$shape getTechLayer]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getBlockVia]
-          }
-          set layer [$via getTopLayer]
-        }
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_limit} {
-          lappend high_supply "[$net getName] on [$layer getName]"
-          break
-        }
+  if {[string match "END *" $line]} {
+    set section ""
+    continue
+  }
+  if {$section eq ""} {
+    continue
+  }
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $line] {
+    set routing_level [layer_number $layer_name]
+    if {$section eq "NETS"} {
+      dict set wired $net_name 1
+      if {$routing_level > $limit} {
+        lappend high_signal "$net_name on $layer_name"
       }
+    } elseif {$routing_level > $supply_limit} {
+      lappend high_supply "$net_name on $layer_name"
     }
   }
 }
+close $file
+set wired_nets [dict size $wired]
 if {$wired_nets == 0} {
   result NOTE "signal wiring" "none in [file tail $def_file], layers checked on pins and supply only"
 } else {
