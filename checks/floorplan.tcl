@@ -220,6 +220,9 @@ set floorplan_utilization [expr {100.0 * $used_area / $core_area}]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set placed_area [expr {$placed_area + [$master getWidth] * double([$master getHeight])}]
 }
 set placed_utilization [expr {100.0 * $placed_area / $core_area}]
