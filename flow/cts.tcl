@@ -20,12 +20,14 @@ proc slow_arrival {pin} {
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
-# The tree builder would put every macro on one early branch of its own.
-# The macros are taken off the clock nets here and tapped from the built
-# tree below, at their own planned arrival.
+# The tree builder would put every memory on one early branch of its own.
+# The memories are taken off the clock nets here and tapped from the built
+# tree below, at their own planned arrival. Hardened blocks stay on the tree,
+# which balances their own registers, as their views give them, with the
+# registers around them.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![dict exists $::env(MACRO_CLOCK_TARGETS) [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

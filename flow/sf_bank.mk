@@ -132,4 +132,5 @@ KLAYOUT_TECH         = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_CELL_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+BLOCK_GDS            =
 GDS_ALLOW_EMPTY      = fake.*

@@ -61,3 +61,65 @@ GPL_ROUTABILITY_DRIVEN = 1
 PLACE_DENSITY        = 0.55
 MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
+
+# ----------------------------------------------------------------------------
+# Timing views of hardened blocks
+# ----------------------------------------------------------------------------
+BLOCK_LIB_TT         = $(BUILD)/sf_bank/views/sf_bank_typical.lib
+BLOCK_LIB_FF         = $(BUILD)/sf_bank/views/sf_bank_fast.lib
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+CLOCK_PORTS          = clk axi_clk
+CTS_BUFFERS          = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                       BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+CTS_GATE_CELLS       = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+CTS_MAX_SKEW         = 30
+CTS_NDR              = half
+MIN_CLOCK_ROUTING_LAYER = M4
+MACRO_CLOCK_TARGETS  =
+MACRO_CLOCK_BUFFER   = BUFx6f_ASAP7_75t_L
+MACRO_CLOCK_BUFFER_SIZES =
+MACRO_FEED_BUFFER    = BUFx4_ASAP7_75t_L
+MACRO_TAP_DELAY      = 30
+MACRO_TAP_REACH      = 10
+MACRO_TAP_TRIALS     = 8
+MACRO_TAP_DRIFT_WEIGHT = 10
+MACRO_FEED_WIRE_DELAY = 0.3
+CTS_SETUP_MARGIN     = 20
+HOLD_SLACK_MARGIN    = 15
+HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+HOLD_BUFFER_PERCENT  = 10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+GRT_LAYER_ADJUSTMENT = 0.25
+GRT_SETUP_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+DRT_END_ITERATION    = 64
+EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+ECO_ROUNDS           = 3
+ECO_SETUP_MARGIN     = 5
+ECO_HOLD_MARGIN      = 5
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
+                       FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+KLAYOUT_TECH         = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELL_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                       $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                       $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+BLOCK_GDS            = $(BUILD)/sf_bank/10_final.gds
+GDS_ALLOW_EMPTY      = fake.*

@@ -25,6 +25,21 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chained after synthesis"
 
+# Only the INJECT register takes written data in the bank, in bits 1:0
+# (the interface specification, section 5). The upper bits of the shared
+# write bus arrive at every bank and are not read there.
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]",
+          "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]",
+          "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]",
+          "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]",
+          "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]",
+          "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]",
+          "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]",
+          "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the bank's only writable field is INJECT[1:0]"
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
