@@ -625,8 +625,21 @@ module sf_tb;
     end
     $display("cycle %0d: every pending-eviction table full, %0d eviction conflicts on a full table so far", cycle,
              reference.stat_full_conflicts);
+
+    // Lookups of the newest victims keep probing the high entries' match
+    u_llc.retry_min = 20;
+    u_llc.retry_max = 40;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < reference.bank_victims[b].size(); i++) begin
+        if (reference.bank_victims[b][i].entry >= PET_ENTRIES - 8) begin
+          request = send(OP_LOOKUP, 26, reference.bank_victims[b][i].la);
+        end
+      end
+    end
     u_mesh.ack_delay = 80;
     drain(8000);
+    u_llc.retry_min = 4;
+    u_llc.retry_max = 20;
   endtask
 
   task automatic test_conflicts();
@@ -751,30 +764,44 @@ module sf_tb;
     end
   endtask
 
-  // The faulty entry is placed in way "way" of an empty set
-  task automatic parity_case(int bank, int set, logic [1:0] field, int way);
+  // One fault in every bank at once, in way "way" of an empty set
+  task automatic parity_round(int set, logic [1:0] field, int way);
     sf_ref_request request;
-    fill(bank, set, 100, way, 9, OP_RD_UNIQUE);
-    repeat (10) @(negedge clk);
-    write_inject(bank, field);
-    check_reg(bank_reg(bank, W_INJECT));
-    request = send(OP_RD_SHARED, 4, line(bank, set, 1));
-    expect_response(request, 1'b0, way, 32'd0, 1'b0);
-    repeat (10) @(negedge clk);
-    check_reg(bank_reg(bank, W_INJECT));
-    request = send(OP_LOOKUP, 5, line(bank, set, 1));
-    request.retry = 1'b0;
-    wait_done(request);
-    if (!request.conflicted) begin
-      reference.fail($sformatf("cycle %0d: injected fault %0d in bank %0d set %0d way %0d gave no conflict", cycle,
-                               field, bank, set, way));
+    sf_ref_request lookups [NUM_BANKS];
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < way; i++) begin
+        request = send(OP_RD_UNIQUE, 9, line(b, set, 100 + i));
+      end
     end
-    request = send(OP_RD_SHARED, 4, line(bank, set, 1));
-    wait_done(request);
     drain();
-    check_reg(bank_reg(bank, W_ERROR_LOG));
-    check_reg(bank_reg(bank, W_PARITY));
-    check_reg(bank_reg(bank, W_TAG));
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      write_inject(b, field);
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      request = send(OP_RD_SHARED, 4, line(b, set, 1));
+    end
+    drain();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      check_reg(bank_reg(b, W_INJECT));
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      lookups[b] = send(OP_LOOKUP, 5, line(b, set, 1));
+      lookups[b].retry = 1'b0;
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      wait_done(lookups[b]);
+      if (!lookups[b].conflicted) begin
+        reference.fail($sformatf("cycle %0d: injected fault %0d in bank %0d set %0d way %0d gave no conflict",
+                                 cycle, field, b, set, way));
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      request = send(OP_RD_SHARED, 4, line(b, set, 1));
+    end
+    drain();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      check_reg(bank_reg(b, W_ERROR_LOG));
+    end
   endtask
 
   // Every kind of protocol error aimed at one bank
@@ -786,16 +813,18 @@ module sf_tb;
     u_mesh.injections.push_back(2);
     u_mesh.injections.push_back(4);
     u_mesh.injections.push_back(3);
-    fill(bank, 80, 1, 8, 7, OP_RD_UNIQUE);
+    u_mesh.injections.push_back(5);
+    fill(bank, 90, 1, 8, 7, OP_RD_UNIQUE);
     for (int i = 0; i < 8; i++) begin
-      request = send(OP_RD_SHARED, 1, line(bank, 81, 1 + i));
-      request = send(OP_RD_SHARED, 2, line(bank, 81, 1 + i));
+      request = send(OP_RD_SHARED, 1, line(bank, 91, 1 + i));
+      request = send(OP_RD_SHARED, 2, line(bank, 91, 1 + i));
     end
-    request = send(OP_RD_UNIQUE, 8, line(bank, 80, 9));
-    request = send(OP_RD_UNIQUE, 8, line(bank, 80, 10));
-    request = send(OP_RD_UNIQUE, 8, line(bank, 80, 11));
+    request = send(OP_RD_UNIQUE, 8, line(bank, 90, 9));
+    request = send(OP_RD_UNIQUE, 8, line(bank, 90, 10));
+    request = send(OP_RD_UNIQUE, 8, line(bank, 90, 11));
     wait_done(request);
-    request = send(OP_RD_UNIQUE, 8, line(bank, 81, 9));
+    request = send(OP_RD_UNIQUE, 8, line(bank, 91, 9));
+    request = send(OP_RD_UNIQUE, 8, line(bank, 91, 10));
     drain();
     check_reg(bank_reg(bank, W_PROTOCOL));
   endtask
@@ -870,11 +899,15 @@ module sf_tb;
     drain();
     check_reg(REG_MALFORMED);
 
-    // Directory parity, each field in every bank, in several ways
+    // Directory parity: each field in each way of every bank
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      parity_round(60 + w, FIELD_TAG, w);
+      parity_round(70 + w, FIELD_PRESENCE, w);
+      parity_round(80 + w, FIELD_STATE, w);
+    end
     for (int b = 0; b < NUM_BANKS; b++) begin
-      parity_case(b, 60, FIELD_TAG, b);
-      parity_case(b, 61, FIELD_PRESENCE, 7 - b);
-      parity_case(b, 62, FIELD_STATE, (b + 3) % NUM_WAYS);
+      check_reg(bank_reg(b, W_PARITY));
+      check_reg(bank_reg(b, W_TAG));
     end
 
     // Mesh protocol errors in every bank
@@ -1024,46 +1057,54 @@ module sf_tb;
   // --------------------------------------------------------------------------
   // Dirty-slot shortage holds back mesh response credits
   // --------------------------------------------------------------------------
-  task automatic test_credits();
+  task automatic credits_case(int bank);
     sf_ref_request request;
     logic [31:0]   status;
     logic [1:0]    response;
     int            lowest;
-    start_up();
-    reference.dirty_percent       = 100;
-    reference.stray_dirty_percent = 0;
+    longint        stalls;
+    stalls = u_mesh.stat_credit_stalls;
     u_home.hold = 1'b1;
     for (int s = 0; s < 4; s++) begin
-      fill(2, 100 + s, 1, 8, s, OP_RD_UNIQUE);
+      fill(bank, 100 + s, 1, 8, s, OP_RD_UNIQUE);
     end
     for (int i = 0; i < 32; i++) begin
-      request = send(OP_RD_UNIQUE, 10, line(2, 100 + i % 4, 20 + i));
+      request = send(OP_RD_UNIQUE, 10, line(bank, 100 + i % 4, 20 + i));
     end
     wait_done(request);
 
     // Each dirty acknowledgment takes a slot, and no writeback leaves
     lowest = 32;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 6; i++) begin
       repeat (40) @(negedge clk);
-      read_reg(bank_reg(2, W_STATUS), status, response);
+      read_reg(bank_reg(bank, W_STATUS), status, response);
       if (response === OKAY && int'(status[11:6]) < lowest) begin
         lowest = int'(status[11:6]);
       end
     end
-    $display("dirty slots: fewest free %0d, %0d acknowledgments held by the mesh, %0d credit stalls", lowest,
-             u_mesh.ack_due.size(), u_mesh.stat_credit_stalls);
-    if (lowest > DLB_LOW_MARK || u_mesh.ack_due.size() == 0 || u_mesh.stat_credit_stalls == 0) begin
-      reference.fail($sformatf("cycle %0d: no credit hold-back seen (fewest free slots %0d, waiting acknowledgments %0d)",
-                               cycle, lowest, u_mesh.ack_due.size()));
+    $display("bank %0d: fewest free dirty slots %0d, %0d acknowledgments held by the mesh, %0d credit stalls", bank,
+             lowest, u_mesh.ack_due.size(), u_mesh.stat_credit_stalls - stalls);
+    if (lowest > DLB_LOW_MARK || u_mesh.ack_due.size() == 0 || u_mesh.stat_credit_stalls == stalls) begin
+      reference.fail($sformatf("cycle %0d: bank %0d: no credit hold-back seen (fewest free slots %0d, waiting acknowledgments %0d)",
+                               cycle, bank, lowest, u_mesh.ack_due.size()));
     end
     if (u_mesh.response_credits > 1) begin
       reference.fail($sformatf("cycle %0d: %0d mesh response credits returned while dirty slots are short",
                                cycle, u_mesh.response_credits));
     end
-
-    u_home.hold          = 1'b0;
-    u_home.ready_percent = 60;
+    u_home.hold = 1'b0;
     drain();
+    check_reg(bank_reg(bank, W_STATUS));
+  endtask
+
+  task automatic test_credits();
+    start_up();
+    reference.dirty_percent       = 100;
+    reference.stray_dirty_percent = 0;
+    u_home.ready_percent          = 60;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      credits_case(b);
+    end
     report_mix();
     check_credits_at_rest();
     check_all_registers();
@@ -1243,6 +1284,30 @@ module sf_tb;
     repeat (4) @(negedge clk);
     release_core_reset();
     wait_ready();
+
+    // Core resets while writebacks of every bank are under way
+    u_home.ready_percent = 70;
+    for (int i = 0; i < 10; i++) begin
+      longint dirty_before;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int t = 1; t <= 8; t++) begin
+          request = send(OP_RD_UNIQUE, 11, line(b, 120, t));
+        end
+      end
+      wait_done(request);
+      repeat (10) @(negedge clk);
+      dirty_before = u_mesh.stat_dirty_acks;
+      u_mesh.force_dirty = NUM_BANKS;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        request = send(OP_RD_UNIQUE, 12, line(b, 120, 9));
+      end
+      while (u_mesh.stat_dirty_acks == dirty_before) @(negedge clk);
+      repeat ($urandom_range(24)) @(negedge clk);
+      core_reset(16);
+      u_mesh.force_dirty = 0;
+      wait_ready();
+    end
+    u_home.ready_percent = 100;
 
     // Core resets at random points of dirty traffic
     reference.dirty_percent = 80;

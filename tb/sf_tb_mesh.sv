@@ -26,11 +26,13 @@ module sf_tb_mesh (
   localparam int BAD_DIRTY      = 3;
   localparam int BAD_BEAT1      = 4;
   localparam int LONE_BEAT0     = 5;
+  localparam int BAD_PAIR       = 6;
 
   localparam int INJECT_STRANGER = 1;
   localparam int INJECT_BEAT1    = 2;
   localparam int INJECT_TWO_DIRTY = 3;
   localparam int INJECT_BEAT0    = 4;
+  localparam int INJECT_PAIR     = 5;
 
   // --------------------------------------------------------------------------
   // Settings
@@ -75,6 +77,7 @@ module sf_tb_mesh (
   longint        stat_snoops;
   longint        stat_acks;
   longint        stat_dirty_acks;
+  longint        last_dirty_at;
   longint        stat_credit_stalls;
 
   initial begin
@@ -155,6 +158,15 @@ module sf_tb_mesh (
     return {beat, data, 5'(core), 6'(entry), 3'(bank)};
   endfunction
 
+  function automatic int other_core(logic [31:0] mask, int core);
+    for (int c = 0; c < NUM_CORES; c++) begin
+      if (mask[c] && c != core) begin
+        return c;
+      end
+    end
+    return core;
+  endfunction
+
   // A flit that the bench sends on its own, outside any snoop
   function automatic void add_stray(int bank, int entry, int core, int kind);
     add_ack(cycle, kind, header(bank, entry, core, kind == BAD_DIRTY || kind == BAD_BEAT1,
@@ -205,7 +217,8 @@ module sf_tb_mesh (
     injection = 0;
     if (injections.size() > 0) begin
       injection = injections.pop_front();
-      if ((injection == INJECT_STRANGER && stranger < 0) || (injection == INJECT_TWO_DIRTY && second < 0)) begin
+      if ((injection == INJECT_STRANGER && stranger < 0)
+          || ((injection == INJECT_TWO_DIRTY || injection == INJECT_PAIR) && second < 0)) begin
         injections.push_front(injection);
         injection = 0;
       end
@@ -221,6 +234,11 @@ module sf_tb_mesh (
     end
     if (injection == INJECT_BEAT1) begin
       add_ack(seen + 10, BAD_BEAT1, header(bank, victim.entry, first, 1'b1, 1'b1), victim);
+    end
+    // A beat 0 of one core followed by a beat 1 of another: the beat 0 is
+    // released and the beat 1 is an error.
+    if (injection == INJECT_PAIR) begin
+      add_ack(seen + 10, BAD_PAIR, header(bank, victim.entry, first, 1'b1, 1'b0), victim);
     end
     if (injection == INJECT_BEAT0) begin
       add_ack(seen + 10, LONE_BEAT0, header(bank, victim.entry, first, 1'b1, 1'b0), victim);
@@ -308,6 +326,7 @@ module sf_tb_mesh (
         reference.ack_seen(second_victim, int'(second_header[13:9]), cycle);
         stat_acks++;
         stat_dirty_acks++;
+        last_dirty_at = cycle;
       end else begin
         reference.protocol_error(int'(second_header[2:0]));
       end
@@ -322,7 +341,7 @@ module sf_tb_mesh (
       return;
     end
     kind   = ack_kind[0];
-    needed = (kind == ACK_DIRTY || kind == BAD_DIRTY) ? 2 : 1;
+    needed = (kind == ACK_DIRTY || kind == BAD_DIRTY || kind == BAD_PAIR) ? 2 : 1;
     if (response_credits - credit_arrived < needed) begin
       stat_credit_stalls++;
       return;
@@ -352,6 +371,14 @@ module sf_tb_mesh (
           mesh_rsp_data <= {8{$urandom}};
           second_data    = {8{$urandom}};
         end
+      end
+      BAD_PAIR: begin
+        second_beat   = 1'b1;
+        second_kind   = kind;
+        second_header = header(int'(flit_header[2:0]), int'(flit_header[8:3]),
+                               other_core(victim.mask, int'(flit_header[13:9])), 1'b1, 1'b1);
+        second_victim = victim;
+        second_data   = {8{$urandom}};
       end
       LONE_BEAT0: begin
         // Nothing follows in the next cycle; the block releases the slot
