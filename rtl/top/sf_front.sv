@@ -41,12 +41,18 @@ module sf_front
   // ------------------------------------------------------------------------
   logic        in_valid;
   logic [71:0] in_data;
+  logic        banks_ready;
+
+  // Requests are refused until every bank has cleared its directory. The
+  // credits cover this after a reset, but a request sent without a credit
+  // would otherwise reach a bank that is still clearing.
+  assign banks_ready = &init_done;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= tp_req_valid & rst_n;
+      in_valid <= tp_req_valid & rst_n & banks_ready;
     end
   end
 
