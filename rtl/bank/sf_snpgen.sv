@@ -58,8 +58,26 @@ module sf_snpgen
   end
 
 `ifndef SYNTHESIS
+  // Checks start after four cycles of reset. A random start can leave a
+  // short pulse in the reset pipeline that resets this block but not the
+  // blocks that drive it, and only a reset from the port lasts four cycles.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '1;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n};
+    if (reset_history == 4'd0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       a_credit_limit: assert (!(credit_return && !send && credits == 2'(SNOOP_SKID)));
     end
   end

@@ -168,9 +168,29 @@ module sf_wb_gather
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff ((rst_n && rst_core_n) !== 1'b1)
+`ifndef SYNTHESIS
+  // Checks start after four cycles of reset. A random start can leave a
+  // short pulse in the reset pipeline that resets this block but not the
+  // blocks that drive it, and only a reset from the port lasts four cycles.
+  logic [3:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = '1;
+    reset_seen    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_core_n};
+    if (reset_history == 4'd0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || (rst_n && rst_core_n) !== 1'b1)
                    !(beat_valid && expect_beats == 2'd0));
-  assert property (@(posedge clk) disable iff ((rst_n && rst_core_n) !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || (rst_n && rst_core_n) !== 1'b1)
                    !(fifo_push && fifo_count == 2'd2 && !fifo_pop));
+`endif
 
 endmodule
