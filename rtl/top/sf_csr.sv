@@ -241,6 +241,12 @@ module sf_csr
           end
         end
       endcase
+
+      // The response drops in the first cycle of rst_axi_n, ahead of the
+      // reset pipeline, because an AXI slave drives no valid in reset
+      if (!rst_axi_n) begin
+        axi_bvalid <= 1'b0;
+      end
     end
   end
 
@@ -325,6 +331,10 @@ module sf_csr
           end
         end
       endcase
+
+      if (!rst_axi_n) begin
+        axi_rvalid <= 1'b0;
+      end
     end
   end
 
