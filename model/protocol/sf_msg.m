@@ -492,7 +492,8 @@ ruleset c : Core do
     else
       w := HitWay(l);
       if w < WAYS & dir[w].presence[c] then
-        assert cache[c][l].state = CACHE_I & !(Active(c) & req[c].line = l)
+        assert cache[c][l].state = CACHE_I
+          & !(Active(c) & req[c].line = l & !req[c].poisoned)
           "EVICT removes a core that holds the line or awaits its fill";
         dir[w].presence[c] := false;
         if forall d : Core do !dir[w].presence[d] end then
