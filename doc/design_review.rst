@@ -122,4 +122,48 @@ R2-5   32 entries with slots reserved at       Serious   40 entries or more (48 
 2. Protocol model findings
 ==========================
 
-The rows of the protocol models are added when the models have run.
+The protocol models (chapter "Protocol models") found the cases below. Each
+was shown as a counterexample of a deliberately broken variant of the model
+and is held by the base model.
+
+=====  ======================================  ========  ======================================  ======================
+Row    Failing case                            Severity  Fix or reason for none                  Covered by
+=====  ======================================  ========  ======================================  ======================
+PM-1   A retried EVICT removes a re-fetched    Serious   EVICT on a pending victim is answered   sf_msg.evict_retry,
+       presence when the LLC may send a later            without conflict (interface             conflicts run
+       request while the EVICT awaits retry.             specification, section 4.3).
+
+PM-2   A core holds a back-invalidate behind   Serious   Cores answer back-invalidates at once   sf_msg.hold_binv,
+       its own conflicted request, and both              from their cache state (integration     conflicts run
+       wait for ever.                                    notes, section 4.2).
+
+PM-3   A back-invalidate overtakes a fill and  Serious   A fill that arrives after the answer    sf_msg.keep_late_fill
+       leaves a copy that the filter no                  is used once and not kept.
+       longer tracks.
+
+PM-4   The LLC reads stale memory while the    Serious   The LLC sends LOOKUP until no conflict  sf_msg.skip_pet_check,
+       dirty line sits in a pending                      before reading memory (integration      conflicts run
+       writeback.                                        notes, section 4.1).
+
+PM-5   An S victim returns dirty data, when    Minor     Any acknowledgment may be dirty, and a  sf_msg.dirty_e_only,
+       an RD_SHARED downgrade has not yet                dirty slot is taken on arrival.         random and credits
+       reached the old owner.                                                                    runs
+
+PM-6   An issue three cycles after the last    Serious   Slot rule: 2 or at least 4 cycles.      sf_pipe.slot_three,
+       one uses the directory port twice.                                                        conflicts run
+
+PM-7   Without the same-set interlock a set    Serious   Four-cycle same-set interlock.          sf_pipe.no_interlock,
+       is read before the earlier write.                                                         conflicts run
+
+PM-8   A victim that becomes visible to the    Serious   Match flops written at issue + 3.       sf_pipe.late_match,
+       match only with its mask write is                                                         conflicts run
+       missed by the next request.
+
+PM-9   Without the acknowledgment bypass the   Serious   Read-modify-write bypass of the mask.   sf_pipe.no_ack_bypass,
+       mask of consecutive acknowledgments is                                                    conflicts run
+       wrong.
+
+PM-10  A second allocation while the buffer    Serious   Conflict while the buffer is occupied.  sf_pipe.drop_second_alloc,
+       is occupied is lost and its entry                                                         conflicts run
+       never frees.
+=====  ======================================  ========  ======================================  ======================

@@ -83,6 +83,17 @@ The tag pipeline must:
   an earlier one awaits retry
 * use the returned presence vector for its own snoops, since the filter
   sends only back-invalidates
+* grant E only when no other core is present, and downgrade any single
+  other holder, because the response does not carry the entry's state
+* run one transaction a line at a time
+* when a core that it snoops answers that it holds no copy, send LOOKUP for
+  the line until it no longer conflicts before it reads memory, so that a
+  dirty line on its way to the home agent is never read stale
+
+The protocol model of the interface (chapter "Protocol models") checks the
+block against these rules, and the last three are the ones it needed to hold
+ownership and data without an order between the LLC's downgrade and a
+back-invalidate.
 
 An uncorrectable request costs its sender one credit. It is a fatal error of
 the link, and the chip must reset the block and the tag pipeline together.
@@ -105,6 +116,13 @@ The mesh stop must:
 
 The snoop opcode field is shared with the LLC's own snoops, and the block
 sends only back-invalidates (opcode 1).
+
+Each core must answer a back-invalidate at once from its cache state, never
+holding it behind its own outstanding request for the line, or the two wait
+for each other. A fill that arrives after the core has answered a
+back-invalidate for the same line is used once and not kept, and a store is
+not performed with it but requested again. A core's modified data reaches the
+LLC before its EVICT is sent.
 
 4.3 Home agent
 --------------
