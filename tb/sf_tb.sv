@@ -1118,6 +1118,7 @@ module sf_tb;
       return;
     end
     armed                 <= 1'b0;
+    u_axi.checking        = 1'b0;
     rst_n                 <= 1'b1;
     rst_axi_n             <= 1'b1;
     u_llc.junk_in_reset   = 1'b1;
@@ -1439,6 +1440,7 @@ module sf_tb;
     reference.axi_reset();
     rst_n     <= 1'b1;
     rst_axi_n <= 1'b1;
+    u_axi.checking = 1'b1;
     check_reg(REG_ID);
     wait_ready();
     check_all_registers();
