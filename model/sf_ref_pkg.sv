@@ -110,7 +110,6 @@ package sf_ref_pkg;
     logic [3:0]  rsvd;
     logic [71:0] flip;
     bit          retry;
-    bit          generated;
 
     logic [63:0] payload;
     logic [7:0]  syndrome_parity;
@@ -209,7 +208,6 @@ package sf_ref_pkg;
     sf_ref_victim victim_of_line [logic [39:0]];
     sf_ref_victim victim_of_entry [int];
     sf_ref_victim bank_victims [NUM_BANKS][$];
-    sf_ref_victim early_snoops [$];
 
     // Core caches: 1 shared, 2 exclusive clean, 3 exclusive modified
     int          holding [NUM_CORES][logic [39:0]];
@@ -276,7 +274,6 @@ package sf_ref_pkg;
       end
       victim_of_line.delete();
       victim_of_entry.delete();
-      early_snoops.delete();
       for (int b = 0; b < NUM_BANKS; b++) begin
         bank_victims[b].delete();
         pointer[b]      = 0;
@@ -549,7 +546,7 @@ package sf_ref_pkg;
     endfunction
 
     // ----------------------------------------------------------------------
-    // Directory helpers
+    // Directory access
     // ----------------------------------------------------------------------
     function void write_entry(int bank, int set, int way, logic [24:0] tag, logic [31:0] presence,
                               logic [1:0] state);

@@ -436,7 +436,8 @@ module sf_tb;
     $display("latency over %0d responses: min %0d  p50 %0d  p90 %0d  p99 %0d  max %0d  mean %0.2f cycles",
              u_llc.latency_count, u_llc.latency_min, p50, p90, p99, u_llc.latency_max,
              real'(u_llc.latency_sum) / real'(u_llc.latency_count > 0 ? u_llc.latency_count : 1));
-    $display("requests to an idle bank, all checked for 6 cycles: %0d", u_llc.idle_checked);
+    $display("longest queue wait %0d cycles; requests to an idle bank, each checked for 6 cycles: %0d",
+             u_llc.latency_max - 6, u_llc.idle_checked);
   endtask
 
   task automatic report_mix();

@@ -54,7 +54,6 @@ module sf_tb_llc (
   sf_ref_request bank_queue  [NUM_BANKS][$];
   sf_ref_request retry_queue [$];
   sf_ref_request directed    [$];
-  sf_ref_request finished    [int];
   int            busy        [logic [44:0]];
   int            free_ids    [$];
   bit            hang_seen;
@@ -349,7 +348,6 @@ module sf_tb_llc (
       retry_queue.push_back(request);
     end else begin
       request.done = 1'b1;
-      finished[int'(request.id)] = request;
       busy.delete(pair(request));
       free_ids.push_back(int'(request.id));
     end
@@ -397,7 +395,6 @@ module sf_tb_llc (
     if (request.outcome == ECC_FATAL) begin
       lost[bank]++;
       request.done = 1'b1;
-      finished[int'(request.id)] = request;
       busy.delete(pair(request));
       free_ids.push_back(int'(request.id));
     end else begin
