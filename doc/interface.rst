@@ -260,22 +260,27 @@ line while an earlier one awaits retry.
 4.4 Ordering and latency
 ------------------------
 
-A request that is accepted in cycle 0 and finds its bank queue empty and its
-bank free is answered in cycle 6. A bank accepts a request at most every
-second cycle, and a request to the same set as its bank's previous request
-waits until four cycles after that one. Cycles spent waiting in the bank
-queue for these rules or behind older requests of the same bank are bank
-conflict cycles, and add to the latency. Responses of one bank leave in the
-order of their requests. The order of responses of different banks is free.
+A bank accepts a request at most every second cycle, never three cycles
+after the previous one, and a request to the same set as its bank's previous
+request waits until four cycles after that one. A request that is accepted
+in cycle 0 is answered in cycle 6 when, on arrival, its bank queue is empty,
+its bank may take it in cycle 1, and no queue head of another bank has been
+passed over for eight cycles. Every other request meets a bank conflict, and
+each cycle that it waits in its queue adds to its latency. Responses of one
+bank leave in the order of their requests. The order of responses of
+different banks is free.
 
 Requests to one set are performed in the order in which they leave the bank
 queue, which is their arrival order. Each sees the directory as its
 predecessor left it.
 
-The scheduler issues one request a cycle. Among the bank queues whose head
-may issue, it takes the one after the last bank issued, in round-robin order.
-A request that arrives at an empty queue of a bank that may issue is issued
-in the cycle after its arrival.
+The scheduler issues one request a cycle. A request that arrives at an empty
+queue of a bank that may take it is issued in the cycle after its arrival,
+ahead of the queue heads, unless a queue head has been passed over for eight
+cycles while it could issue. Such heads go first, and otherwise the queue
+heads that may issue are taken in round-robin order starting after the last
+bank issued. No request therefore waits behind other banks for more than
+eight cycles plus one round of the eight banks.
 
 4.5 Pending evictions
 ---------------------
