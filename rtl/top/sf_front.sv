@@ -34,7 +34,8 @@ module sf_front
   output logic [7:0]           ecc_log
 );
 
-  localparam int QUEUE_DEPTH = TP_CREDITS;
+  localparam int         QUEUE_DEPTH = TP_CREDITS;
+  localparam logic [3:0] PASS_LIMIT  = 4'd8;
 
   // ------------------------------------------------------------------------
   // Input register (cycle 0)
@@ -126,11 +127,13 @@ module sf_front
   logic [2:0]           queue_count [NUM_BANKS];
   logic [2:0]           since       [NUM_BANKS];
   logic [7:0]           last_set    [NUM_BANKS];
+  logic [3:0]           passed      [NUM_BANKS];
   logic [2:0]           last_bank;
 
   bank_req_t            stored [NUM_BANKS];
   logic [NUM_BANKS-1:0] queued;
   logic [NUM_BANKS-1:0] waiting;
+  logic [NUM_BANKS-1:0] overdue;
   logic [NUM_BANKS-1:0] direct;
   logic [NUM_BANKS-1:0] push;
   logic [NUM_BANKS-1:0] pop;
@@ -138,22 +141,34 @@ module sf_front
   // A bank may take a request two cycles after its last one, or four or more.
   // Three is excluded because that read would meet the earlier directory
   // write, and a request to the same set must wait for that write.
+  //
+  // A head that has been passed over PASS_LIMIT times is overdue and stops
+  // the bypass. It can always issue by then, because its bank takes nothing
+  // else while it waits, so the flag comes from the counter alone and joins
+  // the bypass term beside the early bank state.
+  logic any_overdue;
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_rule
     assign queued[b]  = queue_count[b] != 3'd0;
     assign stored[b]  = queue_entry[b][queue_head[b]];
+    assign overdue[b] = passed[b] == PASS_LIMIT;
     assign waiting[b] = queued[b]
                       & ((since[b] == 3'd4)
                       | ((since[b] == 3'd2) & (stored[b].set != last_set[b])));
-    assign direct[b]  = arrive[b] & ~queued[b]
+    assign direct[b]  = arrive[b] & ~queued[b] & ~any_overdue
                       & ((since[b] == 3'd4)
                       | ((since[b] == 3'd2) & (incoming.set != last_set[b])));
   end
+
+  assign any_overdue = overdue != '0;
 
   // ------------------------------------------------------------------------
   // Issue choice
   // ------------------------------------------------------------------------
   // A new request that finds its queue empty and its bank free goes ahead of
-  // every queue head; otherwise the heads take turns after the last bank.
+  // the queue heads while no head is overdue. Otherwise the heads take turns
+  // after the last bank, the overdue ones among themselves first.
+  logic [NUM_BANKS-1:0] eligible;
   logic [NUM_BANKS-1:0] above_last;
   logic [NUM_BANKS-1:0] upper;
   logic [NUM_BANKS-1:0] candidates;
@@ -161,14 +176,16 @@ module sf_front
   logic [NUM_BANKS-1:0] grant;
   logic                 bypass;
   bank_req_t            queue_issue;
+  logic [2:0]           queue_index;
   logic [2:0]           grant_index;
   bank_req_t            issue_new;
   bank_req_t            issue_queued;
   logic                 issue_bypass;
 
+  assign eligible    = any_overdue ? overdue : waiting;
   assign above_last  = ~((NUM_BANKS'(2) << last_bank) - NUM_BANKS'(1));
-  assign upper       = waiting & above_last;
-  assign candidates  = (upper != '0) ? upper : waiting;
+  assign upper       = eligible & above_last;
+  assign candidates  = (upper != '0) ? upper : eligible;
   assign queue_grant = candidates & (~candidates + NUM_BANKS'(1));
   assign bypass      = direct != '0;
   assign grant       = bypass ? direct : queue_grant;
@@ -180,16 +197,17 @@ module sf_front
 
   always_comb begin
     queue_issue = '0;
-    grant_index = '0;
+    queue_index = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (queue_grant[b]) begin
         queue_issue = queue_issue | stored[b];
-      end
-      if (grant[b]) begin
-        grant_index = grant_index | 3'(b);
+        queue_index = queue_index | 3'(b);
       end
     end
   end
+
+  // A bypass always goes to the decoded bank, which settles before the grant
+  assign grant_index = bypass ? bank : queue_index;
 
   // ------------------------------------------------------------------------
   // Scheduler state
@@ -204,6 +222,7 @@ module sf_front
         queue_tail[b]  <= '0;
         queue_count[b] <= '0;
         since[b]       <= 3'd4;
+        passed[b]      <= '0;
       end
     end else begin
       req_valid    <= grant;
@@ -223,6 +242,13 @@ module sf_front
           since[b] <= 3'd1;
         end else if (since[b] != 3'd4) begin
           since[b] <= since[b] + 3'd1;
+        end
+
+        // Cycles in which the head could issue and another request went
+        if (pop[b]) begin
+          passed[b] <= '0;
+        end else if (waiting[b] && (passed[b] != PASS_LIMIT)) begin
+          passed[b] <= passed[b] + 4'd1;
         end
       end
     end
@@ -376,6 +402,8 @@ module sf_front
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!reset_seen || (rst_n && rst_core_n) !== 1'b1)
                      !(push[b] && queue_count[b] == 3'(QUEUE_DEPTH)));
+    assert property (@(posedge clk) disable iff (!reset_seen || (rst_n && rst_core_n) !== 1'b1)
+                     !(overdue[b] && !waiting[b]));
   end
 `endif
 
