@@ -33,11 +33,11 @@ proc box_um {box} {
 }
 
 proc is_repeater {master} {
-  return [regexp {^(BUF|INV|HB)[0-9a-z]*_ASAP7} [$master getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)[0-9A-Za-z]*_ASAP7} [$master getName]]
 }
 
 proc is_inverter {master} {
-  return [string match INV* [$master getName]]
+  return [regexp {^(CK)?INV} [$master getName]]
 }
 
 proc is_scan_flop {master} {

@@ -7,7 +7,8 @@ import argparse
 import re
 import sys
 
-REPEATER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(CK)?INV")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 CLOCK_PORTS = ("clk", "axi_clk")
 PATTERN_BITS = 96
@@ -117,7 +118,7 @@ def trace_module(module, modules, cache):
             for index, pin in loads.get(current, []):
                 cell, name, pins = module.instances[index]
                 if REPEATER.match(cell) and pin == "A" and "Y" in pins:
-                    pending.append((module.net(pins["Y"]), inversions + cell.startswith("INV")))
+                    pending.append((module.net(pins["Y"]), inversions + bool(INVERTER.match(cell))))
                 elif SCAN_FLOP.match(cell) and pin == "SI":
                     found.append(("flop", index, inversions))
                 elif cell in modules and pin.startswith("scan_in"):
