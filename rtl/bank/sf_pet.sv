@@ -106,11 +106,15 @@ module sf_pet
   logic [ENTRY_BITS-1:0] free_entry;
   logic                  free_any;
   logic                  buffer_full;
+  logic                  buffer_write;
 
+  // A buffer that writes its mask in this cycle takes the next allocation,
+  // and the write decision comes from registers, so the decision cycle
+  // sees it early.
   assign free_onehot = first_one(~valid);
   assign free_entry  = entry_index(free_onehot);
   assign free_any    = |(~valid);
-  assign ready       = free_any & ~buffer_full;
+  assign ready       = free_any & (~buffer_full | buffer_write);
 
   // The line is written into the free entry on every lookup and only made
   // valid by an allocation, which keeps the late decision off the line flops.
@@ -137,7 +141,6 @@ module sf_pet
   logic [ENTRY_BITS-1:0] buffer_entry;
   logic [LA_BITS-8:0]    buffer_line;
   logic [NUM_CORES-1:0]  buffer_mask;
-  logic                  buffer_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,7 +153,7 @@ module sf_pet
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_load && !buffer_full) begin
+    if (alloc_load && (!buffer_full || buffer_write)) begin
       buffer_entry <= free_entry;
       buffer_line  <= alloc_line;
       buffer_mask  <= alloc_mask;
