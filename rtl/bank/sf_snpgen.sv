@@ -18,23 +18,15 @@ module sf_snpgen
   input  logic        snp_credit
 );
 
-  // Skid credits
-  logic       credit_return;
+  // Skid credits, counted straight from the station's credit register to
+  // keep the loop through the station and the arbiter short
   logic [1:0] credits;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_return <= 1'b0;
-    end else begin
-      credit_return <= snp_credit;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 2'(SNOOP_SKID);
     end else begin
-      credits <= credits + {1'b0, credit_return} - {1'b0, send};
+      credits <= credits + {1'b0, snp_credit} - {1'b0, send};
     end
   end
 
@@ -78,7 +70,7 @@ module sf_snpgen
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      a_credit_limit: assert (!(credit_return && !send && credits == 2'(SNOOP_SKID)));
+      a_credit_limit: assert (!(snp_credit && !send && credits == 2'(SNOOP_SKID)));
     end
   end
 `endif
