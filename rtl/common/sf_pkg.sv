@@ -18,7 +18,7 @@ package sf_pkg;
   localparam int DLB_SLOTS        = 32;
   localparam int TP_CREDITS       = 4;
   localparam int MESH_RSP_CREDITS = 8;
-  localparam int SNOOP_SKID       = 2;
+  localparam int SNOOP_SKID       = 3;
 
   // ------------------------------------------------------------------------
   // Request opcodes

@@ -52,7 +52,7 @@ module sf_snp_arb
   // station pops it at the end of this cycle.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_request
     assign request[b] = (credits != '0)
-                      & ((snp_count[b] == 2'd2) | ((snp_count[b] == 2'd1) & ~snp_grant[b]));
+                      & ((snp_count[b] > 2'd1) | ((snp_count[b] == 2'd1) & ~snp_grant[b]));
   end
 
   assign above_last = ~((NUM_BANKS'(2) << last_bank) - NUM_BANKS'(1));

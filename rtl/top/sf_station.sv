@@ -113,12 +113,11 @@ module sf_station
   // ------------------------------------------------------------------------
   // Snoop skid queues
   // ------------------------------------------------------------------------
-  logic [1:0][70:0] snp_first;
-  logic [1:0][70:0] snp_second;
-  logic [1:0]       snp_left;
+  logic [1:0][SNOOP_SKID-1:0][70:0] snp_slot;
+  logic [1:0][1:0]                  snp_fill;
 
   for (genvar j = 0; j < 2; j++) begin : g_skid
-    assign snp_left[j] = (snp_count[j] == 2'd1) & snp_grant[j];
+    assign snp_fill[j] = snp_count[j] - 2'(snp_grant[j]);
 
     always_ff @(posedge clk) begin
       if (!bank_rst_n) begin
@@ -130,24 +129,25 @@ module sf_station
       end
     end
 
-    // The head always sits in the first slot, so the spine sees a flop.
+    // The head always sits in the first slot, so the spine sees a flop. A
+    // new snoop takes the first slot behind those that remain after a pop.
     always_ff @(posedge clk) begin
       if (snp_grant[j]) begin
-        snp_first[j] <= snp_second[j];
+        for (int i = 0; i < SNOOP_SKID - 1; i++) begin
+          snp_slot[j][i] <= snp_slot[j][i+1];
+        end
       end
-      if (bank_snp_valid[j]) begin
-        if ((snp_count[j] == 2'd0) | snp_left[j]) begin
-          snp_first[j] <= bank_snp[j];
-        end else begin
-          snp_second[j] <= bank_snp[j];
+      for (int i = 0; i < SNOOP_SKID; i++) begin
+        if (bank_snp_valid[j] && (snp_fill[j] == 2'(i))) begin
+          snp_slot[j][i] <= bank_snp[j];
         end
       end
     end
   end
 
   assign snp_out = snp_in
-                 | (snp_first[0] & {71{snp_grant[0]}})
-                 | (snp_first[1] & {71{snp_grant[1]}});
+                 | (snp_slot[0][0] & {71{snp_grant[0]}})
+                 | (snp_slot[1][0] & {71{snp_grant[1]}});
 
   // ------------------------------------------------------------------------
   // Bank status
