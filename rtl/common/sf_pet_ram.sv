@@ -29,9 +29,11 @@ module sf_pet_ram #(
 
   end else begin : g_large
 
-    logic [63:0] rdata_full;
-
     // Upper 18 bits of each word are written as zero and never read
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] rdata_full;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     fakeregfile_64x64 u_macro (
       .rclk      (clk),
       .ren_in    (read),

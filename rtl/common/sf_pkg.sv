@@ -9,7 +9,10 @@ package sf_pkg;
   localparam int NUM_BANKS        = 8;
   localparam int NUM_CORES        = 32;
   localparam int NUM_WAYS         = 8;
+  // Sets are indexed by their 8-bit field, so the count is for reference
+  /* verilator lint_off UNUSEDPARAM */
   localparam int NUM_SETS         = 256;
+  /* verilator lint_on UNUSEDPARAM */
   localparam int TAG_BITS         = 25;
   localparam int LA_BITS          = 40;
   localparam int REQID_BITS       = 11;
