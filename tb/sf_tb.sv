@@ -452,6 +452,7 @@ module sf_tb;
     $display("mesh: snoops %0d  acknowledgments %0d  dirty %0d  credit stalls %0d; home: lines %0d",
              u_mesh.stat_snoops, u_mesh.stat_acks, u_mesh.stat_dirty_acks, u_mesh.stat_credit_stalls,
              u_home.lines);
+    $display("requests checked for the bare latency of 6 cycles: %0d", u_llc.idle_checked);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1398,7 +1399,6 @@ module sf_tb;
     // rst_axi_n alone from a random state, then the core reset
     random_start(30);
     u_axi.drive_tick();
-    armed     <= 1'b1;
     rst_axi_n <= 1'b0;
     end_junk();
     repeat (8) u_axi.drive_tick();
@@ -1407,7 +1407,14 @@ module sf_tb;
     u_axi.checking = 1'b1;
     check_reg(REG_ID);
     check_reg(REG_IRQ_ENABLE);
-    core_reset(16);
+
+    // The neighbours are judged from the core reset on
+    @(negedge clk);
+    armed <= 1'b1;
+    rst_n <= 1'b0;
+    repeat (16) @(negedge clk);
+    reference.core_reset();
+    rst_n <= 1'b1;
     wait_ready();
     check_all_registers();
 

@@ -310,8 +310,9 @@ module sf_tb_llc (
     outstanding.delete(int'(id));
 
     // Bank slot and same-set spacing
-    if (cycle - last_response[bank] < 2) begin
-      reference.fail($sformatf("cycle %0d: bank %0d answered twice within two cycles", cycle, bank));
+    if (cycle - last_response[bank] < 2 || cycle - last_response[bank] == 3) begin
+      reference.fail($sformatf("cycle %0d: bank %0d answered %0d cycles after its previous response", cycle, bank,
+                               cycle - last_response[bank]));
     end
     if (set == last_set[bank] && !request.malformed && !last_malformed[bank]
         && cycle - last_response[bank] < 4) begin
@@ -322,8 +323,8 @@ module sf_tb_llc (
     last_malformed[bank] = request.malformed;
 
     latency = cycle - request.sent;
-    // A request that found every older request of its bank answered when
-    // it was sent meets no bank conflict.
+    // A request that found every older request of its bank answered, and
+    // no head of another bank overdue, meets no bank conflict.
     if (request.bank_idle) begin
       idle_checked++;
     end
@@ -352,6 +353,19 @@ module sf_tb_llc (
       free_ids.push_back(int'(request.id));
     end
   endtask
+
+  // A queue head of another bank that may have been passed over for eight
+  // cycles takes precedence over a bypassing request.
+  function automatic bit overdue_head(int bank);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (b != bank && bank_queue[b].size() > 0) begin
+        if (cycle - bank_queue[b][0].sent > 7) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic send_request();
     sf_ref_request request;
@@ -390,7 +404,7 @@ module sf_tb_llc (
     tp_req_valid <= 1'b1;
     tp_req_data  <= request.wire_word();
     reference.request_sent(request, cycle);
-    request.bank_idle = bank_queue[request.bank].size() == 0;
+    request.bank_idle = bank_queue[request.bank].size() == 0 && !overdue_head(request.bank);
     last_send[request.bank] = cycle;
     if (request.outcome == ECC_FATAL) begin
       lost[bank]++;
