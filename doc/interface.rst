@@ -227,7 +227,7 @@ actions. The filter sends back-invalidates only for its own victims.
 An allocation takes the lowest invalid way of the set. When no way is
 invalid, it takes the way at the bank's round-robin pointer, or the next way
 after it that is not DISABLED, evicts that way's line, and moves the pointer
-to the way after the victim. The pointer is shared by all sets of the bank
+to the way after the victim. The pointer is zero after reset and shared by all sets of the bank
 and moves only on such an eviction, never on a forced eviction after a
 parity error. The new line is written into the
 victim's way in the same directory write that removes the victim.
@@ -297,7 +297,10 @@ port. Each acknowledgment from core ``c`` to entry ``e`` clears bit ``c`` of
 its mask. An entry is freed when its mask is empty and, if dirty data came
 back, when the home agent has accepted the second beat of its writeback.
 Until then every request to the line gets conflict, so memory holds the data
-before the line can be fetched again.
+before the line can be fetched again. A request that reaches ``tp_req_data``
+within 3 cycles after the flit (or the accepted writeback beat) that frees
+the entry still meets it, and one that arrives 24 or more cycles after it no
+longer does; in between the outcome is free.
 
 Any acknowledgment may carry dirty data: a core holding the line modified
 returns it, whatever state the directory recorded, since an E owner may have
@@ -388,7 +391,9 @@ Address    Name                    Type  Clock   Description
 0x100      bank 0, word 0          --    core    bank ``b`` word ``r`` at 0x100 + 0x40 b + 4 r
 =========  ======================  ====  ======  =======================================
 
-Each bank has these words.
+Each bank has these words. ``LOOKUPS`` counts every request that reaches
+the bank, malformed ones included, and ``HITS`` the responses with ``hit =
+1``. Bits that the tables leave out read as zero.
 
 ====  ====================  ====  ===============================================
 Word  Name                  Type  Description
@@ -405,6 +410,10 @@ Word  Name                  Type  Description
 9     ``ERROR_LOG``         RO    7:0 set, 10:8 way, 12:11 field (1 tag, 2 presence, 3 state)
 10    ``INJECT``            RW    1:0 field to corrupt in the next directory entry written
                                   (0 none, 1 tag, 2 presence, 3 state); cleared once used.
+                                  Requests that write an entry: RD_SHARED, RD_UNIQUE and
+                                  EVICT hits, allocations and parity repairs; LOOKUPs,
+                                  misses without allocation, conflicts and malformed
+                                  requests write nothing.
                                   The first parity bit of that field is inverted. A write in
                                   the cycle of use wins.
 ====  ====================  ====  ===============================================
