@@ -14,7 +14,7 @@ ci: ci-function ci-flow ci-eqcheck ci-floorplan ci-top-synth ci-early
 # ----------------------------------------------------------------------------
 ci-function:
 	set -e; for level in $(CI_LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_FUNCTION); \
+	  signoff run signoff/$$level.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_$$level; \
 	done
 
 # ----------------------------------------------------------------------------
