@@ -245,7 +245,8 @@ Conflict is returned when (in this order of precedence):
 3. the line matches a pending victim (section 4.5), unless the request is an
    EVICT;
 4. an allocation needs a victim and the pending-eviction table has no free
-   entry, or its allocation buffer is occupied.
+   entry, or its allocation buffer is occupied and does not write its mask
+   in that cycle.
 
 An EVICT whose line matches a pending victim is answered with ``conflict =
 0``, ``hit = 0`` and ``presence = 0`` and changes nothing. The core has
@@ -274,13 +275,15 @@ Requests to one set are performed in the order in which they leave the bank
 queue, which is their arrival order. Each sees the directory as its
 predecessor left it.
 
-The scheduler issues one request a cycle. A request that arrives at an empty
-queue of a bank that may take it is issued in the cycle after its arrival,
-ahead of the queue heads, unless a queue head has been passed over for eight
-cycles while it could issue. Such heads go first, and otherwise the queue
-heads that may issue are taken in round-robin order starting after the last
-bank issued. No request therefore waits behind other banks for more than
-eight cycles plus one round of the eight banks.
+The scheduler issues one request a cycle. A queue head is passed over in
+each cycle in which it may issue and another request is issued, and after
+eight such cycles it is overdue. A request that arrives at an empty queue of
+a bank that may take it is issued in the cycle after its arrival, ahead of
+the queue heads, unless a head is overdue. While any head is overdue, no
+request bypasses its queue and the overdue heads issue in round-robin order
+starting after the last bank issued; otherwise the queue heads that may
+issue are taken in that order. A head is therefore passed over at most 15
+times.
 
 4.5 Pending evictions
 ---------------------
@@ -325,7 +328,9 @@ nothing else.
 ``tp_``: four credits a bank. A credit for bank ``b`` is returned on
 ``tp_req_credit[b]`` in the cycle after a request of bank ``b`` leaves its
 queue. After reset each bank first clears its directory (256 cycles); then
-four credits are returned for each bank, one a cycle.
+four credits are returned for each bank, one a cycle. ``tp_req_valid`` is
+ignored until every bank has cleared its directory, which is before the
+first credit is returned.
 
 ``mesh_`` snoops: the mesh stop returns one credit a snoop buffer on
 ``mesh_snp_credit``. The block's counter is zero in reset, and credits
@@ -440,8 +445,9 @@ answer SLVERR, including one that was open when ``rst_n`` fell, until every
 bank is out of reset.
 
 ``rst_axi_n`` is synchronous to ``axi_clk`` and resets the AXI domain. It
-must be held low for at least 8 ``axi_clk`` cycles. While it is low the AXI
-slave accepts nothing and ``axi_irq`` is low. An AXI reset alone leaves the
+must be held low for at least 8 ``axi_clk`` cycles. While it is low, from
+its first ``axi_clk`` edge, the AXI slave accepts nothing, ``axi_bvalid``,
+``axi_rvalid`` and ``axi_irq`` are low, and a pending response is lost. An AXI reset alone leaves the
 core running, with its registers and counters as they are. A core-domain
 access that was launched before ``rst_axi_n`` fell is carried out in the core
 and its response is lost with the AXI domain. No access is launched while
@@ -476,7 +482,7 @@ Port                Dir   Width  Description
 ``init_done``       out   1      directory cleared after reset
 ``snp_valid``       out   1      snoop to the station's skid queue
 ``snp``             out   71     70:38 la[39:7], 37:6 mask, 5:0 entry; zero while ``snp_valid`` is low
-``snp_credit``      in    1      one skid entry freed; the bank starts with two
+``snp_credit``      in    1      one skid entry freed; the bank starts with three
 ``mrsp_valid``      in    1      mesh response flit for this bank
 ``mrsp``            in    13     12 beat, 11 data, 10:6 core, 5:0 entry
 ``mrsp_data``       in    256    data beat
