@@ -88,8 +88,11 @@ Input                                           Verdict  Figures
 ``sf_bank/5_place.def``                         PASS     53.6% at the floorplan (56.2% placed),
                                                          chains 1,067, 1,068, 1,067, 1,068,
                                                          4,749 enable pins
-``sf_bank/10_final.def``                        PASS     20,178 nets routed, none above M6,
-                                                         57.3% without fill
+``sf_bank/10_final.def``                        PASS     53.7% at the floorplan, 20,547 nets routed,
+                                                         none above M6, 57.4% without fill, chains
+                                                         1,067, 1,067, 1,067, 1,068
+``sf_top/10_final.def``                         PASS     37,381 nets routed, none above M7, chains
+                                                         2,099 (three) and 111, 6,810 enable pins
 ``sf_top/5_place.def``                          PASS     channels 10.776 to 10.800 um, spine
                                                          50.220 um, 980 pins, chains 2,088, 2,088,
                                                          2,089 (clk) and 111 (axi_clk), 64 bank
@@ -147,8 +150,8 @@ Netlist                                       Verdict  Figures
 ============================================  =======  ==========================================
 ``sf_bank/10_final.v``                        PASS     4 chains of 1,067 and 1,068 flops, the
                                                        pattern at each length
-``sf_top/5_place.v`` with the bank's final    PASS     36 chains, from 111 to 2,089 flops
-netlist
+``sf_top/10_final.v`` with the bank's final   PASS     36 chains, from 111 to 2,099 flops,
+netlist                                                15 s for both levels
 bank netlist, one scan enable tied low        FAIL     chain 3 known after 397 shifts, 41 of
                                                        96 bits wrong
 bank netlist, one scan input tied low         FAIL     chain 3 stops after 671 flops in the
@@ -204,3 +207,174 @@ inputs clear within a cycle would show nothing. The reset of
 
   FAIL  mesh_rsp_credit unknown in 678 cycles, first at cycle 23
   FAIL  four-state: 1 of 22 control outputs unknown after reset
+
+5. Flat timing
+==============
+
+The top's final netlist is linked with the bank's final netlist, so that the
+eight banks are timed through their own cells. The top's parasitics are read
+once and the bank's once for each instance with ``read_spef -path``. The
+top's func and shift constraints are read in a session each with the clock
+tree taken as built and the clocks propagated. Setup and hold are reported
+at the slow and the fast corner, with the worst endpoint and the negative
+total. Sign-off's extracted parasitics are taken where a sign-off run newer
+than the layout has left them, and the flow's ``10_final.spef`` otherwise.
+
+The top's own extraction stopped on 174 faults of its routed layout (the
+finish log ends with ``[ERROR RCX-0577] 174 faults of the layout; no
+parasitics are kept``), so ``make check-flat-timing`` fails for want of the
+top's parasitics.
+
+::
+
+  FAIL  input                    top parasitics, slow corner is missing (build/sf_top/10_final.spef)
+  FAIL  flat timing func
+
+To get a figure in the meantime, the top's ``10_final.def`` of that run was
+extracted in ``build/checks/interim/`` with connection faults allowed, and
+the check was run on it with ``FLAT_TOP_NETLIST`` and the two
+``FLAT_TOP_SPEF`` variables set. These figures rest on a layout with 174
+faults and on macros with a typical view only, so they are estimates.
+
+======  ===========  =========  ============  ===========================
+Mode    Check        Corner     WNS (ps)      Worst endpoint
+======  ===========  =========  ============  ===========================
+func    setup        slow       -81.5         ``mesh_snp_data[77]``
+func    hold         slow       +7.7          ``u_mrsp.mrsp_data[80]``
+func    setup        fast       +132.5        ``mesh_snp_data[78]``
+func    hold         fast       +3.7          ``u_mrsp.mrsp_data[80]``
+shift   setup        slow       +4,348.5      ``mesh_snp_data[77]``
+shift   hold         slow       +7.7          ``u_mrsp.mrsp_data[80]``
+shift   setup        fast       +4,562.5      ``mesh_snp_data[78]``
+shift   hold         fast       +3.7          ``u_mrsp.mrsp_data[80]``
+======  ===========  =========  ============  ===========================
+
+The func setup miss at the slow corner covers 18 endpoints (TNS -484.4 ps),
+all on the snoop output to the mesh stop. It is a finding of the design and
+stays a FAIL. Each session took about 15 s.
+
+The damaged constraints are a copy of ``constraints/`` in
+``build/checks/cases/constraints/`` with ``tests/cases/flat_timing_damage.sed``
+applied, which cuts the ``clk`` period to 900 ps. They were checked with
+``FLAT_SDC_DIR=`` that folder, and the fast corner's setup, which met with
++132.5 ps, failed.
+
+::
+
+  FAIL  setup slow               WNS -1006.4 ps, TNS -1379109.3 ps over 17136 endpoints, worst at scan_out[35]
+  FAIL  setup fast               WNS  -752.7 ps, TNS  -61040.8 ps over 393 endpoints, worst at scan_out[35]
+
+6. Clock report
+===============
+
+The clock report uses the flat design of section 5 with the func
+constraints. For every register clock pin, and every ``clk``, ``rclk`` and
+``wclk`` pin of a memory, it takes the early and late arrival of the rising
+clock edge at each corner. Clock gates are not counted as sinks. The
+insertion limit is held on the late arrival. Skew and the port registers use
+the midpoint of early and late, so that the derates do not count as skew.
+The port registers are the top's own registers that take a top input or
+drive a top output, without the clock ports and ``scan_en``. The limits are
+600 ps of insertion, 100 ps of skew over the top and all eight banks, and
+450 ps within 30 ps for the port registers at the slow corner.
+
+The interim run of section 5 gives the insertion below, in ps at the slow
+corner. The eight banks agree within 5 ps, so two are shown, and the full
+table is in ``build/checks/flat/clock_insertion.txt``.
+
+=========  =======  =====  =====  =====  =====
+Instance   Pins     Kind   Min    Max    Mean
+=========  =======  =====  =====  =====  =====
+top        6,297    flop   512.7  551.7  525.6
+top        111      flop   483.0  487.3  485.0 (``axi_clk``)
+u_bank0    4,269    flop   493.2  516.3  503.0
+u_bank0    14       macro  439.0  466.7  446.1
+u_bank1    4,269    flop   488.3  511.4  498.1
+u_bank1    14       macro  434.1  461.8  441.2
+=========  =======  =====  =====  =====  =====
+
+The items of that run are listed below.
+
+=======================  =======  ==================================================
+Item                     Verdict  Figure
+=======================  =======  ==================================================
+insertion                PASS     589.1 ps late at ``u_mrsp.mrsp_data[242]``
+skew, flops, slow        PASS     63.3 ps
+skew with macros, slow   FAIL     117.5 ps, from a table macro's ``wclk`` to
+                                  ``u_mrsp.mrsp_data[242]``
+skew, flops, fast        PASS     40.7 ps
+skew with macros, fast   PASS     72.3 ps
+port registers, slow     FAIL     1,382 of 1,382 outside 420 to 480 ps, worst
+                                  +101.7 ps at ``u_mrsp.mrsp_data[242]``
+=======================  =======  ==================================================
+
+The two misses are findings of the design. The top's registers arrive at a
+mean of 525.6 ps, 75.6 ps after the planned 450 ps, and the memories, which
+the plan clocks 40 ps early, then lie 117.5 ps from the latest flop. The
+run took 16 s.
+
+The damaged bank netlist (``tests/cases/clock_damage.awk``) turns the first
+ten leaf buffers of the bank's clock tree into delay cells. It was checked
+with ``FLAT_BANK_NETLIST=`` that file, and the flop skew, which met with
+63.3 ps, failed.
+
+::
+
+  FAIL  insertion                latest late arrival 1225.8 ps at u_bank2/u_lookup.pointer[2]$_SDFFE_PP0P_/CLK (slow), limit 600 ps
+  FAIL  skew flops slow          616.6 ps on clk, 487.7 ps at u_bank1/u_pet.line[242]$_DFFE_PP_/CLK to 1104.3 ps at u_bank0/u_lookup.pointer[2]$_SDFFE_PP0P_/CLK, limit 100 ps
+
+7. Hold buffers, SLVT and routed utilization
+============================================
+
+The check reads a level's ``10_final.def`` and its ``5_place.def``. A hold
+buffer is an instance that is not in the placed layout and is either named
+``hold<n>`` or is a delay cell (HB). The placement's setup repair already
+names a few buffers ``hold<n>``, and hold repair turns some port buffers
+into delay cells, so both rules are needed. Taps count towards the
+utilization and fill cells towards neither figure. The limits are hold
+buffers under 10% of the cell area and SLVT at most 35% of the cells.
+
+The runs are listed below.
+
+======================  =======  ===============================  =====================  ============
+Layout                  Verdict  Hold buffers                     SLVT                   Utilization
+======================  =======  ===============================  =====================  ============
+``sf_bank/10_final``    PASS     108.9 of 3,139.8 um2 (3.47%),    848 of 19,393 (4.4%)   57.4%
+                                 1,680 buffers
+``sf_top/10_final``     PASS     268.6 of 4,798.1 um2 (5.60%),    2,240 of 33,219        79.1% (banks
+                                 4,241 buffers                    (6.7%)                 counted)
+damaged bank DEF        FAIL     507.3 of 3,521.4 um2 (14.41%)    9,134 of 23,024        59.6%
+                                                                  (39.7%)
+======================  =======  ===============================  =====================  ============
+
+The top's utilization counts the eight banks as macros. The damaged DEF
+(``tests/cases/area_damage.awk``) turns every second RVT cell into SLVT and
+adds 4,000 unconnected ``HB4xp67`` cells named ``hold<n>``. It was checked
+with ``AREA_DEF=`` that file.
+
+8. Faults of the checks found on the way
+========================================
+
+Two faults of the checks were found on the routed layouts and mended.
+
+==========================  =============================================  ==============================================
+Check                       Fault                                          Fix
+==========================  =============================================  ==============================================
+floorplan                   The wire walk stopped on a routed DEF, and a   Wiring layers are read from the DEF text, and
+                            loop variable overwrote the level name, so     the variable was renamed. The verdict rule
+                            the run ended with ``PASS  floorplan 1``       of the make target took the run as a FAIL
+scan shift                  Chain 0 of the final bank stopped after 895    ``CKINV*`` cells count as repeaters and
+                            flops at a ``CKINVDCx20`` that repair had      inverters in both the trace and the floorplan
+                            placed on the scan path. The bench saw the     check
+                            pattern after 1,067 shifts
+==========================  =============================================  ==============================================
+
+9. Not checked
+==============
+
+The flat timing and the clock report have no figure on a clean top layout,
+because the top's extraction failed. Their figures above rest on an
+extraction with 174 layout faults. The bad-input runs of the floorplan, scan shift and area checks were made on the bank
+only. The four-state run covers idle inputs, one register read and one
+lookup, so an unknown that only a snoop, a writeback or an error would
+raise is not seen.
