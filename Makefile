@@ -279,7 +279,14 @@ endef
         check-four-state-netlist check-scan-shift check-scan-shift-level check-flat-timing \
         check-flat-timing-mode check-clock check-area check-area-level
 
-checks: check-floorplan check-four-state check-scan-shift check-flat-timing check-clock check-area
+# Every check runs, and the target fails when one of them has failed.
+CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-clock check-area
+
+checks:
+	+@failed=""; for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  checks:$$failed"; exit 1; fi; echo "PASS  checks"
 
 # The floorplan check runs on the CI variant with LEVEL=sf_bank
 # WORK=$(BUILD)/ci FLOORPLAN_STAGE=5_global, and on another layout of one

@@ -3,7 +3,7 @@
 # ============================================================================
 
 CI_LEVELS     = sf_bank sf_top
-CI_FUNCTION  ?= lock,design,bench,mutants
+CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-top-synth ci-floorplan ci-early
 
