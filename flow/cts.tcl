@@ -218,10 +218,11 @@ estimate_parasitics -placement
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 # Reading the constraints again with the tree built moves the port budgets
-# onto a register at the mean arrival. The scan enable is timed as an input,
-# so that the shift paths get hold repair in this single-mode pass.
+# onto a register at the mean arrival. Where SCAN_ENABLE_FREE is set, the
+# scan enable is timed as an input, so that its paths get hold repair in
+# this single-mode pass.
 set ::clock_tree_built 1
-set ::scan_enable_free 1
+set ::scan_enable_free $::env(SCAN_ENABLE_FREE)
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_arrivals $::env(REPORTS_DIR)/6_cts_clock_built.txt
@@ -230,6 +231,51 @@ report_clock_arrivals $::env(REPORTS_DIR)/6_cts_clock_built.txt
 # Port buffers, setup and hold repair
 # ----------------------------------------------------------------------------
 buffer_ports -inputs -outputs
+
+# A port over a hardened block has no row beside it, and its buffer would
+# be legalized into the nearest channel, where the wires of every such port
+# would crowd. Each port buffer is put at the point of the nearest row of
+# at least PORT_BUFFER_ROW_LENGTH that is closest to its pin, so the port
+# wire runs straight over the block to the spine. The clock ports keep the
+# root of their tree.
+set wide_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] >= [micron $::env(PORT_BUFFER_ROW_LENGTH)]} {
+    lappend wide_rows $box
+  }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $::env(CLOCK_PORTS) || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach row $wide_rows {
+    set x [expr {min(max($pin_x, [$row xMin]), [$row xMax] - [micron 1.0])}]
+    set y [$row yMin]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best [list $x $y]
+    }
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]] && [[$iterm getMTerm] getName] in {A Y}} {
+      $buffer setLocation {*}$best
+      incr moved
+    }
+  }
+}
+puts "Port buffers moved beside their pins: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]

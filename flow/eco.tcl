@@ -4,7 +4,7 @@
 
 set ::env(OPEN_STAGE) 8_route
 set ::env(OPEN_CLOCK_TREE_BUILT) 1
-set ::scan_enable_free 1
+set ::scan_enable_free $::env(SCAN_ENABLE_FREE)
 source flow/corners.tcl
 
 # Connection lists of every signal net, and master and place of every
@@ -24,6 +24,13 @@ proc net_signatures {} {
     dict set found [$net getName] [lsort $pins]
   }
   return $found
+}
+
+proc read_file {name} {
+  set file [open $name r]
+  set text [read $file]
+  close $file
+  return $text
 }
 
 # ----------------------------------------------------------------------------
@@ -64,10 +71,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   puts "ECO round $round: $touched nets routed again"
   global_route -end_incremental
-  detailed_route \
-    -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt \
-    -droute_end_iter $::env(DRT_END_ITERATION) \
-    -verbose 1
+
+  # A route that ends with violations is taken up again from its wires.
+  for {set pass 0} {$pass < $::env(ECO_ROUTE_PASSES)} {incr pass} {
+    detailed_route \
+      -output_drc $::env(REPORTS_DIR)/9_eco_drc.rpt \
+      -droute_end_iter $::env(DRT_END_ITERATION) \
+      -verbose 1
+    set violations [regexp -all {violation type} [read_file $::env(REPORTS_DIR)/9_eco_drc.rpt]]
+    puts "ECO round $round: $violations routing violations after pass $pass"
+    if {$violations == 0} {
+      break
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 set ::env(OPEN_STAGE) 6_cts
 set ::env(OPEN_CLOCK_TREE_BUILT) 1
-set ::scan_enable_free 1
+set ::scan_enable_free $::env(SCAN_ENABLE_FREE)
 source flow/corners.tcl
 
 # ----------------------------------------------------------------------------
@@ -23,12 +23,16 @@ source flow/report.tcl
 # Repair on global routes
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
+if {$::env(GRT_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
-unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+if {$::env(GRT_REPAIR_HOLD)} {
+  unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_groute_congestion_final.rpt

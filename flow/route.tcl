@@ -4,7 +4,7 @@
 
 set ::env(OPEN_STAGE) 7_groute
 set ::env(OPEN_CLOCK_TREE_BUILT) 1
-set ::scan_enable_free 1
+set ::scan_enable_free $::env(SCAN_ENABLE_FREE)
 source flow/corners.tcl
 
 # ----------------------------------------------------------------------------

@@ -99,6 +99,8 @@ MACRO_TAP_TRIALS     = 8
 MACRO_FEED_BUFFER    = BUFx4_ASAP7_75t_L
 MACRO_TAP_DRIFT_WEIGHT = 10
 MACRO_FEED_WIRE_DELAY = 0.3
+SCAN_ENABLE_FREE     = 1
+PORT_BUFFER_ROW_LENGTH = 50
 CTS_SETUP_MARGIN     = 20
 HOLD_SLACK_MARGIN    = 15
 HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
@@ -109,6 +111,8 @@ HOLD_BUFFER_PERCENT  = 10
 # ----------------------------------------------------------------------------
 GRT_LAYER_ADJUSTMENT = 0.25
 GRT_SETUP_MARGIN     = 10
+GRT_REPAIR_DESIGN    = 1
+GRT_REPAIR_HOLD      = 1
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -122,6 +126,7 @@ EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_ROUNDS           = 3
 ECO_SETUP_MARGIN     = 5
 ECO_HOLD_MARGIN      = 5
+ECO_ROUTE_PASSES     = 3
 
 # ----------------------------------------------------------------------------
 # Finish
@@ -134,3 +139,4 @@ GDS_CELL_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 BLOCK_GDS            =
 GDS_ALLOW_EMPTY      = fake.*
+PICTURE_WIDTH        = 520

@@ -88,6 +88,11 @@ MACRO_TAP_REACH      = 10
 MACRO_TAP_TRIALS     = 8
 MACRO_TAP_DRIFT_WEIGHT = 10
 MACRO_FEED_WIRE_DELAY = 0.3
+# The scan enable stays held in the flow's timing. Timed as a func-mode
+# input at 1,250 ps, its tree along the 700 um spine set the worst setup
+# path at global route (-1,414 ps) and took buffers from the spine.
+SCAN_ENABLE_FREE     = 0
+PORT_BUFFER_ROW_LENGTH = 50
 CTS_SETUP_MARGIN     = 20
 HOLD_SLACK_MARGIN    = 15
 HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
@@ -98,6 +103,14 @@ HOLD_BUFFER_PERCENT  = 10
 # ----------------------------------------------------------------------------
 GRT_LAYER_ADJUSTMENT = 0.25
 GRT_SETUP_MARGIN     = 10
+# Electrical repair on the global routes buffered 12,912 spine nets as long
+# wires (14,544 buffers, 28,702 to 46,813 cells) for one slew violation, so
+# the top repairs limits at placement and after routing only.
+GRT_REPAIR_DESIGN    = 0
+# Hold read up to 16 ps worse on the global routes than after extraction,
+# and its repair there took 3,662 buffers, mostly into the stations. The
+# top repairs hold after the clock tree and on extracted parasitics.
+GRT_REPAIR_HOLD      = 0
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -109,8 +122,11 @@ EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 # ECO
 # ----------------------------------------------------------------------------
 ECO_ROUNDS           = 3
-ECO_SETUP_MARGIN     = 5
-ECO_HOLD_MARGIN      = 5
+# Without margins here: a hold margin of 5 ps padded 1,937 ends for three
+# that missed, and the reroute of 8,799 nets cost 127 ps of setup.
+ECO_SETUP_MARGIN     = 0
+ECO_HOLD_MARGIN      = 0
+ECO_ROUTE_PASSES     = 3
 
 # ----------------------------------------------------------------------------
 # Finish
@@ -123,3 +139,4 @@ GDS_CELL_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 BLOCK_GDS            = $(BUILD)/sf_bank/10_final.gds
 GDS_ALLOW_EMPTY      = fake.*
+PICTURE_WIDTH        = 1000
