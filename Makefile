@@ -21,6 +21,7 @@ NUM_CORES     = $(THREADS)
 .DEFAULT_GOAL := all
 
 .PHONY: all bank top synth floorplan scan pdn place picture abstract \
+        cts groute route eco final route-picture handoff handoff-level \
         ci-flow ci-eqcheck model clean-level FORCE
 .DELETE_ON_ERROR:
 
@@ -200,6 +201,16 @@ $(WORK)/%.png: $(WORK)/%.odb flow/picture.tcl
 	$(call check_log,$(LOG_DIR)/$*_picture.log)
 
 # ----------------------------------------------------------------------------
+# Picture of the routed level
+# ----------------------------------------------------------------------------
+route-picture: $(WORK)/10_final_route.png
+
+$(WORK)/10_final_route.png: $(WORK)/10_final.odb flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=10_final PICTURE_FILE=$@ openroad -exit -no_splash \
+	  -threads $(THREADS) -log $(LOG_DIR)/10_final_route_picture.log flow/route_picture.tcl > /dev/null
+	$(call check_log,$(LOG_DIR)/10_final_route_picture.log)
+
+# ----------------------------------------------------------------------------
 # Block views
 # ----------------------------------------------------------------------------
 # The views come from the final database unless VIEW_STAGE names an earlier
@@ -215,6 +226,25 @@ $(VIEWS).lef: $(WORK)/$(VIEW_STAGE).odb flow/views.tcl
 $(VIEWS)_%.lib: $(WORK)/$(VIEW_STAGE).odb flow/views.tcl
 	ABSTRACT_VIEW=$* $(call run_pnr,$(LOG_DIR)/11_views_$*,flow/views.tcl)
 	$(call check_log,$(LOG_DIR)/11_views_$*.log)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+HANDOFF = $(BUILD)/handoff/$(DESIGN_NAME)
+
+handoff:
+	$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank handoff-level
+	$(MAKE) LEVEL=sf_top WORK=$(BUILD)/sf_top handoff-level
+
+handoff-level: $(WORK)/10_final.gds abstract
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(WORK)/10_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib $(HANDOFF)/
+	cp $(WORK)/10_final.v $(HANDOFF)/$(DESIGN_NAME).v
+	cp $(WORK)/10_final_power.v $(HANDOFF)/$(DESIGN_NAME)_power.v
+	cp $(WORK)/10_final.spef $(HANDOFF)/$(DESIGN_NAME).spef
+	cp $(WORK)/10_final.sdc $(HANDOFF)/$(DESIGN_NAME).sdc
+	cp $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/sf_common.tcl $(HANDOFF)/
 
 ifneq ($(LEVEL),sf_bank)
 $(BLOCK_VIEWS): FORCE
