@@ -742,10 +742,706 @@ module sf_tb;
     request = send(OP_RD_UNIQUE, 9, line(6, 13, 1));
     drain();
 
+    // Protocol model cases
+    reference.stray_dirty_percent = 0;
+    case_evict_refetch();
+    case_dirty_shared_victim();
+    case_ack_before_fill();
+    case_ack_back_to_back();
+    case_late_match_alloc_buffer();
+    case_slot_rule();
+
+    // Acknowledgments early, late and doubled
+    case_ack_before_snoop();
+    case_dirty_entries(4);
+    case_dirty_entries(7);
+    reference.stray_dirty_percent = 5;
+
     // Every bank's pending-eviction table full while acknowledgments are late
     check_pet_full();
 
     report_mix();
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Protocol model cases
+  // --------------------------------------------------------------------------
+  localparam longint HOLD = 64'd1_000_000;
+
+  // Fill an empty set in allocation order. The line in way "victim_way" is
+  // read by every core of "cores"; way "spare_way" holds a line of core 21
+  // that can be evicted to open the way again. Other ways hold lines of core 20.
+  task automatic build_set(int bank, int set, int victim_way, int victim_tag, int cores [$], int spare_way = -1);
+    sf_ref_request request;
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      if (w == victim_way) begin
+        foreach (cores[i]) begin
+          request = send(OP_RD_SHARED, cores[i], line(bank, set, victim_tag));
+        end
+      end else begin
+        request = send(OP_RD_UNIQUE, w == spare_way ? 21 : 20, line(bank, set, 600 + w));
+      end
+    end
+    wait_done(request);
+  endtask
+
+  task automatic open_way(int bank, int set, int way);
+    sf_ref_request request;
+    request = send(OP_EVICT, 21, line(bank, set, 600 + way));
+    wait_done(request);
+  endtask
+
+  task automatic wait_snooped(sf_ref_victim victim, int limit = 400);
+    longint start;
+    start = cycle;
+    while (victim.snooped < 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        reference.fail($sformatf("cycle %0d: no snoop for %h after %0d cycles", cycle, victim.la, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_freed(sf_ref_victim victim, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (victim.done_at < 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        reference.fail($sformatf("cycle %0d: victim %h not freed after %0d cycles", cycle, victim.la, limit));
+        finish_run();
+      end
+    end
+    repeat (FREE_WINDOW + 2) @(negedge clk);
+  endtask
+
+  task automatic case_evict_refetch();
+    int            bank;
+    int            set;
+    int            way;
+    sf_ref_request request;
+    sf_ref_request evict;
+    sf_ref_victim  victim;
+    bank = 6;
+    set  = 140;
+    way  = reference.pointer[bank];
+
+    // A {C1} at the pointer, B {C0} in the next way
+    build_set(bank, set, way, 1, {1}, (way + 1) % NUM_WAYS);
+    open_way(bank, set, (way + 1) % NUM_WAYS);
+    request = send(OP_RD_SHARED, 0, line(bank, set, 2));
+    expect_response(request, 1'b0, (way + 1) % NUM_WAYS, 32'd0, 1'b0);
+
+    // C evicts A; the EVICT of A meets the pending entry
+    u_mesh.ack_delay = HOLD;
+    request = send(OP_RD_SHARED, 1, line(bank, set, 3));
+    expect_response(request, 1'b0, way, 32'd0, 1'b0);
+    victim = reference.victim_of_line[line(bank, set, 1)];
+    wait_snooped(victim);
+    u_mesh.ack_delay = 80;
+    evict = send(OP_EVICT, 1, line(bank, set, 1));
+    evict.retry = 1'b0;
+    expect_response(evict, 1'b0, 0, 32'd0, 1'b0);
+
+    // Clean acknowledgment, then A again evicts B
+    u_mesh.retime(victim, cycle + 1);
+    wait_freed(victim);
+    request = send(OP_RD_SHARED, 1, line(bank, set, 1));
+    expect_response(request, 1'b0, (way + 1) % NUM_WAYS, 32'd0, 1'b0);
+    drain();
+    request = send(OP_LOOKUP, 5, line(bank, set, 1));
+    expect_response(request, 1'b1, (way + 1) % NUM_WAYS, 32'd1 << 1, 1'b0);
+  endtask
+
+  task automatic case_dirty_shared_victim();
+    int            bank;
+    int            set;
+    int            way;
+    sf_ref_request request;
+    sf_ref_victim  victim;
+    longint        start;
+    bank = 6;
+    set  = 141;
+    way  = reference.pointer[bank];
+
+    // A written by C1 (core 3), then read by C0 (core 9) before the downgrade
+    build_set(bank, set, way, 1, {3}, (way + 4) % NUM_WAYS);
+    request = send(OP_RD_SHARED, 9, line(bank, set, 1));
+    expect_response(request, 1'b1, way, 32'd1 << 3, 1'b0);
+    open_way(bank, set, (way + 4) % NUM_WAYS);
+    request = send(OP_RD_SHARED, 3, line(bank, set, 2));
+    expect_response(request, 1'b0, (way + 4) % NUM_WAYS, 32'd0, 1'b0);
+
+    // C evicts the S entry; C1 still holds the line modified
+    reference.holding[3][line(bank, set, 1)] = 3;
+    u_home.hold_after_beat0 = 1'b1;
+    request = send(OP_RD_SHARED, 3, line(bank, set, 3));
+    expect_response(request, 1'b0, way, 32'd0, 1'b0);
+    victim = reference.victim_of_line[line(bank, set, 1)];
+    start = cycle;
+    while (!(victim.remaining == 0 && u_home.half_sent) && cycle - start < 600) @(negedge clk);
+    if (victim.mask != ((32'd1 << 3) | (32'd1 << 9)) || victim.dirty_core != 3 || !u_home.half_sent) begin
+      reference.fail($sformatf("cycle %0d: dirty S victim not reached (mask %h, dirty core %0d, beat 0 sent %0d)",
+                               cycle, victim.mask, victim.dirty_core, u_home.half_sent));
+    end
+
+    // Conflict until the second beat is accepted, none after
+    repeat (10) @(negedge clk);
+    request = send(OP_LOOKUP, 12, line(bank, set, 1));
+    request.retry = 1'b0;
+    expect_response(request, 1'b0, 0, 32'd0, 1'b1);
+    u_home.hold_after_beat0 = 1'b0;
+    wait_freed(victim);
+    request = send(OP_LOOKUP, 12, line(bank, set, 1));
+    request.retry = 1'b0;
+    expect_response(request, 1'b0, 0, 32'd0, 1'b0);
+    drain();
+  endtask
+
+  task automatic case_ack_before_fill();
+    int            bank;
+    int            set;
+    int            way;
+    sf_ref_request request;
+    sf_ref_victim  victim;
+    bank = 6;
+    set  = 142;
+    way  = reference.pointer[bank];
+
+    build_set(bank, set, way, 1, {1}, (way + 2) % NUM_WAYS);
+    open_way(bank, set, (way + 2) % NUM_WAYS);
+    request = send(OP_RD_SHARED, 0, line(bank, set, 2));
+    expect_response(request, 1'b0, (way + 2) % NUM_WAYS, 32'd0, 1'b0);
+    drain();
+    check_reg(bank_reg(bank, W_EVICTIONS));
+
+    // C1 answers at once, as if its fill had not arrived
+    u_mesh.ack_delay = 1;
+    request = send(OP_RD_SHARED, 0, line(bank, set, 3));
+    expect_response(request, 1'b0, way, 32'd0, 1'b0);
+    victim = reference.victim_of_line[line(bank, set, 1)];
+    wait_freed(victim);
+    u_mesh.ack_delay = 80;
+    drain();
+    check_reg(bank_reg(bank, W_EVICTIONS));
+    check_reg(bank_reg(bank, W_STATUS));
+
+    // A misses and allocates for either core
+    request = send(OP_RD_SHARED, 1, line(bank, set, 1));
+    expect_response(request, 1'b0, (way + 1) % NUM_WAYS, 32'd0, 1'b0);
+    request = send(OP_RD_SHARED, 0, line(bank, set, 1));
+    expect_response(request, 1'b1, (way + 1) % NUM_WAYS, 32'd1 << 1, 1'b0);
+    drain();
+  endtask
+
+  task automatic case_ack_back_to_back();
+    int            bank;
+    int            set;
+    int            way;
+    sf_ref_request request;
+    sf_ref_victim  victim;
+    bank = 7;
+    set  = 150;
+    way  = reference.pointer[bank];
+
+    build_set(bank, set, way, 1, {0, 1});
+    drain();
+    u_mesh.ack_delay = 1;
+    request = send(OP_RD_SHARED, 0, line(bank, set, 2));
+    expect_response(request, 1'b0, way, 32'd0, 1'b0);
+    victim = reference.victim_of_line[line(bank, set, 1)];
+    wait_freed(victim);
+    u_mesh.ack_delay = 80;
+    drain();
+    check_reg(bank_reg(bank, W_EVICTIONS));
+    check_reg(bank_reg(bank, W_STATUS));
+    request = send(OP_RD_SHARED, 0, line(bank, set, 1));
+    expect_response(request, 1'b0, (way + 1) % NUM_WAYS, 32'd0, 1'b0);
+    drain();
+  endtask
+
+  // The acknowledgments of the models' cases cannot reach the block before
+  // the snoop they answer, so an older entry X with two cores in its mask
+  // supplies the back-to-back acknowledgment writes. Their arrival is swept
+  // over the window in which they can delay the allocation buffer.
+  task automatic case_late_match_alloc_buffer();
+    int            bank;
+    int            way;
+    int            base;
+    int            buffer_conflicts;
+    string         outcomes;
+    sf_ref_request first;
+    sf_ref_request second;
+    sf_ref_request third;
+    sf_ref_request fourth;
+    sf_ref_request request;
+    sf_ref_victim  source;
+    bank = 7;
+    buffer_conflicts = 0;
+    outcomes = "";
+    for (int offset = 1; offset <= 16; offset++) begin
+      base = 160 + 3 * (offset - 1);
+
+      // X {C2, C3} evicted, its acknowledgments held
+      way = reference.pointer[bank];
+      build_set(bank, base, way, 1, {2, 3});
+      u_mesh.ack_delay = HOLD;
+      request = send(OP_RD_UNIQUE, 22, line(bank, base, 2));
+      expect_response(request, 1'b0, way, 32'd0, 1'b0);
+      source = reference.victim_of_line[line(bank, base, 1)];
+      wait_snooped(source);
+      u_mesh.ack_delay = 40;
+
+      // Set 0 holds A {C0, C1} at the pointer, set 1 holds D {C0} after it
+      way = reference.pointer[bank];
+      build_set(bank, base + 1, way, 1, {0, 1});
+      build_set(bank, base + 2, (way + 1) % NUM_WAYS, 1, {0});
+      repeat (20) @(negedge clk);
+
+      // Cycles 0, 2, 4 and 6: B evicts A, E evicts D, C needs a victim, D again
+      first  = send(OP_RD_SHARED, 1, line(bank, base + 1, 2));
+      second = send(OP_RD_SHARED, 1, line(bank, base + 2, 2));
+      third  = send(OP_RD_SHARED, 0, line(bank, base + 1, 3));
+      fourth = send(OP_RD_SHARED, 0, line(bank, base + 2, 1));
+      fourth.retry = 1'b0;
+      while (first.tries == 0) @(negedge clk);
+      u_mesh.retime(source, first.sent + offset);
+      wait_done(fourth);
+      wait_done(third);
+      wait_done(second);
+      if (first.tries == 1 && second.tries == 1 && !fourth.conflicted) begin
+        reference.fail($sformatf("cycle %0d: request for D issued after the eviction of D answered %h without conflict (offset %0d, responses %h %h %h)",
+                                 cycle, fourth.response, offset, first.response, second.response, third.response));
+      end
+      if (first.tries == 1 && second.tries == 1
+          && (second.answered != first.answered + 2 || fourth.answered != first.answered + 6)) begin
+        reference.fail($sformatf("cycle %0d: requests of cycles 0, 2 and 6 answered at %0d, %0d and %0d",
+                                 cycle, first.answered, second.answered, fourth.answered));
+      end
+      if (third.tries > 1) begin
+        buffer_conflicts++;
+      end
+      outcomes = {outcomes, third.tries > 1 ? "C" : "-"};
+      drain();
+    end
+    $display("allocation buffer case, acknowledgments of X 1 to 16 cycles after cycle 0 (C conflict): %s", outcomes);
+    if (buffer_conflicts == 0) begin
+      reference.fail("allocation buffer case not reached: the request of cycle 4 never met an occupied buffer");
+    end
+    check_reg(bank_reg(bank, W_EVICTIONS));
+    check_reg(bank_reg(bank, W_STATUS));
+  endtask
+
+  task automatic case_slot_rule();
+    int            bank;
+    sf_ref_request first;
+    sf_ref_request second;
+    sf_ref_request third;
+    sf_ref_request fourth;
+    bank = 7;
+    drain();
+    first  = send(OP_RD_SHARED, 0, line(bank, 210, 1));
+    second = send(OP_RD_SHARED, 1, line(bank, 211, 1));
+    third  = send(OP_RD_SHARED, 1, line(bank, 210, 1));
+    fourth = send(OP_RD_SHARED, 2, line(bank, 210, 1));
+    wait_done(fourth);
+    if (second.sent != first.sent + 1 || third.sent != first.sent + 2 || fourth.sent != first.sent + 3) begin
+      reference.fail($sformatf("cycle %0d: slot rule requests not offered back to back (%0d %0d %0d %0d)", cycle,
+                               first.sent, second.sent, third.sent, fourth.sent));
+    end
+    if (second.answered != first.answered + 2 || third.answered != first.answered + 4
+        || fourth.answered != third.answered + 4) begin
+      reference.fail($sformatf("cycle %0d: slot rule responses at %0d, %0d, %0d and %0d, expected spacing 2, 2 and 4",
+                               cycle, first.answered, second.answered, third.answered, fourth.answered));
+    end
+    expect_response(third, 1'b1, 0, 32'd1 << 0, 1'b0);
+    expect_response(fourth, 1'b1, 0, (32'd1 << 0) | (32'd1 << 1), 1'b0);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Acknowledgments for an entry whose snoop has not left
+  // --------------------------------------------------------------------------
+  task automatic case_ack_before_snoop();
+    int            bank;
+    int            way;
+    int            spent;
+    sf_ref_request request;
+    sf_ref_victim  victim;
+    bank = 3;
+    drain();
+    u_mesh.hold_snoop_credits = 1'b1;
+    repeat (10) @(negedge clk);
+
+    // Spend every snoop credit on evictions of bank 2
+    fill(2, 150, 1, 8, 4, OP_RD_UNIQUE);
+    spent = u_mesh.outstanding_snoop_credits();
+    for (int i = 0; i < spent; i++) begin
+      request = send(OP_RD_UNIQUE, 5, line(2, 150, 20 + i));
+    end
+    wait_done(request);
+    repeat (40) @(negedge clk);
+
+    // Y {core 4} evicted; its snoop has no credit
+    way = reference.pointer[bank];
+    build_set(bank, 151, way, 1, {4});
+    request = send(OP_RD_UNIQUE, 6, line(bank, 151, 2));
+    expect_response(request, 1'b0, way, 32'd0, 1'b0);
+    victim = reference.victim_of_line[line(bank, 151, 1)];
+    repeat (30) @(negedge clk);
+    if (victim.snooped >= 0 || u_mesh.outstanding_snoop_credits() != 0) begin
+      reference.fail($sformatf("cycle %0d: snoop of %h left with %0d credits outstanding", cycle, victim.la,
+                               u_mesh.outstanding_snoop_credits()));
+    end
+
+    // Every entry of the bank is free or unsent, so each flit is an error
+    for (int e = 0; e < PET_ENTRIES; e++) begin
+      u_mesh.add_stray(bank, e, 4, 2);
+    end
+    while (!u_mesh.idle() || u_mesh.early_data.size() > 0) @(negedge clk);
+    repeat (20) @(negedge clk);
+    check_reg(bank_reg(bank, W_PROTOCOL));
+    check_reg(bank_reg(bank, W_EVICTIONS));
+
+    u_mesh.hold_snoop_credits = 1'b0;
+    u_mesh.release_held_credits();
+    wait_snooped(victim);
+    wait_freed(victim);
+    drain();
+    check_reg(bank_reg(bank, W_PROTOCOL));
+    check_reg(bank_reg(bank, W_STATUS));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Mesh flits against pending entries of one bank
+  // --------------------------------------------------------------------------
+  function automatic void set_dirty(sf_ref_victim victim, int core);
+    victim.dirty_core = core;
+    for (int j = 0; j < 16; j++) begin
+      victim.data[32*j +: 32] = $urandom();
+    end
+  endfunction
+
+  // Second dirty acknowledgments, lone beats 1 after a beat 0 of the same
+  // entry, over entries of both halves of every group of sixteen.
+  task automatic case_dirty_entries(int bank);
+    sf_ref_request request;
+    sf_ref_victim  victims [$];
+    sf_ref_victim  victim;
+    int            way;
+    int            low_half;
+    int            high_half;
+    longint        due;
+    int            gap;
+    string         entries;
+    drain();
+    u_mesh.ack_delay = HOLD;
+    for (int s = 0; s < 3; s++) begin
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        request = send(OP_RD_SHARED, 13, line(bank, 220 + s, 1 + w));
+        request = send(OP_RD_SHARED, 14, line(bank, 220 + s, 1 + w));
+      end
+    end
+    for (int s = 0; s < 3; s++) begin
+      for (int i = 0; i < NUM_WAYS; i++) begin
+        request = send(OP_RD_UNIQUE, 15, line(bank, 220 + s, 20 + i));
+      end
+    end
+    wait_done(request);
+    repeat (60) @(negedge clk);
+    foreach (reference.bank_victims[bank][i]) begin
+      if (reference.bank_victims[bank][i].snooped >= 0 && reference.bank_victims[bank][i].done_at < 0) begin
+        victims.push_back(reference.bank_victims[bank][i]);
+      end
+    end
+    u_mesh.ack_delay = 80;
+
+    // Core 13 dirty, then a fault from core 14, then core 14 clean
+    low_half  = 0;
+    high_half = 0;
+    entries   = "";
+    due       = cycle + 2;
+    foreach (victims[i]) begin
+      victim = victims[i];
+      u_mesh.retime(victim, -1);
+      entries = {entries, $sformatf(" %0d", victim.entry)};
+      if (victim.entry[3]) high_half++; else low_half++;
+      gap = (i % 4) * 3;
+      case (i % 3)
+        0: begin
+          set_dirty(victim, 13);
+          u_mesh.add_flit(due, 1, bank, victim.entry, 13, 1'b1, 1'b0, victim);
+          u_mesh.add_flit(due + 2 + gap, 3, bank, victim.entry, 14, 1'b1, 1'b0, victim);
+          u_mesh.add_flit(due + 40, 0, bank, victim.entry, 14, 1'b0, 1'b0, victim);
+        end
+        1: begin
+          // Lone beat 0 of core 13, then its beat 1 a cycle late
+          victim.dirty_core = -1;
+          u_mesh.add_flit(due, 5, bank, victim.entry, 13, 1'b1, 1'b0, null);
+          u_mesh.add_flit(due + 2 + gap, 4, bank, victim.entry, 13, 1'b1, 1'b1, null);
+          u_mesh.add_flit(due + 40, 0, bank, victim.entry, 13, 1'b0, 1'b0, victim);
+          u_mesh.add_flit(due + 40, 0, bank, victim.entry, 14, 1'b0, 1'b0, victim);
+        end
+        default: begin
+          // Beat 1 of core 14 after the pair of core 13, with no beat 0 of its own
+          set_dirty(victim, 13);
+          u_mesh.add_flit(due, 1, bank, victim.entry, 13, 1'b1, 1'b0, victim);
+          u_mesh.add_flit(due + 2 + gap, 4, bank, victim.entry, 14, 1'b1, 1'b1, null);
+          u_mesh.add_flit(due + 40, 0, bank, victim.entry, 14, 1'b0, 1'b0, victim);
+        end
+      endcase
+      due += 5 + gap;
+    end
+    $display("bank %0d: faults on entries%s", bank, entries);
+    if (low_half == 0 || high_half == 0) begin
+      reference.fail($sformatf("cycle %0d: bank %0d entries of one half only (%0d with bit 3 low, %0d high)", cycle,
+                               bank, low_half, high_half));
+    end
+    drain();
+    check_reg(bank_reg(bank, W_PROTOCOL));
+    check_reg(bank_reg(bank, W_EVICTIONS));
+    check_reg(bank_reg(bank, W_STATUS));
+
+    // The same with the home agent holding every writeback
+    victims.delete();
+    u_mesh.ack_delay = HOLD;
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < NUM_WAYS; i++) begin
+        request = send(OP_RD_UNIQUE, 16 + s, line(bank, 220 + s, 40 + i));
+      end
+    end
+    wait_done(request);
+    repeat (60) @(negedge clk);
+    foreach (reference.bank_victims[bank][i]) begin
+      if (reference.bank_victims[bank][i].snooped >= 0 && reference.bank_victims[bank][i].done_at < 0) begin
+        victims.push_back(reference.bank_victims[bank][i]);
+      end
+    end
+    u_mesh.ack_delay = 80;
+    u_home.hold = 1'b1;
+    due = cycle + 2;
+    foreach (victims[i]) begin
+      victim = victims[i];
+      u_mesh.retime(victim, -1);
+      set_dirty(victim, 15);
+      u_mesh.add_flit(due, 1, bank, victim.entry, 15, 1'b1, 1'b0, victim);
+      u_mesh.add_flit(due + 6, 3, bank, victim.entry, 15, 1'b1, 1'b0, victim);
+      due += 10;
+    end
+    repeat (200) @(negedge clk);
+    check_reg(bank_reg(bank, W_PROTOCOL));
+    u_home.hold = 1'b0;
+    drain();
+    check_reg(bank_reg(bank, W_EVICTIONS));
+    check_reg(bank_reg(bank, W_STATUS));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // IRQ_STATUS clear against a protocol error, swept over the write
+  // --------------------------------------------------------------------------
+  task automatic case_irq_clear_race();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    string       outcomes;
+    bit          seen_set;
+    bit          bad_order;
+    outcomes  = "";
+    seen_set  = 1'b0;
+    bad_order = 1'b0;
+    u_axi.ready_delay_max = 0;
+    u_axi.data_delay_max  = 0;
+    for (int offset = -12; offset <= 40; offset++) begin
+      write_irq_status(3'b100);
+      repeat (10) @(negedge clk);
+      u_axi.drive_tick();
+      fork
+        begin
+          repeat (offset < 0 ? -offset : 0) @(negedge clk);
+          u_axi.write(REG_IRQ_STATUS, 32'h4, 4'hF, response, completed);
+        end
+        begin
+          repeat (offset > 0 ? offset : 0) @(negedge clk);
+          u_mesh.add_stray(6, 50, 4, 2);
+        end
+      join
+      while (!u_mesh.idle()) @(negedge clk);
+      repeat (10) @(negedge clk);
+      read_reg(REG_IRQ_STATUS, data, response);
+      if (!completed || response !== OKAY) begin
+        reference.fail($sformatf("cycle %0d: IRQ_STATUS write or read failed (%b)", cycle, response));
+      end
+      if (seen_set && !data[2]) begin
+        bad_order = 1'b1;
+      end
+      seen_set = seen_set | data[2];
+      reference.irq_status[2] = data[2];
+      outcomes = {outcomes, data[2] ? "1" : "0"};
+    end
+    $display("IRQ_STATUS[2] after a clear with the error -12 to 40 cycles after it: %s", outcomes);
+    if (bad_order || outcomes[0] != "0" || outcomes[outcomes.len() - 1] != "1") begin
+      reference.fail($sformatf("cycle %0d: IRQ_STATUS[2] after clear and error: %s, expected zeros then ones", cycle,
+                               outcomes));
+    end
+    check_reg(bank_reg(6, W_PROTOCOL));
+    write_irq_status(3'b100);
+    check_reg(REG_IRQ_STATUS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // INJECT written around the directory write that uses it
+  // --------------------------------------------------------------------------
+  task automatic case_inject_race();
+    sf_ref_request request;
+    logic [31:0]   data;
+    logic [31:0]   log_word;
+    logic [1:0]    response;
+    bit            completed;
+    string         outcomes;
+    int            early;
+    int            late;
+    int            set;
+    outcomes = "";
+    early    = 0;
+    late     = 0;
+    u_axi.ready_delay_max = 0;
+    u_axi.data_delay_max  = 0;
+    for (int offset = -20; offset <= 12; offset++) begin
+      set = 180 + offset + 20;
+      write_inject(0, FIELD_PRESENCE);
+      u_axi.drive_tick();
+      fork
+        begin
+          repeat (offset < 0 ? -offset : 0) @(negedge clk);
+          u_axi.write(bank_reg(0, W_INJECT), {30'd0, FIELD_STATE}, 4'hF, response, completed);
+        end
+        begin
+          repeat (offset > 0 ? offset : 0) @(negedge clk);
+          request = send(OP_RD_UNIQUE, 9, line(0, set, 1));
+          wait_done(request);
+        end
+      join
+      repeat (10) @(negedge clk);
+
+      // Which value the entry took, and what INJECT holds
+      read_reg(bank_reg(0, W_INJECT), data, response);
+      write_inject(0, 2'd0);
+      reference.dir_fault[0][set][0] = data[1:0] == FIELD_STATE ? FIELD_PRESENCE : FIELD_STATE;
+      request = send(OP_LOOKUP, 10, line(0, set, 1));
+      request.retry = 1'b0;
+      wait_done(request);
+      drain();
+      read_reg(bank_reg(0, W_ERROR_LOG), log_word, response);
+      if (data[1:0] == 2'd0 && log_word[12:11] == FIELD_STATE && log_word[7:0] == 8'(set)) begin
+        early++;
+        outcomes = {outcomes, "W"};
+      end else if (data[1:0] == FIELD_STATE && log_word[12:11] == FIELD_PRESENCE && log_word[7:0] == 8'(set)) begin
+        late++;
+        outcomes = {outcomes, "K"};
+      end else begin
+        outcomes = {outcomes, "x"};
+        reference.fail($sformatf("cycle %0d: INJECT reads %0d and ERROR_LOG %h after a write at offset %0d", cycle,
+                                 data[1:0], log_word, offset));
+      end
+      check_reg(bank_reg(0, W_ERROR_LOG));
+    end
+    $display("INJECT write -20 to 12 cycles against its use (W entry took the write, K write kept): %s", outcomes);
+    if (early == 0 || late == 0) begin
+      reference.fail("INJECT race not reached: the sweep shows one outcome only");
+    end
+    check_reg(bank_reg(0, W_PARITY));
+    check_reg(bank_reg(0, W_INJECT));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Snoop credit counter filled to 255
+  // --------------------------------------------------------------------------
+  task automatic case_snoop_credit_cap();
+    sf_ref_request request;
+    longint        start;
+    int            unsent;
+    u_mesh.snoop_buffers      = 255;
+    u_mesh.hold_snoop_credits = 1'b1;
+    core_reset(16);
+    wait_ready();
+    while (u_mesh.credit_due.size() > 0 && u_mesh.credit_due[0] != 64'h7FFF_FFFF_FFFF_FFFF) @(negedge clk);
+    $display("cycle %0d: %0d snoop credits returned after reset", cycle, u_mesh.snoop_credits_given);
+
+    // 264 evictions, 33 in every bank
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int s = 0; s < 5; s++) begin
+        fill(b, 230 + s, 1, 8, 30, OP_RD_UNIQUE);
+      end
+    end
+    for (int i = 0; i < 33; i++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        request = send(OP_RD_UNIQUE, 31, line(b, 230 + i % 5, 20 + i));
+      end
+    end
+    wait_done(request);
+    start = cycle;
+    while (u_mesh.snoops_taken < 255 && cycle - start < 3000) @(negedge clk);
+    repeat (200) @(negedge clk);
+    unsent = 0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      foreach (reference.bank_victims[b][i]) begin
+        if (reference.bank_victims[b][i].snooped < 0) unsent++;
+      end
+    end
+    $display("cycle %0d: %0d snoops sent on %0d credits, %0d waiting", cycle, u_mesh.snoops_taken,
+             u_mesh.snoop_credits_given, unsent);
+    if (u_mesh.snoops_taken != 255 || unsent == 0) begin
+      reference.fail($sformatf("cycle %0d: %0d snoops sent on %0d credits with %0d waiting, expected 255",
+                               cycle, u_mesh.snoops_taken, u_mesh.snoop_credits_given, unsent));
+    end
+
+    // The held credits release the rest
+    u_mesh.snoop_buffers      = 8;
+    u_mesh.hold_snoop_credits = 1'b0;
+    u_mesh.release_held_credits();
+    drain(8000);
+    check_credits_at_rest();
+    check_all_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset in every cycle around a bank's writeback
+  // --------------------------------------------------------------------------
+  task automatic case_reset_writeback();
+    sf_ref_request request;
+    sf_ref_victim  victim;
+    longint        dirty_before;
+    longint        start;
+    string         outcomes;
+    outcomes = "";
+    for (int offset = 0; offset < 24; offset++) begin
+      u_home.ready_percent = offset % 2 ? 100 : 40;
+      fill(0, 130, 1, 8, 11, OP_RD_UNIQUE);
+      repeat (20) @(negedge clk);
+      dirty_before = u_mesh.stat_dirty_acks;
+      u_mesh.force_dirty = 1;
+      u_mesh.ack_delay   = 4;
+      request = send(OP_RD_UNIQUE, 12, line(0, 130, 9));
+      start = cycle;
+      while (u_mesh.stat_dirty_acks == dirty_before && cycle - start < 400) @(negedge clk);
+      repeat (offset) @(negedge clk);
+      victim = reference.victim_of_line.exists(line(0, 130, 1)) ? reference.victim_of_line[line(0, 130, 1)] : null;
+      outcomes = {outcomes, victim == null ? "-" : $sformatf("%0d", victim.wb_beats)};
+      core_reset(16);
+      u_mesh.force_dirty = 0;
+      u_mesh.ack_delay   = 80;
+      wait_ready();
+      request = send(OP_LOOKUP, 1, line(0, 130, 1));
+      wait_done(request);
+      repeat (30) @(negedge clk);
+    end
+    $display("core reset 0 to 23 cycles after a dirty acknowledgment of bank 0 (writeback beats accepted before it): %s",
+             outcomes);
+    u_home.ready_percent = 100;
+    drain();
     check_credits_at_rest();
     check_all_registers();
   endtask
@@ -912,6 +1608,9 @@ module sf_tb;
       check_reg(bank_reg(b, W_TAG));
     end
 
+    // INJECT written in the cycles around its use
+    case_inject_race();
+
     // Mesh protocol errors in every bank
     for (int b = 0; b < NUM_BANKS; b++) begin
       protocol_case(b);
@@ -1048,6 +1747,21 @@ module sf_tb;
       write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
     end
 
+    // Bits outside the fields of writable registers
+    write_reg(REG_IRQ_ENABLE, 32'hFFFF_FFF8);
+    reference.irq_enable = 3'h0;
+    check_reg(REG_IRQ_ENABLE);
+    write_irq_status(3'b000);
+    write_reg(REG_IRQ_STATUS, 32'hFFFF_FFF8);
+    check_reg(REG_IRQ_STATUS);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      write_reg(bank_reg(b, W_INJECT), 32'hFFFF_FFFC);
+      check_reg(bank_reg(b, W_INJECT));
+    end
+
+    // An error in the cycles around a clear of its bit
+    case_irq_clear_race();
+
     // Counters after some traffic, read back to back
     for (int i = 0; i < 40; i++) begin
       request = send(i % 4 == 3 ? OP_EVICT : 4'(i % 3), i % 32, line(i % 8, 9 + i % 3, 1 + i % 5));
@@ -1110,6 +1824,9 @@ module sf_tb;
     report_mix();
     check_credits_at_rest();
     check_all_registers();
+
+    // As many snoop credits as the counter holds
+    case_snoop_credit_cap();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1326,6 +2043,9 @@ module sf_tb;
     u_home.ready_percent = 100;
     drain();
     check_credits_at_rest();
+
+    // Core reset in every cycle around one writeback
+    case_reset_writeback();
 
     // Normal traffic after all that
     u_llc.set_count = 16;

@@ -173,6 +173,32 @@ module sf_tb_mesh (
                                 kind == BAD_BEAT1), null);
   endfunction
 
+  // Acknowledgments of one victim moved to a new cycle, or dropped
+  function automatic void retime(sf_ref_victim victim, longint due);
+    int          kinds   [$];
+    logic [15:0] headers [$];
+    for (int i = ack_due.size() - 1; i >= 0; i--) begin
+      if (ack_victim[i] == victim) begin
+        kinds.push_front(ack_kind[i]);
+        headers.push_front(ack_header[i]);
+        ack_due.delete(i);
+        ack_kind.delete(i);
+        ack_header.delete(i);
+        ack_victim.delete(i);
+      end
+    end
+    if (due >= 0) begin
+      foreach (kinds[i]) begin
+        add_ack(due, kinds[i], headers[i], victim);
+      end
+    end
+  endfunction
+
+  function automatic void add_flit(longint due, int kind, int bank, int entry, int core, bit data, bit beat,
+                                   sf_ref_victim victim);
+    add_ack(due, kind, header(bank, entry, core, data, beat), victim);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Snoops
   // --------------------------------------------------------------------------
