@@ -247,8 +247,8 @@ handoff-level: $(WORK)/10_final.gds abstract
 	cp $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/sf_common.tcl $(HANDOFF)/
 
 ifneq ($(LEVEL),sf_bank)
-$(BLOCK_VIEWS): FORCE
-	+$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank abstract
+$(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_GDS): FORCE
+	+$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank abstract final
 endif
 
 # ----------------------------------------------------------------------------
