@@ -482,7 +482,8 @@ Port                Dir   Width  Description
 ``init_done``       out   1      directory cleared after reset
 ``snp_valid``       out   1      snoop to the station's skid queue
 ``snp``             out   71     70:38 la[39:7], 37:6 mask, 5:0 entry; zero while ``snp_valid`` is low
-``snp_credit``      in    1      one skid entry freed; the bank starts with three
+``snp_credit``      in    1      one skid entry left for the mesh port; the bank starts with
+                                 three, and its oldest snoop counts as sent
 ``mrsp_valid``      in    1      mesh response flit for this bank
 ``mrsp``            in    13     12 beat, 11 data, 10:6 core, 5:0 entry
 ``mrsp_data``       in    256    data beat

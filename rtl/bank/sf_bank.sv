@@ -132,6 +132,7 @@ module sf_bank
     .alloc_mask     (alloc_mask),
     .credit_ok      (credit_ok),
     .snoop_send     (snoop_send),
+    .snoop_sent     (snp_credit),
     .snoop          (snoop),
     .mrsp_valid     (mrsp_valid),
     .mrsp           (mrsp),

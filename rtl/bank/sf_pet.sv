@@ -23,6 +23,7 @@ module sf_pet
   // Snoop hand-off
   input  logic                  credit_ok,
   output logic                  snoop_send,
+  input  logic                  snoop_sent,
   output bank_snp_t             snoop,
 
   // Mesh responses
@@ -80,6 +81,7 @@ module sf_pet
   // ==========================================================================
   logic [ENTRIES-1:0]                   valid;
   logic [ENTRIES-1:0]                   armed;
+  logic [ENTRIES-1:0]                   sent;
   logic [ENTRIES-1:0]                   drained;
   logic [ENTRIES-1:0]                   wb_pending;
   logic [ENTRIES-1:0][LA_BITS-8:0]      line;
@@ -180,7 +182,7 @@ module sf_pet
     flit <= mrsp;
   end
 
-  assign pending = |(valid & armed & entry_decode(flit.entry));
+  assign pending = |(valid & sent & entry_decode(flit.entry));
 
   // Status bits 45:33 are written as zero and never read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -318,6 +320,37 @@ module sf_pet
   end
 
   // ==========================================================================
+  // Snoops on their way out
+  // ==========================================================================
+  // An entry takes acknowledgments only once its snoop has left the station's
+  // skid queue for the mesh port. The station returns one credit for each
+  // snoop that leaves, in the order the bank handed them over.
+  logic [SNOOP_SKID-1:0][ENTRY_BITS-1:0] outgoing;
+  logic [1:0]                            outgoing_count;
+  logic [ENTRIES-1:0]                    sent_now;
+
+  assign sent_now = snoop_sent ? entry_decode(outgoing[0]) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outgoing_count <= '0;
+    end else begin
+      outgoing_count <= outgoing_count + 2'(buffer_write) - 2'(snoop_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SNOOP_SKID; i++) begin
+      if (snoop_sent && (i < SNOOP_SKID - 1)) begin
+        outgoing[i] <= outgoing[i + 1];
+      end
+      if (buffer_write && (i == int'(outgoing_count) - int'(snoop_sent))) begin
+        outgoing[i] <= buffer_entry;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Entry life: allocate, arm, drain, write back, free
   // ==========================================================================
   logic [ENTRIES-1:0] armed_now;
@@ -336,6 +369,7 @@ module sf_pet
     if (!rst_n) begin
       valid      <= '0;
       armed      <= '0;
+      sent       <= '0;
       drained    <= '0;
       wb_pending <= '0;
     end else begin
@@ -346,6 +380,9 @@ module sf_pet
         if (armed_now[e]) begin
           armed[e]   <= 1'b1;
           drained[e] <= buffer_mask == '0;
+        end
+        if (sent_now[e]) begin
+          sent[e] <= 1'b1;
         end
         if (acked_now[e] && new_mask == '0) begin
           drained[e] <= 1'b1;
@@ -359,6 +396,7 @@ module sf_pet
         if (release_onehot[e]) begin
           valid[e]   <= 1'b0;
           armed[e]   <= 1'b0;
+          sent[e]    <= 1'b0;
           drained[e] <= 1'b0;
         end
       end
