@@ -333,7 +333,11 @@ ignored until every bank has cleared its directory, which is before the
 first credit is returned.
 
 ``mesh_`` snoops: the mesh stop returns one credit a snoop buffer on
-``mesh_snp_credit``. The block's counter is zero in reset, and credits
+``mesh_snp_credit``. The block sends at most one snoop a cycle. Banks with a
+snoop waiting are served in round-robin order of their number, starting
+after the bank served last, so while credits are available a waiting snoop
+leaves behind at most seven snoops of other banks. The mesh stop never holds
+more than 255 of its credits returned and unused. The block's counter is zero in reset, and credits
 returned from the first cycle after ``rst_n`` rises are counted.
 
 ``mesh_`` responses: eight credits of one flit each. They are returned once
@@ -439,7 +443,7 @@ share it and leave reset in the same cycle, and flits in flight are
 discarded. While ``rst_n`` is low, from the cycle after it falls, no port accepts a
 transfer: no credit is returned, ``tp_rsp_valid``, ``mesh_snp_valid`` and
 ``ha_wb_valid`` are low, and ``mesh_rsp_valid`` and ``tp_req_valid`` are
-ignored. The snoop credit counter holds at most 255 credits. A core reset alone
+ignored. A core reset alone
 leaves the AXI domain running. AXI accesses to core-domain registers then
 answer SLVERR, including one that was open when ``rst_n`` fell, until every
 bank is out of reset.
