@@ -49,6 +49,7 @@ bank request rate          0.5 a cycle  one read and one write of the single-por
 block request rate         1 a cycle    one request a cycle on the ``tp_`` port
 pending-eviction entries   48 a bank    section 5.4
 dirty-line slots           32 a bank    section 5.2
+snoop skid entries         3 a bank     section 5.3
 =========================  ===========  =====================================================
 
 2. Units
@@ -66,17 +67,17 @@ The units are listed below with their place.
 Unit              Level  Count  Placement                     Function
 ================  =====  =====  ============================  ========================================================
 ``sf_front``      top    1      west end of the spine         request input register, SECDED check and correction,
-                                                              format check, eight 4-entry bank queues, scheduler,
-                                                              issue register, request credits, response output
-                                                              register, error counters
-``sf_station``    top    4      spine, one a column of two    request taps, a 2-entry snoop skid queue a bank,
+                                                              format check, eight 4-entry bank queues, scheduler
+                                                              with pass-over counters, issue register, request
+                                                              credits, response output register, error counters
+``sf_station``    top    4      spine, one a column of two    request taps, a 3-entry snoop skid queue a bank,
                                 banks                         writeback beat registers, merges of the response, snoop,
                                                               writeback and register buses, reset and register-bus
                                                               stages of its banks (station ``s`` serves banks ``s``
                                                               and ``s+4``)
 ``sf_snp_arb``    top    1      spine centre, north           round-robin grant of one snoop a cycle over the skid
-                                                              queues, mesh snoop credits, slice and bank insertion,
-                                                              output register
+                                                              queues, 8-bit mesh snoop credit counter, slice and
+                                                              bank insertion, output register
 ``sf_mrsp``       top    1      spine centre, north           mesh response input register, broadcast to the banks on
                                                               one 256-bit spine bus, response credits
 ``sf_wb_gather``  top    1      spine centre, south           writeback grant to one bank at a time, skid buffer at
@@ -87,8 +88,10 @@ Unit              Level  Count  Placement                     Function
 ``sf_lookup``     bank   8      between the directory macros  directory access and clear, parity check, 8-way compare,
                                                               victim choice, presence update, response, directory
                                                               write
-``sf_pet``        bank   8      between directory and pins    pending-eviction table, line match, acknowledgment masks
-``sf_snpgen``     bank   8      beside ``sf_pet``             one multicast snoop for each new entry
+``sf_pet``        bank   8      between directory and pins    pending-eviction table, line match, allocation buffer,
+                                                              acknowledgment masks, entries of the snoops in the
+                                                              station
+``sf_snpgen``     bank   8      beside ``sf_pet``             snoop output register and skid credits
 ``sf_dlb``        bank   8      by the buffer macros          dirty-line buffer and its slot allocator
 ``sf_wb``         bank   8      beside ``sf_dlb``             writeback of a completed dirty line
 ``sf_bank_csr``   bank   8      near the request pins         counters, status, error log, error injection
@@ -116,7 +119,7 @@ Cycle  Unit                         Work
 0      ``sf_front``                 request on the port, loaded into the input register
 1      ``sf_front``                 SECDED check and correction, format check, bank decode, enqueue,
                                     issue of one queue head (a request to an empty queue bypasses
-                                    it), issue register loaded
+                                    it unless a head is overdue), issue register loaded
 2      spine, ``sf_bank``           request bus with a one-hot valid, bank input register loaded
 3      ``sf_lookup``, ``sf_pet``    set address to the four directory macros, line matched against
                                     all pending victims, match registered
@@ -216,21 +219,28 @@ other cases the request waits in its queue, and each cycle the scheduler
 issues the first head that may issue, in round-robin order from the bank
 after the one issued last.
 
-A request's latency is six cycles plus the cycles it waits in its queue. The
-latency limit of 7 cycles, barring bank conflicts, is applied with the
-following rule. A request meets a bank conflict when, at its arrival, its
-queue holds an older request, or its bank may not take it in cycle 1 because
-of the slot rule or the same-set interlock. Each cycle that such a request
-waits is a bank-conflict wait, including the cycles in which its head may
-issue but the round-robin picks another bank. A request that meets no bank
-conflict is answered in cycle 6, with one cycle of margin, and the testbench
-checks that latency on requests to an idle bank. The workload run reports the latency of all requests as
-a spread.
+Each bank counts the cycles in which its head may issue but another request
+is issued. The count returns to zero when the head issues. A head passed
+over eight times is overdue. While any head is overdue no request bypasses
+its queue, and only the overdue heads issue, in the same round-robin order.
+An overdue head can always issue, because its bank has taken nothing while
+it waited, so the flag is taken from the count alone and stays off the
+bypass path. At most seven other overdue heads go first, so a head is
+passed over at most 15 times (interface specification, section 4.4).
 
-Note that the bypass priority can hold a queue head back for as long as
-each cycle brings a new request for another idle bank. Random traffic ends
-such a run within a few cycles, but no bound holds against traffic built to
-sustain it. The workload run reports the longest queue wait.
+A request's latency is six cycles plus the cycles it waits in its queue. A
+request that arrives at an empty queue, whose bank may take it in cycle 1
+and while no head is overdue, is answered in cycle 6, with one cycle of
+margin on the limit of 7 cycles. Every other request meets a bank conflict.
+The wait of a bank conflict is bounded as follows. A queue head is held by
+the slot rule or the interlock for at most three cycles after the previous
+request of its bank and is then passed over at most 15 times, so it issues
+within 19 cycles of that request. A queue holds at most four requests, one a
+credit, so a request issues at most 4 x 19 = 76 cycles after its arrival and
+is answered by cycle 82. This is a bound from the rule and is not reached in
+the bench. The testbench checks the 6-cycle latency on every request that
+meets no bank conflict, and the workload run reports the latency of all
+requests as a spread and the longest queue wait (section 8.1).
 
 Four credits a bank are enough for the bank's full rate. A request that
 leaves its queue in cycle 1 returns its credit on the port in cycle 2
@@ -308,14 +318,25 @@ bit in flops, for the match of section 3.3, and its acknowledgment mask and
 status in the table's macro. An allocation takes the lowest free entry and
 places ``{entry, line, mask}`` in a one-entry allocation buffer. The buffer
 writes the mask into the macro when the write port is free and the bank
-holds a snoop credit for its station's skid queue. ``sf_snpgen`` sends the
-snoop in the cycle of the mask write.
+holds a skid credit for its station, and ``sf_snpgen`` registers the snoop
+toward the station in the same cycle. A buffer that writes its mask in the
+decision cycle of the next allocation takes that allocation as well. The
+write decision comes from registers (``buffer_full``, the acknowledgment
+stage and the credit count), so it settles early in the read-data cycle.
 
 The macro has one write port, shared by allocations (at most one every two
 cycles) and acknowledgments (at most one a cycle). Acknowledgments win,
 because the mesh response bus has no flow control toward a single bank and
-cannot wait. A lookup that needs an allocation while the buffer is occupied,
-or while no entry is free, is answered with conflict and changes nothing.
+cannot wait. A lookup that needs an allocation while no entry is free, or
+while the buffer is occupied and does not write in that cycle, is answered
+with conflict and changes nothing.
+
+An entry takes acknowledgments only once its snoop has left the station for
+the mesh port. The bank keeps the entries of the snoops it has handed to its
+station in order, up to the three skid entries, and marks the oldest as sent
+when a skid credit returns. The station returns that credit in the cycle in
+which the snoop is on ``mesh_snp_valid``. A flit for an entry that is not
+marked sent is a protocol error (interface specification, section 4.5).
 
 A clean flit, or the second flit of a dirty acknowledgment, clears the
 responding core's bit of the entry's mask by a read-modify-write of the
@@ -326,6 +347,24 @@ empty and, if dirty data came back, the home agent has accepted the second
 beat of its writeback. A forced eviction after a presence or state parity
 error that finds no free entry changes nothing, and the next request to the
 set tries it again.
+
+The cycles from the last flit of an entry on ``mesh_rsp`` (cycle 0) to its
+free are listed below.
+
+=====  ===================================================================
+Cycle  Work
+=====  ===================================================================
+0      flit on the port, loaded into the input register of ``sf_mrsp``
+1      bank decode and spine broadcast, flit at the bank's input
+2      flit register in ``sf_pet``, mask read from the macro
+3      check, mask write, entry marked drained
+4      entry released, still seen by the match
+5      entry free for the match and for the next allocation
+=====  ===================================================================
+
+A request whose match (cycle ``t+2`` of section 3.3) falls in cycle 4 or
+earlier gets conflict. Such a request reaches ``tp_req_data`` no later than
+cycle 1 when it waits in no queue.
 
 5.2 Dirty-line buffer and response credits
 ------------------------------------------
@@ -341,8 +380,9 @@ sends the two beats on consecutive cycles, and the gather pulses
 pulse frees the slot and marks the entry's writeback done.
 
 A slot is held only from the first beat to ``wb_done``, about 11 cycles with
-a home agent that is ready, and not for the whole life of the entry. At 0.55
-dirty evictions a cycle a bank then uses about 6 slots, which is why the 32
+a home agent that is ready, and not for the whole life of the entry. At the
+bank's ceiling of 0.5 dirty evictions a cycle it then uses about 6 slots
+(an estimate), which is why the 32
 slots do not bound the eviction rate. They fill only when the home agent
 holds ``ha_wb_ready`` low.
 
@@ -369,47 +409,52 @@ threshold of 12 leaves 5 slots of margin for a longer flag or data path.
 -----------------------
 
 A bank sustains ``N / R`` evictions a cycle, where ``N`` is the number of
-pending entries and ``R`` the residency of an entry in cycles. The residency
-of an entry with a clean victim is estimated below, with the mesh round trip
-of 80 cycles that the testbench's mesh model applies.
+pending entries and ``R`` the residency of an entry in cycles, from the
+allocation that takes it to the first allocation that can take it again. The
+residency of an entry with a clean victim is given below, with the mesh round
+trip of 80 cycles that the testbench's mesh model applies.
 
 ================================================================  ======
 Step                                                              Cycles
 ================================================================  ======
 allocation in the read-data cycle                                 1
-mask write and snoop to the station                               1
-station skid queue                                                1
-snoop arbiter and ``mesh_snp`` output register                    2
+mask write and snoop to the bank's output register                1
+bank output register to the station's skid queue                  1
+skid queue to the arbiter's grant register                        1
+grant to the ``mesh_snp`` output register                         1
 mesh round trip, from the snoop on the port to the last flit      80
-``mesh_rsp`` input register and spine broadcast                   1
-mask read-modify-write                                            1
-free                                                              1
-total                                                             88
+last flit to free (section 5.1)                                   5
+total                                                             90
 ================================================================  ======
 
-With 48 entries a bank sustains about 48 / 88 = 0.55 evictions a cycle,
-against the goal of 0.4 (400 in 1,000 cycles). The goal allows a residency
-of 48 / 0.4 = 120 cycles, so 32 cycles are left for waits on the macro's
-write port, the skid queue and the arbiter, and for the writeback of a dirty
-line. A dirty victim stays until the home agent accepts its writeback. The
-path from the second beat to ``wb_done`` passes about ten registers (slot
-ready, request, grant, buffer read, beat registers in the bank, station and
-gather, and the acceptance pulse back), so a dirty entry is estimated at 98
-cycles and a bank of dirty victims at 48 / 98 = 0.49 evictions a cycle. The
-evict run measures the figure.
+With 48 entries the table alone would sustain 48 / 90 = 0.53 evictions a
+cycle, against the goal of 0.4 (400 in 1,000 cycles). A dirty victim stays
+until the home agent accepts its writeback. The path from the second beat to
+``wb_done`` passes about ten registers (slot ready, request, grant, buffer
+read, beat registers in the bank, station and gather, and the acceptance
+pulse back), so a dirty entry is estimated at 100 cycles and a bank of dirty
+victims at 48 / 100 = 0.48 evictions a cycle.
 
-The table is not the only bound. Each eviction needs an allocating request,
-and a bank takes one request every two cycles, so 0.5 evictions a cycle is
-the ceiling, reached only when no request of the bank is lost to a conflict.
-A request for a pending victim, or an allocation that finds the allocation
-buffer occupied, spends a request slot and is retried. The goal of 0.4 thus
-leaves at most one request slot in five for conflicts and hits. The
-allocation buffer drains only when the bank holds a skid-queue credit, so
-the two credits a bank and their loop through the station and the arbiter
-bound the snoop rate of a bank as well.
+The table is not the tightest bound. Each eviction needs an allocating
+request, and a bank takes one request every two cycles, so 0.5 evictions a
+cycle is the ceiling, reached only when no request of the bank is lost to a
+conflict. A request for a pending victim, or an allocation that finds the
+allocation buffer occupied, spends a request slot and is retried.
+
+The buffer drains only when the bank holds a skid credit. A credit spent in
+the cycle of a mask write is back in the bank's counter five cycles later:
+the snoop passes the bank's output register, the station's queue and the
+arbiter's grant register, the station registers the returned credit, and
+the bank counts it straight from that register. Three credits therefore
+carry 3 / 5 = 0.6 snoops a cycle, above the bank's 0.5, and two would carry
+only 0.4. The evict run reaches the ceiling of 500 evictions per 1,000
+cycles with no eviction conflicts (section 8.1).
 
 The mesh snoop port carries one snoop a cycle for the whole block, so banks
-that evict together share that rate. The eviction goal is set for one bank.
+that evict together share that rate. The arbiter serves the banks with a
+snoop waiting in round-robin order, so while credits are available a snoop
+waits behind at most seven snoops of other banks. The eviction goal is set
+for one bank.
 
 5.4 Size parameter
 ------------------
@@ -419,8 +464,8 @@ pending-eviction entries. Its default is 48 and the legal range 16 to 48.
 The dirty slots stay at 32 at all values.
 
 Section 5.3 sets the lower bound. At 0.4 evictions a cycle a bank needs
-0.4 x 88 = 35.2, so 36 entries with clean victims, and 0.4 x 98 = 39.2, so
-40 entries with dirty ones. With 32 entries the rate would be 0.36. Above
+0.4 x 90 = 36 entries with clean victims, and an estimated 0.4 x 100 = 40
+with dirty ones. With 32 entries the rate would be 32 / 90 = 0.36. Above
 32 entries the wrapper places the 64x64 register file, 132 um2 larger than
 the 32x46, and all values up to 48 fit in it. Beyond that step an entry
 costs only its line-address flops and its comparator in the match.
@@ -487,6 +532,18 @@ The core reset needs 15 cycles and is rounded up to 16, a whole number of
 and can be tested together at it. After ``rst_n`` rises each bank clears its
 directory for 256 cycles before the request credits are returned.
 
+Three rules of the reset are not set by the pipeline depth. The front end's
+input register takes ``tp_req_valid`` only while all eight ``init_done``
+flags are high, so a request sent without a credit during the clear never
+reaches a bank. ``axi_bvalid`` and ``axi_rvalid`` are cleared from the
+``rst_axi_n`` port itself and not through the two-stage pipeline, so a
+pending response is dropped at the first ``axi_clk`` edge of the reset, as
+the ready signals and ``axi_irq`` already are. The RTL's assertions are held
+off until their own block has seen four cycles of reset. From a random start
+the pipeline's flops can give one block a short reset pulse that its
+neighbours did not see, and only a reset from the port lasts four cycles.
+The flag exists only in simulation.
+
 7. Scan
 =======
 
@@ -534,8 +591,8 @@ Run                 Content
 ==================  ===============================================================
 ``workload``        sustained traffic on all banks with a realistic mix of hits,
                     misses and evictions, the LLC sending whenever it holds a
-                    credit, ``FIGURE lookups_per_kcycle`` (goal 950) and the
-                    latency spread, activity for power
+                    credit, ``FIGURE lookups_per_kcycle`` (goal 950), the
+                    latency spread and the longest queue wait, activity for power
 ``evict``           evictions of one bank with the 80-cycle round trip,
                     ``FIGURE evictions_per_kcycle`` (goal 400)
 ``random`` seed 1   random requests of all opcodes, dirty data, random
@@ -543,24 +600,50 @@ Run                 Content
 ``random`` seed 2   the same with another seed
 ``conflicts``       same set back to back, requests for a pending victim until
                     its writeback is accepted, an EVICT for a pending victim,
-                    victim round-robin in a set of private
-                    lines, acknowledgments every cycle into one bank while it
-                    allocates, a writeback and a new request for its line
+                    victim round-robin in a set of private lines,
+                    acknowledgments every cycle into one bank while it
+                    allocates, the protocol models' cases (section 8.3),
+                    acknowledgments for entries whose snoop has not left,
+                    second dirty acknowledgments and lone beats 1, every table
+                    full
 ``errors``          single-bit errors in all 72 request bits, double-bit errors,
-                    malformed requests, parity injection in each field, mesh
-                    protocol errors, counters and interrupts
-``csr``             all registers, write strobes, W1C, SLVERR, back-to-back
-                    single reads and writes
+                    malformed requests, parity faults of each field in each
+                    way, an ``INJECT`` write swept over the write that uses it,
+                    mesh protocol errors, counters and interrupts
+``csr``             all registers, write strobes, unused bits, W1C, a protocol
+                    error swept over an ``IRQ_STATUS`` clear, SLVERR,
+                    back-to-back single reads and writes
 ``reset_core``      ``rst_n`` alone at 16 cycles in mid-traffic, credits returned
                     once, snoop credits from the first cycle after reset, a
                     request at the first credit, ``rst_n`` in each cycle of a
-                    register read and write
+                    register read and write and in each of 24 cycles after a
+                    dirty acknowledgment
 ``reset_axi``       ``rst_axi_n`` alone at 8 cycles in each cycle of a register
                     access, an access in the first cycle after it, both resets
                     together, each reset from a random start state
 ``credits``         a home agent that is not ready, so that dirty slots run
-                    short and mesh response credits are held back
+                    short and mesh response credits are held back, and the snoop
+                    credit counter filled to 255
 ==================  ===============================================================
+
+The ten runs were made on the current RTL with the ``sim-`` targets
+(``make SIM_DIR=build/docs2 sim-workload sim-evict`` and the other eight).
+All ten ended with ``BENCH PASS`` and took 11.4 s of run time together. The figures of the workload and evict runs are listed below.
+
+==============================================  ========  ========
+Figure                                          Goal      Result
+==============================================  ========  ========
+``lookups_per_kcycle`` (workload)               950       999
+``evictions_per_kcycle`` (evict)                400       500
+latency p50 / p99 / max (workload)              --        12 / 35 / 45 cycles
+longest queue wait (workload)                   --        39 cycles
+eviction conflicts (evict)                      --        0
+==============================================  ========  ========
+
+Note that the 6-cycle latency check is reached only where a request meets no
+bank conflict. It covered 0 requests in the workload run, 1 in evict, 681
+in conflicts, 40 in credits and 3,860 and 3,582 in the two random runs, and
+the other runs do not report it.
 
 8.2 Reference model
 -------------------
@@ -578,8 +661,14 @@ Two Murphi models are checked at the smallest size at which requests meet.
 The message model covers the core caches, the LLC, the filter and the mesh,
 and the pipeline model covers one bank cycle by cycle. Each is also run with
 a deliberate fault, which it must find. Their results are given in the
-protocol model document, and every counterexample becomes a case of the
-``conflicts`` run.
+protocol model checks document, their findings in the design review,
+section 2, and every counterexample is a case of the ``conflicts`` run.
+
+The pipeline model lags the RTL in two places. It has two snoop credits
+against the RTL's three, and it refuses an allocation whenever the buffer
+is occupied at the start of the cycle, where the RTL also takes one in the
+cycle of the buffer's write. The RTL's same-cycle take is therefore checked
+by the ``conflicts`` and ``evict`` runs only.
 
 8.4 Coverage, mutants and netlists
 ----------------------------------
@@ -646,6 +735,24 @@ port clocks          budgets counted from the      a check of the project's own 
 scheduler            one queue head a cycle, a     a new request to an empty       with oldest-first issue a
                      new request bypassing an      queue and free bank first,      backlog in one bank holds
                      empty queue, order not        else round-robin over the       later requests past 7 cycles
-                     stated                        queue heads, bank-conflict      (review row DR-14)
-                                                   waits defined in section 3.4
+                     stated                        queue heads, and no bypass      (review row DR-14), and an
+                                                   while a head has been passed    unbounded bypass could hold
+                                                   over eight times (section 3.4)  a head back for ever
+
+snoop skid queue     two entries a bank            three entries a bank, credits   with two credits and a
+                                                   counted straight from the       five-cycle loop a bank sent
+                                                   station's register              at most 0.4 snoops a cycle
 ===================  ============================  ==============================  ==============================
+
+10. RTL freeze
+==============
+
+The RTL is frozen from commit ``d9f5fc9`` ("Take acknowledgments only for
+entries whose snoop has left for the mesh port"). With it the bank outline
+is fixed at the 54% utilization and 1.5:1 ratio of the floorplan and grid
+document, section 1, which gives the bank a core of 162.00 x 108.00 um and a
+die of 164.16 x 110.16 um. Those figures were sized on the netlist of an
+earlier commit (``716cbff``), before the last changes to ``sf_pet``.
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit message.
