@@ -17,32 +17,35 @@ kept with its reason.
 
 Rows DR-1 to DR-15 come from the review of the plan and rows R2-1 to R2-5
 from the review of the changes. Every row names the testbench run, model or
-flow check that covers it, and the specification's section 9 lists the
-changes that the rows caused.
+flow check that covers it, or says that none does yet, and the
+specification's section 9 lists the changes that the rows caused.
 
-=====  ======================================  ========  ======================================  ======================
+=====  ======================================  ========  ======================================  ==============================
 Row    Failing case                            Severity  Fix or reason for none                  Covered by
-=====  ======================================  ========  ======================================  ======================
+=====  ======================================  ========  ======================================  ==============================
 DR-1   Four sharers acknowledge one a cycle    Serious   Acknowledgments keep the write port. A  conflicts run,
-       into a bank while two lookups two                 lookup that needs the occupied buffer   pipeline model
+       into a bank while two lookups two                 lookup that needs the occupied buffer   sf_pipe.drop_second_alloc
        cycles apart both allocate. The second            answers conflict. The snoop leaves
        finds the allocation buffer full, its             when its mask is written. Back-to-back
        mask is never written and its line                acknowledgments of one entry use a
        conflicts forever.                                bypass.
 
-DR-2   Skid queues and the gather at the       Serious   One station a bank column. Each bus     top floorplan and
-       spine centre bring about 2,000 wires              runs once along the spine, 957 wires    global route, no spine
-       there against about 1,380 tracks.                 counted at the worst cross-section, in  overflow
-                                                         a spine of 50.22 um.
+DR-2   Skid queues and the gather at the       Serious   One station a bank column. Each bus     top floorplan check (spine of
+       spine centre bring about 2,000 wires              runs once along the spine, 957 wires    50.22 um). Spine overflow is
+       there against about 1,380 tracks.                 counted at the worst cross-section, in  not checked, because the
+                                                         a spine of 50.22 um.                    global route allows
+                                                                                                 congestion.
 
-DR-3   Four abutted buffer macros bury the     Serious   Two facing pairs with pin channels of   bank floorplan check,
-       pin edges of three of them, 624 of 832            6 um or more, the directory macros      bank global route
-       pins.                                             likewise.
+DR-3   Four abutted buffer macros bury the     Serious   Two facing pairs with pin channels of   bank floorplan check
+       pin edges of three of them, 624 of 832            6 um or more, the directory macros      (channels). Route overflow is
+       pins.                                             likewise.                               not checked, because the
+                                                                                                 global route allows
+                                                                                                 congestion.
 
-DR-4   A clock divided inside the block loses  Serious   axi_clk is a port from the clock        csr and errors runs,
-       its phase after scan shift, leaving               controller with edges on every second   flat timing in both
-       210 ps for AXI paths. One-cycle error             clk edge, and its tree is balanced to   modes
-       pulses are lost and register strobes              the core's. Errors are counted in clk
+DR-4   A clock divided inside the block loses  Serious   axi_clk is a port from the clock        csr and errors runs. Flat
+       its phase after scan shift, leaving               controller with edges on every second   timing in both modes only on
+       210 ps for AXI paths. One-cycle error             clk edge, and its tree is balanced to   an interim top extraction with
+       pulses are lost and register strobes              the core's. Errors are counted in clk   174 layout faults.
        act twice.                                        and strobes cross as toggles.
 
 DR-5   A core reset alone leaves the tag       Serious   rst_n is shared with the neighbours     reset_core run
@@ -65,34 +68,38 @@ DR-8   A register read open when rst_n clears  Serious   Such an access ends wit
        the bank is never answered.                       SLVERR holds until every bank is out
                                                          of reset.
 
-DR-9   An entry lives 87 to 94 cycles, so 32   Serious   The snoop leaves when its entry is      evict run
-       entries give 0.34 to 0.37 evictions a             written and a clean entry frees on its
+DR-9   An entry lives 87 to 94 cycles, so 32   Serious   The snoop leaves when its entry is      evict run (500 evictions per
+       entries give 0.34 to 0.37 evictions a             written and a clean entry frees on its  1,000 cycles)
        cycle, short of 0.4.                              last acknowledgment. The rate is
                                                          measured (see R2-5).
 
-DR-10  Victim choice by fewest sharers takes   Minor     A choice that fits the read cycle,      bank placed timing
+DR-10  Victim choice by fewest sharers takes   Minor     A choice that fits the read cycle,      bank placed and routed timing
        about 1,265 ps at the slow corner.                since replaced by R2-2.
 
 DR-11  Banks mirrored only about the spine     Minor     The east half is mirrored about the     top floorplan check
-       turn the east banks' data pins away               vertical centre line.
+       turn the east banks' data pins away               vertical centre line.                   (orientation)
        from the centre.
 
-DR-12  Eight cores polling one line get a      Minor     None. A bypass of the update word       conflicts and workload
-       lookup every four cycles.                         would lengthen the read cycle. The      runs
-                                                         rate is stated.
+DR-12  Eight cores polling one line get a      Minor     None. A bypass of the update word       conflicts run (same-set
+       lookup every four cycles.                         would lengthen the read cycle. The      requests answered four cycles
+                                                         rate is stated.                         apart). The workload run does
+                                                                                                 not check the rate.
 
-DR-13  The top bit of the snoop's entry field  Minor     Every constant output bit is listed     sign-off structure
-       is constant at 32 entries.                        with its reason.                        check
+DR-13  The top bit of the snoop's entry field  Minor     Every constant output bit is listed     sign-off structure check. The
+       is constant at 32 entries.                        with its reason.                        bit is live at 48 entries, so
+                                                                                                 no case arises.
 
-DR-14  With oldest-first issue a backlog in    Minor     Round-robin over the queue heads, and   workload run, latency
-       one bank holds later requests past 7              bank-conflict waits defined.            spread
-       cycles.
+DR-14  With oldest-first issue a backlog in    Minor     Round-robin over the queue heads, and   workload run (latency spread,
+       one bank holds later requests past 7              bank-conflict waits defined.            longest queue wait 39 cycles).
+       cycles.                                                                                   Its 6-cycle check covered no
+                                                                                                 request. The random and
+                                                                                                 conflicts runs check it.
 
-DR-15  About five hold buffers an SRAM input   Minor     SRAM clock pins may be clocked early    hold-buffer area check
-       use half the 10% budget.                          by a stated amount.                     after routing
+DR-15  About five hold buffers an SRAM input   Minor     SRAM clock pins may be clocked early    hold-buffer area check after
+       use half the 10% budget.                          by a stated amount.                     routing, both levels
 
-R2-1   An EVICT crosses the back-invalidate    Serious   An EVICT that matches a pending victim  conflicts run, message
-       and gets conflict. The core fetches               is answered done with no action. The    model
+R2-1   An EVICT crosses the back-invalidate    Serious   An EVICT that matches a pending victim  conflicts run,
+       and gets conflict. The core fetches               is answered done with no action. The    sf_msg.evict_retry
        the line again after the entry frees,             LLC keeps one core's requests for one
        and the retried EVICT removes it,                 line in order across retries.
        leaving an untracked E copy.
@@ -101,11 +108,11 @@ R2-2   Lowest-way victim choice in a set of    Serious   Round-robin victim when
        private lines evicts the newest line              invalid.
        at every allocation.
 
-R2-3   Port budgets counted from the block's   Serious   Trees put the mean arrival at 450 ps,   clock-arrival check
-       own mean arrival hide violations when             and a check of the project's own holds  and sign-off clocks
-       the tree settles away from 450 ps.                port-register arrival to 450 ps.        check, from the first
-                                                                                                 clock tree (not built
-                                                                                                 yet)
+R2-3   Port budgets counted from the block's   Serious   Trees put the mean arrival at 450 ps,   project clock check, whose
+       own mean arrival hide violations when             and a check of the project's own holds  port-register item fails on
+       the tree settles away from 450 ps.                port-register arrival to 450 ps.        the interim top extraction. No
+                                                                                                 sign-off clocks run of the top
+                                                                                                 is recorded.
 
 R2-4   Snoop credits returned while the block  Serious   mesh_snp_credit passes unreset          reset_core run,
        is still in its reset pipeline are                registers at least as deep as the       credits from the first
@@ -117,7 +124,7 @@ R2-5   32 entries with slots reserved at       Serious   40 entries or more (48 
                                                          acknowledgments, response credits held
                                                          back when slots run short, a dirty
                                                          line's two beats back to back.
-=====  ======================================  ========  ======================================  ======================
+=====  ======================================  ========  ======================================  ==============================
 
 2. Protocol model findings
 ==========================
@@ -126,9 +133,9 @@ The protocol models (chapter "Protocol models") found the cases below. Each
 was shown as a counterexample of a deliberately broken variant of the model
 and is held by the base model.
 
-=====  ======================================  ========  ======================================  ======================
+=====  ======================================  ========  ======================================  ==============================
 Row    Failing case                            Severity  Fix or reason for none                  Covered by
-=====  ======================================  ========  ======================================  ======================
+=====  ======================================  ========  ======================================  ==============================
 PM-1   A retried EVICT removes a re-fetched    Serious   EVICT on a pending victim is answered   sf_msg.evict_retry,
        presence when the LLC may send a later            without conflict (interface             conflicts run
        request while the EVICT awaits retry.             specification, section 4.3).
@@ -137,16 +144,16 @@ PM-2   A core holds a back-invalidate behind   Serious   Cores answer back-inval
        its own conflicted request, and both              from their cache state (integration     conflicts run
        wait for ever.                                    notes, section 4.2).
 
-PM-3   A back-invalidate overtakes a fill and  Serious   A fill that arrives after the answer    sf_msg.keep_late_fill
-       leaves a copy that the filter no                  is used once and not kept.
-       longer tracks.
+PM-3   A back-invalidate overtakes a fill and  Serious   A fill that arrives after the answer    sf_msg.keep_late_fill,
+       leaves a copy that the filter no                  is used once and not kept.              conflicts run (the filter's
+       longer tracks.                                                                            side only)
 
 PM-4   The LLC reads stale memory while the    Serious   The LLC sends LOOKUP until no conflict  sf_msg.skip_pet_check,
        dirty line sits in a pending                      before reading memory (integration      conflicts run
        writeback.                                        notes, section 4.1).
 
-PM-5   An S victim returns dirty data, when    Minor     Any acknowledgment may be dirty, and a  sf_msg.dirty_e_only,
-       an RD_SHARED downgrade has not yet                dirty slot is taken on arrival.         random and credits
+PM-5   An S victim returns dirty data, when    Minor     Any acknowledgment may be dirty, and a  sf_msg.dirty_e_only, conflicts
+       an RD_SHARED downgrade has not yet                dirty slot is taken on arrival.         run (dirty S victim), random
        reached the old owner.                                                                    runs
 
 PM-6   An issue three cycles after the last    Serious   Slot rule: 2 or at least 4 cycles.      sf_pipe.slot_three,
@@ -163,7 +170,7 @@ PM-9   Without the acknowledgment bypass the   Serious   Read-modify-write bypas
        mask of consecutive acknowledgments is                                                    conflicts run
        wrong.
 
-PM-10  A second allocation while the buffer    Serious   Conflict while the buffer is occupied.  sf_pipe.drop_second_alloc,
-       is occupied is lost and its entry                                                         conflicts run
-       never frees.
-=====  ======================================  ========  ======================================  ======================
+PM-10  A second allocation while the buffer    Serious   Conflict while the buffer is occupied.  sf_pipe.drop_second_alloc
+       is occupied is lost and its entry                                                         (older, stricter buffer rule),
+       never frees.                                                                              conflicts run
+=====  ======================================  ========  ======================================  ==============================
