@@ -22,9 +22,11 @@ power mesh.
 2. Hand-off views
 =================
 
-The block is handed off with the views below, which the project's Makefile
-builds from a clean checkout. The top's views have not been built yet, since
-no level has been routed. Every figure that rests on the SRAM macros is an estimate,
+The block is handed off with the views below, which ``make handoff``
+collects for each level in ``build/handoff``. Both levels have been routed,
+but the top's extraction stopped on 174 faults of its routed layout (project
+check runs, section 5), so the top has no parasitics yet and its hand-off is
+incomplete. Every figure that rests on the SRAM macros is an estimate,
 because the macros have a typical view only.
 
 ==========  ================================================================
@@ -33,8 +35,9 @@ View        Content
 GDS         the top with the eight banks merged, one file
 LEF         abstract of the top, pins and blockages
 Liberty     timing model of the top at the slow, typical and fast corners
-netlist     final Verilog netlist with the scan chains stitched
-SPEF        parasitics of the routed top at maximum and minimum RC
+netlist     final Verilog netlist with the scan chains stitched, with and
+            without power pins
+SPEF        parasitics of the routed top from the final stage, one file
 SDC         constraints of the functional and shift modes
 ==========  ================================================================
 
@@ -63,7 +66,10 @@ Reset          Clock        Minimum      Shared with
 =============  ===========  ===========  ==============================================
 
 After ``rst_n`` rises the block clears its directory for 256 cycles and then
-returns four request credits a bank, one a cycle.
+returns four request credits a bank, one a cycle. ``tp_req_valid`` is
+ignored until the clear is done. While ``rst_axi_n`` is low the AXI slave
+drives no valid from its first ``axi_clk`` edge on, and a pending response is
+lost.
 
 4. Obligations of the neighbours
 ================================
@@ -105,6 +111,8 @@ The mesh stop must:
 
 * return one snoop credit a snoop buffer on ``mesh_snp_credit``, and may do
   so from the first cycle after ``rst_n`` rises
+* never hold more than 255 credits returned and unused, the size of the
+  block's 8-bit counter
 * deliver each back-invalidate to every core in its mask, and return one
   acknowledgment from each of them, echoing the bank (``la[6:4]``) and the
   entry of the snoop
