@@ -301,9 +301,9 @@ its mask. An entry is freed when its mask is empty and, if dirty data came
 back, when the home agent has accepted the second beat of its writeback.
 Until then every request to the line gets conflict, so memory holds the data
 before the line can be fetched again. A request that reaches ``tp_req_data``
-within 3 cycles after the flit (or the accepted writeback beat) that frees
-the entry still meets it, and one that arrives 24 or more cycles after it no
-longer does; in between the outcome is free.
+before the flit (or the accepted writeback beat) that frees the entry, and
+waits in no queue, still meets it, and one that arrives 24 or more cycles
+after that flit no longer does; in between the outcome is free.
 
 Any acknowledgment may carry dirty data: a core holding the line modified
 returns it, whatever state the directory recorded, since an E owner may have
