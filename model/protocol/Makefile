@@ -21,7 +21,7 @@ RUMUR_FLAGS := --threads $(THREADS) --pack-state off --set-capacity 268435456
 # A run is MODEL.NAME, with the constants its _SET lists set to 1. A run
 # in FAIL passes only when the checker reports the error in its _EXPECT.
 
-PASS := sf_msg.base sf_msg.loose_order sf_pipe.base
+PASS := sf_msg.base sf_msg.loose_order sf_pipe.base sf_pipe.one_credit
 
 # Safety completes for this run, but its liveness pass passes the time limit,
 # so it stays out of all and is run on its own.
@@ -31,11 +31,13 @@ sf_msg.base_SET                :=
 sf_msg.loose_order_SET         := LOOSE_ORDER
 sf_msg.evict_retry_ordered_SET := EVICT_RETRY
 sf_pipe.base_SET               := 
+sf_pipe.one_credit_SET         := ONE_CREDIT
 
 FAIL := sf_msg.evict_retry sf_msg.hold_binv sf_msg.keep_late_fill \
         sf_msg.skip_pet_check sf_msg.dirty_e_only \
         sf_pipe.slot_three sf_pipe.no_interlock sf_pipe.late_match \
-        sf_pipe.no_ack_bypass sf_pipe.drop_second_alloc
+        sf_pipe.no_ack_bypass sf_pipe.drop_second_alloc \
+        sf_pipe.ack_before_sent
 
 sf_msg.evict_retry_SET       := EVICT_RETRY LOOSE_ORDER
 sf_msg.evict_retry_EXPECT    := EVICT removes a core
@@ -58,6 +60,8 @@ sf_pipe.no_ack_bypass_SET       := NO_ACK_BYPASS
 sf_pipe.no_ack_bypass_EXPECT    := mask wrong after acknowledgment
 sf_pipe.drop_second_alloc_SET   := DROP_SECOND_ALLOC
 sf_pipe.drop_second_alloc_EXPECT := deadlock
+sf_pipe.ack_before_sent_SET     := ACK_BEFORE_SENT
+sf_pipe.ack_before_sent_EXPECT  := mask changed before the snoop left
 
 RUNS := $(PASS) $(SLOW) $(FAIL)
 

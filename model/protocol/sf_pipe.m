@@ -6,14 +6,6 @@
 -- Sizes and rule variants
 -- ----------------------------------------------------------------------------
 const
-  CORES        : 2;
-  LINES        : 5;     -- lines 0 to 2 in set 0, lines 3 and 4 in set 1
-  WAYS         : 1;
-  ENTRIES      : 2;
-  SKID         : 2;
-  DEPTH        : 6;
-  MAX_REQUESTS : 4;
-
   -- Every variant is 0 in the checked model. The Makefile sets one at a
   -- time to 1 and expects the checker to fail.
   SLOT_THREE        : 0;   -- scheduler may issue three cycles after the last issue
@@ -21,9 +13,22 @@ const
   LATE_MATCH        : 0;   -- victim visible to the match only once its mask is written
   NO_ACK_BYPASS     : 0;   -- acknowledgment read ignores the write in the same cycle
   DROP_SECOND_ALLOC : 0;   -- allocation while the buffer is occupied is not refused
+  ACK_BEFORE_SENT   : 0;   -- acknowledgment taken while its snoop is still queued
+
+  -- Two entries never use up three skid credits, so a second passing run
+  -- sets ONE_CREDIT to reach a buffer that waits for its credit.
+  ONE_CREDIT : 0;
+
+  CORES        : 2;
+  LINES        : 5;     -- lines 0 to 2 in set 0, lines 3 and 4 in set 1
+  WAYS         : 1;
+  ENTRIES      : 2;
+  SKID         : 3 - 2 * ONE_CREDIT;
+  DEPTH        : 6;
+  MAX_REQUESTS : 4;
 
   ISSUE_CHOICES : 10;    -- RD_SHARED of each line by each core
-  ACK_CHOICES   : 8;     -- clean or first dirty flit, core, entry
+  ACK_CHOICES   : 12;    -- clean, first dirty or early clean flit, core, entry
 
 type
   Core  : 0..CORES-1;
@@ -71,6 +76,7 @@ type
     valid : boolean;
     entry : Entry;
     mask  : Presence;
+    left  : boolean;
   end;
 
   DirtyBeat : record
@@ -98,6 +104,7 @@ var
   beat    : DirtyBeat;
   slot    : DirtySlot;
   credits : 0..SKID;
+  queue   : array [0..SKID-1] of Entry;
   issued  : 0..MAX_REQUESTS;
   rest    : boolean;
 
@@ -172,6 +179,11 @@ begin
   return (k - 1) / 4 = 1;
 end;
 
+function AckEarly(k : 0..ACK_CHOICES) : boolean;
+begin
+  return (k - 1) / 4 = 2;
+end;
+
 function AckCore(k : 0..ACK_CHOICES) : Core;
 begin
   return ((k - 1) % 4) / 2;
@@ -182,8 +194,15 @@ begin
   return (k - 1) % 2;
 end;
 
--- A flit is taken only for a sent entry and a core still in its mask. The
--- second flit of a dirty acknowledgment fills the next cycle.
+function Queued(e : Entry) : boolean;
+begin
+  return pet[e].busy & pet[e].written & !pet[e].sent;
+end;
+
+-- A flit comes from a core still in the mask of an entry whose snoop has left
+-- the skid queue. An early flit names an entry whose snoop is still queued and
+-- must be ignored. The second flit of a dirty acknowledgment fills the next
+-- cycle.
 function AckAllowed(k : 0..ACK_CHOICES) : boolean;
 var c : Core;
 var e : Entry;
@@ -196,6 +215,9 @@ begin
   end;
   c := AckCore(k);
   e := AckEntry(k);
+  if AckEarly(k) then
+    return Queued(e) & pet[e].pending[c];
+  end;
   if !(pet[e].busy & pet[e].sent & pet[e].pending[c]) then
     return false;
   end;
@@ -218,6 +240,7 @@ end;
 
 procedure Free(e : Entry);
 begin
+  assert !Queued(e) "entry freed while its snoop is queued";
   undefine pet[e];
   pet[e].busy := false;
   pet[e].visible := false;
@@ -258,6 +281,7 @@ begin
   undefine slot;
   slot.busy := false;
   credits := SKID;
+  undefine queue;
   issued := 0;
   rest := false;
 end;
@@ -276,6 +300,7 @@ ruleset issue : 0..ISSUE_CHOICES; flit : 0..ACK_CHOICES; credit : boolean; wbdon
   var buffered   : boolean;
   var written    : AckWrite;
   var counted    : boolean;
+  var early      : boolean;
   var expected   : Presence;
   var value      : Presence;
   var c          : Core;
@@ -330,7 +355,9 @@ ruleset issue : 0..ISSUE_CHOICES; flit : 0..ACK_CHOICES; credit : boolean; wbdon
     -- Acknowledgment read, bypassing the write in the same cycle
     undefine ackw;
     ackw.valid := false;
-    counted := beat.valid | (flit != 0 & !AckDirty(flit));
+    early := flit != 0 & AckEarly(flit);
+    counted := beat.valid | (flit != 0 & !AckDirty(flit) & (!early | ACK_BEFORE_SENT = 1));
+    cover "acknowledgment ignored before its snoop left" early & !counted;
     if counted then
       if beat.valid then
         c := beat.core;
@@ -348,11 +375,14 @@ ruleset issue : 0..ISSUE_CHOICES; flit : 0..ACK_CHOICES; credit : boolean; wbdon
         value := pet[e].mask;
       end;
       value[c] := false;
-      pet[e].pending[c] := false;
+      if !early then
+        pet[e].pending[c] := false;
+      end;
       ackw.valid := true;
       ackw.entry := e;
       ackw.mask := value;
-    elsif flit != 0 then
+      ackw.left := pet[e].sent;
+    elsif flit != 0 & AckDirty(flit) then
       beat.valid := true;
       beat.core := AckCore(flit);
       beat.entry := AckEntry(flit);
@@ -363,8 +393,11 @@ ruleset issue : 0..ISSUE_CHOICES; flit : 0..ACK_CHOICES; credit : boolean; wbdon
     end;
 
     -- PET write port: acknowledgment first, then the allocation buffer
+    -- The buffer writes only with a skid credit, and its snoop goes to the
+    -- station's skid queue in the same cycle.
     if written.valid then
       e := written.entry;
+      assert written.left "mask changed before the snoop left";
       pet[e].mask := written.mask;
       expected := pet[e].pending;
       if counted & ackw.entry = e then
@@ -374,10 +407,14 @@ ruleset issue : 0..ISSUE_CHOICES; flit : 0..ACK_CHOICES; credit : boolean; wbdon
       if Empty(pet[e].mask) & (!pet[e].dirty | pet[e].wbdone) & !(ackw.valid & ackw.entry = e) then
         Free(e);
       end;
+    elsif buffered & credits = 0 then
+      cover "buffer waits for a skid credit" true;
     elsif buffered then
       e := buffer.entry;
       pet[e].mask := buffer.mask;
       pet[e].written := true;
+      queue[SKID - credits] := e;
+      credits := credits - 1;
       if LATE_MATCH = 1 then
         pet[e].visible := true;
       end;
@@ -385,20 +422,16 @@ ruleset issue : 0..ISSUE_CHOICES; flit : 0..ACK_CHOICES; credit : boolean; wbdon
       buffer.full := false;
     end;
 
-    -- Snoop leaves once its mask is written
-    if credits > 0 then
-      free_entry := ENTRIES;
-      for i : Entry do
-        if free_entry = ENTRIES & pet[i].busy & pet[i].written & !pet[i].sent then
-          free_entry := i;
+    -- Oldest snoop leaves for the mesh port
+    -- The credit returned in this cycle is counted for the next write.
+    if credit then
+      pet[queue[0]].sent := true;
+      for i := 0 to SKID - 1 do
+        if i + 1 < SKID - credits then
+          queue[i] := queue[i + 1];
         end;
       end;
-      if free_entry < ENTRIES then
-        pet[free_entry].sent := true;
-        credits := credits - 1;
-      end;
-    end;
-    if credit then
+      undefine queue[SKID - 1 - credits];
       credits := credits + 1;
     end;
 
@@ -453,7 +486,8 @@ ruleset issue : 0..ISSUE_CHOICES; flit : 0..ACK_CHOICES; credit : boolean; wbdon
             dir[s][w].presence[d] := d = c;
           end;
           stage[3].writes := true;
-        elsif free_entry < ENTRIES & (!buffered | DROP_SECOND_ALLOC = 1) then
+        elsif free_entry < ENTRIES & (!buffer.full | DROP_SECOND_ALLOC = 1) then
+          cover "allocation taken in the cycle the buffer writes" buffered & !buffer.full;
           victim := pointer;
           e := free_entry;
           pet[e].busy := true;
@@ -476,7 +510,7 @@ ruleset issue : 0..ISSUE_CHOICES; flit : 0..ACK_CHOICES; credit : boolean; wbdon
           end;
           stage[3].writes := true;
         else
-          cover "allocation refused while the buffer is occupied" buffered & free_entry < ENTRIES;
+          cover "allocation refused while the buffer is occupied" buffer.full & free_entry < ENTRIES;
         end;
       end;
     end;
