@@ -95,14 +95,24 @@ LLC invalidate reaches them.
 
 The model is one bank with two sets of one way. Lines 0 to 2 map to set 0
 and lines 3 and 4 to set 1. It has two cores, two pending-eviction entries,
-one dirty slot and two snoop credits. Both sets start full, set 0 with
-line 0 held by both cores and set 1 with line 3 held by core 0, so every
-miss evicts. The scheduler issues at most four RD_SHARED requests, from
-either core to any line, each in any cycle that the slot rule and the
-same-set interlock allow. Each cycle also chooses freely whether a mesh
-flit arrives (a clean acknowledgment or the first flit of a dirty one, from
-a core still in the mask of a sent entry), whether a snoop credit returns
-and whether the home agent accepts the pending writeback.
+one dirty slot and the three snoop credits of the station's skid queue. Both
+sets start full, set 0 with line 0 held by both cores and set 1 with line 3
+held by core 0, so every miss evicts. The scheduler issues at most four
+RD_SHARED requests, from either core to any line, each in any cycle that the
+slot rule and the same-set interlock allow. Each cycle also chooses freely
+whether a mesh flit arrives, whether the oldest queued snoop leaves the skid
+queue for the mesh port and whether the home agent accepts the pending
+writeback. The flits are listed below.
+
+==================  ============================================================
+Flit                Source
+==================  ============================================================
+clean               a core still in the mask of an entry whose snoop has left
+dirty, beat 0       as a clean flit, while the dirty slot is free and the entry
+                    has no dirty data yet. Beat 1 follows in the next cycle.
+early               a clean flit from a core in the mask of an entry whose snoop
+                    is still in the skid queue. The bank must ignore it.
+==================  ============================================================
 
 The stages are the ones stated in sections 4.4 and 4.5 of the interface
 specification and are listed below, with the issue cycle as t.
@@ -123,13 +133,33 @@ The table's write port takes the acknowledgment write first and the
 allocation buffer otherwise. An acknowledgment reads the mask in the cycle
 it counts (the second flit of a dirty one) and writes it in the next cycle,
 and the read takes the value being written in the same cycle to the same
-entry. A snoop leaves, one a cycle, once its entry's mask is written and a
-credit is held. An entry is freed when its mask is empty and any writeback
-has been accepted.
+entry. An entry is freed when its mask is empty and any writeback has been
+accepted.
 
-An allocation is refused when the buffer holds an entry at the start of the
-cycle, even if the buffer is written in that cycle. The refusal is reached in
-the run (13,120 times).
+The buffer writes its mask only while the bank holds a skid credit, and the
+snoop is handed to the skid queue in the same cycle, taking the credit. The
+credit comes back when the snoop leaves the queue for the mesh port, which
+the model allows in any later cycle, and it can be used from the cycle after
+its return. Queued snoops leave in the order in which they were handed over.
+An entry takes acknowledgments only after its snoop has left (section 4.5 of
+the interface specification).
+
+An allocation is refused when the buffer holds an entry and does not write
+it in that cycle (section 4.3 of the interface specification). The cover
+counts of the base run below show that both sides of this rule are reached.
+
+=================================================  ==========
+Cover                                              Hits
+=================================================  ==========
+allocation taken in the cycle the buffer writes    992
+allocation refused while the buffer is occupied    2,400
+acknowledgment ignored before its snoop left       3,126,932
+=================================================  ==========
+
+With two entries the three credits never run out. The run
+``sf_pipe.one_credit`` therefore gives the station one credit, so that a
+written entry's snoop can hold up the next buffer write (cover ``buffer
+waits for a skid credit``).
 
 2.2 Properties
 --------------
@@ -146,6 +176,10 @@ set read before the earlier write  no read of a set while an earlier request to 
 request misses a pending victim    a request to a line with an allocated entry matches it
 mask wrong after acknowledgment    every mask written by an acknowledgment equals the cores
                                    that have not yet acknowledged
+mask changed before the snoop      no mask is written by a flit that arrived while the
+left                               entry's snoop was in the skid queue
+entry freed while its snoop is     no entry is freed while its snoop is in the skid queue
+queued
 deadlock (stuttering)              the bank can always drain and free every entry
 =================================  ============================================================
 
@@ -159,6 +193,8 @@ bank toggles one flag in its idle cycles so that it is not reported.
 
 The runs below were made by ``make -C model/protocol`` on this project's
 machine with four threads. A variant is named by the constants set to 1.
+The message model has not changed since its earlier runs, which give its
+rows. Its base run was repeated with the same count in 240 s.
 
 ======================================  ===================  ==========  =======  ==============================
 Run                                     Variant              States      Time     Result
@@ -172,25 +208,32 @@ Run                                     Variant              States      Time   
 ``sf_msg.keep_late_fill``               KEEP_LATE_FILL       855         0 s      fails as expected
 ``sf_msg.skip_pet_check``               SKIP_PET_CHECK       6,785       0 s      fails as expected
 ``sf_msg.dirty_e_only``                 DIRTY_E_ONLY         6,855       0 s      fails as expected
-``sf_pipe.base``                        none                 7,467,837   207 s    pass
-``sf_pipe.slot_three``                  SLOT_THREE           1,043       0 s      fails as expected
-``sf_pipe.no_interlock``                NO_INTERLOCK         252         0 s      fails as expected
-``sf_pipe.late_match``                  LATE_MATCH           188,101     7 s      fails as expected
-``sf_pipe.no_ack_bypass``               NO_ACK_BYPASS        36,423      2 s      fails as expected
-``sf_pipe.drop_second_alloc``           DROP_SECOND_ALLOC    1,574,518   25 s     fails as expected
+``sf_pipe.base``                        none                 2,936,218   106 s    pass
+``sf_pipe.one_credit``                  ONE_CREDIT           2,986,676   110 s    pass
+``sf_pipe.slot_three``                  SLOT_THREE           350         0 s      fails as expected
+``sf_pipe.no_interlock``                NO_INTERLOCK         166         0 s      fails as expected
+``sf_pipe.late_match``                  LATE_MATCH           106,650     2 s      fails as expected
+``sf_pipe.no_ack_bypass``               NO_ACK_BYPASS        7,658       0 s      fails as expected
+``sf_pipe.drop_second_alloc``           DROP_SECOND_ALLOC    1,871,658   61 s     fails as expected
+``sf_pipe.ack_before_sent``             ACK_BEFORE_SENT      1,356       0 s      fails as expected
 ======================================  ===================  ==========  =======  ==============================
 
-The counts of the other failing runs are from single-thread runs of the
-same variants, whose traces are the shortest ones. ``sf_pipe.drop_second_alloc``
-was run with four threads. ``sf_msg.evict_retry_ordered``
-completed its safety search with no error but was stopped by the 300 s limit
-in its liveness pass, so deadlock freedom is unchecked for it. It is run by
-``make slow`` and not by ``make model``. ``sf_msg.base`` also reached
-a dirty acknowledgment for an entry whose directory state was S
-(234,494 times). The first version of the message model, with one-bit data
-values and separate rules for the LLC's snoop reply, was stopped after
-600 s at 58 million states. The two reductions of section 1.1 bring it to
-the size above without removing a behaviour.
+The counts of the failing message runs are from single-thread runs, whose
+traces are the shortest ones. The failing pipeline runs were made with four
+threads, so their counts vary a little from run to run.
+``sf_msg.evict_retry_ordered`` completed its safety search with no error but
+was stopped by the 300 s limit in its liveness pass, so deadlock freedom is
+unchecked for it. It is run by ``make slow`` and not by ``make model``.
+``sf_msg.base`` also reached a dirty acknowledgment for an entry whose
+directory state was S (234,494 times). The first version of the message
+model, with one-bit data values and separate rules for the LLC's snoop
+reply, was stopped after 600 s at 58 million states. The two reductions of
+section 1.1 bring it to the size above without removing a behaviour.
+
+The pipeline model had 7,467,837 states (207 s) before the skid queue was
+added. The credit then came back in any cycle, independent of the snoops,
+and it now returns only for a queued snoop, which removes those states. The
+early flits add rules but no states, because the bank ignores them.
 
 4. Rules settled by the models
 ==============================
@@ -245,9 +288,6 @@ named with each fails without it.
 8. A core hands modified data to the LLC ahead of its EVICT and of any
    later message for the line, so memory holds the data before the EVICT
    is sent.
-9. The allocation buffer counts as occupied when it holds an entry at the
-   start of the cycle in which the request is checked (t+3), even if it is
-   written in that cycle. The pipeline model holds with this rule.
 
 5. Test cases for the conflicts run
 ===================================
@@ -296,13 +336,17 @@ evicts. Each case passes on a correct design by ending in the result given.
 
 These are timed from the issue of the first request to the bank (cycle 0).
 Set 0 holds A {C0, C1}, and set 1 holds D {C0}. B and C are further lines
-of set 0, and E is a further line of set 1.
+of set 0, and E is a further line of set 1. An acknowledgment cannot reach
+the bank before the snoop it answers has left the station, so the
+back-to-back acknowledgment writes that hold up the allocation buffer come
+from an older entry X of another set, with mask {C2, C3}, whose snoop left
+before cycle 0.
 
 ``conflicts_ack_back_to_back`` (``NO_ACK_BYPASS``)
 
 1. Cycle 0: C0 RD_SHARED B evicts A, with mask {C0, C1}.
-2. The acknowledgment of C0 is the first flit after the snoop, and that of
-   C1 follows in the next cycle.
+2. After A's snoop has left the station, the acknowledgment of C0 arrives,
+   and that of C1 follows in the next cycle.
 3. The entry must be freed (``EVICTIONS`` rises by one, ``STATUS`` entries
    in use returns to 0), and a later RD_SHARED A must not conflict.
 
@@ -310,8 +354,8 @@ of set 0, and E is a further line of set 1.
 
 1. Cycle 0: C0 RD_SHARED B evicts A, with mask {C0, C1}.
 2. Cycle 2: C0 RD_SHARED E evicts D, with mask {C0}.
-3. Cycles 5 and 6: the acknowledgments of C0 and C1 for A, back to back,
-   take the table's write port in cycles 6 and 7.
+3. The acknowledgments of C2 and C3 for X, back to back, take the table's
+   write port in cycles 6 and 7, so the mask of D is not yet written.
 4. Cycle 6: C0 RD_SHARED D must be answered with ``conflict = 1``.
 
 ``conflicts_alloc_buffer`` (``DROP_SECOND_ALLOC``)
@@ -320,11 +364,22 @@ of set 0, and E is a further line of set 1.
 2. Cycle 2: C1 RD_SHARED E evicts D, with mask {C0}. Its entry waits in
    the allocation buffer.
 3. Cycle 4: C0 RD_SHARED C needs a victim (B).
-4. Cycles 5 and 6: the acknowledgments of C0 and C1 for A, back to back,
-   take the table's write port in cycles 6 and 7.
+4. The acknowledgments of C2 and C3 for X, back to back, take the table's
+   write port in cycles 6 and 7, so the buffer does not write in cycle 7.
 5. The request of cycle 4 must be answered with ``conflict = 1``. Its retry
    must evict B, and the back-invalidates for A, D and B must all be sent
    and their entries freed.
+
+``conflicts_early_ack`` (``ACK_BEFORE_SENT``)
+
+1. The mesh stop holds its snoop credits, so snoops stay in the station's
+   skid queue.
+2. Cycle 0: C0 RD_SHARED E evicts D, with mask {C0}.
+3. A clean flit from C0 for D's entry arrives while its snoop is queued. It
+   must raise ``PROTOCOL_ERRORS`` by one and change nothing else, so a
+   RD_SHARED D must still be answered with ``conflict = 1``.
+4. The credits are returned and the snoop reaches the mesh port. The
+   acknowledgment of C0 that follows must free the entry.
 
 ``conflicts_slot_rule`` (``SLOT_THREE``, ``NO_INTERLOCK``)
 
@@ -352,6 +407,18 @@ RD_UNIQUE have the same read and write cycles, and the victim choice and
 response fields are left out. It is bounded to four requests from a full
 directory, so it has no invalid way and no entry is used twice. It does not
 hold LOOKUP or the response path.
+
+The skid queue is modelled by its order and its credits only. A snoop may
+leave it in any cycle after it was handed over, which covers the station's
+five-cycle credit loop and any wait for the mesh stop, and an acknowledgment
+may follow in the next cycle. Early flits are clean and name an entry whose
+mask is written. Early dirty flits, and flits for an entry whose mask is
+still in the allocation buffer, are left out.
+
+With two entries the three credits of the base run never run out. With the
+one credit of ``sf_pipe.one_credit`` the buffer waits for its credit, but no
+third allocation can then find a free entry, so a refusal caused by a
+missing credit is not reached by either run.
 
 The variant ``DROP_SECOND_ALLOC`` fails only when the buffer is still
 occupied after the cycle's own write. That needs acknowledgment writes in
