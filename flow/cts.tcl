@@ -232,19 +232,12 @@ report_clock_arrivals $::env(REPORTS_DIR)/6_cts_clock_built.txt
 # ----------------------------------------------------------------------------
 buffer_ports -inputs -outputs
 
-# A port over a hardened block has no row beside it, and its buffer would
-# be legalized into the nearest channel, where the wires of every such port
-# would crowd. Each port buffer is put at the point of the nearest row of
-# at least PORT_BUFFER_ROW_LENGTH that is closest to its pin, so the port
-# wire runs straight over the block to the spine. The clock ports keep the
-# root of their tree.
-set wide_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box dx] >= [micron $::env(PORT_BUFFER_ROW_LENGTH)]} {
-    lappend wide_rows $box
-  }
-}
+# A port over a hardened block has no row beside it, so its buffer would be
+# legalized into the nearest channel, and the wires of every such port
+# would crowd into it. A port buffer whose logic lies farther than
+# PORT_BUFFER_REACH from its pin goes to that logic instead, and the port
+# wire runs over the block. The clock ports keep the root of their tree.
+set reach [micron $::env(PORT_BUFFER_REACH)]
 set moved 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] in $::env(CLOCK_PORTS) || [$bterm getSigType] in {POWER GROUND}} {
@@ -253,26 +246,36 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set best_distance {}
-  foreach row $wide_rows {
-    set x [expr {min(max($pin_x, [$row xMin]), [$row xMax] - [micron 1.0])}]
-    set y [$row yMin]
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best_distance $distance
-      set best [list $x $y]
-    }
-  }
   foreach iterm [[$bterm getNet] getITerms] {
     set buffer [$iterm getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]] && [[$iterm getMTerm] getName] in {A Y}} {
-      $buffer setLocation {*}$best
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $pin_name ni {A Y}} {
+      continue
+    }
+    set far_net [[$buffer findITerm [expr {$pin_name eq "A" ? "Y" : "A"}]] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach other [$far_net getITerms] {
+      if {[$other getInst] ne $buffer} {
+        lassign [[$other getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set logic_x [expr {$sum_x / $count}]
+    set logic_y [expr {$sum_y / $count}]
+    if {abs($logic_x - $pin_x) + abs($logic_y - $pin_y) > $reach} {
+      $buffer setLocation $logic_x $logic_y
       incr moved
     }
   }
 }
-puts "Port buffers moved beside their pins: $moved"
+puts "Port buffers moved to their logic: $moved"
 detailed_placement
 estimate_parasitics -placement
 

@@ -47,14 +47,33 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 
   set before [net_signatures]
-  global_route -start_incremental
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental -allow_congestion
   repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
   unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+
+  # Cells that kept their master and place are locked while the new and
+  # resized ones are legalized, so that the reroute stays with the edit.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Nets whose pins changed or moved lose their wires and are routed again.

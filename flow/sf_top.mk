@@ -92,7 +92,7 @@ MACRO_FEED_WIRE_DELAY = 0.3
 # input at 1,250 ps, its tree along the 700 um spine set the worst setup
 # path at global route (-1,414 ps) and took buffers from the spine.
 SCAN_ENABLE_FREE     = 0
-PORT_BUFFER_ROW_LENGTH = 50
+PORT_BUFFER_REACH    = 20
 CTS_SETUP_MARGIN     = 20
 HOLD_SLACK_MARGIN    = 15
 HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
