@@ -163,6 +163,7 @@ package sf_ref_pkg;
     logic [511:0] data;
     int          wb_beats;
     longint      wb_done_at;
+    longint      lines_at_ready;
 
     function new();
       entry      = -1;
@@ -173,6 +174,7 @@ package sf_ref_pkg;
       dirty_core = -1;
       wb_beats   = 0;
       wb_done_at = -1;
+      lines_at_ready = -1;
     endfunction
 
     function bit complete();
@@ -220,6 +222,8 @@ package sf_ref_pkg;
     longint      hits_high    [NUM_BANKS];
     longint      allocations  [NUM_BANKS];
     longint      evictions    [NUM_BANKS];
+    longint      wb_started   [NUM_BANKS];
+    int          wb_wait_worst;
     longint      conflicts    [NUM_BANKS];
     longint      parity_errs  [NUM_BANKS];
     longint      tag_errs     [NUM_BANKS];
@@ -254,6 +258,7 @@ package sf_ref_pkg;
       dirty_percent       = 50;
       stray_dirty_percent = 5;
       irq_enable          = '0;
+      wb_wait_worst       = 0;
       core_reset();
     endfunction
 
@@ -282,6 +287,7 @@ package sf_ref_pkg;
         hits_high[b]    = 0;
         allocations[b]  = 0;
         evictions[b]    = 0;
+        wb_started[b]   = 0;
         conflicts[b]    = 0;
         parity_errs[b]  = 0;
         tag_errs[b]     = 0;
@@ -537,6 +543,21 @@ package sf_ref_pkg;
       end
       if (data != victim.data[256*beat +: 256]) begin
         fail($sformatf("writeback of %h beat %0d: data differs", la, beat));
+      end
+
+      // Round robin over the slots: a ready line sees every other slot
+      // written back at most once, and one line may already be granted.
+      if (beat == 0) begin
+        if (victim.lines_at_ready >= 0) begin
+          if (int'(wb_started[victim.bank] - victim.lines_at_ready) > wb_wait_worst) begin
+            wb_wait_worst = int'(wb_started[victim.bank] - victim.lines_at_ready);
+          end
+          if (wb_started[victim.bank] - victim.lines_at_ready > DLB_SLOTS) begin
+            fail($sformatf("writeback of %h waited behind %0d other lines of bank %0d, more than %0d", la,
+                           wb_started[victim.bank] - victim.lines_at_ready, victim.bank, DLB_SLOTS));
+          end
+        end
+        wb_started[victim.bank]++;
       end
       victim.wb_beats++;
       if (victim.wb_beats == 2) begin

@@ -752,9 +752,13 @@ module sf_tb;
     case_slot_rule();
 
     // Acknowledgments early, late and doubled
-    case_ack_before_snoop();
+    case_ack_before_snoop(3, 150);
+    case_ack_before_snoop(0, 152);
     case_dirty_entries(4);
     case_dirty_entries(7);
+
+    // Dirty acknowledgments in every entry of bank 0
+    case_table_writebacks();
     reference.stray_dirty_percent = 5;
 
     // Every bank's pending-eviction table full while acknowledgments are late
@@ -1065,22 +1069,21 @@ module sf_tb;
   // --------------------------------------------------------------------------
   // Acknowledgments for an entry whose snoop has not left
   // --------------------------------------------------------------------------
-  task automatic case_ack_before_snoop();
-    int            bank;
+  task automatic case_ack_before_snoop(int bank, int spend_set);
     int            way;
     int            spent;
     sf_ref_request request;
     sf_ref_victim  victim;
-    bank = 3;
     drain();
     u_mesh.hold_snoop_credits = 1'b1;
     repeat (10) @(negedge clk);
 
     // Spend every snoop credit on evictions of bank 2
-    fill(2, 150, 1, 8, 4, OP_RD_UNIQUE);
+    fill(2, spend_set, 1, 8, 4, OP_RD_UNIQUE);
+    repeat (20) @(negedge clk);
     spent = u_mesh.outstanding_snoop_credits();
     for (int i = 0; i < spent; i++) begin
-      request = send(OP_RD_UNIQUE, 5, line(2, 150, 20 + i));
+      request = send(OP_RD_UNIQUE, 5, line(2, spend_set, 20 + i));
     end
     wait_done(request);
     repeat (40) @(negedge clk);
@@ -1237,6 +1240,108 @@ module sf_tb;
     drain();
     check_reg(bank_reg(bank, W_EVICTIONS));
     check_reg(bank_reg(bank, W_STATUS));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Every entry of bank 0 dirty, its writeback held by the home agent
+  // --------------------------------------------------------------------------
+  task automatic case_table_writebacks();
+    sf_ref_request request;
+    sf_ref_request lookups [$];
+    sf_ref_victim  victims [$];
+    sf_ref_victim  group   [$];
+    sf_ref_victim  victim;
+    logic [47:0]   seen_entries;
+    longint        due;
+    longint        start;
+    int            fresh;
+    int            owner;
+    drain();
+
+    // 48 victims of core 24, their acknowledgments held
+    u_mesh.ack_delay = HOLD;
+    for (int s = 0; s < 6; s++) begin
+      fill(0, 240 + s, 1, 8, 24, OP_RD_UNIQUE);
+    end
+    for (int i = 0; i < PET_ENTRIES; i++) begin
+      request = send(OP_RD_UNIQUE, 25, line(0, 240 + i % 6, 20 + i));
+    end
+    wait_done(request);
+    start = cycle;
+    do begin
+      @(negedge clk);
+      victims.delete();
+      foreach (reference.bank_victims[0][i]) begin
+        if (reference.bank_victims[0][i].snooped >= 0 && reference.bank_victims[0][i].done_at < 0) begin
+          victims.push_back(reference.bank_victims[0][i]);
+        end
+      end
+    end while (victims.size() < PET_ENTRIES && cycle - start < 1000);
+    seen_entries = '0;
+    foreach (victims[i]) begin
+      seen_entries[victims[i].entry] = 1'b1;
+    end
+    if (seen_entries != '1) begin
+      reference.fail($sformatf("cycle %0d: bank 0 holds %0d snooped victims over entries %h, expected all %0d",
+                               cycle, victims.size(), seen_entries, PET_ENTRIES));
+    end
+    u_mesh.ack_delay = 80;
+
+    // Sixteen entries a round; later rounds arm new evictions meanwhile
+    fresh = 0;
+    for (int round = 0; round < 3; round++) begin
+      group.delete();
+      foreach (victims[i]) begin
+        if (victims[i].entry / 16 == round) group.push_back(victims[i]);
+      end
+      u_home.hold = 1'b1;
+      due = cycle + 2;
+      foreach (group[i]) begin
+        victim = group[i];
+        owner  = 0;
+        while (!victim.mask[owner]) owner++;
+        u_mesh.retime(victim, -1);
+        set_dirty(victim, owner);
+        u_mesh.add_flit(due, 1, 0, victim.entry, owner, 1'b1, 1'b0, victim);
+        due += 3 + i % 3;
+      end
+
+      // Faults while the lines wait: a stray clean flit and a second dirty pair
+      u_mesh.add_flit(due + 4, 2, 0, 63, 1, 1'b0, 1'b0, null);
+      u_mesh.add_flit(due + 9, 3, 0, group[0].entry, owner, 1'b1, 1'b0, null);
+      start = cycle;
+      while (!u_mesh.idle() && cycle - start < 600) @(negedge clk);
+      repeat (10) @(negedge clk);
+
+      if (round > 0) begin
+        for (int i = 0; i < 8; i++) begin
+          request = send(OP_RD_UNIQUE, 26, line(0, 240 + i % 6, 100 + fresh));
+          fresh++;
+        end
+      end
+      lookups.delete();
+      foreach (group[i]) begin
+        request = send(OP_LOOKUP, 27, group[i].la);
+        request.retry = 1'b0;
+        lookups.push_back(request);
+      end
+      foreach (lookups[i]) begin
+        wait_done(lookups[i]);
+        if (!lookups[i].conflicted) begin
+          reference.fail($sformatf("cycle %0d: lookup of %h, entry %0d, answered %h while its writeback is held",
+                                   cycle, group[i].la, group[i].entry, lookups[i].response));
+        end
+      end
+      repeat (100) @(negedge clk);
+      u_home.hold = 1'b0;
+      foreach (group[i]) begin
+        wait_freed(group[i]);
+      end
+    end
+    drain();
+    check_reg(bank_reg(0, W_PROTOCOL));
+    check_reg(bank_reg(0, W_EVICTIONS));
+    check_reg(bank_reg(0, W_STATUS));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1813,6 +1918,65 @@ module sf_tb;
     check_reg(bank_reg(bank, W_STATUS));
   endtask
 
+  // Every bank evicts at once on scarce snoop credits
+  task automatic case_snoop_rotation();
+    sf_ref_request request;
+    drain();
+    reference.dirty_percent  = 0;
+    u_mesh.ack_delay         = 600;
+    u_mesh.credit_delay_min  = 20;
+    u_mesh.credit_delay_max  = 30;
+    u_mesh.check_rotation    = 1'b1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int s = 0; s < 3; s++) begin
+        fill(b, 200 + s, 1, 8, 27, OP_RD_UNIQUE);
+      end
+    end
+    drain();
+    for (int i = 0; i < 24; i++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        request = send(OP_RD_UNIQUE, 28, line(b, 200 + i % 3, 20 + i));
+      end
+    end
+    drain(10000);
+    $display("snoop rotation: %0d snoops checked, at most %0d snoops of other banks ahead of one", 
+             u_mesh.rotation_checked, u_mesh.rotation_worst);
+    if (u_mesh.rotation_checked < 150 || u_mesh.rotation_worst < 4) begin
+      reference.fail($sformatf("cycle %0d: snoop rotation case not reached (%0d checked, worst %0d)", cycle,
+                               u_mesh.rotation_checked, u_mesh.rotation_worst));
+    end
+    u_mesh.check_rotation   = 1'b0;
+    u_mesh.credit_delay_min = 1;
+    u_mesh.credit_delay_max = 4;
+    u_mesh.ack_delay        = 80;
+  endtask
+
+  // Sustained dirty evictions of bank 0 against a slow home agent
+  task automatic case_writeback_rotation();
+    int lines;
+    drain();
+    reference.dirty_percent = 100;
+    reference.wb_wait_worst = 0;
+    lines = u_home.lines;
+    u_home.ready_percent = 25;
+    u_mesh.ack_delay     = 20;
+    u_llc.evict_bank     = 0;
+    u_llc.bank_enable    = 8'h01;
+    u_llc.set_count      = 32;
+    u_llc.retry_min      = 1;
+    u_llc.retry_max      = 4;
+    u_llc.traffic        = 1;
+    repeat (4000) @(negedge clk);
+    u_llc.traffic = 0;
+    drain(10000);
+    $display("writeback rotation: %0d lines, at most %0d lines of bank 0 written back ahead of a ready one",
+             u_home.lines - lines, reference.wb_wait_worst);
+    u_llc.evict_bank     = -1;
+    u_llc.bank_enable    = 8'hFF;
+    u_home.ready_percent = 60;
+    u_mesh.ack_delay     = 80;
+  endtask
+
   task automatic test_credits();
     start_up();
     reference.dirty_percent       = 100;
@@ -1822,6 +1986,12 @@ module sf_tb;
       credits_case(b);
     end
     report_mix();
+    check_credits_at_rest();
+    check_all_registers();
+
+    // Arbiter rotation and writeback rotation under load
+    case_snoop_rotation();
+    case_writeback_rotation();
     check_credits_at_rest();
     check_all_registers();
 
@@ -2028,6 +2198,12 @@ module sf_tb;
       wait_ready();
     end
     u_home.ready_percent = 100;
+
+    // Bank 0 fills its dirty slots after those resets
+    reference.dirty_percent       = 100;
+    reference.stray_dirty_percent = 0;
+    credits_case(0);
+    reference.stray_dirty_percent = 5;
 
     // Core resets at random points of dirty traffic
     reference.dirty_percent = 80;

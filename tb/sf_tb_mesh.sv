@@ -45,6 +45,7 @@ module sf_tb_mesh (
   int  flit_percent;
   int  force_dirty;
   bit  junk_in_reset;
+  bit  check_rotation;
   int  injections [$];
 
   // --------------------------------------------------------------------------
@@ -80,6 +81,14 @@ module sf_tb_mesh (
   longint        last_dirty_at;
   longint        stat_credit_stalls;
 
+  // Snoops taken, for the arbiter's round-robin bound
+  localparam int ARBITER_SETTLE = 8;
+  longint        taken_cycle [$];
+  int            taken_bank  [$];
+  longint        last_taken  [NUM_BANKS];
+  int            rotation_worst;
+  longint        rotation_checked;
+
   initial begin
     snoop_buffers      = 8;
     credit_delay_min   = 1;
@@ -97,6 +106,9 @@ module sf_tb_mesh (
     stat_acks          = 0;
     stat_dirty_acks    = 0;
     stat_credit_stalls = 0;
+    check_rotation     = 1'b0;
+    rotation_worst     = 0;
+    rotation_checked   = 0;
     clear_state();
   end
 
@@ -117,8 +129,11 @@ module sf_tb_mesh (
     ack_victim.delete();
     second_beat = 1'b0;
     lone_pending = 1'b0;
+    taken_cycle.delete();
+    taken_bank.delete();
     for (int b = 0; b < NUM_BANKS; b++) begin
       last_victim[b] = null;
+      last_taken[b]  = -1;
     end
   endfunction
 
@@ -217,6 +232,10 @@ module sf_tb_mesh (
     bank = victim.bank;
     last_victim[bank] = victim;
     stat_snoops++;
+    if (check_rotation) begin
+      check_wait(victim, seen);
+    end
+    last_taken[bank] = seen;
 
     first  = -1;
     second = -1;
@@ -285,6 +304,32 @@ module sf_tb_mesh (
     return 1'b1;
   endfunction
 
+  // A snoop waits from a few cycles after its evicting response, or from
+  // its own bank's previous snoop, whichever is later. The skid queue of
+  // every bank holds its next snoop, so the bank is waiting all along.
+  function automatic void check_wait(sf_ref_victim victim, longint seen);
+    longint start;
+    int     others;
+    start = victim.allocated + ARBITER_SETTLE;
+    if (last_taken[victim.bank] >= start) begin
+      start = last_taken[victim.bank] + 1;
+    end
+    others = 0;
+    foreach (taken_cycle[i]) begin
+      if (taken_cycle[i] >= start && taken_cycle[i] < seen && taken_bank[i] != victim.bank) begin
+        others++;
+      end
+    end
+    rotation_checked++;
+    if (others > rotation_worst) begin
+      rotation_worst = others;
+    end
+    if (others > NUM_BANKS - 1) begin
+      reference.fail($sformatf("cycle %0d: snoop of bank %0d entry %0d left behind %0d snoops of other banks since cycle %0d",
+                               seen, victim.bank, victim.entry, others, start));
+    end
+  endfunction
+
   task automatic take_snoop();
     logic [79:0] keep_data [$];
     longint      keep_time [$];
@@ -304,6 +349,12 @@ module sf_tb_mesh (
       end
       early_data.push_back(mesh_snp_data);
       early_time.push_back(cycle);
+      taken_cycle.push_back(cycle);
+      taken_bank.push_back(int'(mesh_snp_data[46:44]));
+      if (taken_cycle.size() > 512) begin
+        void'(taken_cycle.pop_front());
+        void'(taken_bank.pop_front());
+      end
     end
 
     // A snoop can reach the port in the cycle of its evicting response
@@ -338,7 +389,7 @@ module sf_tb_mesh (
     sf_ref_victim victim;
     int           needed;
     mesh_rsp_valid <= 1'b0;
-    mesh_rsp_hdr   <= '0;
+    mesh_rsp_hdr   <= 16'($urandom);
     mesh_rsp_data  <= {8{$urandom}};
 
     if (second_beat) begin
@@ -349,6 +400,7 @@ module sf_tb_mesh (
       mesh_rsp_hdr   <= second_header;
       mesh_rsp_data  <= second_data;
       if (second_kind == ACK_DIRTY) begin
+        second_victim.lines_at_ready = reference.wb_started[second_victim.bank];
         reference.ack_seen(second_victim, int'(second_header[13:9]), cycle);
         stat_acks++;
         stat_dirty_acks++;
