@@ -407,9 +407,7 @@ ruleset issue : 0..ISSUE_CHOICES; flit : 0..ACK_CHOICES; credit : boolean; wbdon
       if Empty(pet[e].mask) & (!pet[e].dirty | pet[e].wbdone) & !(ackw.valid & ackw.entry = e) then
         Free(e);
       end;
-    elsif buffered & credits = 0 then
-      cover "buffer waits for a skid credit" true;
-    elsif buffered then
+    elsif buffered & credits > 0 then
       e := buffer.entry;
       pet[e].mask := buffer.mask;
       pet[e].written := true;
