@@ -158,8 +158,10 @@ acknowledgment ignored before its snoop left       3,126,932
 
 With two entries the three credits never run out. The run
 ``sf_pipe.one_credit`` therefore gives the station one credit, so that a
-written entry's snoop can hold up the next buffer write (cover ``buffer
-waits for a skid credit``).
+queued snoop can hold up the next buffer write. A run of it with a cover on
+that wait hit the cover 416,760 times. The cover is not kept in the model,
+because the base run never reaches it and Rumur fails a run with a cover
+that is not hit.
 
 2.2 Properties
 --------------
@@ -193,14 +195,14 @@ bank toggles one flag in its idle cycles so that it is not reported.
 
 The runs below were made by ``make -C model/protocol`` on this project's
 machine with four threads. A variant is named by the constants set to 1.
-The message model has not changed since its earlier runs, which give its
-rows. Its base run was repeated with the same count in 240 s.
+The message model has not changed. Its two passing runs were repeated with
+the same counts, and its other rows are from its earlier runs.
 
 ======================================  ===================  ==========  =======  ==============================
 Run                                     Variant              States      Time     Result
 ======================================  ===================  ==========  =======  ==============================
-``sf_msg.base``                         none                 7,262,860   241 s    pass
-``sf_msg.loose_order``                  LOOSE_ORDER          7,262,860   243 s    pass
+``sf_msg.base``                         none                 7,262,860   240 s    pass
+``sf_msg.loose_order``                  LOOSE_ORDER          7,262,860   240 s    pass
 ``sf_msg.evict_retry_ordered``          EVICT_RETRY          14,022,808  300 s    time-out, miss
 ``sf_msg.evict_retry``                  EVICT_RETRY,         29,378      0 s      fails as expected
                                         LOOSE_ORDER
@@ -208,14 +210,14 @@ Run                                     Variant              States      Time   
 ``sf_msg.keep_late_fill``               KEEP_LATE_FILL       855         0 s      fails as expected
 ``sf_msg.skip_pet_check``               SKIP_PET_CHECK       6,785       0 s      fails as expected
 ``sf_msg.dirty_e_only``                 DIRTY_E_ONLY         6,855       0 s      fails as expected
-``sf_pipe.base``                        none                 2,936,218   106 s    pass
+``sf_pipe.base``                        none                 2,936,218   109 s    pass
 ``sf_pipe.one_credit``                  ONE_CREDIT           2,986,676   110 s    pass
-``sf_pipe.slot_three``                  SLOT_THREE           350         0 s      fails as expected
-``sf_pipe.no_interlock``                NO_INTERLOCK         166         0 s      fails as expected
-``sf_pipe.late_match``                  LATE_MATCH           106,650     2 s      fails as expected
-``sf_pipe.no_ack_bypass``               NO_ACK_BYPASS        7,658       0 s      fails as expected
-``sf_pipe.drop_second_alloc``           DROP_SECOND_ALLOC    1,871,658   61 s     fails as expected
-``sf_pipe.ack_before_sent``             ACK_BEFORE_SENT      1,356       0 s      fails as expected
+``sf_pipe.slot_three``                  SLOT_THREE           335         0 s      fails as expected
+``sf_pipe.no_interlock``                NO_INTERLOCK         96          0 s      fails as expected
+``sf_pipe.late_match``                  LATE_MATCH           422,719     9 s      fails as expected
+``sf_pipe.no_ack_bypass``               NO_ACK_BYPASS        26,355      0 s      fails as expected
+``sf_pipe.drop_second_alloc``           DROP_SECOND_ALLOC    326,490     6 s      fails as expected
+``sf_pipe.ack_before_sent``             ACK_BEFORE_SENT      580         0 s      fails as expected
 ======================================  ===================  ==========  =======  ==============================
 
 The counts of the failing message runs are from single-thread runs, whose
