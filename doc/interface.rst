@@ -310,8 +310,11 @@ returns it, whatever state the directory recorded, since an E owner may have
 written the line and an LLC downgrade may be in flight. A dirty slot in the
 bank's dirty-line buffer (32 slots) is taken when the first beat arrives, and
 the writeback is requested once both beats are written, without waiting for
-other acknowledgments of the entry. Slots with a line ready are written back
-in round-robin order.
+other acknowledgments of the entry. A dirty line takes the lowest-numbered free
+slot. Slots with a line ready are written back in round-robin order of slot
+number, starting after the slot written back last (slot 0 first after
+reset), so the order of a bank's writebacks follows from the order in which
+its dirty lines arrive and complete.
 
 The following are protocol errors: an acknowledgment for an entry that is
 not pending or whose snoop has not left, from a core not in its mask, a
