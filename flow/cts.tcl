@@ -18,6 +18,17 @@ proc slow_arrival {pin} {
 }
 
 # ----------------------------------------------------------------------------
+# Channels between hardened blocks
+# ----------------------------------------------------------------------------
+# The placer pulls the logic of pins that lie over the blocks into the
+# nearest channel, whose few horizontal tracks then carry every such wire to
+# its pin. Where CHANNEL_CLEAR_WIDTH is set, the cells of the channel rows
+# are legalized out into the spine here, and every later legalization keeps
+# them out.
+source flow/channels.tcl
+place_outside_channels
+
+# ----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder would put every memory on one early branch of its own.
@@ -211,7 +222,7 @@ foreach tap $macro_taps {
   puts [format "Macro clock tap %s/%s: %s on %s, target %.1f ps, %.1f ps at placement" \
     [$inst getName] $pin_name $size [[[$buffer findITerm A] getNet] getName] $target $arrival]
 }
-detailed_placement
+place_outside_channels
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -276,7 +287,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Port buffers moved to their logic: $moved"
-detailed_placement
+place_outside_channels
 estimate_parasitics -placement
 
 repair_design
@@ -285,7 +296,7 @@ unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
-detailed_placement
+place_outside_channels
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

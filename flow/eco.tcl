@@ -6,6 +6,7 @@ set ::env(OPEN_STAGE) 8_route
 set ::env(OPEN_CLOCK_TREE_BUILT) 1
 set ::scan_enable_free $::env(SCAN_ENABLE_FREE)
 source flow/corners.tcl
+source flow/channels.tcl
 
 # Connection lists of every signal net, and master and place of every
 # instance, so that the nets an edit touched can be found afterwards.
@@ -70,7 +71,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  place_outside_channels
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

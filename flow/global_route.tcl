@@ -6,6 +6,7 @@ set ::env(OPEN_STAGE) 6_cts
 set ::env(OPEN_CLOCK_TREE_BUILT) 1
 set ::scan_enable_free $::env(SCAN_ENABLE_FREE)
 source flow/corners.tcl
+source flow/channels.tcl
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -33,7 +34,7 @@ if {$::env(GRT_REPAIR_HOLD)} {
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
 }
-detailed_placement
+place_outside_channels
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_groute_congestion_final.rpt
 

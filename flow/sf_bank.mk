@@ -100,6 +100,8 @@ MACRO_FEED_BUFFER    = BUFx4_ASAP7_75t_L
 MACRO_TAP_DRIFT_WEIGHT = 10
 MACRO_FEED_WIRE_DELAY = 0.3
 SCAN_ENABLE_FREE     = 1
+# The directory channels hold the compare logic on purpose.
+CHANNEL_CLEAR_WIDTH  = 0
 # Every bank pin has a row beside it, so no port buffer leaves its pin.
 PORT_BUFFER_REACH    = 1000
 CTS_SETUP_MARGIN     = 20

@@ -92,6 +92,10 @@ MACRO_FEED_WIRE_DELAY = 0.3
 # input at 1,250 ps, its tree along the 700 um spine set the worst setup
 # path at global route (-1,414 ps) and took buffers from the spine.
 SCAN_ENABLE_FREE     = 0
+# The bank channels had 3,748 cells after placement, most of them logic of
+# the mesh and home agent pins over the banks, and the output wires from
+# the centre channel to those pins reached 71 fF and 780 ps of slew.
+CHANNEL_CLEAR_WIDTH  = 12
 PORT_BUFFER_REACH    = 20
 CTS_SETUP_MARGIN     = 20
 HOLD_SLACK_MARGIN    = 15
