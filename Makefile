@@ -124,7 +124,7 @@ $(WORK)/5_place.odb: $(WORK)/5_place.sum
 cts: $(WORK)/6_cts.odb
 
 $(WORK)/6_cts.sum: STAGE_SETTINGS = $(call section_values,Clock tree)
-$(WORK)/6_cts.sum: $(WORK)/5_place.odb flow/cts.tcl flow/corners.tcl flow/clock_arrival.tcl flow/stage_report.tcl \
+$(WORK)/6_cts.sum: $(WORK)/5_place.odb flow/cts.tcl flow/channels.tcl flow/corners.tcl flow/clock_arrival.tcl flow/stage_report.tcl \
                    flow/report.tcl $(SDC_FILE) $(BLOCK_VIEWS) $(BLOCK_LIB_FF) $(LEVEL_SETTINGS)
 
 $(WORK)/6_cts.odb: $(WORK)/6_cts.sum
@@ -138,7 +138,7 @@ groute: $(WORK)/7_groute.odb
 
 $(WORK)/7_groute.sum: STAGE_SETTINGS = $(call section_values,Global route) \
                                        $(call section_values,Clock tree)
-$(WORK)/7_groute.sum: $(WORK)/6_cts.odb flow/global_route.tcl flow/corners.tcl \
+$(WORK)/7_groute.sum: $(WORK)/6_cts.odb flow/global_route.tcl flow/channels.tcl flow/corners.tcl \
                       flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
 
 $(WORK)/7_groute.odb: $(WORK)/7_groute.sum
@@ -164,7 +164,7 @@ $(WORK)/8_route.odb: $(WORK)/8_route.sum
 eco: $(WORK)/9_eco.odb
 
 $(WORK)/9_eco.sum: STAGE_SETTINGS = $(call section_values,ECO) $(call section_values,Detailed route)
-$(WORK)/9_eco.sum: $(WORK)/8_route.odb flow/eco.tcl flow/corners.tcl \
+$(WORK)/9_eco.sum: $(WORK)/8_route.odb flow/eco.tcl flow/channels.tcl flow/corners.tcl \
                    flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
 
 $(WORK)/9_eco.odb: $(WORK)/9_eco.sum
