@@ -417,3 +417,4 @@ check-area:
 check-area-level:
 	$(call run_check,CHECK_DEF=$(or $(AREA_DEF),$(WORK)/$(AREA_STAGE).def) CHECK_BEFORE_DEF=$(WORK)/5_place.def \
 	  openroad -exit -no_splash -threads $(THREADS) checks/area.tcl,$(CHECKS_DIR)/area_$(DESIGN_NAME).log,area $(DESIGN_NAME))
+-include signoff.mk
