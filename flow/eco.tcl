@@ -27,6 +27,10 @@ proc net_signatures {} {
   return $found
 }
 
+proc micron {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
 proc read_file {name} {
   set file [open $name r]
   set text [read $file]
@@ -53,8 +57,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental -allow_congestion
-  repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+  if {$::env(ECO_REPAIR_DESIGN)} {
+    repair_design
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves {*}$::env(ECO_SETUP_OPTIONS)
   unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -62,11 +68,39 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Cells that kept their master and place are locked while the new and
   # resized ones are legalized, so that the reroute stays with the edit.
-  set locked {}
+  # Those within ECO_UNLOCK_RADIUS of an edit stay free to make room, because
+  # a fully locked spine sent 1,282 new cells up to 135 um away.
+  set radius [micron $::env(ECO_UNLOCK_RADIUS)]
+  set edited [dict create]
+  set kept {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] $x $y]} {
+      lappend kept $inst
+    } elseif {$radius > 0} {
+      dict set edited [expr {$x / $radius}],[expr {$y / $radius}] 1
+    }
+  }
+  set locked {}
+  foreach inst $kept {
+    lassign [$inst getLocation] x y
+    set near 0
+    if {$radius > 0} {
+      set column [expr {$x / $radius}]
+      set row [expr {$y / $radius}]
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          if {[dict exists $edited [expr {$column + $dx}],[expr {$row + $dy}]]} {
+            set near 1
+          }
+        }
+      }
+    }
+    if {!$near} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -130,6 +130,9 @@ ECO_ROUNDS           = 3
 ECO_SETUP_MARGIN     = 5
 ECO_HOLD_MARGIN      = 5
 ECO_ROUTE_PASSES     = 3
+ECO_UNLOCK_RADIUS    = 0
+ECO_REPAIR_DESIGN    = 1
+ECO_SETUP_OPTIONS    =
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -131,6 +131,13 @@ ECO_ROUNDS           = 3
 ECO_SETUP_MARGIN     = 0
 ECO_HOLD_MARGIN      = 0
 ECO_ROUTE_PASSES     = 3
+ECO_UNLOCK_RADIUS    = 5
+# Electrical repair and setup buffering on the routed top put repeaters on
+# the port wires over the banks, where no row is. The legalizer moved 1,321
+# of them up to 124 um and the reroute left 30,875 violations, so the top's
+# ECO sizes cells and adds hold buffers only.
+ECO_REPAIR_DESIGN    = 0
+ECO_SETUP_OPTIONS    = -skip_buffering
 
 # ----------------------------------------------------------------------------
 # Finish
