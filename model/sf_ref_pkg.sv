@@ -17,6 +17,11 @@ package sf_ref_pkg;
   localparam int FREE_SEEN    = 3;
   localparam int FREE_WINDOW  = 24;
 
+  // Dirty slots change state a few cycles after the flit or writeback beat
+  // at the ports. Within SLOT_SETTLE cycles of such an event the slot is
+  // taken as either state, so only settled slots decide an expected order.
+  localparam int SLOT_SETTLE  = 12;
+
   // Register map
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_IRQ_ENABLE  = 12'h004;
@@ -164,6 +169,7 @@ package sf_ref_pkg;
     int          wb_beats;
     longint      wb_done_at;
     longint      lines_at_ready;
+    int          slot;
 
     function new();
       entry      = -1;
@@ -175,6 +181,7 @@ package sf_ref_pkg;
       wb_beats   = 0;
       wb_done_at = -1;
       lines_at_ready = -1;
+      slot       = -1;
     endfunction
 
     function bit complete();
@@ -210,6 +217,17 @@ package sf_ref_pkg;
     sf_ref_victim victim_of_line [logic [39:0]];
     sf_ref_victim victim_of_entry [int];
     sf_ref_victim bank_victims [NUM_BANKS][$];
+
+    // Dirty-line buffer of each bank, placed from the flits at the ports
+    bit           slot_busy    [NUM_BANKS][DLB_SLOTS];
+    sf_ref_victim slot_line    [NUM_BANKS][DLB_SLOTS];
+    longint       slot_ready   [NUM_BANKS][DLB_SLOTS];
+    longint       slot_freed   [NUM_BANKS][DLB_SLOTS];
+    bit           slots_known  [NUM_BANKS];
+    int           slots_held   [NUM_BANKS];
+    longint       slots_quiet  [NUM_BANKS];
+    int           wb_pointer   [NUM_BANKS];
+    longint       wb_last_done [NUM_BANKS];
 
     // Core caches: 1 shared, 2 exclusive clean, 3 exclusive modified
     int          holding [NUM_CORES][logic [39:0]];
@@ -250,6 +268,9 @@ package sf_ref_pkg;
     longint      stat_completed;
     longint      stat_full_conflicts;
     longint      stat_busy_conflicts;
+    longint      stat_order_checked;
+    longint      stat_order_decided;
+    longint      stat_slots_lost;
 
     function new(logic [3:0] slice_id);
       slice               = slice_id;
@@ -259,6 +280,9 @@ package sf_ref_pkg;
       stray_dirty_percent = 5;
       irq_enable          = '0;
       wb_wait_worst       = 0;
+      stat_order_checked  = 0;
+      stat_order_decided  = 0;
+      stat_slots_lost     = 0;
       core_reset();
     endfunction
 
@@ -295,6 +319,11 @@ package sf_ref_pkg;
         error_log[b]    = '0;
         inject[b]       = '0;
         inject_armed[b] = 1'b0;
+        clear_slots(b);
+        slots_held[b]   = 0;
+        slots_quiet[b]  = -1_000_000;
+        wb_pointer[b]   = 0;
+        wb_last_done[b] = -1_000_000;
       end
       for (int c = 0; c < NUM_CORES; c++) begin
         holding[c].delete();
@@ -509,6 +538,119 @@ package sf_ref_pkg;
     endfunction
 
     // ----------------------------------------------------------------------
+    // Dirty-line slots: the lowest free slot takes a beat 0, and ready slots
+    // leave in round-robin order of slot number after the last one written
+    // back. A beat 0 that finds an unsettled slot below the lowest settled
+    // free one leaves the bank's placement unknown until its buffer empties.
+    // ----------------------------------------------------------------------
+    function void clear_slots(int bank);
+      slots_known[bank] = 1'b1;
+      for (int s = 0; s < DLB_SLOTS; s++) begin
+        slot_busy[bank][s]  = 1'b0;
+        slot_line[bank][s]  = null;
+        slot_ready[bank][s] = -1;
+        slot_freed[bank][s] = -1_000_000;
+      end
+    endfunction
+
+    function void dirty_beat0(int bank, sf_ref_victim victim, bit commit, longint now);
+      int chosen;
+      bit unsure;
+      if (!slots_known[bank] && slots_held[bank] == 0 && now - slots_quiet[bank] >= SLOT_SETTLE) begin
+        clear_slots(bank);
+      end
+      chosen = -1;
+      unsure = 1'b0;
+      if (slots_known[bank]) begin
+        for (int s = 0; s < DLB_SLOTS && chosen < 0; s++) begin
+          if (!slot_busy[bank][s]) begin
+            if (now - slot_freed[bank][s] >= SLOT_SETTLE) begin
+              chosen = s;
+            end else begin
+              unsure = 1'b1;
+            end
+          end
+        end
+        if (chosen < 0 || unsure) begin
+          slots_known[bank] = 1'b0;
+          stat_slots_lost++;
+          chosen = -1;
+        end
+      end
+
+      if (commit) begin
+        slots_held[bank]++;
+        victim.slot = chosen;
+        if (chosen >= 0) begin
+          slot_busy[bank][chosen]  = 1'b1;
+          slot_line[bank][chosen]  = victim;
+          slot_ready[bank][chosen] = now + 1;
+        end
+      end else begin
+        if (chosen >= 0) begin
+          slot_freed[bank][chosen] = now + 1;
+        end
+        if (now + 1 > slots_quiet[bank]) begin
+          slots_quiet[bank] = now + 1;
+        end
+      end
+    endfunction
+
+    // Beat 0 of a writeback: no settled ready slot may lie between the
+    // pointer and the slot written back
+    function void writeback_order(sf_ref_victim victim, longint now);
+      int bank;
+      int slot;
+      int waiting;
+      bank = victim.bank;
+      slot = victim.slot;
+      if (slots_known[bank] && slot >= 0 && slot_line[bank][slot] != victim) begin
+        fail($sformatf("model: writeback of %h, whose slot %0d holds another line", victim.la, slot));
+      end
+      if (slots_known[bank] && slot >= 0 && wb_pointer[bank] >= 0) begin
+        stat_order_checked++;
+        waiting = 0;
+        for (int s = 0; s < DLB_SLOTS; s++) begin
+          if (s != slot && slot_busy[bank][s] && slot_ready[bank][s] + SLOT_SETTLE <= wb_last_done[bank]) begin
+            waiting++;
+          end
+        end
+        if (waiting > 0) begin
+          stat_order_decided++;
+        end
+        for (int k = 0; k < DLB_SLOTS; k++) begin
+          int s;
+          s = (wb_pointer[bank] + k) % DLB_SLOTS;
+          if (s == slot) begin
+            break;
+          end
+          if (slot_busy[bank][s] && slot_ready[bank][s] + SLOT_SETTLE <= wb_last_done[bank]) begin
+            fail($sformatf("bank %0d wrote back %h from slot %0d ahead of %h, ready in slot %0d since cycle %0d, with the round robin at slot %0d",
+                           bank, victim.la, slot, slot_line[bank][s].la, s, slot_ready[bank][s],
+                           wb_pointer[bank]));
+            break;
+          end
+        end
+      end
+      wb_pointer[bank] = slot >= 0 ? (slot + 1) % DLB_SLOTS : -1;
+    endfunction
+
+    function void writeback_finished(sf_ref_victim victim, longint now);
+      int bank;
+      bank = victim.bank;
+      if (slots_held[bank] > 0) begin
+        slots_held[bank]--;
+      end
+      if (slots_known[bank] && victim.slot >= 0 && slot_line[bank][victim.slot] == victim) begin
+        slot_busy[bank][victim.slot]  = 1'b0;
+        slot_line[bank][victim.slot]  = null;
+        slot_freed[bank][victim.slot] = now;
+      end
+      slots_quiet[bank]  = now;
+      wb_last_done[bank] = now;
+    endfunction
+
+    // ----------------------------------------------------------------------
     // Writeback beat accepted by the home agent
     // ----------------------------------------------------------------------
     function void writeback_seen(logic [47:0] header, logic [255:0] data, longint now);
@@ -558,9 +700,11 @@ package sf_ref_pkg;
           end
         end
         wb_started[victim.bank]++;
+        writeback_order(victim, now);
       end
       victim.wb_beats++;
       if (victim.wb_beats == 2) begin
+        writeback_finished(victim, now);
         victim.wb_done_at = now;
         check_done(victim, now);
       end

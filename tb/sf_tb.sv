@@ -453,6 +453,8 @@ module sf_tb;
              u_mesh.stat_snoops, u_mesh.stat_acks, u_mesh.stat_dirty_acks, u_mesh.stat_credit_stalls,
              u_home.lines);
     $display("requests checked for the bare latency of 6 cycles: %0d", u_llc.idle_checked);
+    $display("writeback order: %0d lines checked against the slots, %0d with other settled lines waiting; placement lost %0d times",
+             reference.stat_order_checked, reference.stat_order_decided, reference.stat_slots_lost);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1073,8 +1075,27 @@ module sf_tb;
     int            way;
     int            spent;
     sf_ref_request request;
-    sf_ref_victim  victim;
+    sf_ref_victim  sent [$];
+    sf_ref_victim  waiting [$];
+    logic [31:0]   status;
+    logic [1:0]    response;
     drain();
+
+    // Four victims {core 7} whose snoops have left, acknowledgments held
+    u_mesh.ack_delay = HOLD;
+    for (int i = 0; i < 4; i++) begin
+      way = reference.pointer[bank];
+      build_set(bank, 160 + i, way, 1, {7});
+      request = send(OP_RD_UNIQUE, 6, line(bank, 160 + i, 2));
+      expect_response(request, 1'b0, way, 32'd0, 1'b0);
+      sent.push_back(reference.victim_of_line[line(bank, 160 + i, 1)]);
+    end
+    foreach (sent[i]) begin
+      wait_snooped(sent[i]);
+      u_mesh.retime(sent[i], -1);
+    end
+    u_mesh.ack_delay = 80;
+
     u_mesh.hold_snoop_credits = 1'b1;
     repeat (10) @(negedge clk);
 
@@ -1088,19 +1109,24 @@ module sf_tb;
     wait_done(request);
     repeat (40) @(negedge clk);
 
-    // Y {core 4} evicted; its snoop has no credit
-    way = reference.pointer[bank];
-    build_set(bank, 151, way, 1, {4});
-    request = send(OP_RD_UNIQUE, 6, line(bank, 151, 2));
-    expect_response(request, 1'b0, way, 32'd0, 1'b0);
-    victim = reference.victim_of_line[line(bank, 151, 1)];
+    // Four victims {core 4} evicted with no credit: three fill the skid
+    // queue and the fourth stays in the allocation buffer
+    for (int i = 0; i < 4; i++) begin
+      way = reference.pointer[bank];
+      build_set(bank, 151 + i, way, 1, {4});
+      request = send(OP_RD_UNIQUE, 6, line(bank, 151 + i, 2));
+      expect_response(request, 1'b0, way, 32'd0, 1'b0);
+      waiting.push_back(reference.victim_of_line[line(bank, 151 + i, 1)]);
+    end
     repeat (30) @(negedge clk);
-    if (victim.snooped >= 0 || u_mesh.outstanding_snoop_credits() != 0) begin
-      reference.fail($sformatf("cycle %0d: snoop of %h left with %0d credits outstanding", cycle, victim.la,
-                               u_mesh.outstanding_snoop_credits()));
+    foreach (waiting[i]) begin
+      if (waiting[i].snooped >= 0 || u_mesh.outstanding_snoop_credits() != 0) begin
+        reference.fail($sformatf("cycle %0d: snoop of %h left with %0d credits outstanding", cycle, waiting[i].la,
+                                 u_mesh.outstanding_snoop_credits()));
+      end
     end
 
-    // Every entry of the bank is free or unsent, so each flit is an error
+    // Core 4 to every entry: each is free, unsent or without core 4
     for (int e = 0; e < PET_ENTRIES; e++) begin
       u_mesh.add_stray(bank, e, 4, 2);
     end
@@ -1108,11 +1134,27 @@ module sf_tb;
     repeat (20) @(negedge clk);
     check_reg(bank_reg(bank, W_PROTOCOL));
     check_reg(bank_reg(bank, W_EVICTIONS));
+    read_reg(bank_reg(bank, W_STATUS), status, response);
+    if (response !== OKAY || int'(status[5:0]) != sent.size() + waiting.size()) begin
+      reference.fail($sformatf("cycle %0d: bank %0d shows %0d entries in use (%b), expected %0d", cycle, bank,
+                               status[5:0], response, sent.size() + waiting.size()));
+    end
 
     u_mesh.hold_snoop_credits = 1'b0;
     u_mesh.release_held_credits();
-    wait_snooped(victim);
-    wait_freed(victim);
+    foreach (sent[i]) begin
+      u_mesh.add_flit(cycle + 2 + 3 * i, sent[i].dirty_core == 7 ? 1 : 0, bank, sent[i].entry, 7,
+                      sent[i].dirty_core == 7, 1'b0, sent[i]);
+    end
+    foreach (waiting[i]) begin
+      wait_snooped(waiting[i]);
+    end
+    foreach (sent[i]) begin
+      wait_freed(sent[i]);
+    end
+    foreach (waiting[i]) begin
+      wait_freed(waiting[i]);
+    end
     drain();
     check_reg(bank_reg(bank, W_PROTOCOL));
     check_reg(bank_reg(bank, W_STATUS));
@@ -1986,6 +2028,9 @@ module sf_tb;
       credits_case(b);
     end
     report_mix();
+    if (reference.stat_order_decided == 0) begin
+      reference.fail("writeback order case not reached: no writeback had a settled line waiting in another slot");
+    end
     check_credits_at_rest();
     check_all_registers();
 

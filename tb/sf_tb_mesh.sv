@@ -432,6 +432,9 @@ module sf_tb_mesh (
     flits_sent++;
     mesh_rsp_valid <= 1'b1;
     mesh_rsp_hdr   <= flit_header;
+    if (kind == ACK_DIRTY || kind == BAD_DIRTY || kind == BAD_PAIR || kind == LONE_BEAT0) begin
+      reference.dirty_beat0(int'(flit_header[2:0]), victim, kind == ACK_DIRTY, cycle);
+    end
     case (kind)
       ACK_CLEAN: begin
         reference.ack_seen(victim, int'(flit_header[13:9]), cycle);
