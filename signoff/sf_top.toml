@@ -26,6 +26,22 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chained after synthesis"
 
+# Outputs that the interface specification fixes: the block answers only
+# OKAY and SLVERR (section 5), sends only back-invalidates (section 3.3)
+# and leaves the writeback header's bits 47:46 reserved (section 3.5).
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]", "mesh_snp_data[0]", "mesh_snp_data[1]",
+          "ha_wb_hdr[46]", "ha_wb_hdr[47]"]
+reason = "fixed by the interface: OKAY and SLVERR only, back-invalidates only, reserved header bits"
+
+# Every writable register bit lies in byte 0 (the interface specification,
+# section 5), so the upper write strobes are not read.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "every writable register bit lies in byte 0"
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]

@@ -1,0 +1,41 @@
+.. ==========================================================================
+.. runs.rst : table of the layout runs of both levels
+.. ==========================================================================
+
+==============================================
+Glenelg-SF snoop filter: layout run table
+==============================================
+
+Each layout run from placement onwards has one row below. The records of
+the bank runs are in ``runs/sf_bank.rst`` and those of the top in
+``runs/sf_top.rst``. Setup is at the slow corner and hold at the fast
+corner, on extracted parasitics where the run was routed, and from the
+sign-off report where it says so. Area is the standard-cell area without
+fill and taps. Overflow is the global router's verdict, and DRC is the
+count that the detailed router left.
+
+The runs are listed below.
+
+=====  =========================  ===========  ==========  ===========  ============  =======  ============
+Run    Stage reached              WNS          TNS         Hold WNS     Overflow      DRC      Area
+=====  =========================  ===========  ==========  ===========  ============  =======  ============
+B1     sign-off, timing only      +10.6 ps     0           +9.9 ps      none          0        3,088.2 um2
+B2     sign-off, whole            +9.0 ps      0           +12.1 ps     none          0        3,113.1 um2
+B3     sign-off, whole, record    +13.9 ps     0           +10.0 ps     none          0        3,139.8 um2
+B4     GDS, from newer RTL        +2.9 ps      0           +5.2 ps      none          0        3,169.6 um2
+T1     global route, stopped      -1,414 ps    -2.6e6 ps   -39.0 ps     congestion    --       4,430.4 um2
+T2     global route               -107.2 ps    -771 ps     +15.0 ps     none          --       5,994.6 um2
+T3     detailed route             -33.2 ps     -60.0 ps    +13.5 ps     none          0        4,933.0 um2
+T4     ECO, extraction failed     -10.9 ps     -10.9 ps    +13.3 ps     none          662      4,798.1 um2
+T5     GDS                        -53.9 ps     -385.9 ps   +12.5 ps     congestion    0        5,307.4 um2
+T6     detailed route, stopped    --           --          --           congestion    5,465    --
+T7     ECO, stopped               -137 ps      --          +12.5 ps     not read      0        4,937.9 um2
+T8     ECO, extraction failed     +1.8 ps      0           +10.0 ps     none          293      5,113.7 um2
+T9     ECO, extraction failed     -130.7 ps    --          +2.9 ps      none          76,659   4,765.5 um2
+T10    ECO, stopped               -34.9 ps     --          -2.5 ps      none          30,875   --
+T11    GDS                        +2.9 ps      0           +10.4 ps     none          0        4,906.9 um2
+=====  =========================  ===========  ==========  ===========  ============  =======  ============
+
+B1 to B3 are the bank's sign-off runs, and B4 the bank that the last top
+runs were built with. T4, T5 and T8 began again at synthesis, because the
+RTL had changed.

@@ -1,0 +1,166 @@
+.. ==========================================================================
+.. sf_top.rst : routing and sign-off runs of the top level
+.. ==========================================================================
+
+==============================================
+Glenelg-SF snoop filter: top layout runs
+==============================================
+
+The top is taken from placement to GDS by ``make LEVEL=sf_top final``,
+with the eight banks as the routed bank's LEF and Liberty views (R0, MY, MX
+and R180). Each run below started from the placed top, and several began
+again at synthesis because the RTL had changed. All runs used 4 threads.
+
+1. Clock tree with the banks as sinks
+=====================================
+
+The banks were left on the clock net, and the tree builder balanced their
+clock pins against the top's registers by the latency inside each bank's
+view. Run from placement, the bank pins came out at 331 ps to 343 ps and
+the top's registers at a mean of 546 ps (slow corner). A bank register then
+sits at about 540 ps, within 10 ps of the top's mean. The plan's 450 ps mean
+is not reached, because the tree's trunk along the spine took 300 ps to the
+east banks. Three other settings of the tree (a longer buffer distance,
+the M7 wire values with a full non-default rule, no waiting between the
+two clocks' trees) gave the same clk tree, so this was kept.
+
+2. First global route
+=====================
+
+The first global route of the top stopped in hold repair.
+
+::
+
+  [WARNING GRT-0115] Global routing finished with congestion.
+  violation type: Horizontal congestion ... bbox = (349.4100, 274.1700) - (349.9800, 274.8600)
+  Startpoint: scan_en (input port clocked by clk)  ...  -650.9   slack (VIOLATED)
+  [ERROR RSZ-0060] Max buffer count reached.
+
+Three causes were found in the reports and the congestion map:
+
+* The port buffers of the ``mesh_*`` pins, which sit over the banks, were
+  legalized into the 10.8 um centre channel, and every mesh wire turned
+  into it at the north edge.
+* ``scan_en`` was timed as a func-mode input at 1,250 ps, so repair tried
+  to drive its 700 um tree in one cycle (-1,414 ps at global route).
+* Electrical repair on the global routes then buffered 12,912 spine nets as
+  long wires, 14,544 buffers for one slew violation (28,702 to 46,813
+  cells).
+
+The fixes went into the next run together: each port buffer whose logic
+lies over 20 um from its pin is placed at that logic, the scan enable stays
+held in the top's repair, and electrical repair on global routes is left to
+the bank. That run routed with no violation, at -33.2 ps of setup on
+extracted parasitics.
+
+3. Hold on global routes and the first ECO
+==========================================
+
+Hold read up to 16 ps worse on the global routes than after extraction, and
+its repair there reached the buffer cap. The top therefore repairs hold
+after the tree and on extracted parasitics only. The ECO stage then ran
+three rounds with 5 ps margins.
+
+::
+
+  ECO round 1: setup 8.4 ps, hold 2.8 ps before repair
+  ECO round 1: 8799 nets routed again
+  ECO round 1: 23 routing violations after pass 2
+  ECO round 2: setup -118.5 ps, hold 9.8 ps before repair
+
+The hold margin padded 1,937 ends where three missed, the legalizer moved
+their neighbours, and the reroute of 8,799 nets cost 127 ps. The worst path
+after it ran through the clock port's own buffer, which the port-buffer step
+had also moved (``clk (in)`` 25.6 ps at 16 fF), and through a BUFx3 that
+drove a 55 fF port wire at 303 ps of slew. The clock ports are now left out
+of the port-buffer step, the top's ECO margins are 0, and the ECO locks
+every cell that kept its master and place while the new cells are
+legalized.
+
+4. Port buffers on the nearest spine row
+========================================
+
+A run that put each port buffer on the spine row beside its pin, instead
+of at its logic, crowded 976 buffers into short stretches of the spine
+edge. The detailed route ended with 5,465 violations after 11 rounds
+(23,485 at the peak), and the ECO's global route stopped with GRT-0232. The
+buffers went back to their logic.
+
+5. Logic in the bank channels
+=============================
+
+With the clock ports left alone and the ECO cells locked, the route was
+clean, but the mesh outputs missed by up to 112 ps.
+
+::
+
+  all  -112.4  16  u_snp_arb.mesh_snp_data[58]$_DFF_P_/QN  mesh_snp_data[58]
+     1   71.5  401.4  117.4  893.0 ^ output11196/Y (BUFx2_ASAP7_75t_SL)
+                780.7  245.0 1138.0 ^ mesh_snp_data[58] (out)
+
+The port buffer stood at (355.6, 271.1) um, at the north end of the centre
+channel, because the placer had already pulled the inverter that drives it
+there, as close as rows allow to a pin over the bank. The wire from there
+to the pin ran along the 2.16 um strip above the banks and took 71.5 fF.
+The three channels between bank columns held 3,748 cells after placement.
+The ECO rounds repaired the ends they saw, but their reroute left the worst
+path at -137 ps, so the fix went into the clock tree stage instead. The
+channel rows now get placement blockages there, and their cells are
+legalized into the spine.
+
+The first run with the channels cleared met timing on global routes
+(+0.8 ps, no congestion warning) and routed clean at -38.8 ps. Its ECO then
+put 2,211 slew buffers and 1,146 hold buffers into the emptied channels
+near the pins, and left 293 routing violations (166 shorts) at both ends of
+the centre channels, which stopped the extraction (RCX-0577, 139 faults).
+The channel blockages now stay in the database through the ECO and come
+off only before the fill.
+
+6. Final top
+============
+
+With the channels kept blocked, the fully locked ECO found no room near
+its edits in the spine centre. The legalizer moved 1,282 new cells up to
+135 um, and the reroute left 76,659 violations. The ECO now frees the cells
+within 5 um of an edit. In the next run its electrical repair still put
+slew buffers onto the port wires over the banks, where no row is, and the
+legalizer moved 1,321 of them up to 124 um (30,875 violations). The top's
+ECO now sizes cells and adds hold buffers only, and setup repair adds no
+buffers.
+
+::
+
+  ECO round 1: setup -14.5 ps, hold -30.2 ps before repair
+  ECO round 1: 4700 nets routed again
+  ECO round 1: 0 routing violations after pass 0
+  ECO round 2: setup 2.9 ps, hold 10.4 ps before repair
+
+The figures of the last detailed route and of the final top are listed
+below.
+
+=========================  ================  ================
+Figure                     Detailed route    Final
+=========================  ================  ================
+Setup WNS / TNS            -14.5 / -14.9 ps  +2.9 ps / 0
+Hold WNS                   -30.2 ps          +10.4 ps
+Router violations          0                 0
+Cells without fill         30,990            33,276
+Cell area                  4,765.5 um2       4,906.9 um2
+Hold cells, share of area  1,713, 2.4%       4,200, 5.5%
+SLVT share of cells        3.8%              3.5%
+=========================  ================  ================
+
+The clock arrivals of the final top at the slow corner are listed below.
+
+==============================  =========  =========  =========
+Sinks                           Least      Mean       Most
+==============================  =========  =========  =========
+6,976 top registers             485.9 ps   527.2 ps   557.6 ps
+8 bank clock pins               301.5 ps   304.3 ps   307.1 ps
+==============================  =========  =========  =========
+
+Counted by the register that each chain of hold cells ends at, 990 feed
+the mesh response unit (``u_mrsp``), 775 the front end, 1,798 the four
+stations and 250 the writeback gather. The plan's 1,880 top hold buffers
+(the clocking document, section 5) are exceeded about twice, within the
+10% area limit.
