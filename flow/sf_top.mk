@@ -126,9 +126,11 @@ EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 # ECO
 # ----------------------------------------------------------------------------
 ECO_ROUNDS           = 3
-# Without margins here: a hold margin of 5 ps padded 1,937 ends for three
-# that missed, and the reroute of 8,799 nets cost 127 ps of setup.
-ECO_SETUP_MARGIN     = 0
+# A hold margin of 5 ps padded 1,937 ends for three that missed, so hold
+# has none. Sign-off read the scan feedthroughs to the east banks 11 ps
+# worse than the flow (-8.5 ps against +2.9 ps), which the setup margin
+# covers.
+ECO_SETUP_MARGIN     = 15
 ECO_HOLD_MARGIN      = 0
 ECO_ROUTE_PASSES     = 3
 ECO_UNLOCK_RADIUS    = 5
