@@ -1960,6 +1960,43 @@ module sf_tb;
     check_reg(bank_reg(bank, W_STATUS));
   endtask
 
+  // Lines ready in slots 0 to 16 while the pointer stands past them
+  task automatic case_writeback_wrap(int bank);
+    sf_ref_request request;
+    longint        checked;
+    drain();
+    checked = reference.stat_order_decided;
+    u_home.hold = 1'b1;
+    for (int s = 0; s < 3; s++) begin
+      fill(bank, 110 + s, 1, 8, s, OP_RD_UNIQUE);
+    end
+    for (int i = 0; i < 18; i++) begin
+      request = send(OP_RD_UNIQUE, 10, line(bank, 110 + i % 3, 20 + i));
+    end
+    wait_done(request);
+    while (!u_mesh.idle()) @(negedge clk);
+    repeat (40) @(negedge clk);
+
+    // Seventeen lines leave and the one in slot 17 waits at the port
+    u_home.stop_after = u_home.lines + 17;
+    u_home.hold       = 1'b0;
+    while (u_home.lines < u_home.stop_after) @(negedge clk);
+    repeat (40) @(negedge clk);
+
+    for (int i = 0; i < 17; i++) begin
+      request = send(OP_RD_UNIQUE, 11, line(bank, 110 + i % 3, 40 + i));
+    end
+    wait_done(request);
+    while (!u_mesh.idle()) @(negedge clk);
+    repeat (40) @(negedge clk);
+    u_home.stop_after = -1;
+    drain();
+    if (reference.stat_order_decided - checked < 16) begin
+      reference.fail($sformatf("cycle %0d: bank %0d writeback wrap case not reached (%0d lines decided by the slots)",
+                               cycle, bank, reference.stat_order_decided - checked));
+    end
+  endtask
+
   // Every bank evicts at once on scarce snoop credits
   task automatic case_snoop_rotation();
     sf_ref_request request;
@@ -2031,6 +2068,7 @@ module sf_tb;
     if (reference.stat_order_decided == 0) begin
       reference.fail("writeback order case not reached: no writeback had a settled line waiting in another slot");
     end
+    case_writeback_wrap(1);
     check_credits_at_rest();
     check_all_registers();
 

@@ -17,6 +17,7 @@ module sf_tb_home (
   bit           hold;
   bit           hold_after_beat0;
   bit           junk_in_reset;
+  longint       stop_after;
 
   bit           half_sent;
   logic [39:0]  half_line;
@@ -32,6 +33,7 @@ module sf_tb_home (
     hold             = 1'b0;
     hold_after_beat0 = 1'b0;
     junk_in_reset    = 1'b0;
+    stop_after       = -1;
     ha_wb_ready      = 1'b0;
     beats            = 0;
     lines            = 0;
@@ -65,7 +67,8 @@ module sf_tb_home (
                                  cycle, stalled_header));
       end
 
-      ready = !hold && !(hold_after_beat0 && half_sent) && ($urandom_range(99) < ready_percent);
+      ready = !hold && !(hold_after_beat0 && half_sent) && !(stop_after >= 0 && lines >= stop_after)
+              && ($urandom_range(99) < ready_percent);
       ha_wb_ready <= ready;
       stalled        = ha_wb_valid === 1'b1 && !ready;
       stalled_header = ha_wb_hdr;
