@@ -146,7 +146,32 @@ The memories are clocked 55 ps before the registers on average. The two
 left directory macros have no early tree load near their pin edges and
 came out at 180 ps and 174 ps at placement and up to 165 ps routed.
 
-4. Not checked
+4. Last bank
+============
+
+The bank that the final top uses was built from the RTL at commit
+``d9f5fc9`` and signed off whole with ``--record`` in 9 min 56 s on 8
+cores.
+
+::
+
+  FAIL  ir           1 of 3 items passed, 491 s
+          fail pending/drop/VSS: nothing fails under the pending row sf_bank:ir:drop/VSS: remove the row
+          fail drop/VDD: 1.0127 % (at most 1), 7.09 mV at u_pet.u_ram.g_large.u_macro (114.14, 54.96)
+  FAIL  gatesim      20 of 21 items passed, 512 s
+          fail pending/*: nothing fails under the pending row sf_bank:gatesim: remove the row
+  PASS  mutants      2 of 2 items passed, 591 s
+  figures: synth_cells=15453 cell_area_um2=3169.6 wire_length_um=1.9775e+05 power_mw=45.872
+          period_ns=1.25 setup_slack_ns=0.004259 hold_slack_ns=0.003662
+  SIGNOFF FAIL sf_bank (not signed off): 25 passed; failed: gatesim, ir
+
+With the newer RTL the gate simulation and the mutant score pass, and the
+VSS drop is within its share, so those rows left ``signoff/pending``. The
+VDD drop of 1.013% is the bank's one open item. Sign-off read +4.3 ps of
+setup and +3.7 ps of hold, against +2.9 ps and +5.2 ps in the flow, on its
+own extraction.
+
+5. Not checked
 ==============
 
 Flat timing with the top and the clock report over all eight banks are the

@@ -1,15 +1,15 @@
 name,figure,value
 sf_bank,bench_evictions_per_kcycle,500
-sf_bank,bench_lookups_per_kcycle,999
-sf_bank,cell_area_um2,3139.82
+sf_bank,bench_lookups_per_kcycle,1000
+sf_bank,cell_area_um2,3169.58
 sf_bank,core_area_um2,17496
 sf_bank,die_area_um2,18083.9
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.009989
+sf_bank,hold_slack_ns,0.003662
 sf_bank,period_ns,1.25
-sf_bank,power_mw,45.605
-sf_bank,setup_slack_ns,0.013948
-sf_bank,synth_cells,15110
-sf_bank,timed_endpoints,20774
-sf_bank,wire_length_um,196519
+sf_bank,power_mw,45.8724
+sf_bank,setup_slack_ns,0.004259
+sf_bank,synth_cells,15453
+sf_bank,timed_endpoints,21022
+sf_bank,wire_length_um,197752
