@@ -356,9 +356,9 @@ detailed route, an ECO on extracted parasitics, and fill with the GDS
 merge. Timing in these stages is at the slow and the fast corner in one
 session, and the constraints are read again once the tree is built.
 
-The bank's tree is built on its registers and clock gates alone. The clock
-pins of the nine memories are taken off the clock net first, and each gets
-a buffer of its own beside the pin, driven from a tree net with a load
+The bank's tree is built on its registers and clock gates alone. The 14
+clock pins of the nine memories are taken off the clock net first, and each
+gets a buffer of its own beside the pin, driven from a tree net with a load
 near the pin whose timed arrival brings the pin nearest 150 ps. The tree
 may use clock gates of sizes x2 to x4, which let a gate drive its
 registers without a buffer behind it. That took the mean insertion from
@@ -380,16 +380,17 @@ Sinks                               Least      Mean       Most
 ==================================  =========  =========  =========
 Bank registers (4,337)              193.8 ps   204.9 ps   221.8 ps
 Bank memory clock pins              137.9 ps   146.3 ps   163.0 ps
-Top registers (6,976)               485.9 ps   526.9 ps   556.2 ps
+Top registers (6,976)               485.9 ps   527.3 ps   557.9 ps
 Bank clock pins in the top (8)      301.5 ps   304.2 ps   307.1 ps
 Bank registers in the top, flat     495.3 ps              528.9 ps
 ==================================  =========  =========  =========
 
 The flat figures add the bank's own arrivals to the earliest and latest
-bank pin. Over both levels the registers then span 70 ps, and no register
-is clocked later than 556 ps. The memories are clocked 59 ps before the
+bank pin. Over both levels the registers then span 72 ps, and no register
+is clocked later than 558 ps. The memories are clocked 59 ps before the
 bank's registers on average, against the 40 ps of the plan, because the
-taps near the directory's pin edges are few.
+register tree came out at 205 ps against the 190 ps that the memories'
+150 ps target assumes.
 
 Every port gets a buffer after the tree. A port buffer whose logic lies
 over 20 um from its pin, which at the top is every pin over a bank, is put
@@ -405,14 +406,14 @@ Figure                     sf_bank           sf_top
 =========================  ================  ================
 Routing layers             M2 to M6          M2 to M7
 Router violations          0                 0
-Setup WNS, extracted       +2.9 ps           +2.9 ps
+Setup WNS, extracted       +2.9 ps           +15.2 ps
 Hold WNS, extracted        +5.2 ps           +10.4 ps
-Cells without fill         19,502            33,276
-Hold cell share of area    3.0%              5.5%
+Cells without fill         19,502            33,530
+Hold cell share of area    3.0%              5.8%
 SLVT share of cells        3.6%              3.5%
 =========================  ================  ================
 
 The top's detailed route ended at -14.5 ps of setup and -30.2 ps of hold,
-and its ECO closed both by sizing and hold buffers, with 4,700 nets routed
-again. The runs and their sign-off results are recorded in the run
+and its ECO closed both by sizing and hold buffers in three rounds, with
+a 15 ps setup margin for the scan feedthroughs to the east banks. The runs and their sign-off results are recorded in the run
 records.
