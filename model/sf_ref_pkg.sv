@@ -228,6 +228,7 @@ package sf_ref_pkg;
     longint       slots_quiet  [NUM_BANKS];
     int           wb_pointer   [NUM_BANKS];
     longint       wb_last_done [NUM_BANKS];
+    string        slot_trace   [NUM_BANKS];
 
     // Core caches: 1 shared, 2 exclusive clean, 3 exclusive modified
     int          holding [NUM_CORES][logic [39:0]];
@@ -632,6 +633,7 @@ package sf_ref_pkg;
           end
         end
       end
+      slot_trace[bank] = {slot_trace[bank], $sformatf(" %0d", slot)};
       wb_pointer[bank] = slot >= 0 ? (slot + 1) % DLB_SLOTS : -1;
     endfunction
 

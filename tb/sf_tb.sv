@@ -1966,6 +1966,7 @@ module sf_tb;
     longint        checked;
     drain();
     checked = reference.stat_order_decided;
+    reference.slot_trace[bank] = "";
     u_home.hold = 1'b1;
     for (int s = 0; s < 3; s++) begin
       fill(bank, 110 + s, 1, 8, s, OP_RD_UNIQUE);
@@ -1991,9 +1992,119 @@ module sf_tb;
     repeat (40) @(negedge clk);
     u_home.stop_after = -1;
     drain();
+    $display("bank %0d: writeback slots%s", bank, reference.slot_trace[bank]);
     if (reference.stat_order_decided - checked < 16) begin
       reference.fail($sformatf("cycle %0d: bank %0d writeback wrap case not reached (%0d lines decided by the slots)",
                                cycle, bank, reference.stat_order_decided - checked));
+    end
+  endtask
+
+  // The wrap again with slot 15 left empty: a beat 0 without its beat 1
+  // holds slot 15 while the next dirty line arrives, so that line is placed
+  // in slot 15 or 16. Either way the lines leave in order of arrival.
+  task automatic case_writeback_gap(int bank);
+    sf_ref_request request;
+    sf_ref_victim  victims [$];
+    sf_ref_victim  late;
+    sf_ref_victim  lone;
+    sf_ref_victim  held;
+    logic [39:0]   expected [$];
+    longint        due;
+    int            owner;
+    drain();
+    u_home.hold = 1'b1;
+    for (int s = 0; s < 3; s++) begin
+      fill(bank, 114 + s, 1, 8, s, OP_RD_UNIQUE);
+    end
+    for (int i = 0; i < 18; i++) begin
+      request = send(OP_RD_UNIQUE, 10, line(bank, 114 + i % 3, 20 + i));
+    end
+    wait_done(request);
+    while (!u_mesh.idle()) @(negedge clk);
+    repeat (40) @(negedge clk);
+
+    // Slots 0 to 16 leave; the line in slot 17 waits at the port
+    u_home.stop_after = u_home.lines + 17;
+    u_home.hold       = 1'b0;
+    while (u_home.lines < u_home.stop_after) @(negedge clk);
+    repeat (40) @(negedge clk);
+    foreach (reference.bank_victims[bank][i]) begin
+      if (reference.bank_victims[bank][i].dirty_core >= 0 && reference.bank_victims[bank][i].remaining == 0
+          && reference.bank_victims[bank][i].wb_beats < 2) begin
+        held = reference.bank_victims[bank][i];
+      end
+    end
+    if (held == null) begin
+      reference.fail($sformatf("cycle %0d: bank %0d writeback gap case not reached (no line held at the port)",
+                               cycle, bank));
+      u_home.stop_after = -1;
+      drain();
+      return;
+    end
+    expected.push_back(held.la);
+
+    // Seventeen victims with their acknowledgments held
+    u_mesh.ack_delay = HOLD;
+    for (int i = 0; i < 17; i++) begin
+      request = send(OP_RD_UNIQUE, 11, line(bank, 114 + i % 3, 40 + i));
+    end
+    wait_done(request);
+    repeat (60) @(negedge clk);
+    u_mesh.ack_delay = 80;
+    foreach (reference.bank_victims[bank][i]) begin
+      if (reference.bank_victims[bank][i].snooped >= 0 && reference.bank_victims[bank][i].remaining != 0) begin
+        victims.push_back(reference.bank_victims[bank][i]);
+      end
+    end
+    if (victims.size() != 17) begin
+      reference.fail($sformatf("cycle %0d: bank %0d writeback gap case not reached (%0d snooped victims)", cycle,
+                               bank, victims.size()));
+      u_home.stop_after = -1;
+      drain();
+      return;
+    end
+    lone = victims.pop_back();
+    late = victims.pop_back();
+
+    // Fifteen dirty lines, a lone beat 0, then one more dirty line
+    due = cycle + 2;
+    foreach (victims[i]) begin
+      if (victims[i].dirty_core < 0) begin
+        reference.fail($sformatf("cycle %0d: victim %h of the writeback gap case returns no data", cycle,
+                                 victims[i].la));
+      end
+      u_mesh.retime(victims[i], due);
+      expected.push_back(victims[i].la);
+      due += 3;
+    end
+    owner = 0;
+    while (!lone.mask[owner]) owner++;
+    u_mesh.retime(lone, -1);
+    lone.dirty_core = -1;
+    u_mesh.add_flit(due + 10, 5, bank, lone.entry, owner, 1'b1, 1'b0, null);
+    u_mesh.retime(late, due + 12);
+    expected.push_back(late.la);
+    u_mesh.add_flit(due + 40, 0, bank, lone.entry, owner, 1'b0, 1'b0, lone);
+    while (!u_mesh.idle()) @(negedge clk);
+    repeat (40) @(negedge clk);
+
+    u_home.line_order.delete();
+    if (held.wb_beats == 1) begin
+      u_home.line_order.push_back(held.la);
+    end
+    u_home.stop_after = -1;
+    drain();
+    foreach (expected[i]) begin
+      if (i >= u_home.line_order.size() || u_home.line_order[i] != expected[i]) begin
+        reference.fail($sformatf("cycle %0d: bank %0d writeback %0d after the wrap is %h, expected %h in order of arrival",
+                                 cycle, bank, i, i < u_home.line_order.size() ? u_home.line_order[i] : 40'd0,
+                                 expected[i]));
+        foreach (expected[j]) begin
+          $display("  %2d  expected %h  written %h", j, expected[j],
+                   j < u_home.line_order.size() ? u_home.line_order[j] : 40'd0);
+        end
+        break;
+      end
     end
   endtask
 
@@ -2069,6 +2180,7 @@ module sf_tb;
       reference.fail("writeback order case not reached: no writeback had a settled line waiting in another slot");
     end
     case_writeback_wrap(1);
+    case_writeback_gap(2);
     check_credits_at_rest();
     check_all_registers();
 

@@ -18,6 +18,7 @@ module sf_tb_home (
   bit           hold_after_beat0;
   bit           junk_in_reset;
   longint       stop_after;
+  logic [39:0]  line_order [$];
 
   bit           half_sent;
   logic [39:0]  half_line;
@@ -80,6 +81,9 @@ module sf_tb_home (
                                    cycle, ha_wb_hdr, half_line));
         end
         reference.writeback_seen(ha_wb_hdr, ha_wb_data, cycle);
+        if (!ha_wb_hdr[45]) begin
+          line_order.push_back(ha_wb_hdr[39:0]);
+        end
         beats++;
         last_accept = cycle;
         half_sent   = !ha_wb_hdr[45];
