@@ -33,7 +33,8 @@ T7     ECO, stopped               -137 ps      --          +12.5 ps     not read
 T8     ECO, extraction failed     +1.8 ps      0           +10.0 ps     none          293      5,113.7 um2
 T9     ECO, extraction failed     -130.7 ps    --          +2.9 ps      none          76,659   4,765.5 um2
 T10    ECO, stopped               -34.9 ps     --          -2.5 ps      none          30,875   --
-T11    GDS                        +2.9 ps      0           +10.4 ps     none          0        4,906.9 um2
+T11    sign-off, whole            -8.5 ps      -23.2 ps    +11.7 ps     none          0        4,906.9 um2
+T12    sign-off, whole, record    -7.5 ps      -17.0 ps    +11.5 ps     none          0        4,922.5 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B4 are the bank's sign-off runs, and B4 is the bank of the last top

@@ -164,3 +164,56 @@ the mesh response unit (``u_mrsp``), 775 the front end, 1,798 the four
 stations and 250 the writeback gather. The plan's 1,880 top hold buffers
 (the clocking document, section 5) are exceeded about twice, within the
 10% area limit.
+
+7. Sign-off of the top
+======================
+
+The final top was signed off whole twice, first with the ECO's setup margin
+at 0 and then at 15 ps, in 33 and 31 minutes on 8 cores. The second run is
+recorded in ``runs/signoff.csv``.
+
+::
+
+  FAIL  slack        35 of 36 items passed, 729 s
+          fail setup/func/SS: -0.007537 ns (at least 0), scan_in[31] to u_bank7/scan_in[3];
+          3 of 17058 endpoints miss, by 0.01703 ns in all
+  FAIL  ir           0 of 2 items passed, 1342 s
+          fail drop/VDD: 5.4427 % (at most 2), 38.1 mV at u_bank5 (270, 59.043)
+          fail drop/VSS: 5.08 % (at most 2), 35.6 mV at u_bank4 (95.04, 59.427)
+  PASS  routing      6 of 6 items passed, 1444 s
+  PASS  drc          3 of 3 items passed, 1876 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail sf_bank: build/signoff/sf_bank/report.json says FAIL
+  figures: synth_cells=20006 cell_area_um2=4922.5 wire_length_um=9.6787e+05 power_mw=380.46
+          period_ns=1.25 setup_slack_ns=-0.007537 hold_slack_ns=0.011468
+  SIGNOFF FAIL sf_top (not signed off): 22 passed; failed: bench, coverage, mutants,
+          gatesim, ir, slack, levels
+
+Routing, DRC, LVS, clocks, the electrical limits, the grid and every
+constraint check passed. The first run also failed the structure check on
+six outputs that the interface fixes and three unread write strobes, and
+the grid and IR checks because no supply source was given. Those entries
+and the bumps on the M9 straps were added to the configuration before the
+second run.
+
+The setup misses are the func-mode scan feedthroughs from the west scan
+ports to the east banks. Sign-off reads them 22 ps worse than the flow,
+whose extraction and reference pin differ from its own, and the 15 ps
+margin of the ECO took them from -8.5 ps to -7.5 ps only. The top's budget
+of 625 ps at the port and the bank's own 625 ps at its pin leave 585 ps for
+700 um of repeaters and the bank's hold cells on ``scan_in``, which the
+constraints would have to split differently.
+
+The static drop of 5.4% on VDD and 5.1% on VSS is over the top's 2.0%
+share. The worst points lie at the banks, which draw 45.9 mW each through
+the top's M7 straps onto their M6 pins. The top grid comes from the
+floorplan and was not changed here. The bench, coverage, mutant and gate
+simulation checks fail on the ``credits`` run, which fails the same way on
+the RTL. The open items stand in ``signoff/pending``.
+
+8. Not checked
+==============
+
+The top was timed by the bank's Liberty views. Flat timing and the clock
+report over all eight banks are the project's own checks and are recorded
+with them. Decap cells are not inserted.

@@ -13,3 +13,17 @@ sf_bank,setup_slack_ns,0.004259
 sf_bank,synth_cells,15453
 sf_bank,timed_endpoints,21022
 sf_bank,wire_length_um,197752
+sf_top,bench_evictions_per_kcycle,500
+sf_top,bench_lookups_per_kcycle,1000
+sf_top,cell_area_um2,4922.46
+sf_top,core_area_um2,189335
+sf_top,die_area_um2,193545
+sf_top,excepted_endpoints,0
+sf_top,exceptions,2
+sf_top,hold_slack_ns,0.011468
+sf_top,period_ns,1.25
+sf_top,power_mw,380.462
+sf_top,setup_slack_ns,-0.007537
+sf_top,synth_cells,20006
+sf_top,timed_endpoints,35148
+sf_top,wire_length_um,967867
