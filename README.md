@@ -54,8 +54,8 @@ feedthroughs to the east banks, and through the bank's open run. The
 project's clock report misses the skew with the SRAM clock pins included and
 the 450 ps port-register arrival, because the top's tree puts its registers
 at about 527 ps. Each open item stands in `signoff/pending` with its figure
-and cause. The top's gate-level simulation was last judged on a bench
-version whose writeback-order check was later corrected.
+and cause. Every bench run passes on the top's synthesized and final netlists
+(sign-off `gatesim` alone, after the last bench change).
 
 ## Building and testing
 
