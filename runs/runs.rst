@@ -23,6 +23,7 @@ B1     sign-off, timing only      +10.6 ps     0           +9.9 ps      none    
 B2     sign-off, whole            +9.0 ps      0           +12.1 ps     none          0        3,113.1 um2
 B3     sign-off, whole, record    +13.9 ps     0           +10.0 ps     none          0        3,139.8 um2
 B4     sign-off, whole, record    +4.3 ps      0           +3.7 ps      none          0        3,169.6 um2
+B5     sign-off, whole, open      +4.3 ps      0           +3.7 ps      none          0        3,169.6 um2
 T1     global route, stopped      -1,414 ps    -2.6e6 ps   -39.0 ps     congestion    --       4,430.4 um2
 T2     global route               -107.2 ps    -771 ps     +15.0 ps     none          --       5,994.6 um2
 T3     detailed route             -33.2 ps     -60.0 ps    +13.5 ps     none          0        4,933.0 um2
@@ -37,6 +38,6 @@ T11    sign-off, whole            -8.5 ps      -23.2 ps    +11.7 ps     none    
 T12    sign-off, whole, record    -7.5 ps      -17.0 ps    +11.5 ps     none          0        4,922.5 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
-B1 to B4 are the bank's sign-off runs, and B4 is the bank of the last top
-runs. T4, T5 and T8 began again at synthesis, because the
+B1 to B5 are the bank's sign-off runs, and B4 and B5 judge the bank of
+the last top runs. T4, T5 and T8 began again at synthesis, because the
 RTL had changed.

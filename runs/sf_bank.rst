@@ -167,7 +167,9 @@ cores.
 
 With the newer RTL the gate simulation and the mutant score pass, and the
 VSS drop is within its share, so those rows left ``signoff/pending``. The
-VDD drop of 1.013% is the bank's one open item. Sign-off read +4.3 ps of
+VDD drop of 1.013% is the bank's one open item. Run again whole with
+those rows removed, the bank ends ``SIGNOFF OPEN sf_bank (not signed off):
+27 passed; open: ir``, with the record check at 16 of 16 items. Sign-off read +4.3 ps of
 setup and +3.7 ps of hold, against +2.9 ps and +5.2 ps in the flow, on its
 own extraction.
 
