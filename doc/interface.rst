@@ -68,9 +68,11 @@ Port                   Dir   Width  Description
 ``ha_wb_hdr``          out   48     writeback header (section 3.5)
 ``ha_wb_data``         out   256    writeback data beat
 ``ha_wb_ready``        in    1      home agent accepts the beat
-``axi_aw*``, ``axi_w*``,  --  --    AXI4-Lite slave, 12-bit address, 32-bit data,
-``axi_b*``, ``axi_ar*``,            no PROT signals (section 5)
-``axi_r*``
+``axi_aw*``            both  --     AXI4-Lite write address (``axi_awaddr``, 12 bits)
+``axi_w*``             both  --     write data (``axi_wdata``, 32 bits) and strobes
+``axi_b*``             both  --     write response
+``axi_ar*``            both  --     read address (``axi_araddr``, 12 bits)
+``axi_r*``             both  --     read data (``axi_rdata``, 32 bits) and response
 ``axi_irq``            out   1      interrupt, level, in ``axi_clk``
 ``scan_en``            in    1      scan shift enable
 ``scan_in``            in    36     scan chain inputs
@@ -172,7 +174,7 @@ Bits              Field       Meaning
 ``[13:9]``        core        responding core
 ``[14]``          data        the flit carries a dirty data beat
 ``[15]``          beat        beat number of a data flit, 0 for a clean flit
-================  ================================================
+================  ==========  ================================================
 
 A clean acknowledgment is one flit with ``data = 0``. A dirty acknowledgment
 is two flits with ``data = 1`` in consecutive cycles, beat 0 then beat 1,
