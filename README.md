@@ -61,9 +61,10 @@ and cause. Every bench run passes on the top's synthesized and final netlists
 
 The test command is
 
-    .ci/run
+    make ci
 
-which runs `make ci`: the sign-off command's lock, design, bench, coverage
+which `.ci/run` calls on a clean clone after checking its tools. It runs
+the sign-off command's lock, design, bench, coverage
 and mutant checks at both levels, the bank through global placement with
 equivalence of its netlist to the RTL, the floorplan and scan check on that
 placement, and the sign-off command's early constraint runs at both levels.
