@@ -407,6 +407,26 @@ check-clock:
 	$(call run_check,FLAT_SDC=$(FLAT_SDC_DIR)/sf_top_func.sdc \
 	  $(CHECK_TIMER) checks/clock_report.tcl,$(CHECKS_DIR)/clock_report.log,clock report)
 
+# ----------------------------------------------------------------------------
+# Clock table for chip integration
+# ----------------------------------------------------------------------------
+# The table reads the same flat design as check-clock. It fails on a missing
+# or damaged input only. A missed clock target is reported in the table and
+# left to check-clock. CLOCK_TABLE_EXTRACTION names the origin of each
+# level's parasitics (sign-off or flow) and is given with FLAT_* overrides.
+CLOCK_TABLE_EXTRACTION ?= top $(if $(call from_signoff,sf_top),sign-off,flow) \
+                          bank $(if $(call from_signoff,sf_bank),sign-off,flow)
+
+.PHONY: clock-table
+
+clock-table:
+	@rm -f $(CHECKS_DIR)/clock_table.rst
+	$(call run_check,FLAT_SDC=$(FLAT_SDC_DIR)/sf_top_func.sdc \
+	  CLOCK_TABLE_FILE=$(abspath $(CHECKS_DIR))/clock_table.rst CLOCK_TABLE_COMMIT=$$(git rev-parse HEAD) \
+	  $(CHECK_TIMER) checks/clock_table.tcl,$(CHECKS_DIR)/clock_table.log,clock table)
+	@cp $(CHECKS_DIR)/clock_table.rst runs/clock_table.rst
+	@cat runs/clock_table.rst
+
 # Hold buffers, SLVT share and utilization of each routed level, against
 # its placed layout. Another layout of one level is given with AREA_DEF=file.
 AREA_STAGE ?= 10_final

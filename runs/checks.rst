@@ -323,6 +323,22 @@ with ``FLAT_BANK_NETLIST=`` that file, and the flop skew, which met with
   FAIL  insertion                latest late arrival 1225.8 ps at u_bank2/u_lookup.pointer[2]$_SDFFE_PP0P_/CLK (slow), limit 600 ps
   FAIL  skew flops slow          616.6 ps on clk, 487.7 ps at u_bank1/u_pet.line[242]$_DFFE_PP_/CLK to 1104.3 ps at u_bank0/u_lookup.pointer[2]$_SDFFE_PP0P_/CLK, limit 100 ps
 
+``make clock-table`` reads the same flat design and writes the insertion of
+every instance, clock and kind of sink at both corners to
+``runs/clock_table.rst``, with each clock target marked as met or missed. A
+missed target does not fail it, and only a missing or damaged input does.
+The first table was made from copies of both levels' ``10_final.v`` and
+``10_final.spef``, the files that ``check-clock`` read, in 20 s. It was also
+run once on a top netlist whose ``axi_clk`` tree is tied low at its root
+buffer (``tests/cases/clock_table_damage.awk``), made with
+``awk -f tests/cases/clock_table_damage.awk build/sf_top/10_final.v`` and
+checked with ``FLAT_TOP_NETLIST=`` that file. It stopped before writing the
+table, and ``runs/clock_table.rst`` was left as it was.
+
+::
+
+  FAIL  clock sinks              222 of 83568 arrivals without a rising clock edge, first u_csr.ar_addr[0]$_DFFE_PP_/CLK (slow)
+
 7. Hold buffers, SLVT and routed utilization
 ============================================
 
