@@ -230,21 +230,55 @@ $(VIEWS)_%.lib: $(WORK)/$(VIEW_STAGE).odb flow/views.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels
 # ----------------------------------------------------------------------------
-HANDOFF = $(BUILD)/handoff/$(DESIGN_NAME)
+# A trial run collects the views in another folder with HANDOFF_DIR=folder.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF      = $(HANDOFF_DIR)/$(DESIGN_NAME)
+MANIFEST     = $(HANDOFF)/MANIFEST.txt
+made_by      = make LEVEL=$(LEVEL) WORK=$(WORK) $(1)
 
 handoff:
 	$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank handoff-level
 	$(MAKE) LEVEL=sf_top WORK=$(BUILD)/sf_top handoff-level
+	$(MAKE) --no-print-directory check-views
+
+# $(1) source, $(2) name in the hand-off folder, $(3) what made the source
+define handoff_file
+	cp $(1) $(HANDOFF)/$(2)
+	@cd $(HANDOFF) && printf '%-28s %11s  %s  %s\n' $(2) $$(stat -c %s $(2)) \
+	  $$(sha256sum $(2) | cut -d ' ' -f 1) '$(3)' >> MANIFEST.txt
+endef
+
+# Notes of the manifest
+HANDOFF_NOTES = \
+  "The GDS contains the fill cells. The SRAM macros (fakeram_256x128 and fakeregfile_64x64) are empty cells in it, because the kit has no layout for them." \
+  "The flow extracts the routed level once, with the single extraction model of the kit, so $(DESIGN_NAME).spef is the one SPEF and is used with the slow, typical and fast Liberty alike. The flow writes no SPEF for another corner." \
+  "$(DESIGN_NAME)_func.sdc and $(DESIGN_NAME)_shift.sdc constrain the func and shift modes. Both source sf_common.tcl from their own folder and the SDC helper of the sign-off command (/opt/signoff/sdc.tcl). $(DESIGN_NAME)_func_routed.sdc is the func mode as written after extraction, with propagated clocks." \
+  $(HANDOFF_NOTES_$(DESIGN_NAME))
+HANDOFF_NOTES_sf_top = \
+  "sf_top.gds contains the eight banks, merged from the GDS of sf_bank. The LEF and Liberty views of sf_bank are read by the top and are delivered with sf_bank only."
 
 handoff-level: $(WORK)/10_final.gds abstract
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(WORK)/10_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
-	cp $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib $(HANDOFF)/
-	cp $(WORK)/10_final.v $(HANDOFF)/$(DESIGN_NAME).v
-	cp $(WORK)/10_final_power.v $(HANDOFF)/$(DESIGN_NAME)_power.v
-	cp $(WORK)/10_final.spef $(HANDOFF)/$(DESIGN_NAME).spef
-	cp $(WORK)/10_final.sdc $(HANDOFF)/$(DESIGN_NAME).sdc
-	cp $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/sf_common.tcl $(HANDOFF)/
+	@{ echo "# MANIFEST.txt : hand-off views of $(DESIGN_NAME)"; \
+	   echo "# Written by make handoff-level from $(WORK)"; \
+	   echo; \
+	   echo "Commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' dirty')"; \
+	   echo; \
+	   printf '%-28s %11s  %-64s  %s\n' File Bytes SHA-256 'Made by'; } > $(MANIFEST)
+
+	$(call handoff_file,$(WORK)/10_final.gds,$(DESIGN_NAME).gds,$(call made_by,final))
+	$(call handoff_file,$(VIEWS).lef,$(DESIGN_NAME).lef,$(call made_by,VIEW_STAGE=$(VIEW_STAGE) abstract))
+	$(call handoff_file,$(VIEWS)_slow.lib,$(DESIGN_NAME)_slow.lib,$(call made_by,VIEW_STAGE=$(VIEW_STAGE) abstract))
+	$(call handoff_file,$(VIEWS)_typical.lib,$(DESIGN_NAME)_typical.lib,$(call made_by,VIEW_STAGE=$(VIEW_STAGE) abstract))
+	$(call handoff_file,$(VIEWS)_fast.lib,$(DESIGN_NAME)_fast.lib,$(call made_by,VIEW_STAGE=$(VIEW_STAGE) abstract))
+	$(call handoff_file,$(WORK)/10_final.v,$(DESIGN_NAME).v,$(call made_by,final))
+	$(call handoff_file,$(WORK)/10_final_power.v,$(DESIGN_NAME)_power.v,$(call made_by,final))
+	$(call handoff_file,$(WORK)/10_final.spef,$(DESIGN_NAME).spef,$(call made_by,final))
+	$(call handoff_file,$(WORK)/10_final.sdc,$(DESIGN_NAME)_func_routed.sdc,$(call made_by,final))
+	$(call handoff_file,$(SDC_FILE),$(notdir $(SDC_FILE)),$(SDC_FILE) (source))
+	$(call handoff_file,$(SHIFT_SDC_FILE),$(notdir $(SHIFT_SDC_FILE)),$(SHIFT_SDC_FILE) (source))
+	$(call handoff_file,constraints/sf_common.tcl,sf_common.tcl,constraints/sf_common.tcl (source))
+	@printf '\n%s\n' $(HANDOFF_NOTES) | fold -s -w 78 | sed 's/ *$$//' >> $(MANIFEST)
 
 ifneq ($(LEVEL),sf_bank)
 $(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_GDS): FORCE
@@ -437,4 +471,16 @@ check-area:
 check-area-level:
 	$(call run_check,CHECK_DEF=$(or $(AREA_DEF),$(WORK)/$(AREA_STAGE).def) CHECK_BEFORE_DEF=$(WORK)/5_place.def \
 	  openroad -exit -no_splash -threads $(THREADS) checks/area.tcl,$(CHECKS_DIR)/area_$(DESIGN_NAME).log,area $(DESIGN_NAME))
+
+# Ports of every hand-off view against the level's netlist, run at the end of
+# the hand-off. Another folder of one level is checked with VIEW_PORTS_DIR=folder.
+.PHONY: check-views check-views-level
+
+check-views:
+	+$(call each_level,check-views-level)
+
+check-views-level:
+	$(call run_check,python3 checks/view_ports.py --level $(DESIGN_NAME) \
+	  --folder $(or $(VIEW_PORTS_DIR),$(HANDOFF)),$(CHECKS_DIR)/view_ports_$(DESIGN_NAME).log,view ports $(DESIGN_NAME))
+
 -include signoff.mk

@@ -385,8 +385,45 @@ scan shift                  Chain 0 of the final bank stopped after 895    ``CKI
                             pattern after 1,067 shifts
 ==========================  =============================================  ==============================================
 
-9. Not checked
-==============
+9. Hand-off view ports
+======================
+
+``make check-views`` compares the ports of every view in a level's hand-off
+folder with the top module of its netlist, bus by bit and with directions
+where the view carries them. ``VDD`` and ``VSS`` must be supply pins of the
+LEF and inout ports of the power netlist. They may stand as ``pg_pin`` in the
+Liberty and as labels in the GDS, and are a fault in any other view.
+``make handoff`` runs the check at its end, and another folder of one level
+is checked with ``VIEW_PORTS_DIR=``. The bank took 4 s and the top 11 s,
+most of it reading the GDS.
+
+On a copy of the current views the bank passed all eleven views. The top
+failed on its power netlist, which carries ``VDD`` and ``VSS`` as wires
+because the top's power grid defines no supply pins, although its LEF lists
+both. Its Liberty has no ``pg_pin`` for the same reason.
+
+::
+
+  FAIL  power netlist            2 missing: VDD VSS
+
+The damaged bank folder of ``tests/cases/view_ports_damage.sh`` renames a
+LEF pin, turns an output of the slow Liberty into an input, cuts the typical
+Liberty short, drops ``rst_n`` from the SPEF ports, misspells a port in the
+func constraints and leaves out the GDS. It was checked with
+``make check-views-level LEVEL=sf_bank VIEW_PORTS_DIR=`` that folder, and
+each of the six views failed.
+
+::
+
+  FAIL  LEF                      1 missing: scan_out[3], 1 not in the netlist: scan_out[4]
+  FAIL  Liberty slow             1 direction differs from the netlist: wb_req input
+  FAIL  Liberty typical          cannot parse sf_bank_typical.lib line 25589: unterminated string
+  FAIL  SPEF                     1 missing: rst_n
+  FAIL  SDC func                 1 name not in the netlist: req_vld (line 41)
+  FAIL  GDS                      missing file sf_bank.gds
+
+10. Not checked
+===============
 
 The flat timing and the clock report have no figure on a clean top layout,
 because the top's extraction failed. Their figures above rest on an
