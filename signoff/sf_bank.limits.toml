@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# Outline fixed at RTL freeze: 164.16 x 110.16 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18084
