@@ -22,7 +22,7 @@ NUM_CORES     = $(THREADS)
 
 .PHONY: all bank top synth floorplan scan pdn place picture abstract \
         cts groute route eco final route-picture handoff handoff-level \
-        ci-flow ci-eqcheck model clean-level FORCE
+        ci-flow ci-eqcheck model clean-level ir-split FORCE
 .DELETE_ON_ERROR:
 
 all: bank top
@@ -53,7 +53,7 @@ FORCE:
 LEVEL_SETTINGS = flow/asap7.mk tools/flow.mk
 section_names  = $(shell awk '/^\# -+$$/ && before ~ /^\# -+$$/ {section = substr(last, 3)} \
                    {before = last; last = $$0} \
-                   section == "$(1)" && /^[A-Z_]+ *[?:]?=/ {print $$1}' flow/$(LEVEL).mk)
+                   section == "$(1)" && /^[A-Z0-9_]+ *[?:]?=/ {print $$1}' flow/$(LEVEL).mk)
 section_values = $(foreach name,$(call section_names,$(1)),$(name)=$($(name)))
 
 # ----------------------------------------------------------------------------
@@ -286,6 +286,40 @@ $(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_GDS): FORCE
 endif
 
 # ----------------------------------------------------------------------------
+# Drop of the top grid by layer
+# ----------------------------------------------------------------------------
+# The top's static drop is solved with the open solver that sign-off uses,
+# at sign-off's instance power and feed points, first as built and then
+# with the layers of each step made ideal in turn from the bumps down. The
+# drop that a step removes is the share of its layers. IR_POINT_HALF=0.8
+# with IR_DEF of an older layout gives one 1.6 um point a bump.
+IR_SPLIT_DIR   ?= $(BUILD)/ir_split
+IR_DEF         ?= $(BUILD)/sf_top/10_final.def
+IR_POWER       ?= $(SIGNOFF_DIR)/sf_top/power/instances.tsv
+IR_BANK_WATTS  ?= 0.0459
+IR_NETS        ?= VDD VSS
+IR_STEPS       ?= none M9 V8 M8 V7 M7 V6 M6
+IR_LEFS         = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(BLOCK_LEF)
+
+ir-split:
+	@mkdir -p $(IR_SPLIT_DIR)
+	@for net in $(IR_NETS); do \
+	  python3 flow/bumps.py --list signoff/sf_top.toml $$net > $(IR_SPLIT_DIR)/points_$$net.txt || exit 1; \
+	  ideal=""; \
+	  for step in $(IR_STEPS); do \
+	    [ $$step = none ] || ideal="$$ideal $$step"; \
+	    IR_NET=$$net IR_DEF=$(IR_DEF) IR_LEFS="$(IR_LEFS)" IR_POWER=$(IR_POWER) \
+	    IR_BANK_WATTS=$(IR_BANK_WATTS) IR_SOURCES=$(IR_SPLIT_DIR)/points_$$net.txt \
+	    IR_IDEAL="$$ideal" IR_OUT=$(IR_SPLIT_DIR)/$${net}_$$step \
+	    openroad -exit -no_splash -threads $(THREADS) -log $(IR_SPLIT_DIR)/$${net}_$$step.log \
+	      flow/ir_split.tcl > /dev/null || exit 1; \
+	    drop=$$(sed -n 's/^Worstcase IR drop: *//p' $(IR_SPLIT_DIR)/$${net}_$$step.log); \
+	    [ -n "$$drop" ] || { echo "FAIL  $$net $$step: no drop in the log"; exit 1; }; \
+	    printf '%-4s ideal %-26s worst drop %s V\n' $$net "$${ideal:-none}" $$drop; \
+	  done; \
+	done > $(IR_SPLIT_DIR)/split.txt; status=$$?; cat $(IR_SPLIT_DIR)/split.txt; exit $$status
+
+# ----------------------------------------------------------------------------
 # CI variant: bank through global placement, then equivalence
 # ----------------------------------------------------------------------------
 ci-flow:
@@ -416,9 +450,10 @@ check-scan-shift-level: $(CELL_MODELS)
 # sign-off's extracted parasitics where a sign-off run newer than the layout
 # has left them, and with the flow's own extraction otherwise.
 SIGNOFF_DIR          = $(BUILD)/signoff
-from_signoff         = $(shell test $(SIGNOFF_DIR)/$(1)/parasitics/slow.spef -nt $(BUILD)/$(1)/10_final.def && echo yes)
+from_signoff         = $(shell test $(SIGNOFF_DIR)/$(1)/parasitics/SS.spef -nt $(BUILD)/$(1)/10_final.def && echo yes)
 flat_netlist         = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)/layout/final.v,$(BUILD)/$(1)/10_final.v)
-flat_spef            = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef,$(BUILD)/$(1)/10_final.spef)
+signoff_corner       = $(if $(filter slow,$(1)),SS,FF)
+flat_spef            = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(call signoff_corner,$(2)).spef,$(BUILD)/$(1)/10_final.spef)
 FLAT_TOP_NETLIST    ?= $(call flat_netlist,sf_top)
 FLAT_BANK_NETLIST   ?= $(call flat_netlist,sf_bank)
 FLAT_TOP_SPEF_SLOW  ?= $(call flat_spef,sf_top,slow)

@@ -61,6 +61,8 @@ SCAN_ENABLE          = scan_en
 # Power grid
 # ----------------------------------------------------------------------------
 PDN_TCL              = flow/sf_bank_pdn.tcl
+PDN_MEMORY_M5_PITCH  = 1.08
+PDN_MEMORY_M5_OFFSETS = fakeram_256x128 0.74 fakeregfile_64x64 0.74
 
 # ----------------------------------------------------------------------------
 # Placement

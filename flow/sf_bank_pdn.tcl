@@ -26,7 +26,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The memories have their supply stripes on M4, under the core M5 straps.
-define_pdn_grid -name memories -voltage_domains CORE -macro -default \
-  -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid memories -layers {M4 M5}
+# The memories have their supply stripes on M4, 0.096 um wide across each
+# memory, under the core M5 straps. The drop along those stripes to the
+# nearest M5 strap set the bank's worst point, so each memory gets M5 straps
+# of its own at a close pitch, with a VDD and VSS pair on its centre line.
+foreach {memory offset} $::env(PDN_MEMORY_M5_OFFSETS) {
+  define_pdn_grid -name $memory -voltage_domains CORE -macro -cells $memory \
+    -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid $memory -layer M5 -width 0.12 -spacing 0.072 \
+    -pitch $::env(PDN_MEMORY_M5_PITCH) -offset $offset
+  add_pdn_connect -grid $memory -layers {M4 M5}
+  add_pdn_connect -grid $memory -layers {M5 M6}
+}

@@ -49,6 +49,12 @@ SCAN_ENABLE          = scan_en
 # Power grid
 # ----------------------------------------------------------------------------
 PDN_TCL              = flow/sf_top_pdn.tcl
+PDN_UPPER_WIDTH      = 1.9
+PDN_UPPER_SPACING    = 1.1
+PDN_UPPER_PITCH      = 6.0
+PDN_UPPER_OFFSET     = 2.0
+PDN_BANK_M7_PITCH    = 2.7
+PDN_BANK_M7_OFFSET   = 0.68
 
 # ----------------------------------------------------------------------------
 # Placement
