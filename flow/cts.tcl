@@ -62,7 +62,137 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr $::env(CTS_NDR)
 set_dont_use [get_lib_cells $::env(CTS_GATE_CELLS)]
+
+# ----------------------------------------------------------------------------
+# Root buffers at the clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts a root buffer at the middle of its sinks, so a
+# clock pin far from them drives the whole trunk wire itself. The root
+# buffer of each clock that CLOCK_ROOT_AT_PIN names is moved to the free
+# site nearest its pin and fixed there.
+proc free_site_near {master x y} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set reach [expr {round(30 * $::dbu)}]
+  set nearby {}
+  foreach inst [$::block getInsts] {
+    set other [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "NONE" &&
+        [$other xMax] > $x - $reach && [$other xMin] < $x + $reach &&
+        [$other yMax] > $y - $reach && [$other yMin] < $y + $reach} {
+      lappend nearby [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+    }
+  }
+  set best {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {abs($row_y - $y) > $reach} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set low [expr {max([$box xMin], $x - $reach)}]
+    set high [expr {min([$box xMax] - $width, $x + $reach)}]
+    for {set candidate_x [expr {[$box xMin] + (($low - [$box xMin] + $site - 1) / $site) * $site}]} \
+        {$candidate_x <= $high} {incr candidate_x $site} {
+      set distance [expr {abs($candidate_x + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set clear 1
+      foreach other $nearby {
+        lassign $other x0 y0 x1 y1
+        if {$x0 < $candidate_x + $width && $x1 > $candidate_x && $y0 < $row_y + $height && $y1 > $row_y} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set best [list $distance $candidate_x $row_y [$row getOrient]]
+      }
+    }
+  }
+  return $best
+}
+
+foreach port $::env(CLOCK_ROOT_AT_PIN) {
+  set net [$block findNet $port]
+  set bterm [$block findBTerm $port]
+  if {$net eq "NULL" || $bterm eq "NULL"} {
+    continue
+  }
+  set roots [$net getITerms]
+  if {[llength $roots] != 1} {
+    puts "Clock $port: [llength $roots] loads on its port net, root left in place"
+    continue
+  }
+  set root [[lindex $roots 0] getInst]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set found [free_site_near [$root getMaster] $pin_x $pin_y]
+  if {$found eq ""} {
+    error "no free site for the root buffer of $port"
+  }
+  lassign $found distance x y orient
+  $root setOrient $orient
+  $root setLocation $x $y
+  $root setPlacementStatus FIRM
+  puts [format "Clock %s: root buffer %s at %.3f %.3f um, %.1f um from its pin" \
+    $port [$root getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [expr {$distance / double($dbu)}]]
+}
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Insertion delay at the root
+# ----------------------------------------------------------------------------
+# The neighbours' port budgets assume that the registers of a clock settle
+# at a set time after its pin. A tree that arrives earlier gets buffers
+# between its pin and its root buffer, beside the root, until the mean
+# arrival of its flops at SS comes within half a buffer of that time.
+proc mean_flop_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [clock_arrival slow $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+foreach {port target cell} $::env(CLOCK_ROOT_DELAY) {
+  set added 0
+  set step 20.0
+  set mean [mean_flop_arrival $port]
+  while {$target - $mean > $step / 2} {
+    if {$added >= 8} {
+      error "clock $port: $added delay buffers leave its flops at $mean ps"
+    }
+    set buffer [insert_buffer -buffer_cell $cell -net $port \
+      -buffer_name clock_delay_${port}_$added -net_name clock_delay_${port}_$added]
+    set bterm_box [[$block findBTerm $port] getBBox]
+    lassign [free_site_near [$buffer getMaster] \
+      [expr {([$bterm_box xMin] + [$bterm_box xMax]) / 2}] \
+      [expr {([$bterm_box yMin] + [$bterm_box yMax]) / 2}]] distance x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    incr added
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_flop_arrival $port]
+    set step [expr {max(1.0, $mean - $previous)}]
+  }
+  puts [format "Clock %s: flops at %.1f ps mean, target %.1f ps, %d delay buffers" \
+    $port $mean $target $added]
+}
 
 # ----------------------------------------------------------------------------
 # Macro clock taps

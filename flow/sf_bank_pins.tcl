@@ -4,15 +4,15 @@
 
 # Every pin is on the bottom edge, which faces the spine in R0. The data
 # group (mesh response and writeback) takes the east end next to the
-# dirty-line buffer, and the request, response, snoop and register pins the
-# west end.
+# dirty-line buffer, the request, response, snoop and register pins the
+# west end, and the clock pin the middle.
 #
 # The pins use M5 alone. In the banks mirrored about the vertical axis (MY
 # and R180) the M3 and M5 pins cannot both land on the top's tracks, since
 # twice the M3 offset and twice the M5 offset differ in their remainder, and
 # every layer from M2 up allows right-way wires on its tracks only.
 set data_pins [get_ports {mrsp_valid mrsp[*] mrsp_data[*] dlb_low wb_*}]
-set control_pins [get_ports {clk rst_n req_valid req[*] rsp_valid rsp_data[*] init_done
+set control_pins [get_ports {rst_n req_valid req[*] rsp_valid rsp_data[*] init_done
                              snp_valid snp[*] snp_credit csr_* err_*}]
 set scan_pins [get_ports scan_*]
 
@@ -34,6 +34,12 @@ set_io_pin_constraint -pin_names $data_pins \
 # longest scan feedthrough of the top runs to the west end of an east bank.
 set_io_pin_constraint -pin_names $scan_pins \
   -region [format "bottom:%.3f-%.3f" $scan_end [expr {$die_x1 - $corner}]]
+
+# The clock pin takes the middle of the edge, where it stays in every
+# orientation. The bank's tree then reaches both ends equally, and the top's
+# trunk ends at the same point of every bank.
+set clock_x [expr {0.012 + 0.048 * round(($die_x1 / 2.0 - 0.012) / 0.048)}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.1] -force_to_die_boundary
 
 # Bus bits stay together and in order.
 foreach bus {req rsp_data snp csr_wdata csr_rdata mrsp mrsp_data wb_hdr wb_data} {

@@ -81,6 +81,12 @@ CLOCK_PORTS          = clk axi_clk
 CTS_BUFFERS          = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
                        BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+# The clock pin lies on the north edge, 110 um above the spine where the
+# tree builder puts its root.
+CLOCK_ROOT_AT_PIN    = clk
+# The neighbours' budgets count from registers at 450 ps (clocking
+# document, section 3.1).
+CLOCK_ROOT_DELAY     = clk 450 BUFx4_ASAP7_75t_L
 CTS_GATE_CELLS       = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
 CTS_MAX_SKEW         = 30
 CTS_NDR              = half
