@@ -161,7 +161,8 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 # The registers that take a top input or drive a top output, found through
 # the logic between them and the port. The clock ports and the scan enable,
-# which reaches every scan flop, are left out.
+# which reaches every scan flop, are left out, and so are the clock gates,
+# which are no registers.
 set port_registers [dict create]
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -174,8 +175,9 @@ foreach port [get_ports *] {
     set pins [get_fanin -to $port -startpoints_only -flat]
   }
   foreach pin $pins {
-    set cell_name [get_full_name [get_cells -of_objects $pin]]
-    if {[instance_group $cell_name] ne "top"} {
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    if {[instance_group $cell_name] ne "top" || [string match ICG* [get_property $cell ref_name]]} {
       continue
     }
     foreach clock_pin [get_pins -quiet $cell_name/CLK] {
