@@ -9,6 +9,8 @@ source flow/corners.tcl
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
+# Only filler is added here. Decap went in before detailed routing, because
+# its M1 shapes beyond the rails could break spacing to the routed wires.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -21,6 +23,7 @@ check_placement -verbose
 write_db $::env(RESULTS_DIR)/10_final.odb
 write_def $::env(RESULTS_DIR)/10_final.def
 write_verilog $::env(RESULTS_DIR)/10_final.v
+# The decap cells hold devices and stay in the power netlist with the taps.
 write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/10_final_power.v
 
 set_propagated_clock [all_clocks]

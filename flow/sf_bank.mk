@@ -126,6 +126,14 @@ GRT_REPAIR_HOLD      = 1
 # ----------------------------------------------------------------------------
 DRT_END_ITERATION    = 64
 EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+# Decap fills the rows within DECAP_CLOCK_REACH of a clock driver and within
+# DECAP_MACRO_REACH of a macro halo, and the middle of every other gap. The
+# DECAP_KEEP_FREE left at both ends of such a gap holds two hold buffers.
+DECAP_CELLS          = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
+                       DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+DECAP_CLOCK_REACH    = 1.0
+DECAP_MACRO_REACH    = 2.16
+DECAP_KEEP_FREE      = 0.54
 
 # ----------------------------------------------------------------------------
 # ECO
