@@ -86,7 +86,7 @@ CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
 CLOCK_ROOT_AT_PIN    = clk
 # The neighbours' budgets count from registers at 450 ps (clocking
 # document, section 3.1).
-CLOCK_ROOT_DELAY     = clk 450 BUFx4_ASAP7_75t_L
+CLOCK_ROOT_DELAY     = clk 450 BUFx4_ASAP7_75t_L axi_clk 450 BUFx4_ASAP7_75t_L
 CTS_GATE_CELLS       = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
 CTS_MAX_SKEW         = 30
 CTS_NDR              = half
