@@ -52,6 +52,8 @@ set cells 0
 set cell_area 0.0
 set macro_area 0.0
 set tap_area 0.0
+set decap_cells 0
+set decap_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight])}]
@@ -59,6 +61,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match DECAP* [$master getName]]} {
+    incr decap_cells
+    set decap_area [expr {$decap_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    continue
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -71,6 +78,8 @@ puts $summary [format "cells          %d" $cells]
 puts $summary [format "cell_area_um2  %.1f" [expr {$cell_area / $um2}]]
 puts $summary [format "macro_area_um2 %.1f" [expr {$macro_area / $um2}]]
 puts $summary [format "tap_area_um2   %.1f" [expr {$tap_area / $um2}]]
+puts $summary [format "decap_cells    %d" $decap_cells]
+puts $summary [format "decap_area_um2 %.1f" [expr {$decap_area / $um2}]]
 puts $summary [format "utilization    %.1f%%" [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]]
 puts $summary [format "setup_wns_ps   %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps   %.1f" [sta::total_negative_slack -max]]
