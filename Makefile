@@ -241,17 +241,23 @@ handoff:
 	$(MAKE) LEVEL=sf_top WORK=$(BUILD)/sf_top handoff-level
 	$(MAKE) --no-print-directory check-views
 
+# $(1) name in the hand-off folder, $(2) what made the file
+define handoff_entry
+@cd $(HANDOFF) && printf '%-28s %11s  %s  %s\n' $(1) $$(stat -c %s $(1)) \
+	  $$(sha256sum $(1) | cut -d ' ' -f 1) '$(2)' >> MANIFEST.txt
+endef
+
 # $(1) source, $(2) name in the hand-off folder, $(3) what made the source
 define handoff_file
 	cp $(1) $(HANDOFF)/$(2)
-	@cd $(HANDOFF) && printf '%-28s %11s  %s  %s\n' $(2) $$(stat -c %s $(2)) \
-	  $$(sha256sum $(2) | cut -d ' ' -f 1) '$(3)' >> MANIFEST.txt
+	$(call handoff_entry,$(2),$(3))
 endef
 
 # Notes of the manifest
 HANDOFF_NOTES = \
   "The GDS contains the fill cells. The SRAM macros (fakeram_256x128 and fakeregfile_64x64) are empty cells in it, because the kit has no layout for them." \
   "The flow extracts the routed level once, with the single extraction model of the kit, so $(DESIGN_NAME).spef is the one SPEF and is used with the slow, typical and fast Liberty alike. The flow writes no SPEF for another corner." \
+  "$(DESIGN_NAME)_scan_chains.txt gives the ports, clock, length and flop order of every scan chain, traced in $(DESIGN_NAME).v and held to the order stitched at placement." \
   "$(DESIGN_NAME)_func.sdc and $(DESIGN_NAME)_shift.sdc constrain the func and shift modes. Both source sf_common.tcl from their own folder and the SDC helper of the sign-off command (/opt/signoff/sdc.tcl). $(DESIGN_NAME)_func_routed.sdc is the func mode as written after extraction, with propagated clocks." \
   $(HANDOFF_NOTES_$(DESIGN_NAME))
 HANDOFF_NOTES_sf_top = \
@@ -278,7 +284,27 @@ handoff-level: $(WORK)/10_final.gds abstract
 	$(call handoff_file,$(SDC_FILE),$(notdir $(SDC_FILE)),$(SDC_FILE) (source))
 	$(call handoff_file,$(SHIFT_SDC_FILE),$(notdir $(SHIFT_SDC_FILE)),$(SHIFT_SDC_FILE) (source))
 	$(call handoff_file,constraints/sf_common.tcl,sf_common.tcl,constraints/sf_common.tcl (source))
+	+$(MAKE) --no-print-directory scan-order-level
+	$(call handoff_entry,$(DESIGN_NAME)_scan_chains.txt,$(call made_by,scan-order-level))
 	@printf '\n%s\n' $(HANDOFF_NOTES) | fold -s -w 78 | sed 's/ *$$//' >> $(MANIFEST)
+
+# Scan chain order of the level's final netlist, the top's traced through
+# the bank's. A chain that breaks, leaves its clock or differs from the
+# order stitched at placement fails, and no file is left. Another netlist
+# of one level is given with SCAN_NETLIST=file.
+SCAN_ORDER_NETLISTS = $(or $(SCAN_NETLIST),$(WORK)/10_final.v) \
+                      $(if $(filter sf_top,$(DESIGN_NAME)),$(BUILD)/sf_bank/10_final.v)
+
+.PHONY: scan-order scan-order-level
+
+scan-order:
+	+$(call each_level,scan-order-level)
+
+scan-order-level:
+	@mkdir -p $(HANDOFF)
+	$(call run_check,python3 checks/scan_order.py $(addprefix --netlist ,$(SCAN_ORDER_NETLISTS)) \
+	  --top $(DESIGN_NAME) --chains '$(SCAN_CHAINS)' --stitched $(WORK)/reports/scan_chains.txt \
+	  --output $(HANDOFF)/$(DESIGN_NAME)_scan_chains.txt,$(CHECKS_DIR)/scan_order_$(DESIGN_NAME).log,scan order $(DESIGN_NAME))
 
 ifneq ($(LEVEL),sf_bank)
 $(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_GDS): FORCE

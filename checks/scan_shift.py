@@ -91,7 +91,7 @@ def loads_of(module):
 
 
 def trace_module(module, modules, cache):
-    """Return {scan_in bit: (scan_out bit, flops, inversions) or fault text}."""
+    """Return {scan_in bit: (scan_out bit, flops, inversions, flop names) or fault text}."""
     if module.name in cache:
         return cache[module.name]
     loads = loads_of(module)
@@ -132,6 +132,7 @@ def trace_module(module, modules, cache):
         net = scan_in
         flops = 0
         inversions = 0
+        names = []
         visited = set()
         result = None
         while result is None:
@@ -143,12 +144,13 @@ def trace_module(module, modules, cache):
             kind, target, extra = found[0]
             inversions += extra
             if kind == "port":
-                result = (target, flops, inversions)
+                result = (target, flops, inversions, names)
             elif kind == "flop":
                 if target in visited:
                     result = f"loops back after {flops} flops"
                     break
                 visited.add(target)
+                names.append(module.instances[target][1])
                 flops += 1
                 inversions += 1
                 net = module.instances[target][2].get("QN")
@@ -161,7 +163,8 @@ def trace_module(module, modules, cache):
                 if not isinstance(inner, tuple):
                     result = f"block {name} {pin}: {inner}"
                     break
-                out_pin, inner_flops, inner_inversions = inner
+                out_pin, inner_flops, inner_inversions, inner_names = inner
+                names += [f"{name}/{inner_name}" for inner_name in inner_names]
                 flops += inner_flops
                 inversions += inner_inversions
                 net = pins.get(out_pin)

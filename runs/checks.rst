@@ -169,6 +169,20 @@ and QN only, and only the simulation finds it.
   FAIL  chain scan_in[3] length 1068, first known after 397, 41 of 96 bits wrong
   FAIL  scan shift: 1 of 4 chains
 
+``make scan-order`` writes each level's chain order into its hand-off folder
+from this check's trace, and fails without writing it when a chain breaks,
+leaves its clock domain or differs in length or order from the chain
+stitched at placement. It passed on copies of both levels' final netlists
+in 4 s, and failed on the bank netlist with one flop of chain 3 bypassed by
+``tests/cases/scan_order_damage.awk`` (the netlist given twice), checked
+with ``make scan-order-level LEVEL=sf_bank SCAN_NETLIST=`` that file and
+``HANDOFF_DIR=`` a folder of its own.
+
+::
+
+  FAIL  chain_3                  1084 flops in the netlist, 1085 stitched, order differs from position 689
+  FAIL  scan order sf_bank: 1 fault, no order written
+
 4. Four-state run after reset
 =============================
 
