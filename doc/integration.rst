@@ -6,52 +6,134 @@
 Glenelg-SF snoop filter: integration notes
 ==============================================
 
-1. Block
-========
+1. Block and pins
+=================
 
 One snoop filter (``sf_top``) is placed beside each of the 16 LLC slices. It
 connects to the LLC tag pipeline and the AXI fabric on its west edge, the
 mesh stop on its north edge and the home agent on its south edge. Its ports
 and transfers are defined in the interface specification, and the budgets
-of its ports in the clocking and constraints document, section 4.1. The die
-is 695.52 by 272.70 um, with the west pins on M4 and M6 and the north and
-south pins on M7 near the centre of the edge (floorplan and grid document,
-sections 4 and 6). The top routes on M1 to M7 and leaves M8 and M9 to its
-power mesh.
+of its ports in the clocking and constraints document, section 4.1.
+
+The die is 704.16 by 274.86 um and holds the eight bank partitions
+(``sf_bank``, 164.16 by 110.16 um each) in two rows around a central spine
+(the floorplan and grid document, sections 4 and 5). The top routes its
+signals on M2 to M7 and carries only supply on M8 and M9. Its 980 signal
+pins are on the die edge, 253 on the west edge on M4 and M6 and 727 on the
+north and south edges on M7, the one routing layer of the top that passes
+over the banks.
+
+The pin groups are listed below.
+
+=============================================================================  =====  ======  ===========================================
+Pins                                                                           Edge   Layer   Place
+=============================================================================  =====  ======  ===========================================
+``tp_*``                                                                       West   M4 M6   the spine, 30 um either side
+``axi_*``, ``axi_clk``, ``rst_n``, ``rst_axi_n``, ``slice_id``, ``scan_en``    West   M4 M6   the whole edge
+chains 32 to 35                                                                West   M4 M6   the whole edge
+``clk``                                                                        North  M7      x = 357.456 um, over the channel between
+                                                                                              ``u_bank1`` and ``u_bank2``
+``mesh_*``                                                                     North  M7      60 um either side of the centre
+``ha_*``                                                                       South  M7      60 um either side of the centre
+chains ``4b`` to ``4b+3`` of ``u_bank0`` to ``u_bank3``                        North  M7      within 20 um of the bank's middle
+chains ``4b`` to ``4b+3`` of ``u_bank4`` to ``u_bank7``                        South  M7      within 20 um of the bank's middle
+``VDD``, ``VSS``                                                               --     M9      every M9 strap of the rail (section 5)
+=============================================================================  =====  ======  ===========================================
+
+The clock pin lies at the spine centre, so that the trunk runs down the
+channel to the middle of the spine and reaches both ends of the die
+equally. The chip's clock route must therefore reach the north edge at that
+point. Each bank's scan pins lie on the edge beside that bank, so no scan
+wire crosses the die inside the block.
+
+The bank is delivered as a level of its own. Its 830 signal pins are on
+its south edge on M5, with ``clk`` at the middle of that edge (82.08 um), and
+its supply pins are its M6 straps. Its LEF blocks M1 to M6 over the whole
+bank.
 
 2. Hand-off views
 =================
 
-The block is handed off with the views below, which ``make handoff``
-collects for each level in ``build/handoff``. Both levels have been routed,
-but the top's extraction stopped on 174 faults of its routed layout (project
-check runs, section 5), so the top has no parasitics yet and its hand-off is
-incomplete. Every figure that rests on the SRAM macros is an estimate,
-because the macros have a typical view only.
+``make handoff`` collects the views of each level in
+``build/handoff/<level>/``. Each folder holds a ``MANIFEST.txt`` with the
+size, SHA-256 and make target of every file and the commit that made them.
+The hand-off ends with ``make check-views``, which compares the ports of
+every view with the level's netlist (the project check runs, section 9).
 
-==========  ================================================================
-View        Content
-==========  ================================================================
-GDS         the top with the eight banks merged, one file
-LEF         abstract of the top, pins and blockages
-Liberty     timing model of the top at the slow, typical and fast corners
-netlist     final Verilog netlist with the scan chains stitched, with and
-            without power pins
-SPEF        parasitics of the routed top from the final stage, one file
-SDC         constraints of the functional and shift modes
-==========  ================================================================
+The files of each level are listed below.
+
+==============================  ==================================================================
+File                            Content
+==============================  ==================================================================
+``<level>.gds``                 layout with fill. The top's GDS contains the eight banks, merged
+                                from the bank's GDS
+``<level>.lef``                 abstract, pins and blockages
+``<level>_slow.lib``            timing model at the slow corner
+``<level>_typical.lib``         timing model at the typical corner
+``<level>_fast.lib``            timing model at the fast corner
+``<level>.v``                   final netlist with the scan chains stitched
+``<level>_power.v``             the same with ``VDD`` and ``VSS`` as supply ports
+``<level>.spef``                parasitics of the routed level, the one SPEF for every corner
+``<level>_func_routed.sdc``     func mode as written after extraction, with propagated clocks
+``<level>_func.sdc``            func mode constraints as written for the flow
+``<level>_shift.sdc``           shift mode constraints as written for the flow
+``sf_common.tcl``               units, margins, derates and port loading read by both SDC files
+``<level>_scan_chains.txt``     ports, clock, length and flop order of every scan chain
+``MANIFEST.txt``                file list and notes
+==============================  ==================================================================
+
+The LEF and Liberty views of ``sf_bank`` are read by the top and are
+delivered with the bank only. Both netlists contain the decap cells, which
+are placed at both levels before detailed routing, and leave out the fill,
+which is in the GDS alone. The SRAM macros are empty cells in the GDS,
+because the kit has no layout for them.
+
+The func and shift SDC files source ``sf_common.tcl`` from their own folder
+and the SDC helper of the sign-off command (``/opt/signoff/sdc.tcl``), which
+the chip's timing run must provide.
 
 3. Clocks and resets
 ====================
+
+3.1 Clocks
+----------
 
 ``clk`` (1,250 ps) and ``axi_clk`` (2,500 ps) are separate ports. ``axi_clk``
 must come from the chip's clock controller as ``clk`` divided by two, with
 its rising edges aligned with every second rising edge of ``clk`` at the
 block's pins. The two clocks are related, and the paths between them are
-timed, so both must be balanced to each other in the chip's tree. The port
-budgets assume that the neighbours' flops are clocked 450 ps after the
-block's clock port, which is also the mean clock arrival at the block's own
-port registers.
+timed, so both must be balanced to each other in the chip's tree.
+
+Inside the block, each clock pin drives two delay buffers ahead of the root
+buffer of its tree, and the root buffer of ``clk`` is fixed beside its pin.
+The delay buffers pad the mean clock arrival at the flops of each clock to
+450 ps after its pin at the slow corner. The port
+budgets assume that the neighbours' flops are clocked at that instant, so
+the chip must clock them 450 ps after the block's clock pin.
+
+The clock targets and the figures of the final layouts at the slow corner,
+with the flow's extraction, are listed below. The bank figures are those of
+the bank alone, from its own clock pin.
+
+===================================================  ===============  ===================================
+Quantity                                             Target           Final layouts
+===================================================  ===============  ===================================
+Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   492.3 ps
+Skew over the top and all eight banks, flops         100 ps or less   48.1 ps
+Skew with the SRAM clock pins included               100 ps or less   63.2 ps
+Port registers (1,258)                               450 +/- 30 ps    every one within, worst 15.0 ps early
+Bank clock pin to bank flops                         --               156 to 189 ps, mean 168.7 ps
+Bank clock pin to memory clock pins                  --               140 to 154 ps
+===================================================  ===============  ===================================
+
+The insertion of every instance, clock and kind of sink at both corners is
+given in the clock insertion table, which ``make clock-table`` writes from
+the final layouts. Those are the run's figures, and the targets above are
+the limits they are held to. The plan and the built trees are described in
+the clocking and constraints document, section 3.
+
+3.2 Resets
+----------
 
 Both resets are synchronous to their clocks and active low. Their minimum
 lengths and the neighbours that share them are listed below.
@@ -71,10 +153,97 @@ ignored until the clear is done. While ``rst_axi_n`` is low the AXI slave
 drives no valid from its first ``axi_clk`` edge on, and a pending response is
 lost.
 
-4. Obligations of the neighbours
+``slice_id[3:0]`` is a static strap, the number of the slice. It must be
+stable before ``rst_n`` rises and may change only while ``rst_n`` is low.
+
+4. Scan chains
+==============
+
+``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]`` reach the 36 chains
+that the specification lists in section 7. ``scan_en`` must be low in
+functional operation. In shift mode the tester drives both clock ports with
+the same 10,000 ps clock, in phase, and each chain stays within one clock
+domain.
+
+The chains of the final layouts are listed below. Chain ``4b+3`` of every
+bank is one flop longer than the other three.
+
+=====================  ============  ===========  ===================================  ==============
+Chains                 Registers     Clock        Pins                                 Flops
+=====================  ============  ===========  ===================================  ==============
+``4b`` to ``4b+3``     bank ``b``    ``clk``      beside bank ``b``, north for b = 0   1,084, 1,084,
+                                                  to 3 and south for b = 4 to 7        1,084, 1,085
+32 to 34               top           ``clk``      west edge                            2,288, 2,288,
+                                                                                       2,289
+35                     top           ``axi_clk``  west edge                            111
+=====================  ============  ===========  ===================================  ==============
+
+A chain through a bank has no flop of the top, so its length is that of the
+bank's chain. The longest chain, 2,289 flops, sets the number of shift
+cycles. The chains are stitched by placement (the floorplan and grid
+document, section 9).
+
+The order of each level's chains is delivered as
+``<level>_scan_chains.txt`` in its hand-off folder, written by
+``make scan-order`` from the level's final netlist. It gives each chain's
+ports, clock, length and number of inversions, and then its flops from
+position 1, the flop whose scan input is driven from ``scan_in``. The top's
+file names the flops of a bank through the bank instance (for example
+``u_bank0/u_wb.wb_data[227]$_SDFF_PP0_``). Every scan flop has only an
+inverting output, and hold buffers and inverters on a chain add to the
+count, so ``scan_out`` gives the data inverted when the file's count is odd.
+The file is made only when every chain is traced from its ``scan_in`` to its
+``scan_out`` in one clock domain and matches the order stitched at
+placement.
+
+5. Power
+========
+
+The sign-off power run on the activity of the workload gives 380 mW at
+0.7 V for the block, of which 45.9 mW is drawn by each bank, so each rail
+carries 543 mA. The chip's power and IR analysis should use the macro
+figures below. They are estimates, since the macro views are typical only.
+
+======================  =======  ==========  ==========
+Macro                   Count    Each (mW)   Total (mW)
+======================  =======  ==========  ==========
+fakeram_256x128         32       2.0         64.0
+fakeregfile_64x64       40       0.5         20.0
+total                   72                   84.0
+======================  =======  ==========  ==========
+
+A bank carries 10.5 mW of macro power (four directory macros and five
+register files). Decap cells fill part of the free rows at both levels,
+first beside the clock drivers and along the macro halos.
+
+The static IR-drop limit of 3% a rail is shared between the levels, because
+their drops add. The bank may drop 1.0%, measured from its M6 pins, and the
+top 2.0%, measured from the bumps (the floorplan and grid document,
+section 7).
+
+The top's grid ends in M8 and M9 straps of 1.9 um on a 6 um set pitch, and
+the M9 straps are its supply pins. The top's drop figures assume the bump
+pattern below.
+
+===============================  ==========================================
+Item                             Value
+===============================  ==========================================
+Bump pitch of each rail          40 um in x and in y
+VSS bumps against VDD bumps      offset by 20 um in x and in y
+Landing pad                      16 um square on M9
+Pad connection                   every M9 strap of its rail under the pad,
+                                 two or three straps
+===============================  ==========================================
+
+The chip must feed each rail at least this densely over the whole die,
+with bumps at a pitch of 40 um or less and each landing joining the M9
+straps of its rail over at least 16 um. A sparser pattern, or one point of
+contact a bump, puts the top's drop outside its 2.0% share.
+
+6. Obligations of the neighbours
 ================================
 
-4.1 LLC tag pipeline
+6.1 LLC tag pipeline
 --------------------
 
 The tag pipeline must:
@@ -96,15 +265,15 @@ The tag pipeline must:
   the line until it no longer conflicts before it reads memory, so that a
   dirty line on its way to the home agent is never read stale
 
-The protocol model of the interface (chapter "Protocol models") checks the
-block against these rules, and the last three are the ones it needed to hold
-ownership and data without an order between the LLC's downgrade and a
+The message model of the protocol model checks (section 4) holds with
+these rules in place. It needed the last three to keep ownership and data
+correct without an order between the LLC's downgrade and a
 back-invalidate.
 
 An uncorrectable request costs its sender one credit. It is a fatal error of
 the link, and the chip must reset the block and the tag pipeline together.
 
-4.2 Mesh stop
+6.2 Mesh stop
 -------------
 
 The mesh stop must:
@@ -132,7 +301,7 @@ back-invalidate for the same line is used once and not kept, and a store is
 not performed with it but requested again. A core's modified data reaches the
 LLC before its EVICT is sent.
 
-4.3 Home agent
+6.3 Home agent
 --------------
 
 The home agent accepts writebacks with ``ha_wb_ready``. It must accept a
@@ -141,35 +310,15 @@ because every request for that line is answered with conflict until the
 second beat is accepted. The two beats of a line come in order, with no
 beat of another line between them.
 
-5. Scan ports and strap
-=======================
+7. Limits of the views
+======================
 
-``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]`` reach the 36 chains
-that the specification lists in section 7. ``scan_en`` must be low in
-functional operation. In shift mode both clock ports run at 10,000 ps from
-the tester. Each scan flop inverts, so the data inverts along each chain.
+The SRAM macros have a typical timing view only, which the constraints
+derate by 10% at every corner. Every path, clock figure and Liberty arc
+that passes through a macro is therefore an estimate.
 
-``slice_id[3:0]`` is a static strap, the number of the slice. It must be
-stable before ``rst_n`` rises and may change only while ``rst_n`` is low.
-
-6. Power
-========
-
-The chip's power and IR analysis should use the macro figures below. They
-are estimates, since the macro views are typical only.
-
-======================  =======  ==========  ==========
-Macro                   Count    Each (mW)   Total (mW)
-======================  =======  ==========  ==========
-fakeram_256x128         32       2.0         64.0
-fakeregfile_64x64       40       0.5         20.0
-total                   72                   84.0
-======================  =======  ==========  ==========
-
-A bank carries 10.5 mW of macro power (four directory macros and five
-register files). The top is fed from bumps on M9, 40 um apart in both
-directions for each rail, with the VDD and VSS bumps offset by half a pitch
-(floorplan and grid document, section 7). The IR-drop limit of 3% a rail is shared as 1.0% for the bank, from its M6
-pins, and 2.0% for the top, from the bumps. Standard-cell power comes from
-the sign-off power check on the activity of the workload run, which has not
-run yet.
+The flow extracts each routed level once, with the one extraction model of
+the kit, so one SPEF serves the slow, typical and fast Liberty alike and no
+SPEF is written for another corner. The clock figures of section 3.1 come
+from that extraction. The sign-off results of the final layouts are
+recorded with their runs.
