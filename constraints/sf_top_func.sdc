@@ -36,6 +36,11 @@ if {!$scan_enable_timed} {
 # Port budgets, from the mean clock arrival at the registers
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
+
+# A flow run may set port_hold_margin to pad the input paths for hold
+# beyond the budget (the clocking document, section 5). The budget itself is
+# a minimum input delay of 0.
+set input_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
 set core_clock [at_mean_arrival clk]
 set axi_clock  [at_mean_arrival axi_clk]
 
@@ -43,7 +48,7 @@ set axi_clock  [at_mean_arrival axi_clk]
 set tag_inputs  [get_ports {tp_req_valid tp_req_data}]
 set tag_outputs [get_ports {tp_req_credit tp_rsp_valid tp_rsp_data}]
 set_input_delay  {*}$core_clock -max 810 $tag_inputs
-set_input_delay  {*}$core_clock -min 0   $tag_inputs
+set_input_delay  {*}$core_clock -min $input_min $tag_inputs
 set_output_delay {*}$core_clock -max 810 $tag_outputs
 set_output_delay {*}$core_clock -min 0   $tag_outputs
 
@@ -51,7 +56,7 @@ set_output_delay {*}$core_clock -min 0   $tag_outputs
 set mesh_inputs  [get_ports {mesh_snp_credit mesh_rsp_valid mesh_rsp_hdr mesh_rsp_data}]
 set mesh_outputs [get_ports {mesh_snp_valid mesh_snp_data mesh_rsp_credit}]
 set_input_delay  {*}$core_clock -max 680 $mesh_inputs
-set_input_delay  {*}$core_clock -min 0   $mesh_inputs
+set_input_delay  {*}$core_clock -min $input_min $mesh_inputs
 set_output_delay {*}$core_clock -max 680 $mesh_outputs
 set_output_delay {*}$core_clock -min 0   $mesh_outputs
 
@@ -59,7 +64,7 @@ set_output_delay {*}$core_clock -min 0   $mesh_outputs
 set home_inputs  [get_ports {ha_wb_ready}]
 set home_outputs [get_ports {ha_wb_valid ha_wb_hdr ha_wb_data}]
 set_input_delay  {*}$core_clock -max 560 $home_inputs
-set_input_delay  {*}$core_clock -min 0   $home_inputs
+set_input_delay  {*}$core_clock -min $input_min $home_inputs
 set_output_delay {*}$core_clock -max 560 $home_outputs
 set_output_delay {*}$core_clock -min 0   $home_outputs
 
@@ -67,13 +72,13 @@ set_output_delay {*}$core_clock -min 0   $home_outputs
 set core_inputs  [get_ports {rst_n slice_id scan_in}]
 set core_outputs [get_ports {scan_out}]
 set_input_delay  {*}$core_clock -max 625 $core_inputs
-set_input_delay  {*}$core_clock -min 0   $core_inputs
+set_input_delay  {*}$core_clock -min $input_min $core_inputs
 set_output_delay {*}$core_clock -max 625 $core_outputs
 set_output_delay {*}$core_clock -min 0   $core_outputs
 
 if {$scan_enable_timed} {
     set_input_delay {*}$core_clock -max 625 [get_ports scan_en]
-    set_input_delay {*}$core_clock -min 0   [get_ports scan_en]
+    set_input_delay {*}$core_clock -min $input_min [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -88,9 +93,9 @@ set axi_outputs [get_ports {
     axi_rdata axi_rresp axi_irq
 }]
 set_input_delay  {*}$axi_clock -max 1000 $axi_inputs
-set_input_delay  {*}$axi_clock -min 0    $axi_inputs
+set_input_delay  {*}$axi_clock -min $input_min $axi_inputs
 set_output_delay {*}$axi_clock -max 1000 $axi_outputs
 set_output_delay {*}$axi_clock -min 0    $axi_outputs
 
 set_input_delay  {*}$axi_clock -max 1250 [get_ports rst_axi_n]
-set_input_delay  {*}$axi_clock -min 0    [get_ports rst_axi_n]
+set_input_delay  {*}$axi_clock -min $input_min [get_ports rst_axi_n]

@@ -30,12 +30,17 @@ set_case_analysis 1 [get_ports scan_en]
 # Port budgets, half the shift cycle
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
+
+# A flow run may set port_hold_margin to pad the input paths for hold
+# beyond the budget (the clocking document, section 5). The budget itself is
+# a minimum input delay of 0.
+set input_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
 set core_clock [at_mean_arrival clk]
 set axi_clock  [at_mean_arrival axi_clk]
 
 # Scan chains
 set_input_delay  {*}$core_clock -max 5000 [get_ports scan_in]
-set_input_delay  {*}$core_clock -min 0    [get_ports scan_in]
+set_input_delay  {*}$core_clock -min $input_min [get_ports scan_in]
 set_output_delay {*}$core_clock -max 5000 [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0    [get_ports scan_out]
 
@@ -49,7 +54,7 @@ set core_outputs [get_ports {
     mesh_rsp_credit ha_wb_valid ha_wb_hdr ha_wb_data
 }]
 set_input_delay  {*}$core_clock -max 5000 $core_inputs
-set_input_delay  {*}$core_clock -min 0    $core_inputs
+set_input_delay  {*}$core_clock -min $input_min $core_inputs
 set_output_delay {*}$core_clock -max 5000 $core_outputs
 set_output_delay {*}$core_clock -min 0    $core_outputs
 
@@ -63,6 +68,6 @@ set axi_outputs [get_ports {
     axi_rdata axi_rresp axi_irq
 }]
 set_input_delay  {*}$axi_clock -max 5000 $axi_inputs
-set_input_delay  {*}$axi_clock -min 0    $axi_inputs
+set_input_delay  {*}$axi_clock -min $input_min $axi_inputs
 set_output_delay {*}$axi_clock -max 5000 $axi_outputs
 set_output_delay {*}$axi_clock -min 0    $axi_outputs

@@ -425,7 +425,43 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Input paths get PORT_HOLD_MARGIN more, read as a negative minimum input
+# delay, and the constraints are then read again as they stand.
+if {$::env(PORT_HOLD_MARGIN) > 0} {
+  set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  unset ::port_hold_margin
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+
+# Repair may take a port's buffer out or hang logic beside it on the port
+# net. Every signal port is given back a buffer of its own here.
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $::env(CLOCK_PORTS) ||
+      [$bterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set first [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] == 1 && [string match BUF* [$first getName]]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+  set net_name [string map [list "\[" "\\\[" "\]" "\\\]"] [$net getName]]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net $net_name \
+    -buffer_name port_buffer_$name -net_name port_net_$name
+  incr restored
+}
+puts "Port buffers restored: $restored"
 place_outside_channels
 check_placement -verbose
 

@@ -41,6 +41,12 @@ proc read_file {name} {
 # ----------------------------------------------------------------------------
 # Rounds of repair
 # ----------------------------------------------------------------------------
+# The input paths keep the hold margin of the clock tree stage, read as a
+# negative minimum input delay, through every round.
+if {$::env(PORT_HOLD_MARGIN) > 0} {
+  set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
+  read_sdc $::env(SDC_FILE)
+}
 set_propagated_clock [all_clocks]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)

@@ -110,8 +110,10 @@ CHANNEL_CLEAR_WIDTH  = 0
 PORT_BUFFER_REACH    = 1000
 CTS_SETUP_MARGIN     = 20
 HOLD_SLACK_MARGIN    = 15
+PORT_HOLD_MARGIN     = 0
 HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 HOLD_BUFFER_PERCENT  = 10
+PORT_BUFFER_CELL     = BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Global route

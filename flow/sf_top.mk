@@ -111,8 +111,16 @@ CHANNEL_CLEAR_WIDTH  = 12
 PORT_BUFFER_REACH    = 20
 CTS_SETUP_MARGIN     = 20
 HOLD_SLACK_MARGIN    = 15
+# Flat timing over both levels counts the port budgets from a register at
+# the mean of the top's and the banks' flops, earlier than the top's own
+# mean, and at FF the west end of the tree runs behind the mean. With the
+# inputs padded to 0 ps only, 25 of them missed hold there by up to 12.2
+# ps, and at 25 ps before routing 15 still missed by up to 11.0 ps. A
+# margin of 35 ps on every end took more than the 10% hold buffers.
+PORT_HOLD_MARGIN     = 35
 HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 HOLD_BUFFER_PERCENT  = 10
+PORT_BUFFER_CELL     = BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Global route

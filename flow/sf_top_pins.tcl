@@ -73,8 +73,10 @@ foreach inst [$block getInsts] {
   }
 }
 set clock_x [expr {($west_column + $east_column) / 2.0}]
+# An M7 shape may not be an even multiple of the least width across its
+# direction, so the pin takes the least width.
 place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$die_y1 - 0.2}]] \
-  -pin_size {0.128 0.4} -force_to_die_boundary
+  -pin_size {0.032 0.4} -force_to_die_boundary
 
 place_pins -hor_layers {M4 M6} -ver_layers M7 \
   -corner_avoidance 2.0 -min_distance 0.128
