@@ -172,15 +172,24 @@ if {$level eq "sf_bank"} {
   set chain_count 4
   set pin_rules {
     {tp_*      left   {M4 M6}}
-    {clk       left   {M4 M6}}
+    {clk       top    {M7}}
     {axi_*     left   {M4 M6}}
     {rst_n     left   {M4 M6}}
     {rst_axi_n left   {M4 M6}}
     {slice_id* left   {M4 M6}}
-    {scan_*    left   {M4 M6}}
     {mesh_*    top    {M7}}
     {ha_*      bottom {M7}}
   }
+
+  # Chains 4b to 4b+3 belong to bank b, whose pins lie on the edge beside
+  # it. The top's own chains and the enable are on the west edge.
+  for {set chain 0} {$chain < 32} {incr chain} {
+    set edge [expr {$chain < 16 ? "top" : "bottom"}]
+    foreach port {scan_in scan_out} {
+      lappend pin_rules [list "$port\\\[$chain\\\]" $edge {M7}]
+    }
+  }
+  lappend pin_rules {scan_* left {M4 M6}}
 }
 
 # ----------------------------------------------------------------------------
@@ -477,7 +486,11 @@ judge [expr {[llength $unplaced] == 0 && $signal_pins > 0}] "pins placed" \
      [expr {[llength $unplaced] ? ", first missing: [lindex $unplaced 0]" : ""}]]
 set edge_text {}
 foreach rule $pin_rules {
-  lappend edge_text "[lindex $rule 0] [lindex $rule 1] [join [lindex $rule 2] /]"
+  if {[regexp {^scan_(in|out)\\\[} [lindex $rule 0]]} {
+    lappend edge_text "bank chains [lindex $rule 1] [join [lindex $rule 2] /]"
+  } else {
+    lappend edge_text "[lindex $rule 0] [lindex $rule 1] [join [lindex $rule 2] /]"
+  }
 }
 judge [expr {[llength $misplaced] == 0}] "pin edges" \
   [format "%d pins off their edge (%s)%s" [llength $misplaced] [join [lsort -unique $edge_text] ", "] \
@@ -491,7 +504,9 @@ if {$level eq "sf_bank"} {
 }
 
 # The top's pins sit beside the part of the edge that they serve: the tag
-# pipeline pins beside the spine, the mesh and home agent pins over its centre.
+# pipeline pins beside the spine, the clock pin over the channel at the spine
+# centre, the mesh and home agent pins over the centre, and each bank's scan
+# pins beside that bank.
 if {$level eq "sf_top" && [llength $upper] == 4 && [llength $lower] == 4} {
   set reach [expr {round([setting CENTRE_PIN_REACH] * $dbu)}]
   set spine_y0 [[[lindex $lower 0] getBBox] yMax]
@@ -499,9 +514,22 @@ if {$level eq "sf_top" && [llength $upper] == 4 && [llength $lower] == 4} {
   set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
   set regions [list \
     tp_*   y [expr {$spine_y0 - $reach / 2}] [expr {$spine_y1 + $reach / 2}] \
-    clk    y [expr {$spine_y0 - $reach / 2}] [expr {$spine_y1 + $reach / 2}] \
+    clk    x [[[lindex $upper 1] getBBox] xMax] [[[lindex $upper 2] getBBox] xMin] \
     mesh_* x [expr {$centre_x - $reach}] [expr {$centre_x + $reach}] \
     ha_*   x [expr {$centre_x - $reach}] [expr {$centre_x + $reach}]]
+
+  # Each bank's scan pins within 20 um of the bank's middle
+  set scan_reach [expr {round(20.0 * $dbu)}]
+  foreach bank [concat $upper $lower] {
+    regexp {([0-9]+)$} [$bank getName] -> index
+    set box [$bank getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
+      foreach port {scan_in scan_out} {
+        lappend regions "$port\\\[$chain\\\]" x [expr {$middle - $scan_reach}] [expr {$middle + $scan_reach}]
+      }
+    }
+  }
   set outside {}
   set counted 0
   foreach bterm [$block getBTerms] {
@@ -518,7 +546,7 @@ if {$level eq "sf_top" && [llength $upper] == 4 && [llength $lower] == 4} {
     }
   }
   judge [expr {[llength $outside] == 0 && $counted > 0}] "pin regions" \
-    [format "%d of %d tag, mesh and home pins outside their region%s" [llength $outside] $counted \
+    [format "%d of %d tag, clock, mesh, home and bank scan pins outside their region%s" [llength $outside] $counted \
        [expr {[llength $outside] ? ", first: [lindex $outside 0]" : ""}]]
 }
 
