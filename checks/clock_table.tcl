@@ -55,20 +55,30 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
   stop parasitics "annotation report not understood"
 }
 set clock_drivers {}
+# Clock ports drive their trees as ports, not pins
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+
 foreach line [split $text "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    if {[sta::is_clock $pin]} {
+      lappend clock_drivers $name
+    }
+  } elseif {[get_ports -quiet $name] ne ""} {
+    if {$name in $clock_sources} {
+      lappend clock_drivers $name
+    }
+  } else {
     stop parasitics "unannotated driver $name is neither a pin nor a port"
-  }
-  if {[sta::is_clock $pin]} {
-    lappend clock_drivers $name
   }
 }
 if {[llength $clock_drivers] > 0} {
