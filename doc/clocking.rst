@@ -98,13 +98,16 @@ File                                Level    Mode
 The files take three Tcl variables from the flow. They are listed below.
 
 ======================  =======  ==========================================================
-Variable                Default  Effect when set to 1
+Variable                Default  Effect when set to 1 (a value for the last)
 ======================  =======  ==========================================================
 ``clock_tree_built``    0        port budgets count from a register at the mean clock
                                  arrival, and the ideal latency below is left out
 ``scan_enable_free``    0        ``scan_en`` is timed as an input in func mode instead of
                                  being held low, so that shift paths get hold repair in a
                                  single-mode flow
+``port_hold_margin``    unset    the minimum input delays become minus this value, so
+                                 that the flow pads the input paths for hold beyond the
+                                 budget (section 5)
 ======================  =======  ==========================================================
 
 A third variable, ``port_drivers``, defaults to 1. It is set to 0 when the
@@ -142,7 +145,7 @@ Mean arrival at the top's registers             450 ps          450 ps
 Mean arrival at every bank's registers          450 ps          450 ps
 Top latency to each bank's clock pin            260 ps ± 10 ps
 Bank insertion, clock pin to flops (mean)       190 ps
-Bank insertion, clock pin to SRAM clock pins    150 ps ± 15 ps
+Bank insertion, clock pin to SRAM clock pins    140 ps ± 15 ps
 Port registers around the mean                  ± 30 ps
 Insertion to any flop or SRAM clock pin         480 ps or less  600 ps
 Skew over the top and all eight banks, flops    80 ps or less   100 ps
@@ -152,23 +155,27 @@ Skew with the SRAM clock pins included          95 ps or less   100 ps
 3.2 Top distribution
 --------------------
 
-The ``clk`` port is at the west end of the spine. The farthest bank's clock
-pin lies about 690 um away along the spine. A chain of four BUFx12f (LVT)
-repeaters over 690 um of M6 was placed and timed with the kit's layer RC
-and a 5% late derate. It took 254 ps after the first repeater, and 207 ps
-with the wire at double width. With the port driver and the first repeater
-this puts the farthest bank's pin at about 250 ps. All eight bank pins are
-therefore balanced to 260 ps, the nearer ones by padding, and the trunk to
-the far banks uses a double-width rule.
+The ``clk`` port is on the north edge over the channel between ``u_bank1``
+and ``u_bank2``, at the spine centre. The root buffer of the tree is fixed
+beside the pin, so that it drives the 110 um down the channel to the spine
+itself. From the spine centre the farthest bank pin lies about 330 um away,
+half the distance from the west end. The tree builder then balances the
+eight bank pins and the top's own registers, taking each bank's internal
+latency from its timing view, so the bank registers and the top's registers
+settle at the same mean.
+
+That tree reaches the registers in about 400 ps at the slow corner, earlier
+than the 450 ps that the neighbours' budgets assume. The flow therefore puts
+delay buffers between the pin and the root buffer, beside the root, until the
+mean arrival at the clock's flops is within half a buffer's delay of 450 ps
+(``CLOCK_ROOT_DELAY``). Two BUFx4 do it for ``clk`` and two for ``axi_clk``,
+whose own tree starts at the west edge. Padding at the root moves every sink
+of the clock alike, so it changes no skew.
 
 The bank's clock pin is placed at the middle of its spine-facing edge. A
 mirrored bank then keeps its pin at the same point of its column, and the
 bank's insertion is the same in all four orientations, since mirroring does
 not change a wire's length.
-
-The top's own registers sit in the front end near the port, in the four
-spine stations and at the spine centre. Their subtrees are padded at the
-root to the 450 ps mean.
 
 3.3 Bank tree
 -------------
@@ -178,31 +185,60 @@ by 111 um, so the farthest flop is about 190 um from the pin. The
 synthesized bank has 3,932 flops and 443 clock gates, and the gates are
 placed at the last level of the tree.
 
-The SRAM clock pins are clocked 40 ps before the flops (150 ps from the
-bank's pin). Their views ask for 50 ps of hold, while a flop launches new
-data 39 ps after its clock at the fast corner, so a macro input on the same
-clock misses hold by 21 ps before any skew. With the macro clocked 40 ps
-early, the same input has 19 ps to spare. The read path gains the same
-40 ps, and the paths into the macros, which start at the bank's input
-registers, lose 40 ps of a large slack.
+The SRAM clock pins are tapped from the built tree at 140 ps from the
+bank's pin, about 20 ps before the flops. Their views ask for 50 ps of hold,
+while a flop launches new data 39 ps after its clock at the fast corner, so
+a macro input on the same clock would miss hold by about 30 ps before any
+skew. The hold repair pads those inputs, and the early memory clock gives the
+read path its 20 ps. The floorplan's 40 ps offset was given up, because
+with the flops spread over 30 ps it put the memories and the latest top
+register 123 ps apart, over the 100 ps limit on the skew of the whole
+domain.
 
 3.4 Fast corner
 ---------------
 
 The trunk is mostly wire and the bank tree mostly cells, and the two scale
-differently between corners. Timed at both corners, the 690 um trunk ran at
+differently between corners. Timed at both corners, a 690 um trunk ran at
 0.79 of its slow-corner delay at the fast corner, while a chain of buffers
-with short wires ran at 0.51. A subtree padded with delay cells therefore
-arrives early at the fast corner, against registers behind the trunk.
+with short wires ran at 0.51. The padding at the root is two buffers beside
+each other, so it scales like the bank tree. The built trees are checked at
+both corners by the project's clock report and by flat timing across both
+levels (section 3.5).
 
-To keep the short paths between the stations and the banks matched at every
-corner, each station's registers are clocked from the branch that feeds its
-column's two banks, at the point where the bank pins are tapped, and their
-local tree and padding equal the bank's 190 ps. The centre units'
-registers are padded with repeated wire, not delay cells, for the same
-reason. The front end is padded with cells, and its paths to the banks are
-at least 500 um long, so the difference at the fast corner costs no hold
-there.
+3.5 Built trees
+---------------
+
+The budget of the built ``clk`` tree is listed below, as mid arrivals of
+the routed layouts (runs T14 and B7) with the flow's extraction. The bank
+figures are those of the bank alone, from its pin.
+
+==============================================  =====================  =====================  ==============
+Part                                            Slow corner            Fast corner            Plan (slow)
+==============================================  =====================  =====================  ==============
+Pin to root buffer, two BUFx4                   54.1 ps                31.1 ps
+Root buffer                                     21.3 ps                11.2 ps
+Root to the eight bank pins                     182.7 to 191.4 ps      125.5 to 131.3 ps
+Bank clock pins                                 258.1 to 266.8 ps      167.8 to 173.6 ps      260 +/- 10 ps
+Bank pin to bank flops                          155.4 to 189.2 ps      89.6 to 118.4 ps       190 ps mean
+                                                (mean 168.4 ps)        (mean 100.7 ps)
+Bank pin to memory clock pins                   140.3 to 152.6 ps      84.6 to 91.9 ps        140 ps
+Memories ahead of the bank flops, mean          21.0 ps                11.3 ps                20 ps
+Top's flops of ``clk``, flat                    441.1 to 463.1 ps      274.7 to 293.1 ps      450 ps mean
+                                                (mean 450.1 ps)        (mean 283.4 ps)
+Bank flops in the top, flat                     403.0 to 446.6 ps      252.8 to 288.7 ps      450 ps mean
+Flops of ``axi_clk``                            438.7 to 440.4 ps      265.5 to 268.9 ps      450 ps mean
+==============================================  =====================  =====================  ==============
+
+Over the top and all eight banks the flops span 60.1 ps and, with the
+memory clock pins, 75.2 ps at the slow corner, against the 100 ps limit.
+The latest sink is clocked 496.0 ps after its port, against 600 ps, and
+every one of the 1,258 port registers lies within 30 ps of 450 ps, the worst
+13.1 ps late (the project's clock report, ``make check-clock``). The
+per-instance figures at both corners are in ``runs/clock_table.rst``. The
+bank registers settle about 20 ps before the top's, because the tree builder
+balances each bank pin by the latency in the bank's view, and the latest
+sink is 16 ps over the tree's own target of 480 ps.
 
 4. Port budgets
 ===============
@@ -313,8 +349,8 @@ every port but ``scan_en``             5,000 ps        5,000 ps        shift
 =====================================  ==============  ==============  ==========
 
 The budgets are the same in all eight placements, because each counts from
-the mean arrival at the bank's own registers, which is 450 ps in every
-orientation.
+the mean arrival at the bank's own registers, which is the same in every
+orientation (section 7 records the flat check of all eight).
 
 5. Hold
 =======
@@ -334,7 +370,7 @@ Mesh response broadcast        256 data bits from one centre register     centre
                                to eight banks, the inner four close by    buffers on the inner banks' branches
 Writeback gather               bank beat registers into the station and   stations 178 um apart, so only the
                                station to station                         bank-to-station step is short
-SRAM inputs                    50 ps of macro hold                        SRAM clock pins 40 ps early (section 3.3)
+SRAM inputs                    50 ps of macro hold                        SRAM clock pins 20 ps early (section 3.3)
 Bank input ports               minimum input delay of 0 at the mean       port registers within 30 ps of the mean
 Scan chains                    Q to scan input with no logic              chains stitched by placement, one leaf
                                                                           cluster at a time
@@ -342,6 +378,16 @@ Scan chains                    Q to scan input with no logic              chains
 
 The request and the response cross at least 500 um of wire and are not
 hold-critical.
+
+The top's input ports get 35 ps more than their budget asks. Flat timing
+over both levels counts the port budgets from a register at the mean of the
+top's and the banks' flops, which lies earlier than the top's own mean, and
+at the fast corner the west end of the tree runs behind the mean. With the
+inputs padded to the budget alone, 25 of them (``tp_req_valid``,
+``mesh_rsp_data``, ``scan_in``) missed hold there by up to 12.2 ps. The flow
+reads the constraints with ``port_hold_margin`` at 35 ps for hold repair at
+the clock tree and in the ECO (``PORT_HOLD_MARGIN``), and sign-off reads
+them without it.
 
 Hold repair uses the delay cell HB1xp67, which adds about 15 ps at the fast
 corner for 0.058 um2. Hold buffers must stay under 10% of the cell area of
@@ -401,6 +447,12 @@ chains, passed its 21 constraint items, 12 items of constrained paths and 3
 of exceptions, again for a partial verdict. The bank had no timing view
 yet, so the paths into the banks were not judged there.
 
-Not checked yet: timing after the clock tree, the fast corner, the bank's
-timing views, and flat timing across both levels. The wire figures of
-section 4.2 come from placed repeater chains, not from a routed spine.
+The routed layouts of runs B7 and T14 are timed by sign-off at the slow,
+typical and fast corners in both modes, the top through the bank's timing
+views. The project's flat timing check links the top with all eight banks,
+the mirrored ones included, with each level's extracted parasitics, and
+reads the top's constraints in both modes at SS and FF. On T14 it found no
+negative slack: setup +58.9 ps and hold +12.7 ps in func mode (``make
+check-flat-timing``). One set of bank constraints therefore holds in all
+eight placements. The wire figures of section 4.2 come from placed
+repeater chains, and the routed spine's paths are in the sign-off reports.

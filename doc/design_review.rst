@@ -108,11 +108,14 @@ R2-2   Lowest-way victim choice in a set of    Serious   Round-robin victim when
        private lines evicts the newest line              invalid.
        at every allocation.
 
-R2-3   Port budgets counted from the block's   Serious   Trees put the mean arrival at 450 ps,   project clock check, whose
-       own mean arrival hide violations when             and a check of the project's own holds  port-register item fails on
-       the tree settles away from 450 ps.                port-register arrival to 450 ps.        the interim top extraction. No
-                                                                                                 sign-off clocks run of the top
-                                                                                                 is recorded.
+R2-3   Port budgets counted from the block's   Serious   Trees put the mean arrival at 450 ps,   project clock check on the
+       own mean arrival hide violations when             and a check of the project's own holds  routed top of run T13: all
+       the tree settles away from 450 ps.                port-register arrival to 450 ps.        1,258 port registers within
+                                                                                                 450 +/- 30 ps (worst -15.0 ps),
+                                                                                                 mean of the clk flops 444.1 ps.
+                                                                                                 With the mean at 450 ps the
+                                                                                                 sign-off port budgets count
+                                                                                                 from the neighbours' instant.
 
 R2-4   Snoop credits returned while the block  Serious   mesh_snp_credit passes unreset          reset_core run,
        is still in its reset pipeline are                registers at least as deep as the       credits from the first

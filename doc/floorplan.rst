@@ -14,10 +14,12 @@ the spine. Both levels use the ASAP7 PDK with 7.5-track rows (0.27 um high,
 sites 0.054 um wide). The bank routes on M1 to M6, and the top routes on M1
 to M7 and carries power on M8 and M9.
 
-All figures below come from one run from an empty build folder at commit
-``716cbff``, stage by stage (``make LEVEL=sf_bank synth`` up to ``place``,
-then ``abstract``, then the same stages with ``LEVEL=sf_top``), and from
-``make ci-flow ci-eqcheck``, unless a table names another commit.
+The outline, macro and pin figures of sections 1 to 5, 8 and 9 come from one
+run from an empty build folder at commit ``716cbff``, stage by stage
+(``make LEVEL=sf_bank synth`` up to ``place``, then ``abstract``, then the
+same stages with ``LEVEL=sf_top``), and from ``make ci-flow ci-eqcheck``.
+The closure runs B7 and T14 left the outlines unchanged, and sections 6, 7,
+10 and 11 give their figures (the run records).
 
 1. Bank outline
 ===============
@@ -100,14 +102,15 @@ The pin groups are listed below, from west to east in R0.
 =================================================================  =====  ================
 Group                                                              Pins   Edge (um)
 =================================================================  =====  ================
-Request, response, snoop, registers, errors, ``clk``, ``rst_n``    251    2.0 to 50.2
+Request, response, snoop, registers, errors, ``rst_n``             250    2.0 to 50.2
+``clk``                                                            1      82.08
 Mesh response and writeback, ``dlb_low``                           570    50.2 to 158.2
 Scan (``scan_en``, ``scan_in``, ``scan_out``)                      9      158.2 to 162.2
 =================================================================  =====  ================
 
-Bus bits are kept in order. The scan pins close the east end, which faces
-the spine centre in every placement, so the scan feedthroughs of the top to
-the east banks stay short (section 9).
+Bus bits are kept in order. The clock pin is at the middle of the edge, so
+it stays at the same point of the column in every orientation and the
+bank's tree reaches both ends equally. The scan pins close the east end.
 
 4. Top outline
 ==============
@@ -204,20 +207,31 @@ the top that passes over the banks.
 
 The pin regions are listed below.
 
-======================================================  =====  ============================
+======================================================  =====  ==============================================
 Pins                                                    Edge   Region
-======================================================  =====  ============================
-``tp_*``, ``clk``                                       West   the spine, 30 um either side
-``axi_*``, ``rst_n``, ``rst_axi_n``, ``slice_id``,      West   the whole edge
-``scan_*``
+======================================================  =====  ==============================================
+``tp_*``                                                West   the spine, 30 um either side
+``axi_*``, ``axi_clk``, ``rst_n``, ``rst_axi_n``,       West   the whole edge
+``slice_id``, ``scan_en``, chains 32 to 35
+``clk``                                                 North  over the channel between u_bank1 and u_bank2,
+                                                               at the spine centre (x = 357.4 um)
 ``mesh_*``                                              North  60 um either side of the centre
 ``ha_*``                                                South  60 um either side of the centre
-======================================================  =====  ============================
+chains 4b to 4b+3 of bank b                             North  20 um either side of the bank's middle
+                                                        or     (north for u_bank0 to u_bank3, south for
+                                                        South  u_bank4 to u_bank7)
+======================================================  =====  ==============================================
 
-The pin placer warns that 193 ``mesh_*`` pins sit behind ``u_bank1`` at the
-north edge. Those pins reach the spine straight down on M7 over the bank,
-which the warning does not count. Routing has not been run, so this is
-unchecked.
+The clock pin sits at the spine centre so that its trunk runs down the
+channel to the middle of the spine and reaches both ends of the die
+equally. Each bank's scan pins lie on the edge beside that bank, so that no
+scan feedthrough crosses the die. From the west edge, the feedthroughs to
+the east banks ran 700 um and missed the func-mode budgets by 7.5 ps.
+
+The pin placer warns that about 178 ``mesh_*`` pins sit behind ``u_bank1``
+at the north edge. Those pins reach the spine straight down on M7 over the
+bank, which the warning does not count, and the routed top has no router
+violation.
 
 The bank's block views are written from its placed database, one session for
 each corner with the constraints read without port drivers. They are
@@ -228,35 +242,101 @@ over the whole bank, leaves M7 free and allows X and Y symmetry.
 7. Power grid
 =============
 
+7.1 Straps
+----------
+
 The bank's grid ends on M6, whose straps are its supply pins. The top adds
 M7 straps that land on those pins and an M8 and M9 mesh that is fed from
 bumps on M9. Each strap set below is one VDD and one VSS strap.
 
 The strap sets are listed below.
 
-=======  =====  =========  =========  ==========  ======================================
+=======  =====  =========  =========  ==========  ==============================================
 Level    Layer  Width      Spacing    Set pitch   Use
-=======  =====  =========  =========  ==========  ======================================
+=======  =====  =========  =========  ==========  ==============================================
 Both     M1     0.018 um   --         0.54 um     rails on the row edges
 Both     M2     0.018 um   --         0.54 um     rails over the M1 rails
-Both     M5     0.12 um    0.072 um   5.4 um      straps, over the macros too
+Both     M5     0.12 um    0.072 um   5.4 um      straps
+Bank     M5     0.12 um    0.072 um   1.08 um     straps over each memory, a set on its centre line
 Both     M6     0.288 um   0.096 um   5.4 um      straps, the bank's supply pins
-Top      M7     0.544 um   0.256 um   10.8 um     straps over the banks and the spine
-Top      M8     1.6 um     1.0 um     20 um       mesh
-Top      M9     1.6 um     1.0 um     20 um       mesh under the bumps
-=======  =====  =========  =========  ==========  ======================================
+Top      M7     0.544 um   0.256 um   10.8 um     straps over the spine
+Top      M7     0.544 um   0.256 um   2.7 um      straps over each bank, a set on its centre line
+Top      M8     1.9 um     1.1 um     6.0 um      mesh
+Top      M9     1.9 um     1.1 um     6.0 um      mesh under the bumps, the top's supply pins
+=======  =====  =========  =========  ==========  ==============================================
 
-The memories have their supply stripes on M4 and are joined to the M5 straps
-that cross them. The vias from M6 to M7 use a cut pitch of 0.078 um and those
-from M8 to M9 a cut pitch of 0.114 um, because the default via arrays there
-break the kit's spacing rules. The M8 and M9 spacing is 1 um, which the
-kit's rules ask for straps as long as the die.
+The memories have their supply stripes on M4, 0.096 um wide across each
+memory, and are joined to the M5 straps that cross them. The vias from M6
+to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of
+0.114 um, because the default via arrays there break the kit's spacing
+rules. M8 and M9 may be at most 2.0 um wide, and straps of 1 um or more need
+1 um of spacing, so 1.9 um straps on a 6 um set pitch are the densest mesh
+that the rules allow. M7 may be at most 0.544 um wide.
 
 The static IR drop of 3% a rail is split between the levels, because their
 drops add. The bank may drop 1.0%, measured from its M6 pins, and the top
 2.0%, measured from the bumps. The bumps of each rail are 40 um apart in both
-directions, on every second M9 strap set, with the VDD and VSS bumps offset
-by half a pitch. IR drop has not been analysed yet.
+directions, with the VDD and VSS bumps offset by half a pitch. Each bump
+lands on a 16 um square pad, which joins every M9 strap of its rail under it
+(two or three straps). The sign-off configuration feeds each such strap at
+points one strap width apart along the pad; ``flow/bumps.py`` writes them
+from the power grid stage.
+
+7.2 Derivation
+--------------
+
+Sign-off's power run gives 45.9 mW a bank and 380 mW in all at 0.7 V, so
+each rail carries 543 mA, of which 65.6 mA enters each bank. Over a bank
+that is 3.6 uA per square micron. Sign-off reads 0.38 ohm a square on M6 and
+0.401 ohm a square on M7 to M9, and 6.3 to 8.2 ohm a cut on V6 to V8.
+
+The solver that sign-off uses feeds a hardened block's current at the middle
+of each of its pin shapes, and a memory's current at the middle of each of
+its supply stripes. The bank's 65.6 mA thus enters its 20 VDD pins at the
+bank's vertical centre line, 3.3 mA a pin, and runs along 0.288 um of M6
+(1.3 ohm/um) to the nearest M7 strap of the rail. With the 10.8 um set
+pitch of the floorplan the nearest straps lay 4.0 and 6.8 um away, which
+gives 3.3 mA x 3.3 ohm, or about 11 mV. A strap set on the centre line brings
+that distance under 0.5 um, and the 2.7 um pitch keeps every other point of
+the pins within 1.35 um of a strap. Inside the bank the same holds for the
+memories' M4 stripes (5.1 ohm/um), which is why each memory gets M5 straps
+on its centre line.
+
+A bump serves 40 x 40 um, 5.8 mA over a bank. With 1.6 um straps on a 20 um
+pitch each rail had 8% of M8 and of M9, and a bump fed its M9 strap at one
+1.6 um square, so its whole current left that square along one strap, at
+0.25 ohm/um. The 1.9 um straps on 6 um give each rail 32% of both layers,
+four times the metal, and the pad spreads a bump's current over two or
+three straps along 16 um.
+
+The expected drops by part, and those that the solver gave, are listed
+below. The solver's figures are the drop that disappears when the part is
+made ideal, taken in turn from the bumps down (``make ir-split``), on VDD.
+The estimates for M8 and M9 treat each strap alone and leave out the
+crowding of the current towards the pads, so they are low. The estimate for
+the pins takes a pin's current at the centre line, 0.4 um from one strap of
+its rail and 2.3 um from the next. The worst point moves as parts are made
+ideal, so a part whose drop is not at the worst point shows less in the
+solver's column than it carries.
+
+====================================  =============  ==================  ==================
+Part                                  Estimate, new  Solver, floorplan   Solver, new grid
+====================================  =============  ==================  ==================
+Bump to M9 (one point against a pad)  0              9.0 mV              --
+M9 mesh                               0.7 mV         3.8 mV              1.2 mV
+M8 to M9 vias                         0.1 mV         0.3 mV              0.6 mV
+M8 mesh                               0.3 mV         8.4 mV              2.6 mV
+M7 to M8 vias                         0.1 mV         0.5 mV              0.2 mV
+M7 straps                             0.2 mV         4.2 mV              0.1 mV
+M7 to bank pin vias                   0.1 mV         0.4 mV              0.04 mV
+Bank pins on M6, from the middle      1.5 mV         9.0 mV              0.4 mV
+M5 and below, the top's own cells     --             2.5 mV              2.1 mV
+Total                                                38.1 mV (5.44%)     7.2 mV (1.03%)
+====================================  =============  ==================  ==================
+
+The floorplan column is the routed top of the first full pass (T12), with
+one point a bump. The new grid column is a placed trial of the new grid
+with the pads. The routed figures are in the run records.
 
 8. Taps
 =======
@@ -283,17 +363,18 @@ that domain's scan ports, and each chain runs out along one half of its
 sector and back along the other, so that both of its ends lie next to its
 ports. Before this order, with strips and the bank's scan pins at its west
 end, the scan feedthroughs of the top missed the func-mode port budget by
-up to 76 ps.
+up to 76 ps. The top's ports of each bank's chains lie on the die edge
+beside that bank (section 6).
 
-The chains are listed below.
+The chains of runs B7 and T14 are listed below.
 
-=======  =============================  ========  =====
+=======  =============================  ========  =====================
 Level    Chain                          Clock     Flops
-=======  =============================  ========  =====
-Bank     ``scan_in[0]`` to ``[3]``      clk       1,067 or 1,068 each
-Top      ``scan_in[32]`` to ``[34]``    clk       2,088 or 2,089 each
+=======  =============================  ========  =====================
+Bank     ``scan_in[0]`` to ``[3]``      clk       1,084 or 1,085 each
+Top      ``scan_in[32]`` to ``[34]``    clk       2,288 or 2,289 each
 Top      ``scan_in[35]``                axi_clk   111
-=======  =============================  ========  =====
+=======  =============================  ========  =====================
 
 The repair step builds a buffer tree on ``scan_en``. The port drives three
 loads in the bank and five in the top, and the tree reaches every scan flop
@@ -306,41 +387,34 @@ and clock gate. Each chain's order is written to
 Placement is timed at the slow corner with the func-mode constraints, which
 hold 5% derates and 40 ps of setup uncertainty, on placement parasitics and
 ideal clocks. Hold is not repaired before the clock tree, so its figure is
-for reference only.
+for reference only. The figures are those of the closure runs B7 and T14
+(the run records).
 
-The results of the run are listed below.
+The results are listed below.
 
 =============================  ======================  ======================
 Figure                         sf_bank                 sf_top
 =============================  ======================  ======================
-Cells after synthesis          15,079 and 9 macros     17,479 and 8 banks
-Registers                      4,270                   6,376
-Cells after placement          16,793                  28,402
-Cell area after placement      2,923.9 um2             4,430.6 um2
+Cells after synthesis          15,462 and 9 macros     20,014 and 8 banks
+Registers                      4,337                   6,976
+Cells after placement          17,251                  30,180
+Cell area after placement      2,964.1 um2             4,735.3 um2
 Core                           162.00 x 108.00 um      699.84 x 270.54 um
-Utilization                    56.2%                   78.9% (banks counted)
-Setup WNS / TNS                +80.3 ps / 0 ps         +30.1 ps / 0 ps
-Hold WNS (before the tree)     -12.1 ps                -8.8 ps
-Run time, synthesis to place   11 s                    22 s
+Utilization                    56.4%                   79.1% (banks counted)
+Setup WNS / TNS                +80.6 ps / 0 ps         +98.1 ps / 0 ps
+Hold WNS (before the tree)     -11.6 ps                -8.5 ps
 =============================  ======================  ======================
 
 The worst paths of each level are listed below, with the number of cells
 between start and end.
 
-=======  =========  =====  ================================================
+=======  =========  =====  ================================================================
 Level    Slack      Cells  Path
-=======  =========  =====  ================================================
-Bank     +80.3 ps   1      ``u_lookup.rsp_data[11]`` to port ``rsp_data[11]``
-Bank     +105.6 ps  19     ``u_lookup.s3_way[0]`` to ``u_lookup.s4_word[125]``
-Top      +30.1 ps   10     ``u_bank3/scan_out[3]`` to port ``scan_out[15]``
-Top      +59.4 ps   26     ``u_front.in_data[35]`` to ``u_front.queue_count[4][2]``
-=======  =========  =====  ================================================
-
-At the top, 10,895 of the 28,402 cells are buffers from the repair of the
-spine buses, and the count moved by several thousand between runs that
-differed only by a 24 nm shift of the east banks. The specification's limit
-for the top is 30,000 cells, so the clock tree and hold repair must be
-watched against it.
+=======  =========  =====  ================================================================
+Bank     +80.6 ps   1      ``u_lookup.rsp_data[34]`` to port ``rsp_data[34]``
+Bank     +86.0 ps   20     ``u_lookup.s3_way[2]`` to ``u_lookup.s4_word[123]``
+Top      +98.1 ps   23     ``u_front.queue_head[3][0]`` to ``u_front.issue_queued[21]``
+=======  =========  =====  ================================================================
 
 The CI variant takes the bank through global placement in 5 s, checks for
 unconstrained endpoints, constraints that match nothing, illegal macros and
@@ -352,45 +426,39 @@ the globally placed netlist, with its scan chains, equal to the RTL with
 ===========================
 
 The layout stages after placement are the clock tree, global route,
-detailed route, an ECO on extracted parasitics, and fill with the GDS
-merge. Timing in these stages is at the slow and the fast corner in one
+decap and detailed route, an ECO on extracted parasitics, and fill with the
+GDS merge. Timing in these stages is at the slow and the fast corner in one
 session, and the constraints are read again once the tree is built.
 
 The bank's tree is built on its registers and clock gates alone. The 14
 clock pins of the nine memories are taken off the clock net first, and each
 gets a buffer of its own beside the pin, driven from a tree net with a load
-near the pin whose timed arrival brings the pin nearest 150 ps. The tree
+near the pin whose timed arrival brings the pin nearest 140 ps. The tree
 may use clock gates of sizes x2 to x4, which let a gate drive its
-registers without a buffer behind it. That took the mean insertion from
-213 ps to 196 ps and the tree from 583 buffers to 128.
+registers without a buffer behind it.
 
 The top's tree keeps the banks on the clock net. The tree builder balances
 each bank's clock pin against the top's registers by the latency inside
 the bank's view, so the bank registers and the top's registers end at the
-same mean. The trunk from the west clock port to the east banks takes
-about 300 ps, which puts the common mean near 525 ps instead of the 450 ps
-of the clock plan (the clocking document, section 3.1). The port budgets
-count from each level's own mean and do not move with it.
+same mean. Its root buffer is fixed beside the clock pin at the spine
+centre, and two buffers between pin and root pad the mean to 450 ps (the
+clocking document, section 3.2).
 
 The clock arrivals at the slow corner, midway between the early and the
-late edge, are listed below for the last routed run of each level.
+late edge, are listed below for runs B7 and T14.
 
 ==================================  =========  =========  =========
 Sinks                               Least      Mean       Most
 ==================================  =========  =========  =========
-Bank registers (4,337)              193.8 ps   204.9 ps   221.8 ps
-Bank memory clock pins              137.9 ps   146.3 ps   163.0 ps
-Top registers (6,976)               485.9 ps   527.3 ps   557.9 ps
-Bank clock pins in the top (8)      301.5 ps   304.2 ps   307.1 ps
-Bank registers in the top, flat     495.3 ps              528.9 ps
+Bank registers (4,337)              155.4 ps   168.4 ps   189.2 ps
+Bank memory clock pins              140.3 ps   147.4 ps   152.6 ps
+Top registers (6,976)               438.7 ps   450.0 ps   463.1 ps
+Bank clock pins in the top (8)      258.1 ps   263.7 ps   266.8 ps
 ==================================  =========  =========  =========
 
-The flat figures add the bank's own arrivals to the earliest and latest
-bank pin. Over both levels the registers then span 72 ps, and no register
-is clocked later than 558 ps. The memories are clocked 59 ps before the
-bank's registers on average, against the 40 ps of the plan, because the
-register tree came out at 205 ps against the 190 ps that the memories'
-150 ps target assumes.
+Over both levels the flops span 60.1 ps and, with the memory clock pins,
+75.2 ps, and no sink is clocked later than 496.0 ps (the project's clock
+report). The top's least figure is an ``axi_clk`` register.
 
 Every port gets a buffer after the tree. A port buffer whose logic lies
 over 20 um from its pin, which at the top is every pin over a bank, is put
@@ -399,21 +467,27 @@ logic from the tree onwards. After placement they held 3,748 cells, most
 of them the logic of the mesh and home agent pins, and their wires to the
 pins then crowded the 2.16 um strip above the banks.
 
+Decap goes in ahead of detailed routing, because the kit's decap cells
+carry M1 beyond their rails. The rows within 1 um of a clock driver and
+within 2.16 um of a macro halo are filled first, and every other gap gets
+decap in its middle with 0.54 um left free at each end for the ECO's hold
+buffers. The bank takes 20,501 decap cells (5,021.4 um2) and the top
+112,826 (32,798.2 um2).
+
 The routing results are listed below.
 
 =========================  ================  ================
-Figure                     sf_bank           sf_top
+Figure                     sf_bank (B7)      sf_top (T14)
 =========================  ================  ================
 Routing layers             M2 to M6          M2 to M7
 Router violations          0                 0
-Setup WNS, extracted       +2.9 ps           +15.2 ps
-Hold WNS, extracted        +5.2 ps           +10.4 ps
-Cells without fill         19,502            33,530
-Hold cell share of area    3.0%              5.8%
-SLVT share of cells        3.6%              3.5%
+Setup WNS, extracted       +6.9 ps           +40.1 ps
+Hold WNS, extracted        +12.9 ps          +12.7 ps
+Cells without fill, decap  19,965            32,389
+Hold cell share of area    4.23%             3.63%
+SLVT share of cells        5.0%              5.3%
 =========================  ================  ================
 
-The top's detailed route ended at -14.5 ps of setup and -30.2 ps of hold,
-and its ECO closed both by sizing and hold buffers in three rounds, with
-a 15 ps setup margin for the scan feedthroughs to the east banks. The runs and their sign-off results are recorded in the run
-records.
+The top's ECO repaired hold in one round (-39.7 ps before it, read with
+the port hold margin, 0.9 ps after). The runs and their sign-off results
+are recorded in the run records.

@@ -36,8 +36,18 @@ T9     ECO, extraction failed     -130.7 ps    --          +2.9 ps      none    
 T10    ECO, stopped               -34.9 ps     --          -2.5 ps      none          30,875   --
 T11    sign-off, whole            -8.5 ps      -23.2 ps    +11.7 ps     none          0        4,906.9 um2
 T12    sign-off, whole, record    -7.5 ps      -17.0 ps    +11.5 ps     none          0        4,922.5 um2
+B6     sign-off, whole            +5.9 ps      0           +8.8 ps      none          0        3,190.7 um2
+B7     sign-off, whole, record    +6.5 ps      0           +11.7 ps     none          0        3,192.5 um2
+T13    sign-off, whole            +107.1 ps    0           +0.9 ps      over adj.     0        4,874.6 um2
+T14    sign-off, whole, record    +45.1 ps     0           +12.4 ps     over adj.     0        4,968.3 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
-B1 to B5 are the bank's sign-off runs, and B4 and B5 judge the bank of
-the last top runs. T4, T5 and T8 began again at synthesis, because the
-RTL had changed.
+B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
+T12, B7 that of T14. T4, T5 and T8 began again at synthesis, because the
+RTL had changed. B6, B7, T13 and T14 are the closure runs (grid, clock pins,
+scan pins, decap and hold of the port inputs), recorded in section 5 of the
+bank's record and section 8 of the top's. "Over adj." means gcell edges over
+the global router's adjusted capacity, each within its free tracks, with a
+clean detailed route. B7 passed whole; T14 failed only on a pending row
+that B7 had emptied, and the release run is recorded in section 9 of the
+top's record.

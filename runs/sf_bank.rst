@@ -173,10 +173,70 @@ those rows removed, the bank ends ``SIGNOFF OPEN sf_bank (not signed off):
 setup and +3.7 ps of hold, against +2.9 ps and +5.2 ps in the flow, on its
 own extraction.
 
-5. Not checked
+5. Grid, clock pin and decap
+============================
+
+The last bank's only miss was its static drop on VDD, 7.09 mV (1.013%) at
+the pending-eviction memory. The voltage map put every low point on a
+memory: the solver feeds a memory at the middle of its M4 supply stripes,
+which are 0.096 um wide (5.1 ohm/um), and the 5.4 um pitch of the core's M5
+straps left up to 2.7 um of stripe between that point and a strap. Each
+memory now has M5 straps of its own on a 1.08 um pitch, with a VDD and VSS
+pair on its centre line (the floorplan and grid document, section 7). The
+outline is unchanged.
+
+The same run moved the clock pin to the middle of the spine edge, where the
+clocking document planned it, and tapped the memories at 140 ps instead of
+150 ps. It also took the decap that the route stage now places ahead of
+detailed routing: 20,506 cells and 5,021.2 um2, of which 9,979 sit beside
+643 clock drivers and along the nine memory halos.
+
+::
+
+  Decap total                    20506 cells    5021.15 um2
+  slow   flops     4337    156.0    168.7    188.7
+  slow   macros       9    140.1    147.7    153.6
+  PASS  slack        36 of 36 items passed, 152 s
+  FAIL  ir           2 of 3 items passed, 427 s
+          fail pending/drop/VDD: nothing fails under the pending row sf_bank:ir:drop/VDD: remove the row
+  FAIL  record       15 of 16 items passed, 0 s
+          fail wire_length_um: 1.9102e+05, recorded as 1.9775e+05 (within 3.96e+03)
+
+The whole sign-off run B6 took 7 min 11 s. Every check passed but the pending
+row, which nothing failed under any more, and the record of the wire
+length, which the moved clock pin and the memory straps shortened by 3.4%.
+The drop is 0.46% on VDD and 0.77% on VSS. The same solver on the placed
+layouts gave 6.4 mV before the memory straps and 1.6 mV after them.
+
+The bank was then built again with the port buffers that the flow now
+restores after the tree's repairs (71 ports) and signed off whole with
+``--record`` as B7, from commit ``f1ddec0``, in about 7.5 minutes:
+``SIGNOFF PASS sf_bank: 28 passed``, setup +6.5 ps, hold +11.7 ps, drop
+0.46% on VDD and 0.77% on VSS.
+
+The results before and after are listed below.
+
+===========================  ===============  ===============
+Figure                       B4               B6
+===========================  ===============  ===============
+Static drop, VDD             1.013% (7.09 mV) 0.46% (3.23 mV)
+Static drop, VSS             0.98% (6.89 mV)  0.77% (5.40 mV)
+Setup / hold, sign-off       +4.3 / +3.7 ps   +5.9 / +8.8 ps
+Flops from the clock pin     193.8 to 221.8   156.0 to 188.7 ps
+Memories from the clock pin  137.9 to 163.0   140.1 to 153.6 ps
+Cell area                    3,169.6 um2      3,190.7 um2
+Hold cells, share of area    3.05%            4.44%
+Decap                        none             20,506 cells, 5,021.2 um2
+Wire length                  197,750 um       191,020 um
+Power                        45.87 mW         45.81 mW
+===========================  ===============  ===============
+
+6. Not checked
 ==============
 
 Flat timing with the top and the clock report over all eight banks are the
-project's own checks and are recorded with them. Decap cells are not
-inserted, since no check asks for them and the fill is plain filler. The
-ECO stage has not yet had a violation to repair on the bank.
+project's own checks and are recorded with them. The capacitance of the
+decap is not known, because the kit's Liberty files have no decap cells and
+its LEF gives none. The ECO stage has not yet had a violation to repair on
+the bank. The sign-off DRC deck runs on a sample of the die's windows, as
+its notes say.

@@ -211,9 +211,166 @@ floorplan and was not changed here. The bench, coverage, mutant and gate
 simulation checks fail on the ``credits`` run, which fails the same way on
 the RTL. The open items stand in ``signoff/pending``.
 
-8. Not checked
+8. Closure of the open items
+============================
+
+The first full pass left the top open on its static drop (5.44% on VDD and
+5.08% on VSS against 2.0%), on three func-mode scan feedthroughs (-7.5 ps)
+and on the project's clock report, whose registers settled at a mean of
+527 ps instead of 450 ps. One run, T13, took the fixes below together,
+each tied to its report.
+
+8.1 Grid
+--------
+
+The drop was split layer by layer with the open solver that sign-off uses,
+on T12's routed top at sign-off's instance power (``make ir-split``). Each
+step makes the named layers ideal, from the bumps down, so the drop that a
+step removes is their share. The first step fed each bump over its 16 um pad
+instead of one 1.6 um point.
+
+::
+
+  s1 pad=16 ideal=[]                       Worstcase IR drop: 2.91e-02 V
+  s2 pad=16 ideal=[M9]                     Worstcase IR drop: 2.53e-02 V
+  s4 pad=16 ideal=[M9 V8 M8]               Worstcase IR drop: 1.66e-02 V
+  s6 pad=16 ideal=[M9 V8 M8 V7 M7]         Worstcase IR drop: 1.19e-02 V
+  s8 pad=16 ideal=[M9 V8 M8 V7 M7 V6 M6]   Worstcase IR drop: 2.49e-03 V
+
+Of the 38.1 mV, 9.0 mV came from feeding a bump at one point, 3.8 mV from
+the M9 mesh, 8.4 mV from the M8 mesh, 4.2 mV from the M7 straps and 9.0 mV
+from the bank pins on M6, which the solver feeds at their middle (the
+floorplan and grid document, section 7.2, has the whole table). The vias
+took 1.2 mV and the top's own cells 2.5 mV. M8 and M9 now take 1.9 um
+straps on a 6 um pitch, the densest that the kit's width and spacing rules
+allow. Over each bank M7 takes straps on a 2.7 um pitch with a VDD and VSS
+pair on the bank's centre line. Each bump feeds the M9 straps of its rail
+under a 16 um pad.
+
+8.2 Clock
+---------
+
+The ``clk`` pin moved from the west end to the north edge over the channel
+at the spine centre, and the bank's clock pin to the middle of its edge.
+The tree builder had left the root buffer at the middle of the sinks, 114
+um from the new pin, so that the pin's driver took 76.5 ps to reach it. The
+root buffer is now fixed beside the pin. The tree then reached the flops at
+a mean of 399 ps, early against the 450 ps of the plan, so two BUFx4 between
+pin and root pad each clock to it (the clocking document, section 3.2).
+
+8.3 Scan feedthroughs
+---------------------
+
+Each bank's four chains now have their pins on the die edge beside that
+bank, within 20 um of its middle. The feedthrough from the north edge to
+a bank pin runs about 150 um instead of up to 700 um. The port budgets in
+the constraints are unchanged.
+
+8.4 Decap
+---------
+
+The route stage places decap ahead of detailed routing, because the kit's
+decap cells carry M1 beyond their rails. At the top it placed 112,975
+cells (32,894.6 um2), 31,604 of them beside 720 clock drivers and along the
+bank halos.
+
+8.5 First run, T13
+------------------
+
+T13 was built from an empty stage record on 4 threads in about 6 minutes
+(commit ``7ad4a73``) and signed off whole in 18 min 18 s.
+
+::
+
+  FAIL  electrical   12 of 13 items passed, 108 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: slice_id[2]
+  FAIL  drc          3 of 4 items passed, 1091 s
+          fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer multiple
+          of its minimum width' at (357.46, 274.46) in sf_top, (357.46, 274.86) in sf_top
+  OPEN  levels       0 of 1 items passed, 0 s
+          fail sf_bank: no run of its own has judged this GDS
+  FAIL  record       14 of 16 items passed, 0 s
+          fail power_mw: 13.604, recorded as 380.46 (within 7.61)
+
+Setup passed at +107.1 ps, so the scan feedthroughs no longer miss, and the
+pending row left. The bank had been built again after its own run, so no
+run had judged its GDS and sign-off counted no power for the banks: the
+13.6 mW and the drops of 0.59% and 0.52% that this run read are the top's
+own cells alone, and do not judge the grid. The clock pin was 0.128 um
+wide, an even multiple of M7's least width, and repair had left
+``slice_id[2]`` driving a full adder beside its port buffer.
+
+The project's flat timing check then missed hold at FF on 25 port inputs,
+by up to 12.2 ps, because it counts the port budgets from a register at
+the mean of the top's and the banks' flops and the west end of the tree
+runs behind the mean at FF.
+
+8.6 Second run, T14
+-------------------
+
+The clock pin now takes M7's least width, every signal port gets a buffer
+of its own back after the tree's repairs (54 at the top, 71 in the bank),
+and the input paths are padded for hold by 35 ps more than their budget
+in the clock tree stage and the ECO (the clocking document, section 5). A
+margin of 35 ps on every end had stopped at the 10% cap of hold buffers.
+The bank was built again with the same flow and signed off first (B7).
+
+T14 was built on 4 threads from commit ``f1ddec0`` and signed off whole with
+``--record`` in about 25 minutes, after the bank's own run (33 min 2 s for
+both, on 15 cores).
+
+::
+
+  PASS  slack        36 of 36 items passed, 174 s
+  PASS  power        4 of 4 items passed, 396 s
+          note: each sf_bank counts with the 45.83 mW of its own run
+  PASS  ir           2 of 2 items passed, 892 s
+  PASS  drc          3 of 3 items passed, 1534 s
+  FAIL  levels       1 of 2 items passed, 0 s
+          fail pending/*: nothing fails under the pending row sf_top:levels: remove the row
+  figures: synth_cells=20006 cell_area_um2=4968.3 wire_length_um=9.6006e+05 power_mw=380.56
+          period_ns=1.25 setup_slack_ns=0.045139 hold_slack_ns=0.012401
+  SIGNOFF FAIL sf_top (not signed off): 28 passed; failed: levels
+
+The bank's run B7 passed whole, so the last pending row had nothing under
+it and left the list, which the run read before the bank's verdict changed.
+The drop is 7.15 mV on VDD and 7.52 mV on VSS at 380.6 mW, against 7.2 mV
+in the placed trial of the grid.
+
+The results before and after are listed below.
+
+==============================  ===================  ===================
+Figure                          T12                  T14
+==============================  ===================  ===================
+Static drop, VDD                5.44% (38.1 mV)      1.02% (7.15 mV)
+Static drop, VSS                5.08% (35.6 mV)      1.07% (7.52 mV)
+Setup, sign-off                 -7.5 ps              +45.1 ps
+Hold, sign-off                  +11.5 ps             +12.4 ps
+Mean arrival, top flops (clk)   527.3 ps             450.1 ps
+Bank clock pins                 301.5 to 307.1 ps    258.1 to 266.8 ps
+Port registers outside          1,381 of 1,381       0 of 1,258
+450 +/- 30 ps
+Skew, flops / with memories     66.7 / 123.3 ps      60.1 / 75.2 ps
+Latest clock arrival            597.1 ps             496.0 ps
+Flat setup / hold, func         +9.8 / +10.7 ps      +58.9 / +12.7 ps
+Cells without fill and decap    33,276               32,389
+Cell area                       4,906.9 um2          4,968.3 um2
+Hold buffers, share of area     5.60%                4.30%
+SLVT share of cells             3.5%                 5.3%
+Decap                           none                 112,826 cells
+Router violations               0                    0
+Power                           380.46 mW            380.56 mW
+==============================  ===================  ===================
+
+The global route of T14 ends with 3,991 gcell edges over their adjusted
+capacity by 4,496 tracks in all, every one within its free tracks, and the detailed route and the
+ECO's reroute end with no violation.
+
+9. Not checked
 ==============
 
 The top was timed by the bank's Liberty views. Flat timing and the clock
 report over all eight banks are the project's own checks and are recorded
-with them. Decap cells are not inserted.
+with them. The capacitance of the decap is not known, because the kit's
+Liberty files have no decap cells and its LEF gives none. The sign-off DRC
+deck runs on a sample of the die's windows, as its notes say.
