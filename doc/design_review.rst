@@ -31,22 +31,24 @@ DR-1   Four sharers acknowledge one a cycle    Serious   Acknowledgments keep th
        conflicts forever.                                bypass.
 
 DR-2   Skid queues and the gather at the       Serious   One station a bank column. Each bus     top floorplan check (spine of
-       spine centre bring about 2,000 wires              runs once along the spine, 957 wires    50.22 um). Spine overflow is
-       there against about 1,380 tracks.                 counted at the worst cross-section, in  not checked, because the
-                                                         a spine of 50.22 um.                    global route allows
-                                                                                                 congestion.
+       spine centre bring about 2,000 wires              runs once along the spine, 957 wires    50.22 um), and the routed top
+       there against about 1,380 tracks.                 counted at the worst cross-section, in  of run T14: global route over
+                                                         a spine of 50.22 um.                    its adjusted capacity only,
+                                                                                                 detailed route and sign-off
+                                                                                                 routing clean.
 
 DR-3   Four abutted buffer macros bury the     Serious   Two facing pairs with pin channels of   bank floorplan check
-       pin edges of three of them, 624 of 832            6 um or more, the directory macros      (channels). Route overflow is
-       pins.                                             likewise.                               not checked, because the
-                                                                                                 global route allows
-                                                                                                 congestion.
+       pin edges of three of them, 624 of 832            6 um or more, the directory macros      (channels), and the routed
+       pins.                                             likewise.                               bank of run B7: 4 gcell edges
+                                                                                                 over the adjusted capacity,
+                                                                                                 detailed route and sign-off
+                                                                                                 routing clean.
 
-DR-4   A clock divided inside the block loses  Serious   axi_clk is a port from the clock        csr and errors runs. Flat
-       its phase after scan shift, leaving               controller with edges on every second   timing in both modes only on
-       210 ps for AXI paths. One-cycle error             clk edge, and its tree is balanced to   an interim top extraction with
-       pulses are lost and register strobes              the core's. Errors are counted in clk   174 layout faults.
-       act twice.                                        and strobes cross as toggles.
+DR-4   A clock divided inside the block loses  Serious   axi_clk is a port from the clock        csr and errors runs, and flat
+       its phase after scan shift, leaving               controller with edges on every second   timing of both levels in both
+       210 ps for AXI paths. One-cycle error             clk edge, and its tree is balanced to   modes at SS and FF on runs B7
+       pulses are lost and register strobes              the core's. Errors are counted in clk   and T14 (setup +58.9 ps, hold
+       act twice.                                        and strobes cross as toggles.           +12.7 ps).
 
 DR-5   A core reset alone leaves the tag       Serious   rst_n is shared with the neighbours     reset_core run
        pipeline with six credits for a four-             and released in the same cycle.
@@ -109,10 +111,10 @@ R2-2   Lowest-way victim choice in a set of    Serious   Round-robin victim when
        at every allocation.
 
 R2-3   Port budgets counted from the block's   Serious   Trees put the mean arrival at 450 ps,   project clock check on the
-       own mean arrival hide violations when             and a check of the project's own holds  routed top of run T13: all
+       own mean arrival hide violations when             and a check of the project's own holds  routed top of run T14: all
        the tree settles away from 450 ps.                port-register arrival to 450 ps.        1,258 port registers within
-                                                                                                 450 +/- 30 ps (worst -15.0 ps),
-                                                                                                 mean of the clk flops 444.1 ps.
+                                                                                                 450 +/- 30 ps (worst +13.1 ps),
+                                                                                                 mean of the clk flops 450.1 ps.
                                                                                                  With the mean at 450 ps the
                                                                                                  sign-off port budgets count
                                                                                                  from the neighbours' instant.

@@ -216,20 +216,20 @@ restores after the tree's repairs (71 ports) and signed off whole with
 
 The results before and after are listed below.
 
-===========================  ===============  ===============
-Figure                       B4               B6
-===========================  ===============  ===============
-Static drop, VDD             1.013% (7.09 mV) 0.46% (3.23 mV)
-Static drop, VSS             0.98% (6.89 mV)  0.77% (5.40 mV)
-Setup / hold, sign-off       +4.3 / +3.7 ps   +5.9 / +8.8 ps
-Flops from the clock pin     193.8 to 221.8   156.0 to 188.7 ps
-Memories from the clock pin  137.9 to 163.0   140.1 to 153.6 ps
-Cell area                    3,169.6 um2      3,190.7 um2
-Hold cells, share of area    3.05%            4.44%
-Decap                        none             20,506 cells, 5,021.2 um2
-Wire length                  197,750 um       191,020 um
-Power                        45.87 mW         45.81 mW
-===========================  ===============  ===============
+===========================  ==================  ===============
+Figure                       B4                  B6
+===========================  ==================  ===============
+Static drop, VDD             1.013% (7.09 mV)    0.46% (3.23 mV)
+Static drop, VSS             0.98% (6.89 mV)     0.77% (5.40 mV)
+Setup / hold, sign-off       +4.3 / +3.7 ps      +5.9 / +8.8 ps
+Flops from the clock pin     193.8 to 221.8      156.0 to 188.7 ps
+Memories from the clock pin  137.9 to 163.0      140.1 to 153.6 ps
+Cell area                    3,169.6 um2         3,190.7 um2
+Hold cells, share of area    3.05%               4.44%
+Decap                        none                20,506 cells, 5,021.2 um2
+Wire length                  197,750 um          191,020 um
+Power                        45.87 mW            45.81 mW
+===========================  ==================  ===============
 
 6. Not checked
 ==============
