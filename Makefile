@@ -479,6 +479,9 @@ SIGNOFF_DIR          = $(BUILD)/signoff
 from_signoff         = $(shell test $(SIGNOFF_DIR)/$(1)/parasitics/SS.spef -nt $(BUILD)/$(1)/10_final.def && echo yes)
 flat_netlist         = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)/layout/final.v,$(BUILD)/$(1)/10_final.v)
 signoff_corner       = $(if $(filter slow,$(1)),SS,FF)
+# Functions are not exported, since make would expand them for every shell
+# with the caller's arguments.
+unexport from_signoff flat_netlist flat_spef signoff_corner
 flat_spef            = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(call signoff_corner,$(2)).spef,$(BUILD)/$(1)/10_final.spef)
 FLAT_TOP_NETLIST    ?= $(call flat_netlist,sf_top)
 FLAT_BANK_NETLIST   ?= $(call flat_netlist,sf_bank)
