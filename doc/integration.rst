@@ -111,19 +111,20 @@ The delay buffers pad the mean clock arrival at the flops of each clock to
 budgets assume that the neighbours' flops are clocked at that instant, so
 the chip must clock them 450 ps after the block's clock pin.
 
-The clock targets and the figures of the final layouts at the slow corner,
-with the flow's extraction, are listed below. The bank figures are those of
-the bank alone, from its own clock pin.
+The clock targets and the figures of the final layouts (runs B7 and T14) at
+the slow corner are listed below. The figures over both levels use
+sign-off's extraction (``make check-clock``), and the bank's own figures,
+from its clock pin, the flow's.
 
 ===================================================  ===============  ===================================
 Quantity                                             Target           Final layouts
 ===================================================  ===============  ===================================
-Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   492.3 ps
-Skew over the top and all eight banks, flops         100 ps or less   48.1 ps
-Skew with the SRAM clock pins included               100 ps or less   63.2 ps
-Port registers (1,258)                               450 +/- 30 ps    every one within, worst 15.0 ps early
-Bank clock pin to bank flops                         --               156 to 189 ps, mean 168.7 ps
-Bank clock pin to memory clock pins                  --               140 to 154 ps
+Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   502.6 ps
+Skew over the top and all eight banks, flops         100 ps or less   60.1 ps
+Skew with the SRAM clock pins included               100 ps or less   74.4 ps
+Port registers (1,258)                               450 +/- 30 ps    every one within, worst 19.1 ps late
+Bank clock pin to bank flops                         --               155 to 189 ps, mean 168.4 ps
+Bank clock pin to memory clock pins                  --               140 to 153 ps
 ===================================================  ===============  ===================================
 
 The insertion of every instance, clock and kind of sink at both corners is
