@@ -366,8 +366,33 @@ The global route of T14 ends with 3,991 gcell edges over their adjusted
 capacity by 4,496 tracks in all, every one within its free tracks, and the detailed route and the
 ECO's reroute end with no violation.
 
-9. Not checked
+9. Release run
 ==============
+
+Release 1.0 is commit ``45f2d18``. It was cloned into an empty folder with
+an empty build folder and ``make signoff`` was run once: both levels built
+from synthesis to GDS on 4 threads, each judged whole by the sign-off
+command, then ``make checks``. It took 46 min 29 s on 15 cores and ended
+with exit 0. The bank is judged twice, because ``signoff-top`` depends on
+``signoff-bank``.
+
+::
+
+  SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  checks
+  figures (sf_top): synth_cells=20006 cell_area_um2=4968.3 wire_length_um=9.6006e+05
+          power_mw=380.56 period_ns=1.25 setup_slack_ns=0.045139 hold_slack_ns=0.012401
+
+Every figure equals that of B7 and T14, so the record check passed at both
+levels. The drop is 0.46% and 0.77% in the bank and 1.02% and 1.07% at the
+top. The project's checks read insertion 496.0 ps, skew 60.1 ps over the
+flops and 75.2 ps with the memories, every port register within 13.1 ps
+of 450 ps, flat setup +58.9 ps and hold +12.7 ps, and hold buffers 4.25%
+and 4.30% of the cell area.
+
+10. Not checked
+===============
 
 The top was timed by the bank's Liberty views. Flat timing and the clock
 report over all eight banks are the project's own checks and are recorded

@@ -10,52 +10,62 @@ agent. The directory is split over eight bank partitions (`sf_bank`, nine
 SRAM macros each) on either side of a central spine of top logic (`sf_top`),
 in the ASAP7 kit at 800 MHz.
 
-![Routed top level](runs/sf_top_route.png)
+<img src="runs/sf_top_route.png" alt="Routed top level" width="600">
 
-**The design is not signed off.** Both levels reach GDS and a whole sign-off
-run; the items that are still open stand in `signoff/pending` with their
-figures and causes, and are summarized below.
+**Release 1.0 is commit `45f2d18`.** One `make signoff` from a clean
+checkout of that commit, with an empty build folder, gave **SIGNOFF PASS**
+at both levels, and every project check passed (`make checks`: PASS), in
+46 min 29 s on 15 cores (the top's record, section 9). The design is signed
+off. `signoff/pending` is empty. Later commits add this README, the record
+of that run and documents, and one make change that silences shell noise
+and changes no result.
 
 ## Targets and results
 
-Each figure below names the run that made it. `signoff` is the sign-off
-command of this machine, and `make checks` runs the project's own checks of
-the targets that it does not measure.
+Each figure below comes from that release run unless its source names
+another run. `signoff` is the sign-off command of this machine, and `make
+checks` runs the project's own checks of the targets that it does not
+measure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lookups per 1,000 cycles (block) | at least 950 | 1,000 | bench `test=workload`, sign-off of both levels, `runs/signoff.csv` |
-| Evictions per 1,000 cycles (one bank, 80-cycle round trip) | at least 400 | 500 | bench `test=evict`, same runs |
+| Lookups per 1,000 cycles (block) | at least 950 | 1,000 | bench `test=workload`, sign-off of both levels |
+| Evictions per 1,000 cycles (one bank, 80-cycle round trip) | at least 400 | 500 | bench `test=evict`, sign-off of both levels |
 | Lookup latency without bank conflict | at most 7 cycles | 6 cycles | bench latency check (conflicts and random runs) |
-| Bank setup / hold slack, func, SS / FF | at least 0 | +4.3 ps / +3.7 ps | bank sign-off B4, `runs/sf_bank.rst` |
-| Top setup / hold slack, func, SS / FF | at least 0 | **-7.5 ps** / +11.5 ps | top sign-off T12, `runs/sf_top.rst` |
-| Flat setup / hold, func, both levels | at least 0 | +9.8 ps / +10.7 ps | `make check-flat-timing` on the final layouts, `runs/checks.rst` |
-| Clock insertion, every flop and SRAM pin | at most 600 ps | 597.1 ps | `make check-clock` |
-| Skew flat over all eight banks, flops / with SRAM pins | at most 100 ps | 66.7 ps / **123.3 ps** | `make check-clock` |
-| Port-register arrival at the top | 450 ps, within 30 ps | **mean about 527 ps, worst +107.9 ps** | `make check-clock` |
-| Hold buffers, bank / top | under 10% of cell area | 3.05% / 5.60% | `make check-area` |
-| SLVT cells, bank / top | at most 35% | 3.6% / 3.5% | `make check-area` |
-| Static IR drop, bank / top | 1.0% / 2.0% a rail | **1.013%** / **5.44%** | sign-off `ir`, B4 and T12 |
+| Bank setup / hold slack, func, SS / FF | at least 0 | +6.5 ps / +11.7 ps | sign-off `slack`, bank |
+| Top setup / hold slack, func, SS / FF | at least 0 | +45.1 ps / +12.4 ps | sign-off `slack`, top |
+| Flat setup / hold, func, both levels, SS and FF | at least 0 | +58.9 ps / +12.7 ps | `make check-flat-timing` |
+| Clock insertion, every flop and SRAM pin | at most 600 ps | 496.0 ps | `make check-clock` |
+| Skew flat over all eight banks, flops / with SRAM pins | at most 100 ps | 60.1 ps / 75.2 ps | `make check-clock` |
+| Port-register arrival at the top | 450 ps, within 30 ps | 1,258 of 1,258 within, worst +13.1 ps | `make check-clock` |
+| Hold buffers, bank / top | under 10% of cell area | 4.25% / 4.30% | `make check-area` |
+| SLVT cells, bank / top | at most 35% | 5.0% / 5.3% | `make check-area` |
+| Static IR drop, bank (VDD / VSS) | at most 1.0% a rail | 0.46% / 0.77% | sign-off `ir`, bank |
+| Static IR drop, top (VDD / VSS) | at most 2.0% a rail | 1.02% / 1.07% | sign-off `ir`, top, 380.6 mW |
 | DRC, LVS, routing violations | clean | 0, clean, 0 at both levels | sign-off `drc`, `lvs`, `routing` |
 | Coverage, lines / branches | at least 90% | 100% / 99.6% | sign-off `coverage` |
-| Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 | sign-off `mutants`, CI |
-| Bank outline | 54% utilization, 1.5:1 | 164.16 x 110.16 um die, 53.9% at the floorplan | `make check-floorplan` |
+| Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 27 of 30 / 20 of 20 | sign-off `mutants` |
+| Bank outline | at most 18,084 um2 | 164.16 x 110.16 um, 18,084 um2 | sign-off `goals`, `make check-floorplan` |
 
-Figures in bold miss their target. Paths and parasitics that touch the SRAM
-macros rest on their typical-only timing views with a 10% derate, so they
-are estimates.
+Paths and parasitics that touch the SRAM macros rest on their typical-only
+timing views with a 10% derate, so they are estimates. The sign-off DRC
+deck runs on a sample of each die's windows, as its notes say. Decap
+capacitance is not known, because the kit's Liberty and LEF give none.
 
 ## Status
 
 The RTL is frozen from commit `d9f5fc9` (the specification, section 10).
-Both levels are routed and reach GDS; the bank passes every sign-off check
-but its VDD drop, and the top misses on static drop, on three func-mode scan
-feedthroughs to the east banks, and through the bank's open run. The
-project's clock report misses the skew with the SRAM clock pins included and
-the 450 ps port-register arrival, because the top's tree puts its registers
-at about 527 ps. Each open item stands in `signoff/pending` with its figure
-and cause. Every bench run passes on the top's synthesized and final netlists
-(sign-off `gatesim` alone, after the last bench change).
+Both levels are routed with decap and fill, pass sign-off whole, and are
+handed off by `make handoff` (GDS, LEF, Liberty by corner, netlists with
+scan, SPEF, SDC by mode, scan chain order and a manifest, with a check that
+every view's ports agree with the netlist). The closure runs that took the
+first full pass to this state are recorded in `runs/` (B6, B7, T13, T14):
+a top grid sized from a layer-by-layer split of its drop, memory straps in
+the bank, clock pins at the middle of the spine and of each bank with the
+root padded to the 450 ps plan, each bank's scan pins beside it, decap at
+both levels, and a hold margin on the top's input paths. The per-instance
+clock table for integration is `runs/clock_table.rst`, and the integration
+notes are in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -79,7 +89,8 @@ The protocol models (`make model`, outside CI) need the Debian package
 |---|---|
 | `make bank`, `make top` | synthesis to placement of one level |
 | `make LEVEL=sf_bank final`, `make LEVEL=sf_top final` | clock tree, routing, ECO, fill and GDS |
-| `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF, SDC, scan chain order and a manifest in `build/handoff`, then `make check-views` |
+| `make clock-table` | the per-instance clock table, `runs/clock_table.rst` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make checks` | the project's own checks |
 | `make sim` | the ten testbench runs |
