@@ -2,6 +2,7 @@
   "top": "sf_top",
   "files": [
     "rtl/common/sf_pkg.sv",
+    "rtl/common/sf_clock_gate.sv",
     "rtl/common/sf_dir_ram.sv",
     "rtl/common/sf_pet_ram.sv",
     "rtl/common/sf_dlb_ram.sv",

@@ -8,6 +8,7 @@ DESIGN_NAME          = sf_bank
 # Synthesis
 # ----------------------------------------------------------------------------
 VERILOG_FILES        = rtl/common/sf_pkg.sv \
+                       rtl/common/sf_clock_gate.sv \
                        rtl/common/sf_dir_ram.sv \
                        rtl/common/sf_dlb_ram.sv \
                        rtl/common/sf_pet_ram.sv \

@@ -45,9 +45,10 @@ module sf_bank
   output logic                  err_fatal,
   output logic                  err_proto,
 
-  // Scan inputs are read only by the chains stitched after synthesis
-  /* verilator lint_off UNUSEDSIGNAL */
+  // The scan enable opens the memory clock gates; the scan inputs are read
+  // only by the chains stitched after synthesis
   input  logic                  scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]            scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]            scan_out
@@ -76,6 +77,7 @@ module sf_bank
   sf_lookup u_lookup (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req            (req),
     .rsp_valid      (rsp_valid),
@@ -123,6 +125,7 @@ module sf_bank
   ) u_pet (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .match_line     (match_line),
     .match          (pet_match),
     .ready          (pet_ready),
@@ -178,6 +181,7 @@ module sf_bank
   sf_dlb u_dlb (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .data_load     (mrsp_valid),
     .mrsp_data     (mrsp_data),
     .flit_valid    (flit_valid),

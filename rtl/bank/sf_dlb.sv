@@ -6,6 +6,7 @@ module sf_dlb
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Mesh response data and flits from the table
   input  logic                  data_load,
@@ -150,6 +151,7 @@ module sf_dlb
   for (genvar q = 0; q < 4; q++) begin : g_store
     sf_dlb_ram u_ram (
       .clk   (clk),
+      .test_en (scan_en),
       .read  (read),
       .raddr (read_addr),
       .rdata (read_data[q*64 +: 64]),

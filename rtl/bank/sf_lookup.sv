@@ -6,6 +6,7 @@ module sf_lookup
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Request and response
   input  logic                 req_valid,
@@ -158,6 +159,7 @@ module sf_lookup
 
     sf_dir_ram u_ram (
       .clk   (clk),
+      .test_en (scan_en),
       .enable (ram_enable[m]),
       .write (ram_write[m]),
       .addr  (ram_addr),

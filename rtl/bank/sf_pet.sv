@@ -8,6 +8,7 @@ module sf_pet
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Request match
   input  logic [LA_BITS-8:0]    match_line,
@@ -196,6 +197,7 @@ module sf_pet
     .ENTRIES(ENTRIES)
   ) u_ram (
     .clk   (clk),
+    .test_en (scan_en),
     .read  (flit_valid),
     .raddr (flit.entry),
     .rdata (ram_rdata),

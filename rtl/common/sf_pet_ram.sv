@@ -5,6 +5,7 @@ module sf_pet_ram #(
   parameter int ENTRIES = 40
 ) (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        read,
   input  logic [5:0]  raddr,
   output logic [45:0] rdata,
@@ -13,14 +14,32 @@ module sf_pet_ram #(
   input  logic [45:0] wdata
 );
 
+  // Each port's clock is open only in the cycles of an access on it.
+  logic rclk;
+  logic wclk;
+
+  sf_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read),
+    .test_en (test_en),
+    .gclk    (rclk)
+  );
+
+  sf_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write),
+    .test_en (test_en),
+    .gclk    (wclk)
+  );
+
   if (ENTRIES <= 32) begin : g_small
 
     fakeregfile_32x46 u_macro (
-      .rclk      (clk),
+      .rclk      (rclk),
       .ren_in    (read),
       .raddr_in  (raddr[4:0]),
       .rdata_out (rdata),
-      .wclk      (clk),
+      .wclk      (wclk),
       .wen_in    (write),
       .waddr_in  (waddr[4:0]),
       .wdata_in  (wdata),
@@ -35,11 +54,11 @@ module sf_pet_ram #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     fakeregfile_64x64 u_macro (
-      .rclk      (clk),
+      .rclk      (rclk),
       .ren_in    (read),
       .raddr_in  (raddr),
       .rdata_out (rdata_full),
-      .wclk      (clk),
+      .wclk      (wclk),
       .wen_in    (write),
       .waddr_in  (waddr),
       .wdata_in  ({18'd0, wdata}),
