@@ -10,7 +10,6 @@ FLOW_HOME    ?= /opt/orfs/flow
 include flow/asap7.mk
 include flow/$(LEVEL).mk
 include tools/flow.mk
--include tools/sim.mk
 
 RESULTS_DIR   = $(WORK)
 REPORTS_DIR   = $(WORK)/reports
@@ -433,13 +432,13 @@ CELL_MODELS       = $(CHECKS_DIR)/cells/asap7_cells.v
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
-check-four-state-rtl:
+check-four-state-rtl: $(CELL_MODELS)
 	@rm -rf $(CHECKS_DIR)/four_state_rtl $(CHECKS_DIR)/four_state_patched
 	@mkdir -p $(CHECKS_DIR)/four_state_rtl
 	$(if $(FOUR_STATE_PATCH),mkdir -p $(FOUR_STATE_ROOT) && cp -r rtl $(FOUR_STATE_ROOT)/ && \
 	  patch -p1 -d $(FOUR_STATE_ROOT) < $(FOUR_STATE_PATCH))
 	$(call run_check,$(call check_sim,$(CHECKS_DIR)/four_state_rtl,\
-	  $(addprefix $(FOUR_STATE_ROOT)/,$(FOUR_STATE_RTL)) $(abspath $(wildcard macros/*.v) checks/four_state_tb.sv),\
+	  $(addprefix $(FOUR_STATE_ROOT)/,$(FOUR_STATE_RTL)) $(abspath $(CELL_MODELS) $(wildcard macros/*.v) checks/four_state_tb.sv),\
 	  four_state_tb),$(abspath $(CHECKS_DIR))/four_state_rtl.log,four-state)
 
 check-four-state-netlist: $(CELL_MODELS)
@@ -451,6 +450,10 @@ check-four-state-netlist: $(CELL_MODELS)
 
 $(CELL_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+# The simulator's targets take the RTL with the cell models, since the memory
+# clock gates are kit cells.
+-include tools/sim.mk
 
 # Scan shift through every chain of the latest netlist of each level. The top
 # runs with the bank's netlist. Another netlist of one level is given with
