@@ -6,7 +6,7 @@
 # Sources
 # ----------------------------------------------------------------------------
 SIM_RTL   := rtl/common/sf_pkg.sv $(filter-out rtl/common/sf_pkg.sv,$(wildcard rtl/common/*.sv)) \
-             $(wildcard macros/*.v) $(wildcard rtl/bank/*.sv) $(wildcard rtl/top/*.sv)
+             $(wildcard macros/*.v) $(wildcard rtl/bank/*.sv) $(wildcard rtl/top/*.sv) $(CELL_MODELS)
 SIM_BENCH := model/sf_ref_pkg.sv tb/sf_tb_llc.sv tb/sf_tb_mesh.sv tb/sf_tb_home.sv tb/sf_tb_axi.sv \
              tb/sf_tb.sv
 SIM_DIR   := build/bench
