@@ -455,6 +455,9 @@ $(CELL_MODELS): checks/cell_models.py
 # clock gates are kit cells.
 -include tools/sim.mk
 
+# Memory port access rates of the workload run, written to runs/access_rates.rst
+-include tools/access.mk
+
 # Scan shift through every chain of the latest netlist of each level. The top
 # runs with the bank's netlist. Another netlist of one level is given with
 # SCAN_NETLIST=file.
