@@ -18,7 +18,7 @@ kept with its reason.
 Rows DR-1 to DR-15 come from the review of the plan and rows R2-1 to R2-5
 from the review of the changes. Every row names the testbench run, model or
 flow check that covers it, or says that none does yet, and the
-specification's section 9 lists the changes that the rows caused.
+specification's section 10 lists the changes that the rows caused.
 
 =====  ======================================  ========  ======================================  ==============================
 Row    Failing case                            Severity  Fix or reason for none                  Covered by

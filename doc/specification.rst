@@ -307,6 +307,14 @@ meet at one address. The design uses no such word. Directory data is taken
 only in the cycle after a read, and the bypass of section 5.1 replaces a
 mask that is read in the cycle of its write.
 
+Each macro clock pin has a clock gate of its own (``sf_clock_gate``), so a
+macro is clocked only in the cycles of an access on that port. A directory
+macro's gate is enabled by its chip enable, and a register file's read and
+write clocks by its read and write enables. Every gate takes ``scan_en`` as
+its test enable. ``sf_clock_gate`` instantiates the kit's latch-based clock
+gate (``ICGx1_ASAP7_75t_R``), so that every simulation latches the enable
+while ``clk`` is low, as the layout does.
+
 5. Evictions
 ============
 
@@ -689,8 +697,121 @@ equivalence          the last netlist of the CI flow proved equal to the RTL,
                      with ``scan_en`` held low and the scan outputs removed
 ===================  ============================================================
 
-9. Changes from the plan
-========================
+9. Power
+========
+
+9.1 Basis
+---------
+
+Nearly all of the block's power is drawn by its 72 macros. Each macro view
+charges 1.345 pJ on every rise and every fall of each of its clock pins,
+whether or not the macro is accessed, so an ungated pin draws 2.152 mW at
+800 MHz. The specification also sets a macro power of 2.0 mW for each
+``fakeram_256x128`` and 0.5 mW for each ``fakeregfile_64x64``, 10.5 mW a
+bank, which is added per instance whatever its activity. No clock gating
+removes it.
+
+The sign-off run of release 1.0 (commit ``45f2d18``), in which every macro
+clock pin was clocked in every cycle, gave 45.83 mW a bank and 380.56 mW for
+the block. Of the bank's figure, 30.13 mW was drawn by its 14 macro clock
+pins. The clock gates of section 4.2 pass an edge to a pin only
+in the cycles of an access on its port, so each pin's clock power scales
+with its port's access rate.
+
+9.2 Access rates and clock-pin power
+------------------------------------
+
+The access rates were measured in the workload run, whose activity sign-off
+uses for power, by ``make access-rates`` at commit ``3681cae`` (build
+``build/power/access``). The window runs from the release of ``rst_n`` to
+the end of the run, 11,451 cycles, and holds the directory clear after
+reset. The rate of a port is the share
+of those cycles in which its enable was high at the rising edge of ``clk``,
+and it equals the share of gated clock edges that reached the pin. The
+memory port access rates record gives the rates of every bank.
+
+The derivation for one bank at the rates of bank 0, whose activity the
+bank's sign-off uses, is given below. The power before gating is that of
+the release run, and the power after gating is the edge energy on both
+edges of each gated cycle at the measured rate.
+
+=======================  =====================  =====  ============  ================  ======  =======  =====  =============
+Use                      Macro                  Count  Clock pins    Access rate       Edge    Clock    Clock  Macro power
+                                                                     (bank 0)          energy  pins,    pins,  of the
+                                                                                       (pJ)    release  gated  specification
+                                                                                               (mW)     (mW)   (mW)
+=======================  =====================  =====  ============  ================  ======  =======  =====  =============
+directory                ``fakeram_256x128``    4      4 ``clk``     14.68% to 15.07%  1.345   8.61     1.28   8.0
+pending-eviction masks   ``fakeregfile_64x64``  1      ``rclk``,     2.60% read,       1.345   4.30     0.14   0.5
+                                                       ``wclk``      3.85% write
+dirty-line buffer        ``fakeregfile_64x64``  4      4 ``rclk``,   0.75% each        1.345   17.22    0.13   2.0
+                                                       4 ``wclk``
+bank                                            9      14                                      30.13    1.54   10.5
+=======================  =====================  =====  ============  ================  ======  =======  =====  =============
+
+Over the eight banks the directory pins are open in 13.7% to 15.2% of the
+cycles, the PET pins in 2.2% to 2.9% (read) and 3.3% to 4.1% (write) and
+the DLB pins in 0.45% to 0.91%. The gated clock-pin power of a bank ranges
+from 1.40 mW (bank 3) to 1.58 mW (bank 1).
+
+9.3 Bank and block
+------------------
+
+The cells are those of the release run's bank (3.85 mW) less its 14 macro
+clock tap buffers (0.21 mW), which the gates replace, plus the 14 gates. A
+gate takes at most 1.6 fJ of internal energy a cycle, open or closed, at
+input slews up to 80 ps and loads up to 46 fF in its typical Liberty, and
+loads the clock tree with 2.19 fF, 2.1 uW a gate in all. Its output net
+switches only in open cycles, at the 9.9 uW that the tap buffer's net drew
+in every cycle of the release run. The feed buffers ahead of seven of the
+taps (0.05 mW) are kept, so the cell figure errs high. The macros' leakage
+(0.129 mW a macro) and the power of their data pins and outputs are taken
+from the release run.
+
+The floor is the power with every macro clock gated off in every cycle. It
+keeps the cells, the gates, the macros' leakage, data pins and outputs, and
+the specification's macro power. The expected figure adds the clock-pin
+power of the measured edges and the switching of the gate outputs, which
+are both positive, so it cannot fall below the floor. The block is the top's
+own cells (13.90 mW in the release run) and eight banks, each at the figure
+of bank 0, as sign-off counts it. The figures in mW are given below.
+
+================================  ===========  ======  ========
+Item                              Release run  Floor   Expected
+================================  ===========  ======  ========
+cells, with the gates             3.85         3.67    3.68
+macro leakage                     1.16         1.16    1.16
+macro data pins and outputs       0.19         0.19    0.19
+macro clock pins                  30.13        0.00    1.54
+macro power of the specification  10.50        10.50   10.50
+bank                              45.83        15.53   17.08
+top's own cells                   13.90        13.90   13.90
+block                             380.56       138.11  150.52
+================================  ===========  ======  ========
+
+The expected bank is 1.55 mW above the floor. With each bank at its own
+rates the banks take 16.93 mW to 17.11 mW and the block 150.14 mW.
+
+The figures are set against the architecture's estimate and the goals
+below. All of them include the specification's macro power.
+
+=======  ======================  ==============  =========
+Figure   Architecture estimate   Goal            Expected
+=======  ======================  ==============  =========
+bank     18 to 21 mW             at most 23 mW   17.08 mW
+block    157 to 180 mW           at most 200 mW  150.52 mW
+=======  ======================  ==============  =========
+
+Both expected figures meet their goals, with 5.92 mW of margin a bank and
+49.48 mW for the block, and lie below the architecture's estimate. They are
+estimates, because they rest on the macros' typical-only views, on the
+cells of the release layout, in which the macro clocks were tapped from the
+tree without gates, and on rates from the simulator's run of the workload,
+which can draw another random sequence than sign-off's own simulation of
+it. The power of the gated layouts has not yet been measured by sign-off.
+
+10. Changes from the plan
+=========================
 
 The specification departs from the architecture plan in the places listed
 below. The design review table gives the failing case behind each row.
@@ -742,9 +863,16 @@ scheduler            one queue head a cycle, a     a new request to an empty    
 snoop skid queue     two entries a bank            three entries a bank, credits   with two credits and a
                                                    counted straight from the       five-cycle loop a bank sent
                                                    station's register              at most 0.4 snoops a cycle
+
+macro clocks         every macro clock pin on the  one kit clock gate a macro      the release run's power report
+                     clock tree, clocked in every  clock pin, open in the cycles   gave 30.1 of the bank's
+                     cycle                         of an access on its port and    45.8 mW to macro clock pins,
+                                                   while ``scan_en`` is high       charged in every cycle whether
+                                                   (section 4.2)                   or not the macro is accessed
+                                                                                   (section 9)
 ===================  ============================  ==============================  ==============================
 
-10. RTL freeze
+11. RTL freeze
 ==============
 
 The RTL is frozen from commit ``d9f5fc9`` ("Take acknowledgments only for
@@ -756,3 +884,10 @@ earlier commit (``716cbff``), before the last changes to ``sf_pet``.
 
 A later change to the RTL needs a reason from a report, a review or a
 failing test, named in its commit message.
+
+The RTL was changed after the freeze for the memory clock gates of section
+4.2 (commit ``d6dec05``). The bank's power report of the release run gave
+30.1 of the bank's 45.8 mW to the clock pins of its macros, which every
+clock edge charges whether or not the macro is accessed (section 9). The
+RTL is frozen again from commit ``d6dec05`` ("Gate each memory clock pin
+with a kit clock gate, open in the cycles of an access on that port").

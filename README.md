@@ -54,7 +54,9 @@ capacitance is not known, because the kit's Liberty and LEF give none.
 
 ## Status
 
-The RTL is frozen from commit `d9f5fc9` (the specification, section 10).
+The RTL was frozen from commit `d9f5fc9`, changed after the freeze for
+the memory clock gates, and is frozen again from commit `d6dec05` (the
+specification, section 11).
 Both levels are routed with decap and fill, pass sign-off whole, and are
 handed off by `make handoff` (GDS, LEF, Liberty by corner, netlists with
 scan, SPEF, SDC by mode, scan chain order and a manifest, with a check that
