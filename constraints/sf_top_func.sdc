@@ -37,18 +37,25 @@ if {!$scan_enable_timed} {
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
-# A flow run may set port_hold_margin to pad the input paths for hold
-# beyond the budget (the clocking document, section 5). The budget itself is
-# a minimum input delay of 0.
-set input_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
-set core_clock [at_mean_arrival clk]
-set axi_clock  [at_mean_arrival axi_clk]
+# Every input has a minimum delay of 0. A flow run may set port_hold_margin
+# to pad the 32 scan inputs of the banks' chains beyond it, because the
+# flat design reads them up to 2 ps worse than the bank's timing view does
+# (the clocking document, section 5).
+set bank_scan_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+set bank_scan_names {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    lappend bank_scan_names [format {scan_in[%d]} $chain]
+}
+set bank_scan_inputs [get_ports $bank_scan_names]
+set own_scan_inputs [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+set core_clock [own_mean_arrival clk]
+set axi_clock  [own_mean_arrival axi_clk]
 
 # LLC tag pipeline
 set tag_inputs  [get_ports {tp_req_valid tp_req_data}]
 set tag_outputs [get_ports {tp_req_credit tp_rsp_valid tp_rsp_data}]
 set_input_delay  {*}$core_clock -max 810 $tag_inputs
-set_input_delay  {*}$core_clock -min $input_min $tag_inputs
+set_input_delay  {*}$core_clock -min 0   $tag_inputs
 set_output_delay {*}$core_clock -max 810 $tag_outputs
 set_output_delay {*}$core_clock -min 0   $tag_outputs
 
@@ -56,7 +63,7 @@ set_output_delay {*}$core_clock -min 0   $tag_outputs
 set mesh_inputs  [get_ports {mesh_snp_credit mesh_rsp_valid mesh_rsp_hdr mesh_rsp_data}]
 set mesh_outputs [get_ports {mesh_snp_valid mesh_snp_data mesh_rsp_credit}]
 set_input_delay  {*}$core_clock -max 680 $mesh_inputs
-set_input_delay  {*}$core_clock -min $input_min $mesh_inputs
+set_input_delay  {*}$core_clock -min 0   $mesh_inputs
 set_output_delay {*}$core_clock -max 680 $mesh_outputs
 set_output_delay {*}$core_clock -min 0   $mesh_outputs
 
@@ -64,21 +71,22 @@ set_output_delay {*}$core_clock -min 0   $mesh_outputs
 set home_inputs  [get_ports {ha_wb_ready}]
 set home_outputs [get_ports {ha_wb_valid ha_wb_hdr ha_wb_data}]
 set_input_delay  {*}$core_clock -max 560 $home_inputs
-set_input_delay  {*}$core_clock -min $input_min $home_inputs
+set_input_delay  {*}$core_clock -min 0   $home_inputs
 set_output_delay {*}$core_clock -max 560 $home_outputs
 set_output_delay {*}$core_clock -min 0   $home_outputs
 
 # Core reset, slice strap and scan data
-set core_inputs  [get_ports {rst_n slice_id scan_in}]
+set core_inputs  [concat [get_ports {rst_n slice_id}] $own_scan_inputs]
 set core_outputs [get_ports {scan_out}]
-set_input_delay  {*}$core_clock -max 625 $core_inputs
-set_input_delay  {*}$core_clock -min $input_min $core_inputs
+set_input_delay  {*}$core_clock -max 625 [concat $core_inputs $bank_scan_inputs]
+set_input_delay  {*}$core_clock -min 0   $core_inputs
+set_input_delay  {*}$core_clock -min $bank_scan_min $bank_scan_inputs
 set_output_delay {*}$core_clock -max 625 $core_outputs
 set_output_delay {*}$core_clock -min 0   $core_outputs
 
 if {$scan_enable_timed} {
     set_input_delay {*}$core_clock -max 625 [get_ports scan_en]
-    set_input_delay {*}$core_clock -min $input_min [get_ports scan_en]
+    set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -93,9 +101,9 @@ set axi_outputs [get_ports {
     axi_rdata axi_rresp axi_irq
 }]
 set_input_delay  {*}$axi_clock -max 1000 $axi_inputs
-set_input_delay  {*}$axi_clock -min $input_min $axi_inputs
+set_input_delay  {*}$axi_clock -min 0   $axi_inputs
 set_output_delay {*}$axi_clock -max 1000 $axi_outputs
 set_output_delay {*}$axi_clock -min 0    $axi_outputs
 
 set_input_delay  {*}$axi_clock -max 1250 [get_ports rst_axi_n]
-set_input_delay  {*}$axi_clock -min $input_min [get_ports rst_axi_n]
+set_input_delay  {*}$axi_clock -min 0 [get_ports rst_axi_n]

@@ -31,16 +31,24 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
-# A flow run may set port_hold_margin to pad the input paths for hold
-# beyond the budget (the clocking document, section 5). The budget itself is
-# a minimum input delay of 0.
-set input_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
-set core_clock [at_mean_arrival clk]
-set axi_clock  [at_mean_arrival axi_clk]
+# Every input has a minimum delay of 0. A flow run may set port_hold_margin
+# to pad the 32 scan inputs of the banks' chains beyond it, because the
+# flat design reads them up to 2 ps worse than the bank's timing view does
+# (the clocking document, section 5).
+set bank_scan_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+set bank_scan_names {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    lappend bank_scan_names [format {scan_in[%d]} $chain]
+}
+set bank_scan_inputs [get_ports $bank_scan_names]
+set own_scan_inputs [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+set core_clock [own_mean_arrival clk]
+set axi_clock  [own_mean_arrival axi_clk]
 
 # Scan chains
 set_input_delay  {*}$core_clock -max 5000 [get_ports scan_in]
-set_input_delay  {*}$core_clock -min $input_min [get_ports scan_in]
+set_input_delay  {*}$core_clock -min 0    $own_scan_inputs
+set_input_delay  {*}$core_clock -min $bank_scan_min $bank_scan_inputs
 set_output_delay {*}$core_clock -max 5000 [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0    [get_ports scan_out]
 
@@ -54,7 +62,7 @@ set core_outputs [get_ports {
     mesh_rsp_credit ha_wb_valid ha_wb_hdr ha_wb_data
 }]
 set_input_delay  {*}$core_clock -max 5000 $core_inputs
-set_input_delay  {*}$core_clock -min $input_min $core_inputs
+set_input_delay  {*}$core_clock -min 0    $core_inputs
 set_output_delay {*}$core_clock -max 5000 $core_outputs
 set_output_delay {*}$core_clock -min 0    $core_outputs
 
@@ -68,6 +76,6 @@ set axi_outputs [get_ports {
     axi_rdata axi_rresp axi_irq
 }]
 set_input_delay  {*}$axi_clock -max 5000 $axi_inputs
-set_input_delay  {*}$axi_clock -min $input_min $axi_inputs
+set_input_delay  {*}$axi_clock -min 0    $axi_inputs
 set_output_delay {*}$axi_clock -max 5000 $axi_outputs
 set_output_delay {*}$axi_clock -min 0    $axi_outputs
