@@ -31,9 +31,7 @@ set core_clock [at_mean_arrival clk]
 
 # Scan chains
 set_input_delay  {*}$core_clock -max 5000 [get_ports scan_in]
-set_input_delay  {*}$core_clock -min 0    [get_ports scan_in]
 set_output_delay {*}$core_clock -max 5000 [get_ports scan_out]
-set_output_delay {*}$core_clock -min 0    [get_ports scan_out]
 
 # Functional ports
 set bank_inputs [get_ports {
@@ -45,6 +43,52 @@ set bank_outputs [get_ports {
     wb_data csr_ready csr_rdata err_fatal err_proto
 }]
 set_input_delay  {*}$core_clock -max 5000 $bank_inputs
-set_input_delay  {*}$core_clock -min 0    $bank_inputs
 set_output_delay {*}$core_clock -max 5000 $bank_outputs
-set_output_delay {*}$core_clock -min 0    $bank_outputs
+
+# ----------------------------------------------------------------------------
+# Minimum delays, from the flat design at FF
+# ----------------------------------------------------------------------------
+# Each figure is the least that the top delivers at the pin in any of the
+# eight placements, in the bank's own reckoning, less 10 ps (the clocking
+# document, section 4.3). A negative output figure asks the bank for more
+# hold margin than a capture at the mean would, because the top's capture
+# register lies later.
+set input_minimum {
+    req_valid      55
+    req            35
+    rst_n         135
+    snp_credit     50
+    mrsp_valid    110
+    mrsp          100
+    mrsp_data      85
+    wb_grant       85
+    wb_done        55
+    csr_valid      35
+    csr_write      55
+    csr_addr       50
+    csr_wdata      55
+    scan_in        30
+}
+set output_minimum {
+    rsp_valid       0
+    rsp_data      -20
+    init_done     -30
+    snp_valid     -35
+    snp           -35
+    dlb_low       -35
+    wb_req         10
+    wb_valid       -5
+    wb_hdr        -50
+    wb_data       -50
+    csr_ready     -30
+    csr_rdata     -40
+    err_fatal     -55
+    err_proto     -40
+    scan_out       15
+}
+foreach {port value} $input_minimum {
+    set_input_delay {*}$core_clock -min $value [get_ports $port]
+}
+foreach {port value} $output_minimum {
+    set_output_delay {*}$core_clock -min $value [get_ports $port]
+}

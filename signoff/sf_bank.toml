@@ -50,7 +50,209 @@ model = ["macros/fakeregfile_64x64.v"]
 
 # Partition budgets, as derived in the clocking chapter (section on bank
 # budgets): the request and response cross the spine unstaged, every other
-# port is registered in the column's station.
+# port is registered in the column's station. The least input and output
+# delays are what the top delivers at FF in every placement, less a margin,
+# and come before the general entries, which bind only what they leave.
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.135, 0.625]
+
+[[timing.port]]
+name      = ["mrsp_valid"]
+modes     = ["func"]
+input_ns  = [0.110, 0.625]
+
+[[timing.port]]
+name      = ["mrsp_data*", "wb_grant"]
+modes     = ["func"]
+input_ns  = [0.085, 0.625]
+
+[[timing.port]]
+name      = ["req_valid"]
+modes     = ["func"]
+input_ns  = [0.055, 1]
+
+[[timing.port]]
+name      = ["wb_done", "csr_write", "csr_wdata*"]
+modes     = ["func"]
+input_ns  = [0.055, 0.625]
+
+[[timing.port]]
+name      = ["snp_credit", "csr_addr*"]
+modes     = ["func"]
+input_ns  = [0.050, 0.625]
+
+[[timing.port]]
+name      = ["csr_valid"]
+modes     = ["func"]
+input_ns  = [0.035, 0.625]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.030, 0.625]
+
+[[timing.port]]
+name      = ["mrsp*"]
+modes     = ["func"]
+input_ns  = [0.100, 0.625]
+
+[[timing.port]]
+name      = ["req*"]
+modes     = ["func"]
+input_ns  = [0.035, 1]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.015, 0.625]
+
+[[timing.port]]
+name      = ["wb_req"]
+modes     = ["func"]
+output_ns = [0.010, 0.625]
+
+[[timing.port]]
+name      = ["rsp_valid"]
+modes     = ["func"]
+output_ns = [0.000, 1]
+
+[[timing.port]]
+name      = ["wb_valid"]
+modes     = ["func"]
+output_ns = [-0.005, 0.625]
+
+[[timing.port]]
+name      = ["rsp*"]
+modes     = ["func"]
+output_ns = [-0.020, 1]
+
+[[timing.port]]
+name      = ["init_done", "csr_ready"]
+modes     = ["func"]
+output_ns = [-0.030, 0.625]
+
+[[timing.port]]
+name      = ["snp*", "dlb_low"]
+modes     = ["func"]
+output_ns = [-0.035, 0.625]
+
+[[timing.port]]
+name      = ["csr_rdata*", "err_proto"]
+modes     = ["func"]
+output_ns = [-0.040, 0.625]
+
+[[timing.port]]
+name      = ["wb_hdr*", "wb_data*"]
+modes     = ["func"]
+output_ns = [-0.050, 0.625]
+
+[[timing.port]]
+name      = ["err_fatal"]
+modes     = ["func"]
+output_ns = [-0.055, 0.625]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_ns  = [0.135, 5]
+
+[[timing.port]]
+name      = ["mrsp_valid"]
+modes     = ["shift"]
+input_ns  = [0.110, 5]
+
+[[timing.port]]
+name      = ["mrsp_data*", "wb_grant"]
+modes     = ["shift"]
+input_ns  = [0.085, 5]
+
+[[timing.port]]
+name      = ["req_valid"]
+modes     = ["shift"]
+input_ns  = [0.055, 5]
+
+[[timing.port]]
+name      = ["wb_done", "csr_write", "csr_wdata*"]
+modes     = ["shift"]
+input_ns  = [0.055, 5]
+
+[[timing.port]]
+name      = ["snp_credit", "csr_addr*"]
+modes     = ["shift"]
+input_ns  = [0.050, 5]
+
+[[timing.port]]
+name      = ["csr_valid"]
+modes     = ["shift"]
+input_ns  = [0.035, 5]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.030, 5]
+
+[[timing.port]]
+name      = ["mrsp*"]
+modes     = ["shift"]
+input_ns  = [0.100, 5]
+
+[[timing.port]]
+name      = ["req*"]
+modes     = ["shift"]
+input_ns  = [0.035, 5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.015, 5]
+
+[[timing.port]]
+name      = ["wb_req"]
+modes     = ["shift"]
+output_ns = [0.010, 5]
+
+[[timing.port]]
+name      = ["rsp_valid"]
+modes     = ["shift"]
+output_ns = [0.000, 5]
+
+[[timing.port]]
+name      = ["wb_valid"]
+modes     = ["shift"]
+output_ns = [-0.005, 5]
+
+[[timing.port]]
+name      = ["rsp*"]
+modes     = ["shift"]
+output_ns = [-0.020, 5]
+
+[[timing.port]]
+name      = ["init_done", "csr_ready"]
+modes     = ["shift"]
+output_ns = [-0.030, 5]
+
+[[timing.port]]
+name      = ["snp*", "dlb_low"]
+modes     = ["shift"]
+output_ns = [-0.035, 5]
+
+[[timing.port]]
+name      = ["csr_rdata*", "err_proto"]
+modes     = ["shift"]
+output_ns = [-0.040, 5]
+
+[[timing.port]]
+name      = ["wb_hdr*", "wb_data*"]
+modes     = ["shift"]
+output_ns = [-0.050, 5]
+
+[[timing.port]]
+name      = ["err_fatal"]
+modes     = ["shift"]
+output_ns = [-0.055, 5]
+
 [[timing.port]]
 name      = ["req*", "rsp*"]
 modes     = ["func"]
