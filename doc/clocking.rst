@@ -245,7 +245,8 @@ sink is 16 ps over the tree's own target of 480 ps.
 
 A budget is the share of the cycle that lies outside the level, counted from
 the mean clock arrival at the level's registers. It is written as the
-maximum input or output delay. Every minimum delay is 0.
+maximum input or output delay. The minimum delays are 0 at the top's pins,
+and in the bank they are taken from the flat design (section 4.3).
 
 4.1 Top ports
 -------------
@@ -270,6 +271,13 @@ every port in shift mode                         its clock    5,000 ps   4,960 p
 
 ``scan_en`` is held at 0 in func mode and at 1 in shift mode by case
 analysis. The resets and the strap are synchronous inputs.
+
+The reference of the top's budgets is a register pin near the mean arrival
+of the top's own registers, at every corner. With the banks as hardened
+blocks, as in the flow and in sign-off, the sign-off helper finds no other
+registers. With the banks linked as netlists, as in the flat check, the
+top's constraints leave the banks' registers out of the mean themselves
+(section 5.1).
 
 4.2 Bank budgets
 ----------------
@@ -352,6 +360,93 @@ The budgets are the same in all eight placements, because each counts from
 the mean arrival at the bank's own registers, which is the same in every
 orientation (section 7 records the flat check of all eight).
 
+4.3 Bank minimum delays
+-----------------------
+
+The minimum input delay of a bank pin states how soon after the mean
+arrival at the bank's registers the top can change it. The minimum output
+delay states how long the bank must hold an output for the top's capture
+register. A minimum of 0 assumes a top register that launches at the bank's
+mean with no clock-to-output or wire delay, and in release 1.0 it cost the
+bank 646 hold buffers on its input paths (section 5.3).
+
+Each minimum is measured in the flat design at the fast corner, where hold
+is decided. For every bank pin in each of the eight placements the worst
+hold slack of the paths through the pin is read twice, in the flat design
+with the top's constraints and in the bank alone with its own. The flat
+slack less the bank's slack at a minimum of 0 is what the top delivers at
+the pin in the bank's reckoning. For an input it holds the launching
+register's clock arrival against the bank's mean, its clock-to-output delay
+and the shortest wire to the pin. For an output it holds the capturing
+register's arrival against the bank's mean, its hold time and the wire from
+the pin. Both also take in the driving cell and the reference pin of the
+bank's constraints, and the clock pessimism that the bank alone cannot
+remove. The bank's ``scan_in`` pins are fed from the top's ports, so their
+figure counts from the top's port reference at 0 ps through the top's wire
+to the bank's mean. A pin group takes the least figure over its pins and the
+eight placements.
+
+The timer checks an output for hold against the capture edge less the
+minimum output delay. A positive minimum output delay therefore relaxes the
+bank's hold check at that pin, and a negative one tightens it. A figure of
+-50 ps asks the bank to hold the output 50 ps past its own mean arrival,
+because the top's capture register is clocked later than the bank's
+registers and needs its hold time.
+
+Every figure is reduced by a margin of 10 ps and rounded down to 5 ps. The
+flat check read hold inside a bank 4 to 6 ps worse than the bank alone,
+and both levels will be built again with the gated memory clocks. The
+figures below come from ``make hold-budgets`` on the release 1.0 layouts
+with sign-off's FF parasitics. Func and shift mode gave the same figures,
+since the same paths decide hold at the fast corner in both, and both
+constraint files carry them.
+
+================  =====  =====  ==========  ========  ======================================
+Pin group         Dir     Pins   Delivered   Minimum  Least at
+================  =====  =====  ==========  ========  ======================================
+``req_valid``     in         1     66.1 ps     55 ps  ``u_bank4``, from ``u_front``
+``req``           in        52     49.7 ps     35 ps  ``u_bank4``, from ``u_front``
+``rst_n``         in         1    147.6 ps    135 ps  ``u_bank0``, from ``u_station0``
+``snp_credit``    in         1     61.8 ps     50 ps  ``u_bank0``, from ``u_station0``
+``mrsp_valid``    in         1    124.9 ps    110 ps  ``u_bank1``, from ``u_mrsp``
+``mrsp``          in        13    111.7 ps    100 ps  ``u_bank2``, from ``u_mrsp``
+``mrsp_data``     in       256     98.9 ps     85 ps  ``u_bank2``, from ``u_mrsp``
+``wb_grant``      in         1     95.8 ps     85 ps  ``u_bank1``, from ``u_wb_gather``
+``wb_done``       in         1     68.2 ps     55 ps  ``u_bank5``, from ``u_wb_gather``
+``csr_valid``     in         1     48.0 ps     35 ps  ``u_bank4``, from ``u_station0``
+``csr_write``     in         1     67.1 ps     55 ps  ``u_bank0``, from ``u_station0``
+``csr_addr``      in         4     62.6 ps     50 ps  ``u_bank4``, from ``u_station0``
+``csr_wdata``     in         2     65.4 ps     55 ps  ``u_bank0``, from ``u_station0``
+``scan_in``       in         4     43.7 ps     30 ps  ``u_bank4``, from the port ``scan_in[18]``
+``rsp_valid``     out        1     11.2 ps      0 ps  ``u_bank5``
+``rsp_data``      out       48     -6.1 ps    -20 ps  ``u_bank1``
+``init_done``     out        1    -19.4 ps    -30 ps  ``u_bank4``
+``snp_valid``     out        1    -22.0 ps    -35 ps  ``u_bank2``
+``snp``           out       71    -21.8 ps    -35 ps  ``u_bank2``
+``dlb_low``       out        1    -24.7 ps    -35 ps  ``u_bank2``
+``wb_req``        out        1     24.0 ps     10 ps  ``u_bank1``
+``wb_valid``      out        1      6.5 ps     -5 ps  ``u_bank4``
+``wb_hdr``        out       39    -38.4 ps    -50 ps  ``u_bank6``
+``wb_data``       out      256    -36.6 ps    -50 ps  ``u_bank6``
+``csr_ready``     out        1    -18.5 ps    -30 ps  ``u_bank1``
+``csr_rdata``     out       32    -26.4 ps    -40 ps  ``u_bank2``
+``err_fatal``     out        1    -40.8 ps    -55 ps  ``u_bank1``
+``err_proto``     out        1    -28.7 ps    -40 ps  ``u_bank1``
+``scan_out``      out        4     27.5 ps     15 ps  ``u_bank5``
+================  =====  =====  ==========  ========  ======================================
+
+Pins that no hold path crosses (the unread ``csr_wdata`` bits among them)
+are left out of the groups. ``scan_en`` keeps a minimum of 0. The sign-off
+configuration of the bank gives each group the same figure as the least
+input or output delay that its constraints may state.
+
+``make hold-budgets`` fails when a minimum in the bank's constraints is
+larger than what the top delivers less the margin. It must be run again on
+every new pair of layouts, because the figures hold for the layouts that
+they were read on. A top built against the bank's timing view pads its own
+side of a pin to what the view asks, so a top and a bank built from these
+constraints meet again at the pin.
+
 5. Hold
 =======
 
@@ -371,7 +466,8 @@ Mesh response broadcast        256 data bits from one centre register     centre
 Writeback gather               bank beat registers into the station and   stations 178 um apart, so only the
                                station to station                         bank-to-station step is short
 SRAM inputs                    50 ps of macro hold                        SRAM clock pins 20 ps early (section 3.3)
-Bank input ports               minimum input delay of 0 at the mean       port registers within 30 ps of the mean
+Bank ports                     minimum delays at the bank's mean          minimum delays from the flat design
+                                                                          (section 4.3)
 Scan chains                    Q to scan input with no logic              chains stitched by placement, one leaf
                                                                           cluster at a time
 =============================  =========================================  ==========================================
@@ -379,15 +475,59 @@ Scan chains                    Q to scan input with no logic              chains
 The request and the response cross at least 500 um of wire and are not
 hold-critical.
 
-The top's input ports get 35 ps more than their budget asks. Flat timing
-over both levels counts the port budgets from a register at the mean of the
-top's and the banks' flops, which lies earlier than the top's own mean, and
-at the fast corner the west end of the tree runs behind the mean. With the
-inputs padded to the budget alone, 25 of them (``tp_req_valid``,
-``mesh_rsp_data``, ``scan_in``) missed hold there by up to 12.2 ps. The flow
-reads the constraints with ``port_hold_margin`` at 35 ps for hold repair at
-the clock tree and in the ECO (``PORT_HOLD_MARGIN``), and sign-off reads
-them without it.
+5.1 Reference of the top's inputs
+---------------------------------
+
+Every input of the top has a minimum delay of 0 from its reference pin. For
+a hold check the timer launches the input at the reference pin's early
+arrival and captures it at the register's late arrival, and removes no
+pessimism between the two, so the derates of the whole tree count against
+every input path. The flow, sign-off and the flat check all read it that
+way. What differed was the reference itself.
+
+In the flat check, with the banks linked as netlists, the sign-off helper
+took its mean over the 34,696 bank flops as well as the top's 6,865, and
+chose a register inside a bank as the reference. The bank flops settle
+earlier than the top's, so every top input was launched earlier than the
+flow had repaired it for. On the release 1.0 layouts (sign-off's
+parasitics, one corner a session) the figures are as follows.
+
+===============================================  ================  ================
+Figure (``clk``)                                 FF                SS
+===============================================  ================  ================
+Mean of the top's own flops                      289.5 ps
+Mean of the top's and the banks' flops           276.0 ps
+Reference early arrival, top alone               270.8 ps          422.3 ps
+Reference early arrival, flat, as released       255.5 ps          397.9 ps
+Capture less reference, top alone (420 inputs)   11.7 to 47.5 ps   42.0 to 76.4 ps
+Capture less reference, flat, as released        27.0 to 62.8 ps   66.4 to 100.8 ps
+===============================================  ================  ================
+
+The capture figures are the late clock arrival at the register that ends
+each input's worst hold path, less the reference's early arrival. The flat
+check therefore read every input 15.3 ps worse at FF than the flow and
+sign-off did, which covers the 25 misses of up to 12.2 ps in run T13. The
+port registers themselves lie as close to the mean at FF as at SS, and the
+flow's own extraction reads the input paths between 6.3 ps better and 14.2
+ps worse than sign-off's.
+
+The top's constraints now take the reference from the top's own registers
+in a flat session as well (``own_mean_arrival`` in the shared file), and
+the top alone reads exactly as before. On the release layouts the flat
+check then reads every external input at FF exactly as the top alone does,
+and the 32 ``scan_in`` ports of the banks' chains up to 1.7 ps worse,
+because the bank's timing view differs from its netlist there. The flat
+setup of the input paths now reads as sign-off does, +43.7 ps at SS against
++58.9 ps before.
+
+The 35 ps margin on every input (``PORT_HOLD_MARGIN``) is replaced by a
+margin of 5 ps on those 32 ports alone. The flow reads the constraints with
+``port_hold_margin`` at 5 ps for hold repair at the clock tree and in the
+ECO, which sets their minimum delay to -5 ps, and sign-off reads them
+without it. Every other input is repaired to its budget of 0.
+
+5.2 Hold buffers
+----------------
 
 Hold repair uses the delay cell HB1xp67, which adds about 15 ps at the fast
 corner for 0.058 um2. Hold buffers must stay under 10% of the cell area of
@@ -407,6 +547,40 @@ Top: station to bank and other      --                  up to 800        1.6%
 This leaves each level under 6% against the 10% limit. Without the early
 SRAM clock, the SRAM inputs alone would need about two buffers each, which
 is 4.6% of the bank.
+
+5.3 Hold buffers by endpoint
+----------------------------
+
+``make hold-split`` counts the delay cells of the hold repair (HB1xp67,
+HB2xp67 and HB3xp67) in a level's final layout and sorts them by the worst
+hold path through each buffer's output at FF. A buffer that serves several
+paths counts once, with the class of its worst path, because that is the
+path it was put in for. A path from an input port is a port input wherever
+it ends. Any other path takes the class of its end: an output port, the
+scan input of a flop, a macro pin (an SRAM, or a bank pin at the top), or
+the data pin of a flop. The share is of the cell area without macros, taps,
+fill and decap, as ``make check-area`` counts it.
+
+The split of release 1.0 is given below, from its final layouts with
+sign-off's FF parasitics and the func constraints.
+
+============  ============  ===========  ==========  ===========  ==========  =========
+Class         Bank buffers  Bank area    Bank share  Top buffers  Top area    Top share
+============  ============  ===========  ==========  ===========  ==========  =========
+Port input             646   46.3 um2         1.45%        1,078   80.2 um2       1.61%
+Port output              0    0.0 um2         0.00%            2    0.1 um2       0.00%
+Scan input           1,000   59.6 um2         1.87%          880   51.5 um2       1.04%
+Flop to flop            15    0.9 um2         0.03%          821   48.8 um2       0.98%
+Macro pin              449   28.3 um2         0.89%            0    0.0 um2       0.00%
+No hold path             2    0.1 um2         0.00%            0    0.0 um2       0.00%
+All                  2,112  135.2 um2         4.23%        2,781  180.6 um2       3.63%
+============  ============  ===========  ==========  ===========  ==========  =========
+
+The bank's cell area is 3,192.5 um2 and the top's 4,968.3 um2. No chain of
+hold buffers in the bank ends on an output port or its port buffer, and one
+does at the top. The shares differ from the area check's (4.25% and 4.30%),
+which also counts buffers that setup repair named ``hold`` and port buffers
+that hold repair resized.
 
 6. Threshold voltage
 ====================
