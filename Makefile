@@ -257,7 +257,7 @@ HANDOFF_NOTES = \
   "The GDS contains the fill cells. The SRAM macros (fakeram_256x128 and fakeregfile_64x64) are empty cells in it, because the kit has no layout for them." \
   "The flow extracts the routed level once, with the single extraction model of the kit, so $(DESIGN_NAME).spef is the one SPEF and is used with the slow, typical and fast Liberty alike. The flow writes no SPEF for another corner." \
   "$(DESIGN_NAME)_scan_chains.txt gives the ports, clock, length and flop order of every scan chain, traced in $(DESIGN_NAME).v and held to the order stitched at placement." \
-  "$(DESIGN_NAME)_func.sdc and $(DESIGN_NAME)_shift.sdc constrain the func and shift modes. Both source sf_common.tcl from their own folder and the SDC helper of the sign-off command (/opt/signoff/sdc.tcl). $(DESIGN_NAME)_func_routed.sdc is the func mode as written after extraction, with propagated clocks." \
+  "$(DESIGN_NAME)_func.sdc and $(DESIGN_NAME)_shift.sdc constrain the func and shift modes of the final layout and source no other file. Every port budget counts from the clock arrival at a reference register pin at each corner, and the head of each file names that pin and its offset from the mean arrival of the level's registers. Both files were timed on $(DESIGN_NAME).v and $(DESIGN_NAME).spef at the slow and fast corners and agree with the project's constraints within $(HANDOFF_SDC_TOLERANCE) ps beyond the gap between the reference pins of the two runs. $(DESIGN_NAME)_func_routed.sdc is the func mode as written after extraction, with propagated clocks." \
   $(HANDOFF_NOTES_$(DESIGN_NAME))
 HANDOFF_NOTES_sf_top = \
   "sf_top.gds contains the eight banks, merged from the GDS of sf_bank. The LEF and Liberty views of sf_bank are read by the top and are delivered with sf_bank only."
@@ -280,12 +280,64 @@ handoff-level: $(WORK)/10_final.gds abstract
 	$(call handoff_file,$(WORK)/10_final_power.v,$(DESIGN_NAME)_power.v,$(call made_by,final))
 	$(call handoff_file,$(WORK)/10_final.spef,$(DESIGN_NAME).spef,$(call made_by,final))
 	$(call handoff_file,$(WORK)/10_final.sdc,$(DESIGN_NAME)_func_routed.sdc,$(call made_by,final))
-	$(call handoff_file,$(SDC_FILE),$(notdir $(SDC_FILE)),$(SDC_FILE) (source))
-	$(call handoff_file,$(SHIFT_SDC_FILE),$(notdir $(SHIFT_SDC_FILE)),$(SHIFT_SDC_FILE) (source))
-	$(call handoff_file,constraints/sf_common.tcl,sf_common.tcl,constraints/sf_common.tcl (source))
+	+$(MAKE) --no-print-directory handoff-sdc-level
+	$(call handoff_entry,$(DESIGN_NAME)_func.sdc,$(call made_by,handoff-sdc-level))
+	$(call handoff_entry,$(DESIGN_NAME)_shift.sdc,$(call made_by,handoff-sdc-level))
 	+$(MAKE) --no-print-directory scan-order-level
 	$(call handoff_entry,$(DESIGN_NAME)_scan_chains.txt,$(call made_by,scan-order-level))
 	@printf '\n%s\n' $(HANDOFF_NOTES) | fold -s -w 78 | sed 's/ *$$//' >> $(MANIFEST)
+
+# ----------------------------------------------------------------------------
+# Resolved constraints of the hand-off
+# ----------------------------------------------------------------------------
+# Each mode's constraints are read on the final layout at both corners with
+# the tree built and written out again, with every port budget against the
+# reference register pin that the helper chose. Both forms are then timed on
+# the hand-off netlist and SPEF, one corner a session, and must agree within
+# HANDOFF_SDC_TOLERANCE ps beyond the gap between their reference pins. Other
+# resolved files are timed with RESOLVED_SDC_DIR=folder.
+HANDOFF_SDC_CHECKS    = $(CHECKS_DIR)/handoff_sdc_$(DESIGN_NAME)
+HANDOFF_SDC_TOLERANCE = 0.5
+RESOLVED_SDC_DIR     ?= $(HANDOFF)
+HANDOFF_SDC_MODE     ?= func
+HANDOFF_CORNER       ?= slow
+HANDOFF_SDC_FORM     ?= source
+source_sdc            = $(if $(filter shift,$(1)),$(SHIFT_SDC_FILE),$(SDC_FILE))
+unexport source_sdc
+
+.PHONY: handoff-sdc-level handoff-sdc-resolve check-handoff-sdc-level handoff-sdc-timing
+
+handoff-sdc-level:
+	@mkdir -p $(HANDOFF)
+	+@status=0; for mode in func shift; do \
+	  $(MAKE) --no-print-directory HANDOFF_SDC_MODE=$$mode handoff-sdc-resolve || status=1; \
+	done; exit $$status
+	+$(MAKE) --no-print-directory check-handoff-sdc-level
+
+handoff-sdc-resolve:
+	$(call run_check,HANDOFF_SDC_STEP=resolve HANDOFF_MODE=$(HANDOFF_SDC_MODE) \
+	  HANDOFF_LAYOUT=$(WORK)/10_final.odb HANDOFF_SOURCE_SDC=$(call source_sdc,$(HANDOFF_SDC_MODE)) \
+	  HANDOFF_SPEF_SLOW=$(call flat_spef,$(DESIGN_NAME),slow) HANDOFF_SPEF_FAST=$(call flat_spef,$(DESIGN_NAME),fast) \
+	  HANDOFF_RESOLVED_SDC=$(HANDOFF)/$(DESIGN_NAME)_$(HANDOFF_SDC_MODE).sdc \
+	  $(CHECK_TIMER) checks/handoff_sdc.tcl,$(HANDOFF_SDC_CHECKS)/resolve_$(HANDOFF_SDC_MODE).log,resolved sdc $(DESIGN_NAME) $(HANDOFF_SDC_MODE))
+
+# Every session runs, and the source run of a corner comes before the
+# resolved run that is compared with it.
+check-handoff-sdc-level:
+	@rm -f $(HANDOFF_SDC_CHECKS)/*_source.txt $(HANDOFF_SDC_CHECKS)/*_resolved.txt
+	+@status=0; for mode in func shift; do for corner in slow fast; do for form in source resolved; do \
+	  $(MAKE) --no-print-directory HANDOFF_SDC_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC_FORM=$$form \
+	    handoff-sdc-timing || status=1; \
+	done; done; done; \
+	if [ $$status -ne 0 ]; then echo "FAIL  handoff sdc $(DESIGN_NAME)"; exit 1; fi; echo "PASS  handoff sdc $(DESIGN_NAME)"
+
+handoff-sdc-timing:
+	$(call run_check,HANDOFF_SDC_STEP=time HANDOFF_MODE=$(HANDOFF_SDC_MODE) HANDOFF_CORNER=$(HANDOFF_CORNER) \
+	  HANDOFF_SDC_FORM=$(HANDOFF_SDC_FORM) HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v HANDOFF_SPEF=$(HANDOFF)/$(DESIGN_NAME).spef \
+	  HANDOFF_SDC=$(if $(filter source,$(HANDOFF_SDC_FORM)),$(call source_sdc,$(HANDOFF_SDC_MODE)),$(RESOLVED_SDC_DIR)/$(DESIGN_NAME)_$(HANDOFF_SDC_MODE).sdc) \
+	  HANDOFF_BLOCK_LIB=$(if $(filter sf_top,$(DESIGN_NAME)),$(HANDOFF_DIR)/sf_bank/sf_bank_$(HANDOFF_CORNER).lib) \
+	  HANDOFF_RESULTS=$(abspath $(HANDOFF_SDC_CHECKS)) HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	  $(CHECK_TIMER) checks/handoff_sdc.tcl,$(HANDOFF_SDC_CHECKS)/$(HANDOFF_SDC_MODE)_$(HANDOFF_CORNER)_$(HANDOFF_SDC_FORM).log,handoff timing $(DESIGN_NAME) $(HANDOFF_SDC_MODE) $(HANDOFF_CORNER) $(HANDOFF_SDC_FORM))
 
 # Scan chain order of the level's final netlist, the top's traced through
 # the bank's. A chain that breaks, leaves its clock or differs from the

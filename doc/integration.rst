@@ -75,9 +75,8 @@ File                            Content
 ``<level>_power.v``             the same with ``VDD`` and ``VSS`` as supply ports
 ``<level>.spef``                parasitics of the routed level, the one SPEF for every corner
 ``<level>_func_routed.sdc``     func mode as written after extraction, with propagated clocks
-``<level>_func.sdc``            func mode constraints as written for the flow
-``<level>_shift.sdc``           shift mode constraints as written for the flow
-``sf_common.tcl``               units, margins, derates and port loading read by both SDC files
+``<level>_func.sdc``            func mode constraints, resolved from the final layout
+``<level>_shift.sdc``           shift mode constraints, resolved from the final layout
 ``<level>_scan_chains.txt``     ports, clock, length and flop order of every scan chain
 ``MANIFEST.txt``                file list and notes
 ==============================  ==================================================================
@@ -88,9 +87,56 @@ are placed at both levels before detailed routing, and leave out the fill,
 which is in the GDS alone. The SRAM macros are empty cells in the GDS,
 because the kit has no layout for them.
 
-The func and shift SDC files source ``sf_common.tcl`` from their own folder
-and the SDC helper of the sign-off command (``/opt/signoff/sdc.tcl``), which
-the chip's timing run must provide.
+2.1 Constraints and reference pins
+----------------------------------
+
+The func and shift SDC files are complete in themselves and source no other
+file. ``make handoff`` reads each mode's constraints on the level's final
+layout at the slow and the fast corner with the clock tree built, and
+writes them out again. Sign-off's extracted parasitics are used where a
+sign-off run newer than the layout has left them, and the flow's SPEF
+otherwise. The files use ps and fF and set the clocks as propagated, so
+they serve only a built tree.
+
+A port budget counts from the mean clock arrival at the level's registers
+(the clocking and constraints document, section 4). In the hand-off files
+that instant is a register clock pin near the mean, named as the reference
+pin of every input and output delay of its clock. The budgets count from
+that pin's arrival at each corner, so one file holds at SS and at FF. A
+budget written as a plain number against the clock would hold at one
+corner only, because the tree's insertion differs between the corners by
+66 ps in the bank and by 165 ps to 172 ps at the top.
+
+The reference pins of the release 1.0 layouts are listed below, with their
+arrival against the mean arrival of the level's registers. They come from
+``make handoff-sdc-level`` on copies of the release build, with sign-off's
+parasitics. Each hand-off names its own pins and offsets at the head of
+each SDC file, and the func and shift files of one level share them.
+
+=========  ===========  ========================================  ==============  ==============
+Level      Clock        Reference pin                             SS offset (ps)  FF offset (ps)
+=========  ===========  ========================================  ==============  ==============
+sf_bank    ``clk``      ``u_pet.pair_entry[4]$_DFFE_PP_/CLK``     -0.24           +0.08
+sf_top     ``clk``      ``u_station2.wb_data[125]$_DFF_P_/CLK``   -0.17           +0.15
+sf_top     ``axi_clk``  ``u_csr.ar_addr[5]$_DFFE_PP_/CLK``        +0.06           -0.26
+=========  ===========  ========================================  ==============  ==============
+
+The mean arrivals behind these offsets are 167.11 ps (SS) and 100.34 ps
+(FF) in the bank, and at the top 454.88 ps and 289.50 ps for ``clk`` and
+438.46 ps and 266.68 ps for ``axi_clk``.
+
+Note that the timer credits back the clock path that a reference pin shares
+with the register at the other end of a port path, as reconvergence
+pessimism. Another register near the mean gives the same budgets but
+another credit. In the bank's shift mode the credit on the path to
+``err_proto`` at SS is 16.9 ps against the reference pin and 6.2 ps against
+``u_pet.line[1356]$_DFFE_PP_/CLK``, so the chip's timing run must use the
+files as delivered.
+
+``make handoff`` then times both modes on the hand-off netlist and SPEF, one
+corner a session, once with the resolved file and once with the project's
+own constraints, and fails unless the two agree (the project check runs,
+section 9).
 
 3. Clocks and resets
 ====================

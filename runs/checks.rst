@@ -436,7 +436,77 @@ each of the six views failed.
   FAIL  SDC func                 1 name not in the netlist: req_vld (line 41)
   FAIL  GDS                      missing file sf_bank.gds
 
-10. Not checked
+10. Resolved hand-off constraints
+=================================
+
+``make handoff`` writes each level's func and shift constraints resolved
+from its final layout (``make handoff-sdc-level``, script
+``checks/handoff_sdc.tcl``). The mode's SDC is read with the tree taken as
+built, at the slow and fast corners together, on the final database with
+sign-off's parasitics where a sign-off run newer than the layout has left
+them. It is written out with every port budget against the reference pin
+that the helper chose, and the run fails without a file if any input or
+output delay lacks a reference pin or a ``source`` or clock latency line
+remains.
+
+Both modes are then timed on the hand-off netlist and SPEF, one corner a
+session with that corner's Liberty, the macros' views and, at the top, the
+bank's hand-off Liberty. Each mode and corner is timed once with the
+project's SDC and the helper and once with the resolved file. The worst
+setup and hold slack of all paths, of the paths from inputs and of the
+paths to outputs must agree within 0.5 ps plus the widest gap between the
+early or late arrivals of the two runs' reference pins. The helper chooses
+its register anew in each session, from one corner and the hand-off SPEF,
+so the two runs can count from different registers near the mean, and a
+plain difference of reference would otherwise read as a fault. The 0.5 ps
+covers the rounding of the written file and of the reports and is far
+below any budget step. Reconvergence credit is turned off in both runs,
+since it depends on where in the tree each reference sits (9.0 ps on one
+bank output path), so these figures are for the comparison only and are not
+the sign-off slack. A session that fails or a figure that is missing fails
+the target.
+
+The runs on copies of the release 1.0 build (``build/h_handoff2``, with the
+committed constraints) are listed below. The bank's whole hand-off took
+21 s, and the top's constraints 30 s.
+
+=========  =====  ======  ======================  ===========================  =======
+Level      Mode   Corner  Reference gap (ps)      Largest difference (ps)      Verdict
+=========  =====  ======  ======================  ===========================  =======
+sf_bank    func   SS      1.71                    1.71 (setup outputs)         PASS
+sf_bank    func   FF      0.46                    0.46 (hold inputs)           PASS
+sf_bank    shift  SS      1.71                    1.71 (setup outputs)         PASS
+sf_bank    shift  FF      0.46                    0.46 (setup outputs)         PASS
+sf_top     func   SS      2.53 (clk)              2.53 (setup outputs)         PASS
+sf_top     func   FF      1.17 (clk)              1.17 (setup all)             PASS
+sf_top     shift  SS      2.53 (clk)              2.54 (setup all)             PASS
+sf_top     shift  FF      1.17 (clk)              1.17 (setup outputs)         PASS
+=========  =====  ======  ======================  ===========================  =======
+
+A bad input was made from the bank's resolved files with
+``tests/cases/handoff_sdc_damage.awk``, which drops every reference pin and
+folds the reference's SS arrival, as the file's head gives it, into each
+budget as a plain number. It was timed with
+``make check-handoff-sdc-level LEVEL=sf_bank RESOLVED_SDC_DIR=`` that
+folder. Every session with the damaged files failed. The midpoint of the
+reference's arrival is off by half its early-to-late spread, about 17 ps,
+even at SS, and at FF the budgets are off by the 66 ps between the corners.
+
+::
+
+  FAIL  reference clk            none in the resolved file, u_csr.counter[193]$_SDFFE_PP0P_/CLK in the source run
+  FAIL  setup inputs fast        resolved +54.99 ps, source +112.15 ps, difference -57.16 ps
+  FAIL  hold inputs fast         resolved +90.00 ps, source +14.86 ps, difference +75.14 ps
+  FAIL  hold outputs fast        resolved -26.26 ps, source +30.90 ps, difference -57.16 ps
+  FAIL  handoff sdc sf_bank
+
+The top's hand-off was not run through ``make handoff-level`` here, because
+the release build has no top views to copy. Its constraints were resolved
+and timed with ``make handoff-sdc-level LEVEL=sf_top`` on a folder holding
+the top's final netlist and SPEF. The damaged input was tried on the bank
+only.
+
+11. Not checked
 ===============
 
 The flat timing and the clock report have no figure on a clean top layout,
