@@ -2,10 +2,11 @@
 # signoff.mk : whole rebuild of both levels and their sign-off
 # ============================================================================
 
-.PHONY: signoff signoff-bank signoff-top
+.PHONY: signoff signoff-bank signoff-top bank-final top-final
 
 # Every level is built from the checkout to GDS, ECO included, then judged
-# by the sign-off command and the project's own checks. A failing step does
+# by the sign-off command, the bank first, because the top's sign-off reads
+# the bank's report. The project's own checks come last. A failing step does
 # not stop the later ones, and the target fails if any of them failed.
 signoff:
 	@status=0; \
@@ -14,10 +15,15 @@ signoff:
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-signoff-bank:
+# Builds only, and does nothing when the layouts are up to date
+bank-final:
 	$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank final abstract route-picture
+
+top-final: bank-final
+	$(MAKE) LEVEL=sf_top WORK=$(BUILD)/sf_top final route-picture
+
+signoff-bank: bank-final
 	signoff run signoff/sf_bank.toml
 
-signoff-top: signoff-bank
-	$(MAKE) LEVEL=sf_top WORK=$(BUILD)/sf_top final route-picture
+signoff-top: top-final
 	signoff run signoff/sf_top.toml
