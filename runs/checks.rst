@@ -467,8 +467,10 @@ the sign-off slack. A session that fails or a figure that is missing fails
 the target.
 
 The runs on copies of the release 1.0 build (``build/h_handoff2``, with the
-committed constraints) are listed below. The bank's whole hand-off took
-21 s, and the top's constraints 30 s.
+constraints of release 1.0) are listed below. The bank's whole hand-off took
+21 s, and the top's constraints 30 s. The constraints of commit ``007b881``
+(the bank's minimum delays) gave the same reference pins and gaps, and every
+session passed.
 
 =========  =====  ======  ======================  ===========================  =======
 Level      Mode   Corner  Reference gap (ps)      Largest difference (ps)      Verdict
