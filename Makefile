@@ -10,6 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 include flow/asap7.mk
 include flow/$(LEVEL).mk
 include tools/flow.mk
+include tools/cts.mk
 
 RESULTS_DIR   = $(WORK)
 REPORTS_DIR   = $(WORK)/reports
@@ -122,7 +123,7 @@ $(WORK)/5_place.odb: $(WORK)/5_place.sum
 # ----------------------------------------------------------------------------
 cts: $(WORK)/6_cts.odb
 
-$(WORK)/6_cts.sum: STAGE_SETTINGS = $(call section_values,Clock tree)
+$(WORK)/6_cts.sum: STAGE_SETTINGS = $(call section_values,Clock tree) CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)
 $(WORK)/6_cts.sum: $(WORK)/5_place.odb flow/cts.tcl flow/channels.tcl flow/corners.tcl flow/clock_arrival.tcl flow/stage_report.tcl \
                    flow/report.tcl $(SDC_FILE) $(BLOCK_VIEWS) $(BLOCK_LIB_FF) $(LEVEL_SETTINGS)
 
@@ -604,5 +605,42 @@ check-views:
 check-views-level:
 	$(call run_check,python3 checks/view_ports.py --level $(DESIGN_NAME) \
 	  --folder $(or $(VIEW_PORTS_DIR),$(HANDOFF)),$(CHECKS_DIR)/view_ports_$(DESIGN_NAME).log,view ports $(DESIGN_NAME))
+
+# ----------------------------------------------------------------------------
+# Hold buffers by endpoint class, and the bank's minimum port budgets
+# ----------------------------------------------------------------------------
+# The split reads one level's final layout with the fast parasitics that the
+# flat checks take. The budgets time the bank alone and both levels flat at
+# FF in each mode, one session each, and hold the bank's minimum delays to
+# what the top delivers in every placement. Another layout of one level is
+# given with HOLD_SPLIT_DEF=file and HOLD_SPLIT_SPEF=file.
+HOLD_SPLIT_DEF   ?= $(WORK)/10_final.def
+HOLD_SPLIT_SPEF  ?= $(call flat_spef,$(DESIGN_NAME),fast)
+HOLD_BUDGETS_DIR  = $(abspath $(CHECKS_DIR))/hold_budgets
+HOLD_BUDGET_MODE ?= func
+HOLD_BUDGET_MARGIN ?= 10
+
+.PHONY: hold-split hold-split-level hold-budgets hold-budgets-session
+
+hold-split:
+	+$(call each_level,hold-split-level)
+
+hold-split-level:
+	$(call run_check,HOLD_SPLIT_DEF=$(HOLD_SPLIT_DEF) HOLD_SPLIT_SPEF=$(HOLD_SPLIT_SPEF) HOLD_SPLIT_SDC=$(SDC_FILE) \
+	  $(CHECK_TIMER) checks/hold_split.tcl,$(CHECKS_DIR)/hold_split_$(DESIGN_NAME).log,hold split $(DESIGN_NAME))
+
+hold-budgets:
+	@rm -rf $(HOLD_BUDGETS_DIR) && mkdir -p $(HOLD_BUDGETS_DIR)
+	+@status=0; for mode in func shift; do for context in bank flat; do \
+	  $(MAKE) --no-print-directory HOLD_BUDGET_MODE=$$mode HOLD_BUDGET_CONTEXT=$$context hold-budgets-session || status=1; \
+	done; done; exit $$status
+	$(call run_check,python3 checks/hold_budgets.py --folder $(HOLD_BUDGETS_DIR) --margin $(HOLD_BUDGET_MARGIN) \
+	  --table $(HOLD_BUDGETS_DIR)/budgets.rst,$(CHECKS_DIR)/hold_budgets.log,hold budgets)
+	@cat $(HOLD_BUDGETS_DIR)/budgets.rst
+
+hold-budgets-session:
+	$(call run_check,BUDGET_CONTEXT=$(HOLD_BUDGET_CONTEXT) BUDGET_MODE=$(HOLD_BUDGET_MODE) BUDGET_SDC_DIR=$(FLAT_SDC_DIR) \
+	  BUDGET_OUT=$(HOLD_BUDGETS_DIR)/$(HOLD_BUDGET_CONTEXT)_$(HOLD_BUDGET_MODE).tsv \
+	  $(CHECK_TIMER) checks/hold_budgets.tcl,$(HOLD_BUDGETS_DIR)/$(HOLD_BUDGET_CONTEXT)_$(HOLD_BUDGET_MODE).log,hold budgets $(HOLD_BUDGET_CONTEXT) $(HOLD_BUDGET_MODE))
 
 -include signoff.mk

@@ -33,9 +33,23 @@ place_outside_channels
 # ----------------------------------------------------------------------------
 # The tree builder would put every memory on one early branch of its own.
 # The memories are taken off the clock nets here and tapped from the built
-# tree below, at their own planned arrival. Hardened blocks stay on the tree,
-# which balances their own registers, as their views give them, with the
-# registers around them.
+# tree below, at their own planned arrival. A memory pin behind its own clock
+# gate leaves the tree with that gate, which then serves as its tap. Hardened
+# blocks stay on the tree, which balances their own registers, as their views
+# give them, with the registers around them.
+proc clock_gate_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match ICG* [$master getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![dict exists $::env(MACRO_CLOCK_TARGETS) [[$inst getMaster] getName]]} {
@@ -43,9 +57,24 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getName] in $::env(CLOCK_PORTS)} {
-      lappend macro_clock_pins [list $inst [[$iterm getMTerm] getName] [$net getName]]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$net getName] in $::env(CLOCK_PORTS)} {
+      lappend macro_clock_pins [list $inst $pin_name [$net getName] ""]
       $iterm disconnect
+      continue
+    }
+    set gate [clock_gate_of $net]
+    if {$gate eq "" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    set clock_net [$gate_clock getNet]
+    if {$clock_net ne "NULL" && [$clock_net getName] in $::env(CLOCK_PORTS)} {
+      lappend macro_clock_pins [list $inst $pin_name [$clock_net getName] $gate]
+      $gate_clock disconnect
     }
   }
 }
@@ -56,7 +85,7 @@ puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells $::env(CTS_GATE_CELLS)]
-clock_tree_synthesis \
+clock_tree_synthesis {*}$::env(CTS_TOOL_ARGS) \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) \
@@ -167,31 +196,45 @@ proc mean_flop_arrival {clock} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
-foreach {port target cell} $::env(CLOCK_ROOT_DELAY) {
+# A clock that needs much padding takes long delay cells first, each only
+# while the gap exceeds its own step, and the last cell of its list for the
+# rest, so that few cells fill the gap. The cells of a clock are written
+# coarse/fine in CLOCK_ROOT_DELAY.
+proc add_root_delay {port cell index} {
+  set buffer [insert_buffer -buffer_cell $cell -net $port \
+    -buffer_name clock_delay_${port}_$index -net_name clock_delay_${port}_$index]
+  set bterm_box [[$::block findBTerm $port] getBBox]
+  lassign [free_site_near [$buffer getMaster] \
+    [expr {([$bterm_box xMin] + [$bterm_box xMax]) / 2}] \
+    [expr {([$bterm_box yMin] + [$bterm_box yMax]) / 2}]] distance x y orient
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  estimate_parasitics -placement
+}
+
+foreach {port target cells} $::env(CLOCK_ROOT_DELAY) {
+  set cells [split $cells /]
   set added 0
-  set step 20.0
   set mean [mean_flop_arrival $port]
-  while {$target - $mean > $step / 2} {
-    if {$added >= 8} {
-      error "clock $port: $added delay buffers leave its flops at $mean ps"
+  set used {}
+  foreach cell $cells {
+    set last [expr {$cell eq [lindex $cells end]}]
+    set step [expr {$last ? 20.0 : 60.0}]
+    while {$target - $mean > ($last ? $step / 2 : $step)} {
+      if {$added >= 16} {
+        error "clock $port: $added delay cells leave its flops at $mean ps"
+      }
+      add_root_delay $port $cell $added
+      incr added
+      lappend used $cell
+      set previous $mean
+      set mean [mean_flop_arrival $port]
+      set step [expr {max(1.0, $mean - $previous)}]
     }
-    set buffer [insert_buffer -buffer_cell $cell -net $port \
-      -buffer_name clock_delay_${port}_$added -net_name clock_delay_${port}_$added]
-    set bterm_box [[$block findBTerm $port] getBBox]
-    lassign [free_site_near [$buffer getMaster] \
-      [expr {([$bterm_box xMin] + [$bterm_box xMax]) / 2}] \
-      [expr {([$bterm_box yMin] + [$bterm_box yMax]) / 2}]] distance x y orient
-    $buffer setOrient $orient
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus FIRM
-    incr added
-    estimate_parasitics -placement
-    set previous $mean
-    set mean [mean_flop_arrival $port]
-    set step [expr {max(1.0, $mean - $previous)}]
   }
-  puts [format "Clock %s: flops at %.1f ps mean, target %.1f ps, %d delay buffers" \
-    $port $mean $target $added]
+  puts [format "Clock %s: flops at %.1f ps mean, target %.1f ps, %d delay cells (%s)" \
+    $port $mean $target $added [join $used " "]]
 }
 
 # ----------------------------------------------------------------------------
@@ -239,8 +282,16 @@ foreach port $::env(CLOCK_PORTS) {
 # A far pin may take a feed buffer at the branch point, which keeps the long
 # wire off the tree net. A trial that delays the tree itself is charged for
 # it, since every register behind that net moves with it.
-proc connect_input {inst net} {
+proc clock_input {inst} {
   set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc connect_input {inst net} {
+  set input [clock_input $inst]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
@@ -253,16 +304,23 @@ set tap_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set feed_master [[ord::get_db] findMaster $::env(MACRO_FEED_BUFFER)]
 set macro_taps {}
 foreach entry $macro_clock_pins {
-  lassign $entry inst pin_name port
+  lassign $entry inst pin_name port gate
   set index [llength $macro_taps]
   set target [dict get $::env(MACRO_CLOCK_TARGETS) [[$inst getMaster] getName]]
   set macro_pin [$inst findITerm $pin_name]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $tap_master macro_clock_buffer_$index]
-  [$buffer findITerm Y] connect $net
-  $macro_pin connect $net
+  if {$gate eq ""} {
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $tap_master macro_clock_buffer_$index]
+    [$buffer findITerm Y] connect $net
+    $macro_pin connect $net
+    set tap_delay $::env(MACRO_TAP_DELAY)
+  } else {
+    set buffer $gate
+    [$macro_pin getNet] setSigType CLOCK
+    set tap_delay $::env(MACRO_GATE_DELAY)
+  }
   place_at $buffer $pin_x $pin_y
   set feed_net [odb::dbNet_create $block macro_clock_feed_$index]
   $feed_net setSigType CLOCK
@@ -278,9 +336,9 @@ foreach entry $macro_clock_pins {
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set excess [expr {max(0.0, $distance - $::env(MACRO_TAP_REACH))}]
-    set direct [expr {$arrival + $::env(MACRO_TAP_DELAY)}]
+    set direct [expr {$arrival + $tap_delay}]
     lappend candidates [list [expr {abs($direct - $target) + 2.0 * $excess}] $net_name 1 $x $y $load]
-    set fed [expr {$arrival + 2 * $::env(MACRO_TAP_DELAY) + $::env(MACRO_FEED_WIRE_DELAY) * $distance}]
+    set fed [expr {$arrival + $tap_delay + $::env(MACRO_TAP_DELAY) + $::env(MACRO_FEED_WIRE_DELAY) * $distance}]
     lappend candidates [list [expr {abs($fed - $target)}] $net_name 2 $x $y $load]
   }
   set tried {}
@@ -329,28 +387,47 @@ foreach entry $macro_clock_pins {
   }
 }
 
-set best [dict create]
-foreach size $::env(MACRO_CLOCK_BUFFER_SIZES) {
-  set master [[ord::get_db] findMaster $size]
-  foreach tap $macro_taps {
-    [lindex $tap 0] swapMaster $master
-  }
-  estimate_parasitics -placement
-  foreach tap $macro_taps {
-    lassign $tap buffer inst pin_name target
-    set arrival [slow_arrival [$inst getName]/$pin_name]
-    set error [expr {abs($arrival - $target)}]
-    if {![dict exists $best [$buffer getName]] || $error < [lindex [dict get $best [$buffer getName]] 0]} {
-      dict set best [$buffer getName] [list $error $size $arrival]
+# Buffers and gates are sized apart, each from its own list of masters.
+proc size_taps {taps sizes} {
+  set best [dict create]
+  foreach size $sizes {
+    set master [[ord::get_db] findMaster $size]
+    foreach tap $taps {
+      [lindex $tap 0] swapMaster $master
+    }
+    estimate_parasitics -placement
+    foreach tap $taps {
+      lassign $tap buffer inst pin_name target
+      set arrival [slow_arrival [$inst getName]/$pin_name]
+      set error [expr {abs($arrival - $target)}]
+      if {![dict exists $best [$buffer getName]] || $error < [lindex [dict get $best [$buffer getName]] 0]} {
+        dict set best [$buffer getName] [list $error $size $arrival]
+      }
     }
   }
+  foreach tap $taps {
+    lassign $tap buffer inst pin_name target
+    lassign [dict get $best [$buffer getName]] error size arrival
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    puts [format "Macro clock tap %s/%s: %s on %s, target %.1f ps, %.1f ps at placement" \
+      [$inst getName] $pin_name $size [[[clock_input $buffer] getNet] getName] $target $arrival]
+  }
 }
+
+set buffer_taps {}
+set gate_taps {}
 foreach tap $macro_taps {
-  lassign $tap buffer inst pin_name target
-  lassign [dict get $best [$buffer getName]] error size arrival
-  $buffer swapMaster [[ord::get_db] findMaster $size]
-  puts [format "Macro clock tap %s/%s: %s on %s, target %.1f ps, %.1f ps at placement" \
-    [$inst getName] $pin_name $size [[[$buffer findITerm A] getNet] getName] $target $arrival]
+  if {[string match ICG* [[[lindex $tap 0] getMaster] getName]]} {
+    lappend gate_taps $tap
+  } else {
+    lappend buffer_taps $tap
+  }
+}
+if {[llength $buffer_taps]} {
+  size_taps $buffer_taps $::env(MACRO_CLOCK_BUFFER_SIZES)
+}
+if {[llength $gate_taps]} {
+  size_taps $gate_taps $::env(MACRO_CLOCK_GATE_SIZES)
 }
 place_outside_channels
 estimate_parasitics -placement

@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
     $test_enable disconnect
     $test_enable connect $scan_enable
     incr gates
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    if {$tie_net ne "NULL" && $tie_net ne $scan_enable && [llength [$tie_net getITerms]] == 1} {
       set tie [[lindex [$tie_net getITerms] 0] getInst]
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $tie_net

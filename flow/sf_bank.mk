@@ -99,6 +99,11 @@ MACRO_CLOCK_BUFFER_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                        BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                        BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 MACRO_TAP_DELAY      = 30
+# Each memory clock pin has its own clock gate, which serves as its tap.
+MACRO_GATE_DELAY     = 40
+MACRO_CLOCK_GATE_SIZES = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R \
+                       ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+                       ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 MACRO_TAP_REACH      = 10
 MACRO_TAP_TRIALS     = 8
 MACRO_FEED_BUFFER    = BUFx4_ASAP7_75t_L

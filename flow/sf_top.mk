@@ -86,7 +86,8 @@ CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
 CLOCK_ROOT_AT_PIN    = clk
 # The neighbours' budgets count from registers at 450 ps (clocking
 # document, section 3.1).
-CLOCK_ROOT_DELAY     = clk 450 BUFx4_ASAP7_75t_L axi_clk 450 BUFx4_ASAP7_75t_L
+CLOCK_ROOT_DELAY     = clk 450 BUFx4_ASAP7_75t_L \
+                       axi_clk 450 HB4xp67_ASAP7_75t_R/BUFx4_ASAP7_75t_L
 CTS_GATE_CELLS       = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
 CTS_MAX_SKEW         = 30
 CTS_NDR              = half
@@ -96,6 +97,8 @@ MACRO_CLOCK_BUFFER   = BUFx6f_ASAP7_75t_L
 MACRO_CLOCK_BUFFER_SIZES =
 MACRO_FEED_BUFFER    = BUFx4_ASAP7_75t_L
 MACRO_TAP_DELAY      = 30
+MACRO_GATE_DELAY     = 40
+MACRO_CLOCK_GATE_SIZES =
 MACRO_TAP_REACH      = 10
 MACRO_TAP_TRIALS     = 8
 MACRO_TAP_DRIFT_WEIGHT = 10
@@ -111,13 +114,10 @@ CHANNEL_CLEAR_WIDTH  = 12
 PORT_BUFFER_REACH    = 20
 CTS_SETUP_MARGIN     = 20
 HOLD_SLACK_MARGIN    = 15
-# Flat timing over both levels counts the port budgets from a register at
-# the mean of the top's and the banks' flops, earlier than the top's own
-# mean, and at FF the west end of the tree runs behind the mean. With the
-# inputs padded to 0 ps only, 25 of them missed hold there by up to 12.2
-# ps, and at 25 ps before routing 15 still missed by up to 11.0 ps. A
-# margin of 35 ps on every end took more than the 10% hold buffers.
-PORT_HOLD_MARGIN     = 35
+# The flat check reads the 32 scan inputs of the banks' chains up to 1.7 ps
+# worse than the bank's timing view does (clocking document, section 5.1).
+# The constraints apply this margin to those ports only.
+PORT_HOLD_MARGIN     = 5
 HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 HOLD_BUFFER_PERCENT  = 10
 PORT_BUFFER_CELL     = BUFx4_ASAP7_75t_R
