@@ -71,8 +71,10 @@ def main():
             flat_slack, instance, start = flat[port]
             delivered = flat_slack - (slack - minimum)
             entry = groups.setdefault(group_of(port), {
-                "direction": direction, "ports": 0, "delivered": math.inf, "where": "", "minimum": -math.inf})
+                "direction": direction, "ports": 0, "delivered": math.inf, "where": "", "minimum": -math.inf,
+                "flat": math.inf})
             entry["ports"] += 1
+            entry["flat"] = min(entry["flat"], flat_slack)
             entry["minimum"] = max(entry["minimum"], minimum)
             if delivered < entry["delivered"]:
                 entry["delivered"] = delivered
@@ -90,10 +92,17 @@ def main():
             entry = groups[group]
             budget = math.floor((entry["delivered"] - arguments.margin) / arguments.step) * arguments.step
             verdict = "PASS" if entry["minimum"] <= entry["delivered"] - arguments.margin else "FAIL"
+            # An output held at 0 ps, whose top capture register lies later
+            # than the bank's mean, is repaired by the top against the bank's
+            # timing view, so its flat hold slack must be met instead.
+            held_by_top = (verdict == "FAIL" and entry["direction"] == "output" and entry["minimum"] == 0)
+            if held_by_top:
+                verdict = "PASS" if entry["flat"] >= 0 else "FAIL"
             if verdict == "FAIL":
                 failures += 1
             print(f"{verdict}  {mode:<5} {group:<18} delivered {entry['delivered']:7.1f} ps, "
-                  f"minimum in the constraints {entry['minimum']:6.1f} ps, budget {budget:5.0f} ps")
+                  f"minimum in the constraints {entry['minimum']:6.1f} ps, budget {budget:5.0f} ps"
+                  + (f", held by the top's repair, flat slack {entry['flat']:.1f} ps" if held_by_top else ""))
             lines.append(f"{group:<14}  {entry['direction'][:6]:<6}  {entry['ports']:>4}  {entry['delivered']:>9.1f}"
                          f"  {budget:>6.0f}  {entry['minimum']:>6.1f}  {entry['where']}")
         lines.append("")

@@ -50,9 +50,9 @@ set_output_delay {*}$core_clock -max 5000 $bank_outputs
 # ----------------------------------------------------------------------------
 # Each figure is the least that the top delivers at the pin in any of the
 # eight placements, in the bank's own reckoning, less 10 ps (the clocking
-# document, section 4.3). A negative output figure asks the bank for more
-# hold margin than a capture at the mean would, because the top's capture
-# register lies later.
+# document, section 4.3). An output whose top capture register lies later
+# than the bank's mean keeps 0 ps, since the top repairs those paths once
+# against the bank's exact timing view.
 set input_minimum {
     req_valid      55
     req            35
@@ -71,19 +71,19 @@ set input_minimum {
 }
 set output_minimum {
     rsp_valid       0
-    rsp_data      -20
-    init_done     -30
-    snp_valid     -35
-    snp           -35
-    dlb_low       -35
+    rsp_data        0
+    init_done       0
+    snp_valid       0
+    snp             0
+    dlb_low         0
     wb_req         10
-    wb_valid       -5
-    wb_hdr        -50
-    wb_data       -50
-    csr_ready     -30
-    csr_rdata     -40
-    err_fatal     -55
-    err_proto     -40
+    wb_valid        0
+    wb_hdr          0
+    wb_data         0
+    csr_ready       0
+    csr_rdata       0
+    err_fatal       0
+    err_proto       0
     scan_out       15
 }
 foreach {port value} $input_minimum {

@@ -393,6 +393,13 @@ bank's hold check at that pin, and a negative one tightens it. A figure of
 because the top's capture register is clocked later than the bank's
 registers and needs its hold time.
 
+An output whose derived figure is negative keeps a minimum of 0 ps. Held
+at the derived figures, the bank of trial B9 padded 733 of its output paths
+(42.9 um2, 1.35% of its cell area) for the group's worst pin, while the top
+repairs only the paths that need it, once each, against the bank's exact
+timing view, as it did in release 1.0. ``make hold-budgets`` then holds
+such a group to a flat hold slack of at least 0 instead.
+
 Every figure is reduced by a margin of 10 ps and rounded down to 5 ps. The
 flat check read hold inside a bank 4 to 6 ps worse than the bank alone,
 and both levels will be built again with the gated memory clocks. The
@@ -401,39 +408,39 @@ with sign-off's FF parasitics. Func and shift mode gave the same figures,
 since the same paths decide hold at the fast corner in both, and both
 constraint files carry them.
 
-================  =====  =====  ==========  ========  ======================================
-Pin group         Dir     Pins   Delivered   Minimum  Least at
-================  =====  =====  ==========  ========  ======================================
-``req_valid``     in         1     66.1 ps     55 ps  ``u_bank4``, from ``u_front``
-``req``           in        52     49.7 ps     35 ps  ``u_bank4``, from ``u_front``
-``rst_n``         in         1    147.6 ps    135 ps  ``u_bank0``, from ``u_station0``
-``snp_credit``    in         1     61.8 ps     50 ps  ``u_bank0``, from ``u_station0``
-``mrsp_valid``    in         1    124.9 ps    110 ps  ``u_bank1``, from ``u_mrsp``
-``mrsp``          in        13    111.7 ps    100 ps  ``u_bank2``, from ``u_mrsp``
-``mrsp_data``     in       256     98.9 ps     85 ps  ``u_bank2``, from ``u_mrsp``
-``wb_grant``      in         1     95.8 ps     85 ps  ``u_bank1``, from ``u_wb_gather``
-``wb_done``       in         1     68.2 ps     55 ps  ``u_bank5``, from ``u_wb_gather``
-``csr_valid``     in         1     48.0 ps     35 ps  ``u_bank4``, from ``u_station0``
-``csr_write``     in         1     67.1 ps     55 ps  ``u_bank0``, from ``u_station0``
-``csr_addr``      in         4     62.6 ps     50 ps  ``u_bank4``, from ``u_station0``
-``csr_wdata``     in         2     65.4 ps     55 ps  ``u_bank0``, from ``u_station0``
-``scan_in``       in         4     43.7 ps     30 ps  ``u_bank4``, from the port ``scan_in[18]``
-``rsp_valid``     out        1     11.2 ps      0 ps  ``u_bank5``
-``rsp_data``      out       48     -6.1 ps    -20 ps  ``u_bank1``
-``init_done``     out        1    -19.4 ps    -30 ps  ``u_bank4``
-``snp_valid``     out        1    -22.0 ps    -35 ps  ``u_bank2``
-``snp``           out       71    -21.8 ps    -35 ps  ``u_bank2``
-``dlb_low``       out        1    -24.7 ps    -35 ps  ``u_bank2``
-``wb_req``        out        1     24.0 ps     10 ps  ``u_bank1``
-``wb_valid``      out        1      6.5 ps     -5 ps  ``u_bank4``
-``wb_hdr``        out       39    -38.4 ps    -50 ps  ``u_bank6``
-``wb_data``       out      256    -36.6 ps    -50 ps  ``u_bank6``
-``csr_ready``     out        1    -18.5 ps    -30 ps  ``u_bank1``
-``csr_rdata``     out       32    -26.4 ps    -40 ps  ``u_bank2``
-``err_fatal``     out        1    -40.8 ps    -55 ps  ``u_bank1``
-``err_proto``     out        1    -28.7 ps    -40 ps  ``u_bank1``
-``scan_out``      out        4     27.5 ps     15 ps  ``u_bank5``
-================  =====  =====  ==========  ========  ======================================
+================  =====  =====  ==========  ==========  ==========  ======================================
+Pin group         Dir     Pins   Delivered     Derived     Minimum  Least at
+================  =====  =====  ==========  ==========  ==========  ======================================
+``req_valid``     in         1     66.1 ps       55 ps       55 ps  ``u_bank4``, from ``u_front``
+``req``           in        52     49.7 ps       35 ps       35 ps  ``u_bank4``, from ``u_front``
+``rst_n``         in         1    147.6 ps      135 ps      135 ps  ``u_bank0``, from ``u_station0``
+``snp_credit``    in         1     61.8 ps       50 ps       50 ps  ``u_bank0``, from ``u_station0``
+``mrsp_valid``    in         1    124.9 ps      110 ps      110 ps  ``u_bank1``, from ``u_mrsp``
+``mrsp``          in        13    111.7 ps      100 ps      100 ps  ``u_bank2``, from ``u_mrsp``
+``mrsp_data``     in       256     98.9 ps       85 ps       85 ps  ``u_bank2``, from ``u_mrsp``
+``wb_grant``      in         1     95.8 ps       85 ps       85 ps  ``u_bank1``, from ``u_wb_gather``
+``wb_done``       in         1     68.2 ps       55 ps       55 ps  ``u_bank5``, from ``u_wb_gather``
+``csr_valid``     in         1     48.0 ps       35 ps       35 ps  ``u_bank4``, from ``u_station0``
+``csr_write``     in         1     67.1 ps       55 ps       55 ps  ``u_bank0``, from ``u_station0``
+``csr_addr``      in         4     62.6 ps       50 ps       50 ps  ``u_bank4``, from ``u_station0``
+``csr_wdata``     in         2     65.4 ps       55 ps       55 ps  ``u_bank0``, from ``u_station0``
+``scan_in``       in         4     43.7 ps       30 ps       30 ps  ``u_bank4``, from the port ``scan_in[18]``
+``rsp_valid``     out        1     11.2 ps        0 ps        0 ps  ``u_bank5``
+``rsp_data``      out       48     -6.1 ps      -20 ps        0 ps  ``u_bank1``
+``init_done``     out        1    -19.4 ps      -30 ps        0 ps  ``u_bank4``
+``snp_valid``     out        1    -22.0 ps      -35 ps        0 ps  ``u_bank2``
+``snp``           out       71    -21.8 ps      -35 ps        0 ps  ``u_bank2``
+``dlb_low``       out        1    -24.7 ps      -35 ps        0 ps  ``u_bank2``
+``wb_req``        out        1     24.0 ps       10 ps       10 ps  ``u_bank1``
+``wb_valid``      out        1      6.5 ps       -5 ps        0 ps  ``u_bank4``
+``wb_hdr``        out       39    -38.4 ps      -50 ps        0 ps  ``u_bank6``
+``wb_data``       out      256    -36.6 ps      -50 ps        0 ps  ``u_bank6``
+``csr_ready``     out        1    -18.5 ps      -30 ps        0 ps  ``u_bank1``
+``csr_rdata``     out       32    -26.4 ps      -40 ps        0 ps  ``u_bank2``
+``err_fatal``     out        1    -40.8 ps      -55 ps        0 ps  ``u_bank1``
+``err_proto``     out        1    -28.7 ps      -40 ps        0 ps  ``u_bank1``
+``scan_out``      out        4     27.5 ps       15 ps       15 ps  ``u_bank5``
+================  =====  =====  ==========  ==========  ==========  ======================================
 
 Pins that no hold path crosses (the unread ``csr_wdata`` bits among them)
 are left out of the groups. ``scan_en`` keeps a minimum of 0. The sign-off
@@ -441,7 +448,8 @@ configuration of the bank gives each group the same figure as the least
 input or output delay that its constraints may state.
 
 ``make hold-budgets`` fails when a minimum in the bank's constraints is
-larger than what the top delivers less the margin. It must be run again on
+larger than what the top delivers less the margin, except an output held
+at 0 ps whose flat hold slack is at least 0. It must be run again on
 every new pair of layouts, because the figures hold for the layouts that
 they were read on. A top built against the bank's timing view pads its own
 side of a pin to what the view asks, so a top and a bank built from these

@@ -121,37 +121,37 @@ output_ns = [0.000, 1]
 [[timing.port]]
 name      = ["wb_valid"]
 modes     = ["func"]
-output_ns = [-0.005, 0.625]
+output_ns = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["rsp*"]
 modes     = ["func"]
-output_ns = [-0.020, 1]
+output_ns = [0.000, 1]
 
 [[timing.port]]
 name      = ["init_done", "csr_ready"]
 modes     = ["func"]
-output_ns = [-0.030, 0.625]
+output_ns = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["snp*", "dlb_low"]
 modes     = ["func"]
-output_ns = [-0.035, 0.625]
+output_ns = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["csr_rdata*", "err_proto"]
 modes     = ["func"]
-output_ns = [-0.040, 0.625]
+output_ns = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["wb_hdr*", "wb_data*"]
 modes     = ["func"]
-output_ns = [-0.050, 0.625]
+output_ns = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["err_fatal"]
 modes     = ["func"]
-output_ns = [-0.055, 0.625]
+output_ns = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["rst_n"]
@@ -221,37 +221,37 @@ output_ns = [0.000, 5]
 [[timing.port]]
 name      = ["wb_valid"]
 modes     = ["shift"]
-output_ns = [-0.005, 5]
+output_ns = [0.000, 5]
 
 [[timing.port]]
 name      = ["rsp*"]
 modes     = ["shift"]
-output_ns = [-0.020, 5]
+output_ns = [0.000, 5]
 
 [[timing.port]]
 name      = ["init_done", "csr_ready"]
 modes     = ["shift"]
-output_ns = [-0.030, 5]
+output_ns = [0.000, 5]
 
 [[timing.port]]
 name      = ["snp*", "dlb_low"]
 modes     = ["shift"]
-output_ns = [-0.035, 5]
+output_ns = [0.000, 5]
 
 [[timing.port]]
 name      = ["csr_rdata*", "err_proto"]
 modes     = ["shift"]
-output_ns = [-0.040, 5]
+output_ns = [0.000, 5]
 
 [[timing.port]]
 name      = ["wb_hdr*", "wb_data*"]
 modes     = ["shift"]
-output_ns = [-0.050, 5]
+output_ns = [0.000, 5]
 
 [[timing.port]]
 name      = ["err_fatal"]
 modes     = ["shift"]
-output_ns = [-0.055, 5]
+output_ns = [0.000, 5]
 
 [[timing.port]]
 name      = ["req*", "rsp*"]
@@ -275,3 +275,9 @@ output_pct = [0.0, 50.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Power at the workload, with the specification's macro power added (the
+# specification, section 9)
+[[goal]]
+figure = "power_mw"
+max    = 23
