@@ -508,7 +508,34 @@ and timed with ``make handoff-sdc-level LEVEL=sf_top`` on a folder holding
 the top's final netlist and SPEF. The damaged input was tried on the bank
 only.
 
-11. Not checked
+11. Access rates, hold split and hold budgets
+=============================================
+
+``make access-rates`` runs the workload in the simulator with a counting
+top beside the testbench (``checks/access_rates_tb.sv``), and
+``checks/access_rates.py`` writes ``runs/access_rates.rst`` from its log.
+The script fails, and writes no table, when a port's enabled cycles and its
+gated clock edges differ, when a port line is missing, when an enable was
+unknown or when the run printed ``BENCH FAIL``. It was seen to fail on the
+workload log with one edge count changed by
+``tests/cases/access_rates_damage.sed`` ("bank 0 port dir0_clk: 1726
+enabled cycles but 91726 gated clock edges").
+
+``make hold-split`` classes each hold buffer of a final layout by the worst
+hold path at FF through it (``checks/hold_split.tcl``). It fails on a layout
+without hold buffers, and was seen to fail on the release 1.0 bank DEF with
+every delay cell made a buffer by ``tests/cases/hold_split_damage.awk``.
+
+``make hold-budgets`` times the bank alone and both levels flat at FF in
+each mode and holds the bank's minimum port delays to what the top delivers
+in every placement less 10 ps (``checks/hold_budgets.tcl`` and
+``checks/hold_budgets.py``). An output kept at 0 ps, whose derived figure is
+negative, is held to a flat hold slack of at least 0 instead (the clocking
+document, section 4.3). It was seen to fail with the ``req`` minimum set to
+80 ps against 49.7 ps delivered less the margin
+(``tests/cases/hold_budgets_damage.sed``).
+
+12. Not checked
 ===============
 
 The flat timing and the clock report have no figure on a clean top layout,

@@ -30,6 +30,6 @@ head -c 1000000 "$source"/sf_bank_typical.lib > "$damaged"/sf_bank_typical.lib
 sed '/^\*PORTS/,/^\*D_NET/{/^rst_n I$/d}' "$source"/sf_bank.spef > "$damaged"/sf_bank.spef
 
 # SDC port misspelt
-sed 's/{req_valid req}/{req_vld req}/' "$source"/sf_bank_func.sdc > "$damaged"/sf_bank_func.sdc
+sed 's/req_valid/req_vld/g' "$source"/sf_bank_func.sdc > "$damaged"/sf_bank_func.sdc
 
 # The GDS is left out.
