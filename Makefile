@@ -456,7 +456,8 @@ endef
         check-flat-timing-mode check-clock check-area check-area-level
 
 # Every check runs, and the target fails when one of them has failed.
-CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-clock check-area
+CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-clock check-area \
+                port-setup
 
 checks:
 	+@failed=""; for target in $(CHECK_TARGETS); do \
@@ -628,6 +629,23 @@ hold-split:
 hold-split-level:
 	$(call run_check,HOLD_SPLIT_DEF=$(HOLD_SPLIT_DEF) HOLD_SPLIT_SPEF=$(HOLD_SPLIT_SPEF) HOLD_SPLIT_SDC=$(SDC_FILE) \
 	  $(CHECK_TIMER) checks/hold_split.tcl,$(CHECKS_DIR)/hold_split_$(DESIGN_NAME).log,hold split $(DESIGN_NAME))
+
+# Worst setup of each level's paths from its input ports, at the slow corner
+# with the parasitics that the flat checks take, against the goal of the
+# port-input paths.
+PORT_SETUP_DEF   ?= $(WORK)/10_final.def
+PORT_SETUP_SPEF  ?= $(call flat_spef,$(DESIGN_NAME),slow)
+PORT_SETUP_GOAL   = 50
+
+.PHONY: port-setup port-setup-level
+
+port-setup:
+	+$(call each_level,port-setup-level)
+
+port-setup-level:
+	$(call run_check,PORT_SETUP_DEF=$(PORT_SETUP_DEF) PORT_SETUP_SPEF=$(PORT_SETUP_SPEF) PORT_SETUP_SDC=$(SDC_FILE) \
+	  PORT_SETUP_LOG=$(abspath $(CHECKS_DIR))/port_setup_$(DESIGN_NAME).log \
+	  $(CHECK_TIMER) checks/port_setup.tcl,$(CHECKS_DIR)/port_setup_$(DESIGN_NAME).log,port setup $(DESIGN_NAME))
 
 hold-budgets:
 	@rm -rf $(HOLD_BUDGETS_DIR) && mkdir -p $(HOLD_BUDGETS_DIR)

@@ -48,12 +48,80 @@ if {$::env(PORT_HOLD_MARGIN) > 0} {
   read_sdc $::env(SDC_FILE)
 }
 set_propagated_clock [all_clocks]
+
+# Hold cells that the clock tree stage put on input paths, on estimates,
+# can outlast their need and leave the path short of ECO_PORT_SETUP_GOAL.
+# Each delay cell on such a path is swapped for the fastest of
+# ECO_PORT_RECOVERY_CELLS that keeps the hold slack of its loads at
+# ECO_PORT_RECOVERY_HOLD or more.
+proc port_inputs {} {
+  set clock_ports [get_ports $::env(CLOCK_PORTS)]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $clock_ports $port] < 0} {
+      lappend inputs $port
+    }
+  }
+  return $inputs
+}
+
+proc worst_port_setup {} {
+  foreach path_end [find_timing_paths -from [port_inputs] -path_delay max -group_path_count 1 -sort_by_slack] {
+    return [sta::time_sta_ui [$path_end slack]]
+  }
+  return 1e9
+}
+
+proc load_hold_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      foreach path_end [find_timing_paths -through $load -path_delay min -group_path_count 1] {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc recover_port_setup {} {
+  set goal $::env(ECO_PORT_SETUP_GOAL)
+  set swapped 0
+  set seen {}
+  foreach path_end [find_timing_paths -from [port_inputs] -path_delay max -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max $goal] {
+    foreach pin [[$path_end path] pins] {
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {$name in $seen || [get_property $inst ref_name] ni $::env(HOLD_BUFFER_CELLS)} {
+        continue
+      }
+      lappend seen $name
+      set original [get_property $inst ref_name]
+      foreach cell $::env(ECO_PORT_RECOVERY_CELLS) {
+        replace_cell $inst $cell
+        if {[load_hold_slack $inst] >= $::env(ECO_PORT_RECOVERY_HOLD)} {
+          break
+        }
+        replace_cell $inst $original
+      }
+      if {[get_property $inst ref_name] ne $original} {
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps before repair" $round $setup $hold]
-  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} {
+  set port_setup [worst_port_setup]
+  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, port inputs %.1f ps before repair" \
+    $round $setup $hold $port_setup]
+  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) &&
+      $port_setup >= $::env(ECO_PORT_SETUP_GOAL)} {
     break
   }
 
@@ -63,6 +131,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental -allow_congestion
+  if {$port_setup < $::env(ECO_PORT_SETUP_GOAL)} {
+    puts "ECO round $round: [recover_port_setup] delay cells on input paths swapped"
+  }
   if {$::env(ECO_REPAIR_DESIGN)} {
     repair_design
   }

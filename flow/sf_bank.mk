@@ -153,6 +153,11 @@ ECO_ROUTE_PASSES     = 3
 ECO_UNLOCK_RADIUS    = 0
 ECO_REPAIR_DESIGN    = 1
 ECO_SETUP_OPTIONS    =
+# Delay cells on input paths short of the port-input setup goal (50 ps at
+# sign-off) go back to faster cells where hold keeps 10 ps.
+ECO_PORT_SETUP_GOAL  = 55
+ECO_PORT_RECOVERY_HOLD = 10
+ECO_PORT_RECOVERY_CELLS = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -113,12 +113,17 @@ SCAN_ENABLE_FREE     = 0
 CHANNEL_CLEAR_WIDTH  = 12
 PORT_BUFFER_REACH    = 20
 CTS_SETUP_MARGIN     = 20
-HOLD_SLACK_MARGIN    = 15
+# Release 1.0 and trial T16 kept 12.4 and 15.3 ps of hold at sign-off (FF)
+# with a margin of 15 ps.
+HOLD_SLACK_MARGIN    = 8
 # The flat check reads the 32 scan inputs of the banks' chains up to 1.7 ps
 # worse than the bank's timing view does (clocking document, section 5.1).
 # The constraints apply this margin to those ports only.
 PORT_HOLD_MARGIN     = 5
-HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+# HB4xp67 gives the most delay for its area (about 440 ps/um2 at FF, HB1xp67
+# 350).
+HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                       HB4xp67_ASAP7_75t_R
 HOLD_BUFFER_PERCENT  = 10
 PORT_BUFFER_CELL     = BUFx4_ASAP7_75t_R
 
@@ -168,6 +173,11 @@ ECO_UNLOCK_RADIUS    = 5
 # ECO sizes cells and adds hold buffers only.
 ECO_REPAIR_DESIGN    = 0
 ECO_SETUP_OPTIONS    = -skip_buffering
+# Delay cells on input paths short of the port-input setup goal (50 ps at
+# sign-off) go back to faster cells where hold keeps 10 ps.
+ECO_PORT_SETUP_GOAL  = 55
+ECO_PORT_RECOVERY_HOLD = 10
+ECO_PORT_RECOVERY_CELLS = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Finish
