@@ -535,6 +535,14 @@ document, section 4.3). It was seen to fail with the ``req`` minimum set to
 80 ps against 49.7 ps delivered less the margin
 (``tests/cases/hold_budgets_damage.sed``).
 
+``make port-setup`` times each level's paths from its input ports at the
+slow corner, on the final layout with the parasitics that the flat checks
+take, and fails when the worst is under the 50 ps goal
+(``checks/port_setup.tcl``). It failed on the bank of run B10 (+41.7 ps,
+``req[51]`` to ``u_lookup.s1_req[51]`` through an HB2xp67 that hold no
+longer needed), the layout that the ECO stage's recovery of such cells
+then mended (B11).
+
 12. Not checked
 ===============
 
