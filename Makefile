@@ -163,7 +163,7 @@ $(WORK)/8_route.odb: $(WORK)/8_route.sum
 # ----------------------------------------------------------------------------
 eco: $(WORK)/9_eco.odb
 
-$(WORK)/9_eco.sum: STAGE_SETTINGS = $(call section_values,ECO) $(call section_values,Detailed route)
+$(WORK)/9_eco.sum: STAGE_SETTINGS = $(call section_values,ECO) $(call section_values,Detailed route) ECO_HOLD_TOOL_ARGS=$(ECO_HOLD_TOOL_ARGS)
 $(WORK)/9_eco.sum: $(WORK)/8_route.odb flow/eco.tcl flow/channels.tcl flow/corners.tcl \
                    flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
 

@@ -139,7 +139,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves {*}$::env(ECO_SETUP_OPTIONS)
   unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves \
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
 
