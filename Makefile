@@ -176,7 +176,7 @@ $(WORK)/9_eco.odb: $(WORK)/9_eco.sum
 # ----------------------------------------------------------------------------
 final: $(WORK)/10_final.gds
 
-$(WORK)/10_final.sum: STAGE_SETTINGS = $(call section_values,Finish)
+$(WORK)/10_final.sum: STAGE_SETTINGS = $(call section_values,Finish) EXTRACTION_CUT_RESISTANCE=$(EXTRACTION_CUT_RESISTANCE)
 $(WORK)/10_final.sum: $(WORK)/9_eco.odb flow/finish.tcl flow/corners.tcl \
                       flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
 

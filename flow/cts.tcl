@@ -500,8 +500,23 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# Where SCAN_HOLD_MARGIN is set, the scan inputs are repaired apart to that
+# smaller margin. A shift path runs between neighbouring flops of one leaf,
+# so its estimate holds after routing, while the margin of the other ends
+# covers long wires and the trunk.
+if {$::env(SCAN_HOLD_MARGIN) ne ""} {
+  set scan_masters [get_lib_cells -quiet SDFH*]
+  set_disable_timing -from CLK -to SI $scan_masters
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  unset_disable_timing -from CLK -to SI $scan_masters
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
 
 # Input paths get PORT_HOLD_MARGIN more, read as a negative minimum input
 # delay, and the constraints are then read again as they stand.

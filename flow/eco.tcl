@@ -48,6 +48,10 @@ if {$::env(PORT_HOLD_MARGIN) > 0} {
   read_sdc $::env(SDC_FILE)
 }
 set_propagated_clock [all_clocks]
+# Cuts as sign-off's extraction gives them
+foreach {layer ohms} $::env(EXTRACTION_CUT_RESISTANCE) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # Hold cells that the clock tree stage put on input paths, on estimates,
 # can outlast their need and leave the path short of ECO_PORT_SETUP_GOAL.

@@ -27,6 +27,9 @@ write_verilog $::env(RESULTS_DIR)/10_final.v
 write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/10_final_power.v
 
 set_propagated_clock [all_clocks]
+foreach {layer ohms} $::env(EXTRACTION_CUT_RESISTANCE) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $::env(RESULTS_DIR)/10_final.spef
 read_spef $::env(RESULTS_DIR)/10_final.spef

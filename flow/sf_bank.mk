@@ -116,6 +116,7 @@ CHANNEL_CLEAR_WIDTH  = 0
 PORT_BUFFER_REACH    = 1000
 CTS_SETUP_MARGIN     = 20
 HOLD_SLACK_MARGIN    = 15
+SCAN_HOLD_MARGIN     =
 PORT_HOLD_MARGIN     = 0
 HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 HOLD_BUFFER_PERCENT  = 10
@@ -134,6 +135,11 @@ GRT_REPAIR_HOLD      = 1
 # ----------------------------------------------------------------------------
 DRT_END_ITERATION    = 64
 EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+# Ohms a cut, as sign-off's extraction sets them, since the technology LEF
+# gives the cuts none. The router's extraction gave the same parasitics with
+# and without them (runs B12 and B13), so they do not explain the hold that
+# sign-off reads worse than the flow (section on the ECO below).
+EXTRACTION_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 # Decap fills the rows within DECAP_CLOCK_REACH of a clock driver and within
 # DECAP_MACRO_REACH of a macro halo, and the middle of every other gap. The
 # DECAP_KEEP_FREE left at both ends of such a gap holds two hold buffers.

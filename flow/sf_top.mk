@@ -113,9 +113,11 @@ SCAN_ENABLE_FREE     = 0
 CHANNEL_CLEAR_WIDTH  = 12
 PORT_BUFFER_REACH    = 20
 CTS_SETUP_MARGIN     = 20
-# Release 1.0 and trial T16 kept 12.4 and 15.3 ps of hold at sign-off (FF)
-# with a margin of 15 ps.
-HOLD_SLACK_MARGIN    = 8
+# With 8 ps on every end (T19) sign-off read hold 6.4 ps short on bank and
+# spine paths, whose wires the flow's extraction reads slower than sign-off.
+# Shift paths keep 8 ps.
+HOLD_SLACK_MARGIN    = 15
+SCAN_HOLD_MARGIN     = 8
 # The flat check reads the 32 scan inputs of the banks' chains up to 1.7 ps
 # worse than the bank's timing view does (clocking document, section 5.1).
 # The constraints apply this margin to those ports only.
@@ -146,6 +148,11 @@ GRT_REPAIR_HOLD      = 0
 # ----------------------------------------------------------------------------
 DRT_END_ITERATION    = 64
 EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+# Ohms a cut, as sign-off's extraction sets them, since the technology LEF
+# gives the cuts none. The router's extraction gave the same parasitics with
+# and without them (runs B12 and B13), so they do not explain the hold that
+# sign-off reads worse than the flow (section on the ECO below).
+EXTRACTION_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 # Decap fills the rows within DECAP_CLOCK_REACH of a clock driver and within
 # DECAP_MACRO_REACH of a macro halo, and the middle of every other gap. The
 # DECAP_KEEP_FREE left at both ends of such a gap holds two hold buffers.
@@ -164,7 +171,9 @@ ECO_ROUNDS           = 3
 # worse than the flow (-8.5 ps against +2.9 ps), which the setup margin
 # covers.
 ECO_SETUP_MARGIN     = 15
-ECO_HOLD_MARGIN      = 0
+# Sign-off read hold up to 6.4 ps worse than the flow's extraction on the
+# ends that the ECO had taken to 0 (T19), so the ECO takes missing ends to 7.
+ECO_HOLD_MARGIN      = 7
 ECO_ROUTE_PASSES     = 3
 ECO_UNLOCK_RADIUS    = 5
 # Electrical repair and setup buffering on the routed top put repeaters on
