@@ -620,6 +620,7 @@ HOLD_SPLIT_SPEF  ?= $(call flat_spef,$(DESIGN_NAME),fast)
 HOLD_BUDGETS_DIR  = $(abspath $(CHECKS_DIR))/hold_budgets
 HOLD_BUDGET_MODE ?= func
 HOLD_BUDGET_MARGIN ?= 10
+unexport HOLD_SPLIT_DEF HOLD_SPLIT_SPEF
 
 .PHONY: hold-split hold-split-level hold-budgets hold-budgets-session
 
@@ -636,6 +637,8 @@ hold-split-level:
 PORT_SETUP_DEF   ?= $(WORK)/10_final.def
 PORT_SETUP_SPEF  ?= $(call flat_spef,$(DESIGN_NAME),slow)
 PORT_SETUP_GOAL   = 50
+# Each level's sub-make works out its own files.
+unexport PORT_SETUP_DEF PORT_SETUP_SPEF
 
 .PHONY: port-setup port-setup-level
 
