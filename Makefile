@@ -304,7 +304,8 @@ HANDOFF_SDC_MODE     ?= func
 HANDOFF_CORNER       ?= slow
 HANDOFF_SDC_FORM     ?= source
 source_sdc            = $(if $(filter shift,$(1)),$(SHIFT_SDC_FILE),$(SDC_FILE))
-unexport source_sdc
+# Each level's sub-make works out its own folder.
+unexport source_sdc RESOLVED_SDC_DIR
 
 .PHONY: handoff-sdc-level handoff-sdc-resolve check-handoff-sdc-level handoff-sdc-timing
 

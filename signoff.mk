@@ -8,11 +8,20 @@
 # by the sign-off command, the bank first, because the top's sign-off reads
 # the bank's report. The project's own checks come last. A failing step does
 # not stop the later ones, and the target fails if any of them failed.
+#
+# Make hands every variable to the recipe's shell, worked out when the
+# recipe starts, before sign-off has written its parasitics. The variables
+# that choose between the flow's and sign-off's parasitics are taken out of
+# the environment of the checks, so that they are worked out again there.
+SIGNOFF_CHOSEN_VARS = FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF_SLOW FLAT_TOP_SPEF_FAST \
+                      FLAT_BANK_SPEF_SLOW FLAT_BANK_SPEF_FAST CLOCK_TABLE_EXTRACTION
+unexport SIGNOFF_CHOSEN_VARS
+
 signoff:
 	@status=0; \
 	$(MAKE) signoff-bank || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) checks || status=1; \
+	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks || status=1; \
 	exit $$status
 
 # Builds only, and does nothing when the layouts are up to date
