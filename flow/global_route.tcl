@@ -27,7 +27,17 @@ global_route -start_incremental
 if {$::env(GRT_REPAIR_DESIGN)} {
   repair_design
 }
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+# Setup is repaired only where some end misses the margin. On a layout that
+# already meets it, the repair resized and buffered cells on paths that met,
+# and once kept 14,276 new buffers that the detailed router could not route
+# (run T23).
+set grt_setup_wns [sta::worst_slack -max]
+if {$grt_setup_wns < $::env(GRT_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+} else {
+  puts [format "Setup repair left out: worst slack %.1f ps meets the margin of %s ps" \
+    $grt_setup_wns $::env(GRT_SETUP_MARGIN)]
+}
 if {$::env(GRT_REPAIR_HOLD)} {
   unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
