@@ -54,20 +54,20 @@ set_output_delay {*}$core_clock -max 5000 $bank_outputs
 # than the bank's mean keeps 0 ps, since the top repairs those paths once
 # against the bank's exact timing view.
 set input_minimum {
-    req_valid      55
-    req            35
-    rst_n         135
+    req_valid      50
+    req            45
+    rst_n         125
     snp_credit     50
     mrsp_valid    110
-    mrsp          100
-    mrsp_data      85
-    wb_grant       85
-    wb_done        55
-    csr_valid      35
-    csr_write      55
+    mrsp          105
+    mrsp_data      95
+    wb_grant       95
+    wb_done        65
+    csr_valid      40
+    csr_write      50
     csr_addr       50
-    csr_wdata      55
-    scan_in        30
+    csr_wdata      50
+    scan_in        45
 }
 set output_minimum {
     rsp_valid       0
@@ -76,7 +76,7 @@ set output_minimum {
     snp_valid       0
     snp             0
     dlb_low         0
-    wb_req         10
+    wb_req          0
     wb_valid        0
     wb_hdr          0
     wb_data         0
@@ -84,7 +84,7 @@ set output_minimum {
     csr_rdata       0
     err_fatal       0
     err_proto       0
-    scan_out       15
+    scan_out        0
 }
 foreach {port value} $input_minimum {
     set_input_delay {*}$core_clock -min $value [get_ports $port]

@@ -56,7 +56,7 @@ model = ["macros/fakeregfile_64x64.v"]
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.135, 0.625]
+input_ns  = [0.125, 0.625]
 
 [[timing.port]]
 name      = ["mrsp_valid"]
@@ -66,52 +66,52 @@ input_ns  = [0.110, 0.625]
 [[timing.port]]
 name      = ["mrsp_data*", "wb_grant"]
 modes     = ["func"]
-input_ns  = [0.085, 0.625]
-
-[[timing.port]]
-name      = ["req_valid"]
-modes     = ["func"]
-input_ns  = [0.055, 1]
-
-[[timing.port]]
-name      = ["wb_done", "csr_write", "csr_wdata*"]
-modes     = ["func"]
-input_ns  = [0.055, 0.625]
-
-[[timing.port]]
-name      = ["snp_credit", "csr_addr*"]
-modes     = ["func"]
-input_ns  = [0.050, 0.625]
-
-[[timing.port]]
-name      = ["csr_valid"]
-modes     = ["func"]
-input_ns  = [0.035, 0.625]
-
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["func"]
-input_ns  = [0.030, 0.625]
+input_ns  = [0.095, 0.625]
 
 [[timing.port]]
 name      = ["mrsp*"]
 modes     = ["func"]
-input_ns  = [0.100, 0.625]
+input_ns  = [0.105, 0.625]
+
+[[timing.port]]
+name      = ["wb_done"]
+modes     = ["func"]
+input_ns  = [0.065, 0.625]
+
+[[timing.port]]
+name      = ["req_valid"]
+modes     = ["func"]
+input_ns  = [0.050, 1]
+
+[[timing.port]]
+name      = ["snp_credit", "csr_write", "csr_addr*", "csr_wdata*"]
+modes     = ["func"]
+input_ns  = [0.050, 0.625]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.045, 0.625]
 
 [[timing.port]]
 name      = ["req*"]
 modes     = ["func"]
-input_ns  = [0.035, 1]
+input_ns  = [0.045, 1]
+
+[[timing.port]]
+name      = ["csr_valid"]
+modes     = ["func"]
+input_ns  = [0.040, 0.625]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.015, 0.625]
+output_ns = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["wb_req"]
 modes     = ["func"]
-output_ns = [0.010, 0.625]
+output_ns = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["rsp_valid"]
@@ -156,7 +156,7 @@ output_ns = [0.000, 0.625]
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["shift"]
-input_ns  = [0.135, 5]
+input_ns  = [0.125, 5]
 
 [[timing.port]]
 name      = ["mrsp_valid"]
@@ -166,52 +166,52 @@ input_ns  = [0.110, 5]
 [[timing.port]]
 name      = ["mrsp_data*", "wb_grant"]
 modes     = ["shift"]
-input_ns  = [0.085, 5]
-
-[[timing.port]]
-name      = ["req_valid"]
-modes     = ["shift"]
-input_ns  = [0.055, 5]
-
-[[timing.port]]
-name      = ["wb_done", "csr_write", "csr_wdata*"]
-modes     = ["shift"]
-input_ns  = [0.055, 5]
-
-[[timing.port]]
-name      = ["snp_credit", "csr_addr*"]
-modes     = ["shift"]
-input_ns  = [0.050, 5]
-
-[[timing.port]]
-name      = ["csr_valid"]
-modes     = ["shift"]
-input_ns  = [0.035, 5]
-
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["shift"]
-input_ns  = [0.030, 5]
+input_ns  = [0.095, 5]
 
 [[timing.port]]
 name      = ["mrsp*"]
 modes     = ["shift"]
-input_ns  = [0.100, 5]
+input_ns  = [0.105, 5]
+
+[[timing.port]]
+name      = ["wb_done"]
+modes     = ["shift"]
+input_ns  = [0.065, 5]
+
+[[timing.port]]
+name      = ["req_valid"]
+modes     = ["shift"]
+input_ns  = [0.050, 5]
+
+[[timing.port]]
+name      = ["snp_credit", "csr_write", "csr_addr*", "csr_wdata*"]
+modes     = ["shift"]
+input_ns  = [0.050, 5]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.045, 5]
 
 [[timing.port]]
 name      = ["req*"]
 modes     = ["shift"]
-input_ns  = [0.035, 5]
+input_ns  = [0.045, 5]
+
+[[timing.port]]
+name      = ["csr_valid"]
+modes     = ["shift"]
+input_ns  = [0.040, 5]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["shift"]
-output_ns = [0.015, 5]
+output_ns = [0.000, 5]
 
 [[timing.port]]
 name      = ["wb_req"]
 modes     = ["shift"]
-output_ns = [0.010, 5]
+output_ns = [0.000, 5]
 
 [[timing.port]]
 name      = ["rsp_valid"]
