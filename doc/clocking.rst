@@ -53,7 +53,7 @@ Derate on cells and nets               0.95 early, 1.05 late
 Derate on the SRAM macros              0.90 early, 1.10 late
 Port driver (clock ports included)     BUFx4_ASAP7_75t_R
 Port load                              10 fF
-Minimum input and output delay         0 ps
+Minimum input and output delay         0 ps at the top, section 4.3 for the bank
 =====================================  ================================
 
 The macros ``fakeram_256x128``, ``fakeregfile_64x64`` and
@@ -105,9 +105,9 @@ Variable                Default  Effect when set to 1 (a value for the last)
 ``scan_enable_free``    0        ``scan_en`` is timed as an input in func mode instead of
                                  being held low, so that shift paths get hold repair in a
                                  single-mode flow
-``port_hold_margin``    unset    the minimum input delays become minus this value, so
-                                 that the flow pads the input paths for hold beyond the
-                                 budget (section 5)
+``port_hold_margin``    unset    the minimum input delays of the top's 32 bank scan inputs
+                                 become minus this value, so that the flow pads those
+                                 paths for hold beyond the budget (section 5.1)
 ======================  =======  ==========================================================
 
 A third variable, ``port_drivers``, defaults to 1. It is set to 0 when the
@@ -168,9 +168,18 @@ That tree reaches the registers in about 400 ps at the slow corner, earlier
 than the 450 ps that the neighbours' budgets assume. The flow therefore puts
 delay buffers between the pin and the root buffer, beside the root, until the
 mean arrival at the clock's flops is within half a buffer's delay of 450 ps
-(``CLOCK_ROOT_DELAY``). Two BUFx4 do it for ``clk`` and two for ``axi_clk``,
-whose own tree starts at the west edge. Padding at the root moves every sink
-of the clock alike, so it changes no skew.
+(``CLOCK_ROOT_DELAY``). Padding at the root moves every sink of the clock
+alike, so it changes no skew. A clock that needs much padding takes long
+delay cells (HB4xp67, about 60 ps each at the slow corner) while the gap
+exceeds one of them, and BUFx4 for the rest, so that few cells fill it.
+
+The tree builder would otherwise delay a clock's whole tree to the latency
+of a later clock wherever paths cross between them. In release 1.0 that
+gave ``axi_clk``, whose 111 flops sit together at the west end, a chain of
+16 single-fanout levels of BUFx24 and BUFx16f ahead of its tree, 19 levels
+in all. The builder is now told not to wait for another tree, and the
+root padding alone brings the clock to 450 ps. The two trees of the final
+top are listed below (section 3.5).
 
 The bank's clock pin is placed at the middle of its spine-facing edge. A
 mirrored bank then keeps its pin at the same point of its column, and the
@@ -184,6 +193,16 @@ The bank's tree adds 190 ps to the 260 ps at its pin. The bank is about 166
 by 111 um, so the farthest flop is about 190 um from the pin. The
 synthesized bank has 3,932 flops and 443 clock gates, and the gates are
 placed at the last level of the tree.
+
+Each SRAM clock pin is driven by a clock gate of its own (``sf_clock_gate``,
+the kit's ICG), which is open in the cycles of an access on that port and
+while ``scan_en`` is high (the specification, section 4.2). The gate takes
+the place of a tap buffer. It is taken off the tree with its memory before
+the tree is built, placed at the memory's clock pin, and tapped from the
+built tree at the planned macro arrival less its own delay, so the memory
+pins keep the 140 ps of the plan. Its clock pin is therefore no sink of the
+tree, and the enable is timed into it as a clock-gating check at the gate's
+own clock arrival, 50 to 65 ps ahead of the memory pin at the slow corner.
 
 The SRAM clock pins are tapped from the built tree at 140 ps from the
 bank's pin, about 20 ps before the flops. Their views ask for 50 ps of hold,
@@ -209,9 +228,62 @@ levels (section 3.5).
 3.5 Built trees
 ---------------
 
-The budget of the built ``clk`` tree is listed below, as mid arrivals of
-the routed layouts (runs T14 and B7) with the flow's extraction. The bank
-figures are those of the bank alone, from its pin.
+The two trees of the top of release 1.1 (run T23, with bank B14) are
+listed below, as the tree builder and the root padding left them in the
+flow's clock tree stage.
+
+=======================  ===================================  ===================================
+Part                     ``clk``                              ``axi_clk``
+=======================  ===================================  ===================================
+Sinks                    6,873 (top flops and eight bank      111 flops at the west end
+                         clock pins)
+Root padding             three BUFx4 beside the pin           three HB4xp67 and two BUFx4
+Root buffer              BUFx12f, 2.4 um from the pin         BUFx12f at the tree's centre
+Tree                     277 buffers, 12 levels, 219 leaves   7 buffers, 3 levels, 6 leaves
+Tree latency (estimate)  208.5 to 408.2 ps                    108.3 to 109.6 ps
+Mean at the flops        461.9 ps at placement                455.1 ps at placement
+=======================  ===================================  ===================================
+
+In release 1.0 ``axi_clk`` had one BUFx4 of padding and 23 tree buffers on
+19 levels, 16 of them single-fanout BUFx24 and BUFx16f (section 3.2). The
+bank's own tree (B14) has 148 buffers on 6 levels for its 4,337 flops, and
+its 14 memory clock pins each hang on a clock gate of their own. The top of
+T22, built on the bank of B13, had 249 ``clk`` buffers on 11 levels and two
+BUFx4 of padding.
+
+The insertion of the final layouts is listed below, flat over the top and
+all eight banks with sign-off's parasitics (``runs/clock_table.rst`` and
+``make check-clock`` on T23 and B14). The bank figures alone are from the
+bank's pin, with the flow's extraction of B14 (its final clock report), and
+the gate stage was measured on B13 with sign-off's parasitics.
+
+==============================================  =====================  =====================  ==============
+Part                                            Slow corner            Fast corner            Plan (slow)
+==============================================  =====================  =====================  ==============
+Bank pin to bank flops, bank alone              167.1 to 187.4 ps      97.6 to 116.1 ps       190 ps mean
+                                                (mean 175.6 ps)        (mean 104.6 ps)
+Bank pin to memory clock pins, bank alone       139.0 to 168.1 ps      76.4 to 96.8 ps        140 ps
+                                                (mean 160.4 ps)        (mean 91.8 ps)
+Gate, its clock pin to its memory's (B13)       52 to 65 ps            28 to 33 ps
+Top's flops of ``clk``, flat                    443.8 to 476.4 ps      281.3 to 299.3 ps      450 ps mean
+                                                (mean 456.8 ps)        (mean 289.5 ps)
+Bank flops in the top, flat                     430.4 to 466.4 ps      266.5 to 300.7 ps      450 ps mean
+Memory clock pins in the top, flat              401.6 to 447.3 ps      244.9 to 281.8 ps
+Flops of ``axi_clk``                            442.9 to 444.1 ps      227.8 to 230.6 ps      450 ps mean
+==============================================  =====================  =====================  ==============
+
+Over the top and all eight banks the flops span 46.0 ps and, with the
+memory clock pins, 74.8 ps at the slow corner (34.2 and 55.8 ps at the
+fast corner), against the 100 ps limit. The latest sink is clocked 510.0 ps
+after its port, against 600 ps, and every one of the 1,258 port registers
+lies within 30 ps of 450 ps, the worst 26.4 ps late at ``u_wb_gather``. On
+T22 and B13 the same figures were 61.7, 90.8, 58.4 and 80.3 ps, 511.5 ps and
+27.8 ps. The memory clock pins now lead the bank's flops by about 15 ps,
+5 ps less than planned, because the gate takes 50 to 65 ps where a tap buffer took about 30
+and the taps that suit that are farther up the tree.
+
+The budget of release 1.0 (runs T14 and B7, the flow's extraction) is kept
+below for comparison.
 
 ==============================================  =====================  =====================  ==============
 Part                                            Slow corner            Fast corner            Plan (slow)
@@ -401,46 +473,53 @@ timing view, as it did in release 1.0. ``make hold-budgets`` then holds
 such a group to a flat hold slack of at least 0 instead.
 
 Every figure is reduced by a margin of 10 ps and rounded down to 5 ps. The
-flat check read hold inside a bank 4 to 6 ps worse than the bank alone,
-and both levels will be built again with the gated memory clocks. The
-figures below come from ``make hold-budgets`` on the release 1.0 layouts
-with sign-off's FF parasitics. Func and shift mode gave the same figures,
-since the same paths decide hold at the fast corner in both, and both
-constraint files carry them.
+flat check read hold inside a bank 4 to 6 ps worse than the bank alone. The
+figures were first read on the release 1.0 layouts, and read again with
+``make hold-budgets`` on the first pair of release 1.1 whose top tree was
+final (T22 on B13, sign-off's FF parasitics), once the memory clock gates
+and the ``axi_clk`` root had settled. The minimums below are those of T22;
+the bank of B14 and the top of T23 were built from them. Func and shift
+mode gave the same figures, since the same paths decide hold at the fast
+corner in both, and both constraint files carry them.
 
-================  =====  =====  ==========  ==========  ==========  ======================================
-Pin group         Dir     Pins   Delivered     Derived     Minimum  Least at
-================  =====  =====  ==========  ==========  ==========  ======================================
-``req_valid``     in         1     66.1 ps       55 ps       55 ps  ``u_bank4``, from ``u_front``
-``req``           in        52     49.7 ps       35 ps       35 ps  ``u_bank4``, from ``u_front``
-``rst_n``         in         1    147.6 ps      135 ps      135 ps  ``u_bank0``, from ``u_station0``
-``snp_credit``    in         1     61.8 ps       50 ps       50 ps  ``u_bank0``, from ``u_station0``
-``mrsp_valid``    in         1    124.9 ps      110 ps      110 ps  ``u_bank1``, from ``u_mrsp``
-``mrsp``          in        13    111.7 ps      100 ps      100 ps  ``u_bank2``, from ``u_mrsp``
-``mrsp_data``     in       256     98.9 ps       85 ps       85 ps  ``u_bank2``, from ``u_mrsp``
-``wb_grant``      in         1     95.8 ps       85 ps       85 ps  ``u_bank1``, from ``u_wb_gather``
-``wb_done``       in         1     68.2 ps       55 ps       55 ps  ``u_bank5``, from ``u_wb_gather``
-``csr_valid``     in         1     48.0 ps       35 ps       35 ps  ``u_bank4``, from ``u_station0``
-``csr_write``     in         1     67.1 ps       55 ps       55 ps  ``u_bank0``, from ``u_station0``
-``csr_addr``      in         4     62.6 ps       50 ps       50 ps  ``u_bank4``, from ``u_station0``
-``csr_wdata``     in         2     65.4 ps       55 ps       55 ps  ``u_bank0``, from ``u_station0``
-``scan_in``       in         4     43.7 ps       30 ps       30 ps  ``u_bank4``, from the port ``scan_in[18]``
-``rsp_valid``     out        1     11.2 ps        0 ps        0 ps  ``u_bank5``
-``rsp_data``      out       48     -6.1 ps      -20 ps        0 ps  ``u_bank1``
-``init_done``     out        1    -19.4 ps      -30 ps        0 ps  ``u_bank4``
-``snp_valid``     out        1    -22.0 ps      -35 ps        0 ps  ``u_bank2``
-``snp``           out       71    -21.8 ps      -35 ps        0 ps  ``u_bank2``
-``dlb_low``       out        1    -24.7 ps      -35 ps        0 ps  ``u_bank2``
-``wb_req``        out        1     24.0 ps       10 ps       10 ps  ``u_bank1``
-``wb_valid``      out        1      6.5 ps       -5 ps        0 ps  ``u_bank4``
-``wb_hdr``        out       39    -38.4 ps      -50 ps        0 ps  ``u_bank6``
-``wb_data``       out      256    -36.6 ps      -50 ps        0 ps  ``u_bank6``
-``csr_ready``     out        1    -18.5 ps      -30 ps        0 ps  ``u_bank1``
-``csr_rdata``     out       32    -26.4 ps      -40 ps        0 ps  ``u_bank2``
-``err_fatal``     out        1    -40.8 ps      -55 ps        0 ps  ``u_bank1``
-``err_proto``     out        1    -28.7 ps      -40 ps        0 ps  ``u_bank1``
-``scan_out``      out        4     27.5 ps       15 ps       15 ps  ``u_bank5``
-================  =====  =====  ==========  ==========  ==========  ======================================
+In the table, T22 and T23 give what the top delivers at the group's worst
+pin, and the last column is the verdict of ``make hold-budgets`` on T23
+and B14. "Held by top" marks an output kept at 0 ps whose flat hold slack
+is at least 0.
+
+================  =====  =====  ==========  ==========  ==========  ==========  ==========
+Pin group         Dir    Pins   T22         Derived     Minimum     T23         On T23
+================  =====  =====  ==========  ==========  ==========  ==========  ==========
+``req_valid``     in         1     62.4 ps       50 ps       50 ps     62.5 ps  pass
+``req``           in        52     56.9 ps       45 ps       45 ps     55.1 ps  pass
+``rst_n``         in         1    139.2 ps      125 ps      125 ps    149.3 ps  pass
+``snp_credit``    in         1     63.6 ps       50 ps       50 ps     70.5 ps  pass
+``mrsp_valid``    in         1    121.0 ps      110 ps      110 ps    105.4 ps  fail
+``mrsp``          in        13    115.1 ps      105 ps      105 ps    115.6 ps  pass
+``mrsp_data``     in       256    109.8 ps       95 ps       95 ps     86.6 ps  fail
+``wb_grant``      in         1    107.0 ps       95 ps       95 ps     77.2 ps  fail
+``wb_done``       in         1     76.2 ps       65 ps       65 ps     67.8 ps  fail
+``csr_valid``     in         1     54.8 ps       40 ps       40 ps     54.6 ps  pass
+``csr_write``     in         1     61.0 ps       50 ps       50 ps     61.6 ps  pass
+``csr_addr``      in         4     62.9 ps       50 ps       50 ps     61.8 ps  pass
+``csr_wdata``     in         2     60.5 ps       50 ps       50 ps     61.1 ps  pass
+``scan_in``       in         4     57.2 ps       45 ps       45 ps     39.9 ps  fail
+``rsp_valid``     out        1    -21.2 ps      -35 ps        0 ps     23.5 ps  pass
+``rsp_data``      out       48    -30.6 ps      -45 ps        0 ps      2.8 ps  held by top
+``init_done``     out        1    -59.1 ps      -70 ps        0 ps    -24.9 ps  held by top
+``snp_valid``     out        1     -8.0 ps      -20 ps        0 ps     -8.7 ps  held by top
+``snp``           out       71    -31.8 ps      -45 ps        0 ps    -32.1 ps  held by top
+``dlb_low``       out        1    -45.0 ps      -55 ps        0 ps    -26.2 ps  held by top
+``wb_req``        out        1     -5.9 ps      -20 ps        0 ps     19.9 ps  pass
+``wb_valid``      out        1    -30.1 ps      -45 ps        0 ps     -9.8 ps  held by top
+``wb_hdr``        out       39    -72.0 ps      -85 ps        0 ps    -41.3 ps  held by top
+``wb_data``       out      256    -68.2 ps      -80 ps        0 ps    -41.2 ps  held by top
+``csr_ready``     out        1    -36.0 ps      -50 ps        0 ps    -11.8 ps  held by top
+``csr_rdata``     out       32    -43.1 ps      -55 ps        0 ps    -30.4 ps  held by top
+``err_fatal``     out        1    -58.2 ps      -70 ps        0 ps    -17.3 ps  held by top
+``err_proto``     out        1    -61.7 ps      -75 ps        0 ps    -18.8 ps  held by top
+``scan_out``      out        4     12.2 ps        0 ps        0 ps     18.3 ps  pass
+================  =====  =====  ==========  ==========  ==========  ==========  ==========
 
 Pins that no hold path crosses (the unread ``csr_wdata`` bits among them)
 are left out of the groups. ``scan_en`` keeps a minimum of 0. The sign-off
@@ -454,6 +533,20 @@ every new pair of layouts, because the figures hold for the layouts that
 they were read on. A top built against the bank's timing view pads its own
 side of a pin to what the view asks, so a top and a bank built from these
 constraints meet again at the pin.
+
+On T23 and B14 the check fails on five input groups in each mode:
+``mrsp_valid``, ``mrsp_data``, ``wb_grant``, ``wb_done`` and ``scan_in``.
+The top was built again around the new bank, with its own tree and hold
+repair, and delivers 8 to 30 ps less at those pins than T22 did. Its hold
+repair pads its side of a pin only to what the bank's timing view asks,
+which is the minimum less the bank's own slack. ``wb_done`` now lies
+within the 10 ps margin, and the other four lie below the minimum itself,
+with the bank's slack making up the rest. The flat check passes in both modes at FF on the same layouts, with
+hold +2.2 ps. The cause of the drop at each pin (the launching register's
+clock or the padding on the top's side) was not traced. The minimums were
+not read a third time, since each new top moves again and would be judged
+against the pair before it; the miss is listed with the project's open
+items.
 
 5. Hold
 =======

@@ -15,10 +15,13 @@ changes, and budgets. The changes that followed were reviewed in the same
 way. Each failing case was fixed in the plan or the specification, or is
 kept with its reason.
 
-Rows DR-1 to DR-15 come from the review of the plan and rows R2-1 to R2-5
-from the review of the changes. Every row names the testbench run, model or
-flow check that covers it, or says that none does yet, and the
-specification's section 10 lists the changes that the rows caused.
+Rows DR-1 to DR-15 come from the review of the plan, rows R2-1 to R2-5 from
+the review of the changes, and rows R3-1 to R3-5 from the review of the
+release 1.1 change (gated memory clocks, minimum port delays from the flat
+design, resolved hand-off constraints) against the requirements. Every row
+names the testbench run, model or flow check that covers it, or says that
+none does yet, and the specification's section 10 lists the changes that the
+rows caused.
 
 =====  ======================================  ========  ======================================  ==============================
 Row    Failing case                            Severity  Fix or reason for none                  Covered by
@@ -129,6 +132,43 @@ R2-5   32 entries with slots reserved at       Serious   40 entries or more (48 
                                                          acknowledgments, response credits held
                                                          back when slots run short, a dirty
                                                          line's two beats back to back.
+
+R3-1   A bank input's minimum delay taken      Serious   Each minimum is measured in the flat    flat check at FF in both modes
+       from its own mean arrival plus the                design at FF through every bank pin in  on B14 and T23 (hold +2.2 ps);
+       launching register's clock-to-output              all eight placements, and the least     make hold-budgets on them fails
+       and wire, without the launching                   figure less 10 ps is the budget         on five input groups, listed
+       register's FF arrival against the                 (clocking document, section 4.3).       open (clocking document,
+       bank's mean, overstates what the top                                                      section 4.3)
+       delivers where that register is
+       clocked earlier, and hold is missed
+       flat.
+
+R3-2   A hand-off SDC resolved to plain        Serious   Each resolved file names the reference  make handoff: both modes
+       numbers counts every budget from the              register pin, whose arrival the timer   re-timed at SS and FF on the
+       reference's arrival at one corner. The            takes at each corner, and its head      hand-off netlist and SPEF
+       reference lies about 66 ps nearer the             gives the pin's offset from the mean    against the project's
+       mean at FF than at SS, so the budgets             at SS and FF.                           constraints; the damaged case
+       are wrong at the other corner.                                                            fails (runs/checks.rst,
+                                                                                                 section 10)
+
+R3-3   An expected power that scales the       Minor     The specification counts the macro      sign-off power of B14 (bank)
+       specification's macro power by the                power of the specification, the cells   and T23 (block) against the
+       access rate falls below the floor that            and the macros' leakage as a floor and  expected figures and goals
+       sign-off adds per instance whatever               adds only the measured clock-pin edges  (specification, section 9.4)
+       the activity.                                     on top of it (specification,
+                                                         section 9).
+
+R3-4   The bank's ``scan_in`` pins come from   Minor     Their minimum counts from the top's     shift-mode flat check at FF
+       the top's ports, not from a register.             port reference at 0 ps through the      on B14 and T23, and the
+       Budgeted like the other inputs they               top's wire to the bank's mean (30 ps),  top's 32 ``scan_in`` ports
+       would lose the hold padding of the                and the top keeps a 5 ps flow margin    timed in the top's sign-off
+       chains' first flops.                              on its 32 bank ``scan_in`` ports.
+
+R3-5   A mutant that holds a clock gate's      Minor     None to the bench or the design. A      sign-off mutants on B14: 26 of
+       enable, or the macro enable behind it,            mutant that the check proves harmless   30 caught; survivors 6 and 9
+       high changes only power, or nothing               is replaced; one that survives is       listed in signoff/pending
+       while ``scan_en`` is low, so no run               listed in signoff/pending with its
+       can catch it.                                     reason.
 =====  ======================================  ========  ======================================  ==============================
 
 2. Protocol model findings

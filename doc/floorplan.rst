@@ -285,8 +285,16 @@ from the power grid stage.
 7.2 Derivation
 --------------
 
-Sign-off's power run gives 45.9 mW a bank and 380 mW in all at 0.7 V, so
-each rail carries 543 mA, of which 65.6 mA enters each bank. Over a bank
+The grid was sized on the power of release 1.0, with every memory clock pin
+clocked in every cycle. Release 1.1 gates those pins and draws 16.8 mW a
+bank and 147.4 mW in all (runs B14 and T23), and its sign-off drop is
+0.39% (VDD) and 0.34% (VSS) in the bank and 0.54% and 0.44% at the top,
+against 0.46%, 0.77%, 1.02% and 1.07% in release 1.0. The grid was not
+thinned for the lower current. The derivation below keeps the figures of
+release 1.0.
+
+Sign-off's power run gave 45.9 mW a bank and 380 mW in all at 0.7 V, so
+each rail carried 543 mA, of which 65.6 mA entered each bank. Over a bank
 that is 3.6 uA per square micron. Sign-off reads 0.38 ohm a square on M6 and
 0.401 ohm a square on M7 to M9, and 6.3 to 8.2 ohm a cut on V6 to V8.
 

@@ -105,31 +105,32 @@ pin of every input and output delay of its clock. The budgets count from
 that pin's arrival at each corner, so one file holds at SS and at FF. A
 budget written as a plain number against the clock would hold at one
 corner only, because the tree's insertion differs between the corners by
-66 ps in the bank and by 165 ps to 172 ps at the top.
+70 ps in the bank, and at the top by 167 ps for ``clk`` and 214 ps for
+``axi_clk``.
 
-The reference pins of the release 1.0 layouts are listed below, with their
-arrival against the mean arrival of the level's registers. They come from
-``make handoff-sdc-level`` on copies of the release build, with sign-off's
-parasitics. Each hand-off names its own pins and offsets at the head of
+The reference pins of the release 1.1 layouts (bank B14, top T23) are
+listed below, with their arrival against the mean arrival of the level's
+registers. They come from ``make handoff`` on the build of those runs, with
+sign-off's parasitics. Each hand-off names its own pins and offsets at the head of
 each SDC file, and the func and shift files of one level share them.
 
 =========  ===========  ========================================  ==============  ==============
 Level      Clock        Reference pin                             SS offset (ps)  FF offset (ps)
 =========  ===========  ========================================  ==============  ==============
-sf_bank    ``clk``      ``u_pet.pair_entry[4]$_DFFE_PP_/CLK``     -0.24           +0.08
-sf_top     ``clk``      ``u_station2.wb_data[125]$_DFF_P_/CLK``   -0.17           +0.15
-sf_top     ``axi_clk``  ``u_csr.ar_addr[5]$_DFFE_PP_/CLK``        +0.06           -0.26
+sf_bank    ``clk``      ``u_pet.drained[7]$_SDFFE_PP0P_/CLK``     +0.05           -0.05
+sf_top     ``clk``      ``u_station3.wb_data[129]$_DFF_P_/CLK``   +0.13           +0.11
+sf_top     ``axi_clk``  ``u_csr.w_data[25]$_DFFE_PP_/CLK``        -0.08           -0.24
 =========  ===========  ========================================  ==============  ==============
 
-The mean arrivals behind these offsets are 167.11 ps (SS) and 100.34 ps
-(FF) in the bank, and at the top 454.88 ps and 289.50 ps for ``clk`` and
-438.46 ps and 266.68 ps for ``axi_clk``.
+The mean arrivals behind these offsets are 174.31 ps (SS) and 104.24 ps
+(FF) in the bank, and at the top 456.76 ps and 289.46 ps for ``clk`` and
+443.50 ps and 229.11 ps for ``axi_clk``.
 
 Note that the timer credits back the clock path that a reference pin shares
 with the register at the other end of a port path, as reconvergence
 pessimism. Another register near the mean gives the same budgets but
-another credit. In the bank's shift mode the credit on the path to
-``err_proto`` at SS is 16.9 ps against the reference pin and 6.2 ps against
+another credit. In the bank's shift mode of release 1.0 the credit on the
+path to ``err_proto`` at SS was 16.9 ps against the reference pin and 6.2 ps against
 ``u_pet.line[1356]$_DFFE_PP_/CLK``, so the chip's timing run must use the
 files as delivered.
 
@@ -246,9 +247,13 @@ placement.
 5. Power
 ========
 
-The sign-off power run on the activity of the workload gives 380 mW at
-0.7 V for the block, of which 45.9 mW is drawn by each bank, so each rail
-carries 543 mA. The chip's power and IR analysis should use the macro
+The sign-off power run on the activity of the workload gives 147.4 mW at
+0.7 V for the block (run T23), and 16.8 mW for a bank alone on the activity
+of bank 0 (run B14), so each rail of the block carries 211 mA. Release 1.0,
+whose memory clocks were not gated, drew 380.6 mW. Each memory clock pin
+has a clock gate of its own, so the figures follow the workload's access
+rates (the specification, section 9). The chip's power and IR analysis
+should use the macro
 figures below. They are estimates, since the macro views are typical only.
 
 ======================  =======  ==========  ==========

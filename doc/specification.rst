@@ -808,7 +808,26 @@ estimates, because they rest on the macros' typical-only views, on the
 cells of the release layout, in which the macro clocks were tapped from the
 tree without gates, and on rates from the simulator's run of the workload,
 which can draw another random sequence than sign-off's own simulation of
-it. The power of the gated layouts has not yet been measured by sign-off.
+it.
+
+9.4 Sign-off power of the gated layouts
+---------------------------------------
+
+Sign-off measured the gated layouts of release 1.1 at the workload, with
+the specification's macro power added per instance. The bank is judged
+alone on the activity of bank 0, and the block with all eight banks.
+
+=======  =========  ==============  =====================  ==============
+Figure   Expected   Sign-off        Run                    Goal
+=======  =========  ==============  =====================  ==============
+bank     17.08 mW   16.76 mW        B14, ``--record``      at most 23 mW
+block    150.52 mW  147.44 mW       T23, ``--record``      at most 200 mW
+=======  =========  ==============  =====================  ==============
+
+Both goals are met. The measured figures lie between the floor and the
+expected figure of section 9.3, which counted the cells of the release 1.0
+layout, and sign-off's figure for the block is the top's own cells and the
+eight banks of that run.
 
 10. Changes from the plan
 =========================

@@ -543,6 +543,31 @@ take, and fails when the worst is under the 50 ps goal
 longer needed), the layout that the ECO stage's recovery of such cells
 then mended (B11).
 
+On B13 and T22, ``make hold-budgets`` failed on six pin groups in each mode,
+whose minimums had been read on the release 1.0 layouts. The minimums were
+read again on that pair, and on the pair built from them, B14 and T23, the
+check fails on five input groups in each mode (``mrsp_valid``,
+``mrsp_data``, ``wb_grant``, ``wb_done`` and ``scan_in``), short of the
+minimum plus the margin by 7.2 to 27.8 ps, while flat timing passes in both
+modes. The miss is listed in ``signoff/pending``, and the check is not one
+of ``make checks`` (the clocking document, section 4.3).
+
+One ``make signoff`` ran ``make checks`` with the netlist and parasitics
+that make had chosen when the target started, before sign-off had
+extracted, so the checks read the flow's extraction of the new layouts.
+On B13 and T22 ``make check-clock`` then failed:
+
+::
+
+    FAIL  port registers slow      24 of 1258 outside 450 +/- 30 ps, worst -32.6 ps at u_front.queue_entry[5][103]$_DFFE_PP_/CLK for slice_id[0]
+
+Run on its own after sign-off, with sign-off's parasitics, the same check
+passed (0 of 1,258 outside, worst +27.8 ps). ``make signoff`` now takes those
+choices out of the checks' environment (``signoff.mk``), and on B14 and T23
+the checks of one ``make signoff`` read sign-off's parasitics. In the same
+way ``make handoff`` had timed the top's resolved constraints from the
+bank's folder and failed; each level now works out its own folder.
+
 12. Not checked
 ===============
 

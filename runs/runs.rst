@@ -40,6 +40,20 @@ B6     sign-off, whole            +5.9 ps      0           +8.8 ps      none    
 B7     sign-off, whole, record    +6.5 ps      0           +11.7 ps     none          0        3,192.5 um2
 T13    sign-off, whole            +107.1 ps    0           +0.9 ps      over adj.     0        4,874.6 um2
 T14    sign-off, whole, record    +45.1 ps     0           +12.4 ps     over adj.     0        4,968.3 um2
+B8     clock tree, trial          --           --          --           --            --       --
+B9     sign-off, whole            +35.8 ps     0           +13.3 ps     --            0        3,177.5 um2
+B10    sign-off, whole, record    +44.0 ps     0           +13.4 ps     --            0        3,149.2 um2
+B11    ECO                        --           --          --           --            --       --
+B12    sign-off, whole            +57.7 ps     0           +13.4 ps     --            0        3,149.2 um2
+B13    sign-off, whole, record    +57.7 ps     0           +13.4 ps     over adj.     0        3,149.2 um2
+T16    sign-off, whole            +64.3 ps     0           +9.8 ps      --            0        4,782.2 um2
+T17    trial                      --           --          --           --            --       --
+T18    ECO, trial                 --           --          --           --            --       --
+T19    sign-off, whole            +84.4 ps     0           -6.4 ps      --            0        4,713.6 um2
+T21    trial                      --           --          --           --            --       --
+T22    sign-off, whole, record    +55.8 ps     0           +1.8 ps      over adj.     0        4,743.5 um2
+B14    sign-off, whole, record    +51.7 ps     0           +12.9 ps     over adj.     0        3,151.4 um2
+T23    sign-off, whole, record    +72.9 ps     0           +2.0 ps      over adj.     0        4,690.5 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -51,3 +65,16 @@ the global router's adjusted capacity, each within its free tracks, with a
 clean detailed route. B7 passed whole; T14 failed only on a pending row
 that B7 had emptied, and the release run is recorded in section 9 of the
 top's record.
+
+B8 to B13 and T16 to T22 are the runs of release 1.1 (gated memory clocks,
+port hold budgets and the ``axi_clk`` root), recorded in section 6 of the
+bank's record and section 10 of the top's, with the sign-off figures of
+each whole run. A "--" marks a figure that the records do not keep: B8,
+B11, T17, T18 and T21 were trials judged by the flow's own reports, whose
+build folders were not kept, and T15 and T20 were not recorded at all.
+B13 has the layout of B12. T19 failed hold at sign-off by 6.4 ps; T22
+passed sign-off whole. B14 and T23 are the layouts of release 1.1: B14
+takes the bank's minimum port delays read on T22, and T23 was first built
+without the change to the global-route stage, stopped at extraction after
+4,730 routing violations, and was built again with it (section 10 of the
+top's record).

@@ -231,7 +231,98 @@ Wire length                  197,750 um          191,020 um
 Power                        45.87 mW            45.81 mW
 ===========================  ==================  ===============
 
-6. Not checked
+6. Gated memory clocks and port hold budgets (B8 to B13)
+========================================================
+
+The release 1.0 bank (B7) took 45.83 mW at the workload, 30.13 mW of it on
+the 14 memory clock pins, which every edge charged whether or not the
+memory was accessed. Commit ``d6dec05`` put each memory clock pin behind a
+kit clock gate of its own (the specification, section 4.2). The flow now
+takes each gate off the tree with its memory, places it at the memory's
+clock pin and taps it from the built tree at the planned macro arrival less
+its own delay (``flow/cts.tcl``, ``MACRO_GATE_DELAY``). Trial B8 put all 14
+gates on the tree this way, sized ICGx3 or ICGx5, with the memories at 161
+to 194 ps and the flops at 170 to 192 ps at placement.
+
+Run B9 added the minimum port delays derived from the flat design (the
+clocking document, section 4.3) and the tree builder's option not to wait
+for another clock's tree. Its sign-off failed only on the record: 16.81 mW,
+setup +35.8 ps, hold +13.3 ps. The input minimums took the input padding
+from 646 cells to 47, but the negative output minimums (down to -55 ps)
+made the bank pad 733 of its output paths, 42.9 um2, for each group's worst
+pin. B10 keeps those outputs at 0 ps, since the top repairs them once each
+against the bank's view, as in release 1.0. B10 passed sign-off whole once
+its power, slack and wire figures were recorded (``SIGNOFF PASS sf_bank:
+29 passed``), but ``make port-setup`` failed on it:
+
+::
+
+    FAIL  inputs slow              WNS    41.7 ps against 50.0 ps, ending at u_lookup.s1_req[51]$_DFF_P_/D
+
+The path runs through an HB2xp67 (65 ps at SS) that the clock tree stage's
+hold repair had put there on estimates, while the extracted hold slack
+through it was +54.8 ps at FF. The ECO stage now swaps each delay cell on an
+input path under ``ECO_PORT_SETUP_GOAL`` for the fastest cell that keeps
+10 ps of hold at its loads. In B11 it swapped 18 cells and took the input
+paths to +55.4 ps (the flow's extraction). B12 has the ECO's hold repair
+mend only the ends that miss its margin, which took out 12 cells that had
+only been kept in hand. B13 sets the cut resistance that sign-off's
+extraction uses before every extraction of the flow. The router's
+extraction gave the same figures with it, and B13's layout equals B12's.
+
+B13 was built again from the checkout at commit ``91497d5`` in an empty
+build folder and gave the same sign-off figures (``SIGNOFF PASS sf_bank:
+29 passed``). On B13 and the top of T22, ``make hold-budgets`` failed on six
+pin groups in each mode, because the minimum port delays had been read on
+the release 1.0 layouts: ``wb_req`` assumed 10 ps where the top delivered
+-5.9 ps, ``scan_out`` 15 ps against 12.2 ps, and ``req_valid``,
+``csr_write``, ``csr_wdata`` and ``rst_n`` lay within the 10 ps margin. B14
+takes every minimum from T22 (the clocking document, section 4.3): most
+inputs rose by 5 to 15 ps (``req`` 35 to 45 ps, ``scan_in`` 30 to 45 ps),
+four fell by 5 or 10 ps, and ``wb_req`` and ``scan_out`` keep 0 ps like the
+other outputs. B14 was built twice, before and after the change to the
+global-route stage that the top needed (section 10 of the top's record),
+with equal figures, since the bank's setup repair at that stage always
+runs. Its sign-off passed whole, run with ``--record`` to renew the recorded
+figures:
+
+::
+
+    SIGNOFF PASS sf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: cell_area_um2=3151.4 wire_length_um=1.8422e+05 power_mw=16.759 setup_slack_ns=0.051668 hold_slack_ns=0.012895
+
+B14 is no better than B13 by its own figures: 54 more hold cells, 36 more
+of them at the memory pins, and setup 6.0 ps less, while its power is the
+same. The gain is at the top (the top's record, section 10).
+
+The runs are compared below. The sign-off figures are those of each run's
+whole sign-off, and the hold cells are counted by ``make hold-split``.
+
+===================================  ==================  ==================  ==================  ==================  ==================
+Figure                               B7 (release 1.0)    B9                  B10                 B12                 B14
+===================================  ==================  ==================  ==================  ==================  ==================
+Power at the workload                45.83 mW            16.81 mW            16.76 mW            16.76 mW            16.76 mW
+Setup / hold, sign-off               +6.5 / +11.7 ps     +35.8 / +13.3 ps    +44.0 / +13.4 ps    +57.7 / +13.4 ps    +51.7 / +12.9 ps
+Worst input path, setup at SS        +6.5 ps             --                  +41.7 ps            +55.4 ps (flow)     +51.7 ps
+Cell area                            3,192.5 um2         3,177.5 um2         3,149.2 um2         3,149.2 um2         3,151.4 um2
+Hold cells                           2,112, 135.2 um2    1,780, 108.4 um2    972, 59.1 um2       954, 57.8 um2       1,008, 60.8 um2
+Hold cells, share of cell area       4.23%               3.41%               1.88%               1.83%               1.93%
+  port inputs                        646, 46.3 um2       47, 3.2 um2         34, 2.4 um2         16, 1.1 um2         23, 1.4 um2
+  port outputs                       0                   733, 42.9 um2       0                   0                   0
+  scan inputs                        1,000, 59.6 um2     680, 40.1 um2       621, 36.5 um2       621, 36.5 um2       623, 36.7 um2
+  macro pins                         449, 28.3 um2       319, 22.1 um2       317, 20.1 um2       317, 20.1 um2       359, 22.5 um2
+Memories from the clock pin (SS)     140.3 to 152.6 ps   --                  136.9 to 166.2 ps   136.9 to 166.2 ps   139.0 to 168.1 ps (flow)
+===================================  ==================  ==================  ==================  ==================  ==================
+
+The memory clock pins of B10 arrive 137 to 166 ps from the bank's pin
+at SS (mean 158.2 ps) and the flops 166 to 185 ps (mean 173.3 ps), so the
+memories lead the flops by 15 ps against 20 in the plan. The gate stage,
+from a gate's clock pin to its memory's, takes 52 to 65 ps at SS and 28 to
+33 ps at FF with sign-off's parasitics. The bank's two new mutant survivors
+(6 and 9, a memory write enable held at 1 behind its clock gate) are listed
+in ``signoff/pending``, and the mutant check passes with 26 of 30 caught.
+
+7. Not checked
 ==============
 
 Flat timing with the top and the clock report over all eight banks are the

@@ -391,7 +391,110 @@ flops and 75.2 ps with the memories, every port register within 13.1 ps
 of 450 ps, flat setup +58.9 ps and hold +12.7 ps, and hold buffers 4.25%
 and 4.30% of the cell area.
 
-10. Not checked
+10. Gated memory clocks, port hold and the axi_clk tree (T15 to T22)
+=====================================================================
+
+The banks of release 1.1 draw 16.76 mW each instead of 45.83 mW (bank
+record, section 6), and the top was rebuilt on them. Three causes of the
+top's hold cells and of its root padding were taken up on the way.
+
+The tree builder had delayed the whole ``axi_clk`` tree to the latency of
+``clk``, because paths cross between the two clocks, with 16
+single-fanout levels of BUFx24 and BUFx16f ahead of 111 flops. It is now
+told not to wait for another tree, and the flow pads the root alone: three
+HB4xp67 and two or three BUFx4 beside the root buffer take the flops from
+about 120 ps to 443 ps (T21, T22), against 19 levels and 23 buffers in
+release 1.0.
+
+The flat check had counted the top's input budgets from a reference among
+all flops of the flat design, 15.3 ps earlier at FF than the top's own, and
+missed hold on 25 inputs. The constraints now take the reference from the
+top's own registers in the flat check as well (the clocking document,
+section 5.1), so the 35 ps flow margin on every input went, and 5 ps stay on
+the 32 scan inputs of the banks' chains. Run T16 (with bank B10) then passed
+every sign-off check but the levels check, which read the bank's own report
+before the bank was recorded, and the record: 147.33 mW, setup +64.3 ps,
+hold +9.8 ps. Its hold cells were 2,295, 147.4 um2, 3.08% of its cell area.
+
+Trials T17 to T19 took HB4xp67 for hold, which gives the most delay for its
+area, and an 8 ps margin at the tree stage instead of 15. T17 reached 1,253
+hold cells (1.76%), but the margin was too thin for the long paths. In T18
+the ECO found 19 ends missing by up to 9.4 ps and its hold repair added
+2,116 cells, most of them on ends that already met hold by 0 to 4.5 ps,
+which the router's repair keeps in hand by default. The ECO now repairs
+missing ends only. In T19 sign-off then read hold 6.4 ps worse than the
+flow on 31 bank and spine ends that the ECO had left at +0.1 ps:
+
+::
+
+    fail hold/func/FF: -0.006356 ns (at least 0), u_bank1/csr_ready to u_station1.csr_ready$_SDFF_PP0_/D; 31 of 17058 endpoints miss, by 0.05077 ns in all
+
+The router's extraction reads the clock leaf nets with about 20% more
+capacitance than sign-off's (4.29 fF against 3.50 fF on one leaf of T19),
+and the difference falls on either side of a hold check. T21 and T22 keep
+15 ps at the tree stage for every end but the scan inputs, which are
+repaired apart to 8 ps, since a shift path runs between neighbours of one
+leaf. T22 takes the ECO's missing ends to 7 ps. Every layout of the series
+met the ECO with misses of 36 to 39 ps on the ``mesh_rsp_data`` inputs at
+``u_mrsp``, which the ECO repairs.
+
+T22 was built again from the checkout at commit ``91497d5`` in an empty
+build folder, with the same sign-off figures (``SIGNOFF PASS sf_top: 30
+passed``). The bank's minimum port delays were then read again on T22 and
+B13, and bank B14 built from them (the bank's record, section 6). The first
+top built on B14, T23, stopped in the final stage: its extraction found
+1,155 layout faults, after the ECO's detailed route had left 4,730
+violations. At global route the worst setup slack was +12.1 ps against the
+stage's 10 ps margin, yet the repair resized 14,475 cells and kept 14,276
+new buffers, taking the cell area from 4,690 to 5,887 um2:
+
+::
+
+    [INFO RSZ-0040] Inserted 14276 buffers.
+    [INFO RSZ-0051] Resized 14475 instances: 9769 up, 0 up match, 1888 down, 2818 VT
+
+The same repair on T22 had ended worse than it began and was taken back.
+The global-route stage now repairs setup only when some end misses the
+margin (``flow/global_route.tcl``). T23 built again with that change kept
+its 29,779 cells, met the ECO with hold -6.4 ps on the flow's extraction,
+and passed sign-off whole, run with ``--record`` to renew the recorded
+figures:
+
+::
+
+    SIGNOFF PASS sf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: cell_area_um2=4690.5 wire_length_um=9.4924e+05 power_mw=147.44 setup_slack_ns=0.072872 hold_slack_ns=0.001961
+
+Against T22, its hold cells fell from 1,284 to 602 (``make check-area``,
+0.99% of the cell area), setup at sign-off rose from +55.8 to +72.9 ps and
+the port-input paths from +60.5 to +67.2 ps. Flat over both levels, hold at
+FF rose from +0.2 to +2.2 ps and the skew of the flops fell from 61.7 to
+46.0 ps at SS (``make checks``). ``make hold-budgets`` fails on five input
+groups of the bank, listed in ``signoff/pending`` (the clocking document,
+section 4.3). Counted by ``make hold-split``, the hold cells on flop-to-flop
+paths fell from 660 to 127 and those on port inputs from 582 to 383.
+
+The runs are compared below. T14 is release 1.0, and the hold cells are
+counted by ``make hold-split`` on the flow's extraction, except those of
+T23, which were counted on sign-off's.
+
+====================================  ==================  ==================  ==================  ==================  ==================
+Figure                                T14 (release 1.0)   T16                 T19                 T22                 T23
+====================================  ==================  ==================  ==================  ==================  ==================
+Bank                                  B7                  B10                 B12                 B12 (B13)           B14
+Power at the workload                 380.56 mW           147.33 mW           --                  147.32 mW           147.44 mW
+Setup / hold at sign-off              +45.1 / +12.4 ps    +64.3 / +9.8 ps     +84.4 / -6.4 ps     +55.8 / +1.8 ps     +72.9 / +2.0 ps
+Worst input path, setup at SS         +45.1 ps            --                  +122.1 ps (flow)    +60.5 ps            +67.2 ps
+Cell area                             4,968.3 um2         4,782.2 um2         4,713.6 um2         4,743.5 um2         4,690.5 um2
+Hold cells                            2,781, 180.6 um2    2,295, 147.4 um2    960, 70.1 um2       1,337, 99.2 um2     656, 50.3 um2
+Hold cells, share of cell area        3.63%               3.08%               1.49%               2.09%               1.07%
+  port inputs                         1,078, 80.2 um2     757, 54.4 um2       475, 37.7 um2       582, 46.5 um2       383, 30.3 um2
+  scan inputs                         880, 51.5 um2       920, 54.4 um2       82, 4.8 um2         90, 5.3 um2         140, 8.9 um2
+  flop to flop                        821, 48.8 um2       614, 38.3 um2       398, 27.0 um2       660, 46.9 um2       127, 10.5 um2
+``axi_clk`` tree                      19 levels           3 levels            3 levels            3 levels            3 levels
+====================================  ==================  ==================  ==================  ==================  ==================
+
+11. Not checked
 ===============
 
 The top was timed by the bank's Liberty views. Flat timing and the clock

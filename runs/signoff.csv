@@ -1,29 +1,29 @@
 name,figure,value
 sf_bank,bench_evictions_per_kcycle,500
 sf_bank,bench_lookups_per_kcycle,1000
-sf_bank,cell_area_um2,3192.45
+sf_bank,cell_area_um2,3151.36
 sf_bank,core_area_um2,17496
 sf_bank,die_area_um2,18083.9
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.011679
+sf_bank,hold_slack_ns,0.012895
 sf_bank,period_ns,1.25
-sf_bank,power_mw,45.833
-sf_bank,setup_slack_ns,0.006456
-sf_bank,synth_cells,15453
-sf_bank,timed_endpoints,21022
-sf_bank,wire_length_um,191017
+sf_bank,power_mw,16.7586
+sf_bank,setup_slack_ns,0.051668
+sf_bank,synth_cells,15398
+sf_bank,timed_endpoints,21042
+sf_bank,wire_length_um,184216
 sf_top,bench_evictions_per_kcycle,500
 sf_top,bench_lookups_per_kcycle,1000
-sf_top,cell_area_um2,4968.28
+sf_top,cell_area_um2,4690.47
 sf_top,core_area_um2,189335
 sf_top,die_area_um2,193545
 sf_top,excepted_endpoints,0
 sf_top,exceptions,2
-sf_top,hold_slack_ns,0.012401
+sf_top,hold_slack_ns,0.001961
 sf_top,period_ns,1.25
-sf_top,power_mw,380.561
-sf_top,setup_slack_ns,0.045139
+sf_top,power_mw,147.436
+sf_top,setup_slack_ns,0.072872
 sf_top,synth_cells,20006
 sf_top,timed_endpoints,35148
-sf_top,wire_length_um,960059
+sf_top,wire_length_um,949243
