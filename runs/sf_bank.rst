@@ -231,7 +231,7 @@ Wire length                  197,750 um          191,020 um
 Power                        45.87 mW            45.81 mW
 ===========================  ==================  ===============
 
-6. Gated memory clocks and port hold budgets (B8 to B13)
+6. Gated memory clocks and port hold budgets (B8 to B14)
 ========================================================
 
 The release 1.0 bank (B7) took 45.83 mW at the workload, 30.13 mW of it on

@@ -391,7 +391,7 @@ flops and 75.2 ps with the memories, every port register within 13.1 ps
 of 450 ps, flat setup +58.9 ps and hold +12.7 ps, and hold buffers 4.25%
 and 4.30% of the cell area.
 
-10. Gated memory clocks, port hold and the axi_clk tree (T15 to T22)
+10. Gated memory clocks, port hold and the axi_clk tree (T16 to T23)
 =====================================================================
 
 The banks of release 1.1 draw 16.76 mW each instead of 45.83 mW (bank
@@ -494,7 +494,37 @@ Hold cells, share of cell area        3.63%               3.08%               1.
 ``axi_clk`` tree                      19 levels           3 levels            3 levels            3 levels            3 levels
 ====================================  ==================  ==================  ==================  ==================  ==================
 
-11. Not checked
+11. Release 1.1 run
+===================
+
+Release 1.1 is commit ``189121b``. It was cloned into an empty folder with
+an empty build folder and ``make signoff`` was run once: both levels built
+from synthesis to GDS on 4 threads, each level judged once, whole, by the
+sign-off command, then ``make checks`` with sign-off's parasitics. It took
+34 min 34 s (2,074 s) on 15 cores and ended with exit 0.
+
+::
+
+  SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  checks
+  figures (sf_bank): cell_area_um2=3151.4 wire_length_um=1.8422e+05 power_mw=16.759
+          setup_slack_ns=0.051668 hold_slack_ns=0.012895
+  figures (sf_top): synth_cells=20006 cell_area_um2=4690.5 wire_length_um=9.4924e+05
+          power_mw=147.44 period_ns=1.25 setup_slack_ns=0.072872 hold_slack_ns=0.001961
+
+Both final DEFs are byte for byte those of B14 and T23, and every figure
+equals theirs, so the record check passed at both levels. The drop is
+0.39% and 0.34% in the bank and 0.54% and 0.44% at the top. The project's
+checks read flat setup +73.1 ps and hold +2.2 ps in both modes, insertion
+510.0 ps, skew 46.0 ps over the flops and 74.8 ps with the memories (34.2
+and 55.8 ps at FF), every port register within 26.4 ps of 450 ps, hold
+buffers 1.96% and 0.99% of the cell area, and port-input setup +51.7 ps and
++67.2 ps. ``make hold-budgets`` is not one of the checks and was not run on
+this build; on B14 and T23, whose layouts these are, it fails on five
+input groups of the bank (``signoff/pending``).
+
+12. Not checked
 ===============
 
 The top was timed by the bank's Liberty views. Flat timing and the clock
