@@ -46,19 +46,28 @@ set_output_delay {*}$core_clock -max 1000 $spine_outputs
 # Buses to the column's station and to the mesh response and writeback units
 # at the spine centre
 set local_inputs [get_ports {
-    rst_n snp_credit mrsp_valid mrsp mrsp_data wb_grant wb_done csr_valid
-    csr_write csr_addr csr_wdata
+    rst_n snp_credit wb_grant wb_done csr_valid csr_write csr_addr csr_wdata
 }]
 set local_outputs [get_ports {
-    init_done snp_valid snp dlb_low wb_req wb_valid wb_hdr wb_data csr_ready
-    csr_rdata err_fatal err_proto
+    init_done snp dlb_low wb_hdr wb_data err_fatal err_proto
 }]
 set_input_delay  {*}$core_clock -max 625 $local_inputs
 set_output_delay {*}$core_clock -max 625 $local_outputs
 
-# Scan chains
-set_input_delay  {*}$core_clock -max 625 [get_ports scan_in]
-set_output_delay {*}$core_clock -max 625 [get_ports scan_out]
+# The mesh response, broadcast from the spine centre to all eight banks, the
+# outputs that the top gathers there from all eight, and the scan chains,
+# which pass the top from its scan ports, run further in the top than the
+# 625 ps share allows. The bank registers each at its pin, so these figures
+# split what is left of the cycle evenly between the two sides (the clocking
+# document, 4.2).
+set_input_delay  {*}$core_clock -max 800 [get_ports mrsp_valid]
+set_input_delay  {*}$core_clock -max 925 [get_ports mrsp]
+set_input_delay  {*}$core_clock -max 950 [get_ports mrsp_data]
+set_input_delay  {*}$core_clock -max 975 [get_ports scan_in]
+set_output_delay {*}$core_clock -max 775 [get_ports csr_rdata]
+set_output_delay {*}$core_clock -max 800 [get_ports wb_valid]
+set_output_delay {*}$core_clock -max 825 [get_ports scan_out]
+set_output_delay {*}$core_clock -max 850 [get_ports {csr_ready snp_valid wb_req}]
 
 # ----------------------------------------------------------------------------
 # Minimum delays, from the flat design at FF

@@ -29,9 +29,11 @@ set_case_analysis 1 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# Scan chains
-set_input_delay  {*}$core_clock -max 5000 [get_ports scan_in]
-set_output_delay {*}$core_clock -max 5000 [get_ports scan_out]
+# Scan chains pass the top from its scan ports, whose own budget is half
+# the cycle, so the bank's figures give the top 1,000 ps more for the
+# feedthrough (the clocking document, 4.2).
+set_input_delay  {*}$core_clock -max 6000 [get_ports scan_in]
+set_output_delay {*}$core_clock -max 6000 [get_ports scan_out]
 
 # Functional ports
 set bank_inputs [get_ports {

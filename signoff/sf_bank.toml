@@ -61,17 +61,22 @@ input_ns  = [0.125, 0.625]
 [[timing.port]]
 name      = ["mrsp_valid"]
 modes     = ["func"]
-input_ns  = [0.110, 0.625]
+input_ns  = [0.110, 0.800]
 
 [[timing.port]]
-name      = ["mrsp_data*", "wb_grant"]
+name      = ["mrsp_data*"]
+modes     = ["func"]
+input_ns  = [0.095, 0.950]
+
+[[timing.port]]
+name      = ["wb_grant"]
 modes     = ["func"]
 input_ns  = [0.095, 0.625]
 
 [[timing.port]]
 name      = ["mrsp*"]
 modes     = ["func"]
-input_ns  = [0.105, 0.625]
+input_ns  = [0.105, 0.925]
 
 [[timing.port]]
 name      = ["wb_done"]
@@ -91,7 +96,7 @@ input_ns  = [0.050, 0.625]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.045, 0.625]
+input_ns  = [0.045, 0.975]
 
 [[timing.port]]
 name      = ["req*"]
@@ -106,12 +111,12 @@ input_ns  = [0.040, 0.625]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.000, 0.625]
+output_ns = [0.000, 0.825]
 
 [[timing.port]]
 name      = ["wb_req"]
 modes     = ["func"]
-output_ns = [0.000, 0.625]
+output_ns = [0.000, 0.850]
 
 [[timing.port]]
 name      = ["rsp_valid"]
@@ -121,7 +126,7 @@ output_ns = [0.000, 1]
 [[timing.port]]
 name      = ["wb_valid"]
 modes     = ["func"]
-output_ns = [0.000, 0.625]
+output_ns = [0.000, 0.800]
 
 [[timing.port]]
 name      = ["rsp*"]
@@ -129,9 +134,19 @@ modes     = ["func"]
 output_ns = [0.000, 1]
 
 [[timing.port]]
-name      = ["init_done", "csr_ready"]
+name      = ["csr_ready"]
+modes     = ["func"]
+output_ns = [0.000, 0.850]
+
+[[timing.port]]
+name      = ["init_done"]
 modes     = ["func"]
 output_ns = [0.000, 0.625]
+
+[[timing.port]]
+name      = ["snp_valid"]
+modes     = ["func"]
+output_ns = [0.000, 0.850]
 
 [[timing.port]]
 name      = ["snp*", "dlb_low"]
@@ -139,7 +154,12 @@ modes     = ["func"]
 output_ns = [0.000, 0.625]
 
 [[timing.port]]
-name      = ["csr_rdata*", "err_proto"]
+name      = ["csr_rdata*"]
+modes     = ["func"]
+output_ns = [0.000, 0.775]
+
+[[timing.port]]
+name      = ["err_proto"]
 modes     = ["func"]
 output_ns = [0.000, 0.625]
 
@@ -191,7 +211,7 @@ input_ns  = [0.050, 5]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
-input_ns  = [0.045, 5]
+input_ns  = [0.045, 6]
 
 [[timing.port]]
 name      = ["req*"]
@@ -206,7 +226,7 @@ input_ns  = [0.040, 5]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["shift"]
-output_ns = [0.000, 5]
+output_ns = [0.000, 6]
 
 [[timing.port]]
 name      = ["wb_req"]
