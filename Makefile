@@ -13,6 +13,10 @@ include tools/flow.mk
 include tools/cts.mk
 
 RESULTS_DIR   = $(WORK)
+# Routed stages take their parasitics from the open extractor, which
+# sign-off runs (flow/extract_routed.tcl), on the layout read with these LEFs.
+EXTRACTOR     = openroad
+EXTRACT_LEFS  = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(BLOCK_LEF)
 REPORTS_DIR   = $(WORK)/reports
 LOG_DIR       = $(WORK)/logs
 NUM_CORES     = $(THREADS)
@@ -125,7 +129,7 @@ cts: $(WORK)/6_cts.odb
 
 $(WORK)/6_cts.sum: STAGE_SETTINGS = $(call section_values,Clock tree) CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)
 $(WORK)/6_cts.sum: $(WORK)/5_place.odb flow/cts.tcl flow/channels.tcl flow/corners.tcl flow/clock_arrival.tcl flow/stage_report.tcl \
-                   flow/report.tcl $(SDC_FILE) $(BLOCK_VIEWS) $(BLOCK_LIB_FF) $(LEVEL_SETTINGS)
+                   flow/report.tcl $(SDC_FILE) $(BLOCK_VIEWS) $(BLOCK_LIB_FF) $(BLOCK_LIB_FF_BUDGET) $(LEVEL_SETTINGS)
 
 $(WORK)/6_cts.odb: $(WORK)/6_cts.sum
 	$(call run_pnr,$(LOG_DIR)/6_cts,flow/cts.tcl)
@@ -152,7 +156,7 @@ route: $(WORK)/8_route.odb
 
 $(WORK)/8_route.sum: STAGE_SETTINGS = $(call section_values,Detailed route)
 $(WORK)/8_route.sum: $(WORK)/7_groute.odb flow/route.tcl flow/corners.tcl \
-                     flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+                     flow/stage_report.tcl flow/extract.tcl flow/extract_routed.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
 
 $(WORK)/8_route.odb: $(WORK)/8_route.sum
 	$(call run_pnr,$(LOG_DIR)/8_route,flow/route.tcl)
@@ -165,7 +169,7 @@ eco: $(WORK)/9_eco.odb
 
 $(WORK)/9_eco.sum: STAGE_SETTINGS = $(call section_values,ECO) $(call section_values,Detailed route) ECO_HOLD_TOOL_ARGS=$(ECO_HOLD_TOOL_ARGS)
 $(WORK)/9_eco.sum: $(WORK)/8_route.odb flow/eco.tcl flow/channels.tcl flow/corners.tcl \
-                   flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+                   flow/stage_report.tcl flow/extract.tcl flow/extract_routed.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
 
 $(WORK)/9_eco.odb: $(WORK)/9_eco.sum
 	$(call run_pnr,$(LOG_DIR)/9_eco,flow/eco.tcl)
@@ -178,7 +182,7 @@ final: $(WORK)/10_final.gds
 
 $(WORK)/10_final.sum: STAGE_SETTINGS = $(call section_values,Finish) EXTRACTION_CUT_RESISTANCE=$(EXTRACTION_CUT_RESISTANCE)
 $(WORK)/10_final.sum: $(WORK)/9_eco.odb flow/finish.tcl flow/corners.tcl \
-                      flow/stage_report.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+                      flow/stage_report.tcl flow/extract.tcl flow/extract_routed.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
 
 $(WORK)/10_final.odb: $(WORK)/10_final.sum
 	$(call run_pnr,$(LOG_DIR)/10_final,flow/finish.tcl)
@@ -217,15 +221,27 @@ $(WORK)/10_final_route.png: $(WORK)/10_final.odb flow/route_picture.tcl
 # one (5_place gives placed views for a quick top).
 VIEW_STAGE ?= 10_final
 VIEWS = $(WORK)/views/$(DESIGN_NAME)
-abstract: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib
+# Margin over each minimum input delay of the bank, in ps, that the budget
+# view asks of the top and the budget check holds the top to
+BUDGET_MARGIN = 10
+abstract: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib $(VIEWS)_fast_budget.lib
 
 $(VIEWS).lef: $(WORK)/$(VIEW_STAGE).odb flow/views.tcl
 	ABSTRACT_VIEW=lef $(call run_pnr,$(LOG_DIR)/11_views_lef,flow/views.tcl)
 	$(call check_log,$(LOG_DIR)/11_views_lef.log)
 
-$(VIEWS)_%.lib: $(WORK)/$(VIEW_STAGE).odb flow/views.tcl
+$(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib: $(VIEWS)_%.lib: $(WORK)/$(VIEW_STAGE).odb flow/views.tcl
 	ABSTRACT_VIEW=$* $(call run_pnr,$(LOG_DIR)/11_views_$*,flow/views.tcl)
 	$(call check_log,$(LOG_DIR)/11_views_$*.log)
+
+# The budget view, for the top's implementation only: the fast view with
+# every input's hold check raised to the minimum budget plus BUDGET_MARGIN
+# (the clocking document, section 4.4). The fast session writes the slacks.
+$(VIEWS)_fast_budget.lib: $(VIEWS)_fast.lib flow/budget_view.py
+	python3 flow/budget_view.py --lib $(VIEWS)_fast.lib --slacks $(VIEWS)_fast_slacks.tsv \
+	  --margin $(BUDGET_MARGIN) --library-name $(DESIGN_NAME)_fast_budget --output $@ \
+	  > $(LOG_DIR)/11_views_fast_budget.log 2>&1 || { cat $(LOG_DIR)/11_views_fast_budget.log; exit 1; }
+	@cat $(LOG_DIR)/11_views_fast_budget.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels
@@ -360,7 +376,7 @@ scan-order-level:
 	  --output $(HANDOFF)/$(DESIGN_NAME)_scan_chains.txt,$(CHECKS_DIR)/scan_order_$(DESIGN_NAME).log,scan order $(DESIGN_NAME))
 
 ifneq ($(LEVEL),sf_bank)
-$(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_GDS): FORCE
+$(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_LIB_FF_BUDGET) $(BLOCK_GDS): FORCE
 	+$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank abstract final
 endif
 
@@ -458,7 +474,7 @@ endef
 
 # Every check runs, and the target fails when one of them has failed.
 CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-clock check-area \
-                port-setup
+                port-setup budgets check-extraction
 
 checks:
 	+@failed=""; for target in $(CHECK_TARGETS); do \
@@ -609,21 +625,22 @@ check-views-level:
 	  --folder $(or $(VIEW_PORTS_DIR),$(HANDOFF)),$(CHECKS_DIR)/view_ports_$(DESIGN_NAME).log,view ports $(DESIGN_NAME))
 
 # ----------------------------------------------------------------------------
-# Hold buffers by endpoint class, and the bank's minimum port budgets
+# Hold buffers by endpoint class, and the bank's port budgets
 # ----------------------------------------------------------------------------
 # The split reads one level's final layout with the fast parasitics that the
-# flat checks take. The budgets time the bank alone and both levels flat at
-# FF in each mode, one session each, and hold the bank's minimum delays to
-# what the top delivers in every placement. Another layout of one level is
-# given with HOLD_SPLIT_DEF=file and HOLD_SPLIT_SPEF=file.
+# flat checks take. Another layout of one level is given with
+# HOLD_SPLIT_DEF=file and HOLD_SPLIT_SPEF=file. The budgets time the bank
+# alone and both levels flat, hold at FF and setup at SS in each mode, one
+# session each, and hold the top to the bank's minimum and maximum delays
+# in every placement, with BUDGET_MARGIN ps over each minimum input delay.
 HOLD_SPLIT_DEF   ?= $(WORK)/10_final.def
 HOLD_SPLIT_SPEF  ?= $(call flat_spef,$(DESIGN_NAME),fast)
-HOLD_BUDGETS_DIR  = $(abspath $(CHECKS_DIR))/hold_budgets
-HOLD_BUDGET_MODE ?= func
-HOLD_BUDGET_MARGIN ?= 10
+BUDGETS_DIR       = $(abspath $(CHECKS_DIR))/budgets
+BUDGET_CHECK_MODE ?= func
+BUDGET_CORNER     ?= fast
 unexport HOLD_SPLIT_DEF HOLD_SPLIT_SPEF
 
-.PHONY: hold-split hold-split-level hold-budgets hold-budgets-session
+.PHONY: hold-split hold-split-level budgets budgets-session
 
 hold-split:
 	+$(call each_level,hold-split-level)
@@ -651,18 +668,78 @@ port-setup-level:
 	  PORT_SETUP_LOG=$(abspath $(CHECKS_DIR))/port_setup_$(DESIGN_NAME).log \
 	  $(CHECK_TIMER) checks/port_setup.tcl,$(CHECKS_DIR)/port_setup_$(DESIGN_NAME).log,port setup $(DESIGN_NAME))
 
-hold-budgets:
-	@rm -rf $(HOLD_BUDGETS_DIR) && mkdir -p $(HOLD_BUDGETS_DIR)
-	+@status=0; for mode in func shift; do for context in bank flat; do \
-	  $(MAKE) --no-print-directory HOLD_BUDGET_MODE=$$mode HOLD_BUDGET_CONTEXT=$$context hold-budgets-session || status=1; \
-	done; done; exit $$status
-	$(call run_check,python3 checks/hold_budgets.py --folder $(HOLD_BUDGETS_DIR) --margin $(HOLD_BUDGET_MARGIN) \
-	  --table $(HOLD_BUDGETS_DIR)/budgets.rst,$(CHECKS_DIR)/hold_budgets.log,hold budgets)
-	@cat $(HOLD_BUDGETS_DIR)/budgets.rst
+budgets:
+	@rm -rf $(BUDGETS_DIR) && mkdir -p $(BUDGETS_DIR)
+	+@status=0; for mode in func shift; do for corner in fast slow; do for context in bank flat; do \
+	  $(MAKE) --no-print-directory BUDGET_CHECK_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_CONTEXT=$$context \
+	    budgets-session || status=1; \
+	done; done; done; exit $$status
+	$(call run_check,python3 checks/budgets.py --folder $(BUDGETS_DIR) --margin $(BUDGET_MARGIN) \
+	  --table $(BUDGETS_DIR)/budgets.rst,$(CHECKS_DIR)/budgets.log,budgets)
+	@cat $(BUDGETS_DIR)/budgets.rst
 
-hold-budgets-session:
-	$(call run_check,BUDGET_CONTEXT=$(HOLD_BUDGET_CONTEXT) BUDGET_MODE=$(HOLD_BUDGET_MODE) BUDGET_SDC_DIR=$(FLAT_SDC_DIR) \
-	  BUDGET_OUT=$(HOLD_BUDGETS_DIR)/$(HOLD_BUDGET_CONTEXT)_$(HOLD_BUDGET_MODE).tsv \
-	  $(CHECK_TIMER) checks/hold_budgets.tcl,$(HOLD_BUDGETS_DIR)/$(HOLD_BUDGET_CONTEXT)_$(HOLD_BUDGET_MODE).log,hold budgets $(HOLD_BUDGET_CONTEXT) $(HOLD_BUDGET_MODE))
+budgets-session:
+	$(call run_check,BUDGET_CONTEXT=$(BUDGET_CONTEXT) BUDGET_MODE=$(BUDGET_CHECK_MODE) BUDGET_CORNER=$(BUDGET_CORNER) \
+	  BUDGET_SDC_DIR=$(FLAT_SDC_DIR) BUDGET_OUT=$(BUDGETS_DIR)/$(BUDGET_CONTEXT)_$(BUDGET_CHECK_MODE)_$(BUDGET_CORNER).tsv \
+	  $(CHECK_TIMER) checks/budgets.tcl,$(BUDGETS_DIR)/$(BUDGET_CONTEXT)_$(BUDGET_CHECK_MODE)_$(BUDGET_CORNER).log,budgets $(BUDGET_CONTEXT) $(BUDGET_CHECK_MODE) $(BUDGET_CORNER))
+
+# ----------------------------------------------------------------------------
+# The flow's extraction against sign-off's
+# ----------------------------------------------------------------------------
+# Each level's final netlist is timed on the flow's SPEF in each mode, setup
+# at SS and hold at FF, one session each, and its worst slack must lie within
+# EXTRACTION_TOLERANCE ps of sign-off's figure for that mode and corner. The
+# top's port registers are timed on both SPEF files at both corners and
+# their clock arrivals must agree as closely. The two SPEF files are also
+# compared by net class (reported, not judged). Sign-off must have run on
+# the layouts: its report and SPEF must be newer than the DEF. Other builds
+# are read with EXTRACTION_BUILD=folder and EXTRACTION_SIGNOFF=folder, and
+# their constraints with EXTRACTION_SDC_DIR=folder.
+EXTRACTION_BUILD     ?= $(BUILD)
+EXTRACTION_SIGNOFF   ?= $(SIGNOFF_DIR)
+EXTRACTION_DIR        = $(abspath $(CHECKS_DIR))/extraction
+EXTRACTION_TOLERANCE  = 3
+EXTRACTION_SDC_DIR   ?= constraints
+XT_LEVEL  ?= sf_bank
+XT_MODE   ?= func
+XT_CORNER ?= slow
+XT_SOURCE ?= flow
+xt_spef    = $(if $(filter flow,$(XT_SOURCE)),$(EXTRACTION_BUILD)/$(XT_LEVEL)/10_final.spef,$(EXTRACTION_SIGNOFF)/$(XT_LEVEL)/parasitics/$(if $(filter slow,$(XT_CORNER)),SS,FF).spef)
+unexport xt_spef
+
+.PHONY: check-extraction extraction-session
+
+check-extraction:
+	@rm -rf $(EXTRACTION_DIR) && mkdir -p $(EXTRACTION_DIR)
+	+@status=0; for level in sf_bank sf_top; do \
+	  test $(EXTRACTION_SIGNOFF)/$$level/report.json -nt $(EXTRACTION_BUILD)/$$level/10_final.def && \
+	  test $(EXTRACTION_SIGNOFF)/$$level/parasitics/SS.spef -nt $(EXTRACTION_BUILD)/$$level/10_final.def || \
+	    { echo "FAIL  extraction correlation: no sign-off run of $$level newer than its layout"; status=1; continue; }; \
+	  for mode in func shift; do for corner in slow fast; do \
+	    $(MAKE) --no-print-directory XT_LEVEL=$$level XT_MODE=$$mode XT_CORNER=$$corner XT_SOURCE=flow \
+	      extraction-session || status=1; \
+	  done; done; \
+	  $(call run_check_inline,python3 checks/extraction_classes.py --level $$level \
+	    --def $(EXTRACTION_BUILD)/$$level/10_final.def --flow $(EXTRACTION_BUILD)/$$level/10_final.spef \
+	    --signoff $(EXTRACTION_SIGNOFF)/$$level/parasitics/SS.spef,$(EXTRACTION_DIR)/classes_$$level.log) || status=1; \
+	done; \
+	for corner in slow fast; do \
+	  $(MAKE) --no-print-directory XT_LEVEL=sf_top XT_MODE=func XT_CORNER=$$corner XT_SOURCE=signoff \
+	    extraction-session || status=1; \
+	done; exit $$status
+	$(call run_check,python3 checks/extraction_correlation.py --folder $(EXTRACTION_DIR) \
+	  --report sf_bank $(EXTRACTION_SIGNOFF)/sf_bank/report.json --report sf_top $(EXTRACTION_SIGNOFF)/sf_top/report.json \
+	  --tolerance $(EXTRACTION_TOLERANCE),$(CHECKS_DIR)/extraction_correlation.log,extraction correlation)
+
+# A class table prints whole, and fails without its verdict line.
+run_check_inline = ( $(1) ) > $(2) 2>&1 && grep -q '^PASS  extraction classes' $(2) && sed -n 's/^NOTE  //p' $(2) \
+                   || { grep -E '^FAIL' $(2); false; }
+
+extraction-session:
+	$(call run_check,XT_NETLIST=$(EXTRACTION_BUILD)/$(XT_LEVEL)/10_final.v XT_SPEF=$(xt_spef) \
+	  XT_SDC=$(EXTRACTION_SDC_DIR)/$(XT_LEVEL)_$(XT_MODE).sdc \
+	  XT_BLOCK_LIB=$(if $(filter sf_top,$(XT_LEVEL)),$(EXTRACTION_BUILD)/sf_bank/views/sf_bank_$(XT_CORNER).lib) \
+	  XT_OUT=$(EXTRACTION_DIR)/$(XT_LEVEL)_$(XT_MODE)_$(XT_CORNER)_$(XT_SOURCE).tsv \
+	  $(CHECK_TIMER) checks/extraction_timing.tcl,$(EXTRACTION_DIR)/$(XT_LEVEL)_$(XT_MODE)_$(XT_CORNER)_$(XT_SOURCE).log,extraction timing $(XT_LEVEL) $(XT_MODE) $(XT_CORNER) $(XT_SOURCE))
 
 -include signoff.mk

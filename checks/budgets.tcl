@@ -1,10 +1,14 @@
 # ============================================================================
-# hold_budgets.tcl : hold slack through the bank pins, alone or flat
+# budgets.tcl : slack through the bank pins, alone or flat, at one corner
 # ============================================================================
+# At the fast corner the worst hold path through each pin, at the slow
+# corner the worst setup path. checks/budgets.py sets the two contexts side
+# by side.
 
 set context $::env(BUDGET_CONTEXT)
 set mode $::env(BUDGET_MODE)
-set check_name "hold budgets $context $mode"
+set corner $::env(BUDGET_CORNER)
+set check_name "budgets $context $mode $corner"
 
 proc stop {message} {
   puts "FAIL  input                    $message"
@@ -16,18 +20,29 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-foreach variable {FLAT_BANK_NETLIST FLAT_BANK_SPEF_FAST FLAT_TOP_NETLIST FLAT_TOP_SPEF_FAST BUDGET_OUT} {
+if {$corner eq "fast"} {
+  set suffix FAST
+  set kind min
+  set libs $::env(FF_LIB_FILES)
+} elseif {$corner eq "slow"} {
+  set suffix SLOW
+  set kind max
+  set libs $::env(SS_LIB_FILES)
+} else {
+  stop "corner $corner is neither slow nor fast"
+}
+foreach variable [list FLAT_BANK_NETLIST FLAT_BANK_SPEF_$suffix FLAT_TOP_NETLIST FLAT_TOP_SPEF_$suffix BUDGET_OUT] {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     stop "$variable is not set"
   }
 }
-foreach variable {FLAT_BANK_NETLIST FLAT_BANK_SPEF_FAST} {
+foreach variable [list FLAT_BANK_NETLIST FLAT_BANK_SPEF_$suffix] {
   if {![file exists $::env($variable)]} {
     stop "$::env($variable) is missing"
   }
 }
 if {$context eq "flat"} {
-  foreach variable {FLAT_TOP_NETLIST FLAT_TOP_SPEF_FAST} {
+  foreach variable [list FLAT_TOP_NETLIST FLAT_TOP_SPEF_$suffix] {
     if {![file exists $::env($variable)]} {
       stop "$::env($variable) is missing"
     }
@@ -37,9 +52,9 @@ if {$context eq "flat"} {
 }
 
 # ----------------------------------------------------------------------------
-# Fast corner only
+# One corner a session
 # ----------------------------------------------------------------------------
-foreach lib [concat $::env(FF_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+foreach lib [concat $libs $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }
 
@@ -60,13 +75,13 @@ if {$context eq "flat"} {
 
 proc read_parasitics {} {
   if {$::context eq "flat"} {
-    read_spef $::env(FLAT_TOP_SPEF_FAST)
+    read_spef $::env(FLAT_TOP_SPEF_$::suffix)
   }
   foreach bank [expr {$::context eq "flat" ? $::banks : {{}}}] {
     if {$bank eq ""} {
-      read_spef $::env(FLAT_BANK_SPEF_FAST)
+      read_spef $::env(FLAT_BANK_SPEF_$::suffix)
     } else {
-      read_spef -path $bank $::env(FLAT_BANK_SPEF_FAST)
+      read_spef -path $bank $::env(FLAT_BANK_SPEF_$::suffix)
     }
   }
 }
@@ -104,15 +119,17 @@ if {![llength $bank_ports]} {
   stop "no bank ports found"
 }
 
-# Minimum delays as the timer holds them, so that the bank's slack can be
-# taken back to a budget of 0
+# Port delays of the corner's check as the timer holds them, so that the
+# bank's slack can be taken back to its budget
 set minimum [dict create]
 if {$context eq "bank"} {
   set written $::env(BUDGET_OUT).sdc
   write_sdc -no_timestamp -digits 6 $written
+  set pattern [string map [list KIND $kind] \
+    {^set_(input|output)_delay (-?[0-9.]+) .* -KIND .*\[get_ports \{([^\}]+)\}\]}]
   set file [open $written r]
   while {[gets $file line] >= 0} {
-    if {[regexp {^set_(input|output)_delay (-?[0-9.]+) .* -min .*\[get_ports \{([^\}]+)\}\]} $line -> kind value port]} {
+    if {[regexp $pattern $line -> way value port]} {
       dict set minimum $port $value
     }
   }
@@ -120,12 +137,12 @@ if {$context eq "bank"} {
 }
 
 # ----------------------------------------------------------------------------
-# Worst hold path through each pin
+# Worst path through each pin
 # ----------------------------------------------------------------------------
 set out [open $::env(BUDGET_OUT) w]
-puts $out "# [file tail [info script]] $context $mode, fast corner"
+puts $out "# [file tail [info script]] $context $mode, $corner corner, $kind paths"
 puts $out "# netlists $::env(FLAT_BANK_NETLIST) [expr {$context eq "flat" ? $::env(FLAT_TOP_NETLIST) : ""}]"
-puts $out "# instance\tport\tdirection\tslack_ps\tminimum_ps\tstart\tend"
+puts $out "# instance\tport\tdirection\tslack_ps\tdelay_ps\tstart\tend"
 set timed 0
 set untimed 0
 foreach instance [expr {$context eq "flat" ? $banks : {{}}}] {
@@ -136,7 +153,7 @@ foreach instance [expr {$context eq "flat" ? $banks : {{}}}] {
     } else {
       set through [get_pins $instance/$name]
     }
-    set path_end [lindex [find_timing_paths -through $through -path_delay min -group_path_count 1] 0]
+    set path_end [lindex [find_timing_paths -through $through -path_delay $kind -group_path_count 1] 0]
     if {$path_end eq ""} {
       incr untimed
       continue
@@ -152,9 +169,9 @@ foreach instance [expr {$context eq "flat" ? $banks : {{}}}] {
 close $out
 
 puts [format "NOTE  %-24s %s" constraints $sdc]
-puts [format "NOTE  %-24s %d pins timed, %d with no hold path" pins $timed $untimed]
+puts [format "NOTE  %-24s %d pins timed, %d with no %s path" pins $timed $untimed $kind]
 if {$timed == 0} {
-  puts "FAIL  $check_name: no hold path through any bank pin"
+  puts "FAIL  $check_name: no $kind path through any bank pin"
   exit 1
 }
 puts "PASS  $check_name"

@@ -8,7 +8,16 @@ define_corners slow fast
 foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_SS)] {
   read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FF_LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_FF)] {
+# Blocks are repaired against their budget views, which ask at each input
+# for the minimum budget plus its margin. A stage that sets
+# ::block_views_extracted reports on the extracted views instead, as
+# sign-off reads them.
+set fast_block_libs $::env(BLOCK_LIB_FF)
+if {![info exists ::block_views_extracted] && [info exists ::env(BLOCK_LIB_FF_BUDGET)] &&
+    $::env(BLOCK_LIB_FF_BUDGET) ne ""} {
+  set fast_block_libs $::env(BLOCK_LIB_FF_BUDGET)
+}
+foreach lib [concat $::env(FF_LIB_FILES) $::env(MACRO_LIB_FILES) $fast_block_libs] {
   read_liberty -corner fast $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(OPEN_STAGE).odb

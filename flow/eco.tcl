@@ -48,10 +48,7 @@ if {$::env(PORT_HOLD_MARGIN) > 0} {
   read_sdc $::env(SDC_FILE)
 }
 set_propagated_clock [all_clocks]
-# Cuts as sign-off's extraction gives them
-foreach {layer ohms} $::env(EXTRACTION_CUT_RESISTANCE) {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source flow/extract_routed.tcl
 
 # Hold cells that the clock tree stage put on input paths, on estimates,
 # can outlast their need and leave the path short of ECO_PORT_SETUP_GOAL.
@@ -117,8 +114,13 @@ proc recover_port_setup {} {
   return $swapped
 }
 
+# Each round reads the open extractor's parasitics of the layout as it is.
+# Its SPEF and DEF are scratch files, removed once read.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+  set scratch $::env(RESULTS_DIR)/9_eco_round$round
+  file delete $scratch.def
+  extract_routed $scratch.def $scratch.spef
+  file delete $scratch.def $scratch.spef
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set port_setup [worst_port_setup]
@@ -228,6 +230,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/9_eco_antenna.rpt
 write_db $::env(RESULTS_DIR)/9_eco.odb
 write_def $::env(RESULTS_DIR)/9_eco.def
 
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+extract_routed $::env(RESULTS_DIR)/9_eco.def $::env(RESULTS_DIR)/9_eco.spef
 set ::env(REPORT_STAGE) 9_eco
 source flow/stage_report.tcl

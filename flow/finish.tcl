@@ -4,6 +4,7 @@
 
 set ::env(OPEN_STAGE) 9_eco
 set ::env(OPEN_CLOCK_TREE_BUILT) 1
+set ::block_views_extracted 1
 source flow/corners.tcl
 
 # ----------------------------------------------------------------------------
@@ -26,13 +27,12 @@ write_verilog $::env(RESULTS_DIR)/10_final.v
 # The decap cells hold devices and stay in the power netlist with the taps.
 write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/10_final_power.v
 
+# The final SPEF is the open extractor's, as sign-off extracts the final DEF
+# (flow/extract_routed.tcl), read at both corners.
 set_propagated_clock [all_clocks]
-foreach {layer ohms} $::env(EXTRACTION_CUT_RESISTANCE) {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $::env(RESULTS_DIR)/10_final.spef
-read_spef $::env(RESULTS_DIR)/10_final.spef
+source flow/extract_routed.tcl
+file delete $::env(RESULTS_DIR)/10_final.spef
+extract_routed $::env(RESULTS_DIR)/10_final.def $::env(RESULTS_DIR)/10_final.spef
 write_sdc $::env(RESULTS_DIR)/10_final.sdc
 
 set ::env(REPORT_STAGE) 10_final

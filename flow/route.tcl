@@ -240,9 +240,7 @@ write_def $::env(RESULTS_DIR)/8_route.def
 # Reports on extracted parasitics
 # ----------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
-foreach {layer ohms} $::env(EXTRACTION_CUT_RESISTANCE) {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+source flow/extract_routed.tcl
+extract_routed $::env(RESULTS_DIR)/8_route.def $::env(RESULTS_DIR)/8_route.spef
 set ::env(REPORT_STAGE) 8_route
 source flow/stage_report.tcl

@@ -79,6 +79,7 @@ SETUP_SLACK_MARGIN   = 0
 # ----------------------------------------------------------------------------
 BLOCK_LIB_TT         =
 BLOCK_LIB_FF         =
+BLOCK_LIB_FF_BUDGET  =
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -135,10 +136,9 @@ GRT_REPAIR_HOLD      = 1
 # ----------------------------------------------------------------------------
 DRT_END_ITERATION    = 64
 EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
-# Ohms a cut, as sign-off's extraction sets them, since the technology LEF
-# gives the cuts none. The router's extraction gave the same parasitics with
-# and without them (runs B12 and B13), so they do not explain the hold that
-# sign-off reads worse than the flow (section on the ECO below).
+# The routed stages extract with the open extractor, as sign-off does, with
+# these rules and these ohms a cut, since the technology LEF gives the cuts
+# none (flow/extract_routed.tcl).
 EXTRACTION_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 # Decap fills the rows within DECAP_CLOCK_REACH of a clock driver and within
 # DECAP_MACRO_REACH of a macro halo, and the middle of every other gap. The
@@ -154,7 +154,10 @@ DECAP_KEEP_FREE      = 0.54
 # ----------------------------------------------------------------------------
 ECO_ROUNDS           = 3
 ECO_SETUP_MARGIN     = 5
-ECO_HOLD_MARGIN      = 5
+# The ECO times sign-off's parasitics (flow/extract_routed.tcl). The hold
+# margin covers the timers' 0.1 ps and the 1.5 ps that a round's edits lost
+# once routed on T23 (clocking document, section 6).
+ECO_HOLD_MARGIN      = 2
 ECO_ROUTE_PASSES     = 3
 ECO_UNLOCK_RADIUS    = 0
 ECO_REPAIR_DESIGN    = 1

@@ -73,6 +73,11 @@ SETUP_SLACK_MARGIN   = 0
 # ----------------------------------------------------------------------------
 BLOCK_LIB_TT         = $(BUILD)/sf_bank/views/sf_bank_typical.lib
 BLOCK_LIB_FF         = $(BUILD)/sf_bank/views/sf_bank_fast.lib
+# The clock tree, route and ECO stages repair hold against the bank's budget
+# view, so that every bank input gets its minimum budget plus the margin
+# (clocking document, section 4.4). The final report reads the extracted
+# view, as sign-off does.
+BLOCK_LIB_FF_BUDGET  = $(BUILD)/sf_bank/views/sf_bank_fast_budget.lib
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -113,9 +118,10 @@ SCAN_ENABLE_FREE     = 0
 CHANNEL_CLEAR_WIDTH  = 12
 PORT_BUFFER_REACH    = 20
 CTS_SETUP_MARGIN     = 20
-# With 8 ps on every end (T19) sign-off read hold 6.4 ps short on bank and
-# spine paths, whose wires the flow's extraction reads slower than sign-off.
-# Shift paths keep 8 ps.
+# The tree stage times estimated wires. On T23 the worst hold fell from
+# +8.0 ps there to -6.4 ps on the routed layout, so the tree stage keeps
+# 15 ps and the ECO repairs the rest on extracted wires. Shift paths keep
+# 8 ps.
 HOLD_SLACK_MARGIN    = 15
 SCAN_HOLD_MARGIN     = 8
 # The flat check reads the 32 scan inputs of the banks' chains up to 1.7 ps
@@ -148,10 +154,9 @@ GRT_REPAIR_HOLD      = 0
 # ----------------------------------------------------------------------------
 DRT_END_ITERATION    = 64
 EXTRACTION_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
-# Ohms a cut, as sign-off's extraction sets them, since the technology LEF
-# gives the cuts none. The router's extraction gave the same parasitics with
-# and without them (runs B12 and B13), so they do not explain the hold that
-# sign-off reads worse than the flow (section on the ECO below).
+# The routed stages extract with the open extractor, as sign-off does, with
+# these rules and these ohms a cut, since the technology LEF gives the cuts
+# none (flow/extract_routed.tcl).
 EXTRACTION_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 # Decap fills the rows within DECAP_CLOCK_REACH of a clock driver and within
 # DECAP_MACRO_REACH of a macro halo, and the middle of every other gap. The
@@ -166,14 +171,15 @@ DECAP_KEEP_FREE      = 0.54
 # ECO
 # ----------------------------------------------------------------------------
 ECO_ROUNDS           = 3
-# A hold margin of 5 ps padded 1,937 ends for three that missed, so hold
-# has none. Sign-off read the scan feedthroughs to the east banks 11 ps
-# worse than the flow (-8.5 ps against +2.9 ps), which the setup margin
-# covers.
+# The ECO times the open extractor's parasitics, which are sign-off's, and
+# on them the router's timer read sign-off's worst setup and hold within
+# 0.1 ps (T23). The margins cover that and the change that a round's edits
+# see once routed and extracted: on T23 the ends that round 1 took to its
+# margin read 1.5 ps lower in round 2. Hence 2 ps for hold (clocking
+# document, section 6). The setup margin stays at 15 ps, which no round
+# of T23 came near (53.8 ps before its first round).
 ECO_SETUP_MARGIN     = 15
-# Sign-off read hold up to 6.4 ps worse than the flow's extraction on the
-# ends that the ECO had taken to 0 (T19), so the ECO takes missing ends to 7.
-ECO_HOLD_MARGIN      = 7
+ECO_HOLD_MARGIN      = 2
 ECO_ROUTE_PASSES     = 3
 ECO_UNLOCK_RADIUS    = 5
 # Electrical repair and setup buffering on the routed top put repeaters on
