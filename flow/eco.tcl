@@ -168,7 +168,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       dict set edited [expr {$x / $radius}],[expr {$y / $radius}] 1
     }
   }
+  # Decap cells near an edit are removed rather than moved, since they
+  # hold no signal: on T25 the legalizer found no free site beside the
+  # first round's hold cells in the spine, moved 2,572 cells up to 339 um
+  # and sent a port buffer 267 um away (-270 ps of setup).
   set locked {}
+  set decaps 0
   foreach inst $kept {
     lassign [$inst getLocation] x y
     set near 0
@@ -186,8 +191,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {!$near} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {[string match DECAP* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr decaps
     }
   }
+  puts "ECO round $round: $decaps decap cells near the edits removed"
   place_outside_channels
   foreach inst $locked {
     $inst setPlacementStatus PLACED

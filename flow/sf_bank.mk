@@ -154,17 +154,22 @@ DECAP_KEEP_FREE      = 0.54
 # ----------------------------------------------------------------------------
 ECO_ROUNDS           = 3
 ECO_SETUP_MARGIN     = 5
-# The ECO times sign-off's parasitics (flow/extract_routed.tcl). The hold
-# margin covers the timers' 0.1 ps and the 1.5 ps that a round's edits lost
-# once routed on T23 (clocking document, section 6).
+# The ECO times sign-off's parasitics (flow/extract_routed.tcl) and extracts
+# again before each round. The hold margin covers the residual between the
+# router's timer and sign-off's on one SPEF, under 0.1 ps (clocking
+# document, section 6.3).
 ECO_HOLD_MARGIN      = 2
 ECO_ROUTE_PASSES     = 3
 ECO_UNLOCK_RADIUS    = 0
 ECO_REPAIR_DESIGN    = 1
 ECO_SETUP_OPTIONS    =
 # Delay cells on input paths short of the port-input setup goal (50 ps at
-# sign-off) go back to faster cells where hold keeps 10 ps.
-ECO_PORT_SETUP_GOAL  = 55
+# sign-off) go back to faster cells where hold keeps 10 ps. The ECO reads
+# both corners in one session, where the constraints' reference pin lies
+# nearer the mean: on B15 it read the port inputs at +59.0 ps, and the
+# port-setup check, one corner a session as sign-off, at +49.4 ps. The
+# goal is 55 ps plus that 9.6 ps.
+ECO_PORT_SETUP_GOAL  = 65
 ECO_PORT_RECOVERY_HOLD = 10
 ECO_PORT_RECOVERY_CELLS = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 

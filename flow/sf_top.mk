@@ -172,12 +172,12 @@ DECAP_KEEP_FREE      = 0.54
 # ----------------------------------------------------------------------------
 ECO_ROUNDS           = 3
 # The ECO times the open extractor's parasitics, which are sign-off's, and
-# on them the router's timer read sign-off's worst setup and hold within
-# 0.1 ps (T23). The margins cover that and the change that a round's edits
-# see once routed and extracted: on T23 the ends that round 1 took to its
-# margin read 1.5 ps lower in round 2. Hence 2 ps for hold (clocking
-# document, section 6). The setup margin stays at 15 ps, which no round
-# of T23 came near (53.8 ps before its first round).
+# extracts again before each round, so a round's edits are read once routed
+# and repaired by the next round. The margins cover only the residual
+# between the router's timer and sign-off's on one SPEF, under 0.1 ps on
+# T23, hence 2 ps for hold (clocking document, section 6.3). The setup
+# margin stays at 15 ps, which no round of T23 came near (53.8 ps before its
+# first round).
 ECO_SETUP_MARGIN     = 15
 ECO_HOLD_MARGIN      = 2
 ECO_ROUTE_PASSES     = 3
