@@ -29,7 +29,7 @@ def fail(message):
 def read_session(path):
     if not path.exists():
         fail(f"{path} is missing")
-    worst, arrivals = None, {}
+    worst, inside, arrivals = None, None, {}
     for line in path.read_text().splitlines():
         if not line or line.startswith("#"):
             continue
@@ -37,6 +37,8 @@ def read_session(path):
         try:
             if fields[0] == "worst" and len(fields) == 4:
                 worst = (float(fields[2]), fields[3])
+            elif fields[0] == "inside" and len(fields) == 4:
+                inside = (float(fields[2]), fields[3])
             elif fields[0] == "arrival" and len(fields) == 3:
                 arrivals[fields[1]] = float(fields[2])
             else:
@@ -45,7 +47,7 @@ def read_session(path):
             fail(f"{path}: unparsed figure in '{line}'")
     if worst is None:
         fail(f"{path} holds no worst slack")
-    return worst, arrivals
+    return (worst, inside), arrivals
 
 
 def main():
@@ -67,12 +69,15 @@ def main():
                 if key not in figures:
                     fail(f"{reports[level]} has no {key}")
                 signoff = figures[key] * 1000.0
-                (flow, end), _ = read_session(arguments.folder / f"{level}_{mode}_{corner}_flow.tsv")
+                ((flow, end), inside), _ = read_session(arguments.folder / f"{level}_{mode}_{corner}_flow.tsv")
                 difference = flow - signoff
                 verdict = "PASS" if abs(difference) <= arguments.tolerance else "FAIL"
                 failures += verdict == "FAIL"
                 print(f"{verdict}  {level:<7} {mode:<5} {check:<5} {name}  flow {flow:+7.1f} ps, sign-off "
                       f"{signoff:+7.1f} ps, difference {difference:+5.1f} ps, flow's worst end {end}")
+                if inside is not None and inside[1] != end:
+                    print(f"NOTE  {level:<7} {mode:<5} {check:<5} {name}  flow's worst end inside the level "
+                          f"{inside[0]:+7.1f} ps, difference {inside[0] - signoff:+5.1f} ps, at {inside[1]}")
 
     for corner, check, name in CORNERS:
         _, flow = read_session(arguments.folder / f"sf_top_func_{corner}_flow.tsv")

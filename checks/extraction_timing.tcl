@@ -57,6 +57,14 @@ if {$path_end eq ""} {
 }
 puts $out [format "worst\t%s\t%.2f\t%s" [expr {$kind eq "max" ? "setup" : "hold"}] \
   [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
+# The worst path that ends inside the level, at a register, macro or block
+# pin, apart from those that end at an output port
+set inside [lindex [find_timing_paths -path_delay $kind -to [all_registers -data_pins] -group_path_count 1 \
+                      -sort_by_slack] 0]
+if {$inside ne ""} {
+  puts $out [format "inside\t%s\t%.2f\t%s" [expr {$kind eq "max" ? "setup" : "hold"}] \
+    [sta::time_sta_ui [$inside slack]] [get_full_name [$inside pin]]]
+}
 
 # ----------------------------------------------------------------------------
 # Port registers of the top
@@ -88,8 +96,9 @@ if {$level eq "sf_top" && $::env(XT_MODE) eq "func"} {
     }
   }
   dict for {name pin} $pins {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
       stop "no rising clock arrival at $name"
     }
     puts $out [format "arrival\t%s\t%.3f" $name [expr {($early + $late) / 2.0}]]
