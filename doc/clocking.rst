@@ -282,6 +282,21 @@ T22 and B13 the same figures were 61.7, 90.8, 58.4 and 80.3 ps, 511.5 ps and
 5 ps less than planned, because the gate takes 50 to 65 ps where a tap buffer took about 30
 and the taps that suit that are farther up the tree.
 
+The layouts of release 1.2 (T26 on B16) were built with the same tree
+settings. The top's ``clk`` tree has 223 buffers on 11 levels (latency
+214.9 to 417.9 ps at the tree stage) and its ``axi_clk`` tree 11 buffers on
+3 levels. The bank alone clocks its flops 167.5 to 193.5 ps after its pin
+(mean 180.5 ps) and its memories 133.9 to 173.9 ps (mean 159.4 ps) at SS,
+with sign-off's parasitics, which are now the flow's too. Flat over the top
+and all eight banks (``runs/clock_table.rst``, ``make check-clock``), the
+top's ``clk`` flops lie at 430.8 to 466.0 ps (266.4 to 301.7 ps at FF), the
+banks' flops at 412.8 to 452.2 ps, their memory pins at 379.3 to 432.7 ps
+and the ``axi_clk`` flops at 429.8 to 433.3 ps. The flops span 53.1 ps and,
+with the memory pins, 86.7 ps at SS (46.5 and 64.2 ps at FF); the latest
+sink is clocked 499.2 ps after its port, and every one of the 1,258 port
+registers lies within 30 ps of 450 ps, the worst 20.2 ps early at
+``u_csr.w_data[23]``.
+
 The budget of release 1.0 (runs T14 and B7, the flow's extraction) is kept
 below for comparison.
 
@@ -424,13 +439,97 @@ Bank ports                             Input delay     Output delay    Mode
 =====================================  ==============  ==============  ==========
 ``req_valid``, ``req``                 1,000 ps        --              func
 ``rsp_valid``, ``rsp_data``            --              1,000 ps        func
+``mrsp_valid``                         800 ps          --              func
+``mrsp``                               925 ps          --              func
+``mrsp_data``                          950 ps          --              func
+``scan_in``                            975 ps          --              func
+``csr_rdata``                          --              775 ps          func
+``wb_valid``                           --              800 ps          func
+``scan_out``                           --              825 ps          func
+``csr_ready``, ``snp_valid``,          --              850 ps          func
+``wb_req``
 all other ports but ``scan_en``        625 ps          625 ps          func
-every port but ``scan_en``             5,000 ps        5,000 ps        shift
+``scan_in``, ``scan_out``              6,000 ps        6,000 ps        shift
+every other port but ``scan_en``       5,000 ps        5,000 ps        shift
 =====================================  ==============  ==============  ==========
 
 The budgets are the same in all eight placements, because each counts from
 the mean arrival at the bank's own registers, which is the same in every
-orientation (section 7 records the flat check of all eight).
+orientation (section 8 records the flat check of all eight).
+
+Release 1.2 re-split the maximum budgets of ten groups, which
+``make budgets`` found the top could not keep on the release 1.1 layouts
+(T23 on B14, sign-off's SS parasitics). The top took up to 128 ps more
+than the 625 ps share at the mesh response inputs (``mrsp_valid``,
+``mrsp``, ``mrsp_data``) and up to 146 ps more at five outputs that it
+gathers at the spine centre (``csr_rdata``, ``csr_ready``, ``snp_valid``,
+``wb_req``, ``wb_valid``). The derivation above took the local paths to run
+250 um, but the mesh response is broadcast from the spine centre to all
+eight banks, and those outputs come from all eight, so they run the length
+of the spine. The scan chains pass the top from its scan ports, whose own
+budget is the same 625 ps (5,000 ps in shift), so the two budgets of one
+feedthrough left the top no time at all. The bank registers every one of
+these groups at its pin and had 230 to 440 ps of slack at SS.
+
+Each re-split figure lies halfway, rounded to 25 ps, between the latest
+arrival or earliest requirement that the top showed on a trial top built
+with the budget view of section 4.4 (T24 on B14, with 800 ps for the
+spine groups and 925 ps for the scan pins) and the figure at which the
+bank's own path would have no slack. In shift mode the scan pins take
+1,000 ps more than the top's ports, which leaves the bank 4 ns. The figures
+were derived once and are not read again from a new top; ``make budgets``
+holds every new pair of layouts to them. The bank's port-input setup keeps
+its goal: the least slack at SS on the re-split inputs of B16 is 93.8 ps
+(``scan_in``), against the 50 ps goal.
+
+The table below gives, for each group, the worst pin over the eight
+placements and its margin on the release layouts (B16 and T26), as ``make
+budgets`` read them with sign-off's parasitics. The hold margin is over the
+minimum delay of section 4.3, at FF, and inputs must keep 10 ps. The setup
+margin is over the maximum delay above, at SS, and must be 0 or more.
+Func and shift mode gave the same hold figures. "Held by top" marks an
+output kept at 0 ps, whose flat hold slack is given instead.
+
+==============  ===  ======  ============  ======================  =======  =========  =====================
+Pin group       Dir  Min     Hold          Worst pin, hold         Max      Setup      Worst pin, setup
+==============  ===  ======  ============  ======================  =======  =========  =====================
+``csr_addr``    in   50 ps   +20.6 ps      u_bank3/csr_addr[2]     625 ps   +384.7 ps  u_bank4/csr_addr[0]
+``csr_valid``   in   40 ps   +21.4 ps      u_bank1/csr_valid       625 ps   +364.0 ps  u_bank3/csr_valid
+``csr_wdata``   in   50 ps   +23.7 ps      u_bank1/csr_wdata[1]    625 ps   +377.6 ps  u_bank4/csr_wdata[1]
+``csr_write``   in   50 ps   +26.9 ps      u_bank3/csr_write       625 ps   +382.4 ps  u_bank4/csr_write
+``mrsp``        in   105 ps  +51.1 ps      u_bank6/mrsp[0]         925 ps   +184.3 ps  u_bank7/mrsp[5]
+``mrsp_data``   in   95 ps   +47.3 ps      u_bank6/mrsp_data[135]  950 ps   +149.0 ps  u_bank7/mrsp_data[46]
+``mrsp_valid``  in   110 ps  +51.5 ps      u_bank1/mrsp_valid      800 ps   +3.4 ps    u_bank7/mrsp_valid
+``req``         in   45 ps   +25.5 ps      u_bank4/req[2]          1000 ps  +146.2 ps  u_bank7/req[9]
+``req_valid``   in   50 ps   +21.0 ps      u_bank4/req_valid       1000 ps  +182.3 ps  u_bank3/req_valid
+``rst_n``       in   125 ps  +42.3 ps      u_bank0/rst_n           625 ps   +114.8 ps  u_bank7/rst_n
+``scan_in``     in   45 ps   +26.6 ps      u_bank2/scan_in[1]      975 ps   +90.0 ps   u_bank1/scan_in[0]
+``snp_credit``  in   50 ps   +23.7 ps      u_bank5/snp_credit      625 ps   +358.9 ps  u_bank7/snp_credit
+``wb_done``     in   65 ps   +27.6 ps      u_bank4/wb_done         625 ps   +116.7 ps  u_bank3/wb_done
+``wb_grant``    in   95 ps   +52.2 ps      u_bank5/wb_grant        625 ps   +181.6 ps  u_bank7/wb_grant
+``csr_rdata``   out  0 ps    top +25.4 ps  u_bank6/csr_rdata[27]   775 ps   +283.3 ps  u_bank7/csr_rdata[30]
+``csr_ready``   out  0 ps    top +30.7 ps  u_bank6/csr_ready       850 ps   +255.0 ps  u_bank3/csr_ready
+``dlb_low``     out  0 ps    top +19.4 ps  u_bank2/dlb_low         625 ps   +525.6 ps  u_bank4/dlb_low
+``err_fatal``   out  0 ps    top +49.1 ps  u_bank2/err_fatal       625 ps   +539.0 ps  u_bank7/err_fatal
+``err_proto``   out  0 ps    top +83.8 ps  u_bank2/err_proto       625 ps   +263.8 ps  u_bank7/err_proto
+``init_done``   out  0 ps    top +20.8 ps  u_bank2/init_done       625 ps   +239.8 ps  u_bank3/init_done
+``rsp_data``    out  0 ps    +15.8 ps      u_bank1/rsp_data[8]     1000 ps  +356.3 ps  u_bank3/rsp_data[39]
+``rsp_valid``   out  0 ps    +36.0 ps      u_bank1/rsp_valid       1000 ps  +285.3 ps  u_bank7/rsp_valid
+``scan_out``    out  0 ps    +33.5 ps      u_bank5/scan_out[0]     825 ps   +27.8 ps   u_bank1/scan_out[0]
+``snp``         out  0 ps    top +2.4 ps   u_bank2/snp[39]         625 ps   +229.9 ps  u_bank0/snp[10]
+``snp_valid``   out  0 ps    top +18.2 ps  u_bank2/snp_valid       850 ps   +190.3 ps  u_bank1/snp_valid
+``wb_data``     out  0 ps    top +6.0 ps   u_bank6/wb_data[1]      625 ps   +286.1 ps  u_bank0/wb_data[163]
+``wb_hdr``      out  0 ps    top +3.3 ps   u_bank6/wb_hdr[35]      625 ps   +239.0 ps  u_bank0/wb_hdr[17]
+``wb_req``      out  0 ps    +14.6 ps      u_bank1/wb_req          850 ps   +81.5 ps   u_bank3/wb_req
+``wb_valid``    out  0 ps    top +49.3 ps  u_bank5/wb_valid        800 ps   +148.4 ps  u_bank3/wb_valid
+==============  ===  ======  ============  ======================  =======  =========  =====================
+
+In shift mode every group keeps the same hold margin, and the least setup
+margin is 740.0 ps, on ``scan_in``, over its 6,000 ps. ``mrsp_valid``
+keeps the least setup margin in func mode, 3.4 ps, at the east end bank
+(``u_bank7``), where the top's path runs from a decode of the mesh
+response's header register at the spine centre; at ``u_bank4`` it keeps
+98.5 ps.
 
 4.3 Bank minimum delays
 -----------------------
@@ -469,13 +568,13 @@ An output whose derived figure is negative keeps a minimum of 0 ps. Held
 at the derived figures, the bank of trial B9 padded 733 of its output paths
 (42.9 um2, 1.35% of its cell area) for the group's worst pin, while the top
 repairs only the paths that need it, once each, against the bank's exact
-timing view, as it did in release 1.0. ``make hold-budgets`` then holds
-such a group to a flat hold slack of at least 0 instead.
+timing view, as it did in release 1.0. ``make budgets`` then holds such a
+group to a flat hold slack of at least 0 instead.
 
 Every figure is reduced by a margin of 10 ps and rounded down to 5 ps. The
 flat check read hold inside a bank 4 to 6 ps worse than the bank alone. The
 figures were first read on the release 1.0 layouts, and read again with
-``make hold-budgets`` on the first pair of release 1.1 whose top tree was
+the check (then ``make hold-budgets``) on the first pair of release 1.1 whose top tree was
 final (T22 on B13, sign-off's FF parasitics), once the memory clock gates
 and the ``axi_clk`` root had settled. The minimums below are those of T22;
 the bank of B14 and the top of T23 were built from them. Func and shift
@@ -483,9 +582,9 @@ mode gave the same figures, since the same paths decide hold at the fast
 corner in both, and both constraint files carry them.
 
 In the table, T22 and T23 give what the top delivers at the group's worst
-pin, and the last column is the verdict of ``make hold-budgets`` on T23
-and B14. "Held by top" marks an output kept at 0 ps whose flat hold slack
-is at least 0.
+pin, and the last column is the verdict of the check on T23 and B14, the
+release 1.1 pair. "Held by top" marks an output kept at 0 ps whose flat
+hold slack is at least 0. Section 4.2 gives the release 1.2 margins.
 
 ================  =====  =====  ==========  ==========  ==========  ==========  ==========
 Pin group         Dir    Pins   T22         Derived     Minimum     T23         On T23
@@ -526,27 +625,72 @@ are left out of the groups. ``scan_en`` keeps a minimum of 0. The sign-off
 configuration of the bank gives each group the same figure as the least
 input or output delay that its constraints may state.
 
-``make hold-budgets`` fails when a minimum in the bank's constraints is
-larger than what the top delivers less the margin, except an output held
-at 0 ps whose flat hold slack is at least 0. It must be run again on
-every new pair of layouts, because the figures hold for the layouts that
-they were read on. A top built against the bank's timing view pads its own
-side of a pin to what the view asks, so a top and a bank built from these
-constraints meet again at the pin.
+``make budgets`` fails when a minimum in the bank's constraints is larger
+than what the top delivers less the margin, except an output held at 0 ps
+whose flat hold slack is at least 0, and when a maximum is smaller than
+what the top takes (section 4.2).
 
-On T23 and B14 the check fails on five input groups in each mode:
-``mrsp_valid``, ``mrsp_data``, ``wb_grant``, ``wb_done`` and ``scan_in``.
-The top was built again around the new bank, with its own tree and hold
-repair, and delivers 8 to 30 ps less at those pins than T22 did. Its hold
-repair pads its side of a pin only to what the bank's timing view asks,
-which is the minimum less the bank's own slack. ``wb_done`` now lies
-within the 10 ps margin, and the other four lie below the minimum itself,
-with the bank's slack making up the rest. The flat check passes in both modes at FF on the same layouts, with
-hold +2.2 ps. The cause of the drop at each pin (the launching register's
-clock or the padding on the top's side) was not traced. The minimums were
-not read a third time, since each new top moves again and would be judged
-against the pair before it; the miss is listed with the project's open
-items.
+On T23 and B14 the check failed on five input groups in each mode:
+``mrsp_valid``, ``mrsp_data``, ``wb_grant``, ``wb_done`` and ``scan_in``,
+short of the minimum plus the margin by 7.2 to 27.8 ps, while the flat
+check passed. The top had been built again around the new bank, and its
+hold repair padded its side of each pin only to what the bank's extracted
+timing view asked, which is the minimum less the bank's own slack there.
+Reading the minimums again from each new top would chase a moving pair.
+Release 1.2 therefore keeps the minimums as derived above and has the top
+close its side of every pin to them (section 4.4).
+
+4.4 The budgets in the top's implementation
+-------------------------------------------
+
+The top is told the bank's minimum budgets by a budget timing view. It is
+the bank's extracted fast view with every hold check of an input pin
+raised by the bank's own hold slack at that pin plus the 10 ps margin
+(``flow/budget_view.py``). The slack is read in the bank alone at FF, with
+the bank's constraints, their port drivers and the extracted parasitics,
+in the same session that writes the fast view. A top repaired against that
+view must bring each bank input to the minimum input delay plus 10 ps
+after the bank's mean arrival, which is what ``make budgets`` asks, in all
+eight placements. The top's clock tree, route and ECO stages read the
+budget view at the fast corner; its final report, sign-off, the hand-off
+and the flat check read the extracted view and the flat design.
+
+A view was chosen over hold requirements written into the top's flow
+constraints. Such a requirement would be a path exception to each bank
+pin (``set_min_delay``), which counts from the launching clock edge and
+replaces the check of the bank's view at that pin. It would have to carry
+the bank's clock latency to its mean at each corner, which lies inside the
+block, and be written again for each bank layout. The view carries the
+bank's reckoning with it, is made by the bank's own build, and leaves the
+top's constraints, the hand-off and sign-off as they were.
+
+The bank's outputs keep their minimum of 0 ps. The top's capture side holds
+the rest against the extracted view, as before, and ``make budgets`` holds
+those outputs to a flat hold slack of 0 or more.
+
+Where the padding goes. Each minimum stays as derived, so every group is
+padded on the top's side. That is the cheaper side for ``mrsp_data``, the
+256-bit mesh response broadcast: the top can pad a bit once, ahead of its
+fan-out to the eight banks, where the bank would pad it eight times, once
+in each copy (2,048 pins). ``mrsp`` and ``mrsp_valid`` are broadcast the same way. The
+other input groups run from one top register or port to one bank pin, so
+a pin costs one delay cell on either side. ``scan_in`` comes from the
+top's ports and ``rst_n`` from the reset synchronizer's tree, where the top
+pads too. No group was found cheaper on the bank's side, so no minimum was
+lowered. A first trial of the view (T24) read the bank's slack without the
+port drivers. ``scan_in`` then read 4.9 ps less slack in the view than in
+the check, and the top delivered 5.1 ps over the minimum where 10 were
+asked. The slack is read with the drivers since.
+
+On B16 and T26 the top pads its side with 1,239 hold cells (91.1 um2,
+1.92% of its cell area, against 0.99% on T23), and the bank has 979
+(58.8 um2, 1.88%), as ``make check-area`` counts them. ``make hold-split``
+puts 548 of the top's (38.3 um2, 0.81%) on paths that end at bank pins,
+where T23 had none; whether the repair put each ahead of a fan-out or on
+one branch was not traced. Every input group keeps at least 20.6 ps over
+its minimum (``csr_addr``). ``mrsp_data`` keeps 47.3 ps: the clock tree
+stage pads to the view plus its 15 ps margin on estimated wires, and the
+routed wires came out faster than estimated.
 
 5. Hold
 =======
@@ -683,7 +827,168 @@ does at the top. The shares differ from the area check's (4.25% and 4.30%),
 which also counts buffers that setup repair named ``hold`` and port buffers
 that hold repair resized.
 
-6. Threshold voltage
+6. Parasitic extraction
+=======================
+
+Sign-off extracts the final DEF with the open extractor (OpenRCX), the
+kit's ``rcx_patterns.rules`` (model 0) and the cut resistances of the
+kit's extraction setup, since the technology LEF gives the cuts none.
+Until release 1.2 the flow's routed stages used the router's own
+extraction with the same rules and cut resistances, and its SPEF was the
+hand-off's.
+
+6.1 Correlation of release 1.1
+------------------------------
+
+``make check-extraction`` compares the two extractions of one layout net by
+net, in classes: clock leaves (clock nets that reach a register or macro
+clock pin), the clock trunk above them, signal nets by their longest layer
+and their length, and nets whose cuts make half or more of their
+resistance in sign-off's file ("cut-bound"). The table gives, for the
+release 1.1 layouts (T23 and B14), the ratio of the flow's figure to
+sign-off's: the sum of total capacitance over the class, the median of
+ground and of coupling capacitance, and the median of resistance. The
+left columns are the top's, the right the bank's.
+
+==========================  ======  =======  =======  =======  ======  ======  =======  ======
+Class                         Nets    C sum    C gnd    C cpl       R    Nets    C sum       R
+==========================  ======  =======  =======  =======  ======  ======  =======  ======
+clock leaves                   619    1.173    1.605    0.000   0.979     625    1.121   0.979
+clock trunk                     69    1.043    1.365    0.598   0.984      13    1.011   0.989
+M2, under 10 um               1146    1.211    1.844    0.000   0.986     953    1.188   0.986
+M2, 10 to 100 um              1270    1.154    1.521    0.750   0.992     105    1.143   0.988
+M2, 100 um and over            441    1.141    1.482    0.786   0.990       1    1.142   0.991
+M3, under 10 um               2167    1.129    1.804    0.225   0.986    1962    1.119   0.986
+M3, 10 to 100 um               874    1.107    1.573    0.490   0.989     525    1.082   0.988
+M3, 100 um and over            179    1.097    1.373    0.882   0.997       6    1.078   0.989
+M4, under 10 um                637    1.101    1.843    0.569   0.985     647    1.093   0.985
+M4, 10 to 100 um              3635    1.077    1.501    0.751   0.990     585    1.074   0.987
+M4, 100 um and over            296    1.097    1.421    0.802   0.989       5    1.054   0.987
+M5, under 10 um                335    1.073    1.414    0.762   0.983     161    1.076   0.985
+M5, 10 to 100 um              3060    1.065    1.281    0.845   0.993     898    1.055   0.989
+M5, 100 um and over            257    1.052    1.404    0.823   0.996      33    1.045   0.989
+M6, under 10 um                 11    1.064    2.003    0.576   0.981      10    1.038   0.983
+M6, 10 to 100 um              2636    1.040    1.325    0.825   0.991     918    1.024   0.988
+M6, 100 um and over            421    1.054    1.411    0.846   0.990      38    1.017   0.989
+M7, 10 to 100 um               705    1.033    1.191    0.819   0.991      --       --      --
+M7, 100 um and over            447    1.019    1.181    0.861   0.995      --       --      --
+cut-bound nets               14730    1.166    2.006    0.000   0.979   12771    1.141   0.979
+==========================  ======  =======  =======  =======  ======  ======  =======  ======
+
+Resistance agrees within 2.1% in every class, so the layers' and cuts'
+resistance and the rules' resistance tables were read alike. Capacitance
+did not. The router's extraction read 2 to 21% more, the more the lower
+and shorter the wire (M7 over 100 um +2%, M2 under 10 um +21%, clock
+leaves on M4 and M5 with their wider spacing +17%), and it grounded most
+of what OpenRCX gives as coupling. Neither file carries pin capacitance,
+the threshold below which coupling is grounded moved no total, and the
+rules file, model and cut resistances were the same, so the difference is
+in how the two engines read a wire's surroundings: cutting the router's
+context from its default to one layer brought the signal nets' sum to 0.99
+of OpenRCX's, but left the medians 4 to 5% high and the coupling at 0.39 of
+OpenRCX's. No option of the router's extraction reproduced sign-off's (the
+tools page lists the settings tried).
+
+On those layouts the flow's final timing read as follows, each level in
+both modes, one corner a session, on the same netlist and constraints:
+
+================================  ==========  ==========  ==========
+Figure                            Flow        Sign-off    Difference
+================================  ==========  ==========  ==========
+Bank setup, func, SS              +39.6 ps    +51.7 ps    -12.1 ps
+Bank hold, func, FF               +12.9 ps    +12.9 ps    0.0 ps
+Bank setup, shift, SS             +4,424.7    +4,426.7    -2.0 ps
+Top setup, func, SS               +68.3 ps    +72.9 ps    -4.6 ps
+Top hold, func, FF                +4.1 ps     +2.0 ps     +2.1 ps
+Top setup, shift, SS              +4,406.2    +4,411.7    -5.5 ps
+Port registers of the top, SS     --          --          up to -11.75 ps, all 1,258 beyond 3 ps
+Port registers of the top, FF     --          --          up to -11.38 ps, 1,151 beyond 3 ps
+================================  ==========  ==========  ==========
+
+Shift-mode hold equals func-mode hold at both levels. The port registers'
+clock arrivals were read on both SPEF files with the same timer, so the
+difference is the extraction's alone. The router's timer, given sign-off's
+SPEF, read the top's setup at +72.84 ps and hold at +2.01 ps against
+sign-off's +72.87 and +1.96 ps, so the timers agree within 0.1 ps.
+
+6.2 The flow's extraction
+-------------------------
+
+Every routed stage (route, ECO, final) now writes its layout as DEF, has
+the open extractor extract it by ``flow/extract.tcl`` with sign-off's rules,
+model and cut resistances and the LEFs of the layout, and reads the SPEF
+back at both corners (``flow/extract_routed.tcl``). The ECO stage extracts
+again before each round. The final SPEF, which the hand-off delivers, is
+then the SPEF that sign-off extracts from the final DEF: on T23 the two
+were equal line for line below their headers.
+
+On the release 1.2 layouts (B16 and T26) every class of the table in
+section 6.1 reads 1.000 at both levels, the top's 1,258 port registers
+arrive at the same time on both files at both corners (0.00 ps apart), and
+``make check-extraction`` reads the flow's final timing as follows:
+
+================================  ==========  ==========  ==========
+Figure                            Flow        Sign-off    Difference
+================================  ==========  ==========  ==========
+Bank setup, func, SS              +36.3 ps    +59.5 ps    -23.2 ps
+Bank setup, func, SS, inside      +59.5 ps    +59.5 ps    0.0 ps
+Bank hold, func and shift, FF     +11.6 ps    +11.3 ps    +0.3 ps
+Bank setup, shift, SS             +3,736.7    +3,761.2    -24.5 ps
+Top setup, func, SS               +71.6 ps    +72.1 ps    -0.4 ps
+Top hold, func and shift, FF      +2.4 ps     +2.6 ps     -0.2 ps
+Top setup, shift, SS              +4,395.9    +4,396.1    -0.2 ps
+================================  ==========  ==========  ==========
+
+"Inside" is the worst path that ends at a register or macro pin of the
+bank, which is where sign-off's worst func path ends (``req[25]`` to
+``u_lookup.s1_req[25]``). The bank's worst setup in the flow's timer ends
+at an output port, and there the two timers differ on one SPEF: an output
+delay counts from the clock arrival at its reference register pin, and the
+router's timer takes that pin's early, derated arrival with a credit for
+the shared clock path (162.0 ps plus 5.5 ps at ``u_dlb.slot_core[139]``
+for ``rsp_data[46]``), where sign-off's report gives the reference's
+clock path the same stage delays as the launching one, with no credit
+(198.9 ps at ``u_dlb.slot_core[137]`` for ``scan_out[3]`` in shift mode). The router's figure at the bank's output ports is therefore
+pessimistic by 23 to 25 ps, which costs nothing while those ports keep
+36 ps at least. The goal of 3 ps is met for hold at both levels, for the
+top's setup and for the port registers, and missed for the bank's setup
+at its output ports; three attempts were made:
+
+1. The extraction above, which made the two SPEF files equal and moved the
+   bank's func difference from -12.1 ps (release 1.1, at ``rsp_data[18]``)
+   to -23.2 ps, since the worst end is now an output port in both.
+2. The router's sign-off modes (``set_signoff_aim -plain`` and ``-placed``)
+   in the same session: ``rsp_data[46]`` stayed at +36.27 ps.
+3. The bank timed from its DEF in an OpenROAD session of the kind that
+   sign-off runs, and in OpenSTA 3.1.0: both read func setup at +59.5 and
+   +58.8 ps but shift setup at +3,783.3 ps, 22.1 ps above sign-off's, at
+   ``scan_out[1]``; the OpenROAD session of the top stopped with a
+   segmentation fault in ``get_fanin``.
+
+The miss is listed with the project's open items, and ``make
+check-extraction`` is not one of ``make checks``.
+
+6.3 Hold margins of the flow
+----------------------------
+
+The ECO extracts before each round and ends only when a round begins with
+its worst hold at the margin or above, so the change that a round's edits
+see once routed and extracted is read and repaired by the next round, not
+covered by the margin. The margin covers the residual between the flow and
+sign-off, which is the timers' difference on one SPEF, under 0.1 ps at both
+levels, and 2 ps are kept (``ECO_HOLD_MARGIN``, from 7 ps at the top and 5
+ps in the bank). A third round's edits are checked only by the stage's
+final extraction; on T24, a trial, the first round's edits read 6.7 ps
+below the margin when extracted, and the second round mended them.
+
+The clock tree stage keeps 15 ps (``HOLD_SLACK_MARGIN``). It times
+estimated wires, and its margin covers the change from estimates to the
+routed layout, not the extraction: on T25 the worst hold fell from +8.0
+ps there (the scan ends, which keep 8 ps) to -7.7 ps once routed and
+extracted, on 49 ends of the mesh response's port inputs, which the ECO
+repaired. In the bank it fell from +15.0 to +11.6 ps.
+
+7. Threshold voltage
 ====================
 
 Clock buffers are LVT, which keeps the bank's insertion near its 190 ps
@@ -694,7 +999,7 @@ decode. SLVT is planned at no more than 25% of the cells of each level,
 against the limit of 35%. The synthesized bank has 13,653 RVT, 302 LVT and
 179 SLVT cells (1.3% SLVT).
 
-7. Checks of the constraints
+8. Checks of the constraints
 ============================
 
 The four files were read in OpenSTA 3.1.0 at the slow corner against the

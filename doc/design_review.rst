@@ -16,9 +16,11 @@ way. Each failing case was fixed in the plan or the specification, or is
 kept with its reason.
 
 Rows DR-1 to DR-15 come from the review of the plan, rows R2-1 to R2-5 from
-the review of the changes, and rows R3-1 to R3-5 from the review of the
+the review of the changes, rows R3-1 to R3-5 from the review of the
 release 1.1 change (gated memory clocks, minimum port delays from the flat
-design, resolved hand-off constraints) against the requirements. Every row
+design, resolved hand-off constraints) against the requirements, and rows
+R4-1 and R4-2 from the review of the release 1.2 change (the partition
+budgets honoured by the top, the flow's extraction brought to sign-off's). Every row
 names the testbench run, model or flow check that covers it, or says that
 none does yet, and the specification's section 10 lists the changes that the
 rows caused.
@@ -135,10 +137,10 @@ R2-5   32 entries with slots reserved at       Serious   40 entries or more (48 
 
 R3-1   A bank input's minimum delay taken      Serious   Each minimum is measured in the flat    flat check at FF in both modes
        from its own mean arrival plus the                design at FF through every bank pin in  on B14 and T23 (hold +2.2 ps);
-       launching register's clock-to-output              all eight placements, and the least     make hold-budgets on them fails
-       and wire, without the launching                   figure less 10 ps is the budget         on five input groups, listed
-       register's FF arrival against the                 (clocking document, section 4.3).       open (clocking document,
-       bank's mean, overstates what the top                                                      section 4.3)
+       launching register's clock-to-output              all eight placements, and the least     the budget check failed on five
+       and wire, without the launching                   figure less 10 ps is the budget         input groups there, which R4-1
+       register's FF arrival against the                 (clocking document, section 4.3).       closes
+       bank's mean, overstates what the top
        delivers where that register is
        clocked earlier, and hold is missed
        flat.
@@ -169,6 +171,22 @@ R3-5   A mutant that holds a clock gate's      Minor     None to the bench or th
        high changes only power, or nothing               is replaced; one that survives is       listed in signoff/pending
        while ``scan_en`` is low, so no run               listed in signoff/pending with its
        can catch it.                                     reason.
+
+R4-1   The top repairs hold at a bank pin to   Serious   The top's tree, route and ECO stages    make budgets on B16 and T26:
+       what the bank's extracted view asks,              repair against a budget view of the     every input at least 20.6 ps
+       the minimum less the bank's own slack,            bank, whose hold checks are raised by   over its minimum, every maximum
+       so T23 delivered 7.2 to 27.8 ps less              the bank's slack plus 10 ps; the        kept (clocking document,
+       than minimum plus margin on five                  maximums of ten spine and scan groups   sections 4.2 and 4.4), in
+       groups, and ten groups took more than             are re-split between the two sides      make checks
+       their maximum delay.                              (clocking document, 4.2 and 4.4).
+
+R4-2   The flow's extraction read 2 to 21%     Serious   The routed stages and the hand-off use  make check-extraction on B16
+       more capacitance than sign-off's by               the open extractor with sign-off's      and T26: equal SPEF by class,
+       class, so the ECO repaired against                rules, model and cut resistances; the   port registers 0.00 ps apart,
+       other parasitics than sign-off read               ECO hold margin is set from the         hold and the top's setup within
+       (top hold +4.1 against +2.0 ps, port              residual (clocking document,            0.4 ps; the bank's setup at its
+       registers 11.8 ps apart) and the                  section 6).                             output ports 23 to 25 ps apart
+       hand-off SPEF was not sign-off's.                                                         (the timers), listed open
 =====  ======================================  ========  ======================================  ==============================
 
 2. Protocol model findings

@@ -108,23 +108,23 @@ corner only, because the tree's insertion differs between the corners by
 70 ps in the bank, and at the top by 167 ps for ``clk`` and 214 ps for
 ``axi_clk``.
 
-The reference pins of the release 1.1 layouts (bank B14, top T23) are
+The reference pins of the release 1.2 layouts (bank B16, top T26) are
 listed below, with their arrival against the mean arrival of the level's
 registers. They come from ``make handoff`` on the build of those runs, with
 sign-off's parasitics. Each hand-off names its own pins and offsets at the head of
 each SDC file, and the func and shift files of one level share them.
 
-=========  ===========  ========================================  ==============  ==============
-Level      Clock        Reference pin                             SS offset (ps)  FF offset (ps)
-=========  ===========  ========================================  ==============  ==============
-sf_bank    ``clk``      ``u_pet.drained[7]$_SDFFE_PP0P_/CLK``     +0.05           -0.05
-sf_top     ``clk``      ``u_station3.wb_data[129]$_DFF_P_/CLK``   +0.13           +0.11
-sf_top     ``axi_clk``  ``u_csr.w_data[25]$_DFFE_PP_/CLK``        -0.08           -0.24
-=========  ===========  ========================================  ==============  ==============
+=========  ===========  ==========================================  ==============  ==============
+Level      Clock        Reference pin                               SS offset (ps)  FF offset (ps)
+=========  ===========  ==========================================  ==============  ==============
+sf_bank    ``clk``      ``u_dlb.slot_core[138]$_DFFE_PP_/CLK``      -0.05           +0.37
+sf_top     ``clk``      ``u_station3.snp_slot[232]$_DFFE_PP_/CLK``  -1.03           +1.02
+sf_top     ``axi_clk``  ``u_csr.ar_addr[2]$_DFFE_PP_/CLK``          -0.02           -0.07
+=========  ===========  ==========================================  ==============  ==============
 
-The mean arrivals behind these offsets are 174.31 ps (SS) and 104.24 ps
-(FF) in the bank, and at the top 456.76 ps and 289.46 ps for ``clk`` and
-443.50 ps and 229.11 ps for ``axi_clk``.
+The mean arrivals behind these offsets are 180.46 ps (SS) and 108.01 ps
+(FF) in the bank, and at the top 447.90 ps and 285.04 ps for ``clk`` and
+431.91 ps and 220.39 ps for ``axi_clk``.
 
 Note that the timer credits back the clock path that a reference pin shares
 with the register at the other end of a port path, as reconvergence
@@ -247,9 +247,9 @@ placement.
 5. Power
 ========
 
-The sign-off power run on the activity of the workload gives 147.4 mW at
-0.7 V for the block (run T23), and 16.8 mW for a bank alone on the activity
-of bank 0 (run B14), so each rail of the block carries 211 mA. Release 1.0,
+The sign-off power run on the activity of the workload gives 146.6 mW at
+0.7 V for the block (run T26), and 16.7 mW for a bank alone on the activity
+of bank 0 (run B16), so each rail of the block carries 209 mA. Release 1.0,
 whose memory clocks were not gated, drew 380.6 mW. Each memory clock pin
 has a clock gate of its own, so the figures follow the workload's access
 rates (the specification, section 9). The chip's power and IR analysis
@@ -374,3 +374,14 @@ the kit, so one SPEF serves the slow, typical and fast Liberty alike and no
 SPEF is written for another corner. The clock figures of section 3.1 come
 from that extraction. The sign-off results of the final layouts are
 recorded with their runs.
+
+From release 1.2 the hand-off SPEF of each level is the open extractor's
+(OpenRCX), run on the final DEF with the kit's rules file, its first model
+and the cut resistances that sign-off sets, which is how sign-off extracts
+the layout (the clocking document, section 6). On the release 1.2
+layouts every net has the same resistance and ground and coupling
+capacitance in the hand-off SPEF as in sign-off's, and the top's port
+registers arrive at the same time on both (``make check-extraction``). Until
+release 1.1 the SPEF came from the router's own extraction, which read 2
+to 21% more capacitance than sign-off's, by net class, and put the top's
+port registers up to 11.8 ps from sign-off's arrivals.

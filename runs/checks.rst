@@ -36,7 +36,13 @@ Target                     Reads                                                
                            top's func and shift constraints
 ``check-clock``            the same as flat timing, func constraints              17 s
 ``check-area``             final DEF and placed DEF of each level                 3 s
+``port-setup``             final layout and parasitics of each level, its func    5 s
+                           constraints
+``budgets``                both final netlists and parasitics, the bank's and     40 s
+                           the top's constraints of both modes
 ``checks``                 all of the above
+``check-extraction``       both levels' final netlists, DEF and SPEF, sign-off's  25 s
+                           SPEF and report (not one of ``checks``)
 =========================  =====================================================  ======
 
 2. Floorplan and scan targets
@@ -568,7 +574,73 @@ the checks of one ``make signoff`` read sign-off's parasitics. In the same
 way ``make handoff`` had timed the top's resolved constraints from the
 bank's folder and failed; each level now works out its own folder.
 
-12. Not checked
+12. Port budgets and the flow's extraction
+==========================================
+
+``make budgets`` (``checks/budgets.tcl`` and ``checks/budgets.py``) replaces
+``make hold-budgets`` from release 1.2. It times the bank alone and both
+levels flat in each mode, hold at FF and setup at SS, one session each, and
+for every bank pin takes the flat slack less the bank's own slack at its
+budget: what the top leaves the bank beyond that budget, the worst of the
+eight placements. An input must keep 10 ps over its minimum delay, and
+every pin 0 ps or more over its maximum delay. An output whose minimum is
+0 ps is held to a flat hold slack of 0 or more instead. On the release 1.1
+layouts (B14 and T23, sign-off's parasitics, the release 1.1 constraints)
+it fails on the five minimum groups of section 11 and on ten maximum
+groups in func mode (``mrsp_data`` 128.3 ps late, ``scan_in`` 227.2 ps)
+and two in shift mode (the scan pins), and it was seen to fail with
+``tests/cases/budgets_damage.sed``, which sets the ``req`` minimum to 80 ps
+and the mesh response's maximum to 600 ps, on B16 and T26:
+
+::
+
+    FAIL  func  hold  req                   -9.5 ps over the minimum of 80 ps, asked 10 ps, at u_bank4/req[2]
+    FAIL  func  setup mrsp_data           -201.0 ps over the maximum of 600 ps, asked 0 ps, at u_bank7/mrsp_data[46]
+    FAIL  budgets: 2 pin groups get less than their budgets from the top
+
+(``make budgets FLAT_SDC_DIR=folder`` with the damaged copy of the
+``constraints`` folder). On B16 and T26, the release 1.2 layouts, it
+passes; the clocking document (section 4.2) gives its table.
+
+``make check-extraction`` (``checks/extraction_timing.tcl``,
+``checks/extraction_correlation.py`` and ``checks/extraction_classes.py``)
+needs a sign-off run of each level newer than its layout. It times each
+level's final netlist on the flow's SPEF in each mode, setup at SS and hold
+at FF, one corner a session, and holds each worst slack to sign-off's
+figure for that mode and corner within 3 ps. It times the top's 1,258 port
+registers on the flow's SPEF and on sign-off's, one corner a session, and
+holds each clock arrival within 3 ps. It prints the class table of the
+clocking document (section 6.1), which it does not judge. On the release
+1.1 layouts, whose SPEF was the router's, it fails:
+
+::
+
+    FAIL  sf_bank func  setup SS  flow   +39.6 ps, sign-off   +51.7 ps, difference -12.1 ps, flow's worst end rsp_data[18]
+    FAIL  sf_top  func  setup SS  flow   +68.3 ps, sign-off   +72.9 ps, difference  -4.6 ps, flow's worst end u_front.in_data[37]$_DFF_P_/D
+    FAIL  sf_top  shift setup SS  flow +4406.2 ps, sign-off +4411.7 ps, difference  -5.5 ps, flow's worst end u_csr.read_phase[1]$_SDFFE_PP0P_/D
+    FAIL  sf_top  port registers SS  1258 of 1258 more than 3 ps from sign-off's extraction, worst -11.75 ps at u_wb_gather.wb_done[5]$_SDFF_PP0_/CLK
+    FAIL  sf_top  port registers FF  1151 of 1258 more than 3 ps from sign-off's extraction, worst -11.38 ps at u_snp_arb.mesh_snp_data[39]$_DFF_P_/CLK
+    FAIL  extraction correlation: 5 items
+
+That run read the release 1.1 constraints from a copy of that commit's
+``constraints`` folder (``EXTRACTION_SDC_DIR``), since the bank's maximum
+delays changed in release 1.2. On B16 and T26, the release 1.2 layouts,
+every class reads 1.000 and the port registers 0.00 ps apart, and it fails
+on the bank's setup only, at its output ports, where the router's timer
+reads an output delay against its reference pin differently from
+sign-off's (the clocking document, section 6.2):
+
+::
+
+    FAIL  sf_bank func  setup SS  flow   +36.3 ps, sign-off   +59.5 ps, difference -23.2 ps, flow's worst end rsp_data[46]
+    NOTE  sf_bank func  setup SS  flow's worst end inside the level   +59.5 ps, difference  +0.0 ps, at u_lookup.s1_req[25]$_DFF_P_/D
+    FAIL  sf_bank shift setup SS  flow +3736.7 ps, sign-off +3761.2 ps, difference -24.5 ps, flow's worst end scan_out[3]
+    PASS  sf_top  port registers SS  0 of 1258 more than 3 ps from sign-off's extraction, worst +0.00 ps at u_csr.axi_arready$_SDFFE_PP0P_/CLK
+
+The miss is listed in ``signoff/pending``, and the check is not one of
+``make checks``.
+
+13. Not checked
 ===============
 
 The flat timing and the clock report have no figure on a clean top layout,

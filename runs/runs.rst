@@ -54,6 +54,11 @@ T21    trial                      --           --          --           --      
 T22    sign-off, whole, record    +55.8 ps     0           +1.8 ps      over adj.     0        4,743.5 um2
 B14    sign-off, whole, record    +51.7 ps     0           +12.9 ps     over adj.     0        3,151.4 um2
 T23    sign-off, whole, record    +72.9 ps     0           +2.0 ps      over adj.     0        4,690.5 um2
+T24    GDS, trial                 --           0           +2.2 ps      --            0        4,832.9 um2
+B15    sign-off, whole            +51.5 ps     0           +11.3 ps     --            0        3,126.4 um2
+T25    GDS, trial                 -24.7 ps     -24.7 ps    +2.3 ps      --            0        4,792.5 um2
+B16    sign-off, whole, record    +59.5 ps     0           +11.3 ps     --            0        3,126.4 um2
+T26    sign-off, whole, record    +72.1 ps     0           +2.6 ps      --            0        4,748.0 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -78,3 +83,14 @@ takes the bank's minimum port delays read on T22, and T23 was first built
 without the change to the global-route stage, stopped at extraction after
 4,730 routing violations, and was built again with it (section 10 of the
 top's record).
+
+T24 to T26, B15 and B16 are the runs of release 1.2 (the bank's minimum
+budgets kept by the top through a budget view, the maximum budgets of ten
+groups re-split, and the routed parasitics taken from sign-off's
+extractor), recorded in section 7 of the bank's record and section 12 of
+the top's. T24 was built on the layout of B14 and T25 on B15; both were
+trials judged by the flow's reports and ``make budgets``. T25's WNS is
+that of its first ECO, which a legalizer move broke, and its hold and area
+those of its second ECO, built again from the routed layout after the ECO
+was changed. A "--" marks a figure the flow's reports do not give. B16 and
+T26 are the layouts of release 1.2.

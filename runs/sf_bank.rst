@@ -322,7 +322,70 @@ from a gate's clock pin to its memory's, takes 52 to 65 ps at SS and 28 to
 (6 and 9, a memory write enable held at 1 behind its clock gate) are listed
 in ``signoff/pending``, and the mutant check passes with 26 of 30 caught.
 
-7. Not checked
+7. Release 1.2: budgets re-split and sign-off's extraction (B15 and B16)
+========================================================================
+
+Release 1.2 re-split the maximum delays of ten port groups (the clocking
+document, section 4.2): ``mrsp_valid`` 800 ps, ``mrsp`` 925 ps,
+``mrsp_data`` 950 ps and ``scan_in`` 975 ps as inputs, ``csr_rdata``
+775 ps, ``wb_valid`` 800 ps, ``scan_out`` 825 ps and ``csr_ready``,
+``snp_valid``, ``wb_req`` 850 ps as outputs, in func mode, and 6,000 ps
+for the scan pins in shift mode. The minimum delays stay as derived on
+T22. The routed stages now read the open extractor's SPEF, which is
+sign-off's (the clocking document, section 6), and the bank's fast view
+session also writes the bank's hold slack at each input for the top's
+budget view (section 4.4 there). Since the constraints changed, synthesis
+ran again, and gave a netlist of 15,395 cells against 15,398.
+
+B15 passed every sign-off check but the record, whose wire length had
+grown from 184,216 to 202,660 um with the new netlist:
+
+::
+
+    fail wire_length_um: 2.0266e+05, recorded as 1.8422e+05 (within 3.68e+03)
+    SIGNOFF FAIL sf_bank (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its port-input paths fell short of the 50 ps goal, though:
+``make port-setup`` read +49.4 ps at ``u_lookup.s1_req[10]``, through an
+HB1xp67 that hold had put on ``req[10]``. The ECO had read the same paths
+at +59.0 ps and left them, because it loads both corners in one session,
+where the constraints' reference pin lies nearer the mean at both, while
+the check, like sign-off, times one corner a session. The bank's ECO now
+aims for 65 ps, the former 55 ps plus that 9.6 ps (``flow/sf_bank.mk``).
+In B16 it swapped three delay cells on input paths for faster cells and
+the check read +56.6 ps (``u_lookup.s1_req[25]``). B16 passed sign-off
+whole, run with ``--record`` to renew the recorded figures:
+
+::
+
+    SIGNOFF PASS sf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: cell_area_um2=3126.4 wire_length_um=2.0266e+05 power_mw=16.663 setup_slack_ns=0.059513 hold_slack_ns=0.011346
+
+The runs are compared below. The hold cells are counted by ``make
+hold-split`` on sign-off's parasitics; B15 was not counted.
+
+==============================  =================  ================  ================
+Figure                          B14 (release 1.1)  B15               B16
+==============================  =================  ================  ================
+Power at the workload           16.76 mW           16.66 mW          16.66 mW
+Setup / hold, sign-off          +51.7 / +12.9 ps   +51.5 / +11.3 ps  +59.5 / +11.3 ps
+Worst input path, setup at SS   +51.7 ps           +49.4 ps          +56.6 ps
+Cell area                       3,151.4 um2        3,126.4 um2       3,126.4 um2
+Wire length                     184,216 um         202,660 um        202,660 um
+SLVT share of cells             1.7%               5.1%              5.1%
+Hold cells (hold split)         1,008, 60.8 um2    --                955, 57.1 um2
+Hold cells, share of cell area  1.93%              --                1.82%
+  port inputs                   23, 1.4 um2        --                56, 3.6 um2
+  scan inputs                   623, 36.7 um2      --                641, 38.0 um2
+  macro pins                    359, 22.5 um2      --                225, 13.5 um2
+==============================  =================  ================  ================
+
+B16 has the layout of B15 but for the three delay cells that its ECO
+swapped on input paths and the six nets routed again. Against B14, with
+the new netlist, it has 134 fewer hold cells at the memory pins and 33
+more at port inputs.
+
+8. Not checked
 ==============
 
 Flat timing with the top and the clock report over all eight banks are the

@@ -524,7 +524,91 @@ buffers 1.96% and 0.99% of the cell area, and port-input setup +51.7 ps and
 this build; on B14 and T23, whose layouts these are, it fails on five
 input groups of the bank (``signoff/pending``).
 
-12. Not checked
+12. Budgets kept by the top and sign-off's extraction (T24 to T26)
+==================================================================
+
+Release 1.2 has the top repair hold at every bank input against a budget
+view of the bank, the bank's fast view with each input's hold check raised
+by the bank's own slack there plus 10 ps, and takes every routed stage's
+parasitics from the open extractor that sign-off runs (the clocking
+document, sections 4.4 and 6). The ECO's hold margin fell from 7 to 2 ps.
+
+T24 was built on the layout of B14 with those changes, and with maximum
+delays of 800 ps on the spine groups and 925 ps on the scan pins. The ECO
+began at hold -14.2 ps and ended at +2.2 ps after three rounds, with 30,850
+cells (4,832.9 um2, hold cells 1.58% by the flow's count). ``make budgets``
+then passed every minimum but ``scan_in`` (+5.1 ps over the minimum, 10
+asked), whose slack the view had been read without the port drivers, and
+failed the maximum of ``mrsp`` (-14.2 ps) and ``mrsp_data`` (-41.5 ps).
+The view now reads the slack with the drivers, and the maximums were set
+halfway between the two sides (the clocking document, section 4.2), which
+also changed the bank (B15, the bank's record, section 7).
+
+The first build of T25, on B15, ended its ECO at setup -24.7 ps on
+``scan_in[30]`` to ``u_bank7/scan_in[2]``. The ECO's first round had put
+hold cells beside the ``u_mrsp`` registers, where decap filled the free
+sites, and the legalizer moved 2,572 cells up to 339 um, among them a port
+buffer of that path by 267 um:
+
+::
+
+    [WARNING DPL-9537] On the routed layout 2572 cell(s) moved over 12 rows, DECAP_103288 by 338.9 um, since no place was free nearer. Check the timing after the route.
+
+The ECO now removes the decap cells near its edits instead of moving them
+(``flow/eco.tcl``). T25 built again from the ECO took out 4,716 decap
+cells, routed 100 nets again, and ended at hold +2.3 ps with setup
+untouched (+75.6 ps at the ECO's first round). It had 30,994 cells and
+4,792.5 um2, and ``make budgets`` passed. Its bank, B15, missed the
+port-input goal by 0.6 ps, so the bank was built again (B16), and T26 on
+it. T26's ECO took out 6,225 decap cells and ended at +2.2 ps. Its
+sign-off passed whole, run with ``--record``:
+
+::
+
+    SIGNOFF PASS sf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: cell_area_um2=4748 wire_length_um=9.5345e+05 power_mw=146.56 setup_slack_ns=0.072064 hold_slack_ns=0.002616
+
+``make checks`` passed on B16 and T26, ``make budgets`` among them, with
+the margins in the clocking document's table (section 4.2). ``make
+check-extraction`` found both SPEF files equal by class, the port
+registers 0.00 ps apart and every worst slack within 0.4 ps of sign-off's
+but the bank's setup at its output ports, 23.2 and 24.5 ps apart in the
+two timers (section 6.2 there). The runs are compared below; T23 is
+release 1.1.
+
+The hold cells are counted by ``make hold-split`` on sign-off's
+parasitics, where a figure is given, and otherwise by the flow's final
+report. T24 and T25 were trials, judged by the flow's reports and
+``make budgets``, and were not signed off. "make budgets" counts the
+failing groups of both modes and both checks, on the constraints of each
+run (those of release 1.1 for T23).
+
+==============================  =================  ================  ============  ===============
+Figure                          T23 (release 1.1)  T24               T25           T26
+==============================  =================  ================  ============  ===============
+Bank                            B14                B14 layout        B15           B16
+Power at the workload           147.44 mW          --                --            146.56 mW
+Setup / hold at sign-off        +72.9 / +2.0 ps    --                --            +72.1 / +2.6 ps
+Hold at the ECO's end (flow)    +7.1 ps            +2.2 ps           +2.3 ps       +2.2 ps
+Worst input path, setup at SS   +67.2 ps           --                --            +82.6 ps 
+Cells                           29,779             30,850            30,994        30,583
+Cell area                       4,690.5 um2        4,832.9 um2       4,792.5 um2   4,748.0 um2
+Hold cells (hold split)         656, 50.3 um2      --                --            1,320, 96.0 um2
+Hold cells, share of cell area  1.07%              1.58% (flow)      1.93% (flow)  2.02%
+  port inputs                   383, 30.3 um2      --                --            486, 37.3 um2
+  scan inputs                   140, 8.9 um2       --                --            124, 7.9 um2
+  flop to flop                  127, 10.5 um2      --                --            156, 11.9 um2
+  bank pins                     0                  --                --            548, 38.3 um2
+make budgets                    fails (22 groups)  fails (4 groups)   passes        passes
+==============================  =================  ================  ============  ===============
+
+The bank pins' hold cells are the cost of the budgets: the top now pads
+its side of every bank input to the minimum plus 10 ps. The top's
+port-input paths read +82.6 ps at SS (``make port-setup``, at
+``u_front.in_data[35]``) against +67.2 ps on T23; the cause of the gain
+was not traced.
+
+13. Not checked
 ===============
 
 The top was timed by the bank's Liberty views. Flat timing and the clock
