@@ -608,7 +608,51 @@ port-input paths read +82.6 ps at SS (``make port-setup``, at
 ``u_front.in_data[35]``) against +67.2 ps on T23; the cause of the gain
 was not traced.
 
-13. Not checked
+13. Release 1.2 run
+===================
+
+Release 1.2 is commit ``922a785``. It was cloned into an empty folder with
+an empty build folder and ``make signoff`` was run once: both levels built
+from synthesis to GDS on 4 threads, each level judged once, whole, by the
+sign-off command, then ``make checks`` with sign-off's parasitics, which
+now include ``make budgets``. It took 40 min 48 s (2,448 s) on 15 cores
+and ended with exit 0.
+
+::
+
+  SIGNOFF PASS sf_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  PASS  budgets
+  PASS  checks
+  figures (sf_bank): synth_cells=15395 cell_area_um2=3126.4 wire_length_um=2.0266e+05
+          power_mw=16.663 setup_slack_ns=0.059513 hold_slack_ns=0.011346
+  figures (sf_top): synth_cells=20006 cell_area_um2=4748 wire_length_um=9.5345e+05
+          power_mw=146.56 setup_slack_ns=0.072064 hold_slack_ns=0.002616
+
+Both final DEFs are byte for byte those of B16 and T26, and every figure
+equals theirs, so the record check passed at both levels. The lock check
+does not apply in a clone that has no locked originals beside it; it
+passed in the working checkout (``signoff lock``). The project's checks
+read flat setup +72.6 ps and hold +2.4 ps in both modes, insertion 499.2
+ps, skew 53.1 ps over the flops and 86.7 ps with the memories (46.5 and
+64.2 ps at FF), every port register within 20.2 ps of 450 ps, hold buffers
+1.88% and 1.92% of the cell area, and port-input setup +56.6 and +82.6 ps.
+
+``make check-extraction``, run in the same clone after ``make signoff``,
+passed every item but the bank's setup, as on B16 and T26:
+
+::
+
+  FAIL  sf_bank func  setup SS  flow   +36.3 ps, sign-off   +59.5 ps, difference -23.2 ps, flow's worst end rsp_data[46]
+  NOTE  sf_bank func  setup SS  flow's worst end inside the level   +59.5 ps, difference  +0.0 ps, at u_lookup.s1_req[25]$_DFF_P_/D
+  FAIL  sf_bank shift setup SS  flow +3736.7 ps, sign-off +3761.2 ps, difference -24.5 ps, flow's worst end scan_out[3]
+  PASS  sf_top  func  setup SS  flow   +71.6 ps, sign-off   +72.1 ps, difference  -0.4 ps, flow's worst end u_front.in_data[35]$_DFF_P_/D
+  PASS  sf_top  port registers SS  0 of 1258 more than 3 ps from sign-off's extraction, worst +0.00 ps at u_csr.axi_arready$_SDFFE_PP0P_/CLK
+
+``.ci/run`` passed on a clean clone of the same commit with an empty
+``HOME`` (12 min 19 s, beside the release run).
+
+14. Not checked
 ===============
 
 The top was timed by the bank's Liberty views. Flat timing and the clock

@@ -12,7 +12,12 @@ in the ASAP7 kit at 800 MHz.
 
 <img src="runs/sf_top_route.png" alt="Routed top level" width="600">
 
-**Release 1.2** is the commit tagged `v1.2`; its release run is recorded in the top's record (section 13).
+**Release 1.2 is commit `922a785` (tag `v1.2`).** One `make signoff` from
+a clean checkout of that commit, with an empty build folder, gave **SIGNOFF
+PASS** at both levels, and every check of `make checks` passed, `make
+budgets` among them, in 40 min 48 s on 15 cores (the top's record, section
+13). The later commits add the record of that run and this line, and
+change no input of the build.
 Release 1.2 has the top keep the bank's port budgets: its hold repair
 reads a budget view of the bank that asks at each bank input for the
 minimum delay plus 10 ps, and the maximum delays of ten spine and scan
