@@ -909,7 +909,8 @@ Shift-mode hold equals func-mode hold at both levels. The port registers'
 clock arrivals were read on both SPEF files with the same timer, so the
 difference is the extraction's alone. The router's timer, given sign-off's
 SPEF, read the top's setup at +72.84 ps and hold at +2.01 ps against
-sign-off's +72.87 and +1.96 ps, so the timers agree within 0.1 ps.
+sign-off's +72.87 and +1.96 ps, so on the top the timers agree within
+0.1 ps; section 6.2 gives where they do not.
 
 6.2 The flow's extraction
 -------------------------
@@ -975,8 +976,8 @@ The ECO extracts before each round and ends only when a round begins with
 its worst hold at the margin or above, so the change that a round's edits
 see once routed and extracted is read and repaired by the next round, not
 covered by the margin. The margin covers the residual between the flow and
-sign-off, which is the timers' difference on one SPEF, under 0.1 ps at both
-levels, and 2 ps are kept (``ECO_HOLD_MARGIN``, from 7 ps at the top and 5
+sign-off, which is the timers' difference on one SPEF, at most 0.3 ps for
+hold at both levels on B16 and T26, and 2 ps are kept (``ECO_HOLD_MARGIN``, from 7 ps at the top and 5
 ps in the bank). A third round's edits are checked only by the stage's
 final extraction; on T24, a trial, the first round's edits read 6.7 ps
 below the margin when extracted, and the second round mended them.

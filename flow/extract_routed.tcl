@@ -7,7 +7,9 @@
 # So every routed stage writes its layout as DEF, has the open tool extract
 # it by flow/extract.tcl with sign-off's rules, model and cut resistances,
 # and reads the SPEF back at both corners. With the same SPEF the router's
-# timer read the worst slacks of sign-off within 0.1 ps.
+# timer read the top's worst slacks of sign-off within 0.1 ps (T23); it reads
+# the bank's output ports, against their reference pin, 23 to 25 ps lower
+# (clocking document, section 6.2).
 
 # $def: routed layout, written here unless it exists; $spef: result
 proc extract_routed {def spef} {

@@ -156,7 +156,7 @@ ECO_ROUNDS           = 3
 ECO_SETUP_MARGIN     = 5
 # The ECO times sign-off's parasitics (flow/extract_routed.tcl) and extracts
 # again before each round. The hold margin covers the residual between the
-# router's timer and sign-off's on one SPEF, under 0.1 ps (clocking
+# router's timer and sign-off's on one SPEF, 0.3 ps for hold on B16 (clocking
 # document, section 6.3).
 ECO_HOLD_MARGIN      = 2
 ECO_ROUTE_PASSES     = 3
