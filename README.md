@@ -16,9 +16,9 @@ in the ASAP7 kit at 800 MHz.
 a clean checkout of that commit, with an empty build folder, gave **SIGNOFF
 PASS** at both levels, and every check of `make checks` passed, `make
 budgets` among them, in 40 min 48 s on 15 cores (the top's record, section
-13). The later commits add the record of that run and this line, and
-correct three comments and two sentences on the timers' residual; they
-change no figure of the build.
+13). The later commits add the record of that run and this line, note the
+timers' residual on the tools page, and correct two comments of the flow
+and two sentences of the clocking document; they change no setting.
 Release 1.2 has the top keep the bank's port budgets: its hold repair
 reads a budget view of the bank that asks at each bank input for the
 minimum delay plus 10 ps, and the maximum delays of ten spine and scan
