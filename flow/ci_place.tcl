@@ -7,9 +7,10 @@ source flow/open.tcl
 set failures {}
 
 # ----------------------------------------------------------------------------
-# Global placement and scan chains
+# Global placement, spares and scan chains
 # ----------------------------------------------------------------------------
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 global_placement -incremental -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 

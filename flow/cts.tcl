@@ -302,11 +302,24 @@ proc connect_input {inst net} {
 
 set tap_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set feed_master [[ord::get_db] findMaster $::env(MACRO_FEED_BUFFER)]
+# The top aligns a bank by its registers, so the memory pins aim at a lead
+# before the registers as built rather than at a time after the port. A
+# fixed time let the lead grow with the register tree (clocking document,
+# section on the bank's memory clocks).
+set flop_means [dict create]
 set macro_taps {}
 foreach entry $macro_clock_pins {
   lassign $entry inst pin_name port gate
   set index [llength $macro_taps]
   set target [dict get $::env(MACRO_CLOCK_TARGETS) [[$inst getMaster] getName]]
+  if {$::env(MACRO_CLOCK_LEAD) ne ""} {
+    if {![dict exists $flop_means $port]} {
+      dict set flop_means $port [mean_flop_arrival $port]
+      puts [format "Clock %s: registers at %.1f ps mean, memory pins aimed %s ps earlier" \
+        $port [dict get $flop_means $port] $::env(MACRO_CLOCK_LEAD)]
+    }
+    set target [expr {[dict get $flop_means $port] - $::env(MACRO_CLOCK_LEAD)}]
+  }
   set macro_pin [$inst findITerm $pin_name]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   if {$gate eq ""} {

@@ -7,13 +7,13 @@ DESIGN_NAME          = sf_bank
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-VERILOG_FILES        = rtl/common/sf_pkg.sv \
-                       rtl/common/sf_clock_gate.sv \
-                       rtl/common/sf_dir_ram.sv \
-                       rtl/common/sf_dlb_ram.sv \
-                       rtl/common/sf_pet_ram.sv \
-                       $(filter-out rtl/bank/sf_bank.sv,$(sort $(wildcard rtl/bank/*.sv))) \
-                       rtl/bank/sf_bank.sv
+VERILOG_FILES        = $(RTL_DIR)/common/sf_pkg.sv \
+                       $(RTL_DIR)/common/sf_clock_gate.sv \
+                       $(RTL_DIR)/common/sf_dir_ram.sv \
+                       $(RTL_DIR)/common/sf_dlb_ram.sv \
+                       $(RTL_DIR)/common/sf_pet_ram.sv \
+                       $(filter-out $(RTL_DIR)/bank/sf_bank.sv,$(sort $(wildcard $(RTL_DIR)/bank/*.sv))) \
+                       $(RTL_DIR)/bank/sf_bank.sv
 # The bank is built with the RTL's own parameter values, which the top's
 # instances use too. A trial size goes on the command line, for example
 # SYNTH_PARAMETERS=PET_ENTRIES=32, in a build folder of its own.
@@ -73,6 +73,28 @@ GPL_ROUTABILITY_DRIVEN = 1
 PLACE_DENSITY        = 0.62
 MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
+# Spare clusters, placed after global placement and fixed (the specification,
+# section on spare cells). A full cluster builds four register bits with load
+# enable and synchronous reset (flop, AO22 and NOR2 each) and the OR of a
+# read multiplexer. The gates follow the bank's own mix of inverters, NOR2,
+# NAND2, OR2, AO and OA cells, XOR2 and delay cells.
+SPARE_CELLS          = SDFHx1_ASAP7_75t_R 4 AO22x1_ASAP7_75t_R 4 AOI22x1_ASAP7_75t_R 1 \
+                       NOR2x1_ASAP7_75t_R 6 NAND2x1_ASAP7_75t_R 3 OR2x2_ASAP7_75t_R 4 \
+                       INVx1_ASAP7_75t_R 5 BUFx2_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1 \
+                       XOR2x1_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 2 HB2xp67_ASAP7_75t_R 1
+SPARE_SMALL_CELLS    = SDFHx1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+                       NAND2x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 \
+                       HB1xp67_ASAP7_75t_R 1
+SPARE_SMALL_LIMIT    = 100
+SPARE_TIE_LOW        = TIELOx1_ASAP7_75t_R
+SPARE_TIE_HIGH       = TIEHIx1_ASAP7_75t_R
+SPARE_PITCH_X        = 40
+SPARE_PITCH_Y        = 36
+SPARE_OFFSET_X       = 0
+SPARE_OFFSET_Y       = 0
+SPARE_ROW_WIDTH      = 9
+SPARE_POWER_NET      = VDD
+SPARE_GROUND_NET     = VSS
 
 # ----------------------------------------------------------------------------
 # Timing views of hardened blocks
@@ -95,6 +117,12 @@ CTS_MAX_SKEW         = 30
 CTS_NDR              = half
 MIN_CLOCK_ROUTING_LAYER = M4
 MACRO_CLOCK_TARGETS  = fakeram_256x128 140 fakeregfile_64x64 140 fakeregfile_32x46 140
+# Memory clock pins aim 30 ps before the mean register arrival. The top puts
+# a bank's pin about 245 ps after its own port and its latest flop at about
+# 466 ps, so a memory pin later than 146 ps in the bank keeps the flat skew
+# with the SRAM pins under 75 ps. Release 1.2's fixed 140 ps let the first
+# memory land at 134.6 ps (86.7 ps of flat skew).
+MACRO_CLOCK_LEAD     = 30
 MACRO_CLOCK_BUFFER   = BUFx6f_ASAP7_75t_L
 MACRO_CLOCK_BUFFER_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
                        BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \

@@ -7,10 +7,10 @@ DESIGN_NAME          = sf_top
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-VERILOG_FILES        = rtl/common/sf_pkg.sv \
-                       $(filter-out rtl/top/sf_top.sv,$(sort $(wildcard rtl/top/*.sv))) \
-                       rtl/top/sf_top.sv \
-                       rtl/bank/sf_bank.sv
+VERILOG_FILES        = $(RTL_DIR)/common/sf_pkg.sv \
+                       $(filter-out $(RTL_DIR)/top/sf_top.sv,$(sort $(wildcard $(RTL_DIR)/top/*.sv))) \
+                       $(RTL_DIR)/top/sf_top.sv \
+                       $(RTL_DIR)/bank/sf_bank.sv
 SYNTH_PARAMETERS     =
 SYNTH_BLACKBOXES     = sf_bank
 SYNTH_RESETS         = rst_n rst_axi_n
@@ -22,8 +22,8 @@ SHIFT_SDC_FILE       = constraints/sf_top_shift.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-BLOCK_LEF            = $(BUILD)/sf_bank/views/sf_bank.lef
-BLOCK_LIB_SS         = $(BUILD)/sf_bank/views/sf_bank_slow.lib
+BLOCK_LEF            = $(BANK_WORK)/views/sf_bank.lef
+BLOCK_LIB_SS         = $(BANK_WORK)/views/sf_bank_slow.lib
 BLOCK_VIEWS          = $(BLOCK_LEF) $(BLOCK_LIB_SS)
 FLOORPLAN_TCL        = flow/sf_top_floorplan.tcl
 IO_PLACEMENT_TCL     = flow/sf_top_pins.tcl
@@ -67,17 +67,38 @@ GPL_ROUTABILITY_DRIVEN = 1
 PLACE_DENSITY        = 0.55
 MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
+# Spare clusters, placed after global placement and fixed. Two lines run
+# along the spine, 13.5 um either side of its middle, so that no spine cell
+# is over 25 um from a cluster. A grid cell with under 100 cells (the
+# channels and the west edge) gets the small cluster. The gates follow the
+# top's own mix of inverters, buffers, AO cells, NAND2 and NOR2.
+SPARE_CELLS          = SDFHx1_ASAP7_75t_R 3 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 \
+                       NOR2x1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1 \
+                       INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
+SPARE_SMALL_CELLS    = SDFHx1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
+                       NAND2x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 \
+                       HB1xp67_ASAP7_75t_R 1
+SPARE_SMALL_LIMIT    = 100
+SPARE_TIE_LOW        = TIELOx1_ASAP7_75t_R
+SPARE_TIE_HIGH       = TIEHIx1_ASAP7_75t_R
+SPARE_PITCH_X        = 50
+SPARE_PITCH_Y        = 27
+SPARE_OFFSET_X       = 25
+SPARE_OFFSET_Y       = 13.5
+SPARE_ROW_WIDTH      = 9
+SPARE_POWER_NET      = VDD
+SPARE_GROUND_NET     = VSS
 
 # ----------------------------------------------------------------------------
 # Timing views of hardened blocks
 # ----------------------------------------------------------------------------
-BLOCK_LIB_TT         = $(BUILD)/sf_bank/views/sf_bank_typical.lib
-BLOCK_LIB_FF         = $(BUILD)/sf_bank/views/sf_bank_fast.lib
+BLOCK_LIB_TT         = $(BANK_WORK)/views/sf_bank_typical.lib
+BLOCK_LIB_FF         = $(BANK_WORK)/views/sf_bank_fast.lib
 # The clock tree, route and ECO stages repair hold against the bank's budget
 # view, so that every bank input gets its minimum budget plus the margin
 # (clocking document, section 4.4). The final report reads the extracted
 # view, as sign-off does.
-BLOCK_LIB_FF_BUDGET  = $(BUILD)/sf_bank/views/sf_bank_fast_budget.lib
+BLOCK_LIB_FF_BUDGET  = $(BANK_WORK)/views/sf_bank_fast_budget.lib
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -98,6 +119,7 @@ CTS_MAX_SKEW         = 30
 CTS_NDR              = half
 MIN_CLOCK_ROUTING_LAYER = M4
 MACRO_CLOCK_TARGETS  =
+MACRO_CLOCK_LEAD     =
 MACRO_CLOCK_BUFFER   = BUFx6f_ASAP7_75t_L
 MACRO_CLOCK_BUFFER_SIZES =
 MACRO_FEED_BUFFER    = BUFx4_ASAP7_75t_L
@@ -203,6 +225,6 @@ KLAYOUT_TECH         = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_CELL_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                        $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-BLOCK_GDS            = $(BUILD)/sf_bank/10_final.gds
+BLOCK_GDS            = $(BANK_WORK)/10_final.gds
 GDS_ALLOW_EMPTY      = fake.*
 PICTURE_WIDTH        = 1000

@@ -9,8 +9,8 @@ report_clock_arrivals $::env(REPORTS_DIR)/$::env(REPORT_STAGE)_clock.txt
 # ----------------------------------------------------------------------------
 # Cell mix
 # ----------------------------------------------------------------------------
-# Hold buffers are the delay cells that hold repair adds. Taps, fill and
-# macros are left out of both counts.
+# Hold buffers are the delay cells that hold repair adds, spares aside.
+# Taps, fill and macros are left out of both counts.
 set counted 0
 set counted_area 0.0
 set slvt 0
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   if {[string match *_SL $name]} {
     incr slvt
   }
-  if {[string match HB* $name]} {
+  if {[string match HB* $name] && ![string match spare_* [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }
