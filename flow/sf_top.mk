@@ -70,14 +70,14 @@ SETUP_SLACK_MARGIN   = 0
 # Spare clusters, placed after global placement and fixed. Two lines run
 # along the spine, 13.5 um either side of its middle, so that no spine cell
 # is over 25 um from a cluster. A grid cell with under 100 cells (the
-# channels and the west edge) gets the small cluster. The gates follow the
-# top's own mix of inverters, buffers, AO cells, NAND2 and NOR2.
-SPARE_CELLS          = SDFHx1_ASAP7_75t_R 3 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 \
+# channels, which hold the repair buffers of the long nets, and the west
+# edge) gets the small cluster, without a flop. The gates follow the top's
+# own mix of inverters, buffers, AO cells, NAND2 and NOR2.
+SPARE_CELLS          = SDFHx1_ASAP7_75t_R 4 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 \
                        NOR2x1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1 \
                        INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
-SPARE_SMALL_CELLS    = SDFHx1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
-                       NAND2x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 \
-                       HB1xp67_ASAP7_75t_R 1
+SPARE_SMALL_CELLS    = AO22x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 \
+                       INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
 SPARE_SMALL_LIMIT    = 100
 SPARE_TIE_LOW        = TIELOx1_ASAP7_75t_R
 SPARE_TIE_HIGH       = TIEHIx1_ASAP7_75t_R

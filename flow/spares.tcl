@@ -127,8 +127,10 @@ proc nearest_clock {registers x y} {
 # Grid
 # ----------------------------------------------------------------------------
 # The grid is centred on the core and shifted by SPARE_OFFSET_X and _Y. A
-# grid point gets a cluster only if logic is placed nearer to it than to any
-# other point, and the cluster stays within half a pitch of it. Each cluster
+# grid point with rows free near it gets a cluster, the small one unless
+# SPARE_SMALL_LIMIT logic cells are placed nearer to it than to any other
+# point. Repair buffers the long nets later, in the channels too. The
+# cluster stays within half a pitch of its point. Each cluster
 # fills row segments of at most SPARE_ROW_WIDTH in the rows nearest its
 # point, with two sites between cells for the legalizer's padding.
 set pitch_x [expr {round($::env(SPARE_PITCH_X) * $dbu)}]
@@ -231,12 +233,10 @@ set clusters 0
 set skipped 0
 for {set line $first_line} {$line <= $last_line} {incr line} {
   for {set column $first_column} {$column <= $last_column} {incr column} {
-    if {![dict exists $logic_cells $column,$line]} {
-      continue
-    }
     set gx [expr {$origin_x + $column * $pitch_x}]
     set gy [expr {$origin_y + $line * $pitch_y}]
-    set cells [expr {[dict get $logic_cells $column,$line] < $::env(SPARE_SMALL_LIMIT) ? $small_cluster : $full_cluster}]
+    set count [expr {[dict exists $logic_cells $column,$line] ? [dict get $logic_cells $column,$line] : 0}]
+    set cells [expr {$count < $::env(SPARE_SMALL_LIMIT) ? $small_cluster : $full_cluster}]
     set result [place_cluster $gx $gy $cells]
     if {[llength $result] == 0} {
       incr skipped
