@@ -321,9 +321,10 @@ its dirty lines arrive and complete.
 The following are protocol errors: an acknowledgment for an entry that is
 not pending or whose snoop has not left, from a core not in its mask, a
 second dirty acknowledgment for one entry, or a beat-1 flit without its
-beat 0. Each is counted once in the bank's ``PROTOCOL_ERRORS``, sets
-``IRQ_STATUS[2]`` and is otherwise ignored. A dirty pair that fails is
-counted at its beat 0 and its beat 1 is dropped. A beat 0 that is not
+beat 0. Each is counted once in the bank's ``PROTOCOL_ERRORS``, logged in
+its ``PROTOCOL_LOG``, sets ``IRQ_STATUS[2]`` and is otherwise ignored. A
+dirty pair that fails is counted and logged at its beat 0 and its beat 1
+is dropped. A beat 0 that is not
 followed by its beat 1 in the next cycle releases its slot and changes
 nothing else.
 
@@ -365,7 +366,7 @@ malformed request           conflict, nothing changed                           
 directory tag parity        way set DISABLED, conflict                          bank ``TAG_ERRORS``, ``ERROR_LOG``, IRQ bit 1
 directory presence or       entry made S with all 32 presence bits and          bank ``PARITY_ERRORS``, ``ERROR_LOG``
 state parity                evicted as the victim, conflict
-mesh protocol error         ignored                                             bank ``PROTOCOL_ERRORS``, IRQ bit 2
+mesh protocol error         ignored                                             bank ``PROTOCOL_ERRORS``, ``PROTOCOL_LOG``, IRQ bit 2
 ==========================  ==================================================  ==========================
 
 Parity is kept per field: two bits on the tag (bits 12 to 0 and 24 to 13),
@@ -402,7 +403,7 @@ Address    Name                    Type  Clock   Description
 0x010      ``ECC_UNCORRECTABLE``   RO    core    requests dropped as uncorrectable
 0x014      ``MALFORMED``           RO    core    malformed requests
 0x018      ``ECC_LOG``             RO    core    6:0 syndrome and 7 parity of the last uncorrectable request
-0x100      bank 0, word 0          --    core    bank ``b`` word ``r`` at 0x100 + 0x40 b + 4 r
+0x100      bank 0, word 0          --    core    bank ``b`` word ``r`` (0 to 11) at 0x100 + 0x40 b + 4 r
 =========  ======================  ====  ======  =======================================
 
 Each bank has these words. ``LOOKUPS`` counts every request that reaches
@@ -430,7 +431,20 @@ Word  Name                  Type  Description
                                   requests write nothing.
                                   The first parity bit of that field is inverted. A write in
                                   the cycle of use wins.
+11    ``PROTOCOL_LOG``      RO    5:0 entry, 10:6 core and 12:11 kind of the last mesh
+                                  protocol error (1 clean acknowledgment rejected, 2 dirty
+                                  beat 0 rejected, 3 beat 1 without its beat 0)
 ====  ====================  ====  ===============================================
+
+``PROTOCOL_LOG`` holds the last mesh protocol error of the bank since
+``rst_n`` and is zero after reset, so a kind of 0 means that no error has
+been logged. The entry and core are those of the flit that caused the
+error. The log is loaded one cycle before ``PROTOCOL_ERRORS`` counts the
+same error, so a read can return the new log with the old count. A dirty
+pair rejected at its beat 0 is logged with kind 2, and its beat 1 is not
+logged. ``PROTOCOL_LOG`` is present from release 1.3 after its ECO 1. In
+the release 1.3 base and earlier releases bank word 11 is not listed, and
+an access to it answers SLVERR.
 
 ``axi_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. An
 error that sets a bit of ``IRQ_STATUS`` in the cycle in which a write clears

@@ -90,7 +90,7 @@ Unit              Level  Count  Placement                     Function
                                                               write
 ``sf_pet``        bank   8      between directory and pins    pending-eviction table, line match, allocation buffer,
                                                               acknowledgment masks, entries of the snoops in the
-                                                              station
+                                                              station, protocol error log
 ``sf_snpgen``     bank   8      beside ``sf_pet``             snoop output register and skid credits
 ``sf_dlb``        bank   8      by the buffer macros          dirty-line buffer and its slot allocator
 ``sf_wb``         bank   8      beside ``sf_dlb``             writeback of a completed dirty line
@@ -487,6 +487,42 @@ the match logic, which must settle in the directory-read cycle. The 6-bit entry 
 its response carries all legal values. At 32 entries or fewer its top bit
 is constant zero.
 
+5.5 Protocol error log
+----------------------
+
+From release 1.3 after its ECO 1, each bank logs its last mesh protocol
+error in the register word ``PROTOCOL_LOG``, whose fields are defined in
+the interface specification, section 5. The release 1.3 base and earlier
+releases have no such word and answer a read of bank word 11 with SLVERR
+at the AXI4-Lite port. The change is made as a metal-only ECO with spare
+cells on the fixed layouts, so it is kept to the register and its read
+path. No port of ``sf_bank`` or ``sf_top`` changes.
+
+The log is a 13-bit register in ``sf_pet``, ``protocol_log``, reset to
+zero by the bank's synchronous ``rst_n``. It is loaded in the check stage
+of the acknowledgments (cycle 3 of the table in section 5.1), from the
+entry and core of the flit held there, at the same edge that registers
+``proto_error``. Its load enable is the next-state term of
+``proto_error``, the OR of three mutually exclusive terms (a clean flit
+rejected, a beat 0 rejected, a beat 1 that does not follow its beat 0).
+``proto_error`` leaves the bank as ``err_proto``, and ``sf_bank_csr``
+counts it in ``PROTOCOL_ERRORS`` at the next edge. The count therefore
+follows the log by one cycle, and a read in between returns the new log
+with the old count.
+
+The kind is coded from the flit's data and beat bits rather than from the
+three terms. Bit 12 is the data bit, and bit 11 is set unless the flit is
+a beat 0. While the enable is high these bits name exactly the term that
+fired, and they take fewer spare gates. A dirty pair rejected at its beat
+0 is logged with kind 2. Its beat 1 still matches the beat 0 of the cycle
+before, so it raises no error and leaves the log unchanged.
+
+``sf_bank`` passes the register to ``sf_bank_csr``, whose read multiplexer
+returns it on word 11, with bits 31:13 zero. The address decode of
+``sf_csr`` forwards bank words 0 to 11 to the banks, where it forwarded 0
+to 10 before. A write to word 11 reaches the bank and is ignored there,
+as for the other read-only words, and answers OKAY.
+
 6. Resets
 =========
 
@@ -634,7 +670,7 @@ Run                 Content
                     credit counter filled to 255
 ==================  ===============================================================
 
-The ten runs were made on the current RTL with the ``sim-`` targets
+The ten runs were made on the RTL of release 1.2 with the ``sim-`` targets
 (``make SIM_DIR=build/docs2 sim-workload sim-evict`` and the other eight).
 All ten ended with ``BENCH PASS`` and took 11.4 s of run time together. The figures of the workload and evict runs are listed below.
 
@@ -652,6 +688,17 @@ Note that the 6-cycle latency check is reached only where a request meets no
 bank conflict. It covered 0 requests in the workload run, 1 in evict, 681
 in conflicts, 40 in credits and 3,860 and 3,582 in the two random runs, and
 the other runs do not report it.
+
+The ten runs were made again with ``make sim`` on the RTL of ECO 1 of
+release 1.3 (commit ``ebd68ea``), with the testbench and the reference
+model unchanged. Nine ended with ``BENCH PASS``, the workload run with
+1,000 lookups and the evict run with 500 evictions per 1,000 cycles. The
+``csr`` run fails and is a listed miss. It still expects SLVERR at the
+addresses of bank word 11 (0x12C, 0x16C and 0x2EC in its list of unmapped
+addresses), and 0x12C now answers OKAY. The run stops at that first error,
+so its later checks were not reached, and no run reads ``PROTOCOL_LOG``.
+The miss remains until the ``csr`` run and the reference model cover the
+new word.
 
 8.2 Reference model
 -------------------
@@ -910,3 +957,10 @@ The RTL was changed after the freeze for the memory clock gates of section
 clock edge charges whether or not the macro is accessed (section 9). The
 RTL is frozen again from commit ``d6dec05`` ("Gate each memory clock pin
 with a kit clock gate, open in the cycles of an access on that port").
+
+ECO 1 of release 1.3 changes the RTL for the protocol error log of section
+5.5 (commit ``ebd68ea``, "Log the last mesh protocol error in a new bank
+word 11, PROTOCOL_LOG"). It is made on the fixed layouts with spare cells,
+so it adds only the 13 flops of the log with their load logic, one case
+of the bank's read multiplexer and a wider bound in the decode of
+``sf_csr``, and changes no port.
