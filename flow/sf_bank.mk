@@ -80,10 +80,10 @@ SETUP_SLACK_MARGIN   = 0
 # NAND2, OR2, AO and OA cells, XOR2 and delay cells.
 SPARE_CELLS          = SDFHx1_ASAP7_75t_R 4 AO22x1_ASAP7_75t_R 4 AOI22x1_ASAP7_75t_R 1 \
                        NOR2x1_ASAP7_75t_R 6 NAND2x1_ASAP7_75t_R 3 OR2x2_ASAP7_75t_R 4 \
-                       INVx1_ASAP7_75t_R 5 BUFx2_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1 \
+                       INVx1_ASAP7_75t_R 5 BUFx4_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 1 \
                        XOR2x1_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 2 HB2xp67_ASAP7_75t_R 1
 SPARE_SMALL_CELLS    = SDFHx1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 \
-                       NAND2x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 \
+                       NAND2x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 \
                        HB1xp67_ASAP7_75t_R 1
 SPARE_SMALL_LIMIT    = 100
 SPARE_TIE_LOW        = TIELOx1_ASAP7_75t_R
