@@ -6,6 +6,10 @@ LEVEL        ?= sf_bank
 BUILD        ?= build
 WORK         ?= $(BUILD)/$(LEVEL)
 FLOW_HOME    ?= /opt/orfs/flow
+# An ECO builds from a patched copy of the RTL, and its top reads the ECO'd
+# bank.
+RTL_DIR      ?= rtl
+BANK_WORK    ?= $(BUILD)/sf_bank
 
 include flow/asap7.mk
 include flow/$(LEVEL).mk
@@ -115,7 +119,7 @@ $(WORK)/4_pdn.odb: $(WORK)/4_pdn.sum
 place: $(WORK)/5_place.odb
 
 $(WORK)/5_place.sum: STAGE_SETTINGS = $(call section_values,Placement) $(call section_values,Scan)
-$(WORK)/5_place.sum: $(WORK)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl \
+$(WORK)/5_place.sum: $(WORK)/4_pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
                      flow/open.tcl flow/report.tcl $(SDC_FILE) $(BLOCK_VIEWS) $(LEVEL_SETTINGS)
 
 $(WORK)/5_place.odb: $(WORK)/5_place.sum
@@ -180,6 +184,10 @@ $(WORK)/9_eco.odb: $(WORK)/9_eco.sum
 # ----------------------------------------------------------------------------
 final: $(WORK)/10_final.gds
 
+# In the folder of a metal-only ECO (ECO_BASE_DIR set), the final results are
+# the base level's final database with the ECO's patch mapped onto its spare
+# cells and routed (section 12).
+ifeq ($(ECO_BASE_DIR),)
 $(WORK)/10_final.sum: STAGE_SETTINGS = $(call section_values,Finish) EXTRACTION_CUT_RESISTANCE=$(EXTRACTION_CUT_RESISTANCE)
 $(WORK)/10_final.sum: $(WORK)/9_eco.odb flow/finish.tcl flow/corners.tcl \
                       flow/stage_report.tcl flow/extract.tcl flow/extract_routed.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
@@ -187,6 +195,17 @@ $(WORK)/10_final.sum: $(WORK)/9_eco.odb flow/finish.tcl flow/corners.tcl \
 $(WORK)/10_final.odb: $(WORK)/10_final.sum
 	$(call run_pnr,$(LOG_DIR)/10_final,flow/finish.tcl)
 	$(call check_log,$(LOG_DIR)/10_final.log)
+else
+$(WORK)/10_final.sum: STAGE_SETTINGS = $(call section_values,Finish) $(call section_values,Detailed route) \
+                                       EXTRACTION_CUT_RESISTANCE=$(EXTRACTION_CUT_RESISTANCE)
+$(WORK)/10_final.sum: $(ECO_BASE_DIR)/10_final.odb $(ECO_PATCH) flow/eco_metal.tcl flow/eco_spares.tcl \
+                      flow/corners.tcl flow/stage_report.tcl flow/extract.tcl flow/extract_routed.tcl \
+                      $(SDC_FILE) $(BLOCK_VIEWS) $(BLOCK_LIB_FF) $(LEVEL_SETTINGS)
+
+$(WORK)/10_final.odb: $(WORK)/10_final.sum
+	$(call run_pnr,$(LOG_DIR)/10_final,flow/eco_metal.tcl)
+	$(call check_log,$(LOG_DIR)/10_final.log)
+endif
 
 $(WORK)/10_final.gds: $(WORK)/10_final.odb flow/gds.py $(BLOCK_GDS)
 	GDS_DEF=$(WORK)/10_final.def GDS_OUT=$@ \
@@ -242,6 +261,53 @@ $(VIEWS)_fast_budget.lib: $(VIEWS)_fast.lib flow/budget_view.py
 	  --margin $(BUDGET_MARGIN) --library-name $(DESIGN_NAME)_fast_budget --output $@ \
 	  > $(LOG_DIR)/11_views_fast_budget.log 2>&1 || { cat $(LOG_DIR)/11_views_fast_budget.log; exit 1; }
 	@cat $(LOG_DIR)/11_views_fast_budget.log
+
+# ----------------------------------------------------------------------------
+# 12. Metal-only ECO 1
+# ----------------------------------------------------------------------------
+# The RTL, reference model and testbench of ECO 1 are the checkout's, patched
+# by eco/eco1.patch in a copy. Each level synthesizes the patched RTL on its
+# own (the netlist that equivalence compares with), and maps the gate-level
+# patch eco/LEVEL_eco1.tcl onto the spare cells of the base's final
+# database. The top's ECO reads the ECO'd bank.
+ECO_NAME    = eco1
+ECO_DIR     = $(BUILD)/$(ECO_NAME)
+ECO_SOURCE  = $(ECO_DIR)/src
+ECO_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.sv))
+
+.PHONY: eco1 eco1-source eco1-bank eco1-top
+
+eco1: eco1-top
+
+eco1-source: $(ECO_SOURCE)/applied.sum
+
+$(ECO_SOURCE)/applied.sum: $(ECO_SOURCES) eco/$(ECO_NAME).patch
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	patch -p1 -s -d $(ECO_SOURCE) < eco/$(ECO_NAME).patch
+	cd $(ECO_SOURCE) && find rtl tb model -type f | sort | xargs sha256sum > applied.sum
+
+eco1-bank: bank-final eco1-source
+	$(MAKE) LEVEL=sf_bank WORK=$(ECO_DIR)/sf_bank RTL_DIR=$(ECO_SOURCE)/rtl \
+	  ECO_BASE_DIR=$(BUILD)/sf_bank ECO_PATCH=eco/sf_bank_$(ECO_NAME).tcl synth final abstract route-picture
+
+eco1-top: top-final eco1-bank
+	$(MAKE) LEVEL=sf_top WORK=$(ECO_DIR)/sf_top RTL_DIR=$(ECO_SOURCE)/rtl BANK_WORK=$(ECO_DIR)/sf_bank \
+	  ECO_BASE_DIR=$(BUILD)/sf_top ECO_PATCH=eco/sf_top_$(ECO_NAME).tcl synth final route-picture
+
+# The checks of the ECO'd layouts that the ECO can move: scan shift, flat
+# timing and clocks, the spares used, the port-input setup and the budgets.
+# Floorplan and cell area are the base's, which the ECO keeps (frozen).
+ECO_CHECK_TARGETS = check-scan-shift check-flat-timing check-clock check-spares port-setup budgets
+
+.PHONY: checks-eco1
+
+checks-eco1:
+	+@failed=""; for target in $(ECO_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory BUILD=$(ECO_DIR) SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(ECO_NAME) \
+	    SPARES_BASE='--patch eco/$$(DESIGN_NAME)_$(ECO_NAME).tcl' $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  checks-$(ECO_NAME):$$failed"; exit 1; fi; echo "PASS  checks-$(ECO_NAME)"
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels
@@ -375,9 +441,14 @@ scan-order-level:
 	  --top $(DESIGN_NAME) --chains '$(SCAN_CHAINS)' --stitched $(WORK)/reports/scan_chains.txt \
 	  --output $(HANDOFF)/$(DESIGN_NAME)_scan_chains.txt,$(CHECKS_DIR)/scan_order_$(DESIGN_NAME).log,scan order $(DESIGN_NAME))
 
+# The top's bank is built in its own folder, the base's or an ECO's, with
+# that folder's settings and not the top's.
 ifneq ($(LEVEL),sf_bank)
+bank_eco_args = $(if $(filter $(BUILD)/sf_bank,$(BANK_WORK)),ECO_BASE_DIR= ECO_PATCH=,\
+                  ECO_BASE_DIR=$(BUILD)/sf_bank ECO_PATCH=eco/sf_bank_$(ECO_NAME).tcl)
+unexport bank_eco_args
 $(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_LIB_FF_BUDGET) $(BLOCK_GDS): FORCE
-	+$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank abstract final
+	+$(MAKE) LEVEL=sf_bank WORK=$(BANK_WORK) $(bank_eco_args) abstract final
 endif
 
 # ----------------------------------------------------------------------------
@@ -424,7 +495,7 @@ ci-eqcheck:
 	$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/ci ci-equiv
 
 $(WORK)/5_global.sum: STAGE_SETTINGS = $(call section_values,Placement) $(call section_values,Scan)
-$(WORK)/5_global.sum: $(WORK)/4_pdn.odb flow/ci_place.tcl flow/scan_stitch.tcl \
+$(WORK)/5_global.sum: $(WORK)/4_pdn.odb flow/ci_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
                       flow/open.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
 
 $(WORK)/5_global.odb: $(WORK)/5_global.sum
@@ -474,7 +545,7 @@ endef
 
 # Every check runs, and the target fails when one of them has failed.
 CHECK_TARGETS = check-floorplan check-four-state check-scan-shift check-flat-timing check-clock check-area \
-                port-setup budgets
+                check-spares port-setup budgets
 
 checks:
 	+@failed=""; for target in $(CHECK_TARGETS); do \
@@ -552,14 +623,17 @@ check-scan-shift-level: $(CELL_MODELS)
 # Flat timing and the clock report run on both levels' final netlists, with
 # sign-off's extracted parasitics where a sign-off run newer than the layout
 # has left them, and with the flow's own extraction otherwise.
-SIGNOFF_DIR          = $(BUILD)/signoff
-from_signoff         = $(shell test $(SIGNOFF_DIR)/$(1)/parasitics/SS.spef -nt $(BUILD)/$(1)/10_final.def && echo yes)
-flat_netlist         = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)/layout/final.v,$(BUILD)/$(1)/10_final.v)
+# The checks of an ECO's layouts run with BUILD=its folder, SIGNOFF_DIR=the
+# sign-off folder and SIGNOFF_SUFFIX=_eco1 (section 12).
+SIGNOFF_DIR         ?= $(BUILD)/signoff
+SIGNOFF_SUFFIX      ?=
+from_signoff         = $(shell test $(SIGNOFF_DIR)/$(1)$(SIGNOFF_SUFFIX)/parasitics/SS.spef -nt $(BUILD)/$(1)/10_final.def && echo yes)
+flat_netlist         = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)$(SIGNOFF_SUFFIX)/layout/final.v,$(BUILD)/$(1)/10_final.v)
 signoff_corner       = $(if $(filter slow,$(1)),SS,FF)
 # Functions are not exported, since make would expand them for every shell
 # with the caller's arguments.
 unexport from_signoff flat_netlist flat_spef signoff_corner
-flat_spef            = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)/parasitics/$(call signoff_corner,$(2)).spef,$(BUILD)/$(1)/10_final.spef)
+flat_spef            = $(if $(call from_signoff,$(1)),$(SIGNOFF_DIR)/$(1)$(SIGNOFF_SUFFIX)/parasitics/$(call signoff_corner,$(2)).spef,$(BUILD)/$(1)/10_final.spef)
 FLAT_TOP_NETLIST    ?= $(call flat_netlist,sf_top)
 FLAT_BANK_NETLIST   ?= $(call flat_netlist,sf_bank)
 FLAT_TOP_SPEF_SLOW  ?= $(call flat_spef,sf_top,slow)
@@ -612,6 +686,26 @@ check-area:
 check-area-level:
 	$(call run_check,CHECK_DEF=$(or $(AREA_DEF),$(WORK)/$(AREA_STAGE).def) CHECK_BEFORE_DEF=$(WORK)/5_place.def \
 	  openroad -exit -no_splash -threads $(THREADS) checks/area.tcl,$(CHECKS_DIR)/area_$(DESIGN_NAME).log,area $(DESIGN_NAME))
+
+# Spare clusters of each level's final layout: their share of the cell area,
+# their flops, their reach and their hookup (the specification, section on
+# spare cells). In a base layout every spare must be unused, and after an
+# ECO (SPARES_BASE=--patch file) exactly the patch's cells are used. Another
+# layout of one level is given with SPARES_DEF=file, and its list is written
+# to SPARES_LIST=file.
+SPARES_STAGE ?= 10_final
+SPARES_BASE  ?= --base
+SPARES_LIST  ?= $(CHECKS_DIR)/spares_$(DESIGN_NAME).txt
+
+.PHONY: check-spares check-spares-level
+
+check-spares:
+	+$(call each_level,check-spares-level)
+
+check-spares-level:
+	$(call run_check,python3 checks/spares.py --def $(or $(SPARES_DEF),$(WORK)/$(SPARES_STAGE).def) \
+	  --level $(DESIGN_NAME) --lef $(SC_LEF) $(MACRO_LEF) $(BLOCK_LEF) --list $(SPARES_LIST) $(SPARES_BASE),\
+	  $(CHECKS_DIR)/spares_$(DESIGN_NAME).log,spares $(DESIGN_NAME))
 
 # Ports of every hand-off view against the level's netlist, run at the end of
 # the hand-off. Another folder of one level is checked with VIEW_PORTS_DIR=folder.
@@ -706,7 +800,7 @@ XT_LEVEL  ?= sf_bank
 XT_MODE   ?= func
 XT_CORNER ?= slow
 XT_SOURCE ?= flow
-xt_spef    = $(if $(filter flow,$(XT_SOURCE)),$(EXTRACTION_BUILD)/$(XT_LEVEL)/10_final.spef,$(EXTRACTION_SIGNOFF)/$(XT_LEVEL)/parasitics/$(if $(filter slow,$(XT_CORNER)),SS,FF).spef)
+xt_spef    = $(if $(filter flow,$(XT_SOURCE)),$(EXTRACTION_BUILD)/$(XT_LEVEL)/10_final.spef,$(EXTRACTION_SIGNOFF)/$(XT_LEVEL)$(SIGNOFF_SUFFIX)/parasitics/$(if $(filter slow,$(XT_CORNER)),SS,FF).spef)
 xt_name    = $(XT_LEVEL)_$(XT_MODE)_$(XT_CORNER)_$(XT_SOURCE)
 unexport xt_spef xt_name
 
@@ -716,18 +810,18 @@ unexport xt_spef xt_name
 check-extraction:
 	@rm -rf $(EXTRACTION_DIR) && mkdir -p $(EXTRACTION_DIR)
 	+@status=0; for level in sf_bank sf_top; do \
-	  test $(EXTRACTION_SIGNOFF)/$$level/report.json -nt $(EXTRACTION_BUILD)/$$level/10_final.def && \
-	  test $(EXTRACTION_SIGNOFF)/$$level/parasitics/SS.spef -nt $(EXTRACTION_BUILD)/$$level/10_final.def || \
+	  test $(EXTRACTION_SIGNOFF)/$$level$(SIGNOFF_SUFFIX)/report.json -nt $(EXTRACTION_BUILD)/$$level/10_final.def && \
+	  test $(EXTRACTION_SIGNOFF)/$$level$(SIGNOFF_SUFFIX)/parasitics/SS.spef -nt $(EXTRACTION_BUILD)/$$level/10_final.def || \
 	    { echo "FAIL  extraction correlation: no sign-off run of $$level newer than its layout"; status=1; }; \
 	done; [ $$status -eq 0 ] || exit 1; \
 	$(MAKE) --no-print-directory -j $(THREADS) extraction-sessions || status=1; \
 	for level in sf_bank sf_top; do \
 	  $(call run_check_inline,python3 checks/extraction_classes.py --level $$level \
 	    --def $(EXTRACTION_BUILD)/$$level/10_final.def --flow $(EXTRACTION_BUILD)/$$level/10_final.spef \
-	    --signoff $(EXTRACTION_SIGNOFF)/$$level/parasitics/SS.spef,$(EXTRACTION_DIR)/classes_$$level.log) || status=1; \
+	    --signoff $(EXTRACTION_SIGNOFF)/$$level$(SIGNOFF_SUFFIX)/parasitics/SS.spef,$(EXTRACTION_DIR)/classes_$$level.log) || status=1; \
 	done; exit $$status
 	$(call run_check,python3 checks/extraction_correlation.py --folder $(EXTRACTION_DIR) \
-	  --report sf_bank $(EXTRACTION_SIGNOFF)/sf_bank/report.json --report sf_top $(EXTRACTION_SIGNOFF)/sf_top/report.json \
+	  --report sf_bank $(EXTRACTION_SIGNOFF)/sf_bank$(SIGNOFF_SUFFIX)/report.json --report sf_top $(EXTRACTION_SIGNOFF)/sf_top$(SIGNOFF_SUFFIX)/report.json \
 	  --tolerance $(EXTRACTION_TOLERANCE),$(CHECKS_DIR)/extraction_correlation.log,extraction correlation)
 
 # A class table prints whole, and fails without its verdict line.
