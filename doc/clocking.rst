@@ -145,12 +145,17 @@ Mean arrival at the top's registers             450 ps          450 ps
 Mean arrival at every bank's registers          450 ps          450 ps
 Top latency to each bank's clock pin            260 ps ± 10 ps
 Bank insertion, clock pin to flops (mean)       190 ps
-Bank insertion, clock pin to SRAM clock pins    140 ps ± 15 ps
+SRAM clock pins ahead of the bank flops' mean   30 ps
 Port registers around the mean                  ± 30 ps
 Insertion to any flop or SRAM clock pin         480 ps or less  600 ps
 Skew over the top and all eight banks, flops    80 ps or less   100 ps
-Skew with the SRAM clock pins included          95 ps or less   100 ps
+Skew with the SRAM clock pins included          80 ps or less   100 ps
 ==============================================  ==============  ==========
+
+Release 1.3 aims the SRAM clock pins at a lead on the bank's own registers
+instead of at 140 ps after the bank's pin, and sets the goal for the skew
+with the SRAM clock pins at 80 ps, where earlier releases aimed at 95 ps
+(section 3.3).
 
 3.2 Top distribution
 --------------------
@@ -199,20 +204,46 @@ the kit's ICG), which is open in the cycles of an access on that port and
 while ``scan_en`` is high (the specification, section 4.2). The gate takes
 the place of a tap buffer. It is taken off the tree with its memory before
 the tree is built, placed at the memory's clock pin, and tapped from the
-built tree at the planned macro arrival less its own delay, so the memory
-pins keep the 140 ps of the plan. Its clock pin is therefore no sink of the
-tree, and the enable is timed into it as a clock-gating check at the gate's
-own clock arrival, 50 to 65 ps ahead of the memory pin at the slow corner.
+built tree at the memory pin's aim less its own delay. Its clock pin is
+therefore no sink of the tree, and the enable is timed into it as a
+clock-gating check at the gate's own clock arrival, 50 to 65 ps ahead of
+the memory pin at the slow corner.
 
-The SRAM clock pins are tapped from the built tree at 140 ps from the
-bank's pin, about 20 ps before the flops. Their views ask for 50 ps of hold,
+The SRAM clock pins are aimed 30 ps before the mean arrival at the bank's
+registers in the built tree (``MACRO_CLOCK_LEAD``), which the tap step
+reads from the tree before it taps. Their views ask for 50 ps of hold,
 while a flop launches new data 39 ps after its clock at the fast corner, so
 a macro input on the same clock would miss hold by about 30 ps before any
-skew. The hold repair pads those inputs, and the early memory clock gives the
-read path its 20 ps. The floorplan's 40 ps offset was given up, because
+skew. The hold repair pads those inputs, and the early memory clock gives
+the read path its lead. The floorplan's 40 ps offset was given up, because
 with the flops spread over 30 ps it put the memories and the latest top
 register 123 ps apart, over the 100 ps limit on the skew of the whole
 domain.
+
+Until release 1.2 the pins were aimed at a fixed 140 ps after the bank's
+pin. The top aligns each bank by its registers, through the latency in the
+bank's timing view, so a memory pin's lead over the bank's registers
+passes straight into the flat skew. In release 1.2 the bank's register
+tree came out about 6 ps later than in release 1.1, while the directly
+tapped memories of the dirty-line buffer came about 4 ps earlier after a
+step that sized their tap gates from ICGx3 to ICGx4. The earliest memory
+pin then led the mean of the bank's registers by 45.9 ps, against 35.8 ps
+in release 1.1, and the flat skew with the SRAM pins rose from 74.8 to
+86.7 ps. An aim that follows the registers keeps the lead fixed whatever
+the register tree does.
+
+The lead of 30 ps is derived from the release 1.2 layouts. The top clocks
+a bank's pin about 245 ps after its own port and its latest flop at about
+466 ps, so a memory pin later than about 146 ps in the bank keeps the flat
+skew with the SRAM pins under 75 ps. With the bank's registers at their
+release 1.2 mean of 180.5 ps, 30 ps before the mean is about 150 ps, 4 ps
+inside that bound.
+
+The spare flops of both levels (the specification, section on spare cells)
+are connected to the net of the clock port that clocks their nearest
+register, so they are sinks of the ungated trees from the start. They
+count in the mean arrival at the registers like any other flop, and an ECO
+that uses them adds no clock wire.
 
 3.4 Fast corner
 ---------------
@@ -710,7 +741,8 @@ Mesh response broadcast        256 data bits from one centre register     centre
                                to eight banks, the inner four close by    buffers on the inner banks' branches
 Writeback gather               bank beat registers into the station and   stations 178 um apart, so only the
                                station to station                         bank-to-station step is short
-SRAM inputs                    50 ps of macro hold                        SRAM clock pins 20 ps early (section 3.3)
+SRAM inputs                    50 ps of macro hold                        SRAM clock pins 30 ps ahead of the bank's
+                                                                          registers (section 3.3)
 Bank ports                     minimum delays at the bank's mean          minimum delays from the flat design
                                                                           (section 4.3)
 Scan chains                    Q to scan input with no logic              chains stitched by placement, one leaf

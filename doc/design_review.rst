@@ -20,10 +20,11 @@ the review of the changes, rows R3-1 to R3-5 from the review of the
 release 1.1 change (gated memory clocks, minimum port delays from the flat
 design, resolved hand-off constraints) against the requirements, and rows
 R4-1 and R4-2 from the review of the release 1.2 change (the partition
-budgets honoured by the top, the flow's extraction brought to sign-off's). Every row
-names the testbench run, model or flow check that covers it, or says that
-none does yet, and the specification's section 10 lists the changes that the
-rows caused.
+budgets honoured by the top, the flow's extraction brought to sign-off's),
+and rows DR-21 to DR-26 from the review of release 1.3 (spare cells, the
+memory clock lead and the metal-only ECO 1). Every row names the testbench
+run, model or flow check that covers it, or says that none does yet, and
+the specification's section 10 lists the changes that the rows caused.
 
 =====  ======================================  ========  ======================================  ==============================
 Row    Failing case                            Severity  Fix or reason for none                  Covered by
@@ -187,6 +188,43 @@ R4-2   The flow's extraction read 2 to 21%     Serious   The routed stages and t
        (top hold +4.1 against +2.0 ps, port              residual (clocking document,            0.4 ps; the bank's setup at its
        registers 11.8 ps apart) and the                  section 6).                             output ports 23 to 25 ps apart
        hand-off SPEF was not sign-off's.                                                         (the timers), listed open
+
+DR-21  The top blocks the new bank word.       Serious   The top's decode passes word 11, as a   protocol_log run (word 11 of
+       ``sf_csr`` forwards a bank word only              metal-only ECO of the top on its own    every bank read through
+       when its number is 10 or less, so a               spares, with its own sign-off           AXI4-Lite), and sign-off
+       read of word 11 (0x12C for bank 0) is             configuration.                          frozen, equiv and rtl on
+       answered SLVERR and never reaches the                                                     sf_top_eco1
+       bank.
+
+DR-22  A log loaded with the counted error     Serious   The log loads at the edge that          protocol_log run: each kind,
+       records the wrong flit.                           registers ``proto_error``, enabled by   back-to-back errors, a dirty
+       ``proto_error`` is registered and the             its next-state term, with the kind      pair rejected at beat 0, the
+       counter counts it one edge later, so a            from the term that fired. The count     read between the log and the
+       log enabled by ``proto_error`` loads              follows a cycle later, and the          count
+       the next flit.                                    interface specification says so.
+
+DR-23  With the RTL, model and bench changed   Serious   rtl/, tb/, model/ and the base's        clean make signoff, with the
+       in place, a clean checkout could not              scripts stay at their v1.3-base         base's final DEFs equal to the
+       rebuild the base.                                 content. The change is eco/eco1.patch,  base run's
+                                                         which make applies to a copy, and each
+                                                         level's ECO has its own configuration.
+
+DR-24  The kit has no 2:1 mux and its scan     Minor     The clusters carry AO22, AOI22 and      the netlist of the ECO stage,
+       flop has only QN, so a spare register             inverters, and the mix is checked       sign-off equiv
+       bit cannot be built from a mux and a              against a register with load enable
+       flop.                                             and synchronous reset.
+
+DR-25  Mutant 23 (``ack_slot`` stuck at 1)     Minor     Each behavioural survivor gets a        sign-off mutants, bank and top
+       may be out of reach, because the bank             better test, and one that no stimulus
+       holds back response credits at 12 free            within the interface specification can
+       slots.                                            reach stays listed with that argument.
+                                                         Bank 16 and 23 and top 9 stayed listed
+                                                         with their arguments.
+
+DR-26  "Every goal of release 1.2 held"        Minor     That goal is held no worse than in      make check-extraction
+       included a goal that release 1.2                  release 1.2.
+       misses, the flow's bank setup against
+       sign-off's.
 =====  ======================================  ========  ======================================  ==============================
 
 2. Protocol model findings

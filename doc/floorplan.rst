@@ -441,7 +441,9 @@ session, and the constraints are read again once the tree is built.
 The bank's tree is built on its registers and clock gates alone. The 14
 clock pins of the nine memories are taken off the clock net first, and each
 gets a buffer of its own beside the pin, driven from a tree net with a load
-near the pin whose timed arrival brings the pin nearest 140 ps. The tree
+near the pin whose timed arrival brings the pin nearest its target, 140 ps
+in these runs. Release 1.3 aims the pins at a lead on the bank's registers
+instead (the clocking and constraints document, section 3.3). The tree
 may use clock gates of sizes x2 to x4, which let a gate drive its
 registers without a buffer behind it.
 
@@ -499,3 +501,32 @@ SLVT share of cells        5.0%              5.3%
 The top's ECO repaired hold in one round (-39.7 ps before it, read with
 the port hold margin, 0.9 ps after). The runs and their sign-off results
 are recorded in the run records.
+
+12. Spare cells
+===============
+
+Both levels carry clusters of spare cells for metal-only ECOs (the
+specification, section on spare cells, gives their contents and goals).
+The clusters are placed on a grid after global placement, before the
+legalizer and the clock tree, and are fixed from then on. A grid point
+gets a cluster wherever free rows lie within half a pitch of it, so no
+cluster lands on a macro or its halo.
+
+The grid of each level is listed below. The origin is the centre of the
+core plus the offset.
+
+=======  ===========  ==============  ================================================
+Level    Pitch        Offset (x, y)   Where the clusters land
+=======  ===========  ==============  ================================================
+bank     40 x 36 um   0, 0 um         the directory channels and the logic area
+                                      between the macros and the pin edge
+top      50 x 27 um   25, 13.5 um     two lines along the spine, 13.5 um either side
+                                      of its middle, and small clusters in the
+                                      channels between banks and at the west edge
+=======  ===========  ==============  ================================================
+
+The top's channels and its west column hold little logic at placement, but
+the repair puts the buffers of the long nets there, so they get small
+clusters without a flop. A cluster fills row segments of at most 9 um in
+the rows nearest its grid point, with two sites left free between cells
+for the legalizer's padding.

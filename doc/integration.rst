@@ -78,8 +78,19 @@ File                            Content
 ``<level>_func.sdc``            func mode constraints, resolved from the final layout
 ``<level>_shift.sdc``           shift mode constraints, resolved from the final layout
 ``<level>_scan_chains.txt``     ports, clock, length and flop order of every scan chain
+``<level>_spares_base.txt``     spare cells of the base layout by cluster, type and place
+``<level>_spares_eco1.txt``     spare cells of the layout after ECO 1, the same columns
 ``MANIFEST.txt``                file list and notes
 ==============================  ==================================================================
+
+From release 1.3 the hand-off is made from the layouts after ECO 1
+(section 8). The two spare lists of each level (``sf_bank_spares_base.txt``
+and ``sf_bank_spares_eco1.txt``, and the same for ``sf_top``) are written
+by ``checks/spares.py`` from the level's final DEF before and after the
+ECO. Each line gives a spare's cluster, instance, master, place (``x_um``,
+``y_um``) and state (``free`` or ``used``), and a last line gives the count
+of each type with the number used. A spare that the list gives as used is
+not free for a later ECO.
 
 The LEF and Liberty views of ``sf_bank`` are read by the top and are
 delivered with the bank only. Both netlists contain the decap cells, which
@@ -385,3 +396,58 @@ registers arrive at the same time on both (``make check-extraction``). Until
 release 1.1 the SPEF came from the router's own extraction, which read 2
 to 21% more capacitance than sign-off's, by net class, and put the top's
 port registers up to 11.8 ps from sign-off's arrivals.
+
+8. Metal-only ECOs
+==================
+
+Once the base layers of a release are fixed, a change is made as a
+metal-only ECO on the spare cells that both levels carry (the
+specification, sections on spare cells and on ECO 1 of release 1.3). Such
+an ECO changes only metal and via layers. The views of the block keep
+their outline, pins and ports, and the netlists gain no cell.
+
+ECO 1 is the example for the next ECO, which is made in the following
+steps:
+
+1. The change to the RTL, the reference model and the testbench is written
+   as one patch, ``eco/ecoN.patch``. ``rtl/``, ``tb/`` and ``model/`` keep
+   the content of the base, and make applies the patch to a copy.
+2. Each level synthesizes the patched RTL on its own. That netlist is the
+   one that equivalence compares the ECO's layout with.
+3. A gate-level patch is written for each level that changes, in the
+   format given at the head of ``flow/eco_spares.tcl``.
+4. make maps the patch onto the nearest free spares of the previous final
+   database and routes it with metal and via changes only. The targets of
+   ECO 1 (``eco1-bank``, ``eco1-top``) show the settings: ``ECO_BASE_DIR``
+   names the folder of the previous final database and ``ECO_PATCH`` the
+   patch.
+5. Each level is signed off with a configuration of its own, which carries
+   a frozen table against the previous final DEF (base layers, pins and
+   outline) and goals of 0 cells added, removed, moved and resized, as
+   ``sf_bank_eco1`` and ``sf_top_eco1`` do. The project's own checks of
+   the layouts after ECO 1 run as ``make checks-eco1``.
+
+A gate-level patch lists its cells as ``{name type pins group}``. The cells
+of one group go to one cluster, the nearest with a free spare for each of
+them. Each pin of a cell names its net in one of the forms below.
+
+==============================  ==================================================================
+Reference                       Net
+==============================  ==================================================================
+``@INST/PIN``                   the net on that pin of the base layout
+``>INST/PIN``                   the cell's output, which takes that input pin of the base layout
+                                over from its net
+``>loads:INST/PIN!CELL,...``    the cell's output, which takes over every load of the net on
+                                ``INST/PIN`` but the named cells and the scan inputs
+``@tree:PORT``                  the input port's net, or its nearest buffered copy
+``@apart:INST/PIN:PORT``        the input of the cell that drives ``INST/PIN`` that does not come
+                                from ``PORT`` through buffers and inverters
+``0``, ``1``                    the tie net of the spare's own cluster
+``NAME``                        a net of the patch
+==============================  ==================================================================
+
+A spare flop keeps its clock, scan enable and scan input, so its place in
+the scan chain does not change. The spares that ECO 1 uses are no longer
+free, and the spare list after ECO 1 marks them used. No cell can be
+added, so a new path that needs hold repair takes the spare delay cells
+(HB1xp67, and HB2xp67 in the bank's full clusters).

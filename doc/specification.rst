@@ -142,9 +142,9 @@ the next request of the first kind.
 
 The read-data cycle is the longest of the bank. The directory macros deliver
 their data 218 ps after the clock in their typical view, 240 ps with the 10%
-derate. Their clock pins are clocked 40 ps before the flops (clocking and
-constraints document, section 3.3), so after the 40 ps setup uncertainty
-about 1,010 ps of the cycle remain for the parity trees, the compare, the
+derate. Their clock pins are clocked 30 ps before the mean of the flops
+(clocking and constraints document, section 3.3), so after the 40 ps setup
+uncertainty about 1,000 ps of the cycle remain for the parity trees, the compare, the
 victim choice and the response register.
 Victim choice is therefore kept to the lowest invalid way or a round-robin
 pointer, both of which fit beside the compare.
@@ -495,8 +495,8 @@ error in the register word ``PROTOCOL_LOG``, whose fields are defined in
 the interface specification, section 5. The release 1.3 base and earlier
 releases have no such word and answer a read of bank word 11 with SLVERR
 at the AXI4-Lite port. The change is made as a metal-only ECO with spare
-cells on the fixed layouts, so it is kept to the register and its read
-path. No port of ``sf_bank`` or ``sf_top`` changes.
+cells on the fixed layouts (section 13), so it is kept to the register and
+its read path. No port of ``sf_bank`` or ``sf_top`` changes.
 
 The log is a 13-bit register in ``sf_pet``, ``protocol_log``, reset to
 zero by the bank's synchronous ``rst_n``. It is loaded in the check stage
@@ -668,7 +668,21 @@ Run                 Content
 ``credits``         a home agent that is not ready, so that dirty slots run
                     short and mesh response credits are held back, and the snoop
                     credit counter filled to 255
+``protocol_log``    ECO 1 only: each kind with every entry and core bit in every
+                    bank, back-to-back errors, a dirty pair rejected at its beat
+                    0, an error swept 0 to 24 cycles after an AXI4-Lite read to
+                    find the read between the log and the count, both resets,
+                    word 11 of every bank read through AXI4-Lite, writes to
+                    word 11
 ==================  ===============================================================
+
+The testbench of the base has the first ten runs. The testbench of ECO 1
+has all eleven, and in it the ``csr`` run reads word 11 of every bank as a
+read-only word, writes it, and takes word 12 (0x130, 0x170 and 0x2F0) as
+its example of an unmapped bank word. The changes to the testbench and the
+reference model are part of the ECO's patch (section 13.1), so the base's
+testbench stays with the base's RTL. Run on the ECO's RTL, the base's
+``csr`` run fails, because it expects SLVERR at word 11.
 
 The ten runs were made on the RTL of release 1.2 with the ``sim-`` targets
 (``make SIM_DIR=build/docs2 sim-workload sim-evict`` and the other eight).
@@ -688,17 +702,6 @@ Note that the 6-cycle latency check is reached only where a request meets no
 bank conflict. It covered 0 requests in the workload run, 1 in evict, 681
 in conflicts, 40 in credits and 3,860 and 3,582 in the two random runs, and
 the other runs do not report it.
-
-The ten runs were made again with ``make sim`` on the RTL of ECO 1 of
-release 1.3 (commit ``ebd68ea``), with the testbench and the reference
-model unchanged. Nine ended with ``BENCH PASS``, the workload run with
-1,000 lookups and the evict run with 500 evictions per 1,000 cycles. The
-``csr`` run fails and is a listed miss. It still expects SLVERR at the
-addresses of bank word 11 (0x12C, 0x16C and 0x2EC in its list of unmapped
-addresses), and 0x12C now answers OKAY. The run stops at that first error,
-so its later checks were not reached, and no run reads ``PROTOCOL_LOG``.
-The miss remains until the ``csr`` run and the reference model cover the
-new word.
 
 8.2 Reference model
 -------------------
@@ -735,7 +738,10 @@ Check                Bar
 ===================  ============================================================
 coverage             90% of the RTL's lines and branches over all runs
 mutants              26 of 30 mutants over all modules and 14 of 20 in control
-                     logic caught, survivors answered with better tests
+                     logic caught, each survivor that changes behaviour
+                     answered with a better test, or listed with the argument
+                     that no stimulus within the interface specification
+                     reaches it
 gate-level runs      all runs on the synthesized and the final netlist, from
                      three random start states and from all ones
 four-state run       no control output unknown after reset
@@ -743,6 +749,14 @@ scan shift           a pattern shifted through each chain in the shift mode
 equivalence          the last netlist of the CI flow proved equal to the RTL,
                      with ``scan_en`` held low and the scan outputs removed
 ===================  ============================================================
+
+Three survivors stay listed in that way: bank mutants 16 (a bit of the
+dirty-line buffer's free list stuck at 0) and 23 (the acknowledgment slot
+flag stuck at 1), and top mutant 9 (a writeback beat register kept out of
+its reset). The first two change an output only when all 32 dirty slots of
+a bank are taken, which the credit hold-back of section 5.2 prevents. The
+third changes an output only after a core reset of one cycle, shorter than
+the minimum of section 6.
 
 9. Power
 ========
@@ -938,6 +952,49 @@ macro clocks         every macro clock pin on the  one kit clock gate a macro   
                                                                                    (section 9)
 ===================  ============================  ==============================  ==============================
 
+Release 1.3 changes the design and its flow in the places listed below,
+against release 1.2. Rows DR-21 to DR-26 of the design review give the
+failing cases.
+
+===================  ============================  ==============================  ==============================
+Item                 Release 1.2                   Release 1.3                     Reason
+===================  ============================  ==============================  ==============================
+spare cells          none                          fixed clusters of spare cells   a fix after the base layers
+                                                   on a grid at both levels, 1%    are fixed needs no respin
+                                                   to 2% of the cell area
+                                                   (section 12)
+
+memory clock aim     140 ps after the bank's       30 ps before the mean arrival   the lead grew with the
+                     clock pin                     at the bank's registers         register tree, and the flat
+                                                                                   skew with the SRAM pins rose
+                                                                                   to 86.7 ps (clocking and
+                                                                                   constraints document,
+                                                                                   section 3.3)
+
+protocol error log   errors counted in             the last error's entry, core    a log enabled by
+                     ``PROTOCOL_ERRORS`` only      and kind in bank word 11,       ``proto_error`` records the
+                                                   loaded at the edge that         next flit (review row DR-22)
+                                                   registers ``proto_error``
+                                                   (section 5.5)
+
+bank words at the    words 0 to 10 forwarded to    words 0 to 11 forwarded         a read of word 11 was
+AXI4-Lite port       the banks                                                     answered SLVERR (review row
+                                                                                   DR-21)
+
+ECO source           a change to the RTL made in   the RTL, model and testbench    a change in place left a clean
+                     place, under the freeze of    change of an ECO is one patch   checkout unable to rebuild the
+                     section 11                    that make applies to a copy,    base (review row DR-23)
+                                                   and each level's ECO has its
+                                                   own sign-off configuration
+                                                   (section 13)
+
+mutant survivors     each survivor answered with   a survivor that no stimulus     bank survivors 16 and 23 and
+                     a better test                 within the interface            top survivor 9 are out of
+                                                   specification reaches stays     reach (review row DR-25)
+                                                   listed with that argument
+                                                   (section 8.4)
+===================  ============================  ==============================  ==============================
+
 11. RTL freeze
 ==============
 
@@ -959,8 +1016,197 @@ RTL is frozen again from commit ``d6dec05`` ("Gate each memory clock pin
 with a kit clock gate, open in the cycles of an access on that port").
 
 ECO 1 of release 1.3 changes the RTL for the protocol error log of section
-5.5 (commit ``ebd68ea``, "Log the last mesh protocol error in a new bank
-word 11, PROTOCOL_LOG"). It is made on the fixed layouts with spare cells,
-so it adds only the 13 flops of the log with their load logic, one case
-of the bank's read multiplexer and a wider bound in the decode of
-``sf_csr``, and changes no port.
+5.5. The RTL in the repository stays at the content of the release 1.3
+base, and the change is held in the ECO's patch (section 13.1). It is made
+on the fixed layouts with spare cells, so it adds only the 13 flops of the
+log with their load logic, one case of the bank's read multiplexer and a
+wider bound in the decode of ``sf_csr``, and changes no port.
+
+12. Spare cells
+===============
+
+Both levels carry spare cells, placed and fixed with the base layout. A
+logic fix found after the base layers are fixed can then be made in the
+metal and via layers alone, with no respin of the base layers. A
+metal-only ECO can add no cell, so every cell that a fix needs must
+already be in place, the delay cells for the hold repair of its new paths
+among them.
+
+12.1 Clusters
+-------------
+
+The spares are grouped in clusters on a grid (section 12.2). A grid point
+that is the nearest one for 100 or more logic cells at placement gets a
+full cluster, and any other grid point a small one. The cells of each
+cluster are listed below, as ``flow/sf_bank.mk`` and ``flow/sf_top.mk``
+set them (section Placement). All cells are of the kit's RVT library.
+
+===============  =========  ==========  =========  ==========
+Cell             Bank full  Bank small  Top full   Top small
+===============  =========  ==========  =========  ==========
+SDFHx1           4          1           4          --
+AO22x1           4          1           1          1
+AOI22x1          1          --          1          --
+NOR2x1           6          1           2          1
+NAND2x1          3          1           2          1
+OR2x2            4          --          --         --
+AO21x1           --         --          1          --
+OA21x2           1          --          --         --
+XOR2x1           1          --          --         --
+INVx1            5          2           2          2
+BUFx4            2          1           --         --
+BUFx2            --         --          1          1
+HB1xp67          2          1           1          1
+HB2xp67          1          --          --         --
+TIELOx1          1          1           1          1
+TIEHIx1          1          1           1          1
+total            36         10          17         9
+===============  =========  ==========  =========  ==========
+
+The mix of each level follows its own logic, where a fix is most likely
+to need the same cells again. The bank's netlist is mostly inverters,
+buffers, the XOR2 cells of its parity and compare logic, AND and OR gates,
+and AO and OA cells. The top's is mostly buffers, inverters, and AO32 and
+AO21 cells.
+
+The kit has no 2:1 multiplexer, and its scan flop SDFHx1 has only the
+inverting output QN. A register bit with load enable and synchronous reset
+is therefore built from a flop, an AO22 and a NOR2, as follows::
+
+   next = NOR2(reset, AO22(load, new_n, hold, q_n))
+
+Here ``hold`` is the inverse of ``load``, ``q_n`` the flop's QN and
+``new_n`` the inverted new data, and ``reset`` is high while the reset is
+asserted. A bank full cluster holds four such bits, the OR of a read
+multiplexer, and the inverters and buffers that drive their controls. A
+bank small cluster holds one bit. The top's full cluster has four flops,
+so that the top meets the flop goal of section 12.3, and the gates of one
+such bit. The top's small cluster has no flop.
+
+Every data input of a spare is tied low by the cluster's own TIELO, and
+the cluster's TIEHI gives the high tie that an ECO may need. Every output
+is left open.
+
+12.2 Placement and hookup
+-------------------------
+
+The clusters are placed by ``flow/spares.tcl`` after global placement and
+before the clock tree, on a grid of the following pitch.
+
+=======  =================  ==========================  ==========================================
+Level    Pitch (x by y)     Grid origin                 Clusters
+=======  =================  ==========================  ==========================================
+bank     40 x 36 um         centre of the core          directory channels and the logic area
+top      50 x 27 um         centre of the core, offset  two lines along the spine, 13.5 um either
+                            by 25 um in x and 13.5 um   side of its middle, and small clusters in
+                            in y                        the channels between banks and at the west
+                                                        edge
+=======  =================  ==========================  ==========================================
+
+A grid point gets a cluster wherever free rows lie within half a pitch of
+it, and each cluster fills row segments of at most 9 um in the rows
+nearest its point. The top's channels and its west edge hold few logic
+cells at placement, but the repair later buffers the long nets there, so
+they get small clusters too.
+
+Every spare is placed with the status FIRM, so the legalizer moves the
+logic off it. The gates, ties and tie nets are set ``dont_touch``, so no
+repair step resizes or removes them. The flops are not, because the
+tree builder must connect them.
+
+Each spare flop takes the clock port of the nearest register, on the net of
+the port itself, so it joins the ungated tree of that clock and is a clock
+sink from the start. An ECO that uses it therefore adds no clock wire. Its
+scan enable is ``scan_en`` and its data input is tied low. The clusters
+are placed before the scan chains are stitched, so the spare flops are
+stitched into the chains with the other flops.
+
+12.3 Goals
+----------
+
+The goals below hold for each level's final layout. The standard-cell area
+counts the spares and leaves out fill, decap and tap cells.
+
+=====================================  =================================================
+Goal                                   Limit
+=====================================  =================================================
+Spare area                             1% to 2% of the level's standard-cell area
+Spare flops                            at least 1% of the level's other flops
+Reach                                  every standard cell within 30 um of the cells of
+                                       a cluster
+=====================================  =================================================
+
+``make check-spares`` (``checks/spares.py``) checks the goals on each
+level's final DEF. It also requires every spare to be fixed and every
+spare flop to have its clock, scan input and scan enable connected. In a
+base layout it requires every spare to be unused, and after an ECO exactly
+the patch's cells to be used. The check writes the list of the level's
+spares, by cluster, type and place, with the state of each.
+
+13. ECO 1 of release 1.3
+========================
+
+13.1 Base and flow
+------------------
+
+The base of ECO 1 is the layout of release 1.3 with the spare cells of
+section 12, tagged ``v1.3-base``. ECO 1 adds ``PROTOCOL_LOG`` (section 5.5)
+as a metal-only change. ``rtl/``, ``tb/``, ``model/`` and the scripts of
+the base keep their ``v1.3-base`` content, so that a clean checkout still
+rebuilds the base.
+
+The changes to the RTL, the reference model and the testbench are one
+patch, ``eco/eco1.patch``, which make applies to a copy
+(``build/eco1/src``). Each level synthesizes the patched RTL on its own,
+and that netlist is what equivalence compares the ECO's layout with. The
+gate-level patch of each level (``eco/sf_bank_eco1.tcl``,
+``eco/sf_top_eco1.tcl``, in the format given at the head of
+``flow/eco_spares.tcl``) is mapped by ``flow/eco_metal.tcl`` onto the
+nearest free spares of the base's final database and routed with metal and
+via changes only. The stage stops if the number of instances changes. The
+top's ECO reads the bank's layout after the bank's ECO.
+
+The sign-off configurations ``sf_bank_eco1`` and ``sf_top_eco1`` hold the
+limits of ``sf_bank`` and ``sf_top`` unchanged. Each adds a frozen table
+against the base's final DEF, which keeps the base layers, the pins and
+the outline, and goals of 0 cells added, removed, moved and resized.
+
+The patches use the spares listed below.
+
+=======  =====  ====================================================================
+Level    Cells  Types
+=======  =====  ====================================================================
+bank     85     13 SDFHx1, 13 AO22x1, 29 NOR2x1, 14 OR2x2, 2 NAND2x1, 9 INVx1,
+                5 BUFx4
+top      8      4 NOR2x1, 2 NAND2x1, 2 INVx1
+=======  =====  ====================================================================
+
+13.2 Bank patch
+---------------
+
+The log loads on the next-state term of ``proto_error``. In the netlist
+that is the input of the AND on that register's D pin that does not come
+from ``rst_n``. The term is buffered once next to that gate, which is weak,
+and again for each group of bits. Each of the 13 bits is a register bit of
+section 12.1, whose reset inverter is fed from the nearest copy of
+``rst_n``. The entry and core are taken from the QN outputs of the flit
+register (``ack[10:0]``).
+
+The kind is taken from the flit's data and beat bits (``ack[11]`` and
+``ack[12]``). Log bit 12 is the data bit, and log bit 11 is set unless the
+flit is a beat 0. Whenever the log loads, these bits equal the kind that
+the RTL derives from the term that fired, and equivalence proves it.
+
+Word 11 of the read multiplexer is decoded from the access register (an
+access, not a write, to word 11). It ORs the log into the D pins of
+``csr_rdata[12:0]``, whose next state is 0 for that word in the base.
+
+13.3 Top patch
+--------------
+
+The decode of each AXI4-Lite address register (read and write) sees
+address bit 2 cleared when the word's low four bits are 1011. Word 11 of a
+bank therefore decodes as word 10 did, as a bank word, and every other
+word decodes as before. The word that is sent to the bank (``op_word``)
+keeps the true bit 2, because its multiplexer stays on the original
+address inverters.
