@@ -318,9 +318,12 @@ HANDOFF      = $(HANDOFF_DIR)/$(DESIGN_NAME)
 MANIFEST     = $(HANDOFF)/MANIFEST.txt
 made_by      = make LEVEL=$(LEVEL) WORK=$(WORK) $(1)
 
-handoff:
-	$(MAKE) LEVEL=sf_bank WORK=$(BUILD)/sf_bank handoff-level
-	$(MAKE) LEVEL=sf_top WORK=$(BUILD)/sf_top handoff-level
+# The hand-off is made from the ECO'd layouts of both levels (section 12).
+handoff: eco1
+	$(MAKE) LEVEL=sf_bank WORK=$(ECO_DIR)/sf_bank RTL_DIR=$(ECO_SOURCE)/rtl \
+	  ECO_BASE_DIR=$(BUILD)/sf_bank ECO_PATCH=eco/sf_bank_$(ECO_NAME).tcl handoff-level
+	$(MAKE) LEVEL=sf_top WORK=$(ECO_DIR)/sf_top RTL_DIR=$(ECO_SOURCE)/rtl BANK_WORK=$(ECO_DIR)/sf_bank \
+	  ECO_BASE_DIR=$(BUILD)/sf_top ECO_PATCH=eco/sf_top_$(ECO_NAME).tcl handoff-level
 	$(MAKE) --no-print-directory check-views
 
 # $(1) name in the hand-off folder, $(2) what made the file
@@ -341,7 +344,10 @@ HANDOFF_NOTES = \
   "The flow extracts the routed level once, with the single extraction model of the kit, so $(DESIGN_NAME).spef is the one SPEF and is used with the slow, typical and fast Liberty alike. The flow writes no SPEF for another corner. It is extracted by the open extractor (OpenRCX) from the final DEF with the rules, model and cut resistances that sign-off uses, as sign-off extracts the layout (make check-extraction compares the two)." \
   "$(DESIGN_NAME)_scan_chains.txt gives the ports, clock, length and flop order of every scan chain, traced in $(DESIGN_NAME).v and held to the order stitched at placement." \
   "$(DESIGN_NAME)_func.sdc and $(DESIGN_NAME)_shift.sdc constrain the func and shift modes of the final layout and source no other file. Every port budget counts from the clock arrival at a reference register pin at each corner, and the head of each file names that pin and its offset from the mean arrival of the level's registers. Both files were timed on $(DESIGN_NAME).v and $(DESIGN_NAME).spef at the slow and fast corners and agree with the project's constraints within $(HANDOFF_SDC_TOLERANCE) ps beyond the gap between the reference pins of the two runs. $(DESIGN_NAME)_func_routed.sdc is the func mode as written after extraction, with propagated clocks." \
+  $(if $(ECO_BASE_DIR),$(HANDOFF_NOTES_ECO)) \
   $(HANDOFF_NOTES_$(DESIGN_NAME))
+HANDOFF_NOTES_ECO = \
+  "The layout is the base of release 1.3 with $(ECO_NAME) mapped onto its spare cells by metal and via changes only (the integration notes, section on metal-only ECOs). $(DESIGN_NAME)_spares_base.txt and $(DESIGN_NAME)_spares_$(ECO_NAME).txt list every spare cell by cluster, type and place, with its state, before and after the ECO."
 HANDOFF_NOTES_sf_top = \
   "sf_top.gds contains the eight banks, merged from the GDS of sf_bank. The LEF and Liberty views of sf_bank are read by the top and are delivered with sf_bank only."
 
@@ -368,7 +374,23 @@ handoff-level: $(WORK)/10_final.gds abstract
 	$(call handoff_entry,$(DESIGN_NAME)_shift.sdc,$(call made_by,handoff-sdc-level))
 	+$(MAKE) --no-print-directory scan-order-level
 	$(call handoff_entry,$(DESIGN_NAME)_scan_chains.txt,$(call made_by,scan-order-level))
+	$(if $(ECO_BASE_DIR),+$(MAKE) --no-print-directory handoff-spares-level)
 	@printf '\n%s\n' $(HANDOFF_NOTES) | fold -s -w 78 | sed 's/ *$$//' >> $(MANIFEST)
+
+# Spare cells by type and place, in the base and after the ECO
+spares_list = python3 checks/spares.py --level $(DESIGN_NAME) --lef $(SC_LEF) $(MACRO_LEF) $(BLOCK_LEF) \
+              --def $(1) --list $(HANDOFF)/$(2) $(3) > $(CHECKS_DIR)/$(2:.txt=.log) 2>&1 \
+              || { cat $(CHECKS_DIR)/$(2:.txt=.log); false; }
+unexport spares_list
+
+.PHONY: handoff-spares-level
+
+handoff-spares-level:
+	@mkdir -p $(CHECKS_DIR)
+	$(call spares_list,$(ECO_BASE_DIR)/10_final.def,$(DESIGN_NAME)_spares_base.txt,--base)
+	$(call handoff_entry,$(DESIGN_NAME)_spares_base.txt,$(call made_by,handoff-spares-level))
+	$(call spares_list,$(WORK)/10_final.def,$(DESIGN_NAME)_spares_$(ECO_NAME).txt,--patch $(ECO_PATCH))
+	$(call handoff_entry,$(DESIGN_NAME)_spares_$(ECO_NAME).txt,$(call made_by,handoff-spares-level))
 
 # ----------------------------------------------------------------------------
 # Resolved constraints of the hand-off
@@ -428,7 +450,9 @@ handoff-sdc-timing:
 # order stitched at placement fails, and no file is left. Another netlist
 # of one level is given with SCAN_NETLIST=file.
 SCAN_ORDER_NETLISTS = $(or $(SCAN_NETLIST),$(WORK)/10_final.v) \
-                      $(if $(filter sf_top,$(DESIGN_NAME)),$(BUILD)/sf_bank/10_final.v)
+                      $(if $(filter sf_top,$(DESIGN_NAME)),$(BANK_WORK)/10_final.v)
+# An ECO keeps the chains of its base, stitched at the base's placement.
+STITCHED_CHAINS     = $(or $(ECO_BASE_DIR),$(WORK))/reports/scan_chains.txt
 
 .PHONY: scan-order scan-order-level
 
@@ -438,7 +462,7 @@ scan-order:
 scan-order-level:
 	@mkdir -p $(HANDOFF)
 	$(call run_check,python3 checks/scan_order.py $(addprefix --netlist ,$(SCAN_ORDER_NETLISTS)) \
-	  --top $(DESIGN_NAME) --chains '$(SCAN_CHAINS)' --stitched $(WORK)/reports/scan_chains.txt \
+	  --top $(DESIGN_NAME) --chains '$(SCAN_CHAINS)' --stitched $(STITCHED_CHAINS) \
 	  --output $(HANDOFF)/$(DESIGN_NAME)_scan_chains.txt,$(CHECKS_DIR)/scan_order_$(DESIGN_NAME).log,scan order $(DESIGN_NAME))
 
 # The top's bank is built in its own folder, the base's or an ECO's, with

@@ -5,9 +5,9 @@
 CI_LEVELS     = sf_bank sf_top
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-top-synth ci-floorplan ci-early
+.PHONY: ci ci-function ci-eco1 ci-top-synth ci-floorplan ci-early
 
-ci: ci-function ci-flow ci-eqcheck ci-floorplan ci-top-synth ci-early
+ci: ci-function ci-eco1 ci-flow ci-eqcheck ci-floorplan ci-top-synth ci-early
 
 # ----------------------------------------------------------------------------
 # Sign-off: lock, design, bench and mutants at both levels
@@ -15,6 +15,16 @@ ci: ci-function ci-flow ci-eqcheck ci-floorplan ci-top-synth ci-early
 ci-function:
 	set -e; for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_$$level; \
+	done
+
+# ----------------------------------------------------------------------------
+# ECO 1: lock, design and bench on the patched copy
+# ----------------------------------------------------------------------------
+CI_ECO_FUNCTION ?= lock,design,bench
+
+ci-eco1: eco1-source
+	set -e; for level in $(CI_LEVELS); do \
+	  signoff run signoff/$${level}_eco1.toml --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff/ci_$${level}_eco1; \
 	done
 
 # ----------------------------------------------------------------------------
