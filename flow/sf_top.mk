@@ -69,16 +69,20 @@ MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
 # Spare clusters, placed after global placement and fixed. Two lines run
 # along the spine, 13.5 um either side of its middle, so that no spine cell
-# is over 25 um from a cluster. A grid cell with under 100 cells (the
+# is over 25 um from a cluster. A grid cell with under 400 cells (the
 # channels, which hold the repair buffers of the long nets, and the west
-# edge) gets the small cluster, without a flop. The gates follow the top's
+# edge) gets the small cluster, without a flop. With 100, two channel
+# clusters by the north pins got flops, whose lone clock leaf missed the
+# 60 ps clock slew at TT by 0.8 ps (T29). With 400, 14 spine clusters are
+# full, so each holds six flops to keep the spare flops over 1% (T30: 56
+# flops with four, 0.80%). The gates follow the top's
 # own mix of inverters, buffers, AO cells, NAND2 and NOR2.
-SPARE_CELLS          = SDFHx1_ASAP7_75t_R 4 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 \
+SPARE_CELLS          = SDFHx1_ASAP7_75t_R 6 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 \
                        NOR2x1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1 \
                        INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
 SPARE_SMALL_CELLS    = AO22x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 \
                        INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
-SPARE_SMALL_LIMIT    = 100
+SPARE_SMALL_LIMIT    = 400
 SPARE_TIE_LOW        = TIELOx1_ASAP7_75t_R
 SPARE_TIE_HIGH       = TIEHIx1_ASAP7_75t_R
 SPARE_PITCH_X        = 50
