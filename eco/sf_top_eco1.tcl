@@ -2,6 +2,8 @@
 # sf_top_eco1.tcl : bank word 11 through the AXI4-Lite decode
 # ============================================================================
 
+# Written by eco/patches.py; edit that script, not this file.
+#
 # The decode of each address register sees bit 2 cleared when the word's
 # low bits are 1011, so word 11 of a bank decodes as word 10 did (a bank
 # word) and every other word as before. The word that goes to the bank
