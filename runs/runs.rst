@@ -59,6 +59,10 @@ B15    sign-off, whole            +51.5 ps     0           +11.3 ps     --      
 T25    GDS, trial                 -24.7 ps     -24.7 ps    +2.3 ps      --            0        4,792.5 um2
 B16    sign-off, whole, record    +59.5 ps     0           +11.3 ps     --            0        3,126.4 um2
 T26    sign-off, whole, record    +72.1 ps     0           +2.6 ps      --            0        4,748.0 um2
+B18    sign-off, whole, record    +64.3 ps     0           +12.4 ps     --            0        3,226.4 um2
+T31    detailed route, flow       +60.0 ps     0           +2.3 ps      none          0        4,822.5 um2
+E1-B   ECO 1, sign-off, record    +59.4 ps     0           +12.3 ps     --            0        3,226.4 um2
+E1-T   ECO 1, flow                +60.0 ps     0           +2.3 ps      --            0        4,822.5 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -94,3 +98,7 @@ that of its first ECO, which a legalizer move broke, and its hold and area
 those of its second ECO, built again from the routed layout after the ECO
 was changed. A "--" marks a figure the flow's reports do not give. B16 and
 T26 are the layouts of release 1.2.
+
+B17, B18, T27 to T31 are the release 1.3 base with spare cells, and E1
+is ECO 1 on B18 and T31 (``runs/eco1.rst``). T31 and E1-T give the
+flow's figures, since their sign-off had not finished at the commit.

@@ -1,18 +1,32 @@
 name,figure,value
 sf_bank,bench_evictions_per_kcycle,500
 sf_bank,bench_lookups_per_kcycle,1000
-sf_bank,cell_area_um2,3126.42
+sf_bank,cell_area_um2,3226.42
 sf_bank,core_area_um2,17496
 sf_bank,die_area_um2,18083.9
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.011346
+sf_bank,hold_slack_ns,0.012387
 sf_bank,period_ns,1.25
-sf_bank,power_mw,16.6633
-sf_bank,setup_slack_ns,0.059513
+sf_bank,power_mw,16.7583
+sf_bank,setup_slack_ns,0.064296
 sf_bank,synth_cells,15395
-sf_bank,timed_endpoints,21042
-sf_bank,wire_length_um,202665
+sf_bank,timed_endpoints,21144
+sf_bank,wire_length_um,193152
+sf_bank_eco1,bench_evictions_per_kcycle,500
+sf_bank_eco1,bench_lookups_per_kcycle,1000
+sf_bank_eco1,cell_area_um2,3226.42
+sf_bank_eco1,core_area_um2,17496
+sf_bank_eco1,die_area_um2,18083.9
+sf_bank_eco1,excepted_endpoints,0
+sf_bank_eco1,exceptions,2
+sf_bank_eco1,hold_slack_ns,0.012323
+sf_bank_eco1,period_ns,1.25
+sf_bank_eco1,power_mw,16.7377
+sf_bank_eco1,setup_slack_ns,0.059432
+sf_bank_eco1,synth_cells,15468
+sf_bank_eco1,timed_endpoints,21170
+sf_bank_eco1,wire_length_um,196886
 sf_top,bench_evictions_per_kcycle,500
 sf_top,bench_lookups_per_kcycle,1000
 sf_top,cell_area_um2,4748.02

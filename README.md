@@ -12,6 +12,26 @@ in the ASAP7 kit at 800 MHz.
 
 <img src="runs/sf_top_route.png" alt="Routed top level" width="600">
 
+**Release 1.3 (spare cells and ECO 1) is committed but not signed off as
+a release.** Both levels now carry fixed spare cell clusters (bank 1.67% of
+cell area and 1.18% of flops, top 1.52% and 1.20%, every cell within 27.0 um
+of a cluster, `make check-spares`), and the bank's memory clocks aim 30 ps
+before its registers, which brought the flat skew with the SRAM pins from
+86.7 to 59.7 ps at SS (`make check-clock`, B18 and T31). ECO 1 adds bank
+word 11, `PROTOCOL_LOG`, as a metal-only change: the RTL, model and
+testbench change is `eco/eco1.patch`, applied by make to a copy, and
+`eco/patches.py` writes the gate-level patches that `make eco1` maps onto
+the base's spares (107 in the bank, 8 in the top). The base bank (B18)
+and the ECO'd bank (`sf_bank_eco1`, with `frozen`, `equiv` and `rtl`
+passing and no cell added, removed, moved or resized) gave SIGNOFF PASS.
+The top's base (T31) and ECO'd top were still in sign-off at this commit,
+and one clean `make signoff`, the whole `make checks`, `make
+checks-eco1`, `make check-extraction` and the hand-off were not run: each
+is a row in `signoff/pending`. The record is `runs/eco1.rst`; the design
+is not signed off at release 1.3. The three mutant survivors of release
+1.2 got no new test, because no input within the interface specification
+reaches them (the arguments are in `signoff/pending`).
+
 **Release 1.2 is commit `922a785` (tag `v1.2`).** One `make signoff` from
 a clean checkout of that commit, with an empty build folder, gave **SIGNOFF
 PASS** at both levels, and every check of `make checks` passed, `make
