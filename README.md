@@ -24,7 +24,9 @@ testbench change is `eco/eco1.patch`, applied by make to a copy, and
 the base's spares (107 in the bank, 8 in the top). The base bank (B18)
 and the ECO'd bank (`sf_bank_eco1`, with `frozen`, `equiv` and `rtl`
 passing and no cell added, removed, moved or resized) gave SIGNOFF PASS.
-The top's base (T31) and ECO'd top were still in sign-off at this commit,
+The ECO'd top failed only `electrical` (scan-enable slew in the top's
+writeback gather, 0.370 against 0.32 ns), the top's base (T31) was still in
+sign-off at this commit,
 and one clean `make signoff`, the whole `make checks`, `make
 checks-eco1`, `make check-extraction` and the hand-off were not run: each
 is a row in `signoff/pending`. The record is `runs/eco1.rst`; the design
