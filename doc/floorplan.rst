@@ -386,7 +386,13 @@ Top      ``scan_in[35]``                axi_clk   111
 
 The repair step builds a buffer tree on ``scan_en``. The port drives three
 loads in the bank and five in the top, and the tree reaches every scan flop
-and clock gate. Each chain's order is written to
+and clock gate. The top's flow holds ``scan_en`` at 0 in its timing
+(``SCAN_ENABLE_FREE = 0``), and an electrical repair takes a held net for a
+constant, so every repair of limits in the flow lifts the hold while it
+runs (``repair_design_scan_enable_too`` in ``flow/corners.tcl``). Without
+that, the tree stayed as placement had built it: on run T31 the clock tree
+stage had left one buffer with 38 scan-enable loads, which sign-off read at
+0.370 ns slew at SS against the limit of 0.32 ns. Each chain's order is written to
 ``reports/scan_chains.txt``.
 
 10. Placed results

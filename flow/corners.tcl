@@ -33,3 +33,84 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Electrical repair with the scan enable
+# ----------------------------------------------------------------------------
+# Where the flow holds the scan enable at 0 (SCAN_ENABLE_FREE = 0), the
+# repair takes it for a constant and leaves its tree alone, and setup repair
+# takes the tree's buffers out as buffers off every timed path. On T31 the
+# clock tree stage had merged the tree's leaves into one BUFx2 with 38
+# scan-enable loads, which sign-off read at 0.370 ns slew at SS on the
+# routed top, against the limit of 0.32 ns. So the hold is lifted while the
+# repair of limits runs, with an optional slew margin in percent for what
+# routing adds, and the tree's buffers are kept out of the timing repairs.
+proc repair_design_scan_enable_too {{slew_margin ""}} {
+  set held [expr {!([info exists ::scan_enable_free] && $::scan_enable_free)}]
+  if {$held} {
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  }
+  if {$slew_margin ne "" && $slew_margin > 0} {
+    repair_design -slew_margin $slew_margin
+  } else {
+    repair_design
+  }
+  if {$held} {
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  }
+}
+
+# The buffers of the scan enable's tree: from the port through every buffer
+# that it feeds.
+proc scan_enable_tree_buffers {} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet $::env(SCAN_ENABLE)]
+  set buffers {}
+  set nets [list $port_net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend buffers $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+# Marks the tree's buffers dont_touch for a timing repair, where the flow
+# holds the scan enable, and gives back those that it marked.
+proc hold_scan_enable_tree {} {
+  set ::scan_enable_tree_held {}
+  if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    return
+  }
+  foreach inst [scan_enable_tree_buffers] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::scan_enable_tree_held $inst
+    }
+  }
+  puts "Scan enable tree: [llength $::scan_enable_tree_held] buffers kept out of timing repair"
+}
+
+proc free_scan_enable_tree {} {
+  if {![info exists ::scan_enable_tree_held]} {
+    return
+  }
+  foreach inst $::scan_enable_tree_held {
+    $inst setDoNotTouch 0
+  }
+  set ::scan_enable_tree_held {}
+}

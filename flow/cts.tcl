@@ -510,7 +510,8 @@ puts "Port buffers moved to their logic: $moved"
 place_outside_channels
 estimate_parasitics -placement
 
-repair_design
+repair_design_scan_enable_too $::env(CTS_SLEW_MARGIN)
+hold_scan_enable_tree
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
 # Where SCAN_HOLD_MARGIN is set, the scan inputs are repaired apart to that
@@ -545,6 +546,7 @@ if {$::env(PORT_HOLD_MARGIN) > 0} {
   estimate_parasitics -placement
 }
 set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+free_scan_enable_tree
 
 # Repair may take a port's buffer out or hang logic beside it on the port
 # net. Every signal port is given back a buffer of its own here.

@@ -141,13 +141,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "ECO round $round: [recover_port_setup] delay cells on input paths swapped"
   }
   if {$::env(ECO_REPAIR_DESIGN)} {
-    repair_design
+    repair_design_scan_enable_too
   }
+  hold_scan_enable_tree
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves {*}$::env(ECO_SETUP_OPTIONS)
   unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+  free_scan_enable_tree
 
   # Cells that kept their master and place are locked while the new and
   # resized ones are legalized, so that the reroute stays with the edit.

@@ -25,7 +25,7 @@ source flow/report.tcl
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 if {$::env(GRT_REPAIR_DESIGN)} {
-  repair_design
+  repair_design_scan_enable_too
 }
 # Setup is repaired only where some end misses the margin. On a layout that
 # already meets it, the repair resized and buffered cells on paths that met,
@@ -33,7 +33,9 @@ if {$::env(GRT_REPAIR_DESIGN)} {
 # (run T23).
 set grt_setup_wns [sta::worst_slack -max]
 if {$grt_setup_wns < $::env(GRT_SETUP_MARGIN)} {
+  hold_scan_enable_tree
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+  free_scan_enable_tree
 } else {
   puts [format "Setup repair left out: worst slack %.1f ps meets the margin of %s ps" \
     $grt_setup_wns $::env(GRT_SETUP_MARGIN)]

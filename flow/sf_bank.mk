@@ -144,6 +144,9 @@ CHANNEL_CLEAR_WIDTH  = 0
 # Every bank pin has a row beside it, so no port buffer leaves its pin.
 PORT_BUFFER_REACH    = 1000
 CTS_SETUP_MARGIN     = 20
+# The bank times the scan enable (SCAN_ENABLE_FREE = 1), and its electrical
+# repair after the tree keeps no slew margin.
+CTS_SLEW_MARGIN      =
 HOLD_SLACK_MARGIN    = 15
 SCAN_HOLD_MARGIN     =
 PORT_HOLD_MARGIN     = 0

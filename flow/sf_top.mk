@@ -144,6 +144,10 @@ SCAN_ENABLE_FREE     = 0
 CHANNEL_CLEAR_WIDTH  = 12
 PORT_BUFFER_REACH    = 20
 CTS_SETUP_MARGIN     = 20
+# Slew margin in percent of the electrical repair after the tree. On T31
+# the routed top read a scan-enable net 8% slower than its estimate there
+# (0.370 against 0.342 ns at SS).
+CTS_SLEW_MARGIN      = 15
 # The tree stage times estimated wires. On T23 the worst hold fell from
 # +8.0 ps there to -6.4 ps on the routed layout, so the tree stage keeps
 # 15 ps and the ECO repairs the rest on extracted wires. Shift paths keep
