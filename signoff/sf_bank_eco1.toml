@@ -31,8 +31,13 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The ECO stage reports the nets that the patch connects (152 in the
+# bank, "ECO patch" line of its log). The router may move a few wires
+# beside them: the bound leaves room for 18 of those, and keeps the
+# change local.
 [[goal]]
 figure = "nets_rerouted"
+max    = 170
 
 [[mode]]
 name = "func"
