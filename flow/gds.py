@@ -50,5 +50,11 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
         layout.delete_cell_rec(cell.cell_index())
 
-layout.write(output)
+# The GDS carries no time stamps, so that the same DEF gives the same bytes:
+# a level rebuilt without change keeps the GDS that its own sign-off run
+# judged, which the top's sign-off holds it to.
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"gds.py: wrote {output} with {layout.cells()} cells")
