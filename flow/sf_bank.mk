@@ -147,7 +147,12 @@ CTS_SETUP_MARGIN     = 20
 # The bank times the scan enable (SCAN_ENABLE_FREE = 1), and its electrical
 # repair after the tree keeps no slew margin.
 CTS_SLEW_MARGIN      =
-HOLD_SLACK_MARGIN    = 15
+# Hold margin of the repair after the tree, on estimated wires. At 15 ps the
+# hold cells reached 2.83% of the cell area on B18 (836 at scan inputs, 550
+# at memory pins), over the 2.5% goal; at 8 ps a trial from the same
+# placement read 2.33% (641 and 465) with the flow's final hold at +8.7 ps.
+# The ECO repairs what the routed wires take, on sign-off's extraction.
+HOLD_SLACK_MARGIN    = 8
 SCAN_HOLD_MARGIN     =
 PORT_HOLD_MARGIN     = 0
 HOLD_BUFFER_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
