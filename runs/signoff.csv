@@ -29,29 +29,29 @@ sf_bank_eco1,timed_endpoints,21170
 sf_bank_eco1,wire_length_um,196886
 sf_top,bench_evictions_per_kcycle,500
 sf_top,bench_lookups_per_kcycle,1000
-sf_top,cell_area_um2,4748.02
+sf_top,cell_area_um2,4827.18
 sf_top,core_area_um2,189335
 sf_top,die_area_um2,193545
 sf_top,excepted_endpoints,0
 sf_top,exceptions,2
-sf_top,hold_slack_ns,0.002616
+sf_top,hold_slack_ns,0.003567
 sf_top,period_ns,1.25
-sf_top,power_mw,146.562
-sf_top,setup_slack_ns,0.072064
+sf_top,power_mw,147.338
+sf_top,setup_slack_ns,0.069344
 sf_top,synth_cells,20006
-sf_top,timed_endpoints,35148
-sf_top,wire_length_um,953449
+sf_top,timed_endpoints,35316
+sf_top,wire_length_um,958002
 sf_top_eco1,bench_evictions_per_kcycle,500
 sf_top_eco1,bench_lookups_per_kcycle,1000
-sf_top_eco1,cell_area_um2,4822.52
+sf_top_eco1,cell_area_um2,4827.18
 sf_top_eco1,core_area_um2,189335
 sf_top_eco1,die_area_um2,193545
 sf_top_eco1,excepted_endpoints,0
 sf_top_eco1,exceptions,2
-sf_top_eco1,hold_slack_ns,0.003766
+sf_top_eco1,hold_slack_ns,0.003567
 sf_top_eco1,period_ns,1.25
-sf_top_eco1,power_mw,147.147
-sf_top_eco1,setup_slack_ns,0.07465
+sf_top_eco1,power_mw,147.157
+sf_top_eco1,setup_slack_ns,0.069344
 sf_top_eco1,synth_cells,20002
 sf_top_eco1,timed_endpoints,35316
-sf_top_eco1,wire_length_um,956135
+sf_top_eco1,wire_length_um,958390
