@@ -951,7 +951,12 @@ Every routed stage (route, ECO, final) now writes its layout as DEF, has
 the open extractor extract it by ``flow/extract.tcl`` with sign-off's rules,
 model and cut resistances and the LEFs of the layout, and reads the SPEF
 back at both corners (``flow/extract_routed.tcl``). The ECO stage extracts
-again before each round. The final SPEF, which the hand-off delivers, is
+again before each round. From release 1.3 the constraints are then read
+again on the routed parasitics, because the register that the top's port
+budgets count from (section 5.1) is chosen when they are read: read
+before the extraction, the top's choice on T33 arrived 7.2 ps later at FF
+than sign-off's on the routed layout, and the flow read the mesh response
+inputs' hold at +2.1 ps where sign-off read -5.4 ps. The final SPEF, which the hand-off delivers, is
 then the SPEF that sign-off extracts from the final DEF: on T23 the two
 were equal line for line below their headers.
 
@@ -1014,12 +1019,16 @@ ps in the bank). A third round's edits are checked only by the stage's
 final extraction; on T24, a trial, the first round's edits read 6.7 ps
 below the margin when extracted, and the second round mended them.
 
-The clock tree stage keeps 15 ps (``HOLD_SLACK_MARGIN``). It times
-estimated wires, and its margin covers the change from estimates to the
-routed layout, not the extraction: on T25 the worst hold fell from +8.0
-ps there (the scan ends, which keep 8 ps) to -7.7 ps once routed and
+The clock tree stage of the top keeps 15 ps (``HOLD_SLACK_MARGIN``). It
+times estimated wires, and its margin covers the change from estimates to
+the routed layout, not the extraction: on T25 the worst hold fell from
++8.0 ps there (the scan ends, which keep 8 ps) to -7.7 ps once routed and
 extracted, on 49 ends of the mesh response's port inputs, which the ECO
-repaired. In the bank it fell from +15.0 to +11.6 ps.
+repaired. In the bank it fell from +15.0 to +11.6 ps. From release 1.3 the
+bank keeps 8 ps there: at 15 ps its hold cells took 2.83% of its cell area
+on B18, over the 2.5% goal, and a trial at 8 ps from the same placement
+read 2.33% with the flow's final hold at +8.7 ps (the record of release
+1.3).
 
 7. Threshold voltage
 ====================

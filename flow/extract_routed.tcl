@@ -30,4 +30,15 @@ proc extract_routed {def spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+
+  # The port budgets count from the register nearest the mean clock arrival,
+  # which the constraints choose when they are read. Read before the routed
+  # parasitics, the top's choice at FF lay 7.2 ps later than the one that
+  # sign-off makes on the routed layout (T33: u_wb_gather.fifo_data[370] at
+  # 260.4 ps against u_station2.snp_slot[83] at 252.9 ps), so the flow read
+  # the mesh response inputs' hold at +2.1 ps and sign-off at -5.4 ps. The
+  # constraints are read again here, on the routed parasitics, as sign-off
+  # reads them; the flow's own settings of them stay in their globals.
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
