@@ -70,7 +70,8 @@ The sign-off lines of the ECO'd bank are below.
    PASS  equiv        6 of 6 items passed
    PASS  rtl          6 of 6 items passed
    PASS  goals        6 of 6 items passed
-           note: nets_rerouted = 156, with no bound
+           note: nets_rerouted = 156, with no bound (run E1; bounded at
+           170 from T32 on, section 3)
    SIGNOFF PASS sf_bank_eco1: 29 passed; not applicable: antenna, rebuilt,
    levels, faults, record
 
@@ -85,14 +86,204 @@ Setup / hold, flow                           +38.7 / +12.3   +60.0 / +2.3 ps
 Power                                        16.74 mW        see section 3
 ===========================================  ==============  ==============
 
-3. Not checked
+3. The top's scan-enable tree (T32)
+===================================
+
+The ECO'd top of E1 failed sign-off ``electrical`` on a net that the ECO
+does not touch, and its base T31 failed the same way:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 39 pins over; worst
+           u_wb_gather.fifo_data[486]$_DFFE_PP_/SE 0.3698 ns (at most 0.32)
+
+Cause: the top's flow holds ``scan_en`` at 0 in its timing
+(``SCAN_ENABLE_FREE = 0``). Placement lifts the hold for its repair of
+limits and builds a tree whose leaves drive at most 24 pins (a BUFx5 with
+24 loads in the writeback gather). The clock tree stage's setup repair
+then took 2,152 buffers out, those of the held tree among them, as buffers
+off every timed path, and merged the leaves into one BUFx2 with 38 loads:
+0.342 ns at SS on the estimate there, 0.370 ns at sign-off. Its repair of
+limits ran with the hold on, and took the net for a constant.
+
+Fix (``flow/corners.tcl``): every repair of limits lifts the hold while it
+runs; the tree's buffers are dont_touch during the timing repairs where the
+flow holds ``scan_en``; the top's repair after the tree keeps a 15% slew
+margin (``CTS_SLEW_MARGIN``). On T32 the tree kept placement's BUFx5 with
+24 loads (418 tree buffers held), no scan-enable pin missed the limit at
+the tree stage, and the flow read setup +68.5 ps and hold +2.3 ps
+(T31: +60.0 and +2.3). The bank, which times ``scan_en``, rebuilt to
+B18's final DEF byte for byte.
+
+Sign-off of T32: 28 checks passed, ``electrical`` among them (13 of 13);
+``levels`` failed, because the bank's stages had run again for the changed
+scripts and written a new GDS from the same DEF, with new time stamps,
+which no run of the bank's own had judged:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  levels       0 of 1 items passed
+           fail sf_bank: no run of its own has judged this GDS
+   SIGNOFF FAIL sf_top (not signed off): 28 passed; failed: levels
+
+The GDS is now written without time stamps (``flow/gds.py``): two builds
+from B18's DEF gave the same bytes. The bank was signed off again on that
+GDS (SIGNOFF PASS, 29 passed, the record check among them), and the top's
+``levels`` and ``power`` checks were run again on it (both passed, 147.34
+mW; a partial run, with its own output folder). The ECO'd top on T32 (E2-T,
+21 nets rerouted) passed 29 checks and failed only ``levels`` for the same
+reason; its ``levels`` and ``power`` passed again afterwards (147.16 mW).
+
+4. The bank's hold cells (B19)
+==============================
+
+``make check-area`` on B18 counted the bank's hold cells at 2.78% of its
+cell area, and ``make hold-split`` on sign-off's SPEF at 2.83% (1,507
+cells: 836 at scan inputs, 550 at memory pins), against the goal of 2.5%
+(release 1.2, B16: 1.82%, 641 and 225). Three trials from B18's placement,
+judged by ``make hold-split`` on the flow's own SPEF:
+
+=============================================  ======  =====  ======  =========
+Trial                                          Scan    Macro  Share   Flow hold
+=============================================  ======  =====  ======  =========
+B18 as built (tree stage margin 15 ps)         836     550    2.83%   +12.4 ps
+Scan inputs repaired apart to 8 ps             841     540    2.81%   +9.2 ps
+Memory taps 50 ps before the registers         928     594    3.12%   +4.1 ps
+Tree stage margin 8 ps (taken, B19)            641     465    2.33%   +8.7 ps
+=============================================  ======  =====  ======  =========
+
+The memory taps could not reach a target 50 ps early (most landed 35 to 45
+ps late, two on the clock root), which spread the registers' arrivals
+(161.0 to 192.3 ps at SS) and took more cells. The bank now keeps 8 ps at
+the tree stage, and its ECO repairs what the routed wires take to 2 ps on
+sign-off's extraction (the clocking document, section 6.3).
+
+5. The top's port reference on the routed layout (T33, T34)
+===========================================================
+
+The first release run (commit ``213ef88``, B19 and T33) passed the bank
+whole and failed the top on hold:
+
+.. code-block:: text
+
+   SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.005447 ns (at least 0), mesh_rsp_data[31]
+           to u_mrsp.mrsp_data[31]$_DFF_P_/D; 41 of 17142 endpoints miss
+   SIGNOFF FAIL sf_top (not signed off): 29 passed; failed: slack
+
+The flow had read that end at +2.1 ps. The top's port budgets count from
+the register nearest the mean clock arrival, which the constraints choose
+when they are read. The routed stages read them before their extraction;
+sign-off reads them with the routed parasitics. A session of the flow's
+kind on T33 gave:
+
+.. code-block:: text
+
+   constraints read before the SPEF:
+     reference u_wb_gather.fifo_data[370]$_DFFE_PP_/CLK at 260.43 ps (FF)
+     mesh_rsp_data[31] hold slack   +2.07 ps
+   constraints read again after it:
+     reference u_station3.snp_slot[202]$_DFFE_PP_/CLK at 253.28 ps (FF)
+     mesh_rsp_data[31] hold slack   -5.08 ps
+
+Sign-off's reference was ``u_station2.snp_slot[83]`` at 252.9 ps. On T32
+the two choices had happened to agree within the margin, so the change of
+the bank's views (B19) exposed it rather than caused it. The routed stages
+now read the constraints again after each extraction
+(``flow/extract_routed.tcl``). On T34 the ECO stage read -11.6 ps before
+its first round and +2.0 ps after it; sign-off's slack check on T34 read
+setup +88.3 ps and hold +1.9 ps against the flow's +88.2 and +2.2 ps. The
+bank's final DEF did not change (B19).
+
+6. Release run
 ==============
 
-The following were not run for release 1.3, for lack of time, and stay
-open in ``signoff/pending``: one ``make signoff`` from a clean checkout
-(base, both ECO stages, the four configurations and ``make checks``);
-``make checks`` and ``make checks-eco1`` as wholes (only ``check-spares``,
-``check-clock`` and the scan shift of the bank were run, on B17 to B18 and
-T31); ``make check-extraction`` on the new layouts; the hand-off. The
-sign-off of the top's base (T31) and of the ECO'd top were still running
-when this record was written, and their results are not given here.
+Release 1.3 is commit ``21a6b1b``. It was cloned into an empty folder
+beside the project's locked limits, with an empty build folder, and
+``make signoff THREADS=8`` was run once: both levels from synthesis to
+GDS, ECO 1 on them, the sign-off command on the four configurations, then
+``make checks`` and ``make checks-eco1`` on sign-off's parasitics. It took
+73 min 10 s on 15 cores and ended with exit 2, from the checks alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS sf_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+   SIGNOFF PASS sf_bank_eco1: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+   SIGNOFF PASS sf_top_eco1: 31 passed; not applicable: antenna, rebuilt,
+   faults
+   FAIL  port registers slow      11 of 1258 outside 450 +/- 30 ps, worst
+         -31.3 ps at u_front.queue_entry[3][103]$_DFFE_PP_/CLK for slice_id[0]
+   FAIL  checks: check-clock
+   FAIL  checks-eco1: check-clock
+
+Every final DEF and GDS of the run (base and ECO, both levels) is byte for
+byte that of the working runs B19, T34 and E3. The lock and record checks
+passed in all four configurations. Every other check of ``make checks``
+and ``make checks-eco1`` passed: floorplan, four-state, scan shift (4 and
+36 chains), flat timing, area, spares, port setup and budgets.
+
+===========================================  ==============  ==============
+Figure (release run)                         Base            After ECO 1
+===========================================  ==============  ==============
+Bank setup / hold, sign-off                  +67.0 / +8.6    +64.0 / +8.6 ps
+Top setup / hold, sign-off                   +88.3 / +1.9    +87.9 / +1.9 ps
+Bank / block power                           16.75 / 147.43  16.73 / 147.26 mW
+Flat setup / hold, func, SS / FF             +80.5 / +2.2    +80.5 / +2.2 ps
+Insertion, latest, SS                        483.5 ps        483.5 ps
+Skew of flops / with SRAM pins, SS           48.8 / 56.7 ps  48.8 / 56.7 ps
+Port registers outside 450 +/- 30 ps         11 (-31.3 ps)   11 (-31.3 ps)
+Hold cells, bank / top (check-area)          2.26% / 1.71%   --
+Port-input setup, bank / top                 +61.1 / +77.7   +61.5 / +77.7 ps
+Budgets: least over minimum / maximum        +18.2 / +23.1   +18.2 / +23.1 ps
+Spares, bank: area, flops, farthest cell     1.68%, 1.18%,   107 used
+                                             24.3 um
+Spares, top: area, flops, farthest cell      1.52%, 1.20%,   8 used
+                                             26.7 um
+Cells added, removed, moved, resized         --              0 at both levels
+Nets rerouted (bound)                        --              156 (170) / 23 (30)
+IR drop, bank / top, worst rail              0.33% / 0.51%   0.34% / 0.51%
+===========================================  ==============  ==============
+
+In the same clone, ``make handoff`` then built the hand-off of both ECO'd
+levels with the spare lists before and after the ECO, and its view check
+passed (1 min 29 s). ``make check-extraction`` passed every item but the
+bank's func setup:
+
+.. code-block:: text
+
+   FAIL  sf_bank func  setup SS  flow   +42.1 ps, sign-off   +67.0 ps,
+         difference -24.9 ps, flow's worst end rsp_data[31]
+   PASS  sf_bank shift setup SS  flow +3767.3 ps, sign-off +3768.0 ps,
+         difference -0.7 ps
+   PASS  sf_top  func  setup SS  flow   +88.2 ps, sign-off   +88.3 ps,
+         difference -0.1 ps
+   PASS  sf_top  func  hold  FF  flow    +1.9 ps, sign-off    +1.9 ps
+   PASS  sf_top  port registers SS  0 of 1258 more than 3 ps from
+         sign-off's extraction
+
+Against release 1.2 (-23.2 ps func, -24.5 ps shift) the bank's func
+difference is 1.7 ps larger and its shift difference 23.8 ps smaller.
+
+``.ci/run`` passed on a clean clone of ``213ef88`` with an empty ``HOME``
+(13 min 51 s); the commits after it change only the flow's hold margin of
+the bank and its reading of the constraints after extraction, which the CI
+steps do not reach, and the records.
+
+7. Not checked
+==============
+
+- The port registers' target at the top: 11 of 1,258 registers arrive
+  up to 1.3 ps outside the window (``signoff/pending``). The one trial of
+  a finer root delay (T35) made it worse and was not taken; a release run
+  of another layout did not fit in the time left.
+- The flow's bank setup against sign-off's at the output ports
+  (``signoff/pending``, the clocking document, section 6.2).
+- ``.ci/run`` was not run again on the final commit.

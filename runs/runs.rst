@@ -63,6 +63,14 @@ B18    sign-off, whole, record    +64.3 ps     0           +12.4 ps     --      
 T31    detailed route, flow       +60.0 ps     0           +2.3 ps      none          0        4,822.5 um2
 E1-B   ECO 1, sign-off, record    +59.4 ps     0           +12.3 ps     --            0        3,226.4 um2
 E1-T   ECO 1, flow                +60.0 ps     0           +2.3 ps      --            0        4,822.5 um2
+T32    sign-off, levels open      +69.3 ps     0           +3.6 ps      none          0        4,827.2 um2
+E2-T   ECO 1 on T32, levels open  +69.3 ps     0           +3.6 ps      --            0        4,827.2 um2
+B19    sign-off, release run      +67.0 ps     0           +8.6 ps      --            0        3,212.0 um2
+T33    sign-off, hold failed      +88.3 ps     0           -5.4 ps      none          0        4,817.2 um2
+T34    sign-off, release run      +88.3 ps     0           +1.9 ps      none          0        4,817.3 um2
+E3-B   ECO 1, release run         +64.0 ps     0           +8.6 ps      --            0        3,212.0 um2
+E3-T   ECO 1, release run         +87.9 ps     0           +1.9 ps      --            0        4,817.3 um2
+T35    trial, flow                +17.0 ps     0           +2.2 ps      --            0        --
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -99,6 +107,12 @@ those of its second ECO, built again from the routed layout after the ECO
 was changed. A "--" marks a figure the flow's reports do not give. B16 and
 T26 are the layouts of release 1.2.
 
-B17, B18, T27 to T31 are the release 1.3 base with spare cells, and E1
-is ECO 1 on B18 and T31 (``runs/eco1.rst``). T31 and E1-T give the
-flow's figures, since their sign-off had not finished at the commit.
+B17 to B19 and T27 to T34 are the release 1.3 base with spare cells, and
+E1 to E3 are ECO 1 on them (the record of release 1.3, ``runs/eco1.rst``).
+E1 is ECO 1 on B18 and T31, E2-T on T32, and E3 on B19 and T34. T31 and
+E1-T give the flow's figures; T32 and E2-T failed only ``levels`` at
+sign-off, on a bank GDS rewritten with new time stamps, and passed it when
+run again. T33 is the top of the first release run, which failed hold;
+B19, T34 and E3 are the layouts of release 1.3, signed off in the release
+run. T35 was a trial of the top's root delay, judged by the flow's reports
+and ``make check-clock`` on its own SPEF, and not taken.

@@ -12,99 +12,103 @@ in the ASAP7 kit at 800 MHz.
 
 <img src="runs/sf_top_route.png" alt="Routed top level" width="600">
 
-**Release 1.3 (spare cells and ECO 1) is committed but not signed off as
-a release.** Both levels now carry fixed spare cell clusters (bank 1.67% of
-cell area and 1.18% of flops, top 1.52% and 1.20%, every cell within 27.0 um
-of a cluster, `make check-spares`), and the bank's memory clocks aim 30 ps
-before its registers, which brought the flat skew with the SRAM pins from
-86.7 to 59.7 ps at SS (`make check-clock`, B18 and T31). ECO 1 adds bank
-word 11, `PROTOCOL_LOG`, as a metal-only change: the RTL, model and
-testbench change is `eco/eco1.patch`, applied by make to a copy, and
-`eco/patches.py` writes the gate-level patches that `make eco1` maps onto
-the base's spares (107 in the bank, 8 in the top). The base bank (B18)
-and the ECO'd bank (`sf_bank_eco1`, with `frozen`, `equiv` and `rtl`
-passing and no cell added, removed, moved or resized) gave SIGNOFF PASS.
-The ECO'd top failed only `electrical` (scan-enable slew in the top's
-writeback gather, 0.370 against 0.32 ns), the top's base (T31) was still in
-sign-off at this commit,
-and one clean `make signoff`, the whole `make checks`, `make
-checks-eco1`, `make check-extraction` and the hand-off were not run: each
-is a row in `signoff/pending`. The record is `runs/eco1.rst`; the design
-is not signed off at release 1.3. The three mutant survivors of release
-1.2 got no new test, because no input within the interface specification
-reaches them (the arguments are in `signoff/pending`).
+**Release 1.3 is commit `21a6b1b` (tags `v1.3-base` and `v1.3`).** One
+`make signoff THREADS=8` from a clean checkout of that commit, with an
+empty build folder, rebuilt the base of both levels and ECO 1 on it, each
+final DEF and GDS byte for byte that of the working runs (B19, T34, E3),
+and gave **SIGNOFF PASS** for all four configurations: `sf_bank`,
+`sf_top`, `sf_bank_eco1` and `sf_top_eco1`, with `frozen`, `equiv` and
+`rtl` passing on the ECO'd layouts (73 min 10 s on 15 cores). **The run
+did not pass whole:** `make checks` and `make checks-eco1` failed one item
+of `check-clock`, 11 of the top's 1,258 port registers arriving outside
+450 +/- 30 ps at SS, the worst by 1.3 ps (418.7 ps), so release 1.3 is not
+closed; the item is open in `signoff/pending`. Every other project check
+passed. The base and the ECO are tagged at the same commit, because the
+base's flow changed after ECO 1 was written (the record of release 1.3,
+`runs/eco1.rst`). The later commits add the records, this README and
+document text, and change no file that the build reads.
 
-**Release 1.2 is commit `922a785` (tag `v1.2`).** One `make signoff` from
-a clean checkout of that commit, with an empty build folder, gave **SIGNOFF
-PASS** at both levels, and every check of `make checks` passed, `make
-budgets` among them, in 40 min 48 s on 15 cores (the top's record, section
-13). The later commits add the record of that run and this line, note the
-timers' residual on the tools page, and correct two comments of the flow
-and two sentences of the clocking document; they change no setting.
-Release 1.2 has the top keep the bank's port budgets: its hold repair
-reads a budget view of the bank that asks at each bank input for the
-minimum delay plus 10 ps, and the maximum delays of ten spine and scan
-groups are split again between the two levels (the clocking document,
-sections 4.2 and 4.4). The flow's routed stages, and the hand-off SPEF,
-take their parasitics from the extractor that sign-off runs (section 6
-there). Release 1.1 is commit `189121b` (tag `v1.1`), and release 1.0
-commit `45f2d18` (tag `v1.0`); neither was built again for this release.
+Release 1.3 designs fixed spare cell clusters into both levels (bank
+1.68% of cell area and 1.18% of flops, top 1.52% and 1.20%, every cell
+within 26.7 um of a cluster, `make check-spares`), and makes one
+functional change as a metal-only ECO on them: ECO 1 adds bank word 11,
+`PROTOCOL_LOG`. Its RTL, model and testbench change is `eco/eco1.patch`,
+applied by make to a copy; `eco/patches.py` writes the gate-level patches
+that `make eco1` maps onto the base's spares (107 in the bank, 8 in the
+top) and routes with metal and vias only: no cell added, removed, moved or
+resized, 156 and 23 nets rerouted (bounds 170 and 30). The bank's memory
+clocks aim before its registers, which holds the flat skew with the SRAM
+pins at 56.7 ps at SS (86.7 ps in release 1.2). On the way the top's
+scan-enable tree, merged by setup repair, broke the slew limit (T31), the
+bank's hold cells rose over 2.5% (B18), and the first release run failed
+the top's hold by 5.4 ps, because the flow chose the top's port reference
+before its extraction (T33); each was fixed at its cause and is recorded.
 
-`signoff/pending` lists six open items, none of which sign-off fails on.
-Five are mutants that the bench, locked at its release 1.0 content, does
-not catch: two of the bank hold an SRAM write enable at 1 behind its clock
-gate, two others of the bank (a free-list bit out of reset, an
-acknowledgment slot) and one of the top (a writeback beat register kept
-out of reset) survived in release 1.1 as well and were not listed then; 26
-of the bank's 30 are caught, the bar is 26, and 29 of the top's. The sixth
-is a goal of release 1.2 that is missed: the flow's own timer reads the
-bank's worst setup 23.2 ps (func) and 24.5 ps (shift) below sign-off's,
-at the bank's output ports, on the same SPEF (`make check-extraction`,
-the clocking document, section 6.2, with the three attempts made).
+Release 1.2 is commit `922a785` (tag `v1.2`), release 1.1 commit
+`189121b` (tag `v1.1`) and release 1.0 commit `45f2d18` (tag `v1.0`);
+none was built again for this release.
+
+`signoff/pending` lists eight open items. Six are mutant survivors that
+no stimulus within the interface specification reaches, each with its
+argument: five of the base (26 of the bank's 30 are caught, the bar is 26,
+and 29 of the top's) and the same lines in the ECO'd bank's own draw; the
+sign-off command passes its mutant check on all four. One is the
+port-register item above. One is the flow's bank setup against
+sign-off's, 24.9 ps apart at the bank's output ports (23.2 ps in release
+1.2), where the two timers read an output delay against its reference pin
+differently (the clocking document, section 6.2).
 
 ## Targets and results
 
-Each release 1.2 figure below comes from the release run unless its source
-names another run, and each release 1.1 figure from the release 1.1 run.
-`signoff` is the sign-off command of this machine, and `make checks` runs
-the project's own checks of the targets that it does not measure.
+Each release 1.3 figure below comes from the release run (commit
+`21a6b1b`, the record of release 1.3, section 6), each release 1.2 figure
+from the release 1.2 run. `signoff` is the sign-off command of this
+machine; `make checks` runs the project's own checks on the base and
+`make checks-eco1` those that the ECO can move on the ECO'd layouts.
 
-| Target or goal | Limit | Release 1.1 | Release 1.2 | Source |
-|---|---|---|---|---|
-| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 ps over the maximum at SS | 5 minimum and 10 maximum groups missed (func), by up to 27.8 / 227.2 ps | met: at least +20.6 ps over the minimum, +3.4 ps over the maximum | `make budgets` (in `make checks` from 1.2) |
-| Flow's final setup / hold WNS against sign-off's, each level and mode | within 3 ps | bank setup -12.1 ps, top setup -4.6 ps (shift -5.5), top hold +2.1 ps | top within 0.4 ps, bank hold +0.3 ps; bank setup -23.2 ps (func) and -24.5 ps (shift) at its output ports: open | `make check-extraction` |
-| Port registers' clock arrival, flow's SPEF against sign-off's | within 3 ps | 1,258 of 1,258 beyond, worst -11.8 ps | 0 of 1,258 beyond, 0.00 ps | `make check-extraction` |
-| Power at the workload, one bank | goal: at most 23 mW | 16.76 mW | 16.66 mW | sign-off `power`, bank |
-| Power at the workload, block | goal: at most 200 mW | 147.44 mW | 146.56 mW | sign-off `power`, top |
-| Hold buffers, bank / top | goal: at most 2.5% of cell area | 1.96% / 0.99% | 1.88% / 1.92% | `make check-area` |
-| Worst setup on port-input paths, SS, bank / top | goal: at least +50 ps | +51.7 ps / +67.2 ps | +56.6 ps / +82.6 ps | `make port-setup` |
-| Lookups per 1,000 cycles (block) | at least 950 | 1,000 | 1,000 | bench `test=workload`, sign-off of both levels |
-| Evictions per 1,000 cycles (one bank, 80-cycle round trip) | at least 400 | 500 | 500 | bench `test=evict`, sign-off of both levels |
-| Lookup latency without bank conflict | at most 7 cycles | 6 cycles | 6 cycles | bench latency check (conflicts and random runs) |
-| Bank setup / hold slack, func, SS / FF | at least 0 | +51.7 ps / +12.9 ps | +59.5 ps / +11.3 ps | sign-off `slack`, bank |
-| Top setup / hold slack, func, SS / FF | at least 0 | +72.9 ps / +2.0 ps | +72.1 ps / +2.6 ps | sign-off `slack`, top |
-| Flat setup / hold, both levels, SS / FF, func and shift | at least 0 | +73.1 ps / +2.2 ps | +72.6 ps / +2.4 ps | `make check-flat-timing` |
-| Clock insertion, every flop and SRAM pin | at most 600 ps | 510.0 ps | 499.2 ps | `make check-clock` |
-| Skew flat over all eight banks, flops / with SRAM pins | at most 100 ps | 46.0 ps / 74.8 ps | 53.1 ps / 86.7 ps | `make check-clock` |
-| Port-register arrival at the top | 450 ps, within 30 ps | 1,258 of 1,258 within, worst +26.4 ps | 1,258 of 1,258 within, worst -20.2 ps | `make check-clock` |
-| Hold buffers, bank / top | under 10% of cell area | 1.96% / 0.99% | 1.88% / 1.92% | `make check-area` |
-| SLVT cells, bank / top | at most 35% | 1.7% / 3.3% | 5.1% / 2.9% | `make check-area` |
-| Static IR drop, bank (VDD / VSS) | at most 1.0% a rail | 0.39% / 0.34% | 0.43% / 0.58% | sign-off `ir`, bank |
-| Static IR drop, top (VDD / VSS) | at most 2.0% a rail | 0.54% / 0.44% | 0.52% / 0.48% | sign-off `ir`, top |
-| DRC, LVS, routing violations | clean | 0, clean, 0 at both levels | 0, clean, 0 at both levels | sign-off `drc`, `lvs`, `routing` |
-| Coverage, lines / branches | at least 90% | 100% / 99.6% | 100% / 99.6% | sign-off `coverage`, top |
-| Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | sign-off `mutants`, bank |
-| Bank outline | at most 18,084 um2 | 164.16 x 110.16 um, 18,084 um2 | 164.16 x 110.16 um, 18,084 um2 | sign-off `goals`, `make check-floorplan` |
+| Target or goal | Limit | Release 1.2 | Release 1.3 base | Release 1.3 after ECO 1 | Source |
+|---|---|---|---|---|---|
+| Sign-off, bank / top | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | `signoff`, four configurations |
+| ECO: cells added, removed, moved, resized | goal: 0 | -- | -- | 0, 0, 0, 0 at both levels | `signoff` `frozen` and goals |
+| ECO: nets rerouted, bank / top | goal: at most 170 / 30 | -- | -- | 156 / 23 | `signoff` goals |
+| ECO: spare cells used, bank / top | the patch's own | -- | 0 / 0 | 107 / 8 | `make check-spares` |
+| Spare cells, share of cell area, bank / top | goal: 1% to 2% | -- | 1.68% / 1.52% | same cells | `make check-spares` |
+| Spare flops, share of flops, bank / top | goal: at least 1% | -- | 1.18% / 1.20% | same cells | `make check-spares` |
+| Farthest cell from a spare cluster, bank / top | goal: at most 30 um | -- | 24.3 / 26.7 um | same cells | `make check-spares` |
+| Skew flat over all eight banks, with SRAM pins, SS | goal: at most 80 ps (limit 100) | 86.7 ps | 56.7 ps | 56.7 ps | `make check-clock` |
+| Skew flat, flops, SS | at most 100 ps | 53.1 ps | 48.8 ps | 48.8 ps | `make check-clock` |
+| Clock insertion, every flop and SRAM pin | at most 600 ps | 499.2 ps | 483.5 ps | 483.5 ps | `make check-clock` |
+| Port-register arrival at the top | 450 ps, within 30 ps | 1,258 of 1,258 within, worst -20.2 ps | **11 of 1,258 outside, worst -31.3 ps: open** | same | `make check-clock` |
+| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 over the maximum at SS | met: +20.6 / +3.4 ps | met: +18.2 / +23.1 ps | met: +18.2 / +23.1 ps | `make budgets` |
+| Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 | top within 0.4 ps, bank hold +0.3; bank setup -23.2 (func), -24.5 ps (shift) | top within 0.1 ps, bank hold 0.0, shift -0.7; bank func setup -24.9 ps: open | not run | `make check-extraction` |
+| Port registers' clock arrival, flow's SPEF against sign-off's | within 3 ps | 0 of 1,258 beyond | 0 of 1,258 beyond | not run | `make check-extraction` |
+| Power at the workload, one bank | goal: at most 23 mW | 16.66 mW | 16.75 mW | 16.73 mW | `signoff` `power` |
+| Power at the workload, block | goal: at most 200 mW | 146.56 mW | 147.43 mW | 147.26 mW | `signoff` `power` |
+| Hold buffers, bank / top | goal: at most 2.5% of cell area | 1.88% / 1.92% | 2.26% / 1.71% | same cells | `make check-area` |
+| Worst setup on port-input paths, SS, bank / top | goal: at least +50 ps | +56.6 / +82.6 ps | +61.1 / +77.7 ps | +61.5 / +77.7 ps | `make port-setup` |
+| Lookups per 1,000 cycles (block) | at least 950 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
+| Evictions per 1,000 cycles (one bank) | at least 400 | 500 | 500 | 500 | bench `test=evict` |
+| Lookup latency without bank conflict | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | bench latency check |
+| Bank setup / hold slack, SS / FF | at least 0 | +59.5 / +11.3 ps | +67.0 / +8.6 ps | +64.0 / +8.6 ps | `signoff` `slack` |
+| Top setup / hold slack, SS / FF | at least 0 | +72.1 / +2.6 ps | +88.3 / +1.9 ps | +87.9 / +1.9 ps | `signoff` `slack` |
+| Flat setup / hold, both levels, SS / FF, func and shift | at least 0 | +72.6 / +2.4 ps | +80.5 / +2.2 ps | +80.5 / +2.2 ps | `make check-flat-timing` |
+| Hold buffers, bank / top | under 10% of cell area | 1.88% / 1.92% | 2.26% / 1.71% | same cells | `make check-area` |
+| SLVT cells, bank / top | at most 35% | 5.1% / 2.9% | 3.4% / 3.0% | same cells | `make check-area` |
+| Static IR drop, bank, worst rail | at most 1.0% | 0.58% | 0.33% | 0.34% | `signoff` `ir` |
+| Static IR drop, top, worst rail | at most 2.0% | 0.52% | 0.51% | 0.51% | `signoff` `ir` |
+| DRC, LVS, routing violations | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | `signoff` `drc`, `lvs`, `routing` |
+| Coverage, lines / branches (top) | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | `signoff` `coverage` |
+| Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | `signoff` `mutants` |
+| Bank outline | at most 18,084 um2 | 18,084 um2 | 18,084 um2 | 18,084 um2 | `signoff` goals |
 
-Every goal of releases 1.1 and 1.2 is met but one: the flow's own final
-setup of the bank lies 23 to 25 ps from sign-off's at the bank's output
-ports. There the two timers read an output delay against its reference
-register pin differently on one SPEF; inside the bank the flow's worst
-setup equals sign-off's (+59.5 ps), and hold, the top's figures and the
-port registers agree within 0.4 ps. The skew with the SRAM pins is the
-slow-corner figure; at the fast corner it is 64.2 ps. The top's hold slack
-at sign-off is thin (+2.6 ps), and the least margin over a maximum budget
-is 3.4 ps (`mrsp_valid` at the east end bank).
+Every goal is met at the base and after the ECO but two, both open in
+`signoff/pending`: the flow's bank setup against sign-off's, 1.7 ps wider
+than in release 1.2 (its shift-mode difference fell from 24.5 to 0.7 ps),
+and the port-register target, which is a target, not a goal, and fails
+`make checks`. The three attempts on the flow's bank setup are those of
+release 1.2 (the clocking document, section 6.2); the port-register item
+had one attempt (T35), which made it worse. The top's hold slack at
+sign-off is thin (+1.9 ps).
 
 Paths and parasitics that touch the SRAM macros rest on their typical-only
 timing views with a 10% derate, so they are estimates. The sign-off DRC
@@ -116,16 +120,24 @@ capacitance is not known, because the kit's Liberty and LEF give none.
 The RTL was frozen from commit `d9f5fc9`, changed after the freeze for
 the memory clock gates, and is frozen again from commit `d6dec05` (the
 specification, section 11).
-Both levels are routed with decap and fill, pass sign-off whole, and are
-handed off by `make handoff` (GDS, LEF, Liberty by corner, netlists with
-scan, SPEF, SDC by mode resolved against a named reference register pin
-and timed again at both corners, scan chain order and a manifest, with a
-check that every view's ports agree with the netlist). The runs of release
-1.0 are B1 to B7 and T1 to T14, those of release 1.1 B8 to B14 and T16
-to T23, and those of release 1.2 B15, B16 and T24 to T26 (`runs/runs.rst`,
-the bank's record, sections 6 and 7, and the top's, sections 10 and 12). The per-instance clock table for integration is
-`runs/clock_table.rst`, and the integration notes are in
-`doc/integration.rst`.
+Both levels are routed with decap and fill and carry fixed spare cell
+clusters; ECO 1 is mapped onto them with metal and vias only. The base and
+the ECO'd layouts of both levels pass sign-off whole; the project's
+checks fail one item (the port registers, above). The hand-off is made by
+`make handoff` from the ECO'd layouts (GDS, LEF, Liberty by corner,
+netlists with scan, SPEF, SDC by mode resolved against a named reference
+register pin and timed again at both corners, scan chain order, the spare
+cells by type and place before and after the ECO, and a manifest, with a
+check that every view's ports agree with the netlist); in the release run
+it passed. The RTL, testbench, model and the base's flow scripts stay at
+their `v1.3-base` content; a later change goes as a patch in `eco/` (the
+integration notes, section on metal-only ECOs). The runs of release 1.0
+are B1 to B7 and T1 to T14, those of release 1.1 B8 to B14 and T16 to
+T23, those of release 1.2 B15, B16 and T24 to T26, and those of release
+1.3 B17 to B19, T27 to T35 and E1 to E3 (`runs/runs.rst`, the bank's and
+the top's records, and `runs/eco1.rst`). The per-instance clock table for
+integration is `runs/clock_table.rst` (the release 1.3 base, made in the release run's checkout),
+and the integration notes are in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -149,10 +161,12 @@ The protocol models (`make model`, outside CI) need the Debian package
 |---|---|
 | `make bank`, `make top` | synthesis to placement of one level |
 | `make LEVEL=sf_bank final`, `make LEVEL=sf_top final` | clock tree, routing, ECO, fill and GDS |
-| `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF, SDC, scan chain order and a manifest in `build/handoff`, then `make check-views` |
+| `make eco1` | ECO 1: the patched RTL synthesized on its own in `build/eco1`, and the gate-level patches of `eco/` mapped onto the base's spare cells and routed with metal and vias only, at both levels |
+| `make handoff` | from the ECO'd layouts: GDS, LEF, Liberty by corner, netlists, SPEF, SDC, scan chain order, the spare cells before and after the ECO, and a manifest in `build/handoff`, then `make check-views` |
 | `make clock-table` | the per-instance clock table, `runs/clock_table.rst` |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS and ECO 1 on it, the sign-off command on the four configurations (`sf_bank`, `sf_top`, `sf_bank_eco1`, `sf_top_eco1`), then `make checks` and `make checks-eco1` |
 | `make checks` | the project's own checks |
+| `make checks-eco1` | the checks that the ECO can move, on the ECO'd layouts: scan shift, flat timing, clocks, spares used, port-input setup and budgets |
 | `make hold-split` | hold buffers by endpoint class |
 | `make budgets` | the bank's minimum and maximum port delays against the flat design, in all eight placements (in `make checks`) |
 | `make check-extraction` | the flow's final timing and SPEF against sign-off's, by net class (not in `make checks`: the bank's setup misses, listed in `signoff/pending`) |
@@ -161,6 +175,9 @@ The protocol models (`make model`, outside CI) need the Debian package
 | `make model` | the protocol models |
 
 `build/` is best made a link to a folder outside the checkout.
+The layout tools run on `THREADS` threads (4 unless given on make's command
+line). The final DEFs did not depend on it where this was tried: the bank
+of B18, built on 6 threads, was rebuilt on 8 to the same DEF byte for byte.
 
 ## Documents
 
