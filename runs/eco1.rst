@@ -286,4 +286,5 @@ steps do not reach, and the records.
   of another layout did not fit in the time left.
 - The flow's bank setup against sign-off's at the output ports
   (``signoff/pending``, the clocking document, section 6.2).
-- ``.ci/run`` was not run again on the final commit.
+- ``.ci/run`` passed again on a clean clone of the records commit
+  ``3794cf3`` (11 min 18 s); the commit that adds this line was not run.
