@@ -132,7 +132,8 @@ $(WORK)/5_place.odb: $(WORK)/5_place.sum
 cts: $(WORK)/6_cts.odb
 
 $(WORK)/6_cts.sum: STAGE_SETTINGS = $(call section_values,Clock tree) CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)
-$(WORK)/6_cts.sum: $(WORK)/5_place.odb flow/cts.tcl flow/channels.tcl flow/corners.tcl flow/clock_arrival.tcl flow/stage_report.tcl \
+$(WORK)/6_cts.sum: $(WORK)/5_place.odb flow/cts.tcl flow/channels.tcl flow/corners.tcl flow/clock_arrival.tcl flow/root_delay.tcl \
+                   flow/stage_report.tcl \
                    flow/report.tcl $(SDC_FILE) $(BLOCK_VIEWS) $(BLOCK_LIB_FF) $(BLOCK_LIB_FF_BUDGET) $(LEVEL_SETTINGS)
 
 $(WORK)/6_cts.odb: $(WORK)/6_cts.sum
@@ -173,7 +174,7 @@ eco: $(WORK)/9_eco.odb
 
 $(WORK)/9_eco.sum: STAGE_SETTINGS = $(call section_values,ECO) $(call section_values,Detailed route) ECO_HOLD_TOOL_ARGS=$(ECO_HOLD_TOOL_ARGS)
 $(WORK)/9_eco.sum: $(WORK)/8_route.odb flow/eco.tcl flow/channels.tcl flow/corners.tcl \
-                   flow/stage_report.tcl flow/extract.tcl flow/extract_routed.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+                   flow/clock_arrival.tcl flow/root_delay.tcl flow/stage_report.tcl flow/extract.tcl flow/extract_routed.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
 
 $(WORK)/9_eco.odb: $(WORK)/9_eco.sum
 	$(call run_pnr,$(LOG_DIR)/9_eco,flow/eco.tcl)

@@ -6,6 +6,7 @@ set ::env(OPEN_STAGE) 5_place
 set ::env(OPEN_CLOCK_TREE_BUILT) 0
 source flow/corners.tcl
 source flow/clock_arrival.tcl
+source flow/root_delay.tcl
 
 proc micron {value} {
   return [expr {round($value * $::dbu)}]
@@ -98,52 +99,7 @@ set_dont_use [get_lib_cells $::env(CTS_GATE_CELLS)]
 # The tree builder puts a root buffer at the middle of its sinks, so a
 # clock pin far from them drives the whole trunk wire itself. The root
 # buffer of each clock that CLOCK_ROOT_AT_PIN names is moved to the free
-# site nearest its pin and fixed there.
-proc free_site_near {master x y} {
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set reach [expr {round(30 * $::dbu)}]
-  set nearby {}
-  foreach inst [$::block getInsts] {
-    set other [$inst getBBox]
-    if {[$inst getPlacementStatus] ne "NONE" &&
-        [$other xMax] > $x - $reach && [$other xMin] < $x + $reach &&
-        [$other yMax] > $y - $reach && [$other yMin] < $y + $reach} {
-      lappend nearby [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
-    }
-  }
-  set best {}
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    set row_y [$box yMin]
-    if {abs($row_y - $y) > $reach} {
-      continue
-    }
-    set site [[$row getSite] getWidth]
-    set low [expr {max([$box xMin], $x - $reach)}]
-    set high [expr {min([$box xMax] - $width, $x + $reach)}]
-    for {set candidate_x [expr {[$box xMin] + (($low - [$box xMin] + $site - 1) / $site) * $site}]} \
-        {$candidate_x <= $high} {incr candidate_x $site} {
-      set distance [expr {abs($candidate_x + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
-      if {$best ne "" && $distance >= [lindex $best 0]} {
-        continue
-      }
-      set clear 1
-      foreach other $nearby {
-        lassign $other x0 y0 x1 y1
-        if {$x0 < $candidate_x + $width && $x1 > $candidate_x && $y0 < $row_y + $height && $y1 > $row_y} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        set best [list $distance $candidate_x $row_y [$row getOrient]]
-      }
-    }
-  }
-  return $best
-}
-
+# site nearest its pin and fixed there (flow/root_delay.tcl).
 foreach port $::env(CLOCK_ROOT_AT_PIN) {
   set net [$block findNet $port]
   set bterm [$block findBTerm $port]
@@ -200,19 +156,6 @@ proc mean_flop_arrival {clock} {
 # while the gap exceeds its own step, and the last cell of its list for the
 # rest, so that few cells fill the gap. The cells of a clock are written
 # coarse/fine in CLOCK_ROOT_DELAY.
-proc add_root_delay {port cell index} {
-  set buffer [insert_buffer -buffer_cell $cell -net $port \
-    -buffer_name clock_delay_${port}_$index -net_name clock_delay_${port}_$index]
-  set bterm_box [[$::block findBTerm $port] getBBox]
-  lassign [free_site_near [$buffer getMaster] \
-    [expr {([$bterm_box xMin] + [$bterm_box xMax]) / 2}] \
-    [expr {([$bterm_box yMin] + [$bterm_box yMax]) / 2}]] distance x y orient
-  $buffer setOrient $orient
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus FIRM
-  estimate_parasitics -placement
-}
-
 foreach {port target cells} $::env(CLOCK_ROOT_DELAY) {
   set cells [split $cells /]
   set added 0

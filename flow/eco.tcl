@@ -49,6 +49,66 @@ if {$::env(PORT_HOLD_MARGIN) > 0} {
 }
 set_propagated_clock [all_clocks]
 source flow/extract_routed.tcl
+source flow/clock_arrival.tcl
+source flow/root_delay.tcl
+
+# ----------------------------------------------------------------------------
+# Root delay on extracted parasitics
+# ----------------------------------------------------------------------------
+# The neighbours' budgets count from port registers at TARGET ps at SS, and
+# the tree stage adds whole delay cells at the clock pins towards that on
+# placement estimates. Those read each branch of the top's upper tree
+# differently long: on T34 the port registers lay at 435.5 to 459.3 ps at
+# the tree stage and at 418.7 to 451.3 ps routed, so eleven fell below
+# 420 ps. With CLOCK_ROOT_TRIM = TARGET CELL, the first round measures the
+# port registers on the extracted wires and puts one more CELL at the pin of
+# every clock of CLOCK_PORTS, all clocks alike so that the crossings between
+# them keep their timing, while the midpoint of the earliest and the latest
+# port register lies more than half a step below TARGET. The step starts at
+# ROOT_TRIM_STEP ps and is then read from each added cell. The rows beside
+# the clock drivers hold decap (DECAP_CLOCK_REACH), so cells that match
+# ROOT_TRIM_ROOM give up the site that a trim cell takes.
+proc port_register_midpoint {pins} {
+  lassign [clock_arrival_span $pins] early early_pin late late_pin
+  puts [format "Port registers: %d, %.1f ps at %s to %.1f ps at %s" \
+    [llength $pins] $early $early_pin $late $late_pin]
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc root_trim_due {pins} {
+  if {![llength $::env(CLOCK_ROOT_TRIM)]} {
+    return 0
+  }
+  lassign $::env(CLOCK_ROOT_TRIM) target cell
+  set middle [port_register_midpoint $pins]
+  return [expr {$target - $middle > $::env(ROOT_TRIM_STEP) / 2.0}]
+}
+
+proc trim_root_delay {pins} {
+  lassign $::env(CLOCK_ROOT_TRIM) target cell
+  set step $::env(ROOT_TRIM_STEP)
+  set middle [port_register_midpoint $pins]
+  set added 0
+  while {$target - $middle > $step / 2.0} {
+    if {$added >= 4} {
+      error "root trim: $added cells leave the port registers' midpoint at $middle ps"
+    }
+    foreach port $::env(CLOCK_PORTS) {
+      add_root_delay $port $cell $added clock_trim 0 $::env(ROOT_TRIM_ROOM)
+    }
+    incr added
+    set previous $middle
+    set middle [port_register_midpoint $pins]
+    set step [expr {max(1.0, $middle - $previous)}]
+  }
+  puts [format "Root trim: %d cells at each clock pin, port registers' midpoint %.1f ps, target %.1f ps" \
+    $added $middle $target]
+}
+
+set trim_pins {}
+if {[llength $::env(CLOCK_ROOT_TRIM)]} {
+  set trim_pins [port_register_clock_pins]
+}
 
 # Hold cells that the clock tree stage put on input paths, on estimates,
 # can outlast their need and leave the path short of ECO_PORT_SETUP_GOAL.
@@ -126,7 +186,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set port_setup [worst_port_setup]
   puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, port inputs %.1f ps before repair" \
     $round $setup $hold $port_setup]
-  if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) &&
+  set trim_due [expr {$round == 1 && [root_trim_due $trim_pins]}]
+  if {!$trim_due && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) &&
       $port_setup >= $::env(ECO_PORT_SETUP_GOAL)} {
     break
   }
@@ -137,6 +198,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental -allow_congestion
+  if {$trim_due} {
+    trim_root_delay $trim_pins
+  }
   if {$port_setup < $::env(ECO_PORT_SETUP_GOAL)} {
     puts "ECO round $round: [recover_port_setup] delay cells on input paths swapped"
   }
@@ -242,5 +306,8 @@ write_db $::env(RESULTS_DIR)/9_eco.odb
 write_def $::env(RESULTS_DIR)/9_eco.def
 
 extract_routed $::env(RESULTS_DIR)/9_eco.def $::env(RESULTS_DIR)/9_eco.spef
+if {[llength $trim_pins]} {
+  port_register_midpoint $trim_pins
+}
 set ::env(REPORT_STAGE) 9_eco
 source flow/stage_report.tcl

@@ -208,6 +208,10 @@ ECO_SETUP_OPTIONS    =
 ECO_PORT_SETUP_GOAL  = 65
 ECO_PORT_RECOVERY_HOLD = 10
 ECO_PORT_RECOVERY_CELLS = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+# The bank's clock arrival is the top's to set: no trim at its pin.
+CLOCK_ROOT_TRIM      =
+ROOT_TRIM_STEP       = 20
+ROOT_TRIM_ROOM       =
 
 # ----------------------------------------------------------------------------
 # Finish

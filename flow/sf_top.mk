@@ -223,6 +223,13 @@ ECO_SETUP_OPTIONS    = -skip_buffering
 ECO_PORT_SETUP_GOAL  = 55
 ECO_PORT_RECOVERY_HOLD = 10
 ECO_PORT_RECOVERY_CELLS = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+# The port registers' arrival is measured again on the extracted wires of
+# the first round, and every clock pin takes one more BUFx4 while their
+# midpoint lies more than half a step below 450 ps (flow/eco.tcl). The first
+# step is taken for 20 ps, a BUFx4 at the pin being about 23 ps at SS.
+CLOCK_ROOT_TRIM      = 450 BUFx4_ASAP7_75t_L
+ROOT_TRIM_STEP       = 20
+ROOT_TRIM_ROOM       = DECAP*
 
 # ----------------------------------------------------------------------------
 # Finish
