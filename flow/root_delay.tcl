@@ -65,8 +65,10 @@ proc free_site_near {master x y {removable {}}} {
 # parasitics, and the cell is made and connected in the database directly:
 # insert_buffer legalizes the rows around a new buffer, which on T36 moved
 # 1,500 decap cells in the channel under the clock pin and set off the
-# legalization of 4,000 cells once the channel was cleared. Cells whose
-# master matches a pattern of removable (decap) then give up their place.
+# legalization of 4,000 cells once the channel was cleared. The new net is
+# named apart from the cell, since a netlist may not give a wire and a cell
+# one name. Cells whose master matches a pattern of removable (decap) then
+# give up their place.
 proc add_root_delay {port cell index {prefix clock_delay} {estimate 1} {removable {}}} {
   set name ${prefix}_${port}_$index
   set master [[ord::get_db] findMaster $cell]
@@ -78,7 +80,7 @@ proc add_root_delay {port cell index {prefix clock_delay} {estimate 1} {removabl
   } else {
     set buffer ""
     set port_net [$::block findNet $port]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${prefix}_net_${port}_$index]
     $net setSigType [$port_net getSigType]
     set rule [$port_net getNonDefaultRule]
     if {$rule ne "NULL"} {
