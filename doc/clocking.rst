@@ -178,6 +178,26 @@ alike, so it changes no skew. A clock that needs much padding takes long
 delay cells (HB4xp67, about 60 ps each at the slow corner) while the gap
 exceeds one of them, and BUFx4 for the rest, so that few cells fill it.
 
+The tree stage reads the clock wires from placement estimates, which take
+the branches of the top's upper tree for unequally long: on T34 the port
+registers lay at 435.5 to 459.3 ps at the tree stage and at 418.7 to
+451.3 ps on sign-off's extraction, eleven of them below the 420 ps that the
+neighbours' window allows. From release 1.3 the padding is therefore
+finished on the routed layout. In its first round the ECO stage measures
+the port registers on the open extractor's parasitics and puts one more
+BUFx4 at the pin of both clocks while the midpoint of the earliest and the
+latest lies more than half a step below 450 ps (``CLOCK_ROOT_TRIM``, top
+only). Both clocks take the same cell, so the crossings between ``clk``
+and ``axi_clk`` keep their timing, and every sink of a clock moves alike,
+so skew does not change. Each cell is made in the database on the site of a
+decap cell beside the pin, because ``insert_buffer`` legalized the rows
+around it and moved 1,500 decap cells in the channel under the pin (a first
+build of T36, stopped). On T36 one BUFx4 at each pin moved the port
+registers to 442.9 to 475.5 ps on the flow's extraction, with the skew of
+the flops (48.8 ps) and with the SRAM pins (56.7 ps) unchanged (``make
+check-clock`` on the flow's SPEF); section 3.5 gives the figures of the
+release run.
+
 The tree builder would otherwise delay a clock's whole tree to the latency
 of a later clock wherever paths cross between them. In release 1.0 that
 gave ``axi_clk``, whose 111 flops sit together at the west end, a chain of
@@ -327,6 +347,20 @@ with the memory pins, 86.7 ps at SS (46.5 and 64.2 ps at FF); the latest
 sink is clocked 499.2 ps after its port, and every one of the 1,258 port
 registers lies within 30 ps of 450 ps, the worst 20.2 ps early at
 ``u_csr.w_data[23]``.
+
+The top of release 1.3 (T37 on B19, the release run) has 264 ``clk`` tree
+buffers on 10 levels and 10 ``axi_clk`` buffers on 3 levels. Its pins take
+two BUFx4 for ``clk`` and three HB4xp67 and two BUFx4 for ``axi_clk`` at
+the tree stage, and one more BUFx4 each in the ECO stage (section 3.2).
+Flat over the top and all eight banks with sign-off's parasitics
+(``runs/clock_table.rst``, ``make check-clock``), the top's ``clk`` flops
+lie at 441.5 to 475.5 ps at SS (274.7 to 296.6 ps at FF), the banks' flops
+at 426.8 to 453.2 ps, their memory pins at 418.9 to 443.4 ps and the
+``axi_clk`` flops at 465.4 to 467.4 ps. The flops span 48.8 ps and, with
+the memory pins, 56.7 ps at SS (39.8 and 43.7 ps at FF); the latest sink
+is clocked 509.1 ps after its port, and every one of the 1,258 port
+registers lies within 30 ps of 450 ps, the worst 25.5 ps late at
+``u_wb_gather.ha_wb_data[129]``.
 
 The budget of release 1.0 (runs T14 and B7, the flow's extraction) is kept
 below for comparison.
@@ -1003,8 +1037,14 @@ at its output ports; three attempts were made:
    ``scan_out[1]``; the OpenROAD session of the top stopped with a
    segmentation fault in ``get_fanin``.
 
-The miss is listed with the project's open items, and ``make
-check-extraction`` is not one of ``make checks``.
+In release 1.3 the constraints are read again after each extraction
+(above), which was a fourth attempt: on the layouts of the release run (B19
+and T37) the bank's shift difference is -0.7 ps, and the top's +0.3 ps for
+setup and 0.0 ps for hold in both modes, but the bank's func difference is
+-24.9 ps at ``rsp_data[31]`` (+42.1 against +67.0 ps), 1.7 ps wider than in
+release 1.2, from the same reading of the output delays. The miss is
+listed with the project's open items, and ``make check-extraction`` is not
+one of ``make checks``.
 
 6.3 Hold margins of the flow
 ----------------------------

@@ -116,26 +116,26 @@ pin of every input and output delay of its clock. The budgets count from
 that pin's arrival at each corner, so one file holds at SS and at FF. A
 budget written as a plain number against the clock would hold at one
 corner only, because the tree's insertion differs between the corners by
-70 ps in the bank, and at the top by 167 ps for ``clk`` and 214 ps for
-``axi_clk``.
+69 ps in the bank, and at the top by 171 ps for ``clk`` and 225 ps for
+``axi_clk`` (release 1.3).
 
-The reference pins of the release 1.2 layouts (bank B16, top T26) are
-listed below, with their arrival against the mean arrival of the level's
-registers. They come from ``make handoff`` on the build of those runs, with
-sign-off's parasitics. Each hand-off names its own pins and offsets at the head of
+The reference pins of the release 1.3 layouts (bank B19 with ECO 1, top
+T37 with ECO 1) are listed below, with their arrival against the mean
+arrival of the level's registers. They come from ``make handoff`` in the
+release run's checkout, with sign-off's parasitics. Each hand-off names its own pins and offsets at the head of
 each SDC file, and the func and shift files of one level share them.
 
 =========  ===========  ==========================================  ==============  ==============
 Level      Clock        Reference pin                               SS offset (ps)  FF offset (ps)
 =========  ===========  ==========================================  ==============  ==============
-sf_bank    ``clk``      ``u_dlb.slot_core[138]$_DFFE_PP_/CLK``      -0.05           +0.37
-sf_top     ``clk``      ``u_station3.snp_slot[232]$_DFFE_PP_/CLK``  -1.03           +1.02
-sf_top     ``axi_clk``  ``u_csr.ar_addr[2]$_DFFE_PP_/CLK``          -0.02           -0.07
+sf_bank    ``clk``      ``u_pet.line[1052]$_DFFE_PP_/CLK``          +0.01           -0.02
+sf_top     ``clk``      ``u_station3.snp_slot[202]$_DFFE_PP_/CLK``  -0.34           +0.37
+sf_top     ``axi_clk``  ``u_csr.w_data[3]$_DFFE_PP_/CLK``           +0.31           -0.15
 =========  ===========  ==========================================  ==============  ==============
 
-The mean arrivals behind these offsets are 180.46 ps (SS) and 108.01 ps
-(FF) in the bank, and at the top 447.90 ps and 285.04 ps for ``clk`` and
-431.91 ps and 220.39 ps for ``axi_clk``.
+The mean arrivals behind these offsets are 167.34 ps (SS) and 98.78 ps
+(FF) in the bank, and at the top 455.41 ps and 284.38 ps for ``clk`` and
+466.41 ps and 241.35 ps for ``axi_clk``.
 
 Note that the timer credits back the clock path that a reference pin shares
 with the register at the other end of a port path, as reconvergence
@@ -162,27 +162,33 @@ its rising edges aligned with every second rising edge of ``clk`` at the
 block's pins. The two clocks are related, and the paths between them are
 timed, so both must be balanced to each other in the chip's tree.
 
-Inside the block, each clock pin drives two delay buffers ahead of the root
-buffer of its tree, and the root buffer of ``clk`` is fixed beside its pin.
-The delay buffers pad the mean clock arrival at the flops of each clock to
-450 ps after its pin at the slow corner. The port
-budgets assume that the neighbours' flops are clocked at that instant, so
-the chip must clock them 450 ps after the block's clock pin.
+Inside the block, each clock pin drives a chain of delay cells ahead of
+the root buffer of its tree: three BUFx4 for ``clk``, and three HB4xp67
+and three BUFx4 for ``axi_clk``. The root buffer of ``clk`` is fixed beside
+its pin. The chains pad the clock arrival at the block's port registers to
+450 ps after its pin at the slow corner: the tree stage pads the mean of
+each clock's flops towards 450 ps on estimated wires, and the ECO stage
+adds the last BUFx4 at both pins alike, on the extracted wires, until the
+port registers centre on 450 ps (the clocking and constraints document,
+section 3.2). The port budgets assume that the neighbours' flops are
+clocked at that instant, so the chip must clock them 450 ps after the
+block's clock pin.
 
-The clock targets and the figures of the final layouts (runs B7 and T14) at
-the slow corner are listed below. The figures over both levels use
-sign-off's extraction (``make check-clock``), and the bank's own figures,
-from its clock pin, the flow's.
+The clock targets and the figures of the layouts of release 1.3 (B19 and
+T37, the release run) at the slow corner are listed below. The figures
+over both levels use sign-off's extraction (``make check-clock``), and the
+bank's own figures, from its clock pin, the flow's extraction, which is
+sign-off's extractor.
 
 ===================================================  ===============  ===================================
-Quantity                                             Target           Final layouts
+Quantity                                             Target           Release 1.3
 ===================================================  ===============  ===================================
-Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   502.6 ps
-Skew over the top and all eight banks, flops         100 ps or less   60.1 ps
-Skew with the SRAM clock pins included               100 ps or less   74.4 ps
-Port registers (1,258)                               450 +/- 30 ps    every one within, worst 19.1 ps late
-Bank clock pin to bank flops                         --               155 to 189 ps, mean 168.4 ps
-Bank clock pin to memory clock pins                  --               140 to 153 ps
+Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   509.1 ps
+Skew over the top and all eight banks, flops         100 ps or less   48.8 ps
+Skew with the SRAM clock pins included               100 ps or less   56.7 ps
+Port registers (1,258)                               450 +/- 30 ps    every one within, worst 25.5 ps late
+Bank clock pin to bank flops                         --               159 to 178 ps, mean 167.4 ps
+Bank clock pin to memory clock pins                  --               159 to 168 ps
 ===================================================  ===============  ===================================
 
 The insertion of every instance, clock and kind of sink at both corners is

@@ -199,10 +199,10 @@ its first round and +2.0 ps after it; sign-off's slack check on T34 read
 setup +88.3 ps and hold +1.9 ps against the flow's +88.2 and +2.2 ps. The
 bank's final DEF did not change (B19).
 
-6. Release run
-==============
+6. First release run
+====================
 
-Release 1.3 is commit ``21a6b1b``. It was cloned into an empty folder
+The first release run was made on commit ``21a6b1b``. It was cloned into an empty folder
 beside the project's locked limits, with an empty build folder, and
 ``make signoff THREADS=8`` was run once: both levels from synthesis to
 GDS, ECO 1 on them, the sign-off command on the four configurations, then
@@ -277,14 +277,178 @@ difference is 1.7 ps larger and its shift difference 23.8 ps smaller.
 the bank and its reading of the constraints after extraction, which the CI
 steps do not reach, and the records.
 
-7. Not checked
+7. The port registers on the routed layout (T35 to T37)
+=======================================================
+
+``make check-clock`` of the first release run failed one item: 11 of the
+top's 1,258 port registers arrived below 420 ps at SS, the worst at
+418.7 ps (section 6). The tree stage pads each clock at its pin with whole
+delay cells until the mean of its flops, on placement estimates, lies
+within half a cell of 450 ps. A session of the flow's kind on the release
+run's layouts read the port registers at each stage:
+
+.. code-block:: text
+
+   6_cts, placement estimates   435.5 to 459.3 ps (mean 441.0)
+   10_final, sign-off's SPEF    418.7 to 451.3 ps (mean 440.9)
+   u_front.queue_entry[3][103]  437.4 ps at 6_cts, 418.7 ps at 10_final
+
+The estimates take the upper branches of the tree for unequally long: the
+branch to the front end's queue registers (``slice_id`` reaches them) lost
+18.7 ps once routed and extracted, that to the writeback gather almost
+nothing. The padding was right on the estimates and the spread came after
+it. Three attempts:
+
+1. A finer last step at the tree stage (T35, three BUFx2 in place of two
+   BUFx4): the mean at the tree stage came to 446.6 ps, but the flops of
+   ``clockgate$_371`` reached 491.5 ps through a gated net with 100 ps of
+   slew, and 32 port registers fell outside (worst +41.5 ps), with the
+   skew with the SRAM pins at 89.7 ps. Not taken.
+2. The padding finished on global routes: the global router's estimate
+   read the same registers at 459.6 to 517.8 ps, 40 to 65 ps above the
+   extraction, so it was not used.
+3. The padding finished on the extracted wires (taken). In its first
+   round the ECO stage measures the port registers on the open
+   extractor's parasitics and puts one more BUFx4 at the pin of both
+   clocks while the midpoint of the earliest and the latest lies more than
+   half a step below 450 ps (``CLOCK_ROOT_TRIM``, ``flow/eco.tcl``). Both
+   clocks take the same cell, so the crossings between them keep their
+   timing, and every sink of a clock moves alike, so no skew changes.
+
+The first build of attempt 3 (T36) placed the cell with ``insert_buffer``,
+which legalized the rows around it and moved 1,500 decap cells in the
+channel under the clock pin; the ECO's placement then took them for edits
+and cleared them out of the channel, 4,116 cells up to 252 um, and the
+second round began at -579.4 ps. It was stopped. The cell is now made and
+connected in the database on the site of a decap cell beside the pin,
+which is removed. T36 then read:
+
+.. code-block:: text
+
+   Port registers: 1258, 418.7 ps at u_front.queue_entry[3][103]$_DFFE_PP_/CLK
+     to 451.4 ps at u_wb_gather.ha_wb_data[129]$_DFFE_PP_/CLK
+   Clock clk: delay cell clock_trim_clk_0 (BUFx4_ASAP7_75t_L) 2.7 um from its
+     pin, 1 decap cells removed
+   Clock axi_clk: delay cell clock_trim_axi_clk_0 (BUFx4_ASAP7_75t_L) 6.0 um
+     from its pin, 1 decap cells removed
+   Root trim: 1 cells at each clock pin, port registers' midpoint 459.5 ps,
+     target 450.0 ps
+   Port registers: 1258, 442.9 ps ... to 475.5 ps ... (after the ECO)
+
+The flow read setup +85.4 ps and hold +2.2 ps, and ``make check-clock`` on
+the flow's SPEF passed: 0 of 1,258 outside, worst +25.5 ps, the skews
+unchanged at 48.8 and 56.7 ps, the latest sink at 509.1 ps. The bank and
+the top up to detailed routing were byte for byte those of B19 and T34.
+
+A release run of T36 (commit ``dd64a1e``) passed the bank and failed the
+top's sign-off: the trim cell and its net had one name, which a netlist
+may not give a wire and a cell, so the sign-off command's netlist reader
+stopped, and its extraction left both trim nets without parasitics:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 14 s
+           error run: yosys exited with 1: .../layout/final.v:88601: ERROR:
+           Cannot add cell `\clock_trim_axi_clk_0' because a signal with the
+           same name was already created
+   FAIL  parasitics   0 of 3 items passed, 209 s
+           fail SS: 2 of 34888 loaded nets have no or partial parasitics
+           (unrouted or open?): clock_trim_axi_clk_0, clock_trim_clk_0
+
+The run was stopped there. The net is now ``clock_trim_net_<clock>_<n>``
+(T37, commit ``75e86fe``). A partial sign-off of T37 (rtl, structure,
+crossings, equiv, parasitics and slack, its own output folder) passed all
+six, setup +85.1 ps and hold +1.9 ps.
+
+8. Release run
 ==============
 
-- The port registers' target at the top: 11 of 1,258 registers arrive
-  up to 1.3 ps outside the window (``signoff/pending``). The one trial of
-  a finer root delay (T35) made it worse and was not taken; a release run
-  of another layout did not fit in the time left.
+Release 1.3 is commit ``75e86fe``. It was cloned into an empty folder
+beside the project's locked limits, with an empty build folder, and
+``make signoff THREADS=8`` was run once: both levels from synthesis to
+GDS, ECO 1 on them, the sign-off command on the four configurations, then
+``make checks`` and ``make checks-eco1`` on sign-off's parasitics. It took
+73 min 34 s on 15 cores and passed whole:
+
+.. code-block:: text
+
+   SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS sf_top: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+   SIGNOFF PASS sf_bank_eco1: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+   SIGNOFF PASS sf_top_eco1: 31 passed; not applicable: antenna, rebuilt,
+   faults
+   PASS  port registers slow      0 of 1258 outside 450 +/- 30 ps, worst
+         +25.5 ps at u_wb_gather.ha_wb_data[129]$_DFFE_PP_/CLK for ha_wb_data[129]
+   PASS  checks
+   PASS  checks-eco1
+
+Every final DEF and GDS of the base is byte for byte that of the working
+runs B19 and T37. The lock and record checks passed in all four
+configurations. The bank and its ECO are those of the first release run
+(B19, E3-B); the top and its ECO (T37, E4-T) carry the two trim cells.
+
+===========================================  ==============  ==============
+Figure (release run)                         Base            After ECO 1
+===========================================  ==============  ==============
+Bank setup / hold, sign-off                  +67.0 / +8.6    +64.0 / +8.6 ps
+Top setup / hold, sign-off                   +85.1 / +1.9    +85.1 / +1.9 ps
+Bank / block power                           16.75 / 147.44  16.73 / 147.26 mW
+Flat setup / hold, func, SS / FF             +80.5 / +2.2    +80.5 / +2.2 ps
+Insertion, latest, SS                        509.1 ps        509.1 ps
+Skew of flops / with SRAM pins, SS           48.8 / 56.7 ps  48.8 / 56.7 ps
+Port registers outside 450 +/- 30 ps         0 (+25.5 ps)    0 (+25.5 ps)
+Hold cells, bank / top (check-area)          2.26% / 1.71%   --
+Port-input setup, bank / top                 +61.1 / +74.9   +61.5 / +74.9 ps
+Budgets: least over minimum / maximum        +17.1 / +23.1   +17.1 / +23.1 ps
+Spares, bank: area, flops, farthest cell     1.68%, 1.18%,   107 used
+                                             24.3 um
+Spares, top: area, flops, farthest cell      1.52%, 1.20%,   8 used
+                                             26.7 um
+Cells added, removed, moved, resized         --              0 at both levels
+Nets rerouted (bound)                        --              156 (170) / 23 (30)
+IR drop, bank / top, worst rail              0.33% / 0.51%   0.34% / 0.51%
+===========================================  ==============  ==============
+
+Against the first release run, the top's setup fell by 3.2 ps (+88.3 to
++85.1 ps) and its port-input setup by 2.8 ps (+77.7 to +74.9 ps), the
+least hold budget over its minimum by 1.1 ps (+18.2 to +17.1 ps, at
+``u_bank0/scan_in[1]``), and the latest sink rose by 25.6 ps to 509.1 ps,
+against the 600 ps limit.
+
+In the same clone, ``make handoff`` then built the hand-off of both ECO'd
+levels with the spare lists before and after the ECO, and its view check
+passed (1 min 12 s). ``make check-extraction`` passed every item but the
+bank's func setup, whose layout is unchanged:
+
+.. code-block:: text
+
+   FAIL  sf_bank func  setup SS  flow   +42.1 ps, sign-off   +67.0 ps,
+         difference -24.9 ps, flow's worst end rsp_data[31]
+   PASS  sf_bank shift setup SS  flow +3767.3 ps, sign-off +3768.0 ps,
+         difference -0.7 ps
+   PASS  sf_top  func  setup SS  flow   +85.4 ps, sign-off   +85.1 ps,
+         difference +0.3 ps
+   PASS  sf_top  func  hold  FF  flow    +1.8 ps, sign-off    +1.9 ps,
+         difference -0.0 ps
+   PASS  sf_top  port registers SS  0 of 1258 more than 3 ps from
+         sign-off's extraction
+
+The sign-off figures of ``slack`` and ``power`` of ``sf_top`` and
+``sf_top_eco1`` were then recorded again from the release layouts
+(``signoff run --only slack,power --record``, each with its own output
+folder) into ``runs/signoff.csv``. Its other figures of the two
+configurations (cell area, wire length and the rest) stay those recorded
+on T32 and E2-T, which the release run's record check held within its
+tolerance.
+
+9. Not checked
+==============
+
 - The flow's bank setup against sign-off's at the output ports
-  (``signoff/pending``, the clocking document, section 6.2).
-- ``.ci/run`` passed again on a clean clone of the records commit
-  ``3794cf3`` (11 min 18 s); the commit that adds this line was not run.
+  (``signoff/pending``, the clocking document, section 6.2): -24.9 ps
+  against -23.2 ps in release 1.2.
+- The top's hold slack at sign-off is +1.9 ps, the ECO's 2 ps margin.
+- ``.ci/run`` on the final commit: see the README.

@@ -71,6 +71,10 @@ T34    sign-off, release run      +88.3 ps     0           +1.9 ps      none    
 E3-B   ECO 1, release run         +64.0 ps     0           +8.6 ps      --            0        3,212.0 um2
 E3-T   ECO 1, release run         +87.9 ps     0           +1.9 ps      --            0        4,817.3 um2
 T35    trial, flow                +17.0 ps     0           +2.2 ps      --            0        --
+T36    GDS, flow; sign-off        +85.4 ps     0           +2.2 ps      none          0        4,817.7 um2
+       stopped (names)
+T37    sign-off, release run      +85.1 ps     0           +1.9 ps      none          0        4,817.7 um2
+E4-T   ECO 1, release run         +85.1 ps     0           +1.9 ps      --            0        4,817.7 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -107,12 +111,17 @@ those of its second ECO, built again from the routed layout after the ECO
 was changed. A "--" marks a figure the flow's reports do not give. B16 and
 T26 are the layouts of release 1.2.
 
-B17 to B19 and T27 to T34 are the release 1.3 base with spare cells, and
-E1 to E3 are ECO 1 on them (the record of release 1.3, ``runs/eco1.rst``).
+B17 to B19 and T27 to T37 are the release 1.3 base with spare cells, and
+E1 to E4 are ECO 1 on them (the record of release 1.3, ``runs/eco1.rst``).
 E1 is ECO 1 on B18 and T31, E2-T on T32, and E3 on B19 and T34. T31 and
 E1-T give the flow's figures; T32 and E2-T failed only ``levels`` at
 sign-off, on a bank GDS rewritten with new time stamps, and passed it when
 run again. T33 is the top of the first release run, which failed hold;
-B19, T34 and E3 are the layouts of release 1.3, signed off in the release
-run. T35 was a trial of the top's root delay, judged by the flow's reports
-and ``make check-clock`` on its own SPEF, and not taken.
+B19, T34 and E3 were signed off whole in the first release run, which
+failed one project check (the port registers). T35 was a trial of the top's root delay, judged by the flow's reports
+and ``make check-clock`` on its own SPEF, and not taken. T36 finishes the
+root delay on the extracted wires in the ECO stage; its release run
+stopped at the top's sign-off, whose netlist reader refused a trim cell
+and net of one name. T37 names them apart and is the top of release 1.3,
+signed off in the second release run with B19, E3-B and E4-T, the ECO'd
+top on T37 (the record of release 1.3, sections 7 and 8).

@@ -34,10 +34,10 @@ sf_top,core_area_um2,189335
 sf_top,die_area_um2,193545
 sf_top,excepted_endpoints,0
 sf_top,exceptions,2
-sf_top,hold_slack_ns,0.003567
+sf_top,hold_slack_ns,0.001855
 sf_top,period_ns,1.25
-sf_top,power_mw,147.338
-sf_top,setup_slack_ns,0.069344
+sf_top,power_mw,147.436
+sf_top,setup_slack_ns,0.085126
 sf_top,synth_cells,20006
 sf_top,timed_endpoints,35316
 sf_top,wire_length_um,958002
@@ -48,10 +48,10 @@ sf_top_eco1,core_area_um2,189335
 sf_top_eco1,die_area_um2,193545
 sf_top_eco1,excepted_endpoints,0
 sf_top_eco1,exceptions,2
-sf_top_eco1,hold_slack_ns,0.003567
+sf_top_eco1,hold_slack_ns,0.001855
 sf_top_eco1,period_ns,1.25
-sf_top_eco1,power_mw,147.157
-sf_top_eco1,setup_slack_ns,0.069344
+sf_top_eco1,power_mw,147.261
+sf_top_eco1,setup_slack_ns,0.085126
 sf_top_eco1,synth_cells,20002
 sf_top_eco1,timed_endpoints,35316
 sf_top_eco1,wire_length_um,958390

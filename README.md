@@ -12,21 +12,19 @@ in the ASAP7 kit at 800 MHz.
 
 <img src="runs/sf_top_route.png" alt="Routed top level" width="600">
 
-**Release 1.3 is commit `21a6b1b` (tags `v1.3-base` and `v1.3`).** One
+**Release 1.3 is commit `75e86fe` (tags `v1.3-base` and `v1.3`).** One
 `make signoff THREADS=8` from a clean checkout of that commit, with an
 empty build folder, rebuilt the base of both levels and ECO 1 on it, each
-final DEF and GDS byte for byte that of the working runs (B19, T34, E3),
-and gave **SIGNOFF PASS** for all four configurations: `sf_bank`,
+final DEF and GDS of the base byte for byte that of the working runs (B19,
+T37), gave **SIGNOFF PASS** for all four configurations: `sf_bank`,
 `sf_top`, `sf_bank_eco1` and `sf_top_eco1`, with `frozen`, `equiv` and
-`rtl` passing on the ECO'd layouts (73 min 10 s on 15 cores). **The run
-did not pass whole:** `make checks` and `make checks-eco1` failed one item
-of `check-clock`, 11 of the top's 1,258 port registers arriving outside
-450 +/- 30 ps at SS, the worst by 1.3 ps (418.7 ps), so release 1.3 is not
-closed; the item is open in `signoff/pending`. Every other project check
-passed. The base and the ECO are tagged at the same commit, because the
-base's flow changed after ECO 1 was written (the record of release 1.3,
-`runs/eco1.rst`). The later commits add the records, this README and
-document text, and change no file that the build reads.
+`rtl` passing on the ECO'd layouts, and **passed `make checks` and `make
+checks-eco1`** (73 min 34 s on 15 cores). `make handoff` and `make
+check-extraction` were run after it in the same checkout. The base and the
+ECO are tagged at the same commit, because the base's flow changed after
+ECO 1 was written (the record of release 1.3, `runs/eco1.rst`). The later
+commits add the records, this README and document text, and change no file
+that the build reads.
 
 Release 1.3 designs fixed spare cell clusters into both levels (bank
 1.68% of cell area and 1.18% of flops, top 1.52% and 1.20%, every cell
@@ -40,28 +38,32 @@ resized, 156 and 23 nets rerouted (bounds 170 and 30). The bank's memory
 clocks aim before its registers, which holds the flat skew with the SRAM
 pins at 56.7 ps at SS (86.7 ps in release 1.2). On the way the top's
 scan-enable tree, merged by setup repair, broke the slew limit (T31), the
-bank's hold cells rose over 2.5% (B18), and the first release run failed
-the top's hold by 5.4 ps, because the flow chose the top's port reference
-before its extraction (T33); each was fixed at its cause and is recorded.
+bank's hold cells rose over 2.5% (B18), a release run failed the top's
+hold by 5.4 ps, because the flow chose the top's port reference before its
+extraction (T33), and the next one passed sign-off but left 11 of the
+top's 1,258 port registers up to 1.3 ps below the 420 ps edge of their
+window, because the tree stage pads the clock on placement estimates
+(T34); the ECO stage now finishes that padding on the extracted wires
+(T36, T37). Each was fixed at its cause and is recorded.
 
 Release 1.2 is commit `922a785` (tag `v1.2`), release 1.1 commit
 `189121b` (tag `v1.1`) and release 1.0 commit `45f2d18` (tag `v1.0`);
 none was built again for this release.
 
-`signoff/pending` lists eight open items. Six are mutant survivors that
+`signoff/pending` lists seven open items. Six are mutant survivors that
 no stimulus within the interface specification reaches, each with its
 argument: five of the base (26 of the bank's 30 are caught, the bar is 26,
 and 29 of the top's) and the same lines in the ECO'd bank's own draw; the
-sign-off command passes its mutant check on all four. One is the
-port-register item above. One is the flow's bank setup against
-sign-off's, 24.9 ps apart at the bank's output ports (23.2 ps in release
-1.2), where the two timers read an output delay against its reference pin
-differently (the clocking document, section 6.2).
+sign-off command passes its mutant check on all four. One is the flow's
+bank setup against sign-off's, 24.9 ps apart at the bank's output ports
+(23.2 ps in release 1.2), where the two timers read an output delay
+against its reference pin differently (the clocking document, section
+6.2).
 
 ## Targets and results
 
 Each release 1.3 figure below comes from the release run (commit
-`21a6b1b`, the record of release 1.3, section 6), each release 1.2 figure
+`75e86fe`, the record of release 1.3, section 8), each release 1.2 figure
 from the release 1.2 run. `signoff` is the sign-off command of this
 machine; `make checks` runs the project's own checks on the base and
 `make checks-eco1` those that the ECO can move on the ECO'd layouts.
@@ -77,20 +79,20 @@ machine; `make checks` runs the project's own checks on the base and
 | Farthest cell from a spare cluster, bank / top | goal: at most 30 um | -- | 24.3 / 26.7 um | same cells | `make check-spares` |
 | Skew flat over all eight banks, with SRAM pins, SS | goal: at most 80 ps (limit 100) | 86.7 ps | 56.7 ps | 56.7 ps | `make check-clock` |
 | Skew flat, flops, SS | at most 100 ps | 53.1 ps | 48.8 ps | 48.8 ps | `make check-clock` |
-| Clock insertion, every flop and SRAM pin | at most 600 ps | 499.2 ps | 483.5 ps | 483.5 ps | `make check-clock` |
-| Port-register arrival at the top | 450 ps, within 30 ps | 1,258 of 1,258 within, worst -20.2 ps | **11 of 1,258 outside, worst -31.3 ps: open** | same | `make check-clock` |
-| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 over the maximum at SS | met: +20.6 / +3.4 ps | met: +18.2 / +23.1 ps | met: +18.2 / +23.1 ps | `make budgets` |
-| Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 | top within 0.4 ps, bank hold +0.3; bank setup -23.2 (func), -24.5 ps (shift) | top within 0.1 ps, bank hold 0.0, shift -0.7; bank func setup -24.9 ps: open | not run | `make check-extraction` |
+| Clock insertion, every flop and SRAM pin | at most 600 ps | 499.2 ps | 509.1 ps | 509.1 ps | `make check-clock` |
+| Port-register arrival at the top | 450 ps, within 30 ps | 1,258 of 1,258 within, worst -20.2 ps | 1,258 of 1,258 within, worst +25.5 ps | same | `make check-clock` |
+| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 over the maximum at SS | met: +20.6 / +3.4 ps | met: +17.1 / +23.1 ps | met: +17.1 / +23.1 ps | `make budgets` |
+| Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 | top within 0.4 ps, bank hold +0.3; bank setup -23.2 (func), -24.5 ps (shift) | top within 0.3 ps, bank hold 0.0, shift -0.7; bank func setup -24.9 ps: open | not run | `make check-extraction` |
 | Port registers' clock arrival, flow's SPEF against sign-off's | within 3 ps | 0 of 1,258 beyond | 0 of 1,258 beyond | not run | `make check-extraction` |
 | Power at the workload, one bank | goal: at most 23 mW | 16.66 mW | 16.75 mW | 16.73 mW | `signoff` `power` |
-| Power at the workload, block | goal: at most 200 mW | 146.56 mW | 147.43 mW | 147.26 mW | `signoff` `power` |
+| Power at the workload, block | goal: at most 200 mW | 146.56 mW | 147.44 mW | 147.26 mW | `signoff` `power` |
 | Hold buffers, bank / top | goal: at most 2.5% of cell area | 1.88% / 1.92% | 2.26% / 1.71% | same cells | `make check-area` |
-| Worst setup on port-input paths, SS, bank / top | goal: at least +50 ps | +56.6 / +82.6 ps | +61.1 / +77.7 ps | +61.5 / +77.7 ps | `make port-setup` |
+| Worst setup on port-input paths, SS, bank / top | goal: at least +50 ps | +56.6 / +82.6 ps | +61.1 / +74.9 ps | +61.5 / +74.9 ps | `make port-setup` |
 | Lookups per 1,000 cycles (block) | at least 950 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | Evictions per 1,000 cycles (one bank) | at least 400 | 500 | 500 | 500 | bench `test=evict` |
 | Lookup latency without bank conflict | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | bench latency check |
 | Bank setup / hold slack, SS / FF | at least 0 | +59.5 / +11.3 ps | +67.0 / +8.6 ps | +64.0 / +8.6 ps | `signoff` `slack` |
-| Top setup / hold slack, SS / FF | at least 0 | +72.1 / +2.6 ps | +88.3 / +1.9 ps | +87.9 / +1.9 ps | `signoff` `slack` |
+| Top setup / hold slack, SS / FF | at least 0 | +72.1 / +2.6 ps | +85.1 / +1.9 ps | +85.1 / +1.9 ps | `signoff` `slack` |
 | Flat setup / hold, both levels, SS / FF, func and shift | at least 0 | +72.6 / +2.4 ps | +80.5 / +2.2 ps | +80.5 / +2.2 ps | `make check-flat-timing` |
 | Hold buffers, bank / top | under 10% of cell area | 1.88% / 1.92% | 2.26% / 1.71% | same cells | `make check-area` |
 | SLVT cells, bank / top | at most 35% | 5.1% / 2.9% | 3.4% / 3.0% | same cells | `make check-area` |
@@ -101,14 +103,16 @@ machine; `make checks` runs the project's own checks on the base and
 | Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | `signoff` `mutants` |
 | Bank outline | at most 18,084 um2 | 18,084 um2 | 18,084 um2 | 18,084 um2 | `signoff` goals |
 
-Every goal is met at the base and after the ECO but two, both open in
-`signoff/pending`: the flow's bank setup against sign-off's, 1.7 ps wider
-than in release 1.2 (its shift-mode difference fell from 24.5 to 0.7 ps),
-and the port-register target, which is a target, not a goal, and fails
-`make checks`. The three attempts on the flow's bank setup are those of
-release 1.2 (the clocking document, section 6.2); the port-register item
-had one attempt (T35), which made it worse. The top's hold slack at
-sign-off is thin (+1.9 ps).
+Every goal and target is met at the base and after the ECO but one, open
+in `signoff/pending`: the flow's bank setup against sign-off's, 1.7 ps
+wider than in release 1.2 (its shift-mode difference fell from 24.5 to
+0.7 ps). Its attempts are the three of release 1.2 and, in this release,
+reading the constraints again after each extraction (the clocking
+document, section 6.2). The port-register target took three attempts
+(T35, a finer step at the tree stage, not taken; the padding on global
+routes, measured 40 to 65 ps off the extraction and not used; the padding
+finished on the extracted wires, taken: the record of release 1.3, section
+7). The top's hold slack at sign-off is thin (+1.9 ps).
 
 Paths and parasitics that touch the SRAM macros rest on their typical-only
 timing views with a 10% derate, so they are estimates. The sign-off DRC
@@ -122,19 +126,19 @@ the memory clock gates, and is frozen again from commit `d6dec05` (the
 specification, section 11).
 Both levels are routed with decap and fill and carry fixed spare cell
 clusters; ECO 1 is mapped onto them with metal and vias only. The base and
-the ECO'd layouts of both levels pass sign-off whole; the project's
-checks fail one item (the port registers, above). The hand-off is made by
+the ECO'd layouts of both levels pass sign-off whole, and the project's
+checks pass on both. The hand-off is made by
 `make handoff` from the ECO'd layouts (GDS, LEF, Liberty by corner,
 netlists with scan, SPEF, SDC by mode resolved against a named reference
 register pin and timed again at both corners, scan chain order, the spare
 cells by type and place before and after the ECO, and a manifest, with a
-check that every view's ports agree with the netlist); in the release run
-it passed. The RTL, testbench, model and the base's flow scripts stay at
+check that every view's ports agree with the netlist); in the release run's
+checkout it passed. The RTL, testbench, model and the base's flow scripts stay at
 their `v1.3-base` content; a later change goes as a patch in `eco/` (the
 integration notes, section on metal-only ECOs). The runs of release 1.0
 are B1 to B7 and T1 to T14, those of release 1.1 B8 to B14 and T16 to
 T23, those of release 1.2 B15, B16 and T24 to T26, and those of release
-1.3 B17 to B19, T27 to T35 and E1 to E3 (`runs/runs.rst`, the bank's and
+1.3 B17 to B19, T27 to T37 and E1 to E4 (`runs/runs.rst`, the bank's and
 the top's records, and `runs/eco1.rst`). The per-instance clock table for
 integration is `runs/clock_table.rst` (the release 1.3 base, made in the release run's checkout),
 and the integration notes are in `doc/integration.rst`.
