@@ -23,8 +23,10 @@ checks-eco1`** (73 min 34 s on 15 cores). `make handoff` and `make
 check-extraction` were run after it in the same checkout. The base and the
 ECO are tagged at the same commit, because the base's flow changed after
 ECO 1 was written (the record of release 1.3, `runs/eco1.rst`). The later
-commits add the records, this README and document text, and change no file
-that the build reads.
+commits add the records, this README and document text, record the
+release layouts' slack and power figures in `runs/signoff.csv` and drop
+the port-register row from `signoff/pending`; they change no file that the
+flow or the project's checks read.
 
 Release 1.3 designs fixed spare cell clusters into both levels (bank
 1.68% of cell area and 1.18% of flops, top 1.52% and 1.20%, every cell
