@@ -199,10 +199,10 @@ its first round and +2.0 ps after it; sign-off's slack check on T34 read
 setup +88.3 ps and hold +1.9 ps against the flow's +88.2 and +2.2 ps. The
 bank's final DEF did not change (B19).
 
-6. First release run
-====================
+6. Second release run
+=====================
 
-The first release run was made on commit ``21a6b1b``. It was cloned into an empty folder
+The second release run was made on commit ``21a6b1b``. It was cloned into an empty folder
 beside the project's locked limits, with an empty build folder, and
 ``make signoff THREADS=8`` was run once: both levels from synthesis to
 GDS, ECO 1 on them, the sign-off command on the four configurations, then
@@ -280,7 +280,7 @@ steps do not reach, and the records.
 7. The port registers on the routed layout (T35 to T37)
 =======================================================
 
-``make check-clock`` of the first release run failed one item: 11 of the
+``make check-clock`` of the second release run failed one item: 11 of the
 top's 1,258 port registers arrived below 420 ps at SS, the worst at
 418.7 ps (section 6). The tree stage pads each clock at its pin with whole
 delay cells until the mean of its flops, on placement estimates, lies
@@ -340,7 +340,7 @@ the flow's SPEF passed: 0 of 1,258 outside, worst +25.5 ps, the skews
 unchanged at 48.8 and 56.7 ps, the latest sink at 509.1 ps. The bank and
 the top up to detailed routing were byte for byte those of B19 and T34.
 
-A release run of T36 (commit ``dd64a1e``) passed the bank and failed the
+The third release run, of T36 (commit ``dd64a1e``), passed the bank and failed the
 top's sign-off: the trim cell and its net had one name, which a netlist
 may not give a wire and a cell, so the sign-off command's netlist reader
 stopped, and its extraction left both trim nets without parasitics:
@@ -360,8 +360,8 @@ The run was stopped there. The net is now ``clock_trim_net_<clock>_<n>``
 crossings, equiv, parasitics and slack, its own output folder) passed all
 six, setup +85.1 ps and hold +1.9 ps.
 
-8. Release run
-==============
+8. Release run (the fourth)
+============================
 
 Release 1.3 is commit ``75e86fe``. It was cloned into an empty folder
 beside the project's locked limits, with an empty build folder, and
@@ -387,7 +387,7 @@ GDS, ECO 1 on them, the sign-off command on the four configurations, then
 
 Every final DEF and GDS of the base is byte for byte that of the working
 runs B19 and T37. The lock and record checks passed in all four
-configurations. The bank and its ECO are those of the first release run
+configurations. The bank and its ECO are those of the second release run
 (B19, E3-B); the top and its ECO (T37, E4-T) carry the two trim cells.
 
 ===========================================  ==============  ==============
@@ -412,7 +412,7 @@ Nets rerouted (bound)                        --              156 (170) / 23 (30)
 IR drop, bank / top, worst rail              0.33% / 0.51%   0.34% / 0.51%
 ===========================================  ==============  ==============
 
-Against the first release run, the top's setup fell by 3.2 ps (+88.3 to
+Against the second release run, the top's setup fell by 3.2 ps (+88.3 to
 +85.1 ps) and its port-input setup by 2.8 ps (+77.7 to +74.9 ps), the
 least hold budget over its minimum by 1.1 ps (+18.2 to +17.1 ps, at
 ``u_bank0/scan_in[1]``), and the latest sink rose by 25.6 ps to 509.1 ps,

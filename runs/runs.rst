@@ -117,7 +117,7 @@ E1 is ECO 1 on B18 and T31, E2-T on T32, and E3 on B19 and T34. T31 and
 E1-T give the flow's figures; T32 and E2-T failed only ``levels`` at
 sign-off, on a bank GDS rewritten with new time stamps, and passed it when
 run again. T33 is the top of the first release run, which failed hold;
-B19, T34 and E3 were signed off whole in the first release run, which
+B19, T34 and E3 were signed off whole in the second release run, which
 failed one project check (the port registers). T35 was a trial of the top's root delay, judged by the flow's reports
 and ``make check-clock`` on its own SPEF, and not taken. T36 finishes the
 root delay on the extracted wires in the ECO stage; its release run
