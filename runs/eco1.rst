@@ -451,4 +451,5 @@ tolerance.
   (``signoff/pending``, the clocking document, section 6.2): -24.9 ps
   against -23.2 ps in release 1.2.
 - The top's hold slack at sign-off is +1.9 ps, the ECO's 2 ps margin.
-- ``.ci/run`` on the final commit: see the README.
+- ``.ci/run`` passed on a clean clone of ``c7bf097`` (11 min 31 s); the
+  later commits change records and the README only.

@@ -156,6 +156,8 @@ the sign-off command's lock, design, bench, coverage
 and mutant checks at both levels, the bank through global placement with
 equivalence of its netlist to the RTL, the floorplan and scan check on that
 placement, and the sign-off command's early constraint runs at both levels.
+`.ci/run` passed on a clean clone of commit `c7bf097` with an empty `HOME`
+(11 min 31 s); the commits after it change records and this README only.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
