@@ -10,7 +10,9 @@ THREADS          ?= 4
 SYNTH             = gatesyn
 SYNTH_SCRIPT      = tools/synth.tcl
 SYNTH_EFFORT     ?= medium
-SDC_READ_DIR      = /opt/signoff
+# The SDC may source the sign-off helper and the project's common constraints
+# (the grades' SDC lie one folder below them).
+SDC_READ_DIR      = /opt/signoff $(CURDIR)/constraints
 run_synth         = $(SYNTH) --run-record $(1).json $(SYNTH_SCRIPT) > $(1).log 2>&1
 
 # ----------------------------------------------------------------------------

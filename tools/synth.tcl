@@ -43,7 +43,11 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl {*}$rtl_options {*}$::env(VERILOG_FILES)
 link_design $::env(DESIGN_NAME)
-read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
+set sdc_options {}
+foreach folder $::env(SDC_READ_DIR) {
+  lappend sdc_options -read_dir $folder
+}
+read_sdc {*}$sdc_options $::env(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Build
