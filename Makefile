@@ -4,6 +4,15 @@
 
 LEVEL        ?= sf_bank
 BUILD        ?= build
+# A speed grade (GRADE=1ghz) builds in a folder of its own, from its own
+# patched copy of the RTL, and its top reads the grade's bank (section 13).
+GRADE        ?=
+GRADE_DIR    ?= $(BUILD)/$(GRADE)
+ifneq ($(GRADE),)
+WORK         ?= $(GRADE_DIR)/$(LEVEL)
+RTL_DIR      ?= $(GRADE_DIR)/src/rtl
+BANK_WORK    ?= $(GRADE_DIR)/sf_bank
+endif
 WORK         ?= $(BUILD)/$(LEVEL)
 FLOW_HOME    ?= /opt/orfs/flow
 # An ECO builds from a patched copy of the RTL, and its top reads the ECO'd
@@ -13,6 +22,11 @@ BANK_WORK    ?= $(BUILD)/sf_bank
 
 include flow/asap7.mk
 include flow/$(LEVEL).mk
+# A grade's settings are read after the level's and override them.
+GRADE_SETTINGS = $(if $(GRADE),flow/$(LEVEL)_$(GRADE).mk)
+ifneq ($(GRADE),)
+include $(GRADE_SETTINGS)
+endif
 include tools/flow.mk
 include tools/cts.mk
 
@@ -61,7 +75,7 @@ FORCE:
 LEVEL_SETTINGS = flow/asap7.mk tools/flow.mk
 section_names  = $(shell awk '/^\# -+$$/ && before ~ /^\# -+$$/ {section = substr(last, 3)} \
                    {before = last; last = $$0} \
-                   section == "$(1)" && /^[A-Z0-9_]+ *[?:]?=/ {print $$1}' flow/$(LEVEL).mk)
+                   section == "$(1)" && /^[A-Z0-9_]+ *[?:+]?=/ {print $$1}' flow/$(LEVEL).mk $(GRADE_SETTINGS))
 section_values = $(foreach name,$(call section_names,$(1)),$(name)=$($(name)))
 
 # ----------------------------------------------------------------------------
@@ -235,6 +249,18 @@ $(WORK)/10_final_route.png: $(WORK)/10_final.odb flow/route_picture.tcl
 	$(call check_log,$(LOG_DIR)/10_final_route_picture.log)
 
 # ----------------------------------------------------------------------------
+# Worst setup path of each class of a saved stage
+# ----------------------------------------------------------------------------
+CLASS_STAGE ?= 5_place
+
+.PHONY: path-classes
+
+path-classes: $(WORK)/$(CLASS_STAGE).odb
+	OPEN_STAGE=$(CLASS_STAGE) $(call run_pnr,$(LOG_DIR)/$(CLASS_STAGE)_classes,flow/path_classes.tcl)
+	$(call check_log,$(LOG_DIR)/$(CLASS_STAGE)_classes.log)
+	@cat $(REPORTS_DIR)/$(CLASS_STAGE)_classes.txt
+
+# ----------------------------------------------------------------------------
 # Block views
 # ----------------------------------------------------------------------------
 # The views come from the final database unless VIEW_STAGE names an earlier
@@ -309,6 +335,54 @@ checks-eco1:
 	    SPARES_BASE='--patch eco/$$(DESIGN_NAME)_$(ECO_NAME).tcl' $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL  checks-$(ECO_NAME):$$failed"; exit 1; fi; echo "PASS  checks-$(ECO_NAME)"
+
+# ----------------------------------------------------------------------------
+# 13. The 1 GHz speed grade
+# ----------------------------------------------------------------------------
+# The grade builds the function of release 1.3 again at its own clock: the
+# RTL with ECO 1 and then the grade's own patches (eco/1ghz_*.patch, in name
+# order) applied to a copy, synthesized and laid out in full at both levels
+# with the grade's settings (flow/LEVEL_1ghz.mk) and constraints
+# (constraints/1ghz). Its top reads the grade's bank.
+GRADE_NAME    = 1ghz
+GRADE_BUILD   = $(BUILD)/$(GRADE_NAME)
+GRADE_SOURCE  = $(GRADE_BUILD)/src
+GRADE_PATCHES = eco/$(ECO_NAME).patch $(sort $(wildcard eco/$(GRADE_NAME)_*.patch))
+grade_make    = $(MAKE) GRADE=$(GRADE_NAME) GRADE_DIR=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCE)/rtl \
+                  BANK_WORK=$(GRADE_BUILD)/sf_bank
+unexport grade_make
+
+.PHONY: 1ghz 1ghz-source 1ghz-bank 1ghz-top checks-1ghz
+
+1ghz: 1ghz-top
+
+1ghz-source: $(GRADE_SOURCE)/applied.sum
+
+$(GRADE_SOURCE)/applied.sum: $(ECO_SOURCES) $(GRADE_PATCHES)
+	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	cp -r rtl tb model $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SOURCE) < $$patch || exit 1; done
+	cd $(GRADE_SOURCE) && find rtl tb model -type f | sort | xargs sha256sum > applied.sum
+
+1ghz-bank: 1ghz-source
+	$(grade_make) LEVEL=sf_bank WORK=$(GRADE_BUILD)/sf_bank final abstract route-picture
+
+1ghz-top: 1ghz-bank
+	$(grade_make) LEVEL=sf_top WORK=$(GRADE_BUILD)/sf_top final route-picture
+
+# The project's checks on the grade's layouts, each against the grade's
+# constraints and sign-off's parasitics of the grade
+GRADE_CHECK_ARGS = BUILD=$(GRADE_BUILD) GRADE=$(GRADE_NAME) GRADE_DIR=$(GRADE_BUILD) \
+                   RTL_DIR=$(GRADE_SOURCE)/rtl SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(GRADE_NAME) \
+                   FLAT_SDC_DIR=constraints/$(GRADE_NAME) EXTRACTION_SDC_DIR=constraints/$(GRADE_NAME) \
+                   FOUR_STATE_ROOT=$(abspath $(GRADE_SOURCE))
+unexport GRADE_CHECK_ARGS
+
+checks-1ghz: 1ghz-source
+	+@failed=""; for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  checks-$(GRADE_NAME):$$failed"; exit 1; fi; echo "PASS  checks-$(GRADE_NAME)"
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels
@@ -469,7 +543,7 @@ scan-order-level:
 # The top's bank is built in its own folder, the base's or an ECO's, with
 # that folder's settings and not the top's.
 ifneq ($(LEVEL),sf_bank)
-bank_eco_args = $(if $(filter $(BUILD)/sf_bank,$(BANK_WORK)),ECO_BASE_DIR= ECO_PATCH=,\
+bank_eco_args = $(if $(filter $(BUILD)/sf_bank,$(BANK_WORK))$(GRADE),ECO_BASE_DIR= ECO_PATCH=,\
                   ECO_BASE_DIR=$(BUILD)/sf_bank ECO_PATCH=eco/sf_bank_$(ECO_NAME).tcl)
 unexport bank_eco_args
 $(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_LIB_FF_BUDGET) $(BLOCK_GDS): FORCE

@@ -5,9 +5,9 @@
 CI_LEVELS     = sf_bank sf_top
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco1 ci-top-synth ci-floorplan ci-early
+.PHONY: ci ci-function ci-eco1 ci-1ghz ci-top-synth ci-floorplan ci-early
 
-ci: ci-function ci-eco1 ci-flow ci-eqcheck ci-floorplan ci-top-synth ci-early
+ci: ci-function ci-eco1 ci-1ghz ci-flow ci-eqcheck ci-floorplan ci-top-synth ci-early
 
 # ----------------------------------------------------------------------------
 # Sign-off: lock, design, bench and mutants at both levels
@@ -25,6 +25,16 @@ CI_ECO_FUNCTION ?= lock,design,bench
 ci-eco1: eco1-source
 	set -e; for level in $(CI_LEVELS); do \
 	  signoff run signoff/$${level}_eco1.toml --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff/ci_$${level}_eco1; \
+	done
+
+# ----------------------------------------------------------------------------
+# 1 GHz grade: lock and design on the grade's patched copy
+# ----------------------------------------------------------------------------
+CI_GRADE_FUNCTION ?= lock,design
+
+ci-1ghz: 1ghz-source
+	set -e; for level in $(CI_LEVELS); do \
+	  signoff run signoff/$${level}_1ghz.toml --only $(CI_GRADE_FUNCTION) --out $(BUILD)/signoff/ci_$${level}_1ghz; \
 	done
 
 # ----------------------------------------------------------------------------
