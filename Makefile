@@ -861,6 +861,35 @@ port-setup-level:
 	  PORT_SETUP_LOG=$(abspath $(CHECKS_DIR))/port_setup_$(DESIGN_NAME).log \
 	  $(CHECK_TIMER) checks/port_setup.tcl,$(CHECKS_DIR)/port_setup_$(DESIGN_NAME).log,port setup $(DESIGN_NAME))
 
+# Timing window of each input group of the top at both grades' budgets, one
+# corner a session. The fast session runs first, since the slow one times its
+# hold paths again. Another top layout is given with PORT_WINDOWS_DEF=file.
+PORT_WINDOWS_DIR    ?= $(CHECKS_DIR)/port_windows
+PORT_WINDOWS_DEF    ?= $(BUILD)/sf_top/10_final.def
+PORT_WINDOWS_LIBS    = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_[SF][SF]_nldm_*.lib.gz)
+unexport PORT_WINDOWS_DEF
+
+.PHONY: port-windows port-windows-session port-windows-grade
+
+port-windows:
+	@mkdir -p $(PORT_WINDOWS_DIR)
+	+@$(MAKE) --no-print-directory LEVEL=sf_top WORK=$(BUILD)/sf_top PORT_WINDOW_CORNER=fast port-windows-session
+	+@$(MAKE) --no-print-directory LEVEL=sf_top WORK=$(BUILD)/sf_top PORT_WINDOW_CORNER=slow \
+	  PORT_WINDOW_PAIRS=$(PORT_WINDOWS_DIR)/fast.tsv port-windows-session
+	+@status=0; for grade in 800mhz 1ghz; do \
+	  $(MAKE) --no-print-directory LEVEL=sf_top PORT_WINDOW_GRADE=$$grade port-windows-grade || status=1; \
+	done; exit $$status
+
+port-windows-session:
+	$(call run_check,PORT_WINDOW_DEF=$(PORT_WINDOWS_DEF) PORT_WINDOW_SPEF=$(call flat_spef,sf_top,$(PORT_WINDOW_CORNER)) \
+	  PORT_WINDOW_SDC=$(SDC_FILE) PORT_WINDOW_OUT=$(PORT_WINDOWS_DIR)/$(PORT_WINDOW_CORNER).tsv \
+	  $(CHECK_TIMER) checks/port_windows.tcl,$(PORT_WINDOWS_DIR)/$(PORT_WINDOW_CORNER).log,port windows $(PORT_WINDOW_CORNER))
+
+port-windows-grade:
+	$(call run_check,python3 checks/port_windows.py --slow $(PORT_WINDOWS_DIR)/slow.tsv --fast $(PORT_WINDOWS_DIR)/fast.tsv \
+	  --grade $(PORT_WINDOW_GRADE) --liberty $(PORT_WINDOWS_LIBS) --table $(PORT_WINDOWS_DIR)/windows_$(PORT_WINDOW_GRADE).rst,\
+	  $(PORT_WINDOWS_DIR)/windows_$(PORT_WINDOW_GRADE).log,port windows $(PORT_WINDOW_GRADE))
+
 budgets:
 	@rm -rf $(BUDGETS_DIR) && mkdir -p $(BUDGETS_DIR)
 	+@status=0; for mode in func shift; do for corner in fast slow; do for context in bank flat; do \

@@ -12,10 +12,9 @@
 # ----------------------------------------------------------------------------
 SDC_FILE             = constraints/1ghz/sf_bank_func.sdc
 SHIFT_SDC_FILE       = constraints/1ghz/sf_bank_shift.sdc
-# Threshold voltage is the first lever: LVT is unrestricted and RVT logic is
-# left out, so synthesis and repair choose between LVT and SLVT (SLVT planned
-# at no more than 25% of the cells). Cells that the flow places by name
-# (spares, hold and port buffers, decap, fill, the memory clock gates of the
-# RTL) keep their own types. The inferred clock gates are the LVT twin.
-DONT_USE_CELLS      += *_ASAP7_75t_R
-CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
+# Synthesis chooses the threshold voltage of every cell against the
+# 1,000 ps clock, with LVT unrestricted and SLVT planned at no more than 25%
+# of the cells. With RVT logic left out (run G-B1) the bank routed at +24.3
+# ps but took 3.49% of its cell area in hold buffers, because every
+# register became LVT and its scan and memory paths got faster. With every
+# Vt offered (G-B2) it routed at +26.6 ps with 1.96% in hold buffers.

@@ -13,6 +13,17 @@
 # ----------------------------------------------------------------------------
 SDC_FILE             = constraints/1ghz/sf_top_func.sdc
 SHIFT_SDC_FILE       = constraints/1ghz/sf_top_shift.sdc
-# LVT unrestricted, RVT logic left out, as in the grade's bank
-DONT_USE_CELLS      += *_ASAP7_75t_R
-CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
+# Synthesis chooses the threshold voltage of every cell, as in the grade's
+# bank. With RVT logic left out (run G-T1) the hold buffers took 3.90% of
+# the cell area.
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Delay cells on input paths short of the port-input goal are swapped for
+# the cells whose delay spreads least between SS and FF, so that a path
+# padded to its hold floor at FF is shortest at SS (the clocking document,
+# section 9.2). The SLVT delay cells spread 1.62 to 1.72 against 1.90 to
+# 2.05 for the RVT ones that hold repair places.
+ECO_PORT_RECOVERY_CELLS = BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL \
+                       HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
