@@ -53,75 +53,68 @@ model = ["macros/fakeregfile_64x64.v"]
 # port is registered in the column's station. The least input and output
 # delays are what the top delivers at FF in every placement, less a margin,
 # and come before the general entries, which bind only what they leave.
-[[timing.port]]
-name      = ["rst_n"]
-modes     = ["func"]
-input_ns  = [0.125, 0.500]
+# budget_split.py func begin
+# Written by flow/budget_split.py from make budgets on runs G-T3 and G-B2 (the flow's top SPEF, sign-off's bank SPEF)
 
 [[timing.port]]
 name      = ["mrsp_valid"]
 modes     = ["func"]
-input_ns  = [0.110, 0.640]
+input_ns  = [0.145, 0.615]
 
 [[timing.port]]
-name      = ["mrsp_data*"]
+name      = ["snp_credit"]
 modes     = ["func"]
-input_ns  = [0.095, 0.760]
+input_ns  = [0.065, 0.490]
 
 [[timing.port]]
-name      = ["wb_grant"]
+name      = ["csr_ready"]
 modes     = ["func"]
-input_ns  = [0.095, 0.500]
-
-[[timing.port]]
-name      = ["mrsp*"]
-modes     = ["func"]
-input_ns  = [0.105, 0.740]
-
-[[timing.port]]
-name      = ["wb_done"]
-modes     = ["func"]
-input_ns  = [0.065, 0.500]
-
-[[timing.port]]
-name      = ["req_valid"]
-modes     = ["func"]
-input_ns  = [0.050, 0.8]
-
-[[timing.port]]
-name      = ["snp_credit", "csr_write", "csr_addr*", "csr_wdata*"]
-modes     = ["func"]
-input_ns  = [0.050, 0.500]
-
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["func"]
-input_ns  = [0.045, 0.780]
-
-[[timing.port]]
-name      = ["req*"]
-modes     = ["func"]
-input_ns  = [0.045, 0.8]
+output_ns = [0.000, 0.620]
 
 [[timing.port]]
 name      = ["csr_valid"]
 modes     = ["func"]
-input_ns  = [0.040, 0.500]
+input_ns  = [0.055, 0.505]
 
 [[timing.port]]
-name      = ["scan_out*"]
+name      = ["csr_write"]
 modes     = ["func"]
-output_ns = [0.000, 0.660]
+input_ns  = [0.060, 0.555]
 
 [[timing.port]]
-name      = ["wb_req"]
+name      = ["err_fatal"]
 modes     = ["func"]
-output_ns = [0.000, 0.680]
+output_ns = [0.000, 0.365]
+
+[[timing.port]]
+name      = ["err_proto"]
+modes     = ["func"]
+output_ns = [0.000, 0.445]
+
+[[timing.port]]
+name      = ["init_done"]
+modes     = ["func"]
+output_ns = [0.000, 0.430]
+
+[[timing.port]]
+name      = ["req_valid"]
+modes     = ["func"]
+input_ns  = [0.065, 0.725]
 
 [[timing.port]]
 name      = ["rsp_valid"]
 modes     = ["func"]
-output_ns = [0.000, 0.8]
+output_ns = [0.000, 0.660]
+
+[[timing.port]]
+name      = ["snp_valid"]
+modes     = ["func"]
+output_ns = [0.000, 0.635]
+
+[[timing.port]]
+name      = ["wb_grant"]
+modes     = ["func"]
+input_ns  = [0.110, 0.545]
 
 [[timing.port]]
 name      = ["wb_valid"]
@@ -129,149 +122,234 @@ modes     = ["func"]
 output_ns = [0.000, 0.640]
 
 [[timing.port]]
-name      = ["rsp*"]
-modes     = ["func"]
-output_ns = [0.000, 0.8]
-
-[[timing.port]]
-name      = ["csr_ready"]
-modes     = ["func"]
-output_ns = [0.000, 0.680]
-
-[[timing.port]]
-name      = ["init_done"]
+name      = ["dlb_low"]
 modes     = ["func"]
 output_ns = [0.000, 0.500]
 
 [[timing.port]]
-name      = ["snp_valid"]
+name      = ["wb_done"]
 modes     = ["func"]
-output_ns = [0.000, 0.680]
+input_ns  = [0.080, 0.485]
 
 [[timing.port]]
-name      = ["snp*", "dlb_low"]
+name      = ["wb_req"]
 modes     = ["func"]
-output_ns = [0.000, 0.500]
+output_ns = [0.000, 0.685]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.135, 0.500]
 
 [[timing.port]]
 name      = ["csr_rdata*"]
 modes     = ["func"]
-output_ns = [0.000, 0.620]
+output_ns = [0.000, 0.590]
 
 [[timing.port]]
-name      = ["err_proto"]
+name      = ["csr_wdata*"]
+modes     = ["func"]
+input_ns  = [0.065, 0.550]
+
+[[timing.port]]
+name      = ["mrsp_data*"]
+modes     = ["func"]
+input_ns  = [0.125, 0.755]
+
+[[timing.port]]
+name      = ["csr_addr*"]
+modes     = ["func"]
+input_ns  = [0.065, 0.555]
+
+[[timing.port]]
+name      = ["rsp_data*"]
+modes     = ["func"]
+output_ns = [0.000, 0.675]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.000, 0.725]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.050, 0.795]
+
+[[timing.port]]
+name      = ["wb_data*"]
+modes     = ["func"]
+output_ns = [0.000, 0.540]
+
+[[timing.port]]
+name      = ["wb_hdr*"]
 modes     = ["func"]
 output_ns = [0.000, 0.500]
 
 [[timing.port]]
-name      = ["wb_hdr*", "wb_data*"]
+name      = ["mrsp*"]
 modes     = ["func"]
-output_ns = [0.000, 0.500]
+input_ns  = [0.140, 0.720]
 
 [[timing.port]]
-name      = ["err_fatal"]
+name      = ["req*"]
 modes     = ["func"]
-output_ns = [0.000, 0.500]
+input_ns  = [0.060, 0.750]
 
 [[timing.port]]
-name      = ["rst_n"]
-modes     = ["shift"]
-input_ns  = [0.125, 5]
+name      = ["snp*"]
+modes     = ["func"]
+output_ns = [0.000, 0.520]
+# budget_split.py func end
+
+# budget_split.py shift begin
+# Written by flow/budget_split.py from make budgets on runs G-T3 and G-B2 (the flow's top SPEF, sign-off's bank SPEF)
 
 [[timing.port]]
 name      = ["mrsp_valid"]
 modes     = ["shift"]
-input_ns  = [0.110, 5]
+input_ns  = [0.145, 5.000]
 
 [[timing.port]]
-name      = ["mrsp_data*", "wb_grant"]
+name      = ["snp_credit"]
 modes     = ["shift"]
-input_ns  = [0.095, 5]
+input_ns  = [0.065, 5.000]
 
 [[timing.port]]
-name      = ["mrsp*"]
+name      = ["csr_ready"]
 modes     = ["shift"]
-input_ns  = [0.105, 5]
-
-[[timing.port]]
-name      = ["wb_done"]
-modes     = ["shift"]
-input_ns  = [0.065, 5]
-
-[[timing.port]]
-name      = ["req_valid"]
-modes     = ["shift"]
-input_ns  = [0.050, 5]
-
-[[timing.port]]
-name      = ["snp_credit", "csr_write", "csr_addr*", "csr_wdata*"]
-modes     = ["shift"]
-input_ns  = [0.050, 5]
-
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["shift"]
-input_ns  = [0.045, 6]
-
-[[timing.port]]
-name      = ["req*"]
-modes     = ["shift"]
-input_ns  = [0.045, 5]
+output_ns = [0.000, 5.000]
 
 [[timing.port]]
 name      = ["csr_valid"]
 modes     = ["shift"]
-input_ns  = [0.040, 5]
+input_ns  = [0.055, 5.000]
 
 [[timing.port]]
-name      = ["scan_out*"]
+name      = ["csr_write"]
 modes     = ["shift"]
-output_ns = [0.000, 6]
-
-[[timing.port]]
-name      = ["wb_req"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["rsp_valid"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["wb_valid"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["rsp*"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["init_done", "csr_ready"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["snp*", "dlb_low"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["csr_rdata*", "err_proto"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["wb_hdr*", "wb_data*"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
+input_ns  = [0.060, 5.000]
 
 [[timing.port]]
 name      = ["err_fatal"]
 modes     = ["shift"]
-output_ns = [0.000, 5]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["err_proto"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["init_done"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["req_valid"]
+modes     = ["shift"]
+input_ns  = [0.065, 5.000]
+
+[[timing.port]]
+name      = ["rsp_valid"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["snp_valid"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["wb_grant"]
+modes     = ["shift"]
+input_ns  = [0.110, 5.000]
+
+[[timing.port]]
+name      = ["wb_valid"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["dlb_low"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["wb_done"]
+modes     = ["shift"]
+input_ns  = [0.080, 5.000]
+
+[[timing.port]]
+name      = ["wb_req"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_ns  = [0.135, 5.000]
+
+[[timing.port]]
+name      = ["csr_rdata*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["csr_wdata*"]
+modes     = ["shift"]
+input_ns  = [0.065, 5.000]
+
+[[timing.port]]
+name      = ["mrsp_data*"]
+modes     = ["shift"]
+input_ns  = [0.125, 5.000]
+
+[[timing.port]]
+name      = ["csr_addr*"]
+modes     = ["shift"]
+input_ns  = [0.065, 5.000]
+
+[[timing.port]]
+name      = ["rsp_data*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.000, 6.000]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.050, 6.000]
+
+[[timing.port]]
+name      = ["wb_data*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["wb_hdr*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["mrsp*"]
+modes     = ["shift"]
+input_ns  = [0.140, 5.000]
+
+[[timing.port]]
+name      = ["req*"]
+modes     = ["shift"]
+input_ns  = [0.060, 5.000]
+
+[[timing.port]]
+name      = ["snp*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+# budget_split.py shift end
 
 [[timing.port]]
 name      = ["req*", "rsp*"]

@@ -32,95 +32,76 @@ if {!$scan_enable_timed} {
 # ----------------------------------------------------------------------------
 # One set of budgets serves all eight placements, since each counts from the
 # mean arrival at the bank's own registers. The figure is the top's share of
-# the cycle. First pass of the grade: each level keeps 80% of its share of
-# the 1,250 ps cycle at 800 MHz, which splits the 1,000 ps cycle in the same
-# proportion (the clocking document, section on the 1 GHz grade).
+# the cycle. The grade's budgets were set in two steps (the clocking
+# document, section 9.3): a first pass gave each level 80% of its share of
+# the 1,250 ps cycle, and each pin group's cycle was then split again from
+# the grade's own flat design. The minimum delays are the least that the top
+# delivers at FF in any placement, less 10 ps, and an output keeps 0 ps,
+# since the top repairs those paths against the bank's exact timing view.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# Request from the issue register and response to the output register, both
-# at the west end of the spine
-set spine_inputs  [get_ports {req_valid req}]
-set spine_outputs [get_ports {rsp_valid rsp_data}]
-set_input_delay  {*}$core_clock -max 800 $spine_inputs
-set_output_delay {*}$core_clock -max 800 $spine_outputs
-
-# Buses to the column's station and to the mesh response and writeback units
-# at the spine centre
-set local_inputs [get_ports {
-    rst_n snp_credit wb_grant wb_done csr_valid csr_write csr_addr csr_wdata
-}]
-set local_outputs [get_ports {
-    init_done snp dlb_low wb_hdr wb_data err_fatal err_proto
-}]
-set_input_delay  {*}$core_clock -max 500 $local_inputs
-set_output_delay {*}$core_clock -max 500 $local_outputs
-
-# The mesh response, broadcast from the spine centre to all eight banks, the
-# outputs that the top gathers there from all eight, and the scan chains,
-# which pass the top from its scan ports, run further in the top than the
-# 500 ps share allows. The bank registers each at its pin, so these figures
-# split what is left of the cycle evenly between the two sides (the clocking
-# document, 4.2).
-set_input_delay  {*}$core_clock -max 640 [get_ports mrsp_valid]
-set_input_delay  {*}$core_clock -max 740 [get_ports mrsp]
-set_input_delay  {*}$core_clock -max 760 [get_ports mrsp_data]
-set_input_delay  {*}$core_clock -max 780 [get_ports scan_in]
-set_output_delay {*}$core_clock -max 620 [get_ports csr_rdata]
-set_output_delay {*}$core_clock -max 640 [get_ports wb_valid]
-set_output_delay {*}$core_clock -max 660 [get_ports scan_out]
-set_output_delay {*}$core_clock -max 680 [get_ports {csr_ready snp_valid wb_req}]
-
-# ----------------------------------------------------------------------------
-# Minimum delays, from the flat design at FF
-# ----------------------------------------------------------------------------
-# Each figure is the least that the top delivers at the pin in any of the
-# eight placements, in the bank's own reckoning, less 10 ps (the clocking
-# document, section 4.3). The first pass of the grade keeps the figures of
-# release 1.3, from the 800 MHz flat design; they are derived again from the
-# grade's flat design once the top's launch registers and spine buffers are
-# final. An output whose top capture register lies later
-# than the bank's mean keeps 0 ps, since the top repairs those paths once
-# against the bank's exact timing view.
-set input_minimum {
-    req_valid      50
-    req            45
-    rst_n         125
-    snp_credit     50
-    mrsp_valid    110
-    mrsp          105
-    mrsp_data      95
-    wb_grant       95
-    wb_done        65
-    csr_valid      40
-    csr_write      50
-    csr_addr       50
-    csr_wdata      50
-    scan_in        45
-}
-set output_minimum {
-    rsp_valid       0
-    rsp_data        0
-    init_done       0
-    snp_valid       0
-    snp             0
-    dlb_low         0
-    wb_req          0
-    wb_valid        0
-    wb_hdr          0
-    wb_data         0
-    csr_ready       0
-    csr_rdata       0
-    err_fatal       0
-    err_proto       0
-    scan_out        0
-}
-foreach {port value} $input_minimum {
-    set_input_delay {*}$core_clock -min $value [get_ports $port]
-}
-foreach {port value} $output_minimum {
-    set_output_delay {*}$core_clock -min $value [get_ports $port]
-}
+# budget_split.py func begin
+# Written by flow/budget_split.py from make budgets on runs G-T3 and G-B2 (the flow's top SPEF, sign-off's bank SPEF)
+set_input_delay  {*}$core_clock -max  555 [get_ports csr_addr]
+set_input_delay  {*}$core_clock -min   65 [get_ports csr_addr]
+set_input_delay  {*}$core_clock -max  505 [get_ports csr_valid]
+set_input_delay  {*}$core_clock -min   55 [get_ports csr_valid]
+set_input_delay  {*}$core_clock -max  550 [get_ports csr_wdata]
+set_input_delay  {*}$core_clock -min   65 [get_ports csr_wdata]
+set_input_delay  {*}$core_clock -max  555 [get_ports csr_write]
+set_input_delay  {*}$core_clock -min   60 [get_ports csr_write]
+set_input_delay  {*}$core_clock -max  720 [get_ports mrsp]
+set_input_delay  {*}$core_clock -min  140 [get_ports mrsp]
+set_input_delay  {*}$core_clock -max  755 [get_ports mrsp_data]
+set_input_delay  {*}$core_clock -min  125 [get_ports mrsp_data]
+set_input_delay  {*}$core_clock -max  615 [get_ports mrsp_valid]
+set_input_delay  {*}$core_clock -min  145 [get_ports mrsp_valid]
+set_input_delay  {*}$core_clock -max  750 [get_ports req]
+set_input_delay  {*}$core_clock -min   60 [get_ports req]
+set_input_delay  {*}$core_clock -max  725 [get_ports req_valid]
+set_input_delay  {*}$core_clock -min   65 [get_ports req_valid]
+set_input_delay  {*}$core_clock -max  500 [get_ports rst_n]
+set_input_delay  {*}$core_clock -min  135 [get_ports rst_n]
+set_input_delay  {*}$core_clock -max  795 [get_ports scan_in]
+set_input_delay  {*}$core_clock -min   50 [get_ports scan_in]
+set_input_delay  {*}$core_clock -max  490 [get_ports snp_credit]
+set_input_delay  {*}$core_clock -min   65 [get_ports snp_credit]
+set_input_delay  {*}$core_clock -max  485 [get_ports wb_done]
+set_input_delay  {*}$core_clock -min   80 [get_ports wb_done]
+set_input_delay  {*}$core_clock -max  545 [get_ports wb_grant]
+set_input_delay  {*}$core_clock -min  110 [get_ports wb_grant]
+set_output_delay {*}$core_clock -max  590 [get_ports csr_rdata]
+set_output_delay {*}$core_clock -min    0 [get_ports csr_rdata]
+set_output_delay {*}$core_clock -max  620 [get_ports csr_ready]
+set_output_delay {*}$core_clock -min    0 [get_ports csr_ready]
+set_output_delay {*}$core_clock -max  500 [get_ports dlb_low]
+set_output_delay {*}$core_clock -min    0 [get_ports dlb_low]
+set_output_delay {*}$core_clock -max  365 [get_ports err_fatal]
+set_output_delay {*}$core_clock -min    0 [get_ports err_fatal]
+set_output_delay {*}$core_clock -max  445 [get_ports err_proto]
+set_output_delay {*}$core_clock -min    0 [get_ports err_proto]
+set_output_delay {*}$core_clock -max  430 [get_ports init_done]
+set_output_delay {*}$core_clock -min    0 [get_ports init_done]
+set_output_delay {*}$core_clock -max  675 [get_ports rsp_data]
+set_output_delay {*}$core_clock -min    0 [get_ports rsp_data]
+set_output_delay {*}$core_clock -max  660 [get_ports rsp_valid]
+set_output_delay {*}$core_clock -min    0 [get_ports rsp_valid]
+set_output_delay {*}$core_clock -max  725 [get_ports scan_out]
+set_output_delay {*}$core_clock -min    0 [get_ports scan_out]
+set_output_delay {*}$core_clock -max  520 [get_ports snp]
+set_output_delay {*}$core_clock -min    0 [get_ports snp]
+set_output_delay {*}$core_clock -max  635 [get_ports snp_valid]
+set_output_delay {*}$core_clock -min    0 [get_ports snp_valid]
+set_output_delay {*}$core_clock -max  540 [get_ports wb_data]
+set_output_delay {*}$core_clock -min    0 [get_ports wb_data]
+set_output_delay {*}$core_clock -max  500 [get_ports wb_hdr]
+set_output_delay {*}$core_clock -min    0 [get_ports wb_hdr]
+set_output_delay {*}$core_clock -max  685 [get_ports wb_req]
+set_output_delay {*}$core_clock -min    0 [get_ports wb_req]
+set_output_delay {*}$core_clock -max  640 [get_ports wb_valid]
+set_output_delay {*}$core_clock -min    0 [get_ports wb_valid]
+# budget_split.py func end
 
 if {$scan_enable_timed} {
     set_input_delay {*}$core_clock -max 500 [get_ports scan_en]
