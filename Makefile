@@ -400,6 +400,27 @@ handoff: eco1
 	$(MAKE) LEVEL=sf_top WORK=$(ECO_DIR)/sf_top RTL_DIR=$(ECO_SOURCE)/rtl BANK_WORK=$(ECO_DIR)/sf_bank \
 	  ECO_BASE_DIR=$(BUILD)/sf_top ECO_PATCH=eco/sf_top_$(ECO_NAME).tcl handoff-level
 	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory handoff-$(GRADE_NAME)
+
+# The 1 GHz grade's hand-off, in a folder of its own, also carries the
+# grade's clock table and the budget table of its layouts (section 13).
+GRADE_HANDOFF_DIR = $(BUILD)/handoff/$(GRADE_NAME)
+
+.PHONY: handoff-$(GRADE_NAME)
+
+handoff-$(GRADE_NAME): $(GRADE_NAME)
+	$(MAKE) $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) LEVEL=sf_bank WORK=$(GRADE_BUILD)/sf_bank handoff-level
+	$(MAKE) $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) LEVEL=sf_top WORK=$(GRADE_BUILD)/sf_top \
+	  BANK_WORK=$(GRADE_BUILD)/sf_bank handoff-level
+	$(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) check-views
+	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) \
+	  CLOCK_TABLE_RECORD=runs/clock_table_$(GRADE_NAME).rst clock-table > /dev/null
+	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) budgets > /dev/null
+	cp $(GRADE_BUILD)/checks/clock_table.rst $(GRADE_HANDOFF_DIR)/clock_table.rst
+	cp $(GRADE_BUILD)/checks/budgets/budgets.rst $(GRADE_HANDOFF_DIR)/budgets.rst
+	@cd $(GRADE_HANDOFF_DIR) && for file in clock_table.rst budgets.rst; do \
+	  printf '%-28s %11s  %s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) \
+	    "make handoff-$(GRADE_NAME), from $(GRADE_BUILD)/checks" >> MANIFEST.txt; done
 
 # $(1) name in the hand-off folder, $(2) what made the file
 define handoff_entry
@@ -420,9 +441,12 @@ HANDOFF_NOTES = \
   "$(DESIGN_NAME)_scan_chains.txt gives the ports, clock, length and flop order of every scan chain, traced in $(DESIGN_NAME).v and held to the order stitched at placement." \
   "$(DESIGN_NAME)_func.sdc and $(DESIGN_NAME)_shift.sdc constrain the func and shift modes of the final layout and source no other file. Every port budget counts from the clock arrival at a reference register pin at each corner, and the head of each file names that pin and its offset from the mean arrival of the level's registers. Both files were timed on $(DESIGN_NAME).v and $(DESIGN_NAME).spef at the slow and fast corners and agree with the project's constraints within $(HANDOFF_SDC_TOLERANCE) ps beyond the gap between the reference pins of the two runs. $(DESIGN_NAME)_func_routed.sdc is the func mode as written after extraction, with propagated clocks." \
   $(if $(ECO_BASE_DIR),$(HANDOFF_NOTES_ECO)) \
+  $(if $(GRADE),$(HANDOFF_NOTES_GRADE)) \
   $(HANDOFF_NOTES_$(DESIGN_NAME))
 HANDOFF_NOTES_ECO = \
   "The layout is the base of release 1.3 with $(ECO_NAME) mapped onto its spare cells by metal and via changes only (the integration notes, section on metal-only ECOs). $(DESIGN_NAME)_spares_base.txt and $(DESIGN_NAME)_spares_$(ECO_NAME).txt list every spare cell by cluster, type and place, with its state, before and after the ECO."
+HANDOFF_NOTES_GRADE = \
+  "The layout is the $(GRADE) grade of release 1.4: the function of release 1.3 with $(ECO_NAME), built again with the grade's clocks, budgets and settings. Its constraints are the grade's own, and they need axi_clk at exactly half the frequency of clk (the integration notes, section 9). $(DESIGN_NAME)_spares.txt lists every spare cell by cluster, type and place, all free."
 HANDOFF_NOTES_sf_top = \
   "sf_top.gds contains the eight banks, merged from the GDS of sf_bank. The LEF and Liberty views of sf_bank are read by the top and are delivered with sf_bank only."
 
@@ -450,6 +474,7 @@ handoff-level: $(WORK)/10_final.gds abstract
 	+$(MAKE) --no-print-directory scan-order-level
 	$(call handoff_entry,$(DESIGN_NAME)_scan_chains.txt,$(call made_by,scan-order-level))
 	$(if $(ECO_BASE_DIR),+$(MAKE) --no-print-directory handoff-spares-level)
+	$(if $(GRADE),+$(MAKE) --no-print-directory handoff-grade-spares-level)
 	@printf '\n%s\n' $(HANDOFF_NOTES) | fold -s -w 78 | sed 's/ *$$//' >> $(MANIFEST)
 
 # Spare cells by type and place, in the base and after the ECO
@@ -458,7 +483,12 @@ spares_list = python3 checks/spares.py --level $(DESIGN_NAME) --lef $(SC_LEF) $(
               || { cat $(CHECKS_DIR)/$(2:.txt=.log); false; }
 unexport spares_list
 
-.PHONY: handoff-spares-level
+.PHONY: handoff-spares-level handoff-grade-spares-level
+
+handoff-grade-spares-level:
+	@mkdir -p $(CHECKS_DIR)
+	$(call spares_list,$(WORK)/10_final.def,$(DESIGN_NAME)_spares.txt,--base)
+	$(call handoff_entry,$(DESIGN_NAME)_spares.txt,$(call made_by,handoff-grade-spares-level))
 
 handoff-spares-level:
 	@mkdir -p $(CHECKS_DIR)
@@ -765,6 +795,8 @@ check-clock:
 CLOCK_TABLE_EXTRACTION ?= top $(if $(call from_signoff,sf_top),sign-off,flow) \
                           bank $(if $(call from_signoff,sf_bank),sign-off,flow)
 
+CLOCK_TABLE_RECORD ?= runs/clock_table.rst
+
 .PHONY: clock-table
 
 clock-table:
@@ -772,8 +804,8 @@ clock-table:
 	$(call run_check,FLAT_SDC=$(FLAT_SDC_DIR)/sf_top_func.sdc \
 	  CLOCK_TABLE_FILE=$(abspath $(CHECKS_DIR))/clock_table.rst CLOCK_TABLE_COMMIT=$$(git rev-parse HEAD) \
 	  $(CHECK_TIMER) checks/clock_table.tcl,$(CHECKS_DIR)/clock_table.log,clock table)
-	@cp $(CHECKS_DIR)/clock_table.rst runs/clock_table.rst
-	@cat runs/clock_table.rst
+	@cp $(CHECKS_DIR)/clock_table.rst $(CLOCK_TABLE_RECORD)
+	@cat $(CLOCK_TABLE_RECORD)
 
 # Hold buffers, SLVT share and utilization of each routed level, against
 # its placed layout. Another layout of one level is given with AREA_DEF=file.

@@ -37,7 +37,7 @@ if {[llength $blocks]} {
   lappend classes [list "register to bank pin (request across the spine)" -from $registers -to $blocks]
   lappend classes [list "bank pin to register (response across the spine)" -from $blocks -to $registers]
 }
-foreach prefix {tp_ mesh_ ha_ axi_ req rsp mrsp snp wb_ csr_} {
+foreach prefix {tp_ mesh_ ha_ axi_ req rsp mrsp snp wb_ csr_ rst slice_id scan_} {
   set inputs [get_ports -quiet -filter "direction == input" ${prefix}*]
   set outputs [get_ports -quiet -filter "direction == output" ${prefix}*]
   if {[llength $inputs]} {
