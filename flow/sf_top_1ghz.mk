@@ -13,9 +13,14 @@
 # ----------------------------------------------------------------------------
 SDC_FILE             = constraints/1ghz/sf_top_func.sdc
 SHIFT_SDC_FILE       = constraints/1ghz/sf_top_shift.sdc
-# Synthesis chooses the threshold voltage of every cell, as in the grade's
-# bank. With RVT logic left out (run G-T1) the hold buffers took 3.90% of
-# the cell area.
+# The top's logic is LVT or SLVT, and its registers any Vt. With RVT logic
+# left out and LVT registers (run G-T1) the hold buffers took 3.90% of the
+# cell area. With every Vt offered (G-T2) synthesis chose RVT for the
+# spine's buffers, which read 134 ps short at global route, and the repair
+# there added 13,647 buffers and broke the scan feedthroughs (-68.5 ps).
+DONT_USE_CELLS      += A*_ASAP7_75t_R B*_ASAP7_75t_R I*_ASAP7_75t_R N*_ASAP7_75t_R \
+                       O*_ASAP7_75t_R X*_ASAP7_75t_R M*_ASAP7_75t_R F*_ASAP7_75t_R
+CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # ECO
