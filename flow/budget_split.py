@@ -6,9 +6,12 @@
 # both levels flat, eight placements) and splits each pin group's cycle
 # again. A maximum delay moves halfway between the latest arrival or
 # earliest requirement that the top shows and the delay at which the bank's
-# own worst path of the group has no slack. A minimum input delay is the
-# least that the top delivers at FF in any placement, less 10 ps. Both are
-# rounded down to 5 ps. The figures replace the blocks between the marker
+# own worst path of the group has no slack, rounded down to 5 ps. A
+# minimum input delay falls to the least that the top delivers at FF in any
+# placement, less 10 ps and rounded down to 5 ps, where the top delivers
+# less than it plus 10 ps, and is never raised: a raised minimum moves hold
+# padding from the bank into the top, which took the top's hold buffers
+# from 2.03% to 3.03% of its cell area at the tree (runs G-T3, G-T4). The figures replace the blocks between the marker
 # lines of the bank's SDC of each mode and of its sign-off configuration.
 # The shift mode keeps its maximum delays and takes the same minimum ones,
 # because the top's paths into the bank are the same in both modes.
@@ -110,7 +113,7 @@ def main():
         maximum = floor_step(setup["delay"] + (setup["bank"] - setup["left"]) / 2)
         minimum = hold["delay"]
         if setup["direction"] == "input":
-            minimum = max(0.0, floor_step(hold["delay"] + hold["left"] - HOLD_MARGIN))
+            minimum = min(hold["delay"], max(0.0, floor_step(hold["delay"] + hold["left"] - HOLD_MARGIN)))
         table.append((name, setup["direction"], setup["delay"], setup["left"], setup["bank"], maximum,
                       hold["delay"], hold["left"], minimum))
     buses = {name for name in slow if slow[name]["bus"]}

@@ -59,12 +59,12 @@ model = ["macros/fakeregfile_64x64.v"]
 [[timing.port]]
 name      = ["mrsp_valid"]
 modes     = ["func"]
-input_ns  = [0.145, 0.615]
+input_ns  = [0.110, 0.615]
 
 [[timing.port]]
 name      = ["snp_credit"]
 modes     = ["func"]
-input_ns  = [0.065, 0.490]
+input_ns  = [0.050, 0.490]
 
 [[timing.port]]
 name      = ["csr_ready"]
@@ -74,12 +74,12 @@ output_ns = [0.000, 0.620]
 [[timing.port]]
 name      = ["csr_valid"]
 modes     = ["func"]
-input_ns  = [0.055, 0.505]
+input_ns  = [0.040, 0.505]
 
 [[timing.port]]
 name      = ["csr_write"]
 modes     = ["func"]
-input_ns  = [0.060, 0.555]
+input_ns  = [0.050, 0.555]
 
 [[timing.port]]
 name      = ["err_fatal"]
@@ -99,7 +99,7 @@ output_ns = [0.000, 0.430]
 [[timing.port]]
 name      = ["req_valid"]
 modes     = ["func"]
-input_ns  = [0.065, 0.725]
+input_ns  = [0.050, 0.725]
 
 [[timing.port]]
 name      = ["rsp_valid"]
@@ -114,7 +114,7 @@ output_ns = [0.000, 0.635]
 [[timing.port]]
 name      = ["wb_grant"]
 modes     = ["func"]
-input_ns  = [0.110, 0.545]
+input_ns  = [0.095, 0.545]
 
 [[timing.port]]
 name      = ["wb_valid"]
@@ -129,7 +129,7 @@ output_ns = [0.000, 0.500]
 [[timing.port]]
 name      = ["wb_done"]
 modes     = ["func"]
-input_ns  = [0.080, 0.485]
+input_ns  = [0.065, 0.485]
 
 [[timing.port]]
 name      = ["wb_req"]
@@ -139,7 +139,7 @@ output_ns = [0.000, 0.685]
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.135, 0.500]
+input_ns  = [0.125, 0.500]
 
 [[timing.port]]
 name      = ["csr_rdata*"]
@@ -149,17 +149,17 @@ output_ns = [0.000, 0.590]
 [[timing.port]]
 name      = ["csr_wdata*"]
 modes     = ["func"]
-input_ns  = [0.065, 0.550]
+input_ns  = [0.050, 0.550]
 
 [[timing.port]]
 name      = ["mrsp_data*"]
 modes     = ["func"]
-input_ns  = [0.125, 0.755]
+input_ns  = [0.095, 0.755]
 
 [[timing.port]]
 name      = ["csr_addr*"]
 modes     = ["func"]
-input_ns  = [0.065, 0.555]
+input_ns  = [0.050, 0.555]
 
 [[timing.port]]
 name      = ["rsp_data*"]
@@ -174,7 +174,7 @@ output_ns = [0.000, 0.725]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.050, 0.795]
+input_ns  = [0.045, 0.795]
 
 [[timing.port]]
 name      = ["wb_data*"]
@@ -189,12 +189,12 @@ output_ns = [0.000, 0.500]
 [[timing.port]]
 name      = ["mrsp*"]
 modes     = ["func"]
-input_ns  = [0.140, 0.720]
+input_ns  = [0.105, 0.720]
 
 [[timing.port]]
 name      = ["req*"]
 modes     = ["func"]
-input_ns  = [0.060, 0.750]
+input_ns  = [0.045, 0.750]
 
 [[timing.port]]
 name      = ["snp*"]
@@ -208,12 +208,12 @@ output_ns = [0.000, 0.520]
 [[timing.port]]
 name      = ["mrsp_valid"]
 modes     = ["shift"]
-input_ns  = [0.145, 5.000]
+input_ns  = [0.110, 5.000]
 
 [[timing.port]]
 name      = ["snp_credit"]
 modes     = ["shift"]
-input_ns  = [0.065, 5.000]
+input_ns  = [0.050, 5.000]
 
 [[timing.port]]
 name      = ["csr_ready"]
@@ -223,12 +223,12 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["csr_valid"]
 modes     = ["shift"]
-input_ns  = [0.055, 5.000]
+input_ns  = [0.040, 5.000]
 
 [[timing.port]]
 name      = ["csr_write"]
 modes     = ["shift"]
-input_ns  = [0.060, 5.000]
+input_ns  = [0.050, 5.000]
 
 [[timing.port]]
 name      = ["err_fatal"]
@@ -248,7 +248,7 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["req_valid"]
 modes     = ["shift"]
-input_ns  = [0.065, 5.000]
+input_ns  = [0.050, 5.000]
 
 [[timing.port]]
 name      = ["rsp_valid"]
@@ -263,7 +263,7 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["wb_grant"]
 modes     = ["shift"]
-input_ns  = [0.110, 5.000]
+input_ns  = [0.095, 5.000]
 
 [[timing.port]]
 name      = ["wb_valid"]
@@ -278,7 +278,7 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["wb_done"]
 modes     = ["shift"]
-input_ns  = [0.080, 5.000]
+input_ns  = [0.065, 5.000]
 
 [[timing.port]]
 name      = ["wb_req"]
@@ -288,7 +288,7 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["shift"]
-input_ns  = [0.135, 5.000]
+input_ns  = [0.125, 5.000]
 
 [[timing.port]]
 name      = ["csr_rdata*"]
@@ -298,17 +298,17 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["csr_wdata*"]
 modes     = ["shift"]
-input_ns  = [0.065, 5.000]
+input_ns  = [0.050, 5.000]
 
 [[timing.port]]
 name      = ["mrsp_data*"]
 modes     = ["shift"]
-input_ns  = [0.125, 5.000]
+input_ns  = [0.095, 5.000]
 
 [[timing.port]]
 name      = ["csr_addr*"]
 modes     = ["shift"]
-input_ns  = [0.065, 5.000]
+input_ns  = [0.050, 5.000]
 
 [[timing.port]]
 name      = ["rsp_data*"]
@@ -323,7 +323,7 @@ output_ns = [0.000, 6.000]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
-input_ns  = [0.050, 6.000]
+input_ns  = [0.045, 6.000]
 
 [[timing.port]]
 name      = ["wb_data*"]
@@ -338,12 +338,12 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["mrsp*"]
 modes     = ["shift"]
-input_ns  = [0.140, 5.000]
+input_ns  = [0.105, 5.000]
 
 [[timing.port]]
 name      = ["req*"]
 modes     = ["shift"]
-input_ns  = [0.060, 5.000]
+input_ns  = [0.045, 5.000]
 
 [[timing.port]]
 name      = ["snp*"]
