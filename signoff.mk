@@ -2,14 +2,15 @@
 # signoff.mk : whole rebuild of both levels and their sign-off
 # ============================================================================
 
-.PHONY: signoff signoff-bank signoff-top bank-final top-final signoff-eco1-bank signoff-eco1-top
+.PHONY: signoff signoff-bank signoff-top bank-final top-final signoff-eco1-bank signoff-eco1-top \
+        signoff-1ghz-bank signoff-1ghz-top
 
 # Every level is built from the checkout to GDS, ECO included, then judged
 # by the sign-off command, the bank first, because the top's sign-off reads
-# the bank's report: the base of both levels, then ECO 1 on it. The
-# project's own checks come last, on the base and on the ECO'd layouts. A
-# failing step does not stop the later ones, and the target fails if any of
-# them failed.
+# the bank's report: the base of both levels, then ECO 1 on it, then the
+# 1 GHz grade. The project's own checks come last, on the base, on the ECO'd
+# layouts and on the grade. A failing step does not stop the later ones, and
+# the target fails if any of them failed.
 #
 # Make hands every variable to the recipe's shell, worked out when the
 # recipe starts, before sign-off has written its parasitics. The variables
@@ -25,8 +26,11 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-eco1-bank || status=1; \
 	$(MAKE) signoff-eco1-top || status=1; \
+	$(MAKE) signoff-1ghz-bank || status=1; \
+	$(MAKE) signoff-1ghz-top || status=1; \
 	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks || status=1; \
 	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks-eco1 || status=1; \
+	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks-1ghz || status=1; \
 	exit $$status
 
 # Builds only, and does nothing when the layouts are up to date
@@ -47,3 +51,9 @@ signoff-eco1-bank: eco1-bank
 
 signoff-eco1-top: eco1-top
 	signoff run signoff/sf_top_eco1.toml
+
+signoff-1ghz-bank: 1ghz-bank
+	signoff run signoff/sf_bank_1ghz.toml
+
+signoff-1ghz-top: 1ghz-top
+	signoff run signoff/sf_top_1ghz.toml
