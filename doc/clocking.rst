@@ -1118,3 +1118,183 @@ negative slack: setup +58.9 ps and hold +12.7 ps in func mode (``make
 check-flat-timing``). One set of bank constraints therefore holds in all
 eight placements. The wire figures of section 4.2 come from placed
 repeater chains, and the routed spine's paths are in the sign-off reports.
+
+9. The 1 GHz grade
+==================
+
+The 1 GHz grade is the release 1.3 function built again with ``clk`` at
+1,000 ps for the chip's performance part. Its constraints are in
+``constraints/1ghz`` and share ``sf_common.tcl`` with the 800 MHz files, so
+the uncertainty (40 ps setup, 10 ps hold), the 5% derates, the corners and
+the port loading are unchanged. Everything in sections 1 to 8 holds for the
+grade unless this section says otherwise.
+
+9.1 Clocks and budgets
+----------------------
+
+The chip's clock controller keeps its divider by two, so ``axi_clk`` runs
+at 500 MHz in this grade. The crossings between the two clocks are built on
+the 2:1 ratio and are timed as one-cycle paths of the faster clock, so the
+grade must be clocked with ``axi_clk`` at exactly half of ``clk``. A
+400 MHz ``axi_clk`` against a 1 GHz ``clk`` is not supported. The
+neighbours' budgets are re-timed at the same fraction of the cycle, while
+the neighbours' flops stay 450 ps after the clock port, because the chip's
+tree does not change.
+
+The grade's clocks and the top's port budgets are given in the table below,
+with what is left inside the block after the setup uncertainty.
+
+===============================  ===========  ===========  ==========  ==========
+Ports                            Clock        800 MHz      1 GHz       Inside
+===============================  ===========  ===========  ==========  ==========
+period                           ``clk``      1,250 ps     1,000 ps    --
+period                           ``axi_clk``  2,500 ps     2,000 ps    --
+period, shift mode               both         10,000 ps    10,000 ps   --
+``tp_*``                         clk          810 ps       648 ps      312 ps
+``mesh_*``                       clk          680 ps       544 ps      416 ps
+``ha_*``                         clk          560 ps       448 ps      512 ps
+``rst_n``, ``slice_id``,         clk          625 ps       500 ps      460 ps
+``scan_in``, ``scan_out``
+``axi_*``                        axi_clk      1,000 ps     800 ps      1,160 ps
+``rst_axi_n``                    axi_clk      1,250 ps     1,000 ps    960 ps
+===============================  ===========  ===========  ==========  ==========
+
+The shift mode keeps its 10,000 ps clock and its budgets. The macros'
+power estimates for the IR analysis scale with the frequency, to 2.5 mW
+for each ``fakeram_256x128`` and 0.625 mW for each smaller macro.
+
+9.2 Port-input windows
+----------------------
+
+Each input group of the top must fit its data path between a hold floor at
+FF and a setup ceiling at SS. The figures below were measured on the top of
+release 1.3 (run T37 on B19, the final DEF with sign-off's SS and FF
+parasitics and the bank's extracted views), one corner a session, with the
+release's own constraints (``make port-windows``). The 1 GHz windows are
+projected from them with the grade's periods and budgets. The grade's top
+has the same pins and floorplan, and its tree and paths are assumed to come
+out as in T37.
+
+The ceiling is the cycle less the budget, the 40 ps setup uncertainty and the
+setup time, plus the capture offset. The capture offset is the capture
+register's early clock arrival less the reference pin's late arrival, as the
+timer takes them. It is split below into the registers' positions and the
+share of the 5% derates, which the timer does not credit back. The worst
+path is the group's worst setup path on T37, measured at SS, and its slack
+at 1 GHz is projected.
+
+==================  =======  ======  ======  =====  ========  ======  =======  ==========  =======
+Group               Clock    Budget  Inside  Setup  Position  OCV     Ceiling  Worst path  Slack
+==================  =======  ======  ======  =====  ========  ======  =======  ==========  =======
+``tp_*``            clk      648     312     23.7   -24.6     -45.0   218.7    203.7       +15.1
+``mesh_*``          clk      544     416     32.1   +0.2      -46.2   337.9    215.7       +122.3
+``ha_*``            clk      448     512     51.3   -22.2     -45.1   393.3    445.9       -52.6
+``rst_n``,          clk      500     460     33.4   -7.8      -45.8   373.0    355.5       +17.5
+``slice_id``
+``scan_in``         clk      500     460     -36.8  -187.6    -36.8   272.4    223.5       +48.9
+``axi_*``           axi_clk  800     1,160   38.4   -26.4     -46.6   1,048.7  252.7       +796.0
+``rst_axi_n``       axi_clk  1,000   960     38.4   -26.4     -46.6   848.7    421.5       +427.2
+==================  =======  ======  ======  =====  ========  ======  =======  ==========  =======
+
+All figures are in ps. The ``scan_in`` group's worst setup path ends at a
+bank pin (``u_bank6/scan_in[3]``), so its setup time is the bank view's
+and its position includes the bank's own insertion.
+
+The hold floor is the capture register's late arrival at FF less the
+reference pin's early arrival, plus the hold time and the 10 ps hold
+uncertainty. It does not depend on the period, so it is the same in both
+grades. The table gives the floor and the SS delay that a path padded
+exactly to it would have, with the SS/FF ratio measured on the group's
+worst hold path of T37 (the same path timed at both corners) and the late
+and early derates applied. The margin is the ceiling at 1 GHz less that
+delay.
+
+==================  ========  =====  =====  =====  =====  ======  ======
+Group               Position  OCV    Hold   Floor  SS/FF  At SS   Margin
+==================  ========  =====  =====  =====  =====  ======  ======
+``tp_*``            +2.5      +28.2  7.0    47.7   2.061  108.7   +110.0
+``mesh_*``          +18.8     +29.0  7.7    65.5   1.779  128.8   +209.1
+``ha_*``            +13.7     +28.7  6.6    58.9   1.784  116.2   +277.1
+``rst_n``,          +5.8      +28.3  5.6    49.7   1.899  104.4   +268.7
+``slice_id``
+``scan_in``         +7.8      +28.4  8.2    54.5   1.962  118.1   +154.2
+``axi_*``           +8.6      +24.0  1.8    44.5   1.856   91.2   +957.5
+``rst_axi_n``       +11.0     +24.1  -1.3   43.9   1.818   88.2   +760.5
+==================  ========  =====  =====  =====  =====  ======  ======
+
+Every window keeps more than the +50 ps port-input goal at its floor, so a
+path that is padded only as far as the floor fits at 1 GHz. The goal is
+missed by the paths that T37 carries today. Projected to 1 GHz, ``ha_*``
+is 102.6 ps short (``ha_wb_ready`` to ``u_wb_gather.wb_done[7]``, 445.9 ps
+of logic with no hold cell), ``tp_*`` is 34.9 ps short, ``rst_n`` and
+``slice_id`` 32.5 ps (``slice_id[0]`` to ``u_wb_gather.ha_wb_hdr[0]``, no
+hold cell) and ``scan_in`` 1.1 ps.
+
+The shortfall of ``tp_*`` is padding. Its worst path (``tp_req_data[35]``
+to ``u_front.in_data[35]``) carries two HB3xp67_ASAP7_75t_R, 165.1 ps at SS,
+and runs 91.9 ps at FF where the floor asks 47.7 ps. Cut to the floor and
+made of the cell of least spread, that padding would leave the path +124.1
+ps (projected). The floor can be lowered further in two ways:
+
+1. The port registers' clock arrival at FF against the reference pin. Every
+   group's capture register arrives later at FF than the reference, by 2.5
+   to 18.8 ps after the derates are taken out, and the floor falls by the
+   same amount when it is brought back to the reference. The 450 +/- 30 ps
+   window at SS does not bound this, because the reference is the register
+   nearest the mean of all the top's registers, not of the port registers.
+   The derates' share of 24 to 29 ps stays, since no pessimism is removed.
+2. Padding cells chosen for the least spread between corners. The kit's
+   tables, read at 20 ps input slew and 1.44 fF load (mean of rise and
+   fall), are given below. The RVT HB cells that the hold repair uses now
+   spread 1.90 to 2.05, and BUFx2_ASAP7_75t_SL 1.62. A wire's RC is the same
+   at both corners (one extraction model), and the wires of the measured hold
+   paths ran at 0.87 to 1.07 times their FF delay at SS, the difference
+   coming from the slews that the timer takes.
+
+=====================  =====  =====  =====
+Cell                   SS     FF     SS/FF
+=====================  =====  =====  =====
+HB1xp67_ASAP7_75t_R    39.5   20.8   1.897
+HB2xp67_ASAP7_75t_R    57.6   29.7   1.943
+HB3xp67_ASAP7_75t_R    77.8   38.8   2.009
+HB4xp67_ASAP7_75t_R    99.9   48.7   2.050
+BUFx2_ASAP7_75t_R      31.4   17.6   1.782
+HB1xp67_ASAP7_75t_L    30.8   17.1   1.796
+HB2xp67_ASAP7_75t_L    44.1   24.8   1.780
+HB3xp67_ASAP7_75t_L    58.6   32.2   1.821
+HB4xp67_ASAP7_75t_L    74.6   40.2   1.856
+BUFx2_ASAP7_75t_L      24.5   14.5   1.690
+HB1xp67_ASAP7_75t_SL   25.5   14.8   1.720
+HB2xp67_ASAP7_75t_SL   36.2   21.5   1.682
+HB3xp67_ASAP7_75t_SL   47.6   28.1   1.695
+HB4xp67_ASAP7_75t_SL   60.3   35.1   1.719
+BUFx2_ASAP7_75t_SL     20.3   12.6   1.615
+=====================  =====  =====  =====
+
+Neither way recovers ``ha_*`` or ``rst_n`` and ``slice_id``, whose worst
+paths hold no padding. Their logic must be shortened by 102.6 ps and
+32.5 ps at SS in the grade's top, or the budgets re-split, before the grade
+meets the goal. ``scan_in`` is within 1.1 ps and is left to the grade's
+own run. The positions and derate shares were derived from the timer's
+derated arrivals with the 0.95 and 1.05 derates, and the trimmed figure of
+``tp_*`` assumes that the rest of its path is unchanged.
+
+9.3 Partition budgets
+---------------------
+
+The bank's budgets are set in two steps. Before the grade had a layout the
+only flat context was the 800 MHz one, and budgets derived from it would
+hand the whole 250 ps of the shorter cycle to one level. The first pass
+therefore gives each level 80% of its 800 MHz share of every crossing
+cycle, so that the maximum input and output delay of every bank port is
+80% of its figure in section 4.2 (for example 800 ps for the spine ports
+and 500 ps for the local ports). The minimum delays of section 4.3 are kept
+for the first pass, because they depend on the top's launch registers and
+spine buffers and not on the period. Both levels are closed to these
+budgets, and ``make budgets`` holds the grade's top to them in every
+placement.
+
+The budgets are then derived again from the grade's own flat design, the
+minimum ones at FF only after the last change to the top's launch
+registers and spine buffers, and the flat check at FF in both modes
+confirms them.

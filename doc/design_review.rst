@@ -21,8 +21,9 @@ release 1.1 change (gated memory clocks, minimum port delays from the flat
 design, resolved hand-off constraints) against the requirements, and rows
 R4-1 and R4-2 from the review of the release 1.2 change (the partition
 budgets honoured by the top, the flow's extraction brought to sign-off's),
-and rows DR-21 to DR-26 from the review of release 1.3 (spare cells, the
-memory clock lead and the metal-only ECO 1). Every row names the testbench
+rows DR-21 to DR-26 from the review of release 1.3 (spare cells, the
+memory clock lead and the metal-only ECO 1), and rows DR-27 to DR-32 from
+the review of release 1.4 (the 1 GHz grade). Every row names the testbench
 run, model or flow check that covers it, or says that none does yet, and
 the specification's section 10 lists the changes that the rows caused.
 
@@ -225,6 +226,38 @@ DR-26  "Every goal of release 1.2 held"        Minor     That goal is held no wo
        included a goal that release 1.2                  release 1.2.
        misses, the flow's bank setup against
        sign-off's.
+
+DR-27  The top's port inputs are hold-bound:   Serious   Each input group's window at 1 GHz is   make port-windows on T37 and
+       the worst ``tp_*`` input, +74.9 ps at             derived before the first run (the       on the grade; make port-setup
+       800 MHz, would read -13.1 ps at 1 GHz             clocking document, section 9.2), and    and sign-off hold on the
+       unchanged, because hold repair puts               the ECO swaps padding on short input    grade's top
+       back any delay that a faster cell                 paths for SLVT delay cells, whose
+       saves.                                            delay spreads least between corners.
+
+DR-28  Budgets from the only flat context,     Serious   A first pass gives each level 80% of    make budgets and make
+       the 800 MHz one, would give the bank              its 800 MHz share; the budgets are      check-flat-timing at FF in
+       the whole 250 ps and leave its                    then split again from the grade's own   both modes on the grade
+       minimum budgets stale once the top's              flat design (``flow/budget_split.py``,
+       launch registers move to LVT.                     run G-T3).
+
+DR-29  The requirements give AXI at 400 MHz,   Serious   Not adopted: ``axi_clk`` stays the      the grade's SDC; integration
+       a 5:2 ratio with 500 ps edge pairs                core clock divided by two (500 MHz),    notes, section 9.1
+       against 1 GHz.                                    and the integration notes state that
+                                                         the grade needs it.
+
+DR-30  The port-input goal scaled to +40 ps    Minor     The goal stays +50 ps.                  make port-setup on the grade
+       would not cover the port registers'
+       window and the neighbours' clock,
+       which do not scale.
+
+DR-31  A workload run at 1,250 ps gives the    Minor     The grade's design files give the       sign-off power log's clock
+       power figure 20% too few toggles a                1,000 ps period to the bench and the    line on the grade
+       second.                                           power run.
+
+DR-32  A duplicated register adds a scan       Minor     The cycle rule binds the functional     scan shift simulation and the
+       flop and changes its chain's                      ports in func mode; a chain may change  scan-order view on the grade
+       ``scan_out`` timing.                              length and its order is handed off
+                                                         again.
 =====  ======================================  ========  ======================================  ==============================
 
 2. Protocol model findings

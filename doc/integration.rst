@@ -457,3 +457,51 @@ the scan chain does not change. The spares that ECO 1 uses are no longer
 free, and the spare list after ECO 1 marks them used. No cell can be
 added, so a new path that needs hold repair takes the spare delay cells
 (HB1xp67, and HB2xp67 in the bank's full clusters).
+
+9. The 1 GHz grade
+==================
+
+Release 1.4 delivers a 1 GHz grade of the block beside the 800 MHz grade
+of release 1.3. Both grades have the same function (release 1.3 with ECO 1),
+pins, outline, macros and floorplan, and behave alike at every functional
+port in every cycle of the func mode. The grade's scan chains keep their
+ports and clocks, and its chain order is given in its own scan-chain file.
+
+9.1 Clocks and budgets
+----------------------
+
+The grade needs ``axi_clk`` at exactly half the frequency of ``clk``, with
+its rising edges aligned with every second rising edge of ``clk`` at the
+block's pins, as in the 800 MHz grade. The crossings between the two clocks
+are built on that ratio, so the grade must not be clocked with ``axi_clk``
+at 400 MHz. The neighbours' flops must still be clocked 450 ps after the
+block's clock pins. The clocks and the neighbours' budgets of the two
+grades are listed below.
+
+=================================  =============  =============
+Item                               800 MHz        1 GHz
+=================================  =============  =============
+``clk``, func mode                 1,250 ps       1,000 ps
+``axi_clk``, func mode             2,500 ps       2,000 ps
+Both clocks, shift mode            10,000 ps      10,000 ps
+``tp_*`` input and output delay    810 ps         648 ps
+``mesh_*`` input and output delay  680 ps         544 ps
+``ha_*`` input and output delay    560 ps         448 ps
+``axi_*`` input and output delay   1,000 ps       800 ps
+Other ports, func mode             50% of cycle   50% of cycle
+Minimum delay of every port        0 ps           0 ps
+=================================  =============  =============
+
+The bank's own budgets are those of the grade's constraints
+(``constraints/1ghz``), and the hand-off's budget table gives the margin
+that the grade's top leaves each bank pin group.
+
+9.2 Hand-off
+------------
+
+``make handoff`` writes the grade's views to ``build/handoff/1ghz/<level>/``
+with the same files and manifest as section 2, except that each level has
+one spare list (``<level>_spares.txt``, every spare free). The folder also
+holds the grade's clock insertion table (``clock_table.rst``) and the
+budget table of its layouts (``budgets.rst``), and ``make handoff`` runs the
+view check on both grades.

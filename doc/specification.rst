@@ -1210,3 +1210,32 @@ bank therefore decodes as word 10 did, as a bank word, and every other
 word decodes as before. The word that is sent to the bank (``op_word``)
 keeps the true bit 2, because its multiplexer stays on the original
 address inverters.
+
+14. Speed grades
+================
+
+Release 1.4 adds a 1 GHz grade of the block for the chip's performance
+part, beside the 800 MHz grade of release 1.3. Both grades have the same
+function, which is release 1.3 with ECO 1 (``PROTOCOL_LOG``), the same pins,
+outline, macros and floorplan, and the same behaviour at every functional
+port in every cycle of the func mode. The grades are listed below with the
+sign-off configurations of their levels.
+
+=============  ===========  ===========  ========================  ========================================
+Grade          ``clk``      ``axi_clk``  Configurations            Release
+=============  ===========  ===========  ========================  ========================================
+800 MHz        1,250 ps     2,500 ps     ``sf_bank_eco1``,         1.3 (base ``sf_bank`` and ``sf_top``,
+                                         ``sf_top_eco1``           ECO 1 on it)
+1 GHz          1,000 ps     2,000 ps     ``sf_bank_1ghz``,         1.4
+                                         ``sf_top_1ghz``
+=============  ===========  ===========  ========================  ========================================
+
+The 1 GHz grade is built from the RTL of ECO 1, which make writes to a copy
+with ``eco/eco1.patch`` applied. A change that only the faster clock needs
+is one more patch in ``eco/`` (``eco/1ghz_*.patch``), applied to the grade's
+copy after ECO 1. Such a patch keeps every functional port's behaviour in
+every cycle of the func mode, but a scan chain may change its length and
+order. Its clocks, budgets and constraints are given in the clocking and
+constraints document, section 9, and its hand-off in the integration
+notes, section 9. The power goals of the grade are 29 mW a bank and
+250 mW for the block at the workload, which runs at 1,000 ps.

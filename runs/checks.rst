@@ -640,7 +640,34 @@ sign-off's (the clocking document, section 6.2):
 The miss is listed in ``signoff/pending``, and the check is not one of
 ``make checks``.
 
-13. Not checked
+13. Port-input windows
+======================
+
+``make port-windows`` (``checks/port_windows.tcl`` and
+``checks/port_windows.py``) times the worst setup and hold path of each of
+the top's input groups on a final top layout, one corner a session, and
+writes the window of each group at the budgets of both grades: the setup
+ceiling at SS against the hold floor at FF (the clocking document, section
+9.2). It fails on a missing file, a group without a timed path or a figure
+it cannot read, and its verdict is on the margin at the floor. On the
+release 1.3 top (T37, sign-off's parasitics) every group keeps at least
++110.0 ps at its floor at 1 GHz. It was seen to fail with
+``tests/cases/port_windows_damage.awk``, which makes one slack unreadable
+and drops the ``ha_*`` group:
+
+::
+
+    FAIL  input                    build/checks/cases/port_windows/slow.tsv: unparsed slack in 'tp_*  clk  setup  n/a ...'
+    FAIL  port windows
+
+and with the ``ha_*`` group alone dropped:
+
+::
+
+    FAIL  input                    build/checks/cases/port_windows/slow2.tsv has no path of ha_*
+    FAIL  port windows
+
+14. Not checked
 ===============
 
 The flat timing and the clock report have no figure on a clean top layout,
