@@ -145,6 +145,18 @@ proc load_hold_slack {inst} {
   return $worst
 }
 
+# With ECO_PORT_RECOVERY_BUFFERS at 1, the buffers that hold repair placed
+# on such a path (named hold*) are swapped too, because the repair pads
+# with buffers as well as with delay cells.
+proc port_recovery_candidate {inst} {
+  set master [get_property $inst ref_name]
+  if {$master in $::env(HOLD_BUFFER_CELLS)} {
+    return 1
+  }
+  return [expr {[info exists ::env(ECO_PORT_RECOVERY_BUFFERS)] && $::env(ECO_PORT_RECOVERY_BUFFERS) == 1 &&
+                [string match hold* [get_full_name $inst]] && [string match BUF* $master]}]
+}
+
 proc recover_port_setup {} {
   set goal $::env(ECO_PORT_SETUP_GOAL)
   set swapped 0
@@ -154,7 +166,7 @@ proc recover_port_setup {} {
     foreach pin [[$path_end path] pins] {
       set inst [get_cells -of_objects $pin]
       set name [get_full_name $inst]
-      if {$name in $seen || [get_property $inst ref_name] ni $::env(HOLD_BUFFER_CELLS)} {
+      if {$name in $seen || ![port_recovery_candidate $inst]} {
         continue
       }
       lappend seen $name

@@ -23,6 +23,15 @@ DONT_USE_CELLS      += A*_ASAP7_75t_R B*_ASAP7_75t_R I*_ASAP7_75t_R N*_ASAP7_75t
 CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Hold margin of the repair after the tree, on estimated wires. At 15 ps,
+# as at 800 MHz, the hold buffers of G-T5 took 2.70% of the cell area at
+# the tree and 2.68% at the end, over the 2.5% goal. The ECO repairs what
+# the routed wires take, on sign-off's extraction, as in the bank (8 ps).
+HOLD_SLACK_MARGIN    = 10
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 # Delay cells on input paths short of the port-input goal are swapped for
@@ -32,3 +41,12 @@ CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
 # 2.05 for the RVT ones that hold repair places.
 ECO_PORT_RECOVERY_CELLS = BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL \
                        HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+# A delay cell is swapped only where its loads keep 4 ps of hold, twice the
+# ECO's hold margin. At 10 ps, as at 800 MHz, the worst tp_ input of G-T5
+# kept an HB4xp67_ASAP7_75t_R of 105.6 ps at SS and read +48.7 ps against
+# the +50 ps goal.
+ECO_PORT_RECOVERY_HOLD = 4
+# The hold repair pads input paths with buffers as well (BUFx4_ASAP7_75t_L
+# and BUFx3_ASAP7_75t_SL on the worst tp_ input of G-T6, which kept 34.6 ps
+# of hold at FF and read +44.3 ps of setup), so those are swapped too.
+ECO_PORT_RECOVERY_BUFFERS = 1

@@ -13,6 +13,20 @@ sf_bank,setup_slack_ns,0.064296
 sf_bank,synth_cells,15395
 sf_bank,timed_endpoints,21144
 sf_bank,wire_length_um,193152
+sf_bank_1ghz,bench_evictions_per_kcycle,500
+sf_bank_1ghz,bench_lookups_per_kcycle,1000
+sf_bank_1ghz,cell_area_um2,3199.19
+sf_bank_1ghz,core_area_um2,17496
+sf_bank_1ghz,die_area_um2,18083.9
+sf_bank_1ghz,excepted_endpoints,0
+sf_bank_1ghz,exceptions,2
+sf_bank_1ghz,hold_slack_ns,0.008282
+sf_bank_1ghz,period_ns,1
+sf_bank_1ghz,power_mw,20.6058
+sf_bank_1ghz,setup_slack_ns,0.052351
+sf_bank_1ghz,synth_cells,15697
+sf_bank_1ghz,timed_endpoints,21226
+sf_bank_1ghz,wire_length_um,194788
 sf_bank_eco1,bench_evictions_per_kcycle,500
 sf_bank_eco1,bench_lookups_per_kcycle,1000
 sf_bank_eco1,cell_area_um2,3226.42
