@@ -1285,16 +1285,85 @@ derated arrivals with the 0.95 and 1.05 derates, and the trimmed figure of
 The bank's budgets are set in two steps. Before the grade had a layout the
 only flat context was the 800 MHz one, and budgets derived from it would
 hand the whole 250 ps of the shorter cycle to one level. The first pass
-therefore gives each level 80% of its 800 MHz share of every crossing
-cycle, so that the maximum input and output delay of every bank port is
-80% of its figure in section 4.2 (for example 800 ps for the spine ports
-and 500 ps for the local ports). The minimum delays of section 4.3 are kept
-for the first pass, because they depend on the top's launch registers and
-spine buffers and not on the period. Both levels are closed to these
-budgets, and ``make budgets`` holds the grade's top to them in every
-placement.
+therefore gave each level 80% of its 800 MHz share of every crossing
+cycle, so that the maximum input and output delay of every bank port was
+80% of its figure in section 4.2 (800 ps for the spine ports and 500 ps
+for the local ports), and kept the minimum delays of section 4.3.
 
-The budgets are then derived again from the grade's own flat design, the
-minimum ones at FF only after the last change to the top's launch
-registers and spine buffers, and the flat check at FF in both modes
-confirms them.
+The budgets were then split again from the grade's own flat design, the
+top of run G-T3 on the bank of G-B2 (``make budgets``, the flow's SPEF of
+the top and sign-off's of the bank). ``flow/budget_split.py`` moves each
+pin group's maximum delay halfway between the latest arrival or earliest
+requirement that the top showed and the delay at which the bank's own
+worst path of the group has no slack, rounded down to 5 ps, and writes the
+bank's constraints of both modes and its sign-off configuration. A
+minimum delay is lowered to the least that the top delivers at FF less
+10 ps, where the top delivers less than the minimum plus 10 ps, and is
+never raised. A raised minimum moves hold padding from the bank into the
+top, whose budget view asks every bank input for its minimum plus 10 ps,
+and on the trial that raised them all the top's hold buffers rose from
+2.03% to 3.03% of its cell area (G-T4). G-T3 delivered at least 17.8 ps
+over every release 1.3 minimum, so the minimums are unchanged. The
+maximum delays that moved are listed below, with the top's margin and the
+bank's own slack at the first-pass figure.
+
+==============  ===  ===========  ============  ============  ===========
+Pin group       Dir  First pass   Top's margin  Bank's slack  Split again
+==============  ===  ===========  ============  ============  ===========
+``req``         in   800 ps       +138.1 ps     +40.6 ps      750 ps
+``req_valid``   in   800 ps       +211.2 ps     +61.3 ps      725 ps
+``mrsp``        in   740 ps       +119.8 ps     +88.4 ps      720 ps
+``mrsp_data``   in   760 ps       +81.1 ps      +77.9 ps      755 ps
+``mrsp_valid``  in   640 ps       +149.2 ps     +104.4 ps     615 ps
+``scan_in``     in   780 ps       +27.5 ps      +59.8 ps      795 ps
+``csr_addr``    in   500 ps       +217.2 ps     +328.3 ps     555 ps
+``csr_valid``   in   500 ps       +243.0 ps     +258.8 ps     505 ps
+``csr_wdata``   in   500 ps       +224.2 ps     +331.2 ps     550 ps
+``csr_write``   in   500 ps       +214.4 ps     +330.2 ps     555 ps
+``snp_credit``  in   500 ps       +172.9 ps     +156.9 ps     490 ps
+``wb_done``     in   500 ps       +192.1 ps     +162.7 ps     485 ps
+``wb_grant``    in   500 ps       +102.7 ps     +194.2 ps     545 ps
+``rsp_data``    out  800 ps       +265.2 ps     +17.2 ps      675 ps
+``rsp_valid``   out  800 ps       +301.8 ps     +21.8 ps      660 ps
+``scan_out``    out  660 ps       -21.6 ps      +112.3 ps     725 ps
+``csr_rdata``   out  620 ps       +176.1 ps     +125.6 ps     590 ps
+``csr_ready``   out  680 ps       +208.3 ps     +91.1 ps      620 ps
+``snp_valid``   out  680 ps       +173.9 ps     +93.4 ps      635 ps
+``wb_req``      out  680 ps       +69.4 ps      +81.8 ps      685 ps
+``err_fatal``   out  500 ps       +403.5 ps     +137.1 ps     365 ps
+``err_proto``   out  500 ps       +315.1 ps     +214.2 ps     445 ps
+``init_done``   out  500 ps       +299.4 ps     +164.0 ps     430 ps
+``snp``         out  500 ps       +142.1 ps     +188.3 ps     520 ps
+``wb_data``     out  500 ps       +134.5 ps     +218.1 ps     540 ps
+==============  ===  ===========  ============  ============  ===========
+
+``rst_n``, ``dlb_low``, ``wb_hdr`` and ``wb_valid`` kept their first-pass
+figures. The bank's slacks come from the router's timer on sign-off's SPEF,
+which reads the bank's output ports about 23 ps below sign-off (section
+6.2), so the split leaves the outputs a little more to the bank than
+sign-off would. The shift mode keeps its maximum delays and takes the same
+minimum ones. ``make budgets`` on the grade's final layouts holds the top
+to these figures in all eight placements, in both modes, hold at FF and
+setup at SS.
+
+9.4 Threshold voltage and hold
+------------------------------
+
+The grade keeps the 800 MHz clock trees, which are LVT, and chooses the
+threshold voltage of the logic per level. The bank's synthesis is offered
+every Vt and chooses RVT for most cells and its registers, and LVT or SLVT
+where the 1,000 ps clock needs them. With RVT logic left out, every
+register became LVT, whose faster clock-to-output shortened the shift
+paths and the paths into the memories, and the hold buffers took 3.5% to
+3.9% of the cell area at both levels. The top's logic is LVT and SLVT
+and its registers any Vt, because with RVT offered synthesis put RVT
+buffers on the spine's long wires, which it does not see, and the repair
+at global route then added 13,647 buffers. The record of the grade gives
+the runs.
+
+The top's tree stage repairs hold to 10 ps on estimated wires, against
+15 ps at 800 MHz, and the ECO repairs the rest on the extracted wires. On
+input paths short of the port-input goal, the ECO swaps the delay cells
+and buffers that hold repair placed for SLVT delay cells and buffers,
+whose delay spreads least between SS and FF (section 9.2), as long as
+their loads keep 4 ps of hold.

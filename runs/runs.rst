@@ -75,6 +75,17 @@ T36    GDS, flow; sign-off        +85.4 ps     0           +2.2 ps      none    
        stopped (names)
 T37    sign-off, release run      +85.1 ps     0           +1.9 ps      none          0        4,817.7 um2
 E4-T   ECO 1, release run         +85.1 ps     0           +1.9 ps      --            0        4,817.7 um2
+G-B1   GDS                        +24.3 ps     0           +4.4 ps      none          0        3,257.3 um2
+G-T1   GDS                        +56.3 ps     0           +2.3 ps      over adj.     0        5,183.5 um2
+G-B2   sign-off, whole            +40.0 ps     0           +7.2 ps      none          0        3,218.4 um2
+G-T2   ECO, stopped               -68.5 ps     --          -4.5 ps      over adj.     0        --
+G-T3   GDS                        +38.5 ps     0           +2.4 ps      over adj.     0        5,000.1 um2
+G-B3   sign-off, stopped          +50.4 ps     0           +8.4 ps      none          0        3,196.3 um2
+G-T4   global route, stopped      --           --          --           --            --       --
+G-B4   sign-off, whole, record    +52.4 ps     0           +8.3 ps      none          0        3,199.2 um2
+G-T5   GDS                        +23.9 ps     0           +2.3 ps      over adj.     0        5,225.4 um2
+G-T6   GDS                        +27.4 ps     0           +2.2 ps      over adj.     0        5,141.0 um2
+G-T7   GDS                        +37.3 ps     0           +2.7 ps      over adj.     0        5,140.6 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -125,3 +136,12 @@ stopped at the top's sign-off, whose netlist reader refused a trim cell
 and net of one name. T37 names them apart and is the top of release 1.3,
 signed off in the second release run with B19, E3-B and E4-T, the ECO'd
 top on T37 (the record of release 1.3, sections 7 and 8).
+
+G-B1 to G-B4 and G-T1 to G-T7 are the runs of the 1 GHz grade (release
+1.4, the record of the grade, ``runs/grade_1ghz.rst``), built in
+``build/1ghz`` at 1,000 ps. Their figures are the flow's own unless the
+stage says sign-off: the top's WNS is that of its ECO, which reads both
+corners in one session and reads the port inputs about 17 ps below a
+session of one corner. G-T2 was stopped in its ECO, G-B3 in its sign-off
+and G-T4 at global route, each once its cause was read. G-B4 is the
+grade's bank, signed off at its first whole run.
