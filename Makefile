@@ -324,6 +324,9 @@ eco1-top: top-final eco1-bank
 
 # The checks of the ECO'd layouts that the ECO can move: scan shift, flat
 # timing and clocks, the spares used, the port-input setup and the budgets.
+# The files that a check chooses by BUILD are left out of the environment,
+# which this make would fill from its own build folder; in release 1.3 the
+# flat timing and clock report of checks-eco1 read the base that way.
 # Floorplan and cell area are the base's, which the ECO keeps (frozen).
 ECO_CHECK_TARGETS = check-scan-shift check-flat-timing check-clock check-spares port-setup budgets
 
@@ -331,7 +334,7 @@ ECO_CHECK_TARGETS = check-scan-shift check-flat-timing check-clock check-spares 
 
 checks-eco1:
 	+@failed=""; for target in $(ECO_CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory BUILD=$(ECO_DIR) SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(ECO_NAME) \
+	  env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) --no-print-directory BUILD=$(ECO_DIR) SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(ECO_NAME) \
 	    SPARES_BASE='--patch eco/$$(DESIGN_NAME)_$(ECO_NAME).tcl' $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL  checks-$(ECO_NAME):$$failed"; exit 1; fi; echo "PASS  checks-$(ECO_NAME)"
@@ -380,7 +383,7 @@ unexport GRADE_CHECK_ARGS
 
 checks-1ghz: 1ghz-source
 	+@failed=""; for target in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) $$target || failed="$$failed $$target"; \
+	  env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL  checks-$(GRADE_NAME):$$failed"; exit 1; fi; echo "PASS  checks-$(GRADE_NAME)"
 
@@ -409,9 +412,10 @@ GRADE_HANDOFF_DIR = $(BUILD)/handoff/$(GRADE_NAME)
 .PHONY: handoff-$(GRADE_NAME)
 
 handoff-$(GRADE_NAME): $(GRADE_NAME)
-	$(MAKE) $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) LEVEL=sf_bank WORK=$(GRADE_BUILD)/sf_bank handoff-level
-	$(MAKE) $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) LEVEL=sf_top WORK=$(GRADE_BUILD)/sf_top \
-	  BANK_WORK=$(GRADE_BUILD)/sf_bank handoff-level
+	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
+	  LEVEL=sf_bank WORK=$(GRADE_BUILD)/sf_bank handoff-level
+	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
+	  LEVEL=sf_top WORK=$(GRADE_BUILD)/sf_top BANK_WORK=$(GRADE_BUILD)/sf_bank handoff-level
 	$(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) check-views
 	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) \
 	  CLOCK_TABLE_RECORD=runs/clock_table_$(GRADE_NAME).rst clock-table > /dev/null

@@ -180,3 +180,40 @@ ECO's port-input setup         +23.9 ps    +27.4 ps    +37.3 ps
 Hold buffers, final            2.68%       2.44%       2.44%
 SLVT cells, final              12.8%       9.6%        9.6%
 =============================  ==========  ==========  ==========
+
+5. Sign-off and the hold cells of the top (G-T8, G-T9)
+======================================================
+
+G-B4 passed sign-off whole at its first run (``sf_bank_1ghz``, 28 items,
+setup +52.4 ps, hold +8.3 ps, 20.61 mW), and G-T7 on it
+(``sf_top_1ghz``, 29 items, ``levels`` judging the grade's bank, setup
++38.9 ps, hold +3.3 ps, 182.94 mW). Both were recorded.
+
+``make check-area`` then counted 3.41% of the top's cell area in hold
+cells (2,182 cells, 175.5 um2), against 2.44% of delay cells in the flow's
+own report: it also counts instances named ``hold<n>`` whatever their
+type, and 382 BUFx4_ASAP7_75t_L and 255 BUFx2_ASAP7_75t_L carry such
+names. ``make hold-split`` counts 2.36% on hold paths. Two more attempts
+were made and both left the layout as it was:
+
+- G-T8 kept hold repair to the delay cells, at the tree and in the ECO.
+  The tree stage inserted exactly the cells of G-T6 and the ECO those of
+  G-T7, so the buffers are not placed by hold repair.
+- G-T9 took the setup margin at global route from 10 to 0 ps. The layout
+  after global route held 660 such buffers against 651, so they are hold
+  cells that the sizing of all cells before detailed routing turns into
+  buffers, which no margin of the repair controls. It was stopped in its
+  ECO.
+
+Both settings were taken out again, and the goal stays open in
+``signoff/pending``. The bank keeps 1.45%.
+
+While the grade's checks were run, a fault in ``make checks-eco1`` came
+to light: the make that runs the ECO'd checks passed its own choice of
+netlists and parasitics to the checks through the environment, so in
+release 1.3 the flat timing and the clock report of ``checks-eco1`` read
+the base layouts (their logs name ``build/signoff/sf_top/layout/final.v``).
+The ``budgets`` check read them in the same way. ``checks-eco1`` and
+``checks-1ghz`` now leave those variables out of the environment, as
+``make signoff`` already did for ``checks``, and the release run of 1.4
+gives the ECO'd layouts' own figures.
