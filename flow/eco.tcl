@@ -75,34 +75,66 @@ proc port_register_midpoint {pins} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# With ROOT_TRIM_EACH at 1 each clock is trimmed on its own port registers.
+# On G-T7 the 1 GHz top's axi_clk port registers lay 40 to 50 ps before
+# those of clk, and one cell at both pins left 311 clk port registers late.
+# The paths between the clocks are repaired again in the same round.
+proc trim_groups {pins} {
+  if {![info exists ::env(ROOT_TRIM_EACH)] || $::env(ROOT_TRIM_EACH) != 1} {
+    return [list $::env(CLOCK_PORTS) $pins]
+  }
+  set groups {}
+  foreach port $::env(CLOCK_PORTS) {
+    set own {}
+    foreach pin $pins {
+      if {[get_full_name [get_property [get_pins $pin] clocks]] eq $port} {
+        lappend own $pin
+      }
+    }
+    lappend groups $port $own
+  }
+  return $groups
+}
+
 proc root_trim_due {pins} {
   if {![llength $::env(CLOCK_ROOT_TRIM)]} {
     return 0
   }
   lassign $::env(CLOCK_ROOT_TRIM) target cell
-  set middle [port_register_midpoint $pins]
-  return [expr {$target - $middle > $::env(ROOT_TRIM_STEP) / 2.0}]
+  foreach {ports own} [trim_groups $pins] {
+    if {[llength $own] && $target - [port_register_midpoint $own] > $::env(ROOT_TRIM_STEP) / 2.0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc trim_root_delay {pins} {
   lassign $::env(CLOCK_ROOT_TRIM) target cell
-  set step $::env(ROOT_TRIM_STEP)
-  set middle [port_register_midpoint $pins]
   set added 0
-  while {$target - $middle > $step / 2.0} {
-    if {$added >= 4} {
-      error "root trim: $added cells leave the port registers' midpoint at $middle ps"
+  foreach {ports own} [trim_groups $pins] {
+    if {![llength $own]} {
+      continue
     }
-    foreach port $::env(CLOCK_PORTS) {
-      add_root_delay $port $cell $added clock_trim 0 $::env(ROOT_TRIM_ROOM)
+    set step $::env(ROOT_TRIM_STEP)
+    set middle [port_register_midpoint $own]
+    set count 0
+    while {$target - $middle > $step / 2.0} {
+      if {$count >= 4} {
+        error "root trim: $count cells leave the port registers' midpoint at $middle ps"
+      }
+      foreach port $ports {
+        add_root_delay $port $cell $added clock_trim 0 $::env(ROOT_TRIM_ROOM)
+      }
+      incr added
+      incr count
+      set previous $middle
+      set middle [port_register_midpoint $own]
+      set step [expr {max(1.0, $middle - $previous)}]
     }
-    incr added
-    set previous $middle
-    set middle [port_register_midpoint $pins]
-    set step [expr {max(1.0, $middle - $previous)}]
+    puts [format "Root trim: %d cells at %s, port registers' midpoint %.1f ps, target %.1f ps" \
+      $count [join $ports " and "] $middle $target]
   }
-  puts [format "Root trim: %d cells at each clock pin, port registers' midpoint %.1f ps, target %.1f ps" \
-    $added $middle $target]
 }
 
 set trim_pins {}

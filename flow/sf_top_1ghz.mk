@@ -50,3 +50,7 @@ ECO_PORT_RECOVERY_HOLD = 4
 # and BUFx3_ASAP7_75t_SL on the worst tp_ input of G-T6, which kept 34.6 ps
 # of hold at FF and read +44.3 ps of setup), so those are swapped too.
 ECO_PORT_RECOVERY_BUFFERS = 1
+# Each clock's pin is trimmed on its own port registers. On G-T7 those of
+# axi_clk lay 40 to 50 ps before those of clk after routing, so one cell at
+# both pins, as at 800 MHz, left 311 of clk's port registers over 480 ps.
+ROOT_TRIM_EACH       = 1
