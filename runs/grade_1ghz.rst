@@ -217,3 +217,39 @@ The ``budgets`` check read them in the same way. ``checks-eco1`` and
 ``checks-1ghz`` now leave those variables out of the environment, as
 ``make signoff`` already did for ``checks``, and the release run of 1.4
 gives the ECO'd layouts' own figures.
+
+6. Port registers of the two clocks (G-T10)
+===========================================
+
+With the checks reading the grade's own layouts, ``make check-clock`` on
+G-T7 found 311 of the top's 1,258 port registers later than 480 ps, the
+worst at 483.7 ps (``u_mrsp.mrsp_data[157]``, for ``mesh_rsp_data``). On
+the extracted wires the ECO had measured the port registers from 399 to
+461 ps: those of ``axi_clk`` (107, the AXI ports and ``rst_axi_n``) at 399
+to 403 ps, those of ``clk`` at 433 to 461 ps. The tree stage pads each
+clock's mean flop arrival towards 450 ps on estimated wires, and the
+estimate of the ``axi_clk`` root chain (three HB4xp67_ASAP7_75t_R and
+three BUFx4_ASAP7_75t_L) came out about 45 ps long. The ECO's trim, which
+adds one BUFx4 at both clock pins alike while the midpoint of all port
+registers lies more than half a step under 450 ps, put one cell at each
+pin, which moved the ``clk`` registers late.
+
+G-T10 trims each clock on its own port registers (``ROOT_TRIM_EACH``, the
+grade's top only), and the paths between the clocks are repaired again in
+the same ECO round. The ECO put no cell at ``clk`` (midpoint 446.8 ps) and
+two at ``axi_clk`` (midpoint 451.6 ps).
+
+=====================================  ===============  ===============
+Figure                                 G-T7             G-T10
+=====================================  ===============  ===============
+Port registers outside 450 +/- 30 ps   311 of 1,258     0 of 1,258
+Worst port register                    +33.7 ps         -17.2 ps
+Skew with SRAM pins, SS, flat          74.2 ps          73.8 ps
+``make port-setup``, top               +54.3 ps         +70.2 ps
+ECO's setup / hold                     +37.3 / +2.7 ps  +38.9 / +2.2 ps
+Hold cells, ``make check-area``        3.41%            3.38%
+=====================================  ===============  ===============
+
+The figures are from the flow's SPEF of each run. G-T10 is the grade's
+top of the release.
+

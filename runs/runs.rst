@@ -85,7 +85,10 @@ G-T4   global route, stopped      --           --          --           --      
 G-B4   sign-off, whole, record    +52.4 ps     0           +8.3 ps      none          0        3,199.2 um2
 G-T5   GDS                        +23.9 ps     0           +2.3 ps      over adj.     0        5,225.4 um2
 G-T6   GDS                        +27.4 ps     0           +2.2 ps      over adj.     0        5,141.0 um2
-G-T7   GDS                        +37.3 ps     0           +2.7 ps      over adj.     0        5,140.6 um2
+G-T7   sign-off, whole, record    +38.9 ps     0           +3.3 ps      over adj.     0        5,140.6 um2
+G-T8   GDS, trial                 +37.3 ps     0           +2.7 ps      over adj.     0        5,140.6 um2
+G-T9   ECO, stopped               +14.2 ps     --          -16.9 ps     over adj.     0        --
+G-T10  GDS                        +38.9 ps     0           +2.2 ps      over adj.     0        5,139.1 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -142,6 +145,6 @@ G-B1 to G-B4 and G-T1 to G-T7 are the runs of the 1 GHz grade (release
 ``build/1ghz`` at 1,000 ps. Their figures are the flow's own unless the
 stage says sign-off: the top's WNS is that of its ECO, which reads both
 corners in one session and reads the port inputs about 17 ps below a
-session of one corner. G-T2 was stopped in its ECO, G-B3 in its sign-off
+session of one corner. G-T2 and G-T9 were stopped in their ECO, G-B3 in its sign-off
 and G-T4 at global route, each once its cause was read. G-B4 is the
 grade's bank, signed off at its first whole run.
