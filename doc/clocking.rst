@@ -1279,6 +1279,33 @@ own run. The positions and derate shares were derived from the timer's
 derated arrivals with the 0.95 and 1.05 derates, and the trimmed figure of
 ``tp_*`` assumes that the rest of its path is unchanged.
 
+On the grade's own top (run G-T10, the flow's SPEF, ``make port-windows``)
+every group keeps more than the goal on its worst setup path. The logic
+paths of ``ha_*`` and of ``rst_n`` and ``slice_id``, which the projection
+found short, were synthesized at 1,000 ps in LVT and SLVT and read
++110.3 ps and +73.4 ps. The ``tp_*`` group, whose paths are padding, reads
++53.2 ps, after the ECO swapped the padding on short input paths for SLVT
+cells of least spread (section 9.4). The worst path of each group is
+listed below with its slack, against a ceiling computed as above.
+
+==================  ==========  ==========  =========
+Group               Ceiling     Worst path  Slack
+==================  ==========  ==========  =========
+``tp_*``            233.0 ps    179.8 ps    +53.2 ps
+``mesh_*``          327.0 ps    243.3 ps    +83.7 ps
+``ha_*``            412.2 ps    301.9 ps    +110.3 ps
+``rst_n``,          368.4 ps    295.0 ps    +73.4 ps
+``slice_id``
+``scan_in``         270.5 ps    192.0 ps    +78.6 ps
+``axi_*``           1,063.3 ps  177.6 ps    +885.7 ps
+``rst_axi_n``       875.1 ps    405.8 ps    +469.4 ps
+==================  ==========  ==========  =========
+
+These slacks are read with the reference pin that the check chooses after
+the parasitics are read; ``make port-setup``, which reads
+the constraints first, gives the port-input figure of the goal (+70.2 ps
+on G-T10).
+
 9.3 Partition budgets
 ---------------------
 
