@@ -250,9 +250,9 @@ DR-30  The port-input goal scaled to +40 ps    Minor     The goal stays +50 ps. 
        window and the neighbours' clock,
        which do not scale.
 
-DR-31  A workload run at 1,250 ps gives the    Minor     The grade's design files give the       sign-off power log's clock
-       power figure 20% too few toggles a                1,000 ps period to the bench and the    line on the grade
-       second.                                           power run.
+DR-31  A workload run at 1,250 ps gives the    Minor     The grade's design files give the       the clock line of sign-off's
+       power figure 20% too few toggles a                1,000 ps period to the bench and the    workload run on the grade
+       second.                                           power run.                              (``clk 1.000 ns``)
 
 DR-32  A duplicated register adds a scan       Minor     The cycle rule binds the functional     scan shift simulation and the
        flop and changes its chain's                      ports in func mode; a chain may change  scan-order view on the grade

@@ -49,7 +49,10 @@ the reset's fan-out from ``rst_n``. No class was short at placement, so
 no RTL change was needed, and the placed timing of both levels was within
 5% of the period before any lever was used. The top's input ports still
 have their hold padding ahead of them, which comes with the tree (section
-3).
+4). The scan paths keep their 10,000 ps shift clock and do not bind: the
+flat shift-mode setup of the final layouts is over 4,400 ps, and in func
+mode the scan feedthroughs of the top are input paths (``scan_in`` above
+is the worst of them).
 
 Routed, G-B1 read +24.3 ps and G-T1 +56.3 ps in the flow's own timing,
 but their hold buffers took 3.49% and 3.90% of the cell area against the
