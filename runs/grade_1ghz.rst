@@ -51,8 +51,8 @@ no RTL change was needed, and the placed timing of both levels was within
 have their hold padding ahead of them, which comes with the tree (section
 4). The scan paths keep their 10,000 ps shift clock and do not bind: the
 flat shift-mode setup of the final layouts is over 4,400 ps, and in func
-mode the scan feedthroughs of the top are input paths (``scan_in`` above
-is the worst of them).
+mode the scan feedthroughs of the top are input paths, held to the
+port-input goal with the others (section 4).
 
 Routed, G-B1 read +24.3 ps and G-T1 +56.3 ps in the flow's own timing,
 but their hold buffers took 3.49% and 3.90% of the cell area against the
