@@ -57,18 +57,18 @@ sf_top,timed_endpoints,35316
 sf_top,wire_length_um,958002
 sf_top_1ghz,bench_evictions_per_kcycle,500
 sf_top_1ghz,bench_lookups_per_kcycle,1000
-sf_top_1ghz,cell_area_um2,5140.62
+sf_top_1ghz,cell_area_um2,5139.14
 sf_top_1ghz,core_area_um2,189335
 sf_top_1ghz,die_area_um2,193545
 sf_top_1ghz,excepted_endpoints,0
 sf_top_1ghz,exceptions,2
-sf_top_1ghz,hold_slack_ns,0.003295
+sf_top_1ghz,hold_slack_ns,0.003391
 sf_top_1ghz,period_ns,1
 sf_top_1ghz,power_mw,182.943
-sf_top_1ghz,setup_slack_ns,0.038864
+sf_top_1ghz,setup_slack_ns,0.045476
 sf_top_1ghz,synth_cells,19992
 sf_top_1ghz,timed_endpoints,35304
-sf_top_1ghz,wire_length_um,954939
+sf_top_1ghz,wire_length_um,954911
 sf_top_eco1,bench_evictions_per_kcycle,500
 sf_top_eco1,bench_lookups_per_kcycle,1000
 sf_top_eco1,cell_area_um2,4827.18
