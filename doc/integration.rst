@@ -496,6 +496,23 @@ The bank's own budgets are those of the grade's constraints
 (``constraints/1ghz``), and the hand-off's budget table gives the margin
 that the grade's top leaves each bank pin group.
 
+Inside the grade's top, the ECO stage trims each clock on its own port
+registers: it adds two BUFx4 at ``axi_clk`` and none at ``clk`` (one at
+each pin at 800 MHz), so that the port registers of both clocks centre on
+450 ps on the extracted wires. The figures of the
+release 1.4 layouts (G-B4 and G-T10, sign-off's extraction, ``make
+check-clock``) at the slow corner are listed below, and the grade's clock
+insertion table is ``runs/clock_table_1ghz.rst``.
+
+===================================================  ===============  ==================================
+Quantity                                             Target           1 GHz grade
+===================================================  ===============  ==================================
+Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   494.3 ps
+Skew over the top and all eight banks, flops         100 ps or less   58.3 ps
+Skew with the SRAM clock pins included               100 ps or less   73.8 ps
+Port registers (1,258)                               450 +/- 30 ps    every one within, worst 17.2 ps early
+===================================================  ===============  ==================================
+
 9.2 Hand-off
 ------------
 

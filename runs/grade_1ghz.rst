@@ -256,3 +256,56 @@ Hold cells, ``make check-area``        3.41%            3.38%
 The figures are from the flow's SPEF of each run. G-T10 is the grade's
 top of the release.
 
+
+7. Release run
+==============
+
+``make signoff THREADS=8`` ran in a clean checkout of commit ``df36651``,
+beside the locked limits, with an empty build folder, in 123 min 30 s on
+15 cores. It rebuilt the 800 MHz base of both levels to the final DEFs and
+GDS of release 1.3 byte for byte (B19, T37), ECO 1 on it, and the grade
+(G-B4 and G-T10, each final DEF byte for byte that of the working run),
+and gave SIGNOFF PASS for all six configurations, then PASS for ``make
+checks``, ``make checks-eco1`` and ``make checks-1ghz``.
+
+::
+
+    SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sf_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sf_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  checks
+    PASS  checks-eco1
+    PASS  checks-1ghz
+
+The grade's figures from that run are listed below, with release 1.3's
+after ECO 1 for comparison. The after-ECO flat, clock and budget figures
+are the ECO'd layouts' own for the first time (section 5).
+
+============================================  ==================  ==================
+Figure                                        1.3 after ECO 1     1.4, 1 GHz
+============================================  ==================  ==================
+Sign-off setup / hold, bank                   +64.0 / +8.6 ps     +52.4 / +8.3 ps
+Sign-off setup / hold, top                    +85.1 / +1.9 ps     +45.5 / +3.4 ps
+Flat setup / hold, SS / FF, both modes        +63.3 / +2.2 ps     +38.9 / +2.2 ps
+Skew with SRAM pins, flops, SS                56.4 / 47.7 ps      73.8 / 58.3 ps
+Insertion, latest                             509.1 ps            494.3 ps
+Port registers outside 450 +/- 30 ps          0, worst +25.5 ps   0, worst -17.2 ps
+Budgets: least input hold over minimum        +17.0 ps            +13.1 ps
+Budgets: least margin over a maximum          +41.1 ps            +23.4 ps
+Port-input setup, bank / top                  +61.5 / +74.9 ps    +56.3 / +70.2 ps
+Power, bank / block                           16.73 / 147.26 mW   20.61 / 182.94 mW
+Hold cells, bank / top (make check-area)      2.26% / 1.71%       1.45% / 3.38%
+SLVT cells, bank / top                        3.4% / 3.0%         4.1% / 9.7%
+Static IR drop, bank / top                    0.34% / 0.51%       0.82% / 0.69%
+Spares: area, flops, farthest cell, bank      1.68%, 1.18%, 24.3  1.58%, 1.10%, 24.6
+Spares: area, flops, farthest cell, top       1.52%, 1.20%, 26.7  1.37%, 1.12%, 26.1
+============================================  ==================  ==================
+
+``make handoff`` then ran in the same checkout and wrote the views of
+both grades, the 800 MHz ones from the ECO'd layouts in ``build/handoff``
+and the grade's in ``build/handoff/1ghz``, with the view check passing on
+both. ``make check-extraction`` was not run in this release; its figures
+are those of release 1.3.

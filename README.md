@@ -13,7 +13,7 @@ and 1 GHz (release 1.4).
 
 <img src="runs/sf_top_route.png" alt="Routed top level" width="600">
 
-**Release 1.4 is commit `REL14` (tag `v1.4`).** It adds the 1 GHz grade
+**Release 1.4 is commit `df36651` (tag `v1.4`).** It adds the 1 GHz grade
 (`sf_bank_1ghz`, `sf_top_1ghz`): the release 1.3 function, with ECO 1 in
 its RTL, built again at both levels with `clk` at 1,000 ps and `axi_clk`
 at 2,000 ps, on the same pins, outline, macros, floorplan, power grid,
@@ -23,9 +23,13 @@ clean checkout of that commit, with an empty build folder, rebuilt the
 800 MHz base of both levels to the final DEFs and GDS of release 1.3 byte
 for byte, ECO 1 on it, and the grade, and gave **SIGNOFF PASS for all six
 configurations** (`sf_bank`, `sf_top`, `sf_bank_eco1`, `sf_top_eco1`,
-`sf_bank_1ghz`, `sf_top_1ghz`) and RELCHECKS (RELTIME on 15 cores). `make
-handoff` then wrote the views of both grades, with the view check passing
-on both (HANDOFF). The grade's record is `runs/grade_1ghz.rst`, its
+`sf_bank_1ghz`, `sf_top_1ghz`), and passed `make checks`, `make
+checks-eco1` and `make checks-1ghz` (123 min 30 s on 15 cores). `make
+handoff` then ran in the same checkout and wrote the views of both grades,
+with the view check passing on both. The later commits add the records,
+this README, the clock tables and pending rows of the release run's
+mutant draws; they change no file that the flow or the project's checks
+read. The grade's record is `runs/grade_1ghz.rst`, its
 clocks, budgets and port-input windows are derived in the clocking
 document (section 9), and the integration notes give what the chip must
 provide (section 9: `axi_clk` at exactly half of `clk`).
@@ -83,19 +87,20 @@ Release 1.2 is commit `922a785` (tag `v1.2`), release 1.1 commit
 `189121b` (tag `v1.1`) and release 1.0 commit `45f2d18` (tag `v1.0`);
 none was built again for this release.
 
-`signoff/pending` lists seven open items. Six are mutant survivors that
+`signoff/pending` lists ten open items. Eight are mutant survivors that
 no stimulus within the interface specification reaches, each with its
 argument: five of the base (26 of the bank's 30 are caught, the bar is 26,
-and 29 of the top's) and the same lines in the ECO'd bank's own draw; the
-sign-off command passes its mutant check on all four. One is the flow's
-bank setup against sign-off's, 24.9 ps apart at the bank's output ports
-(23.2 ps in release 1.2), where the two timers read an output delay
-against its reference pin differently (the clocking document, section
-6.2).
+and 29 of the top's) and the same lines in the own draws of the ECO'd
+bank and of the 1 GHz bank and top; the sign-off command passes its
+mutant check on all six. One is the flow's bank setup against sign-off's
+at 800 MHz, 24.9 ps apart at the bank's output ports (23.2 ps in release
+1.2), where the two timers read an output delay against its reference pin
+differently (the clocking document, section 6.2). One is the 1 GHz top's
+hold cells, 3.38% of its cell area against the 2.5% goal.
 
 ## Targets and results
 
-Each figure below comes from the release 1.4 run (commit `REL14`, the
+Each figure below comes from the release 1.4 run (commit `df36651`, the
 record of the grade, section 7), which rebuilt release 1.3 byte for byte;
 the release 1.3 base figures are those of the release 1.3 run, which
 this run repeats. `signoff` is the sign-off command of this machine; `make
@@ -115,28 +120,28 @@ grade, section 5).
 | Spare flops, share of flops, bank / top | goal: at least 1% | 1.18% / 1.20% | same cells | 1.10% / 1.12% | `make check-spares` |
 | Farthest cell from a spare cluster, bank / top | goal: at most 30 um | 24.3 / 26.7 um | same cells | 24.6 / 26.1 um | `make check-spares` |
 | Spare cells used, bank / top | the patch's own | 0 / 0 | 107 / 8 | 0 / 0 | `make check-spares` |
-| Skew flat over all eight banks, with SRAM pins, SS | at most 100 ps; goal at 800 MHz: 80 ps | 56.7 ps | E_SKEWM | G_SKEWM | `make check-clock` |
-| Skew flat, flops, SS | at most 100 ps | 48.8 ps | E_SKEWF | G_SKEWF | `make check-clock` |
-| Clock insertion, every flop and SRAM pin | at most 600 ps | 509.1 ps | E_INS | G_INS | `make check-clock` |
-| Port-register arrival at the top | 450 ps, within 30 ps | 1,258 of 1,258 within, worst +25.5 ps | E_PREG | G_PREG | `make check-clock` |
-| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 over the maximum at SS | met: +17.1 / +23.1 ps | E_BUD | G_BUD | `make budgets` |
-| Power at the workload, one bank | goal: at most 23 mW (800 MHz), 29 mW (1 GHz) | 16.75 mW | 16.73 mW | G_PWB | `signoff` `power` |
-| Power at the workload, block | goal: at most 200 mW (800 MHz), 250 mW (1 GHz) | 147.44 mW | 147.26 mW | G_PWT | `signoff` `power` |
-| Hold buffers, bank / top | goal: at most 2.5% of cell area | 2.26% / 1.71% | same cells | G_HOLD | `make check-area` |
-| Worst setup on port-input paths, SS, bank / top | goal: at least +50 ps | +61.1 / +74.9 ps | E_PSET | G_PSET | `make port-setup` |
-| SLVT cells, bank / top | goal: at most 25%; limit 35% | 3.4% / 3.0% | same cells | G_SLVT | `make check-area` |
+| Skew flat over all eight banks, with SRAM pins, SS | at most 100 ps; goal at 800 MHz: 80 ps | 56.7 ps | 56.4 ps | 73.8 ps | `make check-clock` |
+| Skew flat, flops, SS | at most 100 ps | 48.8 ps | 47.7 ps | 58.3 ps | `make check-clock` |
+| Clock insertion, every flop and SRAM pin | at most 600 ps | 509.1 ps | 509.1 ps | 494.3 ps | `make check-clock` |
+| Port-register arrival at the top | 450 ps, within 30 ps | 1,258 of 1,258 within, worst +25.5 ps | 1,258 of 1,258 within, worst +25.5 ps | 1,258 of 1,258 within, worst -17.2 ps | `make check-clock` |
+| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 over the maximum at SS | met: +17.1 / +23.1 ps | met: +17.0 / +41.1 ps | met: +13.1 / +23.4 ps | `make budgets` |
+| Power at the workload, one bank | goal: at most 23 mW (800 MHz), 29 mW (1 GHz) | 16.75 mW | 16.73 mW | 20.61 mW | `signoff` `power` |
+| Power at the workload, block | goal: at most 200 mW (800 MHz), 250 mW (1 GHz) | 147.44 mW | 147.26 mW | 182.94 mW | `signoff` `power` |
+| Hold buffers, bank / top | goal: at most 2.5% of cell area | 2.26% / 1.71% | same cells | 1.45% / 3.38%: open | `make check-area` |
+| Worst setup on port-input paths, SS, bank / top | goal: at least +50 ps | +61.1 / +74.9 ps | +61.5 / +74.9 ps | +56.3 / +70.2 ps | `make port-setup` |
+| SLVT cells, bank / top | goal: at most 25%; limit 35% | 3.4% / 3.0% | same cells | 4.1% / 9.7% | `make check-area` |
 | Lookups per 1,000 cycles (block) | at least 950 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | Evictions per 1,000 cycles (one bank) | at least 400 | 500 | 500 | 500 | bench `test=evict` |
 | Lookup latency without bank conflict | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | bench latency check |
-| Bank setup / hold slack, SS / FF | at least 0 | +67.0 / +8.6 ps | +64.0 / +8.6 ps | G_SLB | `signoff` `slack` |
-| Top setup / hold slack, SS / FF | at least 0 | +85.1 / +1.9 ps | +85.1 / +1.9 ps | G_SLT | `signoff` `slack` |
-| Flat setup / hold, both levels, SS / FF, func and shift | at least 0 | +80.5 / +2.2 ps | E_FLAT | G_FLAT | `make check-flat-timing` |
-| Hold buffers, bank / top | under 10% of cell area | 2.26% / 1.71% | same cells | G_HOLD | `make check-area` |
-| Static IR drop, bank, worst rail | at most 1.0% | 0.33% | 0.34% | G_IRB | `signoff` `ir` |
-| Static IR drop, top, worst rail | at most 2.0% | 0.51% | 0.51% | G_IRT | `signoff` `ir` |
+| Bank setup / hold slack, SS / FF | at least 0 | +67.0 / +8.6 ps | +64.0 / +8.6 ps | +52.4 / +8.3 ps | `signoff` `slack` |
+| Top setup / hold slack, SS / FF | at least 0 | +85.1 / +1.9 ps | +85.1 / +1.9 ps | +45.5 / +3.4 ps | `signoff` `slack` |
+| Flat setup / hold, both levels, SS / FF, func and shift | at least 0 | +80.5 / +2.2 ps | +63.3 / +2.2 ps | +38.9 / +2.2 ps | `make check-flat-timing` |
+| Hold buffers, bank / top | under 10% of cell area | 2.26% / 1.71% | same cells | 1.45% / 3.38% | `make check-area` |
+| Static IR drop, bank, worst rail | at most 1.0% | 0.33% | 0.34% | 0.82% | `signoff` `ir` |
+| Static IR drop, top, worst rail | at most 2.0% | 0.51% | 0.51% | 0.69% | `signoff` `ir` |
 | DRC, LVS, routing violations | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | `signoff` `drc`, `lvs`, `routing` |
-| Coverage, lines / branches (top) | at least 90% | 100% / 99.6% | 100% / 99.6% | G_COV | `signoff` `coverage` |
-| Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | G_MUT | `signoff` `mutants` |
+| Coverage, lines / branches (top) | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | `signoff` `coverage` |
+| Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | `signoff` `mutants` |
 | Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 | top within 0.3 ps, bank hold 0.0, shift -0.7; bank func setup -24.9 ps: open | not run | not run | `make check-extraction` |
 | Bank outline | at most 18,084 um2 | 18,084 um2 | 18,084 um2 | 18,084 um2 | `signoff` goals |
 
@@ -156,7 +161,7 @@ Every target is met in both grades. Two goals are open, each in
   clocking document, section 6.2). It was not run on the grade.
 
 The top's hold slack at sign-off is thin in both grades (+1.9 ps at
-800 MHz, G_SLTH at 1 GHz), as the ECO repairs hold to a 2 ps margin.
+800 MHz, +3.4 ps at 1 GHz), as the ECO repairs hold to a 2 ps margin.
 
 Paths and parasitics that touch the SRAM macros rest on their typical-only
 timing views with a 10% derate, so they are estimates. The sign-off DRC
@@ -205,8 +210,9 @@ and mutant checks at both levels, its lock, design and bench checks on ECO 1,
 its lock and design checks on the 1 GHz grade, the bank through global placement with
 equivalence of its netlist to the RTL, the floorplan and scan check on that
 placement, and the sign-off command's early constraint runs at both levels.
-`.ci/run` passed on a clean clone of commit `c7bf097` with an empty `HOME`
-(11 min 31 s); the commits after it change records and this README only.
+`.ci/run` passed on a clean clone of commit `c677911` with an empty `HOME`
+(14 min 16 s, beside the release run); the commits after it change
+records, documents, `signoff/pending` and this README only.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
