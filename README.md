@@ -174,17 +174,20 @@ The RTL was frozen from commit `d9f5fc9`, changed after the freeze for
 the memory clock gates, and is frozen again from commit `d6dec05` (the
 specification, section 11).
 Both levels are routed with decap and fill and carry fixed spare cell
-clusters; ECO 1 is mapped onto them with metal and vias only. The base and
-the ECO'd layouts of both levels pass sign-off whole, and the project's
-checks pass on both. The hand-off is made by
+clusters; ECO 1 is mapped onto them with metal and vias only. The base,
+the ECO'd layouts and the 1 GHz grade of both levels pass sign-off whole,
+and the project's checks pass on all three. The hand-off is made by
 `make handoff` from the ECO'd layouts (GDS, LEF, Liberty by corner,
 netlists with scan, SPEF, SDC by mode resolved against a named reference
 register pin and timed again at both corners, scan chain order, the spare
 cells by type and place before and after the ECO, and a manifest, with a
 check that every view's ports agree with the netlist); in the release run's
-checkout it passed. The RTL, testbench, model and the base's flow scripts stay at
+checkout it passed, for both grades. The RTL, testbench and model stay at
 their `v1.3-base` content; a later change goes as a patch in `eco/` (the
-integration notes, section on metal-only ECOs). The runs of release 1.0
+integration notes, section on metal-only ECOs). The flow scripts that the
+base shares with the grade changed in release 1.4 only behind settings
+that the 800 MHz levels leave off, and the release run rebuilt the base
+byte for byte. The runs of release 1.0
 are B1 to B7 and T1 to T14, those of release 1.1 B8 to B14 and T16 to
 T23, those of release 1.2 B15, B16 and T24 to T26, and those of release
 1.3 B17 to B19, T27 to T37 and E1 to E4 (`runs/runs.rst`, the bank's and
