@@ -213,9 +213,8 @@ and mutant checks at both levels, its lock, design and bench checks on ECO 1,
 its lock and design checks on the 1 GHz grade, the bank through global placement with
 equivalence of its netlist to the RTL, the floorplan and scan check on that
 placement, and the sign-off command's early constraint runs at both levels.
-`.ci/run` passed on a clean clone of commit `c677911` with an empty `HOME`
-(14 min 16 s, beside the release run); the commits after it change
-records, documents, `signoff/pending` and this README only.
+`.ci/run` passed on a clean clone of commit `050dfed` with an empty `HOME`
+(10 min 43 s); the commits after it change this README only.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
