@@ -340,52 +340,79 @@ checks-eco1:
 	if [ -n "$$failed" ]; then echo "FAIL  checks-$(ECO_NAME):$$failed"; exit 1; fi; echo "PASS  checks-$(ECO_NAME)"
 
 # ----------------------------------------------------------------------------
-# 13. The 1 GHz speed grade
+# 13. The 1 GHz speed grade and 14. the wide derivative
 # ----------------------------------------------------------------------------
-# The grade builds the function of release 1.3 again at its own clock: the
-# RTL with ECO 1 and then the grade's own patches (eco/1ghz_*.patch, in name
-# order) applied to a copy, synthesized and laid out in full at both levels
-# with the grade's settings (flow/LEVEL_1ghz.mk) and constraints
-# (constraints/1ghz). Its top reads the grade's bank.
-GRADE_NAME    = 1ghz
-GRADE_BUILD   = $(BUILD)/$(GRADE_NAME)
-GRADE_SOURCE  = $(GRADE_BUILD)/src
-GRADE_PATCHES = eco/$(ECO_NAME).patch $(sort $(wildcard eco/$(GRADE_NAME)_*.patch))
-grade_make    = $(MAKE) GRADE=$(GRADE_NAME) GRADE_DIR=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCE)/rtl \
-                  BANK_WORK=$(GRADE_BUILD)/sf_bank
-unexport grade_make
-
-.PHONY: 1ghz 1ghz-source 1ghz-bank 1ghz-top checks-1ghz
-
-1ghz: 1ghz-top
-
-1ghz-source: $(GRADE_SOURCE)/applied.sum
-
-$(GRADE_SOURCE)/applied.sum: $(ECO_SOURCES) $(GRADE_PATCHES)
-	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
-	cp -r rtl tb model $(GRADE_SOURCE)/
-	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SOURCE) < $$patch || exit 1; done
-	cd $(GRADE_SOURCE) && find rtl tb model -type f | sort | xargs sha256sum > applied.sum
-
-1ghz-bank: 1ghz-source
-	$(grade_make) LEVEL=sf_bank WORK=$(GRADE_BUILD)/sf_bank final abstract route-picture
-
-1ghz-top: 1ghz-bank
-	$(grade_make) LEVEL=sf_top WORK=$(GRADE_BUILD)/sf_top final route-picture
-
-# The project's checks on the grade's layouts, each against the grade's
+# A grade (1ghz, release 1.4) or a derivative (wide, release 1.5) builds the
+# function of release 1.3 again: the RTL with ECO 1 and then its own patches
+# (eco/NAME_*.patch, in name order) applied to a copy, synthesized and laid
+# out in full at both levels with its own settings (flow/LEVEL_NAME.mk) and
+# constraints (constraints/NAME), in its own build folder. Its top reads its
+# own bank. The rules of each are made by grade_rules below; in the text of
+# a rule, NAME is 1ghz or wide.
+GRADES        = 1ghz wide
+grade_build   = $(BUILD)/$(1)
+grade_source  = $(BUILD)/$(1)/src
+grade_patches = eco/$(ECO_NAME).patch $(sort $(wildcard eco/$(1)_*.patch))
+grade_make    = $(MAKE) GRADE=$(1) GRADE_DIR=$(call grade_build,$(1)) RTL_DIR=$(call grade_source,$(1))/rtl \
+                  BANK_WORK=$(call grade_build,$(1))/sf_bank
+# The project's checks on a grade's layouts, each against the grade's
 # constraints and sign-off's parasitics of the grade
-GRADE_CHECK_ARGS = BUILD=$(GRADE_BUILD) GRADE=$(GRADE_NAME) GRADE_DIR=$(GRADE_BUILD) \
-                   RTL_DIR=$(GRADE_SOURCE)/rtl SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(GRADE_NAME) \
-                   FLAT_SDC_DIR=constraints/$(GRADE_NAME) EXTRACTION_SDC_DIR=constraints/$(GRADE_NAME) \
-                   FOUR_STATE_ROOT=$(abspath $(GRADE_SOURCE))
-unexport GRADE_CHECK_ARGS
+grade_check_args = BUILD=$(call grade_build,$(1)) GRADE=$(1) GRADE_DIR=$(call grade_build,$(1)) \
+                   RTL_DIR=$(call grade_source,$(1))/rtl SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(1) \
+                   FLAT_SDC_DIR=constraints/$(1) EXTRACTION_SDC_DIR=constraints/$(1) \
+                   FOUR_STATE_ROOT=$(abspath $(call grade_source,$(1)))
+# The hand-off of a grade, in a folder of its own, also carries the grade's
+# clock table and the budget table of its layouts.
+grade_handoff_dir = $(BUILD)/handoff/$(1)
+unexport grade_build grade_source grade_patches grade_make grade_check_args grade_handoff_dir
 
-checks-1ghz: 1ghz-source
-	+@failed=""; for target in $(CHECK_TARGETS); do \
-	  env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) $$target || failed="$$failed $$target"; \
+# The checks of a grade: those of the base, and the derivative's (section 14)
+# the same list
+GRADE_CHECK_TARGETS_1ghz = $(CHECK_TARGETS)
+GRADE_CHECK_TARGETS_wide = $(CHECK_TARGETS)
+
+define grade_rules
+.PHONY: $(1) $(1)-source $(1)-bank $(1)-top checks-$(1) handoff-$(1)
+
+$(1): $(1)-top
+
+$(1)-source: $(call grade_source,$(1))/applied.sum
+
+$(call grade_source,$(1))/applied.sum: $$(ECO_SOURCES) $(call grade_patches,$(1))
+	rm -rf $(call grade_source,$(1)) && mkdir -p $(call grade_source,$(1))
+	cp -r rtl tb model $(call grade_source,$(1))/
+	for patch in $(call grade_patches,$(1)); do patch -p1 -s -d $(call grade_source,$(1)) < $$$$patch || exit 1; done
+	cd $(call grade_source,$(1)) && find rtl tb model -type f | sort | xargs sha256sum > applied.sum
+
+$(1)-bank: $(1)-source
+	$$(call grade_make,$(1)) LEVEL=sf_bank WORK=$(call grade_build,$(1))/sf_bank final abstract route-picture
+
+$(1)-top: $(1)-bank
+	$$(call grade_make,$(1)) LEVEL=sf_top WORK=$(call grade_build,$(1))/sf_top final route-picture
+
+checks-$(1): $(1)-source
+	+@failed=""; for target in $$(GRADE_CHECK_TARGETS_$(1)); do \
+	  env $$(addprefix -u ,$$(SIGNOFF_CHOSEN_VARS)) $$(MAKE) --no-print-directory $$(call grade_check_args,$(1)) $$$$target || failed="$$$$failed $$$$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL  checks-$(GRADE_NAME):$$failed"; exit 1; fi; echo "PASS  checks-$(GRADE_NAME)"
+	if [ -n "$$$$failed" ]; then echo "FAIL  checks-$(1):$$$$failed"; exit 1; fi; echo "PASS  checks-$(1)"
+
+handoff-$(1): $(1)
+	env $$(addprefix -u ,$$(SIGNOFF_CHOSEN_VARS)) $$(MAKE) $$(call grade_check_args,$(1)) HANDOFF_DIR=$(call grade_handoff_dir,$(1)) \
+	  LEVEL=sf_bank WORK=$(call grade_build,$(1))/sf_bank handoff-level
+	env $$(addprefix -u ,$$(SIGNOFF_CHOSEN_VARS)) $$(MAKE) $$(call grade_check_args,$(1)) HANDOFF_DIR=$(call grade_handoff_dir,$(1)) \
+	  LEVEL=sf_top WORK=$(call grade_build,$(1))/sf_top BANK_WORK=$(call grade_build,$(1))/sf_bank handoff-level
+	$$(MAKE) --no-print-directory $$(call grade_check_args,$(1)) HANDOFF_DIR=$(call grade_handoff_dir,$(1)) check-views
+	env $$(addprefix -u ,$$(SIGNOFF_CHOSEN_VARS)) $$(MAKE) --no-print-directory $$(call grade_check_args,$(1)) \
+	  CLOCK_TABLE_RECORD=runs/clock_table_$(1).rst clock-table > /dev/null
+	env $$(addprefix -u ,$$(SIGNOFF_CHOSEN_VARS)) $$(MAKE) --no-print-directory $$(call grade_check_args,$(1)) budgets > /dev/null
+	cp $(call grade_build,$(1))/checks/clock_table.rst $(call grade_handoff_dir,$(1))/clock_table.rst
+	cp $(call grade_build,$(1))/checks/budgets/budgets.rst $(call grade_handoff_dir,$(1))/budgets.rst
+	@cd $(call grade_handoff_dir,$(1)) && for file in clock_table.rst budgets.rst; do \
+	  printf '%-28s %11s  %s  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d ' ' -f 1) \
+	    "make handoff-$(1), from $(call grade_build,$(1))/checks" >> MANIFEST.txt; done
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels
@@ -403,28 +430,7 @@ handoff: eco1
 	$(MAKE) LEVEL=sf_top WORK=$(ECO_DIR)/sf_top RTL_DIR=$(ECO_SOURCE)/rtl BANK_WORK=$(ECO_DIR)/sf_bank \
 	  ECO_BASE_DIR=$(BUILD)/sf_top ECO_PATCH=eco/sf_top_$(ECO_NAME).tcl handoff-level
 	$(MAKE) --no-print-directory check-views
-	$(MAKE) --no-print-directory handoff-$(GRADE_NAME)
-
-# The 1 GHz grade's hand-off, in a folder of its own, also carries the
-# grade's clock table and the budget table of its layouts (section 13).
-GRADE_HANDOFF_DIR = $(BUILD)/handoff/$(GRADE_NAME)
-
-.PHONY: handoff-$(GRADE_NAME)
-
-handoff-$(GRADE_NAME): $(GRADE_NAME)
-	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
-	  LEVEL=sf_bank WORK=$(GRADE_BUILD)/sf_bank handoff-level
-	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
-	  LEVEL=sf_top WORK=$(GRADE_BUILD)/sf_top BANK_WORK=$(GRADE_BUILD)/sf_bank handoff-level
-	$(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) check-views
-	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) \
-	  CLOCK_TABLE_RECORD=runs/clock_table_$(GRADE_NAME).rst clock-table > /dev/null
-	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) --no-print-directory $(GRADE_CHECK_ARGS) budgets > /dev/null
-	cp $(GRADE_BUILD)/checks/clock_table.rst $(GRADE_HANDOFF_DIR)/clock_table.rst
-	cp $(GRADE_BUILD)/checks/budgets/budgets.rst $(GRADE_HANDOFF_DIR)/budgets.rst
-	@cd $(GRADE_HANDOFF_DIR) && for file in clock_table.rst budgets.rst; do \
-	  printf '%-28s %11s  %s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) \
-	    "make handoff-$(GRADE_NAME), from $(GRADE_BUILD)/checks" >> MANIFEST.txt; done
+	$(MAKE) --no-print-directory $(addprefix handoff-,$(GRADES))
 
 # $(1) name in the hand-off folder, $(2) what made the file
 define handoff_entry
@@ -440,7 +446,7 @@ endef
 
 # Notes of the manifest
 HANDOFF_NOTES = \
-  "The GDS contains the fill cells. The SRAM macros (fakeram_256x128 and fakeregfile_64x64) are empty cells in it, because the kit has no layout for them." \
+  "The GDS contains the fill cells. The SRAM macros ($(if $(filter wide,$(GRADE)),fakeram_256x64,fakeram_256x128) and fakeregfile_64x64) are empty cells in it, because the kit has no layout for them." \
   "The flow extracts the routed level once, with the single extraction model of the kit, so $(DESIGN_NAME).spef is the one SPEF and is used with the slow, typical and fast Liberty alike. The flow writes no SPEF for another corner. It is extracted by the open extractor (OpenRCX) from the final DEF with the rules, model and cut resistances that sign-off uses, as sign-off extracts the layout (make check-extraction compares the two)." \
   "$(DESIGN_NAME)_scan_chains.txt gives the ports, clock, length and flop order of every scan chain, traced in $(DESIGN_NAME).v and held to the order stitched at placement." \
   "$(DESIGN_NAME)_func.sdc and $(DESIGN_NAME)_shift.sdc constrain the func and shift modes of the final layout and source no other file. Every port budget counts from the clock arrival at a reference register pin at each corner, and the head of each file names that pin and its offset from the mean arrival of the level's registers. Both files were timed on $(DESIGN_NAME).v and $(DESIGN_NAME).spef at the slow and fast corners and agree with the project's constraints within $(HANDOFF_SDC_TOLERANCE) ps beyond the gap between the reference pins of the two runs. $(DESIGN_NAME)_func_routed.sdc is the func mode as written after extraction, with propagated clocks." \
@@ -449,8 +455,12 @@ HANDOFF_NOTES = \
   $(HANDOFF_NOTES_$(DESIGN_NAME))
 HANDOFF_NOTES_ECO = \
   "The layout is the base of release 1.3 with $(ECO_NAME) mapped onto its spare cells by metal and via changes only (the integration notes, section on metal-only ECOs). $(DESIGN_NAME)_spares_base.txt and $(DESIGN_NAME)_spares_$(ECO_NAME).txt list every spare cell by cluster, type and place, with its state, before and after the ECO."
-HANDOFF_NOTES_GRADE = \
-  "The layout is the $(GRADE) grade of release 1.4: the function of release 1.3 with $(ECO_NAME), built again with the grade's clocks, budgets and settings. Its constraints are the grade's own, and they need axi_clk at exactly half the frequency of clk (the integration notes, section 9). $(DESIGN_NAME)_spares.txt lists every spare cell by cluster, type and place, all free."
+HANDOFF_NOTES_GRADE = $(HANDOFF_NOTES_GRADE_$(GRADE)) \
+  "$(DESIGN_NAME)_spares.txt lists every spare cell by cluster, type and place, all free."
+HANDOFF_NOTES_GRADE_1ghz = \
+  "The layout is the $(GRADE) grade of release 1.4: the function of release 1.3 with $(ECO_NAME), built again with the grade's clocks, budgets and settings. Its constraints are the grade's own, and they need axi_clk at exactly half the frequency of clk (the integration notes, section 9)."
+HANDOFF_NOTES_GRADE_wide = \
+  "The layout is the wide derivative of release 1.5: the function of release 1.3 with $(ECO_NAME) at 800 MHz in a region at most 240 um tall, with the directory as eight fakeram_256x64 macros a bank (the integration notes, section 10). Its constraints are the derivative's own."
 HANDOFF_NOTES_sf_top = \
   "sf_top.gds contains the eight banks, merged from the GDS of sf_bank. The LEF and Liberty views of sf_bank are read by the top and are delivered with sf_bank only."
 

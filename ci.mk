@@ -5,9 +5,9 @@
 CI_LEVELS     = sf_bank sf_top
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco1 ci-1ghz ci-top-synth ci-floorplan ci-early
+.PHONY: ci ci-function ci-eco1 ci-1ghz ci-wide ci-top-synth ci-floorplan ci-early
 
-ci: ci-function ci-eco1 ci-1ghz ci-flow ci-eqcheck ci-floorplan ci-top-synth ci-early
+ci: ci-function ci-eco1 ci-1ghz ci-wide ci-flow ci-eqcheck ci-floorplan ci-top-synth ci-early
 
 # ----------------------------------------------------------------------------
 # Sign-off: lock, design, bench and mutants at both levels
@@ -35,6 +35,14 @@ CI_GRADE_FUNCTION ?= lock,design
 ci-1ghz: 1ghz-source
 	set -e; for level in $(CI_LEVELS); do \
 	  signoff run signoff/$${level}_1ghz.toml --only $(CI_GRADE_FUNCTION) --out $(BUILD)/signoff/ci_$${level}_1ghz; \
+	done
+
+# ----------------------------------------------------------------------------
+# Wide derivative: lock and design on the derivative's patched copy
+# ----------------------------------------------------------------------------
+ci-wide: wide-source
+	set -e; for level in $(CI_LEVELS); do \
+	  signoff run signoff/$${level}_wide.toml --only $(CI_GRADE_FUNCTION) --out $(BUILD)/signoff/ci_$${level}_wide; \
 	done
 
 # ----------------------------------------------------------------------------

@@ -3,13 +3,13 @@
 # ============================================================================
 
 .PHONY: signoff signoff-bank signoff-top bank-final top-final signoff-eco1-bank signoff-eco1-top \
-        signoff-1ghz-bank signoff-1ghz-top
+        signoff-1ghz-bank signoff-1ghz-top signoff-wide-bank signoff-wide-top
 
 # Every level is built from the checkout to GDS, ECO included, then judged
 # by the sign-off command, the bank first, because the top's sign-off reads
 # the bank's report: the base of both levels, then ECO 1 on it, then the
-# 1 GHz grade. The project's own checks come last, on the base, on the ECO'd
-# layouts and on the grade. A failing step does not stop the later ones, and
+# 1 GHz grade, then the wide derivative. The project's own checks come last,
+# on the base, on the ECO'd layouts, on the grade and on the derivative. A failing step does not stop the later ones, and
 # the target fails if any of them failed.
 #
 # Make hands every variable to the recipe's shell, worked out when the
@@ -28,9 +28,12 @@ signoff:
 	$(MAKE) signoff-eco1-top || status=1; \
 	$(MAKE) signoff-1ghz-bank || status=1; \
 	$(MAKE) signoff-1ghz-top || status=1; \
+	$(MAKE) signoff-wide-bank || status=1; \
+	$(MAKE) signoff-wide-top || status=1; \
 	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks || status=1; \
 	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks-eco1 || status=1; \
 	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks-1ghz || status=1; \
+	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks-wide || status=1; \
 	exit $$status
 
 # Builds only, and does nothing when the layouts are up to date
@@ -57,3 +60,9 @@ signoff-1ghz-bank: 1ghz-bank
 
 signoff-1ghz-top: 1ghz-top
 	signoff run signoff/sf_top_1ghz.toml
+
+signoff-wide-bank: wide-bank
+	signoff run signoff/sf_bank_wide.toml
+
+signoff-wide-top: wide-top
+	signoff run signoff/sf_top_wide.toml
