@@ -376,22 +376,43 @@ if {$closest ne ""} {
        [um $distance] $first $second [um [expr {2 * $halo}]]]
 }
 
+# The directory is DIR_MACRO_COUNT macros of DIR_MACRO in facing pairs, four
+# 256x128 in release 1.3 and eight 256x64 in the wide derivative, whose
+# pending-eviction macro stands beside the buffer (PET_BESIDE_BUFFER).
+set pair_names {A B C D}
 if {$level eq "sf_bank"} {
-  set directory [by_x [match_macros fakeram_256x128 *]]
+  set dir_count [setting DIR_MACRO_COUNT]
+  set directory [by_x [match_macros [setting DIR_MACRO] *]]
   set dlb [by_x [match_macros * [setting DLB_MACROS]]]
   set pet [match_macros * [setting PET_MACRO]]
-  judge [expr {[llength $directory] == 4 && [llength $dlb] == 4 && [llength $pet] == 1}] \
-    "macro groups" [format "%d directory, %d dirty-line buffer, %d pending-eviction" \
-                      [llength $directory] [llength $dlb] [llength $pet]]
-  if {[llength $directory] == 4 && [llength $dlb] == 4 && [llength $pet] == 1} {
-    channel "directory channel A" [gap_x {*}[lrange $directory 0 1]] [setting DIR_CHANNEL]
-    channel "directory channel B" [gap_x {*}[lrange $directory 2 3]] [setting DIR_CHANNEL]
-    channel "directory pair gap" [gap_x {*}[lrange $directory 1 2]] [setting DIR_PAIR_GAP]
+  set pet_beside [expr {[info exists ::env(PET_BESIDE_BUFFER)] && $::env(PET_BESIDE_BUFFER) eq "1"}]
+  set groups_ok [expr {$dir_count ne "" && [llength $directory] == $dir_count && $dir_count % 2 == 0 &&
+                       [llength $directory] <= 8 && [llength $dlb] == 4 && [llength $pet] == 1}]
+  judge $groups_ok "macro groups" \
+    [format "%d directory (%s wanted), %d dirty-line buffer, %d pending-eviction" \
+       [llength $directory] $dir_count [llength $dlb] [llength $pet]]
+  if {$groups_ok} {
+    for {set pair 0} {2 * $pair < $dir_count} {incr pair} {
+      set name [lindex $pair_names $pair]
+      channel "directory channel $name" [gap_x {*}[lrange $directory [expr {2 * $pair}] [expr {2 * $pair + 1}]]] \
+        [setting DIR_CHANNEL]
+      if {2 * $pair + 2 < $dir_count} {
+        channel [string trimright "directory pair gap [expr {$dir_count > 4 ? $name : ""}]"] [gap_x [lindex $directory [expr {2 * $pair + 1}]] \
+          [lindex $directory [expr {2 * $pair + 2}]]] [setting DIR_PAIR_GAP]
+      }
+    }
     channel "buffer channel A" [gap_x {*}[lrange $dlb 0 1]] [setting DLB_CHANNEL]
     channel "buffer channel B" [gap_x {*}[lrange $dlb 2 3]] [setting DLB_CHANNEL]
     channel "buffer pair gap" [gap_x {*}[lrange $dlb 1 2]] [setting DLB_PAIR_GAP]
-    channel "table to directory" [gap_x [lindex $directory end] $pet] [setting PET_GAP]
-    channel "table over buffer" [gap_y [lindex $dlb 0] $pet] [setting PET_GAP]
+    if {$pet_beside} {
+      channel "table beside buffer" [gap_x $pet [lindex $dlb 0]] [setting PET_GAP]
+      set rise [um [expr {[[$pet getBBox] yMin] - [[[lindex $dlb 0] getBBox] yMin]}]]
+      judge [expr {abs($rise) < $snap}] "table in buffer band" \
+        [format "%.3f um from the buffer's lower edge" $rise]
+    } else {
+      channel "table to directory" [gap_x [lindex $directory end] $pet] [setting PET_GAP]
+      channel "table over buffer" [gap_y [lindex $dlb 0] $pet] [setting PET_GAP]
+    }
   }
 } else {
   set banks [match_macros sf_bank *]
@@ -426,6 +447,15 @@ if {$level eq "sf_bank"} {
     channel "west column" $west_column [setting FRONT_END_WIDTH]
     set spine [gap_y [lindex $lower 0] [lindex $upper 0]]
     channel "spine" $spine [setting SPINE_HEIGHT]
+  }
+
+  # The derivative's region limits the top's height (DIE_HEIGHT_MAX).
+  set die_height [um [$die dy]]
+  if {[info exists ::env(DIE_HEIGHT_MAX)] && $::env(DIE_HEIGHT_MAX) ne ""} {
+    judge [expr {$die_height <= $::env(DIE_HEIGHT_MAX) + 1e-6}] "die height" \
+      [format "%.3f um, at most %.3f um" $die_height $::env(DIE_HEIGHT_MAX)]
+  } else {
+    result NOTE "die height" [format "%.3f um, no region height set" $die_height]
   }
 }
 
@@ -607,13 +637,16 @@ proc facing {item left right} {
 }
 
 if {$level eq "sf_bank"} {
-  if {[llength $directory] == 4 && [llength $dlb] == 4 && [llength $pet] == 1} {
-    facing "directory pair A" {*}[lrange $directory 0 1]
-    facing "directory pair B" {*}[lrange $directory 2 3]
+  if {$groups_ok} {
+    for {set pair 0} {2 * $pair < $dir_count} {incr pair} {
+      facing "directory pair [lindex $pair_names $pair]" \
+        {*}[lrange $directory [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    }
     facing "buffer pair A" {*}[lrange $dlb 0 1]
     facing "buffer pair B" {*}[lrange $dlb 2 3]
     set side [pin_side $pet]
-    judge [expr {$side eq "west"}] "table pins" "[$pet getName] [$pet getOrient] pins $side, towards the directory"
+    judge [expr {$side eq "west"}] "table pins" \
+      "[$pet getName] [$pet getOrient] pins $side, towards the [expr {$pet_beside ? "lookup logic" : "directory"}]"
   }
 } elseif {[llength $upper] == 4 && [llength $lower] == 4} {
   # Every bank's pin edge faces the spine, and its scan end, which is also

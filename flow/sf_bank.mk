@@ -225,3 +225,10 @@ GDS_CELL_FILES       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 BLOCK_GDS            =
 GDS_ALLOW_EMPTY      = fake.*
 PICTURE_WIDTH        = 520
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The floorplan check's macro groups
+DIR_MACRO            = fakeram_256x128
+DIR_MACRO_COUNT      = 4
