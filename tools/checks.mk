@@ -10,6 +10,9 @@
 CHECK_SIMULATOR  = poppy
 CHECK_SIM_GATES  = -nospecify
 check_sim        = cd $(1) && $(CHECK_SIMULATOR) sim $(4) $(2) --top $(3) --seed 1
+# One simulation thread and one build thread hold a run to about two cores.
+# Without them a run takes every core of the machine.
+CHECK_SIM_CORES  = --threads 1 --build-threads 1
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock report (laypnr, OpenROAD command language)
