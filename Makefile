@@ -366,10 +366,9 @@ grade_check_args = BUILD=$(call grade_build,$(1)) GRADE=$(1) GRADE_DIR=$(call gr
 grade_handoff_dir = $(BUILD)/handoff/$(1)
 unexport grade_build grade_source grade_patches grade_make grade_check_args grade_handoff_dir
 
-# The checks of a grade: those of the base, and the derivative's (section 14)
-# the same list
+# The checks of a grade, and the derivative's lockstep with ECO 1
 GRADE_CHECK_TARGETS_1ghz = $(CHECK_TARGETS)
-GRADE_CHECK_TARGETS_wide = $(CHECK_TARGETS)
+GRADE_CHECK_TARGETS_wide = $(CHECK_TARGETS) check-lockstep
 
 define grade_rules
 .PHONY: $(1) $(1)-source $(1)-bank $(1)-top checks-$(1) handoff-$(1)
@@ -1019,5 +1018,60 @@ extraction-session:
 	  XT_BLOCK_LIB=$(if $(filter sf_top,$(XT_LEVEL)),$(EXTRACTION_BUILD)/sf_bank/views/sf_bank_$(XT_CORNER).lib) \
 	  XT_OUT=$(EXTRACTION_DIR)/$(xt_name).tsv \
 	  $(CHECK_TIMER) checks/extraction_timing.tcl,$(EXTRACTION_DIR)/$(xt_name).log,extraction timing $(XT_LEVEL) $(XT_MODE) $(XT_CORNER) $(XT_SOURCE))
+
+# ----------------------------------------------------------------------------
+# Lockstep of the wide bank with the bank of ECO 1
+# ----------------------------------------------------------------------------
+# Every bank place of the ECO 1 top holds the lockstep bank
+# (checks/lockstep_bank.sv), which runs the ECO 1 bank and the wide bank on
+# the same inputs and gives the top the wide bank's outputs. Every output of
+# the two is compared at every rising clock edge from power-up on, in each
+# testbench run of LOCKSTEP_RUNS. The check fails on a mismatch, on a run
+# that fails the testbench, stops or outlasts LOCKSTEP_TIMEOUT seconds, and
+# when no run makes one of the five kinds of directory update. The wide copy
+# is damaged with LOCKSTEP_DAMAGE=file, a sed script.
+# In a grade's checks BUILD is the grade's own folder, so both trees are
+# taken from the build folder that holds GRADE_DIR.
+LOCKSTEP_BASE     = $(if $(GRADE),$(patsubst %/$(GRADE),%,$(GRADE_DIR)),$(BUILD))
+LOCKSTEP_ECO      = $(LOCKSTEP_BASE)/$(ECO_NAME)/src
+LOCKSTEP_WIDE     = $(if $(filter wide,$(GRADE)),$(RTL_DIR),$(LOCKSTEP_BASE)/wide/src/rtl)
+LOCKSTEP_DIR      = $(CHECKS_DIR)/lockstep
+LOCKSTEP_RUNS    ?= $(SIM_RUNS)
+LOCKSTEP_PERIOD   = 1.25
+LOCKSTEP_TIMEOUT  = 600
+LOCKSTEP_DAMAGE  ?=
+# The renamed bank sources are listed by the generator, so the shell reads
+# the list when the runs start.
+LOCKSTEP_SOURCES  = $$(cat $(abspath $(LOCKSTEP_DIR))/src/files.txt) \
+                    $(abspath $(wildcard $(LOCKSTEP_ECO)/rtl/top/*.sv) $(CELL_MODELS) $(wildcard macros/*.v) \
+                    $(addprefix $(LOCKSTEP_ECO)/,$(SIM_BENCH)))
+
+# $(1) run name. The run's exit code and seconds go to its .status file.
+lockstep_run = mkdir -p $(LOCKSTEP_DIR)/$(1); start=$$(date +%s.%N); \
+               timeout $(LOCKSTEP_TIMEOUT) sh -c '$(call check_sim,$(LOCKSTEP_DIR)/$(1),$(LOCKSTEP_SOURCES),sf_tb,\
+                 $(CHECK_SIM_CORES) $(plusargs_$(1)) +period_ns=$(LOCKSTEP_PERIOD))' > $(LOCKSTEP_DIR)/$(1).log 2>&1; \
+               status=$$?; echo "$$status $$(echo "$$(date +%s.%N) - $$start" | bc)" > $(LOCKSTEP_DIR)/$(1).status;
+
+LOCKSTEP_CHECK    = python3 checks/lockstep.py sources --reference $(LOCKSTEP_ECO)/rtl --wide $(LOCKSTEP_WIDE) \
+                      --wrapper checks/lockstep_bank.sv $(if $(LOCKSTEP_DAMAGE),--damage $(LOCKSTEP_DAMAGE)) \
+                      --output $(LOCKSTEP_DIR)/src && \
+                    { $(foreach run,$(LOCKSTEP_RUNS),$(call lockstep_run,$(run))) \
+                      python3 checks/lockstep.py verdict --folder $(LOCKSTEP_DIR) \
+                        $(foreach run,$(LOCKSTEP_RUNS),--run $(run) '$(plusargs_$(run))'); }
+unexport LOCKSTEP_SOURCES lockstep_run LOCKSTEP_CHECK
+
+.PHONY: check-lockstep lockstep-sources
+
+check-lockstep: lockstep-sources $(CELL_MODELS)
+	@rm -rf $(LOCKSTEP_DIR) && mkdir -p $(LOCKSTEP_DIR)
+	$(call run_check,$(LOCKSTEP_CHECK),$(CHECKS_DIR)/lockstep.log,lockstep)
+
+# Both trees are made in the base build folder, also from a grade's checks.
+ifeq ($(LOCKSTEP_BASE),$(BUILD))
+lockstep-sources: $(ECO_NAME)-source wide-source
+else
+lockstep-sources:
+	+@$(MAKE) -s --no-print-directory BUILD=$(LOCKSTEP_BASE) $(ECO_NAME)-source wide-source
+endif
 
 -include signoff.mk

@@ -43,6 +43,8 @@ Target                     Reads                                                
 ``checks``                 all of the above
 ``check-extraction``       both levels' final netlists, DEF and SPEF, sign-off's  25 s
                            SPEF and report (not one of ``checks``)
+``check-lockstep``         the bank RTL of ECO 1 and of the wide derivative, the  22 s
+                           ECO 1 top and testbench (not one of ``checks``)
 =========================  =====================================================  ======
 
 2. Floorplan and scan targets
@@ -134,6 +136,23 @@ The settings given on the command line fail as follows.
 
   FAIL  utilization              53.6% at the floorplan, held to 59.0% to 61.0% (56.2% in 5_place.def)
   FAIL  routing layer setting    MAX_ROUTING_LAYER M7, target M6
+
+On the wide derivative the check takes the directory's macro and count
+from ``DIR_MACRO`` and ``DIR_MACRO_COUNT`` (eight ``fakeram_256x64`` in four
+facing pairs), the table beside the buffer from ``PET_BESIDE_BUFFER``, and
+holds the top's die to ``DIE_HEIGHT_MAX`` (240 um). Run on the placed
+layouts W-B1 and W-T1 with the derivative's arguments, both levels passed,
+the top at 239.220 um. The damaged DEF
+(``tests/cases/floorplan_height_damage.awk``) moves the top's upper die
+edge to 240.5 um. It was made from ``build/wide/sf_top/5_place.def`` and
+checked with ``FLOORPLAN_DEF=`` that file and the derivative's arguments.
+The pins then lie 1.28 um inside the new edge, which fails as well.
+
+::
+
+  FAIL  die height               240.500 um, at most 240.000 um
+  FAIL  pin edges                389 pins off their edge (...), first: clk (417.920 238.820) (417.952 239.220)
+  FAIL  floorplan sf_top: 2 items failed
 
 3. Scan shift
 =============
@@ -667,7 +686,109 @@ and with the ``ha_*`` group alone dropped:
     FAIL  input                    build/checks/cases/port_windows/slow2.tsv has no path of ha_*
     FAIL  port windows
 
-14. Not checked
+14. Lockstep of the wide bank
+=============================
+
+``make check-lockstep`` holds the bank of the wide derivative to the bank of
+release 1.3 with ECO 1 at every output port, in every cycle. The two bank
+trees are copied into the check folder with a suffix on every module name
+(``_reference`` for ECO 1 and ``_wide``) by ``checks/lockstep.py``. It fails
+unless ``sf_pkg`` and ``sf_clock_gate`` are byte for byte the same in both
+trees, both trees declare the same modules, and the lockstep bank carries
+the parameters and ports of ``sf_bank`` and compares every output.
+
+The lockstep bank (``checks/lockstep_bank.sv``) stands in as ``sf_bank`` in
+all eight places of the ECO 1 top. It drives both banks from the same
+inputs, gives the top the outputs of the wide bank, and compares all 15
+outputs with ``!==`` at every rising edge of ``clk``, on the values sampled
+before the edge. The comparison starts at the first edge. The outputs are
+unknown in both banks until the reset reaches them at the fourth edge, and
+they agree there as they do later, so no cycle is left out. The top, model
+and testbench are the ECO 1 copies, unchanged.
+
+The check runs the ten testbench runs of the bench targets at 1.25 ns, one
+at a time. A run passes when the simulator exits 0, the testbench ends with
+``BENCH PASS`` for the test it was given, all eight banks report and no
+output differs. A run that outlasts 600 s is stopped and fails. Over all
+runs, each kind of directory update (fill, share, drop, disable, clear)
+must be seen at least once. The updates are counted in the update stage of
+the ECO 1 bank. In the derivative's checks, where ``BUILD`` is
+``build/wide``, both trees are still taken from ``build/eco1/src`` and
+``build/wide/src``.
+
+The runs of ``make check-lockstep`` from the top folder are listed below.
+The cycles are those of one bank, and every run compares all eight banks.
+
+==============  =======  ==========  ===============================  ======
+Run             Cycles   Mismatches  Updates (fill, share, drop,      Time
+                                     disable, clear)
+==============  =======  ==========  ===============================  ======
+``workload``    11,599   0           4,441  2,008  344  0   0         2.0 s
+``evict``       7,279    0           2,619  0      0    0   0         1.3 s
+``random1``     14,699   0           3,561  2,379  410  0   0         2.1 s
+``random2``     14,683   0           3,423  2,256  427  0   0         2.1 s
+``conflicts``   21,365   0           2,111  207    6    0   0         1.9 s
+``errors``      36,853   0           1,293  64     0    64  161       2.9 s
+``csr``         14,509   0           20     0      0    0   0         1.3 s
+``reset_core``  42,011   0           3,968  667    110  0   0         4.4 s
+``reset_axi``   13,613   0           29     4      4    0   0         1.6 s
+``credits``     25,471   0           2,137  0      0    0   0         2.1 s
+==============  =======  ==========  ===============================  ======
+
+All ten passed, with 202,082 cycles a bank compared, and the check took
+22 s. Each run's own testbench verdict was ``BENCH PASS``. In
+``reset_core`` the banks were held in reset for 1,208 cycles, and the
+comparison went on through every reset. The same check run inside the
+derivative's checks, with
+``make checks-wide GRADE_CHECK_TARGETS_wide=check-lockstep``, gave the same
+figures in 25 s.
+
+The damaged input is the wide copy with
+``tests/cases/lockstep_damage.sed`` applied, which makes every update of
+the wide bank also write the partner way's macro with the new entry. It was
+run with
+``make check-lockstep LOCKSTEP_DAMAGE=tests/cases/lockstep_damage.sed`` and
+failed every run in 8 s, each at the first lookup that read back such a
+copy. In eight runs the ECO 1 bank filled way 1 where the wide bank, which
+found way 1 taken by the copy of way 0, filled way 2. In ``random2`` and
+``reset_axi`` a hit on way 0 was answered as way 1, because the copy hit as
+well. The testbench failed on the same response.
+
+::
+
+  FAIL  run workload       329 cycles x 8 banks, 1 mismatch, 0.6 s: the simulator exited with 1; testbench verdict: BENCH FAIL: 1 errors; the test did not end
+        sf_tb.dut.u_bank3 rsp_data at cycle 328 (409.375 ns): ECO 1 42000000002, wide 42000000004
+  FAIL  run errors        1042 cycles x 8 banks, 2 mismatches, 0.6 s: the simulator exited with 1; testbench verdict: BENCH FAIL: 1 errors; the test did not end
+        sf_tb.dut.u_bank0 rsp_data at cycle 1041 (1300.625 ns): ECO 1 cc000000002, wide cc000000004
+        sf_tb.dut.u_bank1 rsp_data at cycle 1042 (1301.875 ns): ECO 1 ce000000002, wide ce000000004
+  FAIL  updates                no directory shares, drops, clears in any run
+  FAIL  lockstep: 10 of 10 runs (workload evict random1 random2 conflicts errors csr reset_core reset_axi credits), no shares, drops, clears
+
+That damage also fails the testbench. The second damaged input,
+``tests/cases/lockstep_idle_damage.sed``, makes the wide bank hold
+``rsp_data`` instead of clearing it while ``rsp_valid`` is low, which the
+testbench does not read. It was run with
+``make check-lockstep LOCKSTEP_DAMAGE=tests/cases/lockstep_idle_damage.sed``
+and failed all ten runs in 28 s, each run running to its end, from the
+first edge after reset, where the wide bank still holds its unknown
+power-up value.
+
+::
+
+  FAIL  run workload     11599 cycles x 8 banks, 83280 mismatches, 2.4 s
+  FAIL  run errors       36853 cycles x 8 banks, 291596 mismatches, 3.5 s
+
+The check compares ports only, so the partner word that the wide bank
+leaves unwritten is seen only when later traffic reads it back. An unknown
+in the same bit of both banks counts as agreement, and unknowns are left to
+the four-state run. The testbench holds ``scan_en`` low, so the test path
+of the memory clock gates is not exercised, and ``scan_out`` is tied low in
+the RTL of both banks. Disables and clears come from the ``errors`` run
+alone. Only the default ``PET_ENTRIES`` is run, and the netlists of the
+wide bank are left to equivalence. The damaged input was run from the top
+folder only.
+
+15. Not checked
 ===============
 
 The flat timing and the clock report have no figure on a clean top layout,
