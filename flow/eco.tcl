@@ -218,6 +218,103 @@ proc recover_port_setup {} {
   return $swapped
 }
 
+# With ECO_SLEW_SIZING at 1, the driver of every pin over its slew limit,
+# scan enable included, is swapped for the next stronger cell of its family
+# and Vt, up to three steps. The top's ECO adds no repeaters (see
+# ECO_REPAIR_DESIGN), and on W-T1 the wider top routed 26 pins over the
+# 320 ps limit: a port driver of ha_wb_hdr and one branch of the scan
+# enable tree at the home agent's registers.
+proc slew_violators {} {
+  set scratch $::env(RESULTS_DIR)/9_eco_slew.txt
+  report_check_types -max_slew -violators > $scratch
+  set file [open $scratch r]
+  set pins {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  file delete $scratch
+  return [lsort -unique $pins]
+}
+
+proc stronger_cell {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)f?_(ASAP7_75t_[A-Z]+)$} $master -> family drive suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach cell [get_lib_cells */${family}x*_$suffix] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\\d+)f?_$suffix\$" $name -> other] || $other <= $drive} {
+      continue
+    }
+    set excluded 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded && $other < $best_drive} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+proc size_slew_drivers {} {
+  if {![info exists ::env(ECO_SLEW_SIZING)] || $::env(ECO_SLEW_SIZING) != 1} {
+    return 0
+  }
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set swapped 0
+  for {set step 0} {$step < 3} {incr step} {
+    set drivers {}
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      foreach driver $pin {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    if {![llength $drivers]} {
+      break
+    }
+    foreach name $drivers {
+      set inst [get_cells $name]
+      set cell [stronger_cell [get_property $inst ref_name]]
+      if {$cell ne ""} {
+        replace_cell $inst $cell
+        incr swapped
+      }
+    }
+  }
+  if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  }
+  return $swapped
+}
+
+proc slew_due {} {
+  if {![info exists ::env(ECO_SLEW_SIZING)] || $::env(ECO_SLEW_SIZING) != 1} {
+    return 0
+  }
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set due [llength [slew_violators]]
+  if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  }
+  return $due
+}
+
 # Each round reads the open extractor's parasitics of the layout as it is.
 # Its SPEF and DEF are scratch files, removed once read.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
@@ -231,8 +328,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, port inputs %.1f ps before repair" \
     $round $setup $hold $port_setup]
   set trim_due [expr {$round == 1 && [root_trim_due $trim_pins]}]
+  set slew_pins [slew_due]
   if {!$trim_due && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) &&
-      $port_setup >= $::env(ECO_PORT_SETUP_GOAL)} {
+      $port_setup >= $::env(ECO_PORT_SETUP_GOAL) && !$slew_pins} {
     break
   }
 
@@ -253,6 +351,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   hold_scan_enable_tree
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves {*}$::env(ECO_SETUP_OPTIONS)
+  if {$slew_pins} {
+    free_scan_enable_tree
+    puts "ECO round $round: $slew_pins pins over their slew limit, [size_slew_drivers] drivers resized"
+    hold_scan_enable_tree
+  }
   unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
