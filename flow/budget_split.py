@@ -11,7 +11,12 @@
 # placement, less 10 ps and rounded down to 5 ps, where the top delivers
 # less than it plus 10 ps, and is never raised: a raised minimum moves hold
 # padding from the bank into the top, which took the top's hold buffers
-# from 2.03% to 3.03% of its cell area at the tree (runs G-T3, G-T4). The figures replace the blocks between the marker
+# from 2.03% to 3.03% of its cell area at the tree (runs G-T3, G-T4). With
+# --bank-floor a minimum input delay may also fall to the least at which the
+# bank alone keeps HOLD_MARGIN of hold slack, rounded up to 5 ps, so that
+# the top pads each input only as far as the bank needs: on W-T1 the wide
+# top held 685 hold cells on mrsp_data, whose bank paths had 71.6 ps of hold
+# slack at their 95 ps minimum. The figures replace the blocks between the marker
 # lines of the bank's SDC of each mode and of its sign-off configuration.
 # The shift mode keeps its maximum delays and takes the same minimum ones,
 # because the top's paths into the bank are the same in both modes.
@@ -100,6 +105,8 @@ def main():
     parser.add_argument("--sdc", type=Path, help="bank func SDC to rewrite")
     parser.add_argument("--shift-sdc", type=Path, help="bank shift SDC to rewrite")
     parser.add_argument("--config", type=Path, help="bank sign-off configuration to rewrite")
+    parser.add_argument("--bank-floor", action="store_true",
+                        help="lower each minimum input delay to the bank's own hold floor")
     arguments = parser.parse_args()
 
     slow = groups_at(arguments.folder, "slow")
@@ -114,6 +121,9 @@ def main():
         minimum = hold["delay"]
         if setup["direction"] == "input":
             minimum = min(hold["delay"], max(0.0, floor_step(hold["delay"] + hold["left"] - HOLD_MARGIN)))
+            if arguments.bank_floor:
+                floor = max(0.0, STEP * math.ceil((hold["delay"] - hold["bank"] + HOLD_MARGIN) / STEP - 1e-9))
+                minimum = min(minimum, floor)
         table.append((name, setup["direction"], setup["delay"], setup["left"], setup["bank"], maximum,
                       hold["delay"], hold["left"], minimum))
     buses = {name for name in slow if slow[name]["bus"]}

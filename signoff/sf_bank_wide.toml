@@ -49,236 +49,314 @@ name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
 # Partition budgets, as derived in the clocking chapter (section on bank
-# budgets), with the request and response groups 40 ps tighter for the
-# derivative's longer spine (section on the wide derivative's budgets): the request and response cross the spine unstaged, every other
-# port is registered in the column's station. The least input and output
-# delays are what the top delivers at FF in every placement, less a margin,
-# and come before the general entries, which bind only what they leave.
-[[timing.port]]
-name      = ["rst_n"]
-modes     = ["func"]
-input_ns  = [0.125, 0.625]
+# budgets) and split again for the wide derivative (section on the wide
+# derivative's budgets): the request and response cross the spine unstaged,
+# every other port is registered in the column's station. The least input
+# and output delays come before the general entries, which bind only what
+# they leave.
+# budget_split.py func begin
+# Written by flow/budget_split.py from make budgets on runs W-T1 and W-B1 (sign-off's SPEF of both levels)
 
 [[timing.port]]
 name      = ["mrsp_valid"]
 modes     = ["func"]
-input_ns  = [0.110, 0.800]
+input_ns  = [0.010, 0.835]
 
 [[timing.port]]
-name      = ["mrsp_data*"]
+name      = ["snp_credit"]
 modes     = ["func"]
-input_ns  = [0.095, 0.950]
-
-[[timing.port]]
-name      = ["wb_grant"]
-modes     = ["func"]
-input_ns  = [0.095, 0.625]
-
-[[timing.port]]
-name      = ["mrsp*"]
-modes     = ["func"]
-input_ns  = [0.105, 0.925]
-
-[[timing.port]]
-name      = ["wb_done"]
-modes     = ["func"]
-input_ns  = [0.065, 0.625]
-
-[[timing.port]]
-name      = ["req_valid"]
-modes     = ["func"]
-input_ns  = [0.050, 1.04]
-
-[[timing.port]]
-name      = ["snp_credit", "csr_write", "csr_addr*", "csr_wdata*"]
-modes     = ["func"]
-input_ns  = [0.050, 0.625]
-
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["func"]
-input_ns  = [0.045, 0.975]
-
-[[timing.port]]
-name      = ["req*"]
-modes     = ["func"]
-input_ns  = [0.045, 1.04]
-
-[[timing.port]]
-name      = ["csr_valid"]
-modes     = ["func"]
-input_ns  = [0.040, 0.625]
-
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.000, 0.825]
-
-[[timing.port]]
-name      = ["wb_req"]
-modes     = ["func"]
-output_ns = [0.000, 0.850]
-
-[[timing.port]]
-name      = ["rsp_valid"]
-modes     = ["func"]
-output_ns = [0.000, 1.04]
-
-[[timing.port]]
-name      = ["wb_valid"]
-modes     = ["func"]
-output_ns = [0.000, 0.800]
-
-[[timing.port]]
-name      = ["rsp*"]
-modes     = ["func"]
-output_ns = [0.000, 1.04]
+input_ns  = [0.000, 0.600]
 
 [[timing.port]]
 name      = ["csr_ready"]
 modes     = ["func"]
-output_ns = [0.000, 0.850]
+output_ns = [0.000, 0.825]
 
 [[timing.port]]
-name      = ["init_done"]
+name      = ["csr_valid"]
 modes     = ["func"]
-output_ns = [0.000, 0.625]
+input_ns  = [0.000, 0.655]
 
 [[timing.port]]
-name      = ["snp_valid"]
+name      = ["csr_write"]
 modes     = ["func"]
-output_ns = [0.000, 0.850]
+input_ns  = [0.000, 0.645]
 
 [[timing.port]]
-name      = ["snp*", "dlb_low"]
+name      = ["err_fatal"]
 modes     = ["func"]
-output_ns = [0.000, 0.625]
-
-[[timing.port]]
-name      = ["csr_rdata*"]
-modes     = ["func"]
-output_ns = [0.000, 0.775]
+output_ns = [0.000, 0.520]
 
 [[timing.port]]
 name      = ["err_proto"]
 modes     = ["func"]
-output_ns = [0.000, 0.625]
+output_ns = [0.000, 0.540]
 
 [[timing.port]]
-name      = ["wb_hdr*", "wb_data*"]
+name      = ["init_done"]
 modes     = ["func"]
-output_ns = [0.000, 0.625]
+output_ns = [0.000, 0.590]
 
 [[timing.port]]
-name      = ["err_fatal"]
+name      = ["req_valid"]
 modes     = ["func"]
-output_ns = [0.000, 0.625]
+input_ns  = [0.025, 0.920]
+
+[[timing.port]]
+name      = ["rsp_valid"]
+modes     = ["func"]
+output_ns = [0.000, 0.895]
+
+[[timing.port]]
+name      = ["snp_valid"]
+modes     = ["func"]
+output_ns = [0.000, 0.840]
+
+[[timing.port]]
+name      = ["wb_grant"]
+modes     = ["func"]
+input_ns  = [0.015, 0.725]
+
+[[timing.port]]
+name      = ["wb_valid"]
+modes     = ["func"]
+output_ns = [0.000, 0.845]
+
+[[timing.port]]
+name      = ["dlb_low"]
+modes     = ["func"]
+output_ns = [0.000, 0.570]
+
+[[timing.port]]
+name      = ["wb_done"]
+modes     = ["func"]
+input_ns  = [0.020, 0.720]
+
+[[timing.port]]
+name      = ["wb_req"]
+modes     = ["func"]
+output_ns = [0.000, 0.850]
 
 [[timing.port]]
 name      = ["rst_n"]
-modes     = ["shift"]
-input_ns  = [0.125, 5]
+modes     = ["func"]
+input_ns  = [0.000, 0.625]
+
+[[timing.port]]
+name      = ["csr_rdata*"]
+modes     = ["func"]
+output_ns = [0.000, 0.760]
+
+[[timing.port]]
+name      = ["csr_wdata*"]
+modes     = ["func"]
+input_ns  = [0.005, 0.660]
+
+[[timing.port]]
+name      = ["mrsp_data*"]
+modes     = ["func"]
+input_ns  = [0.035, 1.015]
+
+[[timing.port]]
+name      = ["csr_addr*"]
+modes     = ["func"]
+input_ns  = [0.000, 0.645]
+
+[[timing.port]]
+name      = ["rsp_data*"]
+modes     = ["func"]
+output_ns = [0.000, 0.900]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.000, 0.880]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.035, 1.010]
+
+[[timing.port]]
+name      = ["wb_data*"]
+modes     = ["func"]
+output_ns = [0.000, 0.625]
+
+[[timing.port]]
+name      = ["wb_hdr*"]
+modes     = ["func"]
+output_ns = [0.000, 0.635]
+
+[[timing.port]]
+name      = ["mrsp*"]
+modes     = ["func"]
+input_ns  = [0.030, 0.975]
+
+[[timing.port]]
+name      = ["req*"]
+modes     = ["func"]
+input_ns  = [0.040, 0.975]
+
+[[timing.port]]
+name      = ["snp*"]
+modes     = ["func"]
+output_ns = [0.000, 0.745]
+# budget_split.py func end
+
+# budget_split.py shift begin
+# Written by flow/budget_split.py from make budgets on runs W-T1 and W-B1 (sign-off's SPEF of both levels)
 
 [[timing.port]]
 name      = ["mrsp_valid"]
 modes     = ["shift"]
-input_ns  = [0.110, 5]
+input_ns  = [0.010, 5.000]
 
 [[timing.port]]
-name      = ["mrsp_data*", "wb_grant"]
+name      = ["snp_credit"]
 modes     = ["shift"]
-input_ns  = [0.095, 5]
+input_ns  = [0.000, 5.000]
 
 [[timing.port]]
-name      = ["mrsp*"]
+name      = ["csr_ready"]
 modes     = ["shift"]
-input_ns  = [0.105, 5]
-
-[[timing.port]]
-name      = ["wb_done"]
-modes     = ["shift"]
-input_ns  = [0.065, 5]
-
-[[timing.port]]
-name      = ["req_valid"]
-modes     = ["shift"]
-input_ns  = [0.050, 5]
-
-[[timing.port]]
-name      = ["snp_credit", "csr_write", "csr_addr*", "csr_wdata*"]
-modes     = ["shift"]
-input_ns  = [0.050, 5]
-
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["shift"]
-input_ns  = [0.045, 6]
-
-[[timing.port]]
-name      = ["req*"]
-modes     = ["shift"]
-input_ns  = [0.045, 5]
+output_ns = [0.000, 5.000]
 
 [[timing.port]]
 name      = ["csr_valid"]
 modes     = ["shift"]
-input_ns  = [0.040, 5]
+input_ns  = [0.000, 5.000]
 
 [[timing.port]]
-name      = ["scan_out*"]
+name      = ["csr_write"]
 modes     = ["shift"]
-output_ns = [0.000, 6]
-
-[[timing.port]]
-name      = ["wb_req"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["rsp_valid"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["wb_valid"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["rsp*"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["init_done", "csr_ready"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["snp*", "dlb_low"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["csr_rdata*", "err_proto"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
-
-[[timing.port]]
-name      = ["wb_hdr*", "wb_data*"]
-modes     = ["shift"]
-output_ns = [0.000, 5]
+input_ns  = [0.000, 5.000]
 
 [[timing.port]]
 name      = ["err_fatal"]
 modes     = ["shift"]
-output_ns = [0.000, 5]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["err_proto"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["init_done"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["req_valid"]
+modes     = ["shift"]
+input_ns  = [0.025, 5.000]
+
+[[timing.port]]
+name      = ["rsp_valid"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["snp_valid"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["wb_grant"]
+modes     = ["shift"]
+input_ns  = [0.015, 5.000]
+
+[[timing.port]]
+name      = ["wb_valid"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["dlb_low"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["wb_done"]
+modes     = ["shift"]
+input_ns  = [0.020, 5.000]
+
+[[timing.port]]
+name      = ["wb_req"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_ns  = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["csr_rdata*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["csr_wdata*"]
+modes     = ["shift"]
+input_ns  = [0.005, 5.000]
+
+[[timing.port]]
+name      = ["mrsp_data*"]
+modes     = ["shift"]
+input_ns  = [0.035, 5.000]
+
+[[timing.port]]
+name      = ["csr_addr*"]
+modes     = ["shift"]
+input_ns  = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["rsp_data*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.000, 6.000]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.035, 6.000]
+
+[[timing.port]]
+name      = ["wb_data*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["wb_hdr*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+
+[[timing.port]]
+name      = ["mrsp*"]
+modes     = ["shift"]
+input_ns  = [0.030, 5.000]
+
+[[timing.port]]
+name      = ["req*"]
+modes     = ["shift"]
+input_ns  = [0.040, 5.000]
+
+[[timing.port]]
+name      = ["snp*"]
+modes     = ["shift"]
+output_ns = [0.000, 5.000]
+# budget_split.py shift end
 
 [[timing.port]]
 name      = ["req*", "rsp*"]
 modes     = ["func"]
-input_ns  = [0.0, 1.04]
-output_ns = [0.0, 1.04]
+input_ns  = [0.0, 0.975]
+output_ns = [0.0, 0.9]
 
 [[timing.port]]
 name      = ["*"]

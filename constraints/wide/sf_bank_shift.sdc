@@ -58,47 +58,37 @@ set_output_delay {*}$core_clock -max 5000 $bank_outputs
 # ----------------------------------------------------------------------------
 # Minimum delays, from the flat design at FF
 # ----------------------------------------------------------------------------
-# Each figure is the least that the top delivers at the pin in any of the
-# eight placements, in the bank's own reckoning, less 10 ps (the clocking
-# document, section 4.3). An output whose top capture register lies later
-# than the bank's mean keeps 0 ps, since the top repairs those paths once
-# against the bank's exact timing view.
-set input_minimum {
-    req_valid      50
-    req            45
-    rst_n         125
-    snp_credit     50
-    mrsp_valid    110
-    mrsp          105
-    mrsp_data      95
-    wb_grant       95
-    wb_done        65
-    csr_valid      40
-    csr_write      50
-    csr_addr       50
-    csr_wdata      50
-    scan_in        45
-}
-set output_minimum {
-    rsp_valid       0
-    rsp_data        0
-    init_done       0
-    snp_valid       0
-    snp             0
-    dlb_low         0
-    wb_req          0
-    wb_valid        0
-    wb_hdr          0
-    wb_data         0
-    csr_ready       0
-    csr_rdata       0
-    err_fatal       0
-    err_proto       0
-    scan_out        0
-}
-foreach {port value} $input_minimum {
-    set_input_delay {*}$core_clock -min $value [get_ports $port]
-}
-foreach {port value} $output_minimum {
-    set_output_delay {*}$core_clock -min $value [get_ports $port]
-}
+# The same as in func mode, because the top's paths into the bank are the
+# same in both modes (the clocking document, section 10.2).
+# budget_split.py shift begin
+# Written by flow/budget_split.py from make budgets on runs W-T1 and W-B1 (sign-off's SPEF of both levels)
+set_input_delay  {*}$core_clock -min    0 [get_ports csr_addr]
+set_input_delay  {*}$core_clock -min    0 [get_ports csr_valid]
+set_input_delay  {*}$core_clock -min    5 [get_ports csr_wdata]
+set_input_delay  {*}$core_clock -min    0 [get_ports csr_write]
+set_input_delay  {*}$core_clock -min   30 [get_ports mrsp]
+set_input_delay  {*}$core_clock -min   35 [get_ports mrsp_data]
+set_input_delay  {*}$core_clock -min   10 [get_ports mrsp_valid]
+set_input_delay  {*}$core_clock -min   40 [get_ports req]
+set_input_delay  {*}$core_clock -min   25 [get_ports req_valid]
+set_input_delay  {*}$core_clock -min    0 [get_ports rst_n]
+set_input_delay  {*}$core_clock -min   35 [get_ports scan_in]
+set_input_delay  {*}$core_clock -min    0 [get_ports snp_credit]
+set_input_delay  {*}$core_clock -min   20 [get_ports wb_done]
+set_input_delay  {*}$core_clock -min   15 [get_ports wb_grant]
+set_output_delay {*}$core_clock -min    0 [get_ports csr_rdata]
+set_output_delay {*}$core_clock -min    0 [get_ports csr_ready]
+set_output_delay {*}$core_clock -min    0 [get_ports dlb_low]
+set_output_delay {*}$core_clock -min    0 [get_ports err_fatal]
+set_output_delay {*}$core_clock -min    0 [get_ports err_proto]
+set_output_delay {*}$core_clock -min    0 [get_ports init_done]
+set_output_delay {*}$core_clock -min    0 [get_ports rsp_data]
+set_output_delay {*}$core_clock -min    0 [get_ports rsp_valid]
+set_output_delay {*}$core_clock -min    0 [get_ports scan_out]
+set_output_delay {*}$core_clock -min    0 [get_ports snp]
+set_output_delay {*}$core_clock -min    0 [get_ports snp_valid]
+set_output_delay {*}$core_clock -min    0 [get_ports wb_data]
+set_output_delay {*}$core_clock -min    0 [get_ports wb_hdr]
+set_output_delay {*}$core_clock -min    0 [get_ports wb_req]
+set_output_delay {*}$core_clock -min    0 [get_ports wb_valid]
+# budget_split.py shift end
