@@ -20,6 +20,53 @@ MACRO_LEF           += $(LEF_DIR)/fakeram_256x64.lef
 MACRO_LIB_FILES     += $(LIB_DIR)/fakeram_256x64.lib
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The spare grid is shifted so that its columns fall in the west column and
+# in the three channels between the banks, now 205.2 um apart. With release
+# 1.3's offset of 25 um the west column got no cluster on W-T1, and 155 of
+# its port buffers and repeaters lay over 30 um from one (up to 69.1 um).
+SPARE_OFFSET_X       = 2.5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The root delay is aimed so that the routed port registers lie under
+# 450 ps and the ECO's trim brings each clock up to it. On W-T1 the tree
+# stage put clk's flops at 455.4 ps with two cells, and routed its port
+# registers lay at 444 to 485 ps before the trim, the west front end
+# earliest and the mesh and home registers at the centre latest. axi_clk's
+# lay at 395 to 400 ps, 40 ps before their tree-stage figure (437.9 ps).
+CLOCK_ROOT_DELAY     = clk 430 BUFx4_ASAP7_75t_L \
+                       axi_clk 490 HB4xp67_ASAP7_75t_R/BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The top repairs setup on routed wires in its ECO. On W-T2 the global
+# route read -10.6 ps (a register pair of u_snp_arb 70 ps apart in the
+# tree), and the repair there, which sizes the whole layout before
+# detailed routing, added 21,396 buffers and resized 19,898 cells, and the
+# detailed route ended with 41,043 violations. W-T1 read +10.3 ps there,
+# was left alone and routed clean.
+GRT_SETUP_MARGIN     = -100
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Each clock is trimmed on its own port registers, in steps of a small
+# buffer. clk's port registers span 42.6 ps routed, so their midpoint must
+# lie within 8.7 ps of 450 ps, finer than a BUFx4_ASAP7_75t_L step (24 ps).
+# On W-T1 one such cell at both pins put clk's port registers at 466 to
+# 509 ps.
+ROOT_TRIM_EACH       = 1
+CLOCK_ROOT_TRIM      = 450 BUFx2_ASAP7_75t_L
+ROOT_TRIM_STEP       = 16
+# Drivers of pins over their slew limit are resized (flow/eco.tcl). On W-T1
+# sign-off found 26 pins over 320 ps at SS, up to 365 ps, on two nets.
+ECO_SLEW_SIZING      = 1
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 # The region's height, which the floorplan check holds the die to
