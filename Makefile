@@ -356,9 +356,12 @@ grade_patches = eco/$(ECO_NAME).patch $(sort $(wildcard eco/$(1)_*.patch))
 grade_make    = $(MAKE) GRADE=$(1) GRADE_DIR=$(call grade_build,$(1)) RTL_DIR=$(call grade_source,$(1))/rtl \
                   BANK_WORK=$(call grade_build,$(1))/sf_bank
 # The project's checks on a grade's layouts, each against the grade's
-# constraints and sign-off's parasitics of the grade
+# constraints and sign-off's parasitics of the grade. The bank's folder is
+# given, since the caller's own is in the environment and would win; in
+# release 1.4 the grade's top floorplan check read the base bank's view,
+# whose outline is the grade's.
 grade_check_args = BUILD=$(call grade_build,$(1)) GRADE=$(1) GRADE_DIR=$(call grade_build,$(1)) \
-                   RTL_DIR=$(call grade_source,$(1))/rtl SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(1) \
+                   RTL_DIR=$(call grade_source,$(1))/rtl BANK_WORK=$(call grade_build,$(1))/sf_bank SIGNOFF_DIR=$(BUILD)/signoff SIGNOFF_SUFFIX=_$(1) \
                    FLAT_SDC_DIR=constraints/$(1) EXTRACTION_SDC_DIR=constraints/$(1) \
                    FOUR_STATE_ROOT=$(abspath $(call grade_source,$(1)))
 # The hand-off of a grade, in a folder of its own, also carries the grade's
