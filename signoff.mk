@@ -7,10 +7,13 @@
 
 # Every level is built from the checkout to GDS, ECO included, then judged
 # by the sign-off command, the bank first, because the top's sign-off reads
-# the bank's report: the base of both levels, then ECO 1 on it, then the
-# 1 GHz grade, then the wide derivative. The project's own checks come last,
-# on the base, on the ECO'd layouts, on the grade and on the derivative. A failing step does not stop the later ones, and
-# the target fails if any of them failed.
+# the bank's report. Two chains run side by side, each one step at a time:
+# the base of both levels, ECO 1 on it and their checks, and the 1 GHz grade
+# and the wide derivative with theirs. The patched copies of the RTL are
+# written first, since the derivative's lockstep check reads ECO 1's. A
+# failing step does not stop the later ones, and the target fails if any of
+# them failed. Each chain's output goes to its log in SIGNOFF_LOGS, which is
+# printed at the end.
 #
 # Make hands every variable to the recipe's shell, worked out when the
 # recipe starts, before sign-off has written its parasitics. The variables
@@ -19,19 +22,36 @@
 SIGNOFF_CHOSEN_VARS = FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF_SLOW FLAT_TOP_SPEF_FAST \
                       FLAT_BANK_SPEF_SLOW FLAT_BANK_SPEF_FAST CLOCK_TABLE_EXTRACTION
 unexport SIGNOFF_CHOSEN_VARS
+SIGNOFF_LOGS ?= $(BUILD)/signoff_logs
+
+.PHONY: signoff-chain-base signoff-chain-grades
 
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) -j1 eco1-source 1ghz-source wide-source
+	@$(MAKE) -j1 signoff-chain-base > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) -j1 signoff-chain-grades > $(SIGNOFF_LOGS)/grades.log 2>&1 & grades=$$!; \
+	status=0; wait $$base || status=1; wait $$grades || status=1; \
+	cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/grades.log; \
+	grep -h -E '^(SIGNOFF|PASS  checks|FAIL  checks)' $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/grades.log; \
+	exit $$status
+
+signoff-chain-base:
 	@status=0; \
 	$(MAKE) signoff-bank || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-eco1-bank || status=1; \
 	$(MAKE) signoff-eco1-top || status=1; \
+	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks || status=1; \
+	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks-eco1 || status=1; \
+	exit $$status
+
+signoff-chain-grades:
+	@status=0; \
 	$(MAKE) signoff-1ghz-bank || status=1; \
 	$(MAKE) signoff-1ghz-top || status=1; \
 	$(MAKE) signoff-wide-bank || status=1; \
 	$(MAKE) signoff-wide-top || status=1; \
-	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks || status=1; \
-	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks-eco1 || status=1; \
 	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks-1ghz || status=1; \
 	env $(addprefix -u ,$(SIGNOFF_CHOSEN_VARS)) $(MAKE) checks-wide || status=1; \
 	exit $$status
