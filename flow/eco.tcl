@@ -101,8 +101,13 @@ proc root_trim_due {pins} {
     return 0
   }
   lassign $::env(CLOCK_ROOT_TRIM) target cell
+  set sized [expr {[info exists ::env(ROOT_TRIM_SIZES)] && [llength $::env(ROOT_TRIM_SIZES)]}]
   foreach {ports own} [trim_groups $pins] {
-    if {[llength $own] && $target - [port_register_midpoint $own] > $::env(ROOT_TRIM_STEP) / 2.0} {
+    if {![llength $own]} {
+      continue
+    }
+    set gap [expr {$target - [port_register_midpoint $own]}]
+    if {$gap > $::env(ROOT_TRIM_STEP) / 2.0 || ($sized && abs($gap) > $::env(ROOT_TRIM_TOLERANCE))} {
       return 1
     }
   }
@@ -134,6 +139,40 @@ proc trim_root_delay {pins} {
     }
     puts [format "Root trim: %d cells at %s, port registers' midpoint %.1f ps, target %.1f ps" \
       $count [join $ports " and "] $middle $target]
+    size_root_cells $ports $own $target
+  }
+}
+
+# With ROOT_TRIM_SIZES set, each delay and trim cell at the clock pins is
+# then swapped in place, one at a time, for the size of that list that
+# brings the port registers' midpoint nearest the target. The cells keep
+# their fixed places, so a wider size must have room beside its cell. A
+# whole cell moves the midpoint by 18 ps or more, and on W-T4 clk's port
+# registers spanned 46.7 ps, so it had to lie within 6.6 ps of 450 ps.
+proc size_root_cells {ports pins target} {
+  if {![info exists ::env(ROOT_TRIM_SIZES)] || ![llength $::env(ROOT_TRIM_SIZES)]} {
+    return
+  }
+  foreach port $ports {
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {![string match clock_delay_${port}_* $name] && ![string match clock_trim_${port}_* $name]} {
+        continue
+      }
+      set best [[$inst getMaster] getName]
+      set best_offset [expr {abs([port_register_midpoint $pins] - $target)}]
+      foreach cell $::env(ROOT_TRIM_SIZES) {
+        replace_cell [get_cells $name] $cell
+        set offset [expr {abs([port_register_midpoint $pins] - $target)}]
+        if {$offset < $best_offset - 0.05} {
+          set best $cell
+          set best_offset $offset
+        }
+      }
+      replace_cell [get_cells $name] $best
+      puts [format "Root sizing: %s is %s, port registers' midpoint %.1f ps from %.1f ps" \
+        $name $best $best_offset $target]
+    }
   }
 }
 

@@ -54,14 +54,38 @@ GRT_SETUP_MARGIN     = -100
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# Each clock is trimmed on its own port registers, in steps of a small
-# buffer. clk's port registers span 42.6 ps routed, so their midpoint must
-# lie within 8.7 ps of 450 ps, finer than a BUFx4_ASAP7_75t_L step (24 ps).
-# On W-T1 one such cell at both pins put clk's port registers at 466 to
-# 509 ps.
+# Each clock is trimmed on its own port registers. clk's port registers
+# span 35 to 47 ps routed (W-T3, W-T4), so their midpoint must lie within
+# 6.6 ps of 450 ps, finer than any added cell: a BUFx4_ASAP7_75t_L moved
+# it 24 ps on W-T1 and a BUFx2_ASAP7_75t_L 17.8 ps on W-T4, which left
+# clk's port registers at 436 to 483 ps. A cell is added only for a gap
+# over 20 ps, and the cells at the clock pins are then sized, one at a
+# time, to the nearest midpoint (ROOT_TRIM_SIZES) wherever it lies over
+# 3 ps from 450 ps. A BUFx2 added for W-T4's 8.5 ps gap and the delay cell
+# sized to a BUFx6f read 0.9 ps from 450 ps, but the legalized move of the
+# wider cell unsettled the ECO (hold -45.2 ps in its second round, setup
+# -88.4 ps in its fourth), so the trim keeps the cells' places.
 ROOT_TRIM_EACH       = 1
+# Rounds of the ECO, which stops at the first round that finds nothing to
+# repair. On W-T4's second ECO the third round repaired setup at a mesh
+# output port and hold, and the reroute of its 393 nets left -10.7 ps of
+# hold at the mesh inputs, with no round after it.
+ECO_ROUNDS           = 5
 CLOCK_ROOT_TRIM      = 450 BUFx2_ASAP7_75t_L
-ROOT_TRIM_STEP       = 16
+ROOT_TRIM_STEP       = 40
+ROOT_TRIM_TOLERANCE  = 3
+# Buffers only: with the delay cells offered, clk's root cell became an
+# HB1xp67_ASAP7_75t_L (45 ps of slew into the tree), and the later rounds
+# of that ECO read -116.9 ps at a mesh output once and left an input port
+# net detoured to 394 ps of slew.
+ROOT_TRIM_SIZES      = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+                       BUFx6f_ASAP7_75t_L
+# Delay cells on input paths are swapped while the ECO reads the port
+# inputs under this goal. On W-T3 the ECO read +60.4 ps against its 55 ps
+# goal and left them, and the port-setup check, one corner a session,
+# read +48.2 ps at tp_req_data[26] (an HB4xp67 and an HB2xp67 of hold
+# padding), so the goal is 55 ps plus that 12.2 ps, rounded up.
+ECO_PORT_SETUP_GOAL  = 70
 # Drivers of pins over their slew limit are resized (flow/eco.tcl). On W-T1
 # sign-off found 26 pins over 320 ps at SS, up to 365 ps, on two nets.
 ECO_SLEW_SIZING      = 1
