@@ -55,142 +55,142 @@ model = ["macros/fakeregfile_64x64.v"]
 # and output delays come before the general entries, which bind only what
 # they leave.
 # budget_split.py func begin
-# Written by flow/budget_split.py from make budgets on runs W-T1 and W-B1 (sign-off's SPEF of both levels)
+# Written by flow/budget_split.py from make budgets on runs W-T3 and W-B2 (sign-off's SPEF of both levels), after the first split from W-T1 and W-B1
 
 [[timing.port]]
 name      = ["mrsp_valid"]
 modes     = ["func"]
-input_ns  = [0.010, 0.835]
+input_ns  = [0.000, 0.855]
 
 [[timing.port]]
 name      = ["snp_credit"]
 modes     = ["func"]
-input_ns  = [0.000, 0.600]
+input_ns  = [0.000, 0.530]
 
 [[timing.port]]
 name      = ["csr_ready"]
 modes     = ["func"]
-output_ns = [0.000, 0.825]
+output_ns = [0.000, 0.820]
 
 [[timing.port]]
 name      = ["csr_valid"]
 modes     = ["func"]
-input_ns  = [0.000, 0.655]
+input_ns  = [0.000, 0.670]
 
 [[timing.port]]
 name      = ["csr_write"]
 modes     = ["func"]
-input_ns  = [0.000, 0.645]
+input_ns  = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["err_fatal"]
 modes     = ["func"]
-output_ns = [0.000, 0.520]
+output_ns = [0.000, 0.465]
 
 [[timing.port]]
 name      = ["err_proto"]
 modes     = ["func"]
-output_ns = [0.000, 0.540]
+output_ns = [0.000, 0.530]
 
 [[timing.port]]
 name      = ["init_done"]
 modes     = ["func"]
-output_ns = [0.000, 0.590]
+output_ns = [0.000, 0.605]
 
 [[timing.port]]
 name      = ["req_valid"]
 modes     = ["func"]
-input_ns  = [0.025, 0.920]
+input_ns  = [0.025, 0.980]
 
 [[timing.port]]
 name      = ["rsp_valid"]
 modes     = ["func"]
-output_ns = [0.000, 0.895]
+output_ns = [0.000, 0.845]
 
 [[timing.port]]
 name      = ["snp_valid"]
 modes     = ["func"]
-output_ns = [0.000, 0.840]
+output_ns = [0.000, 0.850]
 
 [[timing.port]]
 name      = ["wb_grant"]
 modes     = ["func"]
-input_ns  = [0.015, 0.725]
+input_ns  = [0.010, 0.750]
 
 [[timing.port]]
 name      = ["wb_valid"]
 modes     = ["func"]
-output_ns = [0.000, 0.845]
+output_ns = [0.000, 0.890]
 
 [[timing.port]]
 name      = ["dlb_low"]
 modes     = ["func"]
-output_ns = [0.000, 0.570]
+output_ns = [0.000, 0.585]
 
 [[timing.port]]
 name      = ["wb_done"]
 modes     = ["func"]
-input_ns  = [0.020, 0.720]
+input_ns  = [0.010, 0.735]
 
 [[timing.port]]
 name      = ["wb_req"]
 modes     = ["func"]
-output_ns = [0.000, 0.850]
+output_ns = [0.000, 0.865]
 
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.000, 0.625]
+input_ns  = [0.000, 0.670]
 
 [[timing.port]]
 name      = ["csr_rdata*"]
 modes     = ["func"]
-output_ns = [0.000, 0.760]
+output_ns = [0.000, 0.785]
 
 [[timing.port]]
 name      = ["csr_wdata*"]
 modes     = ["func"]
-input_ns  = [0.005, 0.660]
+input_ns  = [0.005, 0.635]
 
 [[timing.port]]
 name      = ["mrsp_data*"]
 modes     = ["func"]
-input_ns  = [0.035, 1.015]
+input_ns  = [0.030, 0.900]
 
 [[timing.port]]
 name      = ["csr_addr*"]
 modes     = ["func"]
-input_ns  = [0.000, 0.645]
+input_ns  = [0.000, 0.625]
 
 [[timing.port]]
 name      = ["rsp_data*"]
 modes     = ["func"]
-output_ns = [0.000, 0.900]
+output_ns = [0.000, 0.835]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.000, 0.880]
+output_ns = [0.000, 0.885]
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.035, 1.010]
+input_ns  = [0.030, 0.975]
 
 [[timing.port]]
 name      = ["wb_data*"]
 modes     = ["func"]
-output_ns = [0.000, 0.625]
+output_ns = [0.000, 0.660]
 
 [[timing.port]]
 name      = ["wb_hdr*"]
 modes     = ["func"]
-output_ns = [0.000, 0.635]
+output_ns = [0.000, 0.715]
 
 [[timing.port]]
 name      = ["mrsp*"]
 modes     = ["func"]
-input_ns  = [0.030, 0.975]
+input_ns  = [0.015, 0.905]
 
 [[timing.port]]
 name      = ["req*"]
@@ -200,16 +200,16 @@ input_ns  = [0.040, 0.975]
 [[timing.port]]
 name      = ["snp*"]
 modes     = ["func"]
-output_ns = [0.000, 0.745]
+output_ns = [0.000, 0.710]
 # budget_split.py func end
 
 # budget_split.py shift begin
-# Written by flow/budget_split.py from make budgets on runs W-T1 and W-B1 (sign-off's SPEF of both levels)
+# Written by flow/budget_split.py from make budgets on runs W-T3 and W-B2 (sign-off's SPEF of both levels), after the first split from W-T1 and W-B1
 
 [[timing.port]]
 name      = ["mrsp_valid"]
 modes     = ["shift"]
-input_ns  = [0.010, 5.000]
+input_ns  = [0.000, 5.000]
 
 [[timing.port]]
 name      = ["snp_credit"]
@@ -264,7 +264,7 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["wb_grant"]
 modes     = ["shift"]
-input_ns  = [0.015, 5.000]
+input_ns  = [0.010, 5.000]
 
 [[timing.port]]
 name      = ["wb_valid"]
@@ -279,7 +279,7 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["wb_done"]
 modes     = ["shift"]
-input_ns  = [0.020, 5.000]
+input_ns  = [0.010, 5.000]
 
 [[timing.port]]
 name      = ["wb_req"]
@@ -304,7 +304,7 @@ input_ns  = [0.005, 5.000]
 [[timing.port]]
 name      = ["mrsp_data*"]
 modes     = ["shift"]
-input_ns  = [0.035, 5.000]
+input_ns  = [0.030, 5.000]
 
 [[timing.port]]
 name      = ["csr_addr*"]
@@ -324,7 +324,7 @@ output_ns = [0.000, 6.000]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
-input_ns  = [0.035, 6.000]
+input_ns  = [0.030, 6.000]
 
 [[timing.port]]
 name      = ["wb_data*"]
@@ -339,7 +339,7 @@ output_ns = [0.000, 5.000]
 [[timing.port]]
 name      = ["mrsp*"]
 modes     = ["shift"]
-input_ns  = [0.030, 5.000]
+input_ns  = [0.015, 5.000]
 
 [[timing.port]]
 name      = ["req*"]
@@ -356,7 +356,7 @@ output_ns = [0.000, 5.000]
 name      = ["req*", "rsp*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.975]
-output_ns = [0.0, 0.9]
+output_ns = [0.0, 0.835]
 
 [[timing.port]]
 name      = ["*"]

@@ -61,21 +61,21 @@ set_output_delay {*}$core_clock -max 5000 $bank_outputs
 # The same as in func mode, because the top's paths into the bank are the
 # same in both modes (the clocking document, section 10.2).
 # budget_split.py shift begin
-# Written by flow/budget_split.py from make budgets on runs W-T1 and W-B1 (sign-off's SPEF of both levels)
+# Written by flow/budget_split.py from make budgets on runs W-T3 and W-B2 (sign-off's SPEF of both levels), after the first split from W-T1 and W-B1
 set_input_delay  {*}$core_clock -min    0 [get_ports csr_addr]
 set_input_delay  {*}$core_clock -min    0 [get_ports csr_valid]
 set_input_delay  {*}$core_clock -min    5 [get_ports csr_wdata]
 set_input_delay  {*}$core_clock -min    0 [get_ports csr_write]
-set_input_delay  {*}$core_clock -min   30 [get_ports mrsp]
-set_input_delay  {*}$core_clock -min   35 [get_ports mrsp_data]
-set_input_delay  {*}$core_clock -min   10 [get_ports mrsp_valid]
+set_input_delay  {*}$core_clock -min   15 [get_ports mrsp]
+set_input_delay  {*}$core_clock -min   30 [get_ports mrsp_data]
+set_input_delay  {*}$core_clock -min    0 [get_ports mrsp_valid]
 set_input_delay  {*}$core_clock -min   40 [get_ports req]
 set_input_delay  {*}$core_clock -min   25 [get_ports req_valid]
 set_input_delay  {*}$core_clock -min    0 [get_ports rst_n]
-set_input_delay  {*}$core_clock -min   35 [get_ports scan_in]
+set_input_delay  {*}$core_clock -min   30 [get_ports scan_in]
 set_input_delay  {*}$core_clock -min    0 [get_ports snp_credit]
-set_input_delay  {*}$core_clock -min   20 [get_ports wb_done]
-set_input_delay  {*}$core_clock -min   15 [get_ports wb_grant]
+set_input_delay  {*}$core_clock -min   10 [get_ports wb_done]
+set_input_delay  {*}$core_clock -min   10 [get_ports wb_grant]
 set_output_delay {*}$core_clock -min    0 [get_ports csr_rdata]
 set_output_delay {*}$core_clock -min    0 [get_ports csr_ready]
 set_output_delay {*}$core_clock -min    0 [get_ports dlb_low]
