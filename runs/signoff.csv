@@ -41,6 +41,20 @@ sf_bank_eco1,setup_slack_ns,0.059432
 sf_bank_eco1,synth_cells,15468
 sf_bank_eco1,timed_endpoints,21170
 sf_bank_eco1,wire_length_um,196886
+sf_bank_wide,bench_evictions_per_kcycle,500
+sf_bank_wide,bench_lookups_per_kcycle,1000
+sf_bank_wide,cell_area_um2,3078.92
+sf_bank_wide,core_area_um2,17336.2
+sf_bank_wide,die_area_um2,17950.9
+sf_bank_wide,excepted_endpoints,0
+sf_bank_wide,exceptions,2
+sf_bank_wide,hold_slack_ns,0.007799
+sf_bank_wide,period_ns,1.25
+sf_bank_wide,power_mw,18.3454
+sf_bank_wide,setup_slack_ns,0.07074
+sf_bank_wide,synth_cells,14901
+sf_bank_wide,timed_endpoints,20852
+sf_bank_wide,wire_length_um,176884
 sf_top,bench_evictions_per_kcycle,500
 sf_top,bench_lookups_per_kcycle,1000
 sf_top,cell_area_um2,4827.18
@@ -83,3 +97,17 @@ sf_top_eco1,setup_slack_ns,0.085126
 sf_top_eco1,synth_cells,20002
 sf_top_eco1,timed_endpoints,35316
 sf_top_eco1,wire_length_um,958390
+sf_top_wide,bench_evictions_per_kcycle,500
+sf_top_wide,bench_lookups_per_kcycle,1000
+sf_top_wide,cell_area_um2,4954.07
+sf_top_wide,core_area_um2,192806
+sf_top_wide,die_area_um2,197385
+sf_top_wide,excepted_endpoints,0
+sf_top_wide,exceptions,2
+sf_top_wide,hold_slack_ns,0.002469
+sf_top_wide,period_ns,1.25
+sf_top_wide,power_mw,160.625
+sf_top_wide,setup_slack_ns,0.065059
+sf_top_wide,synth_cells,20002
+sf_top_wide,timed_endpoints,35316
+sf_top_wide,wire_length_um,1.04697e+06
