@@ -1394,3 +1394,138 @@ input paths short of the port-input goal, the ECO swaps the delay cells
 and buffers that hold repair placed for SLVT delay cells and buffers,
 whose delay spreads least between SS and FF (section 9.2), as long as
 their loads keep 4 ps of hold.
+
+10. The wide derivative
+=======================
+
+The wide derivative is the release 1.3 function at 800 MHz in a die 825 um
+wide and 239 um tall (the floorplan document, section 13). Its constraints
+are in ``constraints/wide`` and share ``sf_common.tcl`` with the other
+files. The clocks, modes, uncertainties, derates and the top's port budgets
+are those of sections 1 to 4, and the directory's ``fakeram_256x64`` takes
+the 10% derate of the other SRAM macros. Only the bank's partition budgets
+and the top's clock-tree settings differ.
+
+10.1 Clock tree
+---------------
+
+``clk`` enters on the north edge over the spine centre, as in release 1.3.
+The die is 121 um wider than release 1.3's (four banks 30.24 um wider
+each), so the trunk reaches about 60 um farther each way and the far
+corner of an end bank lies about 412 um from the pin instead of 352 um,
+near the plan's estimate of 417 um. At about 0.5 ps/um of
+buffered trunk the end banks' pins were expected some 30 to 35 ps later
+than release 1.3's 263.7 ps, and the banks' own trees put their flops 150
+to 180 ps after their pins, which leaves the insertion well inside 600 ps.
+The tree's root delay brings the top's flops to the 450 ps at which the
+neighbours' budgets count, and the banks' pins are its balance points.
+
+A trial tree on the first placed top (W-T1), built on the first bank's
+views with release 1.3's settings, read the figures below at the tree
+stage, on placement estimates (the record of the derivative, section 2).
+
+==========================================  ==================  ==================
+Sinks (slow corner, tree stage, W-T1)       Least               Most
+==========================================  ==================  ==================
+Top flops, both clocks                      436.7 ps            463.5 ps
+Bank clock pins (8)                         296.3 ps            301.3 ps
+Bank flops, flat                            449.0 ps            469.3 ps
+Bank SRAM clock pins, flat                  445.7 ps            469.5 ps
+==========================================  ==================  ==================
+
+Routed, the port registers of the two clocks parted: those of ``axi_clk``
+came 40 ps earlier than at the tree stage and those of ``clk`` up to 30 ps
+later, 42.6 ps apart between the west front end and the centre's mesh and
+home registers, and one trim cell at both pins left 982 of 1,259 outside
+450 +/- 30 ps. The root delay was therefore derived again from W-T1: one
+BUFx4 at ``clk`` (a tree-stage target of 430 ps) and three HB4xp67 and a
+BUFx4 at ``axi_clk`` (490 ps), and the ECO trims each clock on its own port
+registers in BUFx2 steps, since ``clk``'s midpoint must lie within 8.7 ps
+of 450 ps. The bank pins now balance at about 264 ps (258.2 to 269.6 ps on
+W-T3), where the one cell fewer at ``clk`` puts them.
+
+10.2 Partition budgets
+----------------------
+
+The derivative had no flat context before its first layouts, so its bank
+budgets were set in steps. The first pass took release 1.3's budgets
+(section 4) with the request and response groups 40 ps tighter, because
+the east-end banks' request and response pins lie about 130 um farther
+from the front end, some 40 ps at SS (1,040 ps for ``req``, ``req_valid``,
+``rsp_data`` and ``rsp_valid``). The budgets were then split again from the
+derivative's own flat design with ``flow/budget_split.py`` (``make
+budgets``, sign-off's SPEF of both levels), as for the 1 GHz grade (section
+9.3), with one change to the minimums (``--bank-floor``): a minimum input
+delay also falls to the least at which the bank alone keeps 10 ps of hold,
+so that the top pads each input only as far as the bank needs. On W-T1 the
+top held 685 of its 1,706 hold cells on ``mrsp_data`` bank inputs, which
+kept 71.6 ps of hold in the bank at their 95 ps minimum.
+
+The first split, from W-T1 and W-B1, gave the bank the ``mrsp_data`` cycle
+that the top's padding had used (1,015 ps), and the next bank read +26.5 ps
+of port-input setup there. It was split once more from W-T3 and W-B2,
+after the top had shed that padding, and the figures of both splits are
+listed below. The minimums are release 1.3's and those of the second split.
+
+==============  ===  ===========  ==========  ==========  =================
+Pin group       Dir  First pass   Split 1     Split 2     Minimum
+==============  ===  ===========  ==========  ==========  =================
+``csr_addr``    in   625 ps       645 ps      625 ps      50 to 0 ps
+``csr_valid``   in   625 ps       655 ps      670 ps      40 to 0 ps
+``csr_wdata``   in   625 ps       660 ps      635 ps      50 to 5 ps
+``csr_write``   in   625 ps       645 ps      625 ps      50 to 0 ps
+``mrsp``        in   925 ps       975 ps      905 ps      105 to 15 ps
+``mrsp_data``   in   950 ps       1015 ps     900 ps      95 to 30 ps
+``mrsp_valid``  in   800 ps       835 ps      855 ps      110 to 0 ps
+``req``         in   1040 ps      975 ps      975 ps      45 to 40 ps
+``req_valid``   in   1040 ps      920 ps      980 ps      50 to 25 ps
+``rst_n``       in   625 ps       625 ps      670 ps      125 to 0 ps
+``scan_in``     in   975 ps       1010 ps     975 ps      45 to 30 ps
+``snp_credit``  in   625 ps       600 ps      530 ps      50 to 0 ps
+``wb_done``     in   625 ps       720 ps      735 ps      65 to 10 ps
+``wb_grant``    in   625 ps       725 ps      750 ps      95 to 10 ps
+``csr_rdata``   out  775 ps       760 ps      785 ps      0 ps
+``csr_ready``   out  850 ps       825 ps      820 ps      0 ps
+``dlb_low``     out  625 ps       570 ps      585 ps      0 ps
+``err_fatal``   out  625 ps       520 ps      465 ps      0 ps
+``err_proto``   out  625 ps       540 ps      530 ps      0 ps
+``init_done``   out  625 ps       590 ps      605 ps      0 ps
+``rsp_data``    out  1040 ps      900 ps      835 ps      0 ps
+``rsp_valid``   out  1040 ps      895 ps      845 ps      0 ps
+``scan_out``    out  825 ps       880 ps      885 ps      0 ps
+``snp``         out  625 ps       745 ps      710 ps      0 ps
+``snp_valid``   out  850 ps       840 ps      850 ps      0 ps
+``wb_data``     out  625 ps       625 ps      660 ps      0 ps
+``wb_hdr``      out  625 ps       635 ps      715 ps      0 ps
+``wb_req``      out  850 ps       850 ps      865 ps      0 ps
+``wb_valid``    out  800 ps       845 ps      890 ps      0 ps
+==============  ===  ===========  ==========  ==========  =================
+
+The shift mode keeps its maximum delays and takes the same minimums. The
+minimums of the second split are those of the top's launch registers and
+spine buffers as they stood after the first split, which was the last
+change to them. ``make budgets`` on the derivative's final layouts holds
+the top to these figures in all eight placements, in both modes.
+
+10.3 Port registers and the root trim
+-------------------------------------
+
+The ECO stage trims each clock on its own port registers
+(``ROOT_TRIM_EACH``). On the final bank the tree put ``clk``'s port
+registers 46.7 ps apart, from the west front end (``u_front``) to the
+centre's mesh registers (``u_mrsp``), so their midpoint must lie within
+6.6 ps of 450 ps. A cell added at the pin moves it by 17.8 ps (BUFx2) to
+24 ps (BUFx4), so the derivative's ECO also sizes the delay and trim cells
+at the clock pins in place, among LVT buffers, to the midpoint nearest
+450 ps (``ROOT_TRIM_SIZES``). ``axi_clk``'s root cell became a BUFx6f and
+its port registers lie within 3 ps of 450 ps. ``clk``'s one delay cell has
+no slower buffer than its BUFx4, and its port registers end 1.7 ps before
+the window's 420 ps edge in the flow's reading, an open goal with the four
+attempts of the derivative's record (section 5).
+
+The ECO also resizes the driver of every pin over its slew limit
+(``ECO_SLEW_SIZING``), since the top's ECO adds no repeaters, and repairs
+port inputs under 70 ps in its own two-corner reading, 55 ps plus the
+12.2 ps by which it read W-T3's port inputs above the single-corner check.
+The top leaves setup to the ECO (``GRT_SETUP_MARGIN``), because the repair
+at global route sizes the whole layout before detailed routing.

@@ -258,6 +258,41 @@ DR-32  A duplicated register adds a scan       Minor     The cycle rule binds th
        flop and changes its chain's                      ports in func mode; a chain may change  scan-order view on the grade
        ``scan_out`` timing.                              length and its order is handed off
                                                          again.
+
+DR-33  The wide derivative's clock estimate    Serious   ``clk`` stays where release 1.3 put     the clock-tree trial on the
+       had no stated source pin; from the                it, on the north edge over the spine    first placed top (W-T1) and
+       west edge the far bank pin would be               centre (floorplan document, section     make check-clock on the
+       about 756 um away.                                13.3). A clock-tree trial on the        derivative
+                                                         first placed top measured insertion,
+                                                         skew and the port registers before
+                                                         routing (clocking document, section
+                                                         10.1).
+
+DR-34  No 54% outline in the 240 um region     Serious   The specification states the            make check-floorplan on the
+       meets 1.5:1, and the bank holds 13                derivative's own requirements           derivative (die height, macro
+       macros (104 in the block), eight of               (section 15.2), with the region as      groups); the damaged DEF of
+       them 256x64.                                      the reason; the outline goals are       the check's record
+                                                         locked under the ``_wide`` names.
+
+DR-35  The 1.0 mW IR power of the 256x64       Minor     Kept as a figure above the              sign-off ir on
+       had a reason that did not hold: the               requirements' 0.5 mW, for margin,       ``sf_bank_wide``
+       views charge every macro the same                 with that reason (specification,
+       edge energy and leakage.                          section 15.4).
+
+DR-36  The derivative's power estimate left    Minor     Estimate of about 18.5 mW a bank and    sign-off power on both
+       out the four added macros' leakage                162 mW for the block (specification,    derivative levels
+       (0.52 mW a bank).                                 section 15.4).
+
+DR-37  No budgets existed before the           Minor     First pass with release 1.3's           make budgets and make
+       derivative's first top layout; the                budgets and the request and response    port-setup on the derivative
+       east-end request pins are 130 um                  groups 40 ps tighter, then derived
+       farther from the front end.                       again from the derivative's flat
+                                                         context (clocking document, section
+                                                         10.2).
+
+DR-38  "Every macro has its own clock gate"    Minor     18 gates a bank: eight directory        make check-floorplan and
+       counted 13 gates, but every clock pin             pins, two table pins, eight buffer      sign-off structure and
+       is gated.                                         pins (specification, section 15.3).     clocks on ``sf_bank_wide``
 =====  ======================================  ========  ======================================  ==============================
 
 2. Protocol model findings

@@ -536,3 +536,97 @@ the repair puts the buffers of the long nets there, so they get small
 clusters without a flop. A cluster fills row segments of at most 9 um in
 the rows nearest its grid point, with two sites left free between cells
 for the legalizer's padding.
+
+13. The wide derivative
+=======================
+
+13.1 Bank outline
+-----------------
+
+The derivative's region is at most 240 um tall, and two banks, the
+50.22 um spine and the top's two margins of 2.16 um must fit it. A bank
+die is therefore at most (240 - 50.22 - 4.32) / 2 = 92.73 um tall, and with
+its own margins of 1.08 um the core at most 90.57 um, which is 335 rows.
+The core is set to 334 rows (``CORE_ROWS``, 90.18 um), an even count as in
+release 1.3, and the floorplan script
+(``flow/sf_bank_wide_floorplan.tcl``) takes the width from the same sum at
+54%. The terms for the derivative's netlist are listed below.
+
+==================================================  ==================
+Term                                                Value
+==================================================  ==================
+Standard cells after synthesis                      2,449.4 um2
+Directory, 8 x fakeram_256x64 (16.72 x 42 um)       5,617.9 um2
+Dirty-line buffer and PET, 5 x fakeregfile_64x64    1,170.4 um2
+Taps (3,228)                                        94.1 um2
+Total                                               9,331.8 um2
+Core at 54%                                         17,281 um2
+Width at 90.18 um                                   191.63 um
+==================================================  ==================
+
+The width is rounded up to 192.24 um (178 steps of 20 sites), which gives a
+core of 17,336 um2 at 53.8% and a die of 194.40 x 92.34 um
+(17,951 um2, 2.11:1), within the 18,200 um2 goal. The die is 2.2 um
+narrower than the estimate of about 196.6 um, because the sum counts the
+taps at the narrower width.
+
+13.2 Bank macros
+----------------
+
+The macros are placed by query on their master and instance names, as in
+release 1.3, with a halo of 1 um. Their places are listed below.
+
+=========================  ======================  ====================================================
+Macros                     Place (lower left)      Reason
+=========================  ======================  ====================================================
+Directory pairs A to D     1.08, 49.25 (MY, R0)    Along the far edge, four facing pairs, each pair's
+(``g_dir[0]`` to ``[7]``)  to 175.12, 49.25        pin edges facing a 12 um channel that holds its
+                                                   parity and compare logic. Pairs are 3 um apart,
+                                                   and the directory spans 190.8 um.
+Dirty-line buffer          143.92 to 184.96,       As in release 1.3, two facing pairs at the east
+(``g_store[0]`` to         9.07 (MY, R0, MY, R0)   end next to the data pins, over an 8 um band.
+``[3]``)
+Pending-eviction table     131.56, 9.07 (R0)       West of the buffer in the same band, 4 um from it.
+(``u_pet``)                                        The 48.2 um band under the directory is too low for
+                                                   the table above the buffer, as in release 1.3. Its
+                                                   pins face west, towards the lookup logic.
+=========================  ======================  ====================================================
+
+The band between the directory and the pins holds the lookup pipeline and
+the request and response registers at its west end, and the buffer, the
+table and the mesh-response and writeback registers at its east end. The
+957 pins stay on M5 along the south edge, now 194.4 um long, with the
+groups, order and clock pin place of section 3.
+
+13.3 Top outline
+----------------
+
+The top's floorplan script reads the bank's outline from its view, so the
+derivative's top follows from the bank with the spine, channels, west
+column, margins, orientations and pin regions of release 1.3. The terms are
+listed below.
+
+=======================================  ===================================
+Term                                     Value
+=======================================  ===================================
+Bank outline (from its LEF)              194.40 x 92.34 um
+Core width                               10.8 + 4 x 194.40 + 3 x 10.8 = 820.80 um
+Core height                              2 x 92.34 + 50.22 = 234.90 um
+Margin                                   2.16 um on every side
+Die                                      825.12 x 239.22 um (197,385 um2)
+=======================================  ===================================
+
+The die is 0.78 um under the region's height and within the 200,000 um2
+goal. ``make check-floorplan`` on the derivative holds the top to
+``DIE_HEIGHT_MAX`` (240 um) and the bank to its eight directory macros in
+four facing pairs (``DIR_MACRO``, ``DIR_MACRO_COUNT``) with the table
+beside the buffer (``PET_BESIDE_BUFFER``). The bump grid of section 7 is
+written for the derivative's outline by ``flow/bumps.py`` into
+``signoff/sf_top_wide.toml``.
+
+The spare grid keeps release 1.3's pitches (section 12), and the top's
+offset in x moves from 25 to 2.5 um, so that its columns fall in the west
+column and in the three channels between the banks, which lie 205.2 um
+apart on the wider die. With the old offset no column fell in the west
+column, and 155 of its port buffers and repeaters lay over 30 um from a
+cluster (W-T1).

@@ -522,3 +522,60 @@ one spare list (``<level>_spares.txt``, every spare free). The folder also
 holds the grade's clock insertion table (``clock_table.rst``) and the
 budget table of its layouts (``budgets.rst``), and ``make handoff`` runs the
 view check on both grades.
+
+10. The wide derivative
+=======================
+
+Release 1.5 delivers a wide derivative of the block for the chip's second
+die, whose region is at most 240 um tall. It has the function of release
+1.3 with ECO 1 at 800 MHz, the same pins on the same edges and the same
+clocks, modes, budgets and behaviour at every functional port in every
+cycle of the func mode, in a wider and lower outline with 104 macros. The
+specification, section 15, gives the requirements that change.
+
+10.1 Outline, pins and macros
+-----------------------------
+
+The derivative's outline and macros are listed below against release 1.3.
+
+=================================  ==========================  ==========================
+Item                               Release 1.3                 Wide derivative
+=================================  ==========================  ==========================
+Top die                            704.16 x 274.86 um          825.12 x 239.22 um
+Bank die                           164.16 x 110.16 um          194.40 x 92.34 um
+Spine                              50.22 um                    50.22 um
+``clk`` pin                        north edge, spine centre    north edge, spine centre
+Directory macros                   32 ``fakeram_256x128``      64 ``fakeram_256x64``
+Register files                     40 ``fakeregfile_64x64``    40 ``fakeregfile_64x64``
+Macro clock gates a bank           14                          18
+=================================  ==========================  ==========================
+
+The pins keep their edges, layers, groups and order. The regions of the
+tag pins on the west edge and of the mesh and home agent pins on the north
+and south edges keep their place relative to the spine and the die centre,
+and the banks' scan pins stay beside their banks, so most pins move with
+the wider die. The chip's floorplan must take the pin places from the
+derivative's LEF, not from release 1.3's. The bump pattern of section 5
+holds over the derivative's die.
+
+The IR analysis takes 1.0 mW for each ``fakeram_256x64`` and 0.5 mW for each
+register file, 64.0 and 20.0 mW for the block (84.0 mW, as release 1.3).
+
+10.2 Clocks, budgets and hand-off
+---------------------------------
+
+The derivative's clocks are those of the 800 MHz grade (section 3), with
+``axi_clk`` at exactly half of ``clk``, and the neighbours' flops 450 ps
+after the block's clock pins, so the neighbours' budgets of section 6 are
+unchanged. The bank's own budgets are those of the derivative's constraints
+(``constraints/wide``), split for its longer spine (the clocking document,
+section 10.2). The top's root delay differs from release 1.3's: one cell at
+``clk`` and four at ``axi_clk``, sized in the ECO stage so that the port
+registers of each clock centre on 450 ps.
+
+``make handoff`` writes the derivative's views to
+``build/handoff/wide/<level>/`` with the files and manifest of section 2 and
+one spare list a level (``<level>_spares.txt``, every spare free). The
+folder also holds the derivative's clock insertion table
+(``clock_table.rst``) and the budget table of its layouts
+(``budgets.rst``), and ``make handoff`` runs the view check on it.

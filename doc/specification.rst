@@ -1239,3 +1239,94 @@ order. Its clocks, budgets and constraints are given in the clocking and
 constraints document, section 9, and its hand-off in the integration
 notes, section 9. The power goals of the grade are 29 mW a bank and
 250 mW for the block at the workload, which runs at 1,000 ps.
+
+15. The wide derivative
+=======================
+
+15.1 Purpose and function
+-------------------------
+
+Release 1.5 adds a derivative of the block for the chip's second die, which
+gives the snoop filter a region at most 240 um tall. Release 1.3 is
+274.86 um tall. The derivative is the function of release 1.3 with ECO 1
+at 800 MHz, with the same ports on the same edges, the same bank pins on
+the bank's long edge facing the spine, the same clocks, modes, budgets and
+targets, and the same behaviour at every functional port in every cycle of
+the func mode. Its sign-off configurations are ``sf_bank_wide`` and
+``sf_top_wide``.
+
+The derivative is built from the RTL of ECO 1 with one more patch,
+``eco/wide_directory.patch``, which make applies to the derivative's copy
+(``make wide-source``). The testbench, the reference model and ECO 1 are
+those of release 1.3, and the derivative passes the testbench unchanged.
+
+15.2 Requirements that change
+-----------------------------
+
+No bank outline at the 54% starting utilization fits the region at the
+requirements' 1.5:1. Two banks, the 50.22 um spine and the top's margins
+must fit 240 um, so a bank die is at most 92.73 um tall and, at the area of
+release 1.3, about 196 um wide. A directory macro of 84 um then leaves no
+band for the lookup logic between it and the pins, so the directory moves
+to half-height macros. The derivative states these requirements of its
+own, with the region as the reason. Every other target of the requirements
+stands as written.
+
+==========================  ======================  =========================
+Requirement                 Release 1.3             Wide derivative
+==========================  ======================  =========================
+Bank aspect ratio           1.5:1                   2.1:1 (194.40 x 92.34 um)
+Macros a bank               9                       13
+Macros in the block         72                      104
+Directory macros a bank     4 ``fakeram_256x128``   8 ``fakeram_256x64``
+Macro clock gates a bank    14                      18
+Top height                  --                      at most 240 um
+Bank die area (goal)        18,084 um2              18,200 um2
+Top die area (goal)         --                      200,000 um2
+==========================  ======================  =========================
+
+15.3 Directory
+--------------
+
+The entry format and parity are those of section 4.1. Way ``w`` of every set
+is held in directory macro ``w`` at the set's address, one entry a word.
+A lookup reads all eight macros in cycle B+1. An update in cycle B+4
+writes only the macro whose entry it changes, and the clear after reset
+writes all eight in the same 256 cycles. Release 1.3 wrote the changed
+entry's partner way back with it, from the B+1 read. The scheduler rules of
+section 3 keep every access to the same set out of cycles B+1 to B+4 of an
+update, so the partner's word in the macro is always the word that was
+read, and leaving it unwritten changes no later read.
+
+The memories of a bank are listed below.
+
+=========================  ======================  ==========  ===========  ===========================================
+Use                        Macro                   Count a     Clock        Organisation
+                                                   bank        gates
+=========================  ======================  ==========  ===========  ===========================================
+directory                  ``fakeram_256x64``      8           8            single port, one way a macro, all eight
+                                                                            read with the same set address
+pending-eviction masks     ``fakeregfile_64x64``   1           2            as section 4.2
+dirty-line buffer          ``fakeregfile_64x64``   4           8            as section 4.2
+=========================  ======================  ==========  ===========  ===========================================
+
+The project's behavioural model of the 256x64 is
+``macros/fakeram_256x64.v``, with the read and idle behaviour of the
+256x128's. The macro is 16.72 x 42.0 um, with its pins on one vertical
+edge on M4 and M1 to M4 obstructed, and has the 256x128's typical timing
+view.
+
+15.4 Power
+----------
+
+Every macro view charges the same energy for each clock edge and the same
+leakage whatever its width. A lookup opens eight directory clock pins
+instead of four, and an update one, as before, so the directory's gated
+clock power rises by about 1.2 mW a bank (release 1.3 measured 1.28 mW for
+four pins at the workload). The four added macros leak 0.52 mW. The
+derivative is therefore expected at about 18.5 mW a bank and 162 mW for the
+block. The IR analysis takes 1.0 mW for each ``fakeram_256x64``, above the
+requirements' 0.5 mW for smaller macros. That is the 256x128's 2.0 mW scaled
+by bits, which keeps the directory at 8.0 mW a bank, and is held for
+margin. The goals are those of release 1.3: at most 23 mW a bank and
+200 mW for the block.

@@ -89,6 +89,13 @@ G-T7   sign-off, whole, record    +38.9 ps     0           +3.3 ps      over adj
 G-T8   GDS, trial                 +37.3 ps     0           +2.7 ps      over adj.     0        5,140.6 um2
 G-T9   ECO, stopped               +14.2 ps     --          -16.9 ps     over adj.     0        --
 G-T10  GDS                        +38.9 ps     0           +2.2 ps      over adj.     0        5,139.1 um2
+W-B1   sign-off, whole            +55.0 ps     0           +9.4 ps      none          0        3,068.1 um2
+W-T1   sign-off, electrical       +72.4 ps     0           +2.1 ps      none          0        5,153.2 um2
+W-B2   GDS                        +29.1 ps     0           +8.6 ps      none          0        3,083.6 um2
+W-T2   ECO, route failed          -6.7 ps      --          +1.5 ps      33,636        41,043   6,981.9 um2
+W-T3   GDS                        +60.4 ps     0           +2.3 ps      none          0        4,954.1 um2
+W-B3   sign-off, whole, record    +70.7 ps     0           +7.8 ps      none          0        3,078.9 um2
+W-T4   GDS, ECO run four times    +63.4 ps     0           +2.3 ps      none          0        4,967.2 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -148,3 +155,15 @@ corners in one session and reads the port inputs about 17 ps below a
 session of one corner. G-T2 and G-T9 were stopped in their ECO, G-B3 in its sign-off
 and G-T4 at global route, each once its cause was read. G-B4 is the
 grade's bank, signed off at its first whole run.
+
+W-B1 onwards and W-T1 onwards are the runs of the wide derivative
+(release 1.5, the record of the derivative, ``runs/wide.rst``), built in
+``build/wide`` at 1,250 ps. W-B1 and W-T1 were signed off as trials (the
+bank passed all but its record row, the top failed ``electrical``); their
+figures are sign-off's. W-T2 is the top on the bank of W-B2, whose repair
+at global route resized the whole layout, and whose detailed route left
+41,043 violations; its area is that of the global route stage. W-T3 passed
+sign-off whole and failed the port-input goal at both levels with W-B2.
+W-B3 and W-T4 are the derivative's layouts; W-T4's ECO stage was run four
+times from its routed layout, and its row gives the third run, which is the
+release layout (section 5 of the derivative's record).
