@@ -15,6 +15,12 @@
 # them failed. Each chain's output goes to its log in SIGNOFF_LOGS, which is
 # printed at the end.
 #
+# Two top sign-offs side by side ran the machine out of memory in the
+# release 1.5 run (47 GB), which killed one of them at 8.2 GB.
+# The tops' sign-offs therefore take a lock and run one at a time, while
+# the banks' and the flows go on beside them.
+SIGNOFF_TOP_LOCK = flock $(SIGNOFF_LOGS)/top.lock
+
 # Make hands every variable to the recipe's shell, worked out when the
 # recipe starts, before sign-off has written its parasitics. The variables
 # that choose between the flow's and sign-off's parasitics are taken out of
@@ -67,22 +73,26 @@ signoff-bank: bank-final
 	signoff run signoff/sf_bank.toml
 
 signoff-top: top-final
-	signoff run signoff/sf_top.toml
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top.toml
 
 signoff-eco1-bank: eco1-bank
 	signoff run signoff/sf_bank_eco1.toml
 
 signoff-eco1-top: eco1-top
-	signoff run signoff/sf_top_eco1.toml
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top_eco1.toml
 
 signoff-1ghz-bank: 1ghz-bank
 	signoff run signoff/sf_bank_1ghz.toml
 
 signoff-1ghz-top: 1ghz-top
-	signoff run signoff/sf_top_1ghz.toml
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top_1ghz.toml
 
 signoff-wide-bank: wide-bank
 	signoff run signoff/sf_bank_wide.toml
 
 signoff-wide-top: wide-top
-	signoff run signoff/sf_top_wide.toml
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top_wide.toml
