@@ -843,6 +843,9 @@ check-area-level:
 SPARES_STAGE ?= 10_final
 SPARES_BASE  ?= --base
 SPARES_LIST  ?= $(CHECKS_DIR)/spares_$(DESIGN_NAME).txt
+# Each level's sub-make works out its own list; the caller's, in the
+# environment, named a folder of another build (release 1.5 run).
+unexport SPARES_LIST
 
 .PHONY: check-spares check-spares-level
 
