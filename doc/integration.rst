@@ -579,3 +579,17 @@ one spare list a level (``<level>_spares.txt``, every spare free). The
 folder also holds the derivative's clock insertion table
 (``clock_table.rst``) and the budget table of its layouts
 (``budgets.rst``), and ``make handoff`` runs the view check on it.
+
+The derivative's clock figures at the slow corner (release 1.5 run,
+sign-off's extraction, ``make check-clock``) are listed below, and its
+clock insertion table is ``runs/clock_table_wide.rst``.
+
+===================================================  ===============  ==================================
+Quantity                                             Target           Wide derivative
+===================================================  ===============  ==================================
+Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   497.7 ps
+Skew over the top and all eight banks, flops         100 ps or less   62.7 ps
+Skew with the SRAM clock pins included               80 ps (goal)     67.2 ps
+Port registers (1,258)                               450 +/- 30 ps    10 of ``clk``'s 1,151 up to 1.7 ps
+                                                                      early: open
+===================================================  ===============  ==================================

@@ -1330,3 +1330,25 @@ requirements' 0.5 mW for smaller macros. That is the 256x128's 2.0 mW scaled
 by bits, which keeps the directory at 8.0 mW a bank, and is held for
 margin. The goals are those of release 1.3: at most 23 mW a bank and
 200 mW for the block.
+
+15.5 Results
+------------
+
+The derivative's figures from the release 1.5 run (the record of the
+derivative, section 6) are listed below against its goals.
+
+=========================================  ======================  ==========================
+Goal                                       Limit                   Release 1.5
+=========================================  ======================  ==========================
+Sign-off, bank / top                       SIGNOFF PASS            PASS / PASS
+Bank die area                              at most 18,200 um2      17,951 um2
+Top die area / height                      200,000 um2 / 240 um    197,385 um2 / 239.22 um
+Power at the workload, bank / block        23 / 200 mW             18.35 / 160.61 mW
+Skew with the SRAM pins, SS                at most 80 ps           67.2 ps
+Port registers                             450 +/- 30 ps           10 of 1,258 up to 1.7 ps
+                                                                   early: open
+Hold cells, bank / top                     at most 2.5%            2.06% / 1.24%
+Port-input setup, bank / top               at least +50 ps         +74.0 / +74.9 ps
+Bank budgets kept by the top               every pin               ``wb_req`` 6.8 ps short
+                                                                   at ``u_bank7``: open
+=========================================  ======================  ==========================

@@ -201,3 +201,55 @@ tree's input slew, and a cell added at the pin moves the midpoint 17.8 ps.
 A finer step needs a trim that keeps the cells' places, such as a root
 cell sized with room reserved beside it at the tree stage, or a tree that
 brings the west front end's registers nearer the centre's.
+
+6. Release run
+==============
+
+``make signoff THREADS=8`` ran in a clean clone of commit ``0b231bb`` beside
+the locked limits, with an empty build folder, from 10:06 UTC, in its two
+chains side by side (the base with ECO 1, and the 1 GHz grade with the
+derivative). The derivative's layouts were those of W-B3 and of W-T4's
+third ECO, rebuilt byte for byte (the bank's DEF against W-B3's, and the
+top's flow figures against that ECO's). The derivative's sign-off and
+check figures are listed below.
+
+=================================================  =======================  =======================
+Figure                                             ``sf_bank_wide``         ``sf_top_wide``
+=================================================  =======================  =======================
+Sign-off                                           SIGNOFF PASS (29)        SIGNOFF PASS (30)
+Setup / hold slack, SS / FF (sign-off)             +70.7 / +7.8 ps          +74.0 / +2.3 ps
+Power at the workload                              18.35 mW                 160.61 mW
+Static IR drop, worst rail                         0.31%                    0.56%
+Die area                                           17,951 um2               197,385 um2
+Mutants caught, all / control                      26 of 30 / 20 of 20      29 of 30 / 20 of 20
+Coverage, lines / branches                         100% / 99.2%             100% / 99.6%
+Hold cells (``make check-area``)                   2.06%                    1.24%
+SLVT cells                                         2.7%                     4.0%
+Port-input setup, SS (``make port-setup``)         +74.0 ps                 +74.9 ps
+Spares: area, flops, farthest cell                 1.51%, 1.04%, 24.1 um    1.39%, 1.12%, 26.9 um
+=================================================  =======================  =======================
+
+Flat over both levels (``make check-flat-timing``), func mode read
++63.4 ps of setup at SS and +2.3 ps of hold at FF, and shift mode
++4,403.8 / +2.3 ps. ``make check-clock`` read 497.7 ps of latest insertion,
+62.7 ps of skew over the flops and 67.2 ps with the SRAM pins at SS, and 10
+of the 1,258 port registers outside 450 +/- 30 ps, the worst 1.7 ps early
+(``runs/clock_table_wide.rst``, made by ``make handoff-wide`` in the same
+checkout). The floorplan (die height 239.220 um), four-state, scan shift
+and lockstep checks passed, and ``make port-setup`` passed at both levels.
+
+``make checks-wide`` failed three checks. The port registers and
+``make budgets`` (``u_bank7``'s ``wb_req``, 6.8 ps past its maximum in the
+top's part of a path that is met flat at +138.2 ps) are open goals in
+``signoff/pending``. ``check-spares`` stopped without a verdict in both
+grades' checks, because the spare list's path came from the caller's
+environment and named ``build/checks``, which the base's checks, running in
+the other chain, had not yet made. Run again by hand in the same checkout
+with each grade's arguments, it passed at both levels of both grades, with
+the figures in the table; the Makefile now leaves that path to each level's
+own make.
+
+The 1 GHz top's sign-off was killed in the release run, when the base's
+and the grade's top sign-offs ran side by side and the machine ran out of
+memory. It was run again alone in the same checkout, and ``make signoff``
+now runs the tops' sign-offs one at a time.
