@@ -251,5 +251,10 @@ own make.
 
 The 1 GHz top's sign-off was killed in the release run, when the base's
 and the grade's top sign-offs ran side by side and the machine ran out of
-memory. It was run again alone in the same checkout, and ``make signoff``
-now runs the tops' sign-offs one at a time.
+memory (killed at 8.2 GB). It was run again alone in the same checkout
+and gave SIGNOFF PASS (30 passed, +45.5 ps of setup, 182.94 mW, the
+figures of release 1.4), and ``make signoff`` now runs the tops' sign-offs
+one at a time. The release run took 118 min 18 s; ``make checks`` and
+``make checks-eco1`` passed, and every final DEF and GDS of the 800 MHz
+base and of the 1 GHz grade is byte for byte that of releases 1.3 and
+1.4.
