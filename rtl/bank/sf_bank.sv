@@ -116,6 +116,7 @@ module sf_bank
   logic                  pair_commit;
   logic [ENTRY_BITS-1:0] wb_entry;
   logic [LA_BITS-8:0]    wb_line;
+  logic [ENTRY_BITS-1:0] wb_done_entry;
   logic                  wb_line_done;
   logic                  event_eviction;
   logic [5:0]            in_use;
@@ -148,6 +149,7 @@ module sf_bank
     .wb_entry       (wb_entry),
     .wb_line        (wb_line),
     .wb_done        (wb_line_done),
+    .wb_done_entry  (wb_done_entry),
     .event_eviction (event_eviction),
     .in_use         (in_use)
   );
@@ -166,7 +168,8 @@ module sf_bank
   // ==========================================================================
   // Dirty-line buffer and writeback
   // ==========================================================================
-  logic                  pick_valid;
+  logic                  lines_any;
+  logic                  lines_two;
   logic [4:0]            pick_slot;
   logic [ENTRY_BITS-1:0] pick_entry;
   logic [CORE_BITS-1:0]  pick_core;
@@ -189,7 +192,8 @@ module sf_bank
     .slot_taken    (slot_taken),
     .beat0_reject  (beat0_reject),
     .pair_commit   (pair_commit),
-    .pick_valid    (pick_valid),
+    .lines_any     (lines_any),
+    .lines_two     (lines_two),
     .pick_slot     (pick_slot),
     .pick_entry    (pick_entry),
     .pick_core     (pick_core),
@@ -212,7 +216,8 @@ module sf_bank
     .wb_hdr        (wb_hdr),
     .wb_data       (wb_data),
     .wb_done       (wb_done),
-    .pick_valid    (pick_valid),
+    .lines_any     (lines_any),
+    .lines_two     (lines_two),
     .pick_slot     (pick_slot),
     .pick_entry    (pick_entry),
     .pick_core     (pick_core),
@@ -224,7 +229,8 @@ module sf_bank
     .release_slot  (release_slot),
     .line_entry    (wb_entry),
     .line          (wb_line),
-    .line_done     (wb_line_done)
+    .line_done     (wb_line_done),
+    .done_entry    (wb_done_entry)
   );
 
   // ==========================================================================

@@ -18,7 +18,8 @@ module sf_dlb
   input  logic                  pair_commit,
 
   // Writeback
-  output logic                  pick_valid,
+  output logic                  lines_any,
+  output logic                  lines_two,
   output logic [4:0]            pick_slot,
   output logic [ENTRY_BITS-1:0] pick_entry,
   output logic [CORE_BITS-1:0]  pick_core,
@@ -224,11 +225,13 @@ module sf_dlb
   // Writeback pick, round robin over ready slots
   // ==========================================================================
   // The pick is registered. It can name the slot taken in the cycle before,
-  // which is harmless because the next take waits for wb_done.
+  // which is harmless because takes are at least two cycles apart: the
+  // gather grants a line in every second cycle at most.
   logic [4:0]           pick_pointer;
   logic [DLB_SLOTS-1:0] ready_upper;
   logic [DLB_SLOTS-1:0] ready_pick;
   logic [4:0]           ready_slot;
+  logic                 pick_valid;
 
   assign ready_upper = ready & ({DLB_SLOTS{1'b1}} << pick_pointer);
   assign ready_pick  = (|ready_upper) ? first_one(ready_upper) : first_one(ready);
@@ -254,6 +257,29 @@ module sf_dlb
     end else if (take) begin
       pick_pointer <= pick_slot + 5'd1;
     end
+  end
+
+  // Ready lines left after this cycle's take: at least one, at least two.
+  // A line committed in this cycle is counted from the next.
+  logic [DLB_SLOTS-1:0] waiting;
+
+  assign waiting = ready & ~picked_now;
+
+  // A tree of pairs: a pair holds two if either half does, or both hold one.
+  logic [DLB_SLOTS-1:0] any_level;
+  logic [DLB_SLOTS-1:0] two_level;
+
+  always_comb begin
+    any_level = waiting;
+    two_level = '0;
+    for (int width = DLB_SLOTS / 2; width >= 1; width = width / 2) begin
+      for (int p = 0; p < width; p++) begin
+        two_level[p] = two_level[2*p] | two_level[2*p+1] | (any_level[2*p] & any_level[2*p+1]);
+        any_level[p] = any_level[2*p] | any_level[2*p+1];
+      end
+    end
+    lines_any = any_level[0];
+    lines_two = two_level[0];
   end
 
 `ifndef SYNTHESIS

@@ -41,6 +41,7 @@ module sf_pet
   input  logic [ENTRY_BITS-1:0] wb_entry,
   output logic [LA_BITS-8:0]    wb_line,
   input  logic                  wb_done,
+  input  logic [ENTRY_BITS-1:0] wb_done_entry,
 
   // Status
   output logic                  event_eviction,
@@ -363,7 +364,7 @@ module sf_pet
 
   assign armed_now      = buffer_write ? entry_decode(buffer_entry) : '0;
   assign acked_now      = mask_write ? entry_decode(ack.entry) : '0;
-  assign done_now       = wb_done ? entry_decode(wb_entry) : '0;
+  assign done_now       = wb_done ? entry_decode(wb_done_entry) : '0;
   assign release_onehot = first_one(valid & armed & drained & ~wb_pending);
   assign release_any    = |(valid & armed & drained & ~wb_pending);
 
@@ -442,7 +443,7 @@ module sf_pet
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       a_alloc_free:  assert (!alloc_valid || ready);
-      a_done_owned:  assert (!wb_done || |(valid & wb_pending & entry_decode(wb_entry)));
+      a_done_owned:  assert (!wb_done || |(valid & wb_pending & entry_decode(wb_done_entry)));
     end
   end
 `endif

@@ -1,5 +1,5 @@
 // ============================================================================
-// sf_wb.sv : writeback of one dirty line at a time
+// sf_wb.sv : writeback of dirty lines, a line every second cycle at most
 // ============================================================================
 module sf_wb
   import sf_pkg::*;
@@ -16,7 +16,8 @@ module sf_wb
   input  logic                  wb_done,
 
   // Dirty-line buffer
-  input  logic                  pick_valid,
+  input  logic                  lines_any,
+  input  logic                  lines_two,
   input  logic [4:0]            pick_slot,
   input  logic [ENTRY_BITS-1:0] pick_entry,
   input  logic [CORE_BITS-1:0]  pick_core,
@@ -30,22 +31,20 @@ module sf_wb
   // Pending-eviction table
   output logic [ENTRY_BITS-1:0] line_entry,
   input  logic [LA_BITS-8:0]    line,
-  output logic                  line_done
+  output logic                  line_done,
+  output logic [ENTRY_BITS-1:0] done_entry
 );
 
-  // Grant to done
-  logic busy;
-  logic busy_next;
-
-  assign busy_next = (busy | wb_grant) & ~wb_done;
-
+  // Request
+  // A line is asked for while a ready line is left that no grant has claimed.
+  // The gather grants in every second cycle at most, so the request that it
+  // reads after a grant already counts that grant, whose line the buffer
+  // takes a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy   <= 1'b0;
       wb_req <= 1'b0;
     end else begin
-      busy   <= busy_next;
-      wb_req <= pick_valid & ~busy_next;
+      wb_req <= wb_grant ? lines_two : lines_any;
     end
   end
 
@@ -101,21 +100,46 @@ module sf_wb
     end
   end
 
-  // Slot and entry release, a cycle after wb_done to keep the port off the
-  // slot counter
-  logic done;
+  // Lines taken and not yet done, in grant order. The home agent accepts
+  // lines in the order of their grants, so each wb_done belongs to the
+  // oldest. Its slot and entry are released a cycle after wb_done, to keep
+  // the port off the slot counter. The gather holds at most four lines
+  // between grant and acceptance, and a line leaves this list two cycles
+  // after its acceptance, so five entries at most are in use.
+  localparam int OPEN_LINES = 8;
+
+  logic [OPEN_LINES-1:0][4:0]            open_slot;
+  logic [OPEN_LINES-1:0][ENTRY_BITS-1:0] open_entry;
+  logic [2:0]                            open_head;
+  logic [2:0]                            open_tail;
+  logic [3:0]                            open_count;
+  logic                                  done;
+
+  always_ff @(posedge clk) begin
+    if (read_beat0) begin
+      open_slot[open_tail]  <= pick_slot;
+      open_entry[open_tail] <= pick_entry;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done <= 1'b0;
+      open_head  <= '0;
+      open_tail  <= '0;
+      open_count <= '0;
+      done       <= 1'b0;
     end else begin
-      done <= wb_done & busy;
+      open_tail  <= open_tail + 3'(read_beat0);
+      open_head  <= open_head + 3'(done);
+      open_count <= open_count + 4'(read_beat0) - 4'(done);
+      done       <= wb_done & (open_count != 4'd0);
     end
   end
 
   assign line_entry    = entry;
   assign release_valid = done;
-  assign release_slot  = slot;
+  assign release_slot  = open_slot[open_head];
+  assign done_entry    = open_entry[open_head];
   assign line_done     = done;
 
 `ifndef SYNTHESIS
@@ -130,6 +154,13 @@ module sf_wb
     reset_seen    = 1'b0;
   end
 
+  // The request that the gather read when it granted
+  logic wb_req_seen;
+
+  always @(posedge clk) begin
+    wb_req_seen <= wb_req;
+  end
+
   always @(posedge clk) begin
     reset_history <= {reset_history[2:0], rst_n};
     if (reset_history == 4'd0) begin
@@ -139,8 +170,10 @@ module sf_wb
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      a_grant_asked: assert (!wb_grant || (wb_req && !busy));
-      a_done_busy:   assert (!wb_done || busy);
+      a_grant_asked: assert (!wb_grant || wb_req_seen);
+      a_grant_apart: assert (!wb_grant || !read_beat0);
+      a_done_open:   assert (!wb_done || open_count != 4'd0);
+      a_open_room:   assert (!read_beat0 || open_count < 4'(OPEN_LINES));
     end
   end
 `endif
