@@ -63,6 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=evict",
+      "+test=evict_dirty",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=conflicts",

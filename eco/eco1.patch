@@ -1,130 +1,3 @@
-diff --git a/rtl/bank/sf_bank.sv b/rtl/bank/sf_bank.sv
-index 037b855..0e3d186 100644
---- a/rtl/bank/sf_bank.sv
-+++ b/rtl/bank/sf_bank.sv
-@@ -119,6 +119,7 @@ module sf_bank
-   logic                  wb_line_done;
-   logic                  event_eviction;
-   logic [5:0]            in_use;
-+  logic [12:0]           protocol_log;
- 
-   sf_pet #(
-     .ENTRIES(PET_ENTRIES)
-@@ -145,6 +146,7 @@ module sf_bank
-     .beat0_reject   (beat0_reject),
-     .pair_commit    (pair_commit),
-     .proto_error    (err_proto),
-+    .protocol_log   (protocol_log),
-     .wb_entry       (wb_entry),
-     .wb_line        (wb_line),
-     .wb_done        (wb_line_done),
-@@ -248,6 +250,7 @@ module sf_bank
-     .event_tag      (event_tag),
-     .event_proto    (err_proto),
-     .error_log      (error_log),
-+    .protocol_log   (protocol_log),
-     .in_use         (in_use),
-     .free_slots     (free_slots),
-     .init_done      (init_done),
-diff --git a/rtl/bank/sf_bank_csr.sv b/rtl/bank/sf_bank_csr.sv
-index 0f525ce..b369dba 100644
---- a/rtl/bank/sf_bank_csr.sv
-+++ b/rtl/bank/sf_bank_csr.sv
-@@ -26,6 +26,7 @@ module sf_bank_csr (
-   input  logic        event_tag,
-   input  logic        event_proto,
-   input  logic [12:0] error_log,
-+  input  logic [12:0] protocol_log,
- 
-   // Status
-   input  logic [5:0]  in_use,
-@@ -37,9 +38,10 @@ module sf_bank_csr (
-   input  logic        inject_used
- );
- 
--  localparam logic [3:0] WORD_STATUS    = 4'd8;
--  localparam logic [3:0] WORD_ERROR_LOG = 4'd9;
--  localparam logic [3:0] WORD_INJECT    = 4'd10;
-+  localparam logic [3:0] WORD_STATUS       = 4'd8;
-+  localparam logic [3:0] WORD_ERROR_LOG    = 4'd9;
-+  localparam logic [3:0] WORD_INJECT       = 4'd10;
-+  localparam logic [3:0] WORD_PROTOCOL_LOG = 4'd11;
- 
-   // ==========================================================================
-   // Counters, words 0 to 7
-@@ -111,10 +113,11 @@ module sf_bank_csr (
- 
-   always_comb begin
-     case (access_addr)
--      WORD_STATUS:    read_word = {19'd0, init_done, free_slots, in_use};
--      WORD_ERROR_LOG: read_word = {19'd0, log_word};
--      WORD_INJECT:    read_word = {30'd0, inject};
--      default:        read_word = access_addr[3] ? 32'd0 : counter[access_addr[2:0]];
-+      WORD_STATUS:       read_word = {19'd0, init_done, free_slots, in_use};
-+      WORD_ERROR_LOG:    read_word = {19'd0, log_word};
-+      WORD_INJECT:       read_word = {30'd0, inject};
-+      WORD_PROTOCOL_LOG: read_word = {19'd0, protocol_log};
-+      default:           read_word = access_addr[3] ? 32'd0 : counter[access_addr[2:0]];
-     endcase
-   end
- 
-diff --git a/rtl/bank/sf_pet.sv b/rtl/bank/sf_pet.sv
-index 6909e7c..22e32a1 100644
---- a/rtl/bank/sf_pet.sv
-+++ b/rtl/bank/sf_pet.sv
-@@ -36,6 +36,7 @@ module sf_pet
-   output logic                  beat0_reject,
-   output logic                  pair_commit,
-   output logic                  proto_error,
-+  output logic [12:0]           protocol_log,
- 
-   // Writeback
-   input  logic [ENTRY_BITS-1:0] wb_entry,
-@@ -289,11 +290,30 @@ module sf_pet
-   assign mask_write   = clean_ok | pair_commit;
- 
-   // A rejected beat 0 is counted once, so its beat 1 is dropped quietly
-+  logic clean_error;
-+  logic beat0_error;
-+  logic beat1_error;
-+  logic proto_next;
-+
-+  assign clean_error = clean & ~clean_ok;
-+  assign beat0_error = beat0 & ~beat0_ok;
-+  assign beat1_error = beat1 & ~pair_match;
-+  assign proto_next  = clean_error | beat0_error | beat1_error;
-+
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       proto_error <= 1'b0;
-     end else begin
--      proto_error <= (clean & ~clean_ok) | (beat0 & ~beat0_ok) | (beat1 & ~pair_match);
-+      proto_error <= proto_next;
-+    end
-+  end
-+
-+  // Last error with its kind: 1 clean, 2 dirty beat 0, 3 beat 1 alone
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      protocol_log <= '0;
-+    end else if (proto_next) begin
-+      protocol_log <= {beat0_error | beat1_error, clean_error | beat1_error, ack.core, ack.entry};
-     end
-   end
- 
-diff --git a/rtl/top/sf_csr.sv b/rtl/top/sf_csr.sv
-index e97fae7..ee9acf5 100644
---- a/rtl/top/sf_csr.sv
-+++ b/rtl/top/sf_csr.sv
-@@ -71,7 +71,7 @@ module sf_csr
-     logic [9:0] word;
-     logic       bank_word;
-     word      = address[11:2];
--    bank_word = ((word[9:6] == 4'd1) | (word[9:6] == 4'd2)) & (word[3:0] <= 4'd10);
-+    bank_word = ((word[9:6] == 4'd1) | (word[9:6] == 4'd2)) & (word[3:0] <= 4'd11);
-     if (address[1:0] != 2'd0) begin
-       return SPACE_NONE;
-     end else if (word == 10'd0) begin
 diff --git a/model/sf_ref_pkg.sv b/model/sf_ref_pkg.sv
 index eaff601..e5bfafd 100644
 --- a/model/sf_ref_pkg.sv
@@ -233,8 +106,135 @@ index eaff601..e5bfafd 100644
          endcase
          if (word != W_HITS) begin
            value.high = value.low;
+diff --git a/rtl/bank/sf_bank.sv b/rtl/bank/sf_bank.sv
+index 7ace3cb..4860e3f 100644
+--- a/rtl/bank/sf_bank.sv
++++ b/rtl/bank/sf_bank.sv
+@@ -120,6 +120,7 @@ module sf_bank
+   logic                  wb_line_done;
+   logic                  event_eviction;
+   logic [5:0]            in_use;
++  logic [12:0]           protocol_log;
+ 
+   sf_pet #(
+     .ENTRIES(PET_ENTRIES)
+@@ -146,6 +147,7 @@ module sf_bank
+     .beat0_reject   (beat0_reject),
+     .pair_commit    (pair_commit),
+     .proto_error    (err_proto),
++    .protocol_log   (protocol_log),
+     .wb_entry       (wb_entry),
+     .wb_line        (wb_line),
+     .wb_done        (wb_line_done),
+@@ -254,6 +256,7 @@ module sf_bank
+     .event_tag      (event_tag),
+     .event_proto    (err_proto),
+     .error_log      (error_log),
++    .protocol_log   (protocol_log),
+     .in_use         (in_use),
+     .free_slots     (free_slots),
+     .init_done      (init_done),
+diff --git a/rtl/bank/sf_bank_csr.sv b/rtl/bank/sf_bank_csr.sv
+index 0f525ce..b369dba 100644
+--- a/rtl/bank/sf_bank_csr.sv
++++ b/rtl/bank/sf_bank_csr.sv
+@@ -26,6 +26,7 @@ module sf_bank_csr (
+   input  logic        event_tag,
+   input  logic        event_proto,
+   input  logic [12:0] error_log,
++  input  logic [12:0] protocol_log,
+ 
+   // Status
+   input  logic [5:0]  in_use,
+@@ -37,9 +38,10 @@ module sf_bank_csr (
+   input  logic        inject_used
+ );
+ 
+-  localparam logic [3:0] WORD_STATUS    = 4'd8;
+-  localparam logic [3:0] WORD_ERROR_LOG = 4'd9;
+-  localparam logic [3:0] WORD_INJECT    = 4'd10;
++  localparam logic [3:0] WORD_STATUS       = 4'd8;
++  localparam logic [3:0] WORD_ERROR_LOG    = 4'd9;
++  localparam logic [3:0] WORD_INJECT       = 4'd10;
++  localparam logic [3:0] WORD_PROTOCOL_LOG = 4'd11;
+ 
+   // ==========================================================================
+   // Counters, words 0 to 7
+@@ -111,10 +113,11 @@ module sf_bank_csr (
+ 
+   always_comb begin
+     case (access_addr)
+-      WORD_STATUS:    read_word = {19'd0, init_done, free_slots, in_use};
+-      WORD_ERROR_LOG: read_word = {19'd0, log_word};
+-      WORD_INJECT:    read_word = {30'd0, inject};
+-      default:        read_word = access_addr[3] ? 32'd0 : counter[access_addr[2:0]];
++      WORD_STATUS:       read_word = {19'd0, init_done, free_slots, in_use};
++      WORD_ERROR_LOG:    read_word = {19'd0, log_word};
++      WORD_INJECT:       read_word = {30'd0, inject};
++      WORD_PROTOCOL_LOG: read_word = {19'd0, protocol_log};
++      default:           read_word = access_addr[3] ? 32'd0 : counter[access_addr[2:0]];
+     endcase
+   end
+ 
+diff --git a/rtl/bank/sf_pet.sv b/rtl/bank/sf_pet.sv
+index d2176ed..a6bc3b2 100644
+--- a/rtl/bank/sf_pet.sv
++++ b/rtl/bank/sf_pet.sv
+@@ -36,6 +36,7 @@ module sf_pet
+   output logic                  beat0_reject,
+   output logic                  pair_commit,
+   output logic                  proto_error,
++  output logic [12:0]           protocol_log,
+ 
+   // Writeback
+   input  logic [ENTRY_BITS-1:0] wb_entry,
+@@ -290,11 +291,30 @@ module sf_pet
+   assign mask_write   = clean_ok | pair_commit;
+ 
+   // A rejected beat 0 is counted once, so its beat 1 is dropped quietly
++  logic clean_error;
++  logic beat0_error;
++  logic beat1_error;
++  logic proto_next;
++
++  assign clean_error = clean & ~clean_ok;
++  assign beat0_error = beat0 & ~beat0_ok;
++  assign beat1_error = beat1 & ~pair_match;
++  assign proto_next  = clean_error | beat0_error | beat1_error;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       proto_error <= 1'b0;
+     end else begin
+-      proto_error <= (clean & ~clean_ok) | (beat0 & ~beat0_ok) | (beat1 & ~pair_match);
++      proto_error <= proto_next;
++    end
++  end
++
++  // Last error with its kind: 1 clean, 2 dirty beat 0, 3 beat 1 alone
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      protocol_log <= '0;
++    end else if (proto_next) begin
++      protocol_log <= {beat0_error | beat1_error, clean_error | beat1_error, ack.core, ack.entry};
+     end
+   end
+ 
+diff --git a/rtl/top/sf_csr.sv b/rtl/top/sf_csr.sv
+index e97fae7..ee9acf5 100644
+--- a/rtl/top/sf_csr.sv
++++ b/rtl/top/sf_csr.sv
+@@ -71,7 +71,7 @@ module sf_csr
+     logic [9:0] word;
+     logic       bank_word;
+     word      = address[11:2];
+-    bank_word = ((word[9:6] == 4'd1) | (word[9:6] == 4'd2)) & (word[3:0] <= 4'd10);
++    bank_word = ((word[9:6] == 4'd1) | (word[9:6] == 4'd2)) & (word[3:0] <= 4'd11);
+     if (address[1:0] != 2'd0) begin
+       return SPACE_NONE;
+     end else if (word == 10'd0) begin
 diff --git a/tb/sf_tb.sv b/tb/sf_tb.sv
-index c2e0e71..5c8fb56 100644
+index e521aa6..ffeed27 100644
 --- a/tb/sf_tb.sv
 +++ b/tb/sf_tb.sv
 @@ -360,7 +360,7 @@ module sf_tb;
@@ -246,7 +246,7 @@ index c2e0e71..5c8fb56 100644
          check_reg(bank_reg(b, w));
        end
      end
-@@ -1133,6 +1133,7 @@ module sf_tb;
+@@ -1187,6 +1187,7 @@ module sf_tb;
      while (!u_mesh.idle() || u_mesh.early_data.size() > 0) @(negedge clk);
      repeat (20) @(negedge clk);
      check_reg(bank_reg(bank, W_PROTOCOL));
@@ -254,7 +254,7 @@ index c2e0e71..5c8fb56 100644
      check_reg(bank_reg(bank, W_EVICTIONS));
      read_reg(bank_reg(bank, W_STATUS), status, response);
      if (response !== OKAY || int'(status[5:0]) != sent.size() + waiting.size()) begin
-@@ -1157,6 +1158,7 @@ module sf_tb;
+@@ -1211,6 +1212,7 @@ module sf_tb;
      end
      drain();
      check_reg(bank_reg(bank, W_PROTOCOL));
@@ -262,7 +262,7 @@ index c2e0e71..5c8fb56 100644
      check_reg(bank_reg(bank, W_STATUS));
    endtask
  
-@@ -1247,6 +1249,7 @@ module sf_tb;
+@@ -1301,6 +1303,7 @@ module sf_tb;
      end
      drain();
      check_reg(bank_reg(bank, W_PROTOCOL));
@@ -270,7 +270,7 @@ index c2e0e71..5c8fb56 100644
      check_reg(bank_reg(bank, W_EVICTIONS));
      check_reg(bank_reg(bank, W_STATUS));
  
-@@ -1278,6 +1281,7 @@ module sf_tb;
+@@ -1332,6 +1335,7 @@ module sf_tb;
      end
      repeat (200) @(negedge clk);
      check_reg(bank_reg(bank, W_PROTOCOL));
@@ -278,7 +278,7 @@ index c2e0e71..5c8fb56 100644
      u_home.hold = 1'b0;
      drain();
      check_reg(bank_reg(bank, W_EVICTIONS));
-@@ -1382,6 +1386,7 @@ module sf_tb;
+@@ -1436,6 +1440,7 @@ module sf_tb;
      end
      drain();
      check_reg(bank_reg(0, W_PROTOCOL));
@@ -286,7 +286,7 @@ index c2e0e71..5c8fb56 100644
      check_reg(bank_reg(0, W_EVICTIONS));
      check_reg(bank_reg(0, W_STATUS));
    endtask
-@@ -1434,6 +1439,7 @@ module sf_tb;
+@@ -1488,6 +1493,7 @@ module sf_tb;
                                 outcomes));
      end
      check_reg(bank_reg(6, W_PROTOCOL));
@@ -294,7 +294,7 @@ index c2e0e71..5c8fb56 100644
      write_irq_status(3'b100);
      check_reg(REG_IRQ_STATUS);
    endtask
-@@ -1672,6 +1678,7 @@ module sf_tb;
+@@ -1726,6 +1732,7 @@ module sf_tb;
      request = send(OP_RD_UNIQUE, 8, line(bank, 91, 10));
      drain();
      check_reg(bank_reg(bank, W_PROTOCOL));
@@ -302,7 +302,7 @@ index c2e0e71..5c8fb56 100644
    endtask
  
    task automatic test_errors();
-@@ -1813,8 +1820,10 @@ module sf_tb;
+@@ -1867,8 +1874,10 @@ module sf_tb;
      write_reg(REG_ECC_CORR, 32'hFFFF_FFFF);
      write_reg(REG_ECC_LOG, 32'hFFFF_FFFF);
      for (int b = 0; b < NUM_BANKS; b++) begin
@@ -315,7 +315,7 @@ index c2e0e71..5c8fb56 100644
        end
      end
      check_all_registers();
-@@ -1887,8 +1896,8 @@ module sf_tb;
+@@ -1941,8 +1950,8 @@ module sf_tb;
      check_irq();
  
      // Addresses that are not listed
@@ -326,7 +326,7 @@ index c2e0e71..5c8fb56 100644
      foreach (unmapped[i]) begin
        check_reg(unmapped[i]);
        write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
-@@ -2555,6 +2564,268 @@ module sf_tb;
+@@ -2609,6 +2618,268 @@ module sf_tb;
      check_all_registers();
    endtask
  
@@ -595,21 +595,23 @@ index c2e0e71..5c8fb56 100644
    initial begin
      rst_n     = 1'b0;
      rst_axi_n = 1'b0;
-@@ -2574,15 +2845,16 @@ module sf_tb;
+@@ -2628,16 +2899,17 @@ module sf_tb;
      $display("test %s seed %0d clk %0.3f ns", test, seed, period_ns);
  
      case (test)
--      "workload":   test_workload();
--      "evict":      test_evict();
--      "random":     test_random();
--      "conflicts":  test_conflicts();
--      "errors":     test_errors();
--      "csr":        test_csr();
--      "reset_core": test_reset_core();
--      "reset_axi":  test_reset_axi();
--      "credits":    test_credits();
+-      "workload":    test_workload();
+-      "evict":       test_evict();
+-      "evict_dirty": test_evict_dirty();
+-      "random":      test_random();
+-      "conflicts":   test_conflicts();
+-      "errors":      test_errors();
+-      "csr":         test_csr();
+-      "reset_core":  test_reset_core();
+-      "reset_axi":   test_reset_axi();
+-      "credits":     test_credits();
 +      "workload":     test_workload();
 +      "evict":        test_evict();
++      "evict_dirty":  test_evict_dirty();
 +      "random":       test_random();
 +      "conflicts":    test_conflicts();
 +      "errors":       test_errors();

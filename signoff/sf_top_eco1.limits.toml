@@ -80,3 +80,9 @@ min = 950
 [[goal]]
 figure = "bench_evictions_per_kcycle"
 min = 400
+
+# Evictions of the same bank when every victim returns dirty data and the
+# home agent is always ready
+[[goal]]
+figure = "bench_dirty_evictions_per_kcycle"
+min = 400

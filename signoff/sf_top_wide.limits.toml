@@ -81,6 +81,12 @@ min = 950
 figure = "bench_evictions_per_kcycle"
 min = 400
 
+# Evictions of the same bank when every victim returns dirty data and the
+# home agent is always ready
+[[goal]]
+figure = "bench_dirty_evictions_per_kcycle"
+min = 400
+
 # Outline in the derivative's region, at most 240 um tall: about
 # 834 x 239 um
 [[goal]]

@@ -546,6 +546,60 @@ module sf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Evictions of one bank with every victim dirty
+  // --------------------------------------------------------------------------
+  task automatic test_evict_dirty();
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    logic [1:0]  response;
+    longint      first_cycle;
+    longint      last_cycle;
+    longint      model_first;
+    longint      lines_first;
+    longint      figure;
+    u_mesh.snoop_buffers = 64;
+    u_mesh.ack_delay     = 80;
+    start_up();
+    reference.dirty_percent       = 100;
+    reference.stray_dirty_percent = 0;
+    u_home.ready_percent = 100;
+    u_llc.evict_bank  = 0;
+    u_llc.bank_enable = 8'h01;
+    u_llc.set_count   = 40;
+    u_llc.retry_min   = 0;
+    u_llc.retry_max   = 0;
+    u_llc.traffic     = 1;
+
+    // The first 320 requests fill the 40 sets, so evictions start near
+    // cycle 640 and are steady well before the window opens.
+    repeat (1200) @(negedge clk);
+    read_reg(bank_reg(0, W_EVICTIONS), first_count, response);
+    first_cycle = cycle;
+    model_first = reference.evictions[0];
+    lines_first = u_home.lines;
+    repeat (4000) @(negedge clk);
+    read_reg(bank_reg(0, W_EVICTIONS), last_count, response);
+    last_cycle = cycle;
+    u_llc.traffic = 0;
+    figure = longint'(last_count - first_count) * 1000 / (last_cycle - first_cycle);
+    $display("FIGURE dirty_evictions_per_kcycle %0d", figure);
+    $display("evictions completed in the window as counted by the bench: %0d over %0d cycles, %0d lines written back",
+             reference.evictions[0] - model_first, last_cycle - first_cycle, u_home.lines - lines_first);
+    report_mix();
+
+    drain();
+    check_credits_at_rest();
+    check_all_registers();
+
+    // Goal checked last, so a slow bank is still drained and its registers
+    // read before the run fails.
+    if (figure < 400) begin
+      reference.fail($sformatf("bank 0 completed %0d dirty evictions per 1,000 cycles, below the goal of 400",
+                               figure));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random traffic of every opcode with random timing
   // --------------------------------------------------------------------------
   task automatic test_random();
@@ -2574,15 +2628,16 @@ module sf_tb;
     $display("test %s seed %0d clk %0.3f ns", test, seed, period_ns);
 
     case (test)
-      "workload":   test_workload();
-      "evict":      test_evict();
-      "random":     test_random();
-      "conflicts":  test_conflicts();
-      "errors":     test_errors();
-      "csr":        test_csr();
-      "reset_core": test_reset_core();
-      "reset_axi":  test_reset_axi();
-      "credits":    test_credits();
+      "workload":    test_workload();
+      "evict":       test_evict();
+      "evict_dirty": test_evict_dirty();
+      "random":      test_random();
+      "conflicts":   test_conflicts();
+      "errors":      test_errors();
+      "csr":         test_csr();
+      "reset_core":  test_reset_core();
+      "reset_axi":   test_reset_axi();
+      "credits":     test_credits();
       default: reference.fail($sformatf("unknown test %s", test));
     endcase
     $display("test %s ended at cycle %0d", test, cycle);
