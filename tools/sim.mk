@@ -10,18 +10,19 @@ SIM_RTL   := rtl/common/sf_pkg.sv $(filter-out rtl/common/sf_pkg.sv,$(wildcard r
 SIM_BENCH := model/sf_ref_pkg.sv tb/sf_tb_llc.sv tb/sf_tb_mesh.sv tb/sf_tb_home.sv tb/sf_tb_axi.sv \
              tb/sf_tb.sv
 SIM_DIR   := build/bench
-SIM_RUNS  := workload evict random1 random2 conflicts errors csr reset_core reset_axi credits
+SIM_RUNS  := workload evict evict_dirty random1 random2 conflicts errors csr reset_core reset_axi credits
 
-plusargs_workload   := +test=workload
-plusargs_evict      := +test=evict
-plusargs_random1    := +test=random +seed=1
-plusargs_random2    := +test=random +seed=2
-plusargs_conflicts  := +test=conflicts
-plusargs_errors     := +test=errors
-plusargs_csr        := +test=csr
-plusargs_reset_core := +test=reset_core
-plusargs_reset_axi  := +test=reset_axi
-plusargs_credits    := +test=credits
+plusargs_workload    := +test=workload
+plusargs_evict       := +test=evict
+plusargs_evict_dirty := +test=evict_dirty
+plusargs_random1     := +test=random +seed=1
+plusargs_random2     := +test=random +seed=2
+plusargs_conflicts   := +test=conflicts
+plusargs_errors      := +test=errors
+plusargs_csr         := +test=csr
+plusargs_reset_core  := +test=reset_core
+plusargs_reset_axi   := +test=reset_axi
+plusargs_credits     := +test=credits
 
 # ----------------------------------------------------------------------------
 # Verilator, as sign-off builds the bench
