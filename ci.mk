@@ -38,11 +38,15 @@ ci-1ghz: 1ghz-source
 	done
 
 # ----------------------------------------------------------------------------
-# Wide derivative: lock and design on the derivative's patched copy
+# Wide derivative: lock, design and bench on the derivative's patched copy
 # ----------------------------------------------------------------------------
+# The derivative's directory RTL is its own, so its bench runs as ECO 1's
+# does. The 1 GHz grade has ECO 1's RTL unchanged.
+CI_WIDE_FUNCTION ?= lock,design,bench
+
 ci-wide: wide-source
 	set -e; for level in $(CI_LEVELS); do \
-	  signoff run signoff/$${level}_wide.toml --only $(CI_GRADE_FUNCTION) --out $(BUILD)/signoff/ci_$${level}_wide; \
+	  signoff run signoff/$${level}_wide.toml --only $(CI_WIDE_FUNCTION) --out $(BUILD)/signoff/ci_$${level}_wide; \
 	done
 
 # ----------------------------------------------------------------------------
