@@ -24,7 +24,7 @@ set_timing_derate -late  1.05 -net_delay
 
 # The SRAM macros have a typical view only, so they get 10% at every corner.
 # A macro whose library the session has not loaded is passed over.
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46} {
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46} {
     set macro_cells [get_lib_cells -quiet */$macro]
     if {[llength $macro_cells]} {
         set_timing_derate -early 0.90 -cell_delay $macro_cells

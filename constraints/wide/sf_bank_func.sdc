@@ -16,14 +16,6 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 
 source [file join $constraints_dir .. sf_common.tcl]
 
-# The derivative's directory macro has a typical view only, as the other
-# SRAM macros, and gets their 10% at every corner.
-set macro_cells [get_lib_cells -quiet */fakeram_256x64]
-if {[llength $macro_cells]} {
-    set_timing_derate -early 0.90 -cell_delay $macro_cells
-    set_timing_derate -late  1.10 -cell_delay $macro_cells
-}
-
 # ----------------------------------------------------------------------------
 # Test
 # ----------------------------------------------------------------------------
