@@ -31,6 +31,10 @@ SHIFT_SDC_FILE       = constraints/sf_bank_shift.sdc
 # Utilization counts cells, taps and macros over the core.
 CORE_UTILIZATION     = 54
 CORE_ASPECT_RATIO    = 1.5
+# Outline of the RTL freeze, which the die-area goal holds; empty to size
+# it from the sum.
+CORE_WIDTH           = 162.0
+CORE_HEIGHT          = 108.0
 CORE_MARGIN          = 1.08
 BLOCK_LEF            =
 BLOCK_LIB_SS         =

@@ -59,6 +59,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set width [expr {ceil($width / (20 * $site_width)) * 20 * $site_width}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+puts [format "Core from the sum %.3f x %.3f um" $width $height]
+
+# The outline frozen with the RTL stands in for the sum once it is set.
+if {$::env(CORE_WIDTH) ne ""} {
+  set width $::env(CORE_WIDTH)
+  set height $::env(CORE_HEIGHT)
+}
 set margin $::env(CORE_MARGIN)
 
 puts [format "Cell area %.1f um2, macro area %.1f um2, taps %.0f" $cell_area $macro_area $taps]
