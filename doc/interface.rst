@@ -206,7 +206,8 @@ A writeback is two beats, beat 0 first. The second beat may be held by
 Each bank holds 256 sets of 8 ways. An entry holds a tag, a 32-bit presence
 vector and a state: I (invalid), S (one or more clean sharers), E (exactly
 one owner, which may have modified the line without telling the filter), or
-DISABLED (the way of that set is out of use after a tag parity error).
+DISABLED (the way of that set is out of use after a tag parity error). An
+entry that becomes I or DISABLED is written with tag and presence zero.
 
 4.2 Requests
 ------------
@@ -283,9 +284,10 @@ eight such cycles it is overdue. A request that arrives at an empty queue of
 a bank that may take it is issued in the cycle after its arrival, ahead of
 the queue heads, unless a head is overdue. While any head is overdue, no
 request bypasses its queue and the overdue heads issue in round-robin order
-starting after the last bank issued; otherwise the queue heads that may
-issue are taken in that order. A head is therefore passed over at most 15
-times.
+starting after the last bank issued (bank 0 first after reset); otherwise
+the queue heads that may issue are taken in that order. A request that does
+not bypass can issue from its queue, and is passed over, from cycle 2 on. A
+head is therefore passed over at most 15 times.
 
 4.5 Pending evictions
 ---------------------
@@ -334,15 +336,16 @@ nothing else.
 ``tp_``: four credits a bank. A credit for bank ``b`` is returned on
 ``tp_req_credit[b]`` in the cycle after a request of bank ``b`` leaves its
 queue. After reset each bank first clears its directory (256 cycles); then
-four credits are returned for each bank, one a cycle. ``tp_req_valid`` is
+four credits are returned for each bank, one a cycle on the bank's own bit,
+all eight banks in the same four cycles. ``tp_req_valid`` is
 ignored until every bank has cleared its directory, which is before the
 first credit is returned.
 
 ``mesh_`` snoops: the mesh stop returns one credit a snoop buffer on
 ``mesh_snp_credit``. The block sends at most one snoop a cycle. Banks with a
 snoop waiting are served in round-robin order of their number, starting
-after the bank served last, so while credits are available a waiting snoop
-leaves behind at most seven snoops of other banks. The mesh stop never holds
+after the bank served last (bank 0 first after reset), so while credits are
+available a waiting snoop leaves behind at most seven snoops of other banks. The mesh stop never holds
 more than 255 of its credits returned and unused. The block's counter is zero in reset, and credits
 returned from the first cycle after ``rst_n`` rises are counted.
 
@@ -364,8 +367,8 @@ request, one bit            corrected, request performed                        
 request, two bits           dropped, no response or credit                      ``ECC_UNCORRECTABLE``, ``ECC_LOG``, IRQ bit 0
 malformed request           conflict, nothing changed                           ``MALFORMED``
 directory tag parity        way set DISABLED, conflict                          bank ``TAG_ERRORS``, ``ERROR_LOG``, IRQ bit 1
-directory presence or       entry made S with all 32 presence bits and          bank ``PARITY_ERRORS``, ``ERROR_LOG``
-state parity                evicted as the victim, conflict
+directory presence or       its line evicted with a mask of all 32 cores, its   bank ``PARITY_ERRORS``, ``ERROR_LOG``
+state parity                way left I (a DISABLED way too), conflict
 mesh protocol error         ignored                                             bank ``PROTOCOL_ERRORS``, ``PROTOCOL_LOG``, IRQ bit 2
 ==========================  ==================================================  ==========================
 
@@ -374,7 +377,8 @@ two on the presence (bits 15 to 0 and 31 to 16) and one on the state, even
 parity, so an all-zero entry is valid and I. Tag parity is checked on S and E
 entries, presence and state parity on every entry. When several ways of a set
 fail, a tag error acts before a presence or state error, and the lowest way
-first. A forced eviction that finds no free pending-eviction entry is tried
+first. A forced eviction that finds no free pending-eviction entry, or the
+allocation buffer occupied and not writing its mask in that cycle, is tried
 again by the next request to the set. ``PARITY_ERRORS`` and ``ERROR_LOG``
 change only when the forced eviction takes place, so a retried fault is
 counted once; an entry with both presence and state errors is logged as a
@@ -397,7 +401,7 @@ after the other.
 Address    Name                    Type  Clock   Description
 =========  ======================  ====  ======  =======================================
 0x000      ``ID``                  RO    axi     0x5346_0100
-0x004      ``IRQ_ENABLE``          RW    axi     bits 2:0 enable the ``IRQ_STATUS`` bits
+0x004      ``IRQ_ENABLE``          RW    axi     bits 2:0 enable the ``IRQ_STATUS`` bits, zero after ``rst_axi_n``
 0x008      ``IRQ_STATUS``          W1C   core    0 request uncorrectable, 1 tag parity, 2 mesh protocol
 0x00C      ``ECC_CORRECTED``       RO    core    requests with one corrected bit
 0x010      ``ECC_UNCORRECTABLE``   RO    core    requests dropped as uncorrectable
@@ -464,8 +468,9 @@ transfer: no credit is returned, ``tp_rsp_valid``, ``mesh_snp_valid`` and
 ``ha_wb_valid`` are low, and ``mesh_rsp_valid`` and ``tp_req_valid`` are
 ignored. A core reset alone
 leaves the AXI domain running. AXI accesses to core-domain registers then
-answer SLVERR, including one that was open when ``rst_n`` fell, until every
-bank is out of reset.
+answer SLVERR until every bank is out of reset, including one that was open
+when ``rst_n`` fell, unless the core domain answered it before ``rst_n``
+fell. That one answers OKAY with its answer.
 
 ``rst_axi_n`` is synchronous to ``axi_clk`` and resets the AXI domain. It
 must be held low for at least 8 ``axi_clk`` cycles. While it is low, from

@@ -353,7 +353,8 @@ update when the next acknowledgment is for the same entry, because the macro
 read would still return the old mask. An entry is freed when its mask is
 empty and, if dirty data came back, the home agent has accepted the second
 beat of its writeback. A forced eviction after a presence or state parity
-error that finds no free entry changes nothing, and the next request to the
+error that finds no free entry, or the allocation buffer occupied and not
+writing its mask in that cycle, changes nothing, and the next request to the
 set tries it again.
 
 The cycles from the last flit of an entry on ``mesh_rsp`` (cycle 0) to its
@@ -582,7 +583,8 @@ flags are high, so a request sent without a credit during the clear never
 reaches a bank. ``axi_bvalid`` and ``axi_rvalid`` are cleared from the
 ``rst_axi_n`` port itself and not through the two-stage pipeline, so a
 pending response is dropped at the first ``axi_clk`` edge of the reset, as
-the ready signals and ``axi_irq`` already are. The RTL's assertions are held
+``axi_irq`` is. After power-up the ready signals can stay high for the first
+two ``axi_clk`` cycles of the reset. The RTL's assertions are held
 off until their own block has seen four cycles of reset. From a random start
 the pipeline's flops can give one block a short reset pulse that its
 neighbours did not see, and only a reset from the port lasts four cycles.
