@@ -24,12 +24,14 @@ The closure runs B7 and T14 left the outlines unchanged, and sections 6, 7,
 1. Bank outline
 ===============
 
-The bank outline is set from the synthesized area at a utilization of 54%,
+The bank outline was set from the synthesized area at a utilization of 54%,
 counting standard cells, taps and macros over the core, with a width to
-height ratio of 1.5. The floorplan script does the sum below on the netlist
-it reads, so the outline follows the RTL until it is frozen.
+height ratio of 1.5, and is now frozen at the core that the sum below gave
+(``CORE_WIDTH`` and ``CORE_HEIGHT`` in the bank's flow settings), which the
+die-area goal of 18,084 um2 holds. The floorplan script still does the sum
+on the netlist it reads and prints it.
 
-The terms of the sum for the RTL's ``PET_ENTRIES`` of 48 are listed below.
+The terms of the sum at the freeze, for ``PET_ENTRIES`` of 48, are listed below.
 
 ==================================================  ==================
 Term                                                Value
@@ -46,9 +48,11 @@ Width and height at 1.5:1                           161.30 x 107.53 um
 The width is rounded up to a multiple of 1.08 um (20 sites) and the height
 to a multiple of two rows, which gives a core of 162.00 x 108.00 um
 (17,496 um2, 53.5%). A margin of 1.08 um (four rows) on every side gives a
-die of 164.16 x 110.16 um. After placement, with the scan flops, the repair
-buffers and the scan enable tree, the bank holds 16,793 cells of
-2,923.9 um2 and the utilization is 56.2%.
+die of 164.16 x 110.16 um. The netlist of the current RTL (15,984 cells,
+2,603.4 um2 of standard cells) would give 163.08 x 108.54 um by the same
+sum. After placement, with the scan flops, the repair buffers, the spare
+cells and the scan enable tree, the bank holds 18,135 cells of 3,104.5 um2
+and the utilization is 57.2% (run B20).
 
 The cell count is well below the planned 24,000 (the specification, section
 5.4). Synthesis of the same RTL at other sizes gave 10,856 cells at 16 entries, 13,074 at 32 and 14,171
