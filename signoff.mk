@@ -30,6 +30,10 @@ SIGNOFF_CHOSEN_VARS = FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_TOP_SPEF_SLOW FLAT
 unexport SIGNOFF_CHOSEN_VARS
 SIGNOFF_LOGS ?= $(BUILD)/signoff_logs
 
+# SIGNOFF_FLAGS=--record writes each run's main figures into
+# runs/signoff.csv, after a change that moves them.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff-chain-base signoff-chain-grades
 
 signoff:
@@ -70,29 +74,29 @@ top-final: bank-final
 	$(MAKE) LEVEL=sf_top WORK=$(BUILD)/sf_top final route-picture
 
 signoff-bank: bank-final
-	signoff run signoff/sf_bank.toml
+	signoff run signoff/sf_bank.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top-final
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top.toml
+	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top.toml $(SIGNOFF_FLAGS)
 
 signoff-eco1-bank: eco1-bank
-	signoff run signoff/sf_bank_eco1.toml
+	signoff run signoff/sf_bank_eco1.toml $(SIGNOFF_FLAGS)
 
 signoff-eco1-top: eco1-top
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top_eco1.toml
+	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top_eco1.toml $(SIGNOFF_FLAGS)
 
 signoff-1ghz-bank: 1ghz-bank
-	signoff run signoff/sf_bank_1ghz.toml
+	signoff run signoff/sf_bank_1ghz.toml $(SIGNOFF_FLAGS)
 
 signoff-1ghz-top: 1ghz-top
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top_1ghz.toml
+	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top_1ghz.toml $(SIGNOFF_FLAGS)
 
 signoff-wide-bank: wide-bank
-	signoff run signoff/sf_bank_wide.toml
+	signoff run signoff/sf_bank_wide.toml $(SIGNOFF_FLAGS)
 
 signoff-wide-top: wide-top
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top_wide.toml
+	$(SIGNOFF_TOP_LOCK) signoff run signoff/sf_top_wide.toml $(SIGNOFF_FLAGS)
