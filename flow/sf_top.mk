@@ -218,6 +218,10 @@ ECO_UNLOCK_RADIUS    = 5
 # ECO sizes cells and adds hold buffers only.
 ECO_REPAIR_DESIGN    = 0
 ECO_SETUP_OPTIONS    = -skip_buffering
+# Drivers of pins over their slew limit are resized instead (flow/eco.tcl).
+# Sign-off found 26 pins over 320 ps at SS on W-T1, and 13 up to 550 ps on
+# T38, behind an AO32x1 46 um from its station register.
+ECO_SLEW_SIZING      = 1
 # Delay cells on input paths short of the port-input setup goal (50 ps at
 # sign-off) go back to faster cells where hold keeps 10 ps.
 ECO_PORT_SETUP_GOAL  = 55

@@ -86,9 +86,6 @@ ROOT_TRIM_SIZES      = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 # read +48.2 ps at tp_req_data[26] (an HB4xp67 and an HB2xp67 of hold
 # padding), so the goal is 55 ps plus that 12.2 ps, rounded up.
 ECO_PORT_SETUP_GOAL  = 70
-# Drivers of pins over their slew limit are resized (flow/eco.tcl). On W-T1
-# sign-off found 26 pins over 320 ps at SS, up to 365 ps, on two nets.
-ECO_SLEW_SIZING      = 1
 
 # ----------------------------------------------------------------------------
 # Checks
