@@ -2221,6 +2221,152 @@ module sf_tb;
     u_mesh.ack_delay     = 80;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Last ready line of a drain on every slot from 19 down to 0
+  // --------------------------------------------------------------------------
+  // A burst of n dirty lines into empty slots fills slots 0 to n-1 behind a
+  // home agent that is not ready. With the round robin at 0 or at n or above,
+  // the drain ends on slot n-1 and leaves the round robin at n, so bursts of
+  // 20, 19, ... 1 from reset end on slots 19, 18, ... 0. Twenty is the most
+  // that fills before response credits are held back.
+  localparam int WALK_LONGEST = 20;
+  localparam int WALK_LIMIT   = 400;
+
+  function automatic int unacknowledged(int bank);
+    int count;
+    count = 0;
+    foreach (reference.bank_victims[bank][i]) begin
+      if (reference.bank_victims[bank][i].done_at < 0 && reference.bank_victims[bank][i].remaining != 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic case_last_slot_walk();
+    int            banks [2];
+    sf_ref_request request;
+    sf_ref_victim  victims [NUM_BANKS][$];
+    sf_ref_victim  last;
+    int            tag;
+    int            bursts;
+    int            lines;
+    int            unplaced;
+    int            left;
+    longint        start;
+    longint        checked;
+    longint        decided;
+    string         walk;
+    banks = '{0, 5};
+    core_reset(16);
+    wait_ready();
+    checked = reference.stat_order_checked;
+    decided = reference.stat_order_decided;
+    reference.dirty_percent       = 100;
+    reference.stray_dirty_percent = 0;
+    u_home.ready_percent          = 100;
+    foreach (banks[k]) begin
+      for (int s = 0; s < 3; s++) begin
+        fill(banks[k], 160 + s, 1, 8, 24, OP_RD_UNIQUE);
+      end
+    end
+    drain();
+
+    tag      = 100;
+    bursts   = 0;
+    lines    = 0;
+    unplaced = 0;
+    walk     = "";
+    for (int n = WALK_LONGEST; n >= 1; n--) begin
+
+      // Burst of n evictions in each bank, every line modified
+      u_home.hold = 1'b1;
+      for (int i = 0; i < n; i++) begin
+        foreach (banks[k]) begin
+          request = send(OP_RD_UNIQUE, 25, line(banks[k], 160 + i % 3, tag + i));
+        end
+      end
+      tag += n;
+      wait_done(request);
+      start = cycle;
+      while (!(u_llc.idle() && u_mesh.idle() && unacknowledged(banks[0]) + unacknowledged(banks[1]) == 0)) begin
+        @(negedge clk);
+        if (cycle - start > 2 * WALK_LIMIT) begin
+          reference.fail($sformatf("cycle %0d: burst of %0d: acknowledgments still due after %0d cycles with the home agent held",
+                                   cycle, n, 2 * WALK_LIMIT));
+          finish_run();
+        end
+      end
+      repeat (20) @(negedge clk);
+
+      foreach (banks[k]) begin
+        victims[banks[k]].delete();
+        foreach (reference.bank_victims[banks[k]][i]) begin
+          if (reference.bank_victims[banks[k]][i].done_at < 0
+              && reference.bank_victims[banks[k]][i].dirty_core >= 0) begin
+            victims[banks[k]].push_back(reference.bank_victims[banks[k]][i]);
+          end
+        end
+        if (victims[banks[k]].size() != n || reference.pending_victims() != 2 * n) begin
+          reference.fail($sformatf("cycle %0d: bank %0d: burst of %0d left %0d dirty lines waiting (%0d pending victims in all)",
+                                   cycle, banks[k], n, victims[banks[k]].size(), reference.pending_victims()));
+        end
+      end
+
+      // Drain, bounded so that a line never requested fails the run
+      u_home.hold = 1'b0;
+      start = cycle;
+      do begin
+        @(negedge clk);
+        left = reference.pending_victims();
+        if (left > 0 && cycle - start > WALK_LIMIT) begin
+          reference.fail($sformatf("cycle %0d: burst of %0d: %0d lines not written back %0d cycles after ha_wb_ready rose",
+                                   cycle, n, left, WALK_LIMIT));
+          foreach (banks[k]) begin
+            foreach (victims[banks[k]][i]) begin
+              if (victims[banks[k]][i].wb_beats < 2) begin
+                $display("  bank %0d slot %0d line %h: %0d beats written back", banks[k],
+                         victims[banks[k]][i].slot, victims[banks[k]][i].la, victims[banks[k]][i].wb_beats);
+              end
+            end
+          end
+          finish_run();
+        end
+      end while (left > 0);
+
+      // The last line written back must come from slot n-1
+      foreach (banks[k]) begin
+        last = null;
+        foreach (victims[banks[k]][i]) begin
+          if (last == null || victims[banks[k]][i].wb_done_at > last.wb_done_at) begin
+            last = victims[banks[k]][i];
+          end
+        end
+        if (last == null || last.slot < 0) begin
+          unplaced++;
+        end else if (last.slot != n - 1) begin
+          reference.fail($sformatf("cycle %0d: bank %0d: burst of %0d ended on slot %0d, expected slot %0d",
+                                   cycle, banks[k], n, last.slot, n - 1));
+        end
+        if (k == 0) begin
+          walk = {walk, $sformatf(" %0d", last == null ? -1 : last.slot)};
+        end
+        lines += victims[banks[k]].size();
+        bursts++;
+      end
+
+      drain(WALK_LIMIT);
+      foreach (banks[k]) begin
+        check_reg(bank_reg(banks[k], W_STATUS));
+      end
+    end
+
+    $display("last-slot walk: %0d bursts in banks %0d and %0d, %0d lines written back, order checked on %0d (%0d with settled lines waiting), %0d last slots unknown; bank %0d ended on slots%s",
+             bursts, banks[0], banks[1], lines, reference.stat_order_checked - checked,
+             reference.stat_order_decided - decided, unplaced, banks[0], walk);
+    u_home.ready_percent = 60;
+  endtask
+
   task automatic test_credits();
     start_up();
     reference.dirty_percent       = 100;
@@ -2246,6 +2392,11 @@ module sf_tb;
 
     // As many snoop credits as the counter holds
     case_snoop_credit_cap();
+
+    // Every slot once the last ready line, from a fresh reset
+    case_last_slot_walk();
+    check_credits_at_rest();
+    check_all_registers();
   endtask
 
   // --------------------------------------------------------------------------
