@@ -88,7 +88,7 @@ out.close()
 # Top: bank word 11 through the AXI4-Lite decode
 # ----------------------------------------------------------------------------
 cells=[]
-for X,inv,kept in [("ar","_25160_","_33919_"),("aw","_25338_","_33919_")]:
+for X,inv,kept in [("ar","_26850_","_35600_"),("aw","_26817_","_35600_")]:
     Q=lambda b: f"@u_csr.{X}_addr[{b}]$_DFFE_PP_/QN"
     cells.append((f"{X}_high","NOR2x1",[("A",Q(5)),("B",Q(3)),("Y",f"{X}_bits53")]))
     cells.append((f"{X}_word","NAND2x1",[("A",f"{X}_bits53"),("B",Q(4)),("Y",f"{X}_word11_n")]))
@@ -104,8 +104,8 @@ out.write("""# =================================================================
 # The decode of each address register sees bit 2 cleared when the word's
 # low bits are 1011, so word 11 of a bank decodes as word 10 did (a bank
 # word) and every other word as before. The word that goes to the bank
-# (op_word) keeps the true bit: its multiplexer (_33919_) stays on the
-# address inverters _25160_ (read) and _25338_ (write), and the decode
+# (op_word) keeps the true bit: its multiplexer (_35600_) stays on the
+# address inverters _26850_ (read) and _26817_ (write), and the decode
 # gates on them move to the patched bit.
 set eco_cells {
 """)
