@@ -553,8 +553,10 @@ die is therefore at most (240 - 50.22 - 4.32) / 2 = 92.73 um tall, and with
 its own margins of 1.08 um the core at most 90.57 um, which is 335 rows.
 The core is set to 334 rows (``CORE_ROWS``, 90.18 um), an even count as in
 release 1.3, and the floorplan script
-(``flow/sf_bank_wide_floorplan.tcl``) takes the width from the same sum at
-54%. The terms for the derivative's netlist are listed below.
+(``flow/sf_bank_wide_floorplan.tcl``) took the width from the same sum at
+54%. The width is now frozen at the result (``CORE_WIDTH`` in the
+derivative's bank settings), since the top's outline counts on it. The
+terms for the derivative's netlist of release 1.5 are listed below.
 
 ==================================================  ==================
 Term                                                Value
@@ -572,7 +574,8 @@ The width is rounded up to 192.24 um (178 steps of 20 sites), which gives a
 core of 17,336 um2 at 53.8% and a die of 194.40 x 92.34 um
 (17,951 um2, 2.11:1), within the 18,200 um2 goal. The die is 2.2 um
 narrower than the estimate of about 196.6 um, because the sum counts the
-taps at the narrower width.
+taps at the narrower width. The netlist with the writeback mend would give
+193.32 um by the same sum (run W-B4).
 
 13.2 Bank macros
 ----------------

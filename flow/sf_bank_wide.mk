@@ -22,9 +22,11 @@ MACRO_LIB_FILES     += $(LIB_DIR)/fakeram_256x64.lib
 # ----------------------------------------------------------------------------
 # Two banks, the 50.22 um spine and the top's 2.16 um margins fit 240 um
 # with a bank core of at most 90.18 um (334 rows of 0.27 um); the width
-# follows from the 54% utilization.
+# follows from the 54% utilization. It is frozen at release 1.5's, which
+# the top's outline counts on.
 FLOORPLAN_TCL        = flow/sf_bank_wide_floorplan.tcl
 CORE_ROWS            = 334
+CORE_WIDTH           = 192.24
 DIR_MACRO            = fakeram_256x64
 DIR_MACRO_COUNT      = 8
 DIR_CHANNEL          = 12.0

@@ -65,6 +65,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
 set width [expr {ceil($width / (20 * $site_width)) * 20 * $site_width}]
+puts [format "Core width from the sum %.3f um" $width]
+
+# The width of release 1.5 stands in for the sum once it is set.
+if {$::env(CORE_WIDTH) ne ""} {
+  set width $::env(CORE_WIDTH)
+}
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 set margin $::env(CORE_MARGIN)
 
