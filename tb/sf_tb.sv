@@ -2232,6 +2232,12 @@ module sf_tb;
   localparam int WALK_LONGEST = 20;
   localparam int WALK_LIMIT   = 400;
 
+  int    walk_tag;
+  int    walk_bursts;
+  int    walk_lines;
+  int    walk_unplaced;
+  string walk_slots [NUM_BANKS];
+
   function automatic int unacknowledged(int bank);
     int count;
     count = 0;
@@ -2243,21 +2249,168 @@ module sf_tb;
     return count;
   endfunction
 
-  task automatic case_last_slot_walk();
-    int            banks [2];
+  function automatic int held_victims(int bank);
+    int count;
+    count = 0;
+    foreach (reference.bank_victims[bank][i]) begin
+      if (reference.bank_victims[bank][i].snooped >= 0 && reference.bank_victims[bank][i].done_at < 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Half the bursts of a bank are acknowledged in reverse order of entry, so
+  // slot k holds entry n-1-k instead of entry k. Neighbouring banks take
+  // opposite halves.
+  function automatic bit walk_reversed(int bank, int n);
+    return (bank + n) % 2 == 1;
+  endfunction
+
+  task automatic walk_burst(int banks [$], int n);
     sf_ref_request request;
     sf_ref_victim  victims [NUM_BANKS][$];
+    sf_ref_victim  order [NUM_BANKS][$];
     sf_ref_victim  last;
-    int            tag;
-    int            bursts;
-    int            lines;
-    int            unplaced;
+    int            count;
     int            left;
+    int            limit;
     longint        start;
-    longint        checked;
-    longint        decided;
-    string         walk;
-    banks = '{0, 5};
+    longint        due;
+    limit = WALK_LIMIT + 10 * n * banks.size();
+
+    // Burst of n evictions in each bank, every line modified
+    u_home.hold      = 1'b1;
+    u_mesh.ack_delay = HOLD;
+    for (int i = 0; i < n; i++) begin
+      foreach (banks[k]) begin
+        request = send(OP_RD_UNIQUE, 25, line(banks[k], 160 + i % 3, walk_tag + i));
+      end
+    end
+    walk_tag += n;
+    wait_done(request);
+    start = cycle;
+    do begin
+      @(negedge clk);
+      count = 0;
+      foreach (banks[k]) begin
+        count += held_victims(banks[k]);
+      end
+      if (count < n * banks.size() && cycle - start > limit) begin
+        reference.fail($sformatf("cycle %0d: burst of %0d: %0d of %0d victims snooped after %0d cycles",
+                                 cycle, n, count, n * banks.size(), limit));
+        finish_run();
+      end
+    end while (count < n * banks.size());
+
+    // Acknowledgments by entry, interleaved over the banks
+    foreach (banks[k]) begin
+      order[banks[k]].delete();
+      for (int e = 0; e < 64; e++) begin
+        foreach (reference.bank_victims[banks[k]][i]) begin
+          if (reference.bank_victims[banks[k]][i].snooped >= 0 && reference.bank_victims[banks[k]][i].done_at < 0
+              && reference.bank_victims[banks[k]][i].entry == e) begin
+            order[banks[k]].push_back(reference.bank_victims[banks[k]][i]);
+          end
+        end
+      end
+      if (walk_reversed(banks[k], n)) begin
+        order[banks[k]].reverse();
+      end
+    end
+    due = cycle + 2;
+    for (int r = 0; r < n; r++) begin
+      foreach (banks[k]) begin
+        u_mesh.retime(order[banks[k]][r], due);
+      end
+      due += 2;
+    end
+    u_mesh.ack_delay = 80;
+
+    start = cycle;
+    do begin
+      @(negedge clk);
+      count = 0;
+      foreach (banks[k]) begin
+        count += unacknowledged(banks[k]);
+      end
+      if (cycle - start > 2 * limit) begin
+        reference.fail($sformatf("cycle %0d: burst of %0d: acknowledgments still due after %0d cycles with the home agent held",
+                                 cycle, n, 2 * limit));
+        finish_run();
+      end
+    end while (!(u_llc.idle() && u_mesh.idle() && count == 0));
+    repeat (20) @(negedge clk);
+
+    foreach (banks[k]) begin
+      victims[banks[k]].delete();
+      foreach (reference.bank_victims[banks[k]][i]) begin
+        if (reference.bank_victims[banks[k]][i].done_at < 0
+            && reference.bank_victims[banks[k]][i].dirty_core >= 0) begin
+          victims[banks[k]].push_back(reference.bank_victims[banks[k]][i]);
+        end
+      end
+      if (victims[banks[k]].size() != n || reference.pending_victims() != n * banks.size()) begin
+        reference.fail($sformatf("cycle %0d: bank %0d: burst of %0d left %0d dirty lines waiting (%0d pending victims in all)",
+                                 cycle, banks[k], n, victims[banks[k]].size(), reference.pending_victims()));
+      end
+    end
+
+    // Drain, bounded so that a line never requested fails the run
+    u_home.hold = 1'b0;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      left = reference.pending_victims();
+      if (left > 0 && cycle - start > limit) begin
+        reference.fail($sformatf("cycle %0d: burst of %0d: %0d lines not written back %0d cycles after ha_wb_ready rose",
+                                 cycle, n, left, limit));
+        foreach (banks[k]) begin
+          foreach (victims[banks[k]][i]) begin
+            if (victims[banks[k]][i].wb_beats < 2) begin
+              $display("  bank %0d slot %0d line %h: %0d beats written back", banks[k],
+                       victims[banks[k]][i].slot, victims[banks[k]][i].la, victims[banks[k]][i].wb_beats);
+            end
+          end
+        end
+        finish_run();
+      end
+    end while (left > 0);
+
+    // The last line written back must come from slot n-1
+    foreach (banks[k]) begin
+      last = null;
+      foreach (victims[banks[k]][i]) begin
+        if (last == null || victims[banks[k]][i].wb_done_at > last.wb_done_at) begin
+          last = victims[banks[k]][i];
+        end
+      end
+      if (last == null || last.slot < 0) begin
+        walk_unplaced++;
+      end else if (last.slot != n - 1) begin
+        reference.fail($sformatf("cycle %0d: bank %0d: burst of %0d ended on slot %0d, expected slot %0d",
+                                 cycle, banks[k], n, last.slot, n - 1));
+      end
+      walk_slots[banks[k]] = {walk_slots[banks[k]], $sformatf(" %0d%s", last == null ? -1 : last.slot,
+                                                              walk_reversed(banks[k], n) ? "r" : "")};
+      walk_lines += victims[banks[k]].size();
+      walk_bursts++;
+    end
+
+    drain(limit);
+    foreach (banks[k]) begin
+      check_reg(bank_reg(banks[k], W_STATUS));
+    end
+  endtask
+
+  // Every bank walks at once, except for the bursts of twenty. A bank that
+  // holds twenty lines stops the response credits of all banks, so those
+  // bursts go in pairs of banks, as only a pair completes on the credits
+  // already in flight.
+  task automatic case_last_slot_walk();
+    int     banks [$];
+    longint checked;
+    longint decided;
     core_reset(16);
     wait_ready();
     checked = reference.stat_order_checked;
@@ -2265,105 +2418,40 @@ module sf_tb;
     reference.dirty_percent       = 100;
     reference.stray_dirty_percent = 0;
     u_home.ready_percent          = 100;
-    foreach (banks[k]) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
       for (int s = 0; s < 3; s++) begin
-        fill(banks[k], 160 + s, 1, 8, 24, OP_RD_UNIQUE);
+        fill(b, 160 + s, 1, 8, 24, OP_RD_UNIQUE);
       end
     end
     drain();
 
-    tag      = 100;
-    bursts   = 0;
-    lines    = 0;
-    unplaced = 0;
-    walk     = "";
-    for (int n = WALK_LONGEST; n >= 1; n--) begin
-
-      // Burst of n evictions in each bank, every line modified
-      u_home.hold = 1'b1;
-      for (int i = 0; i < n; i++) begin
-        foreach (banks[k]) begin
-          request = send(OP_RD_UNIQUE, 25, line(banks[k], 160 + i % 3, tag + i));
-        end
-      end
-      tag += n;
-      wait_done(request);
-      start = cycle;
-      while (!(u_llc.idle() && u_mesh.idle() && unacknowledged(banks[0]) + unacknowledged(banks[1]) == 0)) begin
-        @(negedge clk);
-        if (cycle - start > 2 * WALK_LIMIT) begin
-          reference.fail($sformatf("cycle %0d: burst of %0d: acknowledgments still due after %0d cycles with the home agent held",
-                                   cycle, n, 2 * WALK_LIMIT));
-          finish_run();
-        end
-      end
-      repeat (20) @(negedge clk);
-
-      foreach (banks[k]) begin
-        victims[banks[k]].delete();
-        foreach (reference.bank_victims[banks[k]][i]) begin
-          if (reference.bank_victims[banks[k]][i].done_at < 0
-              && reference.bank_victims[banks[k]][i].dirty_core >= 0) begin
-            victims[banks[k]].push_back(reference.bank_victims[banks[k]][i]);
-          end
-        end
-        if (victims[banks[k]].size() != n || reference.pending_victims() != 2 * n) begin
-          reference.fail($sformatf("cycle %0d: bank %0d: burst of %0d left %0d dirty lines waiting (%0d pending victims in all)",
-                                   cycle, banks[k], n, victims[banks[k]].size(), reference.pending_victims()));
-        end
-      end
-
-      // Drain, bounded so that a line never requested fails the run
-      u_home.hold = 1'b0;
-      start = cycle;
-      do begin
-        @(negedge clk);
-        left = reference.pending_victims();
-        if (left > 0 && cycle - start > WALK_LIMIT) begin
-          reference.fail($sformatf("cycle %0d: burst of %0d: %0d lines not written back %0d cycles after ha_wb_ready rose",
-                                   cycle, n, left, WALK_LIMIT));
-          foreach (banks[k]) begin
-            foreach (victims[banks[k]][i]) begin
-              if (victims[banks[k]][i].wb_beats < 2) begin
-                $display("  bank %0d slot %0d line %h: %0d beats written back", banks[k],
-                         victims[banks[k]][i].slot, victims[banks[k]][i].la, victims[banks[k]][i].wb_beats);
-              end
-            end
-          end
-          finish_run();
-        end
-      end while (left > 0);
-
-      // The last line written back must come from slot n-1
-      foreach (banks[k]) begin
-        last = null;
-        foreach (victims[banks[k]][i]) begin
-          if (last == null || victims[banks[k]][i].wb_done_at > last.wb_done_at) begin
-            last = victims[banks[k]][i];
-          end
-        end
-        if (last == null || last.slot < 0) begin
-          unplaced++;
-        end else if (last.slot != n - 1) begin
-          reference.fail($sformatf("cycle %0d: bank %0d: burst of %0d ended on slot %0d, expected slot %0d",
-                                   cycle, banks[k], n, last.slot, n - 1));
-        end
-        if (k == 0) begin
-          walk = {walk, $sformatf(" %0d", last == null ? -1 : last.slot)};
-        end
-        lines += victims[banks[k]].size();
-        bursts++;
-      end
-
-      drain(WALK_LIMIT);
-      foreach (banks[k]) begin
-        check_reg(bank_reg(banks[k], W_STATUS));
-      end
+    walk_tag      = 100;
+    walk_bursts   = 0;
+    walk_lines    = 0;
+    walk_unplaced = 0;
+    foreach (walk_slots[b]) begin
+      walk_slots[b] = "";
+    end
+    for (int b = 0; b < NUM_BANKS / 2; b++) begin
+      banks.delete();
+      banks.push_back(b);
+      banks.push_back(NUM_BANKS - 1 - b);
+      walk_burst(banks, WALK_LONGEST);
+    end
+    banks.delete();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      banks.push_back(b);
+    end
+    for (int n = WALK_LONGEST - 1; n >= 1; n--) begin
+      walk_burst(banks, n);
     end
 
-    $display("last-slot walk: %0d bursts in banks %0d and %0d, %0d lines written back, order checked on %0d (%0d with settled lines waiting), %0d last slots unknown; bank %0d ended on slots%s",
-             bursts, banks[0], banks[1], lines, reference.stat_order_checked - checked,
-             reference.stat_order_decided - decided, unplaced, banks[0], walk);
+    $display("last-slot walk: %0d bursts in %0d banks, %0d lines written back, order checked on %0d (%0d with settled lines waiting), %0d last slots unknown",
+             walk_bursts, NUM_BANKS, walk_lines, reference.stat_order_checked - checked,
+             reference.stat_order_decided - decided, walk_unplaced);
+    foreach (walk_slots[b]) begin
+      $display("  bank %0d ended on slots%s (r: acknowledged in reverse)", b, walk_slots[b]);
+    end
     u_home.ready_percent = 60;
   endtask
 
