@@ -234,7 +234,7 @@ index e97fae7..ee9acf5 100644
        return SPACE_NONE;
      end else if (word == 10'd0) begin
 diff --git a/tb/sf_tb.sv b/tb/sf_tb.sv
-index 5767c1d..112c81a 100644
+index 1abe808..75d8544 100644
 --- a/tb/sf_tb.sv
 +++ b/tb/sf_tb.sv
 @@ -360,7 +360,7 @@ module sf_tb;
@@ -326,7 +326,7 @@ index 5767c1d..112c81a 100644
      foreach (unmapped[i]) begin
        check_reg(unmapped[i]);
        write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
-@@ -2760,6 +2769,268 @@ module sf_tb;
+@@ -2848,6 +2857,268 @@ module sf_tb;
      check_all_registers();
    endtask
  
@@ -595,7 +595,7 @@ index 5767c1d..112c81a 100644
    initial begin
      rst_n     = 1'b0;
      rst_axi_n = 1'b0;
-@@ -2779,16 +3050,17 @@ module sf_tb;
+@@ -2867,16 +3138,17 @@ module sf_tb;
      $display("test %s seed %0d clk %0.3f ns", test, seed, period_ns);
  
      case (test)
