@@ -342,6 +342,50 @@ proc size_slew_drivers {} {
   return $swapped
 }
 
+# A net still over its slew limit after the sizing, whose driver no stronger
+# cell replaces (a scan flop above all), is given an ECO_SLEW_BUFFER beside
+# the driver that takes over the whole net. On T38 the station's wb_hdr
+# flops (SDFHx1) and the scan wires between station flops stayed up to
+# 384 ps after sizing.
+proc buffer_slew_drivers {} {
+  if {![info exists ::env(ECO_SLEW_BUFFER)] || $::env(ECO_SLEW_BUFFER) eq ""} {
+    return 0
+  }
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set nets {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [llength [get_ports -quiet -of_objects $net]]} {
+      continue
+    }
+    if {[[$::block findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set nets [get_full_name $net] [get_full_name [get_cells -of_objects $driver]]
+  }
+  set added 0
+  dict for {net inst} $nets {
+    set odb_inst [$::block findInst $inst]
+    lassign [$odb_inst getLocation] x y
+    insert_buffer -net [get_nets $net] -buffer_cell $::env(ECO_SLEW_BUFFER) \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name eco_slew -net_name eco_slew_net
+    incr added
+  }
+  if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
+    set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  }
+  return $added
+}
+
 proc slew_due {} {
   if {![info exists ::env(ECO_SLEW_SIZING)] || $::env(ECO_SLEW_SIZING) != 1} {
     return 0
@@ -393,6 +437,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$slew_pins} {
     free_scan_enable_tree
     puts "ECO round $round: $slew_pins pins over their slew limit, [size_slew_drivers] drivers resized"
+    puts "ECO round $round: [buffer_slew_drivers] nets buffered at their driver"
     hold_scan_enable_tree
   }
   unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]

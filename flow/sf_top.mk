@@ -222,6 +222,7 @@ ECO_SETUP_OPTIONS    = -skip_buffering
 # Sign-off found 26 pins over 320 ps at SS on W-T1, and 13 up to 550 ps on
 # T38, behind an AO32x1 46 um from its station register.
 ECO_SLEW_SIZING      = 1
+ECO_SLEW_BUFFER      = BUFx4_ASAP7_75t_R
 # Delay cells on input paths short of the port-input setup goal (50 ps at
 # sign-off) go back to faster cells where hold keeps 10 ps.
 ECO_PORT_SETUP_GOAL  = 55
