@@ -1403,8 +1403,9 @@ wide and 239 um tall (the floorplan document, section 13). Its constraints
 are in ``constraints/wide`` and share ``sf_common.tcl`` with the other
 files. The clocks, modes, uncertainties, derates and the top's port budgets
 are those of sections 1 to 4, and the directory's ``fakeram_256x64`` takes
-the 10% derate of the other SRAM macros. Only the bank's partition budgets
-and the top's clock-tree settings differ.
+the 10% derate of the other SRAM macros from ``sf_common.tcl``, in the
+bank's, the top's and the flat sessions alike. Only the bank's partition
+budgets and the top's clock-tree settings differ.
 
 10.1 Clock tree
 ---------------
