@@ -74,12 +74,12 @@ ECO_ROUNDS           = 5
 CLOCK_ROOT_TRIM      = 450 BUFx2_ASAP7_75t_L
 ROOT_TRIM_STEP       = 40
 ROOT_TRIM_TOLERANCE  = 3
-# Buffers only: with the delay cells offered, clk's root cell became an
-# HB1xp67_ASAP7_75t_L (45 ps of slew into the tree), and the later rounds
-# of that ECO read -116.9 ps at a mesh output once and left an input port
-# net detoured to 394 ps of slew.
-ROOT_TRIM_SIZES      = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
-                       BUFx6f_ASAP7_75t_L
+# BUFx2 only, the width of the trim cell: the cells keep their places,
+# and on W-T5 a BUFx5 chosen for clk's first trim cell overlapped the
+# second, 2.6 um from the pin, and the ECO's placement check stopped. With
+# delay cells offered, on W-T4, clk's root cell became an HB1xp67 (45 ps of
+# slew into the tree) and the later rounds read -116.9 ps at a mesh output.
+ROOT_TRIM_SIZES      = BUFx2_ASAP7_75t_L
 # Delay cells on input paths are swapped while the ECO reads the port
 # inputs under this goal. On W-T3 the ECO read +60.4 ps against its 55 ps
 # goal and left them, and the port-setup check, one corner a session,
