@@ -516,12 +516,12 @@ Port                Dir   Width  Description
 ``mrsp``            in    13     12 beat, 11 data, 10:6 core, 5:0 entry
 ``mrsp_data``       in    256    data beat
 ``dlb_low``         out   1      12 or fewer free dirty slots
-``wb_req``          out   1      a dirty line is ready to write back
-``wb_grant``        in    1      the gather takes this bank's line; one cycle
-``wb_valid``        out   1      writeback beat; beat 0 and beat 1 follow the grant
+``wb_req``          out   1      a ready dirty line that no grant has claimed
+``wb_grant``        in    1      the gather takes one of this bank's lines; one cycle
+``wb_valid``        out   1      writeback beat; beat 0 three cycles after the grant, beat 1 in the next
 ``wb_hdr``          out   39     38 beat, 37:33 core, 32:0 la[39:7]; zero while ``wb_valid`` is low
 ``wb_data``         out   256    data beat; zero while ``wb_valid`` is low
-``wb_done``         in    1      the home agent accepted the second beat of the granted line
+``wb_done``         in    1      the home agent accepted the second beat of the bank's oldest granted line
 ``csr_valid``       in    1      register access for this bank, one cycle
 ``csr_write``       in    1      write
 ``csr_addr``        in    4      word
@@ -537,5 +537,8 @@ Port                Dir   Width  Description
 
 A bank receives requests that keep the rules of section 4.4, and none before
 ``init_done``. It never stalls: whatever it cannot perform it answers with
-conflict. ``wb_req`` stays high until the grant; after ``wb_done`` the bank
-may request again. A bank holds at most one granted line.
+conflict. The gather grants in every second cycle at most, over all banks,
+so the beats of two lines never meet on the spine. ``wb_req`` read in the
+cycle after a grant already leaves out the granted line. A bank can hold up
+to eight granted lines, which it sends in grant order, and ``wb_done`` comes
+back for them in the same order.

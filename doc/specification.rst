@@ -80,8 +80,8 @@ Unit              Level  Count  Placement                     Function
                                                               bank insertion, output register
 ``sf_mrsp``       top    1      spine centre, north           mesh response input register, broadcast to the banks on
                                                               one 256-bit spine bus, response credits
-``sf_wb_gather``  top    1      spine centre, south           writeback grant to one bank at a time, skid buffer at
-                                                              the ``ha_`` port, acceptance pulse to the bank
+``sf_wb_gather``  top    1      spine centre, south           writeback grant of a line every second cycle, 7-beat
+                                                              buffer at the ``ha_`` port, acceptance pulse to the bank
 ``sf_csr``        top    1      west end, by the AXI pins     AXI4-Lite slave, AXI-domain registers, ``axi_irq``,
                                                               toggle handshake to the core-domain register bus
 ``sf_rst``        top    1      west end, by the reset pins   reset pipelines of both clock domains
@@ -93,7 +93,7 @@ Unit              Level  Count  Placement                     Function
                                                               station, protocol error log
 ``sf_snpgen``     bank   8      beside ``sf_pet``             snoop output register and skid credits
 ``sf_dlb``        bank   8      by the buffer macros          dirty-line buffer and its slot allocator
-``sf_wb``         bank   8      beside ``sf_dlb``             writeback of a completed dirty line
+``sf_wb``         bank   8      beside ``sf_dlb``             writeback of completed dirty lines, list of granted lines
 ``sf_bank_csr``   bank   8      near the request pins         counters, status, error log, error injection
 ================  =====  =====  ============================  ========================================================
 
@@ -381,19 +381,32 @@ cycle 1 when it waits in no queue.
 Any acknowledgment may carry dirty data. A bank takes its lowest free dirty
 slot when the first beat arrives and writes the second beat into the same
 slot in the next cycle. The slot is then ready, and ``sf_wb`` requests a
-writeback at once, without waiting for other acknowledgments of the entry.
-The ready slots of a bank are written back in round-robin order.
-``sf_wb_gather`` grants one bank at a time in round-robin order, the bank
-sends the two beats on consecutive cycles, and the gather pulses
-``wb_done`` to that bank when the home agent accepts the second beat. The
-pulse frees the slot and marks the entry's writeback done.
+writeback without waiting for other acknowledgments of the entry. The ready
+slots of a bank are written back in round-robin order, and the bank requests
+while it holds a ready line that no grant has claimed.
 
-A slot is held only from the first beat to ``wb_done``, about 11 cycles with
+``sf_wb_gather`` grants a line in every second cycle at most, to the
+requesting banks in round-robin order, and the bank sends the line's two
+beats on consecutive cycles. A grant in cycle 0 brings the beats to the
+gather in cycles 5 and 6 from every bank alike (gather, bank and station
+registers), so lines granted two cycles apart never meet on the spine. The
+banks cannot be stalled, so the gather grants a line only while two beats of
+room are free, and a beat holds its room from the grant until the home agent
+accepts it, 7 or 8 cycles with a home agent that is ready. A line every
+second cycle therefore needs 8 beats of room, which are the port register
+and a 7-entry buffer. Six beats would carry 0.375 lines a cycle and seven
+0.43, against the goal of 0.4 for one bank. The gather pulses ``wb_done`` to
+the bank when the home agent accepts a line's second beat, and the bank
+frees the slot and marks the entry's writeback done in the next cycle. A
+bank keeps its granted lines in an 8-entry list in grant order. At most five
+are in use, since the gather holds room for four lines and a line leaves the
+list two cycles after its acceptance.
+
+A slot is held only from the first beat to its release, about 13 cycles with
 a home agent that is ready, and not for the whole life of the entry. At the
-bank's ceiling of 0.5 dirty evictions a cycle it then uses about 6 slots
-(an estimate), which is why the 32
-slots do not bound the eviction rate. They fill only when the home agent
-holds ``ha_wb_ready`` low.
+bank's ceiling of 0.5 dirty evictions a cycle it then uses about 7 slots
+(an estimate), which is why the 32 slots do not bound the eviction rate.
+They fill only when the home agent holds ``ha_wb_ready`` low.
 
 To keep a dirty acknowledgment from arriving with no free slot, the block
 holds back mesh response credits while any bank has 12 or fewer free slots
@@ -439,10 +452,13 @@ total                                                             90
 With 48 entries the table alone would sustain 48 / 90 = 0.53 evictions a
 cycle, against the goal of 0.4 (400 in 1,000 cycles). A dirty victim stays
 until the home agent accepts its writeback. The path from the second beat to
-``wb_done`` passes about ten registers (slot ready, request, grant, buffer
-read, beat registers in the bank, station and gather, and the acceptance
-pulse back), so a dirty entry is estimated at 100 cycles and a bank of dirty
-victims at 48 / 100 = 0.48 evictions a cycle.
+the entry's release passes about 14 registers (slot ready, request, grant,
+buffer read, beat registers in the bank, station and gather, the acceptance
+pulse back and the release), so a dirty entry is estimated at 100 cycles and
+a bank of dirty victims at 48 / 100 = 0.48 evictions a cycle. The ``ha_``
+port takes one beat a cycle, a line every second cycle for the whole block,
+and the gather grants one bank's lines at that rate (section 5.2), so the
+port allows 0.5 dirty evictions a cycle to a single bank.
 
 The table is not the tightest bound. Each eviction needs an allocating
 request, and a bank takes one request every two cycles, so 0.5 evictions a
@@ -457,7 +473,9 @@ arbiter's grant register, the station registers the returned credit, and
 the bank counts it straight from that register. Three credits therefore
 carry 3 / 5 = 0.6 snoops a cycle, above the bank's 0.5, and two would carry
 only 0.4. The evict run reaches the ceiling of 500 evictions per 1,000
-cycles with no eviction conflicts (section 8.1).
+cycles with no eviction conflicts (section 8.1). With every victim dirty the
+entries stay about 97 cycles, the table is full now and then, and the
+``evict_dirty`` run gives 465.
 
 The mesh snoop port carries one snoop a cycle for the whole block, so banks
 that evict together share that rate. The arbiter serves the banks with a
@@ -639,8 +657,13 @@ Run                 Content
                     misses and evictions, the LLC sending whenever it holds a
                     credit, ``FIGURE lookups_per_kcycle`` (goal 950), the
                     latency spread and the longest queue wait, activity for power
-``evict``           evictions of one bank with the 80-cycle round trip,
-                    ``FIGURE evictions_per_kcycle`` (goal 400)
+``evict``           evictions of one bank with the 80-cycle round trip and
+                    clean victims, ``FIGURE evictions_per_kcycle`` (goal 400)
+``evict_dirty``     the same bank over 40 sets with every victim dirty, a
+                    request in every cycle that the bank may take one, 64
+                    snoop buffers and ``ha_wb_ready`` always high,
+                    ``FIGURE dirty_evictions_per_kcycle`` (goal 400, the run
+                    fails below it)
 ``random`` seed 1   random requests of all opcodes, dirty data, random
                     home-agent ready and credit timing
 ``random`` seed 2   the same with another seed
@@ -668,8 +691,12 @@ Run                 Content
                     access, an access in the first cycle after it, both resets
                     together, each reset from a random start state
 ``credits``         a home agent that is not ready, so that dirty slots run
-                    short and mesh response credits are held back, and the snoop
-                    credit counter filled to 255
+                    short and mesh response credits are held back, the snoop
+                    credit counter filled to 255, and from a fresh core reset
+                    bursts of 20, 19, ... 1 dirty lines into every bank behind
+                    a held home agent, so that each slot from 19 to 0 is once
+                    the last line of a drain, with the acknowledgments of half
+                    the bursts in reverse order
 ``protocol_log``    ECO 1 only: each kind with every entry and core bit in every
                     bank, back-to-back errors, a dirty pair rejected at its beat
                     0, an error swept 0 to 24 cycles after an AXI4-Lite read to
@@ -678,32 +705,43 @@ Run                 Content
                     word 11
 ==================  ===============================================================
 
-The testbench of the base has the first ten runs. The testbench of ECO 1
-has all eleven, and in it the ``csr`` run reads word 11 of every bank as a
+The testbench of the base has the first eleven runs. The testbench of ECO 1
+has all twelve, and in it the ``csr`` run reads word 11 of every bank as a
 read-only word, writes it, and takes word 12 (0x130, 0x170 and 0x2F0) as
 its example of an unmapped bank word. The changes to the testbench and the
 reference model are part of the ECO's patch (section 13.1), so the base's
 testbench stays with the base's RTL. Run on the ECO's RTL, the base's
 ``csr`` run fails, because it expects SLVERR at word 11.
 
-The ten runs were made on the RTL of release 1.2 with the ``sim-`` targets
-(``make SIM_DIR=build/docs2 sim-workload sim-evict`` and the other eight).
-All ten ended with ``BENCH PASS`` and took 11.4 s of run time together. The figures of the workload and evict runs are listed below.
+The eleven runs were made on the RTL and testbench of commit ``b4cff1d``
+with the ``sim-`` targets (``make SIM_DIR=build/docs4 sim``), one after the
+other while layout runs shared the machine. All eleven ended with ``BENCH
+PASS`` and took 22.3 s of run time together. The figures of the workload,
+evict and evict_dirty runs are listed below.
 
 ==============================================  ========  ========
 Figure                                          Goal      Result
 ==============================================  ========  ========
 ``lookups_per_kcycle`` (workload)               950       999
 ``evictions_per_kcycle`` (evict)                400       500
-latency p50 / p99 / max (workload)              --        12 / 35 / 45 cycles
-longest queue wait (workload)                   --        39 cycles
+``dirty_evictions_per_kcycle`` (evict_dirty)    400       465
+latency p50 / p99 / max (workload)              --        13 / 37 / 44 cycles
+longest queue wait (workload)                   --        38 cycles
 eviction conflicts (evict)                      --        0
+eviction conflicts, table full / other          --        50 / 106
+(evict_dirty)
 ==============================================  ========  ========
 
+The reference model follows the dirty slots of a bank only while it can
+settle their placement, and in the evict_dirty run the buffer never
+empties, so the model checks the slot order of only a few of that run's
+writebacks. The order is checked on 1,680 writebacks of the credits run's
+walk, 1,368 of them with other settled lines waiting.
+
 Note that the 6-cycle latency check is reached only where a request meets no
-bank conflict. It covered 0 requests in the workload run, 1 in evict, 681
-in conflicts, 40 in credits and 3,860 and 3,582 in the two random runs, and
-the other runs do not report it.
+bank conflict. It covered 0 requests in the workload run, 1 in evict, 1 in
+evict_dirty, 711 in conflicts, 40 in credits and 3,453 and 3,800 in the two
+random runs, and the other runs do not report it.
 
 8.2 Reference model
 -------------------
