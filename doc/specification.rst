@@ -790,13 +790,14 @@ equivalence          the last netlist of the CI flow proved equal to the RTL,
                      with ``scan_en`` held low and the scan outputs removed
 ===================  ============================================================
 
-Three survivors stay listed in that way: bank mutants 16 (a bit of the
-dirty-line buffer's free list stuck at 0) and 23 (the acknowledgment slot
-flag stuck at 1), and top mutant 9 (a writeback beat register kept out of
-its reset). The first two change an output only when all 32 dirty slots of
-a bank are taken, which the credit hold-back of section 5.2 prevents. The
-third changes an output only after a core reset of one cycle, shorter than
-the minimum of section 6.
+Three survivors stay listed in that way: bank mutants 17 (a bit of the
+dirty-line buffer's free list stuck at 0) and 25 (the acknowledgment slot
+flag stuck at 1), and top mutant 106 of the control draw (the write enable
+of a bank's list of granted writeback lines stuck at 1). The first two
+change an output only when all 32 dirty slots of a bank are taken, which
+the credit hold-back of section 5.2 prevents. The third writes only the
+list's tail entry, which is not in use, since at most five of the list's
+eight entries ever are (section 5.2).
 
 9. Power
 ========

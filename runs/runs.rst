@@ -96,6 +96,16 @@ W-T2   ECO, route failed          -6.7 ps      --          +1.5 ps      33,636  
 W-T3   GDS                        +60.4 ps     0           +2.3 ps      none          0        4,954.1 um2
 W-B3   sign-off, whole, record    +70.7 ps     0           +7.8 ps      none          0        3,078.9 um2
 W-T4   GDS, ECO run four times    +63.4 ps     0           +2.3 ps      none          0        4,967.2 um2
+B20    sign-off, whole, record    +62.2 ps     0           +8.8 ps      over adj.     0        3,295.3 um2
+T38    sign-off, electrical       +74.8 ps     0           +3.4 ps      over adj.     0        5,692.9 um2
+T39    GDS, slew sizing           +74.8 ps     0           +3.1 ps      over adj.     0        5,693.3 um2
+T40    sign-off, whole, record    +88.1 ps     0           +1.9 ps      over adj.     0        5,693.3 um2
+E5-B   ECO 1, sign-off, record    +62.5 ps     0           +8.8 ps      --            0        3,295.3 um2
+E5-T   ECO 1, sign-off, record    +88.1 ps     0           +1.9 ps      --            0        5,693.3 um2
+G-B5   sign-off, whole, record    +61.2 ps     0           +9.2 ps      over adj.     0        3,306.4 um2
+G-T11  sign-off, route failed     +17.0 ps     0           -23.9 ps     over adj.     8,174    5,882.2 um2
+W-B4   sign-off, whole, record    +64.9 ps     0           +9.5 ps      over adj.     0        3,179.7 um2
+W-T5   sign-off, whole, record    +92.8 ps     0           +2.6 ps      over adj.     0        5,754.9 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -167,3 +177,12 @@ sign-off whole and failed the port-input goal at both levels with W-B2.
 W-B3 and W-T4 are the derivative's layouts; W-T4's ECO stage was run four
 times from its routed layout, and its row gives the third run, which is the
 release layout (section 5 of the derivative's record).
+
+B20, T38 to T40, E5, G-B5, G-T11, W-B4 and W-T5 are the layouts of release
+1.6, on the RTL with the writeback mend (the record of release 1.6,
+``runs/writeback.rst``). Rows that say sign-off give the release run's
+figures, the others the flow's. T38 failed sign-off ``electrical`` (13
+pins over the slew limit), T39 sized the drivers and left 7, and T40
+buffered the rest. G-T11 is the 1 GHz top, which did not route; its DRC
+count is that of its ECO's last detailed route, and its sign-off ran on
+the flow before T39's settings.
