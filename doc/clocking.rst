@@ -117,9 +117,9 @@ add the clock port's driver to every arc.
 Before the tree is built the clocks are ideal, and each file gives them the
 planned mean insertion of its level as latency: 450 ps at the top and 190 ps
 in the bank (section 3). The registers and the port budgets then count from
-the same instant. Without it, synthesis charged its own estimate of the tree
-to the bank's output paths and missed the clock by 106 ps on a stand-in
-netlist.
+the same instant. Without it, synthesis charges its own estimate of the
+tree to the bank's output paths, which missed the clock by 106 ps on a
+stand-in netlist.
 
 After the tree the files are read again with ``clock_tree_built`` set to 1.
 The port delays then name a register clock pin nearest the mean arrival as
@@ -152,10 +152,8 @@ Skew over the top and all eight banks, flops    80 ps or less   100 ps
 Skew with the SRAM clock pins included          80 ps or less   100 ps
 ==============================================  ==============  ==========
 
-Release 1.3 aims the SRAM clock pins at a lead on the bank's own registers
-instead of at 140 ps after the bank's pin, and sets the goal for the skew
-with the SRAM clock pins at 80 ps, where earlier releases aimed at 95 ps
-(section 3.3).
+The SRAM clock pins are aimed at a lead on the bank's own registers, not
+at a fixed delay after the bank's pin (section 3.3).
 
 3.2 Top distribution
 --------------------
@@ -179,32 +177,30 @@ delay cells (HB4xp67, about 60 ps each at the slow corner) while the gap
 exceeds one of them, and BUFx4 for the rest, so that few cells fill it.
 
 The tree stage reads the clock wires from placement estimates, which take
-the branches of the top's upper tree for unequally long: on T34 the port
+the branches of the top's upper tree for unequally long. On T34 the port
 registers lay at 435.5 to 459.3 ps at the tree stage and at 418.7 to
 451.3 ps on sign-off's extraction, eleven of them below the 420 ps that the
-neighbours' window allows. From release 1.3 the padding is therefore
-finished on the routed layout. In its first round the ECO stage measures
+neighbours' window allows. The padding is therefore finished on the routed
+layout. In its first round the ECO stage measures
 the port registers on the open extractor's parasitics and puts one more
 BUFx4 at the pin of both clocks while the midpoint of the earliest and the
 latest lies more than half a step below 450 ps (``CLOCK_ROOT_TRIM``, top
 only). Both clocks take the same cell, so the crossings between ``clk``
 and ``axi_clk`` keep their timing, and every sink of a clock moves alike,
 so skew does not change. Each cell is made in the database on the site of a
-decap cell beside the pin, because ``insert_buffer`` legalized the rows
-around it and moved 1,500 decap cells in the channel under the pin (a first
-build of T36, stopped). On T36 one BUFx4 at each pin moved the port
+decap cell beside the pin (``ROOT_TRIM_ROOM``), because an inserted buffer
+is legalized with the rows around it, which moved 1,500 decap cells in the
+channel under the pin on T36. On T36 one BUFx4 at each pin moved the port
 registers to 442.9 to 475.5 ps on the flow's extraction, with the skew of
 the flops (48.8 ps) and with the SRAM pins (56.7 ps) unchanged (``make
-check-clock`` on the flow's SPEF); section 3.5 gives the figures of the
-release run.
+check-clock`` on the flow's SPEF). Section 3.5 gives the built trees.
 
 The tree builder would otherwise delay a clock's whole tree to the latency
-of a later clock wherever paths cross between them. In release 1.0 that
-gave ``axi_clk``, whose 111 flops sit together at the west end, a chain of
-16 single-fanout levels of BUFx24 and BUFx16f ahead of its tree, 19 levels
-in all. The builder is now told not to wait for another tree, and the
-root padding alone brings the clock to 450 ps. The two trees of the final
-top are listed below (section 3.5).
+of a later clock wherever paths cross between them, which put 16
+single-fanout levels of BUFx24 and BUFx16f ahead of the 111 ``axi_clk``
+flops at the west end (the record of the top, section 10). The builder is
+told not to wait for another tree, and the root padding alone brings the
+clock to 450 ps.
 
 The bank's clock pin is placed at the middle of its spine-facing edge. A
 mirrored bank then keeps its pin at the same point of its column, and the
@@ -235,28 +231,25 @@ reads from the tree before it taps. Their views ask for 50 ps of hold,
 while a flop launches new data 39 ps after its clock at the fast corner, so
 a macro input on the same clock would miss hold by about 30 ps before any
 skew. The hold repair pads those inputs, and the early memory clock gives
-the read path its lead. The floorplan's 40 ps offset was given up, because
-with the flops spread over 30 ps it put the memories and the latest top
-register 123 ps apart, over the 100 ps limit on the skew of the whole
+the read path its lead. A larger offset does not fit the skew limit: at
+40 ps, with the flops spread over 30 ps, the memories and the latest top
+register lie 123 ps apart, over the 100 ps limit on the skew of the whole
 domain.
 
-Until release 1.2 the pins were aimed at a fixed 140 ps after the bank's
-pin. The top aligns each bank by its registers, through the latency in the
-bank's timing view, so a memory pin's lead over the bank's registers
-passes straight into the flat skew. In release 1.2 the bank's register
-tree came out about 6 ps later than in release 1.1, while the directly
-tapped memories of the dirty-line buffer came about 4 ps earlier after a
-step that sized their tap gates from ICGx3 to ICGx4. The earliest memory
-pin then led the mean of the bank's registers by 45.9 ps, against 35.8 ps
-in release 1.1, and the flat skew with the SRAM pins rose from 74.8 to
-86.7 ps. An aim that follows the registers keeps the lead fixed whatever
-the register tree does.
+The aim follows the registers, not the bank's pin, because the top aligns
+each bank by its registers through the latency in the bank's timing view,
+so a memory pin's lead over the bank's registers passes straight into the
+flat skew. With a fixed aim of 140 ps after the pin the earliest memory
+pin's lead moved with the register tree and its tap gates, from 35.8 ps on
+B14 to 45.9 ps on B16, and the flat skew with the SRAM pins from 74.8 to 86.7 ps (the record of ECO 1,
+section 1). An aim that follows the registers keeps the lead fixed
+whatever the register tree does.
 
-The lead of 30 ps is derived from the release 1.2 layouts. The top clocks
+The lead of 30 ps is derived from the layouts B16 and T26. The top clocks
 a bank's pin about 245 ps after its own port and its latest flop at about
 466 ps, so a memory pin later than about 146 ps in the bank keeps the flat
 skew with the SRAM pins under 75 ps. With the bank's registers at their
-release 1.2 mean of 180.5 ps, 30 ps before the mean is about 150 ps, 4 ps
+mean of 180.5 ps on B16, 30 ps before the mean is about 150 ps, 4 ps
 inside that bound.
 
 The spare flops of both levels (the specification, section on spare cells)
@@ -279,118 +272,37 @@ levels (section 3.5).
 3.5 Built trees
 ---------------
 
-The two trees of the top of release 1.1 (run T23, with bank B14) are
-listed below, as the tree builder and the root padding left them in the
-flow's clock tree stage.
+The two trees of the top T37 on the bank B19 are listed below, as the tree
+stage and the ECO's trim left them.
 
 =======================  ===================================  ===================================
 Part                     ``clk``                              ``axi_clk``
 =======================  ===================================  ===================================
-Sinks                    6,873 (top flops and eight bank      111 flops at the west end
-                         clock pins)
-Root padding             three BUFx4 beside the pin           three HB4xp67 and two BUFx4
-Root buffer              BUFx12f, 2.4 um from the pin         BUFx12f at the tree's centre
-Tree                     277 buffers, 12 levels, 219 leaves   7 buffers, 3 levels, 6 leaves
-Tree latency (estimate)  208.5 to 408.2 ps                    108.3 to 109.6 ps
-Mean at the flops        461.9 ps at placement                455.1 ps at placement
+Root padding             two BUFx4 beside the pin             three HB4xp67 and two BUFx4
+Trim in the ECO stage    one BUFx4 at the pin                 one BUFx4 at the pin
+Tree                     264 buffers, 10 levels               10 buffers, 3 levels
 =======================  ===================================  ===================================
 
-In release 1.0 ``axi_clk`` had one BUFx4 of padding and 23 tree buffers on
-19 levels, 16 of them single-fanout BUFx24 and BUFx16f (section 3.2). The
-bank's own tree (B14) has 148 buffers on 6 levels for its 4,337 flops, and
-its 14 memory clock pins each hang on a clock gate of their own. The top of
-T22, built on the bank of B13, had 249 ``clk`` buffers on 11 levels and two
-BUFx4 of padding.
+The insertion of the same layouts is listed below, flat over the top and
+all eight banks with sign-off's parasitics (the clock insertion table and
+``make check-clock``).
 
-The insertion of the final layouts is listed below, flat over the top and
-all eight banks with sign-off's parasitics (``runs/clock_table.rst`` and
-``make check-clock`` on T23 and B14). The bank figures alone are from the
-bank's pin, with the flow's extraction of B14 (its final clock report), and
-the gate stage was measured on B13 with sign-off's parasitics.
+==============================================  =====================  =====================
+Sinks, flat (T37 on B19)                        Slow corner            Fast corner
+==============================================  =====================  =====================
+Top's flops of ``clk``                          441.5 to 475.5 ps      274.7 to 296.6 ps
+Bank flops                                      426.8 to 453.2 ps
+Bank memory clock pins                          418.9 to 443.4 ps
+Flops of ``axi_clk``                            465.4 to 467.4 ps
+Span of the flops                               48.8 ps                39.8 ps
+Span with the memory clock pins                 56.7 ps                43.7 ps
+Latest sink after its port                      509.1 ps
+==============================================  =====================  =====================
 
-==============================================  =====================  =====================  ==============
-Part                                            Slow corner            Fast corner            Plan (slow)
-==============================================  =====================  =====================  ==============
-Bank pin to bank flops, bank alone              167.1 to 187.4 ps      97.6 to 116.1 ps       190 ps mean
-                                                (mean 175.6 ps)        (mean 104.6 ps)
-Bank pin to memory clock pins, bank alone       139.0 to 168.1 ps      76.4 to 96.8 ps        140 ps
-                                                (mean 160.4 ps)        (mean 91.8 ps)
-Gate, its clock pin to its memory's (B13)       52 to 65 ps            28 to 33 ps
-Top's flops of ``clk``, flat                    443.8 to 476.4 ps      281.3 to 299.3 ps      450 ps mean
-                                                (mean 456.8 ps)        (mean 289.5 ps)
-Bank flops in the top, flat                     430.4 to 466.4 ps      266.5 to 300.7 ps      450 ps mean
-Memory clock pins in the top, flat              401.6 to 447.3 ps      244.9 to 281.8 ps
-Flops of ``axi_clk``                            442.9 to 444.1 ps      227.8 to 230.6 ps      450 ps mean
-==============================================  =====================  =====================  ==============
-
-Over the top and all eight banks the flops span 46.0 ps and, with the
-memory clock pins, 74.8 ps at the slow corner (34.2 and 55.8 ps at the
-fast corner), against the 100 ps limit. The latest sink is clocked 510.0 ps
-after its port, against 600 ps, and every one of the 1,258 port registers
-lies within 30 ps of 450 ps, the worst 26.4 ps late at ``u_wb_gather``. On
-T22 and B13 the same figures were 61.7, 90.8, 58.4 and 80.3 ps, 511.5 ps and
-27.8 ps. The memory clock pins now lead the bank's flops by about 15 ps,
-5 ps less than planned, because the gate takes 50 to 65 ps where a tap buffer took about 30
-and the taps that suit that are farther up the tree.
-
-The layouts of release 1.2 (T26 on B16) were built with the same tree
-settings. The top's ``clk`` tree has 223 buffers on 11 levels (latency
-214.9 to 417.9 ps at the tree stage) and its ``axi_clk`` tree 11 buffers on
-3 levels. The bank alone clocks its flops 167.5 to 193.5 ps after its pin
-(mean 180.5 ps) and its memories 133.9 to 173.9 ps (mean 159.4 ps) at SS,
-with sign-off's parasitics, which are now the flow's too. Flat over the top
-and all eight banks (``runs/clock_table.rst``, ``make check-clock``), the
-top's ``clk`` flops lie at 430.8 to 466.0 ps (266.4 to 301.7 ps at FF), the
-banks' flops at 412.8 to 452.2 ps, their memory pins at 379.3 to 432.7 ps
-and the ``axi_clk`` flops at 429.8 to 433.3 ps. The flops span 53.1 ps and,
-with the memory pins, 86.7 ps at SS (46.5 and 64.2 ps at FF); the latest
-sink is clocked 499.2 ps after its port, and every one of the 1,258 port
-registers lies within 30 ps of 450 ps, the worst 20.2 ps early at
-``u_csr.w_data[23]``.
-
-The top of release 1.3 (T37 on B19, the release run) has 264 ``clk`` tree
-buffers on 10 levels and 10 ``axi_clk`` buffers on 3 levels. Its pins take
-two BUFx4 for ``clk`` and three HB4xp67 and two BUFx4 for ``axi_clk`` at
-the tree stage, and one more BUFx4 each in the ECO stage (section 3.2).
-Flat over the top and all eight banks with sign-off's parasitics
-(``runs/clock_table.rst``, ``make check-clock``), the top's ``clk`` flops
-lie at 441.5 to 475.5 ps at SS (274.7 to 296.6 ps at FF), the banks' flops
-at 426.8 to 453.2 ps, their memory pins at 418.9 to 443.4 ps and the
-``axi_clk`` flops at 465.4 to 467.4 ps. The flops span 48.8 ps and, with
-the memory pins, 56.7 ps at SS (39.8 and 43.7 ps at FF); the latest sink
-is clocked 509.1 ps after its port, and every one of the 1,258 port
-registers lies within 30 ps of 450 ps, the worst 25.5 ps late at
+Both spans lie within the 80 ps goal and the 100 ps limit, and the latest
+sink within the 600 ps limit. Every one of the 1,258 port registers lies
+within 30 ps of 450 ps, the worst 25.5 ps late at
 ``u_wb_gather.ha_wb_data[129]``.
-
-The budget of release 1.0 (runs T14 and B7, the flow's extraction) is kept
-below for comparison.
-
-==============================================  =====================  =====================  ==============
-Part                                            Slow corner            Fast corner            Plan (slow)
-==============================================  =====================  =====================  ==============
-Pin to root buffer, two BUFx4                   54.1 ps                31.1 ps
-Root buffer                                     21.3 ps                11.2 ps
-Root to the eight bank pins                     182.7 to 191.4 ps      125.5 to 131.3 ps
-Bank clock pins                                 258.1 to 266.8 ps      167.8 to 173.6 ps      260 +/- 10 ps
-Bank pin to bank flops                          155.4 to 189.2 ps      89.6 to 118.4 ps       190 ps mean
-                                                (mean 168.4 ps)        (mean 100.7 ps)
-Bank pin to memory clock pins                   140.3 to 152.6 ps      84.6 to 91.9 ps        140 ps
-Memories ahead of the bank flops, mean          21.0 ps                11.3 ps                20 ps
-Top's flops of ``clk``, flat                    441.1 to 463.1 ps      274.7 to 293.1 ps      450 ps mean
-                                                (mean 450.1 ps)        (mean 283.4 ps)
-Bank flops in the top, flat                     403.0 to 446.6 ps      252.8 to 288.7 ps      450 ps mean
-Flops of ``axi_clk``                            438.7 to 440.4 ps      265.5 to 268.9 ps      450 ps mean
-==============================================  =====================  =====================  ==============
-
-Over the top and all eight banks the flops span 60.1 ps and, with the
-memory clock pins, 75.2 ps at the slow corner, against the 100 ps limit.
-The latest sink is clocked 496.0 ps after its port, against 600 ps, and
-every one of the 1,258 port registers lies within 30 ps of 450 ps, the worst
-13.1 ps late (the project's clock report, ``make check-clock``). The
-per-instance figures at both corners are in ``runs/clock_table.rst``. The
-bank registers settle about 20 ps before the top's, because the tree builder
-balances each bank pin by the latency in the bank's view, and the latest
-sink is 16 ps over the tree's own target of 480 ps.
 
 4. Port budgets
 ===============
@@ -522,19 +434,18 @@ The budgets are the same in all eight placements, because each counts from
 the mean arrival at the bank's own registers, which is the same in every
 orientation (section 8 records the flat check of all eight).
 
-Release 1.2 re-split the maximum budgets of ten groups, which
-``make budgets`` found the top could not keep on the release 1.1 layouts
-(T23 on B14, sign-off's SS parasitics). The top took up to 128 ps more
-than the 625 ps share at the mesh response inputs (``mrsp_valid``,
-``mrsp``, ``mrsp_data``) and up to 146 ps more at five outputs that it
-gathers at the spine centre (``csr_rdata``, ``csr_ready``, ``snp_valid``,
-``wb_req``, ``wb_valid``). The derivation above took the local paths to run
-250 um, but the mesh response is broadcast from the spine centre to all
-eight banks, and those outputs come from all eight, so they run the length
-of the spine. The scan chains pass the top from its scan ports, whose own
-budget is the same 625 ps (5,000 ps in shift), so the two budgets of one
-feedthrough left the top no time at all. The bank registers every one of
-these groups at its pin and had 230 to 440 ps of slack at SS.
+The maximum budgets of ten groups are re-split from the flat design,
+because the derivation above takes the local paths to run 250 um, while
+the mesh response is broadcast from the spine centre to all eight banks
+and five outputs are gathered there from all eight, so those paths run
+the length of the spine. On T23 on B14 (sign-off's SS parasitics) the top
+took up to 128 ps more than the 625 ps share at the mesh response inputs
+(``mrsp_valid``, ``mrsp``, ``mrsp_data``) and up to 146 ps more at those
+outputs (``csr_rdata``, ``csr_ready``, ``snp_valid``, ``wb_req``,
+``wb_valid``). The scan chains pass the top from its scan ports, whose own
+budget is the same 625 ps (5,000 ps in shift), so two such budgets on one
+feedthrough would leave the top no time at all. The bank registers every
+one of these groups at its pin and had 230 to 440 ps of slack at SS.
 
 Each re-split figure lies halfway, rounded to 25 ps, between the latest
 arrival or earliest requirement that the top showed on a trial top built
@@ -548,8 +459,8 @@ its goal: the least slack at SS on the re-split inputs of B16 is 93.8 ps
 (``scan_in``), against the 50 ps goal.
 
 The table below gives, for each group, the worst pin over the eight
-placements and its margin on the release layouts (B16 and T26), as ``make
-budgets`` read them with sign-off's parasitics. The hold margin is over the
+placements and its margin on B16 and T26, as ``make budgets`` read them
+with sign-off's parasitics. The hold margin is over the
 minimum delay of section 4.3, at FF, and inputs must keep 10 ps. The setup
 margin is over the maximum delay above, at SS, and must be 0 or more.
 Func and shift mode gave the same hold figures. "Held by top" marks an
@@ -603,8 +514,8 @@ The minimum input delay of a bank pin states how soon after the mean
 arrival at the bank's registers the top can change it. The minimum output
 delay states how long the bank must hold an output for the top's capture
 register. A minimum of 0 assumes a top register that launches at the bank's
-mean with no clock-to-output or wire delay, and in release 1.0 it cost the
-bank 646 hold buffers on its input paths (section 5.3).
+mean with no clock-to-output or wire delay, and on B7 it cost the bank 646
+hold buffers on its input paths (section 5.3).
 
 Each minimum is measured in the flat design at the fast corner, where hold
 is decided. For every bank pin in each of the eight placements the worst
@@ -633,57 +544,53 @@ An output whose derived figure is negative keeps a minimum of 0 ps. Held
 at the derived figures, the bank of trial B9 padded 733 of its output paths
 (42.9 um2, 1.35% of its cell area) for the group's worst pin, while the top
 repairs only the paths that need it, once each, against the bank's exact
-timing view, as it did in release 1.0. ``make budgets`` then holds such a
-group to a flat hold slack of at least 0 instead.
+timing view. ``make budgets`` then holds such a group to a flat hold slack
+of at least 0 instead.
 
-Every figure is reduced by a margin of 10 ps and rounded down to 5 ps. The
-flat check read hold inside a bank 4 to 6 ps worse than the bank alone. The
-figures were first read on the release 1.0 layouts, and read again with
-the check (then ``make hold-budgets``) on the first pair of release 1.1 whose top tree was
-final (T22 on B13, sign-off's FF parasitics), once the memory clock gates
-and the ``axi_clk`` root had settled. The minimums below are those of T22;
-the bank of B14 and the top of T23 were built from them. Func and shift
-mode gave the same figures, since the same paths decide hold at the fast
-corner in both, and both constraint files carry them.
+Every figure is reduced by a margin of 10 ps and rounded down to 5 ps,
+because the flat check reads hold inside a bank 4 to 6 ps worse than the
+bank alone. The minimums are derived from T22 on B13 (sign-off's FF
+parasitics), the first pair with the memory clock gates and the final
+``axi_clk`` root. Func and shift mode gave the same figures, since the same
+paths decide hold at the fast corner in both, and both constraint files
+carry them.
 
-In the table, T22 and T23 give what the top delivers at the group's worst
-pin, and the last column is the verdict of the check on T23 and B14, the
-release 1.1 pair. "Held by top" marks an output kept at 0 ps whose flat
-hold slack is at least 0. Section 4.2 gives the release 1.2 margins.
+In the table, T22 gives what the top delivers at the group's worst pin.
+Section 4.2 gives the margins of B16 and T26.
 
-================  =====  =====  ==========  ==========  ==========  ==========  ==========
-Pin group         Dir    Pins   T22         Derived     Minimum     T23         On T23
-================  =====  =====  ==========  ==========  ==========  ==========  ==========
-``req_valid``     in         1     62.4 ps       50 ps       50 ps     62.5 ps  pass
-``req``           in        52     56.9 ps       45 ps       45 ps     55.1 ps  pass
-``rst_n``         in         1    139.2 ps      125 ps      125 ps    149.3 ps  pass
-``snp_credit``    in         1     63.6 ps       50 ps       50 ps     70.5 ps  pass
-``mrsp_valid``    in         1    121.0 ps      110 ps      110 ps    105.4 ps  fail
-``mrsp``          in        13    115.1 ps      105 ps      105 ps    115.6 ps  pass
-``mrsp_data``     in       256    109.8 ps       95 ps       95 ps     86.6 ps  fail
-``wb_grant``      in         1    107.0 ps       95 ps       95 ps     77.2 ps  fail
-``wb_done``       in         1     76.2 ps       65 ps       65 ps     67.8 ps  fail
-``csr_valid``     in         1     54.8 ps       40 ps       40 ps     54.6 ps  pass
-``csr_write``     in         1     61.0 ps       50 ps       50 ps     61.6 ps  pass
-``csr_addr``      in         4     62.9 ps       50 ps       50 ps     61.8 ps  pass
-``csr_wdata``     in         2     60.5 ps       50 ps       50 ps     61.1 ps  pass
-``scan_in``       in         4     57.2 ps       45 ps       45 ps     39.9 ps  fail
-``rsp_valid``     out        1    -21.2 ps      -35 ps        0 ps     23.5 ps  pass
-``rsp_data``      out       48    -30.6 ps      -45 ps        0 ps      2.8 ps  held by top
-``init_done``     out        1    -59.1 ps      -70 ps        0 ps    -24.9 ps  held by top
-``snp_valid``     out        1     -8.0 ps      -20 ps        0 ps     -8.7 ps  held by top
-``snp``           out       71    -31.8 ps      -45 ps        0 ps    -32.1 ps  held by top
-``dlb_low``       out        1    -45.0 ps      -55 ps        0 ps    -26.2 ps  held by top
-``wb_req``        out        1     -5.9 ps      -20 ps        0 ps     19.9 ps  pass
-``wb_valid``      out        1    -30.1 ps      -45 ps        0 ps     -9.8 ps  held by top
-``wb_hdr``        out       39    -72.0 ps      -85 ps        0 ps    -41.3 ps  held by top
-``wb_data``       out      256    -68.2 ps      -80 ps        0 ps    -41.2 ps  held by top
-``csr_ready``     out        1    -36.0 ps      -50 ps        0 ps    -11.8 ps  held by top
-``csr_rdata``     out       32    -43.1 ps      -55 ps        0 ps    -30.4 ps  held by top
-``err_fatal``     out        1    -58.2 ps      -70 ps        0 ps    -17.3 ps  held by top
-``err_proto``     out        1    -61.7 ps      -75 ps        0 ps    -18.8 ps  held by top
-``scan_out``      out        4     12.2 ps        0 ps        0 ps     18.3 ps  pass
-================  =====  =====  ==========  ==========  ==========  ==========  ==========
+================  =====  =====  ==========  ==========  ==========
+Pin group         Dir    Pins   T22         Derived     Minimum
+================  =====  =====  ==========  ==========  ==========
+``req_valid``     in         1     62.4 ps       50 ps       50 ps
+``req``           in        52     56.9 ps       45 ps       45 ps
+``rst_n``         in         1    139.2 ps      125 ps      125 ps
+``snp_credit``    in         1     63.6 ps       50 ps       50 ps
+``mrsp_valid``    in         1    121.0 ps      110 ps      110 ps
+``mrsp``          in        13    115.1 ps      105 ps      105 ps
+``mrsp_data``     in       256    109.8 ps       95 ps       95 ps
+``wb_grant``      in         1    107.0 ps       95 ps       95 ps
+``wb_done``       in         1     76.2 ps       65 ps       65 ps
+``csr_valid``     in         1     54.8 ps       40 ps       40 ps
+``csr_write``     in         1     61.0 ps       50 ps       50 ps
+``csr_addr``      in         4     62.9 ps       50 ps       50 ps
+``csr_wdata``     in         2     60.5 ps       50 ps       50 ps
+``scan_in``       in         4     57.2 ps       45 ps       45 ps
+``rsp_valid``     out        1    -21.2 ps      -35 ps        0 ps
+``rsp_data``      out       48    -30.6 ps      -45 ps        0 ps
+``init_done``     out        1    -59.1 ps      -70 ps        0 ps
+``snp_valid``     out        1     -8.0 ps      -20 ps        0 ps
+``snp``           out       71    -31.8 ps      -45 ps        0 ps
+``dlb_low``       out        1    -45.0 ps      -55 ps        0 ps
+``wb_req``        out        1     -5.9 ps      -20 ps        0 ps
+``wb_valid``      out        1    -30.1 ps      -45 ps        0 ps
+``wb_hdr``        out       39    -72.0 ps      -85 ps        0 ps
+``wb_data``       out      256    -68.2 ps      -80 ps        0 ps
+``csr_ready``     out        1    -36.0 ps      -50 ps        0 ps
+``csr_rdata``     out       32    -43.1 ps      -55 ps        0 ps
+``err_fatal``     out        1    -58.2 ps      -70 ps        0 ps
+``err_proto``     out        1    -61.7 ps      -75 ps        0 ps
+``scan_out``      out        4     12.2 ps        0 ps        0 ps
+================  =====  =====  ==========  ==========  ==========
 
 Pins that no hold path crosses (the unread ``csr_wdata`` bits among them)
 are left out of the groups. ``scan_en`` keeps a minimum of 0. The sign-off
@@ -695,15 +602,12 @@ than what the top delivers less the margin, except an output held at 0 ps
 whose flat hold slack is at least 0, and when a maximum is smaller than
 what the top takes (section 4.2).
 
-On T23 and B14 the check failed on five input groups in each mode:
-``mrsp_valid``, ``mrsp_data``, ``wb_grant``, ``wb_done`` and ``scan_in``,
-short of the minimum plus the margin by 7.2 to 27.8 ps, while the flat
-check passed. The top had been built again around the new bank, and its
-hold repair padded its side of each pin only to what the bank's extracted
-timing view asked, which is the minimum less the bank's own slack there.
-Reading the minimums again from each new top would chase a moving pair.
-Release 1.2 therefore keeps the minimums as derived above and has the top
-close its side of every pin to them (section 4.4).
+The minimums are not read again from each new top, which would chase a
+moving pair. A top repaired only against the bank's extracted timing view
+pads its side of each pin to the minimum less the bank's own slack there,
+and on T23 and B14 that left five input groups 7.2 to 27.8 ps short of the
+minimum plus the margin while the flat check passed. The top therefore
+closes its side of every pin to the minimums (section 4.4).
 
 4.4 The budgets in the top's implementation
 -------------------------------------------
@@ -727,13 +631,13 @@ replaces the check of the bank's view at that pin. It would have to carry
 the bank's clock latency to its mean at each corner, which lies inside the
 block, and be written again for each bank layout. The view carries the
 bank's reckoning with it, is made by the bank's own build, and leaves the
-top's constraints, the hand-off and sign-off as they were.
+top's constraints, the hand-off and sign-off unchanged.
 
-The bank's outputs keep their minimum of 0 ps. The top's capture side holds
-the rest against the extracted view, as before, and ``make budgets`` holds
+The bank's outputs keep their minimum of 0 ps. The top's capture side
+holds the rest against the extracted view, and ``make budgets`` holds
 those outputs to a flat hold slack of 0 or more.
 
-Where the padding goes. Each minimum stays as derived, so every group is
+Each minimum stays as derived, so every group is
 padded on the top's side. That is the cheaper side for ``mrsp_data``, the
 256-bit mesh response broadcast: the top can pad a bit once, ahead of its
 fan-out to the eight banks, where the bank would pad it eight times, once
@@ -742,20 +646,19 @@ other input groups run from one top register or port to one bank pin, so
 a pin costs one delay cell on either side. ``scan_in`` comes from the
 top's ports and ``rst_n`` from the reset synchronizer's tree, where the top
 pads too. No group was found cheaper on the bank's side, so no minimum was
-lowered. A first trial of the view (T24) read the bank's slack without the
-port drivers. ``scan_in`` then read 4.9 ps less slack in the view than in
-the check, and the top delivered 5.1 ps over the minimum where 10 were
-asked. The slack is read with the drivers since.
+lowered. The bank's slack is read with the port drivers, because without
+them ``scan_in`` read 4.9 ps less slack in the view than in the check, and
+the top of T24 delivered 5.1 ps over the minimum where 10 were asked.
 
 On B16 and T26 the top pads its side with 1,239 hold cells (91.1 um2,
-1.92% of its cell area, against 0.99% on T23), and the bank has 979
-(58.8 um2, 1.88%), as ``make check-area`` counts them. ``make hold-split``
-puts 548 of the top's (38.3 um2, 0.81%) on paths that end at bank pins,
-where T23 had none; whether the repair put each ahead of a fan-out or on
-one branch was not traced. Every input group keeps at least 20.6 ps over
-its minimum (``csr_addr``). ``mrsp_data`` keeps 47.3 ps: the clock tree
-stage pads to the view plus its 15 ps margin on estimated wires, and the
-routed wires came out faster than estimated.
+1.92% of its cell area), and the bank has 979 (58.8 um2, 1.88%), as
+``make check-area`` counts them. ``make hold-split`` puts 548 of the top's
+(38.3 um2, 0.81%) on paths that end at bank pins. Whether the repair put
+each ahead of a fan-out or on one branch was not traced. Every input group
+keeps at least 20.6 ps over its minimum (``csr_addr``). ``mrsp_data``
+keeps 47.3 ps, because the clock tree stage pads to the view plus its 15 ps
+margin on estimated wires, and the routed wires came out faster than
+estimated.
 
 5. Hold
 =======
@@ -794,45 +697,23 @@ a hold check the timer launches the input at the reference pin's early
 arrival and captures it at the register's late arrival, and removes no
 pessimism between the two, so the derates of the whole tree count against
 every input path. The flow, sign-off and the flat check all read it that
-way. What differed was the reference itself.
+way, and all three must choose the same reference.
 
-In the flat check, with the banks linked as netlists, the sign-off helper
-took its mean over the 34,696 bank flops as well as the top's 6,865, and
-chose a register inside a bank as the reference. The bank flops settle
-earlier than the top's, so every top input was launched earlier than the
-flow had repaired it for. On the release 1.0 layouts (sign-off's
-parasitics, one corner a session) the figures are as follows.
+The top's constraints therefore take the reference from the top's own
+registers in a flat session as well (``own_mean_arrival`` in the shared
+file), which leaves the top alone unchanged. A mean over the 34,696 bank flops
+as well as the top's 6,865 would choose a register inside a bank, and the
+bank flops settle earlier than the top's. On B7 and T14 (sign-off's
+parasitics, one corner a session) such a reference arrived 15.3 ps earlier
+at FF than the top's own, so the flat check read every top input 15.3 ps
+worse than the flow and sign-off did, which covers the 25 misses of up to
+12.2 ps on T13 (the record of the top, section 10).
 
-===============================================  ================  ================
-Figure (``clk``)                                 FF                SS
-===============================================  ================  ================
-Mean of the top's own flops                      289.5 ps
-Mean of the top's and the banks' flops           276.0 ps
-Reference early arrival, top alone               270.8 ps          422.3 ps
-Reference early arrival, flat, as released       255.5 ps          397.9 ps
-Capture less reference, top alone (420 inputs)   11.7 to 47.5 ps   42.0 to 76.4 ps
-Capture less reference, flat, as released        27.0 to 62.8 ps   66.4 to 100.8 ps
-===============================================  ================  ================
-
-The capture figures are the late clock arrival at the register that ends
-each input's worst hold path, less the reference's early arrival. The flat
-check therefore read every input 15.3 ps worse at FF than the flow and
-sign-off did, which covers the 25 misses of up to 12.2 ps in run T13. The
-port registers themselves lie as close to the mean at FF as at SS, and the
-flow's own extraction reads the input paths between 6.3 ps better and 14.2
-ps worse than sign-off's.
-
-The top's constraints now take the reference from the top's own registers
-in a flat session as well (``own_mean_arrival`` in the shared file), and
-the top alone reads exactly as before. On the release layouts the flat
-check then reads every external input at FF exactly as the top alone does,
-and the 32 ``scan_in`` ports of the banks' chains up to 1.7 ps worse,
-because the bank's timing view differs from its netlist there. The flat
-setup of the input paths now reads as sign-off does, +43.7 ps at SS against
-+58.9 ps before.
-
-The 35 ps margin on every input (``PORT_HOLD_MARGIN``) is replaced by a
-margin of 5 ps on those 32 ports alone. The flow reads the constraints with
+With the top's own reference the flat check reads every external input at
+FF exactly as the top alone does, and the 32 ``scan_in`` ports of the
+banks' chains up to 1.7 ps worse, because the bank's timing view differs
+from its netlist there. Those 32 ports alone keep a margin of 5 ps
+(``PORT_HOLD_MARGIN``). The flow reads the constraints with
 ``port_hold_margin`` at 5 ps for hold repair at the clock tree and in the
 ECO, which sets their minimum delay to -5 ps, and sign-off reads them
 without it. Every other input is repaired to its budget of 0.
@@ -872,8 +753,9 @@ scan input of a flop, a macro pin (an SRAM, or a bank pin at the top), or
 the data pin of a flop. The share is of the cell area without macros, taps,
 fill and decap, as ``make check-area`` counts it.
 
-The split of release 1.0 is given below, from its final layouts with
-sign-off's FF parasitics and the func constraints.
+The split of the layouts B7 and T14 is given below, with sign-off's FF
+parasitics and the func constraints. These layouts have a minimum input
+delay of 0 at every bank pin (section 4.3).
 
 ============  ============  ===========  ==========  ===========  ==========  =========
 Class         Bank buffers  Bank area    Bank share  Top buffers  Top area    Top share
@@ -899,9 +781,8 @@ that hold repair resized.
 Sign-off extracts the final DEF with the open extractor (OpenRCX), the
 kit's ``rcx_patterns.rules`` (model 0) and the cut resistances of the
 kit's extraction setup, since the technology LEF gives the cuts none.
-Until release 1.2 the flow's routed stages used the router's own
-extraction with the same rules and cut resistances, and its SPEF was the
-hand-off's.
+The flow's routed stages extract with the same extractor and settings
+(section 6.2), so the hand-off's SPEF is sign-off's.
 
 6.1 Correlation of release 1.1
 ------------------------------
@@ -910,9 +791,10 @@ hand-off's.
 net, in classes: clock leaves (clock nets that reach a register or macro
 clock pin), the clock trunk above them, signal nets by their longest layer
 and their length, and nets whose cuts make half or more of their
-resistance in sign-off's file ("cut-bound"). The table gives, for the
-release 1.1 layouts (T23 and B14), the ratio of the flow's figure to
-sign-off's: the sum of total capacitance over the class, the median of
+resistance in sign-off's file ("cut-bound"). The table gives, for T23 and
+B14 extracted by the router's own extraction with the same rules and cut
+resistances, the ratio of the router's figure to sign-off's: the sum of
+total capacitance over the class, the median of
 ground and of coupling capacitance, and the median of resistance. The
 left columns are the top's, the right the bank's.
 
@@ -953,10 +835,12 @@ in how the two engines read a wire's surroundings: cutting the router's
 context from its default to one layer brought the signal nets' sum to 0.99
 of OpenRCX's, but left the medians 4 to 5% high and the coupling at 0.39 of
 OpenRCX's. No option of the router's extraction reproduced sign-off's (the
-tools page lists the settings tried).
+notes on the tools list the settings tried), which is why the flow uses the
+open extractor (section 6.2).
 
-On those layouts the flow's final timing read as follows, each level in
-both modes, one corner a session, on the same netlist and constraints:
+On those layouts and with the router's extraction the flow's final timing
+read as follows, each level in both modes, one corner a session, on the
+same netlist and constraints:
 
 ================================  ==========  ==========  ==========
 Figure                            Flow        Sign-off    Difference
@@ -981,23 +865,23 @@ sign-off's +72.87 and +1.96 ps, so on the top the timers agree within
 6.2 The flow's extraction
 -------------------------
 
-Every routed stage (route, ECO, final) now writes its layout as DEF, has
-the open extractor extract it by ``flow/extract.tcl`` with sign-off's rules,
+Every routed stage (route, ECO, final) writes its layout as DEF, has the
+open extractor extract it by ``flow/extract.tcl`` with sign-off's rules,
 model and cut resistances and the LEFs of the layout, and reads the SPEF
 back at both corners (``flow/extract_routed.tcl``). The ECO stage extracts
-again before each round. From release 1.3 the constraints are then read
-again on the routed parasitics, because the register that the top's port
-budgets count from (section 5.1) is chosen when they are read: read
-before the extraction, the top's choice on T33 arrived 7.2 ps later at FF
-than sign-off's on the routed layout, and the flow read the mesh response
-inputs' hold at +2.1 ps where sign-off read -5.4 ps. The final SPEF, which the hand-off delivers, is
-then the SPEF that sign-off extracts from the final DEF: on T23 the two
-were equal line for line below their headers.
+again before each round. The constraints are then read again on the routed
+parasitics, because the register that the top's port budgets count from
+(section 5.1) is chosen when they are read. Read before the extraction,
+the top's choice on T33 arrived 7.2 ps later at FF than sign-off's on the
+routed layout, and the flow read the mesh response inputs' hold at +2.1 ps
+where sign-off read -5.4 ps. The final SPEF, which the hand-off delivers,
+is the SPEF that sign-off extracts from the final DEF (on T23 the two were
+equal line for line below their headers).
 
-On the release 1.2 layouts (B16 and T26) every class of the table in
-section 6.1 reads 1.000 at both levels, the top's 1,258 port registers
-arrive at the same time on both files at both corners (0.00 ps apart), and
-``make check-extraction`` reads the flow's final timing as follows:
+On B16 and T26 every class of the table in section 6.1 reads 1.000 at both
+levels, the top's 1,258 port registers arrive at the same time on both
+files at both corners (0.00 ps apart), and ``make check-extraction`` reads
+the flow's final timing as follows:
 
 ================================  ==========  ==========  ==========
 Figure                            Flow        Sign-off    Difference
@@ -1020,31 +904,31 @@ router's timer takes that pin's early, derated arrival with a credit for
 the shared clock path (162.0 ps plus 5.5 ps at ``u_dlb.slot_core[139]``
 for ``rsp_data[46]``), where sign-off's report gives the reference's
 clock path the same stage delays as the launching one, with no credit
-(198.9 ps at ``u_dlb.slot_core[137]`` for ``scan_out[3]`` in shift mode). The router's figure at the bank's output ports is therefore
-pessimistic by 23 to 25 ps, which costs nothing while those ports keep
-36 ps at least. The goal of 3 ps is met for hold at both levels, for the
-top's setup and for the port registers, and missed for the bank's setup
-at its output ports; three attempts were made:
+(198.9 ps at ``u_dlb.slot_core[137]`` for ``scan_out[3]`` in shift mode).
+The router's figure at the bank's output ports is therefore pessimistic by
+23 to 25 ps, which costs nothing while those ports keep 36 ps at least.
 
-1. The extraction above, which made the two SPEF files equal and moved the
-   bank's func difference from -12.1 ps (release 1.1, at ``rsp_data[18]``)
-   to -23.2 ps, since the worst end is now an output port in both.
-2. The router's sign-off modes (``set_signoff_aim -plain`` and ``-placed``)
-   in the same session: ``rsp_data[46]`` stayed at +36.27 ps.
+On B19 and T37, with the constraints read again after each extraction, the
+bank's shift difference is -0.7 ps, and the top's +0.3 ps for setup and
+0.0 ps for hold in both modes, but the bank's func difference is -24.9 ps
+at ``rsp_data[31]`` (+42.1 against +67.0 ps), from the same reading of the
+output delays. The goal of 3 ps is therefore met for hold at both levels,
+for the top's setup and for the port registers, and missed for the bank's
+setup at its output ports. Four attempts left it so:
+
+1. The open extractor in the flow, which made the two SPEF files equal and
+   moved the worst end of the bank's func setup to an output port in both.
+2. The router's own sign-off modes in the same session, which left
+   ``rsp_data[46]`` at +36.27 ps.
 3. The bank timed from its DEF in an OpenROAD session of the kind that
-   sign-off runs, and in OpenSTA 3.1.0: both read func setup at +59.5 and
+   sign-off runs, and in OpenSTA 3.1.0. Both read func setup at +59.5 and
    +58.8 ps but shift setup at +3,783.3 ps, 22.1 ps above sign-off's, at
-   ``scan_out[1]``; the OpenROAD session of the top stopped with a
+   ``scan_out[1]``, and the OpenROAD session of the top stopped with a
    segmentation fault in ``get_fanin``.
+4. The constraints read again after each extraction, as above.
 
-In release 1.3 the constraints are read again after each extraction
-(above), which was a fourth attempt: on the layouts of the release run (B19
-and T37) the bank's shift difference is -0.7 ps, and the top's +0.3 ps for
-setup and 0.0 ps for hold in both modes, but the bank's func difference is
--24.9 ps at ``rsp_data[31]`` (+42.1 against +67.0 ps), 1.7 ps wider than in
-release 1.2, from the same reading of the output delays. The miss is
-listed with the project's open items, and ``make check-extraction`` is not
-one of ``make checks``.
+The miss is listed with the project's open items, and ``make
+check-extraction`` is not one of ``make checks``.
 
 6.3 Hold margins of the flow
 ----------------------------
@@ -1054,21 +938,20 @@ its worst hold at the margin or above, so the change that a round's edits
 see once routed and extracted is read and repaired by the next round, not
 covered by the margin. The margin covers the residual between the flow and
 sign-off, which is the timers' difference on one SPEF, at most 0.3 ps for
-hold at both levels on B16 and T26, and 2 ps are kept (``ECO_HOLD_MARGIN``, from 7 ps at the top and 5
-ps in the bank). A third round's edits are checked only by the stage's
-final extraction; on T24, a trial, the first round's edits read 6.7 ps
-below the margin when extracted, and the second round mended them.
+hold at both levels on B16 and T26, and 2 ps are kept
+(``ECO_HOLD_MARGIN``). A third round's edits are checked only by the
+stage's final extraction. On T24 the first round's edits read 6.7 ps below
+the margin when extracted, and the second round mended them.
 
 The clock tree stage of the top keeps 15 ps (``HOLD_SLACK_MARGIN``). It
 times estimated wires, and its margin covers the change from estimates to
 the routed layout, not the extraction: on T25 the worst hold fell from
 +8.0 ps there (the scan ends, which keep 8 ps) to -7.7 ps once routed and
 extracted, on 49 ends of the mesh response's port inputs, which the ECO
-repaired. In the bank it fell from +15.0 to +11.6 ps. From release 1.3 the
-bank keeps 8 ps there: at 15 ps its hold cells took 2.83% of its cell area
-on B18, over the 2.5% goal, and a trial at 8 ps from the same placement
-read 2.33% with the flow's final hold at +8.7 ps (the record of release
-1.3).
+repaired. In the bank it fell from +15.0 to +11.6 ps. The bank's tree stage
+keeps 8 ps, because at 15 ps its hold cells took 2.83% of its cell area on
+B18, over the 2.5% goal, and 8 ps from the same placement gave 2.33% with
+the flow's final hold at +8.7 ps (the record of ECO 1, section 4).
 
 7. Threshold voltage
 ====================
@@ -1096,25 +979,17 @@ Before the tree the bank met 1,250 ps. Its worst port path was
 ``rsp_data`` at 125 ps against the 210 ps share, and the top's worst path
 had 104 ps of slack.
 
-The sign-off tool's early run on the placed bank passed the checks of
-exceptions, constraints, derates, uncertainty and periods in both modes. Its
-port checks failed because the bank's configuration does not list the
-budgets of section 4.2 as port limits. A copy of the configuration with those
-limits added (spine ports 1.0 ns and all others 0.625 ns in func, 50% in
-shift, BUFx4_ASAP7_75t_R and 10 fF) passed all 20 constraint items, for a
-partial verdict, which is the best an early run gives.
+The sign-off command's early run checks exceptions, constraints, derates,
+uncertainty and periods in both modes on the placed bank and on the top's
+floorplan, and the bank's port limits, which its sign-off configuration
+lists (section 4.3). An early run gives a partial verdict at best.
 
-The early run on the top, on its floorplan with scan flops but unstitched
-chains, passed its 21 constraint items, 12 items of constrained paths and 3
-of exceptions, again for a partial verdict. The bank had no timing view
-yet, so the paths into the banks were not judged there.
-
-The routed layouts of runs B7 and T14 are timed by sign-off at the slow,
-typical and fast corners in both modes, the top through the bank's timing
-views. The project's flat timing check links the top with all eight banks,
-the mirrored ones included, with each level's extracted parasitics, and
-reads the top's constraints in both modes at SS and FF. On T14 it found no
-negative slack: setup +58.9 ps and hold +12.7 ps in func mode (``make
+Sign-off times the routed layouts at the slow, typical and fast corners in
+both modes, the top through the bank's timing views. The project's flat
+timing check links the top with all eight banks, the mirrored ones
+included, with each level's extracted parasitics, and reads the top's
+constraints in both modes at SS and FF. On T14 and B7 it found no negative
+slack, setup +58.9 ps and hold +12.7 ps in func mode (``make
 check-flat-timing``). One set of bank constraints therefore holds in all
 eight placements. The wire figures of section 4.2 come from placed
 repeater chains, and the routed spine's paths are in the sign-off reports.
@@ -1122,8 +997,9 @@ repeater chains, and the routed spine's paths are in the sign-off reports.
 9. The 1 GHz grade
 ==================
 
-The 1 GHz grade is the release 1.3 function built again with ``clk`` at
-1,000 ps for the chip's performance part. Its constraints are in
+The 1 GHz grade builds the block's current function, the base RTL with
+ECO 1's patch, with ``clk`` at 1,000 ps for the chip's performance part.
+Its constraints are in
 ``constraints/1ghz`` and share ``sf_common.tcl`` with the 800 MHz files, so
 the uncertainty (40 ps setup, 10 ps hold), the 5% derates, the corners and
 the port loading are unchanged. Everything in sections 1 to 8 holds for the
@@ -1167,13 +1043,12 @@ for each ``fakeram_256x128`` and 0.625 mW for each smaller macro.
 ----------------------
 
 Each input group of the top must fit its data path between a hold floor at
-FF and a setup ceiling at SS. The figures below were measured on the top of
-release 1.3 (run T37 on B19, the final DEF with sign-off's SS and FF
-parasitics and the bank's extracted views), one corner a session, with the
-release's own constraints (``make port-windows``). The 1 GHz windows are
-projected from them with the grade's periods and budgets. The grade's top
-has the same pins and floorplan, and its tree and paths are assumed to come
-out as in T37.
+FF and a setup ceiling at SS. The figures below were measured on T37 on B19
+(the final DEF with sign-off's SS and FF parasitics and the bank's
+extracted views), one corner a session, with the 800 MHz constraints
+(``make port-windows``). The 1 GHz windows are projected from them with the
+grade's periods and budgets. The grade's top has the same pins and
+floorplan, and its tree and paths are assumed to come out as in T37.
 
 The ceiling is the cycle less the budget, the 40 ps setup uncertainty and the
 setup time, plus the capture offset. The capture offset is the capture
@@ -1224,7 +1099,7 @@ Group               Position  OCV    Hold   Floor  SS/FF  At SS   Margin
 
 Every window keeps more than the +50 ps port-input goal at its floor, so a
 path that is padded only as far as the floor fits at 1 GHz. The goal is
-missed by the paths that T37 carries today. Projected to 1 GHz, ``ha_*``
+missed by the paths of T37. Projected to 1 GHz, ``ha_*``
 is 102.6 ps short (``ha_wb_ready`` to ``u_wb_gather.wb_done[7]``, 445.9 ps
 of logic with no hold cell), ``tp_*`` is 34.9 ps short, ``rst_n`` and
 ``slice_id`` 32.5 ps (``slice_id[0]`` to ``u_wb_gather.ha_wb_hdr[0]``, no
@@ -1273,19 +1148,18 @@ BUFx2_ASAP7_75t_SL     20.3   12.6   1.615
 
 Neither way recovers ``ha_*`` or ``rst_n`` and ``slice_id``, whose worst
 paths hold no padding. Their logic must be shortened by 102.6 ps and
-32.5 ps at SS in the grade's top, or the budgets re-split, before the grade
-meets the goal. ``scan_in`` is within 1.1 ps and is left to the grade's
-own run. The positions and derate shares were derived from the timer's
-derated arrivals with the 0.95 and 1.05 derates, and the trimmed figure of
-``tp_*`` assumes that the rest of its path is unchanged.
+32.5 ps at SS in the grade's top, which its synthesis at 1,000 ps in LVT
+and SLVT does (section 9.4). The positions and
+derate shares were derived from the timer's derated arrivals with the 0.95
+and 1.05 derates, and the trimmed figure of ``tp_*`` assumes that the rest
+of its path is unchanged.
 
-On the grade's own top (run G-T10, the flow's SPEF, ``make port-windows``)
-every group keeps more than the goal on its worst setup path. The logic
-paths of ``ha_*`` and of ``rst_n`` and ``slice_id``, which the projection
-found short, were synthesized at 1,000 ps in LVT and SLVT and read
-+110.3 ps and +73.4 ps. The ``tp_*`` group, whose paths are padding, reads
-+53.2 ps, after the ECO swapped the padding on short input paths for SLVT
-cells of least spread (section 9.4). The worst path of each group is
+On the grade's top G-T10 (the flow's SPEF, ``make port-windows``) every
+group keeps more than the goal on its worst setup path. The logic paths of
+``ha_*`` and of ``rst_n`` and ``slice_id`` read +110.3 ps and +73.4 ps. The
+``tp_*`` group, whose paths are padding, reads +53.2 ps, with the padding
+on short input paths swapped for SLVT cells of least spread (section
+9.4). The worst path of each group is
 listed below with its slack, against a ceiling computed as above.
 
 ==================  ==========  ==========  =========
@@ -1309,15 +1183,15 @@ on G-T10).
 9.3 Partition budgets
 ---------------------
 
-The bank's budgets are set in two steps. Before the grade had a layout the
-only flat context was the 800 MHz one, and budgets derived from it would
+The bank's budgets are set in two steps. Before the grade's first layout
+the only flat context is the 800 MHz one, and budgets derived from it would
 hand the whole 250 ps of the shorter cycle to one level. The first pass
-therefore gave each level 80% of its 800 MHz share of every crossing
-cycle, so that the maximum input and output delay of every bank port was
+therefore gives each level 80% of its 800 MHz share of every crossing
+cycle, so that the maximum input and output delay of every bank port is
 80% of its figure in section 4.2 (800 ps for the spine ports and 500 ps
-for the local ports), and kept the minimum delays of section 4.3.
+for the local ports), and keeps the minimum delays of section 4.3.
 
-The budgets were then split again from the grade's own flat design, the
+The budgets are then split again from the grade's own flat design, the
 top of run G-T3 on the bank of G-B2 (``make budgets``, the flow's SPEF of
 the top and sign-off's of the bank). ``flow/budget_split.py`` moves each
 pin group's maximum delay halfway between the latest arrival or earliest
@@ -1330,7 +1204,7 @@ never raised. A raised minimum moves hold padding from the bank into the
 top, whose budget view asks every bank input for its minimum plus 10 ps,
 and on the trial that raised them all the top's hold buffers rose from
 2.03% to 3.03% of its cell area (G-T4). G-T3 delivered at least 17.8 ps
-over every release 1.3 minimum, so the minimums are unchanged. The
+over every minimum of section 4.3, so the minimums are unchanged. The
 maximum delays that moved are listed below, with the top's margin and the
 bank's own slack at the first-pass figure.
 
@@ -1379,14 +1253,14 @@ setup at SS.
 The grade keeps the 800 MHz clock trees, which are LVT, and chooses the
 threshold voltage of the logic per level. The bank's synthesis is offered
 every Vt and chooses RVT for most cells and its registers, and LVT or SLVT
-where the 1,000 ps clock needs them. With RVT logic left out, every
-register became LVT, whose faster clock-to-output shortened the shift
-paths and the paths into the memories, and the hold buffers took 3.5% to
-3.9% of the cell area at both levels. The top's logic is LVT and SLVT
-and its registers any Vt, because with RVT offered synthesis put RVT
+where the 1,000 ps clock needs them. RVT logic is not left out, because
+then every register becomes LVT, whose faster clock-to-output shortens the
+shift paths and the paths into the memories, and the hold buffers took
+3.5% to 3.9% of the cell area at both levels. The top's logic is LVT and
+SLVT and its registers any Vt, because with RVT offered synthesis put RVT
 buffers on the spine's long wires, which it does not see, and the repair
-at global route then added 13,647 buffers. The record of the grade gives
-the runs.
+at global route then added 13,647 buffers (the record of the 1 GHz grade,
+section 2).
 
 The top's tree stage repairs hold to 10 ps on estimated wires, against
 15 ps at 800 MHz, and the ECO repairs the rest on the extracted wires. On
@@ -1398,8 +1272,9 @@ their loads keep 4 ps of hold.
 10. The wide derivative
 =======================
 
-The wide derivative is the release 1.3 function at 800 MHz in a die 825 um
-wide and 239 um tall (the floorplan document, section 13). Its constraints
+The wide derivative builds the block's current function, the base RTL with
+ECO 1's patch and its own directory patch, at 800 MHz in a die 825 um wide
+and 239 um tall (the floorplan document, section 13). Its constraints
 are in ``constraints/wide`` and share ``sf_common.tcl`` with the other
 files. The clocks, modes, uncertainties, derates and the top's port budgets
 are those of sections 1 to 4, and the directory's ``fakeram_256x64`` takes
@@ -1410,20 +1285,20 @@ budgets and the top's clock-tree settings differ.
 10.1 Clock tree
 ---------------
 
-``clk`` enters on the north edge over the spine centre, as in release 1.3.
-The die is 121 um wider than release 1.3's (four banks 30.24 um wider
+``clk`` enters on the north edge over the spine centre, as in the 800 MHz
+base. The die is 121 um wider than the base's (four banks 30.24 um wider
 each), so the trunk reaches about 60 um farther each way and the far
 corner of an end bank lies about 412 um from the pin instead of 352 um,
-near the plan's estimate of 417 um. At about 0.5 ps/um of
-buffered trunk the end banks' pins were expected some 30 to 35 ps later
-than release 1.3's 263.7 ps, and the banks' own trees put their flops 150
-to 180 ps after their pins, which leaves the insertion well inside 600 ps.
+near the plan's estimate of 417 um. At about 0.5 ps/um of buffered trunk
+the end banks' pins are expected some 30 to 35 ps later than the base's
+263.7 ps (T37), and the banks' own trees put their flops 150 to 180 ps
+after their pins, which leaves the insertion well inside 600 ps.
 The tree's root delay brings the top's flops to the 450 ps at which the
 neighbours' budgets count, and the banks' pins are its balance points.
 
 A trial tree on the first placed top (W-T1), built on the first bank's
-views with release 1.3's settings, read the figures below at the tree
-stage, on placement estimates (the record of the derivative, section 2).
+views with the base's settings, read the figures below at the tree stage,
+on placement estimates (the record of the wide derivative, section 2).
 
 ==========================================  ==================  ==================
 Sinks (slow corner, tree stage, W-T1)       Least               Most
@@ -1434,26 +1309,27 @@ Bank flops, flat                            449.0 ps            469.3 ps
 Bank SRAM clock pins, flat                  445.7 ps            469.5 ps
 ==========================================  ==================  ==================
 
-Routed, the port registers of the two clocks parted: those of ``axi_clk``
-came 40 ps earlier than at the tree stage and those of ``clk`` up to 30 ps
-later, 42.6 ps apart between the west front end and the centre's mesh and
-home registers, and one trim cell at both pins left 982 of 1,259 outside
-450 +/- 30 ps. The root delay was therefore derived again from W-T1: one
-BUFx4 at ``clk`` (a tree-stage target of 430 ps) and three HB4xp67 and a
-BUFx4 at ``axi_clk`` (490 ps), and the ECO trims each clock on its own port
-registers in BUFx2 steps, since ``clk``'s midpoint must lie within 8.7 ps
-of 450 ps. The bank pins now balance at about 264 ps (258.2 to 269.6 ps on
-W-T3), where the one cell fewer at ``clk`` puts them.
+Routed, the port registers of the two clocks parted on W-T1. Those of
+``axi_clk`` came 40 ps earlier than at the tree stage and those of ``clk``
+up to 30 ps later, 42.6 ps apart between the west front end and the
+centre's mesh and home registers, and one trim cell at both pins left 982
+of 1,259 outside 450 +/- 30 ps. The root delay is therefore derived from
+W-T1 for the derivative: one BUFx4 at ``clk`` (a tree-stage target of
+430 ps) and three HB4xp67 and a BUFx4 at ``axi_clk`` (490 ps), and the ECO
+trims each clock on its own port registers in BUFx2 steps, since
+``clk``'s midpoint must lie within 8.7 ps of 450 ps. The bank pins balance
+at about 264 ps (258.2 to 269.6 ps on W-T3), where the one cell fewer at
+``clk`` puts them.
 
 10.2 Partition budgets
 ----------------------
 
-The derivative had no flat context before its first layouts, so its bank
-budgets were set in steps. The first pass took release 1.3's budgets
+The derivative has no flat context before its first layouts, so its bank
+budgets are set in steps. The first pass takes the base's budgets
 (section 4) with the request and response groups 40 ps tighter, because
 the east-end banks' request and response pins lie about 130 um farther
 from the front end, some 40 ps at SS (1,040 ps for ``req``, ``req_valid``,
-``rsp_data`` and ``rsp_valid``). The budgets were then split again from the
+``rsp_data`` and ``rsp_valid``). The budgets are then split again from the
 derivative's own flat design with ``flow/budget_split.py`` (``make
 budgets``, sign-off's SPEF of both levels), as for the 1 GHz grade (section
 9.3), with one change to the minimums (``--bank-floor``): a minimum input
@@ -1466,7 +1342,8 @@ The first split, from W-T1 and W-B1, gave the bank the ``mrsp_data`` cycle
 that the top's padding had used (1,015 ps), and the next bank read +26.5 ps
 of port-input setup there. It was split once more from W-T3 and W-B2,
 after the top had shed that padding, and the figures of both splits are
-listed below. The minimums are release 1.3's and those of the second split.
+listed below. The minimums are those of section 4.3 and those of the
+second split.
 
 ==============  ===  ===========  ==========  ==========  =================
 Pin group       Dir  First pass   Split 1     Split 2     Minimum
@@ -1512,21 +1389,24 @@ the top to these figures in all eight placements, in both modes.
 -------------------------------------
 
 The ECO stage trims each clock on its own port registers
-(``ROOT_TRIM_EACH``). On the final bank the tree put ``clk``'s port
-registers 46.7 ps apart, from the west front end (``u_front``) to the
-centre's mesh registers (``u_mrsp``), so their midpoint must lie within
-6.6 ps of 450 ps. A cell added at the pin moves it by 17.8 ps (BUFx2) to
-24 ps (BUFx4), so the derivative's ECO also sizes the delay and trim cells
-at the clock pins in place, among LVT buffers, to the midpoint nearest
-450 ps (``ROOT_TRIM_SIZES``). ``axi_clk``'s root cell became a BUFx6f and
-its port registers lie within 3 ps of 450 ps. ``clk``'s one delay cell has
-no slower buffer than its BUFx4, and its port registers end 1.7 ps before
-the window's 420 ps edge in the flow's reading, an open goal with the four
-attempts of the derivative's record (section 5).
+(``ROOT_TRIM_EACH``). On W-T4 the tree put ``clk``'s port registers
+46.7 ps apart, from the west front end (``u_front``) to the centre's mesh
+registers (``u_mrsp``), so their midpoint must lie within 6.6 ps of
+450 ps. A cell added at the pin moves it by 17.8 ps (BUFx2) to 24 ps
+(BUFx4), so the derivative's ECO also sizes the delay and trim cells at the
+clock pins in place to the midpoint nearest 450 ps (``ROOT_TRIM_SIZES``).
+The sizes are BUFx2 only, the trim cells' own width, because the cells
+keep their places. A wider cell overlapped the next trim cell on W-T5, and
+a delay cell at ``clk``'s root gave the tree 45 ps of slew on W-T4. On W-T5
+``clk``'s port registers lie around 450.5 ps. ``axi_clk``'s port registers,
+which no size of the list moves, stay outside the window, an open goal
+(the record of the writeback mend, section 3).
 
-The ECO also resizes the driver of every pin over its slew limit
-(``ECO_SLEW_SIZING``), since the top's ECO adds no repeaters, and repairs
-port inputs under 70 ps in its own two-corner reading, 55 ps plus the
-12.2 ps by which it read W-T3's port inputs above the single-corner check.
-The top leaves setup to the ECO (``GRT_SETUP_MARGIN``), because the repair
-at global route sizes the whole layout before detailed routing.
+As on every top, the ECO resizes the driver of every pin over its slew
+limit and puts a BUFx4 beside the driver of a net that sizing leaves over
+it (``ECO_SLEW_SIZING``, ``ECO_SLEW_BUFFER``), since the top's ECO runs no
+electrical repair of its own. The derivative's ECO repairs port inputs
+under 70 ps in its own two-corner reading, 55 ps plus the 12.2 ps by which
+it read W-T3's port inputs above the single-corner check. The top leaves
+setup to the ECO (``GRT_SETUP_MARGIN``), because the repair at global route
+sizes the whole layout before detailed routing.

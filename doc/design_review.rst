@@ -22,8 +22,9 @@ design, resolved hand-off constraints) against the requirements, and rows
 R4-1 and R4-2 from the review of the release 1.2 change (the partition
 budgets honoured by the top, the flow's extraction brought to sign-off's),
 rows DR-21 to DR-26 from the review of release 1.3 (spare cells, the
-memory clock lead and the metal-only ECO 1), and rows DR-27 to DR-32 from
-the review of release 1.4 (the 1 GHz grade). Every row names the testbench
+memory clock lead and the metal-only ECO 1), rows DR-27 to DR-32 from
+the review of release 1.4 (the 1 GHz grade), and rows DR-33 to DR-38 from
+the review of release 1.5 (the wide derivative). Every row names the testbench
 run, model or flow check that covers it, or says that none does yet, and
 the specification's section 10 lists the changes that the rows caused.
 
@@ -152,8 +153,8 @@ R3-2   A hand-off SDC resolved to plain        Serious   Each resolved file name
        reference's arrival at one corner. The            takes at each corner, and its head      hand-off netlist and SPEF
        reference lies about 66 ps nearer the             gives the pin's offset from the mean    against the project's
        mean at FF than at SS, so the budgets             at SS and FF.                           constraints; the damaged case
-       are wrong at the other corner.                                                            fails (runs/checks.rst,
-                                                                                                 section 10)
+       are wrong at the other corner.                                                            fails (the project check
+                                                                                                 runs, section 10)
 
 R3-3   An expected power that scales the       Minor     The specification counts the macro      sign-off power of B14 (bank)
        specification's macro power by the                power of the specification, the cells   and T23 (block) against the
@@ -205,8 +206,8 @@ DR-22  A log loaded with the counted error     Serious   The log loads at the ed
        the next flit.                                    interface specification says so.
 
 DR-23  With the RTL, model and bench changed   Serious   rtl/, tb/, model/ and the base's        clean make signoff, with the
-       in place, a clean checkout could not              scripts stay at their v1.3-base         base's final DEFs equal to the
-       rebuild the base.                                 content. The change is eco/eco1.patch,  base run's
+       in place, a clean checkout could not              scripts hold the base's content. The    base's final DEFs equal to the
+       rebuild the base.                                 change is eco/eco1.patch,               base run's
                                                          which make applies to a copy, and each
                                                          level's ECO has its own configuration.
 
@@ -220,7 +221,9 @@ DR-25  Mutant 23 (``ack_slot`` stuck at 1)     Minor     Each behavioural surviv
        holds back response credits at 12 free            within the interface specification can
        slots.                                            reach stays listed with that argument.
                                                          Bank 16 and 23 and top 9 stayed listed
-                                                         with their arguments.
+                                                         with their arguments in that draw. The
+                                                         specification, section 8.4, gives the
+                                                         survivors that are listed.
 
 DR-26  "Every goal of release 1.2 held"        Minor     That goal is held no worse than in      make check-extraction
        included a goal that release 1.2                  release 1.2.
@@ -259,8 +262,8 @@ DR-32  A duplicated register adds a scan       Minor     The cycle rule binds th
        ``scan_out`` timing.                              length and its order is handed off
                                                          again.
 
-DR-33  The wide derivative's clock estimate    Serious   ``clk`` stays where release 1.3 put     the clock-tree trial on the
-       had no stated source pin; from the                it, on the north edge over the spine    first placed top (W-T1) and
+DR-33  The wide derivative's clock estimate    Serious   ``clk`` stays where the base puts it,   the clock-tree trial on the
+       had no stated source pin; from the                on the north edge over the spine        first placed top (W-T1) and
        west edge the far bank pin would be               centre (floorplan document, section     make check-clock on the
        about 756 um away.                                13.3). A clock-tree trial on the        derivative
                                                          first placed top measured insertion,

@@ -18,18 +18,18 @@ The outline, macro and pin figures of sections 1 to 5, 8 and 9 come from one
 run from an empty build folder at commit ``716cbff``, stage by stage
 (``make LEVEL=sf_bank synth`` up to ``place``, then ``abstract``, then the
 same stages with ``LEVEL=sf_top``), and from ``make ci-flow ci-eqcheck``.
-The closure runs B7 and T14 left the outlines unchanged, and sections 6, 7,
-10 and 11 give their figures (the run records).
+Every later layout keeps these outlines, and sections 6, 7, 10 and 11 give
+the figures of the named layout runs (the run records).
 
 1. Bank outline
 ===============
 
-The bank outline was set from the synthesized area at a utilization of 54%,
-counting standard cells, taps and macros over the core, with a width to
-height ratio of 1.5, and is now frozen at the core that the sum below gave
-(``CORE_WIDTH`` and ``CORE_HEIGHT`` in the bank's flow settings), which the
-die-area goal of 18,084 um2 holds. The floorplan script still does the sum
-on the netlist it reads and prints it.
+The bank outline is derived from the synthesized area at a utilization of
+54%, counting standard cells, taps and macros over the core, with a width
+to height ratio of 1.5. It is held at the core that the sum below gave at
+the RTL freeze (``CORE_WIDTH`` and ``CORE_HEIGHT`` in the bank's flow
+settings), which the die-area goal of 18,084 um2 holds. The floorplan
+script does the sum on the netlist it reads and prints it.
 
 The terms of the sum at the freeze, for ``PET_ENTRIES`` of 48, are listed below.
 
@@ -229,8 +229,9 @@ chains 4b to 4b+3 of bank b                             North  20 um either side
 The clock pin sits at the spine centre so that its trunk runs down the
 channel to the middle of the spine and reaches both ends of the die
 equally. Each bank's scan pins lie on the edge beside that bank, so that no
-scan feedthrough crosses the die. From the west edge, the feedthroughs to
-the east banks ran 700 um and missed the func-mode budgets by 7.5 ps.
+scan feedthrough crosses the die. From the west edge the feedthroughs to
+the east banks run 700 um, and on T12 they missed the func-mode budgets by
+7.5 ps (the record of the top, section 8).
 
 The pin placer warns that about 178 ``mesh_*`` pins sit behind ``u_bank1``
 at the north edge. Those pins reach the spine straight down on M7 over the
@@ -289,13 +290,13 @@ from the power grid stage.
 7.2 Derivation
 --------------
 
-The grid was sized on the power of release 1.0, with every memory clock pin
-clocked in every cycle. Release 1.1 gates those pins and draws 16.8 mW a
-bank and 147.4 mW in all (runs B14 and T23), and its sign-off drop is
+The grid is sized on the power of the ungated layouts B7 and T14, with
+every memory clock pin clocked in every cycle, and is not thinned for the
+lower current of the gated memory clocks. With them the bank draws
+16.8 mW and the block 147.4 mW (B14 and T23), and the sign-off drop is
 0.39% (VDD) and 0.34% (VSS) in the bank and 0.54% and 0.44% at the top,
-against 0.46%, 0.77%, 1.02% and 1.07% in release 1.0. The grid was not
-thinned for the lower current. The derivation below keeps the figures of
-release 1.0.
+against 0.46%, 0.77%, 1.02% and 1.07% on B7 and T14. The derivation below
+keeps the figures of B7 and T14.
 
 Sign-off's power run gave 45.9 mW a bank and 380 mW in all at 0.7 V, so
 each rail carried 543 mA, of which 65.6 mA entered each bank. Over a bank
@@ -373,9 +374,9 @@ inverts. The chains are stitched after the first global placement. The flops
 of a clock domain are cut into sectors of equal count around the centre of
 that domain's scan ports, and each chain runs out along one half of its
 sector and back along the other, so that both of its ends lie next to its
-ports. Before this order, with strips and the bank's scan pins at its west
-end, the scan feedthroughs of the top missed the func-mode port budget by
-up to 76 ps. The top's ports of each bank's chains lie on the die edge
+ports. An order in strips, with the bank's scan pins at its west end, made
+the scan feedthroughs of the top miss the func-mode port budget by up to
+76 ps. The top's ports of each bank's chains lie on the die edge
 beside that bank (section 6).
 
 The chains of runs B7 and T14 are listed below.
@@ -394,9 +395,9 @@ and clock gate. The top's flow holds ``scan_en`` at 0 in its timing
 (``SCAN_ENABLE_FREE = 0``), and an electrical repair takes a held net for a
 constant, so every repair of limits in the flow lifts the hold while it
 runs (``repair_design_scan_enable_too`` in ``flow/corners.tcl``). Without
-that, the tree stayed as placement had built it: on run T31 the clock tree
-stage had left one buffer with 38 scan-enable loads, which sign-off read at
-0.370 ns slew at SS against the limit of 0.32 ns. Each chain's order is written to
+that, the tree stays as placement built it, and on T31 the clock tree stage
+left one buffer with 38 scan-enable loads, which sign-off read at 0.370 ns
+slew at SS against the limit of 0.32 ns. Each chain's order is written to
 ``reports/scan_chains.txt``.
 
 10. Placed results
@@ -449,23 +450,25 @@ GDS merge. Timing in these stages is at the slow and the fast corner in one
 session, and the constraints are read again once the tree is built.
 
 The bank's tree is built on its registers and clock gates alone. The 14
-clock pins of the nine memories are taken off the clock net first, and each
-gets a buffer of its own beside the pin, driven from a tree net with a load
-near the pin whose timed arrival brings the pin nearest its target, 140 ps
-in these runs. Release 1.3 aims the pins at a lead on the bank's registers
-instead (the clocking and constraints document, section 3.3). The tree
-may use clock gates of sizes x2 to x4, which let a gate drive its
-registers without a buffer behind it.
+clock pins of the nine memories are taken off the clock net first, each
+with the clock gate of its own that drives it, and each gate is placed at
+its memory's pin and tapped from a tree net whose timed arrival brings the
+pin nearest its aim, 30 ps before the mean arrival at the bank's registers
+(the clocking and constraints document, section 3.3). The tree may use
+clock gates of sizes x2 to x4, which let a gate drive its registers without
+a buffer behind it.
 
 The top's tree keeps the banks on the clock net. The tree builder balances
 each bank's clock pin against the top's registers by the latency inside
 the bank's view, so the bank registers and the top's registers end at the
 same mean. Its root buffer is fixed beside the clock pin at the spine
-centre, and two buffers between pin and root pad the mean to 450 ps (the
-clocking document, section 3.2).
+centre, delay cells between pin and root pad the mean to 450 ps, and the
+ECO stage trims it on the port registers (the clocking document, section
+3.2).
 
 The clock arrivals at the slow corner, midway between the early and the
-late edge, are listed below for runs B7 and T14.
+late edge, are listed below for runs B7 and T14, whose memory clock pins
+were tapped with a buffer each at 140 ps after the bank's pin.
 
 ==================================  =========  =========  =========
 Sinks                               Least      Mean       Most
@@ -508,8 +511,8 @@ Hold cell share of area    4.23%             3.63%
 SLVT share of cells        5.0%              5.3%
 =========================  ================  ================
 
-The top's ECO repaired hold in one round (-39.7 ps before it, read with
-the port hold margin, 0.9 ps after). The runs and their sign-off results
+On T14 the top's ECO repaired hold in one round (-39.7 ps before it, read
+with the port hold margin, 0.9 ps after). The runs and their sign-off results
 are recorded in the run records.
 
 12. Spare cells
@@ -552,11 +555,12 @@ The derivative's region is at most 240 um tall, and two banks, the
 die is therefore at most (240 - 50.22 - 4.32) / 2 = 92.73 um tall, and with
 its own margins of 1.08 um the core at most 90.57 um, which is 335 rows.
 The core is set to 334 rows (``CORE_ROWS``, 90.18 um), an even count as in
-release 1.3, and the floorplan script
-(``flow/sf_bank_wide_floorplan.tcl``) took the width from the same sum at
-54%. The width is now frozen at the result (``CORE_WIDTH`` in the
+the base bank, and the width comes from the same sum at 54% in the
+floorplan script (``flow/sf_bank_wide_floorplan.tcl``). The width is held
+at the result of the sum on the derivative's netlist without the writeback
+mend (``CORE_WIDTH`` in the
 derivative's bank settings), since the top's outline counts on it. The
-terms for the derivative's netlist of release 1.5 are listed below.
+terms of that sum are listed below.
 
 ==================================================  ==================
 Term                                                Value
@@ -581,7 +585,7 @@ taps at the narrower width. The netlist with the writeback mend would give
 ----------------
 
 The macros are placed by query on their master and instance names, as in
-release 1.3, with a halo of 1 um. Their places are listed below.
+the base bank, with a halo of 1 um. Their places are listed below.
 
 =========================  ======================  ====================================================
 Macros                     Place (lower left)      Reason
@@ -590,19 +594,19 @@ Directory pairs A to D     1.08, 49.25 (MY, R0)    Along the far edge, four faci
 (``g_dir[0]`` to ``[7]``)  to 175.12, 49.25        pin edges facing a 12 um channel that holds its
                                                    parity and compare logic. Pairs are 3 um apart,
                                                    and the directory spans 190.8 um.
-Dirty-line buffer          143.92 to 184.96,       As in release 1.3, two facing pairs at the east
+Dirty-line buffer          143.92 to 184.96,       As in the base bank, two facing pairs at the east
 (``g_store[0]`` to         9.07 (MY, R0, MY, R0)   end next to the data pins, over an 8 um band.
 ``[3]``)
 Pending-eviction table     131.56, 9.07 (R0)       West of the buffer in the same band, 4 um from it.
 (``u_pet``)                                        The 48.2 um band under the directory is too low for
-                                                   the table above the buffer, as in release 1.3. Its
+                                                   the table above the buffer, as in the base. Its
                                                    pins face west, towards the lookup logic.
 =========================  ======================  ====================================================
 
 The band between the directory and the pins holds the lookup pipeline and
 the request and response registers at its west end, and the buffer, the
 table and the mesh-response and writeback registers at its east end. The
-957 pins stay on M5 along the south edge, now 194.4 um long, with the
+957 pins stay on M5 along the south edge, 194.4 um long, with the
 groups, order and clock pin place of section 3.
 
 13.3 Top outline
@@ -610,7 +614,7 @@ groups, order and clock pin place of section 3.
 
 The top's floorplan script reads the bank's outline from its view, so the
 derivative's top follows from the bank with the spine, channels, west
-column, margins, orientations and pin regions of release 1.3. The terms are
+column, margins, orientations and pin regions of the base. The terms are
 listed below.
 
 =======================================  ===================================
@@ -631,9 +635,9 @@ beside the buffer (``PET_BESIDE_BUFFER``). The bump grid of section 7 is
 written for the derivative's outline by ``flow/bumps.py`` into
 ``signoff/sf_top_wide.toml``.
 
-The spare grid keeps release 1.3's pitches (section 12), and the top's
-offset in x moves from 25 to 2.5 um, so that its columns fall in the west
-column and in the three channels between the banks, which lie 205.2 um
-apart on the wider die. With the old offset no column fell in the west
-column, and 155 of its port buffers and repeaters lay over 30 um from a
-cluster (W-T1).
+The spare grid keeps the base's pitches (section 12), and the top's
+offset in x is 2.5 um instead of 25 um, so that its columns fall in the
+west column and in the three channels between the banks, which lie
+205.2 um apart on the wider die. With the base's offset no column falls in
+the west column, and on W-T1 155 of its port buffers and repeaters lay
+over 30 um from a cluster.

@@ -83,8 +83,7 @@ File                            Content
 ``MANIFEST.txt``                file list and notes
 ==============================  ==================================================================
 
-From release 1.3 the hand-off is made from the layouts after ECO 1
-(section 8). The two spare lists of each level (``sf_bank_spares_base.txt``
+The hand-off is made from the layouts after ECO 1 (section 8). The two spare lists of each level (``sf_bank_spares_base.txt``
 and ``sf_bank_spares_eco1.txt``, and the same for ``sf_top``) are written
 by ``checks/spares.py`` from the level's final DEF before and after the
 ECO. Each line gives a spare's cluster, instance, master, place (``x_um``,
@@ -117,13 +116,14 @@ that pin's arrival at each corner, so one file holds at SS and at FF. A
 budget written as a plain number against the clock would hold at one
 corner only, because the tree's insertion differs between the corners by
 69 ps in the bank, and at the top by 171 ps for ``clk`` and 225 ps for
-``axi_clk`` (release 1.3).
+``axi_clk`` (B19 and T37).
 
-The reference pins of the release 1.3 layouts (bank B19 with ECO 1, top
-T37 with ECO 1) are listed below, with their arrival against the mean
-arrival of the level's registers. They come from ``make handoff`` in the
-release run's checkout, with sign-off's parasitics. Each hand-off names its own pins and offsets at the head of
-each SDC file, and the func and shift files of one level share them.
+The reference pins of the bank B19 and the top T37, each with ECO 1, are
+listed below, with their arrival against the mean arrival of the level's
+registers. They come from ``make handoff`` on those layouts, with
+sign-off's parasitics. Each hand-off names its own pins and offsets at the
+head of each SDC file, and the func and shift files of one level share
+them.
 
 =========  ===========  ==========================================  ==============  ==============
 Level      Clock        Reference pin                               SS offset (ps)  FF offset (ps)
@@ -140,10 +140,10 @@ The mean arrivals behind these offsets are 167.34 ps (SS) and 98.78 ps
 Note that the timer credits back the clock path that a reference pin shares
 with the register at the other end of a port path, as reconvergence
 pessimism. Another register near the mean gives the same budgets but
-another credit. In the bank's shift mode of release 1.0 the credit on the
-path to ``err_proto`` at SS was 16.9 ps against the reference pin and 6.2 ps against
-``u_pet.line[1356]$_DFFE_PP_/CLK``, so the chip's timing run must use the
-files as delivered.
+another credit. In the bank's shift mode on B7 the credit on the path to
+``err_proto`` at SS was 16.9 ps against the reference pin and 6.2 ps
+against ``u_pet.line[1356]$_DFFE_PP_/CLK``, so the chip's timing run must
+use the files as delivered.
 
 ``make handoff`` then times both modes on the hand-off netlist and SPEF, one
 corner a session, once with the resolved file and once with the project's
@@ -163,9 +163,9 @@ block's pins. The two clocks are related, and the paths between them are
 timed, so both must be balanced to each other in the chip's tree.
 
 Inside the block, each clock pin drives a chain of delay cells ahead of
-the root buffer of its tree: three BUFx4 for ``clk``, and three HB4xp67
-and three BUFx4 for ``axi_clk``. The root buffer of ``clk`` is fixed beside
-its pin. The chains pad the clock arrival at the block's port registers to
+the root buffer of its tree, on T37 three BUFx4 for ``clk``, and three
+HB4xp67 and three BUFx4 for ``axi_clk``. The root buffer of ``clk`` is
+fixed beside its pin. The chains pad the clock arrival at the block's port registers to
 450 ps after its pin at the slow corner: the tree stage pads the mean of
 each clock's flops towards 450 ps on estimated wires, and the ECO stage
 adds the last BUFx4 at both pins alike, on the extracted wires, until the
@@ -174,14 +174,14 @@ section 3.2). The port budgets assume that the neighbours' flops are
 clocked at that instant, so the chip must clock them 450 ps after the
 block's clock pin.
 
-The clock targets and the figures of the layouts of release 1.3 (B19 and
-T37, the release run) at the slow corner are listed below. The figures
+The clock targets and the figures of B19 and T37 at the slow corner are
+listed below. The figures
 over both levels use sign-off's extraction (``make check-clock``), and the
 bank's own figures, from its clock pin, the flow's extraction, which is
 sign-off's extractor.
 
 ===================================================  ===============  ===================================
-Quantity                                             Target           Release 1.3
+Quantity                                             Target           B19, T37
 ===================================================  ===============  ===================================
 Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   509.1 ps
 Skew over the top and all eight banks, flops         100 ps or less   48.8 ps
@@ -230,8 +230,11 @@ functional operation. In shift mode the tester drives both clock ports with
 the same 10,000 ps clock, in phase, and each chain stays within one clock
 domain.
 
-The chains of the final layouts are listed below. Chain ``4b+3`` of every
-bank is one flop longer than the other three.
+The chains of B7 and T14 are listed below. The spare flops, which join the
+chains (the specification, section 12.2), and the flops of later RTL
+changes lengthen them, and the scan-chain file of each hand-off gives its
+layout's own. Chain ``4b+3`` of every bank is one flop longer than the
+other three.
 
 =====================  ============  ===========  ===================================  ==============
 Chains                 Registers     Clock        Pins                                 Flops
@@ -266,12 +269,11 @@ placement.
 
 The sign-off power run on the activity of the workload gives 146.6 mW at
 0.7 V for the block (run T26), and 16.7 mW for a bank alone on the activity
-of bank 0 (run B16), so each rail of the block carries 209 mA. Release 1.0,
-whose memory clocks were not gated, drew 380.6 mW. Each memory clock pin
-has a clock gate of its own, so the figures follow the workload's access
-rates (the specification, section 9). The chip's power and IR analysis
-should use the macro
-figures below. They are estimates, since the macro views are typical only.
+of bank 0 (run B16), so each rail of the block carries 209 mA. Each memory
+clock pin has a clock gate of its own, so the figures follow the
+workload's access rates (the specification, section 9). The chip's power
+and IR analysis should use the macro figures below. They are estimates,
+since the macro views are typical only.
 
 ======================  =======  ==========  ==========
 Macro                   Count    Each (mW)   Total (mW)
@@ -392,16 +394,16 @@ SPEF is written for another corner. The clock figures of section 3.1 come
 from that extraction. The sign-off results of the final layouts are
 recorded with their runs.
 
-From release 1.2 the hand-off SPEF of each level is the open extractor's
-(OpenRCX), run on the final DEF with the kit's rules file, its first model
-and the cut resistances that sign-off sets, which is how sign-off extracts
-the layout (the clocking document, section 6). On the release 1.2
-layouts every net has the same resistance and ground and coupling
-capacitance in the hand-off SPEF as in sign-off's, and the top's port
-registers arrive at the same time on both (``make check-extraction``). Until
-release 1.1 the SPEF came from the router's own extraction, which read 2
-to 21% more capacitance than sign-off's, by net class, and put the top's
-port registers up to 11.8 ps from sign-off's arrivals.
+The hand-off SPEF of each level is the open extractor's (OpenRCX), run on
+the final DEF with the kit's rules file, its first model and the cut
+resistances that sign-off sets, which is how sign-off extracts the layout
+(the clocking document, section 6). On B16 and T26 every net has the same
+resistance and ground and coupling capacitance in the hand-off SPEF as in
+sign-off's, and the top's port registers arrive at the same time on both
+(``make check-extraction``). The router's own extraction is not used,
+because it reads 2 to 21% more capacitance than sign-off's, by net class,
+and put the top's port registers up to 11.8 ps from sign-off's arrivals on
+T23 (the clocking document, section 6.1).
 
 8. Metal-only ECOs
 ==================
@@ -461,11 +463,13 @@ added, so a new path that needs hold repair takes the spare delay cells
 9. The 1 GHz grade
 ==================
 
-Release 1.4 delivers a 1 GHz grade of the block beside the 800 MHz grade
-of release 1.3. Both grades have the same function (release 1.3 with ECO 1),
-pins, outline, macros and floorplan, and behave alike at every functional
-port in every cycle of the func mode. The grade's scan chains keep their
-ports and clocks, and its chain order is given in its own scan-chain file.
+The 1 GHz grade has the function of the 800 MHz grade (the base RTL with
+ECO 1), the same pins, outline, macros and floorplan, and behaves alike at
+every functional port in every cycle of the func mode. The grade's scan
+chains keep their ports and clocks, and its chain order is given in its
+own scan-chain file. The grade's bank signs off, and its top with the
+mended writeback path does not yet route (the record of the writeback
+mend, section 3).
 
 9.1 Clocks and budgets
 ----------------------
@@ -497,12 +501,11 @@ The bank's own budgets are those of the grade's constraints
 that the grade's top leaves each bank pin group.
 
 Inside the grade's top, the ECO stage trims each clock on its own port
-registers: it adds two BUFx4 at ``axi_clk`` and none at ``clk`` (one at
-each pin at 800 MHz), so that the port registers of both clocks centre on
-450 ps on the extracted wires. The figures of the
-release 1.4 layouts (G-B4 and G-T10, sign-off's extraction, ``make
+registers, so that the port registers of both clocks centre on 450 ps on
+the extracted wires. On G-T10 it added two BUFx4 at ``axi_clk`` and none
+at ``clk``. The figures of G-B4 and G-T10 (sign-off's extraction, ``make
 check-clock``) at the slow corner are listed below, and the grade's clock
-insertion table is ``runs/clock_table_1ghz.rst``.
+insertion table gives every instance.
 
 ===================================================  ===============  ==================================
 Quantity                                             Target           1 GHz grade
@@ -526,20 +529,22 @@ view check on both grades.
 10. The wide derivative
 =======================
 
-Release 1.5 delivers a wide derivative of the block for the chip's second
-die, whose region is at most 240 um tall. It has the function of release
-1.3 with ECO 1 at 800 MHz, the same pins on the same edges and the same
-clocks, modes, budgets and behaviour at every functional port in every
-cycle of the func mode, in a wider and lower outline with 104 macros. The
-specification, section 15, gives the requirements that change.
+The wide derivative of the block is made for the chip's second die, whose
+region is at most 240 um tall. It is built from the RTL of ECO 1 with a
+directory patch of its own and has the function of the 800 MHz grade, the
+same pins on the same edges and the same clocks, modes, budgets and
+behaviour at every functional port in every cycle of the func mode, in a
+wider and lower outline with 104 macros. The specification, section 15,
+gives the requirements that change.
 
 10.1 Outline, pins and macros
 -----------------------------
 
-The derivative's outline and macros are listed below against release 1.3.
+The derivative's outline and macros are listed below against the 800 MHz
+base.
 
 =================================  ==========================  ==========================
-Item                               Release 1.3                 Wide derivative
+Item                               800 MHz base                Wide derivative
 =================================  ==========================  ==========================
 Top die                            704.16 x 274.86 um          825.12 x 239.22 um
 Bank die                           164.16 x 110.16 um          194.40 x 92.34 um
@@ -555,11 +560,11 @@ tag pins on the west edge and of the mesh and home agent pins on the north
 and south edges keep their place relative to the spine and the die centre,
 and the banks' scan pins stay beside their banks, so most pins move with
 the wider die. The chip's floorplan must take the pin places from the
-derivative's LEF, not from release 1.3's. The bump pattern of section 5
+derivative's LEF, not from the base's. The bump pattern of section 5
 holds over the derivative's die.
 
 The IR analysis takes 1.0 mW for each ``fakeram_256x64`` and 0.5 mW for each
-register file, 64.0 and 20.0 mW for the block (84.0 mW, as release 1.3).
+register file, 64.0 and 20.0 mW for the block (84.0 mW, as the base).
 
 10.2 Clocks, budgets and hand-off
 ---------------------------------
@@ -569,9 +574,10 @@ The derivative's clocks are those of the 800 MHz grade (section 3), with
 after the block's clock pins, so the neighbours' budgets of section 6 are
 unchanged. The bank's own budgets are those of the derivative's constraints
 (``constraints/wide``), split for its longer spine (the clocking document,
-section 10.2). The top's root delay differs from release 1.3's: one cell at
-``clk`` and four at ``axi_clk``, sized in the ECO stage so that the port
-registers of each clock centre on 450 ps.
+section 10.2). The top's root delay differs from the base's: one cell at
+``clk`` and four at ``axi_clk``, sized in the ECO stage among cells of the
+trim cell's width towards a centre of 450 ps for the port registers of
+each clock (the clocking document, section 10.3).
 
 ``make handoff`` writes the derivative's views to
 ``build/handoff/wide/<level>/`` with the files and manifest of section 2 and
@@ -580,9 +586,9 @@ folder also holds the derivative's clock insertion table
 (``clock_table.rst``) and the budget table of its layouts
 (``budgets.rst``), and ``make handoff`` runs the view check on it.
 
-The derivative's clock figures at the slow corner (release 1.5 run,
-sign-off's extraction, ``make check-clock``) are listed below, and its
-clock insertion table is ``runs/clock_table_wide.rst``.
+The derivative's clock figures at the slow corner on W-B3 and W-T4
+(sign-off's extraction, ``make check-clock``) are listed below, and its
+clock insertion table gives every instance.
 
 ===================================================  ===============  ==================================
 Quantity                                             Target           Wide derivative

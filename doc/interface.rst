@@ -446,9 +446,10 @@ been logged. The entry and core are those of the flit that caused the
 error. The log is loaded one cycle before ``PROTOCOL_ERRORS`` counts the
 same error, so a read can return the new log with the old count. A dirty
 pair rejected at its beat 0 is logged with kind 2, and its beat 1 is not
-logged. ``PROTOCOL_LOG`` is present from release 1.3 after its ECO 1. In
-the release 1.3 base and earlier releases bank word 11 is not listed, and
-an access to it answers SLVERR.
+logged. ``PROTOCOL_LOG`` is present with ECO 1, in the ECO'd layouts, the
+1 GHz grade and the wide derivative. In the 800 MHz base (``sf_bank``,
+``sf_top``) bank word 11 is not listed, and an access to it answers
+SLVERR.
 
 ``axi_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. An
 error that sets a bit of ``IRQ_STATUS`` in the cycle in which a write clears

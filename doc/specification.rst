@@ -509,13 +509,14 @@ is constant zero.
 5.5 Protocol error log
 ----------------------
 
-From release 1.3 after its ECO 1, each bank logs its last mesh protocol
-error in the register word ``PROTOCOL_LOG``, whose fields are defined in
-the interface specification, section 5. The release 1.3 base and earlier
-releases have no such word and answer a read of bank word 11 with SLVERR
-at the AXI4-Lite port. The change is made as a metal-only ECO with spare
-cells on the fixed layouts (section 13), so it is kept to the register and
-its read path. No port of ``sf_bank`` or ``sf_top`` changes.
+With ECO 1, each bank logs its last mesh protocol error in the register
+word ``PROTOCOL_LOG``, whose fields are defined in the interface
+specification, section 5. The ECO'd layouts, the 1 GHz grade and the wide
+derivative carry it. The 800 MHz base (``sf_bank``, ``sf_top``) has no such
+word and answers a read of bank word 11 with SLVERR at the AXI4-Lite port.
+The change is made as a metal-only ECO with spare cells on the fixed
+layouts (section 13), so it is kept to the register and its read path. No
+port of ``sf_bank`` or ``sf_top`` changes.
 
 The log is a 13-bit register in ``sf_pet``, ``protocol_log``, reset to
 zero by the bank's synchronous ``rst_n``. It is loaded in the check stage
@@ -538,8 +539,8 @@ before, so it raises no error and leaves the log unchanged.
 
 ``sf_bank`` passes the register to ``sf_bank_csr``, whose read multiplexer
 returns it on word 11, with bits 31:13 zero. The address decode of
-``sf_csr`` forwards bank words 0 to 11 to the banks, where it forwarded 0
-to 10 before. A write to word 11 reaches the bank and is ignored there,
+``sf_csr`` forwards bank words 0 to 11 to the banks, where the base
+forwards 0 to 10. A write to word 11 reaches the bank and is ignored there,
 as for the other read-only words, and answers OKAY.
 
 6. Resets
@@ -813,9 +814,9 @@ whether or not the macro is accessed, so an ungated pin draws 2.152 mW at
 bank, which is added per instance whatever its activity. No clock gating
 removes it.
 
-The sign-off run of release 1.0 (commit ``45f2d18``), in which every macro
-clock pin was clocked in every cycle, gave 45.83 mW a bank and 380.56 mW for
-the block. Of the bank's figure, 30.13 mW was drawn by its 14 macro clock
+Sign-off of the ungated layouts B7 and T14, in which every macro clock pin
+is clocked in every cycle, gave 45.83 mW a bank and 380.56 mW for the
+block. Of the bank's figure, 30.13 mW was drawn by its 14 macro clock
 pins. The clock gates of section 4.2 pass an edge to a pin only
 in the cycles of an access on its port, so each pin's clock power scales
 with its port's access rate.
@@ -834,13 +835,13 @@ memory port access rates record gives the rates of every bank.
 
 The derivation for one bank at the rates of bank 0, whose activity the
 bank's sign-off uses, is given below. The power before gating is that of
-the release run, and the power after gating is the edge energy on both
-edges of each gated cycle at the measured rate.
+B7, and the power after gating is the edge energy on both edges of each
+gated cycle at the measured rate.
 
 =======================  =====================  =====  ============  ================  ======  =======  =====  =============
 Use                      Macro                  Count  Clock pins    Access rate       Edge    Clock    Clock  Macro power
                                                                      (bank 0)          energy  pins,    pins,  of the
-                                                                                       (pJ)    release  gated  specification
+                                                                                       (pJ)    B7       gated  specification
                                                                                                (mW)     (mW)   (mW)
 =======================  =====================  =====  ============  ================  ======  =======  =====  =============
 directory                ``fakeram_256x128``    4      4 ``clk``     14.68% to 15.07%  1.345   8.61     1.28   8.0
@@ -859,27 +860,27 @@ from 1.40 mW (bank 3) to 1.58 mW (bank 1).
 9.3 Bank and block
 ------------------
 
-The cells are those of the release run's bank (3.85 mW) less its 14 macro
+The cells are those of the ungated bank B7 (3.85 mW) less its 14 macro
 clock tap buffers (0.21 mW), which the gates replace, plus the 14 gates. A
 gate takes at most 1.6 fJ of internal energy a cycle, open or closed, at
 input slews up to 80 ps and loads up to 46 fF in its typical Liberty, and
 loads the clock tree with 2.19 fF, 2.1 uW a gate in all. Its output net
 switches only in open cycles, at the 9.9 uW that the tap buffer's net drew
-in every cycle of the release run. The feed buffers ahead of seven of the
-taps (0.05 mW) are kept, so the cell figure errs high. The macros' leakage
+in every cycle of B7. The feed buffers ahead of seven of the taps
+(0.05 mW) are kept, so the cell figure errs high. The macros' leakage
 (0.129 mW a macro) and the power of their data pins and outputs are taken
-from the release run.
+from B7.
 
 The floor is the power with every macro clock gated off in every cycle. It
 keeps the cells, the gates, the macros' leakage, data pins and outputs, and
 the specification's macro power. The expected figure adds the clock-pin
 power of the measured edges and the switching of the gate outputs, which
 are both positive, so it cannot fall below the floor. The block is the top's
-own cells (13.90 mW in the release run) and eight banks, each at the figure
+own cells (13.90 mW on T14) and eight banks, each at the figure
 of bank 0, as sign-off counts it. The figures in mW are given below.
 
 ================================  ===========  ======  ========
-Item                              Release run  Floor   Expected
+Item                              B7 and T14   Floor   Expected
 ================================  ===========  ======  ========
 cells, with the gates             3.85         3.67    3.68
 macro leakage                     1.16         1.16    1.16
@@ -907,16 +908,16 @@ block    157 to 180 mW           at most 200 mW  150.52 mW
 Both expected figures meet their goals, with 5.92 mW of margin a bank and
 49.48 mW for the block, and lie below the architecture's estimate. They are
 estimates, because they rest on the macros' typical-only views, on the
-cells of the release layout, in which the macro clocks were tapped from the
-tree without gates, and on rates from the simulator's run of the workload,
+cells of B7, in which the macro clocks are tapped from the tree without
+gates, and on rates from the simulator's run of the workload,
 which can draw another random sequence than sign-off's own simulation of
 it.
 
 9.4 Sign-off power of the gated layouts
 ---------------------------------------
 
-Sign-off measured the gated layouts of release 1.1 at the workload, with
-the specification's macro power added per instance. The bank is judged
+Sign-off measured the gated layouts B14 and T23 at the workload, with the
+specification's macro power added per instance. The bank is judged
 alone on the activity of bank 0, and the block with all eight banks.
 
 =======  =========  ==============  =====================  ==============
@@ -927,8 +928,8 @@ block    150.52 mW  147.44 mW       T23, ``--record``      at most 200 mW
 =======  =========  ==============  =====================  ==============
 
 Both goals are met. The measured figures lie between the floor and the
-expected figure of section 9.3, which counted the cells of the release 1.0
-layout, and sign-off's figure for the block is the top's own cells and the
+expected figure of section 9.3, which counted the cells of B7, and
+sign-off's figure for the block is the top's own cells and the
 eight banks of that run.
 
 10. Changes from the plan
@@ -985,7 +986,7 @@ snoop skid queue     two entries a bank            three entries a bank, credits
                                                    counted straight from the       five-cycle loop a bank sent
                                                    station's register              at most 0.4 snoops a cycle
 
-macro clocks         every macro clock pin on the  one kit clock gate a macro      the release run's power report
+macro clocks         every macro clock pin on the  one kit clock gate a macro      the power report of B7
                      clock tree, clocked in every  clock pin, open in the cycles   gave 30.1 of the bank's
                      cycle                         of an access on its port and    45.8 mW to macro clock pins,
                                                    while ``scan_en`` is high       charged in every cycle whether
@@ -993,48 +994,48 @@ macro clocks         every macro clock pin on the  one kit clock gate a macro   
                                                                                    (section 9)
 ===================  ============================  ==============================  ==============================
 
-Release 1.3 changes the design and its flow in the places listed below,
-against release 1.2. Rows DR-21 to DR-26 of the design review give the
-failing cases.
+The design and its flow also follow the rules listed below, each with the
+failing case that set it, in rows DR-21 to DR-26 of the design review.
 
-===================  ============================  ==============================  ==============================
-Item                 Release 1.2                   Release 1.3                     Reason
-===================  ============================  ==============================  ==============================
-spare cells          none                          fixed clusters of spare cells   a fix after the base layers
-                                                   on a grid at both levels, 1%    are fixed needs no respin
-                                                   to 2% of the cell area
-                                                   (section 12)
+===================  ==============================  ==============================
+Item                 Rule                            Reason
+===================  ==============================  ==============================
+spare cells          fixed clusters of spare cells   a fix after the base layers
+                     on a grid at both levels, 1%    are fixed needs no respin
+                     to 2% of the cell area
+                     (section 12)
 
-memory clock aim     140 ps after the bank's       30 ps before the mean arrival   the lead grew with the
-                     clock pin                     at the bank's registers         register tree, and the flat
-                                                                                   skew with the SRAM pins rose
-                                                                                   to 86.7 ps (clocking and
-                                                                                   constraints document,
-                                                                                   section 3.3)
+memory clock aim     30 ps before the mean arrival   with a fixed aim after the
+                     at the bank's registers         bank's clock pin the lead grew
+                                                     with the register tree, and
+                                                     the flat skew with the SRAM
+                                                     pins rose to 86.7 ps (clocking
+                                                     and constraints document,
+                                                     section 3.3)
 
-protocol error log   errors counted in             the last error's entry, core    a log enabled by
-                     ``PROTOCOL_ERRORS`` only      and kind in bank word 11,       ``proto_error`` records the
-                                                   loaded at the edge that         next flit (review row DR-22)
-                                                   registers ``proto_error``
-                                                   (section 5.5)
+protocol error log   the last error's entry, core    a log enabled by
+                     and kind in bank word 11,       ``proto_error`` records the
+                     loaded at the edge that         next flit (review row DR-22)
+                     registers ``proto_error``
+                     (section 5.5)
 
-bank words at the    words 0 to 10 forwarded to    words 0 to 11 forwarded         a read of word 11 was
-AXI4-Lite port       the banks                                                     answered SLVERR (review row
-                                                                                   DR-21)
+bank words at the    words 0 to 11 forwarded to the  a read of word 11 was
+AXI4-Lite port       banks with ECO 1                answered SLVERR (review row
+                                                     DR-21)
 
-ECO source           a change to the RTL made in   the RTL, model and testbench    a change in place left a clean
-                     place, under the freeze of    change of an ECO is one patch   checkout unable to rebuild the
-                     section 11                    that make applies to a copy,    base (review row DR-23)
-                                                   and each level's ECO has its
-                                                   own sign-off configuration
-                                                   (section 13)
+ECO source           the RTL, model and testbench    a change in place left a clean
+                     change of an ECO is one patch   checkout unable to rebuild the
+                     that make applies to a copy,    base (review row DR-23)
+                     and each level's ECO has its
+                     own sign-off configuration
+                     (section 13)
 
-mutant survivors     each survivor answered with   a survivor that no stimulus     bank survivors 16 and 23 and
-                     a better test                 within the interface            top survivor 9 are out of
-                                                   specification reaches stays     reach (review row DR-25)
-                                                   listed with that argument
-                                                   (section 8.4)
-===================  ============================  ==============================  ==============================
+mutant survivors     a survivor that no stimulus     some survivors are out of
+                     within the interface            reach of every legal stimulus
+                     specification reaches stays     (review row DR-25)
+                     listed with that argument
+                     (section 8.4)
+===================  ==============================  ==============================
 
 11. RTL freeze
 ==============
@@ -1043,25 +1044,26 @@ The RTL is frozen from commit ``d9f5fc9`` ("Take acknowledgments only for
 entries whose snoop has left for the mesh port"). With it the bank outline
 is fixed at the 54% utilization and 1.5:1 ratio of the floorplan and grid
 document, section 1, which gives the bank a core of 162.00 x 108.00 um and a
-die of 164.16 x 110.16 um. Those figures were sized on the netlist of an
-earlier commit (``716cbff``), before the last changes to ``sf_pet``.
+die of 164.16 x 110.16 um. Those figures were sized on the netlist of
+commit ``716cbff``, before the last changes to ``sf_pet``, and the outline
+of ``sf_bank`` stays at them for every later netlist.
 
 A later change to the RTL needs a reason from a report, a review or a
-failing test, named in its commit message.
+failing test, named in its commit message. Two such changes are in the RTL.
+The memory clock gates of section 4.2 (commit ``d6dec05``) were made
+because the power report of B7 gave 30.1 of the bank's 45.8 mW to the
+clock pins of its macros, which every clock edge charges whether or not
+the macro is accessed (section 9). The writeback path of sections 5.2 and
+5.3 (commit ``ebf1b3f``) was mended because with every victim dirty one
+bank fell short of the eviction goal (the record of the writeback mend,
+section 1).
 
-The RTL was changed after the freeze for the memory clock gates of section
-4.2 (commit ``d6dec05``). The bank's power report of the release run gave
-30.1 of the bank's 45.8 mW to the clock pins of its macros, which every
-clock edge charges whether or not the macro is accessed (section 9). The
-RTL is frozen again from commit ``d6dec05`` ("Gate each memory clock pin
-with a kit clock gate, open in the cycles of an access on that port").
-
-ECO 1 of release 1.3 changes the RTL for the protocol error log of section
-5.5. The RTL in the repository stays at the content of the release 1.3
-base, and the change is held in the ECO's patch (section 13.1). It is made
-on the fixed layouts with spare cells, so it adds only the 13 flops of the
-log with their load logic, one case of the bank's read multiplexer and a
-wider bound in the decode of ``sf_csr``, and changes no port.
+ECO 1 changes the RTL for the protocol error log of section 5.5. The RTL in
+the repository stays at the content of the 800 MHz base, and the change is
+held in the ECO's patch (section 13.1). It is made on the fixed layouts with
+spare cells, so it adds only the 13 flops of the log with their load logic,
+one case of the bank's read multiplexer and a wider bound in the decode of
+``sf_csr``, and changes no port.
 
 12. Spare cells
 ===============
@@ -1190,11 +1192,11 @@ spares, by cluster, type and place, with the state of each.
 13.1 Base and flow
 ------------------
 
-The base of ECO 1 is the layout of release 1.3 with the spare cells of
-section 12, tagged ``v1.3-base``. ECO 1 adds ``PROTOCOL_LOG`` (section 5.5)
-as a metal-only change. ``rtl/``, ``tb/``, ``model/`` and the scripts of
-the base keep their ``v1.3-base`` content, so that a clean checkout still
-rebuilds the base.
+The base of ECO 1 is the final layout of the 800 MHz base (``sf_bank``,
+``sf_top``) with the spare cells of section 12. ECO 1 adds
+``PROTOCOL_LOG`` (section 5.5) as a metal-only change. ``rtl/``, ``tb/``,
+``model/`` and the scripts of the base hold the base's content, so that a
+clean checkout still rebuilds the base.
 
 The changes to the RTL, the reference model and the testbench are one
 patch, ``eco/eco1.patch``, which make applies to a copy
@@ -1248,26 +1250,26 @@ access, not a write, to word 11). It ORs the log into the D pins of
 The decode of each AXI4-Lite address register (read and write) sees
 address bit 2 cleared when the word's low four bits are 1011. Word 11 of a
 bank therefore decodes as word 10 did, as a bank word, and every other
-word decodes as before. The word that is sent to the bank (``op_word``)
+word decodes as in the base. The word that is sent to the bank (``op_word``)
 keeps the true bit 2, because its multiplexer stays on the original
 address inverters.
 
 14. Speed grades
 ================
 
-Release 1.4 adds a 1 GHz grade of the block for the chip's performance
-part, beside the 800 MHz grade of release 1.3. Both grades have the same
-function, which is release 1.3 with ECO 1 (``PROTOCOL_LOG``), the same pins,
-outline, macros and floorplan, and the same behaviour at every functional
-port in every cycle of the func mode. The grades are listed below with the
-sign-off configurations of their levels.
+The block is made in two speed grades, 800 MHz and 1 GHz for the chip's
+performance part. Both grades have the same function, the base RTL with
+ECO 1 (``PROTOCOL_LOG``) and the writeback path of sections 5.2 and 5.3,
+the same pins, outline, macros and floorplan, and the same behaviour at
+every functional port in every cycle of the func mode. The grades are
+listed below with the sign-off configurations of their levels.
 
 =============  ===========  ===========  ========================  ========================================
-Grade          ``clk``      ``axi_clk``  Configurations            Release
+Grade          ``clk``      ``axi_clk``  Configurations            Layout
 =============  ===========  ===========  ========================  ========================================
-800 MHz        1,250 ps     2,500 ps     ``sf_bank_eco1``,         1.3 (base ``sf_bank`` and ``sf_top``,
-                                         ``sf_top_eco1``           ECO 1 on it)
-1 GHz          1,000 ps     2,000 ps     ``sf_bank_1ghz``,         1.4
+800 MHz        1,250 ps     2,500 ps     ``sf_bank_eco1``,         ECO 1 mapped onto the base
+                                         ``sf_top_eco1``           (``sf_bank``, ``sf_top``)
+1 GHz          1,000 ps     2,000 ps     ``sf_bank_1ghz``,         laid out from the RTL of ECO 1
                                          ``sf_top_1ghz``
 =============  ===========  ===========  ========================  ========================================
 
@@ -1287,10 +1289,10 @@ notes, section 9. The power goals of the grade are 29 mW a bank and
 15.1 Purpose and function
 -------------------------
 
-Release 1.5 adds a derivative of the block for the chip's second die, which
-gives the snoop filter a region at most 240 um tall. Release 1.3 is
-274.86 um tall. The derivative is the function of release 1.3 with ECO 1
-at 800 MHz, with the same ports on the same edges, the same bank pins on
+The wide derivative of the block is made for the chip's second die, which
+gives the snoop filter a region at most 240 um tall, where the 800 MHz base
+is 274.86 um tall. The derivative has the function of ECO 1 at 800 MHz,
+with the same ports on the same edges, the same bank pins on
 the bank's long edge facing the spine, the same clocks, modes, budgets and
 targets, and the same behaviour at every functional port in every cycle of
 the func mode. Its sign-off configurations are ``sf_bank_wide`` and
@@ -1299,22 +1301,23 @@ the func mode. Its sign-off configurations are ``sf_bank_wide`` and
 The derivative is built from the RTL of ECO 1 with one more patch,
 ``eco/wide_directory.patch``, which make applies to the derivative's copy
 (``make wide-source``). The testbench, the reference model and ECO 1 are
-those of release 1.3, and the derivative passes the testbench unchanged.
+those of the 800 MHz grade, and the derivative passes the testbench
+unchanged.
 
 15.2 Requirements that change
 -----------------------------
 
 No bank outline at the 54% starting utilization fits the region at the
 requirements' 1.5:1. Two banks, the 50.22 um spine and the top's margins
-must fit 240 um, so a bank die is at most 92.73 um tall and, at the area of
-release 1.3, about 196 um wide. A directory macro of 84 um then leaves no
+must fit 240 um, so a bank die is at most 92.73 um tall and, at the base
+bank's area, about 196 um wide. A directory macro of 84 um then leaves no
 band for the lookup logic between it and the pins, so the directory moves
 to half-height macros. The derivative states these requirements of its
 own, with the region as the reason. Every other target of the requirements
 stands as written.
 
 ==========================  ======================  =========================
-Requirement                 Release 1.3             Wide derivative
+Requirement                 800 MHz base            Wide derivative
 ==========================  ======================  =========================
 Bank aspect ratio           1.5:1                   2.1:1 (194.40 x 92.34 um)
 Macros a bank               9                       13
@@ -1333,8 +1336,9 @@ The entry format and parity are those of section 4.1. Way ``w`` of every set
 is held in directory macro ``w`` at the set's address, one entry a word.
 A lookup reads all eight macros in cycle B+1. An update in cycle B+4
 writes only the macro whose entry it changes, and the clear after reset
-writes all eight in the same 256 cycles. Release 1.3 wrote the changed
-entry's partner way back with it, from the B+1 read. The scheduler rules of
+writes all eight in the same 256 cycles. The base, with two ways a word,
+writes the changed entry's partner way back with it, from the B+1 read.
+Here the scheduler rules of
 section 3 keep every access to the same set out of cycles B+1 to B+4 of an
 update, so the partner's word in the macro is always the word that was
 read, and leaving it unwritten changes no later read.
@@ -1362,24 +1366,24 @@ view.
 
 Every macro view charges the same energy for each clock edge and the same
 leakage whatever its width. A lookup opens eight directory clock pins
-instead of four, and an update one, as before, so the directory's gated
-clock power rises by about 1.2 mW a bank (release 1.3 measured 1.28 mW for
+instead of four, and an update one, as in the base, so the directory's gated
+clock power rises by about 1.2 mW a bank (section 9.2 gives 1.28 mW for
 four pins at the workload). The four added macros leak 0.52 mW. The
 derivative is therefore expected at about 18.5 mW a bank and 162 mW for the
 block. The IR analysis takes 1.0 mW for each ``fakeram_256x64``, above the
 requirements' 0.5 mW for smaller macros. That is the 256x128's 2.0 mW scaled
 by bits, which keeps the directory at 8.0 mW a bank, and is held for
-margin. The goals are those of release 1.3: at most 23 mW a bank and
+margin. The goals are those of the 800 MHz base, at most 23 mW a bank and
 200 mW for the block.
 
 15.5 Results
 ------------
 
-The derivative's figures from the release 1.5 run (the record of the
+The derivative's figures on W-B3 and W-T4 (the record of the wide
 derivative, section 6) are listed below against its goals.
 
 =========================================  ======================  ==========================
-Goal                                       Limit                   Release 1.5
+Goal                                       Limit                   W-B3, W-T4
 =========================================  ======================  ==========================
 Sign-off, bank / top                       SIGNOFF PASS            PASS / PASS
 Bank die area                              at most 18,200 um2      17,951 um2
