@@ -16,6 +16,11 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# Modules listed in PLACE_PADDING_INSTANCES (pattern and sites a side) keep
+# extra room beside each cell, which spreads them over more rows and tracks.
+foreach {pattern sites} $::env(PLACE_PADDING_INSTANCES) {
+  set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+}
 global_placement {*}$placer_options
 
 # ----------------------------------------------------------------------------

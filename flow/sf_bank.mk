@@ -75,6 +75,7 @@ PDN_MEMORY_M5_OFFSETS = fakeram_256x128 0.74 fakeregfile_64x64 0.74
 GPL_TIMING_DRIVEN    = 1
 GPL_ROUTABILITY_DRIVEN = 1
 PLACE_DENSITY        = 0.62
+PLACE_PADDING_INSTANCES =
 MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
 # Spare clusters, placed after global placement and fixed (the specification,

@@ -65,6 +65,7 @@ PDN_BANK_M7_OFFSET   = 0.68
 GPL_TIMING_DRIVEN    = 0
 GPL_ROUTABILITY_DRIVEN = 1
 PLACE_DENSITY        = 0.55
+PLACE_PADDING_INSTANCES =
 MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
 # Spare clusters, placed after global placement and fixed. Two lines run

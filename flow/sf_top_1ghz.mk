@@ -2,7 +2,7 @@
 # sf_top_1ghz.mk : snoop filter top, 1 GHz grade: settings that differ from
 # the 800 MHz top (flow/sf_top.mk), by flow stage
 # ============================================================================
-# The grade builds the release 1.3 function again at a 1,000 ps clock, on
+# The grade builds the base function with ECO 1 again at a 1,000 ps clock, on
 # the same outline, pins, bank places, power grid, spare grid and scan
 # chains, around the grade's bank. Only what the faster clock needs differs
 # here, each with its reason (the clocking document, section on the 1 GHz
@@ -21,6 +21,18 @@ SHIFT_SDC_FILE       = constraints/1ghz/sf_top_shift.sdc
 DONT_USE_CELLS      += A*_ASAP7_75t_R B*_ASAP7_75t_R I*_ASAP7_75t_R N*_ASAP7_75t_R \
                        O*_ASAP7_75t_R X*_ASAP7_75t_R M*_ASAP7_75t_R F*_ASAP7_75t_R
 CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The writeback buffer's cells keep 12 sites free on each side. With the
+# top's own padding, G-T11 packed them into the spine centre, where the
+# pins of the mesh and home agent ports cross the spine, at 0.65 of the
+# area with 7,600 pins in 400 um2; global routing left 10,132 gcell edges
+# over capacity there and the detailed route ended with 1,239 violations.
+# Spread over more rows (G-T12), the centre holds 0.42 to 0.56 of its area,
+# 6,150 edges are over at global route, and the route is clean.
+PLACE_PADDING_INSTANCES = u_wb_gather.* 12
 
 # ----------------------------------------------------------------------------
 # Clock tree
