@@ -325,8 +325,8 @@ eco1-top: top-final eco1-bank
 # The checks of the ECO'd layouts that the ECO can move: scan shift, flat
 # timing and clocks, the spares used, the port-input setup and the budgets.
 # The files that a check chooses by BUILD are left out of the environment,
-# which this make would fill from its own build folder; in release 1.3 the
-# flat timing and clock report of checks-eco1 read the base that way.
+# which this make would fill from its own build folder, so that the flat
+# timing and clock report of checks-eco1 do not read the base.
 # Floorplan and cell area are the base's, which the ECO keeps (frozen).
 ECO_CHECK_TARGETS = check-scan-shift check-flat-timing check-clock check-spares port-setup budgets
 
@@ -342,8 +342,8 @@ checks-eco1:
 # ----------------------------------------------------------------------------
 # 13. The 1 GHz speed grade and 14. the wide derivative
 # ----------------------------------------------------------------------------
-# A grade (1ghz, release 1.4) or a derivative (wide, release 1.5) builds the
-# function of release 1.3 again: the RTL with ECO 1 and then its own patches
+# A grade (1ghz) or a derivative (wide) builds the base function again: the
+# RTL with ECO 1 and then its own patches
 # (eco/NAME_*.patch, in name order) applied to a copy, synthesized and laid
 # out in full at both levels with its own settings (flow/LEVEL_NAME.mk) and
 # constraints (constraints/NAME), in its own build folder. Its top reads its
@@ -456,13 +456,13 @@ HANDOFF_NOTES = \
   $(if $(GRADE),$(HANDOFF_NOTES_GRADE)) \
   $(HANDOFF_NOTES_$(DESIGN_NAME))
 HANDOFF_NOTES_ECO = \
-  "The layout is the base of release 1.3 with $(ECO_NAME) mapped onto its spare cells by metal and via changes only (the integration notes, section on metal-only ECOs). $(DESIGN_NAME)_spares_base.txt and $(DESIGN_NAME)_spares_$(ECO_NAME).txt list every spare cell by cluster, type and place, with its state, before and after the ECO."
+  "The layout is the 800 MHz base with $(ECO_NAME) mapped onto its spare cells by metal and via changes only (the integration notes, section on metal-only ECOs). $(DESIGN_NAME)_spares_base.txt and $(DESIGN_NAME)_spares_$(ECO_NAME).txt list every spare cell by cluster, type and place, with its state, before and after the ECO."
 HANDOFF_NOTES_GRADE = $(HANDOFF_NOTES_GRADE_$(GRADE)) \
   "$(DESIGN_NAME)_spares.txt lists every spare cell by cluster, type and place, all free."
 HANDOFF_NOTES_GRADE_1ghz = \
-  "The layout is the $(GRADE) grade of release 1.4: the function of release 1.3 with $(ECO_NAME), built again with the grade's clocks, budgets and settings. Its constraints are the grade's own, and they need axi_clk at exactly half the frequency of clk (the integration notes, section 9)."
+  "The layout is the $(GRADE) grade: the base function with $(ECO_NAME), built again with the grade's clocks, budgets and settings. Its constraints are the grade's own, and they need axi_clk at exactly half the frequency of clk (the integration notes, section 9)."
 HANDOFF_NOTES_GRADE_wide = \
-  "The layout is the wide derivative of release 1.5: the function of release 1.3 with $(ECO_NAME) at 800 MHz in a region at most 240 um tall, with the directory as eight fakeram_256x64 macros a bank (the integration notes, section 10). Its constraints are the derivative's own."
+  "The layout is the wide derivative: the base function with $(ECO_NAME) at 800 MHz in a region at most 240 um tall, with the directory as eight fakeram_256x64 macros a bank (the integration notes, section 10). Its constraints are the derivative's own."
 HANDOFF_NOTES_sf_top = \
   "sf_top.gds contains the eight banks, merged from the GDS of sf_bank. The LEF and Liberty views of sf_bank are read by the top and are delivered with sf_bank only."
 

@@ -2,7 +2,7 @@
 # sf_bank_1ghz.mk : bank partition, 1 GHz grade: settings that differ from
 # the 800 MHz bank (flow/sf_bank.mk), by flow stage
 # ============================================================================
-# The grade builds the release 1.3 function again at a 1,000 ps clock, on
+# The grade builds the base function with ECO 1 again at a 1,000 ps clock, on
 # the same outline, pins, macro places, power grid, spare grid and scan
 # chains. Only what the faster clock needs differs here, each with its
 # reason (the clocking document, section on the 1 GHz grade).

@@ -2,7 +2,7 @@
 # sf_bank_wide.mk : bank partition, wide derivative: settings that differ
 # from the 800 MHz bank (flow/sf_bank.mk), by flow stage
 # ============================================================================
-# The derivative builds the release 1.3 function with ECO 1 again at
+# The derivative builds the base function with ECO 1 again at
 # 800 MHz in a region at most 240 um tall: a bank core of 334 rows, its
 # directory as eight 256x64 macros along the far edge, the same pins on the
 # long edge facing the spine (the floorplan document, section on the wide

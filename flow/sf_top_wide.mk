@@ -2,11 +2,11 @@
 # sf_top_wide.mk : snoop filter top, wide derivative: settings that differ
 # from the 800 MHz top (flow/sf_top.mk), by flow stage
 # ============================================================================
-# The derivative builds the release 1.3 function with ECO 1 again at
+# The derivative builds the base function with ECO 1 again at
 # 800 MHz in a region at most 240 um tall, around the derivative's bank
 # (flow/sf_bank_wide.mk): the outline follows from the bank's view, with the
 # spine, channels, west column, pin regions, bank orientations and clock
-# pin of release 1.3 (the floorplan document, section on the wide
+# pin of the base top (the floorplan document, section on the wide
 # derivative). Only what the wider bank needs differs here.
 
 # ----------------------------------------------------------------------------
