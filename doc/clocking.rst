@@ -1381,9 +1381,28 @@ Pin group       Dir  First pass   Split 1     Split 2     Minimum
 
 The shift mode keeps its maximum delays and takes the same minimums. The
 minimums of the second split are those of the top's launch registers and
-spine buffers as they stood after the first split, which was the last
-change to them. ``make budgets`` on the derivative's final layouts holds
-the top to these figures in all eight placements, in both modes.
+spine buffers as they stood after the first split. ``make budgets`` on the
+derivative's final layouts holds the top to these figures in all eight
+placements, in both modes.
+
+A third split took two groups again, from W-T5 and W-B4
+(``budget_split.py --groups err_fatal mrsp_data --top-minimum``), and left
+the others at the second split. The east banks' ``err_fatal`` is captured
+in ``u_station3``, whose register lay 460 um west of their pins, drawn by
+the error chain to the front end. The top's part of that path took
+608.7 ps through slew buffers against a maximum of 465 ps, while the
+bank's part, a register output, kept 441.7 ps. On W-B4 the bank padded
+every ``mrsp_data`` bit to its 30 ps minimum (303 of its 1,325 hold cells),
+because the data register's clock gate puts those flops about 24 ps after
+the mean, while the top delivered at least 63.5 ps. The minimum therefore
+rises to what the top delivers less 10 ps. The figures are listed below.
+
+==============  ===  ==========  ==========  ==========  ==========
+Pin group       Dir  Split 2     Minimum     Split 3     Minimum
+==============  ===  ==========  ==========  ==========  ==========
+``mrsp_data``   in   900 ps      30 ps       925 ps      50 ps
+``err_fatal``   out  465 ps      0 ps        755 ps      0 ps
+==============  ===  ==========  ==========  ==========  ==========
 
 10.3 Port registers and the root trim
 -------------------------------------
@@ -1397,10 +1416,12 @@ registers (``u_mrsp``), so their midpoint must lie within 6.6 ps of
 clock pins in place to the midpoint nearest 450 ps (``ROOT_TRIM_SIZES``).
 The sizes are BUFx2 only, the trim cells' own width, because the cells
 keep their places. A wider cell overlapped the next trim cell on W-T5, and
-a delay cell at ``clk``'s root gave the tree 45 ps of slew on W-T4. On W-T5
-``clk``'s port registers lie around 450.5 ps. ``axi_clk``'s port registers,
-which no size of the list moves, stay outside the window, an open goal
-(the record of the writeback mend, section 3).
+a delay cell at ``clk``'s root gave the tree 45 ps of slew on W-T4.
+``axi_clk``'s tree-stage target is 455 ps. At 490 ps its flops lay at
+499.5 ps after the tree and its port registers at 490.7 to 494.9 ps routed
+(W-T5), which no size of the list pulls back nearer than 40.8 ps early. At
+455 ps they lie at 440.2 to 444.7 ps routed (W-T7), and the trim adds no
+cell.
 
 As on every top, the ECO resizes the driver of every pin over its slew
 limit and puts a BUFx4 beside the driver of a net that sizing leaves over

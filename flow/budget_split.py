@@ -16,7 +16,11 @@
 # bank alone keeps HOLD_MARGIN of hold slack, rounded up to 5 ps, so that
 # the top pads each input only as far as the bank needs: on W-T1 the wide
 # top held 685 hold cells on mrsp_data, whose bank paths had 71.6 ps of hold
-# slack at their 95 ps minimum. The figures replace the blocks between the marker
+# slack at their 95 ps minimum. With --top-minimum a minimum input delay
+# is the least that the top delivers less 10 ps, even where that raises it,
+# for an input that the bank pads while the top delivers well over its
+# minimum. With --groups only the named groups are split again and every
+# other group keeps its budgets. The figures replace the blocks between the marker
 # lines of the bank's SDC of each mode and of its sign-off configuration.
 # The shift mode keeps its maximum delays and takes the same minimum ones,
 # because the top's paths into the bank are the same in both modes.
@@ -107,19 +111,29 @@ def main():
     parser.add_argument("--config", type=Path, help="bank sign-off configuration to rewrite")
     parser.add_argument("--bank-floor", action="store_true",
                         help="lower each minimum input delay to the bank's own hold floor")
+    parser.add_argument("--top-minimum", action="store_true",
+                        help="set each minimum input delay to what the top delivers less 10 ps, raised if need be")
+    parser.add_argument("--groups", nargs="+", help="split only these groups again")
     arguments = parser.parse_args()
 
     slow = groups_at(arguments.folder, "slow")
     fast = groups_at(arguments.folder, "fast")
     if set(slow) != set(fast):
         fail(f"groups differ between the corners: {sorted(set(slow) ^ set(fast))}")
+    unknown = set(arguments.groups or []) - set(slow)
+    if unknown:
+        fail(f"no such groups: {sorted(unknown)}")
 
     table = []
     for name in sorted(slow, key=lambda group: (slow[group]["direction"], group)):
         setup, hold = slow[name], fast[name]
         maximum = floor_step(setup["delay"] + (setup["bank"] - setup["left"]) / 2)
         minimum = hold["delay"]
-        if setup["direction"] == "input":
+        if arguments.groups and name not in arguments.groups:
+            maximum = setup["delay"]
+        elif setup["direction"] == "input" and arguments.top_minimum:
+            minimum = max(0.0, floor_step(hold["delay"] + hold["left"] - HOLD_MARGIN))
+        elif setup["direction"] == "input":
             minimum = min(hold["delay"], max(0.0, floor_step(hold["delay"] + hold["left"] - HOLD_MARGIN)))
             if arguments.bank_floor:
                 floor = max(0.0, STEP * math.ceil((hold["delay"] - hold["bank"] + HOLD_MARGIN) / STEP - 1e-9))

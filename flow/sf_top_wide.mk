@@ -27,6 +27,12 @@ MACRO_LIB_FILES     += $(LIB_DIR)/fakeram_256x64.lib
 # 1.3's offset of 25 um the west column got no cluster on W-T1, and 155 of
 # its port buffers and repeaters lay over 30 um from one (up to 69.1 um).
 SPARE_OFFSET_X       = 2.5
+# The spine centre holds the writeback buffer's data muxes. On the W-B5
+# bank views the top's placement at 0.55 left 10,130 tracks of global-route
+# overflow there (7,982 on W-T5) and 22 routing violations at x 411 to 414 um
+# after the ECO (W-T6). At 0.50 the global route read 8,958 and the layout
+# routed clean (W-T7).
+PLACE_DENSITY        = 0.50
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -37,8 +43,11 @@ SPARE_OFFSET_X       = 2.5
 # registers lay at 444 to 485 ps before the trim, the west front end
 # earliest and the mesh and home registers at the centre latest. axi_clk's
 # lay at 395 to 400 ps, 40 ps before their tree-stage figure (437.9 ps).
+# axi_clk's target of 490 ps then put its flops at 499.5 ps at the tree
+# stage and its port registers at 490.7 to 494.9 ps routed (W-T5), which
+# the trim cannot pull back. At 455 ps they lay at 440.2 to 444.7 ps (W-T7).
 CLOCK_ROOT_DELAY     = clk 430 BUFx4_ASAP7_75t_L \
-                       axi_clk 490 HB4xp67_ASAP7_75t_R/BUFx4_ASAP7_75t_L
+                       axi_clk 455 HB4xp67_ASAP7_75t_R/BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Global route

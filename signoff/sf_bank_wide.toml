@@ -55,7 +55,7 @@ model = ["macros/fakeregfile_64x64.v"]
 # and output delays come before the general entries, which bind only what
 # they leave.
 # budget_split.py func begin
-# Written by flow/budget_split.py from make budgets on runs W-T3 and W-B2 (sign-off's SPEF of both levels), after the first split from W-T1 and W-B1
+# Written by flow/budget_split.py from make budgets on runs W-T5 and W-B4 (sign-off's SPEF of both levels) for err_fatal and mrsp_data, and on runs W-T3 and W-B2 for the other groups
 
 [[timing.port]]
 name      = ["mrsp_valid"]
@@ -85,7 +85,7 @@ input_ns  = [0.000, 0.625]
 [[timing.port]]
 name      = ["err_fatal"]
 modes     = ["func"]
-output_ns = [0.000, 0.465]
+output_ns = [0.000, 0.755]
 
 [[timing.port]]
 name      = ["err_proto"]
@@ -155,7 +155,7 @@ input_ns  = [0.005, 0.635]
 [[timing.port]]
 name      = ["mrsp_data*"]
 modes     = ["func"]
-input_ns  = [0.030, 0.900]
+input_ns  = [0.050, 0.925]
 
 [[timing.port]]
 name      = ["csr_addr*"]
@@ -204,7 +204,7 @@ output_ns = [0.000, 0.710]
 # budget_split.py func end
 
 # budget_split.py shift begin
-# Written by flow/budget_split.py from make budgets on runs W-T3 and W-B2 (sign-off's SPEF of both levels), after the first split from W-T1 and W-B1
+# Written by flow/budget_split.py from make budgets on runs W-T5 and W-B4 (sign-off's SPEF of both levels) for err_fatal and mrsp_data, and on runs W-T3 and W-B2 for the other groups
 
 [[timing.port]]
 name      = ["mrsp_valid"]
@@ -304,7 +304,7 @@ input_ns  = [0.005, 5.000]
 [[timing.port]]
 name      = ["mrsp_data*"]
 modes     = ["shift"]
-input_ns  = [0.030, 5.000]
+input_ns  = [0.050, 5.000]
 
 [[timing.port]]
 name      = ["csr_addr*"]

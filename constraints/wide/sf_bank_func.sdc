@@ -46,7 +46,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # budget_split.py func begin
-# Written by flow/budget_split.py from make budgets on runs W-T3 and W-B2 (sign-off's SPEF of both levels), after the first split from W-T1 and W-B1
+# Written by flow/budget_split.py from make budgets on runs W-T5 and W-B4 (sign-off's SPEF of both levels) for err_fatal and mrsp_data, and on runs W-T3 and W-B2 for the other groups
 set_input_delay  {*}$core_clock -max  625 [get_ports csr_addr]
 set_input_delay  {*}$core_clock -min    0 [get_ports csr_addr]
 set_input_delay  {*}$core_clock -max  670 [get_ports csr_valid]
@@ -57,8 +57,8 @@ set_input_delay  {*}$core_clock -max  625 [get_ports csr_write]
 set_input_delay  {*}$core_clock -min    0 [get_ports csr_write]
 set_input_delay  {*}$core_clock -max  905 [get_ports mrsp]
 set_input_delay  {*}$core_clock -min   15 [get_ports mrsp]
-set_input_delay  {*}$core_clock -max  900 [get_ports mrsp_data]
-set_input_delay  {*}$core_clock -min   30 [get_ports mrsp_data]
+set_input_delay  {*}$core_clock -max  925 [get_ports mrsp_data]
+set_input_delay  {*}$core_clock -min   50 [get_ports mrsp_data]
 set_input_delay  {*}$core_clock -max  855 [get_ports mrsp_valid]
 set_input_delay  {*}$core_clock -min    0 [get_ports mrsp_valid]
 set_input_delay  {*}$core_clock -max  975 [get_ports req]
@@ -81,7 +81,7 @@ set_output_delay {*}$core_clock -max  820 [get_ports csr_ready]
 set_output_delay {*}$core_clock -min    0 [get_ports csr_ready]
 set_output_delay {*}$core_clock -max  585 [get_ports dlb_low]
 set_output_delay {*}$core_clock -min    0 [get_ports dlb_low]
-set_output_delay {*}$core_clock -max  465 [get_ports err_fatal]
+set_output_delay {*}$core_clock -max  755 [get_ports err_fatal]
 set_output_delay {*}$core_clock -min    0 [get_ports err_fatal]
 set_output_delay {*}$core_clock -max  530 [get_ports err_proto]
 set_output_delay {*}$core_clock -min    0 [get_ports err_proto]

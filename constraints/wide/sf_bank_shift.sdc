@@ -53,13 +53,13 @@ set_output_delay {*}$core_clock -max 5000 $bank_outputs
 # The same as in func mode, because the top's paths into the bank are the
 # same in both modes (the clocking document, section 10.2).
 # budget_split.py shift begin
-# Written by flow/budget_split.py from make budgets on runs W-T3 and W-B2 (sign-off's SPEF of both levels), after the first split from W-T1 and W-B1
+# Written by flow/budget_split.py from make budgets on runs W-T5 and W-B4 (sign-off's SPEF of both levels) for err_fatal and mrsp_data, and on runs W-T3 and W-B2 for the other groups
 set_input_delay  {*}$core_clock -min    0 [get_ports csr_addr]
 set_input_delay  {*}$core_clock -min    0 [get_ports csr_valid]
 set_input_delay  {*}$core_clock -min    5 [get_ports csr_wdata]
 set_input_delay  {*}$core_clock -min    0 [get_ports csr_write]
 set_input_delay  {*}$core_clock -min   15 [get_ports mrsp]
-set_input_delay  {*}$core_clock -min   30 [get_ports mrsp_data]
+set_input_delay  {*}$core_clock -min   50 [get_ports mrsp_data]
 set_input_delay  {*}$core_clock -min    0 [get_ports mrsp_valid]
 set_input_delay  {*}$core_clock -min   40 [get_ports req]
 set_input_delay  {*}$core_clock -min   25 [get_ports req_valid]
