@@ -33,6 +33,13 @@ SPARE_OFFSET_X       = 2.5
 # after the ECO (W-T6). At 0.50 the global route read 8,958 and the layout
 # routed clean (W-T7).
 PLACE_DENSITY        = 0.50
+# The derivative keeps six spare flops a cluster (1.06% of its flops on
+# W-T7) and no padding round the writeback buffer, as on W-T7, whose
+# wider spine routed clean without them.
+PLACE_PADDING_INSTANCES =
+SPARE_CELLS          = SDFHx1_ASAP7_75t_R 6 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 \
+                       NOR2x1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1 \
+                       INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
 
 # ----------------------------------------------------------------------------
 # Clock tree
