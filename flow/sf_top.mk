@@ -65,7 +65,14 @@ PDN_BANK_M7_OFFSET   = 0.68
 GPL_TIMING_DRIVEN    = 0
 GPL_ROUTABILITY_DRIVEN = 1
 PLACE_DENSITY        = 0.55
-PLACE_PADDING_INSTANCES =
+# The writeback buffer's cells keep 12 sites free on each side. Packed
+# into the spine centre, where the pins of the mesh and home agent ports
+# cross the spine, they filled 0.65 of its area with about 7,600 pins in
+# 400 um2, and global routing left 10,132 gcell edges over capacity there
+# on the 1 GHz top G-T11, whose route ended with 1,239 violations; T41,
+# the base top with seven spare flops a cluster, left 204. Spread, the
+# centre holds 0.42 to 0.56 of its area and G-T12 routed clean.
+PLACE_PADDING_INSTANCES = u_wb_gather.* 12
 MAX_FANOUT           = 24
 SETUP_SLACK_MARGIN   = 0
 # Spare clusters, placed after global placement and fixed. Two lines run
@@ -75,10 +82,11 @@ SETUP_SLACK_MARGIN   = 0
 # edge) gets the small cluster, without a flop. With 100, two channel
 # clusters by the north pins got flops, whose lone clock leaf missed the
 # 60 ps clock slew at TT by 0.8 ps (T29). With 400, 14 spine clusters are
-# full, so each holds six flops to keep the spare flops over 1% (T30: 56
-# flops with four, 0.80%). The gates follow the top's
-# own mix of inverters, buffers, AO cells, NAND2 and NOR2.
-SPARE_CELLS          = SDFHx1_ASAP7_75t_R 6 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 \
+# full, so each holds seven flops to keep the spare flops over 1%. Six
+# gave 84 of the 8,499 flops of T40 (0.99%), since the writeback buffer
+# added about 1,500 flops. The gates follow the top's own mix of
+# inverters, buffers, AO cells, NAND2 and NOR2.
+SPARE_CELLS          = SDFHx1_ASAP7_75t_R 7 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 \
                        NOR2x1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1 \
                        INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
 SPARE_SMALL_CELLS    = AO22x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 \
@@ -170,7 +178,16 @@ PORT_BUFFER_CELL     = BUFx4_ASAP7_75t_R
 # Global route
 # ----------------------------------------------------------------------------
 GRT_LAYER_ADJUSTMENT = 0.25
-GRT_SETUP_MARGIN     = 10
+# Setup is not repaired on the global routes, whose margin lies below any
+# reading, and is left to the routed ECO. The global routes detour round
+# the writeback buffer in the spine centre: T40 read -83.0 ps there
+# (u_snp_arb), and the repair that this started also padded every hold end
+# that it found, 934 hold buffers against a clock tree that the global
+# routes read 53 ps wide at SS (10 ps at placement). On T42 the same path
+# read +69.1 ps routed, and the hold buffers took 2.22% of the cell area
+# against 3.36%. T44 read -175.5 ps there, under a margin of -100 ps, and
+# the repair added 16,307 buffers, which the router could not route.
+GRT_SETUP_MARGIN     = -1000
 # Electrical repair on the global routes buffered 12,912 spine nets as long
 # wires (14,544 buffers, 28,702 to 46,813 cells) for one slew violation, so
 # the top repairs limits at placement and after routing only.

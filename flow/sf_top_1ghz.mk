@@ -23,18 +23,6 @@ DONT_USE_CELLS      += A*_ASAP7_75t_R B*_ASAP7_75t_R I*_ASAP7_75t_R N*_ASAP7_75t
 CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-# The writeback buffer's cells keep 12 sites free on each side. With the
-# top's own padding, G-T11 packed them into the spine centre, where the
-# pins of the mesh and home agent ports cross the spine, at 0.65 of the
-# area with 7,600 pins in 400 um2; global routing left 10,132 gcell edges
-# over capacity there and the detailed route ended with 1,239 violations.
-# Spread over more rows (G-T12), the centre holds 0.42 to 0.56 of its area,
-# 6,150 edges are over at global route, and the route is clean.
-PLACE_PADDING_INSTANCES = u_wb_gather.* 12
-
-# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Hold margin of the repair after the tree, on estimated wires. At 15 ps,
@@ -42,6 +30,15 @@ PLACE_PADDING_INSTANCES = u_wb_gather.* 12
 # the tree and 2.68% at the end, over the 2.5% goal. The ECO repairs what
 # the routed wires take, on sign-off's extraction, as in the bank (8 ps).
 HOLD_SLACK_MARGIN    = 10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The grade repairs setup on the global routes, which the 800 MHz top
+# leaves to its ECO. G-T13 read -84.4 ps there before the repair and
+# +19.5 ps after it, and the ECO's sizing alone cannot take back a miss of
+# that size.
+GRT_SETUP_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
 # ECO
