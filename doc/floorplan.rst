@@ -435,6 +435,16 @@ Bank     +86.0 ps   20     ``u_lookup.s3_way[2]`` to ``u_lookup.s4_word[123]``
 Top      +98.1 ps   23     ``u_front.queue_head[3][0]`` to ``u_front.issue_queued[21]``
 =======  =========  =====  ================================================================
 
+The top's writeback buffer (``u_wb_gather``, about 2,460 cells, most of
+them the flops of its eight beats of 302 bits) sits in the spine centre,
+where the mesh and home-agent pins cross the spine. Global placement keeps
+12 free sites on each side of its cells (``PLACE_PADDING_INSTANCES``), so
+that the centre's 20 x 20 um bins hold 0.42 to 0.56 of their area in
+place of 0.65. Packed, the centre left 10,132 gcell edges over capacity at
+global route on the 1 GHz top and its route did not close (G-T11). The
+wide top, whose spine is 121 um longer, places at a density of 0.50
+without the padding. The runs are in the record of the layout repair.
+
 The CI variant takes the bank through global placement in 5 s, checks for
 unconstrained endpoints, constraints that match nothing, illegal macros and
 unconnected supplies, and passed all four. The equivalence check then proved

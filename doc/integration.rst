@@ -467,9 +467,9 @@ The 1 GHz grade has the function of the 800 MHz grade (the base RTL with
 ECO 1), the same pins, outline, macros and floorplan, and behaves alike at
 every functional port in every cycle of the func mode. The grade's scan
 chains keep their ports and clocks, and its chain order is given in its
-own scan-chain file. The grade's bank signs off, and its top with the
-mended writeback path does not yet route (the record of the writeback
-mend, section 3).
+own scan-chain file. The grade's top places the writeback buffer's cells
+with extra room beside them, which the 800 MHz top does as well (the
+record of the layout repair, section 1).
 
 9.1 Clocks and budgets
 ----------------------

@@ -1079,15 +1079,16 @@ among them.
 -------------
 
 The spares are grouped in clusters on a grid (section 12.2). A grid point
-that is the nearest one for 100 or more logic cells at placement gets a
-full cluster, and any other grid point a small one. The cells of each
+that is the nearest one for 100 or more logic cells at placement in the
+bank, or 400 or more at the top, gets a full cluster, and any other grid
+point a small one. The cells of each
 cluster are listed below, as ``flow/sf_bank.mk`` and ``flow/sf_top.mk``
 set them (section Placement). All cells are of the kit's RVT library.
 
 ===============  =========  ==========  =========  ==========
 Cell             Bank full  Bank small  Top full   Top small
 ===============  =========  ==========  =========  ==========
-SDFHx1           4          1           4          --
+SDFHx1           4          1           7          --
 AO22x1           4          1           1          1
 AOI22x1          1          --          1          --
 NOR2x1           6          1           2          1
@@ -1103,7 +1104,7 @@ HB1xp67          2          1           1          1
 HB2xp67          1          --          --         --
 TIELOx1          1          1           1          1
 TIEHIx1          1          1           1          1
-total            36         10          17         9
+total            36         10          20         9
 ===============  =========  ==========  =========  ==========
 
 The mix of each level follows its own logic, where a fix is most likely
@@ -1122,9 +1123,9 @@ Here ``hold`` is the inverse of ``load``, ``q_n`` the flop's QN and
 ``new_n`` the inverted new data, and ``reset`` is high while the reset is
 asserted. A bank full cluster holds four such bits, the OR of a read
 multiplexer, and the inverters and buffers that drive their controls. A
-bank small cluster holds one bit. The top's full cluster has four flops,
-so that the top meets the flop goal of section 12.3, and the gates of one
-such bit. The top's small cluster has no flop.
+bank small cluster holds one bit. The top's full cluster has seven flops,
+so that the top meets the flop goal of section 12.3 (the wide derivative's
+top keeps six, which meet it there), and the gates of one such bit. The top's small cluster has no flop.
 
 Every data input of a spare is tied low by the cluster's own TIELO, and
 the cluster's TIEHI gives the high tie that an ECO may need. Every output
