@@ -106,6 +106,18 @@ G-B5   sign-off, whole, record    +61.2 ps     0           +9.2 ps      over adj
 G-T11  sign-off, route failed     +17.0 ps     0           -23.9 ps     over adj.     8,174    5,882.2 um2
 W-B4   sign-off, whole, record    +64.9 ps     0           +9.5 ps      over adj.     0        3,179.7 um2
 W-T5   sign-off, whole, record    +92.8 ps     0           +2.6 ps      over adj.     0        5,754.9 um2
+G-T12  GDS; sign-off, part        +19.4 ps     0           +2.1 ps      over adj.     0        5,961.0 um2
+G-T13  sign-off, release run      +33.3 ps     0           +3.2 ps      over adj.     0        5,919.9 um2
+T41    detailed route, stopped    -94.1 ps     --          --           over adj.     204      --
+T42    GDS                        +69.1 ps     0           +2.1 ps      over adj.     0        5,547.7 um2
+T43    ECO, stopped               --           --          --           over adj.     98       --
+T44    ECO, stopped               -95.3 ps     --          -12.2 ps     over adj.     41,803   6,886.8 um2
+T45    sign-off, release run      +37.1 ps     0           +2.3 ps      over adj.     0        5,527.7 um2
+W-B5   sign-off, release run      +73.5 ps     0           +8.7 ps      --            0        3,189.4 um2
+W-T6   GDS                        +74.7 ps     0           +2.4 ps      over adj.     22       5,750.1 um2
+W-T7   sign-off, release run      +74.2 ps     0           +2.2 ps      over adj.     0        5,771.0 um2
+E6-B   ECO 1, release run         +62.5 ps     0           +8.8 ps      --            0        3,295.3 um2
+E6-T   ECO 1, release run         +37.1 ps     0           +1.3 ps      --            0        5,527.7 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -186,3 +198,13 @@ pins over the slew limit), T39 sized the drivers and left 7, and T40
 buffered the rest. G-T11 is the 1 GHz top, which did not route; its DRC
 count is that of its ECO's last detailed route, and its sign-off ran on
 the flow before T39's settings.
+
+G-T12, G-T13, T41 to T45 and W-B5 to W-T7 are the runs of release 1.7
+(the record of the layout repair, ``runs/layout_repair.rst``), on the RTL
+of release 1.6; their figures are the flow's, and "sign-off, part" means
+sign-off's slack, electrical and routing checks alone. T44's figures are
+those of its detailed route, T41's setup that of its detailed route.
+The release run of release 1.7 (``make signoff`` on a clean clone of
+commit ``d8e4976``) rebuilt B20, T45, G-B5, G-T13, W-B5 and W-T7 byte for
+byte and mapped ECO 1 onto B20 and T45 (E6); the rows that say release
+run give its sign-off figures.

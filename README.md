@@ -8,277 +8,149 @@ evicts an entry, sends one multicast back-invalidate over the mesh, collects
 the acknowledgments and any dirty data, and writes dirty lines to the home
 agent. The directory is split over eight bank partitions (`sf_bank`, nine
 SRAM macros each) on either side of a central spine of top logic (`sf_top`),
-in the ASAP7 kit, in two speed grades of one function, 800 MHz (release 1.3)
-and 1 GHz (release 1.4), and a wide derivative for a region at most 240 um
-tall (release 1.5), whose banks hold their directory in eight half-height
-macros (13 macros a bank). Release 1.6 mends the writeback path of every
-configuration.
+in the ASAP7 kit.
 
 <img src="runs/sf_top_route.png" alt="Routed top level" width="600">
 
-**Release 1.6 is tag `v1.6`, with the layouts of commit `fb76423`.** It
-mends the writeback path,
-which held one dirty line at a time: a bank wrote a line back every 9
-cycles, so with every victim dirty and the home agent always ready one bank
-completed 111 evictions per 1,000 cycles against the goal of 400. A bank
-now requests while it holds a ready line that no grant has claimed and
-keeps its granted lines in a list, and the gather grants a line every
-second cycle within eight beats of room, a 7-entry buffer ahead of the
-port register (the specification, sections 5.2 and 5.3; the interface
-specification, section 8). The testbench's new `evict_dirty` run measures
-465 evictions per 1,000 cycles with every victim dirty, beside 500 with
-clean victims, and fails below 400; the credits run now walks every dirty
-slot once as the last line of a drain, in every bank. The change is in the
-base RTL, so every configuration was laid out again: the 800 MHz base (B20,
-T40), ECO 1 mapped again onto its spares (E5), the 1 GHz grade (G-B5,
-G-T11) and the wide derivative (W-B4, W-T5). On the way the bank outlines
-were frozen (the mended netlist had grown the summed outline past the
-goal), the top's ECO learned to size and buffer the drivers of nets over
-the slew limit (the writeback buffer crowds the spine centre), ECO 1's top
-patch names the new netlist's decode cells, the wide top's root cells keep
-their width, and the derivative's 256x64 directory macro takes the SRAM
-derate in every session, the flat and budget sessions included.
+## Configurations
 
-The release run (the layouts of commit `fb76423`, whose later commits
-change documents, records and `signoff/pending` only; two chains of sign-off targets with
-`SIGNOFF_FLAGS=--record`, then the project's checks) gave **SIGNOFF PASS
-for seven of the eight configurations**: `sf_bank` (+62.2 / +8.8 ps,
-16.66 mW), `sf_top` (+88.1 / +1.9 ps, 147.9 mW), `sf_bank_eco1` and
-`sf_top_eco1` (ECO 1 again metal-only: no cell added, removed, moved or
-resized, 155 and 20 nets rerouted), `sf_bank_1ghz` (+61.2 / +9.2 ps),
-`sf_bank_wide` and `sf_top_wide` (+92.8 / +2.6 ps, 159.8 mW). `make
-checks` passed but for the top's spare flops (84 of 8,499, 0.99% against
-1%, since the writeback buffer added about 1,500 flops); `make
-checks-eco1` failed on the same figure only; `make checks-wide` failed on
-its port registers (axi_clk's 107 up to 43.0 ps early) and its budgets
-(the top's part of `u_bank7`'s `err_fatal` path 143.7 ps past its
-maximum, met flat), and its lockstep check found no mismatch in 220,535
-cycles a bank. CI (`.ci/run` on a clean clone, empty `HOME`) passed on
-commit `1531e1b`.
+The function is built in four configurations, each at both levels. ECO 1
+adds bank word 11 (`PROTOCOL_LOG`) to the base as a metal-only change on
+its spare cells, and the 1 GHz grade and the wide derivative build the base
+function with ECO 1 again from a patched copy of the RTL.
 
-**The 1 GHz grade's top is open.** G-T11 did not route: global routing
-left 7,626 gcell edges over their adjusted capacity in the spine centre
-around the writeback buffer, the detailed route ended with 1,239
-violations and -170.3 ps of setup, and its sign-off failed routing, LVS,
-DRC, hold (-25.9 ps) and slew (38 pins). No further layout of it was run
-in this release; `signoff/pending` lists each failing check, and the
-grade's bank signs off. Its record and that of every run of the release
-is `runs/writeback.rst`. The scripts and patches of the layouts of
-releases 1.3 to 1.5 are those of their commits: ECO 1's top patch for the
-release 1.5 netlist is at commit `0b231bb` (tag `v1.5`), where `make eco1`
-maps it; the paragraphs below on releases 1.5 to 1.3 describe those
-layouts, which release 1.6 replaces.
+| Configuration | Levels | Clocks | Function | Layouts |
+|---|---|---|---|---|
+| 800 MHz base | `sf_bank`, `sf_top` | `clk` 1,250 ps, `axi_clk` 2,500 ps | base RTL | B20, T45 |
+| ECO 1 | `sf_bank_eco1`, `sf_top_eco1` | as the base | base RTL with ECO 1 (`eco/eco1.patch`), mapped onto the base's spares | E6 (on B20 and T45) |
+| 1 GHz grade | `sf_bank_1ghz`, `sf_top_1ghz` | `clk` 1,000 ps, `axi_clk` 2,000 ps | base RTL with ECO 1 | G-B5, G-T13 |
+| Wide derivative | `sf_bank_wide`, `sf_top_wide` | as the base | base RTL with ECO 1 and `eco/wide_directory.patch` (eight `fakeram_256x64` a bank) | W-B5, W-T7 |
 
-**Release 1.5 is commit `0b231bb` (tag `v1.5`).** It adds the wide
-derivative (`sf_bank_wide`, `sf_top_wide`) for the chip's second die: the
-release 1.3 function with ECO 1 at 800 MHz in a region at most 240 um
-tall, the same ports on the same edges and the same behaviour at every
-port in every cycle, with each bank 194.40 x 92.34 um (2.1:1) and its
-directory in eight `fakeram_256x64`, one way each (104 macros in the
-block), and a top of 825.12 x 239.22 um. The derivative is the RTL of
-ECO 1 with one more patch, `eco/wide_directory.patch` (the directory
-wrapper and the update's write enables), on a copy; the locked testbench
-passes on it unchanged, and `make check-lockstep` runs its bank beside the
-bank of ECO 1 in all ten testbench runs and finds every output equal in
-every cycle (202,082 cycles a bank). One `make signoff THREADS=8` from a
-clean checkout of that commit, with an empty build folder (118 min 18 s
-on 15 cores, two chains side by side), rebuilt the final DEFs and GDS of
-the 800 MHz base (B19, T37) and of the 1 GHz grade (G-B4, G-T10) byte for
-byte, ECO 1 on the base, and the derivative, and gave **SIGNOFF PASS for
-seven of the eight configurations** (`sf_bank`, `sf_top`, `sf_bank_eco1`,
-`sf_top_eco1`, `sf_bank_1ghz`, `sf_bank_wide`, `sf_top_wide`). The eighth,
-`sf_top_1ghz`, was killed when the two chains ran the base's and the
-grade's top sign-offs side by side and the machine ran out of memory; it
-was run again alone in the same checkout and gave SIGNOFF PASS (30 passed,
-+45.5 ps, 182.94 mW, as in release 1.4), and `make
-signoff` now runs the tops' sign-offs one at a time. `make checks` and
-`make checks-eco1` passed. `make checks-1ghz` and `make checks-wide`
-stopped at the spare check, whose list path came from the caller's
-environment (now fixed), and it passed when run again in that checkout;
-`make checks-wide` otherwise fails only on the derivative's two open goals
-below. `make handoff-wide` wrote the derivative's views with the view and
-resolved-SDC checks passing, and stopped at its budget table (the open
-budget goal). The derivative's
-record is `runs/wide.rst`, its floorplan is derived in the floorplan
-document (section 13), its clocks and budgets in the clocking document
-(section 10), its requirements in the specification (section 15) and its
-hand-off in the integration notes (section 10).
+## Layout
 
-<img src="runs/sf_top_wide_route.png" alt="Routed top level, wide derivative" width="600">
+Each bank is a hard block of 164.16 x 110.16 um (the wide bank 194.40 x
+92.34 um) with its directory macros along its far edge and its pins on the
+edge that faces the spine; it routes on M1 to M6. The top places two rows
+of four banks about a spine 50.22 um tall, the lower row mirrored, with
+the front end and the register block at the west end of the spine and the
+mesh and home-agent pins over the spine centre. It routes on M1 to M7, and
+M8 and M9 carry the power grid, fed from bumps at a 40 um pitch a rail.
+The top is 704.16 x 274.86 um (the wide top 825.12 x 239.22 um), and its
+eight banks hold 72 macros (104 in the wide derivative). Both levels
+carry fixed spare cell clusters, scan chains (four a bank, 36 in all) and
+decap, and every level is routed, filled and streamed to GDS by the flow in `flow/`, whose steps
+and tools are listed in [tools/README.rst](tools/README.rst). The
+floorplan document derives the outlines, grid and spare grid, and the
+clocking document the clocks, budgets and margins.
 
-The derivative's levers, each taken from the paths it fixed: the bank's
-core set to 334 rows with four facing pairs of directory macros along its
-far edge and the pending-eviction macro beside the buffer pairs; the
-bank's budgets split twice from the derivative's own flat design, with
-each minimum input delay allowed down to the bank's own hold floor, which
-took the top's hold cells from 2.57% to about 1.1% of its cell area; a
-spare grid whose columns fall in the west column and the bank channels;
-no setup repair at global route, whose whole-layout sizing broke one run's
-route; the ECO's slew sizing and its root-delay sizing at the clock pins.
-Two goals of the derivative are open: the top's port registers (10 of
-1,258 up to 1.7 ps outside 450 +/- 30 ps, after four attempts) and `make
-budgets` (`wb_req` 6.8 ps short in the top's part of a path met flat at
-+138.2 ps); `signoff/pending` and the record give each.
+The 800 MHz and 1 GHz tops place the writeback buffer's cells with 12
+free sites on each side (`PLACE_PADDING_INSTANCES`), because packed into
+the spine centre, where the port pins cross the spine, they left the
+1 GHz top unroutable (G-T11). The wide top, whose spine is longer, places
+at a density of 0.50 instead.
 
-**Release 1.4 is commit `df36651` (tag `v1.4`).** It adds the 1 GHz grade
-(`sf_bank_1ghz`, `sf_top_1ghz`): the release 1.3 function, with ECO 1 in
-its RTL, built again at both levels with `clk` at 1,000 ps and `axi_clk`
-at 2,000 ps, on the same pins, outline, macros, floorplan, power grid,
-spare grid and scan chains, and with the same behaviour at every port in
-every cycle (no RTL change was needed). One `make signoff THREADS=8` from a
-clean checkout of that commit, with an empty build folder, rebuilt the
-800 MHz base of both levels to the final DEFs and GDS of release 1.3 byte
-for byte, ECO 1 on it, and the grade, and gave **SIGNOFF PASS for all six
-configurations** (`sf_bank`, `sf_top`, `sf_bank_eco1`, `sf_top_eco1`,
-`sf_bank_1ghz`, `sf_top_1ghz`), and passed `make checks`, `make
-checks-eco1` and `make checks-1ghz` (123 min 30 s on 15 cores). `make
-handoff` then ran in the same checkout and wrote the views of both grades,
-with the view check passing on both. The later commits add the records,
-this README, the clock tables and pending rows of the release run's
-mutant draws; they change no file that the flow or the project's checks
-read. The grade's record is `runs/grade_1ghz.rst`, its
-clocks, budgets and port-input windows are derived in the clocking
-document (section 9), and the integration notes give what the chip must
-provide (section 9: `axi_clk` at exactly half of `clk`).
+## Release
 
-<img src="runs/sf_top_1ghz_route.png" alt="Top level of the 1 GHz grade, G-T11, which did not route clean" width="600">
-
-The grade's levers, each taken from the paths it fixed: synthesis at
-1,000 ps offered every Vt in the bank and LVT and SLVT logic with
-registers of any Vt at the top (all-LVT registers cost 3.5% to 3.9% of
-cell area in hold buffers); the bank's budgets split again from the
-grade's own flat design after a first pass at 80% of each level's 800 MHz
-share; the ECO's port-input recovery swapping hold buffers and delay cells
-for the SLVT cells whose delay spreads least between corners; and each
-clock's pin trimmed on its own port registers. One goal of the grade is
-open: the top's hold cells, 3.38% of its cell area by `make check-area`
-against 2.5%, after three attempts (`signoff/pending`).
-
-**Release 1.3 is commit `75e86fe` (tags `v1.3-base` and `v1.3`).** One
-`make signoff THREADS=8` from a clean checkout of that commit, with an
-empty build folder, rebuilt the base of both levels and ECO 1 on it, each
-final DEF and GDS of the base byte for byte that of the working runs (B19,
-T37), gave **SIGNOFF PASS** for all four configurations: `sf_bank`,
-`sf_top`, `sf_bank_eco1` and `sf_top_eco1`, with `frozen`, `equiv` and
-`rtl` passing on the ECO'd layouts, and **passed `make checks` and `make
-checks-eco1`** (73 min 34 s on 15 cores). `make handoff` and `make
-check-extraction` were run after it in the same checkout. The base and the
-ECO are tagged at the same commit, because the base's flow changed after
-ECO 1 was written (the record of release 1.3, `runs/eco1.rst`). The later
-commits add the records, this README and document text, record the
-release layouts' slack and power figures in `runs/signoff.csv` and drop
-the port-register row from `signoff/pending`; they change no file that the
-flow or the project's checks read.
-
-Release 1.3 designs fixed spare cell clusters into both levels (bank
-1.68% of cell area and 1.18% of flops, top 1.52% and 1.20%, every cell
-within 26.7 um of a cluster, `make check-spares`), and makes one
-functional change as a metal-only ECO on them: ECO 1 adds bank word 11,
-`PROTOCOL_LOG`. Its RTL, model and testbench change is `eco/eco1.patch`,
-applied by make to a copy; `eco/patches.py` writes the gate-level patches
-that `make eco1` maps onto the base's spares (107 in the bank, 8 in the
-top) and routes with metal and vias only: no cell added, removed, moved or
-resized, 156 and 23 nets rerouted (bounds 170 and 30). The bank's memory
-clocks aim before its registers, which holds the flat skew with the SRAM
-pins at 56.7 ps at SS (86.7 ps in release 1.2). On the way the top's
-scan-enable tree, merged by setup repair, broke the slew limit (T31), the
-bank's hold cells rose over 2.5% (B18), a release run failed the top's
-hold by 5.4 ps, because the flow chose the top's port reference before its
-extraction (T33), and the next one passed sign-off but left 11 of the
-top's 1,258 port registers up to 1.3 ps below the 420 ps edge of their
-window, because the tree stage pads the clock on placement estimates
-(T34); the ECO stage now finishes that padding on the extracted wires
-(T36, T37). Each was fixed at its cause and is recorded.
-
-Release 1.2 is commit `922a785` (tag `v1.2`), release 1.1 commit
-`189121b` (tag `v1.1`) and release 1.0 commit `45f2d18` (tag `v1.0`);
-none was built again for this release.
-
-`signoff/pending` lists 27 rows. Eight are mutant survivors that no
-stimulus within the interface specification reaches, or that change no
-output, each with its argument: four of the base bank (26 of its 30 are
-caught, the bar is 26), the top's survivor 106 of its control draw (30 of
-30 and 19 of 20 caught), and the same lines in the own draws of the ECO'd,
-1 GHz and wide banks and of the wide top; the sign-off command passes its
-mutant check on the seven configurations that sign off. Twelve are the
-failing checks of the 1 GHz top (G-T11). The others are the top's spare
-flops and hold buffers, the wide bank's hold buffers, the wide top's port
-registers and budgets, and the flow's bank setup against sign-off's at
-800 MHz, last read in release 1.3.
+**Release 1.7 is tag `v1.7`, with the layouts of commit `d8e4976`.** It lays out the writeback mend of release 1.6 again where
+those layouts missed: the 1 GHz top now routes and signs off, the top's
+hold buffers and spare flops and the wide derivative's port registers,
+budgets and bank hold buffers meet their goals, and the RTL, testbench and
+model are unchanged. One `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+on a clean clone of commit `d8e4976`, with an empty build folder, built
+every layout and gave **SIGNOFF PASS for all eight configurations**; its
+final DEFs are those of the working runs byte for byte (B20, T45, G-B5,
+G-T13, W-B5, W-T7; ECO 1 on the base is E6). To save time the wide
+derivative's layouts were built in that checkout by `make wide-top
+THREADS=8` beside it, while the chain that signs off the grades was held,
+and `make signoff` found them up to date. In that clone the sign-off
+command's `lock` check reads N/A, since the clone has no locked files
+beside it; `signoff run --only lock` on each of the eight configurations
+in the working checkout, whose locked files are the same, passed.
+`make signoff` took 142 min 21 s on 15 cores and ended with status 1,
+because `make checks` and `make checks-eco1` failed on one budget (below);
+`make checks-1ghz` and `make checks-wide` passed. `make handoff` was run in the same checkout in three
+parts (`make handoff GRADES=`, `make handoff-1ghz`, `make handoff-wide`),
+each after the checks that share its folder, and each ended with its view
+and resolved-SDC checks passing. CI
+(`.ci/run` on a clean clone with an empty `HOME`) passed on commit
+`d8e4976`. The later commits change documents, records and
+`signoff/pending` only. The record of the release is
+`runs/layout_repair.rst`.
 
 ## Targets and results
 
-Each figure below comes from the release 1.6 run (commit `fb76423`, the
-record of release 1.6): the sign-off runs of `make signoff-bank`,
-`signoff-top`, `signoff-eco1-bank`, `signoff-eco1-top`,
-`signoff-1ghz-bank`, `signoff-wide-bank` and `signoff-wide-top` with
-`SIGNOFF_FLAGS=--record`, then `make checks`, `make checks-eco1` and `make
-checks-wide`, in two chains side by side. The 1 GHz grade's top did not
-route (G-T11, its sign-off on the flow before the top's slew settings),
-so its column gives the bank's figures and `make checks-1ghz` was not run.
-`signoff` is the sign-off command of this machine; `make checks` runs the
-project's own checks on the 800 MHz base, `make checks-eco1` those that
-the ECO can move on the ECO'd layouts, and `make checks-wide` every check
-on the derivative, with its lockstep check.
+Each figure below comes from the release run of commit `d8e4976`: the
+sign-off runs of `make signoff` with `SIGNOFF_FLAGS=--record`, then `make
+checks`, `make checks-eco1`, `make checks-1ghz` and `make checks-wide`,
+which it runs after them. `signoff` is the sign-off command of this
+machine; `make checks` runs the project's own checks on the 800 MHz base,
+`make checks-eco1` those that the ECO can move on the ECO'd layouts, and
+`make checks-1ghz` and `make checks-wide` every check on the grade and
+the derivative, the latter with its lockstep check.
 
 | Target or goal | Limit | 800 MHz base | After ECO 1 | 1 GHz grade | Wide derivative | Source |
 |---|---|---|---|---|---|---|
-| Sign-off, bank / top | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / FAIL: open | PASS / PASS | `signoff`, eight configurations |
+| Sign-off, bank / top | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS | `signoff`, eight configurations |
 | ECO: cells added, removed, moved, resized | goal: 0 | -- | 0, 0, 0, 0 at both levels | -- | -- | `signoff` `frozen` and goals |
-| ECO: nets rerouted, bank / top | goal: at most 170 / 30 | -- | 155 / 20 | -- | -- | `signoff` goals |
-| Spare cells, share of cell area, bank / top | goal: 1% to 2% | 1.64% / 1.28% | same cells | not run | 1.46% / 1.29% | `make check-spares` |
-| Spare flops, share of flops, bank / top | goal: at least 1% | 1.15% / 0.99%: open | same cells | not run | 1.01% / 1.06% | `make check-spares` |
-| Farthest cell from a spare cluster, bank / top | goal: at most 30 um | 24.1 / 26.2 um | same cells | not run | 24.1 / 26.6 um | `make check-spares` |
-| Spare cells used, bank / top | the patch's own | 0 / 0 | 107 / 8 | -- | 0 / 0 | `make check-spares` |
-| Skew flat over all eight banks, with SRAM pins, SS | at most 100 ps; goal at 800 MHz: 80 ps | 77.3 ps | 76.9 ps | not run | 40.9 ps | `make check-clock` |
-| Skew flat, flops, SS | at most 100 ps | 56.3 ps | 56.1 ps | not run | 40.9 ps | `make check-clock` |
-| Clock insertion, every flop and SRAM pin | at most 600 ps | 494.9 ps | 494.9 ps | not run | 498.6 ps | `make check-clock` |
-| Port-register arrival at the top | 450 ps, within 30 ps | 983 of 983 within, worst -21.5 ps | 983 of 983 within, worst -21.5 ps | not run | 877 of 984 within, axi_clk's 107 up to 43.0 ps early: open | `make check-clock` |
-| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 over the maximum at SS | met: +20.5 / +9.6 ps | met: +20.5 / +9.0 ps | not run | `err_fatal` 143.7 ps short at `u_bank7`: open | `make budgets` |
-| Power at the workload, one bank | goal: at most 23 mW (800 MHz), 29 mW (1 GHz) | 16.66 mW | 16.64 mW | 20.49 mW | 18.15 mW | `signoff` `power` |
-| Power at the workload, block | goal: at most 200 mW (800 MHz), 250 mW (1 GHz) | 147.9 mW | 147.7 mW | not measured | 159.8 mW | `signoff` `power` |
-| Hold buffers, bank / top | goal: at most 2.5% of cell area | 2.06% / 3.36%: open | same cells | not run | 2.68%: open / 1.11% | `make check-area` |
-| Worst setup on port-input paths, SS, bank / top | goal: at least +50 ps | +74.2 / +94.7 ps | +74.2 / +94.7 ps | not run | +77.7 / +98.2 ps | `make port-setup` |
-| SLVT cells, bank / top | goal: at most 25%; limit 35% | 2.4% / 3.0% | same cells | not run | 0.4% / 4.0% | `make check-area` |
+| ECO: nets rerouted, bank / top | goal: at most 170 / 30 | -- | 155 / 21 | -- | -- | `signoff` goals |
+| Spare cells, share of cell area, bank / top | goal: 1% to 2% | 1.64% / 1.52% | same cells | 1.63% / 1.37% | 1.46% / 1.29% | `make check-spares` |
+| Spare flops, share of flops, bank / top | goal: at least 1% | 1.15% / 1.32% | same cells | 1.15% / 1.24% | 1.01% / 1.06% | `make check-spares` |
+| Farthest cell from a spare cluster, bank / top | goal: at most 30 um | 24.1 / 26.9 um | same cells | 24.4 / 26.7 um | 23.9 / 26.7 um | `make check-spares` |
+| Spare cells used, bank / top | the patch's own | 0 / 0 | 107 / 8 | 0 / 0 | 0 / 0 | `make check-spares` |
+| Skew flat over all eight banks, with SRAM pins, SS | at most 100 ps; goal at 800 MHz: 80 ps | 75.0 ps | 74.7 ps | 51.5 ps | 58.6 ps | `make check-clock` |
+| Skew flat, flops, SS | at most 100 ps | 54.0 ps | 53.9 ps | 42.8 ps | 54.1 ps | `make check-clock` |
+| Clock insertion, every flop and SRAM pin | at most 600 ps | 497.7 ps | 497.7 ps | 498.4 ps | 493.2 ps | `make check-clock` |
+| Port-register arrival at the top | 450 ps, within 30 ps | 983 of 983 within, worst -15.9 ps | 983 of 983 within, worst -15.9 ps | 983 of 983 within, worst +14.4 ps | 984 of 984 within, worst -29.0 ps | `make check-clock` |
+| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 over the maximum at SS | `mrsp_valid` at `u_bank7` 8.9 ps over its maximum: open | `mrsp_valid` 9.0 ps over: open | met | met | `make budgets` |
+| Power at the workload, one bank | goal: at most 23 mW (800 MHz), 29 mW (1 GHz) | 16.66 mW | 16.64 mW | 20.49 mW | 18.20 mW | `signoff` `power` |
+| Power at the workload, block | goal: at most 200 mW (800 MHz), 250 mW (1 GHz) | 147.1 mW | 147.0 mW | 183.4 mW | 160.4 mW | `signoff` `power` |
+| Hold buffers, bank / top | goal: at most 2.5% of cell area | 2.06% / 1.57% | same cells | 1.62% / 3.14%: open | 2.18% / 1.14% | `make check-area` |
+| Worst setup on port-input paths, SS, bank / top | goal: at least +50 ps | +74.2 / +83.5 ps | +74.2 / +83.6 ps | +56.3 / +67.1 ps | +76.0 / +111.1 ps | `make port-setup` |
+| SLVT cells, bank / top | goal: at most 25%; limit 35% | 2.4% / 3.1% | same cells | 5.3% / 10.8% | 2.0% / 4.0% | `make check-area` |
 | Lookups per 1,000 cycles (block) | at least 950 | 999 | 999 | 999 | 999 | bench `test=workload` |
 | Evictions per 1,000 cycles (one bank), clean victims | at least 400 | 500 | 500 | 500 | 500 | bench `test=evict` |
 | Evictions per 1,000 cycles (one bank), every victim dirty | at least 400 | 465 | 465 | 465 | 465 | bench `test=evict_dirty` |
 | Lookup latency without bank conflict | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench latency check |
-| Bank setup / hold slack, SS / FF | at least 0 | +62.2 / +8.8 ps | +62.5 / +8.8 ps | +61.2 / +9.2 ps | +64.9 / +9.5 ps | `signoff` `slack` |
-| Top setup / hold slack, SS / FF | at least 0 | +88.1 / +1.9 ps | +88.1 / +1.9 ps | hold -25.9 ps: open | +92.8 / +2.6 ps | `signoff` `slack` |
-| Flat setup / hold, both levels, SS / FF, func and shift | at least 0 | +70.8 / +3.5 ps | +70.5 / +3.5 ps | not run | +64.8 / +2.4 ps | `make check-flat-timing` |
-| Hold buffers, bank / top | under 10% of cell area | 2.06% / 3.36%: open | same cells | not run | 2.68% / 1.11% | `make check-area` |
-| Static IR drop, bank, worst rail | at most 1.0% | 0.28% | 0.28% | 0.42% | 0.25% | `signoff` `ir` |
-| Static IR drop, top, worst rail | at most 2.0% | 0.60% | 0.60% | not measured | 0.60% | `signoff` `ir` |
-| DRC, LVS, routing violations | clean | 0, clean, 0 | 0, clean, 0 | bank clean; top 1,286 shorts: open | 0, clean, 0 | `signoff` `drc`, `lvs`, `routing` |
-| Coverage, lines / branches (top) | at least 90% | 100% / 99.6% | 100% / 99.6% | -- | 100% / 99.6% | `signoff` `coverage` |
+| Bank setup / hold slack, SS / FF | at least 0 | +62.2 / +8.8 ps | +62.5 / +8.8 ps | +61.2 / +9.2 ps | +73.5 / +8.7 ps | `signoff` `slack` |
+| Top setup / hold slack, SS / FF | at least 0 | +37.1 / +2.3 ps | +37.1 / +1.3 ps | +33.3 / +3.2 ps | +74.2 / +2.2 ps | `signoff` `slack` |
+| Flat setup / hold, both levels, SS / FF, func and shift | at least 0 | +36.9 / +2.3 ps | +36.9 / +2.3 ps | +32.6 / +3.2 ps | +73.9 / +2.2 ps | `make check-flat-timing` |
+| Hold buffers, bank / top | under 10% of cell area | 2.06% / 1.57% | same cells | 1.62% / 3.14% | 2.18% / 1.14% | `make check-area` |
+| Static IR drop, bank, worst rail | at most 1.0% | 0.28% | 0.28% | 0.42% | 0.77% | `signoff` `ir` |
+| Static IR drop, top, worst rail | at most 2.0% | 0.57% | 0.57% | 0.75% | 0.56% | `signoff` `ir` |
+| DRC, LVS, routing violations | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | `signoff` `drc`, `lvs`, `routing` |
+| Coverage, lines / branches (top) | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | `signoff` `coverage` |
 | Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | `signoff` `mutants` |
-| Mutants caught, all / control (top draw) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | -- | 30 of 30 / 19 of 20 | `signoff` `mutants` |
-| Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 | not run in release 1.6 (release 1.3: bank func setup -24.9 ps, open) | not run | not run | not run | `make check-extraction` |
+| Mutants caught, all / control (top draw) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | `signoff` `mutants` |
+| Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 | not run on these layouts (release 1.3: bank func setup -24.9 ps, open) | not run | not run | not run | `make check-extraction` |
 | Bank outline | at most 18,084 um2 (wide: 18,200 um2) | 18,084 um2 | 18,084 um2 | 18,084 um2 | 17,951 um2 | `signoff` goals |
-| Top outline, height | wide: at most 200,000 um2, 240 um | 193,545 um2, 274.86 um | same | -- | 197,385 um2, 239.22 um | `signoff` goals, `make check-floorplan` |
+| Top outline, height | wide: at most 200,000 um2, 240 um | 193,545 um2, 274.86 um | same | 193,545 um2, 274.86 um | 197,385 um2, 239.22 um | `signoff` goals, `make check-floorplan` |
 | Lockstep with the bank of ECO 1, every output and cycle | no mismatch | -- | -- | -- | 0 in 220,535 cycles a bank (eleven runs) | `make check-lockstep` |
 
-The 800 MHz base and ECO 1 meet every target. Each open item is in
-`signoff/pending` with its figures:
+Every target is met but the two below, and `signoff/pending` gives each
+open item with its figures and cause:
 
-- The 1 GHz grade's top (G-T11) did not route, so every top figure of the
-  grade is open; its bank signs off.
-- The top's spare flops, 0.99% of its flops against the goal of 1%, and
-  the top's hold buffers, 3.36% of its cell area against 2.5%, both on the
-  base and the ECO'd top (the wide top keeps 1.06% and 1.11%).
-- The wide bank's hold buffers, 2.68% of its cell area against 2.5%.
-- The wide top's port registers: axi_clk's 107 lie up to 43.0 ps early,
-  after the root sizing, whose sizes now keep the trim cell's width,
-  swapped one delay cell for a BUFx2.
-- `make budgets` on the derivative: the top's part of `u_bank7`'s
-  `err_fatal` path runs 143.7 ps past its 465 ps maximum, while every
-  flat path is met (+64.8 ps).
-- The flow's bank setup against sign-off's, 24.9 ps apart in release 1.3
-  and not run on these layouts.
+- `make budgets` on the 800 MHz base and the ECO'd top: the top's part of
+  `u_bank7`'s `mrsp_valid` path, from `u_mrsp.flit_hdr[0]` to the east
+  bank's pin, takes 808.9 ps against the bank's 800 ps input maximum (8.9
+  ps over; 9.0 ps on the ECO'd top), while the flat path keeps +199.3 ps
+  and both levels sign off. T45 leaves setup to its routed ECO, which
+  repairs against the bank's timing view and not against the budgets. It
+  was found in the release run, and no layout was run for it.
+- The 1 GHz top keeps 3.14% of its cell area in hold buffers (goal 2.5%).
+  The grade repairs setup on its global routes (-84.4 ps before the
+  repair on G-T13), and that repair pads the hold ends that it meets; the
+  800 MHz top, which leaves setup to its ECO, keeps 1.57%. The three
+  attempts on this goal are those of the 1 GHz grade's record.
 
-The top's hold slack at sign-off is thin (+1.9 ps at 800 MHz, +2.6 ps
-wide), as the ECO repairs hold to a 2 ps margin.
+The sign-off command's mutant check passes on all eight configurations,
+and the survivors of each draw are listed in `signoff/pending` with the
+argument that no stimulus within the interface specification reaches
+them or that they change no output. The top's hold slack at sign-off is
+thin (+1.3 ps on the ECO'd top, +2.2 to +3.2 ps on the others), as the
+ECO repairs hold to a 2 ps margin. Not run on these layouts: `make
+check-extraction` (the flow's timing against sign-off's, 24.9 ps apart on
+the bank's setup in release 1.3, open in `signoff/pending`) and `make
+access-rates`.
 
 Paths and parasitics that touch the SRAM macros rest on their typical-only
 timing views with a 10% derate, so they are estimates. The sign-off DRC
@@ -287,46 +159,25 @@ capacitance is not known, because the kit's Liberty and LEF give none.
 
 ## Status
 
-The RTL was frozen from commit `d9f5fc9`, changed after the freeze for
-the memory clock gates, frozen again from commit `d6dec05` (the
-specification, section 11), and changed in release 1.6 for the writeback
-mend (commit `ebf1b3f`), with every layout built again on it.
-Both levels are routed with decap and fill and carry fixed spare cell
-clusters; ECO 1 is mapped onto them with metal and vias only. The base,
-the ECO'd layouts, the 1 GHz grade's bank and the wide derivative of both
-levels pass sign-off whole; the 1 GHz grade's top does not route. The
-project's checks pass on the base and the ECO'd layouts but for the top's
-spare flops, and on the derivative but for its port registers and budgets.
-The hand-off is made by `make handoff` from the ECO'd layouts (GDS, LEF,
-Liberty by corner, netlists with scan, SPEF, SDC by mode resolved against
-a named reference register pin and timed again at both corners, scan
-chain order, the spare cells by type and place before and after the ECO,
-and a manifest, with a check that every view's ports agree with the
-netlist); it was not run on the layouts of release 1.6. The testbench and
-model change with the RTL, and ECO 1's RTL, model and testbench change is
-`eco/eco1.patch`, applied to a copy (the integration notes, section on
-metal-only ECOs). The runs of release 1.0
-are B1 to B7 and T1 to T14, those of release 1.1 B8 to B14 and T16 to
-T23, those of release 1.2 B15, B16 and T24 to T26, and those of release
-1.3 B17 to B19, T27 to T37 and E1 to E4 (`runs/runs.rst`, the bank's and
-the top's records, and `runs/eco1.rst`), and those of release 1.4 G-B1 to
-G-B4 and G-T1 to G-T10 (`runs/grade_1ghz.rst`), and those of release 1.5
-W-B1 to W-B3 and W-T1 to W-T4 (`runs/wide.rst`), and those of release
-1.6 B20, T38 to T40, E5, G-B5, G-T11, W-B4 and W-T5
-(`runs/writeback.rst`). The 1 GHz grade is built
-from a copy of the RTL with `eco/eco1.patch` applied, with its own
-settings (`flow/sf_bank_1ghz.mk`, `flow/sf_top_1ghz.mk`) and constraints
-(`constraints/1ghz`), in `build/1ghz`; it needed no RTL patch of its own.
-The wide derivative is built the same way from its own patch
-(`eco/wide_directory.patch`), settings (`flow/sf_bank_wide.mk`,
-`flow/sf_top_wide.mk`) and constraints (`constraints/wide`), in
-`build/wide`; the flow scripts that it shares with the other builds
-changed only behind settings that they leave off.
-The per-instance clock tables for integration are `runs/clock_table.rst`
-(the 800 MHz base), `runs/clock_table_1ghz.rst` (the grade) and
-`runs/clock_table_wide.rst` (the derivative), made in the release runs of
-releases 1.3 to 1.5 and not made again for release 1.6, and the
-integration notes are in `doc/integration.rst`.
+The RTL was frozen from commit `d9f5fc9`, changed after the freeze for the
+memory clock gates (commit `d6dec05`) and for the writeback mend (commit
+`ebf1b3f`), and is unchanged since (the specification, section 11). The
+testbench and the protocol reference model are held at their locked
+content, and ECO 1's RTL, model and testbench change is `eco/eco1.patch`,
+applied to a copy (the integration notes, section on metal-only ECOs).
+`eco/patches.py` writes the gate-level patches that `make eco1` maps onto
+the base's spare cells. ECO 1's top patch names cells of the synthesized
+netlist, so a change to the RTL needs it written again; the version for the
+netlist of release 1.5, which no layout uses now, is
+`eco/release-1.5/sf_top_eco1.tcl`, and it runs at commit `0b231bb` (tag
+`v1.5`). Earlier releases are tagged `v1.0` to `v1.6`; their layouts are
+those of their commits, and the run records in `runs/` give each run
+(`runs/runs.rst` lists them all, and `runs/layout_repair.rst` is the record
+of this release). The per-instance clock tables for integration are
+`runs/clock_table.rst`, `runs/clock_table_1ghz.rst` and
+`runs/clock_table_wide.rst`, written in the release run's clone by `make
+clock-table` and the grades' hand-offs, and the integration notes are in
+`doc/integration.rst`.
 
 ## Building and testing
 
@@ -341,7 +192,7 @@ and on the wide derivative, its lock and design checks on the 1 GHz grade,
 the bank through global placement with
 equivalence of its netlist to the RTL, the floorplan and scan check on that
 placement, and the sign-off command's early constraint runs at both levels.
-`.ci/run` passed on a clean clone of commit `1531e1b` with an empty
+`.ci/run` passed on a clean clone of commit `d8e4976` with an empty
 `HOME`, beside the release run; the commits after it change documents,
 records and `signoff/pending`.
 
