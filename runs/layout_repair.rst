@@ -231,5 +231,9 @@ clone, and the grades' hand-offs wrote their own tables.
 The items that stay open are in ``signoff/pending``: the base and ECO'd
 tops' ``mrsp_valid`` budget, the 1 GHz top's hold buffers, the mutant
 survivors with their arguments, and the flow's bank setup against
-sign-off's, last read in release 1.3. Not run on these layouts: ``make
-check-extraction`` and ``make access-rates``.
+sign-off's. ``make check-extraction`` ran in the clone after the
+hand-off, on the base's layouts: the flow reads the bank's setup 16.6 ps
+(func, at ``rsp_data[33]``) and 27.0 ps (shift, at ``scan_out[3]``) below
+sign-off's, hold within 0.1 ps at both levels and the top's setup within
+1.5 ps. Not run on these layouts: ``make check-extraction`` on the ECO'd
+layouts, the grade and the derivative, and ``make access-rates``.

@@ -121,12 +121,13 @@ the derivative, the latter with its lockstep check.
 | Coverage, lines / branches (top) | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | `signoff` `coverage` |
 | Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | `signoff` `mutants` |
 | Mutants caught, all / control (top draw) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | `signoff` `mutants` |
-| Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 | not run on these layouts (release 1.3: bank func setup -24.9 ps, open) | not run | not run | not run | `make check-extraction` |
+| Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 (-23.2 ps func, -24.5 ps shift) | bank setup -16.6 ps func, -27.0 ps shift: open; hold within 0.1 ps; top within 1.5 ps | not run | not run | not run | `make check-extraction` |
 | Bank outline | at most 18,084 um2 (wide: 18,200 um2) | 18,084 um2 | 18,084 um2 | 18,084 um2 | 17,951 um2 | `signoff` goals |
 | Top outline, height | wide: at most 200,000 um2, 240 um | 193,545 um2, 274.86 um | same | 193,545 um2, 274.86 um | 197,385 um2, 239.22 um | `signoff` goals, `make check-floorplan` |
 | Lockstep with the bank of ECO 1, every output and cycle | no mismatch | -- | -- | -- | 0 in 220,535 cycles a bank (eleven runs) | `make check-lockstep` |
 
-Every target is met but the two below, and `signoff/pending` gives each
+Every target is met but the two below and the extraction correlation, and
+`signoff/pending` gives each
 open item with its figures and cause:
 
 - `make budgets` on the 800 MHz base and the ECO'd top: the top's part of
@@ -147,10 +148,12 @@ and the survivors of each draw are listed in `signoff/pending` with the
 argument that no stimulus within the interface specification reaches
 them or that they change no output. The top's hold slack at sign-off is
 thin (+1.3 ps on the ECO'd top, +2.2 to +3.2 ps on the others), as the
-ECO repairs hold to a 2 ps margin. Not run on these layouts: `make
-check-extraction` (the flow's timing against sign-off's, 24.9 ps apart on
-the bank's setup in release 1.3, open in `signoff/pending`) and `make
-access-rates`.
+ECO repairs hold to a 2 ps margin. `make check-extraction`, run on the
+base's layouts in the release run's clone after `make signoff`, reads the
+bank's setup 16.6 ps (func) and 27.0 ps (shift) below sign-off's at its
+output ports, against 3 ps, open in `signoff/pending`; it was not run on
+the ECO'd layouts, the grade or the derivative. `make access-rates` was
+not run on these layouts.
 
 Paths and parasitics that touch the SRAM macros rest on their typical-only
 timing views with a 10% derate, so they are estimates. The sign-off DRC
