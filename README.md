@@ -51,11 +51,13 @@ at a density of 0.50 instead.
 
 ## Release
 
-**Release 1.7 is tag `v1.7`, with the layouts of commit `d8e4976`.** It lays out the writeback mend of release 1.6 again where
-those layouts missed: the 1 GHz top now routes and signs off, the top's
+**Release 1.7 is tag `v1.7`, with the layouts of commit `d8e4976`.** It
+lays out the writeback mend of release 1.6 again where those layouts
+missed: the 1 GHz top now routes and signs off, the top's
 hold buffers and spare flops and the wide derivative's port registers,
-budgets and bank hold buffers meet their goals, and the RTL, testbench and
-model are unchanged. One `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+budgets and bank hold buffers meet their goals, while the base top now
+misses one bank budget by 8.9 ps (below). The RTL, testbench and model
+are unchanged. One `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
 on a clean clone of commit `d8e4976`, with an empty build folder, built
 every layout and gave **SIGNOFF PASS for all eight configurations**; its
 final DEFs are those of the working runs byte for byte (B20, T45, G-B5,
