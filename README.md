@@ -129,8 +129,7 @@ the derivative, the latter with its lockstep check.
 | Lockstep with the bank of ECO 1, every output and cycle | no mismatch | -- | -- | -- | 0 in 220,535 cycles a bank (eleven runs) | `make check-lockstep` |
 
 Every target is met but the two below and the extraction correlation, and
-`signoff/pending` gives each
-open item with its figures and cause:
+`signoff/pending` gives each open item with its figures and cause:
 
 - `make budgets` on the 800 MHz base and the ECO'd top: the top's part of
   `u_bank7`'s `mrsp_valid` path, from `u_mrsp.flit_hdr[0]` to the east
@@ -142,7 +141,7 @@ open item with its figures and cause:
 - The 1 GHz top keeps 3.14% of its cell area in hold buffers (goal 2.5%).
   The grade repairs setup on its global routes (-84.4 ps before the
   repair on G-T13), and that repair pads the hold ends that it meets; the
-  800 MHz top, which leaves setup to its ECO, keeps 1.57%. The three
+  800 MHz top, which leaves setup to its ECO, keeps 1.57%. The
   attempts on this goal are those of the 1 GHz grade's record.
 
 The sign-off command's mutant check passes on all eight configurations,
