@@ -197,8 +197,8 @@ the bank through global placement with
 equivalence of its netlist to the RTL, the floorplan and scan check on that
 placement, and the sign-off command's early constraint runs at both levels.
 `.ci/run` passed on a clean clone of commit `d8e4976` with an empty
-`HOME`, beside the release run; the commits after it change documents,
-records and `signoff/pending`.
+`HOME`, beside the release run, and again on commit `4a75f5b`; the
+commits after it change the README, records and `signoff/pending` text.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
