@@ -188,7 +188,8 @@ eco: $(WORK)/9_eco.odb
 
 $(WORK)/9_eco.sum: STAGE_SETTINGS = $(call section_values,ECO) $(call section_values,Detailed route) ECO_HOLD_TOOL_ARGS=$(ECO_HOLD_TOOL_ARGS)
 $(WORK)/9_eco.sum: $(WORK)/8_route.odb flow/eco.tcl flow/channels.tcl flow/corners.tcl \
-                   flow/clock_arrival.tcl flow/root_delay.tcl flow/stage_report.tcl flow/extract.tcl flow/extract_routed.tcl $(SDC_FILE) $(LEVEL_SETTINGS)
+                   flow/clock_arrival.tcl flow/root_delay.tcl flow/stage_report.tcl flow/extract.tcl flow/extract_routed.tcl $(SDC_FILE) \
+                   $(BLOCK_LIB_SS_BUDGET) $(LEVEL_SETTINGS)
 
 $(WORK)/9_eco.odb: $(WORK)/9_eco.sum
 	$(call run_pnr,$(LOG_DIR)/9_eco,flow/eco.tcl)
@@ -267,10 +268,14 @@ path-classes: $(WORK)/$(CLASS_STAGE).odb
 # one (5_place gives placed views for a quick top).
 VIEW_STAGE ?= 10_final
 VIEWS = $(WORK)/views/$(DESIGN_NAME)
-# Margin over each minimum input delay of the bank, in ps, that the budget
-# view asks of the top and the budget check holds the top to
+# Margin over each minimum input delay of the bank, in ps, that the fast
+# budget view asks of the top and the budget check holds the top to. The
+# check asks no margin under the maximum delays, and the slow budget view
+# asks none: the setup margins of the top's repairs add their own.
 BUDGET_MARGIN = 10
-abstract: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib $(VIEWS)_fast_budget.lib
+BUDGET_SETUP_MARGIN = 0
+abstract: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib $(VIEWS)_fast_budget.lib \
+          $(VIEWS)_slow_budget.lib
 
 $(VIEWS).lef: $(WORK)/$(VIEW_STAGE).odb flow/views.tcl
 	ABSTRACT_VIEW=lef $(call run_pnr,$(LOG_DIR)/11_views_lef,flow/views.tcl)
@@ -280,14 +285,22 @@ $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib: $(VIEWS)_%.lib: $(WORK
 	ABSTRACT_VIEW=$* $(call run_pnr,$(LOG_DIR)/11_views_$*,flow/views.tcl)
 	$(call check_log,$(LOG_DIR)/11_views_$*.log)
 
-# The budget view, for the top's implementation only: the fast view with
-# every input's hold check raised to the minimum budget plus BUDGET_MARGIN
-# (the clocking document, section 4.4). The fast session writes the slacks.
+# The budget views, for the top's implementation only: the fast view with
+# every input's hold check raised to the minimum budget plus BUDGET_MARGIN,
+# and the slow view with every input's setup check raised to the maximum
+# budget less BUDGET_SETUP_MARGIN (the clocking document, section 4.4). The
+# session of each corner writes its slacks.
 $(VIEWS)_fast_budget.lib: $(VIEWS)_fast.lib flow/budget_view.py
-	python3 flow/budget_view.py --lib $(VIEWS)_fast.lib --slacks $(VIEWS)_fast_slacks.tsv \
+	python3 flow/budget_view.py --check hold --lib $(VIEWS)_fast.lib --slacks $(VIEWS)_fast_slacks.tsv \
 	  --margin $(BUDGET_MARGIN) --library-name $(DESIGN_NAME)_fast_budget --output $@ \
 	  > $(LOG_DIR)/11_views_fast_budget.log 2>&1 || { cat $(LOG_DIR)/11_views_fast_budget.log; exit 1; }
 	@cat $(LOG_DIR)/11_views_fast_budget.log
+
+$(VIEWS)_slow_budget.lib: $(VIEWS)_slow.lib flow/budget_view.py
+	python3 flow/budget_view.py --check setup --lib $(VIEWS)_slow.lib --slacks $(VIEWS)_slow_slacks.tsv \
+	  --margin $(BUDGET_SETUP_MARGIN) --library-name $(DESIGN_NAME)_slow_budget --output $@ \
+	  > $(LOG_DIR)/11_views_slow_budget.log 2>&1 || { cat $(LOG_DIR)/11_views_slow_budget.log; exit 1; }
+	@cat $(LOG_DIR)/11_views_slow_budget.log
 
 # ----------------------------------------------------------------------------
 # 12. Metal-only ECO 1
@@ -592,7 +605,7 @@ ifneq ($(LEVEL),sf_bank)
 bank_eco_args = $(if $(filter $(BUILD)/sf_bank,$(BANK_WORK))$(GRADE),ECO_BASE_DIR= ECO_PATCH=,\
                   ECO_BASE_DIR=$(BUILD)/sf_bank ECO_PATCH=eco/sf_bank_$(ECO_NAME).tcl)
 unexport bank_eco_args
-$(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_LIB_FF_BUDGET) $(BLOCK_GDS): FORCE
+$(BLOCK_VIEWS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF) $(BLOCK_LIB_FF_BUDGET) $(BLOCK_LIB_SS_BUDGET) $(BLOCK_GDS): FORCE
 	+$(MAKE) LEVEL=sf_bank WORK=$(BANK_WORK) $(bank_eco_args) abstract final
 endif
 

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 # ============================================================================
-# budget_view.py : the bank's fast timing view held to its minimum budgets
+# budget_view.py : the bank's timing view held to its budgets
 # ============================================================================
-# The extracted fast view asks the top, at each bank input, only for what the
-# bank's own paths need: the minimum input delay less the bank's hold slack
-# at that pin. The budget view raises every hold check of an input pin by
-# that slack plus the budget margin, so that a top repaired against it
-# delivers at least the minimum input delay plus the margin at every pin
-# (the clocking document, section 4.4). Setup checks, delays and the clock
-# tree are left as extracted. An input pin with a hold check and no slack,
-# or a slack with no hold check, stops the script, so no pin is left at its
-# extracted requirement unseen. Inputs with neither are counted.
+# An extracted view asks the top, at each bank input, only for what the
+# bank's own paths need. At FF that is the minimum input delay less the
+# bank's hold slack at that pin; at SS it is the maximum input delay plus
+# the bank's setup slack there. The budget view raises every check of the
+# one kind (hold in the fast view, setup in the slow one) of an input pin by
+# that slack plus the margin, so that a top repaired against it delivers at
+# least the minimum input delay plus the margin at every pin (the clocking
+# document, section 4.4), or at most the maximum input delay less the
+# margin. Checks of the other kind, delays and the clock tree are left as
+# extracted. An input pin with such a check and no slack, or a slack with no
+# such check, stops the script, so no pin is left at its extracted
+# requirement unseen. Inputs with neither are counted.
 
 import argparse
 import re
@@ -61,8 +64,9 @@ def shift_values(line, delta):
 def main():
     parser = argparse.ArgumentParser(description="Budget timing view of a block for the top's implementation")
     parser.add_argument("--lib", required=True, type=Path, help="extracted fast view")
-    parser.add_argument("--slacks", required=True, type=Path, help="hold slack of each input at its budget, in ps")
-    parser.add_argument("--margin", required=True, type=float, help="margin over each minimum input delay, in ps")
+    parser.add_argument("--check", required=True, choices=("hold", "setup"), help="the kind of check raised")
+    parser.add_argument("--slacks", required=True, type=Path, help="slack of each input at its budget, in ps")
+    parser.add_argument("--margin", required=True, type=float, help="margin over each budget, in ps")
     parser.add_argument("--skip", nargs="*", default=[], help="inputs that keep their extracted checks")
     parser.add_argument("--library-name", required=True)
     parser.add_argument("--output", required=True, type=Path)
@@ -73,8 +77,9 @@ def main():
     if not any(re.match(r"\s*time_unit\s*:\s*\"1ps\"", line) for line in lines):
         fail(f"{arguments.lib} is not in ps")
 
-    out = [f"/* Written by flow/budget_view.py from {arguments.lib.name}: every hold check of an input",
-           f"   pin raised by the bank's hold slack there plus {arguments.margin:g} ps. For the top's",
+    check = arguments.check
+    out = [f"/* Written by flow/budget_view.py from {arguments.lib.name}: every {check} check of an input",
+           f"   pin raised by the bank's {check} slack there plus {arguments.margin:g} ps. For the top's",
            "   implementation only; sign-off reads the extracted view. */"]
     pin = None
     group = None       # lines of the timing() group being read
@@ -99,9 +104,9 @@ def main():
         if depth > 0:
             continue
         text = "\n".join(group)
-        if re.search(r"timing_type\s*:\s*hold_(rising|falling)\s*;", text) and pin not in arguments.skip:
+        if re.search(rf"timing_type\s*:\s*{check}_(rising|falling)\s*;", text) and pin not in arguments.skip:
             if pin not in slacks:
-                fail(f"{pin} has a hold check in {arguments.lib} and no hold slack in {arguments.slacks}")
+                fail(f"{pin} has a {check} check in {arguments.lib} and no {check} slack in {arguments.slacks}")
             delta = slacks[pin] + arguments.margin
             group = [shift_values(one, delta) if "values" in one or one.lstrip().startswith('"') else one
                      for one in group]
@@ -113,11 +118,11 @@ def main():
 
     unmatched = sorted(set(slacks) - set(shifted))
     if unmatched:
-        fail(f"{len(unmatched)} inputs have a slack and no hold check, first {unmatched[0]}")
+        fail(f"{len(unmatched)} inputs have a slack and no {check} check, first {unmatched[0]}")
     arguments.output.write_text("\n".join(out) + "\n")
     values = sorted(shifted.values())
     print(f"budget_view.py: {len(shifted)} input pins raised by {values[0]:.1f} to {values[-1]:.1f} ps, "
-          f"{len(untimed)} inputs with no hold path and no hold check")
+          f"{len(untimed)} inputs with no {check} path and no {check} check")
 
 
 if __name__ == "__main__":

@@ -3,20 +3,31 @@
 # ============================================================================
 
 # The macros have a typical view only, which serves both corners under the
-# wider derate of the constraints.
-define_corners slow fast
-foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_SS)] {
-  read_liberty -corner slow $lib
-}
-# Blocks are repaired against their budget views, which ask at each input
-# for the minimum budget plus its margin. A stage that sets
+# wider derate of the constraints. Blocks are repaired against their budget
+# views where the level names them. The fast one asks at each input for the
+# minimum budget plus its margin, from the tree stage on. The slow one asks
+# for the maximum budget, and only the ECO stage (which sets
+# ::setup_budget_view) reads it, on the extracted wires: read from the tree
+# stage on (T46), it had the tree stage's repair rebuild the buffer trees of
+# the mesh response data towards their budgets on placement estimates, and
+# those read 506.4 ps short at global route. A stage that sets
 # ::block_views_extracted reports on the extracted views instead, as
 # sign-off reads them.
-set fast_block_libs $::env(BLOCK_LIB_FF)
-if {![info exists ::block_views_extracted] && [info exists ::env(BLOCK_LIB_FF_BUDGET)] &&
-    $::env(BLOCK_LIB_FF_BUDGET) ne ""} {
-  set fast_block_libs $::env(BLOCK_LIB_FF_BUDGET)
+proc block_libs {extracted budget} {
+  if {![info exists ::block_views_extracted] && [info exists ::env($budget)] && $::env($budget) ne ""} {
+    return $::env($budget)
+  }
+  return $::env($extracted)
 }
+set slow_block_libs $::env(BLOCK_LIB_SS)
+if {[info exists ::setup_budget_view] && $::setup_budget_view} {
+  set slow_block_libs [block_libs BLOCK_LIB_SS BLOCK_LIB_SS_BUDGET]
+}
+define_corners slow fast
+foreach lib [concat $::env(SS_LIB_FILES) $::env(MACRO_LIB_FILES) $slow_block_libs] {
+  read_liberty -corner slow $lib
+}
+set fast_block_libs [block_libs BLOCK_LIB_FF BLOCK_LIB_FF_BUDGET]
 foreach lib [concat $::env(FF_LIB_FILES) $::env(MACRO_LIB_FILES) $fast_block_libs] {
   read_liberty -corner fast $lib
 }

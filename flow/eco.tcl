@@ -5,6 +5,8 @@
 set ::env(OPEN_STAGE) 8_route
 set ::env(OPEN_CLOCK_TREE_BUILT) 1
 set ::scan_enable_free $::env(SCAN_ENABLE_FREE)
+# The repair holds each bank input within its maximum budget (flow/corners.tcl)
+set ::setup_budget_view 1
 source flow/corners.tcl
 source flow/channels.tcl
 

@@ -107,6 +107,7 @@ SPARE_GROUND_NET     = VSS
 BLOCK_LIB_TT         =
 BLOCK_LIB_FF         =
 BLOCK_LIB_FF_BUDGET  =
+BLOCK_LIB_SS_BUDGET  =
 
 # ----------------------------------------------------------------------------
 # Clock tree

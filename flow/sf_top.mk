@@ -107,11 +107,15 @@ SPARE_GROUND_NET     = VSS
 # ----------------------------------------------------------------------------
 BLOCK_LIB_TT         = $(BANK_WORK)/views/sf_bank_typical.lib
 BLOCK_LIB_FF         = $(BANK_WORK)/views/sf_bank_fast.lib
-# The clock tree, route and ECO stages repair hold against the bank's budget
-# view, so that every bank input gets its minimum budget plus the margin
-# (clocking document, section 4.4). The final report reads the extracted
-# view, as sign-off does.
+# The clock tree, route and ECO stages repair hold against the bank's fast
+# budget view, so that every bank input gets its minimum budget plus the
+# margin, and the ECO repairs setup against its slow budget view, so that
+# every bank input arrives within its maximum budget (clocking document,
+# section 4.4). The final report reads the extracted views, as sign-off
+# does. Repaired against the extracted slow view, T45 delivered u_bank7's
+# mrsp_valid 8.9 ps after its maximum, with 199.3 ps of flat slack left.
 BLOCK_LIB_FF_BUDGET  = $(BANK_WORK)/views/sf_bank_fast_budget.lib
+BLOCK_LIB_SS_BUDGET  = $(BANK_WORK)/views/sf_bank_slow_budget.lib
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -23,6 +23,13 @@ DONT_USE_CELLS      += A*_ASAP7_75t_R B*_ASAP7_75t_R I*_ASAP7_75t_R N*_ASAP7_75t
 CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Timing views of hardened blocks
+# ----------------------------------------------------------------------------
+# The grade's top repairs setup against the bank's extracted slow view, as
+# G-T13 was laid out, and meets every maximum budget there (make checks-1ghz).
+BLOCK_LIB_SS_BUDGET  =
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Hold margin of the repair after the tree, on estimated wires. At 15 ps,

@@ -42,6 +42,13 @@ SPARE_CELLS          = SDFHx1_ASAP7_75t_R 6 AO22x1_ASAP7_75t_R 1 AOI22x1_ASAP7_7
                        INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
 
 # ----------------------------------------------------------------------------
+# Timing views of hardened blocks
+# ----------------------------------------------------------------------------
+# The grade's top repairs setup against the bank's extracted slow view, as
+# W-T7 was laid out, and meets every maximum budget there (make checks-wide).
+BLOCK_LIB_SS_BUDGET  =
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The root delay is aimed so that the routed port registers lie under

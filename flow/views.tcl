@@ -55,16 +55,19 @@ if {$::clock_tree_built} {
 write_timing_model -library_name $::env(DESIGN_NAME)_$view $out\_$view.lib
 
 # ----------------------------------------------------------------------------
-# Hold slack of each input at its minimum budget
+# Slack of each input at its budget
 # ----------------------------------------------------------------------------
 # The fast session also writes the bank's own hold slack through each data
-# input, from the minimum input delays of the constraints, for the budget
-# view of the top's implementation (flow/budget_view.py). The constraints are
-# read again with their port drivers, as the budget check reads the bank
-# alone: without them scan_in read 4.9 ps less slack, and a top built on
-# such a view delivered 5.1 ps where 10 were asked. The clock and the scan
-# enable carry no data in the mode that times them.
-if {$view eq "fast"} {
+# input, from the minimum input delays of the constraints, and the slow
+# session its own setup slack, from the maximum input delays, for the budget
+# views of the top's implementation (flow/budget_view.py). The constraints
+# are read again with their port drivers, as the budget check reads the bank
+# alone: without them scan_in read 4.9 ps less hold slack, and a top built
+# on such a view delivered 5.1 ps where 10 were asked. The clock and the
+# scan enable carry no data in the mode that times them.
+if {$view in {fast slow}} {
+  set kind [expr {$view eq "fast" ? "min" : "max"}]
+  set check [expr {$view eq "fast" ? "hold" : "setup"}]
   set ::port_drivers 1
   read_sdc $::env(SDC_FILE)
   if {$::clock_tree_built} {
@@ -73,13 +76,14 @@ if {$view eq "fast"} {
   } else {
     estimate_parasitics -placement
   }
-  set slacks [open $out\_fast_slacks.tsv w]
-  puts $slacks "# hold slack at FF through each input at its minimum input delay, ps"
+  set slacks [open $out\_$view\_slacks.tsv w]
+  puts $slacks "# $check slack at [expr {$view eq "fast" ? "FF" : "SS"}] through each input at its\
+    [expr {$view eq "fast" ? "minimum" : "maximum"}] input delay, ps"
   foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
     if {$port in [concat $::env(CLOCK_PORTS) $::env(SCAN_ENABLE)]} {
       continue
     }
-    set path_end [lindex [find_timing_paths -through [get_ports $port] -path_delay min -group_path_count 1] 0]
+    set path_end [lindex [find_timing_paths -through [get_ports $port] -path_delay $kind -group_path_count 1] 0]
     if {$path_end eq ""} {
       puts $slacks "$port\tuntimed"
     } else {
