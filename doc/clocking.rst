@@ -272,37 +272,22 @@ levels (section 3.5).
 3.5 Built trees
 ---------------
 
-The two trees of the top T37 on the bank B19 are listed below, as the tree
+The two trees of the handed-off top T47 are listed below, as the tree
 stage and the ECO's trim left them.
 
 =======================  ===================================  ===================================
 Part                     ``clk``                              ``axi_clk``
 =======================  ===================================  ===================================
-Root padding             two BUFx4 beside the pin             three HB4xp67 and two BUFx4
-Trim in the ECO stage    one BUFx4 at the pin                 one BUFx4 at the pin
-Tree                     264 buffers, 10 levels               10 buffers, 3 levels
+Root padding             two BUFx4 beside the pin             two BUFx4 and three HB4xp67
+Trim in the ECO stage    none                                 none
+Tree buffers             310                                  7
 =======================  ===================================  ===================================
 
-The insertion of the same layouts is listed below, flat over the top and
-all eight banks with sign-off's parasitics (the clock insertion table and
-``make check-clock``).
-
-==============================================  =====================  =====================
-Sinks, flat (T37 on B19)                        Slow corner            Fast corner
-==============================================  =====================  =====================
-Top's flops of ``clk``                          441.5 to 475.5 ps      274.7 to 296.6 ps
-Bank flops                                      426.8 to 453.2 ps
-Bank memory clock pins                          418.9 to 443.4 ps
-Flops of ``axi_clk``                            465.4 to 467.4 ps
-Span of the flops                               48.8 ps                39.8 ps
-Span with the memory clock pins                 56.7 ps                43.7 ps
-Latest sink after its port                      509.1 ps
-==============================================  =====================  =====================
-
-Both spans lie within the 80 ps goal and the 100 ps limit, and the latest
-sink within the 600 ps limit. Every one of the 1,258 port registers lies
-within 30 ps of 450 ps, the worst 25.5 ps late at
-``u_wb_gather.ha_wb_data[129]``.
+The clock insertion table, which ``make clock-table`` writes from the
+final layouts of both levels with sign-off's parasitics, gives the
+insertion of every instance, clock and kind of sink at both corners, the
+spans of the flops and of the flops with the memory clock pins, and the
+arrival of every port register, each against its limit.
 
 4. Port budgets
 ===============
@@ -621,8 +606,8 @@ in the same session that writes the fast view. A top repaired against that
 view must bring each bank input to the minimum input delay plus 10 ps
 after the bank's mean arrival, which is what ``make budgets`` asks, in all
 eight placements. The top's clock tree, route and ECO stages read the
-budget view at the fast corner; its final report, sign-off, the hand-off
-and the flat check read the extracted view and the flat design.
+budget view at the fast corner. Its final report, sign-off, the hand-off
+and the flat check read the extracted views and the flat design.
 
 A view was chosen over hold requirements written into the top's flow
 constraints. Such a requirement would be a path exception to each bank
@@ -632,6 +617,18 @@ the bank's clock latency to its mean at each corner, which lies inside the
 block, and be written again for each bank layout. The view carries the
 bank's reckoning with it, is made by the bank's own build, and leaves the
 top's constraints, the hand-off and sign-off unchanged.
+
+The maximum budgets reach the top the same way, through the bank's slow
+budget view. It is the extracted slow view with every setup check of an
+input pin raised by the bank's own setup slack at that pin, read in the
+bank alone at SS at the maximum input delays, with no margin (``make
+budgets`` asks none). A top repaired against it must bring each bank input
+within its maximum input delay. Only the 800 MHz top's ECO stage reads
+it, on the extracted wires, where its setup margin of 15 ps adds to the
+budget. Given the view, the clock tree stage's repair rebuilt the buffer
+trees of ``mrsp_data`` on placement estimates, and global route read them
+506.4 ps short (T46). The 1 GHz grade and the wide derivative meet their
+maximum budgets against the extracted view and do not read it.
 
 The bank's outputs keep their minimum of 0 ps. The top's capture side
 holds the rest against the extracted view, and ``make budgets`` holds
@@ -878,54 +875,55 @@ where sign-off read -5.4 ps. The final SPEF, which the hand-off delivers,
 is the SPEF that sign-off extracts from the final DEF (on T23 the two were
 equal line for line below their headers).
 
-On B16 and T26 every class of the table in section 6.1 reads 1.000 at both
-levels, the top's 1,258 port registers arrive at the same time on both
-files at both corners (0.00 ps apart), and ``make check-extraction`` reads
-the flow's final timing as follows:
+On the handed-off layouts B20 and T47 every class of the table in section
+6.1 reads 1.000 at both levels, the top's 983 port registers arrive at the
+same time on both files at both corners (0.00 ps apart), and ``make
+check-extraction`` reads the flow's final timing as follows (release 1.8
+run).
 
 ================================  ==========  ==========  ==========
 Figure                            Flow        Sign-off    Difference
 ================================  ==========  ==========  ==========
-Bank setup, func, SS              +36.3 ps    +59.5 ps    -23.2 ps
-Bank setup, func, SS, inside      +59.5 ps    +59.5 ps    0.0 ps
-Bank hold, func and shift, FF     +11.6 ps    +11.3 ps    +0.3 ps
-Bank setup, shift, SS             +3,736.7    +3,761.2    -24.5 ps
-Top setup, func, SS               +71.6 ps    +72.1 ps    -0.4 ps
-Top hold, func and shift, FF      +2.4 ps     +2.6 ps     -0.2 ps
-Top setup, shift, SS              +4,395.9    +4,396.1    -0.2 ps
+Bank setup, func, SS              +45.6 ps    +62.2 ps    -16.6 ps
+Bank setup, func, SS, inside      +70.8 ps    +62.2 ps    +8.6 ps
+Bank hold, func and shift, FF     +8.8 ps     +8.8 ps     0.0 ps
+Bank setup, shift, SS             +3,750.9    +3,777.9    -27.0 ps
+Top setup, func, SS               +36.6 ps    +36.7 ps    -0.2 ps
+Top hold, func and shift, FF      +2.3 ps     +1.3 ps     +1.1 ps
+Top setup, shift, SS              +4,430.8    +4,429.4    +1.4 ps
 ================================  ==========  ==========  ==========
 
-"Inside" is the worst path that ends at a register or macro pin of the
-bank, which is where sign-off's worst func path ends (``req[25]`` to
-``u_lookup.s1_req[25]``). The bank's worst setup in the flow's timer ends
-at an output port, and there the two timers differ on one SPEF: an output
-delay counts from the clock arrival at its reference register pin, and the
-router's timer takes that pin's early, derated arrival with a credit for
-the shared clock path (162.0 ps plus 5.5 ps at ``u_dlb.slot_core[139]``
-for ``rsp_data[46]``), where sign-off's report gives the reference's
-clock path the same stage delays as the launching one, with no credit
-(198.9 ps at ``u_dlb.slot_core[137]`` for ``scan_out[3]`` in shift mode).
-The router's figure at the bank's output ports is therefore pessimistic by
-23 to 25 ps, which costs nothing while those ports keep 36 ps at least.
+"Inside" is the flow's worst path that ends at a register or macro pin of
+the bank (``u_pet.buffer_entry[0]``), set against sign-off's worst. The
+bank's worst setup in the flow's timer ends at an output port
+(``rsp_data[33]`` in func, ``scan_out[3]`` in shift mode), and there the
+two timers differ on one SPEF: an output delay counts from the clock
+arrival at its reference register pin, and the router's timer takes that
+pin's early, derated arrival with a credit for the shared clock path
+(162.0 ps plus 5.5 ps at ``u_dlb.slot_core[139]`` for ``rsp_data[46]`` on
+B16), where sign-off's report gives the reference's clock path the same
+stage delays as the launching one, with no credit (198.9 ps at
+``u_dlb.slot_core[137]`` for ``scan_out[3]`` in shift mode on B16). The
+router's figure at the bank's output ports is therefore pessimistic, by
+16.6 ps in func and 27.0 ps in shift mode on B20, which costs nothing
+while those ports keep 45.6 ps in its reading.
 
-On B19 and T37, with the constraints read again after each extraction, the
-bank's shift difference is -0.7 ps, and the top's +0.3 ps for setup and
-0.0 ps for hold in both modes, but the bank's func difference is -24.9 ps
-at ``rsp_data[31]`` (+42.1 against +67.0 ps), from the same reading of the
-output delays. The goal of 3 ps is therefore met for hold at both levels,
-for the top's setup and for the port registers, and missed for the bank's
-setup at its output ports. Four attempts left it so:
+The goal of 3 ps is met for hold at both levels, for the top's setup and
+for the port registers, and missed for the bank's setup at its output
+ports. Four attempts left it so:
 
 1. The open extractor in the flow, which made the two SPEF files equal and
    moved the worst end of the bank's func setup to an output port in both.
 2. The router's own sign-off modes in the same session, which left
-   ``rsp_data[46]`` at +36.27 ps.
+   ``rsp_data[46]`` at +36.27 ps on B16.
 3. The bank timed from its DEF in an OpenROAD session of the kind that
    sign-off runs, and in OpenSTA 3.1.0. Both read func setup at +59.5 and
-   +58.8 ps but shift setup at +3,783.3 ps, 22.1 ps above sign-off's, at
-   ``scan_out[1]``, and the OpenROAD session of the top stopped with a
-   segmentation fault in ``get_fanin``.
-4. The constraints read again after each extraction, as above.
+   +58.8 ps on B16 but shift setup at +3,783.3 ps, 22.1 ps above
+   sign-off's, at ``scan_out[1]``, and the OpenROAD session of the top
+   stopped with a segmentation fault in ``get_fanin``.
+4. The constraints read again after each extraction, which the flow keeps.
+   On B19 they left the bank's shift difference at -0.7 ps but its func
+   difference at -24.9 ps.
 
 The miss is listed with the project's open items, and ``make
 check-extraction`` is not one of ``make checks``.

@@ -114,28 +114,15 @@ that instant is a register clock pin near the mean, named as the reference
 pin of every input and output delay of its clock. The budgets count from
 that pin's arrival at each corner, so one file holds at SS and at FF. A
 budget written as a plain number against the clock would hold at one
-corner only, because the tree's insertion differs between the corners by
-69 ps in the bank, and at the top by 171 ps for ``clk`` and 225 ps for
-``axi_clk`` (B19 and T37).
+corner only, because the tree's insertion differs between the corners
+(the clock insertion table gives both).
 
-The reference pins of the bank B19 and the top T37, each with ECO 1, are
-listed below, with their arrival against the mean arrival of the level's
-registers. They come from ``make handoff`` on those layouts, with
-sign-off's parasitics. Each hand-off names its own pins and offsets at the
-head of each SDC file, and the func and shift files of one level share
-them.
-
-=========  ===========  ==========================================  ==============  ==============
-Level      Clock        Reference pin                               SS offset (ps)  FF offset (ps)
-=========  ===========  ==========================================  ==============  ==============
-sf_bank    ``clk``      ``u_pet.line[1052]$_DFFE_PP_/CLK``          +0.01           -0.02
-sf_top     ``clk``      ``u_station3.snp_slot[202]$_DFFE_PP_/CLK``  -0.34           +0.37
-sf_top     ``axi_clk``  ``u_csr.w_data[3]$_DFFE_PP_/CLK``           +0.31           -0.15
-=========  ===========  ==========================================  ==============  ==============
-
-The mean arrivals behind these offsets are 167.34 ps (SS) and 98.78 ps
-(FF) in the bank, and at the top 455.41 ps and 284.38 ps for ``clk`` and
-466.41 ps and 241.35 ps for ``axi_clk``.
+The head of each hand-off SDC file names the reference pin of each clock,
+with its arrival, the mean arrival of the level's registers and the
+offset between them at both corners, as ``make handoff`` found them on the
+handed-off layout with sign-off's parasitics. The func and shift files of
+one level share them. Every layout has pins of its own, so they are taken
+from the files delivered with it.
 
 Note that the timer credits back the clock path that a reference pin shares
 with the register at the other end of a port path, as reconvergence
@@ -163,39 +150,33 @@ block's pins. The two clocks are related, and the paths between them are
 timed, so both must be balanced to each other in the chip's tree.
 
 Inside the block, each clock pin drives a chain of delay cells ahead of
-the root buffer of its tree, on T37 three BUFx4 for ``clk``, and three
-HB4xp67 and three BUFx4 for ``axi_clk``. The root buffer of ``clk`` is
-fixed beside its pin. The chains pad the clock arrival at the block's port registers to
-450 ps after its pin at the slow corner: the tree stage pads the mean of
-each clock's flops towards 450 ps on estimated wires, and the ECO stage
-adds the last BUFx4 at both pins alike, on the extracted wires, until the
-port registers centre on 450 ps (the clocking and constraints document,
-section 3.2). The port budgets assume that the neighbours' flops are
-clocked at that instant, so the chip must clock them 450 ps after the
-block's clock pin.
+the root buffer of its tree, on T47 two BUFx4 for ``clk``, and two BUFx4
+and three HB4xp67 for ``axi_clk``. The root buffer of ``clk`` is fixed
+beside its pin. The chains pad the clock arrival at the block's port
+registers to 450 ps after its pin at the slow corner. The tree stage pads
+the mean of each clock's flops towards 450 ps on estimated wires, and the
+ECO stage adds one more BUFx4 at both pins alike, on the extracted wires,
+while the port registers centre more than half a cell early (the clocking
+and constraints document, section 3.2). The port budgets assume that the
+neighbours' flops are clocked at that instant, so the chip must clock them
+450 ps after the block's clock pin.
 
-The clock targets and the figures of B19 and T37 at the slow corner are
-listed below. The figures
-over both levels use sign-off's extraction (``make check-clock``), and the
-bank's own figures, from its clock pin, the flow's extraction, which is
-sign-off's extractor.
+The clock targets are listed below. The clock insertion table, which
+``make clock-table`` writes from the final layouts of both levels with
+sign-off's parasitics, judges the handed-off layouts against them and
+gives the insertion of every instance, clock and kind of sink at both
+corners, the arrival of every port register and the insertion at each
+bank's clock pin. The plan and the built trees are described in the
+clocking and constraints document, section 3.
 
-===================================================  ===============  ===================================
-Quantity                                             Target           B19, T37
-===================================================  ===============  ===================================
-Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   509.1 ps
-Skew over the top and all eight banks, flops         100 ps or less   48.8 ps
-Skew with the SRAM clock pins included               100 ps or less   56.7 ps
-Port registers (1,258)                               450 +/- 30 ps    every one within, worst 25.5 ps late
-Bank clock pin to bank flops                         --               159 to 178 ps, mean 167.4 ps
-Bank clock pin to memory clock pins                  --               159 to 168 ps
-===================================================  ===============  ===================================
-
-The insertion of every instance, clock and kind of sink at both corners is
-given in the clock insertion table, which ``make clock-table`` writes from
-the final layouts. Those are the run's figures, and the targets above are
-the limits they are held to. The plan and the built trees are described in
-the clocking and constraints document, section 3.
+===================================================  ===============
+Quantity                                             Target
+===================================================  ===============
+Insertion, clock pin to any flop or SRAM clock pin   600 ps or less
+Skew over the top and all eight banks, flops         100 ps or less
+Skew with the SRAM clock pins included               100 ps or less
+Port registers                                       450 +/- 30 ps
+===================================================  ===============
 
 3.2 Resets
 ----------
@@ -502,19 +483,10 @@ that the grade's top leaves each bank pin group.
 
 Inside the grade's top, the ECO stage trims each clock on its own port
 registers, so that the port registers of both clocks centre on 450 ps on
-the extracted wires. On G-T10 it added two BUFx4 at ``axi_clk`` and none
-at ``clk``. The figures of G-B4 and G-T10 (sign-off's extraction, ``make
-check-clock``) at the slow corner are listed below, and the grade's clock
-insertion table gives every instance.
-
-===================================================  ===============  ==================================
-Quantity                                             Target           1 GHz grade
-===================================================  ===============  ==================================
-Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   494.3 ps
-Skew over the top and all eight banks, flops         100 ps or less   58.3 ps
-Skew with the SRAM clock pins included               100 ps or less   73.8 ps
-Port registers (1,258)                               450 +/- 30 ps    every one within, worst 17.2 ps early
-===================================================  ===============  ==================================
+the extracted wires. On G-T13 it added one BUFx4 at ``axi_clk`` and none
+at ``clk``. The grade's clock targets are those of section 3.1, and the
+grade's clock insertion table, which its hand-off holds, judges its
+layouts against them and gives every instance.
 
 9.2 Hand-off
 ------------
@@ -574,10 +546,12 @@ The derivative's clocks are those of the 800 MHz grade (section 3), with
 after the block's clock pins, so the neighbours' budgets of section 6 are
 unchanged. The bank's own budgets are those of the derivative's constraints
 (``constraints/wide``), split for its longer spine (the clocking document,
-section 10.2). The top's root delay differs from the base's: one cell at
-``clk`` and four at ``axi_clk``, sized in the ECO stage among cells of the
-trim cell's width towards a centre of 450 ps for the port registers of
-each clock (the clocking document, section 10.3).
+section 10.2). The top's root delay differs from the base's. On W-T7 the
+``clk`` pin drives the root buffer with no delay cell and ``axi_clk``
+drives six BUFx4 and one HB4xp67, and the ECO stage, which sizes its trim
+among cells of the trim cell's width towards a centre of 450 ps for the
+port registers of each clock, added none (the clocking document, section
+10.3).
 
 ``make handoff`` writes the derivative's views to
 ``build/handoff/wide/<level>/`` with the files and manifest of section 2 and
@@ -586,16 +560,7 @@ folder also holds the derivative's clock insertion table
 (``clock_table.rst``) and the budget table of its layouts
 (``budgets.rst``), and ``make handoff`` runs the view check on it.
 
-The derivative's clock figures at the slow corner on W-B3 and W-T4
-(sign-off's extraction, ``make check-clock``) are listed below, and its
-clock insertion table gives every instance.
-
-===================================================  ===============  ==================================
-Quantity                                             Target           Wide derivative
-===================================================  ===============  ==================================
-Insertion, clock pin to any flop or SRAM clock pin   600 ps or less   497.7 ps
-Skew over the top and all eight banks, flops         100 ps or less   62.7 ps
-Skew with the SRAM clock pins included               80 ps (goal)     67.2 ps
-Port registers (1,258)                               450 +/- 30 ps    10 of ``clk``'s 1,151 up to 1.7 ps
-                                                                      early: open
-===================================================  ===============  ==================================
+The derivative's clock targets are those of section 3.1 and its goals
+those of the specification, section 15.5. Its clock insertion table, which
+its hand-off holds, judges its layouts against them and gives every
+instance.

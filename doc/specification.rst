@@ -1380,21 +1380,21 @@ margin. The goals are those of the 800 MHz base, at most 23 mW a bank and
 15.5 Results
 ------------
 
-The derivative's figures on W-B3 and W-T4 (the record of the wide
-derivative, section 6) are listed below against its goals.
+The derivative's figures on W-B5 and W-T7, from the release 1.8 run
+(``make signoff`` and ``make checks-wide``), are listed below against its
+goals.
 
 =========================================  ======================  ==========================
-Goal                                       Limit                   W-B3, W-T4
+Goal                                       Limit                   W-B5, W-T7
 =========================================  ======================  ==========================
 Sign-off, bank / top                       SIGNOFF PASS            PASS / PASS
 Bank die area                              at most 18,200 um2      17,951 um2
 Top die area / height                      200,000 um2 / 240 um    197,385 um2 / 239.22 um
-Power at the workload, bank / block        23 / 200 mW             18.35 / 160.61 mW
-Skew with the SRAM pins, SS                at most 80 ps           67.2 ps
-Port registers                             450 +/- 30 ps           10 of 1,258 up to 1.7 ps
-                                                                   early: open
-Hold cells, bank / top                     at most 2.5%            2.06% / 1.24%
-Port-input setup, bank / top               at least +50 ps         +74.0 / +74.9 ps
-Bank budgets kept by the top               every pin               ``wb_req`` 6.8 ps short
-                                                                   at ``u_bank7``: open
+Power at the workload, bank / block        23 / 200 mW             18.20 / 160.4 mW
+Skew with the SRAM pins, SS                at most 80 ps           58.6 ps
+Port registers                             450 +/- 30 ps           984 of 984 within, the
+                                                                   worst 29.0 ps early
+Hold cells, bank / top                     at most 2.5%            2.18% / 1.14%
+Port-input setup, bank / top               at least +50 ps         +76.0 / +111.1 ps
+Bank budgets kept by the top               every pin               every pin
 =========================================  ======================  ==========================
