@@ -118,6 +118,9 @@ W-T6   GDS                        +74.7 ps     0           +2.4 ps      over adj
 W-T7   sign-off, release run      +74.2 ps     0           +2.2 ps      over adj.     0        5,771.0 um2
 E6-B   ECO 1, release run         +62.5 ps     0           +8.8 ps      --            0        3,295.3 um2
 E6-T   ECO 1, release run         +37.1 ps     0           +1.3 ps      --            0        5,527.7 um2
+T46    global route, stopped      -506.4 ps    -3,638 ps   -29.2 ps     over adj.     --       5,551.3 um2
+T47    sign-off, release run      +36.7 ps     0           +1.3 ps      over adj.     0        5,527.7 um2
+E7-T   ECO 1, release run         +36.7 ps     0           +1.3 ps      --            0        5,527.7 um2
 =====  =========================  ===========  ==========  ===========  ============  =======  ============
 
 B1 to B7 are the bank's sign-off runs, and B4 and B5 judge the bank of
@@ -208,3 +211,11 @@ The release run of release 1.7 (``make signoff`` on a clean clone of
 commit ``d8e4976``) rebuilt B20, T45, G-B5, G-T13, W-B5 and W-T7 byte for
 byte and mapped ECO 1 onto B20 and T45 (E6); the rows that say release
 run give its sign-off figures.
+
+T46 and T47 are the runs of release 1.8 (the record of the budget
+repair), on T45's placement. T46's figures are those
+of its global route before repair, and it was stopped there. The release
+run of release 1.8 (``make signoff`` on a clean clone of commit
+``31366c4``) rebuilt B20, G-B5, G-T13, W-B5, W-T7 and T47 byte for byte
+and mapped ECO 1 onto B20 and T47 (E7, whose bank equals E6-B); the rows
+of T47 and E7-T give its sign-off figures.

@@ -62,15 +62,15 @@ sf_bank_wide,wire_length_um,178113
 sf_top,bench_dirty_evictions_per_kcycle,465
 sf_top,bench_evictions_per_kcycle,500
 sf_top,bench_lookups_per_kcycle,999
-sf_top,cell_area_um2,5527.69
+sf_top,cell_area_um2,5527.7
 sf_top,core_area_um2,189335
 sf_top,die_area_um2,193545
 sf_top,excepted_endpoints,0
 sf_top,exceptions,2
-sf_top,hold_slack_ns,0.002313
+sf_top,hold_slack_ns,0.001279
 sf_top,period_ns,1.25
-sf_top,power_mw,147.133
-sf_top,setup_slack_ns,0.037105
+sf_top,power_mw,147.134
+sf_top,setup_slack_ns,0.036742
 sf_top,synth_cells,21710
 sf_top,timed_endpoints,41836
 sf_top,wire_length_um,995898
@@ -92,15 +92,15 @@ sf_top_1ghz,wire_length_um,1.0048e+06
 sf_top_eco1,bench_dirty_evictions_per_kcycle,465
 sf_top_eco1,bench_evictions_per_kcycle,500
 sf_top_eco1,bench_lookups_per_kcycle,999
-sf_top_eco1,cell_area_um2,5527.69
+sf_top_eco1,cell_area_um2,5527.7
 sf_top_eco1,core_area_um2,189335
 sf_top_eco1,die_area_um2,193545
 sf_top_eco1,excepted_endpoints,0
 sf_top_eco1,exceptions,2
-sf_top_eco1,hold_slack_ns,0.00129
+sf_top_eco1,hold_slack_ns,0.001279
 sf_top_eco1,period_ns,1.25
-sf_top_eco1,power_mw,146.952
-sf_top_eco1,setup_slack_ns,0.037105
+sf_top_eco1,power_mw,146.953
+sf_top_eco1,setup_slack_ns,0.036742
 sf_top_eco1,synth_cells,21761
 sf_top_eco1,timed_endpoints,41836
 sf_top_eco1,wire_length_um,996246

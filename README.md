@@ -21,8 +21,8 @@ function with ECO 1 again from a patched copy of the RTL.
 
 | Configuration | Levels | Clocks | Function | Layouts |
 |---|---|---|---|---|
-| 800 MHz base | `sf_bank`, `sf_top` | `clk` 1,250 ps, `axi_clk` 2,500 ps | base RTL | B20, T45 |
-| ECO 1 | `sf_bank_eco1`, `sf_top_eco1` | as the base | base RTL with ECO 1 (`eco/eco1.patch`), mapped onto the base's spares | E6 (on B20 and T45) |
+| 800 MHz base | `sf_bank`, `sf_top` | `clk` 1,250 ps, `axi_clk` 2,500 ps | base RTL | B20, T47 |
+| ECO 1 | `sf_bank_eco1`, `sf_top_eco1` | as the base | base RTL with ECO 1 (`eco/eco1.patch`), mapped onto the base's spares | E7 (on B20 and T47) |
 | 1 GHz grade | `sf_bank_1ghz`, `sf_top_1ghz` | `clk` 1,000 ps, `axi_clk` 2,000 ps | base RTL with ECO 1 | G-B5, G-T13 |
 | Wide derivative | `sf_bank_wide`, `sf_top_wide` | as the base | base RTL with ECO 1 and `eco/wide_directory.patch` (eight `fakeram_256x64` a bank) | W-B5, W-T7 |
 
@@ -51,37 +51,43 @@ at a density of 0.50 instead.
 
 ## Release
 
-**Release 1.7 is tag `v1.7`, with the layouts of commit `d8e4976`.** It
-lays out the writeback mend of release 1.6 again where those layouts
-missed: the 1 GHz top now routes and signs off, the top's
-hold buffers and spare flops and the wide derivative's port registers,
-budgets and bank hold buffers meet their goals, while the base top now
-misses one bank budget by 8.9 ps (below). The RTL, testbench and model
-are unchanged. One `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-on a clean clone of commit `d8e4976`, with an empty build folder, built
-every layout and gave **SIGNOFF PASS for all eight configurations**; its
-final DEFs are those of the working runs byte for byte (B20, T45, G-B5,
-G-T13, W-B5, W-T7; ECO 1 on the base is E6). To save time the wide
-derivative's layouts were built in that checkout by `make wide-top
-THREADS=8` beside it, while the chain that signs off the grades was held,
-and `make signoff` found them up to date. In that clone the sign-off
+Release 1.8 is tag `v1.8`, with the layouts of commit `31366c4`. Its base
+top (T47) repairs setup in its routed ECO against the bank's slow budget
+view, which asks each bank input to arrive within its maximum budget, so
+that the top now keeps every bank budget. T47 is release 1.7's top T45
+with one cell on the `mrsp_valid` path to the east banks resized (the
+clocking document, section 4.4). The RTL, testbench and model, the bank
+layouts, the 1 GHz grade and the wide derivative are those of release 1.7.
+The record of the release is `runs/budget_repair.rst`.
+
+**Release 1.8 is not signed off.** One `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean clone of commit `31366c4`, with an
+empty build folder, gave SIGNOFF PASS for all eight configurations, and
+`make checks`, `make checks-eco1`, `make checks-1ghz` and `make
+checks-wide` passed in it. Two goals stay missed after the attempts that
+the records give, and they are listed under the targets below with the
+mutant survivors: the 1 GHz top's hold buffers and the flow's bank setup
+against sign-off's.
+
+The release run took 152 min 23 s on 15 cores and ended with status 0.
+Its final DEFs equal those of the working runs byte for byte: B20, G-B5,
+G-T13, W-B5 and W-T7 as in release 1.7, and T47, whose database up to
+detailed routing equals T45's; ECO 1 on the base is E7. To save time the
+wide derivative's layouts were built in that checkout by `make wide-top
+THREADS=8` beside it, and `make signoff` found them up to date when the
+chain that signs off the grades reached them. In that clone the sign-off
 command's `lock` check reads N/A, since the clone has no locked files
 beside it; `signoff run --only lock` on each of the eight configurations
-in the working checkout, whose locked files are the same, passed.
-`make signoff` took 142 min 21 s on 15 cores and ended with status 1,
-because `make checks` and `make checks-eco1` failed on one budget (below);
-`make checks-1ghz` and `make checks-wide` passed. `make handoff` was run in the same checkout in three
-parts (`make handoff GRADES=`, `make handoff-1ghz`, `make handoff-wide`),
-each after the checks that share its folder, and each ended with its view
-and resolved-SDC checks passing. CI
-(`.ci/run` on a clean clone with an empty `HOME`) passed on commit
-`d8e4976`. The later commits change documents, records and
-`signoff/pending` only. The record of the release is
-`runs/layout_repair.rst`.
+in the working checkout, whose locked files are the same, passed. `make
+handoff` was then run in the same checkout in three parts (`make handoff
+GRADES=`, `make handoff-1ghz`, `make handoff-wide`), each with its view
+and resolved-SDC checks passing, and `make clock-table` and `make
+check-extraction` after it. CI (`.ci/run` on a clean clone with an empty
+`HOME`) passed on commit `31366c4`.
 
 ## Targets and results
 
-Each figure below comes from the release run of commit `d8e4976`: the
+Each figure below comes from the release run of commit `31366c4`: the
 sign-off runs of `make signoff` with `SIGNOFF_FLAGS=--record`, then `make
 checks`, `make checks-eco1`, `make checks-1ghz` and `make checks-wide`,
 which it runs after them. `signoff` is the sign-off command of this
@@ -100,10 +106,10 @@ the derivative, the latter with its lockstep check.
 | Farthest cell from a spare cluster, bank / top | goal: at most 30 um | 24.1 / 26.9 um | same cells | 24.4 / 26.7 um | 23.9 / 26.7 um | `make check-spares` |
 | Spare cells used, bank / top | the patch's own | 0 / 0 | 107 / 8 | 0 / 0 | 0 / 0 | `make check-spares` |
 | Skew flat over all eight banks, with SRAM pins, SS | at most 100 ps; goal at 800 MHz: 80 ps | 75.0 ps | 74.7 ps | 51.5 ps | 58.6 ps | `make check-clock` |
-| Skew flat, flops, SS | at most 100 ps | 54.0 ps | 53.9 ps | 42.8 ps | 54.1 ps | `make check-clock` |
+| Skew flat, flops, SS | at most 100 ps | 54.0 ps | 53.8 ps | 42.8 ps | 54.1 ps | `make check-clock` |
 | Clock insertion, every flop and SRAM pin | at most 600 ps | 497.7 ps | 497.7 ps | 498.4 ps | 493.2 ps | `make check-clock` |
 | Port-register arrival at the top | 450 ps, within 30 ps | 983 of 983 within, worst -15.9 ps | 983 of 983 within, worst -15.9 ps | 983 of 983 within, worst +14.4 ps | 984 of 984 within, worst -29.0 ps | `make check-clock` |
-| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 over the maximum at SS | `mrsp_valid` at `u_bank7` 8.9 ps over its maximum: open | `mrsp_valid` 9.0 ps over: open | met | met | `make budgets` |
+| Bank budgets kept by the top, every pin, eight placements, both modes | inputs at least 10 ps over the minimum at FF; every pin at least 0 over the maximum at SS | met (the least over a maximum: `mrsp_data`, +23.1 ps) | met (`mrsp_data`, +23.1 ps) | met | met | `make budgets` |
 | Power at the workload, one bank | goal: at most 23 mW (800 MHz), 29 mW (1 GHz) | 16.66 mW | 16.64 mW | 20.49 mW | 18.20 mW | `signoff` `power` |
 | Power at the workload, block | goal: at most 200 mW (800 MHz), 250 mW (1 GHz) | 147.1 mW | 147.0 mW | 183.4 mW | 160.4 mW | `signoff` `power` |
 | Hold buffers, bank / top | goal: at most 2.5% of cell area | 2.06% / 1.57% | same cells | 1.62% / 3.14%: open | 2.18% / 1.14% | `make check-area` |
@@ -114,8 +120,8 @@ the derivative, the latter with its lockstep check.
 | Evictions per 1,000 cycles (one bank), every victim dirty | at least 400 | 465 | 465 | 465 | 465 | bench `test=evict_dirty` |
 | Lookup latency without bank conflict | at most 7 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench latency check |
 | Bank setup / hold slack, SS / FF | at least 0 | +62.2 / +8.8 ps | +62.5 / +8.8 ps | +61.2 / +9.2 ps | +73.5 / +8.7 ps | `signoff` `slack` |
-| Top setup / hold slack, SS / FF | at least 0 | +37.1 / +2.3 ps | +37.1 / +1.3 ps | +33.3 / +3.2 ps | +74.2 / +2.2 ps | `signoff` `slack` |
-| Flat setup / hold, both levels, SS / FF, func and shift | at least 0 | +36.9 / +2.3 ps | +36.9 / +2.3 ps | +32.6 / +3.2 ps | +73.9 / +2.2 ps | `make check-flat-timing` |
+| Top setup / hold slack, SS / FF | at least 0 | +36.7 / +1.3 ps | +36.7 / +1.3 ps | +33.3 / +3.2 ps | +74.2 / +2.2 ps | `signoff` `slack` |
+| Flat setup / hold, both levels, SS / FF, func and shift | at least 0 | +36.6 / +2.3 ps | +36.6 / +2.3 ps | +32.6 / +3.2 ps | +73.9 / +2.2 ps | `make check-flat-timing` |
 | Hold buffers, bank / top | under 10% of cell area | 2.06% / 1.57% | same cells | 1.62% / 3.14% | 2.18% / 1.14% | `make check-area` |
 | Static IR drop, bank, worst rail | at most 1.0% | 0.28% | 0.28% | 0.42% | 0.77% | `signoff` `ir` |
 | Static IR drop, top, worst rail | at most 2.0% | 0.57% | 0.57% | 0.75% | 0.56% | `signoff` `ir` |
@@ -123,38 +129,36 @@ the derivative, the latter with its lockstep check.
 | Coverage, lines / branches (top) | at least 90% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | 100% / 99.6% | `signoff` `coverage` |
 | Mutants caught, all / control (bank draw) | 26 of 30 / 14 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | 26 of 30 / 20 of 20 | `signoff` `mutants` |
 | Mutants caught, all / control (top draw) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | `signoff` `mutants` |
-| Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 (-23.2 ps func, -24.5 ps shift) | bank setup -16.6 ps func, -27.0 ps shift: open; hold within 0.1 ps; top within 1.5 ps | not run | not run | not run | `make check-extraction` |
+| Flow's final setup / hold against sign-off's, each level and mode | within 3 ps; goal: no worse than release 1.2 (-23.2 ps func, -24.5 ps shift) | bank setup -16.6 ps func, -27.0 ps shift: open; hold within 0.1 ps (bank) and 1.1 ps (top); top setup within 1.4 ps | not run | not run | not run | `make check-extraction` |
 | Bank outline | at most 18,084 um2 (wide: 18,200 um2) | 18,084 um2 | 18,084 um2 | 18,084 um2 | 17,951 um2 | `signoff` goals |
 | Top outline, height | wide: at most 200,000 um2, 240 um | 193,545 um2, 274.86 um | same | 193,545 um2, 274.86 um | 197,385 um2, 239.22 um | `signoff` goals, `make check-floorplan` |
 | Lockstep with the bank of ECO 1, every output and cycle | no mismatch | -- | -- | -- | 0 in 220,535 cycles a bank (eleven runs) | `make check-lockstep` |
 
-Every target is met but the two below and the extraction correlation, and
-`signoff/pending` gives each open item with its figures and cause:
+Every target is met but the two goals below, and `signoff/pending` gives
+each open item with its figures and cause:
 
-- `make budgets` on the 800 MHz base and the ECO'd top: the top's part of
-  `u_bank7`'s `mrsp_valid` path, from `u_mrsp.flit_hdr[0]` to the east
-  bank's pin, takes 808.9 ps against the bank's 800 ps input maximum (8.9
-  ps over; 9.0 ps on the ECO'd top), while the flat path keeps +199.3 ps
-  and both levels sign off. T45 leaves setup to its routed ECO, which
-  repairs against the bank's timing view and not against the budgets. It
-  was found in the release run, and no layout was run for it.
 - The 1 GHz top keeps 3.14% of its cell area in hold buffers (goal 2.5%).
   The grade repairs setup on its global routes (-84.4 ps before the
   repair on G-T13), and that repair pads the hold ends that it meets; the
-  800 MHz top, which leaves setup to its ECO, keeps 1.57%. The
-  attempts on this goal are those of the 1 GHz grade's record.
+  800 MHz top, which leaves setup to its ECO, keeps 1.57%. The attempts
+  on this goal are those of the 1 GHz grade's record.
+- `make check-extraction`, run on the base's layouts in the release run's
+  clone after `make signoff`, reads the bank's setup 16.6 ps (func) and
+  27.0 ps (shift) below sign-off's at its output ports, against 3 ps,
+  because the two timers read an output delay against its reference pin
+  differently (the clocking document, section 6.2). Hold agrees within
+  0.1 ps in the bank and 1.1 ps at the top, and the top's setup within
+  1.4 ps. It was not run
+  on the ECO'd layouts, the grade or the derivative, and it is not one of
+  `make checks`.
 
 The sign-off command's mutant check passes on all eight configurations,
 and the survivors of each draw are listed in `signoff/pending` with the
 argument that no stimulus within the interface specification reaches
 them or that they change no output. The top's hold slack at sign-off is
-thin (+1.3 ps on the ECO'd top, +2.2 to +3.2 ps on the others), as the
-ECO repairs hold to a 2 ps margin. `make check-extraction`, run on the
-base's layouts in the release run's clone after `make signoff`, reads the
-bank's setup 16.6 ps (func) and 27.0 ps (shift) below sign-off's at its
-output ports, against 3 ps, open in `signoff/pending`; it was not run on
-the ECO'd layouts, the grade or the derivative. `make access-rates` was
-not run on these layouts.
+thin (+1.3 ps on the base and ECO'd tops, +2.2 and +3.2 ps on the wide
+and 1 GHz tops), as the ECO repairs hold to a 2 ps margin. `make
+access-rates` was not run on these layouts.
 
 Paths and parasitics that touch the SRAM macros rest on their typical-only
 timing views with a 10% derate, so they are estimates. The sign-off DRC
@@ -174,9 +178,9 @@ the base's spare cells. ECO 1's top patch names cells of the synthesized
 netlist, so a change to the RTL needs it written again; the version for the
 netlist of release 1.5, which no layout uses now, is
 `eco/release-1.5/sf_top_eco1.tcl`, and it runs at commit `0b231bb` (tag
-`v1.5`). Earlier releases are tagged `v1.0` to `v1.6`; their layouts are
+`v1.5`). Earlier releases are tagged `v1.0` to `v1.7`; their layouts are
 those of their commits, and the run records in `runs/` give each run
-(`runs/runs.rst` lists them all, and `runs/layout_repair.rst` is the record
+(`runs/runs.rst` lists them all, and `runs/budget_repair.rst` is the record
 of this release). The per-instance clock tables for integration are
 `runs/clock_table.rst`, `runs/clock_table_1ghz.rst` and
 `runs/clock_table_wide.rst`, written in the release run's clone by `make
@@ -196,9 +200,8 @@ and on the wide derivative, its lock and design checks on the 1 GHz grade,
 the bank through global placement with
 equivalence of its netlist to the RTL, the floorplan and scan check on that
 placement, and the sign-off command's early constraint runs at both levels.
-`.ci/run` passed on a clean clone of commit `d8e4976` with an empty
-`HOME`, beside the release run, and again on commit `4a75f5b`; the
-commits after it change the README, records and `signoff/pending` text.
+`.ci/run` passed on a clean clone of commit `31366c4` with an empty
+`HOME`, beside the release run, and again on «CIFINAL».
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
