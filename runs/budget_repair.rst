@@ -184,7 +184,17 @@ The items that stay open are in ``signoff/pending``: the 1 GHz top's
 hold buffers (3.14% against 2.5%), the flow's bank setup against
 sign-off's at the output ports, and the mutant survivors with their
 arguments. Not run on these layouts: ``make check-extraction`` on the
-ECO'd layouts, the grade and the derivative, and ``make access-rates``.
+ECO'd layouts, the grade and the derivative.
+
+``make access-rates`` ran in the clone after the hand-off and passed (on
+every port the enabled cycles and the gated clock edges agree). Its rates
+differ from those of commit ``3681cae``, before the writeback mend, by up
+to 0.67 points (``pet_wclk`` of bank 4, 3.42% then and 4.09% now), and its
+window is 11,405 cycles (11,451). The committed record of the access
+rates and the power derivation of the specification (section 9.2) keep
+the figures of ``3681cae`` and were not rewritten, so both describe the
+RTL before the mend; sign-off's power is measured on its own simulation
+and does not rest on them.
 The tops of the grade and the derivative do not read the slow budget
 view, so their own repairs do not hold the bank budgets; both meet them
 on the layouts of release 1.7, and a new layout of either is held to them

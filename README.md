@@ -64,10 +64,11 @@ The record of the release is `runs/budget_repair.rst`.
 SIGNOFF_FLAGS=--record` on a clean clone of commit `31366c4`, with an
 empty build folder, gave SIGNOFF PASS for all eight configurations, and
 `make checks`, `make checks-eco1`, `make checks-1ghz` and `make
-checks-wide` passed in it. Two goals stay missed after the attempts that
+checks-wide` passed in it. Two items stay missed after the attempts that
 the records give, and they are listed under the targets below with the
-mutant survivors: the 1 GHz top's hold buffers and the flow's bank setup
-against sign-off's.
+mutant survivors: the 1 GHz top's hold buffers (a goal) and the flow's
+bank setup against sign-off's (`make check-extraction`, not one of `make
+checks`).
 
 The release run took 152 min 23 s on 15 cores and ended with status 0.
 Its final DEFs equal those of the working runs byte for byte: B20, G-B5,
@@ -148,9 +149,8 @@ each open item with its figures and cause:
   because the two timers read an output delay against its reference pin
   differently (the clocking document, section 6.2). Hold agrees within
   0.1 ps in the bank and 1.1 ps at the top, and the top's setup within
-  1.4 ps. It was not run
-  on the ECO'd layouts, the grade or the derivative, and it is not one of
-  `make checks`.
+  1.4 ps. It was not run on the ECO'd layouts, the grade or the
+  derivative, and it is not one of `make checks`.
 
 The sign-off command's mutant check passes on all eight configurations,
 and the survivors of each draw are listed in `signoff/pending` with the
@@ -158,7 +158,11 @@ argument that no stimulus within the interface specification reaches
 them or that they change no output. The top's hold slack at sign-off is
 thin (+1.3 ps on the base and ECO'd tops, +2.2 and +3.2 ps on the wide
 and 1 GHz tops), as the ECO repairs hold to a 2 ps margin. `make
-access-rates` was not run on these layouts.
+access-rates`, run in the release run's clone, passed, and its rates
+differ by up to 0.67 points from those of commit `3681cae`, before the
+writeback mend, which `runs/access_rates.rst` and the specification's
+power derivation (section 9.2) keep; neither was rewritten, and sign-off
+measures power on its own simulation.
 
 Paths and parasitics that touch the SRAM macros rest on their typical-only
 timing views with a 10% derate, so they are estimates. The sign-off DRC
