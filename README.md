@@ -205,7 +205,9 @@ the bank through global placement with
 equivalence of its netlist to the RTL, the floorplan and scan check on that
 placement, and the sign-off command's early constraint runs at both levels.
 `.ci/run` passed on a clean clone of commit `31366c4` with an empty
-`HOME`, beside the release run.
+`HOME`, beside the release run, and again on commit `540d266`, which
+holds the release record; the commits after it change the README and
+the record's text only.
 
 The project needs the machine's `signoff` command, the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
