@@ -98,7 +98,7 @@ layouts were built in the clone by ``make wide-top THREADS=8`` beside it
 the grades' chain reached them. A watcher meant to hold that chain if it
 reached the wide steps first matched the chains' own command lines at
 06:11:26 and stopped every process of ``make signoff`` for under two
-minutes, until the stop was taken back by hand; the layouts are
+minutes, until a continue signal lifted the stop; the layouts are
 unchanged by it. The sign-off results are listed below.
 
 ================  =======  ===============  ========  =======
